@@ -71,7 +71,7 @@ Ports
      - LVCMOS25
      - 6 or 7
      - ctrl
-     - management, held idle (MDC low, MDIO released), PHY reset follows the button
+     - clause 22 management of both PHYs and their shared reset (see PHY management)
    * - sdram_clk
      - out
      - LVCMOS33
@@ -393,6 +393,70 @@ except bits 30 and 31.
      - RX FIFO overflow drop on either port (not MC)
    * - 31
      - ignored job start, or a job abandoned by an sdram reset (not MC)
+
+
+PHY management
+--------------
+
+Both PHYs share phy_mdc, phy_mdio and phy_reset_n. They are told apart by their PHY address, which
+the board straps to 1 for port 0's PHY and 2 for port 1's (an assumption of the testbench, since
+the design takes any address). The management master sits in the ctrl domain, so it keeps working
+while the core clock is stopped or the core is in reset.
+
+A write of MDIO_COMMAND starts one IEEE 802.3 clause 22 frame, made of 32 preamble ones, ST (01),
+OP (10 read, 01 write), PHYAD, REGAD, TA and 16 data bits, followed by one more MDC cycle with MDIO
+released. MDC is the ctrl clock divided by 12 (2.083 MHz, 240 ns high and 240 ns low) and stays
+low between frames. MDIO changes only on the falling edge of MDC. On a read, the master releases
+MDIO from the first TA bit, and each bit is taken from the level that MDIO had one ctrl cycle
+before the rising edge of MDC. A frame takes 65 MDC cycles (31.2 us), and MDIO_STATUS bit 0 reads
+1 from the write of MDIO_COMMAND until the frame has ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0C0
+     - PHY_CONTROL
+     - RW
+     - 0
+     - bit 0 PHY reset: while it is 1, phy_reset_n is low
+   * - 0x0C4
+     - MDIO_COMMAND
+     - RW
+     - 0
+     - a write starts a frame unless one is running. Bits 15-0 data to write, bits 20-16 REGAD,
+       bits 25-21 PHYAD, bit 26 read (1) or write (0). A read returns the last command that
+       started a frame
+   * - 0x0C8
+     - MDIO_STATUS
+     - RO
+     - 0
+     - bit 0 busy, bit 1 command dropped (a write of MDIO_COMMAND while busy, cleared by the next
+       command that starts a frame), bit 2 no answer (the second TA bit of the last read was 1,
+       so no PHY drove it), bits 31-16 data of the last read
+
+phy_reset_n is driven from a flip-flop. It is low while the ctrl domain is in reset, so the button
+and the PLL lock reset the PHYs as before, and it goes high one ctrl cycle after that reset ends
+unless PHY_CONTROL bit 0 is set. The pulse width and the wait before the first frame after a PHY
+reset are timed by the host, from the data sheet of the PHY fitted. A read of a PHY that is held
+in reset, or of an address with no PHY, returns 0xFFFF with bit 2 set, because MDIO is then held
+high only by its pull-up.
+
+The host follows every write of MDIO_COMMAND by reads of MDIO_STATUS until bit 0 is 0, and then
+checks bits 1 and 2. The outcome where requests meet:
+
+- MDIO_COMMAND written while a frame runs: the write is dropped, MDIO_COMMAND keeps the running
+  command, bit 1 is set, and the running frame is not changed.
+- PHY_CONTROL written while a frame runs: the reset pin follows one ctrl cycle later and the frame
+  runs to its end. A PHY taken into reset ignores the rest of the frame, and a read then reports no
+  answer.
+- Core clock stop or core reset during a frame: no effect, the master is on the ctrl clock.
+- ctrl reset during a frame: MDC goes low, MDIO is released and phy_reset_n goes low at once, so the
+  part of a write already sent is lost together with the PHY's own state.
 
 
 Requests that meet

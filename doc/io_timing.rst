@@ -243,10 +243,97 @@ not found and is not checked.
 PHY management
 --------------
 
-MDC is held low, MDIO is released to its pull-up and no management frame is ever sent, so there is
-no timing path. phy_reset_n follows the button through the fabric without a clock. The PHYs rely on
-their own power-on reset and on their straps, and a reset from the button lasts as long as it is
-held. The PHY's minimum reset pulse is not checked, and a bouncing button can give shorter pulses.
+``mdio_master`` runs on the 25 MHz ctrl clock and drives MDC, the MDIO output and its release from
+fabric flip-flops. MDC is the ctrl clock divided by 12, so it runs at 2.083 MHz with 240 ns high and
+240 ns low. Clause 22 of IEEE 802.3 limits MDC to a period of at least 400 ns with at least 160 ns
+high and low, asks for 10 ns of MDIO setup and hold at the PHY around the rising edge of MDC, and
+lets the PHY drive read data 0 to 300 ns after that edge. A divider of 10 would give exactly
+400 ns and would break the limit as soon as the oscillator runs fast, which is why we use 12. The
+figures below take the ctrl edge that changes MDC as 0 ns. The flip-flop to pad routes of these
+three pins were not measured, so they are assumed from the routed bridge paths (1.58 to 2.99 ns, R).
+
+==========================================================  =================  ====
+Item                                                        Value              Src
+==========================================================  =================  ====
+Flip-flop to pad route, phy_mdc and phy_mdio                1.0 to 5.0 ns      A
+Output buffer, LVCMOS25                                     1.74 to 1.77 ns    T
+Input buffer, LVCMOS25                                      0.83 to 0.88 ns    T
+Pad to flip-flop route, phy_mdio                            0.5 to 5.0 ns      A
+Board trace, each way                                       0 to 1.0 ns        A
+Skew of MDC and MDIO between our pins and the PHY           0.5 ns             A
+Fabric flip-flop setup, hold                                0.5 ns, 0.23 ns    A, T
+Clock skew between two ctrl flip-flops                      0.3 ns             A
+Pull-up on the board, capacitance of the MDIO net           1.5 kOhm, 30 pF    A
+==========================================================  =================  ====
+
+Writes and the header of every frame are launched by the master. MDIO changes on the same ctrl edge
+that lowers MDC, so at the flip-flops it leads the rising edge by 240 ns and follows it by 240 ns.
+The two routes and buffers differ by at most 4.03 ns and the board adds 0.5 ns.
+
+===========================  ==========  ========  ========
+Check at the PHY             Available   Required  Margin
+===========================  ==========  ========  ========
+MDIO setup before MDC rise   235.47 ns   10 ns     225.47 ns
+MDIO hold after MDC rise     235.47 ns   10 ns     225.47 ns
+MDC high and low time        240 ns      160 ns    80 ns
+MDC period                   480 ns      400 ns    80 ns
+===========================  ==========  ========  ========
+
+On a read the PHY drives MDIO after each rising edge of MDC. MDIO passes through one flip-flop
+(``mdio_sampled``) on every ctrl edge, and the bit is taken from it on the edge that raises MDC
+again. The level used is therefore the one at the ctrl edge 440 ns after the edge that raised MDC
+for this bit, one ctrl cycle before the rising edge of clause 22. MDC reaches the PHY 2.74 to
+7.77 ns after its ctrl edge. The data is at our flip-flop from 4.07 ns at the earliest (a PHY with
+no output delay, fastest routes) to 314.65 ns at the latest (300 ns PHY, slowest routes and both
+board traces).
+
+=================================================  ==========  ========  ========
+Check at ``mdio_sampled``                          Available   Required  Margin
+=================================================  ==========  ========  ========
+Setup, latest data against the edge at 440 ns      125.35 ns   0.8 ns    124.55 ns
+Hold, next change at 484.07 ns against 440 ns      44.07 ns    0.53 ns   43.54 ns
+=================================================  ==========  ========  ========
+
+Between these two windows ``mdio_sampled`` can sample a changing level and go metastable, but no
+such sample is used, because only the sample at 440 ns enters the frame. The setup margin is what
+fails first, and it would be used up by a PHY with more than 424 ns of output delay.
+
+The released line matters for TA. The master releases MDIO on the falling edge of MDC before the
+first TA bit, and the second TA bit, which tells an answer from no answer, is taken 680 ns later.
+With the assumed pull-up and net capacitance the line crosses the LVCMOS25 input high threshold
+(1.7 V, 68 percent of 2.5 V) after 1.14 RC, or 51 ns. With the release path to the pad
+(6.77 ns), the path back to the flip-flop (5.88 ns) and its setup and skew (0.8 ns), the margin is
+615.55 ns, and the check would fail above about 390 pF on the net, which a two-PHY board does not
+reach. The PHYs drive read data both ways, so the pull-up sets no other bit.
+
+phy_reset_n is a ctrl flip-flop with no timing relation to the PHYs. While the ctrl domain is in
+reset the pin is low, so the button and the PLL lock still reset both PHYs. The minimum reset pulse
+and the time from reset to the first frame are those of the PHY fitted, and the host times them
+through PHY_CONTROL. Neither is checked here.
+
+The management checks that were run are listed below (working tree on top of commit 9fcd438).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``tb/mdio/run.sh`` (two PHY models on one bus, one answering after 300 ns and one at once)
+     - 97 passed, 0 failed
+   * - The same on a copy with MDC low for 3 ctrl cycles (120 ns) instead of 6
+     - 78 passed, 19 failed, the PHY models report ``MDC low for 120.0 ns`` and the bench reports
+       every edge off the 480 ns period
+   * - The same on a copy that keeps driving MDIO through both TA bits of a read
+     - 71 passed, 26 failed, the PHY models report ``MDIO high in the second TA bit of a read``
+   * - ``tb/top/run_case.sh mdio_management``
+     - 48 passed, 0 failed, both PHY models report no error
+   * - The same on a copy with HALF_PERIOD 4 (MDC period 320 ns)
+     - 42 passed, 6 failed, the PHY models report ``MDC period 320.0 ns`` and port 0's PHY (300 ns
+       output delay) is read wrongly, as the read budget predicts for a sample 280 ns after MDC
+       rises
+
+What was not checked here: the routed delays of the three pins, the PHYs fitted and their reset
+timing, and the board's pull-up and net capacitance.
 
 
 What was run

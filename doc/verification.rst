@@ -61,6 +61,37 @@ on. A core reset abandons every job that has started and not completed, and the 
 jobs out of its output. Faults are armed before the job that writes the word starts.
 
 
+PHY management events
+---------------------
+
+The testbench has a PHY model on the management pins for each port, strapped to address 1 (port 0,
+answering 300 ns after MDC rises) and 2 (port 1, answering at once). Each model holds a control
+register (0, reset value 0x1140, bit 15 a self-clearing reset), a status register (1, 0x7949), two
+ID registers (2 and 3, 0x7475 and 0x7201 or 0x7202) and an advertisement register (4, 0x01E1).
+Other registers read 0 and ignore writes. phy_reset_n low returns every register to its reset
+value. The models check the preamble, ST, OP, write TA, that the master lets go of MDIO in both TA
+bits of a read, the MDC period and high and low times, and the MDIO setup and hold of every bit
+the master drives. Their errors are reported at the end of every case as ``port 0 PHY management``
+and ``port 1 PHY management``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Meaning
+   * - ``host mdio_write PHY REGISTER VALUE [stopped]``
+     - write VALUE (hex) to REGISTER of the PHY at address PHY (both decimal), wait until
+       MDIO_STATUS shows the frame ended and check that the command was not dropped
+   * - ``host mdio_read PHY REGISTER VALUE [stopped]``
+     - read REGISTER and check that the data is VALUE, or with VALUE ``none`` that no PHY answered
+   * - ``host phy_reset NS``
+     - hold phy_reset_n low through PHY_CONTROL for NS nanoseconds, checking the pin both ways
+
+With ``stopped``, the core clock is stopped before the frame and started again after it, and a core
+register read after the frame must be answered with the core-stopped status. The model takes all
+three events as no-ops.
+
+
 Model output
 ------------
 

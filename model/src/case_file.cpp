@@ -185,6 +185,14 @@ Case parse_case(std::istream& input) {
       host_event.memory = *memory;
       host_event.value = static_cast<std::uint32_t>(parse_hex_number(words[3], line, 0x7fff));
       host_event.flips = mask_flips(words[4], line, codeword_bits(*memory));
+    } else if (!port_stream && (event == "mdio_read" || event == "mdio_write")) {
+      if (words.size() != 5 && !(words.size() == 6 && words[5] == "stopped"))
+        throw ParseError(line, "'" + event + "' takes PHY REGISTER VALUE and an optional 'stopped'");
+      host_event.kind = HostEvent::idle;
+    } else if (!port_stream && event == "phy_reset") {
+      need(3);
+      host_event.kind = HostEvent::idle;
+      host_event.ns = parse_number(words[2], line, ~0ull >> 8);
     } else if (!port_stream && event == "wait_jobs") {
       need(3);
       host_event.kind = HostEvent::wait_jobs;

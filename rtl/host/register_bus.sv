@@ -49,7 +49,11 @@ module register_bus #(
   output logic [31:0] trace_write_data,
   output logic        trace_read,
   input  logic [31:0] trace_read_data,
-  input  logic        trace_ready
+  input  logic        trace_ready,
+
+  // PHY MANAGEMENT
+  output logic        mdio_write,
+  input  logic [31:0] mdio_read_data
 );
 
   localparam logic [31:0] ID_VALUE             = 32'h5455_5245;
@@ -84,12 +88,15 @@ module register_bus #(
   logic        trace_access;
   logic        trace_is_write;
   logic        core_busy;
+  logic        mdio_access;
   logic [7:0]  local_status;
   logic [31:0] local_data;
 
   assign request_ready = (state == IDLE);
   assign core_access   = request_address >= 16'h0100;
   assign trace_access  = request_address[15:6] == 10'h001;
+  assign mdio_access   = request_address == 16'h0c0 || request_address == 16'h0c4 ||
+                         request_address == 16'h0c8;
 
   // LOCAL READ DECODE
   always_comb begin
@@ -102,6 +109,7 @@ module register_bus #(
       16'h00c: local_data = {25'h0, clock_status};
       16'h010: local_data = idle_timeout;
       16'h014: local_data = '0;
+      16'h0c0, 16'h0c4, 16'h0c8: local_data = mdio_read_data;
       default: local_status = STATUS_NO_REGISTER;
     endcase
   end
@@ -183,6 +191,7 @@ module register_bus #(
   assign send_valid     = (state == CORE_SEND);
   assign trace_read     = (state == TRACE_WAIT) && !trace_is_write;
   assign trace_write    = (state == TRACE_WAIT) && trace_is_write;
+  assign mdio_write     = (state == IDLE) && request_valid && !host_refuse && request_write && mdio_access;
 
   // CORE GATE
   // After the response handshake is taken here the core still needs a few of

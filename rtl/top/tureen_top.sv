@@ -85,13 +85,16 @@ module tureen_top
   logic        bus_host_idle;
   logic        bus_core_idle;
 
+  // The management pins of clock_reset are left open, because mdio_master
+  // drives all three.
+  /* verilator lint_off PINCONNECTEMPTY */
   clock_reset clocks (
     .clk_osc            (clk_osc),
     .button_reset_n     (button_reset_n),
     .led                (led),
-    .phy_mdc            (phy_mdc),
-    .phy_mdio           (phy_mdio),
-    .phy_reset_n        (phy_reset_n),
+    .phy_mdc            (),
+    .phy_mdio           (),
+    .phy_reset_n        (),
     .clock_rx           ({rgmii1_rxc, rgmii0_rxc}),
     .clock_host         (usb_clkout),
     .clock_tx           (clock_tx),
@@ -118,6 +121,7 @@ module tureen_top
     .rx_clock_lost_core (rx_clock_lost_core),
     .sdram_reset_core   (sdram_reset_core)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Sides 0-1 and 12-13 are the MAC core sides, 2 and 8 the DMA, 3 and 11 the
   // register bridge and the trace crossings, 4-5 rx, 6-7 tx, 9-10 the host bridge.
@@ -182,6 +186,8 @@ module tureen_top
   logic        trace_read;
   logic [31:0] trace_read_data;
   logic        trace_ready;
+  logic        mdio_write;
+  logic [31:0] mdio_read_data;
 
   register_bus bus (
     .clock                (clock_ctrl),
@@ -221,8 +227,41 @@ module tureen_top
     .trace_write_data     (trace_write_data),
     .trace_read           (trace_read),
     .trace_read_data      (trace_read_data),
-    .trace_ready          (trace_ready)
+    .trace_ready          (trace_ready),
+    .mdio_write           (mdio_write),
+    .mdio_read_data       (mdio_read_data)
   );
+
+  // PHY MANAGEMENT
+  logic        mdio_out;
+  logic        mdio_release;
+  logic        mdio_in;
+
+  mdio_master management (
+    .clock               (clock_ctrl),
+    .reset_n             (reset_n_ctrl),
+    .register_index      (host_request_address[3:2]),
+    .register_write      (mdio_write),
+    .register_write_data (host_request_data[26:0]),
+    .register_read_data  (mdio_read_data),
+    .mdc                 (phy_mdc),
+    .mdio_out            (mdio_out),
+    .mdio_release        (mdio_release),
+    .mdio_in             (mdio_in),
+    .phy_reset_n         (phy_reset_n)
+  );
+
+`ifdef FPGA_ECP5
+  BB mdio_pad (
+    .I (mdio_out),
+    .T (mdio_release),
+    .O (mdio_in),
+    .B (phy_mdio)
+  );
+`else
+  assign phy_mdio = mdio_release ? 1'bz : mdio_out;
+  assign mdio_in  = phy_mdio;
+`endif
 
   // MAC PORTS AND PARSERS
   logic [1:0]                   frame_valid;
@@ -793,8 +832,8 @@ module tureen_top
   // reason, and leave one per cycle, so two ports or a MAC drop and a parser
   // decision in the same cycle are all recorded.
   logic [PORTS-1:0][7:0] frame_arrival;
-  logic [PORTS-1:0][7:0] frame_pending;
-  logic [PORTS-1:0][7:0] frame_issue;
+  logic [PORTS*8-1:0]    frame_pending;          // bit 8 * port + reason
+  logic [PORTS*8-1:0]    frame_issue;
   logic                  trace_frame_valid;
   logic                  trace_frame_port;
   logic [3:0]            trace_frame_reason;
@@ -810,15 +849,14 @@ module tureen_top
     trace_frame_valid  = 1'b0;
     trace_frame_port   = 1'b0;
     trace_frame_reason = '0;
-    for (int port = PORTS - 1; port >= 0; port--)
-      for (int reason = 7; reason >= 0; reason--)
-        if (frame_pending[port][reason]) begin
-          frame_issue               = '0;
-          frame_issue[port][reason] = 1'b1;
-          trace_frame_valid  = 1'b1;
-          trace_frame_port   = port[0];
-          trace_frame_reason = 4'(reason);
-        end
+    for (int index = PORTS * 8 - 1; index >= 0; index--)
+      if (frame_pending[index]) begin
+        frame_issue        = '0;
+        frame_issue[index] = 1'b1;
+        trace_frame_valid  = 1'b1;
+        trace_frame_port   = index[3];
+        trace_frame_reason = {1'b0, index[2:0]};
+      end
   end
 
   always_ff @(posedge clock_core or negedge reset_n_core)

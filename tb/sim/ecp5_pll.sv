@@ -107,22 +107,21 @@ module EHXPLLL #(
   localparam realtime LOCK_TIME = 5us;
 
   // FEEDBACK SELECTION
-  localparam string  FEEDBACK = FEEDBK_PATH;
   localparam integer FEEDBACK_DIV =
-      (FEEDBACK == "CLKOS"  || FEEDBACK == "INT_OS")  ? CLKOS_DIV  :
-      (FEEDBACK == "CLKOS2" || FEEDBACK == "INT_OS2") ? CLKOS2_DIV :
-      (FEEDBACK == "CLKOS3" || FEEDBACK == "INT_OS3") ? CLKOS3_DIV : CLKOP_DIV;
+      (FEEDBK_PATH == "CLKOS"  || FEEDBK_PATH == "INT_OS")  ? CLKOS_DIV  :
+      (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ? CLKOS2_DIV :
+      (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ? CLKOS3_DIV : CLKOP_DIV;
   localparam real FEEDBACK_PHASE =
-      (FEEDBACK == "CLKOS"  || FEEDBACK == "INT_OS")  ? CLKOS_CPHASE  + CLKOS_FPHASE  / 8.0 :
-      (FEEDBACK == "CLKOS2" || FEEDBACK == "INT_OS2") ? CLKOS2_CPHASE + CLKOS2_FPHASE / 8.0 :
-      (FEEDBACK == "CLKOS3" || FEEDBACK == "INT_OS3") ? CLKOS3_CPHASE + CLKOS3_FPHASE / 8.0 :
+      (FEEDBK_PATH == "CLKOS"  || FEEDBK_PATH == "INT_OS")  ? CLKOS_CPHASE  + CLKOS_FPHASE  / 8.0 :
+      (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ? CLKOS2_CPHASE + CLKOS2_FPHASE / 8.0 :
+      (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ? CLKOS3_CPHASE + CLKOS3_FPHASE / 8.0 :
                                                               CLKOP_CPHASE  + CLKOP_FPHASE  / 8.0;
 
   // PARAMETER CHECKS
   initial begin
-    if (FEEDBACK != "CLKOP"  && FEEDBACK != "CLKOS"  && FEEDBACK != "CLKOS2" &&
-        FEEDBACK != "CLKOS3" && FEEDBACK != "INT_OP" && FEEDBACK != "INT_OS" &&
-        FEEDBACK != "INT_OS2" && FEEDBACK != "INT_OS3")
+    if (FEEDBK_PATH != "CLKOP"  && FEEDBK_PATH != "CLKOS"  && FEEDBK_PATH != "CLKOS2" &&
+        FEEDBK_PATH != "CLKOS3" && FEEDBK_PATH != "INT_OP" && FEEDBK_PATH != "INT_OS" &&
+        FEEDBK_PATH != "INT_OS2" && FEEDBK_PATH != "INT_OS3")
       $fatal(1, "EHXPLLL %m: unsupported FEEDBK_PATH %s", FEEDBK_PATH);
     if (CLKI_DIV < 1 || CLKI_DIV > 128 || CLKFB_DIV < 1 || CLKFB_DIV > 128 ||
         CLKOP_DIV < 1 || CLKOP_DIV > 128 || CLKOS_DIV < 1 || CLKOS_DIV > 128 ||

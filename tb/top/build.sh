@@ -29,7 +29,7 @@ else
   sources+=($(find rtl -name '*_pkg.sv' | sort -r))
   sources+=($(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort))
 fi
-sources+=(tb/top/rgmii_partner.sv tb/top/sdram_model.sv tb/top/usb_fifo_model.sv tb/top/tb_top.sv)
+sources+=(tb/top/rgmii_partner.sv tb/top/sdram_model.sv tb/top/usb_fifo_model.sv tb/top/mdio_phy_model.sv tb/top/tb_top.sv)
 
 waivers=()
 [ -f tb/lib/lint_waivers.vlt ] && waivers=(tb/lib/lint_waivers.vlt)

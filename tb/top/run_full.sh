@@ -25,7 +25,7 @@ mkdir -p "$out"
 sources=(tb/sim/ecp5_pll.sv tb/sim/ecp5_io_cells.sv tb/lib/ecp5_sim.sv)
 sources+=($(find rtl -name '*_pkg.sv' | sort -r))
 sources+=($(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort))
-sources+=(tb/top/rgmii_partner.sv tb/top/sdram_model.sv tb/top/usb_fifo_model.sv tb/top/tb_top.sv)
+sources+=(tb/top/rgmii_partner.sv tb/top/sdram_model.sv tb/top/usb_fifo_model.sv tb/top/mdio_phy_model.sv tb/top/tb_top.sv)
 sources+=(tb/top/release/tb_full.sv)
 waivers=()
 [ -f tb/lib/lint_waivers.vlt ] && waivers=(tb/lib/lint_waivers.vlt)

@@ -18,6 +18,10 @@ module tb_top;
   localparam logic [15:0] REG_INJECT_MASK_1    = 16'h148;
   localparam logic [15:0] REG_INJECT_MASK_2    = 16'h14c;
 
+  localparam logic [15:0] REG_PHY_CONTROL      = 16'h0c0;
+  localparam logic [15:0] REG_MDIO_COMMAND     = 16'h0c4;
+  localparam logic [15:0] REG_MDIO_STATUS      = 16'h0c8;
+
   localparam logic [31:0] ID_VALUE             = 32'h5455_5245;
   localparam logic [31:0] MODEL_FLAG_MASK      = 32'h3fff_ffff;
 
@@ -63,6 +67,16 @@ module tb_top;
   usb_fifo_model usb (
     .clkout(usb_clkout), .data(usb_data), .rxf_n(usb_rxf_n), .txe_n(usb_txe_n),
     .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n), .siwu_n(usb_siwu_n));
+
+  // Port 0's PHY is strapped to address 1 and answers as late as clause 22
+  // allows, port 1's to address 2 and answers at once.
+  pullup (phy_mdio);
+
+  mdio_phy_model #(.ADDRESS(5'd1), .ID_LOW(16'h7201), .CLOCK_TO_OUTPUT(300ns)) phy0 (
+    .mdc(phy_mdc), .mdio(phy_mdio), .reset_n(phy_reset_n));
+
+  mdio_phy_model #(.ADDRESS(5'd2), .ID_LOW(16'h7202), .CLOCK_TO_OUTPUT(0ns)) phy1 (
+    .mdc(phy_mdc), .mdio(phy_mdio), .reset_n(phy_reset_n));
 
   // RESULT TALLY
   int passed = 0;
@@ -454,6 +468,8 @@ module tb_top;
         run_reset(words[3], line_number);
       end else if (kind == "inject") begin
         run_inject(words[3], words[4], words[5], line_number);
+      end else if (kind == "mdio_read" || kind == "mdio_write" || kind == "phy_reset") begin
+        run_management(words, line_number);
       end else if (kind == "wait_jobs") begin
         int target;
 
@@ -501,6 +517,90 @@ module tb_top;
     write_register(REG_INJECT_MASK_1, mask[63:32], "inject");
     write_register(REG_INJECT_MASK_2, {24'h0, mask[71:64]}, "inject");
     write_register(REG_INJECT_SELECT, 32'h8000_0000 | ({17'h0, address[14:0]} << 16) | memory, "inject");
+  endtask
+
+  // PHY MANAGEMENT EVENTS
+  // A frame takes 65 MDC cycles of 480 ns, so 200 us covers one with room
+  // for the register accesses around it.
+  localparam realtime MDIO_LIMIT = 200us;
+
+  task automatic run_management(input string words[$], input int line_number);
+    string       name;
+    logic [31:0] value;
+    logic [7:0]  status;
+    realtime     limit;
+    int          phy;
+    int          register;
+    logic [15:0] data;
+    bit          reading;
+    bit          answer;
+    bit          stopped;
+
+    name = $sformatf("case line %0d %s", line_number, words[2]);
+
+    if (words[2] == "phy_reset") begin
+      if (words.size() != 4) finish_run($sformatf("case line %0d: phy_reset takes NS", line_number));
+      write_register(REG_PHY_CONTROL, 32'h1, name);
+      #100ns;
+      check(phy_reset_n === 1'b0, name, $sformatf("phy_reset_n %b after PHY_CONTROL 1", phy_reset_n));
+      #(number_of(words[3]) * 1ns);
+      write_register(REG_PHY_CONTROL, 32'h0, name);
+      #100ns;
+      check(phy_reset_n === 1'b1, name, $sformatf("phy_reset_n %b after PHY_CONTROL 0", phy_reset_n));
+      return;
+    end
+
+    if (words.size() != 6 && !(words.size() == 7 && words[6] == "stopped"))
+      finish_run($sformatf("case line %0d: %s takes PHY REGISTER VALUE [stopped]", line_number, words[2]));
+    reading = words[2] == "mdio_read";
+    stopped = words.size() == 7;
+    answer  = !(reading && words[5] == "none");
+    if ($sscanf(words[3], "%d", phy) != 1 || $sscanf(words[4], "%d", register) != 1 ||
+        phy < 0 || phy > 31 || register < 0 || register > 31 ||
+        (answer && $sscanf(words[5], "%h", data) != 1))
+      finish_run($sformatf("case line %0d: bad %s arguments", line_number, words[2]));
+    if (!answer) data = 16'hffff;
+
+    // The core clock is stopped first, so the frame is seen to run without it.
+    if (stopped) begin
+      write_register(REG_CONTROL, 32'h1, name);
+      limit = $realtime + MDIO_LIMIT;
+      do read_register(REG_CLOCK_STATUS, value, status);
+      while (value[2] && $realtime < limit);
+      check(!value[2], name, $sformatf("CLOCK_STATUS %08x after the stop request", value));
+    end
+
+    write_register(REG_MDIO_COMMAND, {5'h0, reading, 5'(phy), 5'(register), reading ? 16'h0 : data}, name);
+    limit = $realtime + MDIO_LIMIT;
+    do read_register(REG_MDIO_STATUS, value, status);
+    while ((status != STATUS_DONE || value[0]) && $realtime < limit);
+    if (reading)
+      check(status == STATUS_DONE && value[2:0] == {!answer, 2'b00} && value[31:16] == data, name,
+            $sformatf("MDIO_STATUS %08x status 0x%02x, expected data %04x and %s", value, status, data,
+                      answer ? "an answer" : "no answer"));
+    else
+      check(status == STATUS_DONE && value[1:0] == 2'b00, name,
+            $sformatf("MDIO_STATUS %08x status 0x%02x", value, status));
+
+    if (stopped) begin
+      read_register(REG_JOB_STATUS, value, status);
+      check(status == STATUS_CORE_STOPPED, name,
+            $sformatf("core register read after the frame answered with status 0x%02x", status));
+      write_register(REG_CONTROL, 32'h0, name);
+      do read_register(REG_CLOCK_STATUS, value, status);
+      while (!value[2] && !late());
+    end
+  endtask
+
+  task automatic check_management();
+    string detail;
+
+    detail = $sformatf("%0d errors, %0d reads, %0d writes", phy0.errors, phy0.reads, phy0.writes);
+    foreach (phy0.error_messages[i]) detail = {detail, "\n    ", phy0.error_messages[i]};
+    check(phy0.errors == 0, "port 0 PHY management", detail);
+    detail = $sformatf("%0d errors, %0d reads, %0d writes", phy1.errors, phy1.reads, phy1.writes);
+    foreach (phy1.error_messages[i]) detail = {detail, "\n    ", phy1.error_messages[i]};
+    check(phy1.errors == 0, "port 1 PHY management", detail);
   endtask
 
   // EXPECTED FILES
@@ -899,6 +999,7 @@ module tb_top;
     check_results(1);
     check_registers();
     check_board();
+    check_management();
     finish_run("");
   end
 endmodule
