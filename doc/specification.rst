@@ -544,10 +544,11 @@ is still sent. A PLL-lock or button reset resets every domain at once and clears
        buffer are still sent
      - core registers, flags and counters return to their reset values
    * - ctrl
-     - unaffected
-     - unaffected
+     - the PHY restart drops both links, which cuts off open columns as any link drop does
+     - frames being received when the links drop are lost, as on any link drop
      - ctrl registers return to reset values, the core gate opens, an open register access is
-       answered with the reset status
+       answered with the reset status, a PHY management frame in progress is abandoned and
+       phy_reset_n is held low for the reset, so both PHYs restart
    * - sdram
      - the job encoding runs to the end of its columns and keeps its counts, but neither it nor the
        joins in progress send results, their maps are cleared before the next job on them starts,

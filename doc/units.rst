@@ -34,6 +34,10 @@ Hierarchy
      - rtl/host
      - host, ctrl
      - 1
+   * - mdio_master
+     - rtl/mdio
+     - ctrl
+     - 1
    * - mac_port (rgmii_io, mac_receive, mac_transmit, rx_frame_fifo, tx_frame_buffer)
      - rtl/mac
      - rx, tx, tx90, core
