@@ -388,6 +388,192 @@ ECC flags with injected single and double errors, a core reset alone in mid capt
 arm, a ctrl reset alone in mid capture with either command bit in the core, and merged commands.
 Every reset case makes a register access in the first cycle after the reset ends. The buffer wrapper's read-during-write assertion is active throughout.
 
+Top-level cases
+~~~~~~~~~~~~~~~
+
+Five cases drive the trace through the USB bridge model of the top-level testbench, and all of
+them are in the CI list. The case events are given in the verification note (Trace capture
+events). Every capture is read back with the core clock held stopped, as the host does it, and the
+records are compared with the model's output for the same case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Contents
+   * - ``trace_record_classes``
+     - each record class alone over one job: cut-offs by link-down and host abort, commits,
+       results with a too-long string, an empty string and a row gap, frames with bad FCS, runt,
+       header error, backwards and row-limit drops, inserts, and error rises from bad FCS, runt
+       and malformed frames
+   * - ``trace_triggers``
+     - each trigger class on a payload match in its own job, recorded with lower classes: the
+       commit of row 25 port 1 on a 36-bit match with 30 post-trigger records, the result of seq
+       40 with 20, a bad FCS on port 1 with 10, port 0's column end at 50 rows with 0, the insert
+       of code 10 with 15, and ERROR_FLAGS bit 0 with 12
+   * - ``trace_wrap_lost``
+     - 1,100 rows a port at 57 strings a frame with five classes recorded, about 5,000 events for
+       2,048 words, so the buffer wraps twice and commits and frames lose cycles to results and
+       inserts. The whole buffer is read back
+   * - ``trace_line_rate_stop``
+     - both partners at line rate with 600 rows a port. The host reads the running capture 60 us
+       into the job with the core clock stopped for about 600 us, so both ports send PAUSE, and
+       reads it again after the job
+   * - ``trace_frame_rows``
+     - frame records with their first row compared (a known miss, below)
+
+A capture covers the jobs started between its arm and its stop or read. It is a complete window
+when the host stopped it after every one of those jobs had completed. The fields compared are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Compared against
+     - Fields compared
+     - Not compared
+   * - commit
+     - the model's code columns, in seq order
+     - port, row, code word bit 31 and bits 12-0
+     -
+   * - result
+     - the window's seqs, each once
+     - seq, and the kind: 3 for too long, 4 for absent, 1 for heap full and for the row that
+       inserts a code, 0 or 1 for a repeat
+     - the lane, which the arbitration picks, and whether a repeat hits, which depends on whether
+       its insert was published before the probe
+   * - frame
+     - the model's frame events, per port, in order within the MAC's drops (reasons 1, 2 and 7)
+       and within the parser's decisions
+     - port, reason, and the first row where ``trace_frame_rows`` is set
+     - the order across ports and between the MAC and the parser, which depends on the FIFO
+   * - cut-off
+     - the model's column ends, per port in order
+     - port, cause, rows
+     -
+   * - insert
+     - the model's inserts in code order
+     - code, heap word address of the header
+     -
+   * - error
+     - the ERROR_FLAGS bits that the window's jobs set first in the model
+     - no bit twice, no bit outside the model's, and in a complete window all of them
+     - which rises share one record, and bits 30 and 31, which the model does not give
+
+Every record must be of a recorded class with its unused payload bits zero. Timestamps must rise
+strictly in buffer order, and the last one must not exceed the core cycles since the arm was
+written. Their values are not compared otherwise, because they follow the latency of every unit in
+front of the trace.
+
+A record can be missing only where a higher class took the cycle. The highest class recorded must
+therefore come back without a gap, and the events skipped between records of a class must not
+exceed TRACE_LOST. In a complete window the events of the recorded classes less TRACE_LOST are the
+words written, which fixes the write pointer modulo 2,048 and the wrapped flag. Error events are
+taken as the error records read, because rises in one cycle make one event, so this sum is not
+checked when errors are recorded and the buffer has wrapped.
+
+With a trigger, the record just ahead of the post-trigger records is that of the trigger cycle.
+When the trigger class is the highest class recorded, that record must be the trigger event and
+the first match in its stream. No earlier record of a trigger class may match, and a capture with
+a trigger that the host did not stop must be done when it is read.
+
+A readout of a running capture first checks that a TRACE_DATA_LOW read is refused and returns 0.
+Every readout checks TRACE_ECC after each word, the read address after the last word, and read
+refused clear at the end. A second readout of one capture must begin with the words of the first
+unless the buffer has wrapped in between.
+A case fails when it arms the trace without reading it, or when a readout compares no record.
+
+Results of ``TB_PARALLEL=2 tb/top/run_all.sh tb/top/ci_cases.txt`` on the working tree of commit
+9fcd438 with the trace cases added, two cases side by side on a shared machine. The other 39 cases
+pass in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Readouts
+     - Records read
+     - TRACE_LOST
+     - Checks
+     - Wall time
+   * - ``trace_record_classes``
+     - 6, complete
+     - 2, 120, 80, 10, 133 and 3
+     - 0 each
+     - 144 pass
+     - 9.8 s
+   * - ``trace_triggers``
+     - 6, stopped by the trigger
+     - 82, 70, 98, 45, 37 and 99
+     - 0, 10, 0, 2, 0 and 0
+     - 151 pass
+     - 11.9 s
+   * - ``trace_wrap_lost``
+     - 1, complete, wrapped
+     - 2,048 (4,969 events, write pointer 2,001)
+     - 920
+     - 48 pass
+     - 19.1 s
+   * - ``trace_line_rate_stop``
+     - 2, running then complete
+     - 400, then 1,219
+     - 2, then 5
+     - 59 pass
+     - 16.7 s
+   * - ``trace_frame_rows``
+     - 1, complete
+     - 12
+     - 0
+     - 43 pass, 1 fail
+     - 3.4 s
+
+In ``trace_line_rate_stop`` each port sent one PAUSE with nonzero quanta and one release, the
+partners were held for about 73,000 byte times, and the codes, result frames and registers match
+the model. The full buffer readout of ``trace_wrap_lost`` takes 3.1 ms of simulated time.
+
+``trace_frame_rows`` is listed in ``tb/top/known_misses.txt``. Every frame record carries first
+row 0, because the parser does not bring out the first row of a frame and ``tureen_top`` ties the
+unit's ``frame_row`` input to 0. The other cases leave the row out of their frame comparison.
+
+The checks were seen to fail on bad inputs. Each plant was made in a scratch copy of the tree
+outside the worktree, built into its own folder and never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Case run
+     - Outcome
+   * - ``trace_recorder``: the post-trigger count ends one record early
+     - ``trace_triggers``
+     - 5 trigger record checks fail (the count of 0 is not affected)
+   * - ``trace_registers``: readable ignores the stopped core clock
+     - ``trace_line_rate_stop``
+     - readable, readout, timestamps, commits and the second readout fail
+   * - ``trace_capture``: the cut-off record takes the frame port
+     - ``trace_record_classes``, ``trace_wrap_lost``
+     - the cut-off check fails in both
+   * - model ``events.txt``: one insert address raised by one
+     - ``trace_record_classes``
+     - the insert check and the lost count check fail
+   * - a case that arms the trace and never reads it
+     - a scratch case outside the tree
+     - fails, the trace is never read
+   * - a capture of error records over a job without errors
+     - a scratch case outside the tree
+     - fails, the readout compares no record
+
+Together the five cases take 60 s of simulation on one core. ``TB_PARALLEL=2
+tb/top/coverage.sh tb/top/ci_cases.txt`` on the same tree gives 95 of 95 lines of
+``trace_recorder`` and 86 of 86 of ``trace_registers`` (``trace_capture`` has no line points), and
+97.9% (2,758 of 2,817) for the whole RTL over 43 cases. Before these cases the CI list reached 62
+and 38 lines of the two files (release checks note, Results). The same script on a list of the five
+trace cases alone reaches the same 95 and 86 lines. The known miss writes no coverage data, because
+it ends with a failure.
+
+The top-level cases do not reset a domain with the trace armed, inject buffer ECC errors, saturate
+the lost count or trigger inside a wrapped buffer. The unit testbench covers these.
+
 The unit was placed and routed alone (nextpnr-ecp5, out of context, 67 MHz on both clocks, static
 placer). The requirements estimate 2,200 LUTs and 8 block RAMs.
 

@@ -61,6 +61,40 @@ on. A core reset abandons every job that has started and not completed, and the 
 jobs out of its output. Faults are armed before the job that writes the word starts.
 
 
+Trace capture events
+~~~~~~~~~~~~~~~~~~~~
+
+The host stream can also drive the trace capture through the USB bridge model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Meaning
+   * - ``host trace_arm RECORDS TRIGGERS POST VALUE MASK``
+     - write TRACE_MATCH_VALUE, TRACE_MATCH_MASK and TRACE_MATCH_HIGH, then TRACE_CONTROL with the
+       arm bit, and wait until the command has landed. RECORDS and TRIGGERS are ``none`` or class
+       names joined by commas (``commit``, ``result``, ``frame``, ``cutoff``, ``insert``,
+       ``error``), POST is the post-trigger count, VALUE and MASK are 36-bit hex
+   * - ``host trace_stop``
+     - write TRACE_CONTROL with the arm bit clear and wait until the stop has landed
+   * - ``host trace_read``
+     - stop the core clock, read TRACE_STATUS, TRACE_LOST and every buffer word that holds a
+       record, oldest first, then restart the core clock
+   * - ``set trace_frame_rows 0``
+     - leave the first-row field of frame records out of the comparison (default 1)
+
+A capture covers the jobs started after its ``trace_arm`` and before its ``trace_stop`` or
+``trace_read``. The records read are compared at the end of the case, as the trace capture note
+describes (Verification). A case that arms the trace must read it, and every readout must compare
+at least one record.
+
+A job begins only once its code maps are clear, which can be up to 8,192 core cycles after the
+join of the job two starts back. An ``abort`` or ``link_down`` that arrives before the begin cuts
+nothing in the design, while the model applies it. A case therefore lets such a job begin first,
+for example by running it first or waiting 200 us.
+
+
 Model output
 ------------
 
@@ -79,3 +113,23 @@ Model output
      - ``NAME VALUE`` for every model-compared register at the end of the case
 
 ``index`` counts jobs from 0 in start order. Values are hex.
+
+The model also writes ``events.txt`` with the events that trace records are compared against, one
+a line, filed under the index of the job whose column reading met them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Event
+   * - ``frame JOB PORT REASON ROW``
+     - a frame taken or dropped, with the trace frame reason and the first-row field of its header
+       (0 for a frame too short to hold it)
+   * - ``cutoff JOB PORT CAUSE ROWS``
+     - the end of a column, with the trace cut-off cause and its row count
+   * - ``insert JOB CODE ADDRESS``
+     - a dictionary insert, with the heap word address of its header
+   * - ``flags JOB BITS``
+     - the ERROR_FLAGS bits that the job set first, in hex
+
+Numbers are decimal unless stated.

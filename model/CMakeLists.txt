@@ -31,6 +31,12 @@ foreach(name hash dictionary columns faults join driver)
 endforeach()
 set_tests_properties(driver PROPERTIES ENVIRONMENT "TUREEN_MODEL=$<TARGET_FILE:tureen-model>")
 
+# TRACE EVENTS
+add_executable(test_trace_events tests/test_trace_events.cpp)
+target_link_libraries(test_trace_events PRIVATE tureen_model)
+add_test(NAME trace_events COMMAND test_trace_events)
+set_tests_properties(trace_events PROPERTIES TIMEOUT 120)
+
 # CASE FILES
 add_test(NAME cases COMMAND ${CMAKE_CURRENT_SOURCE_DIR}/run_cases.sh ${CMAKE_CURRENT_BINARY_DIR}/cases
   $<TARGET_FILE:tureen-model>)

@@ -58,6 +58,41 @@ unsigned mask_flips(const std::string& text, int line, unsigned width) {
   return flips;
 }
 
+// TRACE EVENTS
+// A class list is "none" or class names joined by commas.
+void check_trace_classes(const std::string& text, int line) {
+  static const char* const NAMES[] = {"commit", "result", "frame", "cutoff", "insert", "error"};
+  if (text == "none") return;
+  std::size_t start = 0;
+  while (start <= text.size()) {
+    std::size_t comma = text.find(',', start);
+    std::string name = text.substr(start, comma == std::string::npos ? std::string::npos : comma - start);
+    bool known = false;
+    for (const char* candidate : NAMES) known |= name == candidate;
+    if (!known) throw ParseError(line, "unknown trace class '" + name + "'");
+    if (comma == std::string::npos) break;
+    start = comma + 1;
+  }
+}
+
+void parse_trace_event(const std::vector<std::string>& words, int line, HostEvent& event) {
+  const std::string& command = words[1];
+  if (command == "trace_arm") {
+    if (words.size() != 7) throw ParseError(line, "'trace_arm' takes 5 arguments");
+    check_trace_classes(words[2], line);
+    check_trace_classes(words[3], line);
+    parse_number(words[4], line, 2047);
+    parse_hex_number(words[5], line, 0xfffffffffull);
+    parse_hex_number(words[6], line, 0xfffffffffull);
+  } else if (command == "trace_stop" || command == "trace_read") {
+    if (words.size() != 2) throw ParseError(line, "'" + command + "' takes 0 arguments");
+  } else {
+    throw ParseError(line, "unknown event '" + command + "' on stream 'host'");
+  }
+  event.kind = HostEvent::trace;
+  event.name = command;
+}
+
 }  // namespace
 
 Bytes parse_hex(const std::string& text) {
@@ -112,6 +147,13 @@ Case parse_case(std::istream& input) {
       bool signed_value = (event == "ppm0" || event == "ppm1") && words[2].size() > 1 &&
                           words[2][0] == '-';
       std::uint64_t value = parse_number(words[2].substr(signed_value ? 1 : 0), line, 0xffffffffull);
+
+      // The testbench alone reads the trace settings.
+      if (event == "trace_frame_rows") {
+        if (value > 1) throw ParseError(line, "trace_frame_rows is 0 or 1");
+        continue;
+      }
+
       if (event == "idle_timeout") {
         if (value == 0) throw ParseError(line, "idle_timeout must be above zero");
         result.idle_timeout = value;
@@ -185,6 +227,8 @@ Case parse_case(std::istream& input) {
       host_event.memory = *memory;
       host_event.value = static_cast<std::uint32_t>(parse_hex_number(words[3], line, 0x7fff));
       host_event.flips = mask_flips(words[4], line, codeword_bits(*memory));
+    } else if (!port_stream && event.rfind("trace_", 0) == 0) {
+      parse_trace_event(words, line, host_event);
     } else if (!port_stream && event == "wait_jobs") {
       need(3);
       host_event.kind = HostEvent::wait_jobs;

@@ -1,6 +1,7 @@
 #include "tureen/model.hpp"
 
 #include <algorithm>
+#include <cstdio>
 
 namespace tureen {
 
@@ -16,6 +17,7 @@ struct Row {
 struct Column {
   std::vector<Row> rows;
   bool closed = false;
+  unsigned end_cause = 0;                                 // trace cut-off cause, 0 end of column
 };
 
 // Per-job share of the registers, merged once the job has encoded.
@@ -64,6 +66,11 @@ class Runner {
   void merge(const JobResult& job, const JobCounts& counts);
   bool abandoned(std::size_t position, unsigned index) const;
 
+  // TRACE EVENTS
+  void trace_frame(unsigned port, const Bytes& bytes, unsigned reason);
+  void trace_line(const std::string& text);
+  void trace_flags(std::uint32_t before);
+
   const Case& input_;
   Output output_;
   Injector injector_;
@@ -71,7 +78,32 @@ class Runner {
   std::size_t cursor_[2] = {0, 0};
   unsigned jobs_since_reset_ = 0;
   bool stalled_ = false;
+  unsigned trace_job_ = 0;                                // job index that events are filed under
 };
+
+// TRACE EVENTS
+// Each line is filed under the job whose column reading met the event.
+void Runner::trace_line(const std::string& text) {
+  output_.trace_events.push_back(text);
+}
+
+// ERROR_FLAGS bits that a job set first, as eight hex digits.
+void Runner::trace_flags(std::uint32_t before) {
+  std::uint32_t rose = output_.registers.error_flags & ~before;
+  if (rose == 0) return;
+  char digits[9];
+  std::snprintf(digits, sizeof digits, "%08x", rose);
+  trace_line("flags " + std::to_string(trace_job_) + " " + digits);
+}
+
+// Frame reasons use the trace record encoding. A frame too short to hold
+// the first row field gives row 0.
+void Runner::trace_frame(unsigned port, const Bytes& bytes, unsigned reason) {
+  std::uint32_t row = 0;
+  if (bytes.size() >= 26) row = (read16(bytes, 22) << 16 | read16(bytes, 24)) & ROW_NONE;
+  trace_line("frame " + std::to_string(trace_job_) + " " + std::to_string(port) + " " +
+             std::to_string(reason) + " " + std::to_string(row));
+}
 
 // MAC
 // Bad FCS and length drops happen in the MAC whatever the core is doing, so
@@ -81,11 +113,13 @@ bool Runner::mac_stores(const PortEvent& event, unsigned port) {
   if (event.bytes.size() < MIN_FRAME_BYTES || event.bytes.size() > MAX_FRAME_BYTES) {
     registers.error_flags |= 1u << (FLAG_LENGTH + port);
     ++registers.frames_dropped[port];
+    trace_frame(port, event.bytes, 2);
     return false;
   }
   if (event.kind == PortEvent::badfcs) {
     registers.error_flags |= 1u << (FLAG_BAD_FCS + port);
     ++registers.frames_dropped[port];
+    trace_frame(port, event.bytes, 1);
     return false;
   }
   return read16(event.bytes, 12) != 0x8808;
@@ -101,8 +135,14 @@ void Runner::take_frame(unsigned port, const Bytes& bytes, std::uint32_t& expect
 
   std::uint32_t first = read16(bytes, 22) << 16 | read16(bytes, 24);
   std::uint32_t count = read16(bytes, 26);
-  if (first < expected) return drop(FLAG_BACKWARDS);
-  if (static_cast<std::uint64_t>(first) + count > ROW_NONE) return drop(FLAG_ROW_LIMIT);
+  if (first < expected) {
+    trace_frame(port, bytes, 4);
+    return drop(FLAG_BACKWARDS);
+  }
+  if (static_cast<std::uint64_t>(first) + count > ROW_NONE) {
+    trace_frame(port, bytes, 5);
+    return drop(FLAG_ROW_LIMIT);
+  }
 
   // GAP
   if (first > expected) {
@@ -110,6 +150,7 @@ void Runner::take_frame(unsigned port, const Bytes& bytes, std::uint32_t& expect
     column.rows.resize(column.rows.size() + (first - expected), Row{RowKind::absent, {}});
   }
   ++counts.frames_taken[port];
+  trace_frame(port, bytes, 0);
 
   // STRINGS
   std::size_t offset = COLUMN_HEADER_BYTES;
@@ -143,9 +184,11 @@ bool Runner::take_column(unsigned port, std::uint16_t job, Column& column, JobCo
   std::uint64_t idle_ns = 0;
   std::uint64_t timeout_ns = input_.idle_timeout * CORE_CYCLE_NS;
 
+  // The cut-off flags come in the order of the trace causes 1 to 5.
   auto cut = [&](Flag flag) {
     counts.flags |= 1u << (flag + port);
     column.closed = true;
+    column.end_cause = 1 + (flag - FLAG_NEWER_JOB) / 2;
   };
 
   for (; cursor < events.size(); ++cursor) {
@@ -162,6 +205,7 @@ bool Runner::take_column(unsigned port, std::uint16_t job, Column& column, JobCo
             bytes[18] != port || bytes[19] != 0 || read16(bytes, 28) != 0) {
           counts.flags |= 1u << (FLAG_HEADER + port);
           ++counts.frames_dropped[port];
+          trace_frame(port, bytes, 3);
           break;
         }
         std::uint16_t frame_job = static_cast<std::uint16_t>(read16(event.bytes, 16));
@@ -174,6 +218,7 @@ bool Runner::take_column(unsigned port, std::uint16_t job, Column& column, JobCo
         if (frame_job != job || column.closed) {
           counts.flags |= 1u << (FLAG_LATE + port);
           ++counts.frames_dropped[port];
+          trace_frame(port, bytes, 6);
           break;
         }
         take_frame(port, event.bytes, expected, column, counts);
@@ -238,6 +283,11 @@ void Runner::run_job(unsigned index, std::uint16_t number, bool abandon) {
     return;
   }
 
+  // TRACE CUT-OFFS
+  for (unsigned port = 0; port < 2; ++port)
+    trace_line("cutoff " + std::to_string(index) + " " + std::to_string(port) + " " +
+               std::to_string(columns[port].end_cause) + " " + std::to_string(columns[port].rows.size()));
+
   // STAGING RING WRITES
   std::vector<bool> staging_bad[2];
   for (unsigned port = 0; port < 2; ++port) {
@@ -261,7 +311,12 @@ void Runner::run_job(unsigned index, std::uint16_t number, bool abandon) {
       const Row& item = columns[port].rows[row];
       std::uint32_t word = CODE_ABSENT;
       if (item.kind == RowKind::too_long) word = CODE_TOO_LONG;
+      std::uint32_t codes_before = dictionary_.codes();
+      std::uint32_t bump_before = dictionary_.bump();
       if (item.kind == RowKind::string) word = dictionary_.commit(item.text, staging_bad[port][row]);
+      if (dictionary_.codes() != codes_before)
+        trace_line("insert " + std::to_string(index) + " " + std::to_string(codes_before) + " " +
+                   std::to_string(bump_before));
       if (word == CODE_ECC) counts.flags |= 1u << FLAG_ECC;
       job.column[port].push_back(word);
 
@@ -369,7 +424,12 @@ Output Runner::run() {
         }
         if (fault_pending) injector_.arm(fault.memory, fault.value, fault.flips);
         fault_pending = false;
-        run_job(started, static_cast<std::uint16_t>(event.value), abandoned(position, started));
+        trace_job_ = started;
+        {
+          std::uint32_t flags_before = output_.registers.error_flags;
+          run_job(started, static_cast<std::uint16_t>(event.value), abandoned(position, started));
+          trace_flags(flags_before);
+        }
         ++started;
         break;
 
@@ -388,11 +448,14 @@ Output Runner::run() {
   }
 
   // MAC drops of frames that no job reached
+  trace_job_ = started;
+  std::uint32_t flags_before = output_.registers.error_flags;
   for (unsigned port = 0; port < 2; ++port)
     for (std::size_t i = cursor_[port]; i < input_.port[port].size(); ++i) {
       const PortEvent& event = input_.port[port][i];
       if (event.kind == PortEvent::frame || event.kind == PortEvent::badfcs) mac_stores(event, port);
     }
+  trace_flags(flags_before);
   return output_;
 }
 

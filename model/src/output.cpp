@@ -58,6 +58,11 @@ void write_output(const Output& output, const std::string& directory) {
     }
   }
   write_file(root / "registers.txt", format_registers(output.registers));
+
+  // TRACE EVENTS
+  std::string events;
+  for (const std::string& line : output.trace_events) events += line + '\n';
+  write_file(root / "events.txt", events);
 }
 
 }  // namespace tureen

@@ -198,6 +198,7 @@ module tb_top;
           "pause_ignore0": partner0.pause_ignore = number_of(words[2]) != 0.0;
           "pause_ignore1": partner1.pause_ignore = number_of(words[2]) != 0.0;
           "seed":          seed = int'(number_of(words[2]));
+          "trace_frame_rows": trace_set_frame_rows(number_of(words[2]) != 0.0);
           default: finish_run($sformatf("case line %0d: unknown setting %s", line_number, words[1]));
         endcase
         continue;
@@ -212,6 +213,7 @@ module tb_top;
         stream_time_ns[stream] += number_of(words[2]);
       if (words[1] == "frame" || words[1] == "badfcs")
         stream_time_ns[stream] += line.len() * 4.0 + 200.0;
+      if (words[1] == "trace_read") stream_time_ns[stream] += 3.5e6;   // a full buffer at three reads a word
       if (stream == 0) port0_events.push_back($sformatf("%0d %s", line_number, line));
       else if (stream == 1) port1_events.push_back($sformatf("%0d %s", line_number, line));
       else host_events.push_back($sformatf("%0d %s", line_number, line));
@@ -454,6 +456,8 @@ module tb_top;
         run_reset(words[3], line_number);
       end else if (kind == "inject") begin
         run_inject(words[3], words[4], words[5], line_number);
+      end else if (kind.len() > 6 && kind.substr(0, 5) == "trace_") begin
+        run_trace(words, line_number);
       end else if (kind == "wait_jobs") begin
         int target;
 
@@ -813,6 +817,857 @@ module tb_top;
     end else #20us;
   endtask
 
+  // TRACE CAPTURE
+  localparam logic [15:0] REG_TRACE_CONTROL      = 16'h040;
+  localparam logic [15:0] REG_TRACE_MATCH_VALUE  = 16'h044;
+  localparam logic [15:0] REG_TRACE_MATCH_MASK   = 16'h048;
+  localparam logic [15:0] REG_TRACE_MATCH_HIGH   = 16'h04c;
+  localparam logic [15:0] REG_TRACE_STATUS       = 16'h050;
+  localparam logic [15:0] REG_TRACE_LOST         = 16'h054;
+  localparam logic [15:0] REG_TRACE_READ_ADDRESS = 16'h058;
+  localparam logic [15:0] REG_TRACE_DATA_LOW     = 16'h05c;
+  localparam logic [15:0] REG_TRACE_DATA_HIGH    = 16'h060;
+  localparam logic [15:0] REG_TRACE_ECC          = 16'h064;
+  localparam logic [15:0] REG_TRACE_UNUSED       = 16'h07c;
+
+  localparam int TRACE_WORDS      = 2048;
+  localparam int TRACE_COMMIT     = 0;
+  localparam int TRACE_RESULT     = 1;
+  localparam int TRACE_FRAME      = 2;
+  localparam int TRACE_CUTOFF     = 3;
+  localparam int TRACE_INSERT     = 4;
+  localparam int TRACE_ERROR      = 5;
+  localparam realtime TRACE_POLL_LIMIT = 500us;
+
+  // Payload bits that must be zero in each class.
+  localparam logic [35:0] TRACE_ZERO_BITS[6] = '{36'h0, 36'hff800_0000, 36'h07fe0_0000,
+                                                 36'h0ffc0_0000, 36'hff000_0000, 36'hf0000_0000};
+
+  class trace_readout;
+    int          line_number;
+    int          arm_index;
+    logic [5:0]  record_classes;
+    logic [5:0]  trigger_classes;
+    int          post;
+    logic [35:0] match_value;
+    logic [35:0] match_mask;
+    int          first_job;                       // jobs started before the arm
+    int          last_job;                        // jobs started at the stop or the read
+    bit          stopped;                         // stopped by trace_stop before the read
+    bit          complete;                        // those jobs had all completed at the stop
+    realtime     arm_time;
+    realtime     read_time;
+    logic [31:0] status;
+    logic [15:0] lost;
+    logic [63:0] records[$];
+  endclass
+
+  bit           trace_frame_rows = 1'b1;
+  bit           trace_armed_once = 1'b0;
+  int           trace_arms       = 0;
+  logic [5:0]   trace_records_setting;
+  logic [5:0]   trace_triggers_setting;
+  int           trace_post_setting;
+  logic [35:0]  trace_value_setting;
+  logic [35:0]  trace_mask_setting;
+  int           trace_first_job;
+  realtime      trace_arm_time;
+  bit           trace_stopped;
+  bit           trace_complete;
+  int           trace_stop_job;
+  trace_readout trace_readouts[$];
+
+  function automatic void trace_set_frame_rows(input bit compare);
+    trace_frame_rows = compare;
+  endfunction
+
+  function automatic bit trace_class_mask(input string text, output logic [5:0] mask);
+    string names[6] = '{"commit", "result", "frame", "cutoff", "insert", "error"};
+    string name;
+
+    mask = '0;
+    if (text == "none") return 1'b1;
+    name = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        bit known;
+
+        known = 1'b0;
+        foreach (names[c]) if (name == names[c]) begin
+          mask[c] = 1'b1;
+          known   = 1'b1;
+        end
+        if (!known) return 1'b0;
+        name = "";
+      end else begin
+        name = {name, text[i]};
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [35:0] trace_hex36(input string text);
+    logic [35:0] value;
+    int          nibble;
+
+    value = '0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == "x" || text[i] == "X") begin
+        value = '0;
+        continue;
+      end
+      void'($sscanf(text.substr(i, i), "%h", nibble));
+      value = {value[31:0], nibble[3:0]};
+    end
+    return value;
+  endfunction
+
+  // Polls TRACE_STATUS until no command is pending.
+  task automatic trace_wait_landed(input string name, output logic [31:0] status_word);
+    logic [7:0] status;
+    realtime    limit;
+
+    limit = $realtime + TRACE_POLL_LIMIT;
+    do read_register(REG_TRACE_STATUS, status_word, status);
+    while ((status != STATUS_DONE || status_word[4]) && $realtime < limit && !late());
+    check(status == STATUS_DONE && !status_word[4], name,
+          $sformatf("TRACE_STATUS %08x status 0x%02x after the TRACE_CONTROL write", status_word, status));
+  endtask
+
+  // The host stream hands each trace event to a process of its own. Inlined
+  // into the stream, the trace tasks make Verilator split the main block, and
+  // the split loses the join of the streams.
+  string trace_command[$];
+  int    trace_command_line;
+  bit    trace_command_pending = 1'b0;
+
+  task automatic run_trace(input string words[$], input int line_number);
+    trace_command         = words;
+    trace_command_line    = line_number;
+    trace_command_pending = 1'b1;
+    wait (!trace_command_pending);
+  endtask
+
+  initial forever begin
+    wait (trace_command_pending);
+    trace_dispatch(trace_command, trace_command_line);
+    trace_command_pending = 1'b0;
+  end
+
+  task automatic trace_dispatch(input string words[$], input int line_number);
+    string kind;
+
+    kind = words[2];
+    if (kind == "trace_arm") begin
+      if (words.size() != 8) finish_run($sformatf("case line %0d: trace_arm takes 5 arguments", line_number));
+      run_trace_arm(words[3], words[4], words[5], words[6], words[7], line_number);
+    end else if (kind == "trace_stop") begin
+      run_trace_stop();
+    end else if (kind == "trace_read") begin
+      run_trace_read(line_number);
+    end else begin
+      finish_run($sformatf("case line %0d: unknown event %s", line_number, kind));
+    end
+  endtask
+
+  // ARM
+  task automatic run_trace_arm(input string records_text, input string triggers_text,
+                               input string post_text, input string value_text,
+                               input string mask_text, input int line_number);
+    logic [5:0]  records;
+    logic [5:0]  triggers;
+    int          post;
+    logic [35:0] value;
+    logic [35:0] mask;
+    logic [31:0] control;
+    logic [31:0] readback;
+    logic [31:0] status_word;
+    logic [7:0]  status;
+    realtime     arm_time;
+
+    if (!trace_class_mask(records_text, records) || !trace_class_mask(triggers_text, triggers))
+      finish_run($sformatf("case line %0d: bad trace class list", line_number));
+    post  = int'(number_of(post_text));
+    value = trace_hex36(value_text);
+    mask  = trace_hex36(mask_text);
+
+    // settings
+    write_register(REG_TRACE_MATCH_VALUE, value[31:0], "trace arm");
+    write_register(REG_TRACE_MATCH_MASK, mask[31:0], "trace arm");
+    write_register(REG_TRACE_MATCH_HIGH, {12'h0, mask[35:32], 12'h0, value[35:32]}, "trace arm");
+    // A stop goes just ahead of the arm, so the arm is written while the stop
+    // is usually still pending and the two commands merge.
+    control  = {1'b1, 1'b0, records, 2'b00, triggers, 5'b0, 11'(post)};
+    arm_time = $realtime;
+    write_register(REG_TRACE_CONTROL, control & 32'h7fff_ffff, "trace arm");
+    write_register(REG_TRACE_CONTROL, control, "trace arm");
+
+    // read back
+    read_register(REG_TRACE_CONTROL, readback, status);
+    check(status == STATUS_DONE && readback == control, "trace arm",
+          $sformatf("TRACE_CONTROL reads %08x, written %08x", readback, control));
+    read_register(REG_TRACE_MATCH_HIGH, readback, status);
+    check(readback == {12'h0, mask[35:32], 12'h0, value[35:32]}, "trace arm",
+          $sformatf("TRACE_MATCH_HIGH reads %08x", readback));
+    if (!trace_armed_once) begin
+      write_register(REG_TRACE_UNUSED, 32'hffff_ffff, "trace unused offset");
+      read_register(REG_TRACE_UNUSED, readback, status);
+      check(status == STATUS_DONE && readback == 0, "trace unused offset",
+            $sformatf("0x%03x reads %08x status 0x%02x", REG_TRACE_UNUSED, readback, status));
+      trace_armed_once = 1'b1;
+    end
+
+    trace_wait_landed("trace arm", status_word);
+    check(status_word[0] || status_word[2], "trace arm",
+          $sformatf("TRACE_STATUS %08x once the arm has landed, armed or done expected", status_word));
+
+    trace_arms++;
+    trace_records_setting  = records;
+    trace_triggers_setting = triggers;
+    trace_post_setting     = post;
+    trace_value_setting    = value;
+    trace_mask_setting     = mask;
+    trace_first_job        = job_hardware_index.size();
+    trace_arm_time         = arm_time;
+    trace_stopped          = 1'b0;
+    trace_complete         = 1'b0;
+  endtask
+
+  // STOP
+  task automatic run_trace_stop();
+    logic [31:0] status_word;
+
+    poll_completed();
+    trace_stop_job = job_hardware_index.size();
+    trace_complete = jobs_completed >= longint'(trace_stop_job);
+    write_register(REG_TRACE_CONTROL, {2'b00, trace_records_setting, 2'b00, trace_triggers_setting,
+                                       5'b0, 11'(trace_post_setting)}, "trace stop");
+    trace_wait_landed("trace stop", status_word);
+    check(!status_word[0], "trace stop", $sformatf("TRACE_STATUS %08x once the stop has landed, disarmed expected",
+                                                   status_word));
+    trace_stopped = 1'b1;
+  endtask
+
+  // READOUT
+  // The core clock is held stopped for the whole readout, as the host does it.
+  task automatic run_trace_read(input int line_number);
+    trace_readout readout;
+    logic [31:0]  value;
+    logic [31:0]  status_word;
+    logic [7:0]   status;
+    logic [31:0]  low;
+    logic [31:0]  high;
+    int           start;
+    int           count;
+    int           ecc_flagged;
+    int           bad_status;
+    realtime      stop_time;
+    realtime      limit;
+
+    readout = new();
+    readout.line_number     = line_number;
+    readout.arm_index       = trace_arms;
+    readout.record_classes  = trace_records_setting;
+    readout.trigger_classes = trace_triggers_setting;
+    readout.post            = trace_post_setting;
+    readout.match_value     = trace_value_setting;
+    readout.match_mask      = trace_mask_setting;
+    readout.first_job       = trace_first_job;
+    readout.last_job        = trace_stopped ? trace_stop_job : job_hardware_index.size();
+    readout.stopped         = trace_stopped;
+    readout.complete        = trace_stopped && trace_complete;
+    readout.arm_time        = trace_arm_time;
+
+    // refused while the capture runs
+    read_register(REG_TRACE_STATUS, status_word, status);
+    if (status_word[0]) begin
+      read_register(REG_TRACE_DATA_LOW, low, status);
+      read_register(REG_TRACE_DATA_HIGH, high, status);
+      read_register(REG_TRACE_STATUS, status_word, status);
+      check(low == 0 && high == 0 && status_word[5] && !status_word[6], "trace read refused",
+            $sformatf("read while armed gave %08x %08x, TRACE_STATUS %08x", high, low, status_word));
+    end
+
+    // core clock stop
+    stop_time = $realtime;
+    write_register(REG_CONTROL, 32'h1, "trace read core stop");
+    limit = $realtime + TRACE_POLL_LIMIT;
+    do read_register(REG_CLOCK_STATUS, value, status);
+    while (value[2] && $realtime < limit && !late());
+    check(!value[2], "trace read core stop", $sformatf("CLOCK_STATUS %08x after the stop request", value));
+    readout.read_time = $realtime;
+    do read_register(REG_TRACE_STATUS, status_word, status);
+    while (!status_word[6] && $realtime < limit && !late());
+    check(status_word[6], "trace readable", $sformatf("TRACE_STATUS %08x with the core clock stopped", status_word));
+    read_register(REG_TRACE_LOST, value, status);
+    readout.status = status_word;
+    readout.lost   = value[15:0];
+
+    // every word that holds a record, oldest first
+    start = status_word[3] ? int'(status_word[26:16]) : 0;
+    count = status_word[3] ? TRACE_WORDS : int'(status_word[26:16]);
+    write_register(REG_TRACE_READ_ADDRESS, 32'(start), "trace read address");
+    ecc_flagged = 0;
+    bad_status  = 0;
+    for (int i = 0; i < count && !late(); i++) begin
+      logic [7:0] status_low;
+      logic [7:0] status_high;
+
+      read_register(REG_TRACE_DATA_LOW, low, status_low);
+      read_register(REG_TRACE_DATA_HIGH, high, status_high);
+      read_register(REG_TRACE_ECC, value, status);
+      if (status_low != STATUS_DONE || status_high != STATUS_DONE || status != STATUS_DONE) bad_status++;
+      if (value[1:0] != 2'b00) ecc_flagged++;
+      readout.records.push_back({high, low});
+    end
+    read_register(REG_TRACE_READ_ADDRESS, value, status);
+    check(value[10:0] == 11'(start + count), "trace read address",
+          $sformatf("TRACE_READ_ADDRESS %0d after %0d words from %0d", value[10:0], count, start));
+    read_register(REG_TRACE_STATUS, value, status);
+    check(bad_status == 0 && ecc_flagged == 0 && !value[5] && value[6] && value[26:16] == status_word[26:16],
+          "trace readout",
+          $sformatf("%0d words from %0d, %0d answered with an error, %0d with ECC flags, TRACE_STATUS %08x then %08x",
+                    readout.records.size(), start, bad_status, ecc_flagged, status_word, value));
+
+    // restart
+    write_register(REG_CONTROL, 32'h0, "trace read core restart");
+    do read_register(REG_CLOCK_STATUS, value, status);
+    while (!value[2] && !late());
+    note($sformatf("trace readout of case line %0d: %0d words, core clock stopped for %0.1f us",
+                   line_number, count, ($realtime - stop_time) / 1us));
+    trace_readouts.push_back(readout);
+  endtask
+
+  // EXPECTED EVENTS
+  // events.txt gives frames, cut-offs, inserts and flag rises filed by job.
+  // Commits and results come from the job's code columns.
+  string trace_event_kind[$];
+  int    trace_event_job[$];
+  int    trace_event_a[$];
+  int    trace_event_b[$];
+  int    trace_event_c[$];
+
+  task automatic trace_load_events();
+    int    file;
+    string line;
+
+    file = $fopen({expect_path, "/events.txt"}, "r");
+    if (file == 0) begin
+      check(1'b0, "trace events", {"missing ", expect_path, "/events.txt"});
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      string words[$];
+      int    job;
+      int    a;
+      int    b;
+      int    c;
+      bit    good;
+
+      split_words(trim(line), words);
+      if (words.size() == 0) continue;
+      good = 1'b1;
+      a = 0;
+      b = 0;
+      c = 0;
+      if (words[0] == "flags" && words.size() == 3)
+        good = $sscanf(words[1], "%d", job) == 1 && $sscanf(words[2], "%h", a) == 1;
+      else if (words[0] == "frame" && words.size() == 5 || words[0] == "cutoff" && words.size() == 5)
+        good = $sscanf({words[1], " ", words[2], " ", words[3], " ", words[4]}, "%d %d %d %d", job, a, b, c) == 4;
+      else if (words[0] == "insert" && words.size() == 4)
+        good = $sscanf({words[1], " ", words[2], " ", words[3]}, "%d %d %d", job, a, b) == 3;
+      else
+        good = 1'b0;
+      if (!good) begin
+        check(1'b0, "trace events", {"cannot read line: ", trim(line)});
+        continue;
+      end
+      trace_event_kind.push_back(words[0]);
+      trace_event_job.push_back(job);
+      trace_event_a.push_back(a);
+      trace_event_b.push_back(b);
+      trace_event_c.push_back(c);
+    end
+    $fclose(file);
+  endtask
+
+  function automatic logic [35:0] trace_commit_payload(input int port, input int row, input logic [31:0] word);
+    return {1'(port), 21'(row), word[31], word[12:0]};
+  endfunction
+
+  // Commits of the window in seq order, with the code word of each.
+  task automatic trace_window_commits(input int first_job, input int last_job,
+                                      output logic [35:0] payloads[$], output logic [31:0] words[$],
+                                      output int jobs[$]);
+    payloads.delete();
+    words.delete();
+    jobs.delete();
+    for (int job = first_job; job < last_job; job++) begin
+      string       lines[2][$];
+      int          rows;
+      logic [31:0] word;
+
+      if (!read_lines($sformatf("%s/job%0d_column0.hex", expect_path, job), lines[0]) ||
+          !read_lines($sformatf("%s/job%0d_column1.hex", expect_path, job), lines[1])) begin
+        check(1'b0, "trace window", $sformatf("job %0d has no code columns in the model output", job));
+        continue;
+      end
+      rows = lines[0].size() > lines[1].size() ? lines[0].size() : lines[1].size();
+      for (int row = 0; row < rows; row++)
+        for (int port = 0; port < 2; port++)
+          if (row < lines[port].size()) begin
+            void'($sscanf(lines[port][row], "%h", word));
+            payloads.push_back(trace_commit_payload(port, row, word));
+            words.push_back(word);
+            jobs.push_back(job);
+          end
+    end
+  endtask
+
+  // ORDERED MATCH
+  // Places each record at the next expected event that it equals on mask.
+  // Skipped events count as gaps. With anywhere set, the events before the
+  // first match are not gaps, as after a wrap.
+  function automatic void trace_embed(input logic [35:0] expected[$], input logic [35:0] found[$],
+                                      input logic [35:0] mask, input bit anywhere,
+                                      output int unmatched, output int gaps, output int first,
+                                      output int next, output string detail);
+    int position;
+
+    unmatched = 0;
+    gaps      = 0;
+    first     = -1;
+    position  = 0;
+    detail    = "";
+    foreach (found[i]) begin
+      int start;
+
+      start = position;
+      while (position < expected.size() && ((expected[position] ^ found[i]) & mask) != '0) position++;
+      if (position == expected.size()) begin
+        if (unmatched == 0)
+          detail = $sformatf(", record %0d (payload %09x) matches no expected event%s", i, found[i],
+                             start < expected.size() ? $sformatf(", next expected %09x", expected[start]) : "");
+        unmatched++;
+        position = start;
+        continue;
+      end
+      if (first < 0) begin
+        first = position;
+        if (!anywhere) gaps += position - start;
+      end else begin
+        gaps += position - start;
+      end
+      position++;
+    end
+    next = position;
+  endfunction
+
+  // CHECK ONE READOUT
+  task automatic trace_check_readout(input trace_readout readout, input trace_readout earlier);
+    string       name;
+    string       mode;
+    logic [63:0] records[$];
+    int          classes[$];
+    logic [35:0] payloads[$];
+    bit          wrapped;
+    bit          armed;
+    bit          triggered;
+    bit          done;
+    bit          complete;
+    bit          trigger_mode;
+    int          highest;
+    int          compared;
+    int          gaps_total;
+    int          expected_total;
+    bit          total_known;
+    logic [35:0] commit_expected[$];
+    logic [31:0] commit_words[$];
+    int          commit_jobs[$];
+
+    name      = $sformatf("trace readout of case line %0d", readout.line_number);
+    records   = readout.records;
+    wrapped   = readout.status[3];
+    armed     = readout.status[0];
+    triggered = readout.status[1];
+    done      = readout.status[2];
+    complete  = readout.complete && !triggered && !armed;
+    trigger_mode = triggered;
+    highest   = -1;
+    for (int c = 0; c < 6; c++) if (readout.record_classes[c]) highest = c;
+    compared   = 0;
+    gaps_total = 0;
+    expected_total = 0;
+    total_known    = 1'b1;
+    if (trigger_mode) mode = "stopped by its trigger";
+    else if (complete) mode = "complete window";
+    else if (armed) mode = "capture still running";
+    else mode = "partial window";
+    note($sformatf("%s: %0d records, TRACE_STATUS %08x, %0d lost, jobs %0d to %0d, %s", name,
+                   records.size(), readout.status, readout.lost, readout.first_job, readout.last_job - 1, mode));
+
+    if (records.size() == 0) begin
+      check(1'b0, name, "no record was read, so nothing could be compared");
+      return;
+    end
+    if (readout.trigger_classes != 0 && !readout.stopped)
+      check(done && triggered, name, $sformatf("TRACE_STATUS %08x at the read of a capture with a trigger, done expected",
+                                               readout.status));
+
+    // record format and timestamps
+    begin
+      int bad_format;
+      int backwards;
+      int detail_index;
+
+      bad_format   = 0;
+      backwards    = 0;
+      detail_index = -1;
+      foreach (records[i]) begin
+        int class_number;
+
+        class_number = int'(records[i][39:36]);
+        classes.push_back(class_number);
+        payloads.push_back(records[i][35:0]);
+        if (class_number > 5 || !readout.record_classes[class_number % 6] ||
+            (records[i][35:0] & TRACE_ZERO_BITS[class_number % 6]) != '0) begin
+          bad_format++;
+          if (detail_index < 0) detail_index = i;
+        end
+        if (i > 0 && records[i][63:40] <= records[i - 1][63:40]) backwards++;
+      end
+      check(bad_format == 0, {name, " format"},
+            bad_format == 0 ? $sformatf("%0d records of recorded classes with zero unused bits", records.size())
+            : $sformatf("%0d records of a class not recorded or with unused bits set, first %016x at %0d",
+                        bad_format, records[detail_index], detail_index));
+      check(backwards == 0 && real'(records[$][63:40]) <= (readout.read_time - readout.arm_time) / 20ns,
+            {name, " timestamps"},
+            $sformatf("%0d steps not increasing, last %0d against %0.0f core cycles since the arm",
+                      backwards, records[$][63:40], (readout.read_time - readout.arm_time) / 20ns));
+    end
+
+    // commits
+    if (readout.record_classes[TRACE_COMMIT] || readout.record_classes[TRACE_RESULT])
+      trace_window_commits(readout.first_job, readout.last_job, commit_expected, commit_words, commit_jobs);
+    if (readout.record_classes[TRACE_COMMIT]) begin
+      logic [35:0] found[$];
+      int          unmatched;
+      int          gaps;
+      int          first;
+      int          next;
+      string       detail;
+
+      foreach (records[i]) if (classes[i] == TRACE_COMMIT) found.push_back(payloads[i]);
+      trace_embed(commit_expected, found, '1, wrapped, unmatched, gaps, first, next, detail);
+      compared += found.size();
+      gaps_total += gaps;
+      expected_total += commit_expected.size();
+      check(unmatched == 0 && (highest != TRACE_COMMIT || gaps == 0) &&
+            (!complete || highest != TRACE_COMMIT || next == commit_expected.size()),
+            {name, " commits"},
+            $sformatf("%0d records against %0d model commits (row, port, code word), %0d unmatched, %0d skipped%s",
+                      found.size(), commit_expected.size(), unmatched, gaps, detail));
+    end
+
+    // results
+    // One result per seq. The lane is not compared, because arbitration picks
+    // it, and a repeat may hit or miss depending on whether the insert of its
+    // string was published first. The row that inserts a code must miss. A
+    // window of several jobs holds each seq once per job.
+    if (readout.record_classes[TRACE_RESULT]) begin
+      bit [7:0] allowed[int];
+      int       expected_count[int];
+      int       seen[int];
+      bit       code_seen[int];
+      int       wrong;
+      int       count;
+      string    detail;
+
+      foreach (commit_expected[i]) begin
+        int          seq;
+        logic [31:0] word;
+        bit [7:0]    kinds;
+
+        if (i == 0 || commit_jobs[i] != commit_jobs[i - 1]) code_seen.delete();
+        seq  = int'({commit_expected[i][34:14], commit_expected[i][35]});
+        word = commit_words[i];
+        if (word == 32'h8000_0002) kinds = 8'b0000_1000;
+        else if (word == 32'h8000_0004) kinds = 8'b0001_0000;
+        else if (word == 32'h8000_0001) kinds = 8'b0000_0010;
+        else if (word[31]) kinds = 8'b0000_0111;
+        else if (!code_seen.exists(int'(word))) kinds = 8'b0000_0010;
+        else kinds = 8'b0000_0011;
+        if (!word[31]) code_seen[int'(word)] = 1'b1;
+        allowed[seq] = allowed.exists(seq) ? allowed[seq] | kinds : kinds;
+        expected_count[seq] = expected_count.exists(seq) ? expected_count[seq] + 1 : 1;
+      end
+      wrong  = 0;
+      count  = 0;
+      detail = "";
+      foreach (records[i]) if (classes[i] == TRACE_RESULT) begin
+        int seq;
+        int kind;
+
+        seq  = int'(payloads[i][21:0]);
+        kind = int'(payloads[i][24:22]);
+        count++;
+        seen[seq] = seen.exists(seq) ? seen[seq] + 1 : 1;
+        if (!allowed.exists(seq) || seen[seq] > expected_count[seq] || !allowed[seq][kind]) begin
+          if (wrong == 0)
+            detail = $sformatf(", first: row %0d port %0d kind %0d lane %0d%s", seq >> 1, seq & 1, kind,
+                               payloads[i][26:25], !allowed.exists(seq) ? string'(" outside the window")
+                               : seen[seq] > expected_count[seq] ? string'(" seen too often")
+                               : string'(" not allowed for its code word"));
+          wrong++;
+        end
+      end
+      compared += count;
+      expected_total += commit_expected.size();
+      if (complete && highest == TRACE_RESULT && !wrapped && count != commit_expected.size()) wrong++;
+      check(wrong == 0, {name, " results"},
+            $sformatf("%0d records against %0d seqs of the window, %0d wrong%s", count,
+                      commit_expected.size(), wrong, detail));
+    end
+
+    // frames, per port and per deciding stage, in order
+    // The MAC decides bad FCS, length and overflow as a frame arrives, and the
+    // parser decides the others later, so only each stage's own order is fixed.
+    if (readout.record_classes[TRACE_FRAME]) begin
+      int    unmatched_total;
+      int    found_total;
+      int    expected_count;
+      string details;
+      logic [35:0] mask;
+
+      mask = trace_frame_rows ? 36'hf801f_ffff : 36'hf8000_0000;
+      unmatched_total = 0;
+      found_total     = 0;
+      expected_count  = 0;
+      details         = "";
+      for (int port = 0; port < 2; port++)
+        for (int stage = 0; stage < 2; stage++) begin
+          logic [35:0] expected[$];
+          logic [35:0] found[$];
+          int          unmatched;
+          int          gaps;
+          int          first;
+          int          next;
+          string       detail;
+
+          foreach (trace_event_kind[e])
+            if (trace_event_kind[e] == "frame" && trace_event_job[e] >= readout.first_job &&
+                trace_event_job[e] < readout.last_job && trace_event_a[e] == port &&
+                (trace_event_b[e] inside {1, 2, 7}) == (stage == 0))
+              expected.push_back({1'(port), 4'(trace_event_b[e]), 10'b0, 21'(trace_event_c[e])});
+          foreach (records[i])
+            if (classes[i] == TRACE_FRAME && payloads[i][35] == 1'(port) &&
+                (payloads[i][34:31] inside {4'd1, 4'd2, 4'd7}) == (stage == 0))
+              found.push_back(payloads[i]);
+          trace_embed(expected, found, mask, wrapped, unmatched, gaps, first, next, detail);
+          unmatched_total += unmatched;
+          found_total     += found.size();
+          expected_count  += expected.size();
+          gaps_total      += gaps;
+          if (highest == TRACE_FRAME && (gaps != 0 || (complete && next != expected.size()))) unmatched_total++;
+          if (detail != "" && details == "")
+            details = $sformatf(", port %0d %s%s", port, stage == 0 ? string'("MAC") : string'("parser"), detail);
+        end
+      compared += found_total;
+      expected_total += expected_count;
+      check(unmatched_total == 0, {name, " frames"},
+            {$sformatf("%0d records against %0d frames driven ", found_total, expected_count),
+             trace_frame_rows ? string'("(port, reason, first row)") : string'("(port, reason)"),
+             $sformatf(", %0d wrong", unmatched_total), details});
+      if (!trace_frame_rows) note("frame rows are not compared in this case");
+    end
+
+    // cut-offs, per port in order
+    if (readout.record_classes[TRACE_CUTOFF]) begin
+      int    unmatched_total;
+      int    found_total;
+      int    expected_count;
+      string details;
+
+      unmatched_total = 0;
+      found_total     = 0;
+      expected_count  = 0;
+      details         = "";
+      for (int port = 0; port < 2; port++) begin
+        logic [35:0] expected[$];
+        logic [35:0] found[$];
+        int          unmatched;
+        int          gaps;
+        int          first;
+        int          next;
+        string       detail;
+
+        foreach (trace_event_kind[e])
+          if (trace_event_kind[e] == "cutoff" && trace_event_job[e] >= readout.first_job &&
+              trace_event_job[e] < readout.last_job && trace_event_a[e] == port)
+            expected.push_back({1'(port), 3'(trace_event_b[e]), 10'b0, 22'(trace_event_c[e])});
+        foreach (records[i])
+          if (classes[i] == TRACE_CUTOFF && payloads[i][35] == 1'(port)) found.push_back(payloads[i]);
+        trace_embed(expected, found, '1, wrapped, unmatched, gaps, first, next, detail);
+        unmatched_total += unmatched;
+        found_total     += found.size();
+        expected_count  += expected.size();
+        gaps_total      += gaps;
+        if (highest == TRACE_CUTOFF && (gaps != 0 || (complete && next != expected.size()))) unmatched_total++;
+        if (detail != "" && details == "") details = $sformatf(", port %0d%s", port, detail);
+      end
+      compared += found_total;
+      expected_total += expected_count;
+      check(unmatched_total == 0, {name, " cut-offs"},
+            $sformatf("%0d records against %0d column ends (port, cause, rows), %0d wrong%s", found_total,
+                      expected_count, unmatched_total, details));
+    end
+
+    // inserts in code order
+    if (readout.record_classes[TRACE_INSERT]) begin
+      logic [35:0] expected[$];
+      logic [35:0] found[$];
+      int          unmatched;
+      int          gaps;
+      int          first;
+      int          next;
+      string       detail;
+
+      foreach (trace_event_kind[e])
+        if (trace_event_kind[e] == "insert" && trace_event_job[e] >= readout.first_job &&
+            trace_event_job[e] < readout.last_job)
+          expected.push_back({8'b0, 13'(trace_event_a[e]), 15'(trace_event_b[e])});
+      foreach (records[i]) if (classes[i] == TRACE_INSERT) found.push_back(payloads[i]);
+      trace_embed(expected, found, '1, wrapped, unmatched, gaps, first, next, detail);
+      compared += found.size();
+      gaps_total += gaps;
+      expected_total += expected.size();
+      check(unmatched == 0 && (highest != TRACE_INSERT || gaps == 0) &&
+            (!complete || highest != TRACE_INSERT || next == expected.size()),
+            {name, " inserts"},
+            $sformatf("%0d records against %0d model inserts (code, header address), %0d unmatched, %0d skipped%s",
+                      found.size(), expected.size(), unmatched, gaps, detail));
+    end
+
+    // error flag rises
+    // Bits 30 and 31 are not model-compared and are left out. Every other bit
+    // rises once, because no case clears ERROR_FLAGS.
+    if (readout.record_classes[TRACE_ERROR]) begin
+      logic [31:0] expected_bits;
+      logic [31:0] union_bits;
+      int          twice;
+      int          count;
+
+      expected_bits = '0;
+      foreach (trace_event_kind[e])
+        if (trace_event_kind[e] == "flags" && trace_event_job[e] >= readout.first_job &&
+            trace_event_job[e] < readout.last_job)
+          expected_bits |= 32'(trace_event_a[e]);
+      expected_bits &= MODEL_FLAG_MASK;
+      union_bits = '0;
+      twice      = 0;
+      count      = 0;
+      foreach (records[i]) if (classes[i] == TRACE_ERROR) begin
+        logic [31:0] rise;
+
+        rise = payloads[i][31:0] & MODEL_FLAG_MASK;
+        count++;
+        if ((union_bits & rise) != 0 || rise == 0 && payloads[i][31:30] == 2'b00) twice++;
+        union_bits |= rise;
+      end
+      compared += count;
+      if (wrapped) total_known = 1'b0;
+      else expected_total += count;
+      check(twice == 0 && (union_bits & ~expected_bits) == 0 && (!complete || wrapped || union_bits == expected_bits),
+            {name, " error rises"},
+            $sformatf("%0d records, bits %08x against %08x from the model, %0d repeated or empty",
+                      count, union_bits, expected_bits, twice));
+    end
+
+    // lost records and the write pointer
+    // A complete window writes every event of its record classes or counts it
+    // lost, so the events less the lost count give the words written.
+    check(gaps_total <= int'(readout.lost), {name, " lost count"},
+          $sformatf("TRACE_LOST %0d, %0d events missing between records", readout.lost, gaps_total));
+    if (complete && total_known && readout.lost != 16'hffff) begin
+      int written;
+
+      written = expected_total - int'(readout.lost);
+      check(written >= 0 && written % TRACE_WORDS == int'(readout.status[26:16]) &&
+            wrapped == (written >= TRACE_WORDS), {name, " write pointer"},
+            $sformatf("%0d events less %0d lost is %0d words, write pointer %0d, wrapped %0d",
+                      expected_total, readout.lost, written, readout.status[26:16], wrapped));
+    end
+
+    // trigger
+    // The record of the trigger cycle sits just before the post-trigger
+    // records. It is known to be the trigger event when the trigger class is
+    // the highest class recorded, because that class never loses its cycle.
+    if (trigger_mode) begin
+      int   position;
+      int   early;
+      logic [35:0] mask;
+
+      position = records.size() - 1 - readout.post;
+      mask     = readout.match_mask;
+      early    = 0;
+      for (int i = 0; i < position && i < records.size(); i++)
+        if (readout.trigger_classes[classes[i]] && ((payloads[i] ^ readout.match_value) & mask) == '0) early++;
+      check(position >= 0 && early == 0, {name, " pre-trigger records"},
+            $sformatf("%0d records before the trigger cycle, %0d of them match the trigger", position, early));
+      if (position >= 0 && highest >= 0 && readout.trigger_classes[highest]) begin
+        check(classes[position] == highest && ((payloads[position] ^ readout.match_value) & mask) == '0,
+              {name, " trigger record"},
+              $sformatf("record %0d of %0d, class %0d payload %09x, then %0d post-trigger records",
+                        position, records.size(), classes[position], payloads[position], readout.post));
+        compared++;
+      end else begin
+        note($sformatf("%s: the trigger class is not the highest class recorded, so the record of the trigger cycle is not known",
+                       name));
+      end
+    end
+
+    // an earlier readout of the same capture is a prefix of this one
+    if (earlier != null && !wrapped) begin
+      int differ;
+
+      differ = 0;
+      foreach (earlier.records[i])
+        if (i >= records.size() || earlier.records[i] != records[i]) differ++;
+      check(differ == 0, {name, " continues"},
+            $sformatf("%0d of the %0d words read at case line %0d differ or are gone", differ,
+                      earlier.records.size(), earlier.line_number));
+    end
+
+    check(compared > 0, {name, " comparisons"}, $sformatf("%0d records compared", compared));
+  endtask
+
+  task automatic check_trace();
+    if (trace_arms == 0) return;
+    if (trace_readouts.size() == 0) begin
+      check(1'b0, "trace", "the case arms the trace but never reads it");
+      return;
+    end
+    trace_load_events();
+    foreach (trace_readouts[i]) begin
+      trace_readout earlier;
+
+      earlier = null;
+      if (i > 0 && trace_readouts[i - 1].arm_index == trace_readouts[i].arm_index)
+        earlier = trace_readouts[i - 1];
+      trace_check_readout(trace_readouts[i], earlier);
+    end
+  endtask
+
+  // The trace check runs in its own process too, for the same reason.
+  bit trace_check_start = 1'b0;
+  bit trace_check_done  = 1'b0;
+
+  initial begin
+    wait (trace_check_start);
+    check_trace();
+    trace_check_done = 1'b1;
+  end
+
   // WATCHDOG
   realtime time_limit;
 
@@ -898,6 +1753,8 @@ module tb_top;
     check_results(0);
     check_results(1);
     check_registers();
+    trace_check_start = 1'b1;
+    wait (trace_check_done);
     check_board();
     finish_run("");
   end

@@ -922,6 +922,235 @@ def case_drifting_clocks(case, rng):
     single_job(case, 221, left, right, per_frame=57)
 
 
+# TRACE CASES
+# Payload fields of the trace records, for the match value and mask.
+TRACE_PORT = 1 << 35
+
+
+def trace_hex(value):
+    return f"{value:09x}"
+
+
+def trace_arm(case, records, triggers="none", post=0, value=0, mask=0):
+    case.host("trace_arm", records, triggers, post, trace_hex(value), trace_hex(mask))
+
+
+def trace_job(case, job, count, ports, stop=True):
+    """One job inside its own capture. ports[p] writes port p's events."""
+    # The ports wait for the start, so that a cut-off meets an open column.
+    case.host("job_start", job)
+    case.host("mark", f"armed{job}")
+    case.host("wait_jobs", count)
+    if stop:
+        case.host("trace_stop")
+    case.host("trace_read")
+    case.host("mark", f"read{job}")
+    for port in (0, 1):
+        case.port(port, "wait", f"armed{job}")
+        ports[port](case, port)
+        case.port(port, "wait", f"read{job}")
+
+
+def send_column(job, strings, per_frame=20):
+    return lambda case, port: case.column(port, job, strings, per_frame)
+
+
+def trace_columns(rng, rows, pool, new_fraction=0.3):
+    fresh = lambda: word(rng)
+    return (mixed_column(rng, rows, new_fraction, pool, fresh),
+            mixed_column(rng, rows, new_fraction, pool, fresh))
+
+
+def case_trace_record_classes(case, rng):
+    # Every record class alone in its own capture over one job, so no record
+    # is lost and every event of the job must be read back.
+    case.set("trace_frame_rows", 0)
+    pool = []
+    job = 301
+
+    # cut-off: link down on port 0 and a host abort on port 1. This job comes
+    # first, because a later job begins only once its code maps are clear,
+    # and an abort or link-down before the begin cuts nothing.
+    left, right = trace_columns(rng, 60, pool)
+
+    def link_cut(case, port):
+        case.frame(port, column_frame(job, port, 0, left[:20]))
+        case.frame(port, column_frame(job, port, 20, left[20:35]))
+        case.port(port, "link_down")
+        case.port(port, "idle", 20000)
+        case.port(port, "link_up")
+        case.port(port, "mark", "link_back")
+
+    def abort_cut(case, port):
+        case.frame(port, column_frame(job, port, 0, right[:20]))
+        case.frame(port, column_frame(job, port, 20, right[20:45]))
+        case.port(port, "abort")
+
+    trace_arm(case, "cutoff")
+    trace_job(case, job, 1, [link_cut, abort_cut])
+    case.host("wait", "link_back")
+
+    # commit
+    left, right = trace_columns(rng, 60, pool)
+    trace_arm(case, "commit")
+    trace_job(case, job + 1, 2, [send_column(job + 1, left), send_column(job + 1, right)])
+
+    # result, with a too-long string, an empty string and two absent rows
+    left, right = trace_columns(rng, 40, pool)
+    left[5] = word(rng, 513, 513)
+    right[7] = b""
+
+    def gapped(case, port):
+        case.frame(port, column_frame(job + 2, port, 0, left[:10]))
+        case.frame(port, column_frame(job + 2, port, 12, left[12:], end=True))
+
+    trace_arm(case, "result")
+    trace_job(case, job + 2, 3, [gapped, send_column(job + 2, right)])
+
+    # frame: bad FCS, runt and header error on port 0, backwards and row limit on port 1
+    left, right = trace_columns(rng, 60, pool)
+
+    def frames_left(case, port):
+        case.frame(port, column_frame(job + 3, port, 0, left[:20]))
+        case.frame(port, column_frame(job + 3, port, 20, left[20:30]), bad_fcs=True)
+        case.frame(port, column_frame(job + 3, port, 20, [b"ab"])[:58])
+        header_error = bytearray(column_frame(job + 3, port, 20, left[20:25]))
+        header_error[14] = 0x03
+        case.frame(port, bytes(header_error))
+        case.frame(port, column_frame(job + 3, port, 20, left[20:40]))
+        case.frame(port, column_frame(job + 3, port, 40, left[40:], end=True))
+
+    def frames_right(case, port):
+        case.frame(port, column_frame(job + 3, port, 0, right[:20]))
+        case.frame(port, column_frame(job + 3, port, 10, right[10:20]))
+        case.frame(port, column_frame(job + 3, port, 0x1FFFF0, right[20:40]))
+        case.frame(port, column_frame(job + 3, port, 20, right[20:], end=True))
+
+    trace_arm(case, "frame")
+    trace_job(case, job + 3, 4, [frames_left, frames_right])
+
+    # insert
+    left, right = trace_columns(rng, 80, pool, 0.5)
+    trace_arm(case, "insert")
+    trace_job(case, job + 4, 5, [send_column(job + 4, left), send_column(job + 4, right)])
+
+    # error: bad FCS and runt on port 1, a malformed frame on port 0
+    left, right = trace_columns(rng, 40, pool)
+
+    def malformed(case, port):
+        case.frame(port, column_frame(job + 5, port, 0, left[:20]))
+        case.frame(port, column_frame(job + 5, port, 20, left[20:24], count=9))
+        case.frame(port, column_frame(job + 5, port, 29, left[29:], end=True))
+
+    def dropped(case, port):
+        case.frame(port, column_frame(job + 5, port, 0, right[:20]))
+        case.frame(port, column_frame(job + 5, port, 20, right[20:30]), bad_fcs=True)
+        case.frame(port, column_frame(job + 5, port, 20, [b"cd"])[:50])
+        case.frame(port, column_frame(job + 5, port, 20, right[20:], end=True))
+
+    trace_arm(case, "error")
+    trace_job(case, job + 5, 6, [malformed, dropped])
+
+
+def case_trace_triggers(case, rng):
+    # Every trigger class on a payload match, each in its own job, recorded
+    # with lower classes around it, so the trigger record is always written.
+    case.set("trace_frame_rows", 0)
+    pool = []
+    job = 311
+
+    # commit of row 25 port 1, a 36-bit match, 30 records after it
+    left, right = trace_columns(rng, 60, pool)
+    trace_arm(case, "commit", "commit", 30, TRACE_PORT | 25 << 14, TRACE_PORT | 0x1FFFFF << 14)
+    trace_job(case, job, 1, [send_column(job, left), send_column(job, right)], stop=False)
+
+    # lane result of row 20 port 0 (seq 40)
+    left, right = trace_columns(rng, 60, pool)
+    trace_arm(case, "commit,result", "result", 20, 40, 0x3FFFFF)
+    trace_job(case, job + 1, 2, [send_column(job + 1, left), send_column(job + 1, right)], stop=False)
+
+    # bad FCS on port 1 after 40 rows. A job begins only once its code maps
+    # are clear, up to 8,192 cycles after the join two jobs back, so the bad
+    # frame waits until the rows ahead of it have committed.
+    left, right = trace_columns(rng, 80, pool)
+
+    def bad_frame(case, port):
+        case.frame(port, column_frame(job + 2, port, 0, right[:20]))
+        case.frame(port, column_frame(job + 2, port, 20, right[20:40]))
+        case.port(port, "idle", 200000)
+        case.frame(port, column_frame(job + 2, port, 40, right[40:50]), bad_fcs=True)
+        case.frame(port, column_frame(job + 2, port, 40, right[40:], end=True))
+
+    trace_arm(case, "commit,frame", "frame", 10, TRACE_PORT | 1 << 31, 0x1F << 31)
+    trace_job(case, job + 2, 3, [send_column(job + 2, left), bad_frame], stop=False)
+
+    # end of port 0's column at 50 rows, nothing after it
+    left, right = trace_columns(rng, 50, pool)
+    right += trace_columns(rng, 20, pool)[1]
+    trace_arm(case, "commit,frame,cutoff", "cutoff", 0, 50, TRACE_PORT | 7 << 32 | 0x3FFFFF)
+    trace_job(case, job + 3, 4, [send_column(job + 3, left), send_column(job + 3, right)], stop=False)
+
+    # insert of code 10
+    left, right = trace_columns(rng, 60, pool, 0.5)
+    trace_arm(case, "commit,insert", "insert", 15, 10 << 15, 0x1FFF << 15)
+    trace_job(case, job + 4, 5, [send_column(job + 4, left), send_column(job + 4, right)], stop=False)
+
+    # bad FCS on port 0 after 40 rows raises ERROR_FLAGS bit 0
+    left, right = trace_columns(rng, 80, pool)
+
+    def bad_left(case, port):
+        case.frame(port, column_frame(job + 5, port, 0, left[:20]))
+        case.frame(port, column_frame(job + 5, port, 20, left[20:40]))
+        case.port(port, "idle", 200000)
+        case.frame(port, column_frame(job + 5, port, 40, left[40:50]), bad_fcs=True)
+        case.frame(port, column_frame(job + 5, port, 40, left[40:], end=True))
+
+    trace_arm(case, "commit,frame,error", "error", 12, 1, 1)
+    trace_job(case, job + 5, 6, [bad_left, send_column(job + 5, right)], stop=False)
+
+
+def case_trace_wrap_lost(case, rng):
+    # About 5,000 events of five classes against 2,048 words. Commits lose
+    # their cycle to results and inserts, so the lost count and the write
+    # pointer must add up to the events of the job.
+    case.set("trace_frame_rows", 0)
+    pool = []
+    fresh = lambda: word(rng, 20, 28)
+    left = mixed_column(rng, 1100, 0.25, pool, fresh)
+    right = mixed_column(rng, 1100, 0.25, pool, fresh)
+    trace_arm(case, "commit,result,frame,cutoff,insert")
+    trace_job(case, 321, 1, [send_column(321, left, 57), send_column(321, right, 57)])
+
+
+def case_trace_line_rate_stop(case, rng):
+    # Both partners send at line rate. The host stops the core clock 60 us
+    # into the job to read the running capture, then reads it again at the end.
+    case.set("trace_frame_rows", 0)
+    pool = []
+    fresh = lambda: word(rng, 20, 28)
+    left = mixed_column(rng, 600, 0.25, pool, fresh)
+    right = mixed_column(rng, 600, 0.25, pool, fresh)
+    trace_arm(case, "commit,frame,cutoff")
+    case.host("job_start", 331)
+    case.host("mark", "armed")
+    case.host("idle", 60000)
+    case.host("trace_read")
+    case.host("wait_jobs", 1)
+    case.host("trace_stop")
+    case.host("trace_read")
+    for port, column in ((0, left), (1, right)):
+        case.port(port, "wait", "armed")
+        case.column(port, 331, column, per_frame=57)
+
+
+def case_trace_frame_rows(case, rng):
+    # Frame records with their first-row field compared.
+    pool = []
+    left, right = trace_columns(rng, 60, pool)
+    trace_arm(case, "frame")
+    trace_job(case, 341, 1, [send_column(341, left, 10), send_column(341, right, 10)])
+
+
 SMALL = {
     "collision_bucket": case_collision_bucket,
     "collision_full": case_collision_full,
@@ -962,6 +1191,11 @@ SMALL = {
     "code_space": case_code_space,
     "pause_both_ways": case_pause_both_ways,
     "drifting_clocks": case_drifting_clocks,
+    "trace_record_classes": case_trace_record_classes,
+    "trace_triggers": case_trace_triggers,
+    "trace_wrap_lost": case_trace_wrap_lost,
+    "trace_line_rate_stop": case_trace_line_rate_stop,
+    "trace_frame_rows": case_trace_frame_rows,
 }
 
 

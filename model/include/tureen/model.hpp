@@ -139,11 +139,11 @@ struct PortEvent {
 };
 
 struct HostEvent {
-  enum Kind { job_start, core_stop, reset, inject, wait_jobs, mark, wait, idle };
+  enum Kind { job_start, core_stop, reset, inject, wait_jobs, mark, wait, idle, trace };
   Kind kind;
   std::uint32_t value = 0;                                // job number, job count or word address
   std::uint64_t ns = 0;
-  std::string name;                                       // reset domain or mark name
+  std::string name;                                       // reset domain, mark name or trace command
   Memory memory = Memory::none;
   unsigned flips = 0;
   int line = 0;
@@ -204,6 +204,7 @@ struct Output {
   std::vector<JobResult> jobs;
   Registers registers;
   std::vector<std::string> notes;                         // jobs left out and why
+  std::vector<std::string> trace_events;                  // lines of events.txt
 };
 
 Output run_case(const Case& input);
