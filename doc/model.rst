@@ -26,7 +26,7 @@ The library sits in ``model/src`` and its one header in ``model/include/tureen``
    * - ``engine.cpp``
      - MAC and parser rules, cut-offs, jobs, seq-order commits, code maps and joins
    * - ``output.cpp``
-     - column, result and register files
+     - column, result and register files, and the event list that trace records are checked against
    * - ``driver.cpp``
      - ``tureen-model``
 
@@ -201,6 +201,18 @@ Every case file starts with a comment line that names the command that wrote it.
        150 us later so that our own PAUSE must go out, and releases us at the end
    * - ``drifting_clocks``
      - port 0 at +100 ppm and port 1 at -100 ppm over 600 rows, too short to need PAUSE
+   * - ``trace_record_classes``, ``trace_triggers``
+     - the trace armed with each record class and each trigger class, a payload-match trigger with
+       pre- and post-trigger records, read back with the core clock stopped
+   * - ``trace_wrap_lost``
+     - a capture that wraps the buffer and counts lost records
+   * - ``trace_line_rate_stop``
+     - both partners at line rate, the core clock stopped in mid-job while the trace is read
+   * - ``trace_frame_rows``
+     - frame records with their first row compared
+   * - ``mdio_management``
+     - PHY management reads and writes of both PHYs during a job, with the core clock stopped and
+       across a PHY reset (hand-written, the model takes its events as no-ops)
 
 The ORD cases are the directed tests of the ordering models note. Each runs every row set twice,
 once with both ports level and once with port 1 a row ahead. The clustered case holds A B A B with
