@@ -53,10 +53,14 @@ seeds: synth
 	for s in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$s > $(BUILD)/pnr_seed$$s.out 2>&1 & done; wait
 	scripts/timing_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 
-OOC_UNITS ?= probe_lane dict_memory insert_allocator column_parser dispatcher join_engine trace_capture
+OOC_UNITS ?= probe_lane dict_memory insert_allocator column_parser dispatcher join_engine \
+             trace_capture mac_port sdram_controller
+OOC_JOBS  ?= 3
 ooc:
-	for u in $(OOC_UNITS); do flow/ooc.sh $$u $(BUILD)/ooc/$$u 67 > $(BUILD)/ooc_$$u.out 2>&1 & done; wait
-	scripts/timing_summary.py $(foreach u,$(OOC_UNITS),$(BUILD)/ooc/$(u))
+	mkdir -p $(BUILD)/ooc
+	printf '%s\n' $(OOC_UNITS) | TMPDIR=/tmp xargs -P $(OOC_JOBS) -I UNIT sh -c \
+	    'flow/ooc.sh UNIT $(BUILD)/ooc/UNIT 67 > $(BUILD)/ooc/UNIT.out 2>&1 || echo "ooc: UNIT stopped with exit $$?"'
+	scripts/ooc_table.py $(BUILD)/ooc $(OOC_UNITS)
 
 # CHECKS OUTSIDE CI
 model:

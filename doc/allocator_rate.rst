@@ -238,10 +238,154 @@ one at a time, each time from the critical path of the report:
      - 63.2 MHz
      - skip flags registered for the next fetch seq
 
-The last run meets 67 MHz with 69.5 MHz. Its critical path runs from the walk pointer through the
+That run met 67 MHz with 69.5 MHz. Its critical path ran from the walk pointer through the
 copy header check, the commit and the pop into the enables of the front slot, which is the same
-kind of path as the baseline's (71.5 MHz). The margin is 3.6%, so a small change in the
-allocator can move it below 67 MHz again.
+kind of path as the baseline's (71.5 MHz). A margin of 3.6% left the allocator one small change
+away from missing 67 MHz again.
+
+
+Same-string check
+~~~~~~~~~~~~~~~~~
+
+The check of a row against the entries that other lanes inserted since its lane read the bucket
+is the long chain of the allocator. At the commit point it compares the front head with the
+lane's stop pointer, and in S_HEADER it compares the walk pointer with both copies and the
+selected header with the row's length and tag. Both results then fed the commit, the pop and
+the enables of every row, slot and staging register. We shortened it in three runs, each time
+from the routed critical path of ``flow/ooc.sh insert_allocator build/ooc/insert_allocator 67``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Critical path
+     - Fmax
+     - Fix
+   * - walk pointer, compare with both copies, copy header check, commit, pop, enables of the
+       registers loaded at the pop (2.73 ns logic, 11.66 ns routing)
+     - 69.5 MHz
+     - the copy hits of the walk are loaded with the walk pointer, and a row that ends at a header
+       commits from S_DONE
+   * - front slot, head against stop compare, insert start, staging read, ring read enable
+     - 72.5 MHz
+     - a stop flag per slot, set with the slot's head, and the S_IDLE staging reads taken out of
+       the walk's read enable
+   * - front slot, segment count and heap row adders, insert start, copy drop into the copy
+       record of every slot (3.96 ns logic, 10.14 ns routing)
+     - 70.9 MHz
+     - a segment count per slot, set at the fetch, the free heap words kept in a register, and
+       the copy drop taken from the insert start
+   * - current bucket, injected-fault match, bucket SECDED encode and decode, inserted head
+       (2.73 ns logic, 10.35 ns routing)
+     - 76.5 MHz
+     - none, the target is met
+
+Note that the second step lost 1.6 MHz although it removed logic from the path before it. Each
+figure comes from one placement with one seed.
+
+The copies cannot change during a walk, because a copy is dropped only when an insert starts and
+set only when an insert commits, and neither happens in S_HEADER or S_DATA. The walk's copy hits
+are therefore taken once, from the slot's copy record at the commit point and from a compare of
+the next pointer when the walk steps on, and held with the walk pointer. The stop flag of a slot
+is set wherever its head is set (bypass, bucket response and insert patch), and the free heap
+words change only with the bump pointer.
+
+The commit order and the codes are unchanged. The only change in cycles is that a row whose
+outcome is decided at a header, an uncorrectable header or an empty string that matches, commits
+one cycle later from S_DONE. The rate cases give the same figures before and after (see Read
+latency of four cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - LUT4
+     - LUT RAM (DPR16X4)
+     - FF
+     - DP16KD
+     - Fmax
+   * - before
+     - 6,853
+     - 448
+     - 2,077
+     - 4
+     - 69.5 MHz
+   * - after
+     - 7,337
+     - 448
+     - 2,159
+     - 4
+     - 76.5 MHz
+
+
+Read latency of four cycles
+---------------------------
+
+The allocator takes its read latency (``LATENCY``) from ``DICT_READ_LATENCY`` of the package, so
+a dictionary with one more request register stage needs no change here. We ran the testbench
+with the value 4 in a copy of the RTL tree, with the package edited only in that copy. The full
+testbench passes at both values with 601 checks (``tb/alloc/run.sh``, seed 1). The rate cases
+were run on three seeds at both values, on the tree before and after the same-string change:
+
+.. code-block:: sh
+
+   SEED=1 ONLY=rate tb/alloc/run.sh
+   SEED=2 ONLY=rate tb/alloc/run.sh
+   SEED=3 ONLY=rate tb/alloc/run.sh
+   RTL_ROOT=<copy with DICT_READ_LATENCY = 4> SEED=1 ONLY=rate tb/alloc/run.sh   # and seeds 2, 3
+
+Both trees give exactly the same figures, cycles per row for seeds 1, 2 and 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Kind
+     - Latency 3
+     - Latency 4
+   * - clustered A B A B, 24 bytes
+     - miss
+     - 5.01, 4.99, 4.99
+     - 5.01, 4.99, 4.99
+   * -
+     - insert
+     - 5.08, 5.00, 5.00
+     - 5.10, 5.00, 5.00
+   * -
+     - re-check
+     - 4.98, 4.98, 4.98
+     - 4.98, 4.98, 4.98
+   * - quarter new, 24 bytes
+     - hit
+     - 1.00, 1.00, 1.00
+     - 1.00, 1.00, 1.00
+   * -
+     - miss
+     - 5.91, 6.29, 6.24
+     - 6.28, 6.60, 6.57
+   * -
+     - insert
+     - 5.00, 5.00, 5.00
+     - 5.00, 5.00, 5.00
+   * -
+     - re-check
+     - 6.61, 7.19, 7.11
+     - 7.23, 7.72, 7.68
+   * - hits only after 16 inserts
+     - hit
+     - 1.01, 1.03, 1.01
+     - 1.03, 1.03, 1.03
+
+The fourth cycle lengthens every heap read of a re-check, so only the re-checks of entries older
+than the two copies slow down. At 6.6 cycles per miss the quarter-new load is
+(4.64 * 6.6 + 4.64) / 50 = 71% of the allocator, still inside the 74% of the design point. The
+inserts and the clustered repeats, which run from the staging ring and the copies, do not change.
+
+Two of these runs fail one check. Seed 2 at latency 3 and seed 1 at latency 4 end with "no lane
+read was ever held back behind an allocator write", in the tree before the change as well. That
+check counts a coverage event of the whole testbench, which the rate cases alone reach on some
+seeds only (once on the passing seeds). The rate figures of those runs are complete, and the full
+testbench reaches the event 17 times at latency 3 and 21 times at latency 4. We left the check as
+it is, and list these two runs as failing.
 
 
 Checks
@@ -268,9 +412,32 @@ the allocator and ran the testbench on each. Every one failed.
    * - skip flag computed from the current column ends
      - skip flag assertion
 
+The same-string change adds three more: the walk's copy hits must equal a compare of the walk
+pointer with the copies in every S_HEADER cycle, the stop flag of the front slot must equal the
+compare of its head with its stop pointer, and the free heap words must equal the heap size less
+the bump pointer. We planted one bug for each in a copy of the RTL tree and ran the full testbench
+(``RTL_ROOT=<copy> tb/alloc/run.sh``). Each run stopped at its own assertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted bug
+     - Caught by
+   * - stop flag not patched when an insert patches the slot's head
+     - stop flag assertion, cycle 10,465
+   * - copy hits of a walk step past the first entry taken as none
+     - walk copy hit assertion, cycle 36,005
+   * - free heap words not reduced by an insert
+     - free heap words assertion, cycle 10,465
+
 The Murphi models were not run again, because neither changed. The four-state Icarus run of the
 whole design stopped in compilation on errors in the PLL simulation model and the probe lane, so
-it did not check this change. Icarus compiles the allocator itself without error.
+it did not check this change. Icarus 13 compiles the allocator with the package and the library
+(``iverilog -g2012`` of ``rtl/tureen_pkg.sv``, ``rtl/lib`` and ``rtl/alloc``) without error. The
+``copies_at`` function takes the copy pointers as a packed array, which Icarus accepts and
+evaluates correctly in a small test. Icarus stops with an internal assertion on a member select of
+an element of an unpacked array of structures inside a function argument, so each slot's stop
+pointer is formed from a plain copy of its entry.
 
 
 What limits the rest
@@ -283,3 +450,5 @@ What limits the rest
   this path. More copies cost about 72 LUT RAM cells each and widen the copy compare.
 - A row whose lane saw an older head than the current one and which inserts after walking the
   newer entries still passes S_END, one cycle more than a plain insert.
+- A row decided at a header (an uncorrectable header, or an empty string that matches) commits
+  from S_DONE, one cycle after the header check, to keep that check off the commit.

@@ -114,6 +114,12 @@ module insert_allocator
     return kind == RESULT_HIT || kind == RESULT_MISS || kind == RESULT_MARKED;
   endfunction
 
+  // Head the lane stopped at, where a walk from the current head ends
+  function automatic logic [POINTER_BITS-1:0] stop_of(result_kind_t kind, logic head_valid,
+                                                       logic [POINTER_BITS-1:0] head);
+    return (kind == RESULT_MARKED || !head_valid) ? POINTER_BITS'(POINTER_NULL) : head;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // RESULT INTAKE
   // ---------------------------------------------------------------------------
@@ -218,6 +224,8 @@ module insert_allocator
   logic [SLOTS-1:0]        slot_in_flight;                  // head read accepted, data not back
   logic [SLOTS-1:0]        slot_head_valid;
   logic [POINTER_BITS-1:0] slot_head       [SLOTS];
+  logic [SLOTS-1:0]        slot_at_stop;                    // head equals the lane's stop, set with the head
+  count_t                  slot_segments   [SLOTS];
   logic [SLOTS-1:0]        slot_head_bad;
   logic [SLOT_BITS-1:0]    slot_front;
   logic [SLOT_BITS:0]      slot_count;
@@ -226,6 +234,16 @@ module insert_allocator
   logic                    pop;
 
   assign slot_tail = slot_front + SLOT_BITS'(slot_count);
+
+  logic [POINTER_BITS-1:0] slot_stop [SLOTS];
+
+  for (genvar j = 0; j < SLOTS; j++) begin : g_slot_stop
+    /* verilator lint_off UNUSEDSIGNAL */
+    window_entry_t entry;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign entry        = slot_entry[j];
+    assign slot_stop[j] = stop_of(entry.kind, entry.head_valid, entry.head);
+  end
 
   for (genvar j = 0; j < SLOTS; j++) begin : g_slot_used
     logic [SLOT_BITS-1:0] distance;
@@ -556,7 +574,7 @@ module insert_allocator
   assign front_used  = slot_count != '0;
   assign front_ready = slot_ready[slot_front];
   assign front_head  = slot_head_valid[slot_front] ? slot_head[slot_front] : NULL;
-  assign front_stop  = (front.kind == RESULT_MARKED || !front.head_valid) ? NULL : front.head;
+  assign front_stop  = stop_of(front.kind, front.head_valid, front.head);
   assign output_free = !commit_valid || commit_ready;
 
   // ---------------------------------------------------------------------------
@@ -578,15 +596,15 @@ module insert_allocator
   logic                    compare_equal;
   logic                    header_from_copy;
   logic [COPY_BITS-1:0]    header_copy_entry;
+  logic [COPIES-1:0]       walk_copy_hit;                   // copies at walk_pointer, set with it
 
+  // The copies cannot change during a walk, so the hits are taken when the
+  // walk pointer is loaded and the pointer compare stays off the header check.
   always_comb begin
-    header_from_copy  = 1'b0;
+    header_from_copy  = |walk_copy_hit;
     header_copy_entry = '0;
     for (int c = 0; c < COPIES; c++)
-      if (copy_valid[c] && walk_pointer == copy_slot[c]) begin
-        header_from_copy  = 1'b1;
-        header_copy_entry = COPY_BITS'(c);
-      end
+      if (walk_copy_hit[c]) header_copy_entry = COPY_BITS'(c);
   end
 
   always_comb begin
@@ -705,6 +723,7 @@ module insert_allocator
   logic                    finish;
   logic [31:0]             finish_code;                     // ECC unless set
   logic                    finish_insert;
+  logic                    finish_late;                     // committed from S_DONE in the next cycle
 
   assign bump_after = (POINTER_BITS+1)'(bump) + (POINTER_BITS+1)'(current_segments) + 1'b1;
   assign fits       = !sealed_state && bump_after <= (POINTER_BITS+1)'(HEAP_WORDS)
@@ -712,23 +731,25 @@ module insert_allocator
 
   // Straight from the commit point
   count_t                  front_segments;
-  logic [POINTER_BITS:0]   front_bump_after;
+  logic [POINTER_BITS:0]   heap_room;                       // HEAP_WORDS - bump
   logic                    front_fits;
   logic                    insert_start;
   logic                    copy_prefetch;                   // first copy word read at the commit point
   logic                    copy_early;                      // and its header matches, one cycle later
   logic                    compare_read;
 
-  assign front_segments   = segments_of(front.length);
-  assign front_bump_after = (POINTER_BITS+1)'(bump) + (POINTER_BITS+1)'(front_segments) + 1'b1;
-  assign front_fits       = !sealed_state && front_bump_after <= (POINTER_BITS+1)'(HEAP_WORDS)
-                            && code_count != (CODE_BITS+1)'(CODES);
+  // The front's segment count and the free heap words are kept in registers,
+  // so the commit point compares them without an adder.
+  assign front_segments = slot_segments[slot_front];
+  assign front_fits     = !sealed_state && heap_room > (POINTER_BITS+1)'(front_segments)
+                          && code_count != (CODE_BITS+1)'(CODES);
 
   always_comb begin
     state_next        = state;
     finish            = 1'b0;
     finish_code       = CODE_ECC;
     finish_insert     = 1'b0;
+    finish_late       = 1'b0;
     emit              = 1'b0;
     emit_code         = '0;
     start_entry       = 1'b0;
@@ -765,16 +786,14 @@ module insert_allocator
             if (slot_head_bad[slot_front]) begin
               emit      = output_free;
               emit_code = CODE_ECC;
-            end else if (front_head == front_stop) begin
+            end else if (slot_at_stop[slot_front]) begin
               if (front.kind == RESULT_HIT) begin
                 emit      = output_free;
                 emit_code = 32'(front.code);
               end else if (front_fits && front_segments != '0) begin
-                start_entry   = 1'b1;
-                insert_start  = 1'b1;
-                staging_read  = 1'b1;
-                staging_index = '0;
-                state_next    = S_INSERT;
+                start_entry  = 1'b1;
+                insert_start = 1'b1;
+                state_next   = S_INSERT;
               end else begin
                 start_entry = 1'b1;
                 state_next  = S_END;
@@ -784,22 +803,23 @@ module insert_allocator
               walk_pointer_next = front_head;
               to_header         = 1'b1;
               state_next        = S_HEADER;
-              if (front_from_copy && !copy_settling && front.length != '0) begin
-                copy_prefetch = 1'b1;
-                staging_read  = 1'b1;
-                staging_index = '0;
-              end
+              if (front_from_copy && !copy_settling && front.length != '0) copy_prefetch = 1'b1;
             end
           end
         end
 
       S_HEADER: begin
+        // A row that ends at a header commits a cycle later from S_DONE,
+        // which keeps the header check off the commit and the pop.
         walk_request = !header_from_copy && !header_requested;
         if (header_available) begin
-          if (header_bad) finish = 1'b1;
-          else if (header_match && current_length == '0) begin
-            finish      = 1'b1;
+          if (header_bad) begin
+            finish_late = 1'b1;
+            state_next  = S_DONE;
+          end else if (header_match && current_length == '0) begin
+            finish_late = 1'b1;
             finish_code = 32'(header.code);
+            state_next  = S_DONE;
           end else if (header_match) begin
             state_next = S_DATA;
             // Word 0 is already on its way and word 1 is read in this cycle
@@ -943,7 +963,7 @@ module insert_allocator
 
   logic copy_drop;
 
-  assign copy_drop = state_next == S_INSERT && state != S_INSERT || state == S_END && push_valid;
+  assign copy_drop = insert_start || state == S_END && push_valid;
 
   assign pop = emit || skip_pop;
 
@@ -992,9 +1012,11 @@ module insert_allocator
       slot_ready       <= '0;
       slot_in_flight   <= '0;
       slot_head_valid  <= '0;
+      slot_at_stop     <= '0;
       slot_head_bad    <= '0;
       for (int j = 0; j < SLOTS; j++) begin
-        slot_entry[j]  <= '0;
+        slot_entry[j]    <= '0;
+        slot_segments[j] <= '0;
         slot_bucket[j] <= '0;
         slot_head[j]  <= '0;
       end
@@ -1017,6 +1039,7 @@ module insert_allocator
       sealed_state     <= 1'b0;
       code_count       <= '0;
       bump             <= '0;
+      heap_room        <= (POINTER_BITS+1)'(HEAP_WORDS);
       encoded_sent     <= 1'b0;
       for (int p = 0; p < PORTS; p++) begin
         staging_used[p] <= '0;
@@ -1032,6 +1055,7 @@ module insert_allocator
       stop_pointer     <= '0;
       staging_port     <= 1'b0;
       walk_pointer     <= '0;
+      walk_copy_hit    <= '0;
       header_requested <= 1'b0;
       data_from_copy   <= 1'b0;
       entry_next       <= '0;
@@ -1066,7 +1090,7 @@ module insert_allocator
       write_copy       <= 1'b0;
     end else begin
       state           <= state_next;
-      staging_pending <= staging_read;
+      staging_pending <= staging_read || insert_start || copy_prefetch;
       pending_port    <= staging_select;
       job_encoded     <= 1'b0;
       sealed          <= 1'b0;
@@ -1096,6 +1120,7 @@ module insert_allocator
           slot_ready[head_slot]      <= 1'b1;
           slot_head_valid[head_slot] <= 1'b1;
           slot_head[head_slot]       <= bypass_head;
+          slot_at_stop[head_slot]    <= bypass_head == slot_stop[head_slot];
           slot_head_bad[head_slot]   <= bypass_bad;
           slot_copy_hit[head_slot]   <= copies_at(bypass_head, copy_valid, copy_slot);
         end
@@ -1106,6 +1131,8 @@ module insert_allocator
           slot_ready[response_tag.slot]      <= 1'b1;
           slot_head_valid[response_tag.slot] <= response_bucket.valid;
           slot_head[response_tag.slot]       <= response_bucket.head;
+          slot_at_stop[response_tag.slot]    <= (response_bucket.valid ? response_bucket.head : NULL)
+                                                == slot_stop[response_tag.slot];
           slot_head_bad[response_tag.slot]   <= response.uncorrectable;
           slot_copy_hit[response_tag.slot]   <= response_bucket.valid
                                                 ? copies_at(response_bucket.head, copy_valid, copy_slot) : '0;
@@ -1115,11 +1142,13 @@ module insert_allocator
       // FETCH
       if (fetch_take) begin
         slot_entry[slot_tail]      <= fetch_entry;
+        slot_segments[slot_tail]   <= segments_of(fetch_entry.length);
         slot_bucket[slot_tail]     <= fetch_entry.hash[12:0];
         slot_lane[slot_tail]       <= fetch_present && has_head(fetch_entry.kind);
         slot_skip[slot_tail]       <= !fetch_present;
         slot_ready[slot_tail]      <= !fetch_present || !has_head(fetch_entry.kind);
         slot_head_valid[slot_tail] <= 1'b0;
+        slot_at_stop[slot_tail]    <= stop_of(fetch_entry.kind, fetch_entry.head_valid, fetch_entry.head) == NULL;
         slot_head_bad[slot_tail]   <= 1'b0;
         slot_copy_hit[slot_tail]   <= '0;
         fetch_seq                  <= fetch_seq + 1'b1;
@@ -1148,6 +1177,8 @@ module insert_allocator
       // WALK
       if (to_header) begin
         walk_pointer     <= walk_pointer_next;
+        walk_copy_hit    <= state == S_IDLE ? slot_copy_hit[slot_front]
+                                            : copies_at(walk_pointer_next, copy_valid, copy_slot);
         header_requested <= 1'b0;
       end else if (state == S_HEADER && walk_request && request_ready) header_requested <= 1'b1;
 
@@ -1191,7 +1222,7 @@ module insert_allocator
       if (leave_walk || state_next != state && (state == S_DATA || state == S_HEADER))
         generation <= generation + 1'b1;
 
-      if (finish) begin
+      if (finish || finish_late) begin
         done_code   <= finish_insert ? 32'(code_count) : finish_code;
         done_insert <= finish_insert;
       end
@@ -1211,6 +1242,7 @@ module insert_allocator
       // INSERT COMMIT
       if (insert_commit) begin
         bump          <= bump_after[POINTER_BITS-1:0];
+        heap_room     <= (POINTER_BITS+1)'(HEAP_WORDS) - bump_after;
         code_count    <= code_count + 1'b1;
         copy_valid[copy_fill] <= 1'b1;
         copy_slot[copy_fill]  <= bump;
@@ -1225,6 +1257,7 @@ module insert_allocator
             slot_ready[j]      <= 1'b1;
             slot_head_valid[j] <= 1'b1;
             slot_head[j]       <= inserted_head.head;
+            slot_at_stop[j]    <= inserted_head.head == slot_stop[j];
             slot_head_bad[j]   <= insert_bucket_bad;
             slot_copy_hit[j]   <= inserted_head.head == bump ? COPIES'(1) << copy_fill : '0;
           end
@@ -1274,6 +1307,7 @@ module insert_allocator
         sealed_state <= 1'b0;
         code_count   <= '0;
         bump         <= '0;
+        heap_room    <= (POINTER_BITS+1)'(HEAP_WORDS);
         encoded_sent <= 1'b0;
         generation   <= generation + 1'b1;
         for (int p = 0; p < PORTS; p++) begin
@@ -1305,6 +1339,13 @@ module insert_allocator
       if (state == S_IDLE && front_used && front_ready && !slot_skip[slot_front] && has_head(front.kind)
           && !slot_head_bad[slot_front] && slot_copy_hit[slot_front] != copies_at(front_head, copy_valid, copy_slot))
         $error("insert_allocator: copy hits of seq %0d do not match its head", commit_seq);
+      if (state == S_IDLE && front_used && front_ready && !slot_skip[slot_front] && has_head(front.kind)
+          && slot_at_stop[slot_front] != (front_head == front_stop))
+        $error("insert_allocator: stop flag of seq %0d does not match its head", commit_seq);
+      if (front_used && heap_room != (POINTER_BITS+1)'(HEAP_WORDS) - (POINTER_BITS+1)'(bump))
+        $error("insert_allocator: free heap words %0d do not match the bump pointer %0d", heap_room, bump);
+      if (state == S_HEADER && walk_copy_hit != copies_at(walk_pointer, copy_valid, copy_slot))
+        $error("insert_allocator: copy hits of the walk of seq %0d do not match its pointer", commit_seq);
       if (fetch_skip != skipped(fetch_seq, ended, end_rows)
           || fetch_skip_after != skipped(fetch_seq + 1'b1, ended, end_rows))
         $error("insert_allocator: registered skip flags differ at fetch seq %0d", fetch_seq);
