@@ -190,3 +190,24 @@ that covers the row. Cases are the files of the same name in ``tests/cases/``.
      - serious
      - These are the rules of Dictionary ordering, kept as written.
      - ``ord3_hit_rewalk``, ``ord4_early_insert``, ``ord5_head_first``
+   * - OM-5
+     - Rows (A, E) and (B, A), the lane of row 1 port 1 reading the empty bucket before A is
+       published, and an uncorrectable last staging word of B. B's insert writes its header and
+       first data word into the copy that holds A and ends with the ECC code. If that copy stayed
+       valid, the re-walk of row 1 port 1 would take B's header for slot 0 and commit code 2 for A.
+     - serious
+     - The allocator invalidates the oldest copy when an insert starts and sets it valid with its
+       slot at the commit, so an insert that ends on a staging fault leaves no valid copy of its
+       words.
+     - commit pipeline model, staging run and planted bug 10 (no top-level case yet)
+   * - OM-6
+     - Row (E, E), both lanes missing on the empty bucket, and the second row's head read ahead of
+       its commit. If the insert of the first E did not patch that head, or the commit point
+       decided on the lane's own head, E would be inserted twice. With rows (E, A) and (A, A) and a
+       bad header in E, read data returning after the patch and overriding it would link A past E,
+       and E would drop out of the chain.
+     - serious
+     - Every insert sets the head of each waiting slot of its bucket, read data is used only by a
+       slot whose head is still unknown, and the commit point compares the slot's head with the
+       lane's start head.
+     - commit pipeline model, planted bugs 9, 13 and 14 (no top-level case yet)

@@ -4,15 +4,17 @@ Ordering models
 The dictionary ordering rules of the specification (Dictionary ordering) are model-checked in two
 Murphi models under ``murphi/``. The message model lets the lanes, the allocator and the dictionary
 memory exchange messages in any order, so one run covers every timing. The commit pipeline model
-steps two lanes, the allocator and the memory one core cycle at a time, with the fixed read
-latency, the write port and every table of the allocator. Both models compare each commit with a
+steps two lanes, the allocator and the memory one core cycle at a time, with the read latency of
+the dictionary memory, the write stage and every table the allocator reads and writes, including
+the lookahead slots and the two recent-insert copies. Both models compare each commit with a
 reference dictionary that applies the canonical walk in seq order, and both must show that the
 protocol reaches exactly that outcome whatever the timing.
 
 ``make -C murphi`` runs both models, ``make -C murphi mutants`` runs the planted bugs. Rumur
 generates each verifier into ``build/murphi/`` and it is compiled with ``cc -O2 -mcx16``. Every
 verifier runs under ``timeout 300``. A missing tool, a timeout, an error or a cover that is never
-reached fails the target.
+reached fails the target. ``MODEL_THREADS`` sets the verifier's thread count (all hardware threads
+when unset).
 
 
 Common ground
@@ -30,30 +32,34 @@ resolved by a newer entry and to run the heap out.
      - Relation
    * - 1
      - 8 bytes, 2 words
-     - 24 bytes, 4 words
+     - 16 bytes, 3 words (8 bytes, 2 words in the two-bucket run)
      - same length, bucket and tag as string 2, differs in the last segment
    * - 2
      - 8 bytes, 2 words
-     - 24 bytes, 4 words
+     - as string 1
      - as string 1
    * - 3
      - empty, 1 word
      - empty, 1 word
-     - header word only
+     - header word only. In the pipeline model its tag equals that of strings 1 and 2, so only the
+       length tells the headers apart
 
-All strings share one bucket by default. The two-bucket run of the message model puts string 3 in a
-bucket of its own.
+All strings share one bucket by default. The two-bucket runs put string 3 in a bucket of its own.
 
-At most one uncorrectable word is injected per run. It is chosen when an entry is written: none,
-the header word or the first data word. A walk meets a bad header on every compare and a bad data
-word only when length and tag equal the string's (strings 1 and 2). The heap is small so that the
-dictionary seals. In the message model two 8-byte entries fill the 4-word heap, and in the pipeline
-model two 24-byte entries fill 8 words, so any third insert seals the dictionary. The code limit is
-set above what the heap can hold and is never the cause of the seal. It takes the same path.
+At most one uncorrectable word is injected per run. It is chosen when an insert starts: none, the
+header word or the first data word. A walk meets a bad header on every compare and a bad data word
+only when length and tag equal the string's (strings 1 and 2). The staging run of the pipeline
+model injects instead an uncorrectable last staging word of the inserted string, which ends the
+insert with the ECC code after its header and all other data words are written. The heap is small
+so that the dictionary seals. In the message model two 8-byte entries fill the 4-word heap, and in
+the first pipeline run two 16-byte entries fill 6 words, so any third insert seals the dictionary.
+The other two pipeline runs have one heap word more, so that all three strings fit and the oldest
+copy is replaced. The code limit is set above what the heap can hold and is never the cause of the
+seal. It takes the same path.
 
 The reference dictionary changes only at commit, in seq order. At every commit the model runs the
-canonical walk on it for the staged string, inserts or seals as the walk says, and compares the
-kind of outcome and the code with what the allocator committed.
+canonical walk on it for the staged string, inserts, seals or gives the ECC code of a staging fault
+as the walk says, and compares the kind of outcome and the code with what the allocator committed.
 
 .. list-table::
    :header-rows: 1
@@ -71,14 +77,23 @@ kind of outcome and the code with what the allocator committed.
      - invariant (code counter and seal equal the reference's)
      - a code skipped or reused
    * - memory equals the reference when no write is in flight
-     - invariant
-     - lost link, wrong next pointer, wrong fault position
+     - invariant (over the allocated entries in the pipeline model)
+     - lost link, wrong next pointer, wrong code, wrong fault position
    * - published heads point at written entries
      - invariant
      - head written before its entry
    * - no read of an unwritten entry, no undefined read data
      - assertions in lanes and allocator
      - reads that overtake writes, read-during-write
+   * - the slot head equals the current head at the commit point
+     - assertion in the allocator (pipeline model)
+     - a head read ahead of the commit and not brought up to date
+   * - no copy word or copy header read before it is written
+     - assertions in the allocator walk (pipeline model)
+     - copy reads that overtake the write stage
+   * - no rewrite of a published entry
+     - assertion at the RAM write
+     - an insert writing over a live entry
    * - a newer entry never equals a hit's string
      - assertion in the allocator walk
      - the claim of ordering rule 3
@@ -94,8 +109,11 @@ commit pointer. Its effect on codes is checked through the reference.
 
 Both models also carry covers that must each be reached in a passing run: a miss turned into a hit
 by the newer entries, a hit that ends with the ECC code, a marked miss, a heap-full row and a head
-taken from the bypass. The pipeline model adds a held-back read and an insert that waits for the
-write queue.
+taken from the bypass. The pipeline model adds held-back lane and allocator reads, an insert
+started at the commit point and one after a walk, a header taken from a copy, a prefetched copy
+word used, a prefetch skipped for a settling copy, a waiting slot patched by an insert, an insert
+ending on a staging fault and a copy replaced while valid. Covers that a run cannot reach by its
+sizes (the seal with the larger heap, for example) are made true in that run.
 
 
 Message model
@@ -154,25 +172,30 @@ Commit pipeline model
 
 ``murphi/commit_pipeline.m`` fires one rule per core cycle. The choices in a cycle are whether the
 dispatcher loads the next row of port 0 or port 1 (with any string) into an idle lane, whether each
-lane that waits to issue a read has it accepted this cycle, and the fault written with an insert.
-Inside a cycle the memory acts first, then the allocator, the lanes, the write port and the
-dispatcher, so anything issued in a cycle takes effect in the next.
+lane that waits to issue a read has it accepted, and the fault of an insert that starts in this
+cycle. Inside a cycle the allocator presents its read, the lane and allocator reads are accepted
+and sample the RAM, the write in the write stage is performed, the allocator updates its
+registers, the copies take the word in the write stage, the lanes act, the write stage takes the
+write pushed in this cycle and the dispatcher loads a lane. Every register decision of the
+allocator is taken from the values at the start of the cycle, as in the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
      - Cycle
-   * - read issued
-     - t
-   * - read performed at the RAM
-     - t + 1, or t + 2 when a write to the same word is performed at t + 1
+   * - allocator read presented and accepted
+     - t, or t + 1 when a write to the same word is in the write stage at t
+   * - lane read accepted
+     - the cycle after the lane issues it, or later when held back or not chosen
    * - read data used
-     - t + latency, one cycle later when held back
-   * - write issued by the write port
+     - t + 3
+   * - write pushed by the allocator
      - t
-   * - write performed at the RAM
-     - t + 1
+   * - write performed at the RAM and in the copy storage
+     - t + 1 (the write stage)
+   * - head bypass cleared
+     - end of the cycle in which its head write is performed
 
 The allocator keeps these tables.
 
@@ -187,55 +210,118 @@ The allocator keeps these tables.
      - result, code and start head per seq
      - lane's last compare, seen by the allocator a cycle later
      - commit
-   * - head bypass
-     - per bucket, the head of the newest insert whose head write is not yet performed
-     - insert
-     - head write performed
-   * - head read bypass entry
-     - the head bypass entry of the bucket when the head read issued
-     - head read issue
+   * - lookahead slots
+     - per fetched seq: head known, head read in flight, head, copy the head points at
+     - fetch in seq order, head read accepted with a bypass hit or returned, insert of the same
+       bucket
      - commit
-   * - last-insert copy
-     - slot and words of the newest entry as written, with any injected fault
-     - insert
-     - next insert
-   * - write queue
-     - header, data and head writes, one word a cycle to the write port
-     - insert
-     - write port
+   * - head bypass
+     - one entry for all buckets: bucket and head of the newest insert
+     - insert commit
+     - head write performed, unless an insert commits in the same cycle
+   * - pending head write
+     - bucket and head of the insert that committed in the last cycle
+     - insert commit
+     - the next cycle, which pushes it
+   * - recent-insert copies
+     - two entries, each valid, slot, header flops and data words as written with any injected
+       fault
+     - header and data words from the write stage, valid and slot at the insert commit
+     - invalid when an insert starts to overwrite the entry
+   * - walk registers
+     - walk pointer, stop head, next pointer and code of the entry being compared, copy word
+       candidate and compare stages
+     - commit point
+     - commit
    * - bump pointer, code counter, seal
      - next heap word, next code, sealed flag
-     - insert or seal
+     - insert commit or seal
      - job start (not modelled)
 
-In each cycle the allocator does one of the following.
+Slots are fetched from the window one a cycle in seq order. Their head reads go out in seq order
+whenever the walk presents no read. A head read accepted while the bypass holds its bucket takes
+the bypass head at once. Read data is used only by a slot whose head is still unknown. An insert
+commit sets the head of every fetched slot of its bucket behind the front to the new entry and
+names the copy being filled, which is the patch.
 
-- Idle: when the window holds the result at the commit pointer, issue the head read and take the
-  head bypass entry of its bucket.
-- Head read returns: the current head is the bypass entry taken at issue, or the read data when
-  there was none. The walk runs in the same cycle.
-- Walk: stop at the lane's start head (end of chain for a marked miss) and commit the hit, seal or
-  go to insert. Compare the last-insert copy in the same cycle when the walk reaches its slot.
-  Otherwise issue an entry read and compare when it returns.
-- Insert: when the write queue has room for all words of the entry, queue the header, the data
-  words and the head write, set the head bypass and the copy, count the code and commit.
+In each cycle the allocator is in one of these states.
 
-The next commit starts in the following cycle, so its head read and walk overlap the writes of
-the insert before it. The model has exactly these stalls and bypasses:
+- S_IDLE: when the front slot's head is known, compare it with the stop head (the lane's start
+  head, or the end of the chain for a marked miss). When they are equal, a hit commits with the
+  lane's code, a non-empty miss that fits starts its insert (staging word 0 read, the oldest copy
+  invalidated) and anything else goes to S_END. Otherwise the walk starts at the head, and when the
+  slot names a copy, copy word 0 is read at once unless a header or a word 0 is in the write stage.
+  A head write pending from the last commit is pushed in this cycle.
+- S_HEADER: the header comes from the copy whose slot equals the walk pointer, or else from a heap
+  read of the whole entry. A bad header commits the ECC code. A header with the string's length and
+  tag goes to S_DATA for a copy, and for a heap entry the data compare follows when the read
+  returns. Otherwise the walk takes the next pointer, or goes to S_END at the stop head or the end
+  of the chain.
+- S_DATA: copy words are read one a cycle and each is compared two cycles later. After a prefetch
+  word 0 is compared in the first S_DATA cycle, and word 1 was read in S_HEADER from the copy the
+  slot named. A bad word commits the ECC code, a different word sends the walk to the next entry
+  and an equal last word commits a hit with the code in the header.
+- S_END: a hit commits with its code, a string that does not fit seals the dictionary and gets the
+  heap-full code. Otherwise the header is pushed and the oldest copy invalidated, and an empty
+  string commits at once.
+- S_INSERT: a commit-point insert pushes its header in the first cycle. Each staging word arrives
+  two cycles after its read and its data write is pushed. The row commits with its last data write,
+  or with the ECC code on an uncorrectable staging word.
 
-- An insert waits until the write queue has room for the whole entry.
-- Every read, from a lane or the allocator, is held back one cycle when a write to the same word
-  is performed in the same cycle.
-- The head read uses the head bypass entry present when it issues.
-- The walk compares the newest entry against the last-insert copy and reads no heap for it.
+At the insert commit the bypass, the copy valid bit and slot, the patch, the code counter and the
+bump pointer are set, and the head write goes out in the next cycle. The model has exactly these
+stalls and bypasses:
+
+- Every read, from a lane or the allocator, is held back one cycle when the same word is in the
+  write stage.
+- A head read accepted while the bypass holds its bucket takes the bypass head.
+- An insert commit patches the head of every waiting slot of its bucket.
+- A re-check against one of the two newest entries takes header and data from the copies.
+- The prefetch of copy word 0 is skipped while a header or a word 0 is in the write stage, and the
+  word is read again in S_DATA.
 - A lane read can wait any number of cycles to be accepted, which stands for bank arbitration
-  among lanes. Allocator reads are never delayed.
+  among lanes. Allocator reads are held back but never refused by the arbitration.
 
-Two runs are made. With a read latency of 2 the strings are 24 bytes, the heap 8 words and the
-write queue 5 words. With a latency of 3 the strings are 32 bytes, the heap 10 words and the queue
-6 words. The longer strings are needed at latency 3 because with 24-byte entries the queue has
-always drained before the next insert, and the queue stall would go unchecked. Both runs have 2
-rows on each port, 2 lanes and a window of 3 seqs.
+Three runs are made, all with 2 rows on each port, 2 lanes and a read latency of 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Strings 1 and 2
+     - Heap
+     - Buckets
+     - Window
+     - Fault
+   * - ``commit_pipeline``
+     - 16 bytes
+     - 6 words
+     - 1
+     - 3 seqs
+     - header or first data word
+   * - ``commit_pipeline_staging``
+     - 16 bytes
+     - 7 words
+     - 1
+     - 4 seqs
+     - last staging word
+   * - ``commit_pipeline_two_buckets``
+     - 8 bytes
+     - 5 words
+     - 2
+     - 3 seqs
+     - none
+
+The staging run needs a window of 4 seqs. A stale copy is reached only by a row whose lane read the
+bucket before the first of three inserts was published, and with a window of 3 that row is
+dispatched too late. The two-bucket run uses 8-byte strings so that word 0 is also the last word,
+which is the only case in which the settling check decides anything, and it lets inserts of two
+buckets share the one bypass entry.
+
+"Every row commits" is checked as "a commit is reachable from every state". With a finite number
+of rows the two are the same, and the liveness pass then needs only as many sweeps as the longest
+wait for a commit. Stated on the last commit, it did not finish within 300 s on the first run of
+the model.
 
 
 Results
@@ -250,24 +336,33 @@ Results
      - Result
    * - message model, one bucket
      - 767,204
-     - 23 to 25 s
+     - 32 s
      - no error, all covers reached
    * - message model, two buckets
      - 489,432
-     - 12 to 14 s
+     - 17 s
      - no error, all covers reached
-   * - pipeline model, latency 2
-     - 426,838
-     - 46 to 61 s
+   * - ``commit_pipeline``
+     - 1,478,872
+     - 152 s
      - no error, all covers reached
-   * - pipeline model, latency 3
-     - 823,188
-     - 96 to 114 s
+   * - ``commit_pipeline_staging``
+     - 1,266,717
+     - 110 s
+     - no error, all covers reached
+   * - ``commit_pipeline_two_buckets``
+     - 321,973
+     - 31 s
      - no error, all covers reached
 
-Times are wall-clock on 15 cores over three runs and include the liveness pass, which takes most
-of it. They vary with the load from other jobs on the machine. The whole of ``make -C murphi`` took
-between 3.6 and 4.5 minutes and ``make -C murphi mutants`` about two and a half.
+The figures come from one run of ``MODEL_THREADS=2 make -C murphi`` on the working tree of this
+change over commit 9fcd438, with other jobs on the machine. Times are wall-clock and include the
+liveness pass, which runs on one thread and takes most of it. The whole target took 425 s, of which
+about 80 s is Rumur and the C compiler. Each verifier stays under its 300 s limit. The largest,
+``commit_pipeline``, took 144 and 152 s in two runs on two threads and 197 s on one thread beside
+another verifier, so its margin under a loaded machine is about a third. The commit pipeline model
+has more states than before (426,838 at latency 2 with one copy and the write queue) because it now
+holds the lookahead slots, the second copy and the word pipeline of the walk.
 
 
 What we had to decide
@@ -276,47 +371,71 @@ What we had to decide
 - An injected uncorrectable word is present from the write that creates it. A fault that appears
   after some lane has read the word gives an outcome that depends on timing, and no model can match
   it. This is how INJECT_* already acts (Interface, Requests that meet).
-- The last-insert copy holds the entry's words as written, injected fault included, and its
-  compare goes through the same SECDED decode as a heap read. A copy of the decoded fields hides
-  the fault from the re-check (planted bug 1).
-- The head bypass is looked up when the head read issues, and the hit travels with the read. A
-  look-up when the data returns fails at latency 2 and 3 (finding 1).
+- The copies hold the entry's words as written, injected fault included, and their compare goes
+  through the same SECDED decode as a heap read. A copy of the decoded fields hides the fault from
+  the re-check (planted bug 1).
+- The head bypass is looked up when the head read is accepted, and a hit makes the slot's head
+  known at once. A look-up when the data returns fails (finding 1, planted bug 6).
 - Every read is held back behind a same-word write, the allocator's own head read included. The
-  specification names only lane reads. Without the hold-back the allocator's head read can meet
-  its own head write, and although the bypass supplies the right pointer, the read data and its
-  SECDED status are undefined (planted bug 8). An RTL that ignores both for a bypassed read would
-  also be correct, but that is not what the model checks.
-- In the message model the next insert waits for the acknowledge of the previous head write,
-  because reads there may overtake writes. In the pipeline the write port is in order and the walk
-  reads only published entries or the copy, so there the insert waits only for room in the write
-  queue.
+  specification names only lane reads. Without the hold-back a head read can meet its head write,
+  and the read data and its SECDED status are undefined (planted bugs 7 and 8).
+- The head a row commits against is the head its slot holds at the commit point. It was read ahead
+  of the commit, taken from the bypass or patched by the last insert of its bucket. The
+  specification says that the allocator reads the current head at commit. The model follows the
+  RTL and asserts that the slot head equals the reference head at the commit point.
+- The bypass is one entry for all buckets. An insert commits at the earliest two cycles after the
+  one before it, in the cycle in which that insert's head write is performed, so an entry is never
+  overwritten while it is still needed. A head read of the same bucket in that cycle is held back.
+  The two-bucket run checks this.
+- A copy is invalidated when an insert starts and becomes valid with its slot at the commit. In
+  between, its storage takes words of the new entry. This matters only when the insert ends on a
+  staging fault (finding 6, planted bug 10).
+- A staging fault ends the insert with the ECC code. The heap words already written stay
+  unpublished, and the next insert writes over them. The specification does not say what happens
+  to these words.
+- Every header carries its code, and a re-check takes the hit code from the header, as the RTL
+  does. With codes taken from the walk pointer a stale copy header goes unnoticed.
 - The seal is taken by the insert that does not fit, and that row gets the heap-full code. A later
   shorter string that would fit also gets heap-full. The reference uses the same rule.
-- A lane's result becomes visible to the allocator one cycle after the lane's last compare.
-- The pipeline walk compares in the cycle the data returns. This is the fastest walk the RTL can
-  have. An RTL walk with extra cycles should be run through the model with those cycles added.
+- A lane's result becomes visible to the allocator one cycle after the lane's last compare, and
+  the slot is fetched in that cycle.
+- The walk takes one copy header a cycle and one copy word a cycle with two cycles to the compare,
+  as the RTL does. A heap entry is read in one access and compared when the data returns, which is
+  the fastest walk the RTL can have. A heap walk reads only entries older than the two copies,
+  whose writes are long done.
 
 
 What the models leave out
 -------------------------
 
-- Sizes: 2 of the 4 lanes, 3 of the 256 window entries, 4 seqs, 1 or 2 buckets, a heap of 4 to 10
-  words. A message model with 3 rows (6 seqs, window 4) was stopped after about four minutes with
-  9 GB of states and no end in sight, so it is not part of the target.
+- Sizes: 2 of the 4 lanes, 3 or 4 of the 256 window entries, 4 seqs, 1 or 2 buckets, a heap of 4
+  to 7 words, at most 4 of the 8 lookahead slots, so the reuse of a slot is not modelled. A message
+  model with 3 rows (6 seqs, window 4) was stopped after about four minutes with 9 GB of states
+  and no end in sight, so it is not part of the target.
 - The code-count limit (3 in the models, 8,192 in the design) is never reached, because the heap
   fills first. It takes the same seal path as the heap limit.
-- Faults in bucket words and staging words, faults that arise after the write, transient read-path
-  errors, two faults in one run and corrected single-bit errors.
+- Heap faults and staging faults are in separate pipeline runs. In one run they gave 1.70 million
+  states and 178 s on two threads, too close to the 300 s limit, and the staging fault needs the
+  larger heap and window besides.
+- Faults in bucket words, so the SECDED status of a bypassed head, faults that arise after the
+  write, transient read-path errors, staging faults in re-checks and in any staging word but the
+  last, two faults in one run and corrected single-bit errors.
 - End of column, cut-offs, skipped seqs, absent rows, too-long strings and the clear at job start.
 - Bank conflicts other than two accesses to one word. Lane arbitration is only the nondeterministic
-  acceptance delay.
-- An entry read is one access in both models. The RTL streams the data words one per cycle, so its
-  walks are longer than the model's.
+  acceptance delay. The allocator's read is never refused by the arbitration, only held back.
+  Because lane results arrive at any cycle, a slot's first head request already falls in any cycle.
+- The commit output never stalls, so S_DONE is not modelled.
+- Read latencies other than the design's 3. The earlier pipeline model also ran at latency 2.
+- An entry read is one access for lanes and for allocator heap reads. The RTL streams the data
+  words one per cycle, so its walks are longer than the model's.
 - Hashing and the segment compare. Strings are identifiers with a fixed length and tag.
 
 
 Findings
 --------
+
+Findings 1 to 4 came from the first version of the pipeline model, which queued every write of an
+insert at once and committed before the writes went out.
 
 Finding 1, head bypass looked up at return. The first version of the pipeline model compared the
 head read data with the head bypass table when the data returned, and retired a table entry when
@@ -347,81 +466,218 @@ entry length, which the unchanged state count gave away when the strings were le
 data words became one write each, a loop queued a data write for the empty string too, and the
 model caught it as a rewrite of a published entry. Only the model changed.
 
+Finding 5, the fetch-cycle patch. The first run of the present pipeline model never reached the
+cover for a head taken from the bypass. The model patched the slot fetched in the commit cycle,
+which the RTL does not, because its patch covers only the slots in use at the start of the cycle.
+That slot's head read then never met the bypass. Only the model changed.
+
+Finding 6, the copy drop matters only for an aborted insert. Between the start of an insert and
+its commit no reader can reach the copy being overwritten, and at the commit the copy takes its new
+slot, so leaving it valid is harmless for an insert that completes. An insert that ends on a
+staging fault leaves the copy with its old slot over the aborted entry's words. The first staging
+run (window of 3) still passed with the drop removed, for two reasons. No row could reach that
+copy, and the model took a re-check's hit code from the walk pointer instead of the header. The
+staging run now uses a window of 4 and takes codes from the headers, and it catches the planted bug
+(number 10).
+
+Finding 7, the slot's copy record. We probed leaving a slot's copy record in place when its copy is
+dropped. All three pipeline runs pass with it. In one bucket every insert patches the waiting
+slots, so no record can name the copy being dropped. In two buckets a stale record only starts a
+prefetch that the header check, which compares the walk pointer with the copy slots, then drops.
+The RTL clears the record anyway and checks it with a simulation assertion. The probe is not a
+target of the makefile.
+
 
 Planted bugs
 ------------
 
 Each planted bug is a constant in the model that ``make -C murphi mutants`` turns on in a copy. The
 target passes only when every copy fails with an error trace. The check that fails and the trace
-length vary from run to run, because the verifier runs on many threads and reports the first error
-any of them meets. The table gives the checks seen in our runs.
+length can vary from run to run when the verifier runs on several threads, because it reports the
+first error any of them meets. The table gives the run of ``make -C murphi mutants`` with
+``MODEL_THREADS=2`` on the working tree of this change over commit 9fcd438. The
+whole target took 278 s, most of it in Rumur and the C compiler, and every bug was caught within
+5 s of checking.
 
 .. list-table::
    :header-rows: 1
 
    * - No.
-     - Model, constant
+     - Model, constant, run
      - Check that fails
+     - Steps
+     - States
      - Test
    * - 1
      - both, BUG_COPY_DROPS_FAULT
      - outcome differs from the canonical walk
+     - 15 and 15
+     - 4,312 and 38,668
      - ORD-2
    * - 2
      - both, BUG_HEAD_FIRST
      - published heads point at written entries
+     - 11 and 17
+     - 550 and 30,772
      - ORD-5
    * - 3
      - message, BUG_NO_HEAD_BYPASS
-     - outcome differs from the canonical walk, or memory equals the reference
+     - outcome differs from the canonical walk
+     - 21
+     - 93,968
      - ORD-1
    * - 4
      - message, BUG_HIT_NO_WALK
      - outcome differs from the canonical walk
+     - 28
+     - 227,396
      - ORD-3
    * - 5
      - message, BUG_EARLY_INSERT
      - allocator read an entry that is not written
+     - 26
+     - 22,102
      - ORD-4
    * - 6
-     - pipeline, BUG_BYPASS_AT_RETURN, latency 2 and 3
-     - outcome differs from the canonical walk
+     - pipeline, BUG_BYPASS_AT_RETURN
+     - slot head differs from the current head
+     - 21
+     - 9,738
      - ORD-1
    * - 7
      - pipeline, BUG_LANE_NO_HOLD_BACK
      - lane head read returned undefined data
+     - 18
+     - 100,531
      - ORD-6
    * - 8
      - pipeline, BUG_NO_HOLD_BACK
-     - allocator or lane head read returned undefined data
+     - lane head read returned undefined data
+     - 18
+     - 111,735
      - ORD-6
+   * - 9
+     - pipeline, BUG_START_FROM_LANE_HEAD
+     - slot head differs from the current head
+     - 15
+     - 18,424
+     - none
+   * - 10
+     - pipeline staging run, BUG_COPY_KEPT
+     - copy word read before it is written
+     - 37
+     - 143,256
+     - none
+   * - 11
+     - pipeline, BUG_COPY_ANY_LENGTH
+     - outcome differs from the canonical walk
+     - 20
+     - 40,360
+     - none
+   * - 12
+     - pipeline two-bucket run, BUG_NO_SETTLE
+     - copy word read before it is written
+     - 17
+     - 63,019
+     - none
+   * - 13
+     - pipeline, BUG_NO_PATCH
+     - slot head differs from the current head
+     - 19
+     - 4,140
+     - none
+   * - 14
+     - pipeline, BUG_RESPONSE_OVER_PATCH
+     - slot head differs from the current head
+     - 19
+     - 149,456
+     - none
 
-The traces, in words:
+For bugs 1 and 2 the message model comes first.
 
-1. Row 0 carries string 2 on both ports and both lanes miss on the empty bucket. Row 0 port 0
-   inserts slot 0 with a bad header word. Row 0 port 1 takes the head from the bypass, compares
-   slot 0 against the copy, which shows no fault, and commits a hit with code 0. The canonical walk
-   meets the bad header and gives the ECC code.
-2. The allocator queues the head write ahead of the header. The memory performs it first, and the
-   bucket points at a slot with no header.
-3. Row 0 carries string 1 and string 2, both miss. Row 0 port 0 inserts slot 0 with a bad header
-   word. Row 0 port 1 reads the head before the head write of slot 0 is done, gets the empty
-   bucket, which equals its own start head, and inserts slot 1 linked to the end of the chain. The
-   canonical walk meets slot 0 first and gives the ECC code, and slot 0 is lost from the chain.
-4. Row 0 carries string 2 and the empty string, row 1 carries string 1 and string 2. Slot 0 (string
-   2) is inserted and published. The lane of row 1 port 1 reads that head and hits code 0. Row 0
-   port 1 then inserts the empty string as slot 1 with a bad header. At the commit of row 1 port 1
-   the head has moved to slot 1, but the allocator commits the hit without walking it. The canonical
-   walk meets the bad header first and gives the ECC code.
-5. Row 0 carries string 2 and the empty string, row 1 the empty string and string 1. Slot 0 and slot
-   1 are inserted back to back without waiting for the acknowledge, so the writes of slot 0 are
-   still queued. Row 1 port 1 walks slot 1 through the copy and reads slot 0 from the heap before
-   its header is written.
-6. As finding 1.
-7. A lane issues its head read in the cycle the write port issues the head write of the same
-   bucket. Both reach the RAM together and the lane's read data is undefined.
-8. The allocator issues the head read of the next commit in the cycle its own head write for that
-   bucket is issued. Both reach the RAM together and the read data is undefined.
+The traces of the pipeline model, in words. A and B are strings 1 and 2, E is string 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - No.
+     - Trace
+   * - 1
+     - Row 0 is (E, E) and both lanes miss on the empty bucket. Row 0 port 0 inserts E as slot 0
+       with a bad header. Row 0 port 1 takes the head from its patched slot, reads slot 0's header
+       from the copy, which shows no fault, and commits a hit with code 0. The canonical walk meets
+       the bad header and gives the ECC code.
+   * - 2
+     - Row 0 is (A, A). The head write of slot 0 takes the cycle of its last data write, and the
+       bucket points at slot 0 while that word is still unwritten.
+   * - 6
+     - Row 0 is (A, A) and both lanes miss on the empty bucket. Row 0 port 0 inserts A as slot 0.
+       The head read of row 0 port 1 is accepted after the commit and before the head write, and its
+       data returns after the head write has cleared the bypass. The slot holds the empty bucket at
+       the commit point, where the current head is slot 0, and A would be inserted a second time.
+   * - 7, 8
+     - A lane head read is accepted in the cycle in which the head write of the same bucket is in
+       the write stage, and its read data is undefined.
+   * - 9
+     - Row 0 is (E, E). The second row decides on its lane's empty head instead of the slot head,
+       which the insert of slot 0 had patched, and would insert E again.
+   * - 10
+     - Rows 0 and 1 are (E, A) and (B, B), and the lane of row 1 port 1 reads the empty bucket. E
+       and A are inserted as slots 0 and 1, filling both copies. Row 1 port 0 walks A and E and
+       starts to insert B, which writes B's header and first data word into the copy that holds E
+       and ends on the staging fault. Row 1 port 1 walks A and then slot 0, takes B's header from
+       the copy left valid and reads a data word that was never written into that copy. An earlier
+       run, with rows (B, E) and (A, B), committed a hit with the aborted entry's code 2 instead of
+       0.
+   * - 11
+     - Rows 0 and 1 are (A, A) and (E, A). A is inserted as slot 0 with a bad first data word. E's
+       walk takes A's header from the copy, matches on the tag alone and commits a hit with code 0
+       instead of inserting E.
+   * - 12
+     - Row 0 is (A, A) with 8-byte strings. The commit of slot 0 comes with its only data word, and
+       in the next cycle the second row prefetches word 0 from the copy while that word is still in
+       the write stage.
+   * - 13
+     - Row 0 is (A, A). The insert of slot 0 does not patch the second row's slot, whose head read
+       had returned the empty bucket, and at its commit point the slot head differs from the current
+       head.
+   * - 14
+     - Rows 0 and 1 are (E, A) and (A, A). The head reads of row 0 port 1 and row 1 port 0 go out
+       before E commits as slot 0 with a bad header, and the insert patches both slots. Row 0 port 1
+       commits the ECC code. The data of row 1 port 0's head read then returns the empty bucket and
+       overrides the patch, so at its commit point the slot head differs from the current head, and
+       A would be linked past E.
+
+The message model traces:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - No.
+     - Trace
+   * - 3
+     - Row 0 carries string 1 and string 2, both miss. Row 0 port 0 inserts slot 0 with a bad header
+       word. Row 0 port 1 reads the head before the head write of slot 0 is done, gets the empty
+       bucket, which equals its own start head, and inserts slot 1 linked to the end of the chain.
+       The canonical walk meets slot 0 first and gives the ECC code, and slot 0 is lost from the
+       chain.
+   * - 4
+     - Row 0 carries string 2 and the empty string, row 1 carries string 1 and string 2. Slot 0
+       (string 2) is inserted and published. The lane of row 1 port 1 reads that head and hits code
+       0. Row 0 port 1 then inserts the empty string as slot 1 with a bad header. At the commit of
+       row 1 port 1 the head has moved to slot 1, but the allocator commits the hit without walking
+       it. The canonical walk meets the bad header first and gives the ECC code.
+   * - 5
+     - Row 0 carries string 2 and the empty string, row 1 the empty string and string 1. Slot 0 and
+       slot 1 are inserted back to back without waiting for the acknowledge, so the writes of slot 0
+       are still queued. Row 1 port 1 walks slot 1 through the copy and reads slot 0 from the heap
+       before its header is written.
+
+No run of the models with every planted bug off found a counterexample against the design, so no
+top-level case was added. Bugs 9 to 14 have no directed test yet. The closest is ORD-1, whose rows
+put the same new string, or two strings of one bucket, on both ports of one row.
 
 
 Directed tests

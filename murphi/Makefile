@@ -3,6 +3,9 @@ export BUILD
 
 RUN := sh $(CURDIR)/run_model.sh
 
+PIPELINE_STAGING := HEAP_FAULTS=false STAGING_FAULTS=true HEAP_SPARE=1 WINDOW=4
+PIPELINE_BUCKETS := HEAP_FAULTS=false BUCKETS=2 SEGMENTS=1 HEAP_SPARE=1
+
 .PHONY: all check mutants clean
 
 all: check
@@ -11,7 +14,8 @@ check:
 	$(RUN) pass messages messages.m
 	$(RUN) pass messages_two_buckets messages.m BUCKETS=2
 	$(RUN) pass commit_pipeline commit_pipeline.m
-	$(RUN) pass commit_pipeline_latency3 commit_pipeline.m LATENCY=3 LONG_ENTRY=5
+	$(RUN) pass commit_pipeline_staging commit_pipeline.m $(PIPELINE_STAGING)
+	$(RUN) pass commit_pipeline_two_buckets commit_pipeline.m $(PIPELINE_BUCKETS)
 
 mutants:
 	$(RUN) fail messages_copy_drops_fault messages.m BUG_COPY_DROPS_FAULT=true
@@ -20,11 +24,16 @@ mutants:
 	$(RUN) fail messages_hit_no_walk messages.m BUG_HIT_NO_WALK=true
 	$(RUN) fail messages_early_insert messages.m BUG_EARLY_INSERT=true
 	$(RUN) fail commit_pipeline_bypass_at_return commit_pipeline.m BUG_BYPASS_AT_RETURN=true
-	$(RUN) fail commit_pipeline_bypass_at_return_latency3 commit_pipeline.m BUG_BYPASS_AT_RETURN=true LATENCY=3 LONG_ENTRY=5
 	$(RUN) fail commit_pipeline_no_hold_back commit_pipeline.m BUG_NO_HOLD_BACK=true
 	$(RUN) fail commit_pipeline_lane_no_hold_back commit_pipeline.m BUG_LANE_NO_HOLD_BACK=true
 	$(RUN) fail commit_pipeline_copy_drops_fault commit_pipeline.m BUG_COPY_DROPS_FAULT=true
 	$(RUN) fail commit_pipeline_head_first commit_pipeline.m BUG_HEAD_FIRST=true
+	$(RUN) fail commit_pipeline_start_from_lane_head commit_pipeline.m BUG_START_FROM_LANE_HEAD=true
+	$(RUN) fail commit_pipeline_copy_kept commit_pipeline.m $(PIPELINE_STAGING) BUG_COPY_KEPT=true
+	$(RUN) fail commit_pipeline_copy_any_length commit_pipeline.m BUG_COPY_ANY_LENGTH=true
+	$(RUN) fail commit_pipeline_no_settle commit_pipeline.m $(PIPELINE_BUCKETS) BUG_NO_SETTLE=true
+	$(RUN) fail commit_pipeline_no_patch commit_pipeline.m BUG_NO_PATCH=true
+	$(RUN) fail commit_pipeline_response_over_patch commit_pipeline.m BUG_RESPONSE_OVER_PATCH=true
 
 clean:
 	rm -rf $(BUILD)

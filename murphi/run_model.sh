@@ -30,7 +30,7 @@ for setting in "$@"; do
 done
 
 # GENERATE AND COMPILE
-rumur --quiet --deadlock-detection stuck --output "$build/$name.c" "$model" || exit 1
+rumur --quiet --threads "${MODEL_THREADS:-0}" --deadlock-detection stuck --output "$build/$name.c" "$model" || exit 1
 cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread || exit 1
 
 # CHECK
