@@ -164,23 +164,15 @@ memory moves ahead of another. The changes rely on these points.
 - An entry never changes once it is published, and an injected fault is present from the write
   that creates it. A copy of any published entry therefore reads exactly like the heap.
 
-The commit pipeline model covers the first two. It commits an insert with all its writes still in
-the write queue and lets the next head read issue in the following cycle, so the RTL's head write
-one cycle after the commit lies inside what it checks.
+The commit pipeline model follows these rules cycle by cycle, with both copies, the prefetch of
+copy word 0 and staging word 0 at the commit point, the lookahead slots and their patching (the
+ordering models note). What it still leaves out is listed there: heap entries read in one access,
+no bank refusal of an allocator read, no stall of the commit output, at most four lookahead slots,
+and staging faults on the last staging word only.
 
-The model does not cover the following, and we list them as weaknesses.
-
-- It keeps one last-insert copy. The second copy rests only on the third point above and on the
-  allocator testbench.
-- The prefetch of copy word 0 and staging word 0 at the commit point, with its drop on a header
-  mismatch, is not modelled. It reads only the allocator's own storage, so it cannot change what
-  other requesters see, but a dropped staging read can count a corrected staging error that the
-  old design would not have read. Corrected counts are not compared with the model.
-- A copy read waits one cycle when the header or word 0 of that entry is still in the write stage
-  (a one-segment entry read right after its commit). This stall exists only because the copy is a
-  LUT RAM written from the write stage.
-- The lookahead slots, which issue head reads before a row reaches the commit point and are
-  patched by every insert of their bucket, were already outside the model before this change.
+A copy read waits one cycle when the header or word 0 of that entry is still in the write stage
+(a one-segment entry read right after its commit). This stall exists only because the copy is a
+LUT RAM written from the write stage.
 
 
 Timing
@@ -430,7 +422,7 @@ the bump pointer. We planted one bug for each in a copy of the RTL tree and ran 
    * - free heap words not reduced by an insert
      - free heap words assertion, cycle 10,465
 
-The Murphi models were not run again, because neither changed. The four-state Icarus run of the
+The four-state Icarus run of the
 whole design stopped in compilation on errors in the PLL simulation model and the probe lane, so
 it did not check this change. Icarus 13 compiles the allocator with the package and the library
 (``iverilog -g2012`` of ``rtl/tureen_pkg.sv``, ``rtl/lib`` and ``rtl/alloc``) without error. The

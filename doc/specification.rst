@@ -294,14 +294,27 @@ The allocator keeps copies of the two entries it inserted last, so a re-check ag
 no heap, which covers repeats such as A B A B. The copies hold the words as written, with any
 injected fault, and are read through the same SECDED decode as the heap.
 
-The ordering models settled four points of the commit pipeline.
+The ordering models settled these points of the commit pipeline.
 
 - The allocator looks its bypass up when it issues a head read, not when the data returns. Looked
   up at return, the bypass entry of a head write that lands in the same cycle has already retired,
   and the new entry is linked past the previous one.
 - Every read of a word that is being written in the same cycle is held back one cycle, the
   allocator's own head read included.
-- An insert waits until the write queue has room for the whole entry.
+- An insert writes its header and data words one a cycle as its staging words arrive and commits
+  with its last data write. Its head write follows in the next cycle, and the next insert commits
+  two cycles later at the earliest.
+- The allocator may read a row's head before the row reaches the commit point. Every insert sets
+  the head of each waiting row of its bucket to the new entry, a head read accepted while the
+  bypass holds its bucket takes the bypass, and read data is used only by a row whose head is still
+  unknown.
+- The bypass holds one entry for all buckets. That is enough because an insert commits at the
+  earliest in the cycle in which the previous insert's head write is performed, and a head read of
+  that bucket in that cycle is held back.
+- A copy is invalidated when an insert starts to overwrite it and becomes valid at that insert's
+  commit. An insert that ends on an uncorrectable staging word leaves its copy invalid and its heap
+  words unpublished, and the next insert writes over them.
+- A re-check against a copy takes the hit code from the entry's header.
 - A marked miss whose fault is stored in the word always ends with the ECC code, because the
   faulty word is still in the chain at commit. The re-walk changes the outcome only for read-path
   errors that are not stored.
