@@ -2,33 +2,129 @@ Dictionary memory timing
 ========================
 
 The dictionary memory is timed alone and together with the four probe lanes, out of context at
-67 MHz on the LFE5U-85F, speed grade 8. We keep the read latency at three cycles
-(``DICT_READ_LATENCY``) and the ports of every unit unchanged.
+67 MHz on the LFE5U-85F, speed grade 8. The read latency is four cycles (``DICT_READ_LATENCY``),
+and the ports of every unit are unchanged apart from that.
 
-The pipeline has three register stages:
+Pipeline
+--------
 
-- the accept edge, where the arbitration drives the block RAM address and enable,
-- the decoded word register of each bank, one cycle after the block RAM output,
-- the response register of each requester, after the return crossbar.
+A read is accepted in the cycle in which ``request_valid`` and ``request_ready`` are both high.
+The edges that follow are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after acceptance
+     - Register
+     - Contents
+   * - 1
+     - request stage, one per bank
+     - read enable and row of the bank
+   * - 2
+     - block RAM output
+     - codeword
+   * - 3
+     - decoded word register, one per bank
+     - decoded word and flags, zero when the bank was not read
+   * - 4
+     - response register, one per requester
+     - word chosen by the return crossbar
+
+The response is seen in the cycle after edge 4.
+
+The request stage exists so that every block RAM address and enable comes from a flop of its own
+bank, which the placer can put beside the block RAM. The arbitration, the bank select and the row
+select all lie before it. Before this stage was added, the path ran combinationally from a lane's
+request register through the arbitration and the heap row adders into a block RAM address.
+
+Writes and the bucket clear go through a write stage of the same depth (per bank write enable,
+write row, data and injected flips). The same-word hold and the clear hold are still decided at
+the ports. A read accepted in cycle *t* and a write issued in cycle *t'* reach the banks in
+cycles *t* + 1 and *t'* + 1, so every read sees the writes in the same order as at the ports. The
+write data and flip registers are shared by all heap banks. Only the enables are per bank.
+
+Heap mapping
+------------
+
+The heap row is index bits 11-2, and heap word ``4q + r`` is in memory bank
+``8 + 4 * (q mod 5) + r`` (banks 0-7 hold the bucket table). The specification gives the rule and
+why it is one to one. The row needs no arithmetic at all, so the CCU2C adders of the old row
+(index div 20) are gone. The mod 5 residue is still needed for the bank enables.
+
+The arbitration grants at most one read per bucket bank and one per heap class (index bits 1-0).
+The row register of a bank is therefore loaded from the row of its class, a five-way AND-OR over
+the requesters, and only its enable depends on the residue. The row register loads only when its
+bank is read. This keeps Yosys from merging the five equal row registers of a class into one.
+
+The unit testbench records the bank and row at which every heap word of its sweep is written. It
+checks the rule for each of the 20,480 words and that no bank row is written twice.
+
+Arbitration and return path
+---------------------------
+
+A request waits while a requester ahead of it in the rotating order reads the same table with
+equal low address bits (bits 1-0 for the heap, bits 2-0 for buckets). The check is a superset of
+a bank conflict and is two LUT levels deep. The ready loop, from a lane request register through
+this check and ``request_ready`` back into the lane, is the same logic as before the request stage
+was added. A request first in the order is never held, so the wait bound of four cycles stays.
+
+Heap banks 4k + c (k from 0 to 4) all hold words with c in index bits 1-0. An unread bank's
+decoded word register is cleared by the flop's synchronous reset, so each heap class is a plain
+OR of its five banks and a requester selects from 12 sources (8 bucket banks and 4 classes).
+
+Note that the class OR and the class row select are correct only while the arbitration keeps at
+most one read per class. A change back to an exact bank compare must also restore a per-bank
+select and row. The unit testbench fails on such a planted arbitration bug.
+
+SECDED decode
+-------------
+
+Each bank's decode follows its block RAM output in the same cycle, as on the SRAM macro. The
+flags look up a constant table of in-range syndromes, the overall parity is formed as two halves
+that meet at the last LUT, and each data bit ANDs one line of each syndrome half decode with the
+parity. Synthesized alone, the 64-bit decode has a longest path of six LUTs and no carry chain.
+``ecc_ram`` marks its memory ``no_rw_check`` so that Yosys builds no read-first bypass in front of
+the decode. Our callers never read the word being written, and simulation flags it.
 
 Commands
 --------
 
-Alone, with the project flow::
+The memory and the lane alone, with the project flow::
 
    flow/ooc.sh dict_memory build/ooc_dict 67
+   flow/ooc.sh probe_lane build/ooc_lane 67
 
-The lanes and the memory together are timed from a small wrapper (four ``probe_lane`` instances
-with ``dict_memory``, lane inputs and the allocator port on top-level ports), with the same Yosys
-and nextpnr commands. Router1 did not converge on either design. It still had about 40,000 arcs
-to route after 80,000 iterations, so every run below uses ``--router router2``.
+Router1 does not converge on the memory or on the wrapper. On the memory after this change it
+still had 32,669 arcs to route after 11,000 iterations, and on the wrapper before it 59,775 after
+14,000, and we stopped both. The memory's netlist from ``flow/ooc.sh`` was therefore placed and
+routed again with router2::
+
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json build/ooc_dict/dict_memory.json \
+       --out-of-context --freq 67 --placer static --router router2 \
+       --report build/ooc_dict/report.json --log build/ooc_dict/pnr.log
+
+The wrapper ``flow/ooc/lanes_dict.sv`` holds four ``probe_lane`` instances on ``dict_memory``,
+with the lane inputs, the allocator read port and the write port on its own ports::
+
+   files="$(flow/rtl_files.sh | tr '\n' ' ') flow/ooc/lanes_dict.sv"
+   yosys -q -l build/ooc_wrap/synth.log -p "
+     read_slang -D FPGA_ECP5 -v $(yosys-config --datdir)/ecp5/cells_bb.v -v flow/ecp5_pads.v \
+       $files --top lanes_dict;
+     synth_ecp5 -nowidelut -nodsp -top lanes_dict -json build/ooc_wrap/lanes_dict.json;
+     tee -o build/ooc_wrap/utilization.txt stat;"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json build/ooc_wrap/lanes_dict.json \
+       --out-of-context --freq 67 --placer static --router router2 \
+       --report build/ooc_wrap/report.json --log build/ooc_wrap/pnr.log
+
+The lane alone routes with router1.
 
 Results
 -------
 
-Fmax is the post-placement estimate that nextpnr prints before routing, because router2 did not
-finish on the original design within 25 minutes. After the changes, the memory alone routes at
-65.17 MHz (15.34 ns), which still misses 67 MHz by 0.42 ns.
+"Before" is the tree with a read latency of three and the row as index div 20. The placed and
+routed figures of dict_memory before are the ones recorded earlier with that tree (router2). Its
+synthesis was repeated and gives the same counts. Every other figure was made by the commands
+above on the tree before and after this change.
 
 .. list-table::
    :header-rows: 1
@@ -39,153 +135,231 @@ finish on the original design within 25 minutes. After the changes, the memory a
      - CCU2C
      - FF
      - DP16KD
-     - Fmax (MHz)
+     - Placed (MHz)
+     - Routed (MHz)
    * - dict_memory
      - before
-     - 14,981
-     - 131
-     - 4,149
-     - 96
-     - 65.4
-   * - dict_memory
-     - after
      - 8,958
      - 56
      - 2,095
      - 96
      - 76.5
+     - 65.17
+   * - dict_memory
+     - after
+     - 8,039
+     - 26
+     - 2,717
+     - 96
+     - 70.44
+     - 63.76
+   * - probe_lane
+     - before
+     - 1,199
+     - 49
+     - 450
+     - 0
+     - 108.61
+     - 113.58
+   * - probe_lane
+     - after
+     - 1,201
+     - 50
+     - 464
+     - 0
+     - 112.38
+     - 114.76
    * - 4 lanes + dict_memory
      - before
-     - 19,632
-     - 333
-     - 5,945
-     - 96
-     - 43.3
-   * - 4 lanes + dict_memory
-     - after, without no_rw_check
-     - 15,686
-     - 253
-     - 5,807
-     - 96
-     - 52.6
-   * - 4 lanes + dict_memory
-     - after
      - 13,559
      - 252
      - 3,895
      - 96
-     - 51.7
+     - 54.09
+     - not routed
+   * - 4 lanes + dict_memory
+     - after
+     - 12,813
+     - 224
+     - 4,573
+     - 96
+     - 71.95
+     - 54.20
 
-The router2 overuse tells the congestion. On the original memory it stayed above 4,000 wires
-after 25 iterations. After the changes it fell to 457 wires by iteration 18.
+The lane gains 14 flops for the fourth stage of its read tags. The memory gains about 620 flops
+for the request and write stages and loses 919 LUT4 and 30 CCU2C with the row adders. Rewriting the
+selects that Icarus rejected changes nothing in the lane and saves 45 LUT4 in the memory
+(synthesized alone at a latency of three).
 
-Paths before
-------------
+The wrapper's limit moved. Before, it was the request side (49.10 MHz routed, recorded before the
+``no_rw_check`` attribute, from a lane request register through the heap row adders into a block
+RAM address). After, the worst path is on the read side. The lane alone meets 67 MHz, and the
+memory alone and the wrapper do not.
 
-- Block RAM clock-to-out (4.26 ns), 3.8 ns of routing and nine LUT levels of the SECDED decode
-  into the decoded word register, 16.8 ns in all. Synthesized alone, the 64-bit decode had a
-  longest path of eight cells. Three of them were a CCU2C carry chain, which Yosys built for the
-  ``syndrome <= CODE_BITS`` compare of the flags.
-- In the lane wrapper, the loop from the lane request register through the bank number (the
-  index mod 20), the bank compare between requesters and ``request_ready`` back into the lane.
-- The return crossbar, a 28-to-1 AND-OR per requester and bit (about 5,400 LUTs), which pulled
-  every decoded word register to the middle of the device and caused most of the congestion.
-
-Changes
--------
-
-SECDED decode (``secded_decode``)
-
-- The flags look up a constant table of in-range syndromes instead of a magnitude compare, so
-  the carry chain is gone.
-- The overall parity is formed as two halves that meet at the last LUT.
-- Each half of the syndrome is decoded once (low and high bits), and every data bit ANDs one line
-  of each with the parity. Synthesized alone, the 64-bit decode now has a longest path of six
-  LUTs and no carry chain (172 LUTs).
-
-Arbitration
-
-A request now waits when a requester ahead of it in the round-robin order reads the same table
-with the same low address bits. These are bits 1-0 for the heap and bits 2-0 for buckets. The
-heap bank is the word index mod 20, so two words in one bank always share bits 1-0, and the check
-is a superset of a bank conflict. It is two LUT levels deep, and the mod 5 residue no longer sits
-on the ready loop. The residue is still computed to pick the bank that is enabled. A request first
-in the order is never held by the check, so the wait bound of four cycles stays. The lane unit
-test shows the cost:
+The whole design was placed and routed once with this change (``make pnr SEED=1``, static placer,
+router1, 1,188 s of routing). The core clock routes at 59.65 MHz against 50 MHz, where it was
+43.35 MHz before. Its worst path is now in the join engine, from a code map block RAM through ten
+LUTs (6.42 ns logic, 10.34 ns routing). The other clocks of that run are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Version
-     - Cycles for 2,400 strings
-     - Cycles per string per lane
-   * - before
-     - 8,334
-     - 13.9
-   * - after
-     - 8,428
-     - 14.0
+   * - Clock
+     - Routed (MHz)
+     - Constraint (MHz)
+   * - clock_tx
+     - 94.32
+     - 125
+   * - clock_sdram
+     - 93.36
+     - 100
+   * - rgmii0_rxc
+     - 108.05
+     - 125
+   * - rgmii1_rxc
+     - 123.41
+     - 125
+   * - usb_clkout
+     - 185.70
+     - 60
+   * - clock_ctrl
+     - 78.78
+     - 25
 
-Return crossbar
+Both receive clocks met 125 MHz in the run before this change and miss it in this one. The worst
+receive path of port 0 runs through the MAC receive byte index adders (``stored_index``,
+``stored_byte``), which this change does not touch. It was not examined further.
 
-The new check grants at most one heap read per value of index bits 1-0. Heap banks 4k + c (k from
-0 to 4) all hold words with c in those bits. We clear each decoded word register when its bank
-was not read. The flop's synchronous reset does this without a LUT. Each of the four heap classes
-is then a plain OR of its five banks, and a requester selects from 12 sources (8 bucket banks and
-4 classes) instead of 28 banks. The select is taken from the low address bits at accept, so it no
-longer needs the bank number. This removed about 3,900 LUTs and most of the long nets.
+Limit after the change
+----------------------
 
-Note that the class OR is only correct while the arbitration keeps at most one read per class.
-A change back to an exact bank compare must also restore a per-bank select. The dictionary unit
-testbench fails on a planted arbitration bug that breaks this rule (15,861 failed checks).
-
-Path after
-----------
-
-The routed critical path of the memory alone is still the decode, now six LUT levels, but most
-of it is wire:
+Both routed reports end in the same kind of path, from a heap block RAM output through its SECDED
+decode into the decoded word register. The memory alone:
 
 .. code-block:: text
 
-   clk-to-q  4.26   4.26 g_heap[14].bank.memory.0.3.DOB4
-   routing   4.76   9.03 (84,70) -> (58,72)
-   ...
-   setup     0.00  15.35 held_data[0] DI
-   5.52 ns logic, 9.82 ns routing
+   clk-to-q  4.26   4.26 g_heap[25].bank.memory.0.2.DOB12
+   routing   6.49  10.75 (8,46) -> (52,45)
+   ...       five LUTs of the decode
+   setup     0.00  15.69 held_data[25] DI
+   5.16 ns logic, 10.52 ns routing
 
-The first LUT of the decode sits 26 columns from its block RAM. The placer pulls the decode
-toward the middle, where the crossbar and the other banks are. Before the ``no_rw_check``
-attribute the same path ran at 64.10 MHz with seven LUT levels, the first one being the bypass
-multiplexer described below. The next step is to keep each decode and its register
-in the block RAM's own region, for example with a placement region per bank.
+The wrapper:
 
-Lanes and memory after
-----------------------
+.. code-block:: text
 
-The routed lane wrapper reaches 49.10 MHz (20.37 ns, 3.74 ns logic and 16.62 ns routing). The
-path starts at a lane request register and runs through the heap row (index div 20, with its
-CCU2C adders) and ``read_row`` to a flop that Yosys added next to a heap block RAM. Yosys builds
-a read-first bypass (an address compare register and a multiplexer after the block RAM output)
-whenever the two ports of ``ecc_ram`` share one clock, because the block RAM does not give the
-old word on a collision. Our callers never read the word being written, and simulation flags it,
-so ``ecc_ram`` now marks its memory ``no_rw_check``. For one 1,024 x 64 bank on one clock this
-removes 156 flops and 94 LUTs, and the multiplexer ahead of the decode.
+   clk-to-q  4.26   4.26 dictionary.g_heap[23].bank.memory.0.1.DOB1
+   routing   5.90  10.16 (107,46) -> (61,47)
+   ...       eight LUTs of the decode
+   setup     0.00  18.45 dictionary.held_data[5] DI
+   5.70 ns logic, 12.75 ns routing
 
-The synthesis library tests (block RAM counts, collision check) still pass with the attribute.
-The lane wrapper with the attribute places at an estimated 51.7 MHz. It was not routed.
+What limits this path is wire length. The first LUT of the decode sits 44 and 46 columns from its
+block RAM, because the placer pulls the decode and its register toward the return crossbar in the
+middle of the device. A heap bank is four DP16KD, and every syndrome bit needs data from all four,
+so the decode also settles between the four block RAMs of its bank when they are placed apart.
+The fix is a placement region per bank that holds its four block RAMs, its decode and its decoded
+word register, which belongs to the floorplan. No pipeline register may go between the block RAM
+and the decode, because the macro has none.
+
+In the wrapper the same decode is mapped eight LUTs deep, against five in the memory alone. To
+see whether the depth matters, we synthesized the wrapper once more with the decode kept as a
+module of its own (``read_slang --keep-hierarchy`` and ``setattr -mod -set keep_hierarchy 1
+secded_decode*`` ahead of the same ``synth_ecp5``). The decode then stays five LUTs deep, but the
+wrapper routes at 52.81 MHz, on the same kind of path with 7.56 ns from the block RAM to the first
+LUT and 13.77 ns of routing in all. The depth is therefore not the limit, and we kept the project
+flow as it is.
+
+Rates at a latency of four
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Latency 3
+     - Latency 4
+   * - lane testbench, cycles for 2,400 strings
+     - 8,428
+     - 9,213
+   * - cycles per string per lane
+     - 14.0
+     - 15.4
+   * - allocator, quarter new, cycles per miss, seeds 1 to 3
+     - 5.91, 6.29, 6.24
+     - 6.28, 6.60, 6.57
+   * - allocator, clustered A B A B, cycles per miss, seeds 1 to 3
+     - 5.01, 4.99, 4.99
+     - 5.01, 4.99, 4.99
+   * - allocator, quarter new, cycles per hit, seeds 1 to 3
+     - 1.00, 1.00, 1.00
+     - 1.00, 1.00, 1.00
+
+The commands were ``tb/lane/run.sh`` and ``SEED=n ONLY=rate tb/alloc/run.sh``, the latency 3
+column on the tree before this change. The budget of the specification (Budgets, Lanes and
+Allocator) still holds: 15.4 of 21.6 cycles per string in a lane, and the allocator at most 71%
+loaded on a quarter new.
+
+The full-length runs (``tb/top/run_full.sh``, 60,000 rows a port) at a latency of four all match
+the model and send no PAUSE frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Sustained (million/s)
+     - Before the heap seal (million/s)
+   * - ``line_rate``
+     - 9.272
+     - 9.414
+   * - ``both_ports_new``
+     - 9.274
+     - 9.279
+   * - ``clustered``
+     - 9.275
+     - 9.447
+   * - ``back_to_back``
+     - 9.269
+     - no seal
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``tb/dict/run.sh``
+     - 2,191,882 passed, 0 failed, every heap word on its own bank row
+   * - ``tb/dict/run.sh`` on a copy with an exact bank compare in the arbitration
+     - 35,100 failed
+   * - ``tb/dict/run.sh`` on a copy with the heap write row taken from index bits 10-2
+     - 65,963 failed, the first of them in the mapping check
+   * - ``tb/lane/run.sh``
+     - 31,154 passed, 0 failed
+   * - ``tb/alloc/run.sh`` (all cases, seed 1)
+     - 601 passed, 0 failed
+   * - ``make sim`` (the 39 CI cases against the model)
+     - 39 passed, 0 failed
+   * - ``make lint``
+     - 0 findings
+   * - ``iverilog -g2012`` on dict_memory, probe_lane and the wrapper
+     - parses and elaborates
 
 Not done
 --------
 
-- The memory alone misses 67 MHz by 0.42 ns after routing (65.17 MHz).
-- The routed Fmax of the original design is missing from the table. Router2 was still above
-  4,000 overused wires after 25 iterations, and we stopped it.
-- The 4 lanes + dict_memory wrapper missed 67 MHz before the attribute (49.10 MHz routed,
-  52.6 MHz estimated after placement).
-- The request side is the limit now. The bank number (mod 5 of 13 bits, five
-  LUT levels) and the row (index div 20, adder chains) both feed the block RAM enable and address
-  multiplexers of all 28 banks. Taking the row as index bits 11-2 would remove the adders, because
-  (index div 4) mod 5 and (index div 4) mod 1024 together identify every heap word. That needs a
-  change to the row rule of the specification.
-- ``DICT_READ_LATENCY`` is still 3. A fourth cycle would not help the ready loop, which lies
-  before the first register.
+- The memory alone (63.76 MHz) and the wrapper (54.20 MHz) miss 67 MHz after routing, both on
+  the block RAM to decode path above. The per-bank placement regions have not been tried.
+- The wrapper before this change was not routed, because router1 did not converge and the core
+  was needed for the runs after it.
+- ``SEED=1 ONLY=rate tb/alloc/run.sh`` fails one check at a latency of four, and ``SEED=2`` fails
+  the same check at a latency of three. The check asks for at least one lane read held back
+  behind an allocator write, and the rate cases alone do not always make one. The full allocator
+  run passes it (20 held back on seed 1).
+- The commit-pipeline model has not passed at a read latency of four. With 32-byte strings
+  (``LATENCY=4 LONG_ENTRY=5``) no invariant fails in 1,280,287 states (83 s), but the cover of an
+  insert waiting for the write queue is not reached, so the run fails. With 40-byte strings
+  (``LONG_ENTRY=6``) it runs past the five-minute limit. The model needs cutting down elsewhere
+  before it can check this latency.

@@ -223,8 +223,12 @@ bucket bits 12-3).
    * - 28-16
      - zero
 
-The heap has 20,480 words of 64 data bits in 20 banks of 1,024, interleaved by word (bank = index
-mod 20, row = index div 20). An entry is a header word followed by its segments.
+The heap has 20,480 words of 64 data bits in 20 banks of 1,024. A heap word index is written as
+``4q + r``, where *r* is index bits 1-0 and *q* is index bits 14-2 (below 5,120). The word lies in
+heap bank ``4 * (q mod 5) + r`` at row ``q mod 1,024`` (index bits 11-2). Because 5 and 1,024 are
+coprime, the Chinese remainder theorem gives every *q* below 5 x 1,024 = 5,120 its own pair of
+residues, so the pair (bank, row) names every heap word exactly once. Any 20 consecutive words
+still lie in 20 different banks. An entry is a header word followed by its segments.
 
 .. list-table::
    :header-rows: 1
@@ -597,8 +601,17 @@ Lanes
 
 Four lanes at 50 MHz share 9.27 million strings a second, 2.32 million each, which leaves 21.6 core
 cycles per string. A 24-byte string is three segments. Loading and hashing take three cycles and
-overlap the previous string's walk. A hit takes a head read and a header read and three compares
-(about 12 cycles with the memory latency), and we design for 16 on average.
+overlap the previous string's walk, and so does the head read of the next string. The dictionary
+answers a read four cycles after it accepts it. A hit then takes about 15 cycles:
+
+- one cycle to start the walk and one to replay the head,
+- five cycles for the header read, from the request to the decision,
+- three data reads issued back to back, answered four cycles later, and their compares, seven
+  cycles,
+- one cycle before the next walk starts.
+
+We design for 16 cycles a string on average. The lane testbench reaches 15.4 cycles a string per
+lane (2,400 strings, seed 1), which leaves 6.2 cycles of the 21.6.
 
 Allocator
 ~~~~~~~~~
@@ -608,14 +621,17 @@ within the window, a quarter new gives 2.32 million inserts and 2.32 million re-
 design a miss for 7 cycles on average and a hit for one, which loads the allocator to
 (4.64 * 7 + 4.64) / 50 = 74%. This needs the next miss's head read and walk to overlap the current
 insert's writes, and the copies of the last two inserts so that a re-check against them reads no
-heap.
+heap. The allocator testbench measures 6.28, 6.60 and 6.57 cycles a miss and one a hit on a
+quarter new (seeds 1 to 3), so the allocator is loaded to at most (4.64 * 6.60 + 4.64) / 50 = 71%.
 
 Repeats that are a few rows apart (A B A B C D C D on both ports) can turn nearly every string into
 a miss, because the lanes run ahead of the allocator. Every string must then clear the allocator in
 5.4 cycles. An insert that starts at the commit point and commits with its last data write takes 5
 cycles for a 24-byte string, and a re-check against one of the two copies takes about as long, so
-the clustered pattern fits. A re-check that must read the heap takes about 13 cycles. The
-full-length runs include clustered repeats and report the rate they reach.
+the clustered pattern fits (4.99 to 5.01 cycles a miss measured). Both work from the allocator's
+own copies and staging ring, so the dictionary read latency does not enter. A re-check that must
+read the heap waits for the read latency twice, for the header and for the data words, and takes
+about 15 cycles. The full-length runs include clustered repeats and report the rate they reach.
 
 Heap
 ~~~~

@@ -224,10 +224,12 @@ the allocator.
        request waits at most four cycles
    * - response_valid[r], response[r]
      - dict_response_t
-     - exactly DICT_READ_LATENCY cycles after acceptance, in order per port
+     - exactly DICT_READ_LATENCY (4) cycles after acceptance, in order per port
    * - write_valid, write_heap, write_address, write_data
      - 1, 1, 15, 64
-     - allocator write, always taken, a same-cycle read of that word is held back
+     - allocator write, always taken, a same-cycle read of that word is held back. Reads and
+       writes reach the banks through the same register stage, so their order is the order at
+       the ports
    * - clear_start, clear_busy
      - 1, 1
      - clears the bucket table (all zero words) in 1,024 cycles

@@ -27,7 +27,7 @@ package tureen_pkg;
   localparam int POINTER_BITS      = 15;
   localparam logic [14:0] POINTER_NULL = 15'h7fff;
   localparam int TAG_BITS          = 19;
-  localparam int DICT_READ_LATENCY = 3;                     // accept edge to response, every bank
+  localparam int DICT_READ_LATENCY = 4;                     // accept edge to response, every bank
   localparam int REQUESTERS        = LANES + 1;             // lanes 0-3, allocator 4
 
   // CODE WORDS

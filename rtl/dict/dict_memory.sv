@@ -44,14 +44,13 @@ module dict_memory
     return a.address[12:0] == b.address[12:0];
   endfunction
 
-  // Bank and row of a word. Banks 0-7 hold the bucket table and banks 8-27
-  // the heap. A heap index is 4q + r, so its bank is 4 (q mod 5) + r and its
-  // row is q div 5. Because 16 is 1 mod 5, q mod 5 follows from the sum of
-  // the hex digits of q. Because 5 * 205 is 1 mod 1024, the row is
-  // 205 (q - q mod 5) mod 1024, computed as 205 q from shifts and adds less
-  // a table of 205 (q mod 5), and exact for every q below 5,120.
-  // Residues are combined by table lookups rather than added, so that no
-  // carry chain or divider sits in front of the arbitration.
+  // Bank and row of a word. Banks 0-7 hold the bucket table (bank bits 2-0,
+  // row bits 12-3) and banks 8-27 the heap. A heap index is 4q + r, so its
+  // bank is 8 + 4 (q mod 5) + r and its row is q mod 1024 (bits 11-2). The
+  // pair is unique for every q below 5,120 because 5 and 1,024 are coprime.
+  // Because 16 is 1 mod 5, q mod 5 follows from the sum of the hex digits of
+  // q, and the residues are combined by table lookups rather than added, so
+  // that no carry chain sits in front of the bank enables.
   function automatic logic [2:0] sum_mod_5(logic [2:0] a, logic [2:0] b);
     logic [2:0] result;
     result = '0;
@@ -80,33 +79,21 @@ module dict_memory
   endfunction
 
   function automatic logic [BANK_ROW_BITS-1:0] row_of(dict_request_t word);
-    logic [BANK_ROW_BITS-1:0] low;
-    logic [BANK_ROW_BITS-1:0] times_205;
-    logic [BANK_ROW_BITS-1:0] correction;
-    low        = word.address[BANK_ROW_BITS+1:2];
-    times_205  = low + (low << 2) + (low << 3) + (low << 6) + (low << 7);
-    case (fifth_remainder(word.address[14:2]))
-      3'd1:    correction = BANK_ROW_BITS'(205);
-      3'd2:    correction = BANK_ROW_BITS'(410);
-      3'd3:    correction = BANK_ROW_BITS'(615);
-      3'd4:    correction = BANK_ROW_BITS'(820);
-      default: correction = '0;
-    endcase
-    if (!word.heap) return word.address[12:3];
-    return times_205 - correction;
+    return word.heap ? word.address[11:2] : word.address[12:3];
   endfunction
 
   // REQUEST DECODE
-  bank_set_t [REQUESTERS-1:0] target;
-  logic [BANK_ROW_BITS-1:0]   target_row [REQUESTERS];
-  requester_set_t             eligible;
-  dict_request_t              write_word;
+  bank_set_t                target [REQUESTERS];
+  logic [BANK_ROW_BITS-1:0] target_row [REQUESTERS];
+  requester_set_t           eligible;
+  dict_request_t            write_word;
 
   assign write_word = {write_heap, write_address};
 
   // A read of the word being written this cycle is held back one cycle, and
   // bucket reads wait for the clear, so neither meets the block RAM's
-  // undefined read-during-write case.
+  // undefined read-during-write case. Both checks are made at the ports, and
+  // reads and writes reach the banks through the same register stage.
   always_comb
     for (int r = 0; r < REQUESTERS; r++) begin
       target[r]     = bank_set_t'(1) << bank_of(request[r]);
@@ -121,18 +108,16 @@ module dict_memory
   // request is first in line within four cycles. A request waits while a
   // requester ahead of it reads the same table with the same low address bits
   // (two for the heap, three for buckets). That is a superset of a bank
-  // conflict, because the heap bank is the word index mod 20 and the bucket
+  // conflict, because the heap bank is 8 + 4 (q mod 5) + r and the bucket
   // bank is bits 2-0, and it keeps the mod 5 residue off the path from the
   // lane request registers through request_ready and back into the lanes.
-  logic [2:0]                            rotation;
-  logic [REQUESTERS-1:0][REQUESTERS-1:0] ahead;                  // ahead[s][r], s goes before r
-  logic [REQUESTERS-1:0][REQUESTERS-1:0] collide;
-  requester_set_t [BANKS-1:0]            grant;
-  logic [BANKS-1:0]                      read_enable;
-  logic [BANK_ROW_BITS-1:0]              read_row [BANKS];
+  localparam int PAIRS = REQUESTERS * REQUESTERS;
 
-  function automatic logic [REQUESTERS-1:0][REQUESTERS-1:0] order(logic [2:0] first);
-    logic [REQUESTERS-1:0][REQUESTERS-1:0] result;
+  logic [2:0]       rotation;
+  logic [PAIRS-1:0] ahead;                              // bit s * REQUESTERS + r, s goes before r
+
+  function automatic logic [PAIRS-1:0] order(logic [2:0] first);
+    logic [PAIRS-1:0] result;
     for (int s = 0; s < REQUESTERS; s++)
       for (int r = 0; r < REQUESTERS; r++) begin
         int rank_s;
@@ -141,7 +126,7 @@ module dict_memory
         rank_r = r - int'(first);
         if (rank_s < 0) rank_s += REQUESTERS;
         if (rank_r < 0) rank_r += REQUESTERS;
-        result[s][r] = rank_s < rank_r;
+        result[s * REQUESTERS + r] = rank_s < rank_r;
       end
     return result;
   endfunction
@@ -162,25 +147,60 @@ module dict_memory
     end
 
   always_comb
-    for (int s = 0; s < REQUESTERS; s++)
-      for (int r = 0; r < REQUESTERS; r++)
-        collide[s][r] = s != r && ahead[s][r] && eligible[s] && may_share_bank(request[s], request[r]);
-
-  always_comb
     for (int r = 0; r < REQUESTERS; r++) begin
       request_ready[r] = eligible[r];
       for (int s = 0; s < REQUESTERS; s++)
-        if (collide[s][r]) request_ready[r] = 1'b0;
+        if (s != r && ahead[s * REQUESTERS + r] && eligible[s] && may_share_bank(request[s], request[r]))
+          request_ready[r] = 1'b0;
     end
 
+  // BANK SELECT
+  // The arbitration grants at most one read per bucket bank and one per heap
+  // class (index bits 1-0), so a row is taken from the class alone and only
+  // the enable needs the mod 5 residue.
+  localparam int CLASSES = 4;
+  localparam int SOURCES = BUCKET_BANKS + CLASSES;
+
+  typedef logic [SOURCES-1:0] source_set_t;
+
+  source_set_t              request_source [REQUESTERS];
+  logic [BANKS-1:0]         bank_enable;
+  logic [BANK_ROW_BITS-1:0] source_row [SOURCES];
+
   always_comb
+    for (int r = 0; r < REQUESTERS; r++)
+      request_source[r] = request[r].heap ? source_set_t'(1) << (BUCKET_BANKS + int'(request[r].address[1:0]))
+                                          : source_set_t'(1) << request[r].address[2:0];
+
+  always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      for (int r = 0; r < REQUESTERS; r++) grant[b][r] = request_ready[r] && target[r][b];
-      read_enable[b] = |grant[b];
-      read_row[b]    = '0;
+      bank_enable[b] = 1'b0;
       for (int r = 0; r < REQUESTERS; r++)
-        if (grant[b][r]) read_row[b] |= target_row[r];
+        if (request_ready[r] && target[r][b]) bank_enable[b] = 1'b1;
     end
+    for (int source = 0; source < SOURCES; source++) begin
+      source_row[source] = '0;
+      for (int r = 0; r < REQUESTERS; r++)
+        if (request_ready[r] && request_source[r][source]) source_row[source] |= target_row[r];
+    end
+  end
+
+  // REQUEST STAGE
+  // Every bank takes its enable and row from its own register, so the block
+  // RAM address starts at a flop the placer can put beside the block RAM. The
+  // row flops load only with their own enable, which also keeps Yosys from
+  // merging the five copies of a heap class.
+  logic [BANKS-1:0]         read_enable;
+  logic [BANK_ROW_BITS-1:0] read_row [BANKS];
+
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n) read_enable <= '0;
+    else          read_enable <= bank_enable;
+
+  always_ff @(posedge clock)
+    for (int b = 0; b < BANKS; b++)
+      if (bank_enable[b])
+        read_row[b] <= source_row[b < BUCKET_BANKS ? b : BUCKET_BANKS + (b - BUCKET_BANKS) % CLASSES];
 
   // BUCKET CLEAR
   logic [BANK_ROW_BITS-1:0] clear_row;
@@ -206,20 +226,39 @@ module dict_memory
   // FAULT INJECTION
   // Only allocator writes take a fault. The clear at a job start would
   // otherwise consume every bucket fault on an empty bucket.
-  logic                     inject_hit;
-  logic [BANKS-1:0]         write_enable;
-  logic [4:0]               write_bank;
-  logic [BANK_ROW_BITS-1:0] write_row;
+  logic       inject_hit;
+  logic [4:0] write_bank;
 
   assign write_bank     = bank_of(write_word);
-  assign write_row      = row_of(write_word);
   assign inject_hit     = inject_armed && write_valid && inject_heap == write_heap
                           && inject_address == write_address;
   assign inject_applied = inject_hit;
 
-  always_comb
-    for (int b = 0; b < BANKS; b++)
-      write_enable[b] = (write_valid && int'(write_bank) == b) || (clear_busy && b < BUCKET_BANKS);
+  // WRITE STAGE
+  // Writes and the clear are delayed by the same one stage as reads, so a
+  // read and a write keep the order they had at the ports.
+  logic [BANKS-1:0]            write_enable;
+  logic [BANK_ROW_BITS-1:0]    bucket_write_row;
+  logic [BUCKET_DATA_BITS-1:0] bucket_write_data;
+  logic [BUCKET_WORD-1:0]      bucket_write_flip;
+  logic [BANK_ROW_BITS-1:0]    heap_write_row;
+  logic [63:0]                 heap_write_data;
+  logic [HEAP_WORD-1:0]        heap_write_flip;
+
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n) write_enable <= '0;
+    else
+      for (int b = 0; b < BANKS; b++)
+        write_enable[b] <= (write_valid && int'(write_bank) == b) || (clear_busy && b < BUCKET_BANKS);
+
+  always_ff @(posedge clock) begin
+    bucket_write_row  <= clear_busy ? clear_row : write_address[12:3];
+    bucket_write_data <= clear_busy ? '0 : write_data[BUCKET_DATA_BITS-1:0];
+    bucket_write_flip <= inject_hit && !clear_busy ? inject_mask[BUCKET_WORD-1:0] : '0;
+    heap_write_row    <= write_address[11:2];
+    heap_write_data   <= write_data;
+    heap_write_flip   <= inject_hit ? inject_mask[HEAP_WORD-1:0] : '0;
+  end
 
   // BANKS
   logic [63:0]      bank_data [BANKS];
@@ -232,9 +271,9 @@ module dict_memory
     ecc_ram #(.DEPTH(HEAP_BANK_WORDS), .DATA_BITS(BUCKET_DATA_BITS)) bank (
       .write_clock        (clock),
       .write_enable       (write_enable[b]),
-      .write_address      (clear_busy ? clear_row : write_row),
-      .write_data         (clear_busy ? '0 : write_data[BUCKET_DATA_BITS-1:0]),
-      .write_flip         (inject_hit && !clear_busy ? inject_mask[BUCKET_WORD-1:0] : '0),
+      .write_address      (bucket_write_row),
+      .write_data         (bucket_write_data),
+      .write_flip         (bucket_write_flip),
       .read_clock         (clock),
       .read_enable        (read_enable[b]),
       .read_address       (read_row[b]),
@@ -250,9 +289,9 @@ module dict_memory
     ecc_ram #(.DEPTH(HEAP_BANK_WORDS), .DATA_BITS(64)) bank (
       .write_clock        (clock),
       .write_enable       (write_enable[b]),
-      .write_address      (write_row),
-      .write_data         (write_data),
-      .write_flip         (inject_hit ? inject_mask[HEAP_WORD-1:0] : '0),
+      .write_address      (heap_write_row),
+      .write_data         (heap_write_data),
+      .write_flip         (heap_write_flip),
       .read_clock         (clock),
       .read_enable        (read_enable[b]),
       .read_address       (read_row[b]),
@@ -288,15 +327,10 @@ module dict_memory
       end
 
   // HEAP CLASSES
-  // Heap bank 4k + c holds the words whose index has c in bits 1-0. The
-  // arbitration grants at most one heap read per class and one read per bucket
-  // bank, and an unread bank holds zero, so a class is a plain OR of its five
-  // banks and each requester selects from 12 sources instead of 28 banks.
-  localparam int CLASSES = 4;
-  localparam int SOURCES = BUCKET_BANKS + CLASSES;
-
-  typedef logic [SOURCES-1:0] source_set_t;
-
+  // Heap bank 4k + c holds the words whose index has c in bits 1-0. With at
+  // most one read per class and zero in every unread bank, a class is a plain
+  // OR of its five banks and each requester selects from 12 sources instead
+  // of 28 banks.
   dict_response_t source_word [SOURCES];
 
   always_comb begin
@@ -312,30 +346,32 @@ module dict_memory
   end
 
   // RETURN PATH
-  source_set_t [REQUESTERS-1:0] request_source;
-  logic        [REQUESTERS-1:0] read_pending;
-  logic        [REQUESTERS-1:0] data_pending;
-  source_set_t [REQUESTERS-1:0] read_source;
-  source_set_t [REQUESTERS-1:0] data_source;
+  localparam int RETURN_STAGES = 3;
 
-  always_comb
-    for (int r = 0; r < REQUESTERS; r++)
-      request_source[r] = request[r].heap ? source_set_t'(1) << (BUCKET_BANKS + int'(request[r].address[1:0]))
-                                          : source_set_t'(1) << request[r].address[2:0];
+  logic        [REQUESTERS-1:0] pending [RETURN_STAGES];
+  source_set_t                  pending_source [RETURN_STAGES][REQUESTERS];
+  logic        [REQUESTERS-1:0] data_pending;
+  source_set_t                  data_source [REQUESTERS];
 
   always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
-      read_pending <= '0;
-      data_pending <= '0;
-      read_source  <= '0;
-      data_source  <= '0;
-    end else
-      for (int r = 0; r < REQUESTERS; r++) begin
-        read_pending[r] <= request_ready[r];
-        read_source[r]  <= request_source[r];
-        data_pending[r] <= read_pending[r];
-        data_source[r]  <= read_source[r];
+    if (!reset_n)
+      for (int stage = 0; stage < RETURN_STAGES; stage++) begin
+        pending[stage] <= '0;
+        for (int r = 0; r < REQUESTERS; r++) pending_source[stage][r] <= '0;
       end
+    else begin
+      pending[0] <= request_ready;
+      for (int r = 0; r < REQUESTERS; r++) pending_source[0][r] <= request_source[r];
+      for (int stage = 1; stage < RETURN_STAGES; stage++) begin
+        pending[stage] <= pending[stage-1];
+        for (int r = 0; r < REQUESTERS; r++) pending_source[stage][r] <= pending_source[stage-1][r];
+      end
+    end
+
+  always_comb begin
+    data_pending = pending[RETURN_STAGES-1];
+    for (int r = 0; r < REQUESTERS; r++) data_source[r] = pending_source[RETURN_STAGES-1][r];
+  end
 
   dict_response_t [REQUESTERS-1:0] selected;
 
@@ -347,8 +383,12 @@ module dict_memory
     end
 
   // RESPONSE REGISTERS
-  // A latency above three adds plain register stages after the crossbar.
-  localparam int EXTRA_STAGES = DICT_READ_LATENCY - 3;
+  // A latency above four adds plain register stages after the crossbar.
+  localparam int EXTRA_STAGES = DICT_READ_LATENCY - RETURN_STAGES - 1;
+
+  if (EXTRA_STAGES < 0) begin : g_latency_check
+    $error("dict_memory: DICT_READ_LATENCY must be at least %0d", RETURN_STAGES + 1);
+  end
 
   dict_response_t [REQUESTERS-1:0] stage_word  [EXTRA_STAGES + 1];
   logic           [REQUESTERS-1:0] stage_valid [EXTRA_STAGES + 1];

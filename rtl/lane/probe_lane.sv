@@ -61,26 +61,30 @@ module probe_lane
 
   // The CRC is linear, so each output bit is a parity over fixed state and
   // data bits. Writing it that way gives balanced XOR trees, where the
-  // serial loop left a chain of 20 LUTs after synthesis.
-  typedef logic [31:0][31:0] state_masks_t;
-  typedef logic [31:0][63:0] data_masks_t;
+  // serial loop left a chain of 20 LUTs after synthesis. The masks are flat
+  // vectors, one 32-bit or 64-bit field per output bit, because Icarus does
+  // not take a variable index into a two-dimensional packed parameter.
+  typedef logic [32*32-1:0] state_masks_t;
+  typedef logic [32*64-1:0] data_masks_t;
 
   function automatic state_masks_t state_masks();
     state_masks_t masks;
+    masks = '0;
     for (int i = 0; i < 32; i++) begin
       logic [31:0] column;
       column = crc_serial(32'h1 << i, 64'h0);
-      for (int o = 0; o < 32; o++) masks[o][i] = column[o];
+      for (int o = 0; o < 32; o++) masks[32 * o + i] = column[o];
     end
     return masks;
   endfunction
 
   function automatic data_masks_t data_masks();
     data_masks_t masks;
+    masks = '0;
     for (int j = 0; j < 64; j++) begin
       logic [31:0] column;
       column = crc_serial(32'h0, 64'h1 << j);
-      for (int o = 0; o < 32; o++) masks[o][j] = column[o];
+      for (int o = 0; o < 32; o++) masks[64 * o + j] = column[o];
     end
     return masks;
   endfunction
@@ -90,7 +94,8 @@ module probe_lane
 
   function automatic logic [31:0] crc_step(logic [31:0] crc, logic [63:0] data);
     logic [31:0] parity;
-    for (int o = 0; o < 32; o++) parity[o] = ^(crc & STATE_MASKS[o]) ^ ^(data & DATA_MASKS[o]);
+    for (int o = 0; o < 32; o++)
+      parity[o] = ^(crc & STATE_MASKS[32 * o +: 32]) ^ ^(data & DATA_MASKS[64 * o +: 64]);
     return parity;
   endfunction
 

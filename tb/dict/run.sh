@@ -26,7 +26,7 @@ fi
 
 timeout 600 "$build/tb_dict_memory" +verilator+seed+1 > "$build/sim.log" 2>&1
 status=$?
-grep -E "FAIL|Error|error|reads accepted" "$build/sim.log" | head -30
+grep -E "FAIL|Error|error|reads accepted|heap words" "$build/sim.log" | head -30
 last=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$build/sim.log" | tail -1)
 if [ $status -ne 0 ] || [ -z "$last" ]; then
   echo "simulation exit status $status"

@@ -166,6 +166,29 @@ module tb_dict_memory;
     end
   end
 
+  // HEAP MAPPING
+  // The sweep writes each heap word with its own index in the low half. At
+  // the banks, word 4q + r must reach bank 8 + 4 (q mod 5) + r at row
+  // q mod 1024, and no bank row may be written twice.
+  int mapped_index [HEAP_BANKS][HEAP_BANK_WORDS];
+  int mapped_words = 0;
+  bit check_mapping = 1'b0;
+
+  always @(posedge clock) if (check_mapping)
+    for (int b = 0; b < HEAP_BANKS; b++)
+      if (dut.write_enable[BUCKET_BANKS + b]) begin
+        int index;
+        int row;
+        index = int'(dut.heap_write_data[31:0]);
+        row   = int'(dut.heap_write_row);
+        `check(b == 4 * ((index / 4) % 5) + index % 4 && row == (index / 4) % HEAP_BANK_WORDS,
+               ("heap word %0d written to heap bank %0d row %0d", index, b, row))
+        `check(mapped_index[b][row] < 0, ("heap bank %0d row %0d holds words %0d and %0d", b, row,
+                                           mapped_index[b][row], index))
+        mapped_index[b][row] = index;
+        mapped_words++;
+      end
+
   // STIMULUS
   task automatic random_cycle(int read_percent, bit hot);
     @(negedge clock);
@@ -190,6 +213,8 @@ module tb_dict_memory;
       heap_model[i] = 'x;
       heap_flips[i] = 0;
     end
+    for (int b = 0; b < HEAP_BANKS; b++)
+      for (int row = 0; row < HEAP_BANK_WORDS; row++) mapped_index[b][row] = -1;
 
     repeat (3) @(negedge clock);
     reset_n = 1'b1;
@@ -211,6 +236,7 @@ module tb_dict_memory;
     // EVERY WORD
     // Each word is written with its own index and read back once, which shows
     // that the bank and row mapping never folds two words together.
+    check_mapping = 1'b1;
     for (int i = 0; i < HEAP_WORDS + BUCKETS; i++) begin
       @(negedge clock);
       write_valid   = 1'b1;
@@ -220,6 +246,12 @@ module tb_dict_memory;
     end
     @(negedge clock);
     write_valid = 1'b0;
+    @(negedge clock);
+    check_mapping = 1'b0;
+    `check(mapped_words == HEAP_WORDS, ("%0d heap words reached the banks in the sweep", mapped_words))
+    for (int b = 0; b < HEAP_BANKS; b++)
+      for (int row = 0; row < HEAP_BANK_WORDS; row++)
+        `check(mapped_index[b][row] >= 0, ("heap bank %0d row %0d never written in the sweep", b, row))
     for (int i = 0; i < HEAP_WORDS + BUCKETS; i++) begin
       int r;
       r = i % REQUESTERS;
@@ -306,6 +338,7 @@ module tb_dict_memory;
     $display("reads accepted %0d %0d %0d %0d %0d, held back %0d, faults %0d, corrected reads %0d, uncorrectable reads %0d, longest wait %0d",
              accepted[0], accepted[1], accepted[2], accepted[3], accepted[4], held_back, injected,
              corrected_seen, uncorrectable_seen, longest_wait);
+    $display("heap words reaching the banks in the sweep %0d of %0d", mapped_words, HEAP_WORDS);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);
     $finish;
