@@ -45,10 +45,12 @@ pack: synth
 
 pnr: synth
 	$(STAGE) --stamp $(BUILD)/pnr/seed$(SEED)/stamp \
-	    --inputs $(BUILD)/synth/tureen_top.json constraints/tureen.lpf flow/pnr.sh \
+	    --inputs $(BUILD)/synth/tureen_top.json constraints/tureen.lpf constraints/floorplan.txt \
+	    flow/floorplan.py flow/pnr.sh \
 	    --outputs $(BUILD)/pnr/seed$(SEED)/report.json \
 	    -- flow/pnr.sh $(BUILD)/synth/tureen_top.json $(BUILD)/pnr/seed$(SEED) $(SEED)
 
+# A seed that misses a clock makes its own pnr fail, but keeps its report for the summary.
 seeds: synth
 	for s in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$s > $(BUILD)/pnr_seed$$s.out 2>&1 & done; wait
 	scripts/timing_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))

@@ -245,3 +245,112 @@ are unknown in every sample except the precharge and mode-register commands, bec
 controller loads its address pin registers from the queued request, which has no reset, whenever no
 command is issued. The memory ignores the address on a NOP, so the design works, but the pins are
 X. With ``+plant_x`` the same run also flags ``core_enable`` and ``led``.
+
+
+Place and route on four seeds
+-----------------------------
+
+``make seeds`` routes the whole design on the committed seed (1) and on seeds 2, 3 and 4 side by
+side, each in its own ``make pnr SEED=n`` with one nextpnr thread, and then runs
+``scripts/timing_summary.py`` over the four run folders. Each run is ``flow/pnr.sh``: nextpnr-ecp5
+with the committed LPF, the floorplan (``--pre-place flow/floorplan.py``), the static placer and
+router1, and never an allow-fail or allow-unconstrained option. It writes ``report.json``,
+``routed.json`` (for ``scripts/placement_picture.py``), ``pnr.log``, the floorplan table and the
+configuration. Only when nextpnr passes does ``ecppack`` pack ``tureen.bit``, which stays in
+``build/``. When a clock fails, nextpnr still writes its report and netlist and then stops with an
+error, so that seed's ``make pnr`` fails and the summary judges it from its report.
+
+For every run the summary prints each clock with its Fmax, target, worst setup slack (the period
+less the critical path), worst hold slack and result, then the worst path of every pair of clocks
+and its utilization. A crossing passes when the routed delay of its worst path (clock-to-out,
+logic, routing and setup, without the clock network) is below the tighter of the two periods, or
+half of it between a rising and a falling edge. Clock periods come from the report and from the
+constraints that nextpnr logs while packing, which include the PLL outputs. The summary exits
+with 1 when a report or log is missing or does not parse, when routing did not complete, when a
+hold violation cannot be parsed, or when any clock, hold check or crossing fails. The release
+needs every clock met, hold included, on seed 1 and on at least one of seeds 2 to 4.
+
+nextpnr 0.11.1 checks hold (min delay) on every clock after routing, but it prints only the
+violations (``N Hold/min time violations`` and one path each, the last segment giving the slack),
+stops with an error as it does for setup, and puts no hold figure in the JSON report. The summary
+therefore takes the worst negative hold slack per clock from the log, and "none" means that no
+path had a negative slack, not that the margin is known. A shift register of 64 stages on a clock
+kept on general routing (``--no-promote-globals``) gave 2 violations, the worst at -0.13 ns, which
+shows that the check runs in this version.
+
+The summary was seen to fail on bad inputs made from the seed 1 run folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - the routed seed 1 run (units floorplan), as it is
+     - FAIL, four clocks miss, exit 1
+   * - its report with every Fmax raised above the target
+     - PASS, exit 0
+   * - no ``report.json``
+     - FAIL, "no report.json", exit 1
+   * - ``report.json`` cut after 5,000 bytes
+     - FAIL, "report.json does not parse", exit 1
+   * - the passing report with a two-path hold violation of ``clock_core`` added to the log
+     - FAIL, clock_core hold -0.13 ns, exit 1
+   * - the same violation cut off before its hold segment
+     - FAIL, "log ends inside a hold violation", exit 1
+   * - a crossing into ``clocks.clock_core_free``, before the summary read the PLL constraints
+     - FAIL, "no period for one of the clocks", exit 1
+
+The four seeds have not been routed together. ``make seeds`` needs four cores for about 35
+minutes, and this change was run on two. The routed runs that exist on the netlist of this change
+are seed 2 with the committed floorplan (``make pnr SEED=2``) and seed 1 with the unit regions
+that were later dropped (Floorplan, Results). Seed 1 with the committed floorplan and seeds 3 and 4
+were not routed. ``scripts/timing_summary.py build/pnr/seed2 <seed 1 units run>`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target (MHz)
+     - Seed 1, unit regions
+     - Seed 2, committed floorplan
+   * - clock_core
+     - 50
+     - 42.32, FAIL
+     - 44.17, FAIL
+   * - clock_tx
+     - 125
+     - 89.69, FAIL
+     - 88.58, FAIL
+   * - clock_sdram
+     - 100
+     - 71.29, FAIL
+     - 98.08, FAIL
+   * - rgmii0_rxc
+     - 125
+     - 129.82
+     - 129.74
+   * - rgmii1_rxc
+     - 125
+     - 114.78, FAIL
+     - 126.86
+   * - usb_clkout
+     - 60
+     - 214.50
+     - 219.64
+   * - clock_ctrl
+     - 25
+     - 88.38
+     - 88.35
+   * - hold violations
+     -
+     - 0
+     - 0
+   * - worst crossing
+     -
+     - 8.68 ns of 20 ns
+     - 9.09 ns of 20 ns
+
+Both runs use 45,601 TRELLIS_COMB, 12,645 TRELLIS_FF, 1,630 TRELLIS_RAMW and 164 DP16KD. No seed
+passes, so ``flow/pnr.sh`` packed no bitstream. To check the packing step alone, ``ecppack
+--compress`` was run by hand on the seed 1 configuration (1,376,077 bytes in 3.6 s), which is a
+design that misses timing and not a release image.

@@ -14,9 +14,16 @@ if [ "$mode" = pack ]; then
     exit 0
 fi
 
+# PLACE AND ROUTE
+# nextpnr writes the report and the routed netlist before it stops on a missed clock, so
+# the summary still judges this seed. Old results are removed first to avoid reading them.
+rm -f "$out/report.json" "$out/routed.json" "$out/tureen.config" "$out/tureen.bit"
+TUREEN_FLOORPLAN_REPORT=$out/floorplan.txt \
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" \
-    --lpf constraints/tureen.lpf --placer static --seed "$seed" \
-    --report "$out/report.json" --placed-svg "$out/placed.svg" \
+    --lpf constraints/tureen.lpf --pre-place flow/floorplan.py \
+    --placer static --seed "$seed" --threads 1 \
+    --report "$out/report.json" --write "$out/routed.json" \
     --textcfg "$out/tureen.config" --log "$out/pnr.log"
 
+# BITSTREAM
 ecppack --compress "$out/tureen.config" "$out/tureen.bit"

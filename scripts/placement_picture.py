@@ -41,6 +41,22 @@ def unit_of(name, source):
     return "other"
 
 
+def read_floorplan(path):
+    boxes = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split("#")[0].split()
+            if not fields:
+                continue
+            try:
+                boxes.append(tuple(int(value) for value in fields[1:5]))
+            except ValueError:
+                sys.exit(f"placement_picture: {path}:{number}: unparsed region")
+            if len(boxes[-1]) != 4:
+                sys.exit(f"placement_picture: {path}:{number}: unparsed region")
+    return boxes
+
+
 def write_png(path, width, height, pixels):
     rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
 
@@ -56,9 +72,10 @@ def write_png(path, width, height, pixels):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist", help="JSON written by nextpnr --write")
+    parser.add_argument("netlist", help="placed or routed JSON written by nextpnr --write")
     parser.add_argument("picture")
     parser.add_argument("--scale", type=int, default=4)
+    parser.add_argument("--floorplan", help="region file whose rectangles are drawn in black")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -100,6 +117,19 @@ def main():
             for dx in range(scale):
                 offset = ((y * scale + dy) * width + x * scale + dx) * 3
                 pixels[offset:offset + 3] = bytes(colour)
+
+    # REGION OUTLINES
+    if args.floorplan:
+        for x0, y0, x1, y1 in read_floorplan(args.floorplan):
+            left, top = x0 * scale, y0 * scale
+            right = min((x1 + 1) * scale, columns * scale) - 1
+            bottom = min((y1 + 1) * scale, rows * scale) - 1
+            for x in range(left, right + 1):
+                for y in (top, bottom):
+                    pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes(3)
+            for y in range(top, bottom + 1):
+                for x in (left, right):
+                    pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes(3)
 
     # LEGEND
     # One swatch per unit along the bottom, in the order of UNITS.

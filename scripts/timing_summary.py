@@ -1,33 +1,196 @@
 #!/usr/bin/env python3
-"""Print Fmax per clock and utilization from nextpnr report.json files; fail on a missing report or a missed clock."""
+"""Judge nextpnr-ecp5 runs from their report.json and pnr.log: setup, hold, crossings, utilization."""
+import argparse
 import json
 import pathlib
+import re
 import sys
 
-failed = False
-for folder in sys.argv[1:]:
-    report = pathlib.Path(folder) / "report.json"
-    if not report.is_file():
-        print(f"{folder}: no report")
-        failed = True
-        continue
-    data = json.loads(report.read_text())
-    fmax = data.get("fmax")
-    utilization = data.get("utilization")
-    if fmax is None or utilization is None:
-        print(f"{folder}: report has no fmax or utilization section")
-        failed = True
-        continue
+CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "DCCA", "EHXPLLL",
+         "TRELLIS_IO")
+CLOCK_SEGMENTS = ("clk-to-clk", "clk-skew")
+HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations")
+HOLD_START = re.compile(r"^ERROR: Hold/min time violation for (clock|path) '([^']+)'")
+HOLD_SEGMENT = re.compile(r"^Info:\s+hold\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s")
+PATH_END = re.compile(r"^Info: -?\d+\.\d+ ns logic, -?\d+\.\d+ ns routing")
+CONSTRAINT_LINE = re.compile(r"^Info:\s+(?:constraining clock net '([^']+)' to (\d+\.\d+) MHz|"
+                             r"Derived frequency constraint of (\d+\.\d+) MHz for net (\S+))")
+FMAX_LINE = re.compile(r"^(?:Info|ERROR|Warning): Max frequency for clock\s+'([^']+)': (\d+\.\d+) MHz "
+                       r"\((?:PASS|FAIL) at (\d+\.\d+) MHz\)")
+
+
+def clock_name(event):
+    return re.sub(r"^(posedge|negedge) ", "", event)
+
+
+def short(clock):
+    return clock.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+
+
+def read_hold(log_lines):
+    """Worst hold slack and count per clock from the violations that nextpnr prints."""
+    announced = 0
+    worst = {}
+    count = {}
+    problems = []
+    clock = None
+    for line in log_lines:
+        match = HOLD_COUNT.match(line)
+        if match:
+            announced += int(match.group(1))
+            continue
+        match = HOLD_START.match(line)
+        if match:
+            if clock is not None:
+                problems.append(f"hold violation on {clock} without a hold segment")
+            clock = clock_name(match.group(2))
+            continue
+        if clock is None:
+            continue
+        match = HOLD_SEGMENT.match(line)
+        if match:
+            slack = float(match.group(2))
+            worst[clock] = min(worst.get(clock, slack), slack)
+            count[clock] = count.get(clock, 0) + 1
+            clock = None
+        elif PATH_END.match(line):
+            problems.append(f"hold violation on {clock} without a hold segment")
+            clock = None
+    if clock is not None:
+        problems.append("log ends inside a hold violation")
+    if announced and not count:
+        problems.append(f"{announced} hold violations announced and none parsed")
+    return announced, worst, count, problems
+
+
+def constrained_periods(log_lines):
+    """Clock periods in ns from the LPF and the PLL constraints that nextpnr logs while packing."""
+    periods = {}
+    for line in log_lines:
+        match = CONSTRAINT_LINE.match(line)
+        if match:
+            net = match.group(1) or match.group(4)
+            periods[short(net)] = 1000.0 / float(match.group(2) or match.group(3))
+    return periods
+
+
+def placement_fmax(log_lines):
+    """The first Fmax per clock in the log, which nextpnr prints right after placement."""
+    fmax = {}
+    for line in log_lines:
+        match = FMAX_LINE.match(line)
+        if match and match.group(1) not in fmax:
+            fmax[match.group(1)] = {"achieved": float(match.group(2)), "constraint": float(match.group(3))}
+    return fmax
+
+
+def judge(folder, placed_only):
+    """Print one run and return True when it passes."""
+    folder = pathlib.Path(folder)
+    report_path = folder / "report.json"
+    log_path = folder / "pnr.log"
     print(folder)
-    for clock, figures in sorted(fmax.items()):
-        achieved = figures["achieved"]
-        constraint = figures["constraint"]
-        verdict = "met" if achieved >= constraint else "MISSED"
-        failed |= verdict == "MISSED"
-        print(f"  {clock:40s} {achieved:8.2f} MHz against {constraint:8.2f}  {verdict}")
-    for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "PDPW16KD", "MULT18X18D", "DCCA", "EHXPLLL", "TRELLIS_IO"):
-        if cell in utilization:
-            used = utilization[cell]["used"]
-            available = utilization[cell]["available"]
+    if not report_path.is_file():
+        print("  FAIL: no report.json")
+        return False
+    if not log_path.is_file():
+        print("  FAIL: no pnr.log")
+        return False
+    try:
+        report = json.loads(report_path.read_text())
+    except json.JSONDecodeError as error:
+        print(f"  FAIL: report.json does not parse ({error})")
+        return False
+    log_lines = log_path.read_text(errors="replace").splitlines()
+    passed = True
+
+    for section in ("fmax", "utilization", "critical_paths"):
+        if section not in report:
+            print(f"  FAIL: report has no {section} section")
+            return False
+    # A placement-only report has no timing, so its figures come from the log.
+    if placed_only:
+        report["fmax"] = placement_fmax(log_lines)
+    if not report["fmax"]:
+        print("  FAIL: report lists no clock")
+        return False
+    routed = any(line.startswith("Info: Routing complete") for line in log_lines)
+    if not placed_only and not routed:
+        print("  FAIL: the log shows no completed routing")
+        passed = False
+
+    # SETUP AND HOLD
+    announced, hold_worst, hold_count, problems = read_hold(log_lines)
+    for problem in problems:
+        print(f"  FAIL: {problem}")
+        passed = False
+    periods = constrained_periods(log_lines)
+    print(f"  {'clock':34s} {'Fmax MHz':>9s} {'target':>8s} {'setup ns':>9s} {'hold ns':>9s}  result")
+    for clock, figures in sorted(report["fmax"].items(), key=lambda item: short(item[0])):
+        achieved = float(figures["achieved"])
+        target = float(figures["constraint"])
+        periods[short(clock_name(clock))] = 1000.0 / target
+        setup = 1000.0 / target - 1000.0 / achieved
+        hold = hold_worst.get(clock_name(clock))
+        hold_text = f"{hold:9.2f}" if hold is not None else f"{'n/a' if placed_only else 'none':>9s}"
+        ok = achieved >= target and hold is None
+        passed &= ok
+        print(f"  {short(clock):34s} {achieved:9.2f} {target:8.2f} {setup:9.2f} {hold_text}  "
+              f"{'pass' if ok else 'FAIL'}")
+    for clock in sorted(set(hold_worst) - {clock_name(name) for name in report["fmax"]}):
+        print(f"  {short(clock):34s} hold {hold_worst[clock]:.2f} ns  FAIL")
+        passed = False
+    if placed_only:
+        print("  hold: not checked, the design is not routed")
+    else:
+        print(f"  hold: {announced} violations in the log. nextpnr prints a path only when its hold "
+              f"slack is negative, so 'none' means no negative slack, not a margin")
+
+    # CROSSINGS
+    crossings = []
+    for path in report["critical_paths"]:
+        source, target = path.get("from", ""), path.get("to", "")
+        if "<async>" in (source, target) or clock_name(source) == clock_name(target):
+            continue
+        delay = sum(float(step["delay"]) for step in path["path"] if step["type"] not in CLOCK_SEGMENTS)
+        half = source.split(" ")[0] != target.split(" ")[0]
+        crossings.append((clock_name(source), clock_name(target), delay, half))
+    if crossings:
+        print(f"  {'crossing':52s} {'routed ns':>9s} {'bound ns':>9s}  result")
+    for source, target, delay, half in sorted(crossings, key=lambda item: -item[2]):
+        if short(source) not in periods or short(target) not in periods:
+            print(f"  {short(source)} -> {short(target)}: FAIL, no period for one of the clocks")
+            passed = False
+            continue
+        # A path between a rising and a falling edge has half a period at most.
+        bound = min(periods[short(source)], periods[short(target)]) / (2 if half else 1)
+        ok = delay < bound
+        passed &= ok
+        name = f"{short(source)} -> {short(target)}" + (" (opposite edges)" if half else "")
+        print(f"  {name:52s} {delay:9.2f} {bound:9.2f}  {'pass' if ok else 'FAIL'}")
+
+    # UTILIZATION
+    for cell in CELLS:
+        if cell in report["utilization"]:
+            used = report["utilization"][cell]["used"]
+            available = report["utilization"][cell]["available"]
             print(f"  {cell:16s} {used:6d} of {available:6d}")
-sys.exit(1 if failed else 0)
+    print(f"  {'PASS' if passed else 'FAIL'}")
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folders", nargs="+", help="run folders holding report.json and pnr.log")
+    parser.add_argument("--placed", action="store_true",
+                        help="judge the post-placement estimates in the log, without routing or hold")
+    args = parser.parse_args()
+
+    results = [judge(folder, args.placed) for folder in args.folders]
+    failed = results.count(False)
+    print(f"timing summary: {len(results) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
