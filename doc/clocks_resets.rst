@@ -57,6 +57,24 @@ requests out through synchronizers, acknowledgements back, the reset held for 16
 flush through the ``<side>_clear`` inputs, and then refuse released. A side whose clock is stopped
 or lost counts as acknowledged. PLL lock and the button reset every domain at once.
 
+The refuse synchronizer of the sdram side (side 8) is registered once more in each consumer group,
+in ``dma_write`` and in each ``dma_read``, before it reaches the controller's clients. Without these
+flops the synchronizer output was routed from the sequencer into the controller's command choice,
+which left the sdram clock at 96.1 MHz in the second whole-design run. The sequencer registers its
+acknowledge (``refuse_held``) from the same synchronizer output on the same edge, and tureen_top
+ties the idle input of side 8 high, so the acknowledge leaves the sdram domain on the edge at which
+every copy is set. The order of the sequence is unchanged:
+
+- a client can start one last transfer in the cycle after the synchronizer output rises, and none
+  after that;
+- the acknowledge needs two ctrl edges to cross, at least 40 ns or four sdram cycles, before the
+  sequencer acts on it;
+- the copies are released a cycle after the synchronizer output falls, so they stay set through
+  the flush.
+
+The copies come out of reset set, like the synchronizer, and carry the keep attribute so that
+Yosys does not merge them.
+
 The rx domains are also reset by the clock-loss watchdog. Each rx domain toggles a bit every 16
 RXC cycles, and the ctrl domain samples the toggle through a synchronizer and counts 63 ctrl cycles
 (2.52 us) without a change as a lost clock.
@@ -170,8 +188,8 @@ two periods, which bounds its routed delay.
    * - ctrl
      - every domain
      - refuse and clear requests, and their acknowledgements back
-     - sync_bit each way
-     - reset_sequencer
+     - sync_bit each way, then one flop per consumer group for the sdram refuse
+     - reset_sequencer, dma_write, dma_read
    * - rx0, rx1
      - ctrl
      - RXC activity toggle

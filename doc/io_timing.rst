@@ -107,7 +107,8 @@ of a port shares the DQS group and the bank of its RXC.
 RGMII transmit
 --------------
 
-TXD and TX_CTL leave through ODDRX1F on the tx clock, and TXC leaves through an ODDRX1F on tx90,
+TXD and TX_CTL leave through ODDRX1F on the tx clock, fed only by the output flops of
+``mac_transmit``, and TXC leaves through an ODDRX1F on tx90,
 which PLL A makes 90 degrees later. PLL A runs its VCO at 500 MHz and the two outputs differ by one
 VCO period in their coarse phase setting, so tx90 trails tx by exactly 2.0 ns. The PHY must have
 its own transmit delay turned off, because the clock already sits in the middle of the data, and
@@ -172,7 +173,9 @@ Read data setup                       4.1 ns             3.88 ns
 Read data hold                        1.7 ns             1.42 ns
 ====================================  =================  =================
 
-Every check passes with either set of figures. The read hold fails first, and it depends on the
+The address, bank and data registers hold their last command's value while no command is issued,
+and are cleared by the sdram reset, so no SDRAM control pin is unknown after a reset. Every check
+passes with either set of figures. The read hold fails first, and it depends on the
 shortest clock to pin delay of ``sdram_clk``, which the SDRAM note does not state. It would be used
 up if sdram_clk came out 1.4 ns earlier than the Trellis minimum, or if the capture moved to a
 later cycle.
@@ -184,39 +187,64 @@ USB FIFO bridge
 The bridge drives CLKOUT at 60 MHz (16.67 ns) and samples its inputs on the rising edge. We take
 the figures of an FT232H-class part in synchronous 245 mode, all assumed: its outputs (RXF#, TXE#
 and read data) change 1.0 to 7.15 ns after CLKOUT, and its inputs (OE#, RD#, WR# and write data)
-need 8.0 ns of setup and no hold. usb_clkout enters on the PCLKT pin N21 and clocks fabric
-flip-flops in ``host_bridge``. The strobes are ORed with the reset after their flip-flops and the
-data bus enable passes two LUTs, so none of the bridge pins has its register in the I/O cell, and
-the routed delay of each path counts.
+need 8.0 ns of setup and no hold. usb_clkout enters on the PCLKT pin N21 and clocks every bridge
+pin through a flop in its I/O cell (``host_bridge``):
 
-Times are taken from the CLKOUT edge at the bridge. Each board trace is 0.3 ns (A), and our
-flip-flops see the edge 0.3 + 0.92 to 0.97 + 0.98 to 1.28 = 2.20 to 2.55 ns later.
+- RXF#, TXE# and the eight data inputs pass a DELAYG of 80 taps into the input register.
+- RD#, WR#, OE# and the eight data outputs leave from the output register, with an asynchronous
+  preset or clear on the host reset and no logic after the flop.
+- The data bus enable is the only fabric path to a bridge pin. It passes one LUT to the tristate
+  input and is switched on one cycle before the first WR#, so it has a whole cycle more than the
+  data.
 
-======================  ==================  ============  ===========  ========
-Output                  Flip-flop to pad    Buffer (T)    At bridge    Margin
-                        (R)
-======================  ==================  ============  ===========  ========
-usb_oe_n                1.97 ns             2.19 ns       7.01 ns      1.66 ns
-usb_rd_n                2.28 ns             2.19 ns       7.32 ns      1.35 ns
-usb_wr_n                2.49 ns             2.19 ns       7.53 ns      1.14 ns
-usb_data, value         1.58 ns             2.19 ns       6.62 ns      2.05 ns
-usb_data, bus turn-on   2.99 ns             2.54 ns       8.38 ns      0.29 ns
-======================  ==================  ============  ===========  ========
+A pack of ``host_bridge`` on its committed balls shows every data pin in IREG_OREG mode, every
+input with ``DELAY.DEL_VALUE`` 80, and RD#, WR#, OE#, RXF# and TXE# in their I/O cells.
 
-The margin is against 16.67 - 8.0 = 8.67 ns. The hold at the bridge is met by more than 4 ns.
+Because RXF#, TXE# and the data reach the state machine a cycle after the edge at which the bridge
+acted on them, the bridge paces its strobes. The command byte is read alone, the rest of a command
+at one byte a cycle with no more RD# edges open than bytes still wanted, and each response byte is
+offered for one WR# edge and offered again when TXE# was high at it, which gives one byte every two
+cycles. A command and its answer take a few cycles longer than before, which is small beside the
+register handshake into the ctrl domain.
 
-On the input side, RXF#, TXE# and the read data reach our pins between 1.3 and 7.45 ns. The
-longest routed path from a pin to a flip-flop, setup included, is 4.36 ns (R), so the setup margin
-is 16.67 + 2.20 - 7.45 - 0.97 - 4.36 = 6.09 ns. The shortest routed delay from an input pin to its
-first load is 0.64 ns (R), so the earliest change reaches a flip-flop at 1.3 + 0.92 + 0.64 =
-2.86 ns, against an edge at up to 2.55 ns and a hold of 0.23 ns, which leaves 0.08 ns.
+Times are taken from the CLKOUT edge at the bridge. Each board trace is 0.3 ns (A), and the I/O
+flops see the edge 0.3 + 0.92 to 0.97 + 0.98 to 1.28 = 2.20 to 2.55 ns later.
 
-The input hold fails first and the bus turn-on comes next. Both come from the primary clock
-insertion, which is longer than the bridge's shortest output delay, and both depend on routing
-that nextpnr is free to change. Taking the inputs through input registers with a DELAYG at its
-zero-hold value, and the outputs and the bus enable through output and tristate registers (as the
-SDRAM pins do), would give margins of more than 1 ns on every path. That change belongs to
-``host_bridge`` and is not made here.
+====================================================  =================  ====
+Item                                                  Value              Src
+====================================================  =================  ====
+Input delay, 80 taps of 25 ps                         2.00 ns            A
+Output pins at the bridge (register and buffer)       5.34 to 6.06 ns
+Input pins at the input registers                     4.22 to 10.42 ns
+====================================================  =================  ====
+
+The outputs reach the bridge at 2.20 + 1.02 + 1.82 + 0.3 = 5.34 ns at the earliest and 2.55 +
+1.02 + 2.19 + 0.3 = 6.06 ns at the latest. The inputs change at our pins between 1.3 and 7.45 ns
+and reach the input registers through the buffer and the delay between 1.3 + 0.92 + 2.00 = 4.22 ns
+and 7.45 + 0.97 + 2.00 = 10.42 ns.
+
+==========================================  =================  =================
+Check                                       Fabric flops       I/O cell flops
+==========================================  =================  =================
+OE# setup at the bridge                     1.66 ns            2.61 ns
+RD# setup at the bridge                     1.35 ns            2.61 ns
+WR# setup at the bridge                     1.14 ns            2.61 ns
+Write data setup at the bridge              2.05 ns            2.61 ns
+Bus turn-on setup at the bridge             0.29 ns            16.96 ns
+Hold at the bridge                          more than 4 ns     5.34 ns
+Input setup at our flops                    6.09 ns            8.13 ns
+Input hold at our flops                     0.08 ns            1.41 ns
+==========================================  =================  =================
+
+The output setup margin is against 16.67 - 8.0 = 8.67 ns. The bus turn-on still uses the routed
+delay of the earlier layout (2.99 ns from the flop to the pad, R, then 2.54 ns of output enable,
+T), now against a whole cycle more. The input setup margin is 16.67 + 2.20 - 0.32 - 10.42 = 8.13 ns,
+and the input hold margin is 4.22 - 2.55 - 0.26 = 1.41 ns.
+
+The input hold fails first. It depends on the tap delay, which we assume and have not measured.
+A tap of half its nominal value (1.0 ns in all) leaves 0.41 ns of hold, and a tap of twice its
+value leaves 6.13 ns of setup, so the budget holds over that range. Every figure that moves with
+the layout is now inside an I/O cell, except the bus enable, which has a whole cycle.
 
 
 Oscillator
@@ -252,7 +280,7 @@ held. The PHY's minimum reset pulse is not checked, and a bouncing button can gi
 What was run
 ------------
 
-All runs wrote into ``build/io``.
+The runs up to the routed bridge wrote into ``build/io``, the later ones into ``build``.
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +309,17 @@ All runs wrote into ``build/io``.
    * - ``host_bridge`` on its committed balls with a stub responder, place and route with
        ``--detailed-timing-report``
      - routed delays in the USB table
+   * - ``tb/host/run.sh`` with the bridge pins in I/O cell flops and 80-tap input delays
+     - 52 passed, 0 failed
+   * - ``host_bridge`` and a register stub on the committed bridge balls, Yosys ``synth_ecp5`` and
+       ``nextpnr-ecp5 --pack-only`` with the LPF lines of those balls
+     - 13 IOLOGIC, data pins in IREG_OREG mode, ``DELAY.DEL_VALUE`` 80 on every input
+   * - The same with the fabric copies of the strobes active low like the pins
+     - pack fails, Yosys merges each copy into its pin flop, which then also drives the fabric
+   * - Reading ``rgmii_io``, ``sdram_controller`` and ``sdram_subsystem`` for pins outside the
+       I/O cells
+     - none, every RGMII pin is an IDDRX1F or ODDRX1F and every SDRAM pin has its flop in the I/O
+       cell or is sdram_clk through an ODDRX1F, so their budgets are unchanged
 
 What was not checked:
 
@@ -291,3 +330,5 @@ What was not checked:
 - Board skew, trace lengths and signal integrity, because there is no board layout.
 - The SDRAM and PHY figures against the parts actually fitted.
 - The shortest routed delays of the full design. nextpnr reports them only for the runs above.
+- A routed run of the bridge after its move into the I/O cells. The bus turn-on figure is from the
+  earlier layout.

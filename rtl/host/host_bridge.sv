@@ -41,6 +41,7 @@ module host_bridge (
     REQUEST,
     WAIT,
     TURN,
+    START,
     WRITE
   } state_t;
 
@@ -51,13 +52,18 @@ module host_bridge (
   logic [47:0] send_bytes;
   logic [2:0]  send_count;
   logic        drive_data;
-  logic        read_strobe_n;
-  logic        write_strobe_n;
-  logic        output_enable_n;
+  logic        read_strobe;                       // copies of the pin registers, active high
+  logic        write_strobe;
+  logic        read_strobe_last;                  // the strobe at the edge that was sampled
+  logic        write_strobe_last;
   logic        byte_taken;
   logic        byte_sent;
+  logic [7:0]  command_byte;
   logic        command_known;
-  logic [2:0]  command_length;
+  logic [3:0]  count_next;
+  logic [3:0]  count_wanted;
+  logic        unknown_taken;
+  logic        read_more;
 
   logic        host_request_valid;
   logic        host_request_ready;
@@ -65,44 +71,125 @@ module host_bridge (
   logic [39:0] host_response;
   logic [48:0] ctrl_request;
 
-  // PINS
-  assign usb_siwu_n = 1'b1;
-  // The strobes are forced idle while the host domain is in reset, so the
-  // FIFO never sees them low before the first usb_clkout edge applies the reset.
-  assign usb_data_out   = send_bytes[47:40];
-  assign usb_data_drive = drive_data && host_reset_n;
-  assign usb_rd_n       = read_strobe_n || !host_reset_n;
-  assign usb_wr_n       = write_strobe_n || !host_reset_n;
-  assign usb_oe_n       = output_enable_n || !host_reset_n;
+  // PIN REGISTERS
+  // Every bridge pin has its flop in the I/O cell. The strobes and OE# have
+  // an asynchronous preset, so they go high as soon as the host reset
+  // asserts, with no usb_clkout edge needed. They also start high, as the
+  // configuration does on the device, because a simulation that starts with
+  // the reset already low sees no reset edge and would show the FIFO low
+  // strobes until the first usb_clkout edge. Each output flop drives its pad
+  // only, so the state machine keeps its own copies of the strobes. They are
+  // active high, because Yosys merges a copy with the same function into the
+  // pin flop, which then cannot be placed in the I/O cell.
+  (* syn_useioff *) logic [7:0] data_in_register;
+  (* syn_useioff *) logic       rxf_n_register;
+  (* syn_useioff *) logic       txe_n_register;
+  /* verilator lint_off PROCASSINIT */
+  (* syn_useioff *) logic       read_n_register = 1'b1;
+  (* syn_useioff *) logic       write_n_register = 1'b1;
+  (* syn_useioff *) logic       output_enable_n_register = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+  (* syn_useioff *) logic [7:0] data_out_register;
+  logic [7:0] data_delayed;
+  logic       rxf_n_delayed;
+  logic       txe_n_delayed;
 
-  assign byte_taken = (state == READ) && !read_strobe_n && !usb_rxf_n;
-  assign byte_sent  = (state == WRITE) && !write_strobe_n && !usb_txe_n;
+  // The clock reaches the input flops through the primary clock network
+  // about 2.5 ns after the bridge's edge, later than the bridge's fastest
+  // output change. Each input is delayed by 80 taps so that the flops keep
+  // their hold time. The value is given as a number so that the bitstream
+  // does not depend on the tool's mode table.
+  localparam int INPUT_DELAY_TAPS = 80;
+
+  for (genvar i = 0; i < 8; i++) begin : g_data_delay
+    DELAYG #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (INPUT_DELAY_TAPS)) delay (
+      .A (usb_data_in[i]),
+      .Z (data_delayed[i])
+    );
+  end
+
+  DELAYG #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (INPUT_DELAY_TAPS)) delay_rxf (
+    .A (usb_rxf_n),
+    .Z (rxf_n_delayed)
+  );
+
+  DELAYG #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (INPUT_DELAY_TAPS)) delay_txe (
+    .A (usb_txe_n),
+    .Z (txe_n_delayed)
+  );
+
+  // The data input flop shares its I/O cell with the data output flop, and
+  // the two must share their reset.
+  always_ff @(posedge usb_clkout or negedge host_reset_n)
+    if (!host_reset_n) data_in_register <= '0;
+    else               data_in_register <= data_delayed;
+
+  always_ff @(posedge usb_clkout or negedge host_reset_n)
+    if (!host_reset_n) begin
+      rxf_n_register <= 1'b1;
+      txe_n_register <= 1'b1;
+    end else begin
+      rxf_n_register <= rxf_n_delayed;
+      txe_n_register <= txe_n_delayed;
+    end
+
+  assign usb_siwu_n     = 1'b1;
+  assign usb_rd_n       = read_n_register;
+  assign usb_wr_n       = write_n_register;
+  assign usb_oe_n       = output_enable_n_register;
+  assign usb_data_out   = data_out_register;
+  assign usb_data_drive = drive_data;
+
+  // TRANSFERS
+  // RXF#, TXE# and the data reach the state machine a cycle after the edge
+  // at which the FIFO acted on them, together with the strobe that was on
+  // the pin at that edge.
+  assign byte_taken = state == READ && read_strobe_last && !rxf_n_register;
+  assign byte_sent  = state == WRITE && write_strobe_last && !txe_n_register;
 
   // COMMAND DECODE
-  assign command_known  = (usb_data_in == COMMAND_WRITE) || (usb_data_in == COMMAND_READ);
-  assign command_length = (byte_count == 3'd0) ? ((usb_data_in == COMMAND_WRITE) ? 3'd7 : 3'd3)
-                        : ((command == COMMAND_WRITE) ? 3'd7 : 3'd3);
+  assign command_byte  = byte_count == 3'd0 ? data_in_register : command;
+  assign command_known = data_in_register == COMMAND_WRITE || data_in_register == COMMAND_READ;
+
+  // A read strobe is answered a cycle after its edge, so the next strobe is
+  // given only while the bytes taken and the strobe still open stay below
+  // the command length. The command byte is read alone, because its value
+  // sets the length and an unknown byte must not take the next command's.
+  assign count_next   = 4'(byte_count) + 4'(byte_taken);
+  assign count_wanted = count_next == '0 ? 4'd1 : command_byte == COMMAND_WRITE ? 4'd7 : 4'd3;
+
+  assign unknown_taken = byte_taken && byte_count == 3'd0 && !command_known;
+  assign read_more     = count_next + 4'(read_strobe) < count_wanted && !unknown_taken
+                         && !(count_next == '0 && host_refuse);
 
   // HOST STATE MACHINE
   always_ff @(posedge usb_clkout or negedge host_reset_n)
     if (!host_reset_n) begin
-      state           <= IDLE;
-      command         <= '0;
-      byte_count      <= '0;
-      field_bytes     <= '0;
-      send_bytes      <= '0;
-      send_count      <= '0;
-      drive_data      <= 1'b0;
-      read_strobe_n   <= 1'b1;
-      write_strobe_n  <= 1'b1;
-      output_enable_n <= 1'b1;
+      state                    <= IDLE;
+      command                  <= '0;
+      byte_count               <= '0;
+      field_bytes              <= '0;
+      send_bytes               <= '0;
+      send_count               <= '0;
+      drive_data               <= 1'b0;
+      read_strobe              <= 1'b0;
+      write_strobe             <= 1'b0;
+      read_strobe_last         <= 1'b0;
+      write_strobe_last        <= 1'b0;
+      read_n_register          <= 1'b1;
+      write_n_register         <= 1'b1;
+      output_enable_n_register <= 1'b1;
+      data_out_register        <= '0;
     end else begin
+      read_strobe_last  <= read_strobe;
+      write_strobe_last <= write_strobe;
+
       case (state)
         IDLE:
-          if (!host_refuse && !usb_rxf_n) begin
-            output_enable_n <= 1'b0;
-            byte_count      <= '0;
-            state           <= OPEN;
+          if (!host_refuse && !rxf_n_register) begin
+            output_enable_n_register <= 1'b0;
+            byte_count               <= '0;
+            state                    <= OPEN;
           end
 
         // The FIFO wants OE# one cycle ahead of RD#, so it can turn the bus.
@@ -111,35 +198,37 @@ module host_bridge (
         // ctrl side refuses too, so a reset never leaves half a command behind.
         OPEN:
           if (host_refuse) begin
-            output_enable_n <= 1'b1;
-            state           <= IDLE;
+            output_enable_n_register <= 1'b1;
+            state                    <= IDLE;
           end else begin
-            read_strobe_n <= 1'b0;
-            state         <= READ;
+            read_strobe     <= 1'b1;
+            read_n_register <= 1'b0;
+            state           <= READ;
           end
 
-        READ:
+        READ: begin
+          read_strobe     <= read_more;
+          read_n_register <= !read_more;
+
           if (byte_taken) begin
-            if (byte_count == 3'd0) command <= usb_data_in;
-            else                    field_bytes <= {field_bytes[39:0], usb_data_in};
+            if (byte_count == 3'd0) command <= data_in_register;
+            else                    field_bytes <= {field_bytes[39:0], data_in_register};
             byte_count <= byte_count + 3'd1;
 
-            if (byte_count == 3'd0 && !command_known) begin
-              send_bytes      <= {COMMAND_UNKNOWN, STATUS_UNKNOWN, 32'h0};
-              send_count      <= 3'd2;
-              read_strobe_n   <= 1'b1;
-              output_enable_n <= 1'b1;
-              state           <= TURN;
-            end else if (byte_count + 3'd1 == command_length) begin
-              read_strobe_n   <= 1'b1;
-              output_enable_n <= 1'b1;
-              state           <= REQUEST;
+            if (unknown_taken) begin
+              send_bytes               <= {COMMAND_UNKNOWN, STATUS_UNKNOWN, 32'h0};
+              send_count               <= 3'd2;
+              output_enable_n_register <= 1'b1;
+              state                    <= TURN;
+            end else if (count_next == count_wanted) begin
+              output_enable_n_register <= 1'b1;
+              state                    <= REQUEST;
             end
-          end else if (byte_count == 3'd0 && host_refuse) begin
-            read_strobe_n   <= 1'b1;
-            output_enable_n <= 1'b1;
-            state           <= IDLE;
+          end else if (byte_count == 3'd0 && host_refuse && !read_strobe && !read_strobe_last) begin
+            output_enable_n_register <= 1'b1;
+            state                    <= IDLE;
           end
+        end
 
         REQUEST:
           if (host_request_ready) state <= WAIT;
@@ -151,22 +240,42 @@ module host_bridge (
             state      <= TURN;
           end
 
+        // The bus is driven a cycle before the first WR#, because the turn-on
+        // passes a LUT on its way to the tristate input and is not an I/O
+        // cell path. It then has a whole cycle more than the data.
         TURN: begin
-          drive_data     <= 1'b1;
-          write_strobe_n <= 1'b0;
-          state          <= WRITE;
+          drive_data        <= 1'b1;
+          data_out_register <= send_bytes[47:40];
+          state             <= START;
         end
 
-        WRITE:
-          if (byte_sent) begin
-            send_bytes <= {send_bytes[39:0], 8'h00};
-            send_count <= send_count - 3'd1;
-            if (send_count == 3'd1) begin
-              drive_data     <= 1'b0;
-              write_strobe_n <= 1'b1;
-              state          <= IDLE;
+        START: begin
+          write_strobe     <= 1'b1;
+          write_n_register <= 1'b0;
+          state            <= WRITE;
+        end
+
+        // A write strobe is likewise answered a cycle after its edge, so each
+        // byte is offered for one edge and offered again if TXE# was high.
+        WRITE: begin
+          write_strobe     <= 1'b0;
+          write_n_register <= 1'b1;
+          if (write_strobe_last) begin
+            if (byte_sent && send_count == 3'd1) begin
+              drive_data <= 1'b0;
+              state      <= IDLE;
+            end else begin
+              write_strobe     <= 1'b1;
+              write_n_register <= 1'b0;
+            end
+
+            if (byte_sent) begin
+              send_bytes        <= {send_bytes[39:0], 8'h00};
+              send_count        <= send_count - 3'd1;
+              data_out_register <= send_bytes[39:32];
             end
           end
+        end
 
         default: state <= IDLE;
       endcase

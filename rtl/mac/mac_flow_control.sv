@@ -64,13 +64,18 @@ module mac_flow_control
   localparam int TIMER_BITS = $clog2(REFRESH_CYCLES + 1);
 
   logic [TIMER_BITS-1:0] refresh_timer;
+  logic                  refresh_restart;
 
+  // The restart after a PAUSE is taken is registered, which keeps the
+  // transmitter's start decision off the 22-bit timer. The refresh comes a
+  // cycle later, out of 16 ms, and is held off in the cycle of the restart.
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
-      paused         <= 1'b0;
-      request        <= 1'b0;
-      request_quanta <= '0;
-      refresh_timer  <= '0;
+      paused          <= 1'b0;
+      request         <= 1'b0;
+      request_quanta  <= '0;
+      refresh_timer   <= '0;
+      refresh_restart <= 1'b0;
     end else begin
       if (request_taken) request <= 1'b0;
 
@@ -82,18 +87,23 @@ module mac_flow_control
         paused         <= 1'b0;
         request        <= 1'b1;
         request_quanta <= 16'h0000;
-      end else if (paused && refresh_timer == TIMER_BITS'(REFRESH_CYCLES - 1) && !request) begin
+      end else if (paused && refresh_timer == TIMER_BITS'(REFRESH_CYCLES - 1) && !request
+                   && !refresh_restart) begin
         request        <= 1'b1;
         request_quanta <= 16'hffff;
       end
 
-      if (!paused || (request_taken && request_quanta != '0)) refresh_timer <= '0;
+      refresh_restart <= request_taken && request_quanta != '0;
+
+      if (!paused || refresh_restart) refresh_timer <= '0;
       else if (refresh_timer != TIMER_BITS'(REFRESH_CYCLES - 1)) refresh_timer <= refresh_timer + 1'b1;
     end
 
   // PARTNER PAUSE
   // One quantum is 512 bit times, 64 cycles of the byte-wide tx clock. The
   // count starts at the end of the frame being sent when the PAUSE arrived.
+  // hold is a flop kept equal to a nonzero count, so the transmitter's start
+  // decision does not wait on a 22-bit compare.
   logic [21:0] hold_count;
   logic        hold_waiting;
 
@@ -101,15 +111,16 @@ module mac_flow_control
     if (!reset_n) begin
       hold_count   <= '0;
       hold_waiting <= 1'b0;
+      hold         <= 1'b0;
     end else if (received_valid) begin
       hold_count   <= {received_quanta, 6'd0};
       hold_waiting <= sending;
+      hold         <= received_quanta != '0;
     end else if (hold_waiting) begin
       if (!sending) hold_waiting <= 1'b0;
     end else if (hold_count != '0) begin
       hold_count <= hold_count - 1'b1;
+      hold       <= hold_count != 22'd1;
     end
-
-  assign hold = hold_count != '0;
 
 endmodule

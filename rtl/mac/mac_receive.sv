@@ -53,7 +53,8 @@ module mac_receive
   logic [15:0] parameter_field;                            // job, or PAUSE quanta
 
   logic        between_frames;
-  logic [10:0] stored_index;
+  logic        store_window;                               // count from 4 to 1517
+  logic [5:0]  header_slot;                                // next stored byte is 12 + slot
   logic        stored_byte;
   logic        word_done;
   logic        last_word;
@@ -67,9 +68,10 @@ module mac_receive
   // STORED BYTES
   // A byte is stored once four more have followed it, so the FCS never
   // reaches the FIFO. Bytes past the longest legal frame are not stored.
-  assign stored_index = count - 11'(FCS_BYTES);
-  assign stored_byte  = state == DATA && rx_valid && count >= 11'(FCS_BYTES) &&
-                        stored_index < 11'(MAX_FRAME_BYTES);
+  // RX_DV stays high for the whole frame, so count steps once a cycle in
+  // DATA, and the window and header flags are set from the count a cycle
+  // ahead to keep the compares off the byte enables.
+  assign stored_byte  = state == DATA && rx_valid && store_window;
   assign word_done    = stored_byte && word_fill == 3'd7;
   assign last_word    = state == DATA && !rx_valid && word_fill != 3'd0;
 
@@ -109,28 +111,32 @@ module mac_receive
   // FRAME ACCUMULATION
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
-      crc        <= '1;
-      count      <= '0;
-      word_fill  <= '0;
-      bad_symbol <= 1'b0;
-      overflow   <= 1'b0;
-      refused    <= 1'b0;
-      word_write <= 1'b0;
+      crc          <= '1;
+      count        <= '0;
+      store_window <= 1'b0;
+      word_fill    <= '0;
+      bad_symbol   <= 1'b0;
+      overflow     <= 1'b0;
+      refused      <= 1'b0;
+      word_write   <= 1'b0;
     end else begin
       word_write <= 1'b0;
 
       if (between_frames) begin
-        crc        <= '1;
-        count      <= '0;
-        word_fill  <= '0;
-        bad_symbol <= 1'b0;
-        overflow   <= 1'b0;
-        refused    <= refuse;
+        crc          <= '1;
+        count        <= '0;
+        store_window <= 1'b0;
+        word_fill    <= '0;
+        bad_symbol   <= 1'b0;
+        overflow     <= 1'b0;
+        refused      <= refuse;
       end else if (state == DATA) begin
         if (refuse) refused <= 1'b1;
 
         if (rx_valid) begin
           crc <= crc_update(crc, rx_data);
+          if (count == 11'(FCS_BYTES - 1))                   store_window <= 1'b1;
+          if (count == 11'(MAX_FRAME_BYTES + FCS_BYTES - 1)) store_window <= 1'b0;
           if (count != '1) count <= count + 1'b1;
           if (rx_error) bad_symbol <= 1'b1;
           if (stored_byte) word_fill <= word_fill + 1'b1;
@@ -147,16 +153,16 @@ module mac_receive
 
     if (between_frames) ethertype <= '0;
 
+    for (int slot = 0; slot < 6; slot++)
+      header_slot[slot] <= state == DATA && count == 11'(FCS_BYTES + 12 + slot - 1);
+
     if (stored_byte) begin
-      case (stored_index)
-        11'd12:  ethertype[15:8]       <= delay[3];
-        11'd13:  ethertype[7:0]        <= delay[3];
-        11'd14:  opcode[15:8]          <= delay[3];
-        11'd15:  opcode[7:0]           <= delay[3];
-        11'd16:  parameter_field[15:8] <= delay[3];
-        11'd17:  parameter_field[7:0]  <= delay[3];
-        default: ;
-      endcase
+      if (header_slot[0]) ethertype[15:8]       <= delay[3];
+      if (header_slot[1]) ethertype[7:0]        <= delay[3];
+      if (header_slot[2]) opcode[15:8]          <= delay[3];
+      if (header_slot[3]) opcode[7:0]           <= delay[3];
+      if (header_slot[4]) parameter_field[15:8] <= delay[3];
+      if (header_slot[5]) parameter_field[7:0]  <= delay[3];
 
       if (word_fill == 3'd0) word_data <= {56'd0, delay[3]};
       else                   word_data[{word_fill, 3'b000} +: 8] <= delay[3];

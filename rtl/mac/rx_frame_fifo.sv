@@ -77,11 +77,25 @@ module rx_frame_fifo
   logic         fetch_uncorrectable;
   logic         fetch_corrected;
 
+  // The write is registered once more in front of the store, so that the
+  // SECDED encoder sits between flops placed next to the block RAMs. A
+  // commit comes at least two cycles after the last word of its frame, so
+  // no pointer ever covers a word that is still on its way in.
+  logic              staged_write;
+  logic [P-2:0]      staged_address;
+  logic [63:0]       staged_data;
+
+  always_ff @(posedge rx_clock) begin
+    staged_write   <= word_write;
+    staged_address <= write_pointer[P-2:0];
+    staged_data    <= word_data;
+  end
+
   ecc_ram #(.DEPTH(FIFO_WORDS), .DATA_BITS(64)) store (
     .write_clock        (rx_clock),
-    .write_enable       (word_write),
-    .write_address      (write_pointer[P-2:0]),
-    .write_data         (word_data),
+    .write_enable       (staged_write),
+    .write_address      (staged_address),
+    .write_data         (staged_data),
     .write_flip         ('0),
     .read_clock         (core_clock),
     .read_enable        (fetch),

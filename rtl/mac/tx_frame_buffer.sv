@@ -68,14 +68,27 @@ module tx_frame_buffer
     if (tx_commit && accept) length[write_pointer[0]] <= tx_commit_length;
 
   // STORAGE
-  lut_ram #(.DEPTH(2 * BUFFER_WORDS), .WIDTH(64)) storage (
-    .clock         (core_clock),
-    .write_enable  (tx_write_enable && accept),
-    .write_address ({write_pointer[0], tx_write_address}),
-    .write_data    (tx_write_data),
-    .read_address  ({read_pointer[0], read_address}),
-    .read_data     (read_data)
-  );
+  // One LUT RAM per buffer, each read registered on the tx clock before the
+  // buffer select. A single 256-word RAM put a 16-way read mux in one cycle
+  // of the 125 MHz clock. The transmitter moves read_address eight cycles
+  // before it takes the word, so the extra cycle costs nothing.
+  logic [1:0][63:0] stored_word;
+  logic [1:0][63:0] read_word;
+
+  for (genvar b = 0; b < 2; b++) begin : g_storage
+    lut_ram #(.DEPTH(BUFFER_WORDS), .WIDTH(64)) storage (
+      .clock         (core_clock),
+      .write_enable  (tx_write_enable && accept && write_pointer[0] == 1'(b)),
+      .write_address (tx_write_address),
+      .write_data    (tx_write_data),
+      .read_address  (read_address),
+      .read_data     (stored_word[b])
+    );
+
+    always_ff @(posedge tx_clock) read_word[b] <= stored_word[b];
+  end
+
+  assign read_data = read_word[read_pointer[0]];
 
   // TX SIDE
   always_ff @(posedge tx_clock)

@@ -31,6 +31,15 @@ module dma_read #(
 
   localparam int DEPTH = 1 << QUEUE_BITS;
 
+  // REFUSE COPY
+  // Own flop of the refuse synchronizer, as in the write channel.
+  logic refused;
+
+  (* keep *)
+  always_ff @(posedge sdram_clock or negedge sdram_reset_n)
+    if (!sdram_reset_n) refused <= 1'b1;
+    else                refused <= sdram_refuse;
+
   // REQUEST CROSSING
   logic        request_ready;
   logic        request_arrived;
@@ -54,55 +63,70 @@ module dma_read #(
 
   assign read_request_ready = request_ready && !core_refuse;
 
+  // ADDRESS GENERATOR
+  // The pop comes back from the controller's command choice late in the
+  // cycle, so it only enables flops here. words_left is kept equal to a
+  // nonzero count, so that client_valid is a single gate of flops.
+  logic [QUEUE_BITS:0] queue_write_level;
+  logic [QUEUE_BITS:0] issued;                        // reads issued, modulo the counter
+  logic [QUEUE_BITS:0] returned;                      // responses written
+  logic [QUEUE_BITS:0] room_now;
+  logic [QUEUE_BITS:0] room;
+  logic                room_left;
+  logic                words_left;
+  logic                urgent;
+
   // A clear takes any request waiting in the bridge and drops it, so the
   // four-phase handshake always completes.
-  assign request_taken = sdram_clear || (!sdram_refuse && remaining == '0);
-
-  // ADDRESS GENERATOR
-  logic [QUEUE_BITS:0] queue_write_level;
-  logic [QUEUE_BITS:0] reserved;
-  logic [QUEUE_BITS:0] room_next;
-  logic [QUEUE_BITS:0] room;
-  logic                urgent;
+  assign request_taken = sdram_clear || (!refused && !words_left);
 
   always_ff @(posedge sdram_clock or negedge sdram_reset_n)
     if (!sdram_reset_n) begin
       next_address <= '0;
       remaining    <= '0;
-      reserved     <= '0;
+      words_left   <= 1'b0;
+      issued       <= '0;
+      returned     <= '0;
     end else if (sdram_clear) begin
-      remaining <= '0;
-      reserved  <= '0;
+      remaining  <= '0;
+      words_left <= 1'b0;
+      issued     <= '0;
+      returned   <= '0;
     end else begin
       if (request_arrived && request_taken) begin
         next_address <= request_word[45:22];
         remaining    <= request_word[21:0];
+        words_left   <= request_word[21:0] != '0;
       end else if (client_pop) begin
         next_address <= next_address + 1'b1;
         remaining    <= remaining - 1'b1;
+        words_left   <= remaining != 22'd1;
       end
-      reserved <= reserved + (QUEUE_BITS + 1)'(client_pop) - (QUEUE_BITS + 1)'(response_valid);
+      if (client_pop)     issued   <= issued + 1'b1;
+      if (response_valid) returned <= returned + 1'b1;
     end
 
   // Each word is given a slot in the return buffer when its read is issued,
-  // so a response is never refused. The room is registered to keep the
-  // level arithmetic off the controller's paths. It counts this cycle's pop,
-  // and the reader can only add room, so it never overstates. Urgency is a
-  // hint to the arbiter and may lag a cycle.
-  assign room_next = client_pop ? (QUEUE_BITS + 1)'(DEPTH - 1) - queue_write_level - reserved
-                                : (QUEUE_BITS + 1)'(DEPTH) - queue_write_level - reserved;
+  // so a response is never refused. The room is registered from the counts
+  // of the cycle before, so it can miss the pop of that cycle, and a read is
+  // offered only while at least two slots are free. The reader can only add
+  // room, so it never overstates. Urgency is a hint to the arbiter and may
+  // lag a cycle.
+  assign room_now = (QUEUE_BITS + 1)'(DEPTH) - queue_write_level - (issued - returned);
 
   always_ff @(posedge sdram_clock or negedge sdram_reset_n)
     if (!sdram_reset_n) begin
-      room   <= '0;
-      urgent <= 1'b0;
+      room      <= '0;
+      room_left <= 1'b0;
+      urgent    <= 1'b0;
     end else begin
-      room   <= room_next;
-      urgent <= room >= (QUEUE_BITS + 1)'(URGENT_ROOM)
-                || (remaining[21:QUEUE_BITS+1] == '0 && remaining[QUEUE_BITS:0] <= room);
+      room      <= room_now;
+      room_left <= room_now >= (QUEUE_BITS + 1)'(2);
+      urgent    <= room >= (QUEUE_BITS + 1)'(URGENT_ROOM)
+                   || (remaining[21:QUEUE_BITS+1] == '0 && remaining[QUEUE_BITS:0] <= room);
     end
 
-  assign client_valid   = remaining != '0 && room != '0 && !sdram_refuse;
+  assign client_valid   = words_left && room_left && !refused;
   assign client_urgent  = urgent;
   assign client_address = next_address;
 

@@ -37,6 +37,19 @@ module dma_write #(
   logic [1:0][55:0]            queue_head;
   logic                        queue_select;
 
+  // REFUSE COPY
+  // The refuse synchronizer feeds every client of the controller. Each
+  // channel takes its own flop of it, placed near its queues, so that the
+  // sequencer's net is not routed into the command choice. The sequencer's
+  // acknowledge is registered on the same edge, so it never leaves before
+  // this copy is set.
+  logic refused;
+
+  (* keep *)
+  always_ff @(posedge sdram_clock or negedge sdram_reset_n)
+    if (!sdram_reset_n) refused <= 1'b1;
+    else                refused <= sdram_refuse;
+
   assign queue_select    = dma_write_address[21];
   assign dma_write_ready = !core_refuse && !queue_full[queue_select];
   assign dma_write_idle  = queue_write_level[0] == '0 && queue_write_level[1] == '0;
@@ -72,7 +85,7 @@ module dma_write #(
         urgent <= queue_read_level[q] >= (QUEUE_BITS + 1)'(URGENT_LEVEL) || age == 12'(URGENT_AGE);
       end
 
-    assign client_valid[q]   = !queue_empty[q] && !sdram_refuse;
+    assign client_valid[q]   = !queue_empty[q] && !refused;
     assign client_urgent[q]  = urgent;
     assign client_address[q] = queue_head[q][55:32];
     assign client_data[q]    = queue_head[q][31:0];

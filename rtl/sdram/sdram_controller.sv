@@ -91,6 +91,15 @@ module sdram_controller #(
   command_t    issue_command;
   logic [1:0]  issue_bank;
   logic [12:0] issue_address;
+  logic [3:0]  pending_select;                        // pending.bank, one-hot
+  logic        normal;
+  logic        refresh_slot;
+  logic        go_access;
+  logic        go_row_close;
+  logic        go_row_open;
+  logic        go_precharge_all;
+  logic        go_refresh;
+  logic        go_mode;
 
   // BANK STATE
   logic [3:0]       bank_open;
@@ -169,7 +178,7 @@ module sdram_controller #(
     end else if (ready) begin
       refresh_count <= refresh_count == '0 ? 10'(REFRESH_CYCLES - 1) : refresh_count - 1'b1;
       if (refresh_count == '0) refresh_pending <= 1'b1;
-      else if (issue && issue_command == COMMAND_REFRESH) refresh_pending <= 1'b0;
+      else if (go_refresh) refresh_pending <= 1'b0;
     end
 
   // SCHEDULER
@@ -199,56 +208,53 @@ module sdram_controller #(
   // The pending request is the only one that issues commands. Its row state
   // is decided when it moves up from the prefetch stage, which happens only
   // in a cycle without ACT or PRE, and then follows its own commands, so the
-  // command choice never waits on a row compare.
+  // command choice never waits on a row compare. Each command has its own
+  // go term, and the bank timers load from those directly, because going
+  // through the encoded command and its bank compare put ten LUT levels in
+  // front of the timer enables.
+  assign normal       = ready && busy_ok && pending_valid;
+  assign refresh_slot = ready && busy_ok && !pending_valid && !batch_active && refresh_pending;
+
+  assign go_access    = normal && pending_hit && (access_ok & pending_select) != '0
+                        && (!pending.write || read_to_write_ok);
+  assign go_row_close = normal && !pending_hit && pending_open && (precharge_ok & pending_select) != '0;
+  assign go_row_open  = normal && !pending_hit && !pending_open && (activate_ok & pending_select) != '0
+                        && row_to_row_ok;
+
+  assign go_precharge_all = busy_ok && init_state == INIT_PRECHARGE
+                            || refresh_slot && any_open && all_precharge_ok;
+  assign go_refresh       = busy_ok && (init_state == INIT_REFRESH_1 || init_state == INIT_REFRESH_2)
+                            && all_activate_ok
+                            || refresh_slot && !any_open && all_activate_ok;
+  assign go_mode          = busy_ok && init_state == INIT_MODE;
+
+  assign issue = go_access || go_row_close || go_row_open || go_precharge_all || go_refresh || go_mode;
+
   always_comb begin
-    issue         = 1'b0;
     issue_command = COMMAND_NOP;
     issue_bank    = pending.bank;
     issue_address = {4'd0, pending.column};
 
-    if (busy_ok) begin
-      if (init_state != INIT_DONE) begin
-        case (init_state)
-          INIT_PRECHARGE: begin
-            issue         = 1'b1;
-            issue_command = COMMAND_PRECHARGE;
-            issue_address = 13'h400;
-          end
-          INIT_REFRESH_1, INIT_REFRESH_2: begin
-            issue         = all_activate_ok;
-            issue_command = COMMAND_REFRESH;
-          end
-          INIT_MODE: begin
-            issue         = 1'b1;
-            issue_command = COMMAND_MODE;
-            issue_bank    = 2'd0;
-            issue_address = MODE;
-          end
-          default: ;
-        endcase
-      end else if (pending_valid) begin
-        if (pending_hit) begin
-          issue         = access_ok[pending.bank] && (!pending.write || read_to_write_ok);
-          if (pending.write) issue_command = COMMAND_WRITE;
-          else               issue_command = COMMAND_READ;
-        end else if (pending_open) begin
-          issue         = precharge_ok[pending.bank];
-          issue_command = COMMAND_PRECHARGE;
-        end else begin
-          issue         = activate_ok[pending.bank] && row_to_row_ok;
-          issue_command = COMMAND_ACTIVE;
-          issue_address = pending.row;
-        end
-      end else if (!batch_active && refresh_pending) begin
-        if (any_open) begin
-          issue         = all_precharge_ok;
-          issue_command = COMMAND_PRECHARGE;
-          issue_address = 13'h400;
-        end else begin
-          issue         = all_activate_ok;
-          issue_command = COMMAND_REFRESH;
-        end
-      end
+    if (go_access) begin
+      if (pending.write) issue_command = COMMAND_WRITE;
+      else               issue_command = COMMAND_READ;
+    end else if (go_row_close) begin
+      issue_command = COMMAND_PRECHARGE;
+    end else if (go_row_open) begin
+      issue_command = COMMAND_ACTIVE;
+      issue_address = pending.row;
+    end else if (go_precharge_all) begin
+      issue_command = COMMAND_PRECHARGE;
+      issue_bank    = 2'd0;
+      issue_address = 13'h400;
+    end else if (go_refresh) begin
+      issue_command = COMMAND_REFRESH;
+      issue_bank    = 2'd0;
+      issue_address = 13'h000;
+    end else if (go_mode) begin
+      issue_command = COMMAND_MODE;
+      issue_bank    = 2'd0;
+      issue_address = MODE;
     end
   end
 
@@ -259,8 +265,7 @@ module sdram_controller #(
   assign batch_continue = batch_active && batch_count != 6'(BATCH_WORDS) && !refresh_pending
                           && client_valid[batch_client];
   assign ahead_pop      = batch_continue && ahead_count != 2'd2;
-  assign pending_done   = pending_valid && pending_hit && ready && busy_ok
-                          && access_ok[pending.bank] && (!pending.write || read_to_write_ok);
+  assign pending_done   = go_access;
   assign transfer       = (!pending_valid || pending_done) && ahead_count != '0;
   assign ahead_open     = bank_open[ahead[0].bank];
   assign ahead_hit      = ahead_open && bank_row[ahead[0].bank] == ahead[0].row;
@@ -316,13 +321,14 @@ module sdram_controller #(
     endcase
 
     if (transfer) begin
-      pending      <= ahead[0];
-      pending_hit  <= ahead_hit;
-      pending_open <= ahead_open;
-    end else if (issue && pending_valid && issue_command == COMMAND_ACTIVE) begin
+      pending        <= ahead[0];
+      pending_select <= 4'b0001 << ahead[0].bank;
+      pending_hit    <= ahead_hit;
+      pending_open   <= ahead_open;
+    end else if (go_row_open) begin
       pending_hit  <= 1'b1;
       pending_open <= 1'b1;
-    end else if (issue && pending_valid && issue_command == COMMAND_PRECHARGE) begin
+    end else if (go_row_close) begin
       pending_open <= 1'b0;
     end
   end
@@ -342,16 +348,11 @@ module sdram_controller #(
   logic       load_read;
   logic       load_busy;
 
-  always_comb
-    for (int b = 0; b < 4; b++) begin
-      load_activate[b]  = issue && issue_command == COMMAND_ACTIVE && issue_bank == 2'(b);
-      load_precharge[b] = issue && issue_command == COMMAND_PRECHARGE
-                          && (issue_address[10] || issue_bank == 2'(b));
-      load_write[b]     = issue && issue_command == COMMAND_WRITE && issue_bank == 2'(b);
-    end
-
-  assign load_read = issue && issue_command == COMMAND_READ;
-  assign load_busy = issue && (issue_command == COMMAND_REFRESH || issue_command == COMMAND_MODE);
+  assign load_activate  = go_row_open ? pending_select : 4'b0000;
+  assign load_precharge = go_row_close ? pending_select : {4{go_precharge_all}};
+  assign load_write     = go_access && pending.write ? pending_select : 4'b0000;
+  assign load_read      = go_access && !pending.write;
+  assign load_busy      = go_refresh || go_mode;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
@@ -388,7 +389,7 @@ module sdram_controller #(
       read_to_write_wait <= load_read ? 3'(READ_TO_WRITE - 1) : count_down(read_to_write_wait);
       read_to_write_ok   <= !load_read && read_to_write_wait <= 3'd1;
       busy_wait          <= !load_busy ? count_down(busy_wait)
-                            : issue_command == COMMAND_REFRESH ? 3'(T_RFC - 1) : 3'(T_MRD - 1);
+                            : go_refresh ? 3'(T_RFC - 1) : 3'(T_MRD - 1);
       busy_ok            <= !load_busy && busy_wait <= 3'd1;
     end
 
@@ -412,15 +413,20 @@ module sdram_controller #(
       staged_write   <= 1'b0;
     end else begin
       staged_select  <= issue;
-      if (issue) staged_command <= issue_command;
-      else       staged_command <= COMMAND_NOP;
-      staged_bank    <= issue_bank;
-      staged_address <= issue_address;
-      staged_write   <= issue && issue_command == COMMAND_WRITE;
+      staged_command <= issue_command;
+      staged_write   <= load_write != '0;
+      if (issue) begin
+        staged_bank    <= issue_bank;
+        staged_address <= issue_address;
+      end
     end
 
-  always_ff @(posedge clock)
-    staged_data <= pending.data;
+  // The pending request has no reset, so the address, bank and data lines
+  // hold their last command's value rather than follow it while no command
+  // is issued. That keeps them at a known value from reset on.
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n)              staged_data <= '0;
+    else if (load_write != '0) staged_data <= pending.data;
 
   // PIN REGISTERS
   always_ff @(posedge clock or negedge reset_n)
@@ -476,7 +482,7 @@ module sdram_controller #(
     if (!reset_n) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[READ_LATENCY:0], issue && issue_command == COMMAND_READ && ready};
+      tag_valid <= {tag_valid[READ_LATENCY:0], load_read};
     end
 
   always_ff @(posedge clock)

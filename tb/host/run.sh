@@ -19,7 +19,7 @@ verilator --binary --timing -Wall -Wno-fatal --assert -Wno-DECLFILENAME -Wno-UNU
   "$rtl/lib/sync_bit.sv" "$rtl/lib/handshake_bridge.sv" "$rtl/lib/core_clock_gate.sv" \
   "$rtl/lib/secded_encode.sv" "$rtl/lib/secded_decode.sv" "$rtl/lib/ecc_ram.sv" \
   "$rtl/trace/trace_recorder.sv" "$rtl/trace/trace_registers.sv" "$rtl/trace/trace_capture.sv" \
-  "$rtl/host/host_bridge.sv" "$rtl/host/register_bus.sv" \
+  "$rtl/host/host_bridge.sv" "$rtl/host/register_bus.sv" "$root/tb/sim/ecp5_io_cells.sv" \
   "$root/tb/host/tb_host.sv" > "$build/verilator.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -20 "$build/verilator.log"
