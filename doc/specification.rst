@@ -413,6 +413,11 @@ seqs from ``2 * N + port`` on, so a short column, a dropped last frame or a dead
 the job. An empty column (an end-of-column frame with first row 0 and no strings, or a cut-off
 before any frame) has no rows. The model takes every cut-off point as an input.
 
+A column opens with its port's first frame of its job, or at a core reset for the first job after
+the reset, even when the job has not started yet (its start can be held for the maps). A host abort
+or a link drop that arrives after the column has opened and before its job starts is kept. It cuts
+the column once the job has started, after the frames that arrived before it.
+
 The idle timer of a port runs only while its column is open, the core clock runs, the port's RX
 FIFO is empty and none of our PAUSE is in force. It restarts after every frame and after every
 release of those conditions. It expires after IDLE_TIMEOUT core cycles (10 ms by default).

@@ -420,7 +420,7 @@ records are compared with the model's output for the same case.
        into the job with the core clock stopped for about 600 us, so both ports send PAUSE, and
        reads it again after the job
    * - ``trace_frame_rows``
-     - frame records with their first row compared (a known miss, below)
+     - frame records with their first row compared
 
 A capture covers the jobs started between its arm and its stop or read. It is a complete window
 when the host stopped it after every one of those jobs had completed. The fields compared are:
@@ -531,9 +531,13 @@ In ``trace_line_rate_stop`` each port sent one PAUSE with nonzero quanta and one
 partners were held for about 73,000 byte times, and the codes, result frames and registers match
 the model. The full buffer readout of ``trace_wrap_lost`` takes 3.1 ms of simulated time.
 
-``trace_frame_rows`` is listed in ``tb/top/known_misses.txt``. Every frame record carries first
-row 0, because the parser does not bring out the first row of a frame and ``tureen_top`` ties the
-unit's ``frame_row`` input to 0. The other cases leave the row out of their frame comparison.
+In that run ``trace_frame_rows`` failed on the first row, which every frame record carried as 0.
+The parser brings out the first row of the frame it checked last, and ``tureen_top`` gives it to the
+unit with every parser decision. A MAC drop (reasons 1, 2 and 7) carries row 0, because the MAC
+never reads the column header, while the model gives the header's field. On the working tree after
+commit 39ee123, ``trace_frame_rows`` passes its 46 checks and its 12 frame records match with their
+rows (``TB_PARALLEL=2 tb/top/run_all.sh tb/top/ci_cases.txt``). The other four cases still leave
+the row out of their frame comparison.
 
 The checks were seen to fail on bad inputs. Each plant was made in a scratch copy of the tree
 outside the worktree, built into its own folder and never committed.

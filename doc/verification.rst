@@ -122,11 +122,6 @@ A capture covers the jobs started after its ``trace_arm`` and before its ``trace
 describes (Verification). A case that arms the trace must read it, and every readout must compare
 at least one record.
 
-A job begins only once its code maps are clear, which can be up to 8,192 core cycles after the
-join of the job two starts back. An ``abort`` or ``link_down`` that arrives before the begin cuts
-nothing in the design, while the model applies it. A case therefore lets such a job begin first,
-for example by running it first or waiting 200 us.
-
 
 Model output
 ------------

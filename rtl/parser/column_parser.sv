@@ -57,7 +57,8 @@ module column_parser
   output logic                         cut_abort,
   output logic                         frame_taken,
   output logic                         frame_dropped,
-  output logic                         fifo_uncorrectable
+  output logic                         fifo_uncorrectable,
+  output logic [ROW_BITS-1:0]          frame_row          // first row of the frame last checked
 );
 
   localparam logic [1:0] KIND_STRING   = 2'd0;
@@ -108,6 +109,9 @@ module column_parser
   logic                         end_pending;
   logic                         abort_pending;
   logic [7:0]                   abort_frames;             // complete frames ahead of the abort
+  logic                         abort_link;               // the pending cut is a link drop
+  logic                         next_open;                // the next column has begun in the stream
+  logic                         link_down_last;
   logic [31:0]                  idle_count;
 
   // WORD BUFFER
@@ -198,6 +202,22 @@ module column_parser
   assign cut_request  = clock_lost || link_down || (abort_pending && abort_frames == '0) ||
                         (idle_running && idle_count == 32'd0);
 
+  // EARLY CUT
+  // A column begins in the port's stream with its first frame of a newer job,
+  // or at reset, while its job may begin only once the maps are clear. An abort
+  // or link drop while no column is open is held behind the frames waiting, and
+  // is dropped at the begin, or once those frames are gone, unless one of them
+  // was of a newer job.
+  logic        link_dropped;
+  logic        early_cut;
+  logic [15:0] head_difference;
+  logic        head_newer;
+
+  assign head_difference = frame_job - job_number;
+  assign head_newer      = frame_valid && head_difference != 16'd0 && !head_difference[15];
+  assign link_dropped    = link_down && !link_down_last;
+  assign early_cut       = !column_open && !abort_pending && (host_abort || link_dropped);
+
   // A frame that arrived after the abort must stay in the FIFO until the cut.
   assign frame_ready = (state == IDLE) && job_active &&
                        !(column_open && !end_pending && abort_pending && abort_frames == '0);
@@ -275,6 +295,7 @@ module column_parser
       end_pending    <= 1'b0;
       abort_pending  <= 1'b0;
       abort_frames   <= '0;
+      abort_link     <= 1'b0;
       idle_count     <= '0;
       offset         <= '0;
       bytes_left     <= '0;
@@ -326,9 +347,12 @@ module column_parser
         end_pending <= 1'b0;
       end
 
-      if (host_abort && column_open) begin
+      if ((host_abort && column_open) || early_cut) begin
         abort_pending <= 1'b1;
         abort_frames  <= frames_waiting - 8'(frame_valid && frame_ready);
+        abort_link    <= !host_abort;
+      end else if (abort_pending && !column_open && !next_open && abort_frames == '0) begin
+        abort_pending <= 1'b0;
       end else if (abort_pending && frame_valid && frame_ready && abort_frames != '0) begin
         abort_frames <= abort_frames - 8'd1;
       end
@@ -346,6 +370,7 @@ module column_parser
             abort_pending <= 1'b0;
             if (clock_lost)         cut_clock_lost <= 1'b1;
             else if (link_down)     cut_link_down  <= 1'b1;
+            else if (abort_pending && abort_link) cut_link_down <= 1'b1;
             else if (abort_pending) cut_abort      <= 1'b1;
             else                    cut_idle       <= 1'b1;
           end else if (frame_valid && job_active) begin
@@ -418,7 +443,6 @@ module column_parser
             end else if (job_newer && column_open) begin
               column_open    <= 1'b0;
               end_pending    <= 1'b1;
-              abort_pending  <= 1'b0;
               cut_superseded <= 1'b1;
             end else if (!job_newer) begin
               drop_late     <= 1'b1;
@@ -492,7 +516,7 @@ module column_parser
             if (taken && column_open && end_of_column) begin
               column_open   <= 1'b0;
               end_pending   <= 1'b1;
-              abort_pending <= 1'b0;
+              if (abort_frames == '0) abort_pending <= 1'b0;
             end
           end
 
@@ -504,8 +528,25 @@ module column_parser
         column_open   <= 1'b1;
         expected_row  <= '0;
         end_pending   <= 1'b0;
-        abort_pending <= 1'b0;
+        if (column_open || !next_open) abort_pending <= 1'b0;
       end
+    end
+
+  // NEXT COLUMN AND FIRST ROW
+  // A header error clears next_open again, because the job field of a bad
+  // header means nothing. The link-drop edge starts high so that a link
+  // still coming up after reset is not taken as a drop.
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n) begin
+      next_open      <= 1'b1;
+      link_down_last <= 1'b1;
+      frame_row      <= '0;
+    end else begin
+      link_down_last <= link_down;
+      if (job_begin)        next_open <= 1'b0;
+      else if (head_newer)  next_open <= 1'b1;
+      else if (drop_header) next_open <= 1'b0;
+      if (state == CHECK) frame_row <= first_row[ROW_BITS-1:0];
     end
 
   // ---------------------------------------------------------------------------

@@ -318,6 +318,7 @@ module tureen_top
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]                   fifo_uncorrectable;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][ROW_BITS-1:0]     frame_row;
 
   logic                         job_begin;
   logic [15:0]                  job_number;
@@ -430,7 +431,8 @@ module tureen_top
       .cut_abort          (cut_abort[port]),
       .frame_taken        (frame_taken[port]),
       .frame_dropped      (frame_dropped[port]),
-      .fifo_uncorrectable (fifo_uncorrectable[port])
+      .fifo_uncorrectable (fifo_uncorrectable[port]),
+      .frame_row          (frame_row[port])
     );
   end
 
@@ -837,6 +839,7 @@ module tureen_top
   logic                  trace_frame_valid;
   logic                  trace_frame_port;
   logic [3:0]            trace_frame_reason;
+  logic [ROW_BITS-1:0]   trace_frame_row;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_frame_event
     assign frame_arrival[port] = {drop_overflow[port], drop_late[port], drop_row_limit[port],
@@ -858,6 +861,10 @@ module tureen_top
         trace_frame_reason = {1'b0, index[2:0]};
       end
   end
+
+  // The MAC drops a frame without reading its header, so its records carry row 0.
+  assign trace_frame_row = (trace_frame_reason == 4'd1 || trace_frame_reason == 4'd2 ||
+                            trace_frame_reason == 4'd7) ? '0 : frame_row[trace_frame_port];
 
   always_ff @(posedge clock_core or negedge reset_n_core)
     if (!reset_n_core) frame_pending <= '0;
@@ -946,7 +953,7 @@ module tureen_top
     .frame_valid         (trace_frame_valid),
     .frame_port          (trace_frame_port),
     .frame_reason        (trace_frame_reason),
-    .frame_row           ('0),                 // the parser does not bring out the first row
+    .frame_row           (trace_frame_row),
     .cutoff_valid        (trace_cutoff_valid),
     .cutoff_port         (trace_cutoff_port),
     .cutoff_cause        (cutoff_cause_held[trace_cutoff_port]),

@@ -52,6 +52,7 @@ module tb_column_parser #(
   logic        column_open;
   logic [13:0] flag;
   logic        fifo_uncorrectable;
+  logic [20:0] frame_row;
 
   always #10 clock = !clock;
 
@@ -67,7 +68,7 @@ module tb_column_parser #(
     .drop_late(flag[3]), .row_gap(flag[4]), .malformed(flag[5]), .too_long(flag[6]),
     .cut_superseded(flag[7]), .cut_clock_lost(flag[8]), .cut_link_down(flag[9]),
     .cut_idle(flag[10]), .cut_abort(flag[11]), .frame_taken(flag[12]),
-    .frame_dropped(flag[13]), .fifo_uncorrectable
+    .frame_dropped(flag[13]), .fifo_uncorrectable, .frame_row
   );
 
   localparam int F_HEADER = 0, F_BACKWARDS = 1, F_LIMIT = 2, F_LATE = 3, F_GAP = 4,
@@ -280,6 +281,7 @@ module tb_column_parser #(
   bit          hold_items        = 0;
   bit          force_busy        = 0;
   int          popped_frames     = 0;
+  int          popped_rows [$];                            // first rows of frames not yet decided
 
   function automatic void send(frame_t f);
     descriptors.push_back(f);
@@ -295,6 +297,7 @@ module tb_column_parser #(
       frame_t f;
       f = descriptors.pop_front();
       popped_frames++;
+      popped_rows.push_back({f[22], f[23], f[24], f[25]});
       descriptor_taken = 1;
       for (int w = 0; w < (f.size() + 7) / 8; w++) begin
         logic [63:0] word;
@@ -352,6 +355,15 @@ module tb_column_parser #(
   always @(posedge clock) if (reset_n) begin
     for (int i = 0; i < 14; i++) seen_flags[i] += int'(flag[i]);
     uncorrectable_seen += int'(fifo_uncorrectable);
+
+    // Every frame popped is taken or dropped exactly once, in order.
+    if (flag[F_TAKEN] || flag[F_DROPPED]) begin
+      if (popped_rows.size() == 0)
+        fail("frame decision with no frame popped");
+      else if (frame_row != 21'(popped_rows[0]))
+        fail($sformatf("frame_row %0d, expected %0d", frame_row, 21'(popped_rows[0])));
+      if (popped_rows.size() != 0) void'(popped_rows.pop_front());
+    end
 
     if (item_valid && item_ready) begin
       beats++;
@@ -726,6 +738,53 @@ module tb_column_parser #(
       hold_items = 0;
     end
     check("abort behind an end-of-column frame is ignored");
+
+    // CUT BEFORE THE JOB BEGINS
+    // The next job's first frame waits while no job encodes, and the cut comes
+    // before the begin. A frame queued after the cut must be dropped as late.
+    foreach (flag_name[cause]) if (cause == F_LINK || cause == F_ABORT) begin
+      automatic frame_t texts [$];
+      end_job();
+      for (int s = 0; s < 6; s++) texts.push_back(random_text($urandom_range(20)));
+      send(build(header(job + 1, 0), texts));
+      cycles(50);
+      if (cause == F_LINK) begin
+        link_down = 1'b1;
+        cycles(20);
+        link_down = 1'b0;
+      end else begin
+        host_abort = 1'b1;
+        @(negedge clock);
+        host_abort = 1'b0;
+      end
+      descriptors.push_back(build(header(job + 1, 6), texts));
+      model_flags[F_LATE]++;
+      model_flags[F_DROPPED]++;
+      cycles(50);
+      job++;
+      begin_job(job);
+      model_cut(cause);
+      wait_end();
+      check($sformatf("%s before the job begins, behind its first frame", flag_name[cause]));
+    end
+
+    // CUT BETWEEN COLUMNS
+    begin
+      automatic frame_t texts [$];
+      end_job();
+      host_abort = 1'b1;
+      @(negedge clock);
+      host_abort = 1'b0;
+      link_down = 1'b1;
+      cycles(20);
+      link_down = 1'b0;
+      cycles(20);
+      job++;
+      begin_job(job);
+      texts.push_back(random_text(9));
+      send(build(header(job, 0, 1), texts));
+    end
+    check("abort and link drop before the next column opens are ignored");
 
     // IDLE TIMER
     begin
