@@ -210,6 +210,9 @@ Every case file starts with a comment line that names the command that wrote it.
      - both partners at line rate, the core clock stopped in mid-job while the trace is read
    * - ``trace_frame_rows``
      - frame records with their first row compared
+   * - ``cut_before_begin``
+     - an abort on port 0 and a link drop on port 1, each while its job still waits for its code
+       maps, so both cuts take effect when the job begins (hand-written)
    * - ``mdio_management``
      - PHY management reads and writes of both PHYs during a job, with the core clock stopped and
        across a PHY reset (hand-written, the model takes its events as no-ops)
