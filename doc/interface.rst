@@ -196,7 +196,8 @@ marks model-compared values.
      - RW
      - 0
      - writing 1 to a bit runs that domain's reset sequence, the bit reads 1 until it ends. Bit 0
-       core, 1 sdram, 2 rx0, 3 rx1, 4 tx, 5 host
+       core, 1 sdram, 2 rx0, 3 rx1, 4 tx, 5 host. The ctrl domain has no bit, because it is reset
+       only together with every other domain, by the button or a PLL lock loss
    * - 0x00C
      - CLOCK_STATUS
      - RO
@@ -423,7 +424,7 @@ before the rising edge of MDC. A frame takes 65 MDC cycles (31.2 us), and MDIO_S
      - PHY_CONTROL
      - RW
      - 0
-     - bit 0 PHY reset: while it is 1, phy_reset_n is low
+     - bit 0 PHY reset: while it is 1, phy_reset_n is low, and every pulse lasts at least 10.1 ms
    * - 0x0C4
      - MDIO_COMMAND
      - RW
@@ -436,27 +437,43 @@ before the rising edge of MDC. A frame takes 65 MDC cycles (31.2 us), and MDIO_S
      - RO
      - 0
      - bit 0 busy, bit 1 command dropped (a write of MDIO_COMMAND while busy, cleared by the next
-       command that starts a frame), bit 2 no answer (the second TA bit of the last read was 1,
-       so no PHY drove it), bits 31-16 data of the last read
+       command that starts a frame), bit 2 no answer (cleared when a frame starts, set at the end
+       of a read whose second TA bit was 1, so no PHY drove it, and always 0 after a write), bits
+       31-16 data of the last read
 
-phy_reset_n is driven from a flip-flop. It is low while the ctrl domain is in reset, so the button
-and the PLL lock reset the PHYs as before, and it goes high one ctrl cycle after that reset ends
-unless PHY_CONTROL bit 0 is set. The pulse width and the wait before the first frame after a PHY
-reset are timed by the host, from the data sheet of the PHY fitted. A read of a PHY that is held
-in reset, or of an address with no PHY, returns 0xFFFF with bit 2 set, because MDIO is then held
-high only by its pull-up.
+phy_reset_n is driven from a flip-flop. It goes low at once when the ctrl domain is reset, which
+happens only with every domain (button or PLL lock), and one ctrl cycle after PHY_CONTROL bit 0 is
+written as 1. A counter on the ctrl clock then holds it low for 252,500 ctrl cycles (10.1 ms). The
+pin goes high on the 252,501st ctrl edge after the ctrl reset ends or after the edge that lowered
+it, or one ctrl cycle after PHY_CONTROL bit 0 is cleared, whichever is later. A PLL lock glitch of
+a few nanoseconds, or PHY_CONTROL set and cleared by two writes in a row, therefore still gives the
+PHYs the full pulse. The PHYs are assumed to need 10 ms, the usual minimum reset pulse of a
+gigabit PHY, because the board does not fix the PHY part. The margin over it is derived in the I/O
+timing note (PHY management). A PHY that needs a longer pulse is held through PHY_CONTROL for as
+long as its data sheet asks, and the wait from the rising edge to the first frame is timed by the
+host from the same data sheet.
+
+A read of a PHY that is held in reset, or of an address with no PHY, returns 0xFFFF with bit 2 set,
+because MDIO is then held high only by its pull-up.
 
 The host follows every write of MDIO_COMMAND by reads of MDIO_STATUS until bit 0 is 0, and then
 checks bits 1 and 2. The outcome where requests meet:
 
 - MDIO_COMMAND written while a frame runs: the write is dropped, MDIO_COMMAND keeps the running
   command, bit 1 is set, and the running frame is not changed.
-- PHY_CONTROL written while a frame runs: the reset pin follows one ctrl cycle later and the frame
-  runs to its end. A PHY taken into reset ignores the rest of the frame, and a read then reports no
-  answer.
+- PHY_CONTROL bit 0 set while a frame runs: the reset pin goes low one ctrl cycle later and the
+  frame runs to its end. A PHY taken into reset ignores the rest of the frame, and a read then
+  reports no answer.
+- PHY_CONTROL bit 0 set while a job runs: nothing else in the design sees the PHY reset, so the
+  ports carry on. Result frames sent while phy_reset_n is low are lost with no flag and no count.
+  The PHY reset drops both links, which cuts off open columns as any link drop does. It is the
+  host's responsibility to avoid this. The host sets the bit only between jobs, once JOB_STATUS
+  shows no job active and every started job completed, and after the time that the last two result
+  frames of each port take to leave the transmit buffers, since no register shows them.
 - Core clock stop or core reset during a frame: no effect, the master is on the ctrl clock.
-- ctrl reset during a frame: MDC goes low, MDIO is released and phy_reset_n goes low at once, so the
-  part of a write already sent is lost together with the PHY's own state.
+- ctrl reset (button or PLL lock) during a frame: MDC goes low, MDIO is released and phy_reset_n
+  goes low at once for at least 10.1 ms, so the part of a write already sent is lost together with
+  the PHY's own state.
 
 
 Requests that meet

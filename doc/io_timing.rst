@@ -306,10 +306,20 @@ With the assumed pull-up and net capacitance the line crosses the LVCMOS25 input
 615.55 ns, and the check would fail above about 390 pF on the net, which a two-PHY board does not
 reach. The PHYs drive read data both ways, so the pull-up sets no other bit.
 
-phy_reset_n is a ctrl flip-flop with no timing relation to the PHYs. While the ctrl domain is in
-reset the pin is low, so the button and the PLL lock still reset both PHYs. The minimum reset pulse
-and the time from reset to the first frame are those of the PHY fitted, and the host times them
-through PHY_CONTROL. Neither is checked here.
+phy_reset_n is a ctrl flip-flop with no timing relation to the PHYs, so only its pulse width is
+budgeted. The pin goes low with every ctrl reset and every PHY_CONTROL pulse, and a counter holds it
+low until 252,501 ctrl edges have passed. We take 10 ms as the PHYs' minimum reset pulse (assumed,
+the usual figure for a gigabit PHY). The shortest pulse comes with the oscillator at its 50 ppm
+fast limit, where a ctrl cycle lasts 39.998 ns.
+
+==================================  ============  ========  ========
+Check of phy_reset_n                Available     Required  Margin
+==================================  ============  ========  ========
+Low time, oscillator 50 ppm fast    10.0995 ms    10 ms     99.5 us
+==================================  ============  ========  ========
+
+A count of exactly 250,000 would give 9.9995 ms at that limit, which is why we count 1% more. The
+time from the rising edge to the first frame belongs to the PHY fitted and is timed by the host.
 
 The management checks that were run are listed below (working tree on top of commit 9fcd438).
 
@@ -332,8 +342,36 @@ The management checks that were run are listed below (working tree on top of com
        output delay) is read wrongly, as the read budget predicts for a sample 280 ns after MDC
        rises
 
+The PHY reset counter and the clearing of MDIO_STATUS bit 2 when a frame starts were checked on the
+working tree on top of commit 0d89cbf. The unit testbench counts 50 cycles instead of 252,500 for
+its main master, and a second master with the default count is reset twice and timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``tb/mdio/run.sh``
+     - 111 passed, 0 failed, the default pulse lasts 10,100.02 us after a reset and 10,100.03 us
+       from a 10 ns reset glitch
+   * - The same on a copy of the previous ``mdio_master`` (pin released one cycle after the reset
+       or PHY_CONTROL, bit 2 kept until the next read ends) with an unused RESET_CYCLES parameter
+     - 101 passed, 10 failed (the unused parameter fails the lint step), pulses of 20 to 80 ns, and
+       MDIO_STATUS 0xFFFF0004 at the end of a write that follows a read with no answer
+   * - The same on a copy whose counter is one bit narrower
+     - 106 passed, 5 failed, the default pulse lasts 4,857.14 us
+   * - ``tb/top/run_case.sh mdio_management``
+     - 48 passed, 0 failed, 21,628.8 us simulated in 81 s
+   * - The same with the case as it was before (a 5 us ``phy_reset`` and no wait after bring-up)
+     - 37 passed, 11 failed, every read that expects an answer finds the PHYs in reset, and the pin
+       is still low 100 ns after PHY_CONTROL is cleared
+   * - ``make lint``
+     - 0 findings
+   * - Yosys ``synth_ecp5`` of ``mdio_master`` alone, before and after
+     - 100 and 128 LUT4, 7 and 16 CCU2C, 112 and 130 flip-flops
+
 What was not checked here: the routed delays of the three pins, the PHYs fitted and their reset
-timing, and the board's pull-up and net capacitance.
+timing (the 10 ms minimum is assumed), and the board's pull-up and net capacitance.
 
 
 What was run

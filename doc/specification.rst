@@ -560,12 +560,6 @@ is still sent. A PLL-lock or button reset resets every domain at once and clears
      - complete frames in the RX FIFOs are discarded, result frames already complete in a TX
        buffer are still sent
      - core registers, flags and counters return to their reset values
-   * - ctrl
-     - the PHY restart drops both links, which cuts off open columns as any link drop does
-     - frames being received when the links drop are lost, as on any link drop
-     - ctrl registers return to reset values, the core gate opens, an open register access is
-       answered with the reset status, a PHY management frame in progress is abandoned and
-       phy_reset_n is held low for the reset, so both PHYs restart
    * - sdram
      - the job encoding runs to the end of its columns and keeps its counts, but neither it nor the
        joins in progress send results, their maps are cleared before the next job on them starts,
@@ -584,6 +578,11 @@ is still sent. A PLL-lock or button reset resets every domain at once and clears
      - unaffected
      - unaffected
      - a command half received is discarded
+
+The ctrl domain is never reset alone. It runs the reset sequencer and the register bus, so it
+cannot sequence its own reset, and SOFT_RESET has no bit for it. It is reset only together with
+every other domain, by the button or a PLL lock loss, which clears everything as stated above and
+holds phy_reset_n low for at least 10.1 ms (Interface, PHY management).
 
 An access in the first cycle after a reset ends is refused until refuse is released, and then
 proceeds normally.

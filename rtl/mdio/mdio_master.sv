@@ -1,6 +1,7 @@
 // Clause 22 management master for both PHYs, with the PHY reset pin.
 module mdio_master #(
-  parameter int HALF_PERIOD = 6                   // ctrl cycles per MDC half period
+  parameter int HALF_PERIOD  = 6,                 // ctrl cycles per MDC half period
+  parameter int RESET_CYCLES = 252_500            // shortest phy_reset_n pulse, 10.1 ms of ctrl
 ) (
   input  logic        clock,                      // ctrl
   input  logic        reset_n,
@@ -28,6 +29,7 @@ module mdio_master #(
   localparam logic [INDEX_BITS-1:0] LAST_BIT      = INDEX_BITS'(FRAME_BITS - 1);
   localparam logic [INDEX_BITS-1:0] PAYLOAD_FIRST = INDEX_BITS'(32);  // ST
   localparam logic [INDEX_BITS-1:0] TA_FIRST      = INDEX_BITS'(46);
+  localparam int HOLD_BITS = $clog2(RESET_CYCLES + 1);
 
   logic                         phy_reset;
   logic [26:0]                  command;
@@ -42,6 +44,7 @@ module mdio_master #(
   logic [15:0]                  read_data;
   logic                         no_answer;
   logic                         start;
+  logic [HOLD_BITS-1:0]         reset_hold;       // ctrl cycles left of the shortest pulse
 
   // REGISTER ACCESS
   assign start   = register_write && register_index == 2'd1 && !busy;
@@ -68,11 +71,21 @@ module mdio_master #(
       end
     end
 
-  // The pin is low while the ctrl domain is in reset, so the button and a
-  // PLL unlock still reset the PHYs as before.
+  // PHY RESET PIN
+  // Every low pulse lasts at least RESET_CYCLES, counted from the first edge
+  // after the ctrl reset or from the edge that lowers the pin for PHY_CONTROL.
+  // A PLL lock glitch would otherwise reset the PHYs for only a few cycles.
   always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) phy_reset_n <= 1'b0;
-    else          phy_reset_n <= !phy_reset;
+    if (!reset_n) begin
+      phy_reset_n <= 1'b0;
+      reset_hold  <= HOLD_BITS'(RESET_CYCLES);
+    end else if (phy_reset_n) begin
+      phy_reset_n <= !phy_reset;
+      reset_hold  <= HOLD_BITS'(RESET_CYCLES);
+    end else begin
+      if (reset_hold != '0) reset_hold <= reset_hold - 1'b1;
+      phy_reset_n <= reset_hold == '0 && !phy_reset;
+    end
 
   // FRAME
   // The preamble is 32 ones and needs no storage. The payload holds ST, OP,
@@ -112,6 +125,7 @@ module mdio_master #(
     end else if (!busy) begin
       if (start) begin
         busy         <= 1'b1;
+        no_answer    <= 1'b0;
         payload      <= start_payload;
         bit_index    <= '0;
         phase        <= '0;

@@ -5,6 +5,7 @@ module tb_mdio_master;
 
   localparam realtime CLOCK_PERIOD = 40ns;        // ctrl, 25 MHz
   localparam int      HALF_PERIOD  = 6;
+  localparam int      RESET_CYCLES = 50;          // 2 us instead of 10.1 ms
   localparam realtime MDC_PERIOD   = 2 * HALF_PERIOD * CLOCK_PERIOD;
 
   localparam logic [1:0] PHY_CONTROL  = 2'd0;
@@ -27,7 +28,23 @@ module tb_mdio_master;
 
   always #(CLOCK_PERIOD / 2) clock = ~clock;
 
-  mdio_master #(.HALF_PERIOD(HALF_PERIOD)) dut (.*);
+  mdio_master #(.HALF_PERIOD(HALF_PERIOD), .RESET_CYCLES(RESET_CYCLES)) dut (.*);
+
+  // A second master keeps the default pulse length and is only reset, so the
+  // full count is seen once.
+  logic        full_reset_n = 1'b0;
+  logic [31:0] full_read_data;
+  logic        full_mdc;
+  logic        full_mdio_out;
+  logic        full_mdio_release;
+  logic        full_phy_reset_n;
+
+  mdio_master #(.HALF_PERIOD(HALF_PERIOD)) full_length (
+    .clock (clock), .reset_n (full_reset_n),
+    .register_index (2'd0), .register_write (1'b0), .register_write_data (27'h0),
+    .register_read_data (full_read_data),
+    .mdc (full_mdc), .mdio_out (full_mdio_out), .mdio_release (full_mdio_release), .mdio_in (1'b1),
+    .phy_reset_n (full_phy_reset_n));
 
   BB pad (.I(mdio_out), .T(mdio_release), .O(mdio_in), .B(mdio));
 
@@ -65,6 +82,28 @@ module tb_mdio_master;
   end
 
   always @(negedge mdc) fall_times.push_back($realtime);
+
+  // PHY RESET MONITOR
+  realtime pin_fall = 0.0;
+  realtime pin_rise = 0.0;
+
+  always @(negedge phy_reset_n) pin_fall = $realtime;
+  always @(posedge phy_reset_n) pin_rise = $realtime;
+
+  // Waits for phy_reset_n to rise and checks that it was low for at least
+  // RESET_CYCLES ctrl cycles from the given time, and not much longer.
+  task automatic check_pulse(input string name, input realtime from);
+    realtime limit;
+    realtime width;
+
+    limit = $realtime + (RESET_CYCLES + 100) * CLOCK_PERIOD;
+    while (phy_reset_n !== 1'b1 && $realtime < limit) @(negedge clock);
+    width = pin_rise - from;
+    check(phy_reset_n === 1'b1 && pin_rise > from && width >= RESET_CYCLES * CLOCK_PERIOD &&
+          width <= (RESET_CYCLES + 3) * CLOCK_PERIOD, name,
+          $sformatf("phy_reset_n %b, low for %0.0f ns, at least %0.0f ns expected", phy_reset_n,
+                    width / 1ns, RESET_CYCLES * CLOCK_PERIOD / 1ns));
+  endtask
 
   // The master may change its output only while MDC is low, and never in
   // the half period before MDC rises.
@@ -130,7 +169,8 @@ module tb_mdio_master;
     first = 0;
     write_register(MDIO_COMMAND, command(read, phy, register, data));
     read_register(MDIO_STATUS, status);
-    check(status[0] && !status[1], {name, " busy"}, $sformatf("MDIO_STATUS %08x after the command", status));
+    check(status[0] && !status[1] && !status[2], {name, " busy"},
+          $sformatf("MDIO_STATUS %08x after the command", status));
     wait_idle(status, taken);
 
     expected = {32'hffff_ffff, 2'b01, read ? 2'b10 : 2'b01, 5'(phy), 5'(register),
@@ -162,6 +202,8 @@ module tb_mdio_master;
       check(status[31:16] == expect_data && status[2] == !expect_answer, {name, " result"},
             $sformatf("MDIO_STATUS %08x, expected data %04x and %s", status, expect_data,
                       expect_answer ? "an answer" : "no answer"));
+    else
+      check(status[2:0] == 3'b000, {name, " result"}, $sformatf("MDIO_STATUS %08x", status));
     check(mdc == 1'b0 && mdio_release && mdio === 1'b1, {name, " idle after"},
           $sformatf("MDC %b, released %b, MDIO %b", mdc, mdio_release, mdio));
   endtask
@@ -171,6 +213,7 @@ module tb_mdio_master;
     logic [31:0] value;
     logic [31:0] status;
     realtime     taken;
+    realtime     released;
     int          writes_before;
 
     // reset
@@ -178,10 +221,8 @@ module tb_mdio_master;
     check(phy_reset_n === 1'b0 && mdc === 1'b0 && mdio_release === 1'b1,
           "reset pins", $sformatf("phy_reset_n %b, MDC %b, released %b", phy_reset_n, mdc, mdio_release));
     @(negedge clock);
-    reset_n = 1'b1;
-    repeat (2) @(posedge clock);
-    #1ns;
-    check(phy_reset_n === 1'b1, "PHY reset released after the ctrl reset", $sformatf("%b", phy_reset_n));
+    reset_n  = 1'b1;
+    released = $realtime;
     read_register(PHY_CONTROL, value);
     check(value === 32'h0, "PHY_CONTROL reset value", $sformatf("%08x", value));
     read_register(MDIO_COMMAND, value);
@@ -190,6 +231,7 @@ module tb_mdio_master;
     check(value === 32'h0, "MDIO_STATUS reset value", $sformatf("%08x", value));
     read_register(2'd3, value);
     check(value === 32'h0, "unused index reads 0", $sformatf("%08x", value));
+    check_pulse("PHY reset held after the ctrl reset", released);
 
     // reads and writes on both PHYs
     run_frame("read PHY 1 ID high", 1, 1, 2, 16'h0, 16'h7475, 1);
@@ -208,6 +250,7 @@ module tb_mdio_master;
     run_frame("soft reset of PHY 2", 0, 2, 0, 16'h8000, 16'h0, 1);
     run_frame("PHY 2 control after soft reset", 1, 2, 0, 16'h0, 16'h1140, 1);
     run_frame("read from an absent PHY", 1, 7, 2, 16'h0, 16'hffff, 0);
+    run_frame("write after a read with no answer", 0, 1, 31, 16'h5a5a, 16'h0, 1);
     run_frame("read of register 31 of PHY 1", 1, 1, 31, 16'h0, 16'h0000, 1);
 
     // a command while busy is dropped and flagged
@@ -237,6 +280,33 @@ module tb_mdio_master;
     check(phy_reset_n === 1'b1, "PHY reset released by PHY_CONTROL", $sformatf("phy_reset_n %b", phy_reset_n));
     run_frame("PHY 1 advertisement after the reset", 1, 1, 4, 16'h0, 16'h01e1, 1);
 
+    // short PHY_CONTROL pulse
+    write_register(PHY_CONTROL, 27'h1);
+    write_register(PHY_CONTROL, 27'h0);
+    check_pulse("PHY_CONTROL set and cleared by two writes in a row", pin_fall);
+
+    // PHY_CONTROL set again while the pin is still held
+    write_register(PHY_CONTROL, 27'h1);
+    write_register(PHY_CONTROL, 27'h0);
+    repeat (RESET_CYCLES / 2) @(negedge clock);
+    write_register(PHY_CONTROL, 27'h1);
+    repeat (RESET_CYCLES) @(negedge clock);
+    check(phy_reset_n === 1'b0, "PHY_CONTROL holds the pin past the shortest pulse",
+          $sformatf("phy_reset_n %b", phy_reset_n));
+    write_register(PHY_CONTROL, 27'h0);
+    @(posedge clock);
+    #1ns;
+    check(phy_reset_n === 1'b1, "pin follows PHY_CONTROL once the shortest pulse is over",
+          $sformatf("phy_reset_n %b", phy_reset_n));
+
+    // ctrl reset glitch of 10 ns
+    @(posedge clock);
+    #10ns;
+    reset_n = 1'b0;
+    #10ns;
+    reset_n = 1'b1;
+    check_pulse("PHY reset after a 10 ns ctrl reset", pin_fall);
+
     // ctrl reset in mid-frame
     // The reset also resets the PHYs, so the part of the write already sent
     // never completes with preamble bits as data.
@@ -249,7 +319,9 @@ module tb_mdio_master;
           $sformatf("MDC %b, released %b, phy_reset_n %b", mdc, mdio_release, phy_reset_n));
     repeat (3) @(negedge clock);
     reset_n = 1'b1;
-    repeat (3) @(posedge clock);
+
+    // The frame starts in the first cycle after the reset. Its preamble
+    // outlasts the 2 us pulse, so the PHY is out of reset before ST.
     run_frame("first frame after the ctrl reset", 1, 2, 4, 16'h0, 16'h01e1, 1);
     check(phy2.writes == writes_before, "cut write never completes",
           $sformatf("%0d writes before the reset, %0d after", writes_before, phy2.writes));
@@ -268,12 +340,51 @@ module tb_mdio_master;
     check(changes_off_edge == 0, "master holds MDIO while MDC is high and a half period before",
           $sformatf("%0d changes elsewhere", changes_off_edge));
 
+    // default pulse length
+    wait (full_length_done);
+    check(full_widths[0] >= 10.1ms && full_widths[0] <= 10.1ms + 3 * CLOCK_PERIOD,
+          "default pulse after the ctrl reset", $sformatf("%0.3f us, at least 10,100 us expected",
+                                                          full_widths[0] / 1us));
+    check(full_widths[1] >= 10.1ms && full_widths[1] <= 10.1ms + 3 * CLOCK_PERIOD,
+          "default pulse after a 10 ns ctrl reset", $sformatf("%0.3f us, at least 10,100 us expected",
+                                                              full_widths[1] / 1us));
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
+  // DEFAULT PULSE LENGTH
+  // The widths are taken from the release of the reset and from the start of
+  // the glitch. A pin that never rises leaves them at 0.
+  realtime full_widths[2] = '{0.0, 0.0};
+  realtime full_rise = 0.0;
+  bit      full_length_done = 1'b0;
+
+  always @(posedge full_phy_reset_n) full_rise = $realtime;
+
   initial begin
-    #20ms;
+    realtime from;
+
+    #100ns;
+    @(negedge clock);
+    full_reset_n = 1'b1;
+    from = $realtime;
+    while (full_phy_reset_n !== 1'b1 && $realtime - from < 12ms) @(negedge clock);
+    if (full_phy_reset_n === 1'b1) full_widths[0] = full_rise - from;
+
+    @(posedge clock);
+    #10ns;
+    from = $realtime;
+    full_reset_n = 1'b0;
+    #10ns;
+    full_reset_n = 1'b1;
+    while (full_phy_reset_n !== 1'b1 && $realtime - from < 12ms) @(negedge clock);
+    if (full_phy_reset_n === 1'b1) full_widths[1] = full_rise - from;
+    full_length_done = 1'b1;
+  end
+
+  initial begin
+    #40ms;
     $display("FAIL watchdog: the bench did not finish");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "watchdog");
