@@ -86,7 +86,9 @@ and ``port 1 PHY management``.
    * - ``host mdio_read PHY REGISTER VALUE [stopped]``
      - read REGISTER and check that the data is VALUE, or with VALUE ``none`` that no PHY answered
    * - ``host phy_reset NS``
-     - hold phy_reset_n low through PHY_CONTROL for NS nanoseconds, checking the pin both ways
+     - hold phy_reset_n low through PHY_CONTROL for NS nanoseconds, checking the pin both ways.
+       NS must be at least the PHY reset pulse of the interface (10.1 ms), because the pin stays
+       low that long after any shorter request
 
 With ``stopped``, the core clock is stopped before the frame and started again after it, and a core
 register read after the frame must be answered with the core-stopped status. The model takes all
