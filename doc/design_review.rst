@@ -211,3 +211,12 @@ that covers the row. Cases are the files of the same name in ``tests/cases/``.
        slot whose head is still unknown, and the commit point compares the slot's head with the
        lane's start head.
      - commit pipeline model, planted bugs 9, 13 and 14 (no top-level case yet)
+   * - OM-7
+     - Rows (A, E) and (E, A) with E in a bucket of its own. E commits its insert in the cycle in
+       which A's head write is performed. If that head write cleared the bypass after E had set
+       it, the unpatched head read of row 1 port 0 in the next cycle would return the empty bucket
+       and E would be inserted twice.
+     - serious
+     - An insert commit sets the bypass over the clear by a head write performed in the same
+       cycle, as the allocator already does.
+     - commit pipeline model, two-bucket run and planted bug 15 (no top-level case yet)

@@ -10,11 +10,11 @@ the lookahead slots and the two recent-insert copies. Both models compare each c
 reference dictionary that applies the canonical walk in seq order, and both must show that the
 protocol reaches exactly that outcome whatever the timing.
 
-``make -C murphi`` runs both models, ``make -C murphi mutants`` runs the planted bugs. Rumur
-generates each verifier into ``build/murphi/`` and it is compiled with ``cc -O2 -mcx16``. Every
-verifier runs under ``timeout 300``. A missing tool, a timeout, an error or a cover that is never
-reached fails the target. ``MODEL_THREADS`` sets the verifier's thread count (all hardware threads
-when unset).
+``make model`` (``make -C murphi``) runs both models, ``make -C murphi mutants`` runs the planted
+bugs. Rumur generates each verifier into ``build/murphi/`` and it is compiled with
+``cc -O2 -mcx16``. Every verifier runs under ``timeout 300``. A missing tool, a timeout, an error
+or a cover that is never reached fails the target. ``MODEL_THREADS`` sets the verifier's thread
+count. It is 2 when unset, and every figure below was made with 2.
 
 
 Common ground
@@ -112,8 +112,10 @@ by the newer entries, a hit that ends with the ECC code, a marked miss, a heap-f
 taken from the bypass. The pipeline model adds held-back lane and allocator reads, an insert
 started at the commit point and one after a walk, a header taken from a copy, a prefetched copy
 word used, a prefetch skipped for a settling copy, a waiting slot patched by an insert, an insert
-ending on a staging fault and a copy replaced while valid. Covers that a run cannot reach by its
-sizes (the seal with the larger heap, for example) are made true in that run.
+ending on a staging fault, a copy replaced while valid and an insert that commits in the cycle in
+which the previous insert's head write is performed. Covers that a run cannot reach by its sizes
+(the seal with the larger heap, for example) are made true in that run. The last cover can only be
+reached with two buckets (finding 8), so the one-bucket runs make it true.
 
 
 Message model
@@ -189,13 +191,22 @@ allocator is taken from the values at the start of the cycle, as in the RTL.
    * - lane read accepted
      - the cycle after the lane issues it, or later when held back or not chosen
    * - read data used
-     - t + 3
+     - t + 4
    * - write pushed by the allocator
      - t
-   * - write performed at the RAM and in the copy storage
-     - t + 1 (the write stage)
+   * - write presented to the memory and taken by the copy storage
+     - t + 1 (the write stage), seen by every read accepted after t + 1
    * - head bypass cleared
      - end of the cycle in which its head write is performed
+
+These are the cycles at the ports of the dictionary memory. Its registered request stage delays
+reads, writes and injected faults by the same cycle, so a read and a write reach the banks in the
+order they had at the ports and a read still meets a write of its word only in the cycle in which
+that write is presented. The model therefore keeps the one-word write stage and the same-word
+hold-back at the ports, and only the read data moves, to four cycles after acceptance
+(``DICT_READ_LATENCY``). In the allocator only the tag pipeline of the read port follows the
+latency. The staging ring (two cycles from read to word), the copies and the head write, pushed in
+the cycle after the insert commit and performed at the port a cycle later, do not depend on it.
 
 The allocator keeps these tables.
 
@@ -282,7 +293,7 @@ stalls and bypasses:
 - A lane read can wait any number of cycles to be accepted, which stands for bank arbitration
   among lanes. Allocator reads are held back but never refused by the arbitration.
 
-Three runs are made, all with 2 rows on each port, 2 lanes and a read latency of 3.
+Three runs are made, all with 2 rows on each port, 2 lanes and a read latency of 4.
 
 .. list-table::
    :header-rows: 1
@@ -336,33 +347,38 @@ Results
      - Result
    * - message model, one bucket
      - 767,204
-     - 32 s
+     - 30 s
      - no error, all covers reached
    * - message model, two buckets
      - 489,432
-     - 17 s
+     - 18 s
      - no error, all covers reached
    * - ``commit_pipeline``
-     - 1,478,872
-     - 152 s
+     - 2,152,904
+     - 199 s
      - no error, all covers reached
    * - ``commit_pipeline_staging``
-     - 1,266,717
-     - 110 s
+     - 1,884,911
+     - 168 s
      - no error, all covers reached
    * - ``commit_pipeline_two_buckets``
-     - 321,973
-     - 31 s
+     - 475,519
+     - 46 s
      - no error, all covers reached
 
-The figures come from one run of ``MODEL_THREADS=2 make -C murphi`` on the working tree of this
-change over commit 9fcd438, with other jobs on the machine. Times are wall-clock and include the
-liveness pass, which runs on one thread and takes most of it. The whole target took 425 s, of which
-about 80 s is Rumur and the C compiler. Each verifier stays under its 300 s limit. The largest,
-``commit_pipeline``, took 144 and 152 s in two runs on two threads and 197 s on one thread beside
-another verifier, so its margin under a loaded machine is about a third. The commit pipeline model
-has more states than before (426,838 at latency 2 with one copy and the write queue) because it now
-holds the lookahead slots, the second copy and the word pipeline of the walk.
+The figures come from one run of ``make model`` (2 threads) on the working tree of this change over
+commit 03bec45, with other jobs on the machine. Times are wall-clock and include the liveness pass,
+which runs on one thread. The whole target took 546 s, of which about 85 s is Rumur and the C
+compiler. Each verifier stays under its 300 s limit.
+
+The latency of 4 costs the pipeline runs about half as many states again as at 3 (1,478,872,
+1,266,717 and 321,973), because every read now spends one more cycle in flight beside everything
+else that moves. The largest run, ``commit_pipeline``, took 199, 204 and 207 s in three runs on two
+threads. Of the 204 s, the search took 84 s and the liveness pass, which runs on one thread, 120 s.
+On one thread, with other jobs on the machine, it took 292 s, only 8 s under the limit. We did not
+cut the model, because every run passes on the 2 threads that the target uses with a margin of about
+90 s. A heavily loaded machine can still push ``commit_pipeline`` past 300 s, and the timeout then
+fails the target.
 
 
 What we had to decide
@@ -386,7 +402,8 @@ What we had to decide
 - The bypass is one entry for all buckets. An insert commits at the earliest two cycles after the
   one before it, in the cycle in which that insert's head write is performed, so an entry is never
   overwritten while it is still needed. A head read of the same bucket in that cycle is held back.
-  The two-bucket run checks this.
+  In that cycle the new entry must win over the clear by the performed head write. The two-bucket
+  run reaches the case and catches the reverse order (finding 8, planted bug 15).
 - A copy is invalidated when an insert starts and becomes valid with its slot at the commit. In
   between, its storage takes words of the new entry. This matters only when the insert ends on a
   staging fault (finding 6, planted bug 10).
@@ -414,9 +431,9 @@ What the models leave out
   and no end in sight, so it is not part of the target.
 - The code-count limit (3 in the models, 8,192 in the design) is never reached, because the heap
   fills first. It takes the same seal path as the heap limit.
-- Heap faults and staging faults are in separate pipeline runs. In one run they gave 1.70 million
-  states and 178 s on two threads, too close to the 300 s limit, and the staging fault needs the
-  larger heap and window besides.
+- Heap faults and staging faults are in separate pipeline runs. In one run at a read latency of 3
+  they gave 1.70 million states and 178 s on two threads, too close to the 300 s limit, and the
+  staging fault needs the larger heap and window besides.
 - Faults in bucket words, so the SECDED status of a bypassed head, faults that arise after the
   write, transient read-path errors, staging faults in re-checks and in any staging word but the
   last, two faults in one run and corrected single-bit errors.
@@ -425,7 +442,7 @@ What the models leave out
   acceptance delay. The allocator's read is never refused by the arbitration, only held back.
   Because lane results arrive at any cycle, a slot's first head request already falls in any cycle.
 - The commit output never stalls, so S_DONE is not modelled.
-- Read latencies other than the design's 3. The earlier pipeline model also ran at latency 2.
+- Read latencies other than the design's 4. Earlier versions of the pipeline model ran at 2 and 3.
 - An entry read is one access for lanes and for allocator heap reads. The RTL streams the data
   words one per cycle, so its walks are longer than the model's.
 - Hashing and the segment compare. Strings are identifiers with a fixed length and tag.
@@ -487,6 +504,33 @@ prefetch that the header check, which compares the walk pointer with the copy sl
 The RTL clears the record anyway and checks it with a simulation assertion. The probe is not a
 target of the makefile.
 
+Finding 8, the write-queue stall at latency 4. The first pipeline version was tried at latency 4
+with 32-byte strings (5-word entries) and never reached its cover of an insert waiting for the
+write queue, and with 40-byte strings it ran past 300 s. In that version an insert queued all its
+writes at once, header, data words and head, and the next insert read its head only at the commit
+point. The stall was therefore reached only when an entry's writes took longer to drain, one a
+cycle, than the next row took to read its head and re-check the new entry from the copy. That time
+grows by a cycle with each cycle of read latency. Latency 2 needed 4-word entries and latency 3
+needed 5, so latency 4 needs 6, the size that ran past the limit. The cover measured entry length
+against read latency and said nothing about ordering.
+
+The present model and the RTL have no write queue. The allocator pushes at most one write a cycle
+into the one-word write stage, an insert's data writes follow its staging reads, and the insert
+commits with its last data write. The head write goes out in the next cycle, which is always spent
+in S_IDLE, so no write ever waits. The model asserts that two writes are never pushed in one cycle,
+and the RTL checks in simulation that a pending head write is pushed only in S_IDLE. We did not
+bring the stall cover back. Its place is taken by a cover of the write port's tightest point, an
+insert that commits in the cycle in which the previous insert's head write is performed. This is
+also the case that makes one bypass entry enough for all buckets. It is reached only in the
+two-bucket run, where an empty string in a bucket of its own goes from the commit point straight to
+its insert. In one bucket the row after an insert always has the new entry as its head and walks it
+first, which costs one cycle more. A probe of the one-bucket run with the cover required failed on
+it alone after 2,152,904 states, so the one-bucket runs make it true. The cover led to planted bug
+15. If the clear by the performed head write won over the set by the commit in that cycle, the new
+entry would leave the bypass a cycle before its own head write is presented, and a head read
+accepted in that cycle would get the old head. The two-bucket run catches it, so the RTL's order, in
+which the set wins, is needed and not only harmless.
+
 
 Planted bugs
 ------------
@@ -494,10 +538,10 @@ Planted bugs
 Each planted bug is a constant in the model that ``make -C murphi mutants`` turns on in a copy. The
 target passes only when every copy fails with an error trace. The check that fails and the trace
 length can vary from run to run when the verifier runs on several threads, because it reports the
-first error any of them meets. The table gives the run of ``make -C murphi mutants`` with
-``MODEL_THREADS=2`` on the working tree of this change over commit 9fcd438. The
-whole target took 278 s, most of it in Rumur and the C compiler, and every bug was caught within
-5 s of checking.
+first error any of them meets. The table gives the run of ``make -C murphi mutants`` (2 threads,
+read latency 4) on the working tree of this change over commit 03bec45. All 17 copies failed with
+an error trace. The whole target took 326 s, most of it in Rumur and the C compiler, and every bug
+was caught within 11 s of checking.
 
 .. list-table::
    :header-rows: 1
@@ -511,91 +555,102 @@ whole target took 278 s, most of it in Rumur and the C compiler, and every bug w
    * - 1
      - both, BUG_COPY_DROPS_FAULT
      - outcome differs from the canonical walk
-     - 15 and 15
-     - 4,312 and 38,668
+     - 18 and 17
+     - 4,951 and 57,621
      - ORD-2
    * - 2
      - both, BUG_HEAD_FIRST
      - published heads point at written entries
-     - 11 and 17
-     - 550 and 30,772
+     - 12 and 19
+     - 543 and 1,965
      - ORD-5
    * - 3
      - message, BUG_NO_HEAD_BYPASS
      - outcome differs from the canonical walk
-     - 21
-     - 93,968
+     - 22
+     - 60,411
      - ORD-1
    * - 4
      - message, BUG_HIT_NO_WALK
      - outcome differs from the canonical walk
      - 28
-     - 227,396
+     - 238,712
      - ORD-3
    * - 5
      - message, BUG_EARLY_INSERT
      - allocator read an entry that is not written
      - 26
-     - 22,102
+     - 225,733
      - ORD-4
    * - 6
      - pipeline, BUG_BYPASS_AT_RETURN
      - slot head differs from the current head
      - 21
-     - 9,738
+     - 150,704
      - ORD-1
    * - 7
      - pipeline, BUG_LANE_NO_HOLD_BACK
      - lane head read returned undefined data
-     - 18
-     - 100,531
+     - 21
+     - 178,888
      - ORD-6
    * - 8
      - pipeline, BUG_NO_HOLD_BACK
      - lane head read returned undefined data
-     - 18
-     - 111,735
+     - 21
+     - 206,313
      - ORD-6
    * - 9
      - pipeline, BUG_START_FROM_LANE_HEAD
      - slot head differs from the current head
-     - 15
-     - 18,424
+     - 16
+     - 29,644
      - none
    * - 10
      - pipeline staging run, BUG_COPY_KEPT
      - copy word read before it is written
-     - 37
-     - 143,256
+     - 41
+     - 145,906
      - none
    * - 11
      - pipeline, BUG_COPY_ANY_LENGTH
-     - outcome differs from the canonical walk
-     - 20
-     - 40,360
+     - copy word read before it is written
+     - 19
+     - 81,318
      - none
    * - 12
      - pipeline two-bucket run, BUG_NO_SETTLE
      - copy word read before it is written
-     - 17
-     - 63,019
+     - 19
+     - 5,044
      - none
    * - 13
      - pipeline, BUG_NO_PATCH
      - slot head differs from the current head
-     - 19
-     - 4,140
+     - 16
+     - 29,175
      - none
    * - 14
      - pipeline, BUG_RESPONSE_OVER_PATCH
      - slot head differs from the current head
-     - 19
-     - 149,456
+     - 22
+     - 252,178
+     - none
+   * - 15
+     - pipeline two-bucket run, BUG_BYPASS_CLEAR_WINS
+     - slot head differs from the current head
+     - 24
+     - 288,353
      - none
 
 For bugs 1 and 2 the message model comes first.
 
-The traces of the pipeline model, in words. A and B are strings 1 and 2, E is string 3.
+The traces of the pipeline model, in words. A and B are strings 1 and 2, E is string 3. They were
+read from the runs at latency 3, except three. The traces of bugs 10 and 11 come from a first run of
+the target at latency 4, before bug 15 was added, and that of bug 15 from a one-thread run of its
+copy, which met the same rows as the run in the table. In the table's run the traces of bugs 1, 2,
+11 and 14 start from the same rows as below, bug 10 from rows (E, B) and (A, A), and bugs 6, 9, 12
+and 13 from other rows. We did not retell those.
 
 .. list-table::
    :header-rows: 1
@@ -623,17 +678,18 @@ The traces of the pipeline model, in words. A and B are strings 1 and 2, E is st
      - Row 0 is (E, E). The second row decides on its lane's empty head instead of the slot head,
        which the insert of slot 0 had patched, and would insert E again.
    * - 10
-     - Rows 0 and 1 are (E, A) and (B, B), and the lane of row 1 port 1 reads the empty bucket. E
-       and A are inserted as slots 0 and 1, filling both copies. Row 1 port 0 walks A and E and
-       starts to insert B, which writes B's header and first data word into the copy that holds E
-       and ends on the staging fault. Row 1 port 1 walks A and then slot 0, takes B's header from
-       the copy left valid and reads a data word that was never written into that copy. An earlier
-       run, with rows (B, E) and (A, B), committed a hit with the aborted entry's code 2 instead of
-       0.
+     - Rows 0 and 1 are (B, E) and (A, B). B and E are inserted as slots 0 and 1, filling both
+       copies. Row 1 port 0 starts to insert A, which writes A's header (code 2) and first data word
+       into the copy that holds B and ends on the staging fault. Row 1 port 1 walks E and then slot
+       0, takes the header from the copy left valid, matches B's last data word, which A never
+       overwrote, and commits a hit with code 2 instead of 0. At latency 3 the run met rows (E, A)
+       and (B, B), where the re-walk read a data word never written into the copy.
    * - 11
-     - Rows 0 and 1 are (A, A) and (E, A). A is inserted as slot 0 with a bad first data word. E's
-       walk takes A's header from the copy, matches on the tag alone and commits a hit with code 0
-       instead of inserting E.
+     - Rows 0 and 1 are (E, A) and (A, A). E is inserted as slot 0. Row 0 port 1 walks slot 0,
+       takes E's header from the copy, matches on the tag alone and compares copy words that E
+       never wrote. At latency 3 the run met rows (A, A) and (E, A) with a bad first data word in
+       A, where E's walk matched A's header on the tag and committed a hit with code 0 instead of
+       inserting E.
    * - 12
      - Row 0 is (A, A) with 8-byte strings. The commit of slot 0 comes with its only data word, and
        in the next cycle the second row prefetches word 0 from the copy while that word is still in
@@ -648,6 +704,13 @@ The traces of the pipeline model, in words. A and B are strings 1 and 2, E is st
        commits the ECC code. The data of row 1 port 0's head read then returns the empty bucket and
        overrides the patch, so at its commit point the slot head differs from the current head, and
        A would be linked past E.
+   * - 15
+     - Rows 0 and 1 are (A, E) and (E, A), with E in a bucket of its own. A is inserted as slot 0.
+       Row 0 port 1 goes from the commit point straight to its insert and commits E as slot 1 in
+       the cycle in which A's head write is performed, and the clear removes E from the bypass.
+       Row 1 port 0 was fetched in that cycle, so it is not patched. Its head read is accepted in
+       the next cycle, while E's head write is being pushed, and returns the empty bucket. At its
+       commit point the slot head differs from the current head, and E would be inserted again.
 
 The message model traces:
 
@@ -675,9 +738,9 @@ The message model traces:
        are still queued. Row 1 port 1 walks slot 1 through the copy and reads slot 0 from the heap
        before its header is written.
 
-No run of the models with every planted bug off found a counterexample against the design, so no
-top-level case was added. Bugs 9 to 14 have no directed test yet. The closest is ORD-1, whose rows
-put the same new string, or two strings of one bucket, on both ports of one row.
+No run of the models with every planted bug off, at latency 3 or 4, found a counterexample against
+the design, so no top-level case was added. Bugs 9 to 14 have no directed test yet. The closest is
+ORD-1, whose rows put the same new string, or two strings of one bucket, on both ports of one row.
 
 
 Directed tests

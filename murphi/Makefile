@@ -1,6 +1,9 @@
 BUILD ?= $(abspath $(CURDIR)/../build/murphi)
 export BUILD
 
+MODEL_THREADS ?= 2
+export MODEL_THREADS
+
 RUN := sh $(CURDIR)/run_model.sh
 
 PIPELINE_STAGING := HEAP_FAULTS=false STAGING_FAULTS=true HEAP_SPARE=1 WINDOW=4
@@ -34,6 +37,7 @@ mutants:
 	$(RUN) fail commit_pipeline_no_settle commit_pipeline.m $(PIPELINE_BUCKETS) BUG_NO_SETTLE=true
 	$(RUN) fail commit_pipeline_no_patch commit_pipeline.m BUG_NO_PATCH=true
 	$(RUN) fail commit_pipeline_response_over_patch commit_pipeline.m BUG_RESPONSE_OVER_PATCH=true
+	$(RUN) fail commit_pipeline_bypass_clear_wins commit_pipeline.m $(PIPELINE_BUCKETS) BUG_BYPASS_CLEAR_WINS=true
 
 clean:
 	rm -rf $(BUILD)

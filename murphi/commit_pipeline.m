@@ -8,7 +8,7 @@ const
   HEAP_WORDS: 2 * (SEGMENTS + 1) + HEAP_SPARE;
   CODE_LIMIT: 3;
   WINDOW: 3;
-  LATENCY: 3;                   -- accept to response, cycles
+  LATENCY: 4;                   -- accept to response, cycles
   COPIES: 2;
   HEAP_FAULTS: true;            -- uncorrectable header or first data word written with an entry
   STAGING_FAULTS: false;        -- uncorrectable last staging word of an inserted string
@@ -25,6 +25,7 @@ const
   BUG_NO_SETTLE: false;         -- word 0 prefetched while it is still being written
   BUG_NO_PATCH: false;          -- an insert does not patch the heads of waiting slots
   BUG_RESPONSE_OVER_PATCH: false; -- head read data overrides a head the slot already has
+  BUG_BYPASS_CLEAR_WINS: false; -- head write in an insert's commit cycle clears the new bypass
 
 type
   SeqId: 0..2 * ROWS - 1;
@@ -580,6 +581,9 @@ var b: BucketId;
 begin
   s := staged[commit_ptr];
   b := bucket_of(s);
+  -- One bucket cannot reach this, because the row after an insert walks the new entry first.
+  cover "insert commits as the last head write is performed"
+    write_stage.kind = W_HEAD | BUCKETS = 1;
   copies[copy_fill].valid := true;
   copies[copy_fill].slot := code_count;
   bypass.valid := true;
@@ -935,6 +939,10 @@ begin
     else
       commit(emit_kind, emit_code, F_NONE);
     endif;
+  endif;
+  if BUG_BYPASS_CLEAR_WINS & write_stage.kind = W_HEAD then
+    undefine bypass;
+    bypass.valid := false;
   endif;
 end;
 
