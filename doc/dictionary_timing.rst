@@ -358,8 +358,6 @@ Not done
   the same check at a latency of three. The check asks for at least one lane read held back
   behind an allocator write, and the rate cases alone do not always make one. The full allocator
   run passes it (20 held back on seed 1).
-- The commit-pipeline model has not passed at a read latency of four. With 32-byte strings
-  (``LATENCY=4 LONG_ENTRY=5``) no invariant fails in 1,280,287 states (83 s), but the cover of an
-  insert waiting for the write queue is not reached, so the run fails. With 40-byte strings
-  (``LONG_ENTRY=6``) it runs past the five-minute limit. The model needs cutting down elsewhere
-  before it can check this latency.
+- An earlier version of the commit-pipeline model, which still had a write queue, could not reach
+  its write-queue cover at a read latency of four within five minutes. The current model has no
+  write queue, as the allocator has none, and passes at latency four (the ordering models note).
