@@ -380,6 +380,275 @@ testbench reaches the event 17 times at latency 3 and 21 times at latency 4. We 
 it is, and list these two runs as failing.
 
 
+Repeats on the other port
+-------------------------
+
+A new string that the other port repeats 8 to 32 rows later is probed by a lane before the first
+copy commits. At its own commit the head has changed, so the repeat is a miss to re-check, and by
+then the inserts in between have pushed the entry out of both copies. With a quarter of the strings
+new, a quarter of the commits are inserts, a quarter such re-checks and half hits, so the
+re-check cost R must meet
+
+.. code-block:: text
+
+   0.25 * 5 + 0.25 * R + 0.5 * 1 <= 50 / 9.27 = 5.39 cycles a string,  R <= 14.6
+
+and the design point of 7 cycles a miss needs R <= 9. A re-check from the heap took 14.1 to 15.1
+cycles in the testbench, so the allocator ran at its limit and the ports sent PAUSE frames in
+whole-design runs.
+
+We weighed three fixes.
+
+- Data-word reads issued right behind the header read. The header and the data words would be in
+  flight together, but a re-check would still take the commit point, the four-cycle read latency,
+  one cycle a word and two to the compare, 10 to 11 cycles. Every walk step past an entry that does
+  not match would also read words that the lanes need.
+- More copies. Repeats 32 rows apart span about 16 inserts at a quarter new, so 20 to 30 copies
+  would be needed, each 72 LUT RAM cells plus a pointer compare in every lookahead slot.
+- A mirror of the newest heap words, indexed by heap address, which needs no compare against
+  entries and takes no dictionary bandwidth. We chose this one.
+
+Heap mirror
+~~~~~~~~~~~
+
+The mirror is a 512 x 72 block RAM (``ecc_ram``, two DP16KD) written from the write stage with
+every heap write, at the low nine bits of its address and with the same injected flip as the heap
+word. It therefore holds the heap words from ``mirror_floor`` = max(0, bump - 512) up to the bump
+pointer. ``mirror_floor`` is a register set at each insert commit. An entry whose header lies at
+or above it lies wholly in the mirror, because all its words are below the bump pointer.
+
+A walk whose first entry is in no copy and starts at or above ``mirror_floor`` reads that entry
+from the mirror. The header of the front head is read in every S_IDLE cycle whatever the row
+needs, which keeps the range compare off the block RAM address. The compare only sets
+``walk_mirror`` for the next cycle.
+
+.. list-table:: Re-check against a mirror entry, 24-byte string
+   :header-rows: 1
+
+   * - Cycle
+     - State
+     - Action
+   * - 0
+     - S_IDLE
+     - mirror header and staging word 0 read, walk starts
+   * - 1
+     - S_HEADER
+     - header decoded and registered, mirror word 0 and staging word 0 read
+   * - 2
+     - S_HEADER
+     - header checked against length and tag, word 1 read
+   * - 3
+     - S_DATA
+     - word 0 compared, word 2 read
+   * - 4
+     - S_DATA
+     - word 1 compared
+   * - 5
+     - S_DATA
+     - word 2 compared, row committed
+
+The data words then follow the copy path. The block RAM output register takes the place of the
+register behind the copy LUT RAM, so each word is compared two cycles after its read as before.
+When the header does not match, the walk goes on from its next pointer through the heap.
+
+Only S_END and S_INSERT push heap writes, and a walk starts from S_IDLE, so no heap write is in the
+write stage while a walk reads mirror words. The header read in S_IDLE can meet the last data
+write of the previous insert. It is dropped when both fall on the same mirror word, which happens
+only for a head at least 512 words older than that write, below ``mirror_floor``. The mirror is
+private to the allocator, so the dictionary ordering rules are unchanged and no dictionary access
+moves. The allocator simply reads the heap less often.
+
+Results
+~~~~~~~
+
+The testbench has a rate case for each repeat distance: 48 rows that insert 96 strings, then 400
+rows in which half bring a new 24-byte string on a random port and the other port repeats it 8, 16
+or 32 rows later. The other strings are hits on the first 96. The case fails above 7 cycles a miss
+or 1.1 cycles a hit, like the other rate cases. The figures before the change come from the
+previous allocator RTL with the same testbench, in which only the mirror walk counter was tied
+off.
+
+.. code-block:: sh
+
+   SEED=1 ONLY=rate tb/alloc/run.sh          # and seeds 2, 3
+   RTL_ROOT=<copy of rtl/ before the change> SEED=1 ONLY=rate tb/alloc/run.sh
+
+.. list-table:: Cycles a miss (re-check in brackets), seeds 1, 2 and 3
+   :header-rows: 1
+
+   * - Pattern
+     - Before
+     - After
+   * - repeat 8 rows later
+     - 9.84 (14.53), 10.03 (14.53), 9.77 (14.12)
+     - 5.48 (5.95), 5.50 (5.95), 5.45 (5.87)
+   * - repeat 16 rows later
+     - 10.06 (14.83), 10.20 (15.03), 10.06 (15.03)
+     - 5.48 (5.92), 5.52 (6.00), 5.50 (6.00)
+   * - repeat 32 rows later
+     - 10.00 (15.00), 10.09 (15.08), 9.97 (15.07)
+     - 5.50 (6.00), 5.48 (6.00), 5.47 (6.00)
+   * - quarter new, 24 bytes
+     - 6.28 (7.23), 6.60 (7.72), 6.57 (7.68)
+     - 5.09 (5.15), 5.12 (5.21), 5.12 (5.20)
+   * - clustered A B A B, 24 bytes
+     - 5.01 (4.98), 4.99 (4.98), 4.99 (4.98)
+     - 5.00 (4.98), 4.99 (4.98), 4.99 (4.98)
+
+Before the change all three repeat cases fail on every seed, and seed 1 also fails the hit limit
+at 8 rows (1.12 cycles). After it they pass, with hits at 1.00 to 1.06 cycles. At 5.52 cycles a miss
+the pattern costs 0.5 * 5.52 + 0.5 * 1.06 = 3.29 cycles a string, 61% of the 5.39. The ``ONLY=rate``
+runs end with the known coverage failure of the held-back lane read (see Read latency of four
+cycles) on seeds 2 and 3 after the change, and on all three seeds before it, where the new mirror
+coverage check fails as well.
+
+The full-length case ``offset_repeats`` (``make_cases.py --large``) repeats every new string on the
+other port 8, 16 or 32 rows later, drawn at random, with half of the rows bringing one. The other
+strings repeat one seen at least 64 new strings earlier. It runs with the others in
+``make full-runs``. ``FULL_JOBS`` sets the threads of the Verilator build (all cores unless set).
+
+.. code-block:: sh
+
+   FULL_JOBS=3 tb/top/run_full.sh offset_repeats line_rate both_ports_new
+   tb/top/run_full.sh clustered back_to_back
+
+.. list-table:: 60,000 rows a port, million strings a second
+   :header-rows: 1
+
+   * - Case
+     - Allocator
+     - Before the heap seal
+     - Sustained
+     - PAUSE frames per port
+   * - ``offset_repeats``
+     - before
+     - 8.960
+     - 9.273
+     - 2
+   * - ``offset_repeats``
+     - after
+     - 9.260
+     - 9.266
+     - 0
+   * - ``line_rate``
+     - after
+     - 9.249
+     - 9.272
+     - 0
+   * - ``both_ports_new``
+     - after
+     - 9.279
+     - 9.274
+     - 0
+   * - ``clustered``
+     - after
+     - 9.246
+     - 9.275
+     - 0
+   * - ``back_to_back``
+     - after
+     - no seal
+     - 9.269
+     - 0
+
+Every run matched the model. The run before the change is a miss of ``make full-runs`` (8.96
+million before the seal, below the nine million of the target), made in a copy of the tree with
+the previous allocator RTL. It gets its rate back after the seal, when every new
+string takes the heap-full code without an insert. The mirror takes no dictionary reads, so the
+lanes keep their own budget. The lane rate was not measured again.
+
+Timing
+~~~~~~
+
+``flow/ooc.sh insert_allocator build/ooc_alloc 67`` routed at 74.0 MHz. We ran the same command
+in a copy of the tree with the allocator before the change, which routed at 70.9 MHz, although the
+same RTL gave 76.5 MHz in the run of the same-string change above. Each figure comes from one
+placement, and the spread between placements is larger than the change. The critical path after
+the change runs from the reorder window's LUT RAM through the intake and the commit output into
+the enable of ``fetch_seq`` (2.02 ns logic, 11.50 ns routing), a path that the mirror does not
+touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - LUT4
+     - LUT RAM (DPR16X4)
+     - FF
+     - DP16KD
+     - Fmax
+   * - before
+     - 7,309
+     - 448
+     - 2,165
+     - 4
+     - 70.9 MHz
+   * - after
+     - 7,789
+     - 448
+     - 2,242
+     - 6
+     - 74.0 MHz
+
+The mirror adds 480 LUT4, mostly its SECDED encoder and decoder and the multiplexers of the
+header and compare words. Its two DP16KD bring the allocator to six block RAMs against the four of
+the estimate.
+
+Mirror checks
+~~~~~~~~~~~~~
+
+The allocator carries two more simulation checks: no mirror read of a walk may meet a heap write
+in the write stage, and no walk may start from the mirror at a head more than 512 words below the
+bump pointer. The testbench counts walks that start from the mirror and fails when a run of the
+mirror or rate cases has none. A new group of cases (``ONLY=mirror``) holds the commits until every row has been
+probed, so each repeat is re-checked at its commit:
+
+- an entry re-checked 16 rows later, clean, with an uncorrectable header, with an uncorrectable
+  data word and with a single-bit fault,
+- a mirror entry equal to the string up to its last segment, followed by a heap step to the older
+  entry, clean and with an uncorrectable word in the mirror entry,
+- entries of nine words re-checked 55 and 57 inserts later, just inside the mirror and one word
+  past its oldest word,
+- strings of 0 to 70 bytes repeated 8 rows later, and 100 to 400-byte strings repeated 32 rows
+  later, which cross the edge of the mirror at random.
+
+The full testbench passes with 725 checks on seeds 1, 2 and 3 (``SEED=n tb/alloc/run.sh``). We
+planted seven bugs in copies of the RTL tree and ran the full testbench on each
+(``RTL_ROOT=<copy> SEED=1 tb/alloc/run.sh``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted bug
+     - Caught by
+   * - mirror written without the injected flip
+     - wrong codes and too few uncorrectable pulses (random mix 1)
+   * - ``mirror_floor`` 1,024 words below the bump pointer
+     - wrong codes
+   * - last-word flag of the first mirror word set for two segments
+     - job does not finish (heap single-bit fault)
+   * - bucket writes also written into the mirror
+     - wrong codes and the newer-entry assertion
+   * - ``mirror_floor`` compare one word too low
+     - range assertion in the 57-insert edge case
+   * - mirror read enabled and ``walk_mirror`` kept after the walk ends
+     - mirror read assertion
+   * - header register loaded in every S_HEADER cycle of a mirror walk
+     - not caught, and equivalent, because the header is used only in the cycle after its load
+
+The one-word range bug passed every case until the edge case was added. A head one word below the
+floor meets the S_IDLE clash in the cycle after the insert that overwrote it, which drops the
+mirror read, so the edge case puts an absent row ahead of the repeat. With the edge case and
+before the range assertion, it gave a wrong code there.
+
+Ordering model
+~~~~~~~~~~~~~~
+
+The commit-pipeline model reads every entry older than the two copies from the heap. It does not
+hold the mirror, so a walk's first entry read from the mirror (header in the cycle after the
+commit point, checked a cycle later, then one word a cycle, never held back or refused) is covered
+by the allocator testbench and the top-level cases only.
+
 Checks
 ------
 
@@ -437,9 +706,10 @@ What limits the rest
 
 - The staging ring has one cycle of block RAM latency and one of registered decode, so a miss
   cannot take fewer than its segment count plus two cycles.
-- A re-check of an entry older than the two newest reads the heap and takes 13 cycles. Lanes run
-  ahead of the allocator by up to the window, so repeats further apart than two inserts meet
-  this path. More copies cost about 72 LUT RAM cells each and widen the copy compare.
+- A re-check of an entry older than the two newest but inside the heap mirror takes 6 cycles for
+  a 24-byte string, one more than a copy, because the header comes out of block RAM. Only the
+  first entry of a walk is read from the mirror. A walk that steps past it, and an entry more than
+  512 words below the bump pointer, read the heap at about 15 cycles an entry.
 - A row whose lane saw an older head than the current one and which inserts after walking the
   newer entries still passes S_END, one cycle more than a plain insert.
 - A row decided at a header (an uncorrectable header, or an empty string that matches) commits

@@ -634,18 +634,32 @@ Allocator
 within the window, a quarter new gives 2.32 million inserts and 2.32 million re-checks a second. We
 design a miss for 7 cycles on average and a hit for one, which loads the allocator to
 (4.64 * 7 + 4.64) / 50 = 74%. This needs the next miss's head read and walk to overlap the current
-insert's writes, and the copies of the last two inserts so that a re-check against them reads no
-heap. The allocator testbench measures 6.28, 6.60 and 6.57 cycles a miss and one a hit on a
-quarter new (seeds 1 to 3), so the allocator is loaded to at most (4.64 * 6.60 + 4.64) / 50 = 71%.
+insert's writes, and a re-check of a recent entry must read no dictionary word. The copies of the
+last two inserts and the heap mirror serve it. The allocator testbench measures 5.09, 5.12 and 5.12
+cycles a miss and one a hit on a quarter new (seeds 1 to 3), so the allocator is loaded to at most
+(4.64 * 5.12 + 4.64) / 50 = 57%.
 
 Repeats that are a few rows apart (A B A B C D C D on both ports) can turn nearly every string into
 a miss, because the lanes run ahead of the allocator. Every string must then clear the allocator in
 5.4 cycles. An insert that starts at the commit point and commits with its last data write takes 5
 cycles for a 24-byte string, and a re-check against one of the two copies takes about as long, so
-the clustered pattern fits (4.99 to 5.01 cycles a miss measured). Both work from the allocator's
-own copies and staging ring, so the dictionary read latency does not enter. A re-check that must
-read the heap waits for the read latency twice, for the header and for the data words, and takes
-about 15 cycles. The full-length runs include clustered repeats and report the rate they reach.
+the clustered pattern fits (4.99 to 5.00 cycles a miss measured).
+
+A new string that the other port repeats 8 to 32 rows later is probed before the first copy
+commits, so the repeat is re-checked at its commit, and by then later inserts have pushed the entry
+out of both copies. With a quarter of the strings new, a quarter of the commits are inserts, a
+quarter are such re-checks and half are hits. A re-check of R cycles fits the 5.4 cycles a string
+only while 0.25 * 5 + 0.25 * R + 0.5 * 1 <= 5.4, which is R <= 14.6, and the design point of 7
+cycles a miss needs R <= 9. A re-check that reads the heap waits for the read latency twice, for
+the header and for the data words, and takes about 15 cycles, so the allocator keeps a mirror of
+the newest 512 heap words in block RAM. Every heap write also goes to the mirror, with the same
+injected fault, at the low nine bits of its address. A walk whose first entry is not in a copy and
+starts at or above the bump pointer less 512 reads that entry from the mirror. A re-check of a
+24-byte string then takes 6 cycles, and the pattern costs 0.25 * 5 + 0.25 * 6 + 0.5 = 3.25 cycles a
+string, 60% of the allocator (5.45 to 5.52 cycles a miss measured). The lanes run at most the 256
+seqs of the window ahead of the commit, which holds 64 inserts and 256 heap words at a quarter new
+with 24-byte strings, half the mirror. Further steps of a walk and entries below the mirror read the
+heap.
 
 Heap
 ~~~~

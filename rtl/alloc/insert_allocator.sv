@@ -70,6 +70,8 @@ module insert_allocator
   localparam int LATENCY      = DICT_READ_LATENCY;
   localparam int COPIES       = 2;                          // recent inserts kept for re-checks
   localparam int COPY_BITS    = $clog2(COPIES);
+  localparam int MIRROR_WORDS = 512;                        // newest heap words, for older re-checks
+  localparam int MIRROR_BITS  = $clog2(MIRROR_WORDS);
 
   localparam logic [POINTER_BITS-1:0] NULL = POINTER_BITS'(POINTER_NULL);
 
@@ -511,6 +513,35 @@ module insert_allocator
                          && (write_kind == WRITE_HEADER || write_index == '0);
 
   // ---------------------------------------------------------------------------
+  // HEAP MIRROR
+  // ---------------------------------------------------------------------------
+  // Every heap write also goes to a block RAM at the low bits of its address,
+  // so the newest MIRROR_WORDS words of the heap can be read without the
+  // crossbar. The stored codewords carry the injected flips of the heap.
+  logic                    mirror_read_enable;
+  logic [MIRROR_BITS-1:0]  mirror_read_address;
+  logic [63:0]             mirror_data;
+  logic                    mirror_bad;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                    mirror_corrected;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [POINTER_BITS:0]   mirror_floor;                    // oldest heap word still held
+
+  ecc_ram #(.DEPTH(MIRROR_WORDS), .DATA_BITS(64)) mirror (
+    .write_clock        (clock),
+    .write_enable       (write_valid && write_heap),
+    .write_address      (write_address[MIRROR_BITS-1:0]),
+    .write_data         (write_data),
+    .write_flip         (write_flip),
+    .read_clock         (clock),
+    .read_enable        (mirror_read_enable),
+    .read_address       (mirror_read_address),
+    .read_data          (mirror_data),
+    .read_corrected     (mirror_corrected),
+    .read_uncorrectable (mirror_bad)
+  );
+
+  // ---------------------------------------------------------------------------
   // COMMIT STATE
   // ---------------------------------------------------------------------------
   state_t                  state;
@@ -537,6 +568,11 @@ module insert_allocator
   logic                    data_from_copy;
   logic [COPY_BITS-1:0]    data_copy_entry;
   logic                    prefetched;                      // copy word 0 read in S_IDLE
+  logic                    walk_mirror;                     // first entry of the walk read from the mirror
+  logic                    mirror_header_ready;
+  logic [63:0]             mirror_header_word;
+  logic                    mirror_header_bad;
+  logic                    candidate_mirror;
   logic                    header_owed;                     // insert started at the commit point
   logic                    head_pending;                    // head write of the last commit
   logic [12:0]             head_pending_bucket;
@@ -612,6 +648,10 @@ module insert_allocator
       header_available = 1'b1;
       header_word      = copy_header_word[header_copy_entry];
       header_bad       = copy_header_fault[header_copy_entry];
+    end else if (walk_mirror) begin
+      header_available = mirror_header_ready;
+      header_word      = mirror_header_word;
+      header_bad       = mirror_header_bad;
     end else begin
       header_available = header_requested && walk_response;
       header_word      = response.data;
@@ -736,6 +776,9 @@ module insert_allocator
   logic                    insert_start;
   logic                    copy_prefetch;                   // first copy word read at the commit point
   logic                    copy_early;                      // and its header matches, one cycle later
+  logic                    mirror_prefetch;                 // first mirror word read, header not yet checked
+  logic                    front_in_mirror;
+  logic                    mirror_start;
   logic                    compare_read;
 
   // The front's segment count and the free heap words are kept in registers,
@@ -772,6 +815,7 @@ module insert_allocator
     insert_start      = 1'b0;
     copy_prefetch     = 1'b0;
     copy_early        = 1'b0;
+    mirror_prefetch   = 1'b0;
     copy_read_entry   = state == S_IDLE ? front_copy_entry : data_copy_entry;
     copy_read_index   = state == S_IDLE ? '0 : prefetched ? SEGMENT_BITS'(1) : SEGMENT_BITS'(issue_count);
 
@@ -811,7 +855,11 @@ module insert_allocator
       S_HEADER: begin
         // A row that ends at a header commits a cycle later from S_DONE,
         // which keeps the header check off the commit and the pop.
-        walk_request = !header_from_copy && !header_requested;
+        walk_request = !header_from_copy && !walk_mirror && !header_requested;
+        if (walk_mirror && !mirror_header_ready && current_segments != '0) begin
+          mirror_prefetch = 1'b1;
+          staging_read    = 1'b1;
+        end
         if (header_available) begin
           if (header_bad) begin
             finish_late = 1'b1;
@@ -824,7 +872,7 @@ module insert_allocator
             state_next = S_DATA;
             // Word 0 is already on its way and word 1 is read in this cycle
             // whatever the header, so only the valid flags follow the match.
-            if (prefetched && header_from_copy) begin
+            if (prefetched && (header_from_copy || walk_mirror)) begin
               copy_early   = 1'b1;
               staging_read = current_segments != count_t'(1);
             end
@@ -954,7 +1002,30 @@ module insert_allocator
     if (job_begin) state_next = S_IDLE;
   end
 
-  assign compare_read = (state == S_DATA || copy_early) && staging_read || copy_prefetch;
+  assign compare_read = (state == S_DATA || copy_early) && staging_read || copy_prefetch || mirror_prefetch;
+
+  // MIRROR READS
+  // The header of the front head is read in every S_IDLE cycle and used a
+  // cycle later only if the walk starts there. The read is dropped when the
+  // write stage writes the same mirror word, which can only be a word far
+  // outside the mirror's range for that head.
+  logic mirror_clash;
+
+  assign front_in_mirror = {1'b0, front_head} >= mirror_floor;
+  assign mirror_clash    = write_valid && write_heap
+                           && write_address[MIRROR_BITS-1:0] == front_head[MIRROR_BITS-1:0];
+  assign mirror_start    = state == S_IDLE && to_header && front_in_mirror && !front_from_copy && !mirror_clash;
+
+  always_comb
+    if (state == S_IDLE) begin
+      mirror_read_enable  = !mirror_clash;
+      mirror_read_address = front_head[MIRROR_BITS-1:0];
+    end else begin
+      mirror_read_enable  = walk_mirror && (state == S_HEADER || state == S_DATA);
+      mirror_read_address = walk_pointer[MIRROR_BITS-1:0] + 1'b1
+                            + (prefetched      ? MIRROR_BITS'(1)
+                             : mirror_prefetch ? MIRROR_BITS'(0) : MIRROR_BITS'(issue_count));
+    end
 
   // Segments given back by the row being committed
   count_t release_count;
@@ -1030,6 +1101,12 @@ module insert_allocator
       copy_slot        <= '0;
       data_copy_entry  <= '0;
       prefetched       <= 1'b0;
+      walk_mirror      <= 1'b0;
+      mirror_header_ready <= 1'b0;
+      mirror_header_word  <= '0;
+      mirror_header_bad   <= 1'b0;
+      candidate_mirror <= 1'b0;
+      mirror_floor     <= '0;
       for (int j = 0; j < SLOTS; j++) slot_copy_hit[j] <= '0;
       header_owed      <= 1'b0;
       head_pending     <= 1'b0;
@@ -1180,16 +1257,26 @@ module insert_allocator
         walk_copy_hit    <= state == S_IDLE ? slot_copy_hit[slot_front]
                                             : copies_at(walk_pointer_next, copy_valid, copy_slot);
         header_requested <= 1'b0;
-      end else if (state == S_HEADER && walk_request && request_ready) header_requested <= 1'b1;
+        walk_mirror      <= mirror_start;
+        mirror_header_ready <= 1'b0;
+      end else begin
+        if (state == S_HEADER && walk_request && request_ready) header_requested <= 1'b1;
+        if (state == S_HEADER && walk_mirror) mirror_header_ready <= 1'b1;
+      end
+      if (state_next != S_HEADER && state_next != S_DATA) walk_mirror <= 1'b0;
+      if (state == S_HEADER && walk_mirror && !mirror_header_ready) begin
+        mirror_header_word <= mirror_data;
+        mirror_header_bad  <= mirror_bad;
+      end
 
       if (state == S_HEADER && header_available && !header_bad) begin
         entry_next      <= header.next;
         entry_code      <= header.code;
-        data_from_copy  <= header_from_copy;
+        data_from_copy  <= header_from_copy || walk_mirror;
         data_copy_entry <= header_copy_entry;
       end
       if (copy_prefetch) data_copy_entry <= front_copy_entry;
-      prefetched <= copy_prefetch;
+      prefetched <= copy_prefetch || mirror_prefetch;
 
       if (state_next == S_DATA && state != S_DATA || state_next == S_INSERT && state != S_INSERT) begin
         if (copy_early) issue_count <= current_segments == count_t'(1) ? count_t'(1) : count_t'(2);
@@ -1207,15 +1294,19 @@ module insert_allocator
       candidate_valid <= compare_read && !leave_walk;
       compare_valid   <= (state == S_DATA || copy_early) && candidate_valid && !leave_walk;
       compare_last    <= candidate_last;
-      compare_data    <= candidate_copy ? candidate_decoded : candidate_data;
-      compare_fault   <= candidate_copy ? candidate_decoded_bad : candidate_bad;
+      compare_data    <= candidate_mirror ? mirror_data
+                       : candidate_copy ? candidate_decoded : candidate_data;
+      compare_fault   <= candidate_mirror ? mirror_bad
+                       : candidate_copy ? candidate_decoded_bad : candidate_bad;
       // A candidate is used only in the cycle after it is taken, so it is
       // taken every cycle and candidate_valid says whether it counts.
-      candidate_copy     <= data_from_copy || copy_prefetch || prefetched;
+      candidate_copy     <= data_from_copy || copy_prefetch || prefetched || mirror_prefetch;
+      candidate_mirror   <= walk_mirror;
       candidate_codeword <= copy_read_word;
       candidate_data     <= response.data;
       candidate_bad      <= response.uncorrectable;
       if (copy_prefetch) candidate_last <= front_segments == count_t'(1);
+      else if (mirror_prefetch) candidate_last <= current_segments == count_t'(1);
       else if (prefetched) candidate_last <= current_segments == count_t'(2);
       else candidate_last <= (data_from_copy ? issue_count : arrive_count) + 1'b1 == current_segments;
 
@@ -1243,6 +1334,8 @@ module insert_allocator
       if (insert_commit) begin
         bump          <= bump_after[POINTER_BITS-1:0];
         heap_room     <= (POINTER_BITS+1)'(HEAP_WORDS) - bump_after;
+        mirror_floor  <= bump_after > (POINTER_BITS+1)'(MIRROR_WORDS)
+                         ? bump_after - (POINTER_BITS+1)'(MIRROR_WORDS) : '0;
         code_count    <= code_count + 1'b1;
         copy_valid[copy_fill] <= 1'b1;
         copy_slot[copy_fill]  <= bump;
@@ -1308,6 +1401,7 @@ module insert_allocator
         code_count   <= '0;
         bump         <= '0;
         heap_room    <= (POINTER_BITS+1)'(HEAP_WORDS);
+        mirror_floor <= '0;
         encoded_sent <= 1'b0;
         generation   <= generation + 1'b1;
         for (int p = 0; p < PORTS; p++) begin
@@ -1349,6 +1443,10 @@ module insert_allocator
       if (fetch_skip != skipped(fetch_seq, ended, end_rows)
           || fetch_skip_after != skipped(fetch_seq + 1'b1, ended, end_rows))
         $error("insert_allocator: registered skip flags differ at fetch seq %0d", fetch_seq);
+      if (mirror_read_enable && state != S_IDLE && write_valid && write_heap)
+        $error("insert_allocator: mirror read of seq %0d meets a heap write", commit_seq);
+      if (mirror_start && 32'(front_head) + MIRROR_WORDS < 32'(bump))
+        $error("insert_allocator: walk of seq %0d starts from the mirror below its oldest word", commit_seq);
       if (head_pending && state != S_IDLE)
         $error("insert_allocator: head write of seq %0d meets another write", commit_seq - 1'b1);
       if (intake && (intake_result.seq - commit_seq) >= SEQ_BITS'(WINDOW_SEQS))

@@ -592,6 +592,12 @@ module tb_insert_allocator;
           held_back_lane_reads++;
     end
 
+  // Walks whose first entry is read from the heap mirror
+  int mirror_walks = 0;
+
+  always @(posedge clock)
+    if (reset_n && dut.mirror_start) mirror_walks++;
+
   // ---------------------------------------------------------------------------
   // CYCLE ACCOUNTING
   // ---------------------------------------------------------------------------
@@ -1029,6 +1035,99 @@ module tb_insert_allocator;
     end
   endfunction
 
+  // Half of the rows bring a new string on one port, which the other port
+  // repeats the given number of rows later. Other rows take one of 96 strings
+  // inserted in the first 48 rows.
+  function automatic void repeat_rows(int distance, int low, int high, int count);
+    int pool [$];
+    int later [2][int];
+    int column [2];
+    int side;
+    int target;
+    later[0].delete();
+    later[1].delete();
+    clear_rows();
+    for (int i = 0; i < 96; i++) pool.push_back(new_string(24));
+    for (int r = 0; r < 48; r++) add_row(pool[2 * r], pool[2 * r + 1]);
+    for (int r = 0; r < count; r++) begin
+      for (int p = 0; p < 2; p++) column[p] = later[p].exists(r) ? later[p][r] : -1;
+      side = $urandom_range(1);
+      if (column[side] >= 0) side = 1 - side;
+      if (column[side] < 0 && $urandom_range(1) == 0) begin
+        column[side] = new_string($urandom_range(low, high));
+        target       = r + distance;
+        while (later[1 - side].exists(target)) target++;
+        later[1 - side][target] = column[side];
+      end
+      for (int p = 0; p < 2; p++) if (column[p] < 0) column[p] = pool[$urandom_range(95)];
+      add_row(column[0], column[1]);
+    end
+  endfunction
+
+  // Commits are held until every row has been probed, so each repeat is
+  // re-checked at its commit, from the heap mirror where it is still held.
+  function automatic void add_held(string name, int memory = MEMORY_NONE, int address = 0, int flips = 0);
+    Job job;
+    job = add_fault_job(name, memory, address, flips);
+    job.hold_cycles = 3000;
+    job.timeout     = 2000000;
+  endfunction
+
+  function automatic void case_mirror();
+    int x, a, b, c;
+
+    // One early entry re-checked 16 rows later, with a fault in its words.
+    // The first row commits before the hold takes effect, so it carries no
+    // string of interest, and the entry of x starts at heap word 4.
+    clear_rows();
+    add_row(new_string(24), ROW_ABSENT);
+    x = new_string(24);
+    add_row(x, new_string(24));
+    for (int r = 1; r < 16; r++) add_row(new_string(24), new_string(24));
+    add_row(new_string(24), x);
+    for (int r = 0; r < 4; r++) add_row(x, x);
+    add_held("mirror re-check");
+    add_held("mirror re-check, bad header", MEMORY_HEAP, 4, 2);
+    add_held("mirror re-check, bad word 1", MEMORY_HEAP, 6, 2);
+    add_held("mirror re-check, single-bit fault", MEMORY_HEAP, 7, 1);
+
+    // A mirror entry equal up to its last segment, then the older entry from the heap
+    clear_rows();
+    a = add_string(in_bucket(random_string(24), 700));
+    b = add_string(collision_of(strings[a], 0));
+    c = add_string(collision_of(strings[a], 1));
+    add_row(new_string(24), ROW_ABSENT);
+    add_row(a, new_string(24));
+    add_row(b, new_string(24));
+    for (int r = 2; r < 16; r++) add_row(new_string(24), new_string(24));
+    add_row(new_string(24), a);
+    add_row(b, c);
+    add_row(c, a);
+    add_held("mirror entry, then a heap step");
+    add_held("mirror entry, then a heap step, bad word", MEMORY_HEAP, 15, 2);
+
+    // Entries of nine words. With 57 inserts after x, the word in the mirror
+    // where its header was is the last one written, so x must be read from
+    // the heap. The absent row ahead of the repeat keeps that write out of
+    // the cycle in which the repeat reaches the commit point.
+    for (int distance = 29; distance <= 30; distance++) begin
+      clear_rows();
+      add_row(new_string(64), ROW_ABSENT);
+      x = new_string(64);
+      add_row(x, new_string(64));
+      add_row(new_string(64), ROW_ABSENT);
+      for (int r = 3; r < distance; r++) add_row(new_string(64), new_string(64));
+      add_row(ROW_ABSENT, x);
+      add_held($sformatf("mirror edge, %0d inserts later", 2 * distance - 3));
+    end
+
+    // Lengths of 0 to 70 bytes, and long strings that leave the mirror's range
+    repeat_rows(8, 0, 70, 150);
+    add_held("mirror re-checks, 0 to 70 bytes");
+    repeat_rows(32, 100, 400, 120);
+    add_held("mirror re-checks around its oldest word");
+  endfunction
+
   // ---------------------------------------------------------------------------
   // RATE
   // ---------------------------------------------------------------------------
@@ -1049,6 +1148,7 @@ module tb_insert_allocator;
   function automatic void case_rates();
     int pool [$];
     int fresh;
+    int repeat_distances [3] = '{8, 16, 32};
 
     // Quarter new, each new string on both ports of its row
     clear_rows();
@@ -1073,6 +1173,12 @@ module tb_insert_allocator;
       add_row(b, b);
     end
     add_rate("clustered A B A B, 24 bytes", 0, 3000, 7.0, 0.0);
+
+    // A quarter of the strings new, each again on the other port some rows later
+    foreach (repeat_distances[d]) begin
+      repeat_rows(repeat_distances[d], 24, 24, 400);
+      add_rate($sformatf("repeat %0d rows later, other port", repeat_distances[d]), 48, 4000, 7.0, 1.1);
+    end
 
     // Hits only, once sixteen strings are in
     clear_rows();
@@ -1113,12 +1219,16 @@ module tb_insert_allocator;
       case_seal_heap();
       case_seal_codes();
     end
+    if (only == "" || only == "mirror") case_mirror();
     if (only == "" || only == "rate") case_rates();
 
     foreach (jobs[i]) run_job(jobs[i]);
 
     `check(held_back_lane_reads > 0, ("no lane read was ever held back behind an allocator write"))
     $display("lane reads held back behind allocator writes: %0d", held_back_lane_reads);
+    if (only == "" || only == "mirror" || only == "rate")
+      `check(mirror_walks > 0, ("no walk started from the heap mirror"))
+    $display("walks started from the heap mirror: %0d", mirror_walks);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -7,7 +7,7 @@ out=${FULL_BUILD:-build/full}
 model=${MODEL:-build/model/tureen-model}
 rows=${FULL_ROWS:-60000}
 target=${FULL_TARGET:-9.0}
-cases=${*:-line_rate both_ports_new clustered back_to_back}
+cases=${*:-line_rate both_ports_new clustered back_to_back offset_repeats}
 
 fail() {
   echo "FAIL $1"
@@ -35,7 +35,7 @@ binary=$out/obj/Vtb_full
 stamp=$( (echo "${sources[@]}"; cat "${sources[@]}" "${waivers[@]}" "$0") | sha1sum | cut -d' ' -f1)
 if [ ! -x "$binary" ] || [ "$(cat "$out/obj/stamp" 2>/dev/null)" != "$stamp" ]; then
   rm -rf "$out/obj"
-  if ! verilator --binary --timing -j 0 --top-module tb_full \
+  if ! verilator --binary --timing -j "${FULL_JOBS:-0}" --top-module tb_full \
          -Wno-fatal -Wno-TIMESCALEMOD +define+FPGA_ECP5 -Irtl -Irtl/lib \
          -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" --Mdir "$out/obj" -o Vtb_full \
          "${waivers[@]}" "${sources[@]}" > "$out/build.log" 2>&1; then

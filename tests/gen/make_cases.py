@@ -1270,6 +1270,31 @@ def large_back_to_back(case, rng, rows):
             case.column(port, 200 + index, column, per_frame=57)
 
 
+def large_offset_repeats(case, rng, rows):
+    # Half of the rows bring a new string on one port, and the other port
+    # repeats it 8, 16 or 32 rows later, so a quarter of the strings are new.
+    # The other strings repeat one seen at least 64 new strings earlier.
+    seen = distinct(rng, 64, 20, 28)
+    columns = [[None] * rows, [None] * rows]
+    for row in range(rows):
+        free = [port for port in (0, 1) if columns[port][row] is None]
+        if free and rng.random() < 0.5:
+            port = rng.choice(free)
+            text = word(rng, 20, 28)
+            columns[port][row] = text
+            later = row + rng.choice((8, 16, 32))
+            while later < rows and columns[1 - port][later] is not None:
+                later += 1
+            if later < rows:
+                columns[1 - port][later] = text
+            seen.append(text)
+        for port in (0, 1):
+            if columns[port][row] is None:
+                columns[port][row] = rng.choice(seen[:-64] if len(seen) > 128 else seen[:64])
+    case.column(0, 200, columns[0], per_frame=57)
+    case.column(1, 200, columns[1], per_frame=57)
+
+
 LARGE = {
     "line_rate": large_line_rate,
     "back_to_back": large_back_to_back,
@@ -1277,6 +1302,7 @@ LARGE = {
     "both_ports_new": large_both_ports_new,
     "clustered": large_clustered,
     "code_space": large_code_space,
+    "offset_repeats": large_offset_repeats,
 }
 
 
