@@ -298,6 +298,13 @@ The allocator keeps copies of the two entries it inserted last, so a re-check ag
 no heap, which covers repeats such as A B A B. The copies hold the words as written, with any
 injected fault, and are read through the same SECDED decode as the heap.
 
+The allocator also keeps a mirror of the newest 512 heap words. Every heap write goes into it at the
+word's low nine address bits, with the same injected fault, and the first entry of a walk is read
+from the mirror when it is in no copy and starts within 512 words of the next free heap word.
+Mirror reads never reach the dictionary memory, so they are never held back or refused, and a
+header read of the mirror word being written in the same cycle is dropped and issued again. The
+ordering models do not hold the mirror.
+
 The ordering models settled these points of the commit pipeline.
 
 - The allocator looks its bypass up when it issues a head read, not when the data returns. Looked
