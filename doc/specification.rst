@@ -301,8 +301,9 @@ injected fault, and are read through the same SECDED decode as the heap.
 The allocator also keeps a mirror of the newest 512 heap words. Every heap write goes into it at the
 word's low nine address bits, with the same injected fault, and the first entry of a walk is read
 from the mirror when it is in no copy and starts within 512 words of the next free heap word.
-Mirror reads never reach the dictionary memory, so they are never held back or refused, and a
-header read of the mirror word being written in the same cycle is dropped and issued again. The
+Mirror reads never reach the dictionary memory, so they are never held back or refused. A header
+read of the mirror word being written in the same cycle is dropped, which happens only for a head
+already below the mirror's range, and that walk reads the heap. The
 ordering models do not hold the mirror.
 
 The ordering models settled these points of the commit pipeline.
