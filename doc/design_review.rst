@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it and recomputing its
 budgets. Each finding below was checked against the plan and the plan was changed. A second set of
-cases was worked through later against the plan as it then stood (rows SR-1 to SR-6), and the
-ordering models added their own counterexamples (rows OM-n). The last column names the test or run
+cases was worked through later against the plan as it then stood (rows SR-1 to SR-6), the
+ordering models added their own counterexamples (rows OM-n), and a third set was worked through
+after the timing-closure and PHY management changes (rows AR-1 to AR-5). The last column names the test or run
 that covers the row. Cases are the files of the same name in ``tests/cases/``.
 
 .. list-table::
@@ -220,3 +221,42 @@ that covers the row. Cases are the files of the same name in ``tests/cases/``.
      - An insert commit sets the bypass over the clear by a head write performed in the same
        cycle, as the allocator already does.
      - commit pipeline model, two-bucket run and planted bug 15 (no top-level case yet)
+   * - AR-1
+     - A quarter of the strings new, each coming back on the other port 8 to 32 rows later. The
+       repeat is probed before the first copy commits and is re-checked at its commit point, by
+       which time the entry has left the two recent-insert copies, so the re-check reads the heap at
+       14 to 15 cycles. The whole design fell to 8.96 million strings a second before the heap
+       sealed, with PAUSE sent.
+     - serious
+     - The allocator mirrors the newest 512 heap words in block RAM and reads a walk's first entry
+       there, 6 cycles a re-check, without touching the dictionary memory.
+     - allocator bench rate cases at 8, 16 and 32 rows, full-length run ``offset_repeats``
+   * - AR-2
+     - A soft reset of the control domain alone, as the reset table then listed it, with an access in
+       its first cycle. SOFT_RESET has no control bit, and the control reset comes only from the
+       button and the PLL locks, which reset every domain, so the row could never happen and its
+       "reset status" answer was not a status code of the bridge protocol.
+     - moderate
+     - The specification and the interface now state that the control domain is reset only with
+       every domain, because it runs the reset sequencer and the register bus.
+     - ``reset_host`` and the reset cases of each other domain; no case can reset ctrl alone
+   * - AR-3
+     - A 10 ns glitch on the PLL B lock resets the control domain and held phy_reset_n low for only
+       97 ns, while the interface left the pulse width to the host.
+     - minor
+     - phy_reset_n is held low for at least 252,500 control cycles (10.1 ms) after every control
+       reset and every PHY_CONTROL pulse.
+     - mdio unit bench (glitch, back-to-back writes, default count timed); ``mdio_management``
+   * - AR-4
+     - A read that no PHY answers, then a good write. MDIO_STATUS bit 2 stayed set from the read, so
+       the host procedure of the interface reported the write as unanswered.
+     - minor
+     - Bit 2 clears when any frame starts.
+     - mdio unit bench
+   * - AR-5
+     - The host sets PHY_CONTROL bit 0 during a job. Result frames sent into a PHY held in reset
+       are lost, and nothing stated it.
+     - minor
+     - The interface states that this is the host's to avoid and that such frames are lost without
+       a flag. No flag was added.
+     - none, stated only
