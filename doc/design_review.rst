@@ -51,7 +51,8 @@ that covers the row. Cases are the files of the same name in ``tests/cases/``.
      - serious
      - While the gate is off, core-register accesses are answered at once with the core-stopped
        status, and the gate closes only after an open handshake has completed.
-     - ``core_stop``
+     - ``core_stop``, ``core_stop_ignored``, full-length runs ``core_stop_paused`` and
+       ``core_stop_ignored``
    * - DR-6
      - Port 1's last frame has a bad FCS and nothing follows. RXC keeps running, no gap is seen and
        the job never ends. A PHY that keeps a 2.5 MHz RXC while the link is down does the same.
@@ -103,6 +104,7 @@ that covers the row. Cases are the files of the same name in ``tests/cases/``.
      - The faster port pauses for up to 200 ppm of its time. Drifting-clock tests expect and count
        PAUSE frames.
      - ``drifting_clocks`` (600 rows, too short to need PAUSE), full-length run ``drifting_clocks``
+       (60,000 rows a port, also too short, and 1,350,000 rows a port, in which port 0 pauses once)
    * - DR-13
      - Small slips in the plan's figures: wire time per frame, the result frame in flight, and the
        gate register's own global clock.
@@ -153,8 +155,8 @@ that covers the row. Cases are the files of the same name in ``tests/cases/``.
      - serious
      - A side whose clock is lost finishes the flush alone and the far side treats the crossing as
        empty. A column whose port has no clock when its job starts is cut off at once.
-     - ``core_reset_clock_lost`` (the clock returns before the next job; the variant with the clock
-       still lost at the next job start cannot be stated in the case language and is not run)
+     - ``core_reset_clock_lost`` (the clock returns before the next job),
+       ``core_reset_clock_still_lost`` (the clock still lost at the next job start, a listed miss)
    * - SR-6
      - Row 10 inserts "xyz" with an uncorrectable header at the head of the chain holding "abc",
        and row 11 is "abc". Read before the insert, row 11 hits. Read after, it meets the bad header

@@ -26,8 +26,8 @@ held under 25 minutes of wall time.
        reset
    * - ``make full-runs``
      - ``tb/top/run_full.sh [CASE...]``
-     - every large case matches the model and sustains at least nine million strings a second
-       across both ports
+     - every large case matches the model and meets its own target below, nine million strings a
+       second across both ports for the line-rate cases
 
 The scripts take their build folders from ``TB_BUILD``, ``GATE_BUILD``, ``ICARUS_BUILD`` and
 ``FULL_BUILD`` and the model from ``MODEL``, with the same defaults under ``build/`` as the CI
@@ -117,6 +117,13 @@ the model and then through the top-level testbench with both partners at line ra
    * - ``back_to_back``
      - ten jobs of 6,000 rows a port with a start always pending. Both columns of a job hold the
        job's 3,000 distinct strings, so every probe row matches and the heap never fills
+   * - ``drifting_clocks``
+     - ``line_rate`` traffic with partner 0 at +100 ppm and partner 1 at -100 ppm
+   * - ``core_stop_paused``
+     - 20 to 28-byte strings, a quarter new. Once port 0 has sent a third of its rows the host
+       stops the core clock for 4 ms, and both partners honor PAUSE
+   * - ``core_stop_ignored``
+     - the same with both partners ignoring PAUSE
 
 60,000 rows is 1,050 full frames a port and 13 ms of line time. The backlog that builds in the RX
 FIFOs and the commit window while the first job starts is a few hundred rows, under 1% of the
@@ -132,6 +139,33 @@ millisecond, with the PAUSE frames that the partners received from us.
 The target is nine million strings a second across both ports. The ports deliver at most 9.27
 million with 24-byte strings (Specification, Budgets, Line rate), so a run at the target means that
 the core kept pace with both ports, and a run below it points to PAUSE frames sent by the RX FIFOs.
+
+No case may drop a frame for lack of FIFO room except ``core_stop_ignored``. The two core-stop runs
+are not judged on rate, since the stop takes about a third of the column's line time.
+``core_stop_paused`` must drop no frame for lack of FIFO room and must send PAUSE on both ports.
+``core_stop_ignored`` must drop at least one frame. Its drops are matched to the partner frames and
+the model is run again without them (Verification, Passing a case), so every remaining row, result
+frame and register is still compared, and a frame that was cut or damaged would show as a mismatch.
+
+``drifting_clocks`` must drop no frame and the slower port must send no PAUSE. Port 0 gains 200 ppm
+of the rows sent (Specification, Budgets, Clock offset), 926 rows a second at line rate, and sends
+PAUSE once its lead has filled the reorder window and its RX FIFO up to XOFF. We measured that lead
+with ``--lead``, which holds port 1 back after its 20th frame, once the backlog of the job start has
+been worked off:
+
+.. code-block:: text
+
+   tests/gen/make_cases.py --large drifting_clocks --rows 3000 --lead 50000 --out CASE
+   tests/gen/make_cases.py --large drifting_clocks --rows 3000 --lead 55000 --out CASE
+
+A hold of 50 us (a lead of 232 rows) sent no PAUSE and one of 55 us (255 rows) sent one from port 0,
+both model-matched, and 40, 45 and 70 us agree. That is less than the 128-row window plus the 5 KB
+below XOFF (about 320 rows) would give, and we have not traced where the difference goes. The
+script therefore requires PAUSE from port 0 when the rows a port times 200 ppm pass 255, forbids it
+below 232, and accepts either in between. The first PAUSE comes after 0.25 to 0.28 s, or 1.16 to
+1.28 million rows a port. At 60,000 rows a port the gain is 12 rows, so the standard run expects
+none and cannot show that line-rate traffic pauses. Longer runs need ``FULL_ROWS`` and ``FULL_WALL``
+(1,500 s by default) raised.
 
 
 Results
@@ -170,6 +204,17 @@ changing. The line coverage, netlist and full-length figures are from the last r
      - ``line_rate`` at 5,000 rows with ``FULL_TARGET=9.5``, and with one code word of the model's
        output changed
      - fails as it must, a miss at 9.34 million and a column mismatch at row 99
+   * - Drifting clocks and core stops
+     - ``tb/top/run_full.sh drifting_clocks core_stop_paused core_stop_ignored``
+     - pass, 3 of 3, each matching the model (below)
+   * - Their targets on a bad input
+     - ``FULL_ROWS=3000`` in a scratch copy of the tree whose generator lets the partners of
+       ``core_stop_paused`` ignore PAUSE and starts port 1 of ``drifting_clocks`` 100 us late
+     - fails as it must. ``drifting_clocks`` is a miss, one PAUSE from port 0 where none is expected
+       in 3,000 rows. ``core_stop_paused`` fails its model comparison, because at 3,000 rows the
+       end-of-column frames are among the 32 frames a port dropped in the 4 ms stop, and with the
+       stop also cut to 200 us it is a miss, 14 and 13 frames dropped although the partners should
+       honor PAUSE
 
 Least covered RTL files:
 
@@ -225,6 +270,102 @@ Full-length rates, 60,000 rows a port:
 No run sent a PAUSE frame, so the rates are those of the ports themselves. The spans before the
 seal are short and start while the backlog of the first frames is still being worked off, which is
 why two of them read above the line rate.
+
+The drifting-clock and core-stop runs were added later the same day and run on the working tree
+after commit 9fcd438 with the changes that add them, 60,000 rows a port. The four cases above were
+run again on that tree (``tb/top/run_full.sh line_rate both_ports_new clustered back_to_back``) and
+gave the same figures, with no frame dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Simulated
+     - Sustained (10% to 90%)
+     - Our PAUSE frames (nonzero)
+     - Frames dropped for FIFO room
+     - Model comparisons
+   * - ``drifting_clocks``
+     - 15.06 ms
+     - 9.285 million/s
+     - 0 and 0
+     - 0 and 0
+     - 120,533
+   * - ``core_stop_paused``
+     - 18.89 ms
+     - 6.702 million/s, not judged
+     - 1 and 1, partners held 3.97 ms each
+     - 0 and 0
+     - 120,437
+   * - ``core_stop_ignored``
+     - 14.84 ms
+     - 9.281 million/s, not judged
+     - 1 and 1, ignored
+     - 392 and 392
+     - 120,280
+
+``drifting_clocks`` sent no PAUSE, as expected for 60,000 rows (12 rows gained against at least
+232), so this run does not show that line-rate traffic pauses. The longer runs are recorded
+below.
+
+In ``core_stop_paused`` each RX FIFO sent one XOFF and held its partner for 3.97 ms of the 4 ms
+stop, and no frame was lost. In ``core_stop_ignored`` 392 frames a port were dropped whole, 22,124
+of port 0's rows are absent, and the model run on the case without those 784 frames matches every
+row, result frame and register. Only about 325 frames arrive in the 4 ms, so at least 67 a port were
+dropped after the core clock had restarted, while the full RX FIFOs were being worked off.
+
+Longer drifting-clock runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first measurement of the lead held port 1 back from the start of the column and gave 167 to 185
+rows, because the backlog of the job start adds to the lead there. The run at 1,050,000 rows was
+sized from it (210 rows gained) and sent no PAUSE, which the script of that time reported as a miss.
+Held back after the 20th frame instead, the lead needed is 232 to 255 rows, so 210 rows fall short,
+and the script and ``--lead`` were changed to that measurement. The run at 1,350,000 rows gains 270.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows a port
+     - Gain
+     - Simulated
+     - Wall time
+     - Our PAUSE frames
+     - Dropped
+     - Model comparisons
+   * - 60,000
+     - 12 rows
+     - 15.06 ms
+     - 195 s
+     - 0 and 0
+     - 0 and 0
+     - 120,533, all matched
+   * - 1,050,000
+     - 210 rows
+     - 251.26 ms
+     - 2,922 s
+     - 0 and 0
+     - 0 and 0
+     - 2,101,258, all matched
+   * - 1,350,000
+     - 270 rows
+     - 322.90 ms
+     - 3,363 s
+     - 1 and 0
+     - 0 and 0
+     - 2,701,373, all matched
+
+The commands were ``FULL_BUILD=build/full-long FULL_ROWS=1050000 FULL_WALL=7200 tb/top/run_full.sh
+drifting_clocks`` and the same with ``FULL_ROWS=1350000 FULL_WALL=5400``. The script was edited
+while the first of them ran, so bash stopped with a syntax error after the verdict line and before
+the summary line. The simulation log itself is complete.
+
+In the 1,350,000-row run port 0 sent its one PAUSE at 284 ms, about 1.32 million rows and 264 rows
+gained, and the partner held for 3,086 byte times (24.7 us). Port 1 sent none, no frame was dropped
+and the run sustained 9.273 million strings a second. The Clock offset budget gives the faster port
+up to 200 ppm of its time in pause. Port 0 must regain the 3 KB between XON and XOFF, about 115
+rows or 0.12 s, before its next PAUSE, so 24.7 us per cycle is about 200 ppm. The run ends before a
+second PAUSE, so only one cycle was seen, and over the whole run the share is 76 ppm.
 
 
 Four-state findings

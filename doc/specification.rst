@@ -151,8 +151,12 @@ Receive checks
 
 The MAC checks a frame's length first (64 to 1,518 bytes with FCS) and its FCS second, so a runt
 with a bad FCS counts as a length error. RX_ER inside a frame counts as a bad FCS. A frame that
-arrives while the rx side refuses transfers is discarded and not counted. Only a good MAC control
-frame is consumed, and only opcode 0x0001 acts on the transmitter.
+arrives while the rx side refuses transfers is discarded and not counted. Refusal is sampled from
+the start-of-frame delimiter to the end of the frame, so a frame whose preamble starts while the rx
+side refuses is still taken when refuse is released before its delimiter. A frame already on the
+line when the rx domain leaves reset is ignored whole, because the MAC first waits for the line to
+go idle. Only a good MAC control frame is consumed, and only opcode 0x0001 acts on the
+transmitter.
 
 MAC control frames
 ~~~~~~~~~~~~~~~~~~
@@ -330,6 +334,11 @@ Uncorrectable words
   staging faults only there.
 - Code map word read while building: the word is left as it is. Read while probing: the probe row
   gives no pair. Either sets the map ECC flag.
+- RX FIFO word: the bad word is never used as data. A word holding any of the 30 header bytes
+  drops the frame as a header error. A later word gives the ECC code to the first row whose length
+  or bytes it holds, and the rest of the frame's rows are absent, as after a malformed frame's
+  last whole string. Either sets the ECC flag. The parser meets the word in frame order, so
+  the outcome does not depend on timing.
 
 Every uncorrectable word sets the ECC flag.
 
@@ -543,11 +552,6 @@ is still sent. A PLL-lock or button reset resets every domain at once and clears
      - complete frames in the RX FIFOs are discarded, result frames already complete in a TX
        buffer are still sent
      - core registers, flags and counters return to their reset values
-   * - ctrl
-     - unaffected
-     - unaffected
-     - ctrl registers return to reset values, the core gate opens, an open register access is
-       answered with the reset status
    * - sdram
      - the job encoding runs to the end of its columns and keeps its counts, but neither it nor the
        joins in progress send results, their maps are cleared before the next job on them starts,
@@ -569,6 +573,11 @@ is still sent. A PLL-lock or button reset resets every domain at once and clears
 
 An access in the first cycle after a reset ends is refused until refuse is released, and then
 proceeds normally.
+
+The ctrl domain has no soft reset and is never reset alone. The register bus that takes a
+SOFT_RESET write and the reset sequencer and watchdogs that carry every soft reset out all run on
+ctrl, so a ctrl soft reset would cut short the access and the sequence that requested it. ctrl is
+reset only by PLL lock and the button, which reset every domain together.
 
 
 Error flags and counters

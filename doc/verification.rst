@@ -36,6 +36,10 @@ in order. Streams meet only at ``mark`` and ``wait``.
    * - ``pN abort``
      - after every earlier frame of this port has been received, the host writes ABORT for this
        port, and the stream waits for the write to complete
+   * - ``pN wait_start N``
+     - wait until the design has taken the case's N-th ``job_start`` (counted from 1, JOB_STATUS
+       bit 17 clear after the write). The model takes that job's start at this point of the port's
+       stream, so a clock stopped or a link down here cuts the column off at once with no rows
    * - ``host job_start JOB``
      - wait until no start is pending (JOB_STATUS bit 17 clear), then write JOB_START
    * - ``host core_stop NS``
@@ -43,8 +47,8 @@ in order. Streams meet only at ``mark`` and ``wait``.
    * - ``host reset DOMAIN``
      - run a soft reset of ``core``, ``sdram``, ``rx0``, ``rx1``, ``tx`` or ``host``
    * - ``host inject MEMORY ADDRESS MASK``
-     - arm a fault (MEMORY is ``bucket``, ``heap``, ``staging0``, ``staging1``, ``map0`` or
-       ``map1``, ADDRESS and MASK in hex)
+     - arm a fault (MEMORY is ``bucket``, ``heap``, ``staging0``, ``staging1``, ``map0``,
+       ``map1``, ``rxfifo0`` or ``rxfifo1``, ADDRESS and MASK in hex)
    * - ``host wait_jobs N``
      - wait until N jobs have completed since the start of the case
    * - ``STREAM mark NAME``, ``STREAM wait NAME``
@@ -55,6 +59,16 @@ in order. Streams meet only at ``mark`` and ``wait``.
 A column is cut off by ``link_down``, ``clock_stop``, ``abort``, or by an ``idle`` longer than the
 idle timeout. The model takes the cut-off point from the position of that event in the port's
 stream: the column ends after the port's last complete frame before it.
+
+Without ``wait_start`` the model assumes that a port's clock and link are back before the next job
+starts, and a ``clock_stop`` or ``link_down`` between two columns affects neither.
+
+The RX FIFOs have no injection port, so for ``rxfifo0`` and ``rxfifo1`` the testbench flips the
+stored codeword in the block RAM 1 ns after the next write of that word, and the registers are not
+touched. Such a fault is armed at once rather than at the next job start. ADDRESS is the FIFO word
+(0 to 1,023), counted from 0 after bring-up and after every core reset. Every stored frame takes
+whole 8-byte words without its FCS. After a one-bit RX FIFO fault the testbench also checks that the
+corrected-error count is above zero, which shows that the flip was made and read.
 
 The testbench waits after every reset until JOB_STATUS bit 20 reads 0 before the host stream goes
 on. A core reset abandons every job that has started and not completed, and the model leaves those
@@ -79,3 +93,115 @@ Model output
      - ``NAME VALUE`` for every model-compared register at the end of the case
 
 ``index`` counts jobs from 0 in start order. Values are hex.
+
+
+Passing a case
+--------------
+
+The testbench compares every expected column row, every expected result frame and every register
+in ``registers.txt``, and prints ``model comparisons N`` with the sum. A case passes only when its
+last line reads ``P passed, 0 failed`` with P above zero and N is above zero, so an empty or
+unreadable expectation fails. ``run_case.sh`` checks both, and the testbench fails the run itself
+when N is zero. An expected empty column counts as no comparison.
+
+A frame that finds its RX FIFO full is dropped whole by the MAC and is not counted in
+FRAMES_DROPPED, so the model cannot know it. The testbench records every such drop at the MAC and
+matches it to the partner frame whose FCS ended last before it. At the end of the streams it writes
+the case again with those frames turned into comments, runs the model on it (``+model=PATH``, which
+``run_case.sh`` and ``run_full.sh`` pass), and compares against that output instead. The rows of a
+dropped frame are then absent and the next frame sets the row-gap flag, in the model as in the
+design. A drop that matches no frame, or two drops on one frame, fail the case. A column whose
+end-of-column frame is dropped has no end in the filtered case, so the model leaves the job out and
+the case fails, although the design cuts the column off at its idle timeout. A case that ignores
+PAUSE must therefore send its last frames after the FIFOs have room again.
+
+
+Fault injection
+---------------
+
+Every SRAM of the ASIC is an ``ecc_ram`` macro wrapper, and the table below lists which of them the
+top-level cases reach. A register fault must have been applied by the time the next one is armed or
+the case ends (INJECT_SELECT bit 31 clear), and a one-bit fault must raise CORRECTED_ERRORS between
+its arming and that check, so a fault that never reaches its word, or is never read, fails the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Route
+     - One bit (corrected)
+     - Two bits (flagged)
+   * - bucket table
+     - INJECT_SELECT 1
+     - ``faults``, ``faults_skew``, ``ecc_single_bits``
+     - ``faults``, ``faults_skew``
+   * - string heap
+     - INJECT_SELECT 2
+     - ``faults``, ``faults_skew``, ``ecc_single_bits``
+     - ``faults``, ``faults_skew``, ``ecc_hit_skew_level``, ``ecc_hit_skew_lag``,
+       ``ord2_copy_fault``, ``ord3_hit_rewalk``
+   * - staging rings
+     - INJECT_SELECT 3, 4
+     - ``faults`` (ring 0), ``ecc_single_bits`` (both)
+     - ``faults``, ``faults_skew`` (ring 1)
+   * - code maps
+     - INJECT_SELECT 5, 6
+     - ``ecc_single_bits``
+     - ``faults``, ``faults_skew``
+   * - RX FIFOs
+     - testbench flip
+     - ``ecc_rx_fifo_single``
+     - ``ecc_rx_fifo_double`` (known miss)
+   * - trace buffer
+     - none
+     - not run
+     - not run
+
+The copies of the last two inserts are LUT RAM that hold the heap words as written, and a heap fault
+reaches them through ``ord2_copy_fault``. The reorder window, the lane and parser string buffers,
+the pair buffer and the result frame buffers are LUT RAM without SECDED, so they have nothing to
+inject. The trace buffer has no injection route and is read only through the trace readout, so its
+case waits for a testbench that reads records back, and the ECC status bits of the trace registers
+are not yet checked.
+
+
+Resets of one domain
+--------------------
+
+Every domain with a SOFT_RESET bit has cases that reset it alone while traffic runs. ctrl has no
+soft reset (Specification, Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Cases
+     - Traffic over the reset
+   * - core
+     - ``reset_core``, ``core_reset_clock_lost``, ``core_reset_clock_still_lost``
+     - both ports part way through a column, which the reset abandons
+   * - sdram
+     - ``reset_sdram``
+     - port 0 holds back the end of its column until the reset is over, so it meets the encode
+   * - rx0, rx1
+     - ``reset_rx0``, ``reset_rx1``
+     - the reset port waits between frames, the other port keeps sending
+   * - rx0, rx1
+     - ``reset_rx0_mid_frame``, ``reset_rx1_mid_frame``
+     - a frame starts as the port's reset is asserted and is lost whole, the next follows it after
+       the gap, and the other port keeps sending
+   * - tx
+     - ``reset_tx``
+     - aimed at the middle of the result frames of a join
+   * - host
+     - ``reset_host``
+     - a job encoding on both ports
+
+After every soft reset the testbench reads JOB_STATUS as soon as SOFT_RESET reads back 0 and accepts
+either the done or the refused status. That read reaches the register bus at least some tens of host
+cycles after the sequence ends, not in its first cycle, and the first job start and the first frames
+after a reset follow later still. An access timed to the first cycle is therefore not covered by the
+suite. For an rx domain a frame whose preamble starts in the first RXC cycle after the reset ends
+was tried once with a probe of the MAC. Refuse was released 88 ns after the reset, before the
+frame's delimiter, and the frame was taken, which the Receive checks of the specification now state.
+Its outcome depends on that latency, so it is not a model-matched case.

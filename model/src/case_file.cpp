@@ -159,6 +159,13 @@ Case parse_case(std::istream& input) {
       need(2), port_event.kind = PortEvent::clock_start;
     } else if (port_stream && event == "abort") {
       need(2), port_event.kind = PortEvent::abort;
+    } else if (port_stream && event == "wait_reset") {
+      need(2), port_event.kind = PortEvent::wait_reset;
+    } else if (port_stream && event == "wait_start") {
+      need(3);
+      port_event.kind = PortEvent::wait_start;
+      port_event.starts = static_cast<std::uint32_t>(parse_number(words[2], line, 0xffffffffull));
+      if (port_event.starts == 0) throw ParseError(line, "wait_start counts from 1");
 
     // HOST EVENTS
     } else if (!port_stream && event == "job_start") {

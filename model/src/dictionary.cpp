@@ -10,6 +10,8 @@ std::optional<Memory> memory_from_name(const std::string& name) {
   if (name == "staging1") return Memory::staging1;
   if (name == "map0") return Memory::map0;
   if (name == "map1") return Memory::map1;
+  if (name == "rxfifo0") return Memory::rxfifo0;
+  if (name == "rxfifo1") return Memory::rxfifo1;
   return std::nullopt;
 }
 
@@ -18,7 +20,9 @@ unsigned codeword_bits(Memory memory) {
     case Memory::bucket: return 29 + 7;
     case Memory::heap:
     case Memory::staging0:
-    case Memory::staging1: return 64 + 8;
+    case Memory::staging1:
+    case Memory::rxfifo0:
+    case Memory::rxfifo1: return 64 + 8;
     case Memory::map0:
     case Memory::map1: return 21 + 6;
     default: return 0;

@@ -6,7 +6,7 @@ namespace tureen {
 
 namespace {
 
-enum class RowKind { string, too_long, absent };
+enum class RowKind { string, too_long, absent, fifo_ecc };
 
 struct Row {
   RowKind kind;
@@ -57,9 +57,10 @@ class Runner {
 
  private:
   bool mac_stores(const PortEvent& event, unsigned port);
-  bool take_column(unsigned port, std::uint16_t job, Column& column, JobCounts& counts);
+  std::size_t fifo_store(unsigned port, std::size_t position);
+  bool take_column(unsigned port, unsigned index, std::uint16_t job, Column& column, JobCounts& counts);
   void take_frame(unsigned port, const Bytes& bytes, std::uint32_t& expected, Column& column,
-                  JobCounts& counts);
+                  JobCounts& counts, std::size_t bad_byte);
   void run_job(unsigned index, std::uint16_t number, bool abandoned);
   void merge(const JobResult& job, const JobCounts& counts);
   bool abandoned(std::size_t position, unsigned index) const;
@@ -71,13 +72,60 @@ class Runner {
   std::size_t cursor_[2] = {0, 0};
   unsigned jobs_since_reset_ = 0;
   bool stalled_ = false;
+
+  // Port state as the walk passes the port's events.
+  bool clock_lost_[2] = {false, false};
+  bool link_down_[2] = {false, false};
+  bool refused_[2] = {false, false};                      // next frame starts inside an rx reset
+
+  // RX FIFO faults are armed apart from INJECT_SELECT, one per port.
+  struct FifoFault {
+    bool armed = false;
+    std::uint32_t address = 0;
+    unsigned flips = 0;
+  };
+  FifoFault fifo_fault_[2];
+  std::uint32_t fifo_pointer_[2] = {0, 0};
+  std::size_t fifo_next_[2] = {0, 0};                     // first event not yet stored
+  std::size_t fifo_last_bad_[2] = {0, 0};
 };
+
+// RX FIFO
+// A stored frame takes whole 8-byte words from the write pointer. Returns the
+// offset of the first byte of an uncorrectable word, or the frame length.
+std::size_t Runner::fifo_store(unsigned port, std::size_t position) {
+  const Bytes& bytes = input_.port[port][position].bytes;
+
+  // A frame of a newer job is met again by its own job's walk.
+  if (position < fifo_next_[port]) return fifo_last_bad_[port];
+  fifo_next_[port] = position + 1;
+  fifo_last_bad_[port] = bytes.size();
+
+  std::uint32_t words = static_cast<std::uint32_t>((bytes.size() + 7) / 8);
+  std::uint32_t first = fifo_pointer_[port];
+  fifo_pointer_[port] = (first + words) % RX_FIFO_WORDS;
+
+  FifoFault& fault = fifo_fault_[port];
+  if (!fault.armed) return bytes.size();
+  std::uint32_t word = (fault.address + RX_FIFO_WORDS - first) % RX_FIFO_WORDS;
+  if (word >= words) return bytes.size();
+  fault.armed = false;
+  if (fault.flips >= 2) fifo_last_bad_[port] = 8 * static_cast<std::size_t>(word);
+  return fifo_last_bad_[port];
+}
 
 // MAC
 // Bad FCS and length drops happen in the MAC whatever the core is doing, so
 // they go straight to the registers.
 bool Runner::mac_stores(const PortEvent& event, unsigned port) {
   Registers& registers = output_.registers;
+
+  // A frame that starts while its rx domain is in reset is still on the line
+  // when the reset ends, and the MAC waits for idle, so it is lost uncounted.
+  if (refused_[port]) {
+    refused_[port] = false;
+    return false;
+  }
   if (event.bytes.size() < MIN_FRAME_BYTES || event.bytes.size() > MAX_FRAME_BYTES) {
     registers.error_flags |= 1u << (FLAG_LENGTH + port);
     ++registers.frames_dropped[port];
@@ -93,7 +141,7 @@ bool Runner::mac_stores(const PortEvent& event, unsigned port) {
 
 // PARSER
 void Runner::take_frame(unsigned port, const Bytes& bytes, std::uint32_t& expected, Column& column,
-                        JobCounts& counts) {
+                        JobCounts& counts, std::size_t bad_byte) {
   auto drop = [&](Flag flag) {
     counts.flags |= 1u << (flag + port);
     ++counts.frames_dropped[port];
@@ -120,6 +168,15 @@ void Runner::take_frame(unsigned port, const Bytes& bytes, std::uint32_t& expect
       column.rows.resize(column.rows.size() + (count - k), Row{RowKind::absent, {}});
       break;
     }
+
+    // An uncorrectable RX FIFO word gives its first string the ECC code and
+    // ends the frame there.
+    if (offset + 2 + length > bad_byte) {
+      counts.flags |= 1u << FLAG_ECC;
+      column.rows.push_back(Row{RowKind::fifo_ecc, {}});
+      column.rows.resize(column.rows.size() + (count - k - 1), Row{RowKind::absent, {}});
+      break;
+    }
     if (length > MAX_STRING_BYTES) {
       counts.flags |= 1u << FLAG_TOO_LONG;
       column.rows.push_back(Row{RowKind::too_long, {}});
@@ -136,7 +193,8 @@ void Runner::take_frame(unsigned port, const Bytes& bytes, std::uint32_t& expect
 
 // Walks the port's events for one job. Returns false when the stream runs out
 // with the column still open.
-bool Runner::take_column(unsigned port, std::uint16_t job, Column& column, JobCounts& counts) {
+bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Column& column,
+                         JobCounts& counts) {
   const std::vector<PortEvent>& events = input_.port[port];
   std::size_t& cursor = cursor_[port];
   std::uint32_t expected = 0;
@@ -148,6 +206,15 @@ bool Runner::take_column(unsigned port, std::uint16_t job, Column& column, JobCo
     column.closed = true;
   };
 
+  // When the port's stream names this job's start, the column opens there,
+  // and a lost clock or link before it only sets the port's state.
+  bool started = true;
+  for (std::size_t i = cursor; i < events.size(); ++i)
+    if (events[i].kind == PortEvent::wait_start && events[i].starts >= index + 1) {
+      started = events[i].starts != index + 1;
+      break;
+    }
+
   for (; cursor < events.size(); ++cursor) {
     const PortEvent& event = events[cursor];
     switch (event.kind) {
@@ -155,9 +222,16 @@ bool Runner::take_column(unsigned port, std::uint16_t job, Column& column, JobCo
       case PortEvent::badfcs: {
         if (!mac_stores(event, port)) break;
         idle_ns = 0;
+        std::size_t bad_byte = fifo_store(port, cursor);
 
-        // The parser reads the whole header before it looks at the job.
+        // The parser reads the whole header before it looks at the job. An
+        // uncorrectable RX FIFO word in the header drops the frame.
         const Bytes& bytes = event.bytes;
+        if (bad_byte < COLUMN_HEADER_BYTES) {
+          counts.flags |= 1u << (FLAG_HEADER + port) | 1u << FLAG_ECC;
+          ++counts.frames_dropped[port];
+          break;
+        }
         if (read16(bytes, 12) != 0x88b5 || bytes[14] != 0x01 || (bytes[15] & 0xfe) != 0 ||
             bytes[18] != port || bytes[19] != 0 || read16(bytes, 28) != 0) {
           counts.flags |= 1u << (FLAG_HEADER + port);
@@ -176,22 +250,46 @@ bool Runner::take_column(unsigned port, std::uint16_t job, Column& column, JobCo
           ++counts.frames_dropped[port];
           break;
         }
-        take_frame(port, event.bytes, expected, column, counts);
+        take_frame(port, event.bytes, expected, column, counts, bad_byte);
         break;
       }
 
       case PortEvent::idle:
-        if (column.closed) break;
+        if (column.closed || !started) break;
         idle_ns += event.ns;
         if (idle_ns > timeout_ns) cut(FLAG_IDLE);
         break;
 
       case PortEvent::link_down:
-        if (!column.closed) cut(FLAG_LINK_DOWN);
+        link_down_[port] = true;
+        if (!column.closed && started) cut(FLAG_LINK_DOWN);
+        break;
+
+      case PortEvent::link_up:
+        link_down_[port] = false;
         break;
 
       case PortEvent::clock_stop:
-        if (!column.closed) cut(FLAG_CLOCK_LOST);
+        clock_lost_[port] = true;
+        if (!column.closed && started) cut(FLAG_CLOCK_LOST);
+        break;
+
+      case PortEvent::clock_start:
+        clock_lost_[port] = false;
+        break;
+
+      case PortEvent::wait_reset:
+        refused_[port] = true;
+        break;
+
+      // A later job's start belongs to that job's walk. At this job's own
+      // start a lost clock or a down link cuts the column off at once.
+      case PortEvent::wait_start:
+        if (event.starts > index + 1) return column.closed;
+        if (event.starts < index + 1 || column.closed) break;
+        started = true;
+        if (clock_lost_[port]) cut(FLAG_CLOCK_LOST);
+        else if (link_down_[port]) cut(FLAG_LINK_DOWN);
         break;
 
       case PortEvent::abort:
@@ -230,7 +328,7 @@ void Runner::run_job(unsigned index, std::uint16_t number, bool abandon) {
   Column columns[2];
   JobCounts counts;
   for (unsigned port = 0; port < 2; ++port) {
-    if (take_column(port, number, columns[port], counts)) continue;
+    if (take_column(port, index, number, columns[port], counts)) continue;
     output_.notes.push_back("job " + std::to_string(index) + " (number " + std::to_string(number) +
                             ") never completes, port " + std::to_string(port) +
                             " column is still open at the end of its stream");
@@ -261,6 +359,7 @@ void Runner::run_job(unsigned index, std::uint16_t number, bool abandon) {
       const Row& item = columns[port].rows[row];
       std::uint32_t word = CODE_ABSENT;
       if (item.kind == RowKind::too_long) word = CODE_TOO_LONG;
+      if (item.kind == RowKind::fifo_ecc) word = CODE_ECC;
       if (item.kind == RowKind::string) word = dictionary_.commit(item.text, staging_bad[port][row]);
       if (word == CODE_ECC) counts.flags |= 1u << FLAG_ECC;
       job.column[port].push_back(word);
@@ -356,6 +455,10 @@ Output Runner::run() {
     const HostEvent& event = input_.host[position];
     switch (event.kind) {
       case HostEvent::inject:
+        if (event.memory == Memory::rxfifo0 || event.memory == Memory::rxfifo1) {
+          fifo_fault_[event.memory == Memory::rxfifo1] = {true, event.value % RX_FIFO_WORDS, event.flips};
+          break;
+        }
         fault = event;
         fault_pending = true;
         break;
@@ -380,6 +483,7 @@ Output Runner::run() {
         injector_ = Injector{};
         dictionary_.clear();
         jobs_since_reset_ = 0;
+        fifo_pointer_[0] = fifo_pointer_[1] = 0;
         break;
 
       default:
@@ -391,7 +495,9 @@ Output Runner::run() {
   for (unsigned port = 0; port < 2; ++port)
     for (std::size_t i = cursor_[port]; i < input_.port[port].size(); ++i) {
       const PortEvent& event = input_.port[port][i];
-      if (event.kind == PortEvent::frame || event.kind == PortEvent::badfcs) mac_stores(event, port);
+      if (event.kind == PortEvent::wait_reset) refused_[port] = true;
+      if ((event.kind == PortEvent::frame || event.kind == PortEvent::badfcs) && mac_stores(event, port))
+        fifo_store(port, i);
     }
   return output_;
 }

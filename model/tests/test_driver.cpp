@@ -122,6 +122,74 @@ int main() {
          CHECK_EQ(input.host[2].flips, 0u);
          CHECK_EQ(input.host[3].flips, 2u);
          CHECK_EQ(parse("set idle_timeout 7\n").idle_timeout, 7u);
+         CHECK_EQ(parse("host inject rxfifo1 3ff 3\n").host[0].flips, 2u);
+         CHECK(rejects("p0 wait_start 0\n"));
+         CHECK(rejects("p0 wait_reset now\n"));
+       }},
+
+      {"port_state_at_job_start",
+       [] {
+         std::string left = tureen::to_hex(tureen::build_column_frame({7, 0, 0, {text("a"), text("b")}, true, 0, {}}));
+         std::string right = tureen::to_hex(tureen::build_column_frame({7, 1, 0, {text("b")}, true, 0, {}}));
+         std::string host = "host job_start 7\nhost wait_jobs 1\n";
+
+         // Clock lost at the start: no rows, the clock-lost flag, the frame late.
+         tureen::Output lost = tureen::run_case(parse(host + "p0 clock_stop\np0 wait_start 1\np0 clock_start\np0 frame " +
+                                                      left + "\np1 frame " + right + "\n"));
+         CHECK_EQ(lost.jobs.size(), 1u);
+         CHECK_EQ(lost.jobs[0].column[0].size(), 0u);
+         CHECK_EQ(lost.jobs[0].column[1].size(), 1u);
+         CHECK_EQ(lost.registers.error_flags, (1u << tureen::FLAG_CLOCK_LOST) | (1u << tureen::FLAG_LATE));
+         CHECK_EQ(lost.registers.frames_dropped[0], 1u);
+
+         // Clock back before the start: the column is whole.
+         tureen::Output back = tureen::run_case(parse(host + "p0 clock_stop\np0 clock_start\np0 wait_start 1\np0 frame " +
+                                                      left + "\np1 frame " + right + "\n"));
+         CHECK_EQ(back.jobs[0].column[0].size(), 2u);
+         CHECK_EQ(back.registers.error_flags, 0u);
+
+         // A frame that starts inside an rx reset is lost uncounted.
+         std::string first = tureen::to_hex(tureen::build_column_frame({7, 0, 0, {text("a")}, false, 0, {}}));
+         std::string second = tureen::to_hex(tureen::build_column_frame({7, 0, 1, {text("b")}, true, 1, {}}));
+         tureen::Output reset = tureen::run_case(parse(host + "p0 wait_reset\np0 frame " + first + "\np0 frame " +
+                                                       second + "\np1 frame " + right + "\n"));
+         CHECK_EQ(reset.jobs[0].column[0].size(), 2u);
+         CHECK_EQ(reset.jobs[0].column[0][0], tureen::CODE_ABSENT);
+         CHECK_EQ(reset.registers.frames_dropped[0], 0u);
+         CHECK_EQ(reset.registers.error_flags, 1u << tureen::FLAG_ROW_GAP);
+       }},
+
+      {"rx_fifo_faults",
+       [] {
+         // Frame 0 of port 0 takes FIFO words 0 to 7. Word 4 holds bytes 32 to
+         // 39, the first string's bytes after its length.
+         std::vector<Bytes> strings = {text("abcdefghij"), text("klmnopqrst"), text("uv")};
+         std::string left = tureen::to_hex(tureen::build_column_frame({7, 0, 0, strings, true, 0, {}}));
+         std::string right = tureen::to_hex(tureen::build_column_frame({7, 1, 0, {text("b")}, true, 0, {}}));
+         std::string tail = "host job_start 7\nhost wait_jobs 1\np0 frame " + left + "\np1 frame " + right + "\n";
+
+         tureen::Output single = tureen::run_case(parse("host inject rxfifo0 4 1\n" + tail));
+         CHECK_EQ(single.jobs[0].column[0][0], 0u);
+         CHECK_EQ(single.registers.error_flags, 0u);
+
+         tureen::Output body = tureen::run_case(parse("host inject rxfifo0 4 3\n" + tail));
+         CHECK_EQ(body.jobs[0].column[0].size(), 3u);
+         CHECK_EQ(body.jobs[0].column[0][0], tureen::CODE_ECC);
+         CHECK_EQ(body.jobs[0].column[0][1], tureen::CODE_ABSENT);
+         CHECK_EQ(body.registers.error_flags, 1u << tureen::FLAG_ECC);
+
+         // A header word drops the frame, and the next frame leaves a row gap.
+         std::string first = tureen::to_hex(tureen::build_column_frame({7, 0, 0, strings, false, 0, {}}));
+         std::string last = tureen::to_hex(tureen::build_column_frame({7, 0, 3, {text("w")}, true, 1, {}}));
+         tureen::Output header = tureen::run_case(parse("host inject rxfifo0 2 3\nhost job_start 7\nhost wait_jobs 1\n"
+                                                        "p0 frame " + first + "\np0 frame " + last + "\np1 frame " +
+                                                        right + "\n"));
+         CHECK_EQ(header.jobs.size(), 1u);
+         CHECK_EQ(header.jobs[0].column[0].size(), 4u);
+         CHECK_EQ(header.jobs[0].column[0][0], tureen::CODE_ABSENT);
+         CHECK_EQ(header.registers.error_flags,
+                  (1u << tureen::FLAG_ECC) | (1u << tureen::FLAG_HEADER) | (1u << tureen::FLAG_ROW_GAP));
+         CHECK_EQ(header.registers.frames_dropped[0], 1u);
        }},
   });
 }

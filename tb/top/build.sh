@@ -8,9 +8,10 @@ export TB_BUILD
 
 variant=top
 coverage=0
+defines=()
 for option in "$@"; do
   case "$option" in
-    --stub) variant=stub ;;
+    --stub) variant=stub; defines+=(+define+TB_OPAQUE_DUT) ;;
     --coverage) coverage=1 ;;
     *) echo "build.sh: unknown option $option" >&2; exit 2 ;;
   esac
@@ -57,7 +58,7 @@ mkdir -p "$directory"
 verilator --binary --timing -j 0 \
   --top-module tb_top \
   -Wno-fatal -Wno-TIMESCALEMOD \
-  +define+FPGA_ECP5 \
+  +define+FPGA_ECP5 "${defines[@]}" \
   -Irtl -Irtl/lib \
   "${coverage_flags[@]}" \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \

@@ -34,6 +34,7 @@ module rgmii_partner #(
   // SENT TO THE DESIGN
   int      frames_sent       = 0;
   realtime last_frame_end    = 0.0;
+  realtime fcs_end_times[$];                      // last FCS byte of every frame sent
 
   // CRC-32 OF IEEE 802.3
   function automatic logic [31:0] crc32(input logic [7:0] bytes[$]);
@@ -140,6 +141,8 @@ module rgmii_partner #(
     for (int i = 0; i < 4; i++) line_queue.push_back('{1'b1, 1'b0, fcs[8 * i +: 8]});
     for (int i = 0; i < IFG_BYTES; i++) line_queue.push_back('{1'b0, 1'b0, status_byte()});
 
+    while (line_queue.size() > IFG_BYTES) @(posedge clock);
+    fcs_end_times.push_back($realtime);
     while (line_queue.size() > 0) @(posedge clock);
     frames_sent++;
     last_frame_end = $realtime;

@@ -56,13 +56,13 @@ if ! "$model" "$case_file" "$run/expect" > "$run/model.log" 2>&1; then
 fi
 
 # SIMULATION
-plusargs=(+case="$case_file" +expect="$run/expect")
+plusargs=(+case="$case_file" +expect="$run/expect" +model="$model")
 [ ${#coverage[@]} -gt 0 ] && plusargs+=(+verilator+coverage+file+"$run/coverage.dat")
 start=$(date +%s.%N)
 timeout 1500 "$binary" "${plusargs[@]}" > "$run/sim.log" 2>&1
 status=$?
 finish=$(date +%s.%N)
-grep -E "^(PASS|FAIL|NOTE)|^    |passed, .* failed" "$run/sim.log"
+grep -E "^(PASS|FAIL|NOTE)|^    |^model comparisons|passed, .* failed" "$run/sim.log"
 [ $status -eq 124 ] && echo "FAIL $name: wall-clock limit of 1500 s reached"
 
 simulated=$(sed -n 's/^simulated \([0-9.]*\) us$/\1/p' "$run/sim.log" | tail -1)
@@ -70,8 +70,15 @@ awk -v name="$name" -v start="$start" -v finish="$finish" -v simulated="${simula
   wall = finish - start
   printf "%s: %.1f us simulated in %.1f s, %.1f us/s\n", name, simulated, wall, (wall > 0 ? simulated / wall : 0) }'
 
-if [ $status -ne 0 ] || ! grep -q "^[0-9]* passed, 0 failed$" "$run/sim.log"; then
+if [ $status -ne 0 ] || ! grep -q "^[1-9][0-9]* passed, 0 failed$" "$run/sim.log"; then
   echo "FAIL $name"
+  exit 1
+fi
+
+# A run that compared nothing with the model proves nothing.
+compared=$(sed -n 's/^model comparisons \([0-9]*\)$/\1/p' "$run/sim.log" | tail -1)
+if [ -z "$compared" ] || [ "$compared" -eq 0 ]; then
+  echo "FAIL $name: ${compared:-no} model comparisons"
   exit 1
 fi
 echo "PASS $name"

@@ -7,7 +7,7 @@ out=${FULL_BUILD:-build/full}
 model=${MODEL:-build/model/tureen-model}
 rows=${FULL_ROWS:-60000}
 target=${FULL_TARGET:-9.0}
-cases=${*:-line_rate both_ports_new clustered back_to_back}
+cases=${*:-line_rate both_ports_new clustered back_to_back drifting_clocks core_stop_paused core_stop_ignored}
 
 fail() {
   echo "FAIL $1"
@@ -60,11 +60,11 @@ for name in $cases; do
       echo "model failed" > "$run/reason"
     else
       start=$(date +%s)
-      timeout 1500 "$binary" +case="$run/$name.case" +expect="$run/expect" \
-        +rate_rows=$((2 * rows)) > "$run/sim.log" 2>&1
+      timeout ${FULL_WALL:-1500} "$binary" +case="$run/$name.case" +expect="$run/expect" \
+        +model="$model" +rate_rows=$((2 * rows)) > "$run/sim.log" 2>&1
       status=$?
       echo "$(( $(date +%s) - start ))" > "$run/seconds"
-      [ $status -eq 124 ] && echo "wall-clock limit of 1500 s reached" > "$run/reason"
+      [ $status -eq 124 ] && echo "wall-clock limit of ${FULL_WALL:-1500} s reached" > "$run/reason"
     fi
     echo $status > "$run/status"
   ) &
@@ -82,10 +82,52 @@ for name in $cases; do
   room=$(sed -n 's/^RATE heap room \([0-9.]*\) million.*/\1/p' "$run/sim.log" 2>/dev/null)
   simulated=$(sed -n 's/^simulated \([0-9.]*\) us$/\1/p' "$run/sim.log" 2>/dev/null | tail -1)
   compared=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$run/sim.log" 2>/dev/null | tail -1)
+  pauses=$(sed -n 's/^RATE our PAUSE frames \([0-9]*\) and \([0-9]*\),.*/\1 \2/p' "$run/sim.log" 2>/dev/null)
+  read -r pause0 pause1 <<< "${pauses:-x x}"
+  drops=$(grep -c "^NOTE port [01] dropped [1-9][0-9]* whole frames" "$run/sim.log" 2>/dev/null)
+
+  # CASE TARGETS
+  # Core-stop runs are judged on PAUSE and drops, not on rate. The drifting
+  # run gains 200 ppm of its rows on port 0. A lead of 232 rows in mid-column
+  # was seen to send no PAUSE and one of 255 rows to send one, so PAUSE from
+  # port 0 is required above 255 rows gained and forbidden below 232.
+  expect_rate=1
+  expect=""
+  case $name in
+    core_stop_paused)
+      expect_rate=0
+      [ "$drops" = 0 ] || expect="frames dropped although the partners honor PAUSE"
+      [ "$pause0" != x ] && [ "$pause0" -gt 0 ] && [ "$pause1" -gt 0 ] || expect="${expect:-no PAUSE sent on both ports}" ;;
+    core_stop_ignored)
+      expect_rate=0
+      [ "$drops" -gt 0 ] || expect="no frame dropped although the partners ignore PAUSE" ;;
+    drifting_clocks)
+      [ "$drops" = 0 ] || expect="frames dropped"
+      [ "$pause1" = 0 ] || expect="${expect:-PAUSE from the slower port}"
+      if awk -v rows="$rows" 'BEGIN { exit !(rows * 200e-6 > 255) }'; then
+        [ "$pause0" != x ] && [ "$pause0" -gt 0 ] || expect="${expect:-PAUSE expected from port 0}"
+      elif awk -v rows="$rows" 'BEGIN { exit !(rows * 200e-6 < 232) }'; then
+        [ "$pause0" = 0 ] || expect="${expect:-no PAUSE expected in $rows rows}"
+      fi ;;
+    *)
+      [ "$drops" = 0 ] || expect="frames dropped" ;;
+  esac
 
   if [ "$status" -ne 0 ] || [ "$compared" = "" ] || ! echo "$compared" | grep -q " 0 failed$"; then
     verdict=FAIL
     [ -z "$reason" ] && reason="model comparison ${compared:-did not finish}, see $run/sim.log"
+  elif ! grep -q "^model comparisons [1-9]" "$run/sim.log"; then
+    verdict=FAIL
+    reason="nothing was compared with the model"
+  elif [ "$pause0" = x ]; then
+    verdict=FAIL
+    reason="no PAUSE count was reported"
+  elif [ -n "$expect" ]; then
+    verdict=MISS
+    reason=$expect
+  elif [ $expect_rate = 0 ]; then
+    verdict=PASS
+    reason="model matched, rate not judged"
   elif [ -z "$sustained" ]; then
     verdict=FAIL
     reason="no rate was measured"
@@ -102,7 +144,7 @@ for name in $cases; do
   printf "%s %s: %s rows a port, %s us simulated in %s s, sustained %s, before the heap seal %s million a second, %s\n" \
     $verdict "$name" "$rows" "${simulated:-?}" "$(cat "$run/seconds" 2>/dev/null || echo ?)" \
     "${sustained:-?}" "${room:-n/a}" "$reason"
-  grep -E "^RATE our PAUSE|^FAIL" "$run/sim.log" 2>/dev/null | head -6 | cut -c1-160 | sed 's/^/    /'
+  grep -E "^RATE our PAUSE|^NOTE port [01] dropped|^FAIL" "$run/sim.log" 2>/dev/null | head -6 | cut -c1-160 | sed 's/^/    /'
 done
 
 echo "$passed passed, $failed failed"

@@ -55,7 +55,7 @@ if [ ! -x "$binary" ] || [ "$(cat "$out/top/stamp" 2>/dev/null)" != "$stamp" ]; 
   rm -rf "$out/top"
   if ! verilator --binary --timing -j 0 --top-module tb_top \
          -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
-         +define+FPGA_ECP5 -I"$(dirname "$cells")" \
+         +define+FPGA_ECP5 +define+TB_OPAQUE_DUT -I"$(dirname "$cells")" \
          -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1" --Mdir "$out/top" -o Vtb_top \
          "${sources[@]}" > "$out/build.log" 2>&1; then
     grep -E "^%Error" "$out/build.log" | head -20

@@ -78,6 +78,11 @@ module tb_top;
     $display("NOTE %s", text);
   endfunction
 
+  // MODEL COMPARISONS
+  // A case passes only when it compared something against the model, so an
+  // empty or unreadable expectation can never pass.
+  int model_compared = 0;                        // rows, result frames and registers
+
   string       stream_position[3] = '{"not started", "not started", "not started"};
   logic [31:0] last_job_status = '0;
 
@@ -101,7 +106,9 @@ module tb_top;
       check(1'b0, "run", reason);
       report_state();
     end
+    if (reason == "" && model_compared == 0) check(1'b0, "model comparison", "nothing was compared with the model");
     $display("simulated %0.1f us", $realtime / 1us);
+    $display("model comparisons %0d", model_compared);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) $finish;
     else $fatal(1, "case failed");
@@ -280,6 +287,112 @@ module tb_top;
     end
   endtask
 
+  // JOB START SEEN FROM A PORT
+  // A port stream waits until the design has taken the case's N-th start,
+  // so that the state of its link and clock at that point is known.
+  int starts_written = 0;
+
+  task automatic wait_job_taken(input int count);
+    logic [31:0] value;
+    logic [7:0]  status;
+
+    forever begin
+      if (starts_written >= count) begin
+        read_register(REG_JOB_STATUS, value, status);
+        if (status == STATUS_DONE && !value[17]) break;
+      end
+      if (late()) break;
+      #2us;
+    end
+  endtask
+
+  // OVERFLOW DROPS
+  // A frame that finds the RX FIFO full is dropped whole and is not counted
+  // in FRAMES_DROPPED. Each drop is matched to the partner frame whose FCS
+  // ended last before it, and the model is run again at the end of the case
+  // with those frames left out of the case file.
+  int      sent_frame_lines[2][$];
+  realtime overflow_times[2][$];
+
+  // The stub top and the netlist have no RTL hierarchy to probe, so their
+  // builds define TB_OPAQUE_DUT and cannot see overflow drops.
+`ifndef TB_OPAQUE_DUT
+  for (genvar port = 0; port < 2; port++) begin : g_overflow
+    always @(posedge dut.g_port[port].mac.rx_drop_overflow) overflow_times[port].push_back($realtime);
+  end
+`endif
+
+  function automatic int dropped_frame(input int port, input realtime when);
+    int found;
+
+    found = -1;
+    if (port == 0) begin
+      foreach (partner0.fcs_end_times[i]) if (partner0.fcs_end_times[i] < when) found = i;
+    end else begin
+      foreach (partner1.fcs_end_times[i]) if (partner1.fcs_end_times[i] < when) found = i;
+    end
+    return found;
+  endfunction
+
+  task automatic model_without_drops();
+    string model_path;
+    string filtered_path;
+    string lines[$];
+    bit    drop_line[int];
+    int    file;
+    int    line_number;
+    string line;
+    int    status;
+
+    if (overflow_times[0].size() + overflow_times[1].size() == 0) return;
+    for (int port = 0; port < 2; port++) begin
+      int previous;
+
+      previous = -1;
+      foreach (overflow_times[port][i]) begin
+        int frame;
+
+        frame = dropped_frame(port, overflow_times[port][i]);
+        if (frame < 0 || frame == previous || frame >= sent_frame_lines[port].size()) begin
+          check(1'b0, "overflow drops", $sformatf("port %0d drop at %0.3f us matches no frame sent",
+                                                  port, overflow_times[port][i] / 1us));
+          continue;
+        end
+        previous = frame;
+        drop_line[sent_frame_lines[port][frame]] = 1'b1;
+      end
+      note($sformatf("port %0d dropped %0d whole frames for lack of FIFO room", port,
+                     overflow_times[port].size()));
+    end
+
+    if (!$value$plusargs("model=%s", model_path)) begin
+      check(1'b0, "overflow drops", "frames were dropped and no +model=PATH was given to run the model again");
+      return;
+    end
+    filtered_path = {expect_path, "_overflow.case"};
+    file = $fopen(case_path, "r");
+    while (file != 0 && $fgets(line, file) != 0) lines.push_back(line);
+    if (file != 0) $fclose(file);
+    file = $fopen(filtered_path, "w");
+    if (file == 0) begin
+      check(1'b0, "overflow drops", {"cannot write ", filtered_path});
+      return;
+    end
+    line_number = 0;
+    foreach (lines[i]) begin
+      line_number++;
+      if (drop_line.exists(line_number)) $fwrite(file, "# dropped for lack of FIFO room\n");
+      else $fwrite(file, "%s", lines[i]);
+    end
+    $fclose(file);
+
+    status = $system({"rm -rf ", expect_path, "_overflow && ", model_path, " ", filtered_path, " ",
+                      expect_path, "_overflow > ", expect_path, "_overflow.log 2>&1"});
+    check(status == 0, "overflow drops", $sformatf("model run again without %0d dropped frames, exit status %0d",
+                                                   drop_line.num(), status));
+    if (status == 0) expect_path = {expect_path, "_overflow"};
+  endtask
+
   // PORT STREAMS
   task automatic run_port(input int port, input string events[$]);
     string words[$];
@@ -297,6 +410,7 @@ module tb_top;
 
         if (!parse_hex_bytes(words, 3, bytes))
           finish_run($sformatf("case line %0d: bad hex", line_number));
+        sent_frame_lines[port].push_back(line_number);
         if (port == 0) partner0.send_frame(bytes, kind == "badfcs");
         else partner1.send_frame(bytes, kind == "badfcs");
       end else if (kind == "idle") begin
@@ -323,6 +437,18 @@ module tb_top;
         marks[words[3]] = 1'b1;
       end else if (kind == "wait") begin
         wait_mark(words[3]);
+      end else if (kind == "wait_reset") begin
+`ifndef TB_OPAQUE_DUT
+        if (port == 0) @(negedge dut.reset_n_rx[0]);
+        else @(negedge dut.reset_n_rx[1]);
+`else
+        finish_run($sformatf("case line %0d: wait_reset needs the RTL hierarchy", line_number));
+`endif
+      end else if (kind == "wait_start" && words.size() == 4) begin
+        int count;
+
+        void'($sscanf(words[3], "%d", count));
+        wait_job_taken(count);
       end else begin
         finish_run($sformatf("case line %0d: unknown event %s", line_number, kind));
       end
@@ -406,6 +532,8 @@ module tb_top;
 
     if (domain == "core" || domain == "sdram") last_reset_time = $realtime;
     if (domain == "core") begin
+      register_fault_armed   = 1'b0;
+      register_single_faults = 0;
       hardware_job_count = 0;
       completed_raw      = 8'h00;
       wait_maps_clear({"reset ", domain});
@@ -448,6 +576,7 @@ module tb_top;
         job_start_time.push_back($realtime);
         hardware_job_count++;
         write_register(REG_JOB_START, 32'(job) & 32'hffff, "job start");
+        starts_written++;
       end else if (kind == "core_stop") begin
         run_core_stop(number_of(words[3]));
       end else if (kind == "reset") begin
@@ -488,6 +617,8 @@ module tb_top;
     else if (memory_name == "staging1") memory = 4;
     else if (memory_name == "map0") memory = 5;
     else if (memory_name == "map1") memory = 6;
+    else if (memory_name == "rxfifo0") memory = 8;
+    else if (memory_name == "rxfifo1") memory = 9;
     else finish_run($sformatf("case line %0d: unknown memory %s", line_number, memory_name));
     void'($sscanf(address_text, "%h", address));
     mask = '0;
@@ -497,10 +628,105 @@ module tb_top;
       void'($sscanf(mask_text.substr(i, i), "%h", nibble));
       mask = {mask[67:0], nibble[3:0]};
     end
+    if (memory >= 8) begin
+      arm_rx_fifo_fault(memory - 8, address, mask);
+      return;
+    end
+    check_fault_applied();
+    register_fault_armed = 1'b1;
+    register_fault_single = $countones(mask) == 1;
+    if (register_fault_single) begin
+      logic [7:0] status;
+
+      register_single_faults++;
+      read_register(16'h10c, corrected_before, status);
+    end
     write_register(REG_INJECT_MASK_0, mask[31:0], "inject");
     write_register(REG_INJECT_MASK_1, mask[63:32], "inject");
     write_register(REG_INJECT_MASK_2, {24'h0, mask[71:64]}, "inject");
     write_register(REG_INJECT_SELECT, 32'h8000_0000 | ({17'h0, address[14:0]} << 16) | memory, "inject");
+  endtask
+
+  // FAULTS APPLIED
+  // A fault that never reaches its word changes nothing, so every armed
+  // fault must have been applied by the time the next one is armed or the
+  // case ends, and one-bit faults must raise the corrected-error count.
+  bit          register_fault_armed   = 1'b0;
+  bit          register_fault_single  = 1'b0;
+  int          register_single_faults = 0;
+  logic [31:0] corrected_before;
+
+  task automatic check_fault_applied();
+    logic [31:0] value;
+    logic [7:0]  status;
+
+    if (!register_fault_armed) return;
+    register_fault_armed = 1'b0;
+    read_register(REG_INJECT_SELECT, value, status);
+    check(status == STATUS_DONE && !value[31], "inject",
+          $sformatf("INJECT_SELECT %08x status %02x, the armed fault was %0s", value, status,
+                    value[31] ? "never applied" : "applied"));
+    if (!register_fault_single) return;
+    read_register(16'h10c, value, status);
+    check(status == STATUS_DONE && value > corrected_before, "inject",
+          $sformatf("CORRECTED_ERRORS from %0d to %0d over the one-bit fault", corrected_before, value));
+  endtask
+
+  task automatic check_single_faults();
+    logic [31:0] value;
+    logic [7:0]  status;
+
+    if (register_single_faults == 0) return;
+    read_register(16'h10c, value, status);
+    check(status == STATUS_DONE && value != 0, "inject",
+          $sformatf("CORRECTED_ERRORS %0d after %0d one-bit faults", value, register_single_faults));
+  endtask
+
+  // RX FIFO FAULTS
+  // The RX FIFO has no injection port, so the testbench flips the stored
+  // codeword in the block RAM model one nanosecond after the next write of
+  // the word, well before the core can read it.
+  bit          rx_fifo_armed[2]   = '{1'b0, 1'b0};
+  int          rx_fifo_address[2] = '{0, 0};
+  logic [71:0] rx_fifo_mask[2];
+  int          rx_fifo_applied    = 0;
+  bit          rx_fifo_single     = 1'b0;        // a one-bit flip, which must be corrected
+
+  task automatic arm_rx_fifo_fault(input int port, input logic [31:0] address, input logic [71:0] mask);
+`ifdef TB_OPAQUE_DUT
+    finish_run("an RX FIFO fault needs the RTL hierarchy");
+`endif
+    rx_fifo_address[port] = int'(address[9:0]);
+    rx_fifo_mask[port]    = mask;
+    rx_fifo_armed[port]   = 1'b1;
+    rx_fifo_single        = $countones(mask) == 1;
+  endtask
+
+`ifndef TB_OPAQUE_DUT
+  for (genvar port = 0; port < 2; port++) begin : g_rx_fifo_fault
+    always @(negedge dut.g_port[port].mac.fifo.rx_clock)
+      if (rx_fifo_armed[port] && dut.g_port[port].mac.fifo.word_write &&
+          int'(dut.g_port[port].mac.fifo.write_pointer[9:0]) == rx_fifo_address[port]) begin
+        rx_fifo_armed[port] = 1'b0;
+        @(posedge dut.g_port[port].mac.fifo.rx_clock);
+        #1ns;
+        dut.g_port[port].mac.fifo.store.memory[rx_fifo_address[port]] ^= rx_fifo_mask[port];
+        rx_fifo_applied++;
+      end
+  end
+`endif
+
+  task automatic check_rx_fifo_faults();
+    logic [31:0] value;
+    logic [7:0]  status;
+
+    if (!rx_fifo_armed[0] && !rx_fifo_armed[1] && rx_fifo_applied == 0) return;
+    check(!rx_fifo_armed[0] && !rx_fifo_armed[1], "rx fifo fault", $sformatf("%0d applied, %0d still armed",
+          rx_fifo_applied, int'(rx_fifo_armed[0]) + int'(rx_fifo_armed[1])));
+    if (!rx_fifo_single) return;
+    read_register(16'h10c, value, status);
+    check(status == STATUS_DONE && value != 0, "rx fifo fault",
+          $sformatf("CORRECTED_ERRORS %0d after the fault", value));
   endtask
 
   // EXPECTED FILES
@@ -642,6 +868,7 @@ module tb_top;
       end
     end
     if (found.num() > lines.size()) mismatches += found.num() - lines.size();
+    model_compared += lines.size();
     if (mismatches == 0 && duplicates == 0)
       check(1'b1, name, $sformatf("%0d rows in region %0d", lines.size(), region));
     else
@@ -670,6 +897,7 @@ module tb_top;
 
         if (expected_frame_job[engine][k] != job) continue;
         expected_count++;
+        model_compared++;
         if (engine == 0) captured = next < partner0.result_frames.size() ? partner0.result_frames[next] : "";
         else captured = next < partner1.result_frames.size() ? partner1.result_frames[next] : "";
         next++;
@@ -743,6 +971,7 @@ module tb_top;
       mask = address == 'h108 ? MODEL_FLAG_MASK : 32'hffff_ffff;
       read_register(16'(address), value, status);
       compared++;
+      model_compared++;
       check(status == STATUS_DONE && (value & mask) == (expected & mask), words[0],
             $sformatf("read %08x status %02x, model %08x", value & mask, status, expected & mask));
     end
@@ -887,6 +1116,7 @@ module tb_top;
       note($sformatf("streams ended at %0.1f us", $realtime / 1us));
     end
 
+    model_without_drops();
     load_expected();
     wait_quiet();
 
@@ -898,6 +1128,9 @@ module tb_top;
     check_results(0);
     check_results(1);
     check_registers();
+    check_rx_fifo_faults();
+    check_fault_applied();
+    check_single_faults();
     check_board();
     finish_run("");
   end

@@ -416,6 +416,25 @@ def case_core_stop(case, rng):
     case.column(1, 61, right, per_frame=57)
 
 
+def case_core_stop_ignored(case, rng):
+    # Both partners ignore PAUSE while the core stops for 150 us at line rate.
+    # About a dozen frames a port arrive in the stop, and those that find the
+    # RX FIFO full are dropped whole.
+    case.set("pause_ignore0", 1)
+    case.set("pause_ignore1", 1)
+    case.host("job_start", 62)
+    case.host("wait", "sent0")
+    case.host("core_stop", 150000)
+    case.host("wait_jobs", 1)
+    pool = []
+    fresh = lambda: word(rng, 20, 28)
+    for port in (0, 1):
+        column = mixed_column(rng, 912, 0.25, pool, fresh)
+        end = case.column(port, 62, column[:114], per_frame=57, end=False)
+        case.port(port, "mark", f"sent{port}")
+        case.column(port, 62, column[114:], per_frame=57, first_row=end)
+
+
 def case_quarter_new(case, rng):
     pool = []
     fresh = lambda: word(rng, 20, 28)
@@ -527,6 +546,25 @@ def case_faults(case, rng, skew=0):
     ]
     for index, (memory, address, mask, left, right) in enumerate(runs):
         fault_job(case, job + index, index, memory, address, mask, left, right, skew)
+
+
+def case_ecc_single_bits(case, rng):
+    # One-bit faults on the memories that the faults case hits only with two
+    # bits (both code maps, staging ring 1) and on check bits of the others.
+    # Each is corrected, so every result is as without the fault.
+    job = 235
+    head, second = distinct(rng, 2, 10, 20)
+    filler = distinct(rng, 30, avoid=(head, second))
+    runs = [
+        ("map0", 1, 0x4, [head, second] + filler[:6] + [second], [second] + filler[:6] + [second]),
+        ("map1", 0, 0x1000000, [head] + filler[:6] + [head], [second, head] + filler[:6] + [head]),
+        ("staging1", 0, 0x2, [head] + filler[:6] + [second], [second] + filler[:6] + [second]),
+        ("staging0", 0, 0x80000000000000000, [head] + filler[:6], [second] + filler[:6]),
+        ("heap", 0, 0x400000000000000000, [head] + filler[:8] + [head], [second] + filler[3:9] + [head]),
+        ("bucket", bucket_of(head), 0x800000000, [head] + filler[:8] + [head], [second, head] + filler[8:14]),
+    ]
+    for index, (memory, address, mask, left, right) in enumerate(runs):
+        fault_job(case, job + index, index, memory, address, mask, left, right, 0)
 
 
 def case_faults_skew(case, rng):
@@ -723,6 +761,37 @@ def reset_rx_case(case, rng, port, job):
         case.column(index, job + 1, columns[index])
 
 
+def reset_rx_mid_frame_case(case, rng, port, job):
+    # The port's next frame starts as its rx reset is asserted and is still on
+    # the line when the reset ends, so it is lost uncounted and its rows are
+    # absent. The frames after it are taken. The other port keeps sending
+    # through the reset.
+    pool = []
+    case.host("job_start", job)
+    case.host("wait", "gap")
+    case.host("reset", f"rx{port}")
+    case.host("job_start", job + 1)
+    case.host("wait_jobs", 2)
+    columns = reset_columns(rng, pool, 160)
+    case.column(port, job, columns[port][:80], end=False)
+    case.port(port, "mark", "gap")
+    case.port(port, "wait_reset")
+    case.column(port, job, columns[port][80:], first_row=80, per_frame=57)
+    case.port(1 - port, "wait", "gap")
+    case.column(1 - port, job, columns[1 - port], per_frame=4)
+    columns = reset_columns(rng, pool, 120)
+    for index in (0, 1):
+        case.column(index, job + 1, columns[index])
+
+
+def case_reset_rx0_mid_frame(case, rng):
+    reset_rx_mid_frame_case(case, rng, 0, 155)
+
+
+def case_reset_rx1_mid_frame(case, rng):
+    reset_rx_mid_frame_case(case, rng, 1, 157)
+
+
 def case_reset_rx0(case, rng):
     reset_rx_case(case, rng, 0, 151)
 
@@ -804,6 +873,84 @@ def case_core_reset_clock_lost(case, rng):
     left, right = reset_columns(rng, pool, 150)
     case.column(0, 182, left)
     case.column(1, 182, right)
+
+
+def case_core_reset_clock_still_lost(case, rng):
+    # As core_reset_clock_lost, but port 0's clock is still lost when job 182
+    # starts, so that column is cut off at once and the job runs on port 1
+    # alone. Port 0's late frames of job 182 are dropped, and job 183 is whole.
+    pool = []
+    left, right = reset_columns(rng, pool, 100)
+    case.host("job_start", 181)
+    case.host("wait", "part0")
+    case.host("wait", "part1")
+    case.host("mark", "stopping")
+    case.host("core_stop", 100000)
+    case.host("reset", "core")
+    case.host("mark", "after_reset")
+    case.host("job_start", 182)
+    case.host("wait_jobs", 1)
+    case.host("mark", "done182")
+    case.host("wait", "clock_back")
+    case.host("job_start", 183)
+    case.host("wait_jobs", 2)
+
+    case.column(0, 181, left[:40], end=False)
+    case.port(0, "mark", "part0")
+    case.port(0, "wait", "stopping")
+    case.port(0, "idle", 10000)
+    case.column(0, 181, left[40:], end=False, first_row=40)
+    case.port(0, "idle", 2000)
+    case.port(0, "clock_stop")
+    case.port(0, "wait_start", 2)
+    case.port(0, "wait", "done182")
+    case.port(0, "clock_start")
+    case.port(0, "idle", 20000)
+    case.column(1, 181, right[:60], end=False)
+    case.port(1, "mark", "part1")
+    case.port(1, "wait", "after_reset")
+
+    left, right = reset_columns(rng, pool, 150)
+    case.column(0, 182, left[:30], end=False)
+    case.port(0, "mark", "clock_back")
+    case.column(1, 182, right)
+    left, right = reset_columns(rng, pool, 120)
+    case.column(0, 183, left)
+    case.column(1, 183, right)
+
+
+def fifo_words(frames):
+    """RX FIFO words that stored frames take, 8 bytes each without the FCS."""
+    return sum((len(frame) + 7) // 8 for frame in frames)
+
+
+def rx_fifo_case(case, rng, port, mask, frame_index, byte):
+    # The fault goes into the word holding the given byte of the port's
+    # frame, counted from FIFO word 0 after bring-up.
+    pool = []
+    fresh = lambda: word(rng, 10, 30)
+    columns = [mixed_column(rng, 60, 0.4, pool, fresh) for _ in (0, 1)]
+    frames = []
+    row = 0
+    batches = pack(columns[port], 10)
+    for index, batch in enumerate(batches):
+        frames.append(column_frame(230, port, row, batch, index == len(batches) - 1, index))
+        row += len(batch)
+    address = fifo_words(frames[:frame_index]) + byte // 8
+    case.comment(f"Word {byte // 8} of frame {frame_index} on port {port} is RX FIFO word {address}.")
+    case.host("inject", f"rxfifo{port}", f"{address:x}", f"{mask:x}")
+    case.host("job_start", 230)
+    case.host("wait_jobs", 1)
+    case.column(0, 230, columns[0], per_frame=10)
+    case.column(1, 230, columns[1], per_frame=10)
+
+
+def case_ecc_rx_fifo_single(case, rng):
+    rx_fifo_case(case, rng, 0, 0x10, 2, 70)
+
+
+def case_ecc_rx_fifo_double(case, rng):
+    rx_fifo_case(case, rng, 1, 0x300, 1, 96)
 
 
 def ecc_hit_strings():
@@ -909,10 +1056,10 @@ def case_pause_both_ways(case, rng):
 
 def case_drifting_clocks(case, rng):
     case.comment("Port 0 runs 100 ppm fast and port 1 100 ppm slow. At line rate port 0 gains")
-    case.comment("930 rows a second, and it needs PAUSE only once it is about 330 rows ahead")
-    case.comment("(the 128-row window and the 5 KB below XOFF), some 0.35 s or 1.6 million rows")
-    case.comment("into a column. These 600 rows take about 130 us, so this run never reaches")
-    case.comment("that point. The full-length drifting_clocks case does.")
+    case.comment("930 rows a second, and it needs PAUSE only once it is 232 to 255 rows ahead")
+    case.comment("(measured with --lead), some 0.25 s or 1.2 million rows into a column. These")
+    case.comment("600 rows take about 130 us, so this run never reaches that point. The")
+    case.comment("full-length drifting_clocks case at 1,350,000 rows does.")
     case.set("ppm0", 100)
     case.set("ppm1", -100)
     pool = []
@@ -934,6 +1081,7 @@ SMALL = {
     "link_drops": case_link_drops,
     "abort_idle": case_abort_idle,
     "core_stop": case_core_stop,
+    "core_stop_ignored": case_core_stop_ignored,
     "quarter_new": case_quarter_new,
     "both_ports_new": case_both_ports_new,
     "build_row_zero": case_build_row_zero,
@@ -942,6 +1090,7 @@ SMALL = {
     "job_numbers": case_job_numbers,
     "faults": case_faults,
     "faults_skew": case_faults_skew,
+    "ecc_single_bits": case_ecc_single_bits,
     "ord1_head_bypass": case_ord1_head_bypass,
     "ord2_copy_fault": case_ord2_copy_fault,
     "ord3_hit_rewalk": case_ord3_hit_rewalk,
@@ -954,9 +1103,14 @@ SMALL = {
     "reset_sdram": case_reset_sdram,
     "reset_rx0": case_reset_rx0,
     "reset_rx1": case_reset_rx1,
+    "reset_rx0_mid_frame": case_reset_rx0_mid_frame,
+    "reset_rx1_mid_frame": case_reset_rx1_mid_frame,
     "reset_tx": case_reset_tx,
     "reset_host": case_reset_host,
     "core_reset_clock_lost": case_core_reset_clock_lost,
+    "core_reset_clock_still_lost": case_core_reset_clock_still_lost,
+    "ecc_rx_fifo_single": case_ecc_rx_fifo_single,
+    "ecc_rx_fifo_double": case_ecc_rx_fifo_double,
     "ecc_hit_skew_level": case_ecc_hit_skew_level,
     "ecc_hit_skew_lag": case_ecc_hit_skew_lag,
     "code_space": case_code_space,
@@ -1011,10 +1165,41 @@ def large_code_space(case, rng, rows):
 
 
 def large_drifting_clocks(case, rng, rows):
-    # Port 0 needs PAUSE after about 1.6 million rows, see the small case.
+    # Port 0 needs PAUSE after about 1.2 million rows, see the small case.
     case.set("ppm0", 100)
     case.set("ppm1", -100)
     large_line_rate(case, rng, rows)
+
+
+def large_core_stop(case, rng, rows, ignore):
+    # The core stops for 4 ms once a third of the rows are in. PAUSE from the
+    # RX FIFOs holds both partners, or, with pause ignored, every frame that
+    # finds no room is dropped whole and its rows are absent.
+    case.set("pause_ignore0", int(ignore))
+    case.set("pause_ignore1", int(ignore))
+    case.host("job_start", 200)
+    case.host("wait", "third0")
+    case.host("core_stop", 4000000)
+    case.host("wait_jobs", 1)
+    pool = []
+    fresh = lambda: word(rng, 20, 28)
+    for port in (0, 1):
+        column = []
+        while len(column) < rows:
+            column += mixed_column(rng, 8, 0.25, pool, fresh)
+        column = column[:rows]
+        third = rows // 3 // 57 * 57
+        end = case.column(port, 200, column[:third], per_frame=57, end=False)
+        case.port(port, "mark", f"third{port}")
+        case.column(port, 200, column[third:], per_frame=57, first_row=end)
+
+
+def large_core_stop_paused(case, rng, rows):
+    large_core_stop(case, rng, rows, False)
+
+
+def large_core_stop_ignored(case, rng, rows):
+    large_core_stop(case, rng, rows, True)
 
 
 def large_back_to_back(case, rng, rows):
@@ -1043,6 +1228,8 @@ LARGE = {
     "both_ports_new": large_both_ports_new,
     "clustered": large_clustered,
     "code_space": large_code_space,
+    "core_stop_paused": large_core_stop_paused,
+    "core_stop_ignored": large_core_stop_ignored,
 }
 
 
@@ -1056,6 +1243,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the small cases, file for --large")
     parser.add_argument("--large", choices=sorted(LARGE), help="write one large case")
     parser.add_argument("--rows", type=int, default=200000, help="rows per port of a large case")
+    parser.add_argument("--lead", type=int, default=0, metavar="NS",
+                        help="hold port 1 back this long after its 20th frame of a large case")
     parser.add_argument("--only", action="append", choices=sorted(SMALL), help="write only these cases")
     parser.add_argument("--hash", metavar="HEXBYTES", help="print the hash of a string and stop")
     options = parser.parse_args()
@@ -1069,11 +1258,21 @@ def main():
             parser.error("--rows must be 1 to 2,097,151")
         command = (f"tests/gen/make_cases.py --large {options.large} --rows {options.rows} "
                    f"--seed {options.seed} --out {options.out}")
+        if options.lead:
+            command += f" --lead {options.lead}"
         case = CaseFile(command)
-        if options.large != "back_to_back":
+        if options.large not in ("back_to_back", "core_stop_paused", "core_stop_ignored"):
             case.host("job_start", 200)
             case.host("wait_jobs", 1)
         LARGE[options.large](case, random.Random(case_seed(options.seed, options.large)), options.rows)
+
+        # The hold comes after the first frames, so that the backlog of the
+        # job start has been worked off and only the lead remains.
+        if options.lead:
+            frames = [index for index, line in enumerate(case.lines) if line.startswith("p1 frame ")]
+            if len(frames) <= 20:
+                parser.error("--lead needs more than 20 frames on port 1")
+            case.lines.insert(frames[20], f"p1 idle {options.lead}")
         with open(options.out, "w") as file:
             file.write(case.text())
         return 0

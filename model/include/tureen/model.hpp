@@ -17,6 +17,7 @@ constexpr std::uint32_t BUCKETS = 8192;
 constexpr std::uint32_t HEAP_WORDS = 20480;
 constexpr std::uint32_t CODES = 8192;
 constexpr std::uint32_t STAGING_SEGMENTS = 512;
+constexpr std::uint32_t RX_FIFO_WORDS = 1024;
 constexpr std::uint32_t POINTER_NULL = 0x7fff;
 constexpr std::uint32_t ROW_NONE = (1u << 21) - 1;       // empty map word, also the row limit
 constexpr std::uint32_t PAIRS_PER_FRAME = 70;
@@ -68,7 +69,7 @@ std::uint32_t segment_count(std::size_t length);
 std::vector<std::uint64_t> segments(const Bytes& text);
 
 // FAULT INJECTION
-enum class Memory { none, bucket, heap, staging0, staging1, map0, map1 };
+enum class Memory { none, bucket, heap, staging0, staging1, map0, map1, rxfifo0, rxfifo1 };
 
 std::optional<Memory> memory_from_name(const std::string& name);
 unsigned codeword_bits(Memory memory);
@@ -130,12 +131,14 @@ class Dictionary {
 
 // CASE FILES
 struct PortEvent {
-  enum Kind { frame, badfcs, idle, link_down, link_up, clock_stop, clock_start, abort, mark, wait };
+  enum Kind { frame, badfcs, idle, link_down, link_up, clock_stop, clock_start, abort, mark, wait,
+              wait_start, wait_reset };
   Kind kind;
   Bytes bytes;
   std::uint64_t ns = 0;
   std::string name;
   int line = 0;
+  std::uint32_t starts = 0;                               // wait_start, counted from 1 in the case
 };
 
 struct HostEvent {

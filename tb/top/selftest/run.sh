@@ -114,6 +114,22 @@ rm "$bad/job0_result1.hex"
 expect_fail stub_missing_file "missing" "$stub" +case=$cases/stub_job.case +expect="$bad"
 
 expect_fail stub_no_expect "registers.txt" "$stub" +case=$cases/stub.case +expect=$out/does_not_exist
+
+bad=$out/stub_empty_expect
+rm -rf "$bad"; mkdir -p "$bad"; echo "# no register" > "$bad/registers.txt"
+expect_fail stub_empty_expect "FAIL model comparison" "$stub" +case=$cases/stub.case +expect="$bad"
+
+# RUN_CASE.SH ON A BENCH THAT COMPARES NOTHING
+# A stand-in binary prints a clean summary with no model comparison.
+fake=$out/fake_bench
+rm -rf "$fake"; mkdir -p "$fake/top"
+printf '#!/bin/sh\necho "1 passed, 0 failed"\n' > "$fake/top/Vtb_top"
+chmod +x "$fake/top/Vtb_top"
+expect_fail run_case_no_comparison "model comparisons" \
+  env TB_BUILD="$fake" TB_SKIP_BUILD=1 tb/top/run_case.sh $cases/stub.case
+printf '#!/bin/sh\necho "0 passed, 0 failed"\necho "model comparisons 3"\n' > "$fake/top/Vtb_top"
+expect_fail run_case_nothing_passed "FAIL stub" \
+  env TB_BUILD="$fake" TB_SKIP_BUILD=1 tb/top/run_case.sh $cases/stub.case
 expect_fail stub_timeout "timeout" "$stub" +case=$cases/stub.case +expect=$cases/stub_expect +timeout_us=50
 expect_fail stub_bad_case "unknown event" "$stub" +case=$cases/stub_bad.case +expect=$cases/stub_expect
 

@@ -259,6 +259,8 @@ module tureen_top (
         16'h010: idle_timeout <= value;
         16'h014: ;
         16'h100: begin core_storage[0] <= value; jobs_started <= jobs_started + 1; end
+        // The stub has no memories, so an armed fault counts as applied at once.
+        16'h140: core_storage[16] <= value & 32'h7fff_ffff;
         default: if (core && address < 16'h180) core_storage[address[6:2]] <= value;
                  else status = 8'h02;
       endcase
