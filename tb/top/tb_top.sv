@@ -809,8 +809,8 @@ module tb_top;
 `ifndef TB_OPAQUE_DUT
   for (genvar port = 0; port < 2; port++) begin : g_rx_fifo_fault
     always @(negedge dut.g_port[port].mac.fifo.rx_clock)
-      if (rx_fifo_armed[port] && dut.g_port[port].mac.fifo.word_write &&
-          int'(dut.g_port[port].mac.fifo.write_pointer[9:0]) == rx_fifo_address[port]) begin
+      if (rx_fifo_armed[port] && dut.g_port[port].mac.fifo.staged_write &&
+          int'(dut.g_port[port].mac.fifo.staged_address) == rx_fifo_address[port]) begin
         rx_fifo_armed[port] = 1'b0;
         @(posedge dut.g_port[port].mac.fifo.rx_clock);
         #1ns;
