@@ -94,8 +94,13 @@ and is never committed.
      - distinct 3-byte strings, so the 8,193rd string seals the dictionary on codes (needs at least
        4,097 rows)
    * - ``drifting_clocks``
-     - ``line_rate`` with port 0 at +100 ppm and port 1 at -100 ppm. Port 0 first needs PAUSE after
-       about 1.6 million rows
+     - ``line_rate`` with port 0 at +100 ppm and port 1 at -100 ppm. Port 0 first sent PAUSE after
+       about 1.32 million rows in the longest run (the release checks note)
+   * - ``core_stop_paused``, ``core_stop_ignored``
+     - ``line_rate`` with a core-clock stop of several milliseconds in mid-job, with partners that
+       honor PAUSE and with partners that ignore it
+   * - ``offset_repeats``
+     - a quarter new, each new string repeated on the other port 8, 16 or 32 rows later
    * - ``back_to_back``
      - jobs started back to back at line rate, every probe row matching, so each join runs while the
        next job encodes
@@ -210,6 +215,19 @@ Every case file starts with a comment line that names the command that wrote it.
      - both partners at line rate, the core clock stopped in mid-job while the trace is read
    * - ``trace_frame_rows``
      - frame records with their first row compared
+   * - ``core_reset_clock_still_lost``
+     - port 0 loses RXC, a core reset follows, and the next job starts while the clock is still
+       lost, so its column is cut off at once
+   * - ``core_stop_ignored``
+     - a 150 us core-clock stop at line rate with partners that ignore PAUSE, so whole frames are
+       dropped and counted
+   * - ``ecc_single_bits``
+     - one-bit faults in the code maps and both staging rings, each corrected and counted
+   * - ``ecc_rx_fifo_single``, ``ecc_rx_fifo_double``
+     - a one-bit and a two-bit flip of an RX FIFO word, made by the testbench
+   * - ``reset_rx0_mid_frame``, ``reset_rx1_mid_frame``
+     - a frame starting as its port's rx reset is asserted, lost whole, while the other port keeps
+       sending
    * - ``cut_before_begin``
      - an abort on port 0 and a link drop on port 1, each while its job still waits for its code
        maps, so both cuts take effect when the job begins (hand-written)
