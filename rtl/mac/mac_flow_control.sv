@@ -63,8 +63,19 @@ module mac_flow_control
   // OUR PAUSE
   localparam int TIMER_BITS = $clog2(REFRESH_CYCLES + 1);
 
+  localparam logic [TIMER_BITS-1:0] TIMER_END = TIMER_BITS'(REFRESH_CYCLES - 1);
+
   logic [TIMER_BITS-1:0] refresh_timer;
+  logic [TIMER_BITS-1:0] timer_next;
+  logic                  timer_at_end;                   // refresh_timer == TIMER_END
   logic                  refresh_restart;
+
+  // The end of the timer is kept as a flag beside it, so the request enable
+  // does not wait on a 22-bit compare.
+  always_comb
+    if (!paused || refresh_restart)  timer_next = '0;
+    else if (refresh_timer != TIMER_END) timer_next = refresh_timer + 1'b1;
+    else                             timer_next = refresh_timer;
 
   // The restart after a PAUSE is taken is registered, which keeps the
   // transmitter's start decision off the 22-bit timer. The refresh comes a
@@ -75,6 +86,7 @@ module mac_flow_control
       request         <= 1'b0;
       request_quanta  <= '0;
       refresh_timer   <= '0;
+      timer_at_end    <= 1'b0;
       refresh_restart <= 1'b0;
     end else begin
       if (request_taken) request <= 1'b0;
@@ -87,16 +99,15 @@ module mac_flow_control
         paused         <= 1'b0;
         request        <= 1'b1;
         request_quanta <= 16'h0000;
-      end else if (paused && refresh_timer == TIMER_BITS'(REFRESH_CYCLES - 1) && !request
-                   && !refresh_restart) begin
+      end else if (paused && timer_at_end && !request && !refresh_restart) begin
         request        <= 1'b1;
         request_quanta <= 16'hffff;
       end
 
       refresh_restart <= request_taken && request_quanta != '0;
 
-      if (!paused || refresh_restart) refresh_timer <= '0;
-      else if (refresh_timer != TIMER_BITS'(REFRESH_CYCLES - 1)) refresh_timer <= refresh_timer + 1'b1;
+      refresh_timer <= timer_next;
+      timer_at_end  <= timer_next == TIMER_END;
     end
 
   // PARTNER PAUSE
