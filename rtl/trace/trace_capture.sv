@@ -47,18 +47,29 @@ module trace_capture
   // EVENT PAYLOADS
   logic [CLASSES-1:0]                   event_valid;
   logic [CLASSES-1:0][PAYLOAD_BITS-1:0] event_payload;
+  logic [CLASSES-1:0]                   source_valid;
+  logic [CLASSES-1:0][PAYLOAD_BITS-1:0] source_payload;
   logic                                 unused_code_bits;
 
   assign unused_code_bits = ^commit.code_word[30:13];
 
-  assign event_valid = {error_valid, insert_valid, cutoff_valid, frame_valid, result_valid, commit_valid};
+  assign source_valid = {error_valid, insert_valid, cutoff_valid, frame_valid, result_valid, commit_valid};
 
-  assign event_payload[CLASS_COMMIT] = {commit.port, commit.row, commit.code_word[31], commit.code_word[12:0]};
-  assign event_payload[CLASS_RESULT] = {9'b0, result_lane, result_kind, result_seq};
-  assign event_payload[CLASS_FRAME]  = {frame_port, frame_reason, 10'b0, frame_row};
-  assign event_payload[CLASS_CUTOFF] = {cutoff_port, cutoff_cause, 10'b0, cutoff_rows};
-  assign event_payload[CLASS_INSERT] = {8'b0, insert_code, insert_address};
-  assign event_payload[CLASS_ERROR]  = {4'b0, error_rise};
+  assign source_payload[CLASS_COMMIT] = {commit.port, commit.row, commit.code_word[31], commit.code_word[12:0]};
+  assign source_payload[CLASS_RESULT] = {9'b0, result_lane, result_kind, result_seq};
+  assign source_payload[CLASS_FRAME]  = {frame_port, frame_reason, 10'b0, frame_row};
+  assign source_payload[CLASS_CUTOFF] = {cutoff_port, cutoff_cause, 10'b0, cutoff_rows};
+  assign source_payload[CLASS_INSERT] = {8'b0, insert_code, insert_address};
+  assign source_payload[CLASS_ERROR]  = {4'b0, error_rise};
+
+  // Every event is registered where it is formed and reaches the recorder a
+  // cycle later. Without it, logic shared between the trace and the allocator
+  // was placed beside the trace buffer, on the allocator's own paths.
+  always_ff @(posedge clock_core or negedge reset_n_core)
+    if (!reset_n_core) event_valid <= '0;
+    else               event_valid <= source_valid;
+
+  always_ff @(posedge clock_core) event_payload <= source_payload;
 
   // CROSSINGS
   // Both words are sent again as soon as each handshake ends, so each side
