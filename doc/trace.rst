@@ -112,7 +112,9 @@ triggered, done and wrapped flags. The buffer contents are kept.
 While armed, every core cycle in which at least one event of a record class fires writes exactly
 one record at the write pointer, which then advances and wraps from 2,047 to 0. When several
 record classes fire in the same cycle, the highest class number wins and the others are counted as
-lost. The lost count saturates at 65,535.
+lost. The lost count saturates at 65,535. Every event is registered at the capture's input, so its record carries the
+timestamp of the cycle after the one in which it fired, and the order of records is that of the
+events.
 
 A trigger is any event of a trigger class whose payload matches, that is
 ``(payload XOR match value) AND match mask`` is zero. It need not be a record class, and it need
