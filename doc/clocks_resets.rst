@@ -80,6 +80,105 @@ RXC cycles, and the ctrl domain samples the toggle through a synchronizer and co
 (2.52 us) without a change as a lost clock.
 
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The fast domains give each large consumer group its own copy of the released reset. A copy is a
+flop on the domain's clock after the two-flop chain of ``reset_sync`` (parameter ``COPIES``). It
+is cleared asynchronously with the chain and loads the chain output, so every copy of a domain
+asserts at once and releases on the third clock edge after the request ends, one edge later than
+the chain alone. The copies carry the keep attribute so that Yosys does not merge them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Copy
+     - Drives
+   * - tx
+     - ``reset_n_tx[0]``, ``reset_n_tx[1]``
+     - the transmit side of MAC 0 and of MAC 1
+   * - tx
+     - local
+     - the refuse and clear synchronizers of sides 6 and 7
+   * - rx0, rx1
+     - ``reset_n_rx[port]``
+     - the receive side of that port's MAC
+   * - rx0, rx1
+     - local
+     - the synchronizers of side 4 or 5
+   * - sdram
+     - ``reset_n_sdram``
+     - the SDRAM subsystem
+   * - sdram
+     - local
+     - the synchronizers of side 8
+
+Before this change one ``reset_sync`` output reached the asynchronous reset of every tx flop of
+both MACs. nextpnr times the release as a path on the domain clock, and that net took 7.26 ns of
+routing in the seed-1 route of the tree before this change (``make pnr SEED=1``), which left
+clock_tx at 123.2 MHz against 125 MHz. Each copy can now be placed beside its own group. The
+release path from a copy is an ordinary single-cycle path and has no exception. The core, ctrl
+and host resets keep a single output.
+
+We routed the whole design once with the copies (``make pnr SEED=1`` on commit 669a39a with the
+reset and ``clock_reset`` changes, before the registered FIFO full flag of the unit timing note,
+``scripts/timing_summary.py build/pnr/seed1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Fmax (MHz)
+     - Target (MHz)
+   * - clock_core
+     - 54.69
+     - 50
+   * - clock_tx
+     - 117.34
+     - 125
+   * - clock_sdram
+     - 108.72
+     - 100
+   * - rgmii0_rxc
+     - 122.84
+     - 125
+   * - rgmii1_rxc
+     - 140.10
+     - 125
+   * - usb_clkout
+     - 147.49
+     - 60
+   * - clock_ctrl
+     - 66.77
+     - 25
+
+The transmit clock is still not met. Its worst path is no longer the reset but the refuse
+synchronizer of side 7 into the pause logic of MAC 1 and on to the pause event counter, with
+7.77 ns of routing. The placer did not move the reset copies to their groups either. The copy
+for MAC 0 drives 209 flops spread over columns 2 to 72 from a LUT at column 81, and the copy
+for MAC 1 drives 209 flops over columns 22 to 82. The transmit flops of each MAC are spread
+that widely, so a copy per MAC shortens the net only as far as the MAC itself is kept together.
+The routed delay of the copy nets is not in the log, which reports only the worst path of each
+clock.
+
+The extra edge does not change the sequence:
+
+- the assertion is still asynchronous, so the 16 ctrl cycles of hold (640 ns) are measured from
+  the same point, and the extra edge (8 ns at 125 MHz, 10 ns at 100 MHz) falls after the hold;
+- the side synchronizers of a domain release on the same edge as its consumer groups, so a
+  side keeps refusing until every group of its domain is out of reset;
+- where a reset has a flush (core, sdram, host), the sequencer waits for the clear
+  acknowledgement of every side in it, the domain's own among them, so the flush still starts
+  only after the whole domain is out of reset;
+- refuse is released only after the flush, as before.
+
+The reset sequencer testbench checks the 16-cycle hold, the refuse before each reset and the
+flush of every running side for all six domains, and that both tx copies move together. The
+top-level cases ``reset_tx``, ``reset_rx0``, ``reset_rx1``, ``reset_sdram``, ``reset_core``,
+``reset_host`` and ``core_reset_clock_lost`` pass with the copies in place.
+
+
 Crossings
 ---------
 

@@ -35,6 +35,11 @@ Flow
   ``synth_ecp5 -nowidelut -nodsp`` and writes the cell statistics. Each unit output becomes a
   port of the netlist, so Yosys removes no logic that the whole design keeps. ``syn_useioff`` is
   cleared, because there is no I/O cell to take a flop out of context.
+- Before synthesis, ``techmap`` with ``flow/ooc_pin_cells.v`` replaces the RGMII pin cells, which
+  nextpnr can pack only beside a pad. ``DELAYG`` becomes a wire. ``IDDRX1F`` becomes two
+  rising-edge flops on ``SCLK``, because both halves leave the real cell on that edge, and
+  ``ODDRX1F`` becomes two rising-edge flops whose XOR drives the pin. Both pairs are kept so
+  that Yosys does not merge them. The map is used only here, never by ``flow/synth.sh``.
 - nextpnr-ecp5 places and routes it with ``--85k --package CABGA554 --speed 8 --out-of-context
   --placer static`` and router1. Every clock gets ``--freq MHZ``, except for a unit that has its
   own ``constraints/ooc/TOP.lpf``. That file may hold only ``FREQUENCY PORT`` lines, which the
@@ -61,8 +66,9 @@ comes from the Yosys statistics, FF and DP16KD from the nextpnr report.
 Results
 -------
 
-``make ooc`` on the working tree of commit 9fcd438 with the allocator change of the allocator rate
-note (Allocator commit rate, Same-string check), 6 min 10 s with three jobs:
+``make ooc OOC_JOBS=2`` on the working tree of commit 669a39a with the reset copies, the
+registered FIFO full flag and the pin-cell map of this note, 7 min 55 s. Two jobs were used
+instead of three because a whole-design route held a third core at the same time.
 
 .. list-table::
    :header-rows: 1
@@ -78,26 +84,26 @@ note (Allocator commit rate, Same-string check), 6 min 10 s with three jobs:
    * - probe_lane
      - clock
      - 67
-     - 113.6
+     - 114.8
      - pass
-     - 1,199
-     - 450
+     - 1,201
+     - 464
      - 0
    * - dict_memory
      - clock
      - 67
-     - 80.3
+     - 76.2
      - pass
-     - 8,958
-     - 2,095
+     - 8,039
+     - 2,717
      - 96
    * - insert_allocator
      - clock
      - 67
-     - 76.4
+     - 70.9
      - pass
-     - 7,337
-     - 2,159
+     - 7,309
+     - 2,165
      - 4
    * - column_parser
      - clock
@@ -142,52 +148,81 @@ note (Allocator commit rate, Same-string check), 6 min 10 s with three jobs:
    * - mac_port
      - rgmii_rxc
      - 167
-     - none
-     - FAIL
-     - 2,109
-     - none
-     - none
+     - 192.9
+     - pass
+     - 2,117
+     - 1,225
+     - 4
    * - mac_port
      - tx_clock
      - 167
-     - none
-     - FAIL
-     - 2,109
-     - none
-     - none
+     - 187.2
+     - pass
+     - 2,117
+     - 1,225
+     - 4
    * - mac_port
      - core_clock
      - 67
-     - none
-     - FAIL
-     - 2,109
-     - none
-     - none
+     - 96.1
+     - pass
+     - 2,117
+     - 1,225
+     - 4
    * - sdram_controller
      - clock
      - 133
-     - 138.1
-     - FAIL
-     - 525
-     - 507
+     - 178.8
+     - pass
+     - 493
+     - 511
      - 0
 
-The script ends with ``ooc: 8 passed, 4 failed`` and ``make`` exits with an error. Every unit of
-the core clock meets 67 MHz. The two failing units fail on their missing LPF:
+The script ends with ``ooc: 12 passed, 0 failed``. The MAC and the SDRAM controller run on their
+LPFs in ``constraints/ooc``. ``tx90_clock`` of the MAC drives only the ``ODDRX1F`` that forwards
+the transmit clock. Its flops have constant inputs and are removed, so the clock has no register
+path inside the unit and no row. Its timing is in the I/O timing budget.
 
-- ``sdram_controller`` has no ``constraints/ooc/sdram_controller.lpf``, so it ran at 67 MHz and
-  the row fails on its constraint although the routed figure is above 133 MHz. With a one-line LPF
-  of ``FREQUENCY PORT "clock" 133 MHZ;`` in a scratch folder (``OOC_CONSTRAINTS=<folder>
-  flow/ooc.sh sdram_controller ...``) nextpnr constrained the clock to 133 MHz and routed it at
-  138.1 MHz, and the table passed that row.
-- ``mac_port`` stops in nextpnr's packer: ``DELAYG 'pins.g_rxd_delay[3].delay' must be connected
-  directly to top level input or output``. The RGMII delay and DDR cells of ``rgmii_io`` can only
-  be packed next to a pad, and out of context there is none. The LPF will not change this. The MAC
-  needs a top for this run without ``rgmii_io`` (its registers from the DDR cells inward) or a run
-  on its pins, and then its LPF.
+The dictionary memory and the allocator moved since the previous table (80.3 to 76.2 MHz, and
+76.4 to 70.9 MHz). The dictionary now has its registered request stage, and the allocator follows
+the dictionary read latency of the package, which went from 3 to 4 with it. Neither unit's RTL
+changed in this run, and the allocator's drop was not looked into further.
 
-``tx90_clock`` of the MAC drives only the ``ODDRX1F`` that forwards the transmit clock, so it has
-no register path inside the unit and no row. Its timing is in the I/O timing budget.
+MAC receive side
+~~~~~~~~~~~~~~~~
+
+With the previous ``gray_fifo``, the worst receive path of the MAC out of context was one of two
+paths of ``rx_frame_fifo``, depending on placement:
+
+- the full flag of the descriptor ``gray_fifo``, a compare of the write pointer with the
+  synchronized read pointer, through the write accept into the LUT RAM write enable;
+- the SECDED encoder of ``ecc_ram`` into the block RAM data input.
+
+The full flag is now a register. It compares the next write pointer with the read pointer that
+is synchronized now, so it may stay set one cycle after a slot frees, but it is never clear while
+the FIFO is full. The capacity is unchanged, and the write enable is one gate after a flop. A
+writer that keeps the FIFO full can lose one cycle after each read, which matters only while the
+far side is slower. The MAC, SDRAM and library testbenches and the top-level cases pass with it.
+The encoder path is unchanged (see the weaknesses below). Runs of ``flow/ooc.sh mac_port`` with the
+map above, the first on the previous ``gray_fifo``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gray_fifo
+     - rgmii_rxc (MHz)
+     - Worst receive path
+   * - comparing full flag
+     - 166.2 (FAIL)
+     - encoder into block RAM data, 1.65 ns logic, 4.36 ns routing
+   * - registered full flag
+     - 192.9
+     - encoder into block RAM data, 1.47 ns logic, 3.71 ns routing
+
+In an earlier run of the comparing flag, with the DDR output pair not yet kept, the worst receive
+path was the full flag into the LUT RAM write enable (1.56 ns logic, 3.95 ns routing, 181.3 MHz).
+Between runs the encoder path moved by 0.8 ns with placement alone, so the 167 MHz target for the
+receive side rests on that path.
 
 
 What limits each unit
@@ -196,9 +231,9 @@ What limits each unit
 - probe_lane: the load of the next string, from the slot information in LUT RAM through the
   last-segment compare (a carry chain) into ``load_last`` (3.34 ns logic, 5.46 ns routing).
 - dict_memory: block RAM clock-to-out (4.26 ns), then the SECDED decode into the held word
-  register (5.88 ns logic, 6.57 ns routing).
-- insert_allocator: the injected-fault match on the current bucket, the bucket SECDED encode and
-  decode, and the inserted head into the slot patch (2.73 ns logic, 10.35 ns routing).
+  register (5.88 ns logic, 7.24 ns routing).
+- insert_allocator: the fetch sequence register into its own clock enable (2.38 ns logic,
+  11.73 ns routing).
 - column_parser: the frame buffer copy in LUT RAM, the length field and the beat push into
   ``item_data`` (2.56 ns logic, 9.66 ns routing).
 - dispatcher: a carry-chain compare on the direct result path into ``direct_ready`` (3.69 ns
@@ -207,9 +242,14 @@ What limits each unit
   (6.06 ns logic, 7.37 ns routing).
 - trace_capture: on the core clock, the record into the buffer's SECDED encode and block RAM data
   input. On the control clock, block RAM clock-to-out through the readout into ``core_stopped``.
-- sdram_controller: as in the SDRAM note (SDRAM controller, Results), 138.1 MHz out of context.
+- mac_port: on the receive clock, the SECDED encode of the staged word into the block RAM data
+  input (1.47 ns logic, 3.71 ns routing). On the transmit clock, the next-word select into the
+  transmit buffer read (1.12 ns logic, 4.23 ns routing). On the core clock, block RAM clock-to-out
+  of the RX FIFO through the decode into the fetch buffer (5.16 ns logic, 5.25 ns routing).
+- sdram_controller: the pending-select register into the enable of the open-row state
+  (1.48 ns logic, 4.12 ns routing).
 
-The allocator and the join engine have the least margin, 14% and 11%. Both are routing-bound.
+The allocator and the join engine have the least margin, 6% and 11%. Both are routing-bound.
 
 
 Out of context against the whole design
@@ -217,13 +257,12 @@ Out of context against the whole design
 
 The units keep all their block RAMs. Their sum, with the counts of the hierarchy, is 4 x 0 (lanes)
 + 96 + 4 + 2 x 24 (join engines) + 8 (trace) + 2 x 4 (MACs) = 164. That is the DP16KD count of the
-whole design in the run record Second place and route of the whole design (Utilization). The
-flip-flops of the same units add up to 11,122 against 12,530 in that run. The rest belong to the
-host bridge, the register bus, the clock and reset logic, the job control and the DMA channels,
-which are not timed here. The MAC figures come from the Yosys statistics, because nextpnr stops
-before its report. The dictionary's 8,958 LUT4 and 2,095 flip-flops are those of the dictionary
-timing note (Dictionary memory timing, Results). The allocator of the whole-design run predates
-its rate rework, so its LUT count is not compared.
+whole-design route of the clock and reset plan (Reset distribution). The flip-flops of the same
+units, with the SDRAM controller, add up to 12,438 against 14,128 in that route. The rest belong
+to the host bridge, the register bus, the MDIO master, the clock and reset logic, the job control
+and the DMA channels, which are not timed here. The LUT4 counts come from the Yosys statistics of
+each unit and are not compared, because the whole design is counted in TRELLIS_COMB after
+packing.
 
 
 Checks of the table
@@ -251,14 +290,23 @@ and the script exited with 1:
      - FAIL, no target for this unit
 
 The same script on the unchanged reports passed every row. ``flow/ooc.sh`` stopped on an LPF with a
-``LOCATE`` line and on an LPF with no clock.
+``LOCATE`` line and on an LPF with no clock. With the ``IDDRX1F`` module taken out of a copy of
+``flow/ooc_pin_cells.v``, nextpnr stopped in the packer (``IDDRX1F 'pins.g_rxd[3].capture' D input
+must be connected only to a top level input``) and all three MAC rows failed with no report.
 
 
 Not run and weaknesses
 ----------------------
 
-- No LPF of ``constraints/ooc`` exists yet, so the MAC and SDRAM rows fail. The MAC cannot be
-  run out of context as it stands (above).
+- The pin-cell map times the fabric side of the RGMII cells only. The input delay, the DDR
+  capture and launch inside the I/O cells and the pins themselves are covered by the I/O timing
+  budget, not by this table. Out of context the mapped flops are placed in the fabric, where the
+  real cells sit in the I/O ring, so the paths to and from them are not those of the device.
+- The SECDED encoder into the block RAM data of the RX FIFO is the worst receive path of the MAC
+  in both runs above, and failed 167 MHz once (166.2 MHz). Registering the encoded word would add
+  a cycle of write latency to ``ecc_ram``, which every other user of the wrapper would see, so it
+  was not done here. A wrapper option that registers the codeword, set only in the RX FIFO, would
+  keep the other users as they are.
 - The control clock of the trace unit is constrained at 67 MHz with the core clock, which is
   stricter than its target. An LPF for the trace unit would give it 33.3 MHz.
 - The table does not check the crossings between clocks. nextpnr reports them for the trace unit
@@ -266,8 +314,10 @@ Not run and weaknesses
 - Out of context, unit inputs arrive at the start of the cycle and outputs are free, clocks use
   general routing, and nothing else competes for the area. Paths across units, such as the
   dictionary request path that limits the whole design, are not seen here.
-- Each figure is one placement on the one seed. The same probe lane netlist gave 116.6 MHz in an
-  earlier run and 113.6 MHz in this one, so a figure moves by a few percent from run to run.
-- The RTL of the parsers, the join engine and the trace unit did not change. Their testbenches
-  were run again for the parsers (45 passed, 0 failed) and the join engine (362 passed, 0 failed),
-  but not for the trace unit.
+- Each figure is one placement on the one seed. The probe lane gave 116.6, 113.6 and 114.8 MHz in
+  three runs, and the MAC receive clock moved by more than that between two netlists that differ
+  only in two kept flops, so a figure moves by a few percent from run to run.
+- Of the units timed here, only the MAC and the DMA channels beside the SDRAM controller use
+  ``gray_fifo``. Their testbenches passed on this tree (``tb/mac/run.sh`` 28 passed,
+  ``tb/sdram/run.sh`` 20 passed, ``tb/lib/run.sh`` 23 passed, 0 failed each). The other units'
+  benches were not run again, because their RTL and the wrappers they use did not change.

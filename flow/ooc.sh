@@ -34,12 +34,15 @@ fi
 # Every unit output is a top-level port here, so nothing is swept that the
 # full design keeps. Out of context there is no I/O cell to take a flop, so
 # syn_useioff is cleared and the pin registers are placed as fabric flops.
+# The RGMII delay and DDR cells can only be packed beside a pad, so they are
+# mapped to the fabric flops that stand for them in flow/ooc_pin_cells.v.
 files=$(flow/rtl_files.sh | tr '\n' ' ')
 primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 yosys -q -l "$out/synth.log" -p "
 read_slang -D FPGA_ECP5 -v $primitives -v flow/ecp5_pads.v $files --top $top;
 setattr -unset syn_useioff;
+techmap -map flow/ooc_pin_cells.v t:DELAYG t:IDDRX1F t:ODDRX1F;
 synth_ecp5 -nowidelut -nodsp -top $top -json $out/$top.json;
 tee -o $out/utilization.txt stat;
 "

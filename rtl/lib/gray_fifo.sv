@@ -48,6 +48,7 @@ module gray_fifo #(
   pointer_t read_gray;
   pointer_t write_gray_synced;
   pointer_t write_pointer_seen;
+  pointer_t write_gray_next;
   logic     write_accept;
   logic     read_accept;
 
@@ -63,10 +64,9 @@ module gray_fifo #(
 
   // WRITE SIDE
   assign write_accept      = write_enable && !write_full;
+  assign write_gray_next   = write_accept ? binary_to_gray(write_pointer + 1'b1) : write_gray;
   assign read_pointer_seen = gray_to_binary(read_gray_synced);
   assign write_level       = write_pointer - read_pointer_seen;
-  assign write_full        = write_gray == {~read_gray_synced[POINTER_BITS-1 -: 2],
-                                            read_gray_synced[POINTER_BITS-3:0]};
 
   always_ff @(posedge write_clock or negedge write_reset_n)
     if (!write_reset_n) begin
@@ -77,8 +77,19 @@ module gray_fifo #(
       write_gray    <= '0;
     end else if (write_accept) begin
       write_pointer <= write_pointer + 1'b1;
-      write_gray    <= binary_to_gray(write_pointer + 1'b1);
+      write_gray    <= write_gray_next;
     end
+
+  // The full flag is registered, so the LUT RAM write enable is one gate
+  // after a flop. It compares the next write pointer with the read pointer
+  // as seen now, one cycle older than the one it is used against. The read
+  // pointer only moves forward, so the flag may stay set a cycle after a slot
+  // frees but is never clear while the FIFO is full.
+  always_ff @(posedge write_clock or negedge write_reset_n)
+    if (!write_reset_n)   write_full <= 1'b0;
+    else if (write_clear) write_full <= 1'b0;
+    else                  write_full <= write_gray_next == {~read_gray_synced[POINTER_BITS-1 -: 2],
+                                                            read_gray_synced[POINTER_BITS-3:0]};
 
   // READ SIDE
   assign read_accept        = read_enable && !read_empty;

@@ -1,12 +1,9 @@
-// PLLs, the core clock gate, domain resets and the board status pins.
+// PLLs, the core clock gate, domain resets and the status LEDs.
 module clock_reset (
   // BOARD
   input  logic        clk_osc,
   input  logic        button_reset_n,
   output logic [3:0]  led,
-  output logic        phy_mdc,
-  inout  wire         phy_mdio,
-  output logic        phy_reset_n,
 
   // CLOCKS
   input  logic [1:0]  clock_rx,                   // PHY receive clocks
@@ -21,7 +18,7 @@ module clock_reset (
   output logic        reset_n_ctrl,
   output logic        reset_n_core,
   output logic        reset_n_sdram,
-  output logic        reset_n_tx,
+  output logic [1:0]  reset_n_tx,                 // per port
   output logic        reset_n_host,
   output logic [1:0]  reset_n_rx,
 
@@ -224,9 +221,5 @@ module clock_reset (
   always_ff @(posedge clock_ctrl or negedge reset_n_ctrl)
     if (!reset_n_ctrl) led <= '0;
     else               led <= {error_any_synced, core_enable, job_encoding_synced, &locks_synced};
-
-  assign phy_reset_n = button_reset_n;
-  assign phy_mdc     = 1'b0;
-  assign phy_mdio    = 1'bz;
 
 endmodule

@@ -22,7 +22,7 @@ module reset_sequencer #(
   output logic        reset_n_ctrl,
   output logic        reset_n_core,
   output logic        reset_n_sdram,
-  output logic        reset_n_tx,
+  output logic [1:0]  reset_n_tx,                 // per port
   output logic        reset_n_host,
   output logic [1:0]  reset_n_rx,
 
@@ -74,12 +74,16 @@ module reset_sequencer #(
 
   logic [SIDES-1:0] side_clock;
   logic [SIDES-1:0] side_reset_n;
+  logic             sides_reset_n_sdram;          // own copies of the fast domain resets
+  logic             sides_reset_n_tx;
+  logic [1:0]       sides_reset_n_rx;
 
   assign side_clock = {clock_core, clock_core, clock_ctrl, clock_ctrl, clock_host, clock_sdram,
                        clock_tx, clock_tx, clock_rx[1], clock_rx[0],
                        clock_core, clock_core, clock_core, clock_core};
   assign side_reset_n = {reset_n_core, reset_n_core, reset_n_ctrl, reset_n_ctrl, reset_n_host,
-                         reset_n_sdram, reset_n_tx, reset_n_tx, reset_n_rx[1], reset_n_rx[0],
+                         sides_reset_n_sdram, sides_reset_n_tx, sides_reset_n_tx,
+                         sides_reset_n_rx[1], sides_reset_n_rx[0],
                          reset_n_core, reset_n_core, reset_n_core, reset_n_core};
 
   // CTRL RESET
@@ -266,20 +270,30 @@ module reset_sequencer #(
   assign soft_reset_busy = pending | active;
 
   // DOMAIN RESETS
+  // The sdram, tx and rx resets have one copy for each consumer group and one
+  // for their side synchronizers here, all released on the same edge.
   reset_sync core_reset  (.clock (clock_core),  .async_reset_n (global_reset_n && !soft_assert[0]),
                           .reset_n (reset_n_core));
-  reset_sync sdram_reset (.clock (clock_sdram), .async_reset_n (global_reset_n && !soft_assert[1]),
-                          .reset_n (reset_n_sdram));
-  reset_sync tx_reset    (.clock (clock_tx),    .async_reset_n (global_reset_n && !soft_assert[4]),
-                          .reset_n (reset_n_tx));
   reset_sync host_reset  (.clock (clock_host),  .async_reset_n (global_reset_n && !soft_assert[5]),
                           .reset_n (reset_n_host));
 
+  reset_sync #(.COPIES (2)) sdram_reset (
+    .clock         (clock_sdram),
+    .async_reset_n (global_reset_n && !soft_assert[1]),
+    .reset_n       ({sides_reset_n_sdram, reset_n_sdram})
+  );
+
+  reset_sync #(.COPIES (3)) tx_reset (
+    .clock         (clock_tx),
+    .async_reset_n (global_reset_n && !soft_assert[4]),
+    .reset_n       ({sides_reset_n_tx, reset_n_tx})
+  );
+
   for (genvar port = 0; port < 2; port++) begin : g_rx_reset
-    reset_sync rx_reset (
+    reset_sync #(.COPIES (2)) rx_reset (
       .clock         (clock_rx[port]),
       .async_reset_n (global_reset_n && !soft_assert[2 + port] && !rx_lost[port]),
-      .reset_n       (reset_n_rx[port])
+      .reset_n       ({sides_reset_n_rx[port], reset_n_rx[port]})
     );
   end
 

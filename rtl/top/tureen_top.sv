@@ -60,7 +60,7 @@ module tureen_top
   logic        reset_n_ctrl;
   logic        reset_n_core;
   logic        reset_n_sdram;
-  logic        reset_n_tx;
+  logic [1:0]  reset_n_tx;
   logic        reset_n_host;
   logic [1:0]  reset_n_rx;
   logic        core_enable;
@@ -85,16 +85,10 @@ module tureen_top
   logic        bus_host_idle;
   logic        bus_core_idle;
 
-  // The management pins of clock_reset are left open, because mdio_master
-  // drives all three.
-  /* verilator lint_off PINCONNECTEMPTY */
   clock_reset clocks (
     .clk_osc            (clk_osc),
     .button_reset_n     (button_reset_n),
     .led                (led),
-    .phy_mdc            (),
-    .phy_mdio           (),
-    .phy_reset_n        (),
     .clock_rx           ({rgmii1_rxc, rgmii0_rxc}),
     .clock_host         (usb_clkout),
     .clock_tx           (clock_tx),
@@ -121,7 +115,6 @@ module tureen_top
     .rx_clock_lost_core (rx_clock_lost_core),
     .sdram_reset_core   (sdram_reset_core)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // Sides 0-1 and 12-13 are the MAC core sides, 2 and 8 the DMA, 3 and 11 the
   // register bridge and the trace crossings, 4-5 rx, 6-7 tx, 9-10 the host bridge.
@@ -350,7 +343,7 @@ module tureen_top
       .rx_clear           (side_clear[4 + port]),
       .tx_clock           (clock_tx),
       .tx90_clock         (clock_tx90),
-      .tx_reset_n         (reset_n_tx),
+      .tx_reset_n         (reset_n_tx[port]),
       .tx_refuse          (side_refuse[6 + port]),
       .tx_clear           (side_clear[6 + port]),
       .tx_sending         (tx_sending[port]),

@@ -45,7 +45,8 @@ module tb_reset_sequencer;
   logic [5:0]  soft_reset_start = '0;
   logic [5:0]  soft_reset_busy;
   logic [1:0]  rx_clock_present;
-  logic        reset_n_ctrl, reset_n_core, reset_n_sdram, reset_n_tx, reset_n_host;
+  logic        reset_n_ctrl, reset_n_core, reset_n_sdram, reset_n_host;
+  logic [1:0]  reset_n_tx;
   logic [1:0]  reset_n_rx;
   logic [SIDES-1:0] side_refuse, side_clear;
   logic [SIDES-1:0] side_idle = '1;
@@ -60,7 +61,13 @@ module tb_reset_sequencer;
   );
 
   logic [5:0] domain_reset_n;
-  assign domain_reset_n = {reset_n_host, reset_n_tx, reset_n_rx, reset_n_sdram, reset_n_core};
+  assign domain_reset_n = {reset_n_host, reset_n_tx[0], reset_n_rx, reset_n_sdram, reset_n_core};
+
+  // TX COPIES
+  // The per-port tx resets must assert and release on the same edges.
+  int tx_copies_apart = 0;
+
+  always @(posedge clock_tx) if (reset_n_tx[0] != reset_n_tx[1]) tx_copies_apart++;
 
   // TALLY
   int passed = 0;
@@ -179,6 +186,7 @@ module tb_reset_sequencer;
     for (int domain = 0; domain < 6; domain++)
       run_reset(domain, '1, {"reset ", DOMAIN_NAME[domain]});
     check(sdram_events == 1, "sdram reset reaches the core once");
+    check(tx_copies_apart == 0, "both tx port resets move together");
 
     // WAITING FOR A BUSY SIDE
     side_idle[6] = 1'b0;

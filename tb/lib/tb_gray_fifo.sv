@@ -42,6 +42,9 @@ module tb_gray_fifo;
   int               cleared       = 0;
   logic             checking      = 1'b1;
   logic [WIDTH-1:0] next_word     = '0;
+  int               last_level    = 0;
+  logic             last_push     = 1'b0;
+  int               full_late     = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -51,19 +54,27 @@ module tb_gray_fifo;
   // WRITER
   // Inputs change 1 ns after the edge. The push is booked before the edge
   // that takes it, which is safe because the reader sees it only later.
+  // The full flag is registered from the level of the cycle before and that
+  // cycle's push, so it may lag a freed slot by one cycle but never a fill.
   initial forever begin
     @(posedge write_clock);
     #1;
     if (write_reset_n && checking) begin
       if (int'(write_level) > DEPTH || int'(write_level) < expected.size())
         fail($sformatf("write_level %0d with %0d words queued", write_level, expected.size()));
-      if (write_full !== (int'(write_level) == DEPTH))
-        fail($sformatf("write_full %b at write_level %0d", write_full, write_level));
+      if (int'(write_level) == DEPTH && !write_full)
+        fail("write_full clear at a full write_level");
+      if (write_full !== (last_level + int'(last_push) == DEPTH))
+        fail($sformatf("write_full %b after write_level %0d and push %b", write_full,
+                       last_level, last_push));
       if (write_full) full_seen++;
+      if (write_full && int'(write_level) < DEPTH) full_late++;
     end
     write_enable = write_reset_n && $urandom_range(99) < write_percent;
     write_data   = next_word;
-    if (write_enable && !write_full) begin
+    last_level   = int'(write_level);
+    last_push    = write_enable && !write_full;
+    if (last_push) begin
       expected.push_back(next_word);
       next_word++;
       written++;
@@ -175,7 +186,8 @@ module tb_gray_fifo;
     if (written != read_count + cleared)
       fail($sformatf("%0d written, %0d read, %0d cleared", written, read_count, cleared));
     if (errors != 0) $fatal(1, "FAIL tb_gray_fifo: %0d errors", errors);
-    $display("PASS tb_gray_fifo: %0d words written, %0d read", written, read_count);
+    $display("PASS tb_gray_fifo: %0d words written, %0d read, full a cycle late %0d times", written,
+             read_count, full_late);
     $finish;
   end
 
