@@ -15,9 +15,16 @@ module event_crossing
   // counted instead. Up to 255 events can wait for the destination clock.
 
   // SOURCE
+  logic       event_held;
   logic [7:0] count;
   logic [7:0] count_next;
   logic [7:0] count_gray;
+
+  // The event is registered where it fires and counted a cycle later, so the
+  // counter can sit apart from the logic that raises the event.
+  always_ff @(posedge source_clock)
+    if (source_clear) event_held <= 1'b0;
+    else              event_held <= source_event;
 
   // The increment is sized before the Gray conversion. Inside the 16-bit
   // cast the wrap would carry out of the count and keep the old Gray value.
@@ -27,7 +34,7 @@ module event_crossing
     if (source_clear) begin
       count      <= '0;
       count_gray <= '0;
-    end else if (source_event) begin
+    end else if (event_held) begin
       count      <= count_next;
       count_gray <= 8'(to_gray(16'(count_next)));
     end
