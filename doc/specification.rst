@@ -362,10 +362,12 @@ Uncorrectable words
 - RX FIFO word: the bad word is never used as data. A word holding any of the 30 header bytes
   drops the frame as a header error. A later word gives the ECC code to the first row whose length
   or bytes it holds, and the rest of the frame's rows are absent, as after a malformed frame's
-  last whole string. Either sets the ECC flag. The parser meets the word in frame order, so
-  the outcome does not depend on timing.
+  last whole string. Either sets the ECC flag. The frame checks come first, so a bad word in a
+  frame dropped for its job or its rows, or in the padding after the last string, is never read
+  and sets nothing. The parser meets the word in frame order, so the outcome does not depend on
+  timing.
 
-Every uncorrectable word sets the ECC flag.
+Every other uncorrectable word sets the ECC flag.
 
 Limits
 ~~~~~~
@@ -566,9 +568,15 @@ runs as a sequence in the ctrl domain, so that no flag changes asynchronously in
 
 The RX frame FIFO and the result frame buffers are the exceptions. An rx reset refuses only its own
 rx side and clears no pointer. It discards only the frame being written and keeps the
-committed-frame pointer, so the core drains every complete frame. A tx or core reset refuses both
-sides of the result frame buffers but never clears their pointers, so every complete result frame
-is still sent. A PLL-lock or button reset resets every domain at once and clears everything.
+committed-frame pointer, so the core drains every complete frame. The flush of a core reset moves
+the core side's data and descriptor pointers onto the rx side's committed pointers as the core
+sees them. With the rx clock running the rx side has cleared them to zero by then. With the rx
+clock lost they are frozen, so every frame committed before the loss is discarded and none is
+read twice. The flush that follows the clock's return clears both sides.
+
+A tx or core reset refuses both sides of the result frame buffers but never clears their pointers,
+so every complete result frame is still sent. A PLL-lock or button reset resets every domain at
+once and clears everything.
 
 .. list-table::
    :header-rows: 1

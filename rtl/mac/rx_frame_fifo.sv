@@ -36,7 +36,8 @@ module rx_frame_fifo
   localparam int P = FIFO_POINTER_BITS;
 
   // The crossing pointers have no reset. A domain reset leaves them alone so
-  // that complete frames survive an rx reset, and the flush clears zero them.
+  // that complete frames survive an rx reset. The rx clear zeroes the write
+  // side, and the core clear moves the read side onto what it sees of it.
 
   // RX SIDE POINTERS
   logic [P-1:0]      write_pointer;
@@ -106,31 +107,76 @@ module rx_frame_fifo
   );
 
   // DESCRIPTORS
+  // The descriptors cross in their own Gray-pointer FIFO rather than gray_fifo,
+  // because a core-side clear must land on the write side's pointer and not on
+  // zero. Zero would replay the old descriptors when the rx clock is stopped.
+  localparam int D = DESCRIPTOR_BITS;
+
   descriptor_t descriptor;
-  logic        descriptor_full;
   logic        descriptor_empty;
   logic        descriptor_pop;
+  logic [D:0]  descriptor_write;
+  logic [D:0]  descriptor_write_gray;
+  logic [D:0]  descriptor_read;
+  logic [D:0]  descriptor_read_gray;
+  logic [D:0]  descriptor_write_seen;
+  logic        descriptor_accept;
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  gray_fifo #(.WIDTH($bits(descriptor_t)), .ADDR_BITS(DESCRIPTOR_BITS)) descriptors (
-    .write_clock   (rx_clock),
-    .write_reset_n (1'b1),
-    .write_clear   (rx_clear),
-    .write_enable  (frame_commit),
+  (* async_reg = "true" *) logic [1:0][D:0] descriptor_read_chain;
+  (* async_reg = "true" *) logic [1:0][D:0] descriptor_write_chain;
+
+  lut_ram #(.DEPTH(1 << D), .WIDTH($bits(descriptor_t))) descriptor_store (
+    .clock         (rx_clock),
+    .write_enable  (descriptor_accept),
+    .write_address (descriptor_write[D-1:0]),
     .write_data    (commit_descriptor),
-    .write_full    (descriptor_full),
-    .write_level   (),
-    .read_clock    (core_clock),
-    .read_reset_n  (1'b1),
-    .read_clear    (core_clear),
-    .read_enable   (descriptor_pop),
-    .read_data     (descriptor),
-    .read_empty    (descriptor_empty),
-    .read_level    (frames_waiting)
+    .read_address  (descriptor_read[D-1:0]),
+    .read_data     (descriptor)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
-  assign descriptor_room = !descriptor_full;
+  assign descriptor_room   = descriptor_write_gray != {~descriptor_read_chain[1][D -: 2],
+                                                       descriptor_read_chain[1][D-2:0]};
+  assign descriptor_accept = frame_commit && descriptor_room;
+
+  always_ff @(posedge rx_clock)
+    if (rx_clear) begin
+      descriptor_write      <= '0;
+      descriptor_write_gray <= '0;
+      descriptor_read_chain <= '0;
+    end else begin
+      if (descriptor_accept) begin
+        descriptor_write      <= descriptor_write + 1'b1;
+        descriptor_write_gray <= (D+1)'(to_gray(16'(descriptor_write + 1'b1)));
+      end
+      descriptor_read_chain <= {descriptor_read_chain[0], descriptor_read_gray};
+    end
+
+  // CORE SIDE POINTER SYNCHRONIZERS
+  // These keep sampling through a core clear, so the clear can take the write
+  // side's last committed pointers. With the rx clock running, its own clear
+  // zeroes them first. With the rx clock lost they stay frozen, and taking them
+  // empties the crossing without replaying a stale frame.
+  (* async_reg = "true" *) logic [1:0][P-1:0] committed_chain;
+  logic [P-1:0] committed_seen;
+
+  always_ff @(posedge core_clock) begin
+    committed_chain        <= {committed_chain[0], committed_gray};
+    descriptor_write_chain <= {descriptor_write_chain[0], descriptor_write_gray};
+  end
+
+  assign committed_seen        = P'(from_gray(16'(committed_chain[1])));
+  assign descriptor_write_seen = (D+1)'(from_gray(16'(descriptor_write_chain[1])));
+  assign descriptor_empty      = descriptor_read_gray == descriptor_write_chain[1];
+  assign frames_waiting        = descriptor_write_seen - descriptor_read;
+
+  always_ff @(posedge core_clock)
+    if (core_clear) begin
+      descriptor_read      <= descriptor_write_seen;
+      descriptor_read_gray <= descriptor_write_chain[1];
+    end else if (descriptor_pop) begin
+      descriptor_read      <= descriptor_read + 1'b1;
+      descriptor_read_gray <= (D+1)'(to_gray(16'(descriptor_read + 1'b1)));
+    end
 
   // CORE SIDE READER
   // A frame's words are fetched only after its descriptor is popped, and the
@@ -165,8 +211,8 @@ module rx_frame_fifo
 
   always_ff @(posedge core_clock)
     if (core_clear) begin
-      read_pointer <= '0;
-      read_gray    <= '0;
+      read_pointer <= committed_seen;
+      read_gray    <= committed_chain[1];
     end else if (fetch) begin
       read_pointer <= read_next;
       read_gray    <= P'(to_gray(16'(read_next)));
@@ -197,5 +243,21 @@ module rx_frame_fifo
 
   always_ff @(posedge core_clock)
     if (in_flight) buffer[buffer_tail] <= {fetch_corrected, fetch_uncorrectable, fetch_data};
+
+  // FLUSH CHECK
+  // The core clear must outlast the rx clear by the synchronizer delay, which
+  // the reset sequence gives through its clear acknowledge. Check that both
+  // read pointers met the write side when the clear ended.
+`ifndef SYNTHESIS
+  logic core_clear_last;
+
+  always @(posedge core_clock) begin
+    if (core_clear_last && !core_clear)
+      assert (read_pointer == committed && descriptor_read == descriptor_write)
+        else $error("rx_frame_fifo %m: core clear ended at read %0d and descriptor %0d, write side at %0d and %0d",
+                    read_pointer, descriptor_read, committed, descriptor_write);
+    core_clear_last <= core_clear;
+  end
+`endif
 
 endmodule

@@ -64,6 +64,7 @@ module column_parser
   localparam logic [1:0] KIND_STRING   = 2'd0;
   localparam logic [1:0] KIND_TOO_LONG = 2'd1;
   localparam logic [1:0] KIND_ABSENT   = 2'd2;
+  localparam logic [1:0] KIND_ECC      = 2'd3;             // an uncorrectable RX FIFO word
 
   localparam int STRINGS_START = 30;                       // byte offset of the first length field
 
@@ -96,6 +97,8 @@ module column_parser
   logic                         all_loaded;
   logic [1:0]                   header_index;
   logic                         header_error;
+  logic                         header_bad;               // an uncorrectable header word
+  logic                         poisoned;                 // an uncorrectable word inside the string
   logic                         end_of_column;
   logic [15:0]                  header_job;
   logic [31:0]                  first_row;
@@ -116,6 +119,8 @@ module column_parser
 
   // WORD BUFFER
   logic [63:0]                  slot [3];                  // the window's three words
+  logic [3:0]                   word_bad;                  // uncorrectable flag of each buffer word
+  logic [2:0]                   slot_bad;
   logic [2:0]                   slot_count;
   logic [2:0]                   write_slot;
   logic [2:0]                   read_slot;
@@ -179,6 +184,32 @@ module column_parser
 
   assign consumed   = in_string ? valid_bytes : valid_bytes + 4'd2;
   assign resume     = 5'(offset) + 5'(consumed);
+
+  // UNCORRECTABLE WORDS
+  // A first beat sees every window word that holds the length field or the
+  // string. A bad word further on is only met by a later beat.
+  logic        length_bad;
+  logic        string_bad;
+  logic        first_bad;
+  logic        beat_bad;
+  logic        reach_second;
+  logic        reach_third;
+
+  // The reach tests use the low length bits only, to keep a carry chain off
+  // the path from the length field to push.
+  assign reach_second = |length_field[15:3] || (4'(length_field[2:0]) + 4'(offset) >= 4'd7);
+  assign reach_third  = |length_field[15:4] || (5'(length_field[3:0]) + 5'(offset) >= 5'd15);
+  assign length_bad   = slot_bad[0] || (offset == 3'd7 && slot_bad[1]);
+  assign string_bad   = slot_bad[0] || (slot_bad[1] && reach_second) || (slot_bad[2] && reach_third);
+  assign first_bad    = (bytes_left >= 12'sd2) && (length_bad || (length_fits && string_bad));
+  assign beat_bad     = slot_bad[0] || (resume > 5'd8 && slot_bad[1]);
+
+  // The last word of a skipped string is checked before the skip ends.
+  logic skip_done;
+  logic tail_bad;
+
+  assign skip_done = skip_bytes == '0 || slot_count != 3'd0 || all_loaded;
+  assign tail_bad  = skip_bytes != '0 && slot_count != 3'd0 && slot_bad[0];
 
   // ---------------------------------------------------------------------------
   // FRAME AND STRING SEQUENCER
@@ -245,8 +276,15 @@ module column_parser
       ABSENT:
         push = can_push && (strings_left != 16'd0);
 
+      // The too-long row goes out once the skip has passed every word of the
+      // string, so that a bad word anywhere in it still gives the ECC code.
       SKIP:
-        if (skip_bytes >= 17'd8 && slot_count != 3'd0) drop_words = 2'd1;
+        if (skip_bytes >= 17'd8) begin
+          if (slot_count != 3'd0) drop_words = 2'd1;
+        end else if (skip_done && can_push) begin
+          push           = 1'b1;
+          push_beat.kind = (poisoned || tail_bad) ? KIND_ECC : KIND_TOO_LONG;
+        end
 
       STRINGS:
         if (buffer_ready && can_push && (in_string || strings_left != 16'd0)) begin
@@ -258,6 +296,9 @@ module column_parser
             push_beat.first  = 1'b0;
             push_beat.last   = (string_left <= 10'd8);
             drop_words       = resume[4:3];
+          end else if (first_bad) begin
+            push             = 1'b1;
+            push_beat.kind   = KIND_ECC;
           end else if (length_fits && length_field <= 16'(MAX_STRING_BYTES)) begin
             push             = 1'b1;
             push_beat.kind   = KIND_STRING;
@@ -265,9 +306,6 @@ module column_parser
             push_beat.data   = segment & byte_mask;
             push_beat.last   = (length_field <= 16'd8);
             drop_words       = resume[4:3];
-          end else if (length_fits) begin
-            push             = 1'b1;
-            push_beat.kind   = KIND_TOO_LONG;
           end
         end
 
@@ -283,6 +321,8 @@ module column_parser
       words_read     <= '0;
       header_index   <= '0;
       header_error   <= 1'b0;
+      header_bad     <= 1'b0;
+      poisoned       <= 1'b0;
       end_of_column  <= 1'b0;
       header_job     <= '0;
       first_row      <= '0;
@@ -336,7 +376,7 @@ module column_parser
       cut_abort      <= 1'b0;
       frame_taken    <= 1'b0;
       frame_dropped  <= 1'b0;
-      fifo_uncorrectable <= word_accept && word_uncorrectable;
+      fifo_uncorrectable <= 1'b0;
 
       if (word_accept) words_read <= words_read + 8'd1;
 
@@ -379,6 +419,8 @@ module column_parser
             words_read   <= '0;
             header_index <= '0;
             header_error <= (frame_length < FRAME_LENGTH_BITS'(32));
+            header_bad   <= 1'b0;
+            poisoned     <= 1'b0;
             in_string    <= 1'b0;
             taken        <= 1'b0;
             state        <= HEADER;
@@ -392,6 +434,10 @@ module column_parser
         HEADER:
           if (slot_count != 3'd0) begin
             header_index <= header_index + 2'd1;
+            if (slot_bad[0]) begin
+              header_error <= 1'b1;
+              header_bad   <= 1'b1;
+            end
             case (header_index)
               2'd1: begin
                 if (slot[0][47:32] != {ETHERTYPE_COLUMN[7:0], ETHERTYPE_COLUMN[15:8]} ||
@@ -420,9 +466,10 @@ module column_parser
 
         CHECK:
           if (header_error) begin
-            drop_header   <= 1'b1;
-            frame_dropped <= 1'b1;
-            state         <= DRAIN;
+            drop_header        <= 1'b1;
+            frame_dropped      <= 1'b1;
+            fifo_uncorrectable <= header_bad;
+            state              <= DRAIN;
           end else if (job_active && !job_begin && !end_pending) begin
             if (job_same && column_open) begin
               if (row_backwards) begin
@@ -461,20 +508,27 @@ module column_parser
               offset     <= resume[2:0];
               bytes_left <= bytes_left - 12'(consumed);
               string_left <= string_left - 10'(valid_bytes);
+              if (beat_bad) poisoned <= 1'b1;
               if (string_left <= 10'd8) begin
                 in_string    <= 1'b0;
                 expected_row <= expected_row + 22'd1;
                 strings_left <= strings_left - 16'd1;
+                if (poisoned || beat_bad) begin
+                  fifo_uncorrectable <= 1'b1;
+                  state              <= ABSENT;
+                end
               end
             end else if (strings_left == 16'd0) begin
               state <= DRAIN;
+            end else if (first_bad) begin
+              fifo_uncorrectable <= 1'b1;
+              expected_row       <= expected_row + 22'd1;
+              strings_left       <= strings_left - 16'd1;
+              state              <= ABSENT;
             end else if (!length_fits) begin
               malformed <= 1'b1;
               state     <= ABSENT;
             end else if (length_field > 16'(MAX_STRING_BYTES)) begin
-              too_long     <= 1'b1;
-              expected_row <= expected_row + 22'd1;
-              strings_left <= strings_left - 16'd1;
               skip_bytes   <= 17'(offset) + 17'd2 + 17'(length_field);
               bytes_left   <= bytes_left - 12'sd2 - 12'(length_field);
               state        <= SKIP;
@@ -493,13 +547,24 @@ module column_parser
           end
 
         SKIP:
-          if (skip_bytes < 17'd8) begin
-            offset <= skip_bytes[2:0];
-            state  <= STRINGS;
-          end else if (slot_count != 3'd0) begin
-            skip_bytes <= skip_bytes - 17'd8;
-          end else if (all_loaded) begin
-            state <= STRINGS;
+          if (skip_bytes >= 17'd8) begin
+            if (slot_count != 3'd0) begin
+              skip_bytes <= skip_bytes - 17'd8;
+              if (slot_bad[0]) poisoned <= 1'b1;
+            end else if (all_loaded) begin
+              skip_bytes <= '0;
+            end
+          end else if (push) begin
+            offset       <= skip_bytes[2:0];
+            expected_row <= expected_row + 22'd1;
+            strings_left <= strings_left - 16'd1;
+            if (poisoned || tail_bad) begin
+              fifo_uncorrectable <= 1'b1;
+              state              <= ABSENT;
+            end else begin
+              too_long <= 1'b1;
+              state    <= STRINGS;
+            end
           end
 
         ABSENT:
@@ -565,6 +630,13 @@ module column_parser
   end
 
   assign slot_count = write_slot - read_slot;
+
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n)                           word_bad <= '0;
+    else if (word_accept && state != DRAIN) word_bad[write_slot[1:0]] <= word_uncorrectable;
+
+  always_comb
+    for (int copy = 0; copy < 3; copy++) slot_bad[copy] = word_bad[read_slot[1:0] + 2'(copy)];
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin

@@ -11,6 +11,7 @@ module tb_mac_port;
   // The receive clock runs off by +rx_ppm from 125 MHz (plusarg, default
   // +100), against an exact 125 MHz transmit clock and a 50 MHz core clock.
   realtime rx_half;
+  bit      rx_stopped = 0;
   logic    rgmii_rxc  = 1'b0;
   logic    tx_clock   = 1'b0;
   logic    tx90_clock = 1'b0;
@@ -22,7 +23,7 @@ module tb_mac_port;
     rx_half = 4.0 / (1.0 + ppm * 1.0e-6);
     $display("tb_mac_port: rx clock %0.4f ns period", 2.0 * rx_half);
     #1.3;
-    forever #(rx_half) rgmii_rxc = !rgmii_rxc;
+    forever #(rx_half) rgmii_rxc = rx_stopped ? rgmii_rxc : !rgmii_rxc;
   end
 
   always #4.0 tx_clock = !tx_clock;
@@ -342,6 +343,19 @@ module tb_mac_port;
   endtask
 
   // RESET SEQUENCES
+  // The clears are held as the reset sequencer holds them, until both sides
+  // have acknowledged, so the core clear ends well after the rx clear began.
+  // A lost rx clock leaves its side out.
+  task automatic rx_fifo_flush(input bit rx_running = 1);
+    fork
+      if (rx_running) begin @(posedge rgmii_rxc) #1 rx_clear = 1'b1; end
+      begin @(posedge core_clock) #1 core_clear = 1'b1; end
+    join
+    repeat (6) @(posedge core_clock);
+    #1 core_clear = 1'b0;
+    if (rx_running) begin @(posedge rgmii_rxc) #1 rx_clear = 1'b0; end
+  endtask
+
   task automatic power_on();
     rx_reset_n   = 1'b0;
     tx_reset_n   = 1'b0;
@@ -351,11 +365,11 @@ module tb_mac_port;
     tx_reset_n   = 1'b1;
     core_reset_n = 1'b1;
     fork
-      begin @(posedge rgmii_rxc) #1 rx_clear = 1'b1; @(posedge rgmii_rxc) #1 rx_clear = 1'b0; end
+      rx_fifo_flush();
       begin @(posedge tx_clock) #1 tx_clear = 1'b1; @(posedge tx_clock) #1 tx_clear = 1'b0; end
       begin
-        @(posedge core_clock) #1 begin core_clear = 1'b1; core_buffer_clear = 1'b1; end
-        @(posedge core_clock) #1 begin core_clear = 1'b0; core_buffer_clear = 1'b0; end
+        @(posedge core_clock) #1 core_buffer_clear = 1'b1;
+        @(posedge core_clock) #1 core_buffer_clear = 1'b0;
       end
     join
     repeat (4) @(posedge core_clock);
@@ -379,21 +393,19 @@ module tb_mac_port;
   endtask
 
   // A core reset alone: the RX FIFO is flushed on both sides, the result
-  // buffers are not.
-  task automatic core_reset_sequence();
-    @(posedge rgmii_rxc) #1 rx_refuse = 1'b1;
+  // buffers are not. With the rx clock lost the core side flushes alone and
+  // the rx side keeps its refuse until its clock returns.
+  task automatic core_reset_sequence(input bit rx_lost = 0);
+    if (!rx_lost) begin @(posedge rgmii_rxc) #1 rx_refuse = 1'b1; end
     @(posedge core_clock) #1 core_refuse = 1'b1;
     @(posedge tx_clock) #1 tx_refuse = 1'b1;
     repeat (3) @(posedge core_clock);
     core_reset_n = 1'b0;
     repeat (16) @(posedge core_clock);
     core_reset_n = 1'b1;
-    fork
-      begin @(posedge rgmii_rxc) #1 rx_clear = 1'b1; @(posedge rgmii_rxc) #1 rx_clear = 1'b0; end
-      begin @(posedge core_clock) #1 core_clear = 1'b1; @(posedge core_clock) #1 core_clear = 1'b0; end
-    join
+    rx_fifo_flush(!rx_lost);
     repeat (4) @(posedge core_clock);
-    @(posedge rgmii_rxc) #1 rx_refuse = 1'b0;
+    if (!rx_lost) begin @(posedge rgmii_rxc) #1 rx_refuse = 1'b0; end
     @(posedge tx_clock) #1 tx_refuse = 1'b0;
     @(posedge core_clock) #1 core_refuse = 1'b0;
   endtask
@@ -690,6 +702,50 @@ module tb_mac_port;
     finish_case("core_reset", start_errors);
   endtask
 
+  // A core reset while the rx clock is stopped discards every frame that
+  // was committed before the stop, and replays none that was already read.
+  // The returning clock holds the rx domain in reset and flushes both sides,
+  // as the watchdog does, and the next frame is taken.
+  task automatic case_core_reset_clock_lost();
+    int start_errors = errors;
+    frame_t f0 = make_frame(300, 16'h5100);
+    frame_t f3 = make_frame(200, 16'h5103);
+    reader_run   = 1;
+    reader_stall = 0;
+    expected.push_back(f0);
+    send_frame(f0);
+    wait_reader_done();
+    reader_run = 0;
+    send_frame(make_frame(500, 16'h5101));
+    send_frame(make_frame(90, 16'h5102));
+    settle();
+    if (frames_waiting != 8'd2) fail($sformatf("%0d frames waiting before the stop, expected 2", frames_waiting));
+
+    @(posedge rgmii_rxc) #1 rx_refuse = 1'b1;
+    rx_reset_n = 1'b0;
+    @(negedge rgmii_rxc) rx_stopped = 1;
+    core_reset_sequence(1);
+    reader_run = 1;
+    repeat (200) @(posedge core_clock);
+    if (!fifo_empty) fail("RX FIFO not empty after a core reset with the rx clock lost");
+    if (frames_waiting != '0) fail($sformatf("%0d frames waiting after the core reset", frames_waiting));
+
+    rx_stopped = 0;
+    repeat (8) @(posedge rgmii_rxc);
+    rx_reset_n = 1'b1;
+    @(posedge core_clock) #1 core_refuse = 1'b1;
+    repeat (3) @(posedge core_clock);
+    rx_fifo_flush();
+    repeat (4) @(posedge core_clock);
+    @(posedge rgmii_rxc) #1 rx_refuse = 1'b0;
+    @(posedge core_clock) #1 core_refuse = 1'b0;
+    idle_bytes(20);
+    expected.push_back(f3);
+    send_frame(f3);
+    wait_reader_done();
+    finish_case("core_reset_clock_lost", start_errors);
+  endtask
+
   // A tx reset requested mid-frame waits for the frame's end, and the
   // second committed frame is sent after the reset.
   task automatic case_tx_reset();
@@ -788,6 +844,7 @@ module tb_mac_port;
     case_many_drops();
     case_rx_reset();
     case_core_reset();
+    case_core_reset_clock_lost();
     case_tx_reset();
     case_pause_ahead_of_results();
     case_core_stop_drops();

@@ -6,11 +6,12 @@ module tb_column_parser #(
 
   localparam int LIMIT    = ROW_NONE;                      // rows per column
   localparam int END_ITEM = 3;                             // expected entry for a column end
+  localparam int ECC_ITEM = 4;                             // item kind 3
 
   typedef byte unsigned frame_t [$];
 
   typedef struct {
-    int          kind;                                     // 0 string, 1 too long, 2 absent, 3 end
+    int          kind;                                     // 0 string, 1 too long, 2 absent, 3 end, 4 ECC
     int          row;
     int          count;                                    // absent rows in a run, rows at an end
     frame_t      text;
@@ -153,6 +154,8 @@ module tb_column_parser #(
   // ---------------------------------------------------------------------------
   expect_t expected [$];
   frame_t  parked [$];
+  int      parked_bad [$];
+  int      model_ecc;
   int      model_row;
   bit      model_open;
   bit      model_active;
@@ -178,10 +181,17 @@ module tb_column_parser #(
     model_open = 0;
   endfunction
 
-  // Returns 0 when the frame has to wait for its job.
-  function automatic bit model_frame(frame_t f);
+  // Returns 0 when the frame has to wait for its job. bad is the frame's
+  // uncorrectable word, or -1.
+  function automatic bit model_frame(frame_t f, int bad);
     int job, first_row, count, position, length, difference;
     bit end_of_column;
+    if (bad >= 0 && 8 * bad < 30) begin
+      model_flags[F_HEADER]++;
+      model_flags[F_DROPPED]++;
+      model_ecc++;
+      return 1;
+    end
     if (f[12] != 8'h88 || f[13] != 8'hb5 || f[14] != 8'h01 || (f[15] & 8'hfe) != 0 ||
         f[18] != 8'(PORT) || f[19] != 0 || f[28] != 0 || f[29] != 0) begin
       model_flags[F_HEADER]++;
@@ -233,6 +243,14 @@ module tb_column_parser #(
       end
       e.row   = model_row;
       e.count = 1;
+      if (bad >= 0 && position + 2 + length > 8 * bad) begin
+        model_ecc++;
+        e.kind = ECC_ITEM;
+        expected.push_back(e);
+        push_absent(model_row + 1, count - k - 1);
+        model_row += count - k;
+        break;
+      end
       if (length > MAX_STRING_BYTES) begin
         model_flags[F_TOO_LONG]++;
         e.kind = 1;
@@ -249,8 +267,11 @@ module tb_column_parser #(
     return 1;
   endfunction
 
-  function automatic void model_receive(frame_t f);
-    if (!model_active || parked.size() != 0 || !model_frame(f)) parked.push_back(f);
+  function automatic void model_receive(frame_t f, int bad);
+    if (!model_active || parked.size() != 0 || !model_frame(f, bad)) begin
+      parked.push_back(f);
+      parked_bad.push_back(bad);
+    end
   endfunction
 
   function automatic void model_begin(int job);
@@ -258,7 +279,10 @@ module tb_column_parser #(
     model_job    = job;
     model_open   = 1;
     model_row    = 0;
-    while (parked.size() != 0 && model_frame(parked[0])) void'(parked.pop_front());
+    while (parked.size() != 0 && model_frame(parked[0], parked_bad[0])) begin
+      void'(parked.pop_front());
+      void'(parked_bad.pop_front());
+    end
   endfunction
 
   function automatic void model_cut(int which);
@@ -271,9 +295,9 @@ module tb_column_parser #(
   // MAC MODEL
   // ---------------------------------------------------------------------------
   frame_t      descriptors [$];
+  int          descriptor_bad [$];                         // uncorrectable word of each frame, or -1
   logic [63:0] words [$];
   bit          word_marks [$];                             // words delivered as uncorrectable
-  int          mark_word = -1;                             // word of the next popped frame to mark
   int          uncorrectable_seen = 0;
   int          frame_gap_percent = 20;
   int          word_gap_percent  = 20;
@@ -283,9 +307,10 @@ module tb_column_parser #(
   int          popped_frames     = 0;
   int          popped_rows [$];                            // first rows of frames not yet decided
 
-  function automatic void send(frame_t f);
+  function automatic void send(frame_t f, int bad = -1);
     descriptors.push_back(f);
-    model_receive(f);
+    descriptor_bad.push_back(bad);
+    model_receive(f, bad);
   endfunction
 
   bit descriptor_taken = 0;
@@ -295,7 +320,9 @@ module tb_column_parser #(
   always @(posedge clock) begin
     if (frame_valid && frame_ready) begin
       frame_t f;
-      f = descriptors.pop_front();
+      int     bad;
+      f   = descriptors.pop_front();
+      bad = descriptor_bad.pop_front();
       popped_frames++;
       popped_rows.push_back({f[22], f[23], f[24], f[25]});
       descriptor_taken = 1;
@@ -304,9 +331,8 @@ module tb_column_parser #(
         word = '0;
         for (int b = 0; b < 8; b++) if (8 * w + b < f.size()) word[8*b +: 8] = f[8 * w + b];
         words.push_back(word);
-        word_marks.push_back(w == mark_word);
+        word_marks.push_back(w == bad);
       end
-      mark_word = -1;
     end
     if (word_valid && word_ready) begin
       void'(words.pop_front());
@@ -380,7 +406,7 @@ module tb_column_parser #(
         data      = '0;
         if (e.kind == 0)
           for (int b = 0; b < 8; b++) if (8 * beat + b < length) data[8*b +: 8] = e.text[8 * beat + b];
-        if (int'(item_kind) != e.kind || int'(item_row) != e.row || int'(item_length) != length ||
+        if (int'(item_kind) != (e.kind == ECC_ITEM ? 3 : e.kind) || int'(item_row) != e.row || int'(item_length) != length ||
             item_first != (beat == 0) || item_last != (beat == last_beat) || item_data != data)
           fail($sformatf("beat %0d: got kind %0d row %0d length %0d first %0b last %0b data %h, expected kind %0d row %0d length %0d data %h",
                          beat, item_kind, item_row, item_length, item_first, item_last, item_data,
@@ -457,6 +483,9 @@ module tb_column_parser #(
       if (seen_flags[i] != model_flags[i])
         fail($sformatf("%s: %s pulsed %0d times, expected %0d", name, flag_name[i], seen_flags[i],
                        model_flags[i]));
+    if (uncorrectable_seen != model_ecc)
+      fail($sformatf("%s: fifo_uncorrectable pulsed %0d times, expected %0d", name,
+                     uncorrectable_seen, model_ecc));
     if (errors == errors_before) begin
       passed++;
       $display("PASS %s", name);
@@ -565,17 +594,66 @@ module tb_column_parser #(
     end
     check("streaming rate");
 
-    // UNCORRECTABLE FIFO WORD
+    // UNCORRECTABLE FIFO WORDS
+    // Strings of up to 14 bytes lie inside the window of their first beat, so
+    // the parser meets every bad word before it sends the string.
     begin
       automatic frame_t texts [$];
       for (int s = 0; s < 20; s++) texts.push_back(random_text(10));
-      mark_word = 5;
-      send(build(header(job, model_row), texts));
-      settle();
-      if (uncorrectable_seen != 1)
-        fail($sformatf("fifo_uncorrectable pulsed %0d times, expected 1", uncorrectable_seen));
+      send(build(header(job, model_row), texts), 5);
     end
-    check("an uncorrectable FIFO word is flagged");
+    check("an uncorrectable word gives its string the ECC item and ends the frame");
+
+    begin
+      automatic frame_t  texts [$];
+      automatic header_t h;
+      texts.push_back(random_text(6));
+      for (int w = 0; w < 4; w++) send(build(header(job, model_row), texts), w);
+      h = header(job + 3, model_row);
+      send(build(h, texts), 2);
+      send(build(header(job, model_row), texts));
+    end
+    check("an uncorrectable header word drops the frame");
+
+    begin
+      automatic int row = model_row;
+      repeat (200) begin
+        automatic frame_t texts [$];
+        automatic frame_t f;
+        automatic int     strings = $urandom_range(1, 40);
+        automatic int     tail = $urandom_range(3) == 0 ? $urandom_range(40) : 0;
+        for (int s = 0; s < strings; s++) texts.push_back(random_text($urandom_range(14)));
+        f = build(header(job, row), texts, tail);
+        send(f, $urandom_range(4, (f.size() + 7) / 8 - 1));
+        row += texts.size();
+      end
+    end
+    check("uncorrectable words at random places, padding included");
+
+    begin
+      automatic frame_t texts [$];
+      automatic frame_t f;
+      texts.push_back(random_text(5));
+      texts.push_back(random_text(600));
+      texts.push_back(random_text(7));
+      f = build(header(job, model_row), texts);
+      send(f, 60);
+      f = build(header(job, model_row), texts);
+      send(f, 79);                                         // end of the long string
+      send(build(header(job, model_row), texts), 80);      // length of the last string
+    end
+    check("an uncorrectable word inside a skipped string");
+
+    begin
+      automatic frame_t texts [$];
+      automatic int     row = model_row + 2;
+      texts.push_back(random_text(12));
+      texts.push_back(random_text(12));
+      send(build(header(job, row), texts));
+      send(build(header(job, row), texts), 5);
+      send(build(header(job - 1, row + 2), texts), 5);
+    end
+    check("an uncorrectable word in a dropped frame is not used");
 
     // ROWS
     begin
@@ -758,6 +836,7 @@ module tb_column_parser #(
         host_abort = 1'b0;
       end
       descriptors.push_back(build(header(job + 1, 6), texts));
+      descriptor_bad.push_back(-1);
       model_flags[F_LATE]++;
       model_flags[F_DROPPED]++;
       cycles(50);
