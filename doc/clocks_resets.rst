@@ -202,7 +202,7 @@ two periods, which bounds its routed delay.
    * - rx0, rx1
      - core
      - frame descriptors (length, job)
-     - gray_fifo
+     - Gray-pointer descriptor FIFO, whose core-side clear takes the synchronized write pointer
      - rx_frame_fifo
    * - core
      - rx0, rx1

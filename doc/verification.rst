@@ -235,7 +235,7 @@ its arming and that check, so a fault that never reaches its word, or is never r
    * - RX FIFOs
      - testbench flip
      - ``ecc_rx_fifo_single``
-     - ``ecc_rx_fifo_double`` (known miss)
+     - ``ecc_rx_fifo_double``
    * - trace buffer
      - none
      - not run

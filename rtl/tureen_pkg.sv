@@ -71,7 +71,8 @@ package tureen_pkg;
     RESULT_MISS     = 3'd1,
     RESULT_MARKED   = 3'd2,                                 // an uncorrectable word stopped the walk
     RESULT_TOO_LONG = 3'd3,
-    RESULT_ABSENT   = 3'd4
+    RESULT_ABSENT   = 3'd4,
+    RESULT_ECC      = 3'd5                                  // an uncorrectable RX FIFO word
   } result_kind_t;
 
   typedef struct packed {

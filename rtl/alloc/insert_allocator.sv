@@ -825,7 +825,8 @@ module insert_allocator
           if (slot_skip[slot_front]) skip_pop = 1'b1;
           else if (!has_head(front.kind)) begin
             emit      = output_free;
-            emit_code = front.kind == RESULT_TOO_LONG ? CODE_TOO_LONG : CODE_ABSENT;
+            emit_code = front.kind == RESULT_TOO_LONG ? CODE_TOO_LONG :
+                        front.kind == RESULT_ECC      ? CODE_ECC      : CODE_ABSENT;
           end else if (front_ready) begin
             if (slot_head_bad[slot_front]) begin
               emit      = output_free;

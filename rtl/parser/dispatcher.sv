@@ -43,6 +43,7 @@ module dispatcher
 
   localparam logic [1:0] KIND_STRING   = 2'd0;
   localparam logic [1:0] KIND_TOO_LONG = 2'd1;
+  localparam logic [1:0] KIND_ECC      = 2'd3;
 
   localparam int LANE_BITS      = $clog2(LANES);
   localparam int IN_FLIGHT_BITS = STAGING_BITS + 1;
@@ -216,6 +217,7 @@ module dispatcher
         direct_result                 <= '0;
         direct_result.seq             <= item_seq[take_port];
         if (item_kind[take_port] == KIND_TOO_LONG) direct_result.kind <= RESULT_TOO_LONG;
+        else if (item_kind[take_port] == KIND_ECC) direct_result.kind <= RESULT_ECC;
         else                                       direct_result.kind <= RESULT_ABSENT;
       end
 

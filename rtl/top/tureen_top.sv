@@ -307,10 +307,7 @@ module tureen_top
   logic [1:0]                   cut_abort;
   logic [1:0]                   frame_taken;
   logic [1:0]                   frame_dropped;
-  // ERROR_FLAGS has no bit for an uncorrectable RX FIFO word.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]                   fifo_uncorrectable;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0][ROW_BITS-1:0]     frame_row;
 
   logic                         job_begin;
@@ -785,7 +782,7 @@ module tureen_top
     .row_committed            ({commit_valid && commit_ready && commit.port,
                                 commit_valid && commit_ready && !commit.port}),
     .sealed                   (sealed),
-    .dictionary_uncorrectable (dictionary_uncorrectable),
+    .dictionary_uncorrectable (dictionary_uncorrectable || |fifo_uncorrectable),
     .map_uncorrectable        (map_uncorrectable),
     .pair_sent                (pair_sent),
     .corrected                ({staging_corrected, map_corrected, word_corrected, dictionary_corrected}),
@@ -919,7 +916,7 @@ module tureen_top
   logic [31:0] error_rise;
 
   assign error_sources = {start_ignored || job_abandoned, |drop_overflow, |map_uncorrectable, |too_long,
-                          dictionary_uncorrectable, sealed, cut_abort, cut_idle, cut_link_down,
+                          dictionary_uncorrectable || |fifo_uncorrectable, sealed, cut_abort, cut_idle, cut_link_down,
                           cut_clock_lost, cut_superseded, drop_late, malformed, drop_row_limit, row_gap,
                           drop_backwards, drop_header, drop_length, drop_fcs};
   assign error_clear   = core_request_valid && core_request_ready && core_request_write &&
