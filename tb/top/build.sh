@@ -39,7 +39,10 @@ name=$variant
 coverage_flags=()
 if [ "$coverage" = 1 ]; then
   name=$variant-coverage
-  coverage_flags=(--coverage-line)
+  # Verilator 5.046 splits the long main process of the coverage build
+  # across C++ functions and loses a fork's join variable, so the split is
+  # turned off for this build only.
+  coverage_flags=(--coverage-line --output-split-cfuncs 0)
 fi
 directory=${TB_BUILD}/$name
 
