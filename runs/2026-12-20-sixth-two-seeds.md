@@ -31,7 +31,7 @@ paths, all long wires inside one MAC's transmit logic:
 | Run | Worst tx path | Routing | Fix |
 |---|---|---|---|
 | seed 1 | the tx reset synchronizer into every tx flop's reset, (105,8) to (11,75) | 7.59 ns | a kept reset copy per consumer group, released on the same edge |
-| seed 2 | MAC 0's flow control, from the pause decision through a carry chain into the PAUSE request enable, (55,x) to (88,9) to (85,52) | 6.36 ns | the refresh timer's 22-bit end compare, the only carry chain on that enable, kept as a flag beside the timer |
+| seed 2 | MAC 0's flow control, from the pause decision through a carry chain into the PAUSE request enable, (55,57) to (88,9) to (85,52) | 6.36 ns | the refresh timer's 22-bit end compare, the only carry chain on that enable, kept as a flag beside the timer |
 | reset copies | MAC 1's pause decision into the pause event counter, (56,71) to (102,21) | 7.77 ns | event crossings count a registered copy of the event |
 
 Seed 2's core path ran from the allocator through a LUT that it shares with the trace capture,
