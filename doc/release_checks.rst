@@ -171,8 +171,8 @@ none and cannot show that line-rate traffic pauses. Longer runs need ``FULL_ROWS
 Results
 -------
 
-These checks were run on the working tree of 20 December 2026, while other units were still
-changing. The line coverage, netlist and full-length figures are from the last run of each.
+Every check below was run from commit fd37101, each in a clean build folder of a checkout of that
+commit, except where a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -181,40 +181,36 @@ changing. The line coverage, netlist and full-length figures are from the last r
      - Command
      - Result
    * - Line coverage
-     - ``TB_BUILD=build/release/tb MODEL=build/release/model/tureen-model tb/top/coverage.sh
-       tb/top/ci_cases.txt``
-     - pass, 2,665 of 2,817 RTL lines (94.6%) over 39 cases, all matching the model
+     - ``TB_PARALLEL=3 make coverage``
+     - pass, 3,037 of 3,103 RTL lines (97.9%) over 53 cases, all matching the model
    * - Line coverage on a bad input
-     - the same with a list of ``lengths`` only
+     - the same with a list of ``lengths`` only (run earlier, on the tree of 20 December)
      - fails as it must, 86.3%
    * - Netlist smoke test
-     - ``GATE_BUILD=build/release/gate MODEL=build/release/model/tureen-model
-       tb/top/run_gate.sh build/release/synth lengths``
-     - pass, 27 of 27 checks, 416 us simulated in 17 s. ``quarter_new`` passes as well
+     - ``make gate-sim``
+     - pass, ``lengths`` on the synthesized netlist, 29 of 29 checks, 416.7 us simulated in 22 s
    * - Netlist smoke test without our DP16KD model and pad delay
-     - the same, before ``dp16kd.sv`` and ``gate_top.sv`` were added
+     - the same, before ``dp16kd.sv`` and ``gate_top.sv`` were added (run earlier)
      - fails, every frame dropped with a header error, and later a result frame mismatch
    * - Four-state run
-     - ``ICARUS_BUILD=build/release/icarus/repo tb/top/run_icarus.sh``
-     - fails, Icarus 13 rejects the RTL (below)
+     - ``make four-state``
+     - pass, 55 of 55 signal groups known in 20,000 samples from 120 to 520 us
+   * - Four-state run on its planted unknown
+     - ``ICARUS_BUILD=build/icarus_plant tb/top/run_icarus.sh +plant_x``
+     - fails as it must, 53 passed and 2 failed (``led`` and ``core_enable`` unknown in 50 samples)
    * - Full-length runs
-     - ``FULL_BUILD=build/release/full MODEL=build/release/model/tureen-model tb/top/run_full.sh``
-     - pass, all four cases match the model at 9.27 million strings a second
+     - ``FULL_JOBS=3 make full-runs``
+     - pass, 8 of 8 cases match the model (below)
    * - Full-length run on a bad input
      - ``line_rate`` at 5,000 rows with ``FULL_TARGET=9.5``, and with one code word of the model's
-       output changed
+       output changed (run earlier)
      - fails as it must, a miss at 9.34 million and a column mismatch at row 99
-   * - Drifting clocks and core stops
-     - ``tb/top/run_full.sh drifting_clocks core_stop_paused core_stop_ignored``
-     - pass, 3 of 3, each matching the model (below)
-   * - Their targets on a bad input
-     - ``FULL_ROWS=3000`` in a scratch copy of the tree whose generator lets the partners of
+   * - Drifting clocks and core stops on a bad input
+     - ``FULL_ROWS=3000`` in a scratch copy whose generator lets the partners of
        ``core_stop_paused`` ignore PAUSE and starts port 1 of ``drifting_clocks`` 100 us late
-     - fails as it must. ``drifting_clocks`` is a miss, one PAUSE from port 0 where none is expected
-       in 3,000 rows. ``core_stop_paused`` fails its model comparison, because at 3,000 rows the
-       end-of-column frames are among the 32 frames a port dropped in the 4 ms stop, and with the
-       stop also cut to 200 us it is a miss, 14 and 13 frames dropped although the partners should
-       honor PAUSE
+       (run earlier)
+     - fails as it must, one PAUSE from port 0 where none is expected, and frames dropped although
+       the partners should honor PAUSE
 
 Least covered RTL files:
 
@@ -223,20 +219,20 @@ Least covered RTL files:
 
    * - File
      - Lines hit
-   * - ``rtl/trace/trace_registers.sv``
-     - 38 of 86 (44.2%)
-   * - ``rtl/trace/trace_recorder.sv``
-     - 62 of 95 (65.3%)
    * - ``rtl/lib/secded_decode.sv``
      - 8 of 12 (66.7%)
-   * - ``rtl/host/register_bus.sv``
-     - 69 of 82 (84.1%)
+   * - ``rtl/lane/probe_lane.sv``
+     - 215 of 237 (90.7%)
+   * - ``rtl/mac/mac_flow_control.sv``
+     - 54 of 59 (91.5%)
+   * - ``rtl/top/reset_sequencer.sv``
+     - 96 of 103 (93.2%)
    * - ``rtl/host/host_bridge.sv``
-     - 60 of 67 (89.6%)
+     - 92 of 97 (94.8%)
 
-No CI case reads trace capture yet, which accounts for most of the missing lines.
+The trace files, 44% and 65% covered before the trace cases, are now fully covered.
 
-Full-length rates, 60,000 rows a port:
+Full-length runs, 60,000 rows a port:
 
 .. list-table::
    :header-rows: 1
@@ -245,74 +241,55 @@ Full-length rates, 60,000 rows a port:
      - Simulated
      - Sustained (10% to 90%)
      - Before the heap seal
-     - Our PAUSE frames
+     - Notes
    * - ``line_rate``
-     - 15.07 ms
-     - 9.273 million/s
-     - 9.346 million/s (9,834 rows in 1.05 ms)
-     - 0 and 0
+     - 15.06 ms
+     - 9.274 million/s
+     - 9.250 million/s
+     - no PAUSE
    * - ``both_ports_new``
      - 15.86 ms
      - 9.274 million/s
-     - 9.279 million/s (36,132 rows in 3.89 ms)
-     - 0 and 0
+     - 9.279 million/s
+     - no PAUSE
    * - ``clustered``
-     - 15.02 ms
+     - 15.03 ms
      - 9.275 million/s
-     - 9.388 million/s (13,203 rows in 1.41 ms)
-     - 0 and 0
+     - 9.245 million/s
+     - no PAUSE
    * - ``back_to_back``
-     - 13.73 ms
-     - 9.267 million/s
+     - 13.74 ms
+     - 9.268 million/s
      - heap never sealed
-     - 0 and 0
-
-No run sent a PAUSE frame, so the rates are those of the ports themselves. The spans before the
-seal are short and start while the backlog of the first frames is still being worked off, which is
-why two of them read above the line rate.
-
-The drifting-clock and core-stop runs were added later the same day and run on the working tree
-after commit 9fcd438 with the changes that add them, 60,000 rows a port. The four cases above were
-run again on that tree (``tb/top/run_full.sh line_rate both_ports_new clustered back_to_back``) and
-gave the same figures, with no frame dropped.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Simulated
-     - Sustained (10% to 90%)
-     - Our PAUSE frames (nonzero)
-     - Frames dropped for FIFO room
-     - Model comparisons
+     - no PAUSE
+   * - ``offset_repeats``
+     - 15.28 ms
+     - 9.267 million/s
+     - 9.262 million/s
+     - no PAUSE
    * - ``drifting_clocks``
      - 15.06 ms
-     - 9.285 million/s
-     - 0 and 0
-     - 0 and 0
-     - 120,533
+     - 9.286 million/s
+     - 9.259 million/s
+     - no PAUSE, as expected at 60,000 rows (below)
    * - ``core_stop_paused``
      - 18.89 ms
-     - 6.702 million/s, not judged
-     - 1 and 1, partners held 3.97 ms each
-     - 0 and 0
-     - 120,437
+     - 6.701 million/s, not judged
+     - 9.211 million/s
+     - one XOFF a port held each partner through the 4 ms stop, no frame lost
    * - ``core_stop_ignored``
      - 14.84 ms
-     - 9.281 million/s, not judged
-     - 1 and 1, ignored
-     - 392 and 392
-     - 120,280
+     - 9.279 million/s, not judged
+     - 9.310 million/s
+     - partners ignore PAUSE, 392 whole frames a port dropped and the rest model-matched
 
-``drifting_clocks`` sent no PAUSE, as expected for 60,000 rows (12 rows gained against at least
-232), so this run does not show that line-rate traffic pauses. The longer runs are recorded
-below.
-
-In ``core_stop_paused`` each RX FIFO sent one XOFF and held its partner for 3.97 ms of the 4 ms
-stop, and no frame was lost. In ``core_stop_ignored`` 392 frames a port were dropped whole, 22,124
-of port 0's rows are absent, and the model run on the case without those 784 frames matches every
-row, result frame and register. Only about 325 frames arrive in the 4 ms, so at least 67 a port were
-dropped after the core clock had restarted, while the full RX FIFOs were being worked off.
+Every case matches the model. The spans before the seal are short and start while the backlog of
+the first frames is still being worked off, which is why some read above the line rate. In
+``core_stop_ignored`` the model is run again on the case without the 784 dropped frames and matches
+every row, result frame and register. Only about 325 frames arrive in the 4 ms, so at least 67 a
+port were dropped after the core clock had restarted, while the full RX FIFOs were being worked
+off. At 60,000 rows the drifting port gains 12 rows, far below the 232 it needs before its first
+PAUSE, so the run cannot show that line-rate traffic pauses. The longer runs below show it.
 
 Longer drifting-clock runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,21 +348,13 @@ second PAUSE, so only one cycle was seen, and over the whole run the share is 76
 Four-state findings
 ~~~~~~~~~~~~~~~~~~~
 
-Icarus 13 rejects the RTL of four files and one simulation model:
-
-- a select with two variable indices into a packed array of two dimensions (``a[i][j]``) inside a
-  procedural loop, in the CRC mask functions of ``probe_lane``, the bank arbiter and response
-  selection of ``dict_memory`` and the trace frame selection of ``tureen_top``
-- an unpacked array passed as a function argument (``copies_at`` in ``insert_allocator``)
-- a parameter assigned to a ``string`` localparam in the PLL model (``tb/sim/ecp5_pll.sv``)
-
-With these constructs rewritten in scratch copies outside the tree (shifts instead of the second
-index, the array read directly, an untyped localparam), the design compiles and the reduced
-testbench runs 520 us in about a minute. 53 of the 55 groups are clean. ``sdram_a`` and ``sdram_ba``
-are unknown in every sample except the precharge and mode-register commands, because the SDRAM
-controller loads its address pin registers from the queued request, which has no reset, whenever no
-command is issued. The memory ignores the address on a NOP, so the design works, but the pins are
-X. With ``+plant_x`` the same run also flags ``core_enable`` and ``led``.
+Icarus 13 rejected constructs in four RTL files and the PLL model (two variable indices into a
+packed array in ``probe_lane``, ``dict_memory`` and ``tureen_top``, an unpacked array argument in an
+older ``insert_allocator``, a ``string`` localparam in the PLL model), and in a rewritten copy
+``sdram_a`` and ``sdram_ba`` were unknown while no command was issued. The constructs are now
+written in forms that both Icarus and the synthesis flow take, in the sources themselves, and the
+SDRAM controller holds its address and bank pins defined from reset. ``tb/sdram`` carries its own
+Icarus check of the SDRAM pins after reset.
 
 
 Place and route on four seeds

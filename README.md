@@ -13,15 +13,17 @@ divided control clock have FPGA wrappers.
 | Document | Contents |
 |---|---|
 | `doc/specification.rst` | formats, ordering rules, jobs, flow control, clocks, resets, budgets |
-| `doc/interface.rst` | ports, host bridge protocol, registers, requests that meet |
+| `doc/interface.rst` | ports, host bridge protocol, registers, PHY management, requests that meet |
 | `doc/units.rst` | unit hierarchy and the interfaces between units |
 | `doc/design_review.rst` | review findings, their fixes and the test or run covering each |
 | `doc/ordering_models.rst` | the two Murphi models of the dictionary ordering |
-| `doc/model.rst` | the bit-exact C++ model and the case generator |
-| `doc/verification.rst` | case-file format and model output |
-| `doc/pin_plan.rst` | pin and bank plan |
+| `doc/model.rst`, `doc/verification.rst` | the bit-exact C++ model, the case generator and the case-file format |
+| `doc/clocks_resets.rst` | clock and reset plan, every crossing |
+| `doc/pin_plan.rst`, `doc/floorplan.rst` | pin and bank plan, floorplan |
 | `doc/io_timing.rst`, `doc/sdram.rst` | external interface timing budgets |
+| `doc/unit_timing.rst`, `doc/dictionary_timing.rst`, `doc/allocator_rate.rst` | unit timing out of context, the dictionary pipeline, the allocator's rate |
 | `doc/secded.rst`, `doc/trace.rst` | SECDED code, trace capture |
+| `doc/release_checks.rst` | coverage, netlist, four-state and full-length runs |
 | `runs/` | records of the implementation runs that decided something |
 
 ## Building and testing
@@ -40,13 +42,13 @@ Targets run outside CI:
 
 | Target | What it does |
 |---|---|
-| `make model` | both Murphi models (rumur), five minutes each at most |
-| `make pnr SEED=n`, `make seeds` | place and route of the whole design, one seed or four side by side |
-| `make ooc` | each core unit alone out of context at 67 MHz |
+| `make model` | both Murphi models (rumur), five runs of at most five minutes each |
+| `make pnr SEED=n`, `make seeds` | place and route of the whole design with the floorplan, one seed or four side by side, and a summary of Fmax, setup and hold per clock, crossings and utilization |
+| `make ooc` | every unit alone out of context a third over its clock, one table |
 | `make coverage` | line coverage of the RTL over the CI cases, fails below 90% |
 | `make gate-sim` | the synthesized netlist with the top-level testbench on one case |
 | `make four-state` | Icarus run checking that no output is unknown after reset |
-| `make full-runs` | full-length Verilator runs at line rate, fails below nine million strings a second |
+| `make full-runs` | eight full-length Verilator runs, 60,000 rows a port, fails below nine million strings a second or on a missed PAUSE or drop target |
 | `make release` | all of the above from a clean checkout |
 
 Tools: Yosys with read_slang, nextpnr-ecp5 and ecppack (Project Trellis), Verilator 5, Icarus
