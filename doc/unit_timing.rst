@@ -66,9 +66,8 @@ comes from the Yosys statistics, FF and DP16KD from the nextpnr report.
 Results
 -------
 
-``make ooc OOC_JOBS=2`` on the working tree of commit 669a39a with the reset copies, the
-registered FIFO full flag and the pin-cell map of this note, 7 min 55 s. Two jobs were used
-instead of three because a whole-design route held a third core at the same time.
+``make ooc`` from commit fd37101, three units at a time, while four whole-design routes ran
+beside it. It prints ``ooc: 12 passed, 0 failed``.
 
 .. list-table::
    :header-rows: 1
@@ -100,26 +99,26 @@ instead of three because a whole-design route held a third core at the same time
    * - insert_allocator
      - clock
      - 67
-     - 70.9
+     - 76.5
      - pass
-     - 7,309
-     - 2,165
-     - 4
+     - 7,711
+     - 2,242
+     - 6
    * - column_parser
      - clock
      - 67
-     - 81.9
+     - 79.8
      - pass
-     - 1,153
-     - 478
+     - 1,288
+     - 508
      - 0
    * - dispatcher
      - clock
      - 67
-     - 101.9
+     - 103.7
      - pass
      - 257
-     - 279
+     - 280
      - 0
    * - join_engine
      - clock
@@ -132,42 +131,42 @@ instead of three because a whole-design route held a third core at the same time
    * - trace_capture
      - clock_core
      - 67
-     - 155.3
+     - 156.4
      - pass
-     - 951
-     - 802
+     - 955
+     - 983
      - 8
    * - trace_capture
      - clock_ctrl
      - 33.3
-     - 98.0
+     - 95.4
      - pass
-     - 951
-     - 802
+     - 955
+     - 983
      - 8
    * - mac_port
      - rgmii_rxc
      - 167
-     - 192.9
+     - 170.4
      - pass
-     - 2,117
-     - 1,225
+     - 2,157
+     - 1,252
      - 4
    * - mac_port
      - tx_clock
      - 167
-     - 187.2
+     - 193.3
      - pass
-     - 2,117
-     - 1,225
+     - 2,157
+     - 1,252
      - 4
    * - mac_port
      - core_clock
      - 67
-     - 96.1
+     - 97.5
      - pass
-     - 2,117
-     - 1,225
+     - 2,157
+     - 1,252
      - 4
    * - sdram_controller
      - clock
@@ -183,10 +182,12 @@ LPFs in ``constraints/ooc``. ``tx90_clock`` of the MAC drives only the ``ODDRX1F
 the transmit clock. Its flops have constant inputs and are removed, so the clock has no register
 path inside the unit and no row. Its timing is in the I/O timing budget.
 
-The dictionary memory and the allocator moved since the previous table (80.3 to 76.2 MHz, and
-76.4 to 70.9 MHz). The dictionary now has its registered request stage, and the allocator follows
-the dictionary read latency of the package, which went from 3 to 4 with it. Neither unit's RTL
-changed in this run, and the allocator's drop was not looked into further.
+Since the first table of this note (commit 5a64ba5) the allocator gained its heap mirror (76.4
+MHz then, 76.5 now, 6 block RAMs), the parser its uncorrectable-word handling (81.9 to 79.8 MHz),
+and the dictionary its registered request stage (80.3 to 76.2 MHz). The receive side of the MAC
+came down from 192.9 to 170.4 MHz with the new RX FIFO flush, still above its target. Each figure
+is one placement, and the same netlist has moved by up to 3 MHz between runs.
+
 
 MAC receive side
 ~~~~~~~~~~~~~~~~
