@@ -410,57 +410,12 @@ The summary was seen to fail on bad inputs made from the seed 1 run folder:
    * - a crossing into ``clocks.clock_core_free``, before the summary read the PLL constraints
      - FAIL, "no period for one of the clocks", exit 1
 
-The four seeds have not been routed together. ``make seeds`` needs four cores for about 35
-minutes, and this change was run on two. The routed runs that exist on the netlist of this change
-are seed 2 with the committed floorplan (``make pnr SEED=2``) and seed 1 with the unit regions
-that were later dropped (Floorplan, Results). Seed 1 with the committed floorplan and seeds 3 and 4
-were not routed. ``scripts/timing_summary.py build/pnr/seed2 <seed 1 units run>`` gives:
+The four-seed runs and their summaries are recorded in ``runs/``. The seventh run (commit
+cb88798) met every clock on seeds 2, 3 and 4 and missed transmit on seed 1 by 0.23 ns, and
+``ecppack`` packed a bitstream for each passing seed. The eighth run (commit fd37101, the final RTL)
+met every clock on seed 3, which ``ecppack`` packed, and the core, SDRAM, bridge and control clocks
+on every seed. It missed transmit on seeds 1 and 2 and receive 0 on seed 4 (the run record gives
+every figure). No seed of either run printed a hold violation, and every
+crossing's worst routed path is under 9.5 ns against bounds of 8 to 20 ns.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Target (MHz)
-     - Seed 1, unit regions
-     - Seed 2, committed floorplan
-   * - clock_core
-     - 50
-     - 42.32, FAIL
-     - 44.17, FAIL
-   * - clock_tx
-     - 125
-     - 89.69, FAIL
-     - 88.58, FAIL
-   * - clock_sdram
-     - 100
-     - 71.29, FAIL
-     - 98.08, FAIL
-   * - rgmii0_rxc
-     - 125
-     - 129.82
-     - 129.74
-   * - rgmii1_rxc
-     - 125
-     - 114.78, FAIL
-     - 126.86
-   * - usb_clkout
-     - 60
-     - 214.50
-     - 219.64
-   * - clock_ctrl
-     - 25
-     - 88.38
-     - 88.35
-   * - hold violations
-     -
-     - 0
-     - 0
-   * - worst crossing
-     -
-     - 8.68 ns of 20 ns
-     - 9.09 ns of 20 ns
-
-Both runs use 45,601 TRELLIS_COMB, 12,645 TRELLIS_FF, 1,630 TRELLIS_RAMW and 164 DP16KD. No seed
-passes, so ``flow/pnr.sh`` packed no bitstream. To check the packing step alone, ``ecppack
---compress`` was run by hand on the seed 1 configuration (1,376,077 bytes in 3.6 s), which is a
-design that misses timing and not a release image.
+The summary's own checks were seen to fail on bad inputs, as listed above.

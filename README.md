@@ -61,33 +61,39 @@ Figures below name the commit or run they come from. Commit hashes are those of 
 
 ### Met
 
-- Specification, interface, unit interfaces, design review table, clock and reset plan, pin and
-  bank plan and interface timing budgets are written and agree with each other.
-- Both Murphi ordering models pass within five minutes each (`make model`, commit b150fc3:
-  767,204 and 489,432 states for the message model, 426,838 and 823,188 for the commit
-  pipeline), and 11 planted bugs are each caught (`make -C murphi mutants`).
-- The bit-exact model passes its ctest suite, and the generator writes every named case class.
+- Specification, interface, unit interfaces, design review table (rows DR, SR, OM and the AR rows
+  of the review after timing closure), clock and reset plan, pin and bank plan, floorplan and
+  interface timing budgets are written and agree with each other.
+- Both Murphi ordering models pass, five runs within five minutes each on two threads (`make model`,
+  commit cb88798: 767,204 and 489,432 states for the message model, 2,152,904, 1,884,911 and
+  475,519 for the commit pipeline at the dictionary's read latency of 4), and 17 planted-bug copies
+  are each caught (`make -C murphi mutants`).
+- The bit-exact model passes its ctest suite (9 tests, CI at commit 6d17457), and the generator
+  rewrites every committed case identically.
 - The LPF check passes on the committed plan and fails on 17 planted bad LPFs.
 - Every unit has a self-checking bench that passes and was seen to fail on planted bugs.
-- All 39 committed top-level cases match the model code for code, frame for frame and register
-  for register (`make sim`, commit 0e741f8).
-- The whole design is placed and routed once (commit 2161533, runs/2026-12-20-second-full-pnr.md):
-  the receive clocks (131.1 and 155.1 MHz against 125), the bridge clock and the control clock are
-  met, every crossing's routed delay is under 8.4 ns, and the core, transmit and SDRAM clocks are
-  open (Known issues).
-- The whole design synthesizes with no multiplier and packs on the real LPF (164 block RAMs,
-  44,309 TRELLIS_COMB after the dictionary rework, commit 2161533).
-- The allocator meets its budget: 5.0 cycles a miss on clustered repeats and 5.8 to 6.4 on a
-  quarter new, one cycle a hit, at 69.5 MHz alone (commit 55d4243, doc/allocator_rate.rst).
-- Full-length runs at line rate match the model and sustain 9.27 million strings a second on a
-  quarter new, every new string on both ports, clustered repeats and back-to-back jobs, 60,000 rows
-  a port each, with no PAUSE sent (`make full-runs`, working tree after commit 55d4243,
-  doc/release_checks.rst).
-- Line coverage of the RTL over the CI cases is 94.6%, and the synthesized netlist passes the
-  `lengths` and `quarter_new` cases (`make coverage`, `make gate-sim`, same tree).
-- CI passes in about 10 minutes on this machine from a clean clone with an empty HOME (commit
-  fe60edc: units 341 s, top-level cases 71 s, synthesis and pack 471 s beside them, planted faults
-  46 s, 8 min 37 s in all; `make ci` prints each stage).
+- All 53 committed top-level cases match the model code for code, frame for frame and register for
+  register, with no listed miss, and a case passes only after at least one model comparison
+  (`make sim`, commit fd37101). They include trace readout with the core clock stopped, PHY
+  management, a core reset with an RX clock still lost, ECC faults in every SECDED memory the
+  cases can reach, and a frame cut by each rx reset.
+- Every unit meets its out-of-context target a third over its clock (`make ooc`, commit fd37101: 12 of 12 rows, lanes 114.8, dictionary 76.2, allocator 76.5, parser 79.8, dispatcher 103.7, join 74.4, trace 156.4 and 95.4 MHz against 67 and 33.3, MAC receive 170.4 and transmit 193.3 against 167, SDRAM controller 178.8 against 133, doc/unit_timing.rst).
+- Place and route of the final RTL on four seeds (commit fd37101, runs/2026-12-21-eighth-four-seeds.md):
+  the core (51.8 to 58.8 MHz against 50), SDRAM, bridge and control clocks are met on every seed,
+  no seed prints a hold violation, and every crossing's routed delay is under 9.2 ns against bounds
+  of 8 to 20 ns. Seed 3 meets every clock and packs with ecppack. The committed seed 1 misses
+  transmit (Known issues). On commit cb88798, before the RX FIFO changes, seeds 2, 3 and 4 met every
+  clock and packed (runs/2026-12-20-seventh-four-seeds.md).
+- Full-length runs, 60,000 rows a port, match the model and sustain 9.27 million strings a second
+  with no PAUSE on a quarter new, both ports new, clustered repeats, back-to-back jobs, repeats on
+  the other port 8 to 32 rows apart and drifting clocks; a 4 ms core-clock stop loses no frame with
+  partners that honor PAUSE and drops whole frames, model-matched, with partners that ignore it
+  (`make full-runs`, commit fd37101, doc/release_checks.rst).
+- Line coverage of the RTL over the CI cases is 97.9% (3,037 of 3,103 lines, trace files
+  included), the synthesized netlist passes the `lengths` case, and the four-state Icarus run finds
+  no unknown control output after reset and fails on its planted unknown (`make coverage`,
+  `make gate-sim`, `make four-state`, commit fd37101).
+- CI passes in 10 min 22 s on this machine from a clean clone with an empty HOME while four place-and-route runs used four other cores (commit 6d17457: units 376 s, top-level cases 168 s, synthesis and pack 425 s beside them, planted faults 36 s; `make ci` prints each stage).
 
 ### Open
 
@@ -97,13 +103,18 @@ See Known issues.
 
 | Issue | Best figure and source | Cause, and what comes next |
 |---|---|---|
-| 50 MHz core not met | 43.4 MHz routed, static placer, seed 1 (commit 2161533, runs/2026-12-20-second-full-pnr.md) | the dictionary request path, combinational from the requester's registers through the arbitration and the heap row adders to the block RAM address, 18.9 ns of it routing |
-| 125 MHz transmit clock not met | 92.1 MHz routed (same run) | the MAC transmit valid and byte counter, 7.2 ns of routing |
-| 100 MHz SDRAM clock not met | 96.1 MHz routed (same run) | the refuse synchronizer's fan-out into the controller |
-| Only one seed has been routed | seed 1 routed; the HeAP placer and router2 did not finish within the session | the release needs the committed seed and three others, all reported |
-| dict_memory alone misses 67 MHz | 65.2 MHz routed, and 4 lanes with dict_memory 49.1 MHz routed (commit 2161533, doc/dictionary_timing.rst) | 4.8 ns of wire from each block RAM to its decode, and the heap row (index div 20) on the lane request path |
-| Four-state run fails | Icarus 13 rejects the RTL (doc/release_checks.rst) | selects with two variable indices into packed arrays in probe_lane, dict_memory and tureen_top, an unpacked array argument in insert_allocator, a string parameter in the PLL model; in a rewritten copy, sdram_a and sdram_ba are unknown while no command is issued |
-| LUT counts over the requirements' estimates | dictionary 8,958 LUT4 against 4,000 (commit 2161533), allocator 6,853 against 4,000 (commit 55d4243), MAC 4,381 per port against 2,800 | 28 SECDED decoders, the LUT RAM reorder window and transmit buffers; counts are estimates and are neither padded nor cut |
-| No floorplan is written | the placer places every unit (pictures in runs/) | the hand-off floorplan comes with timing closure, starting with the dictionary region |
-| Two recent-insert copies and the prefetch at the commit point are not model-checked | the commit-pipeline model keeps one copy | the allocator bench and the top-level cases cover them |
-| Variant of core reset with an RX clock still lost at the next job start | not run | the case language cannot state it |
+| Transmit clock on the committed seed, so the release bar (committed seed and one other) is not met | 120.76 MHz against 125 on seed 1 (commit fd37101, eighth run), where seed 3 meets every clock and seed 2 misses transmit by 0.02 ns and seed 4 receive 0 at 114.76 MHz; 121.52 MHz on seed 1 of the seventh run (cb88798), where seeds 2 to 4 met every clock | the tx reset synchronizer's output reaches a LUT about 90 columns away before its per-group copies (runs/2026-12-21-eighth-four-seeds.md). Three attempts so far: the transmitter's output stage (fourth run), reset copies per consumer group (sixth run), the flow-control flag and registered event counts (seventh run). Next: build the copies from the synchronizer's first flop so nothing but flops sits between the chain and the copies |
+| Out-of-context figures depend on the router and the placement | dict_memory alone 76.2 MHz with `flow/ooc.sh` (router1, commit fd37101) but 63.8 MHz with router2 in its own timing note; probe_lane 113.6 and 116.6 MHz on two runs of one netlist | each figure is one placement of one seed; the unit timing note says which command made each |
+| Floorplan holds only the dictionary's block RAMs | the band kept SDRAM above 100 MHz on both seeds tried (doc/floorplan.rst) | nextpnr's static placer ignores regions in its analytic phase, so logic regions only pushed cells to their edges and made transmit and receive worse; a per-bank region stalled the placer |
+| Hold is known only as "no violation" | no seed printed a hold violation (runs/) | nextpnr 0.11.1 prints a hold path only when its slack is negative and puts no hold figure in its report, so no hold margin is known |
+| LUT and block RAM counts over the requirements' estimates | dictionary 8,039 LUT4 against 4,000, allocator 7,711 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc`, commit fd37101); the whole design 47,023 TRELLIS_COMB and 166 DP16KD (eighth run), under the 49,500 total | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
+| The heap mirror is not in the ordering models | the commit-pipeline model reads a walk's first entry from the heap | the mirror is private to the allocator and takes no dictionary access; the allocator bench covers it with 11 directed jobs and planted bugs |
+| RX FIFO ECC: bad word after a long string's first beat | no case | the row keeps the outcome of the bad bytes while the model gives the ECC code, because the parser has already passed the string's first beat on; a bad length field whose true length runs past the frame is malformed in the model and ECC in the RTL |
+| Trace records of MAC drops and ECC header drops | frame records of MAC drops carry row 0, and the model writes no event for a frame dropped on a bad header word | the MAC does not parse the header; only `trace_frame_rows` compares rows, and no case drops a frame on a bad header word with the trace armed |
+| Cut-offs around a job's begin | an RX clock lost before the job begins is not held; an abort after the begin but before the port's first frame cuts an empty column in the RTL while the model ignores it; a cut can be dropped when a late frame of the old job sits ahead in the FIFO | found by reading the parser after the cut-before-begin fix; no case exercises them |
+| An access in the first cycle after a reset | register accesses after a soft reset reach the bus tens of host cycles later | the bridge and bus take that long; a frame in the first RXC cycle after an rx reset was tried once with a probe and was taken |
+| PAUSE onset under drifting clocks | 60,000-row runs cannot show it; the 1,350,000-row run sent one PAUSE at 1.32 million rows (doc/release_checks.rst) | the measured lead of 232 to 255 rows is below the 320 derived from the FIFO depths, and the difference is not traced |
+| Allocator rate cases on some seeds | `SEED=2 ONLY=rate` and `SEED=3 ONLY=rate tb/alloc/run.sh` fail the check that a lane read was held back behind an allocator write | a coverage check that the rate cases alone reach on some seeds only; the full allocator bench passes it |
+| PHY management assumptions | PHY addresses 1 and 2, a 10 ms PHY reset minimum, a 50 ppm oscillator (doc/io_timing.rst) | board straps and data sheet figures are assumed; no top-level case checks the reset pulse width |
+| Repeated code | `duplicates` lists trace checks of tb_top that repeat per record class, repeated port lists between the top level, unit benches and the lanes-plus-dictionary timing wrapper, and shared declarations between the Murphi models | left as they are |
+| Testbench limit on dropped column ends | a case that ignores PAUSE fails if an overflow drop takes a column's end-of-column frame | the filtered model case then has no cut-off point, so such cases send their last frames after the FIFOs have room again (doc/verification.rst) |
