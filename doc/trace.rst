@@ -542,7 +542,7 @@ rows (``TB_PARALLEL=2 tb/top/run_all.sh tb/top/ci_cases.txt``). The other four c
 the row out of their frame comparison.
 
 The checks were seen to fail on bad inputs. Each plant was made in a scratch copy of the tree
-outside the worktree, built into its own folder and never committed.
+outside the working tree, built into its own folder and never committed.
 
 .. list-table::
    :header-rows: 1
