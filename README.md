@@ -93,7 +93,9 @@ Figures below name the commit or run they come from. Commit hashes are those of 
   included), the synthesized netlist passes the `lengths` case, and the four-state Icarus run finds
   no unknown control output after reset and fails on its planted unknown (`make coverage`,
   `make gate-sim`, `make four-state`, commit fd37101).
-- CI passes in 10 min 22 s on this machine from a clean clone with an empty HOME while four place-and-route runs used four other cores (commit 6d17457: units 376 s, top-level cases 168 s, synthesis and pack 425 s beside them, planted faults 36 s; `make ci` prints each stage).
+- CI passes in about 10 minutes on this machine from a clean clone with an empty HOME (commit
+  9e87b92: units 343 s, top-level cases 174 s, synthesis and pack 406 s beside them, planted faults
+  45 s, 10 min 3 s in all; `make ci` prints each stage).
 
 ### Open
 
