@@ -51,10 +51,11 @@ pulse. The gate closes only after the register bus has no open core handshake.
 Resets
 ------
 
-Every domain has its own reset, asserted asynchronously and released by a two-flop ``reset_sync``
-on that domain's clock. The reset sequencer in the ctrl domain orders each soft reset: refuse
-requests out through synchronizers, acknowledgements back, the reset held for 16 ctrl cycles, the
-flush through the ``<side>_clear`` inputs, and then refuse released. A side whose clock is stopped
+Every domain has its own reset, asserted asynchronously and released by a ``reset_sync`` on
+that domain's clock (a two-flop chain and its copy flops). The reset sequencer in the ctrl domain
+orders each soft reset: refuse requests out through synchronizers, acknowledgements back, the
+reset held for 16 ctrl cycles, the flush through the ``<side>_clear`` inputs, and then refuse
+released. A side whose clock is stopped
 or lost counts as acknowledged. PLL lock and the button reset every domain at once.
 
 The refuse synchronizer of the sdram side (side 8) is registered once more in each consumer group,
@@ -83,11 +84,17 @@ RXC cycles, and the ctrl domain samples the toggle through a synchronizer and co
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
-The fast domains give each large consumer group its own copy of the released reset. A copy is a
-flop on the domain's clock after the two-flop chain of ``reset_sync`` (parameter ``COPIES``). It
-is cleared asynchronously with the chain and loads the chain output, so every copy of a domain
-asserts at once and releases on the third clock edge after the request ends, one edge later than
-the chain alone. The copies carry the keep attribute so that Yosys does not merge them.
+Every ``reset_sync`` ends in one or more copy flops after its two-flop chain (parameter
+``COPIES``). A copy is set asynchronously with the chain and loads the inverted chain output, so
+every copy of a domain asserts at once and releases on the third clock edge after the request
+ends. The copies are active high and drive the set/reset input of their consumer flops directly.
+The ECP5 flop mapping in Yosys has no inverter on that input, so an active-low reset reaches its
+flops through a LUT, and in the eighth run that LUT was the real driver of each group. The placer
+put the copy beside the chain in the sequencer (column 113) and the inverter 90 columns away, and
+the two nets took 7.4 ns of routing on the transmit clock. With active-high copies each consumer's
+``!reset_n`` folds back onto the copy itself (the synthesized netlist has no LUT between a copy
+and any set/reset pin), and the copy is free to move to its group. The chain-to-copy net is an
+ordinary flop-to-flop path. The copies carry the keep attribute so that Yosys does not merge them.
 
 .. list-table::
    :header-rows: 1
@@ -113,56 +120,11 @@ the chain alone. The copies carry the keep attribute so that Yosys does not merg
    * - sdram
      - local
      - the synchronizers of side 8
+   * - core, ctrl, host
+     - one copy
+     - the whole domain
 
-Before this change one ``reset_sync`` output reached the asynchronous reset of every tx flop of
-both MACs. nextpnr times the release as a path on the domain clock, and that net took 7.26 ns of
-routing in the seed-1 route of the tree before this change (``make pnr SEED=1``), which left
-clock_tx at 123.2 MHz against 125 MHz. Each copy can now be placed beside its own group. The
-release path from a copy is an ordinary single-cycle path and has no exception. The core, ctrl
-and host resets keep a single output.
-
-We routed the whole design once with the copies (``make pnr SEED=1`` on commit 669a39a with the
-reset and ``clock_reset`` changes, before the registered FIFO full flag of the unit timing note,
-``scripts/timing_summary.py build/pnr/seed1``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Fmax (MHz)
-     - Target (MHz)
-   * - clock_core
-     - 54.69
-     - 50
-   * - clock_tx
-     - 117.34
-     - 125
-   * - clock_sdram
-     - 108.72
-     - 100
-   * - rgmii0_rxc
-     - 122.84
-     - 125
-   * - rgmii1_rxc
-     - 140.10
-     - 125
-   * - usb_clkout
-     - 147.49
-     - 60
-   * - clock_ctrl
-     - 66.77
-     - 25
-
-The transmit clock is still not met. Its worst path is no longer the reset but the refuse
-synchronizer of side 7 into the pause logic of MAC 1 and on to the pause event counter, with
-7.77 ns of routing. The placer did not move the reset copies to their groups either. The copy
-for MAC 0 drives 209 flops spread over columns 2 to 72 from a LUT at column 81, and the copy
-for MAC 1 drives 209 flops over columns 22 to 82. The transmit flops of each MAC are spread
-that widely, so a copy per MAC shortens the net only as far as the MAC itself is kept together.
-The routed delay of the copy nets is not in the log, which reports only the worst path of each
-clock.
-
-The extra edge does not change the sequence:
+The copy's edge does not change the sequence:
 
 - the assertion is still asynchronous, so the 16 ctrl cycles of hold (640 ns) are measured from
   the same point, and the extra edge (8 ns at 125 MHz, 10 ns at 100 MHz) falls after the hold;

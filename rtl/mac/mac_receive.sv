@@ -61,6 +61,7 @@ module mac_receive
   logic        length_error;
   logic        fcs_error;
   logic        control_frame;
+  logic        pause_opcode;
 
   assign between_frames = state == WAIT_IDLE || state == IDLE || state == PREAMBLE;
   assign frame_start    = (state == IDLE || state == PREAMBLE) && rx_valid && rx_data == 8'hd5;
@@ -76,10 +77,17 @@ module mac_receive
   assign last_word    = state == DATA && !rx_valid && word_fill != 3'd0;
 
   // FRAME CHECKS
-  assign length_error  = count < 11'(MIN_FRAME_BYTES + FCS_BYTES) ||
-                         count > 11'(MAX_FRAME_BYTES + FCS_BYTES);
-  assign fcs_error     = bad_symbol || crc != FCS_RESIDUE;
-  assign control_frame = ethertype == tureen_pkg::ETHERTYPE_CONTROL;
+  // Registered in FLUSH, where the count, CRC and header fields are already
+  // final, so that DECIDE starts from flops. The FCS compare alone is three
+  // LUT levels, and the PAUSE decision goes on to the bridge beside the
+  // transmitter.
+  always_ff @(posedge clock) begin
+    length_error  <= count < 11'(MIN_FRAME_BYTES + FCS_BYTES) ||
+                     count > 11'(MAX_FRAME_BYTES + FCS_BYTES);
+    fcs_error     <= bad_symbol || crc != FCS_RESIDUE;
+    control_frame <= ethertype == tureen_pkg::ETHERTYPE_CONTROL;
+    pause_opcode  <= opcode == OPCODE_PAUSE;
+  end
 
   // RECEIVE STATE
   always_ff @(posedge clock or negedge reset_n)
@@ -200,7 +208,7 @@ module mac_receive
       if (pause_valid && pause_ready) pause_valid <= 1'b0;
 
       if (state == DECIDE && !refused && !refuse && !length_error && !fcs_error &&
-          control_frame && opcode == OPCODE_PAUSE) begin
+          control_frame && pause_opcode) begin
         pause_valid  <= 1'b1;
         pause_quanta <= parameter_field;
       end

@@ -174,6 +174,7 @@ module tb_reset_sequencer;
     #1ns;
     global_reset_n = 1'b0;
     #200ns;
+    rx_resets      = '{0, 0};                     // drop the edge out of the power-up value
     global_reset_n = 1'b1;
     repeat (4) @(posedge clock_ctrl);
     check(side_refuse == '1, "every side refuses after the global reset");
