@@ -29,6 +29,7 @@ model-test: $(BUILD)/model/tureen-model
 
 # SIMULATION
 unit-tests:
+	scripts/test_timing_summary.py
 	scripts/unit_tests.sh
 
 sim: $(BUILD)/model/tureen-model
@@ -83,7 +84,9 @@ four-state:
 full-runs: $(BUILD)/model/tureen-model
 	tb/top/run_full.sh
 
-release: ci model seeds ooc coverage gate-sim four-state full-runs
+# Every release check side by side on 14 cores, from a clean checkout.
+release:
+	scripts/release.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -13,7 +13,7 @@ The 25 MHz oscillator enters on ball C25, the dedicated input of the upper-right
 A runs one VCO at 500 MHz and divides it by 4 for tx and tx90 (125 MHz, tx90 one VCO period of
 2 ns, 90 degrees, later), by 10 for core_free (50 MHz) and by 20 for ctrl (25 MHz). Because ctrl and core_free come
 from one VCO with the same phase setting, every ctrl edge lines up with a core edge. PLL B takes
-the oscillator over the clock network and gives sdram (100 MHz, VCO 400 MHz).
+the oscillator over the clock network and gives sdram (100 MHz, VCO 600 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +183,16 @@ Crossings
 ---------
 
 Every crossing is a register-to-register hop into one of the structures below. No path between two
-domains has a multicycle or false-path exception. nextpnr times each crossing at the tighter of the
-two periods, which bounds its routed delay.
+domains has a multicycle or false-path exception. nextpnr relates two clocks only when both lead
+back through clock buffers to one net. Each PLL output is a net of its own, so the only related
+pair here is clock_core and clock_core_free through the gate's DCCA, and ctrl and core are
+unrelated to nextpnr even though they share a VCO. Between unrelated clocks nextpnr times nothing
+and reports the worst routed path of each pair, and ``scripts/timing_summary.py`` fails a run where
+that path is not shorter than the shorter of the two periods, or half of it between opposite edges.
+Each structure below tolerates a change that the capturing side sees one cycle early or late, so
+the routed delay only has to stay under that bound. A handshake holds its data until the far side
+acknowledges, a Gray pointer changes one bit a step, and a single synchronized bit is a level or a
+toggle.
 
 .. list-table::
    :header-rows: 1
@@ -209,10 +217,10 @@ two periods, which bounds its routed delay.
      - RX FIFO read pointer (free space)
      - Gray-coded pointer
      - rx_frame_fifo
-   * - rx0, rx1
+   * - rx0, rx1 and core
      - tx
-     - RX FIFO fill for XOFF and XON
-     - Gray-coded pointers, synchronizers
+     - RX FIFO fill for XOFF and XON, from the committed pointer (rx) and the read pointer (core)
+     - Gray-coded pointers, two-flop synchronizers
      - mac_flow_control
    * - rx0, rx1
      - tx
@@ -294,16 +302,97 @@ two periods, which bounds its routed delay.
      - RXC activity toggle
      - sync_bit
      - reset_sequencer
+   * - ctrl
+     - core
+     - RX clock lost, for the cut-off of the port's column
+     - sync_bit
+     - reset_sequencer
+   * - ctrl
+     - every domain
+     - domain reset, asserted asynchronously
+     - released through reset_sync on the domain clock
+     - reset_sequencer
+   * - ctrl
+     - core_free, falling edge
+     - core clock enable, bounded at half the core period (10 ns) because the falling edge
+       follows the ctrl edge by that much
+     - one flop on the falling edge into the DCCA enable
+     - core_clock_gate
    * - core, PLLs
      - ctrl
      - PLL lock, link, job and error status for CLOCK_STATUS and the LEDs
      - sync_bit
      - clock_reset
-   * - sdram
+   * - ctrl
      - core
-     - sdram reset event for the job controller
+     - sdram reset event for the job controller, sent once the sdram sides refuse
      - pulse_sync
      - reset_sequencer
 
-The routed delay of each crossing is reported by nextpnr in the cross-clock sections of the
-place-and-route log, kept with each run record under ``runs/``.
+nextpnr reports the routed delay of the worst path of each clock pair in the cross-domain sections
+of the place-and-route log and in ``report.json``. The run records under ``runs/`` keep the worst
+figures of every seed.
+
+
+Hold
+----
+
+nextpnr-ecp5 0.11.1 checks hold in the timing analysis that follows routing, with no option needed.
+At every register input it compares the shortest arrival (the least clock-to-output and the least
+routed and logic delay) with the cell's hold time, for paths whose launching clock is the same clock
+or a related one (Crossings), which in this design means within one clock. It prints ``N Hold/min
+time violations`` and up to ten of the paths, each as an error, only where the hold slack is zero or
+negative, and then exits with status 1. We read this from its timing analysis and log sources and
+saw it in two small runs (What was run below).
+
+What nextpnr does not give:
+
+- A hold figure for a path that passes. The log has no hold slack or histogram, and
+  ``report.json`` holds only Fmax, the worst setup path of each clock and clock pair, and the
+  utilization.
+- Hold between unrelated clocks, on asynchronous resets, and on the paths between pads and their
+  first or last register.
+- Skew on the global clock network. nextpnr has no delay for it (I/O timing note), so the skew term
+  of its check is zero on every clock of this design, all of which are global.
+
+``--detailed-timing-report`` adds the shortest and longest arrival at every register input to
+``report.json``. It carries no hold time, no skew and no launching clock per input, so it is not a
+slack, but it is the one hold figure nextpnr writes. ``flow/pnr.sh`` passes it, and
+``scripts/timing_summary.py`` prints the shortest arrival per clock (column ``min arr ns``), with
+the input that has it, over the inputs captured by a clock whose net the report names as launched on
+the same clock. The report names one launching clock per net, so a net fed from two clocks can bring
+in an arrival counted from the other clock's edge, which only makes the figure smaller. The figure
+is printed, not judged. A run fails on any hold violation in the log, on a count with no path that
+parses, and on a report without the detailed timing. ``scripts/test_timing_summary.py`` checks each
+of these on synthetic runs and is part of ``make unit-tests``.
+
+The checks that stand in for the missing figure:
+
+- Pin paths. The I/O timing note budgets the hold of every interface from the cell figures, the
+  input delays and the board assumptions (RGMII receive and transmit, SDRAM, USB FIFO bridge).
+- Fabric paths on one global clock. The shortest path is a flip-flop into another flip-flop. Its
+  arrival is at least the flip-flop clock-to-output, 0.33 to 0.40 ns, plus the routed connection,
+  against a hold of 0.20 to 0.23 ns at the M and DI inputs, 0.11 ns at CE and 0 at LSR (Trellis
+  timing database, speed grade 8). Block RAM inputs hold up to 0.32 ns (WEB). The out-of-context
+  SDRAM controller gave a shortest arrival of 0.64 ns at a flip-flop M input, which leaves 0.41 ns
+  over the flip-flop hold and 0.11 ns once the 0.3 ns skew assumed for the primary clock network in
+  the I/O timing note is taken off. The skew must be checked against the data sheet before release.
+- Crossings. Every crossing ends in a synchronizer, a Gray pointer or a handshake (Crossings), so a
+  hold miss at its first flop only moves the capture by a cycle, which the structure tolerates.
+
+What was run:
+
+- ``flow/ooc.sh sdram_controller`` at 133 MHz, routed at 178.8 MHz. The log has no hold line and
+  ``report.json`` no hold figure. The same netlist with ``--detailed-timing-report`` gave 833
+  register inputs and a shortest arrival of 0.64 ns, at a flip-flop M input.
+- A 256-flop shift register placed with ``--no-promote-globals``, so that its clock ran on fabric
+  routing with 0.5 ns of skew. This probe had no LPF and so was run with
+  ``--lpf-allow-unconstrained``, which the flow never uses. nextpnr printed one violation (clk-skew
+  -0.52, clk-to-q 0.33, routing 0.37, hold -0.23, slack -0.05 ns) and exited with status 1 although
+  Fmax passed, and ``scripts/timing_summary.py`` failed the run with -0.05 in its hold column. On a
+  clock routed in the fabric the detailed arrival includes the launching flop's clock delay (2.14 ns
+  here).
+
+What was not run: place and route of the whole design with ``--detailed-timing-report``, so the
+shortest arrival of the real design, and of its block RAM inputs in particular, is not known yet.
+The next ``make seeds`` prints it for every clock.

@@ -19,8 +19,10 @@ to 126 on the right and tile y from 0 at the top to 95 at the bottom.
 - The 208 DP16KD sites lie in four rows at y 22, 46, 70 and 82. Each row holds 52 sites in pairs
   of columns between x 4 and x 120.
 - Each slice tile holds 8 LUT4 and 8 flip-flops, 83,640 of each in the device.
-- The design uses 45,601 TRELLIS_COMB, 12,645 TRELLIS_FF, 1,630 TRELLIS_RAMW and 164 DP16KD
-  (nextpnr utilization of every run below).
+- The design uses 47,023 TRELLIS_COMB, 14,549 TRELLIS_FF, 1,694 TRELLIS_RAMW and 166 DP16KD
+  (nextpnr utilization of the eighth whole-design run, commit fd37101). The floorplan runs under
+  Results placed an earlier netlist with 45,601 TRELLIS_COMB, 12,645 TRELLIS_FF, 1,630 TRELLIS_RAMW
+  and 164 DP16KD.
 
 .. list-table:: Pin groups in tile coordinates
    :header-rows: 1
@@ -47,14 +49,14 @@ to 126 on the right and tile y from 0 at the top to 95 at the bottom.
      - right, banks 2 and 3, 3.3 V
      - x 126, y 11 to 89
 
-The dictionary holds 8 bucket banks of 1,024 x 36 bits (two DP16KD each) and 20 heap banks of
-1,024 x 72 bits (four DP16KD each), 96 DP16KD in all. Two full rows hold only 104 sites, so on
-this device the dictionary covers about half of the block RAM sites wherever it goes. We give it
-the three upper rows between x 13 and x 111, which hold 132 sites (73% used). The band leaves the
-columns next to the pins on both sides to the MAC and SDRAM logic, and leaves row 82 and both ends
-of the other rows (76 sites) to the 68 block RAMs of the MACs, the join engines, the trace buffer
-and the allocator. Two full rows would put the longest bank-to-bank distance at 140 tiles, and
-the band puts it at 146, so the band does not shorten the address nets by itself.
+The dictionary holds 8 bucket banks of 1,024 x 36 bits (two DP16KD each) and 20 heap banks of 1,024
+x 72 bits (four DP16KD each), 96 DP16KD in all. Two full rows hold only 104 sites, so on this device
+the dictionary covers about half of the block RAM sites wherever it goes. We give it the three upper
+rows between x 13 and x 111, which hold 132 sites (73% used). The band leaves the columns next to
+the pins on both sides to the MAC and SDRAM logic, and leaves row 82 and both ends of the other rows
+(76 sites) to the other 70 block RAMs, those of the MACs, the join engines, the trace buffer and the
+allocator. Two full rows would put the longest bank-to-bank distance at 140 tiles, and the band puts
+it at 146, so the band does not shorten the address nets by itself.
 
 
 Regions
@@ -303,6 +305,10 @@ clock_ctrl to clock_core, 8.68 and 9.09 ns against 20 ns). The worst paths are t
 The two routed runs differ in seed as well as floorplan, so they do not measure the floorplan
 alone.
 
+The committed band has since been routed on four seeds in each of the seventh and eighth
+whole-design runs (``runs/``). In the eighth, on the final RTL, the core clock reached 51.8 to
+58.8 MHz and the SDRAM clock 108.5 to 120.8 MHz on every seed.
+
 
 What is not checked
 -------------------
@@ -310,6 +316,6 @@ What is not checked
 - Every comparison above rests on two seeds, and the seed-to-seed spread of the baseline is as
   large as most of the differences. Placement estimates also differ from routed figures by up to
   45 MHz on the receive clocks.
-- No routed run without a floorplan was made on this netlist, so the routed figures have no
-  baseline of their own, and the committed band was routed on seed 2 only.
+- No routed run without a floorplan was made, so the routed figures have no baseline of their
+  own. The later four-seed runs all used the band.
 - The per-bank floorplan was stopped before placement finished, so its timing is unknown.

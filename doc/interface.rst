@@ -343,9 +343,10 @@ while the core clock is stopped or the core is in reset. Addresses in the block 
 read 0 and ignore writes. The record layout, the event classes and the capture and read rules are given in the trace
 capture note (Records, Capture, Reading the buffer).
 
-An armed fault is applied to the next write of that word. Map faults apply to the map selected by
-the next job to start. Rows committed, codes, heap words, pairs and frames are compared after every
-case.
+An armed fault is applied to the next write of that word, with the mask held at that moment. A
+map fault goes into the map that the next write of that code belongs to, which is the map of the
+encoding job when the job has not written the code yet, and otherwise that of a later job. Rows
+committed, codes, heap words, pairs and frames are compared after every case.
 
 ERROR_FLAGS bits, per port where two bits are given (port 0 first). Every flag is model-compared
 except bits 30 and 31.
@@ -457,53 +458,314 @@ A read of a PHY that is held in reset, or of an address with no PHY, returns 0xF
 because MDIO is then held high only by its pull-up.
 
 The host follows every write of MDIO_COMMAND by reads of MDIO_STATUS until bit 0 is 0, and then
-checks bits 1 and 2. The outcome where requests meet:
-
-- MDIO_COMMAND written while a frame runs: the write is dropped, MDIO_COMMAND keeps the running
-  command, bit 1 is set, and the running frame is not changed.
-- PHY_CONTROL bit 0 set while a frame runs: the reset pin goes low one ctrl cycle later and the
-  frame runs to its end. A PHY taken into reset ignores the rest of the frame, and a read then
-  reports no answer.
-- PHY_CONTROL bit 0 set while a job runs: nothing else in the design sees the PHY reset, so the
-  ports carry on. Result frames sent while phy_reset_n is low are lost with no flag and no count.
-  The PHY reset drops both links, which cuts off open columns as any link drop does. It is the
-  host's responsibility to avoid this. The host sets the bit only between jobs, once JOB_STATUS
-  shows no job active and every started job completed, and after the time that the last two result
-  frames of each port take to leave the transmit buffers, since no register shows them.
-- Core clock stop or core reset during a frame: no effect, the master is on the ctrl clock.
-- ctrl reset (button or PLL lock) during a frame: MDC goes low, MDIO is released and phy_reset_n
-  goes low at once for at least 10.1 ms, so the part of a write already sent is lost together with
-  the PHY's own state.
+checks bits 1 and 2. Where a management frame meets a PHY reset or another command, the outcome is
+given under Requests that meet.
 
 
 Requests that meet
 ------------------
+
+The tables below give the outcome wherever two requests can reach one address or resource. Where
+the order is free, both outcomes are given and a testbench must accept either. Host accesses pass
+the USB bridge and the register bus one at a time, so two host accesses never meet each other, and
+a host request meets only what the design does by itself. The last column names the top-level case
+that checks the outcome, or says that none does. Some outcomes are checked only by a unit
+testbench, which is named in parentheses.
+
+Dictionary
+~~~~~~~~~~
+
+Every string has the sequence number ``seq = 2 * row + port`` (specification, Data path), and the
+allocator commits in seq order whatever order the lanes finish in.
 
 .. list-table::
    :header-rows: 1
 
    * - Meeting
      - Outcome
-   * - Two lanes miss the same new string in the same cycle
-     - the lower seq commits first and inserts, the higher one re-validates, finds the new entry
-       and gets the same code
+     - Case
+   * - Both ports carry the same new string in the same row
+     - port 0's string commits first and is inserted with the next code. Port 1's string is
+       checked again at its commit, finds the new entry and gets the same code. CODES_ALLOCATED
+       grows by one. The outcome is the same when port 1's frame arrives first
+     - ``both_ports_new`` (port 1 first: only ``ord2_copy_fault``, which also holds a heap
+       fault in the entry)
+   * - The same new string on both ports in nearby rows (port 1 at row r, port 0 at row r + 1 or
+       later, or the other way round)
+     - the string with the lower seq is inserted, every later one gets its code, whichever lane
+       finishes first
+     - ``clustered``, ``ord3_hit_rewalk``, ``ord4_early_insert``, ``ord5_head_first``
+   * - Two new strings of one bucket in one row, or in rows whose probes overlap
+     - both are inserted in seq order with consecutive codes, and the later entry is linked at the
+       head of the chain above the earlier one
+     - ``ord1_head_bypass``, ``ord4_early_insert``, ``ord5_head_first``, ``collision_bucket``
    * - Allocator write and lane read of one word in the same cycle
      - the write happens, the read is held back one cycle and sees the new word
+     - ``ord6_hold_back``
    * - Two lanes read one bank in the same cycle
-     - the order between them is free, each response keeps the fixed latency from its acceptance
-   * - Register write against a running job
-     - JOB_START is queued (one deep), IDLE_TIMEOUT takes effect at the next timer restart, ABORT
-       cuts the column once the complete frames in the RX FIFO have been drained, and INJECT_*
-       apply to the next write of the word
-   * - Core stop during a register handshake
-     - the handshake completes first, then the gate closes, and later core accesses get the
-       core-stopped status
-   * - Host abort and end-of-column frame of the same port
-     - whichever the parser reaches first decides, the other is ignored, and the model takes the
-       cut-off point as an input
-   * - Two starts while one is pending
-     - the second is ignored and flagged
+     - the order between them is free, and each response keeps the fixed latency from its
+       acceptance. Nothing of it is seen at the ports
+     - every case, not observable
+
+Register writes during a job
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every writable register can be written while a job encodes or joins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Outcome
+     - Case
+   * - CONTROL bit 0 set
+     - the core clock stops once no core register access is open, and the job resumes where it
+       stood when the bit is cleared. Core register accesses meanwhile get status 0x01. The ports
+       keep receiving and send PAUSE before their RX FIFOs overflow
+     - ``core_stop``, ``core_stop_ignored``, ``trace_line_rate_stop``
+   * - SOFT_RESET
+     - the sequences run one at a time in bit order (core first). A bit written while its domain
+       is waiting is merged into that wait, and a bit written while its own sequence runs starts
+       one more sequence after it. What each reset does to a job is in the specification (Resets)
+     - ``reset_core``, ``reset_sdram``, ``reset_rx0``, ``reset_rx1``, ``reset_rx0_mid_frame``,
+       ``reset_rx1_mid_frame``, ``reset_tx``, ``reset_host``
+   * - IDLE_TIMEOUT
+     - a running idle count keeps its value, and the new timeout is loaded at the next restart of
+       that port's timer
+     - none
+   * - ABORT, port with an open column
+     - the column is cut off after the complete frames that were in the RX FIFO when the abort
+       arrived. Two writes before the core has taken the first give one cut-off
+     - ``abort_idle``
+   * - ABORT, port without an open column
+     - kept if the port's next column has opened ahead of its job (a frame of a newer job waits,
+       or after a core reset) and cuts that column once its job starts. Otherwise it is dropped
+       once the frames waiting have been taken, or at the next job's start
+     - none
+   * - JOB_START
+     - queued, one start deep. A start written while another is pending is ignored and sets bit 31
+       of ERROR_FLAGS
+     - ``back_to_back``, ``job_numbers`` (the ignored start: none, job control unit testbench)
+   * - ERROR_FLAGS
+     - each bit written as 1 is cleared, and a flag raised in the same core cycle stays set
+     - none, no case clears ERROR_FLAGS (job control unit testbench)
+   * - INJECT_SELECT
+     - replaces an armed fault that has not been applied yet. The new fault applies to the next
+       write of its word after the write has reached the core, in whichever job makes it
+     - none, every case arms its fault before the job starts
+   * - INJECT_MASK_0 to _2
+     - the mask is read when the fault is applied, so a mask written while a fault is armed
+       changes that fault
+     - none
+   * - TRACE_CONTROL
+     - a command, taken by the core about one round trip of the settings crossing later. The
+       core acts on the last command written, and a command written while another is pending may
+       act briefly before it
+     - ``trace_triggers``, ``trace_line_rate_stop``
+   * - TRACE_MATCH_VALUE, _MASK, _HIGH
+     - kept in the ctrl domain. A running capture keeps the match it was armed with, and the
+       values take effect at the next arm
+     - none
+   * - TRACE_READ_ADDRESS
+     - takes effect at once, and clears read refused
+     - ``trace_line_rate_stop``
+   * - PHY_CONTROL, MDIO_COMMAND
+     - see PHY management below
+     -
+   * - Any read-only register
+     - the write is answered with status done and changes nothing
+     - none
+
+Register writes and a job start in the same cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A job starts when its pending start is taken, in the core cycle in which JOB_STATUS bit 17 falls
+and bit 16 rises. The host cannot aim a write at that cycle, so the outcomes below are those of a
+write that lands in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Outcome
+     - Case
+   * - JOB_START
+     - becomes the new pending start and is not ignored, because the old one leaves the queue in
+       the same cycle
+     - none
+   * - ERROR_FLAGS
+     - a flag raised in that cycle stays set
+     - none
+   * - INJECT_SELECT for a map
+     - the fault goes into the starting job's map if that job has not yet written the code
+     - none
+   * - ABORT
+     - taken as an abort without an open column (above), because the new column opens in the
+       same cycle, so it is dropped unless the column had opened ahead of its job
+     - none
+   * - CONTROL bit 0
+     - order free. The start happens in the last core cycle before the stop or in the first after
+       the restart
+     - none
+   * - SOFT_RESET bit 0 (core)
+     - the job is abandoned whether or not it has started, and a pending start is lost with it.
+       The host writes JOB_START again after the reset
+     - ``reset_core``
+
+Host accesses and soft resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every soft reset refuses its sides before the reset and releases them after the flush
+(specification, Resets). An access is never half taken: it is served, or it is refused with status
+0x04 and nothing done, and a refused access can be repeated once SOFT_RESET reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain reset
+     - Outcome for a host read or write
+     - Case
+   * - core
+     - registers below 0x100 answer with status done throughout, the trace and MDIO registers
+       included. A core register access already open when the sequence starts completes first,
+       because the sequence waits for it. Later core register accesses get status 0x04 and read 0
+       until refuse is released, and 0x01 instead if the core clock is stopped. After the release
+       every core register reads its reset value, and JOB_STATUS bit 20 reads 1 while the maps
+       clear
+     - ``reset_core``, ``core_reset_clock_lost`` (first access after the reset: done or refused)
+   * - sdram
+     - every register answers with status done. ERROR_FLAGS bit 31 is set if a job was abandoned
+     - ``reset_sdram``
+   * - rx0, rx1
+     - every register answers with status done
+     - ``reset_rx0``, ``reset_rx1``
+   * - tx
+     - every register answers with status done
+     - ``reset_tx``
+   * - host
+     - the response to the SOFT_RESET write is sent before the reset. A command whose first byte
+       has been read when the bridge refuses is read to its end and answered, with status 0x04 and
+       nothing done if the register bus refuses by then, so the outcome is done or refused. Bytes
+       of later commands stay in the USB FIFO, because the bridge drives no RD# while it refuses,
+       and are read and answered after refuse is released. The sequence waits for the last byte of
+       a command that has begun
+     - ``reset_host``
+
+Trace readout and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+     - Case
    * - TRACE_DATA_LOW read while a capture may write the buffer (armed, or a command pending, with
        the core clock running)
      - the buffer is not read, the access returns 0 with status done, TRACE_DATA_HIGH and
        TRACE_ECC read 0, and read refused is set until the next write of TRACE_READ_ADDRESS
+     - ``trace_line_rate_stop``
+   * - TRACE_DATA_LOW read with the core clock stopped, armed or not
+     - served, because nothing can write the buffer. The stop counts one ctrl cycle after the gate
+       closes, and a restart ends it at once
+     - ``trace_line_rate_stop``, every trace case
+   * - TRACE_DATA_LOW read with the core clock running, disarmed and no command pending
+     - served
+     - none
+   * - TRACE_CONTROL written while the core clock is stopped for a readout
+     - pending until the restart, and the buffer stays readable until then
+     - none (trace unit testbench)
+   * - Core reset during a capture
+     - the capture stops and its arm is not replayed, and the buffer keeps its contents.
+       TRACE_DATA_LOW reads are refused with the core clock running until TRACE_STATUS bit 4
+       (command pending) has cleared after the reset
+     - none (trace unit testbench)
+   * - TRACE_CONTROL written during a core reset sequence
+     - dropped, or near the end of the sequence taken. The order is free, and TRACE_STATUS bit 0
+       shows which once bit 4 has cleared
+     - none (trace unit testbench)
+   * - ctrl reset during a capture
+     - the capture stops and the buffer is kept
+     - none (trace unit testbench)
+
+PHY management
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+     - Case
+   * - MDIO_COMMAND written while a frame runs, up to and including its last ctrl cycle
+     - the write is dropped, MDIO_COMMAND keeps the running command, MDIO_STATUS bit 1 is set, and
+       the running frame is not changed
+     - none (MDIO unit testbench)
+   * - PHY_CONTROL bit 0 set while a frame runs
+     - phy_reset_n goes low one ctrl cycle after the write and the frame runs to its end. A PHY
+       taken into reset ignores the rest of the frame, and a read then returns 0xFFFF with
+       MDIO_STATUS bit 2 set
+     - none
+   * - PHY_CONTROL bit 0 cleared less than 10.1 ms after it was set
+     - phy_reset_n stays low until the 252,501st ctrl edge after the edge that lowered it
+     - none (MDIO unit testbench)
+   * - MDIO_COMMAND written while phy_reset_n is low
+     - the frame runs, and a read returns 0xFFFF with bit 2 set
+     - none
+   * - PHY_CONTROL bit 0 set while a job runs
+     - nothing else in the design sees the PHY reset, so the ports carry on. Result frames sent
+       while phy_reset_n is low are lost with no flag and no count. The PHY reset drops both links,
+       which cuts off open columns as any link drop does. The host therefore sets the bit only
+       between jobs, once JOB_STATUS shows no job active and every started job completed, and after
+       the time that the last two result frames of each port take to leave the transmit buffers,
+       since no register shows them
+     - none, the testbench's link partners do not follow phy_reset_n
+   * - Core clock stop or core reset during a frame
+     - no effect, the master runs on the ctrl clock
+     - ``mdio_management`` (core clock stopped)
+   * - ctrl reset (button or PLL lock) during a frame
+     - MDC goes low, MDIO is released and phy_reset_n goes low at once for at least 10.1 ms, so
+       the part of a write already sent is lost together with the PHY's own state
+     - none (MDIO unit testbench)
+
+DMA and the SDRAM reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+     - Case
+   * - Code words written by an encoding job during an sdram reset
+     - commits stop while the write channel refuses, the words queued and not yet in the SDRAM
+       are discarded by the flush, and the encode resumes after the release. The job is abandoned
+       as the specification gives (Resets)
+     - ``reset_sdram``
+   * - A join's column read during an sdram reset
+     - the join is aborted, a read request still in the crossing is dropped by the flush, and no
+       result frame of that job is sent after the reset
+     - none (job control unit testbench)
+   * - A DMA request in the first cycle after the sdram reset ends
+     - held until refuse is released. The controller then runs its 200 us power-up sequence
+       before the first SDRAM command, and requests wait in their queues, so commits stop while a
+       write queue is full
+     - none
+
+Other meetings
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+     - Case
+   * - Core stop during a register handshake
+     - the handshake completes first, then the gate closes, and later core accesses get the
+       core-stopped status
+     - ``core_stop``
+   * - Host abort and end-of-column frame of the same port
+     - whichever the parser reaches first decides, the other is ignored, and the model takes the
+       cut-off point as an input
+     - ``abort_idle``

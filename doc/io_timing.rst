@@ -454,6 +454,8 @@ What was not checked:
   delay at which the data sheet's centred figures were taken.
 - Board skew, trace lengths and signal integrity, because there is no board layout.
 - The SDRAM and PHY figures against the parts actually fitted.
-- The shortest routed delays of the full design. nextpnr reports them only for the runs above.
+- The shortest routed delays of the full design. ``flow/pnr.sh`` now asks nextpnr for them
+  (``--detailed-timing-report``, clock and reset plan, Hold), but no whole-design run has been made
+  with it yet.
 - A routed run of the bridge after its move into the I/O cells. The bus turn-on figure is from the
   earlier layout.

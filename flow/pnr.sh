@@ -15,6 +15,8 @@ if [ "$mode" = pack ]; then
 fi
 
 # PLACE AND ROUTE
+# The detailed report gives the shortest arrival at every register input, the only hold
+# figure nextpnr writes, because its log shows a hold path only when the slack is negative.
 # nextpnr writes the report and the routed netlist before it stops on a missed clock, so
 # the summary still judges this seed. Old results are removed first to avoid reading them.
 rm -f "$out/report.json" "$out/routed.json" "$out/tureen.config" "$out/tureen.bit"
@@ -22,7 +24,7 @@ TUREEN_FLOORPLAN_REPORT=$out/floorplan.txt \
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" \
     --lpf constraints/tureen.lpf --pre-place flow/floorplan.py \
     --placer static --seed "$seed" --threads 1 \
-    --report "$out/report.json" --write "$out/routed.json" \
+    --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
     --textcfg "$out/tureen.config" --log "$out/pnr.log"
 
 # BITSTREAM

@@ -84,6 +84,21 @@ def placement_fmax(log_lines):
     return fmax
 
 
+def shortest_arrivals(report):
+    """Shortest data arrival per clock at register inputs fed by a net launched on that clock."""
+    shortest = {}
+    for net in report["detailed_net_timings"]:
+        launch = net.get("event", "")
+        for endpoint in net["endpoints"]:
+            if endpoint["event"] != launch or launch == "<async>":
+                continue
+            arrival = float(endpoint["delay"][0])
+            clock = clock_name(launch)
+            if clock not in shortest or arrival < shortest[clock][0]:
+                shortest[clock] = (arrival, f"{endpoint['cell']}.{endpoint['port']}")
+    return shortest
+
+
 def judge(folder, placed_only):
     """Print one run and return True when it passes."""
     folder = pathlib.Path(folder)
@@ -111,6 +126,10 @@ def judge(folder, placed_only):
     # A placement-only report has no timing, so its figures come from the log.
     if placed_only:
         report["fmax"] = placement_fmax(log_lines)
+    # The shortest arrivals come with --detailed-timing-report, which pnr.sh always passes.
+    if not placed_only and "detailed_net_timings" not in report:
+        print("  FAIL: report has no detailed_net_timings section")
+        return False
     if not report["fmax"]:
         print("  FAIL: report lists no clock")
         return False
@@ -125,7 +144,9 @@ def judge(folder, placed_only):
         print(f"  FAIL: {problem}")
         passed = False
     periods = constrained_periods(log_lines)
-    print(f"  {'clock':34s} {'Fmax MHz':>9s} {'target':>8s} {'setup ns':>9s} {'hold ns':>9s}  result")
+    arrivals = {} if placed_only else shortest_arrivals(report)
+    print(f"  {'clock':34s} {'Fmax MHz':>9s} {'target':>8s} {'setup ns':>9s} {'hold ns':>9s} "
+          f"{'min arr ns':>10s}  result")
     for clock, figures in sorted(report["fmax"].items(), key=lambda item: short(item[0])):
         achieved = float(figures["achieved"])
         target = float(figures["constraint"])
@@ -133,9 +154,11 @@ def judge(folder, placed_only):
         setup = 1000.0 / target - 1000.0 / achieved
         hold = hold_worst.get(clock_name(clock))
         hold_text = f"{hold:9.2f}" if hold is not None else f"{'n/a' if placed_only else 'none':>9s}"
+        arrival = arrivals.get(clock_name(clock))
+        arrival_text = f"{arrival[0]:10.2f}" if arrival else f"{'n/a':>10s}"
         ok = achieved >= target and hold is None
         passed &= ok
-        print(f"  {short(clock):34s} {achieved:9.2f} {target:8.2f} {setup:9.2f} {hold_text}  "
+        print(f"  {short(clock):34s} {achieved:9.2f} {target:8.2f} {setup:9.2f} {hold_text} {arrival_text}  "
               f"{'pass' if ok else 'FAIL'}")
     for clock in sorted(set(hold_worst) - {clock_name(name) for name in report["fmax"]}):
         print(f"  {short(clock):34s} hold {hold_worst[clock]:.2f} ns  FAIL")
@@ -145,6 +168,10 @@ def judge(folder, placed_only):
     else:
         print(f"  hold: {announced} violations in the log. nextpnr prints a path only when its hold "
               f"slack is negative, so 'none' means no negative slack, not a margin")
+        print("  min arr: shortest data arrival at a register input of the clock, from the report's "
+              "detailed net timings, before hold time and clock skew")
+        for clock, (arrival, pin) in sorted(arrivals.items(), key=lambda item: short(item[0])):
+            print(f"    {short(clock):32s} {arrival:6.2f} ns at {pin}")
 
     # CROSSINGS
     crossings = []

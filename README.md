@@ -14,6 +14,7 @@ divided control clock have FPGA wrappers.
 |---|---|
 | `doc/specification.rst` | formats, ordering rules, jobs, flow control, clocks, resets, budgets |
 | `doc/interface.rst` | ports, host bridge protocol, registers, PHY management, requests that meet |
+| `doc/bring_up.rst` | board bring-up: power-on, PLL lock, PHY reset and management, a first job, trace readout, error flags |
 | `doc/units.rst` | unit hierarchy and the interfaces between units |
 | `doc/design_review.rst` | review findings, their fixes and the test or run covering each |
 | `doc/ordering_models.rst` | the two Murphi models of the dictionary ordering |
