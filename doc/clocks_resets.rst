@@ -55,8 +55,7 @@ Every domain has its own reset, asserted asynchronously and released by a ``rese
 that domain's clock (a two-flop chain and its copy flops). The reset sequencer in the ctrl domain
 orders each soft reset: refuse requests out through synchronizers, acknowledgements back, the
 reset held for 16 ctrl cycles, the flush through the ``<side>_clear`` inputs, and then refuse
-released. A side whose clock is stopped
-or lost counts as acknowledged. PLL lock and the button reset every domain at once.
+released. A side whose clock is stopped or lost counts as acknowledged. PLL lock and the button reset every domain at once.
 
 The refuse synchronizer of the sdram side (side 8) is registered once more in each consumer group,
 in ``dma_write`` and in each ``dma_read``, before it reaches the controller's clients. Without these
