@@ -607,7 +607,9 @@ once and clears everything.
    * - host
      - unaffected
      - unaffected
-     - a command half received is discarded
+     - a command already begun is read to its end and answered, done or refused, and the reset
+       waits for it. A host that stops in the middle of a command holds the sequence until it
+       sends the rest
 
 The ctrl domain is never reset alone. It runs the reset sequencer and the register bus, so it
 cannot sequence its own reset, and SOFT_RESET has no bit for it. It is reset only together with
