@@ -25,6 +25,8 @@ module mac_port
   input  logic        tx_refuse,
   input  logic        tx_clear,
   output logic        tx_sending,
+  output logic        tx_refusing,                         // the local refuse copies
+  output logic        rx_refusing,
 
   // CORE DOMAIN CONTROL
   input  logic        core_clock,
@@ -107,10 +109,29 @@ module mac_port
   logic [FIFO_POINTER_BITS-1:0] committed_gray;
   logic [FIFO_POINTER_BITS-1:0] read_gray;
 
+  // LOCAL REFUSE COPIES
+  // The refuse synchronizers sit with the reset sequencer, across the device
+  // from the MAC, so each side registers its refuse once here before any
+  // logic uses it. The acknowledge is taken from the copy, so the sequencer
+  // hears "idle" only after the MAC itself has stopped taking work.
+  logic rx_refuse_local;
+  logic tx_refuse_local;
+
+  always_ff @(posedge rgmii_rxc or negedge rx_reset_n)
+    if (!rx_reset_n) rx_refuse_local <= 1'b1;
+    else             rx_refuse_local <= rx_refuse;
+
+  always_ff @(posedge tx_clock or negedge tx_reset_n)
+    if (!tx_reset_n) tx_refuse_local <= 1'b1;
+    else             tx_refuse_local <= tx_refuse;
+
+  assign rx_refusing = rx_refuse_local;
+  assign tx_refusing = tx_refuse_local;
+
   mac_receive receive (
     .clock             (rgmii_rxc),
     .reset_n           (rx_reset_n),
-    .refuse            (rx_refuse),
+    .refuse            (rx_refuse_local),
     .rx_valid          (rx_valid),
     .rx_error          (rx_error),
     .rx_data           (rx_data),
@@ -171,7 +192,7 @@ module mac_port
     .destination_clock   (tx_clock),
     .destination_reset_n (tx_reset_n),
     .destination_valid   (partner_pause),
-    .destination_ready   (!tx_refuse),
+    .destination_ready   (!tx_refuse_local),
     .destination_data    (partner_quanta)
   );
 
@@ -191,7 +212,7 @@ module mac_port
     .request_quanta  (pause_quanta),
     .request_taken   (pause_taken),
     .paused          (paused),
-    .received_valid  (partner_pause && !tx_refuse),
+    .received_valid  (partner_pause && !tx_refuse_local),
     .received_quanta (partner_quanta),
     .sending         (tx_sending),
     .hold            (hold)
@@ -226,7 +247,7 @@ module mac_port
   mac_transmit #(.PORT(PORT)) transmit (
     .clock         (tx_clock),
     .reset_n       (tx_reset_n),
-    .refuse        (tx_refuse),
+    .refuse        (tx_refuse_local),
     .pause_request (pause_request),
     .pause_quanta  (pause_quanta),
     .pause_taken   (pause_taken),

@@ -164,14 +164,19 @@ module mac_receive
     for (int slot = 0; slot < 6; slot++)
       header_slot[slot] <= state == DATA && count == 11'(FCS_BYTES + 12 + slot - 1);
 
-    if (stored_byte) begin
+    // A header slot is set only inside the store window, so the capture needs
+    // no store_window term. Leaving stored_byte out keeps the header flops off
+    // the word packing, which sits by the FIFO's block RAMs.
+    if (state == DATA && rx_valid) begin
       if (header_slot[0]) ethertype[15:8]       <= delay[3];
       if (header_slot[1]) ethertype[7:0]        <= delay[3];
       if (header_slot[2]) opcode[15:8]          <= delay[3];
       if (header_slot[3]) opcode[7:0]           <= delay[3];
       if (header_slot[4]) parameter_field[15:8] <= delay[3];
       if (header_slot[5]) parameter_field[7:0]  <= delay[3];
+    end
 
+    if (stored_byte) begin
       if (word_fill == 3'd0) word_data <= {56'd0, delay[3]};
       else                   word_data[{word_fill, 3'b000} +: 8] <= delay[3];
     end

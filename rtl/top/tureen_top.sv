@@ -81,6 +81,8 @@ module tureen_top
   logic        job_active;
   logic        error_any;
   logic [1:0]  tx_sending;
+  logic [1:0]  tx_refusing;
+  logic [1:0]  rx_refusing;
   logic        host_idle;
   logic        bus_host_idle;
   logic        bus_core_idle;
@@ -118,7 +120,9 @@ module tureen_top
 
   // Sides 0-1 and 12-13 are the MAC core sides, 2 and 8 the DMA, 3 and 11 the
   // register bridge and the trace crossings, 4-5 rx, 6-7 tx, 9-10 the host bridge.
-  assign side_idle = {2'b11, bus_core_idle, bus_host_idle, host_idle, 1'b1, ~tx_sending, 6'b11_1111};
+  // The MAC sides acknowledge from their own refuse copies (mac_port).
+  assign side_idle = {2'b11, bus_core_idle, bus_host_idle, host_idle, 1'b1, tx_refusing & ~tx_sending,
+                     rx_refusing, 4'b1111};
 
   // HOST BRIDGE AND REGISTER BUS
   logic [7:0]  usb_data_out;
@@ -345,6 +349,8 @@ module tureen_top
       .tx_refuse          (side_refuse[6 + port]),
       .tx_clear           (side_clear[6 + port]),
       .tx_sending         (tx_sending[port]),
+      .tx_refusing        (tx_refusing[port]),
+      .rx_refusing        (rx_refusing[port]),
       .core_clock         (clock_core),
       .core_reset_n       (reset_n_core),
       .core_refuse        (side_refuse[port] || side_refuse[12 + port]),

@@ -48,6 +48,8 @@ module tb_mac_port;
   logic        tx_refuse  = 1'b1;
   logic        tx_clear   = 1'b0;
   logic        tx_sending;
+  logic        tx_refusing;
+  logic        rx_refusing;
   logic        core_reset_n = 1'b0;
   logic        core_refuse  = 1'b1;
   logic        core_clear   = 1'b0;
