@@ -157,7 +157,7 @@ that covers the row. Cases are the files of the same name in ``tests/cases/``.
      - A side whose clock is lost finishes the flush alone and the far side treats the crossing as
        empty. A column whose port has no clock when its job starts is cut off at once.
      - ``core_reset_clock_lost`` (the clock returns before the next job),
-       ``core_reset_clock_still_lost`` (the clock still lost at the next job start, a listed miss)
+       ``core_reset_clock_still_lost`` (the clock still lost at the next job start)
    * - SR-6
      - Row 10 inserts "xyz" with an uncorrectable header at the head of the chain holding "abc",
        and row 11 is "abc". Read before the insert, row 11 hits. Read after, it meets the bad header
