@@ -225,6 +225,12 @@ Every case file starts with a comment line that names the command that wrote it.
      - one-bit faults in the code maps and both staging rings, each corrected and counted
    * - ``ecc_rx_fifo_single``, ``ecc_rx_fifo_double``
      - a one-bit and a two-bit flip of an RX FIFO word, made by the testbench
+   * - ``ecc_mirror_single``, ``ecc_mirror_double``
+     - a one-bit and a two-bit flip of the mirror word of an entry header that a hit's re-check
+       reads, made by the testbench, with the ``ecc_hit_skew_lag`` strings and "leb" at row 8
+   * - ``ecc_trace_single``, ``ecc_trace_double``
+     - a one-bit and a two-bit flip of one trace buffer word during a capture of commits and
+       cut-offs, made by the testbench
    * - ``reset_rx0_mid_frame``, ``reset_rx1_mid_frame``
      - a frame starting as its port's rx reset is asserted, lost whole, while the other port keeps
        sending
@@ -276,7 +282,8 @@ Columns and jobs
 - Idle events in a row add up. Only a frame that the MAC stores restarts the sum, and ``wait`` adds
   nothing. The column is cut when the sum exceeds ``idle_timeout`` times 20 ns. The hardware timer
   starts only when the RX FIFO has drained, so a case keeps ordinary gaps below half of the timeout
-  and cutting gaps above twice the timeout.
+  and cutting gaps above twice the timeout. Where the stream cannot give the time, ``idle_timeout``
+  names the cut.
 - Every ``host job_start`` starts a job. A case waits with ``wait_jobs`` so that at most one start
   is pending.
 - A core or sdram reset abandons every started job that no earlier ``wait_jobs`` covers. The model

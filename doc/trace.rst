@@ -60,6 +60,12 @@ Code word bit 31 tells a dictionary code from an error code, and bits 12-0 then 
 error number. The result kind uses the encoding of the shared package (0 hit, 1 miss, 2 marked
 miss, 3 too long, 4 absent).
 
+The first row of a frame record is the header's first-row field as the parser read it. A frame
+that the MAC drops (reasons 1, 2 and 7) carries row 0, because the MAC decides in the rx domain as
+the frame arrives and never reads the column header, and the bytes of a frame with a bad FCS could
+not be trusted anyway. A header error caused by an uncorrectable RX FIFO word also carries row 0,
+since the row field may lie in the bad word.
+
 .. list-table::
    :header-rows: 1
 
@@ -138,7 +144,9 @@ Reading the buffer
 Reading TRACE_DATA_LOW reads the word at TRACE_READ_ADDRESS and returns its bits 31-0. It also
 keeps bits 63-32 for TRACE_DATA_HIGH and the ECC flags for TRACE_ECC. Reading TRACE_DATA_HIGH
 returns the kept bits and advances the read address by one, wrapping to 0. A single-bit error is
-corrected and flagged, a double-bit error is flagged as uncorrectable.
+corrected and flagged, a double-bit error is flagged as uncorrectable and the word is returned as
+stored. The buffer is on the ctrl side of the readout, so its corrections are shown only in
+TRACE_ECC and are not counted in CORRECTED_ERRORS.
 
 The buffer is read only while nothing can write it, because the buffer wrapper leaves a read and a
 write of one word on the same edge undefined. The readable bit of TRACE_STATUS is set when either:
@@ -535,11 +543,12 @@ the model. The full buffer readout of ``trace_wrap_lost`` takes 3.1 ms of simula
 
 In that run ``trace_frame_rows`` failed on the first row, which every frame record carried as 0.
 The parser brings out the first row of the frame it checked last, and ``tureen_top`` gives it to the
-unit with every parser decision. A MAC drop (reasons 1, 2 and 7) carries row 0, because the MAC
-never reads the column header, while the model gives the header's field. On the working tree after
-commit 39ee123, ``trace_frame_rows`` passes its 46 checks and its 12 frame records match with their
-rows (``TB_PARALLEL=2 tb/top/run_all.sh tb/top/ci_cases.txt``). The other four cases still leave
-the row out of their frame comparison.
+unit with every parser decision. On the working tree after commit 39ee123, ``trace_frame_rows``
+passes its 46 checks and its 12 frame records match with their rows
+(``TB_PARALLEL=2 tb/top/run_all.sh tb/top/ci_cases.txt``). The model then still gave the header's
+field for a MAC drop and wrote no event for a frame dropped on a bad RX FIFO header word. It now
+gives row 0 for both, as stated under Records, and writes the event, so the other four cases
+compare the row as well.
 
 The checks were seen to fail on bad inputs. Each plant was made in a scratch copy of the tree
 outside the working tree, built into its own folder and never committed.
@@ -568,6 +577,24 @@ outside the working tree, built into its own folder and never committed.
    * - a capture of error records over a job without errors
      - a scratch case outside the tree
      - fails, the readout compares no record
+   * - ``tureen_top``: the row of a frame dropped on a bad RX FIFO header word is not zeroed
+     - a two-bit RX FIFO fault in a header word with the frame class recorded
+     - the frame check fails on the parser record of reason 3
+   * - testbench: overflow drops left out of the filtered case as comments, as before
+     - 11 overflow drops on port 0 with the frame class recorded
+     - the frame check fails, 11 records of reason 7 match no event
+   * - model: ``idle_timeout`` ignored
+     - the same case, with the end-of-column frame among the drops
+     - the cut-off check and ERROR_FLAGS fail, the model cuts at the next job's frame instead
+   * - testbench: the flip of an uncorrectable word not undone
+     - ``ecc_trace_double``
+     - the format and lost count checks fail on record 70
+   * - testbench: a one-bit flip expected as uncorrectable
+     - ``ecc_trace_single``
+     - the readout and trace buffer fault checks fail
+   * - a flip of word 2,047, which no record reaches
+     - ``ecc_trace_single`` changed outside the tree
+     - fails, the word is never written
 
 Together the five cases take 60 s of simulation on one core. ``TB_PARALLEL=2
 tb/top/coverage.sh tb/top/ci_cases.txt`` on the same tree gives 95 of 95 lines of
@@ -577,8 +604,15 @@ and 38 lines of the two files (release checks note, Results). The same script on
 trace cases alone reaches the same 95 and 86 lines. The known miss writes no coverage data, because
 it ends with a failure.
 
-The top-level cases do not reset a domain with the trace armed, inject buffer ECC errors, saturate
-the lost count or trigger inside a wrapped buffer. The unit testbench covers these.
+Two more cases flip a buffer word in the testbench, as the verification note describes (Fault
+injection). ``ecc_trace_single`` flips bit 10 of record 33 of a capture of commits and cut-offs, and
+``ecc_trace_double`` bits 36 and 0 of record 70. Every readout checks TRACE_ECC against the flip,
+corrected or uncorrectable on the flipped word while it holds the flip and clear on every other
+word. The record of an uncorrectable word has the flip undone before it is compared, so a readout
+that returned anything but the stored word would fail the record checks.
+
+The top-level cases do not reset a domain with the trace armed, saturate the lost count or trigger
+inside a wrapped buffer. The unit testbench covers these.
 
 The unit was placed and routed alone (nextpnr-ecp5, out of context, 67 MHz on both clocks, static
 placer). The requirements estimate 2,200 LUTs and 8 block RAMs.

@@ -33,6 +33,9 @@ in order. Streams meet only at ``mark`` and ``wait``.
    * - ``pN clock_stop``, ``pN clock_start``
      - stop or restart RXC. After a restart the partner sends nothing for 2 us, because the rx
        domain stays in reset until the watchdog has seen the clock again
+   * - ``pN idle_timeout``
+     - the column is cut off here by the idle timeout, for the model only. The partner sends
+       nothing, and the case keeps the port quiet until the job has completed
    * - ``pN abort``
      - after every earlier frame of this port has been received, the host writes ABORT for this
        port, and the stream waits for the write to complete
@@ -48,7 +51,7 @@ in order. Streams meet only at ``mark`` and ``wait``.
      - run a soft reset of ``core``, ``sdram``, ``rx0``, ``rx1``, ``tx`` or ``host``
    * - ``host inject MEMORY ADDRESS MASK``
      - arm a fault (MEMORY is ``bucket``, ``heap``, ``staging0``, ``staging1``, ``map0``,
-       ``map1``, ``rxfifo0`` or ``rxfifo1``, ADDRESS and MASK in hex)
+       ``map1``, ``rxfifo0``, ``rxfifo1``, ``mirror`` or ``trace``, ADDRESS and MASK in hex)
    * - ``host wait_jobs N``
      - wait until N jobs have completed since the start of the case
    * - ``STREAM mark NAME``, ``STREAM wait NAME``
@@ -56,9 +59,13 @@ in order. Streams meet only at ``mark`` and ``wait``.
    * - ``STREAM idle NS``
      - wait
 
-A column is cut off by ``link_down``, ``clock_stop``, ``abort``, or by an ``idle`` longer than the
-idle timeout. The model takes the cut-off point from the position of that event in the port's
-stream: the column ends after the port's last complete frame before it.
+A column is cut off by ``link_down``, ``clock_stop``, ``abort``, ``idle_timeout``, or by an
+``idle`` longer than the idle timeout. The model takes the cut-off point from the position of that
+event in the port's stream: the column ends after the port's last complete frame before it. Each of
+these does nothing to a column that has already ended. ``idle_timeout`` names a cut whose time the
+stream does not give, such as after a dropped end-of-column frame. The design's timer runs only
+while the column is open, the core clock runs, the RX FIFO is empty and none of our PAUSE is in
+force, so no frame of that port, not even one of a newer job, may follow before the job completes.
 
 Without ``wait_start`` the model assumes that a port's clock and link are back before the next job
 starts, and a ``clock_stop`` or ``link_down`` between two columns affects neither.
@@ -168,7 +175,7 @@ a line, filed under the index of the job whose column reading met them:
      - Event
    * - ``frame JOB PORT REASON ROW``
      - a frame taken or dropped, with the trace frame reason and the first-row field of its header
-       (0 for a frame too short to hold it)
+       (0 for a MAC drop and for a header on an uncorrectable RX FIFO word)
    * - ``cutoff JOB PORT CAUSE ROWS``
      - the end of a column, with the trace cut-off cause and its row count
    * - ``insert JOB CODE ADDRESS``
@@ -190,13 +197,18 @@ when N is zero. An expected empty column counts as no comparison.
 A frame that finds its RX FIFO full is dropped whole by the MAC and is not counted in
 FRAMES_DROPPED, so the model cannot know it. The testbench records every such drop at the MAC and
 matches it to the partner frame whose FCS ended last before it. At the end of the streams it writes
-the case again with those frames turned into comments, runs the model on it (``+model=PATH``, which
-``run_case.sh`` and ``run_full.sh`` pass), and compares against that output instead. The rows of a
+the case again with each of those frames replaced by ``pN overflow_drop``, runs the model on it
+(``+model=PATH``, which ``run_case.sh`` and ``run_full.sh`` pass), and compares against that output
+instead. The rows of a
 dropped frame are then absent and the next frame sets the row-gap flag, in the model as in the
 design. A drop that matches no frame, or two drops on one frame, fail the case. A column whose
-end-of-column frame is dropped has no end in the filtered case, so the model leaves the job out and
-the case fails, although the design cuts the column off at its idle timeout. A case that ignores
-PAUSE must therefore send its last frames after the FIFOs have room again.
+end-of-column frame is dropped has no end in the filtered case, and the design cuts it off at its
+idle timeout. A case that ignores PAUSE therefore follows each column's last frame with
+``pN idle_timeout``, which does nothing while the end-of-column frame is kept and gives the model
+the cut when it is dropped. Without it the model leaves the job out and the case fails.
+``overflow_drop`` is written only by the testbench. The model takes it as the frame event of
+reason 7 with row 0 and nothing else, so trace records of overflow drops are compared like those
+of the other MAC drops.
 
 
 Fault injection
@@ -236,17 +248,46 @@ its arming and that check, so a fault that never reaches its word, or is never r
      - testbench flip
      - ``ecc_rx_fifo_single``
      - ``ecc_rx_fifo_double``
+   * - heap mirror
+     - testbench flip, and INJECT_SELECT 2 with the heap word
+     - ``ecc_mirror_single`` (known miss)
+     - ``ecc_mirror_double`` (known miss)
    * - trace buffer
-     - none
-     - not run
-     - not run
+     - testbench flip
+     - ``ecc_trace_single``
+     - ``ecc_trace_double``
 
 The copies of the last two inserts are LUT RAM that hold the heap words as written, and a heap fault
 reaches them through ``ord2_copy_fault``. The reorder window, the lane and parser string buffers,
 the pair buffer and the result frame buffers are LUT RAM without SECDED, so they have nothing to
-inject. The trace buffer has no injection route and is read only through the trace readout, so its
-case waits for a testbench that reads records back, and the ECC status bits of the trace registers
-are not yet checked.
+inject.
+
+The heap mirror and the trace buffer have no injection port of their own, so ``mirror`` and
+``trace`` faults are made like RX FIFO faults. The testbench flips the stored codeword 1 ns after the
+next write of the word, armed at once. ADDRESS is the mirror word (heap word address mod 512) or
+the trace buffer word (0 to 2,047, the record number of a capture that has not wrapped). The model
+takes both as no-ops, because neither memory holds anything the model defines. A flip counts as
+live until its word is written again.
+
+- Trace buffer. Every readout expects TRACE_ECC to show corrected (one bit) or uncorrectable (two
+  bits) on the live flipped word and nothing on any other word, and at least one readout must
+  flag it. The record of an uncorrectable word is compared with the flip undone, since the word is
+  returned as stored. Trace buffer corrections are not counted in CORRECTED_ERRORS.
+- Heap mirror. The allocator must read the live flipped word at least once, and a one-bit flip
+  must raise CORRECTED_ERRORS. Both cases put the flip on the header of an entry that a re-check
+  reads from the mirror. Row 11 of port 0 hits "abc" long before row 8 of port 1 inserts "leb" at
+  the head of that bucket, and four inserts follow, so at commit the re-check of the hit reads leb's
+  header from the mirror and no copy holds it.
+
+Both mirror cases fail and are listed in ``tb/top/known_misses.txt``. The allocator leaves the
+mirror's corrected output unconnected, so a one-bit mirror fault is corrected but never counted. A
+two-bit fault in the mirror alone gives the ECC code to every row whose re-check reads it (row 11
+of both ports in ``ecc_mirror_double``), while the heap word is good and the model, which has no
+mirror, gives the canonical hit. Whether a re-check
+reads the mirror depends on lane timing, so the model cannot define that outcome. Falling back to
+the heap on an uncorrectable mirror word would make it canonical. A copy of ``ecc_mirror_single``
+with the flip moved to mirror word 48, which is written but never read, fails on the read check.
+The trace buffer checks were seen to fail as the trace capture note lists (Verification).
 
 
 Resets of one domain

@@ -191,6 +191,10 @@ Case parse_case(std::istream& input) {
         throw ParseError(line, problem.what());
       }
       port_event.kind = event == "frame" ? PortEvent::frame : PortEvent::badfcs;
+    } else if (port_stream && event == "idle_timeout") {
+      need(2), port_event.kind = PortEvent::idle_timeout;
+    } else if (port_stream && event == "overflow_drop") {
+      need(2), port_event.kind = PortEvent::overflow_drop;
     } else if (port_stream && event == "link_down") {
       need(2), port_event.kind = PortEvent::link_down;
     } else if (port_stream && event == "link_up") {

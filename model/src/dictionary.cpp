@@ -12,6 +12,8 @@ std::optional<Memory> memory_from_name(const std::string& name) {
   if (name == "map1") return Memory::map1;
   if (name == "rxfifo0") return Memory::rxfifo0;
   if (name == "rxfifo1") return Memory::rxfifo1;
+  if (name == "mirror") return Memory::mirror;
+  if (name == "trace") return Memory::trace;
   return std::nullopt;
 }
 
@@ -22,7 +24,9 @@ unsigned codeword_bits(Memory memory) {
     case Memory::staging0:
     case Memory::staging1:
     case Memory::rxfifo0:
-    case Memory::rxfifo1: return 64 + 8;
+    case Memory::rxfifo1:
+    case Memory::mirror:
+    case Memory::trace: return 64 + 8;
     case Memory::map0:
     case Memory::map1: return 21 + 6;
     default: return 0;

@@ -68,7 +68,7 @@ class Runner {
   bool abandoned(std::size_t position, unsigned index) const;
 
   // TRACE EVENTS
-  void trace_frame(unsigned port, const Bytes& bytes, unsigned reason);
+  void trace_frame(unsigned port, unsigned reason, std::uint32_t row);
   void trace_line(const std::string& text);
   void trace_flags(std::uint32_t before);
 
@@ -138,11 +138,14 @@ void Runner::trace_flags(std::uint32_t before) {
   trace_line("flags " + std::to_string(trace_job_) + " " + digits);
 }
 
-// Frame reasons use the trace record encoding. A frame too short to hold
-// the first row field gives row 0.
-void Runner::trace_frame(unsigned port, const Bytes& bytes, unsigned reason) {
-  std::uint32_t row = 0;
-  if (bytes.size() >= 26) row = (read16(bytes, 22) << 16 | read16(bytes, 24)) & ROW_NONE;
+// Frame reasons use the trace record encoding. The MAC never reads the
+// header, and a header on an uncorrectable word is not trusted, so those
+// records carry row 0.
+std::uint32_t first_row_field(const Bytes& bytes) {
+  return (read16(bytes, 22) << 16 | read16(bytes, 24)) & ROW_NONE;
+}
+
+void Runner::trace_frame(unsigned port, unsigned reason, std::uint32_t row) {
   trace_line("frame " + std::to_string(trace_job_) + " " + std::to_string(port) + " " +
              std::to_string(reason) + " " + std::to_string(row));
 }
@@ -162,13 +165,13 @@ bool Runner::mac_stores(const PortEvent& event, unsigned port) {
   if (event.bytes.size() < MIN_FRAME_BYTES || event.bytes.size() > MAX_FRAME_BYTES) {
     registers.error_flags |= 1u << (FLAG_LENGTH + port);
     ++registers.frames_dropped[port];
-    trace_frame(port, event.bytes, 2);
+    trace_frame(port, 2, 0);
     return false;
   }
   if (event.kind == PortEvent::badfcs) {
     registers.error_flags |= 1u << (FLAG_BAD_FCS + port);
     ++registers.frames_dropped[port];
-    trace_frame(port, event.bytes, 1);
+    trace_frame(port, 1, 0);
     return false;
   }
   return read16(event.bytes, 12) != 0x8808;
@@ -185,11 +188,11 @@ void Runner::take_frame(unsigned port, const Bytes& bytes, std::uint32_t& expect
   std::uint32_t first = read16(bytes, 22) << 16 | read16(bytes, 24);
   std::uint32_t count = read16(bytes, 26);
   if (first < expected) {
-    trace_frame(port, bytes, 4);
+    trace_frame(port, 4, first_row_field(bytes));
     return drop(FLAG_BACKWARDS);
   }
   if (static_cast<std::uint64_t>(first) + count > ROW_NONE) {
-    trace_frame(port, bytes, 5);
+    trace_frame(port, 5, first_row_field(bytes));
     return drop(FLAG_ROW_LIMIT);
   }
 
@@ -199,7 +202,7 @@ void Runner::take_frame(unsigned port, const Bytes& bytes, std::uint32_t& expect
     column.rows.resize(column.rows.size() + (first - expected), Row{RowKind::absent, {}});
   }
   ++counts.frames_taken[port];
-  trace_frame(port, bytes, 0);
+  trace_frame(port, 0, first);
 
   // STRINGS
   std::size_t offset = COLUMN_HEADER_BYTES;
@@ -274,13 +277,14 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
         if (bad_byte < COLUMN_HEADER_BYTES) {
           counts.flags |= 1u << (FLAG_HEADER + port) | 1u << FLAG_ECC;
           ++counts.frames_dropped[port];
+          trace_frame(port, 3, 0);
           break;
         }
         if (read16(bytes, 12) != 0x88b5 || bytes[14] != 0x01 || (bytes[15] & 0xfe) != 0 ||
             bytes[18] != port || bytes[19] != 0 || read16(bytes, 28) != 0) {
           counts.flags |= 1u << (FLAG_HEADER + port);
           ++counts.frames_dropped[port];
-          trace_frame(port, bytes, 3);
+          trace_frame(port, 3, first_row_field(bytes));
           break;
         }
         std::uint16_t frame_job = static_cast<std::uint16_t>(read16(event.bytes, 16));
@@ -293,7 +297,7 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
         if (frame_job != job || column.closed) {
           counts.flags |= 1u << (FLAG_LATE + port);
           ++counts.frames_dropped[port];
-          trace_frame(port, bytes, 6);
+          trace_frame(port, 6, first_row_field(bytes));
           break;
         }
         take_frame(port, event.bytes, expected, column, counts, bad_byte);
@@ -304,6 +308,16 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
         if (column.closed || !started) break;
         idle_ns += event.ns;
         if (idle_ns > timeout_ns) cut(FLAG_IDLE);
+        break;
+
+      case PortEvent::idle_timeout:
+        if (!column.closed && started) cut(FLAG_IDLE);
+        break;
+
+      // The testbench writes this in place of a frame that found no room.
+      // Only the trace sees it, because FRAMES_DROPPED does not count it.
+      case PortEvent::overflow_drop:
+        trace_frame(port, 7, 0);
         break;
 
       case PortEvent::link_down:
@@ -510,7 +524,9 @@ Output Runner::run() {
   for (std::size_t position = 0; position < input_.host.size(); ++position) {
     const HostEvent& event = input_.host[position];
     switch (event.kind) {
+      // Faults in the heap mirror and the trace buffer change no model output.
       case HostEvent::inject:
+        if (event.memory == Memory::mirror || event.memory == Memory::trace) break;
         if (event.memory == Memory::rxfifo0 || event.memory == Memory::rxfifo1) {
           fifo_fault_[event.memory == Memory::rxfifo1] = {true, event.value % RX_FIFO_WORDS, event.flips};
           break;
@@ -559,6 +575,7 @@ Output Runner::run() {
     for (std::size_t i = cursor_[port]; i < input_.port[port].size(); ++i) {
       const PortEvent& event = input_.port[port][i];
       if (event.kind == PortEvent::wait_reset) refused_[port] = true;
+      if (event.kind == PortEvent::overflow_drop) trace_frame(port, 7, 0);
       if ((event.kind == PortEvent::frame || event.kind == PortEvent::badfcs) && mac_stores(event, port))
         fifo_store(port, i);
     }

@@ -45,6 +45,11 @@ int main() {
          CHECK(rejects("host trace_start\n"));
          CHECK(rejects("p0 trace_read\n"));
          CHECK(rejects("set trace_frame_rows 2\n"));
+         CHECK(!rejects("p1 idle_timeout\nhost inject trace 7ff 3\nhost inject mirror 1ff 1\n"));
+         CHECK(rejects("p0 idle_timeout 100\n"));
+         CHECK(!rejects("p0 overflow_drop\n"));
+         CHECK(rejects("host overflow_drop\n"));
+         CHECK(rejects("host idle_timeout\n"));
        }},
 
       {"frame_and_cutoff_events",
@@ -65,7 +70,8 @@ int main() {
          tureen::Output output = builder.run();
 
          CHECK(has(output, "frame 0 0 0 0"));
-         CHECK(has(output, "frame 0 0 1 2"));
+         CHECK(has(output, "frame 0 0 1 0"));
+         CHECK(!has(output, "frame 0 0 1 2"));
          CHECK(has(output, "frame 0 0 2 0"));
          CHECK(has(output, "frame 0 0 3 2"));
          CHECK(has(output, "frame 0 0 0 2"));
@@ -73,6 +79,77 @@ int main() {
          CHECK(has(output, "cutoff 0 0 3 3"));
          CHECK(has(output, "cutoff 0 1 0 2"));
          CHECK(has(output, "flags 0 00100015"));
+       }},
+
+      {"ecc_header_drop_event",
+       [] {
+         // A two-bit fault in RX FIFO word 2 (header bytes 16 to 23) drops
+         // port 0's first frame, which was to start at row 0.
+         Builder builder;
+         builder.inject(tureen::Memory::rxfifo0, 2, 2);
+         builder.start(4);
+         builder.frame(0, 4, words({"a", "b"}));
+         builder.frame(0, 4, words({"c"}), true);
+         builder.column(1, 4, words({"d"}));
+         tureen::Output output = builder.run();
+         CHECK(has(output, "frame 0 0 3 0"));
+         CHECK(has(output, "frame 0 0 0 2"));
+         CHECK(has(output, "cutoff 0 0 0 3"));
+         CHECK_EQ(output.registers.frames_dropped[0], 1u);
+       }},
+
+      {"idle_timeout_and_overflow_events",
+       [] {
+         // Port 0 loses its end-of-column frame and names the idle cut. Port 1
+         // ends by its frame, and its own idle_timeout after it does nothing.
+         Builder builder;
+         builder.start(2);
+         builder.start(3);
+         builder.frame(0, 2, words({"a", "b"}));
+         builder.event(0, PortEvent::idle_timeout);
+         builder.frame(0, 2, words({"late"}), true);
+         builder.column(1, 2, words({"a"}));
+         builder.event(1, PortEvent::idle_timeout);
+         builder.new_job();
+         builder.columns(3, words({"e"}), words({"f"}));
+         // Overflow drops after job 3's column and behind a frame of job 4,
+         // which no job reaches.
+         builder.event(1, PortEvent::overflow_drop);
+         builder.new_job();
+         builder.frame(0, 4, words({"g"}));
+         builder.event(0, PortEvent::overflow_drop);
+         tureen::Output output = builder.run();
+         CHECK_EQ(output.jobs.size(), 2u);
+         CHECK_EQ(output.registers.frames_dropped[1], 0u);
+         CHECK_EQ(output.jobs[0].column[0].size(), 2u);
+         CHECK(has(output, "cutoff 0 0 4 2"));
+         CHECK(has(output, "cutoff 0 1 0 1"));
+         CHECK(has(output, "frame 0 0 6 2"));
+         CHECK(has(output, "cutoff 1 0 0 1"));
+         CHECK(has(output, "frame 1 1 7 0"));
+         CHECK(has(output, "frame 2 0 7 0"));
+         CHECK(flag(output, tureen::FLAG_IDLE));
+         CHECK(!flag(output, tureen::FLAG_IDLE + 1));
+       }},
+
+      {"mirror_and_trace_faults_change_nothing",
+       [] {
+         // Both are armed after a heap fault, which must still reach its word.
+         Builder heap_only;
+         heap_only.inject(tureen::Memory::heap, 0, 2);
+         Builder faulted = heap_only;
+         faulted.inject(tureen::Memory::mirror, 0, 2);
+         faulted.inject(tureen::Memory::trace, 0, 2);
+         for (Builder* builder : {&heap_only, &faulted}) {
+           builder->start(1);
+           builder->columns(1, words({"a", "b", "a"}), words({"b", "c"}));
+         }
+         tureen::Output expected = heap_only.run();
+         tureen::Output output = faulted.run();
+         CHECK_EQ(output.jobs[0].column[0][2], tureen::CODE_ECC);
+         CHECK(output.jobs[0].column[0] == expected.jobs[0].column[0]);
+         CHECK(output.trace_events == expected.trace_events);
+         CHECK_EQ(output.registers.error_flags, expected.registers.error_flags);
        }},
 
       {"insert_events",

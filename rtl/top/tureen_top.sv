@@ -852,9 +852,21 @@ module tureen_top
       end
   end
 
-  // The MAC drops a frame without reading its header, so its records carry row 0.
+  // The MAC drops a frame without reading its header, and a header on an
+  // uncorrectable RX FIFO word is not trusted, so those records carry row 0.
+  // The bad-header bit is kept like frame_row, until the port's next header drop.
+  logic [PORTS-1:0] header_untrusted;
+
+  always_ff @(posedge clock_core or negedge reset_n_core)
+    if (!reset_n_core) header_untrusted <= '0;
+    else
+      for (int port = 0; port < PORTS; port++)
+        if (drop_header[port]) header_untrusted[port] <= fifo_uncorrectable[port];
+
   assign trace_frame_row = (trace_frame_reason == 4'd1 || trace_frame_reason == 4'd2 ||
-                            trace_frame_reason == 4'd7) ? '0 : frame_row[trace_frame_port];
+                            trace_frame_reason == 4'd7 ||
+                            (trace_frame_reason == 4'd3 && header_untrusted[trace_frame_port]))
+                           ? '0 : frame_row[trace_frame_port];
 
   always_ff @(posedge clock_core or negedge reset_n_core)
     if (!reset_n_core) frame_pending <= '0;

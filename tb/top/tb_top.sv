@@ -326,7 +326,7 @@ module tb_top;
   // A frame that finds the RX FIFO full is dropped whole and is not counted
   // in FRAMES_DROPPED. Each drop is matched to the partner frame whose FCS
   // ended last before it, and the model is run again at the end of the case
-  // with those frames left out of the case file.
+  // with each of those frames replaced by an overflow_drop event.
   int      sent_frame_lines[2][$];
   realtime overflow_times[2][$];
 
@@ -354,7 +354,7 @@ module tb_top;
     string model_path;
     string filtered_path;
     string lines[$];
-    bit    drop_line[int];
+    int    drop_line[int];                        // port of each dropped frame line
     int    file;
     int    line_number;
     string line;
@@ -375,7 +375,7 @@ module tb_top;
           continue;
         end
         previous = frame;
-        drop_line[sent_frame_lines[port][frame]] = 1'b1;
+        drop_line[sent_frame_lines[port][frame]] = port;
       end
       note($sformatf("port %0d dropped %0d whole frames for lack of FIFO room", port,
                      overflow_times[port].size()));
@@ -397,7 +397,7 @@ module tb_top;
     line_number = 0;
     foreach (lines[i]) begin
       line_number++;
-      if (drop_line.exists(line_number)) $fwrite(file, "# dropped for lack of FIFO room\n");
+      if (drop_line.exists(line_number)) $fwrite(file, "p%0d overflow_drop\n", drop_line[line_number]);
       else $fwrite(file, "%s", lines[i]);
     end
     $fclose(file);
@@ -460,6 +460,9 @@ module tb_top;
 `else
         finish_run($sformatf("case line %0d: wait_reset needs the RTL hierarchy", line_number));
 `endif
+      end else if (kind == "idle_timeout" && words.size() == 3) begin
+        // Only the model reads this. The design cuts the column when its own
+        // idle timer expires, so the case keeps the port quiet from here on.
       end else if (kind == "wait_start" && words.size() == 4) begin
         int count;
 
@@ -639,6 +642,8 @@ module tb_top;
     else if (memory_name == "map1") memory = 6;
     else if (memory_name == "rxfifo0") memory = 8;
     else if (memory_name == "rxfifo1") memory = 9;
+    else if (memory_name == "mirror") memory = 10;
+    else if (memory_name == "trace") memory = 11;
     else finish_run($sformatf("case line %0d: unknown memory %s", line_number, memory_name));
     void'($sscanf(address_text, "%h", address));
     mask = '0;
@@ -647,6 +652,10 @@ module tb_top;
 
       void'($sscanf(mask_text.substr(i, i), "%h", nibble));
       mask = {mask[67:0], nibble[3:0]};
+    end
+    if (memory >= 10) begin
+      arm_flip_fault(memory - 10, address, mask);
+      return;
     end
     if (memory >= 8) begin
       arm_rx_fifo_fault(memory - 8, address, mask);
@@ -831,6 +840,96 @@ module tb_top;
     read_register(16'h10c, value, status);
     check(status == STATUS_DONE && value != 0, "rx fifo fault",
           $sformatf("CORRECTED_ERRORS %0d after the fault", value));
+  endtask
+
+  // HEAP MIRROR AND TRACE BUFFER FAULTS
+  // Neither has an injection port, so these are flipped in the block RAM model
+  // like the RX FIFO. A flip stays live until its word is written again, and
+  // only a live word may be flagged when it is read.
+  localparam int FLIP_MIRROR = 0;
+  localparam int FLIP_TRACE  = 1;
+
+  bit          flip_armed[2]   = '{1'b0, 1'b0};
+  bit          flip_live[2]    = '{1'b0, 1'b0};
+  int          flip_address[2] = '{0, 0};
+  logic [71:0] flip_mask[2];
+  int          flip_applied[2] = '{0, 0};
+  int          flip_seen[2]    = '{0, 0};        // mirror reads, trace readouts that flagged the word
+  logic [31:0] flip_corrected_before;
+
+  task automatic arm_flip_fault(input int memory, input logic [31:0] address, input logic [71:0] mask);
+    logic [7:0] status;
+
+`ifdef TB_OPAQUE_DUT
+    finish_run("a heap mirror or trace buffer fault needs the RTL hierarchy");
+`endif
+    flip_address[memory] = memory == FLIP_TRACE ? int'(address[10:0]) : int'(address[8:0]);
+    flip_mask[memory]    = mask;
+    flip_armed[memory]   = 1'b1;
+    if (memory == FLIP_MIRROR) read_register(16'h10c, flip_corrected_before, status);
+  endtask
+
+  function automatic logic [1:0] trace_flip_flags(input int address);
+    if (!flip_live[FLIP_TRACE] || address != flip_address[FLIP_TRACE]) return 2'b00;
+    return $countones(flip_mask[FLIP_TRACE]) == 1 ? 2'b01 : 2'b10;
+  endfunction
+
+  // True when the flip is to be made after the write that comes at the next edge.
+  function automatic bit flip_on_write(input int memory, input bit enable, input int address);
+    if (!enable || address != flip_address[memory]) return 1'b0;
+    flip_live[memory] = 1'b0;
+    if (!flip_armed[memory]) return 1'b0;
+    flip_armed[memory] = 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void flip_made(input int memory);
+    flip_live[memory] = 1'b1;
+    flip_applied[memory]++;
+  endfunction
+
+`ifndef TB_OPAQUE_DUT
+  always @(negedge dut.allocator.mirror.write_clock)
+    if (flip_on_write(FLIP_MIRROR, dut.allocator.mirror.write_enable, int'(dut.allocator.mirror.write_address))) begin
+      @(posedge dut.allocator.mirror.write_clock);
+      #1ns;
+      dut.allocator.mirror.memory[flip_address[FLIP_MIRROR]] ^= flip_mask[FLIP_MIRROR];
+      flip_made(FLIP_MIRROR);
+    end
+
+  always @(negedge dut.trace.buffer.write_clock)
+    if (flip_on_write(FLIP_TRACE, dut.trace.buffer.write_enable, int'(dut.trace.buffer.write_address))) begin
+      @(posedge dut.trace.buffer.write_clock);
+      #1ns;
+      dut.trace.buffer.memory[flip_address[FLIP_TRACE]] ^= flip_mask[FLIP_TRACE];
+      flip_made(FLIP_TRACE);
+    end
+
+  always @(negedge dut.allocator.mirror.read_clock)
+    if (flip_live[FLIP_MIRROR] && dut.allocator.mirror.read_enable &&
+        int'(dut.allocator.mirror.read_address) == flip_address[FLIP_MIRROR])
+      flip_seen[FLIP_MIRROR]++;
+`endif
+
+  // A mirror flip must be read by the allocator, and a trace flip flagged by a
+  // readout. A corrected mirror word must also be counted.
+  task automatic check_flip_faults();
+    string       names[2] = '{"heap mirror fault", "trace buffer fault"};
+    logic [31:0] value;
+    logic [7:0]  status;
+
+    for (int memory = 0; memory < 2; memory++) begin
+      if (!flip_armed[memory] && flip_applied[memory] == 0) continue;
+      check(!flip_armed[memory] && flip_seen[memory] > 0, names[memory],
+            $sformatf("word %0d %s, %0d %s", flip_address[memory],
+                      flip_armed[memory] ? string'("never written") : string'("flipped"), flip_seen[memory],
+                      memory == FLIP_MIRROR ? string'("allocator reads while flipped")
+                                            : string'("readouts flagged it")));
+    end
+    if (flip_applied[FLIP_MIRROR] == 0 || $countones(flip_mask[FLIP_MIRROR]) != 1) return;
+    read_register(16'h10c, value, status);
+    check(status == STATUS_DONE && value > flip_corrected_before, names[FLIP_MIRROR],
+          $sformatf("CORRECTED_ERRORS from %0d to %0d over the one-bit fault", flip_corrected_before, value));
   endtask
 
   // EXPECTED FILES
@@ -1388,7 +1487,7 @@ module tb_top;
     logic [31:0]  high;
     int           start;
     int           count;
-    int           ecc_flagged;
+    int           ecc_wrong;
     int           bad_status;
     realtime      stop_time;
     realtime      limit;
@@ -1436,27 +1535,34 @@ module tb_top;
     start = status_word[3] ? int'(status_word[26:16]) : 0;
     count = status_word[3] ? TRACE_WORDS : int'(status_word[26:16]);
     write_register(REG_TRACE_READ_ADDRESS, 32'(start), "trace read address");
-    ecc_flagged = 0;
+    ecc_wrong = 0;
     bad_status  = 0;
     for (int i = 0; i < count && !late(); i++) begin
       logic [7:0] status_low;
       logic [7:0] status_high;
+      logic [1:0] flags;
 
       read_register(REG_TRACE_DATA_LOW, low, status_low);
       read_register(REG_TRACE_DATA_HIGH, high, status_high);
       read_register(REG_TRACE_ECC, value, status);
       if (status_low != STATUS_DONE || status_high != STATUS_DONE || status != STATUS_DONE) bad_status++;
-      if (value[1:0] != 2'b00) ecc_flagged++;
+      flags = trace_flip_flags((start + i) % TRACE_WORDS);
+      if (value[1:0] != flags) ecc_wrong++;
+      else if (flags != 2'b00) flip_seen[FLIP_TRACE]++;
+
+      // An uncorrectable word is returned as stored, so the flip is undone
+      // before the record is compared.
+      if (flags == 2'b10) {high, low} ^= flip_mask[FLIP_TRACE][63:0];
       readout.records.push_back({high, low});
     end
     read_register(REG_TRACE_READ_ADDRESS, value, status);
     check(value[10:0] == 11'(start + count), "trace read address",
           $sformatf("TRACE_READ_ADDRESS %0d after %0d words from %0d", value[10:0], count, start));
     read_register(REG_TRACE_STATUS, value, status);
-    check(bad_status == 0 && ecc_flagged == 0 && !value[5] && value[6] && value[26:16] == status_word[26:16],
+    check(bad_status == 0 && ecc_wrong == 0 && !value[5] && value[6] && value[26:16] == status_word[26:16],
           "trace readout",
-          $sformatf("%0d words from %0d, %0d answered with an error, %0d with ECC flags, TRACE_STATUS %08x then %08x",
-                    readout.records.size(), start, bad_status, ecc_flagged, status_word, value));
+          $sformatf("%0d words from %0d, %0d answered with an error, %0d with wrong ECC flags, TRACE_STATUS %08x then %08x",
+                    readout.records.size(), start, bad_status, ecc_wrong, status_word, value));
 
     // restart
     write_register(REG_CONTROL, 32'h0, "trace read core restart");
@@ -2086,6 +2192,7 @@ module tb_top;
     trace_check_start = 1'b1;
     wait (trace_check_done);
     check_rx_fifo_faults();
+    check_flip_faults();
     check_fault_applied();
     check_single_faults();
     check_board();

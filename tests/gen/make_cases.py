@@ -1005,6 +1005,54 @@ def case_ecc_hit_skew_lag(case, rng):
     ecc_hit_case(case, 40000)
 
 
+# TESTBENCH FLIPS
+def mirror_case(case, mask):
+    # leb takes the head of abc's bucket at row 8 of port 1, and rows 9 and 10
+    # insert four entries after it, so when row 11 of port 0 commits its hit on
+    # abc, leb is in no copy and the re-check reads its header from the mirror.
+    # Port 1 starts 40 us late, so that lane finds abc before leb is inserted.
+    left, right = ecc_hit_strings()
+    right[8], right[10] = right[10], right[8]
+    address = heap_address(left, right, 1, 8)
+    case.comment(f"The header of leb is heap word {address}, mirror word {address % 512}.")
+    case.host("inject", "mirror", f"{address % 512:x}", mask)
+    case.host("job_start", 192)
+    case.host("mark", "go")
+    case.host("wait_jobs", 1)
+    case.port(0, "wait", "go")
+    case.port(1, "wait", "go")
+    case.port(1, "idle", 40000)
+    case.column(0, 192, left, per_frame=4)
+    case.column(1, 192, right, per_frame=4)
+
+
+def case_ecc_mirror_single(case, rng):
+    mirror_case(case, "1")
+
+
+def case_ecc_mirror_double(case, rng):
+    mirror_case(case, "3")
+
+
+def trace_flip_case(case, rng, job, address, mask):
+    # The capture writes one record a word from word 0, so the flip lands on
+    # its record number ADDRESS, well inside the 122 records of the job.
+    pool = []
+    left, right = trace_columns(rng, 60, pool)
+    case.host("inject", "trace", f"{address:x}", mask)
+    trace_arm(case, "commit,cutoff")
+    trace_job(case, job, 1, [send_column(job, left, 10), send_column(job, right, 10)])
+
+
+def case_ecc_trace_single(case, rng):
+    trace_flip_case(case, rng, 351, 33, "400")
+
+
+def case_ecc_trace_double(case, rng):
+    # Bits 36 and 0 are the class and payload bit 0 of the record.
+    trace_flip_case(case, rng, 352, 70, "1000000001")
+
+
 def case_code_space(case, rng):
     # 4,100 distinct strings of 1 to 4 bytes a port. Each entry takes two heap
     # words, so the 8,193rd new string seals the dictionary on codes. The tail
@@ -1111,7 +1159,6 @@ def trace_columns(rng, rows, pool, new_fraction=0.3):
 def case_trace_record_classes(case, rng):
     # Every record class alone in its own capture over one job, so no record
     # is lost and every event of the job must be read back.
-    case.set("trace_frame_rows", 0)
     pool = []
     job = 301
 
@@ -1202,7 +1249,6 @@ def case_trace_record_classes(case, rng):
 def case_trace_triggers(case, rng):
     # Every trigger class on a payload match, each in its own job, recorded
     # with lower classes around it, so the trigger record is always written.
-    case.set("trace_frame_rows", 0)
     pool = []
     job = 311
 
@@ -1260,7 +1306,6 @@ def case_trace_wrap_lost(case, rng):
     # About 5,000 events of five classes against 2,048 words. Commits lose
     # their cycle to results and inserts, so the lost count and the write
     # pointer must add up to the events of the job.
-    case.set("trace_frame_rows", 0)
     pool = []
     fresh = lambda: word(rng, 20, 28)
     left = mixed_column(rng, 1100, 0.25, pool, fresh)
@@ -1272,7 +1317,6 @@ def case_trace_wrap_lost(case, rng):
 def case_trace_line_rate_stop(case, rng):
     # Both partners send at line rate. The host stops the core clock 60 us
     # into the job to read the running capture, then reads it again at the end.
-    case.set("trace_frame_rows", 0)
     pool = []
     fresh = lambda: word(rng, 20, 28)
     left = mixed_column(rng, 600, 0.25, pool, fresh)
@@ -1342,6 +1386,10 @@ SMALL = {
     "ecc_rx_fifo_double": case_ecc_rx_fifo_double,
     "ecc_hit_skew_level": case_ecc_hit_skew_level,
     "ecc_hit_skew_lag": case_ecc_hit_skew_lag,
+    "ecc_mirror_single": case_ecc_mirror_single,
+    "ecc_mirror_double": case_ecc_mirror_double,
+    "ecc_trace_single": case_ecc_trace_single,
+    "ecc_trace_double": case_ecc_trace_double,
     "code_space": case_code_space,
     "pause_both_ways": case_pause_both_ways,
     "drifting_clocks": case_drifting_clocks,

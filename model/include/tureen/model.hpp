@@ -69,7 +69,7 @@ std::uint32_t segment_count(std::size_t length);
 std::vector<std::uint64_t> segments(const Bytes& text);
 
 // FAULT INJECTION
-enum class Memory { none, bucket, heap, staging0, staging1, map0, map1, rxfifo0, rxfifo1 };
+enum class Memory { none, bucket, heap, staging0, staging1, map0, map1, rxfifo0, rxfifo1, mirror, trace };
 
 std::optional<Memory> memory_from_name(const std::string& name);
 unsigned codeword_bits(Memory memory);
@@ -131,8 +131,8 @@ class Dictionary {
 
 // CASE FILES
 struct PortEvent {
-  enum Kind { frame, badfcs, idle, link_down, link_up, clock_stop, clock_start, abort, mark, wait,
-              wait_start, wait_reset };
+  enum Kind { frame, badfcs, idle, idle_timeout, overflow_drop, link_down, link_up, clock_stop,
+              clock_start, abort, mark, wait, wait_start, wait_reset };
   Kind kind;
   Bytes bytes;
   std::uint64_t ns = 0;

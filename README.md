@@ -112,11 +112,10 @@ See Known issues.
 | LUT and block RAM counts over the requirements' estimates | dictionary 8,039 LUT4 against 4,000, allocator 7,711 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc`, commit fd37101); the whole design 47,023 TRELLIS_COMB and 166 DP16KD (eighth run), under the 49,500 total | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
 | The heap mirror is not in the ordering models | the commit-pipeline model reads a walk's first entry from the heap | the mirror is private to the allocator and takes no dictionary access; the allocator bench covers it with 11 directed jobs and planted bugs |
 | RX FIFO ECC: bad word after a long string's first beat | no case | the row keeps the outcome of the bad bytes while the model gives the ECC code, because the parser has already passed the string's first beat on; a bad length field whose true length runs past the frame is malformed in the model and ECC in the RTL |
-| Trace records of MAC drops and ECC header drops | frame records of MAC drops carry row 0, and the model writes no event for a frame dropped on a bad header word | the MAC does not parse the header; only `trace_frame_rows` compares rows, and no case drops a frame on a bad header word with the trace armed |
 | Cut-offs around a job's begin | an RX clock lost before the job begins is not held; an abort after the begin but before the port's first frame cuts an empty column in the RTL while the model ignores it; a cut can be dropped when a late frame of the old job sits ahead in the FIFO | found by reading the parser after the cut-before-begin fix; no case exercises them |
 | An access in the first cycle after a reset | register accesses after a soft reset reach the bus tens of host cycles later | the bridge and bus take that long; a frame in the first RXC cycle after an rx reset was tried once with a probe and was taken |
 | PAUSE onset under drifting clocks | 60,000-row runs cannot show it; the 1,350,000-row run sent one PAUSE at 1.32 million rows (doc/release_checks.rst) | the measured lead of 232 to 255 rows is below the 320 derived from the FIFO depths, and the difference is not traced |
 | Allocator rate cases on some seeds | `SEED=2 ONLY=rate` and `SEED=3 ONLY=rate tb/alloc/run.sh` fail the check that a lane read was held back behind an allocator write | a coverage check that the rate cases alone reach on some seeds only; the full allocator bench passes it |
 | PHY management assumptions | PHY addresses 1 and 2, a 10 ms PHY reset minimum, a 50 ppm oscillator (doc/io_timing.rst) | board straps and data sheet figures are assumed; no top-level case checks the reset pulse width |
 | Repeated code | `duplicates` lists trace checks of tb_top that repeat per record class, repeated port lists between the top level, unit benches and the lanes-plus-dictionary timing wrapper, and shared declarations between the Murphi models | left as they are |
-| Testbench limit on dropped column ends | a case that ignores PAUSE fails if an overflow drop takes a column's end-of-column frame | the filtered model case then has no cut-off point, so such cases send their last frames after the FIFOs have room again (doc/verification.rst) |
+| Heap mirror faults | `ecc_mirror_single` and `ecc_mirror_double` fail and are listed in `tb/top/known_misses.txt` | the allocator leaves the mirror's corrected output unconnected, so a one-bit mirror fault is never counted in CORRECTED_ERRORS; a two-bit fault in the mirror alone gives the ECC code to the hit whose re-check reads it, which depends on lane timing and which the model, having no mirror, cannot give (doc/verification.rst, Fault injection) |
