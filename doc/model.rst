@@ -164,7 +164,8 @@ Every case file starts with a comment line that names the command that wrote it.
    * - ``faults_skew``
      - the same faults with port 1 starting 40 us late in every job
    * - ``ord1_head_bypass``
-     - ORD-1 with colliding pairs of 24, 8, 16, 32, 64 and 512 bytes, codes 0, 1, 0, 1
+     - ORD-1 with colliding pairs of 24, 8, 16, 32, 64 and 512 bytes, then ten jobs of an 8-byte pair
+       with both ports held 100 us and port 1 40 to 220 ns later, codes 0, 1, 0, 1
    * - ``ord2_copy_fault``
      - ORD-2, rows (A, A) and (A, B) with a bad header and a bad first data word, port 1 gets the
        ECC code

@@ -4,11 +4,11 @@ Ordering models
 The dictionary ordering rules of the specification (Dictionary ordering) are model-checked in two
 Murphi models under ``murphi/``. The message model lets the lanes, the allocator and the dictionary
 memory exchange messages in any order, so one run covers every timing. The commit pipeline model
-steps two lanes, the allocator and the memory one core cycle at a time, with the read latency of
-the dictionary memory, the write stage and every table the allocator reads and writes, including
-the lookahead slots and the two recent-insert copies. Both models compare each commit with a
-reference dictionary that applies the canonical walk in seq order, and both must show that the
-protocol reaches exactly that outcome whatever the timing.
+steps two lanes, the allocator and the memory one core cycle at a time, with the read latency of the
+dictionary memory, the write stage and every table the allocator reads and writes, including the
+lookahead slots, the two recent-insert copies and the heap mirror. Both models compare each commit
+with a reference dictionary that applies the canonical walk in seq order, and both must show that
+the protocol reaches exactly that outcome whatever the timing.
 
 ``make model`` (``make -C murphi``) runs both models, ``make -C murphi mutants`` runs the planted
 bugs. Rumur generates each verifier into ``build/murphi/`` and it is compiled with
@@ -48,14 +48,14 @@ All strings share one bucket by default. The two-bucket runs put string 3 in a b
 
 At most one uncorrectable word is injected per run. It is chosen when an insert starts: none, the
 header word or the first data word. A walk meets a bad header on every compare and a bad data word
-only when length and tag equal the string's (strings 1 and 2). The staging run of the pipeline
-model injects instead an uncorrectable last staging word of the inserted string, which ends the
-insert with the ECC code after its header and all other data words are written. The heap is small
-so that the dictionary seals. In the message model two 8-byte entries fill the 4-word heap, and in
-the first pipeline run two 16-byte entries fill 6 words, so any third insert seals the dictionary.
-The other two pipeline runs have one heap word more, so that all three strings fit and the oldest
-copy is replaced. The code limit is set above what the heap can hold and is never the cause of the
-seal. It takes the same path.
+only when length and tag equal the string's (strings 1 and 2). The staging and mirror runs of the
+pipeline model inject instead an uncorrectable last staging word of the inserted string, which ends
+the insert with the ECC code after its header and all other data words are written. The heap is
+small so that the dictionary seals. In the message model two 8-byte entries fill the 4-word heap,
+and in the first pipeline run two 16-byte entries fill 6 words, so any third insert seals the
+dictionary. The other four pipeline runs have one heap word more, so that all three strings fit and
+the oldest copy is replaced. The code limit is set above what the heap can hold and is never the
+cause of the seal. It takes the same path.
 
 The reference dictionary changes only at commit, in seq order. At every commit the model runs the
 canonical walk on it for the staged string, inserts, seals or gives the ECC code of a staging fault
@@ -94,6 +94,13 @@ as the walk says, and compares the kind of outcome and the code with what the al
    * - no rewrite of a published entry
      - assertion at the RAM write
      - an insert writing over a live entry
+   * - the mirror holds every entry in its range when no write is in flight
+     - invariant (pipeline model)
+     - a mirror word replaced while the range still covers it
+   * - a walk reads only the entry's own words from the mirror, and never while a heap word is
+       written
+     - assertions in the allocator walk (pipeline model)
+     - mirror reads below the oldest word held, or of a word replaced by a newer entry
    * - a newer entry never equals a hit's string
      - assertion in the allocator walk
      - the claim of ordering rule 3
@@ -115,7 +122,9 @@ word used, a prefetch skipped for a settling copy, a waiting slot patched by an 
 ending on a staging fault, a copy replaced while valid and an insert that commits in the cycle in
 which the previous insert's head write is performed. Covers that a run cannot reach by its sizes
 (the seal with the larger heap, for example) are made true in that run. The last cover can only be
-reached with two buckets (finding 8), so the one-bucket runs make it true.
+reached with two buckets (finding 8), so the one-bucket runs make it true. The mirror run adds a
+row that commits on an entry read from the mirror and a hit on mirror data words, and every other
+run makes both true, because none of them can walk from a mirror entry (see the runs below).
 
 
 Message model
@@ -196,6 +205,13 @@ allocator is taken from the values at the start of the cycle, as in the RTL.
      - t
    * - write presented to the memory and taken by the copy storage
      - t + 1 (the write stage), seen by every read accepted after t + 1
+   * - mirror header read, at the front head
+     - t, when the walk starts there, and dropped when the write stage holds a heap word at the same
+       mirror index
+   * - mirror header checked, mirror data word k read
+     - t + 2, and t + 1 + k
+   * - mirror written
+     - t + 1 after the push, from the write stage, as the heap
    * - head bypass cleared
      - end of the cycle in which its head write is performed
 
@@ -248,6 +264,12 @@ The allocator keeps these tables.
      - next heap word, next code, sealed flag
      - insert commit or seal
      - job start (not modelled)
+   * - heap mirror
+     - the newest heap words at address modulo ``MIRROR_WORDS``, each as written with any
+       injected fault
+     - every heap write, from the write stage
+     - never. The range ends ``MIRROR_WORDS`` below the end of the highest entry written,
+       committed or aborted
 
 Slots are fetched from the window one a cycle in seq order. Their head reads go out in seq order
 whenever the walk presents no read. A head read accepted while the bypass holds its bucket takes
@@ -262,16 +284,19 @@ In each cycle the allocator is in one of these states.
   lane's code, a non-empty miss that fits starts its insert (staging word 0 read, the oldest copy
   invalidated) and anything else goes to S_END. Otherwise the walk starts at the head, and when the
   slot names a copy, copy word 0 is read at once unless a header or a word 0 is in the write stage.
-  A head write pending from the last commit is pushed in this cycle.
-- S_HEADER: the header comes from the copy whose slot equals the walk pointer, or else from a heap
-  read of the whole entry. A bad header commits the ECC code. A header with the string's length and
-  tag goes to S_DATA for a copy, and for a heap entry the data compare follows when the read
+  When the slot names no copy and the head lies in the mirror's range, the head's header is read
+  from the mirror. A head write pending from the last commit is pushed in this cycle.
+- S_HEADER: the header comes from the copy whose slot equals the walk pointer, from the mirror
+  read at the commit point, or else from a heap read of the whole entry. A mirror header is
+  registered in the first S_HEADER cycle, while data word 0 is read from the mirror, and checked in
+  the second. A bad header commits the ECC code. A header with the string's length and tag goes to
+  S_DATA for a copy or the mirror, and for a heap entry the data compare follows when the read
   returns. Otherwise the walk takes the next pointer, or goes to S_END at the stop head or the end
   of the chain.
-- S_DATA: copy words are read one a cycle and each is compared two cycles later. After a prefetch
-  word 0 is compared in the first S_DATA cycle, and word 1 was read in S_HEADER from the copy the
-  slot named. A bad word commits the ECC code, a different word sends the walk to the next entry
-  and an equal last word commits a hit with the code in the header.
+- S_DATA: copy or mirror words are read one a cycle and each is compared two cycles later. After a
+  prefetch word 0 is compared in the first S_DATA cycle, and word 1 was read in S_HEADER from the
+  copy the slot named or from the mirror. A bad word commits the ECC code, a different word sends
+  the walk to the next entry and an equal last word commits a hit with the code in the header.
 - S_END: a hit commits with its code, a string that does not fit seals the dictionary and gets the
   heap-full code. Otherwise the header is pushed and the oldest copy invalidated, and an empty
   string commits at once.
@@ -292,8 +317,12 @@ stalls and bypasses:
   word is read again in S_DATA.
 - A lane read can wait any number of cycles to be accepted, which stands for bank arbitration
   among lanes. Allocator reads are held back but never refused by the arbitration.
+- A walk's first entry is read from the mirror when the slot names no copy and the head is no
+  lower than ``MIRROR_WORDS`` below the end of the highest entry written. The mirror header read is
+  dropped, and the entry read from the heap, when the write stage holds a heap word at the same
+  mirror index. Later entries of the walk are read from the heap, as in the RTL.
 
-Three runs are made, all with 2 rows on each port, 2 lanes and a read latency of 4.
+Five runs are made, all with 2 rows on each port, 2 lanes and a read latency of 4.
 
 .. list-table::
    :header-rows: 1
@@ -301,11 +330,13 @@ Three runs are made, all with 2 rows on each port, 2 lanes and a read latency of
    * - Run
      - Strings 1 and 2
      - Heap
+     - Mirror
      - Buckets
      - Window
      - Fault
    * - ``commit_pipeline``
      - 16 bytes
+     - 6 words
      - 6 words
      - 1
      - 3 seqs
@@ -313,21 +344,48 @@ Three runs are made, all with 2 rows on each port, 2 lanes and a read latency of
    * - ``commit_pipeline_staging``
      - 16 bytes
      - 7 words
+     - 7 words
      - 1
      - 4 seqs
      - last staging word
    * - ``commit_pipeline_two_buckets``
      - 8 bytes
      - 5 words
+     - 5 words
      - 2
      - 3 seqs
      - none
+   * - ``commit_pipeline_mirror``
+     - 8 bytes
+     - 5 words
+     - 5 words
+     - 2
+     - 4 seqs
+     - last staging word
+   * - ``commit_pipeline_mirror_alias``
+     - 8 bytes
+     - 5 words
+     - 3 words
+     - 2
+     - 4 seqs
+     - last staging word
 
 The staging run needs a window of 4 seqs. A stale copy is reached only by a row whose lane read the
 bucket before the first of three inserts was published, and with a window of 3 that row is
 dispatched too late. The two-bucket run uses 8-byte strings so that word 0 is also the last word,
 which is the only case in which the settling check decides anything, and it lets inserts of two
 buckets share the one bypass entry.
+
+A walk reads the mirror only when it starts at an entry that has left both copies. In one bucket
+the head is always the newest entry, which is in a copy, so the first three runs never read the
+mirror. With two buckets the walk can start at the oldest entry once two later inserts, or one
+insert and one that ends on a staging fault, have taken both copies, and the row's lane must have
+read the bucket before that entry was published. With a window of 3 that row is dispatched too
+late, so the mirror runs have a window of 4. In ``commit_pipeline_mirror`` the mirror is as large
+as the heap, holds every entry and is read by walks, header and data words. In
+``commit_pipeline_mirror_alias`` it has 3 words, so newer words replace older ones at the same
+index. There the two newest entries always take 3 words or more, so no entry in the range has left
+both copies, no walk reads the mirror and the run checks the range through the invariant.
 
 "Every row commits" is checked as "a commit is reachable from every state". With a finite number
 of rows the two are the same, and the liveness pass then needs only as many sweeps as the longest
@@ -347,7 +405,7 @@ Results
      - Result
    * - message model, one bucket
      - 767,204
-     - 30 s
+     - 32 s
      - no error, all covers reached
    * - message model, two buckets
      - 489,432
@@ -355,30 +413,39 @@ Results
      - no error, all covers reached
    * - ``commit_pipeline``
      - 2,152,904
-     - 199 s
+     - 236 s
      - no error, all covers reached
    * - ``commit_pipeline_staging``
-     - 1,884,911
-     - 168 s
+     - 1,884,917
+     - 200 s
      - no error, all covers reached
    * - ``commit_pipeline_two_buckets``
      - 475,519
-     - 46 s
+     - 49 s
+     - no error, all covers reached
+   * - ``commit_pipeline_mirror``
+     - 1,266,494
+     - 129 s
+     - no error, all covers reached
+   * - ``commit_pipeline_mirror_alias``
+     - 1,266,514
+     - 120 s
      - no error, all covers reached
 
 The figures come from one run of ``make model`` (2 threads) on the working tree of this change over
-commit 03bec45, with other jobs on the machine. Times are wall-clock and include the liveness pass,
-which runs on one thread. The whole target took 546 s, of which about 85 s is Rumur and the C
-compiler. Each verifier stays under its 300 s limit.
+commit 940fd46, with other jobs on the machine (a load average of about 11 on 15 cores). Times are
+wall-clock and include the liveness pass, which runs on one thread. The whole target took 15 min
+29 s, and each verifier stayed under its 300 s limit.
 
-The latency of 4 costs the pipeline runs about half as many states again as at 3 (1,478,872,
-1,266,717 and 321,973), because every read now spends one more cycle in flight beside everything
-else that moves. The largest run, ``commit_pipeline``, took 199, 204 and 207 s in three runs on two
-threads. Of the 204 s, the search took 84 s and the liveness pass, which runs on one thread, 120 s.
-On one thread, with other jobs on the machine, it took 292 s, only 8 s under the limit. We did not
-cut the model, because every run passes on the 2 threads that the target uses with a margin of about
-90 s. A heavily loaded machine can still push ``commit_pipeline`` past 300 s, and the timeout then
-fails the target.
+The mirror leaves the state counts of the first three pipeline runs as they were, except six more
+states in the staging run, where an aborted insert leaves the mirror and the highest entry written
+apart from the heap. Without the mirror the three runs had the same counts at a read latency of 4
+(the latency costs about half as many states again as at 3, which gave 1,478,872, 1,266,717 and
+321,973). The largest run, ``commit_pipeline``, took 199 to 207 s before the mirror on two threads,
+of which the liveness pass on one thread took about 120 s, and 236 s in this run. The search itself
+went from 84 s to 97 s, the rest is the busier machine. The margin to the limit is now about 60 s,
+and a heavily loaded machine can push ``commit_pipeline`` past 300 s, which fails the target. We
+did not cut the model.
 
 
 What we had to decide
@@ -421,6 +488,15 @@ What we had to decide
   the fastest walk the RTL can have. A heap walk reads only entries older than the two copies,
   whose writes are long done.
 
+- The oldest word the mirror holds lies ``MIRROR_WORDS`` below the end of the highest entry
+  written, committed or ended by a staging fault, and it never moves down. An aborted insert has
+  already written its header and some data words into the mirror, where they replace the words of
+  older entries at the same index. The RTL moves its floor (``mirror_floor``) only at an insert
+  commit, which is planted bug 17, and the unit bench shows the fault at the design's sizes
+  (finding 9). The RTL is not changed yet.
+- The mirror's header read at the commit point is dropped when the write stage holds a heap word at
+  the same mirror index, as in the RTL. No run reaches it with a head in the range (finding 10).
+
 
 What the models leave out
 -------------------------
@@ -443,6 +519,8 @@ What the models leave out
   Because lane results arrive at any cycle, a slot's first head request already falls in any cycle.
 - The commit output never stalls, so S_DONE is not modelled.
 - Read latencies other than the design's 4. Earlier versions of the pipeline model ran at 2 and 3.
+- The mirror's depth: 3 words or as many as the heap, against 512 in the design. Heap faults in the
+  mirror runs, so a fault read from the mirror is covered only by the allocator bench.
 - An entry read is one access for lanes and for allocator heap reads. The RTL streams the data
   words one per cycle, so its walks are longer than the model's.
 - Hashing and the segment compare. Strings are identifiers with a fixed length and tag.
@@ -531,6 +609,25 @@ entry would leave the bypass a cycle before its own head write is presented, and
 accepted in that cycle would get the old head. The two-bucket run catches it, so the RTL's order, in
 which the set wins, is needed and not only harmless.
 
+Finding 9, an aborted insert and the mirror's oldest word. With the range taken from the bump
+pointer, as the RTL takes ``mirror_floor``, the alias run fails its invariant after 25 cycles. Rows
+(E, A) and (B, A) with E in a bucket of its own. E and A are inserted as slots 0 and 1, at heap
+words 0 and 1 to 2. Row 1 port 0 starts to insert B at word 3 and ends on a staging fault after its
+header is written. Word 3 has mirror index 0, so E's header is replaced by B's while the bump
+pointer, still 3, keeps E in the range. A walk of E would then take B's header and follow its next
+pointer into the other bucket. The same fault in the RTL: the allocator bench inserts x at heap
+word 4, then 127 entries of four words, then aborts an insert whose header falls on word 516, which
+has the mirror index of x's header. The repeat of x, whose lane read the bucket before x was
+published, walks from the mirror, takes the aborted header and inserts x again (code 129 where the
+canonical walk gives 1). The job stays in the bench as a listed miss until the RTL moves
+``mirror_floor`` on an aborted insert too, and never down.
+
+Finding 10, the dropped mirror read. A probe of both mirror runs with a cover on the dropped read
+never reached it. In S_IDLE the write stage holds a heap word only in the cycle after an insert
+commits, and that word is the last word of the new entry. A head with the same mirror index is
+either the new entry, which is in a copy, or lies ``MIRROR_WORDS`` below it and so under the floor.
+The drop stays in the model because the RTL has it.
+
 
 Planted bugs
 ------------
@@ -539,9 +636,11 @@ Each planted bug is a constant in the model that ``make -C murphi mutants`` turn
 target passes only when every copy fails with an error trace. The check that fails and the trace
 length can vary from run to run when the verifier runs on several threads, because it reports the
 first error any of them meets. The table gives the run of ``make -C murphi mutants`` (2 threads,
-read latency 4) on the working tree of this change over commit 03bec45. All 17 copies failed with
-an error trace. The whole target took 326 s, most of it in Rumur and the C compiler, and every bug
-was caught within 11 s of checking.
+read latency 4) on the working tree over commit 03bec45 for bugs 1 to 15, and on the working tree
+over commit 940fd46, after the mirror was added, for bugs 16 and 17. In that second run all 19
+copies failed with an error trace again, each within 44 s of checking (bug 10), and the whole
+target took 9 min 1 s on a loaded machine. Bugs 1 to 15 kept their checks, with other step and
+state counts.
 
 .. list-table::
    :header-rows: 1
@@ -643,12 +742,26 @@ was caught within 11 s of checking.
      - 288,353
      - none
 
+   * - 16
+     - pipeline alias run, BUG_MIRROR_NO_FLOOR
+     - mirror header is not the entry's header
+     - 28
+     - 515,919
+     - none
+   * - 17
+     - pipeline alias run, BUG_MIRROR_FLOOR_AT_BUMP
+     - mirror holds every entry in its range
+     - 25
+     - 404,274
+     - allocator bench, mirror re-check after an aborted insert
+
 For bugs 1 and 2 the message model comes first.
 
 The traces of the pipeline model, in words. A and B are strings 1 and 2, E is string 3. They were
-read from the runs at latency 3, except three. The traces of bugs 10 and 11 come from a first run of
-the target at latency 4, before bug 15 was added, and that of bug 15 from a one-thread run of its
-copy, which met the same rows as the run in the table. In the table's run the traces of bugs 1, 2,
+read from the runs at latency 3, except five. The traces of bugs 10 and 11 come from a first run of
+the target at latency 4, before bug 15 was added, that of bug 15 from a one-thread run of its copy,
+which met the same rows as the run in the table, and those of bugs 16 and 17 from the run of this
+change. In the table's run the traces of bugs 1, 2,
 11 and 14 start from the same rows as below, bug 10 from rows (E, B) and (A, A), and bugs 6, 9, 12
 and 13 from other rows. We did not retell those.
 
@@ -711,6 +824,15 @@ and 13 from other rows. We did not retell those.
        Row 1 port 0 was fetched in that cycle, so it is not patched. Its head read is accepted in
        the next cycle, while E's head write is being pushed, and returns the empty bucket. At its
        commit point the slot head differs from the current head, and E would be inserted again.
+   * - 16
+     - Rows 0 and 1 are (E, A) and (B, E), with E in a bucket of its own. E, A and B are inserted as
+       slots 0 to 2 at heap words 0, 1 to 2 and 3 to 4, so E has left both copies and lies below
+       the mirror's range. Row 1 port 1, whose lane read E's bucket before E was published, walks
+       from E and reads mirror index 0, which holds B's header.
+   * - 17
+     - Rows 0 and 1 are (E, A) and (B, A), with E in a bucket of its own. B's insert at word 3 ends
+       on a staging fault after its header replaced E's header at mirror index 0, while the bump
+       pointer keeps E in the range (finding 9).
 
 The message model traces:
 
@@ -739,7 +861,10 @@ The message model traces:
        before its header is written.
 
 No run of the models with every planted bug off, at latency 3 or 4, found a counterexample against
-the design, so no top-level case was added. Bugs 9 to 14 have no directed test yet. The closest is
+the design as the models state it. The mirror's floor rule of the RTL differs from the model's, and
+its counterexample became an allocator bench job (finding 9) rather than a top-level case, because
+it needs 512 heap words, an aborted insert and a lane that read the bucket before the entry was
+published, in one job. Bugs 9 to 14 have no directed test yet. The closest is
 ORD-1, whose rows put the same new string, or two strings of one bucket, on both ports of one row.
 
 
@@ -763,7 +888,11 @@ ahead), as the cases for uncorrectable words already do.
      - 0: (A, B), 1: (A, B)
      - both ports' first frames arrive together, so row 0 port 1 commits right after the insert of
        A. Repeat with colliding pairs of 8, 16, 32, 64 and 512 bytes, so that the head write of the
-       first insert lands at every offset from the second commit's head read
+       first insert lands at every offset from the second commit's head read. Then, with 8-byte A
+       and B, hold both ports until the job's clears are over and port 1 a further 40 to 220 ns,
+       so that row 0 port 1 reaches the allocator in the cycle in which A commits and its head
+       read takes the bypass. The testbench counts head writes performed while such a read is in
+       flight and fails the case when the count is zero
      - codes 0, 1, 0, 1 and no flag
    * - ORD-2
      - 0: (A, A), then a second run with 0: (A, B)

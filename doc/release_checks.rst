@@ -159,13 +159,24 @@ been worked off:
    tests/gen/make_cases.py --large drifting_clocks --rows 3000 --lead 55000 --out CASE
 
 A hold of 50 us (a lead of 232 rows) sent no PAUSE and one of 55 us (255 rows) sent one from port 0,
-both model-matched, and 40, 45 and 70 us agree. That is less than the 128-row window plus the 5 KB
-below XOFF (about 320 rows) would give, and we have not traced where the difference goes. The
-script therefore requires PAUSE from port 0 when the rows a port times 200 ppm pass 255, forbids it
-below 232, and accepts either in between. The first PAUSE comes after 0.25 to 0.28 s, or 1.16 to
-1.28 million rows a port. At 60,000 rows a port the gain is 12 rows, so the standard run expects
-none and cannot show that line-rate traffic pauses. Longer runs need ``FULL_ROWS`` and ``FULL_WALL``
-(1,500 s by default) raised.
+both model-matched, and 40, 45 and 70 us agree. The script requires PAUSE from port 0 when the
+rows a port times 200 ppm pass 255, forbids it below 232, and accepts either in between. The first
+PAUSE comes after 0.25 to 0.28 s, or 1.16 to 1.28 million rows a port. At 60,000 rows a port the
+gain is 12 rows, so the standard run expects none and cannot show that line-rate traffic pauses.
+Longer runs need ``FULL_ROWS`` and ``FULL_WALL`` (1,500 s by default) raised.
+
+The 320 rows that the 128-row window and the 5 KB below XOFF seemed to give are traced in the
+Specification (Flow control, PAUSE onset under a lead). We ran both holds again with a monitor, kept
+out of the repository, that printed port 0's fill, the commit row and each port's dispatched row at
+every frame commit and at XOFF. In the 50 us run the fill never passed 507 words where it was
+sampled and no PAUSE went out. In the 55 us run XOFF came at 608.1 us, when a frame of 182 words
+took the fill from 465 to 647 words (192 rows). Port 0 had dispatched 95 rows beyond the commit
+point, not 128, while the core was still working through port 1's last frame. That puts 287 rows of
+port 0 beyond the commit point, so with the lead of 255 rows about 32 rows of port 1 were beyond it
+too: 14 of its last frame still in the core, the rest in the frame it was still receiving, which the
+store-and-forward FIFO holds back. Both runs matched the model (29 checks passed in each). The
+design is unchanged, since the onset only brings the first PAUSE earlier. The same frame-at-a-time
+fill does leave the pause headroom short in the worst case (Specification, Pause headroom).
 
 
 Results

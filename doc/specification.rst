@@ -493,6 +493,39 @@ Flow control
 - The transmitter starts a result frame only when the whole frame is in its buffer, so a core
   clock stop or a slow engine never underruns a frame. Each port has two result frame buffers.
 
+The fill that XOFF and XON are tested on is the FIFO's committed pointer less its read pointer,
+so it grows by a whole frame when the frame's last word is in, and a frame still being received
+does not count. XOFF is therefore first seen with the fill anywhere from 640 words to 640 words
+plus one frame (829 words for a 1,518-byte frame).
+
+PAUSE onset under a lead
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+When port 0 runs ahead of port 1 by a lead of *L* rows, the rows of port 0 that the core cannot
+commit yet wait in the reorder window and in port 0's RX FIFO. At the first XOFF
+
+    *L* = *F* + *W* − *B*
+
+where
+
+- *F* is port 0's fill in rows. 640 words are 190 rows of 24-byte strings (56 rows to a frame of
+  about 1,510 bytes, 3.37 words a row), and the frame that crosses XOFF can carry the fill up to
+  a frame (56 rows) further.
+- *W* is the rows of port 0 dispatched beyond the commit point. The window allows 128, and *W*
+  is that high just before a frame of port 1 comes in, but while the core works through that frame
+  the commit point moves ahead of port 0's dispatch (93 to 105 rows half a frame later in the run
+  below).
+- *B* is the rows that port 1 has received beyond the commit point: the frame it is still
+  receiving, which the store-and-forward FIFO holds back (0 to 56 rows), and the rows of its last
+  frame that the core has not yet committed.
+
+Taking *W* = 128 and *B* = 0 gives the 320 rows of window plus fill that were first expected. The
+``--lead`` run of 55 us (Release checks, Full-length runs) sent its PAUSE with *F* = 192 rows (647
+words, the last frame adding 182) and *W* = 95, so *B* was about 32 rows for *L* = 255. Of these, 14
+rows of port 1's last frame were still in the core and the rest were in the frame it was receiving.
+The lead at which PAUSE first goes out depends on the frame phase between the ports and on the
+core's backlog, and it is lower than 320 rows by *B* and by what *W* falls short of 128.
+
 
 Clocks
 ------
@@ -715,6 +748,13 @@ reaction time of 1,024 bit times (128 bytes), our result frame in flight ahead o
 bytes), the PAUSE frame itself (84 bytes) and 2 us of PHY and cable round trip (250 bytes). That is
 2,616 bytes against the 3,072 bytes between XOFF and full. Frames are stored in whole words, which
 wastes at most 7 bytes a frame.
+
+That sum assumes that XOFF is seen at a fill of 640 words. The fill moves a frame at a time (Flow
+control), so a 1,518-byte frame that commits at 639 words leaves XOFF seen at 829 words and only
+1,560 bytes of room for the 2,616 bytes that can still arrive. In that worst case one partner frame
+can be dropped for lack of room. No run has shown it. An XOFF of at most 507 words (1,024 less a
+frame of 190 and the 327 words of 2,616 bytes), or a fill that counts the frame being received,
+would meet the headroom. The design is not changed yet, and the README lists it as a known issue.
 
 Clock offset
 ~~~~~~~~~~~~

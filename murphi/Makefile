@@ -8,6 +8,8 @@ RUN := sh $(CURDIR)/run_model.sh
 
 PIPELINE_STAGING := HEAP_FAULTS=false STAGING_FAULTS=true HEAP_SPARE=1 WINDOW=4
 PIPELINE_BUCKETS := HEAP_FAULTS=false BUCKETS=2 SEGMENTS=1 HEAP_SPARE=1
+PIPELINE_MIRROR := HEAP_FAULTS=false STAGING_FAULTS=true BUCKETS=2 SEGMENTS=1 HEAP_SPARE=1 WINDOW=4
+PIPELINE_ALIAS := $(PIPELINE_MIRROR) MIRROR_WORDS=3
 
 .PHONY: all check mutants clean
 
@@ -19,6 +21,8 @@ check:
 	$(RUN) pass commit_pipeline commit_pipeline.m
 	$(RUN) pass commit_pipeline_staging commit_pipeline.m $(PIPELINE_STAGING)
 	$(RUN) pass commit_pipeline_two_buckets commit_pipeline.m $(PIPELINE_BUCKETS)
+	$(RUN) pass commit_pipeline_mirror commit_pipeline.m $(PIPELINE_MIRROR)
+	$(RUN) pass commit_pipeline_mirror_alias commit_pipeline.m $(PIPELINE_ALIAS)
 
 mutants:
 	$(RUN) fail messages_copy_drops_fault messages.m BUG_COPY_DROPS_FAULT=true
@@ -38,6 +42,8 @@ mutants:
 	$(RUN) fail commit_pipeline_no_patch commit_pipeline.m BUG_NO_PATCH=true
 	$(RUN) fail commit_pipeline_response_over_patch commit_pipeline.m BUG_RESPONSE_OVER_PATCH=true
 	$(RUN) fail commit_pipeline_bypass_clear_wins commit_pipeline.m $(PIPELINE_BUCKETS) BUG_BYPASS_CLEAR_WINS=true
+	$(RUN) fail commit_pipeline_mirror_no_floor commit_pipeline.m $(PIPELINE_ALIAS) BUG_MIRROR_NO_FLOOR=true
+	$(RUN) fail commit_pipeline_mirror_floor_at_bump commit_pipeline.m $(PIPELINE_ALIAS) BUG_MIRROR_FLOOR_AT_BUMP=true
 
 clean:
 	rm -rf $(BUILD)

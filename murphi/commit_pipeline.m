@@ -12,6 +12,7 @@ const
   COPIES: 2;
   HEAP_FAULTS: true;            -- uncorrectable header or first data word written with an entry
   STAGING_FAULTS: false;        -- uncorrectable last staging word of an inserted string
+  MIRROR_WORDS: HEAP_WORDS;     -- newest heap words held by the mirror, at address modulo this
 
   -- Planted bugs, all false here. The mutants target turns each one on in a copy.
   BUG_BYPASS_AT_RETURN: false;  -- head bypass looked up only when the read data returns
@@ -26,6 +27,8 @@ const
   BUG_NO_PATCH: false;          -- an insert does not patch the heads of waiting slots
   BUG_RESPONSE_OVER_PATCH: false; -- head read data overrides a head the slot already has
   BUG_BYPASS_CLEAR_WINS: false; -- head write in an insert's commit cycle clears the new bypass
+  BUG_MIRROR_NO_FLOOR: false;   -- a walk starts from the mirror below its oldest word
+  BUG_MIRROR_FLOOR_AT_BUMP: false; -- an aborted insert leaves the mirror's oldest word in place
 
 type
   SeqId: 0..2 * ROWS - 1;
@@ -44,6 +47,8 @@ type
   CopyId: 0..COPIES - 1;
   CopyRef: 0..COPIES;                   -- COPIES is no copy
   Stage: 1..LATENCY;
+  Address: 0..2 * HEAP_WORDS;
+  MirrorIndex: 0..MIRROR_WORDS - 1;
 
   Fault: enum { F_NONE, F_HEADER, F_DATA, F_STAGING };
   ResultKind: enum { R_NONE, R_HIT, R_MISS, R_MARKED };
@@ -137,6 +142,16 @@ type
     valid: boolean;
     last: boolean;
     word: DataWord;
+    foreign: boolean;                   -- a mirror word that is not the entry's
+  end;
+
+  MirrorWord: record
+    header: boolean;
+    slot: Slot;
+    index: Index;                       -- data words
+    str: StrId;
+    next: Ptr;                          -- header words
+    bad: boolean;
   end;
 
 var
@@ -186,6 +201,14 @@ var
   bypass: Bypass;
   copies: array [CopyId] of Copy;
   copy_fill: CopyId;
+
+  -- HEAP MIRROR
+  mirror: array [MirrorIndex] of MirrorWord;
+  heap_top: WordCount;                  -- end of the highest entry written, committed or not
+  walk_mirror: boolean;                 -- first entry of the walk read from the mirror
+  mirror_header_ready: boolean;
+  mirror_header: MirrorWord;            -- read at the commit point
+
   code_count: 0..CODE_LIMIT;
   bump: WordCount;
   sealed: boolean;
@@ -251,6 +274,70 @@ begin
     if copies[c].valid & copies[c].slot = p then return c; endif;
   endfor;
   return COPIES;
+end;
+
+-- Entries lie in the heap in slot order, so an entry's first word follows from the older ones.
+function base_of(p: Slot): WordCount;
+var words: WordCount;
+begin
+  words := 0;
+  for i: Slot do
+    if i < p then words := words + entry_words(heap[i].str); endif;
+  endfor;
+  return words;
+end;
+
+function mirror_index(a: Address): MirrorIndex;
+begin
+  return a % MIRROR_WORDS;
+end;
+
+function write_address(w: Write): Address;
+begin
+  if w.kind = W_HEADER then return base_of(w.slot); endif;
+  return base_of(w.slot) + 1 + w.index;
+end;
+
+function heap_written(): boolean;
+begin
+  return write_stage.kind = W_HEADER | write_stage.kind = W_DATA;
+end;
+
+-- The oldest word still held is MIRROR_WORDS below the end of the highest entry written, which
+-- an aborted insert can raise above the bump pointer.
+function in_range(p: Slot): boolean;
+var top: WordCount;
+begin
+  top := BUG_MIRROR_FLOOR_AT_BUMP ? bump : heap_top;
+  return base_of(p) + MIRROR_WORDS >= top;
+end;
+
+function in_mirror(p: Slot): boolean;
+begin
+  return BUG_MIRROR_NO_FLOOR | in_range(p);
+end;
+
+function mirror_clash(p: Slot): boolean;
+begin
+  return heap_written() & mirror_index(write_address(write_stage)) = mirror_index(base_of(p));
+end;
+
+function mirror_word_of(m: MirrorWord; p: Slot; header: boolean; i: Index): boolean;
+begin
+  if isundefined(m.str) then return false; endif;
+  if m.header != header | m.slot != p | m.str != heap[p].str then return false; endif;
+  return header | m.index = i;
+end;
+
+function mirror_holds(p: Slot): boolean;
+begin
+  if !mirror_word_of(mirror[mirror_index(base_of(p))], p, true, 0) then return false; endif;
+  if long(heap[p].str) then
+    for i: Index do
+      if !mirror_word_of(mirror[mirror_index(base_of(p) + 1 + i)], p, false, i) then return false; endif;
+    endfor;
+  endif;
+  return true;
 end;
 
 function settling(): boolean;
@@ -345,11 +432,20 @@ begin
   s := staged[commit_ptr];
   w := window[commit_ptr];
   reference_commit(s, fault, expected_kind, expected_code);
+  if fault = F_STAGING & bump + entry_words(s) > heap_top then
+    heap_top := bump + entry_words(s);
+  endif;
   cover "miss turned into a hit" w.result = R_MISS & kind = O_HIT;
   cover "hit ends with the ECC code" w.result = R_HIT & kind = O_ECC | !HEAP_FAULTS;
   cover "marked miss ends with the ECC code" w.result = R_MARKED & kind = O_ECC | !HEAP_FAULTS;
   cover "row gets the heap-full code" kind = O_FULL | HEAP_SPARE > 0;
   cover "insert ends on a staging fault" fault = F_STAGING | !STAGING_FAULTS;
+  -- Only two buckets and a window of 4 let a row walk from an entry that has left both copies,
+  -- and a mirror smaller than the heap never holds such an entry at these sizes.
+  cover "row commits on a mirror entry"
+    walk_mirror | BUCKETS = 1 | WINDOW < 4 | MIRROR_WORDS < HEAP_WORDS;
+  cover "hit on mirror data words"
+    walk_mirror & long(s) & kind = O_HIT | BUCKETS = 1 | WINDOW < 4 | MIRROR_WORDS < HEAP_WORDS;
   assert kind = expected_kind "outcome differs from the canonical walk";
   if kind = O_HIT | kind = O_INSERT then
     assert code = expected_code "code differs from the canonical walk";
@@ -378,6 +474,9 @@ begin
   compare.valid := false;
   undefine staging_age;
   undefine insert_fault;
+  walk_mirror := false;
+  undefine mirror_header_ready;
+  undefine mirror_header;
 end;
 
 -- MEMORY PORTS
@@ -460,7 +559,7 @@ var request: AllocRead;
 begin
   undefine request;
   request.kind := K_NONE;
-  if state = S_HEADER & copy_at(walk_ptr) = COPIES & !header_requested then
+  if state = S_HEADER & copy_at(walk_ptr) = COPIES & !walk_mirror & !header_requested then
     request.kind := K_ENTRY;
     request.slot := walk_ptr;
   elsif issue_ptr < fetch_ptr then
@@ -513,6 +612,26 @@ begin
         write_stage.fault = F_DATA & write_stage.index = 0 & !BUG_COPY_DROPS_FAULT;
     else
   endswitch;
+end;
+
+-- The mirror takes every heap write from the write stage, injected faults included.
+procedure mirror_write();
+var a: MirrorIndex;
+begin
+  if heap_written() then
+    a := mirror_index(write_address(write_stage));
+    undefine mirror[a];
+    mirror[a].header := write_stage.kind = W_HEADER;
+    mirror[a].slot := write_stage.slot;
+    mirror[a].str := write_stage.str;
+    if write_stage.kind = W_HEADER then
+      mirror[a].next := write_stage.next;
+      mirror[a].bad := write_stage.fault = F_HEADER;
+    else
+      mirror[a].index := write_stage.index;
+      mirror[a].bad := write_stage.fault = F_DATA & write_stage.index = 0;
+    endif;
+  endif;
   undefine write_stage;
   write_stage.kind := W_NONE;
 end;
@@ -612,6 +731,7 @@ begin
   copy_fill := (copy_fill + 1) % COPIES;
   code_count := code_count + 1;
   bump := bump + entry_words(s);
+  if bump > heap_top then heap_top := bump; endif;
   commit(O_INSERT, code_count - 1, insert_fault);
 end;
 
@@ -624,6 +744,29 @@ begin
     walk_ptr := next;
     header_requested := false;
     state := S_HEADER;
+  endif;
+  walk_mirror := false;
+end;
+
+-- A copy word, or a mirror word of the entry being walked, read in this cycle.
+procedure take_word(var c: Candidate; i: Index);
+var m: MirrorWord;
+begin
+  undefine c;
+  c.valid := true;
+  c.last := i + 1 = SEGMENTS;
+  c.foreign := false;
+  if walk_mirror then
+    assert !heap_written() "mirror read meets a heap write";
+    m := mirror[mirror_index(base_of(walk_ptr) + 1 + i)];
+    if mirror_word_of(m, walk_ptr, false, i) then
+      c.word.owner := m.str;
+      c.word.bad := m.bad;
+    else
+      c.foreign := true;
+    endif;
+  else
+    c.word := copies[data_copy].words[i];
   endif;
 end;
 
@@ -697,6 +840,15 @@ begin
           walk_ptr := head;
           header_requested := false;
           state := S_HEADER;
+          -- The header of the front head is read from the mirror at the commit point, and the
+          -- read is dropped when the write stage holds a word at the same mirror index.
+          if slots[commit_ptr].copy = COPIES & in_mirror(head) then
+            if !mirror_clash(head) then
+              walk_mirror := true;
+              mirror_header_ready := false;
+              mirror_header := mirror[mirror_index(base_of(head))];
+            endif;
+          endif;
           if slots[commit_ptr].copy != COPIES & long(s) then
             if settling() & !BUG_NO_SETTLE then
               cover "prefetch waits for a settling copy" true;
@@ -707,6 +859,7 @@ begin
               candidate.valid := true;
               candidate.last := SEGMENTS = 1;
               candidate.word := copies[data_copy].words[0];
+              candidate.foreign := false;
             endif;
           endif;
         endif;
@@ -721,6 +874,23 @@ begin
         header := copies[c].header;
         assert !isundefined(header.str) "copy header read before it is written";
         available := true;
+      elsif walk_mirror then
+        -- The header read at the commit point is registered here and checked a cycle later,
+        -- while data word 0 is read.
+        if mirror_header_ready then
+          assert mirror_word_of(mirror_header, walk_ptr, true, 0) "mirror header is not the entry's header";
+          header.str := mirror_header.str;
+          header.code := mirror_header.slot;
+          header.next := mirror_header.next;
+          header.fault := mirror_header.bad ? F_HEADER : F_NONE;
+          available := true;
+        else
+          mirror_header_ready := true;
+          if long(s) then
+            prefetched := true;
+            take_word(candidate, 0);
+          endif;
+        endif;
       elsif header_requested then
         if response.kind = K_ENTRY then
           assert !isundefined(response.entry.str) "allocator entry read returned undefined data";
@@ -742,7 +912,7 @@ begin
             emit := true;
             emit_kind := O_HIT;
             emit_code := header.code;
-          elsif !from_copy then
+          elsif !from_copy & !walk_mirror then
             if header.fault = F_DATA then
               emit := true;
               emit_kind := O_ECC;
@@ -763,9 +933,7 @@ begin
               cover "prefetched word used" true;
               compare := candidate;
               if SEGMENTS > 1 then
-                candidate.valid := true;
-                candidate.last := SEGMENTS = 2;
-                candidate.word := copies[data_copy].words[1];
+                take_word(candidate, 1);
                 issue_count := 2;
               else
                 undefine candidate;
@@ -779,7 +947,7 @@ begin
               compare.valid := false;
               issue_count := 0;
             endif;
-            data_copy := c;
+            if from_copy then data_copy := c; else undefine data_copy; endif;
           endif;
         else
           leave_entry(header.next);
@@ -796,6 +964,7 @@ begin
     case S_DATA:
       leave := false;
       if compare.valid then
+        assert !compare.foreign "mirror word is not the entry's word";
         assert !isundefined(compare.word.owner) "copy word read before it is written";
         if compare.word.bad then
           emit := true;
@@ -815,9 +984,7 @@ begin
       undefine next_candidate;
       next_candidate.valid := false;
       if !leave & issue_count != SEGMENTS then
-        next_candidate.valid := true;
-        next_candidate.last := issue_count + 1 = SEGMENTS;
-        next_candidate.word := copies[data_copy].words[issue_count];
+        take_word(next_candidate, issue_count);
         issue_count := issue_count + 1;
       endif;
       undefine next_compare;
@@ -1126,6 +1293,11 @@ begin
   undefine copies;
   for c: CopyId do copies[c].valid := false; endfor;
   copy_fill := 0;
+  undefine mirror;
+  heap_top := 0;
+  walk_mirror := false;
+  undefine mirror_header_ready;
+  undefine mirror_header;
   code_count := 0;
   bump := 0;
   sealed := false;
@@ -1201,6 +1373,7 @@ ruleset port: 0..2; s: StrId; go: 0..3; f: Fault do
     push.kind := W_NONE;
     allocator_cycle(f, request, accepted, response, push);
     copy_write();
+    mirror_write();
 
     -- LANES
     for l: LaneId do
@@ -1236,6 +1409,12 @@ invariant "memory equals the reference when no write is in flight"
             & heap[i].next = ref_heap[i].next
             & heap[i].fault = ref_heap[i].fault)
        endforall);
+
+invariant "mirror holds every entry in its range when no write is in flight"
+  (write_stage.kind = W_NONE & pending_write.kind = W_NONE & state != S_INSERT) ->
+    forall i: Slot do
+      (i < code_count & in_range(i)) -> mirror_holds(i)
+    endforall;
 
 invariant "codes count up in commit order"
   code_count = ref_count & sealed = ref_sealed;

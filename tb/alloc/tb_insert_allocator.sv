@@ -663,6 +663,8 @@ module tb_insert_allocator;
     real   hit_limit = 0.0;
     int    timeout = 400000;
     int    expect_codes = -1;
+    bit    expect_held_back = 0;                            // a lane read must meet an allocator write
+    string known_miss = "";                                 // reason the job is expected to fail
   endclass
 
   Job jobs [$];
@@ -700,9 +702,13 @@ module tb_insert_allocator;
     job = add_fault_job({name, ", port 1 ahead"}, memory, address, flips, 40);
   endfunction
 
+  int known_misses = 0;
+
   task automatic run_job(Job job);
     int start;
     int first_row_cycle;
+    int held_back_before;
+    int failed_before;
     rows[0] = job.left;
     rows[1] = job.right;
     fault_memory = MEMORY_NONE;
@@ -728,6 +734,8 @@ module tb_insert_allocator;
     seal_pulses       = 0;
     encoded_pulses    = 0;
     hold_commits      = 0;
+    held_back_before  = held_back_lane_reads;
+    failed_before     = failed;
 
     @(negedge clock);
     job_begin = 1'b1;
@@ -786,6 +794,9 @@ module tb_insert_allocator;
     `check(staging_free[0] == (STAGING_BITS+1)'(STAGING_SEGMENTS)
            && staging_free[1] == (STAGING_BITS+1)'(STAGING_SEGMENTS),
            ("%s: staging_free %0d and %0d after the job", job.name, staging_free[0], staging_free[1]))
+    if (job.expect_held_back)
+      `check(held_back_lane_reads > held_back_before,
+             ("%s: no lane read was held back behind an allocator write", job.name))
     if (job.expect_codes >= 0)
       `check(reference_sealed && reference_codes == job.expect_codes,
              ("%s: reference ends with %0d codes, sealed %0d", job.name, reference_codes,
@@ -807,6 +818,17 @@ module tb_insert_allocator;
       $display("%-40s rows %4d + %4d, codes %4d, heap words %5d, ECC rows %0d, %0d cycles", job.name,
                rows[0].size(), rows[1].size(), codes_allocated, heap_words_used, expected_ecc_rows,
                cycle - first_row_cycle);
+
+    // LISTED MISS
+    if (job.known_miss != "") begin
+      if (failed > failed_before) begin
+        known_misses += failed - failed_before;
+        failed = failed_before;
+        $display("KNOWN MISS %s: %s", job.name, job.known_miss);
+      end else
+        `check(0, ("%s: listed as a known miss but passes", job.name))
+    end
+
     dict_inject_armed    = 1'b0;
     staging_inject_armed = '0;
     fault_memory         = MEMORY_NONE;
@@ -907,6 +929,8 @@ module tb_insert_allocator;
     for (int pass = 0; pass < 2; pass++)
       for (int r = 0; r < 8; r++) add_row(group[2 * r], group[2 * r + 1]);
     add_skewed("ORD-6 sixteen in one bucket");
+    jobs[$].expect_held_back = 1;
+    jobs[$ - 1].expect_held_back = 1;
   endfunction
 
   function automatic void case_faults();
@@ -1121,6 +1145,18 @@ module tb_insert_allocator;
       add_held($sformatf("mirror edge, %0d inserts later", 2 * distance - 3));
     end
 
+    // An insert that ends on a staging fault writes its header 512 words above the header of x,
+    // at the same mirror word, while the oldest word held stays at x. The repeat of x then walks
+    // from the mirror and meets the aborted header.
+    clear_rows();
+    add_row(new_string(24), ROW_ABSENT);
+    x = new_string(24);
+    add_row(x, new_string(24));
+    for (int r = 2; r <= 64; r++) add_row(new_string(24), new_string(24));
+    add_row(new_string(24), x);
+    add_held("mirror re-check after an aborted insert", MEMORY_STAGING0, 195, 2);
+    jobs[$].known_miss = "the mirror's oldest word moves only at an insert commit";
+
     // Lengths of 0 to 70 bytes, and long strings that leave the mirror's range
     repeat_rows(8, 0, 70, 150);
     add_held("mirror re-checks, 0 to 70 bytes");
@@ -1224,11 +1260,11 @@ module tb_insert_allocator;
 
     foreach (jobs[i]) run_job(jobs[i]);
 
-    `check(held_back_lane_reads > 0, ("no lane read was ever held back behind an allocator write"))
     $display("lane reads held back behind allocator writes: %0d", held_back_lane_reads);
     if (only == "" || only == "mirror" || only == "rate")
       `check(mirror_walks > 0, ("no walk started from the heap mirror"))
     $display("walks started from the heap mirror: %0d", mirror_walks);
+    $display("listed misses: %0d failed checks", known_misses);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -2006,6 +2006,43 @@ module tb_top;
     finish_run($sformatf("timeout after %0.0f us of simulated time", time_limit / 1us));
   end
 
+  // ORDERING COVERS
+  // Counted from the allocator's own signals, so the stub top and the
+  // netlist, which have no RTL hierarchy, report nothing and require nothing.
+  // A case named here fails when its count stays at zero.
+  int head_write_meets_read = 0;                 // head write performed over a head read in flight
+
+`ifndef TB_OPAQUE_DUT
+  // Slots whose head read took the bypass when it was accepted
+  logic [7:0] bypass_taken = '0;
+
+  always @(posedge dut.clock_core) begin
+    if (dut.allocator.accepted && !dut.allocator.walk_request)
+      bypass_taken[dut.allocator.head_slot] <= dut.allocator.bypass_hit;
+    if (dut.allocator.write_valid && !dut.allocator.write_heap)
+      for (int slot = 0; slot < 8; slot++)
+        if (dut.allocator.slot_used[slot] && dut.allocator.slot_in_flight[slot] && bypass_taken[slot]
+            && dut.allocator.slot_bucket[slot] == dut.allocator.write_address[12:0])
+          head_write_meets_read++;
+  end
+`endif
+
+  task automatic check_ordering_covers();
+    string name;
+    int    slash;
+
+    name  = case_path;
+    slash = -1;
+    for (int i = 0; i < name.len(); i++) if (name[i] == "/") slash = i;
+    name = name.substr(slash + 1, name.len() - 1);
+    note($sformatf("head writes performed over a bypassed head read in flight: %0d", head_write_meets_read));
+`ifndef TB_OPAQUE_DUT
+    if (name == "ord1_head_bypass.case")
+      check(head_write_meets_read > 0, "head bypass cover",
+            $sformatf("%0d head writes over a bypassed head read", head_write_meets_read));
+`endif
+  endtask
+
   // MAIN
   initial begin
     logic [31:0] value;
@@ -2090,6 +2127,7 @@ module tb_top;
     check_single_faults();
     check_board();
     check_management();
+    check_ordering_covers();
     finish_run("");
   end
 endmodule

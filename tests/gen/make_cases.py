@@ -619,6 +619,21 @@ def case_ord1_head_bypass(case, rng):
         runs.append(([a, a], [b, b], None))
     ord_runs(case, 410, runs)
 
+    # Both ports wait 100 us, until the job's clears are over, and port 1
+    # 40 to 220 ns more. At some of these offsets row 0 port 1 reaches the
+    # allocator in the cycle in which A commits, so its slot is not patched
+    # and its head read takes the bypass while A's head write is on its way.
+    a, b = ord_pair(rng, 8)
+    for count, extra in enumerate(range(40, 240, 20), 13):
+        job = 409 + count
+        case.host("job_start", job)
+        case.host("mark", f"start{job}")
+        case.host("wait_jobs", count)
+        for port, strings in ((0, [a, a]), (1, [b, b])):
+            case.port(port, "wait", f"start{job}")
+            case.port(port, "idle", 100000 + port * extra)
+            case.column(port, job, strings)
+
 
 def case_ord2_copy_fault(case, rng):
     # Heap word 0 is the header of A's entry and word 1 its first data word.

@@ -75,7 +75,7 @@ def even_odd(count):
 
 
 EXPECTED = {
-    "ord1_head_bypass": lambda r: len(r.jobs()) == 12 and ord_expect(r, [0, 0], [1, 1], 0),
+    "ord1_head_bypass": lambda r: len(r.jobs()) == 22 and ord_expect(r, [0, 0], [1, 1], 0),
     "ord2_copy_fault": lambda r: len(r.jobs()) == 8 and ord_expect(r, [0], [ECC], ECC_FLAG),
     "ord3_hit_rewalk": lambda r: len(r.jobs()) == 2 and ord_expect(r, [0, ECC], [1, ECC], ECC_FLAG),
     "ord4_early_insert": lambda r: len(r.jobs()) == 2 and ord_expect(r, [0, 1], [1, 2], 0),
