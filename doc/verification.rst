@@ -289,3 +289,101 @@ suite. For an rx domain a frame whose preamble starts in the first RXC cycle aft
 was tried once with a probe of the MAC. Refuse was released 88 ns after the reset, before the
 frame's delimiter, and the frame was taken, which the Receive checks of the specification now state.
 Its outcome depends on that latency, so it is not a model-matched case.
+
+
+Cut-offs and dropped frames
+---------------------------
+
+These cases drive the error paths of the parser and the trace where a cut-off or a drop meets a
+job's begin, an uncorrectable RX FIFO word or an overflow drop. Their outcomes are those of the
+specification (Jobs and columns, Uncorrectable words) and of the trace capture note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it drives
+     - Expected outcome
+   * - ``begin_clock_lost``
+     - both ports lose RXC after their columns of job 501 and get it back after job 502 has begun,
+       port 1 with its first frame of job 502 already stored
+     - both columns of job 502 are cut off with the lost-clock flag, port 0 with no rows and port
+       1 after its stored frame, and the frames sent after the clock returns are late
+   * - ``begin_clock_returned``
+     - port 0 stores its first frame of job 504 while port 1 holds job 503 open, then loses RXC and
+       gets it back before job 504 begins. Job 505 repeats this with ``p0 wait_start 3`` after the
+       clock is back
+     - the loss is kept, so port 0's column is cut off after the stored frame with the lost-clock
+       flag, and the rest of the column is late
+   * - ``begin_abort_empty``
+     - the host aborts port 0 after ``p0 wait_start 2`` and before the port's first frame of job
+       506
+     - the column is empty with the abort flag, and the port's frames of job 506 are late
+   * - ``cut_behind_late_frame``
+     - a late frame of job 510 waits in each RX FIFO ahead of the first frames of job 511, then
+       port 0 is aborted and port 1 drops its link, all before job 511 begins. Before job 512 only
+       a late frame waits ahead of a second abort of port 0. Before job 513 port 1 loses RXC and
+       gets it back behind a late frame and the first frames of job 513
+     - the late frames are dropped, and the columns of jobs 511 and 513 are cut after the frames
+       ahead of the cut with the abort, link-down and lost-clock flags. The second abort has no
+       effect, because a late frame opens no column. A lost cut would leave the column to the
+       100 us idle timeout, and the port sends nothing more until its job has completed
+   * - ``ecc_rx_fifo_long_string``
+     - a two-bit RX FIFO fault 120 bytes into a 200-byte string (port 0) and in the middle of a
+       600-byte string (port 1)
+     - the string's row gets the ECC code, the rest of its frame is absent and the ECC flag is set
+   * - ``ecc_rx_fifo_length_past_end``
+     - a two-bit RX FIFO fault on the word that starts with the length field of a frame's last
+       string, whose length runs past the frame (port 0), and on a last word that holds only one
+       byte where a further length field is due (port 1)
+     - port 0's row gets the ECC code and the ECC flag is set, because the bad length is never
+       used. Port 1's frame is malformed, because the field has no room whatever the word holds
+   * - ``trace_rx_fifo_header_drop``
+     - a two-bit RX FIFO fault on the first-row field of a frame, with frame and error records
+       captured
+     - the frame is dropped as a header error, its record has reason 3 and row 0, the next frame
+       sets the row-gap flag
+   * - ``trace_mac_drop_rows``
+     - bad FCS, runt and oversized frames with nonzero first rows, with frame records and their
+       rows compared
+     - every MAC drop record has row 0
+   * - ``overflow_end_of_column``
+     - port 0's partner ignores PAUSE during a 300 us core stop, and an overflow drop takes the
+       end-of-column frame, followed by ``p0 idle_timeout``
+     - the column is cut at its idle timeout after the last frame taken (cut-off cause 4 and the
+       idle flag), and the job completes
+
+``overflow_end_of_column`` also captures the frame records of job 531, so its overflow drops are
+compared as reason 7 records with row 0.
+
+We ran the nine cases on commit 940fd46, before the parser and trace changes that these outcomes
+call for (``TB_PARALLEL=2 tb/top/run_all.sh``). Eight fail as below and ``begin_abort_empty``
+passes. On commit 3a18af7, which holds the trace changes, the three trace cases and
+``begin_abort_empty`` pass and the five others fail as before. Those five are listed in
+``tb/top/known_misses.txt`` until the parser changes land.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First mismatch on commit 940fd46
+   * - ``begin_clock_lost``
+     - job 502 port 1 has 40 rows against 20, and no lost-clock flag on port 1 (ERROR_FLAGS
+       00044000 against 000cc000)
+   * - ``begin_clock_returned``
+     - job 504 port 0 has 40 rows against 20
+   * - ``cut_behind_late_frame``
+     - ERROR_FLAGS 00c0c000 against 0128c000, the cut columns of jobs 511 and 513 ended at the
+       idle timeout
+   * - ``ecc_rx_fifo_long_string``
+     - row 12 of port 0 has code 9 against the ECC code
+   * - ``ecc_rx_fifo_length_past_end``
+     - row 19 of port 0 has the ECC code against absent, because the model took the frame as
+       malformed
+   * - ``trace_rx_fifo_header_drop``
+     - a reason 3 record with row 10 that the model does not list
+   * - ``trace_mac_drop_rows``
+     - the MAC drop records carry row 0 and the model gives the header's row (6 of 9 records
+       unmatched)
+   * - ``overflow_end_of_column``
+     - the model stops at ``p0 idle_timeout``, an unknown event

@@ -1298,6 +1298,318 @@ def case_trace_frame_rows(case, rng):
     trace_job(case, 341, 1, [send_column(341, left, 10), send_column(341, right, 10)])
 
 
+
+# CUT-OFFS AROUND A JOB'S BEGIN
+def case_begin_clock_lost(case, rng):
+    # Both ports lose RXC after their columns of job 501 and get it back only
+    # once job 502 has begun. Port 0 has sent nothing of job 502 by then, port
+    # 1 its first frame. Both columns are cut off at the begin, and the frames
+    # that follow the clock's return are late.
+    pool = []
+    case.host("job_start", 501)
+    case.host("wait_jobs", 1)
+    case.host("wait", "lost0")
+    case.host("wait", "lost1")
+    case.host("job_start", 502)
+    case.host("wait_jobs", 2)
+    case.host("wait", "back0")
+    case.host("wait", "back1")
+    case.host("job_start", 503)
+    case.host("wait_jobs", 3)
+
+    columns = reset_columns(rng, pool, 40)
+    late = reset_columns(rng, pool, 40)
+    for port in (0, 1):
+        case.column(port, 501, columns[port])
+        if port == 1:
+            case.frame(port, column_frame(502, port, 0, late[port][:20]))
+        case.port(port, "clock_stop")
+        case.port(port, "idle", 5000)
+        case.port(port, "mark", f"lost{port}")
+        case.port(port, "wait_start", 2)
+        case.port(port, "idle", 10000)
+        case.port(port, "clock_start")
+        case.frame(port, column_frame(502, port, 20, late[port][20:], end=True))
+        case.port(port, "mark", f"back{port}")
+    columns = reset_columns(rng, pool, 40)
+    for port in (0, 1):
+        case.column(port, 503, columns[port])
+
+
+def case_begin_clock_returned(case, rng):
+    # Port 0's first frame of job 504 waits in its RX FIFO while port 1 holds
+    # job 503 open. Port 0 then loses RXC and gets it back, all before job 504
+    # begins, and the column is cut after that frame. Job 505 repeats this
+    # with port 0 waiting for the begin after the clock is back, so the model
+    # learns the order from the port stream.
+    pool = []
+    case.host("job_start", 503)
+    case.host("job_start", 504)
+    case.host("job_start", 505)
+    case.host("wait_jobs", 3)
+    columns = [reset_columns(rng, pool, 40) for _ in range(3)]
+    case.column(0, 503, columns[0][0])
+    for index, job in enumerate((504, 505)):
+        left = columns[index + 1][0]
+        case.frame(0, column_frame(job, 0, 0, left[:20]))
+        case.port(0, "clock_stop")
+        case.port(0, "idle", 10000)
+        case.port(0, "clock_start")
+        case.port(0, "mark", f"back{job}")
+        if job == 505:
+            case.port(0, "wait_start", 3)
+        case.frame(0, column_frame(job, 0, 20, left[20:], end=True))
+    for index, job in enumerate((503, 504)):
+        right = columns[index][1]
+        case.column(1, job, right[:20], end=False)
+        case.port(1, "wait", f"back{job + 1}")
+        case.column(1, job, right[20:], first_row=20)
+    case.column(1, 505, columns[2][1])
+
+
+def case_begin_abort_empty(case, rng):
+    # The host aborts port 0 after job 506 has begun and before the port's
+    # first frame of it, so the column is empty and those frames are late.
+    pool = []
+    case.host("job_start", 505)
+    case.host("wait_jobs", 1)
+    case.host("job_start", 506)
+    case.host("wait_jobs", 2)
+    case.host("job_start", 507)
+    case.host("wait_jobs", 3)
+    for job in (505, 506, 507):
+        left, right = reset_columns(rng, pool, 40)
+        if job == 506:
+            case.port(0, "wait_start", 2)
+            case.port(0, "abort")
+        case.column(0, job, left)
+        case.column(1, job, right)
+
+
+def case_cut_behind_late_frame(case, rng):
+    # A late frame of job 510 waits in each RX FIFO, because no job encodes,
+    # while the first frames of job 511 queue behind it. The host then aborts
+    # port 0 and port 1 drops its link, both ahead of job 511's begin, so the
+    # columns are cut after those frames. Should a cut be lost, port 0 holds
+    # no further frame until job 511 completes, and the short idle timeout
+    # bounds the wait. Before job 512 only a late frame waits ahead of port
+    # 0's abort, which opens no column, so job 512 is whole. Before job 513
+    # port 1 loses RXC and gets it back behind a late frame and the first
+    # frames of job 513, and its column is cut after them.
+    pool = []
+    case.set("idle_timeout", 5000)
+    case.host("job_start", 510)
+    case.host("wait_jobs", 1)
+    case.host("mark", "done510")
+    case.host("wait", "cut0")
+    case.host("wait", "cut1")
+    case.host("job_start", 511)
+    case.host("wait_jobs", 2)
+    case.host("mark", "done511")
+    case.host("wait", "aborted0")
+    case.host("job_start", 512)
+    case.host("wait_jobs", 3)
+    case.host("mark", "done512")
+    case.host("wait", "lost1")
+    case.host("job_start", 513)
+    case.host("wait_jobs", 4)
+
+    columns = reset_columns(rng, pool, 40)
+    late = reset_columns(rng, pool, 5)
+    cut = reset_columns(rng, pool, 40)
+    for port in (0, 1):
+        case.column(port, 510, columns[port])
+        case.port(port, "wait", "done510")
+        case.frame(port, column_frame(510, port, 35, late[port]))
+        case.frame(port, column_frame(511, port, 0, cut[port][:20]))
+        case.frame(port, column_frame(511, port, 20, cut[port][20:30]))
+    case.port(0, "abort")
+    case.port(0, "mark", "cut0")
+    case.port(1, "link_down")
+    case.port(1, "idle", 10000)
+    case.port(1, "link_up")
+    case.port(1, "mark", "cut1")
+
+    columns = reset_columns(rng, pool, 40)
+    for port in (0, 1):
+        case.port(port, "wait", "done511")
+        if port == 0:
+            case.frame(0, column_frame(511, 0, 30, cut[0][30:], end=True))
+            case.port(0, "abort")
+            case.port(0, "mark", "aborted0")
+        case.column(port, 512, columns[port])
+
+    late = reset_columns(rng, pool, 5)
+    cut = reset_columns(rng, pool, 40)
+    for port in (0, 1):
+        case.port(port, "wait", "done512")
+        if port == 0:
+            case.column(0, 513, cut[0])
+            continue
+        case.frame(1, column_frame(512, 1, 35, late[1]))
+        case.frame(1, column_frame(513, 1, 0, cut[1][:20]))
+        case.frame(1, column_frame(513, 1, 20, cut[1][20:30]))
+        case.port(1, "clock_stop")
+        case.port(1, "idle", 10000)
+        case.port(1, "clock_start")
+        case.port(1, "mark", "lost1")
+
+
+# RX FIFO ERRORS INSIDE A STRING
+def string_offsets(strings):
+    """Frame byte offset of each string's length field."""
+    offsets = []
+    offset = HEADER_BYTES
+    for text in strings:
+        offsets.append(offset)
+        offset += 2 + len(text)
+    return offsets
+
+
+def case_ecc_rx_fifo_long_string(case, rng):
+    # An uncorrectable word 120 bytes into a 200-byte string on port 0, and
+    # one in the middle of a 600-byte string on port 1, both far past the
+    # first beat. Each row gets the ECC code and the rest of its frame is
+    # absent.
+    pool = []
+    fresh = lambda: word(rng, 10, 30)
+    columns = [mixed_column(rng, 30, 0.4, pool, fresh) for _ in (0, 1)]
+    columns[0][12] = word(rng, 200, 200)
+    columns[1][5] = word(rng, 600, 600)
+    for port, row, inside in ((0, 12, 120), (1, 5, 300)):
+        frames = [column_frame(515, port, 10 * index, batch, index == 2, index)
+                  for index, batch in enumerate(pack(columns[port], 10))]
+        batch = row // 10
+        byte = string_offsets(columns[port][10 * batch:10 * batch + 10])[row % 10] + 2 + inside
+        address = fifo_words(frames[:batch]) + byte // 8
+        case.comment(f"Byte {byte} of frame {batch} on port {port} is in RX FIFO word {address}.")
+        case.host("inject", f"rxfifo{port}", f"{address:x}", "300")
+    case.host("job_start", 515)
+    case.host("wait_jobs", 1)
+    case.column(0, 515, columns[0], per_frame=10)
+    case.column(1, 515, columns[1], per_frame=10)
+
+
+def case_ecc_rx_fifo_length_past_end(case, rng):
+    # Row 19 on port 0 is the last string of its frame and its length field
+    # reads 496 with at most 30 bytes left. The field starts an RX FIFO word,
+    # which holds no byte of row 18, and that word is uncorrectable. Port 1's
+    # end-of-column frame counts 11 strings for 10 and ends one byte into a
+    # word, so the length field of row 30 has no room whatever that bad word
+    # holds, and the frame is malformed.
+    pool = []
+    fresh = lambda: word(rng, 10, 30)
+    columns = [mixed_column(rng, 30, 0.4, pool, fresh) for _ in (0, 1)]
+    row18 = string_offsets(columns[0][10:19])[8]
+    columns[0][18] = word(rng, 10 + (-(row18 + 12)) % 8, 10 + (-(row18 + 12)) % 8)
+    row29 = string_offsets(columns[1][20:30])[9]
+    columns[1][29] = word(rng, 10 + (-(row29 + 12)) % 8, 10 + (-(row29 + 12)) % 8)
+    frames = [[column_frame(516, port, 10 * index, batch, index == 2, index)
+               for index, batch in enumerate(pack(columns[port], 10))] for port in (0, 1)]
+
+    field = string_offsets(columns[0][10:20])[9]
+    bad = bytearray(frames[0][1])
+    bad[field:field + 2] = (496).to_bytes(2, "big")
+    frames[0][1] = bytes(bad)
+    address = fifo_words(frames[0][:1]) + field // 8
+    case.comment(f"The length field of row 19 is byte {field} of frame 1, RX FIFO word {address}.")
+    case.host("inject", "rxfifo0", f"{address:x}", "300")
+
+    frames[1][2] = column_frame(516, 1, 20, columns[1][20:], True, 2, count=11) + bytes(1)
+    tail = len(frames[1][2]) - 1
+    address = fifo_words(frames[1][:2]) + tail // 8
+    case.comment(f"Byte {tail} ends frame 2 on port 1 alone in RX FIFO word {address}.")
+    case.host("inject", "rxfifo1", f"{address:x}", "300")
+
+    case.host("job_start", 516)
+    case.host("wait_jobs", 1)
+    for port in (0, 1):
+        for frame in frames[port]:
+            case.frame(port, frame)
+
+
+# TRACE OF DROPPED FRAMES
+def case_trace_rx_fifo_header_drop(case, rng):
+    # Frame 1 on port 1 is dropped as a header error on an uncorrectable RX
+    # FIFO word that holds its first row field. Its rows are absent and the
+    # next frame sets the row-gap flag.
+    pool = []
+    left, right = trace_columns(rng, 40, pool)
+    frames = [column_frame(521, 1, 10 * index, batch, index == 3, index)
+              for index, batch in enumerate(pack(right, 10))]
+    address = fifo_words(frames[:1]) + 22 // 8
+    case.comment(f"Byte 22 of frame 1 on port 1 is RX FIFO word {address}.")
+    case.host("inject", "rxfifo1", f"{address:x}", "300")
+    trace_arm(case, "frame,error")
+
+    def send_frames(case, port):
+        for frame in frames:
+            case.frame(port, frame)
+
+    trace_job(case, 521, 1, [send_column(521, left, 10), send_frames])
+
+
+def case_trace_mac_drop_rows(case, rng):
+    # Bad FCS, runt and oversized frames that carry first rows 10 and 20,
+    # with the rows of every frame record compared.
+    pool = []
+    left, right = trace_columns(rng, 40, pool)
+
+    def drops_left(case, port):
+        case.frame(port, column_frame(525, port, 0, left[:10]))
+        case.frame(port, column_frame(525, port, 10, left[10:20]), bad_fcs=True)
+        case.frame(port, column_frame(525, port, 10, left[10:20]))
+        case.frame(port, column_frame(525, port, 20, [b"ab"])[:58])
+        case.frame(port, column_frame(525, port, 20, left[20:], end=True))
+
+    def drops_right(case, port):
+        case.frame(port, column_frame(525, port, 0, right[:20]))
+        case.frame(port, column_frame(525, port, 20, [word(rng, 500, 500)] * 3))
+        case.frame(port, column_frame(525, port, 20, right[20:30]), bad_fcs=True)
+        case.frame(port, column_frame(525, port, 20, right[20:], end=True))
+
+    trace_arm(case, "frame")
+    trace_job(case, 525, 1, [drops_left, drops_right])
+
+
+# DROPPED END OF COLUMN
+def case_overflow_end_of_column(case, rng):
+    # Port 0's partner ignores PAUSE while the core stops for 300 us, so the
+    # frames that find the RX FIFO full are dropped, the end-of-column frame
+    # among them. The column is cut at its idle timeout after the last frame
+    # taken, and port 0 then holds job 532 back until job 531 has completed.
+    # The capture of job 531 holds the overflow drop records with row 0.
+    case.set("pause_ignore0", 1)
+    case.set("idle_timeout", 5000)
+    trace_arm(case, "frame,cutoff")
+    case.host("job_start", 531)
+    case.host("wait", "sent0")
+    case.host("mark", "stopping")
+    case.host("core_stop", 300000)
+    case.host("wait_jobs", 1)
+    case.host("trace_stop")
+    case.host("trace_read")
+    case.host("mark", "done531")
+    case.host("job_start", 532)
+    case.host("wait_jobs", 2)
+    pool = []
+    fresh = lambda: word(rng, 20, 28)
+    column = mixed_column(rng, 912, 0.25, pool, fresh)
+
+    # A short last frame could still find room, so the column ends on a full one.
+    column = column[:len(column) - len(pack(column[114:], 57)[-1]) % 57]
+    end = case.column(0, 531, column[:114], per_frame=57, end=False)
+    case.port(0, "mark", "sent0")
+    case.port(0, "wait", "stopping")
+    case.port(0, "idle", 10000)
+    case.column(0, 531, column[114:], per_frame=57, first_row=end)
+    case.port(0, "idle_timeout")
+    case.port(0, "wait", "done531")
+    case.column(1, 531, mixed_column(rng, 120, 0.25, pool, fresh), per_frame=57)
+    for port in (0, 1):
+        case.column(port, 532, mixed_column(rng, 60, 0.25, pool, fresh))
+
+
 SMALL = {
     "collision_bucket": case_collision_bucket,
     "collision_full": case_collision_full,
@@ -1350,6 +1662,15 @@ SMALL = {
     "trace_wrap_lost": case_trace_wrap_lost,
     "trace_line_rate_stop": case_trace_line_rate_stop,
     "trace_frame_rows": case_trace_frame_rows,
+    "begin_clock_lost": case_begin_clock_lost,
+    "begin_clock_returned": case_begin_clock_returned,
+    "begin_abort_empty": case_begin_abort_empty,
+    "cut_behind_late_frame": case_cut_behind_late_frame,
+    "ecc_rx_fifo_long_string": case_ecc_rx_fifo_long_string,
+    "ecc_rx_fifo_length_past_end": case_ecc_rx_fifo_length_past_end,
+    "trace_rx_fifo_header_drop": case_trace_rx_fifo_header_drop,
+    "trace_mac_drop_rows": case_trace_mac_drop_rows,
+    "overflow_end_of_column": case_overflow_end_of_column,
 }
 
 

@@ -29,6 +29,7 @@ def check(condition, what):
 
 # MODEL OUTPUT
 ECC = 0x80000003
+ABSENT = 0x80000004
 HEAP_FULL = 0x80000001
 ECC_FLAG = 1 << 27
 
@@ -74,6 +75,20 @@ def even_odd(count):
     return [2 * i for i in range(count)], [2 * i + 1 for i in range(count)]
 
 
+def lengths(result, job):
+    return [len(column) for column in result.codes(job)]
+
+
+def frame_events(result, reasons):
+    """(port, reason, row) of every frame event with one of the given reasons."""
+    found = []
+    for line in open(os.path.join(result.folder, "events.txt")):
+        words = line.split()
+        if words[0] == "frame" and int(words[3]) in reasons:
+            found.append((int(words[2]), int(words[3]), int(words[4])))
+    return found
+
+
 EXPECTED = {
     "ord1_head_bypass": lambda r: len(r.jobs()) == 12 and ord_expect(r, [0, 0], [1, 1], 0),
     "ord2_copy_fault": lambda r: len(r.jobs()) == 8 and ord_expect(r, [0], [ECC], ECC_FLAG),
@@ -109,6 +124,32 @@ EXPECTED = {
     "pause_both_ways": lambda r: (r.jobs() == [0, 1] and r.registers["ERROR_FLAGS"] == 0
                                   and r.registers["FRAMES_DROPPED_0"] == 0 and r.registers["PAIRS_0"] >= 210),
     "drifting_clocks": lambda r: r.jobs() == [0] and r.registers["ERROR_FLAGS"] == 0,
+    # Cut-offs around a job's begin, lost clock 18 + port, link down 20 + port,
+    # abort 24 + port, late frame 14 + port.
+    "begin_clock_lost": lambda r: (r.jobs() == [0, 1, 2] and lengths(r, 1) == [0, 20]
+                                   and r.registers["ERROR_FLAGS"] == 0x000CC000),
+    "begin_clock_returned": lambda r: (lengths(r, 1) == [20, 40] and lengths(r, 2) == [20, 40]
+                                       and r.registers["ERROR_FLAGS"] == 0x00044000
+                                       and r.registers["FRAMES_DROPPED_0"] == 2),
+    "begin_abort_empty": lambda r: (lengths(r, 1) == [0, 40] and r.registers["ERROR_FLAGS"] == 0x01004000
+                                    and r.registers["FRAMES_DROPPED_0"] == 2),
+    "cut_behind_late_frame": lambda r: (lengths(r, 1) == [30, 30] and lengths(r, 2) == [40, 40]
+                                        and lengths(r, 3) == [40, 30]
+                                        and r.registers["ERROR_FLAGS"] == 0x0128C000
+                                        and r.registers["FRAMES_DROPPED_0"] == 2
+                                        and r.registers["FRAMES_DROPPED_1"] == 2),
+    # RX FIFO words: the row of the bad word gets ECC and the rest of its frame
+    # is absent, and a length field with no room is malformed (13).
+    "ecc_rx_fifo_long_string": lambda r: (r.codes(0)[0][12:20] == [ECC] + [ABSENT] * 7
+                                          and r.codes(0)[1][5:10] == [ECC] + [ABSENT] * 4
+                                          and r.registers["ERROR_FLAGS"] == ECC_FLAG),
+    "ecc_rx_fifo_length_past_end": lambda r: (r.codes(0)[0][19] == ECC and lengths(r, 0) == [30, 31]
+                                              and r.codes(0)[1][30] == ABSENT
+                                              and r.registers["ERROR_FLAGS"] == ECC_FLAG | 1 << 13),
+    # Frame events of MAC drops (reasons 1 and 2) and of a bad header word (3) carry row 0.
+    "trace_rx_fifo_header_drop": lambda r: frame_events(r, {3}) == [(1, 3, 0)],
+    "trace_mac_drop_rows": lambda r: (sorted(frame_events(r, {1, 2})) ==
+                                      [(0, 1, 0), (0, 2, 0), (1, 1, 0), (1, 2, 0)]),
 }
 
 
