@@ -491,9 +491,14 @@ What we had to decide
 - The oldest word the mirror holds lies ``MIRROR_WORDS`` below the end of the highest entry
   written, committed or ended by a staging fault, and it never moves down. An aborted insert has
   already written its header and some data words into the mirror, where they replace the words of
-  older entries at the same index. The RTL moves its floor (``mirror_floor``) only at an insert
-  commit, which is planted bug 17, and the unit bench shows the fault at the design's sizes
-  (finding 9). The RTL is not changed yet.
+  older entries at the same index. Moving the floor only at an insert commit is planted bug 17,
+  and the unit bench shows that fault at the design's sizes (finding 9). The RTL keeps the
+  model's rule.
+- The mirror holds only the faults of the heap words it copies, so a bad mirror word is always a
+  bad heap word and the model commits the ECC code from the mirror at once. The RTL reads an entry
+  again from the heap when a mirror word is uncorrectable, which reaches the same code one heap
+  read later. Faults of the mirror alone are left out of the model, and the allocator bench and
+  the top-level mirror cases cover them.
 - The mirror's header read at the commit point is dropped when the write stage holds a heap word at
   the same mirror index, as in the RTL. No run reaches it with a head in the range (finding 10).
 
@@ -619,8 +624,8 @@ pointer into the other bucket. The same fault in the RTL: the allocator bench in
 word 4, then 127 entries of four words, then aborts an insert whose header falls on word 516, which
 has the mirror index of x's header. The repeat of x, whose lane read the bucket before x was
 published, walks from the mirror, takes the aborted header and inserts x again (code 129 where the
-canonical walk gives 1). The job stays in the bench as a listed miss until the RTL moves
-``mirror_floor`` on an aborted insert too, and never down.
+canonical walk gives 1). The RTL now raises the mirror's floor on an aborted insert too, and
+never lowers it, and the bench job passes.
 
 Finding 10, the dropped mirror read. A probe of both mirror runs with a cover on the dropped read
 never reached it. In S_IDLE the write stage holds a heap word only in the cycle after an insert
@@ -861,8 +866,8 @@ The message model traces:
        before its header is written.
 
 No run of the models with every planted bug off, at latency 3 or 4, found a counterexample against
-the design as the models state it. The mirror's floor rule of the RTL differs from the model's, and
-its counterexample became an allocator bench job (finding 9) rather than a top-level case, because
+the design as the models state it. The counterexample of the mirror's floor rule became an
+allocator bench job (finding 9) rather than a top-level case, because
 it needs 512 heap words, an aborted insert and a lane that read the bucket before the entry was
 published, in one job. Bugs 9 to 14 have no directed test yet. The closest is
 ORD-1, whose rows put the same new string, or two strings of one bucket, on both ports of one row.

@@ -304,11 +304,20 @@ injected fault, and are read through the same SECDED decode as the heap.
 
 The allocator also keeps a mirror of the newest 512 heap words. Every heap write goes into it at the
 word's low nine address bits, with the same injected fault, and the first entry of a walk is read
-from the mirror when it is in no copy and starts within 512 words of the next free heap word.
+from the mirror when it is in no copy and starts at or above the mirror's floor. The floor lies 512
+words below the end of the highest entry written in the job, and an insert that ends on an
+uncorrectable staging word counts as written to its full length, because its header and some data
+words have already replaced older words in the mirror. The floor moves up at every insert commit
+and every such aborted insert, never down, and returns to 0 at a job start.
+
 Mirror reads never reach the dictionary memory, so they are never held back or refused. A header
 read of the mirror word being written in the same cycle is dropped, which happens only for a head
-already below the mirror's range, and that walk reads the heap. The
-ordering models do not hold the mirror.
+already below the floor, and that walk reads the heap. An uncorrectable mirror word decides
+nothing. When the header or a data word of an entry read from the mirror is uncorrectable, the walk
+reads that entry again from the heap, and the heap's own SECDED gives the outcome, so a fault in
+the mirror alone leaves every code as the model gives it. A corrected mirror word is counted in
+CORRECTED_ERRORS when the walk takes it. The commit-pipeline model holds the mirror with the heap's
+faults only (Ordering models, What we had to decide).
 
 The ordering models settled these points of the commit pipeline.
 

@@ -250,8 +250,8 @@ its arming and that check, so a fault that never reaches its word, or is never r
      - ``ecc_rx_fifo_double``
    * - heap mirror
      - testbench flip, and INJECT_SELECT 2 with the heap word
-     - ``ecc_mirror_single`` (known miss)
-     - ``ecc_mirror_double`` (known miss)
+     - ``ecc_mirror_single``
+     - ``ecc_mirror_double``
    * - trace buffer
      - testbench flip
      - ``ecc_trace_single``
@@ -279,14 +279,12 @@ live until its word is written again.
   the head of that bucket, and four inserts follow, so at commit the re-check of the hit reads leb's
   header from the mirror and no copy holds it.
 
-Both mirror cases fail and are listed in ``tb/top/known_misses.txt``. The allocator leaves the
-mirror's corrected output unconnected, so a one-bit mirror fault is corrected but never counted. A
-two-bit fault in the mirror alone gives the ECC code to every row whose re-check reads it (row 11
-of both ports in ``ecc_mirror_double``), while the heap word is good and the model, which has no
-mirror, gives the canonical hit. Whether a re-check
-reads the mirror depends on lane timing, so the model cannot define that outcome. Falling back to
-the heap on an uncorrectable mirror word would make it canonical. A copy of ``ecc_mirror_single``
-with the flip moved to mirror word 48, which is written but never read, fails on the read check.
+The allocator counts a corrected mirror word with its staging corrections when a walk takes it.
+A two-bit fault in the mirror alone sends the walk back to the heap for that entry, so row 11 of
+both ports in ``ecc_mirror_double`` gets the hit that the model gives, whether or not its re-check
+reads the mirror. The allocator bench also puts faults of the mirror alone on a data word. A copy
+of ``ecc_mirror_single`` with the flip moved to mirror word 48, which is written but never read,
+fails on the read check.
 The trace buffer checks were seen to fail as the trace capture note lists (Verification).
 
 

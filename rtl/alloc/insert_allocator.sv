@@ -47,7 +47,7 @@ module insert_allocator
   output logic           [POINTER_BITS-1:0]   heap_words_used,
   output logic                                sealed,
   output logic                                uncorrectable,
-  output logic                                staging_corrected,
+  output logic                                staging_corrected,  // staging rings and heap mirror
 
   // FAULT INJECTION
   input  logic           [PORTS-1:0]          inject_armed,       // staging ring 0 and 1
@@ -387,6 +387,7 @@ module insert_allocator
   logic [STAGING_BITS-1:0] staging_read_address;
   logic [63:0]             ring_data          [PORTS];
   logic [PORTS-1:0]        ring_corrected;
+  logic                    ring_corrected_read;
   logic [PORTS-1:0]        ring_uncorrectable;
   logic [PORTS-1:0]        staging_hit;
   logic                    staging_port;                    // ring of the row being committed
@@ -427,13 +428,13 @@ module insert_allocator
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
       staging_valid     <= 1'b0;
-      staging_corrected <= 1'b0;
+      ring_corrected_read <= 1'b0;
       ring_bad          <= '0;
       ring_port         <= 1'b0;
       for (int p = 0; p < PORTS; p++) ring_word[p] <= '0;
     end else begin
       staging_valid     <= staging_pending;
-      staging_corrected <= staging_pending && ring_corrected[pending_port];
+      ring_corrected_read <= staging_pending && ring_corrected[pending_port];
       ring_bad          <= ring_uncorrectable;
       ring_port         <= pending_port;
       for (int p = 0; p < PORTS; p++) ring_word[p] <= ring_data[p];
@@ -522,10 +523,11 @@ module insert_allocator
   logic [MIRROR_BITS-1:0]  mirror_read_address;
   logic [63:0]             mirror_data;
   logic                    mirror_bad;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic                    mirror_corrected;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic                    mirror_corrected_read;           // a corrected mirror word was taken
   logic [POINTER_BITS:0]   mirror_floor;                    // oldest heap word still held
+  logic [POINTER_BITS:0]   aborted_floor;                   // same, raised by aborted inserts
+  logic [POINTER_BITS:0]   entry_floor;                     // mirror_floor once the row's entry is written
 
   ecc_ram #(.DEPTH(MIRROR_WORDS), .DATA_BITS(64)) mirror (
     .write_clock        (clock),
@@ -540,6 +542,9 @@ module insert_allocator
     .read_corrected     (mirror_corrected),
     .read_uncorrectable (mirror_bad)
   );
+
+  // A staging and a mirror correction in the same cycle count once.
+  assign staging_corrected = ring_corrected_read || mirror_corrected_read;
 
   // ---------------------------------------------------------------------------
   // COMMIT STATE
@@ -571,7 +576,6 @@ module insert_allocator
   logic                    walk_mirror;                     // first entry of the walk read from the mirror
   logic                    mirror_header_ready;
   logic [63:0]             mirror_header_word;
-  logic                    mirror_header_bad;
   logic                    candidate_mirror;
   logic                    header_owed;                     // insert started at the commit point
   logic                    head_pending;                    // head write of the last commit
@@ -591,6 +595,7 @@ module insert_allocator
   logic                    compare_last;
   logic [63:0]             compare_data;
   logic                    compare_fault;
+  logic                    compare_mirror_bad;              // read the entry again from the heap
 
   // Outcome waiting for the commit output
   logic [31:0]             done_code;
@@ -651,7 +656,7 @@ module insert_allocator
     end else if (walk_mirror) begin
       header_available = mirror_header_ready;
       header_word      = mirror_header_word;
-      header_bad       = mirror_header_bad;
+      header_bad       = 1'b0;
     end else begin
       header_available = header_requested && walk_response;
       header_word      = response.data;
@@ -900,12 +905,12 @@ module insert_allocator
             leave_walk   = 1'b1;
             staging_read = 1'b0;
             finish       = 1'b1;
-          end else if (!compare_equal) begin
+          end else if (!compare_equal || compare_mirror_bad) begin
             leave_walk   = 1'b1;
             staging_read = 1'b0;
-            if (entry_next == stop_pointer || entry_next == NULL) state_next = S_END;
+            if (!compare_mirror_bad && (entry_next == stop_pointer || entry_next == NULL)) state_next = S_END;
             else begin
-              walk_pointer_next = entry_next;
+              walk_pointer_next = compare_mirror_bad ? walk_pointer : entry_next;
               to_header         = 1'b1;
               state_next        = S_HEADER;
             end
@@ -1012,7 +1017,7 @@ module insert_allocator
   // outside the mirror's range for that head.
   logic mirror_clash;
 
-  assign front_in_mirror = {1'b0, front_head} >= mirror_floor;
+  assign front_in_mirror = {1'b0, front_head} >= mirror_floor && {1'b0, front_head} >= aborted_floor;
   assign mirror_clash    = write_valid && write_heap
                            && write_address[MIRROR_BITS-1:0] == front_head[MIRROR_BITS-1:0];
   assign mirror_start    = state == S_IDLE && to_header && front_in_mirror && !front_from_copy && !mirror_clash;
@@ -1105,9 +1110,11 @@ module insert_allocator
       walk_mirror      <= 1'b0;
       mirror_header_ready <= 1'b0;
       mirror_header_word  <= '0;
-      mirror_header_bad   <= 1'b0;
+      mirror_corrected_read <= 1'b0;
       candidate_mirror <= 1'b0;
       mirror_floor     <= '0;
+      aborted_floor    <= '0;
+      entry_floor      <= '0;
       for (int j = 0; j < SLOTS; j++) slot_copy_hit[j] <= '0;
       header_owed      <= 1'b0;
       head_pending     <= 1'b0;
@@ -1150,6 +1157,7 @@ module insert_allocator
       compare_last     <= 1'b0;
       compare_data     <= '0;
       compare_fault    <= 1'b0;
+      compare_mirror_bad <= 1'b0;
       staging_pending  <= 1'b0;
       pending_port     <= 1'b0;
       done_code        <= '0;
@@ -1265,10 +1273,17 @@ module insert_allocator
         if (state == S_HEADER && walk_mirror) mirror_header_ready <= 1'b1;
       end
       if (state_next != S_HEADER && state_next != S_DATA) walk_mirror <= 1'b0;
+
+      // An uncorrectable mirror header is dropped as it is registered, and
+      // the walk reads that header from the heap instead, because only the
+      // heap word is what the model defines.
       if (state == S_HEADER && walk_mirror && !mirror_header_ready) begin
         mirror_header_word <= mirror_data;
-        mirror_header_bad  <= mirror_bad;
+        if (mirror_bad) walk_mirror <= 1'b0;
       end
+      mirror_corrected_read <= mirror_corrected
+                               && (state == S_HEADER && walk_mirror && !mirror_header_ready
+                                   || candidate_valid && candidate_mirror);
 
       if (state == S_HEADER && header_available && !header_bad) begin
         entry_next      <= header.next;
@@ -1297,8 +1312,8 @@ module insert_allocator
       compare_last    <= candidate_last;
       compare_data    <= candidate_mirror ? mirror_data
                        : candidate_copy ? candidate_decoded : candidate_data;
-      compare_fault   <= candidate_mirror ? mirror_bad
-                       : candidate_copy ? candidate_decoded_bad : candidate_bad;
+      compare_fault   <= !candidate_mirror && (candidate_copy ? candidate_decoded_bad : candidate_bad);
+      compare_mirror_bad <= candidate_mirror && mirror_bad;
       // A candidate is used only in the cycle after it is taken, so it is
       // taken every cycle and candidate_valid says whether it counts.
       candidate_copy     <= data_from_copy || copy_prefetch || prefetched || mirror_prefetch;
@@ -1324,6 +1339,16 @@ module insert_allocator
         copy_valid[copy_fill] <= 1'b0;
         for (int j = 0; j < SLOTS; j++) slot_copy_hit[j][copy_fill] <= 1'b0;
       end
+
+      // ABORTED INSERT
+      // The header and some data words of an insert that ends on a staging
+      // fault are already in the mirror, so the floor rises to where the
+      // whole entry would have ended. entry_floor is a cycle old, which is
+      // enough because no staging word returns in the first S_INSERT cycle.
+      entry_floor <= bump_after > (POINTER_BITS+1)'(MIRROR_WORDS)
+                     ? bump_after - (POINTER_BITS+1)'(MIRROR_WORDS) : '0;
+      if (state == S_INSERT && staging_valid && staging_bad && entry_floor > aborted_floor)
+        aborted_floor <= entry_floor;
 
       // SEAL
       if (seal_now) begin
@@ -1403,6 +1428,7 @@ module insert_allocator
         bump         <= '0;
         heap_room    <= (POINTER_BITS+1)'(HEAP_WORDS);
         mirror_floor <= '0;
+        aborted_floor <= '0;
         encoded_sent <= 1'b0;
         generation   <= generation + 1'b1;
         for (int p = 0; p < PORTS; p++) begin
@@ -1423,6 +1449,16 @@ module insert_allocator
   // CHECKS
   // ---------------------------------------------------------------------------
 `ifndef SYNTHESIS
+  // End of the highest heap word written in the job, the write stage included
+  int written_top;
+  int written_now;
+
+  assign written_now = write_valid && write_heap && int'(write_address) >= written_top
+                       ? int'(write_address) + 1 : written_top;
+
+  always @(posedge clock)
+    written_top <= job_begin ? 0 : written_now;
+
   always @(posedge clock) begin
       if (state == S_HEADER && header_available && !header_bad && header.next == NULL
           && !header_match && stop_pointer != NULL)
@@ -1446,7 +1482,7 @@ module insert_allocator
         $error("insert_allocator: registered skip flags differ at fetch seq %0d", fetch_seq);
       if (mirror_read_enable && state != S_IDLE && write_valid && write_heap)
         $error("insert_allocator: mirror read of seq %0d meets a heap write", commit_seq);
-      if (mirror_start && 32'(front_head) + MIRROR_WORDS < 32'(bump))
+      if (mirror_start && int'(front_head) + MIRROR_WORDS < written_now)
         $error("insert_allocator: walk of seq %0d starts from the mirror below its oldest word", commit_seq);
       if (head_pending && state != S_IDLE)
         $error("insert_allocator: head write of seq %0d meets another write", commit_seq - 1'b1);

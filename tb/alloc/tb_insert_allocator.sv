@@ -12,6 +12,7 @@ module tb_insert_allocator;
   localparam int MEMORY_HEAP     = 2;
   localparam int MEMORY_STAGING0 = 3;
   localparam int MEMORY_STAGING1 = 4;
+  localparam int MEMORY_MIRROR   = 5;                       // the heap mirror alone
 
   logic clock = 1'b0;
   logic reset_n = 1'b0;
@@ -598,6 +599,35 @@ module tb_insert_allocator;
   always @(posedge clock)
     if (reset_n && dut.mirror_start) mirror_walks++;
 
+  // HEAP MIRROR FAULTS
+  // The mirror has no injection port, so its word is flipped in the block RAM
+  // model just after the next write of the heap word, and the reference takes
+  // the fault as a no-op. The flip stays live until the word is written again.
+  bit         mirror_flip_armed = 0;
+  bit         mirror_flip_live = 0;
+  logic [8:0] mirror_flip_index = '0;
+  int         mirror_flip_reads = 0;
+  int         corrected_pulses = 0;
+
+  always @(negedge clock)
+    if (dut.mirror.write_enable && dut.mirror.write_address == mirror_flip_index) begin
+      mirror_flip_live = 0;
+      if (mirror_flip_armed) begin
+        mirror_flip_armed = 0;
+        @(posedge clock);
+        #1;
+        dut.mirror.memory[mirror_flip_index] ^= inject_mask;
+        mirror_flip_live = 1;
+      end
+    end
+
+  always @(negedge clock)
+    if (mirror_flip_live && dut.mirror.read_enable && dut.mirror.read_address == mirror_flip_index)
+      mirror_flip_reads++;
+
+  always @(posedge clock)
+    if (staging_corrected) corrected_pulses++;
+
   // ---------------------------------------------------------------------------
   // CYCLE ACCOUNTING
   // ---------------------------------------------------------------------------
@@ -721,7 +751,12 @@ module tb_insert_allocator;
       dict_inject_heap     = job.fault_memory == MEMORY_HEAP;
       dict_inject_armed    = job.fault_memory == MEMORY_BUCKET || job.fault_memory == MEMORY_HEAP;
       staging_inject_armed = {job.fault_memory == MEMORY_STAGING1, job.fault_memory == MEMORY_STAGING0};
+      mirror_flip_armed    = job.fault_memory == MEMORY_MIRROR;
+      mirror_flip_index    = 9'(job.fault_address);
     end
+    mirror_flip_live  = 0;
+    mirror_flip_reads = 0;
+    corrected_pulses  = 0;
     port_delay    = job.delay;
     gap_percent   = job.gap_percent;
     ready_percent = job.ready_percent;
@@ -794,6 +829,13 @@ module tb_insert_allocator;
     `check(staging_free[0] == (STAGING_BITS+1)'(STAGING_SEGMENTS)
            && staging_free[1] == (STAGING_BITS+1)'(STAGING_SEGMENTS),
            ("%s: staging_free %0d and %0d after the job", job.name, staging_free[0], staging_free[1]))
+    if (job.fault_memory == MEMORY_MIRROR) begin
+      `check(!mirror_flip_armed && mirror_flip_reads > 0,
+             ("%s: mirror word %0d %s, %0d reads while flipped", job.name, mirror_flip_index,
+              mirror_flip_armed ? "never written" : "flipped", mirror_flip_reads))
+      if (job.fault_flips == 1)
+        `check(corrected_pulses > 0, ("%s: no corrected word counted", job.name))
+    end
     if (job.expect_held_back)
       `check(held_back_lane_reads > held_back_before,
              ("%s: no lane read was held back behind an allocator write", job.name))
@@ -831,6 +873,8 @@ module tb_insert_allocator;
 
     dict_inject_armed    = 1'b0;
     staging_inject_armed = '0;
+    mirror_flip_armed    = 0;
+    mirror_flip_live     = 0;
     fault_memory         = MEMORY_NONE;
   endtask
 
@@ -1114,6 +1158,9 @@ module tb_insert_allocator;
     add_held("mirror re-check, bad header", MEMORY_HEAP, 4, 2);
     add_held("mirror re-check, bad word 1", MEMORY_HEAP, 6, 2);
     add_held("mirror re-check, single-bit fault", MEMORY_HEAP, 7, 1);
+    add_held("mirror re-check, bad mirror header", MEMORY_MIRROR, 4, 2);
+    add_held("mirror re-check, bad mirror word 1", MEMORY_MIRROR, 6, 2);
+    add_held("mirror re-check, single-bit mirror fault", MEMORY_MIRROR, 4, 1);
 
     // A mirror entry equal up to its last segment, then the older entry from the heap
     clear_rows();
@@ -1155,7 +1202,6 @@ module tb_insert_allocator;
     for (int r = 2; r <= 64; r++) add_row(new_string(24), new_string(24));
     add_row(new_string(24), x);
     add_held("mirror re-check after an aborted insert", MEMORY_STAGING0, 195, 2);
-    jobs[$].known_miss = "the mirror's oldest word moves only at an insert commit";
 
     // Lengths of 0 to 70 bytes, and long strings that leave the mirror's range
     repeat_rows(8, 0, 70, 150);

@@ -69,14 +69,14 @@ Figures below name the commit or run they come from. Commit hashes are those of 
   on the working tree over commit 940fd46: 767,204 and 489,432 states for the message model,
   2,152,904, 1,884,917, 475,519, 1,266,494 and 1,266,514 for the commit pipeline at the
   dictionary's read latency of 4, the last two with the heap mirror read by walks), and 19
-  planted-bug copies are each caught (`make -C murphi mutants`). The model's rule for the mirror's
-  oldest word is not the RTL's (Known issues).
+  planted-bug copies are each caught (`make -C murphi mutants`).
 - The bit-exact model passes its ctest suite (9 tests, CI at commit 6d17457), and the generator
   rewrites every committed case identically.
 - The LPF check passes on the committed plan and fails on 17 planted bad LPFs.
 - Every unit has a self-checking bench that passes and was seen to fail on planted bugs. CI runs the
-  allocator bench on seeds 1, 2 and 3, and each passes its 732 checks with one listed miss (the
-  aborted-insert mirror job, Known issues) on the working tree over commit 940fd46.
+  allocator bench on seeds 1, 2 and 3, and each passes its 766 checks with no listed miss,
+  including the aborted-insert mirror job and faults of the heap mirror alone (working tree over
+  commit 3a18af7).
 - All 53 committed top-level cases match the model code for code, frame for frame and register for
   register, with no listed miss, and a case passes only after at least one model comparison
   (`make sim`, commit fd37101). They include trace readout with the core clock stopped, PHY
@@ -115,7 +115,6 @@ See Known issues.
 | Floorplan holds only the dictionary's block RAMs | the band kept SDRAM above 100 MHz on both seeds tried (doc/floorplan.rst) | nextpnr's static placer ignores regions in its analytic phase, so logic regions only pushed cells to their edges and made transmit and receive worse; a per-bank region stalled the placer |
 | Hold is known only as "no violation" | no seed printed a hold violation (runs/) | nextpnr 0.11.1 prints a hold path only when its slack is negative and puts no hold figure in its report, so no hold margin is known |
 | LUT and block RAM counts over the requirements' estimates | dictionary 8,039 LUT4 against 4,000, allocator 7,711 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc`, commit fd37101); the whole design 47,023 TRELLIS_COMB and 166 DP16KD (eighth run), under the 49,500 total | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
-| Heap mirror after an aborted insert (RTL fault) | `mirror re-check after an aborted insert` in the allocator bench, a listed miss: x is committed with code 129 where the canonical walk gives 1 | an insert that ends on a staging fault writes its header into the mirror over the header of the entry 512 words below, but `mirror_floor` moves only at an insert commit, so a walk starting at that entry reads the aborted header and inserts the string again. The commit-pipeline model found it (Ordering models, Findings, finding 9). Fix: move `mirror_floor` on an aborted insert as well, and never down |
 | RX FIFO ECC: bad word after a long string's first beat | no case | the row keeps the outcome of the bad bytes while the model gives the ECC code, because the parser has already passed the string's first beat on; a bad length field whose true length runs past the frame is malformed in the model and ECC in the RTL |
 | Cut-offs around a job's begin | an RX clock lost before the job begins is not held; an abort after the begin but before the port's first frame cuts an empty column in the RTL while the model ignores it; a cut can be dropped when a late frame of the old job sits ahead in the FIFO | found by reading the parser after the cut-before-begin fix; no case exercises them |
 | An access in the first cycle after a reset | register accesses after a soft reset reach the bus tens of host cycles later | the bridge and bus take that long; a frame in the first RXC cycle after an rx reset was tried once with a probe and was taken |
@@ -123,4 +122,4 @@ See Known issues.
 | Pause headroom in the worst case (design) | no run has dropped a frame with partners that honor PAUSE | the fill is seen a frame at a time, so XOFF can first be seen at 829 words, leaving 1,560 bytes for the 2,616 that can still arrive (Specification, Pause headroom). Next: an XOFF of at most 507 words or a fill that counts the frame being received, with the MAC bench and the full-length PAUSE bands moved to match |
 | PHY management assumptions | PHY addresses 1 and 2, a 10 ms PHY reset minimum, a 50 ppm oscillator (doc/io_timing.rst) | board straps and data sheet figures are assumed; no top-level case checks the reset pulse width |
 | Repeated code | `duplicates` lists trace checks of tb_top that repeat per record class, repeated port lists between the top level, unit benches and the lanes-plus-dictionary timing wrapper, and shared declarations between the Murphi models | left as they are |
-| Heap mirror faults | `ecc_mirror_single` and `ecc_mirror_double` fail and are listed in `tb/top/known_misses.txt` | the allocator leaves the mirror's corrected output unconnected, so a one-bit mirror fault is never counted in CORRECTED_ERRORS; a two-bit fault in the mirror alone gives the ECC code to the hit whose re-check reads it, which depends on lane timing and which the model, having no mirror, cannot give (doc/verification.rst, Fault injection) |
+| Heap mirror corrections in a cycle with a staging correction | no case has both | the allocator has one corrected output for the staging rings and the heap mirror, so a corrected staging word and a corrected mirror word taken in the same cycle raise CORRECTED_ERRORS by one. Counting both needs a second input on the error counter of the top level |
