@@ -257,6 +257,8 @@ Frames
 - A taken frame is checked for rows going backwards, then for the row limit, then for a gap.
 - A string whose length field or bytes run past the frame end makes the frame malformed. A string
   longer than 512 bytes that fits in the frame is a too-long row and does not make it malformed.
+  A length field held in an uncorrectable RX FIFO word gives the ECC code whatever its value, and
+  only a length field with fewer than two bytes left in the frame is malformed first.
 - Result frames with fewer than four pairs are written padded to 60 bytes, as they leave on the
   wire. The source address is 02:00:54:52:00:00 for engine 0 and 02:00:54:52:00:01 for engine 1.
 
@@ -264,9 +266,15 @@ Columns and jobs
 ~~~~~~~~~~~~~~~~
 
 - A port's first column is open from the start of its stream. After a column has ended or been cut
-  off, the port stays between columns until its first frame of a newer job, which opens the next
-  job's column. Cut-off events and idles between columns are ignored. Frames of the same or an
-  older job between columns are dropped with the late flag.
+  off, the port stays between columns until its first frame of a newer job, or the port's
+  ``wait_start`` of the next job, which opens the next job's column. Cut-off events and idles
+  between columns are ignored. Without ``wait_start`` the model cannot place the job's start among
+  the port's events and takes every event between columns as coming before it, so a case that cuts
+  a column after its start and before its first frame puts ``wait_start`` ahead of the event.
+  Frames of the same or an older job between columns are dropped with the late flag.
+- A lost clock or link down after the column has opened cuts it at that point, also before the
+  port's ``wait_start``. When the stream has the job's ``wait_start``, idle events count only
+  after it.
 - A late frame is dropped in the hardware only while a job encodes or once a later job starts.
   Otherwise it waits in the RX FIFO. The model always drops it, so a case sends one only where a
   later job follows.

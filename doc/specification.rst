@@ -362,9 +362,12 @@ Uncorrectable words
 - RX FIFO word: the bad word is never used as data. A word holding any of the 30 header bytes
   drops the frame as a header error. A later word gives the ECC code to the first row whose length
   or bytes it holds, and the rest of the frame's rows are absent, as after a malformed frame's
-  last whole string. Either sets the ECC flag. The frame checks come first, so a bad word in a
-  frame dropped for its job or its rows, or in the padding after the last string, is never read
-  and sets nothing. The parser meets the word in frame order, so the outcome does not depend on
+  last whole string. Either sets the ECC flag. A length field read from a bad word is never
+  trusted, so the parser checks each string in this order: a length field that runs past the end
+  of the frame makes the frame malformed, a length field in a bad word gives the ECC code, a
+  string that runs past the end makes the frame malformed, and a string with a byte in a bad word
+  gives the ECC code. The frame checks come first, so a bad word in a frame dropped for its job or
+  its rows, or in the padding after the last string, is never read and sets nothing. The parser meets the word in frame order, so the outcome does not depend on
   timing.
 
 Every other uncorrectable word sets the ECC flag.
@@ -442,21 +445,37 @@ A column ends at its end-of-column frame. It is cut off at its last complete fra
 - a host abort (register ABORT),
 - a frame of a newer job.
 
-Every cut-off sets its own flag. A column whose port has lost its RX clock, or whose link is down,
-when its job starts is cut off at once with no rows. A cut-off takes effect after the core has drained every complete
-frame in the RX FIFO. After the end or cut-off at row count *N*, the allocator skips that port's
-seqs from ``2 * N + port`` on, so a short column, a dropped last frame or a dead link never holds
-the job. An empty column (an end-of-column frame with first row 0 and no strings, or a cut-off
-before any frame) has no rows. The model takes every cut-off point as an input.
+Every cut-off sets its own flag. A cut-off takes effect after the core has drained every complete
+frame that arrived in the RX FIFO before it, and frames of the same job that arrive after it are
+late. After the end or cut-off at row count *N*, the allocator skips that port's seqs from
+``2 * N + port`` on, so a short column, a dropped last frame or a dead link never holds the job. An
+empty column (an end-of-column frame with first row 0 and no strings, or a cut-off before any
+frame) has no rows. The model takes every cut-off point as an input.
 
-A column opens with its port's first frame of its job, or at a core reset for the first job after
-the reset, even when the job has not started yet (its start can be held for the maps). A host abort
-or a link drop that arrives after the column has opened and before its job starts is kept. It cuts
-the column once the job has started, after the frames that arrived before it.
+A column opens at the first of these events:
 
-The idle timer of a port runs only while its column is open, the core clock runs, the port's RX
-FIFO is empty and none of our PAUSE is in force. It restarts after every frame and after every
-release of those conditions. It expires after IDLE_TIMEOUT core cycles (10 ms by default).
+- its port's first frame of its job, which must have a good header and a job newer than the
+  previous column's,
+- its job's start,
+- a core reset, for the first job after the reset.
+
+A column can therefore open before its job starts, because the start can be held for the maps. A
+host abort, a link drop or a lost RX clock that arrives after the column has opened is kept, even
+when the link or the clock is back before the job starts. It cuts the column once the job has
+started, after the frames that arrived before it. A column whose port has lost its RX clock, or
+whose link is down, when its job starts is cut off as soon as the frames already waiting have been
+taken, so a column that has not opened by then has no rows. Apart from that, a cut-off that arrives
+before the column opens has no effect on it. When several arrive after it has opened, the first
+one counts.
+
+A late frame of the old job or a frame with a header error does not open a column, and while no job
+encodes it waits in the RX FIFO ahead of any frames behind it. A cut-off that arrives behind such a
+frame is therefore decided after the job starts, when the parser has checked the frames ahead of
+it. It cuts the column only if one of them opened it.
+
+The idle timer of a port runs only while its column is open, its job has started, the core clock
+runs, the port's RX FIFO is empty and none of our PAUSE is in force. It restarts after every frame
+and after every release of those conditions. It expires after IDLE_TIMEOUT core cycles (10 ms by default).
 
 Join
 ~~~~

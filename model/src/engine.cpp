@@ -204,8 +204,11 @@ void Runner::take_frame(unsigned port, const Bytes& bytes, std::uint32_t& expect
   // STRINGS
   std::size_t offset = COLUMN_HEADER_BYTES;
   for (std::uint32_t k = 0; k < count; ++k) {
+    // A length field read from an uncorrectable word is not trusted, so it
+    // gives the ECC code even when its value runs past the frame.
     std::size_t length = offset + 2 <= bytes.size() ? read16(bytes, offset) : 0;
-    if (offset + 2 > bytes.size() || offset + 2 + length > bytes.size()) {
+    bool length_bad = offset + 2 > bad_byte;
+    if (offset + 2 > bytes.size() || (offset + 2 + length > bytes.size() && !length_bad)) {
       counts.flags |= 1u << (FLAG_MALFORMED + port);
       column.rows.resize(column.rows.size() + (count - k), Row{RowKind::absent, {}});
       break;
@@ -213,7 +216,7 @@ void Runner::take_frame(unsigned port, const Bytes& bytes, std::uint32_t& expect
 
     // An uncorrectable RX FIFO word gives its first string the ECC code and
     // ends the frame there.
-    if (offset + 2 + length > bad_byte) {
+    if (length_bad || offset + 2 + length > bad_byte) {
       counts.flags |= 1u << FLAG_ECC;
       column.rows.push_back(Row{RowKind::fifo_ecc, {}});
       column.rows.resize(column.rows.size() + (count - k - 1), Row{RowKind::absent, {}});
@@ -250,8 +253,9 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
     column.end_cause = 1 + (flag - FLAG_NEWER_JOB) / 2;
   };
 
-  // When the port's stream names this job's start, the column opens there,
-  // and a lost clock or link before it only sets the port's state.
+  // When the port's stream names this job's start, the idle timer runs only
+  // from there. The column is open from the first event of the walk, so a
+  // lost clock or link before the start still cuts it.
   bool started = true;
   for (std::size_t i = cursor; i < events.size(); ++i)
     if (events[i].kind == PortEvent::wait_start && events[i].starts >= index + 1) {
@@ -308,7 +312,7 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
 
       case PortEvent::link_down:
         link_down_[port] = true;
-        if (!column.closed && started) cut(FLAG_LINK_DOWN);
+        if (!column.closed) cut(FLAG_LINK_DOWN);
         break;
 
       case PortEvent::link_up:
@@ -317,7 +321,7 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
 
       case PortEvent::clock_stop:
         clock_lost_[port] = true;
-        if (!column.closed && started) cut(FLAG_CLOCK_LOST);
+        if (!column.closed) cut(FLAG_CLOCK_LOST);
         break;
 
       case PortEvent::clock_start:

@@ -142,11 +142,35 @@ int main() {
          CHECK_EQ(lost.registers.error_flags, (1u << tureen::FLAG_CLOCK_LOST) | (1u << tureen::FLAG_LATE));
          CHECK_EQ(lost.registers.frames_dropped[0], 1u);
 
-         // Clock back before the start: the column is whole.
-         tureen::Output back = tureen::run_case(parse(host + "p0 clock_stop\np0 clock_start\np0 wait_start 1\np0 frame " +
+         // Clock back before the start: the first column opened at reset, so
+         // the loss is kept and cuts it.
+         tureen::Output kept = tureen::run_case(parse(host + "p0 clock_stop\np0 clock_start\np0 wait_start 1\np0 frame " +
                                                       left + "\np1 frame " + right + "\n"));
-         CHECK_EQ(back.jobs[0].column[0].size(), 2u);
+         CHECK_EQ(kept.jobs[0].column[0].size(), 0u);
+         CHECK_EQ(kept.registers.error_flags, (1u << tureen::FLAG_CLOCK_LOST) | (1u << tureen::FLAG_LATE));
+
+         // Clock lost and back between columns: the next column is whole.
+         std::string next_left = tureen::to_hex(tureen::build_column_frame({8, 0, 0, {text("c")}, true, 0, {}}));
+         std::string next_right = tureen::to_hex(tureen::build_column_frame({8, 1, 0, {text("c")}, true, 0, {}}));
+         tureen::Output back = tureen::run_case(parse(host + "host job_start 8\nhost wait_jobs 2\np0 frame " + left +
+                                                      "\np0 clock_stop\np0 clock_start\np0 wait_start 2\np0 frame " +
+                                                      next_left + "\np1 frame " + right + "\np1 frame " + next_right +
+                                                      "\n"));
+         CHECK_EQ(back.jobs.size(), 2u);
+         CHECK_EQ(back.jobs[1].column[0].size(), 1u);
          CHECK_EQ(back.registers.error_flags, 0u);
+
+         // Clock lost and back after the next column's first frame and before
+         // its start: kept, so that column has the frame's row only.
+         std::string open_left = tureen::to_hex(tureen::build_column_frame({8, 0, 0, {text("c")}, false, 0, {}}));
+         std::string late_left = tureen::to_hex(tureen::build_column_frame({8, 0, 1, {text("d")}, true, 1, {}}));
+         tureen::Output held = tureen::run_case(parse(host + "host job_start 8\nhost wait_jobs 2\np0 frame " + left +
+                                                      "\np0 frame " + open_left + "\np0 clock_stop\np0 clock_start" +
+                                                      "\np0 wait_start 2\np0 frame " + late_left + "\np1 frame " +
+                                                      right + "\np1 frame " + next_right + "\n"));
+         CHECK_EQ(held.jobs.size(), 2u);
+         CHECK_EQ(held.jobs[1].column[0].size(), 1u);
+         CHECK_EQ(held.registers.error_flags, (1u << tureen::FLAG_CLOCK_LOST) | (1u << tureen::FLAG_LATE));
 
          // A frame that starts inside an rx reset is lost uncounted.
          std::string first = tureen::to_hex(tureen::build_column_frame({7, 0, 0, {text("a")}, false, 0, {}}));
@@ -177,6 +201,19 @@ int main() {
          CHECK_EQ(body.jobs[0].column[0][0], tureen::CODE_ECC);
          CHECK_EQ(body.jobs[0].column[0][1], tureen::CODE_ABSENT);
          CHECK_EQ(body.registers.error_flags, 1u << tureen::FLAG_ECC);
+
+         // A length field in a bad word gives the ECC code even when its value
+         // runs past the frame. Word 5 holds the second length field.
+         Bytes long_length = tureen::build_column_frame({7, 0, 0, {text("abcdefgh"), text("ij"), text("kl")}, true, 0, {}});
+         long_length[40] = 0x03;
+         tureen::Output length = tureen::run_case(parse("host inject rxfifo0 5 3\nhost job_start 7\nhost wait_jobs 1\n"
+                                                        "p0 frame " + tureen::to_hex(long_length) + "\np1 frame " +
+                                                        right + "\n"));
+         CHECK_EQ(length.jobs[0].column[0].size(), 3u);
+         CHECK_EQ(length.jobs[0].column[0][0], 0u);
+         CHECK_EQ(length.jobs[0].column[0][1], tureen::CODE_ECC);
+         CHECK_EQ(length.jobs[0].column[0][2], tureen::CODE_ABSENT);
+         CHECK_EQ(length.registers.error_flags, 1u << tureen::FLAG_ECC);
 
          // A header word drops the frame, and the next frame leaves a row gap.
          std::string first = tureen::to_hex(tureen::build_column_frame({7, 0, 0, strings, false, 0, {}}));

@@ -68,6 +68,10 @@ module column_parser
 
   localparam int STRINGS_START = 30;                       // byte offset of the first length field
 
+  localparam logic [1:0] CAUSE_ABORT = 2'd0;
+  localparam logic [1:0] CAUSE_LINK  = 2'd1;
+  localparam logic [1:0] CAUSE_CLOCK = 2'd2;
+
   typedef enum logic [3:0] {
     IDLE,
     HEADER,
@@ -112,9 +116,16 @@ module column_parser
   logic                         end_pending;
   logic                         abort_pending;
   logic [7:0]                   abort_frames;             // complete frames ahead of the abort
-  logic                         abort_link;               // the pending cut is a link drop
+  logic [1:0]                   abort_cause;
+  logic                         abort_armed;              // the column had opened when the cut came
+  logic                         second_pending;           // a later cut, kept until the first is decided
+  logic [7:0]                   second_frames;
+  logic [1:0]                   second_cause;
+  logic                         second_armed;
   logic                         next_open;                // the next column has begun in the stream
   logic                         link_down_last;
+  logic                         clock_lost_last;
+  logic [1:0]                   settle_count;
   logic [31:0]                  idle_count;
 
   // WORD BUFFER
@@ -219,7 +230,9 @@ module column_parser
   logic [15:0] job_difference;
   logic        row_backwards;
   logic        idle_running;
+  logic        cut_due;
   logic        cut_request;
+  logic        cut_now;
 
   assign job_difference = header_job - job_number;
   assign job_same       = (job_difference == 16'd0);
@@ -230,26 +243,34 @@ module column_parser
   // job_begin reopens it.
   assign idle_running = column_open && job_active && !end_pending && state == IDLE &&
                         !frame_valid && fifo_empty && !pause_active;
-  assign cut_request  = clock_lost || link_down || (abort_pending && abort_frames == '0) ||
-                        (idle_running && idle_count == 32'd0);
+  assign cut_due      = abort_pending && abort_armed && abort_frames == '0;
+  assign cut_request  = clock_lost || link_down || cut_due || (idle_running && idle_count == 32'd0);
+  assign cut_now      = state == IDLE && column_open && job_active && !end_pending && cut_request &&
+                        (!frame_valid || cut_due);
 
-  // EARLY CUT
-  // A column begins in the port's stream with its first frame of a newer job,
-  // or at reset, while its job may begin only once the maps are clear. An abort
-  // or link drop while no column is open is held behind the frames waiting, and
-  // is dropped at the begin, or once those frames are gone, unless one of them
-  // was of a newer job.
+  // HELD CUTS
+  // An abort, link drop or clock loss waits behind the frames already in the
+  // FIFO. It is armed if the column had opened by then. Otherwise it is decided
+  // when the frames ahead of it are checked, which can be after the begin. A
+  // second cut waits behind the first, in case the first comes to nothing or
+  // closes an earlier column.
   logic        link_dropped;
-  logic        early_cut;
-  logic [15:0] head_difference;
-  logic        head_newer;
+  logic        clock_dropped;
+  logic        cut_event;
+  logic [1:0]  event_cause;
+  logic        ahead;                                    // a frame ahead of the cut is still unchecked
+  logic        accept;
+  logic [7:0]  second_left;
 
-  assign head_difference = frame_job - job_number;
-  assign head_newer      = frame_valid && head_difference != 16'd0 && !head_difference[15];
-  assign link_dropped    = link_down && !link_down_last;
-  assign early_cut       = !column_open && !abort_pending && (host_abort || link_dropped);
+  assign link_dropped  = link_down && !link_down_last;
+  assign clock_dropped = clock_lost && !clock_lost_last;
+  assign cut_event     = host_abort || link_dropped || clock_dropped;
+  assign event_cause   = clock_dropped ? CAUSE_CLOCK : link_dropped ? CAUSE_LINK : CAUSE_ABORT;
+  assign ahead         = abort_frames != '0 || state != IDLE;
+  assign accept        = frame_valid && frame_ready;
+  assign second_left   = second_frames - 8'(accept && second_frames != '0);
 
-  // A frame that arrived after the abort must stay in the FIFO until the cut.
+  // A frame that arrived after the cut must stay in the FIFO until the cut.
   assign frame_ready = (state == IDLE) && job_active &&
                        !(column_open && !end_pending && abort_pending && abort_frames == '0);
   assign word_ready  = !all_loaded &&
@@ -335,7 +356,12 @@ module column_parser
       end_pending    <= 1'b0;
       abort_pending  <= 1'b0;
       abort_frames   <= '0;
-      abort_link     <= 1'b0;
+      abort_cause    <= CAUSE_ABORT;
+      abort_armed    <= 1'b0;
+      second_pending <= 1'b0;
+      second_frames  <= '0;
+      second_cause   <= CAUSE_ABORT;
+      second_armed   <= 1'b0;
       idle_count     <= '0;
       offset         <= '0;
       bytes_left     <= '0;
@@ -387,14 +413,29 @@ module column_parser
         end_pending <= 1'b0;
       end
 
-      if ((host_abort && column_open) || early_cut) begin
+      // HELD CUTS
+      if (cut_event && !abort_pending) begin
         abort_pending <= 1'b1;
-        abort_frames  <= frames_waiting - 8'(frame_valid && frame_ready);
-        abort_link    <= !host_abort;
-      end else if (abort_pending && !column_open && !next_open && abort_frames == '0) begin
-        abort_pending <= 1'b0;
-      end else if (abort_pending && frame_valid && frame_ready && abort_frames != '0) begin
+        abort_frames  <= frames_waiting - 8'(accept);
+        abort_cause   <= event_cause;
+        abort_armed   <= column_open || next_open;
+      end else if (abort_pending && !abort_armed && !ahead) begin
+        abort_pending  <= second_pending;
+        abort_frames   <= second_left;
+        abort_cause    <= second_cause;
+        abort_armed    <= second_armed;
+        second_pending <= 1'b0;
+      end else if (abort_pending && accept && abort_frames != '0) begin
         abort_frames <= abort_frames - 8'd1;
+      end
+
+      if (cut_event && abort_pending && !second_pending && (abort_armed || ahead) && !cut_now) begin
+        second_pending <= 1'b1;
+        second_frames  <= frames_waiting - 8'(accept);
+        second_cause   <= event_cause;
+        second_armed   <= column_open || next_open;
+      end else begin
+        second_frames  <= second_left;
       end
 
       // IDLE TIMER
@@ -403,17 +444,26 @@ module column_parser
 
       case (state)
         IDLE:
-          if (column_open && job_active && !end_pending && cut_request &&
-              (!frame_valid || (abort_pending && abort_frames == '0))) begin
-            column_open   <= 1'b0;
-            end_pending   <= 1'b1;
-            abort_pending <= 1'b0;
-            if (clock_lost)         cut_clock_lost <= 1'b1;
-            else if (link_down)     cut_link_down  <= 1'b1;
-            else if (abort_pending && abort_link) cut_link_down <= 1'b1;
-            else if (abort_pending) cut_abort      <= 1'b1;
-            else                    cut_idle       <= 1'b1;
-          end else if (frame_valid && job_active) begin
+          if (cut_now) begin
+            column_open    <= 1'b0;
+            end_pending    <= 1'b1;
+            abort_pending  <= second_pending;
+            abort_frames   <= second_left;
+            abort_cause    <= second_cause;
+            abort_armed    <= 1'b0;
+            second_pending <= 1'b0;
+            if (cut_due) begin
+              cut_clock_lost <= abort_cause == CAUSE_CLOCK;
+              cut_link_down  <= abort_cause == CAUSE_LINK;
+              cut_abort      <= abort_cause == CAUSE_ABORT;
+            end else if (clock_lost) begin
+              cut_clock_lost <= 1'b1;
+            end else if (link_down) begin
+              cut_link_down  <= 1'b1;
+            end else begin
+              cut_idle       <= 1'b1;
+            end
+          end else if (frame_valid && frame_ready) begin
             frame_bytes  <= frame_length;
             total_words  <= 8'((12'(frame_length) + 12'd7) >> 3);
             words_read   <= '0;
@@ -471,6 +521,7 @@ module column_parser
             fifo_uncorrectable <= header_bad;
             state              <= DRAIN;
           end else if (job_active && !job_begin && !end_pending) begin
+            if ((job_same && column_open) || job_newer) abort_armed <= 1'b1;
             if (job_same && column_open) begin
               if (row_backwards) begin
                 drop_backwards <= 1'b1;
@@ -581,7 +632,8 @@ module column_parser
             if (taken && column_open && end_of_column) begin
               column_open   <= 1'b0;
               end_pending   <= 1'b1;
-              if (abort_frames == '0) abort_pending <= 1'b0;
+              abort_armed   <= 1'b0;
+              second_armed  <= 1'b0;
             end
           end
 
@@ -593,24 +645,32 @@ module column_parser
         column_open   <= 1'b1;
         expected_row  <= '0;
         end_pending   <= 1'b0;
-        if (column_open || !next_open) abort_pending <= 1'b0;
+        if (column_open) begin
+          abort_pending  <= 1'b0;
+          second_pending <= 1'b0;
+        end
       end
     end
 
   // NEXT COLUMN AND FIRST ROW
-  // A header error clears next_open again, because the job field of a bad
-  // header means nothing. The link-drop edge starts high so that a link
-  // still coming up after reset is not taken as a drop.
+  // Only a checked header opens the next column, because the job field of a
+  // frame with a header error means nothing. The edges start high so that a
+  // link or clock still coming up after reset is not taken as a drop. The
+  // clock-loss synchronizer resets to 0 and reads a lost clock two cycles
+  // later, so its edge is masked until it has settled.
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
-      next_open      <= 1'b1;
-      link_down_last <= 1'b1;
-      frame_row      <= '0;
+      next_open       <= 1'b1;
+      link_down_last  <= 1'b1;
+      clock_lost_last <= 1'b1;
+      settle_count    <= '0;
+      frame_row       <= '0;
     end else begin
-      link_down_last <= link_down;
-      if (job_begin)        next_open <= 1'b0;
-      else if (head_newer)  next_open <= 1'b1;
-      else if (drop_header) next_open <= 1'b0;
+      link_down_last  <= link_down;
+      clock_lost_last <= clock_lost || settle_count != 2'd3;
+      if (settle_count != 2'd3) settle_count <= settle_count + 2'd1;
+      if (job_begin) next_open <= 1'b0;
+      else if (state == CHECK && !header_error && job_active && job_newer) next_open <= 1'b1;
       if (state == CHECK) frame_row <= first_row[ROW_BITS-1:0];
     end
 

@@ -234,8 +234,11 @@ module tb_column_parser #(
     position = 30;
     for (int k = 0; k < count; k++) begin
       expect_t e;
+      // A length field in a bad word is not trusted, so the ECC code comes
+      // before the check that the string fits.
       if (position + 2 <= f.size()) length = {f[position], f[position + 1]};
-      if (position + 2 > f.size() || position + 2 + length > f.size()) begin
+      if (position + 2 > f.size() ||
+          (position + 2 + length > f.size() && !(bad >= 0 && position + 2 > 8 * bad))) begin
         model_flags[F_MALFORMED]++;
         push_absent(model_row, count - k);
         model_row += count - k;
@@ -496,6 +499,25 @@ module tb_column_parser #(
     errors_before = errors;
   endtask
 
+  // The link or clock comes back before anything else happens.
+  task automatic pulse_cut(int cause);
+    if (cause == F_CLOCK) clock_lost = 1'b1;
+    if (cause == F_LINK)  link_down  = 1'b1;
+    if (cause == F_ABORT) host_abort = 1'b1;
+    @(negedge clock);
+    host_abort = 1'b0;
+    cycles(20);
+    clock_lost = 1'b0;
+    link_down  = 1'b0;
+  endtask
+
+  task automatic send_late(frame_t f);
+    descriptors.push_back(f);
+    descriptor_bad.push_back(-1);
+    model_flags[F_LATE]++;
+    model_flags[F_DROPPED]++;
+  endtask
+
   task automatic wait_end(int limit = 100000);
     int waited = 0;
     while (!end_valid && waited < limit) begin
@@ -511,6 +533,12 @@ module tb_column_parser #(
   // ---------------------------------------------------------------------------
   int lengths [8] = '{0, 1, 7, 8, 9, 511, 512, 513};
   int job = 100;
+
+  task automatic next_job();
+    end_job();
+    job++;
+    begin_job(job);
+  endtask
 
   initial begin
     cycles(5);
@@ -645,6 +673,31 @@ module tb_column_parser #(
     check("an uncorrectable word inside a skipped string");
 
     begin
+      automatic frame_t  texts [$];
+      automatic frame_t  f;
+      automatic header_t h;
+      texts.push_back(random_text(8));
+      for (int s = 0; s < 3; s++) texts.push_back(random_text(6));
+      f = build(header(job, model_row), texts);
+      f[40] = 8'h03;                                       // second length runs past the end
+      send(f, 5);
+      texts.delete();
+      texts.push_back(random_text(15));
+      texts.push_back(random_text(3));
+      texts.push_back(random_text(3));
+      f = build(header(job, model_row), texts);
+      f[47] = 8'h02;                                       // second length across two words
+      send(f, 6);
+      texts.delete();
+      for (int s = 0; s < 29; s++) texts.push_back(random_text(0));
+      h = header(job, model_row); h.count = 30;
+      f = build(h, texts);
+      f.push_back(8'h00);                                  // one byte left for the last length
+      send(f, 11);
+    end
+    check("an uncorrectable length field is ECC, also when its value runs past the frame");
+
+    begin
       automatic frame_t texts [$];
       automatic int     row = model_row + 2;
       texts.push_back(random_text(12));
@@ -733,9 +786,7 @@ module tb_column_parser #(
       send(build(header(job - 1, 0), texts));
       send(build(header(job - 30000, 0), texts));
       settle();
-      end_job();
-      job++;
-      begin_job(job);
+      next_job();
       send(build(header(job - 1, 5), texts));
       send(build(header(job, 0), texts));
     end
@@ -776,9 +827,7 @@ module tb_column_parser #(
     // CUT WITH FRAMES WAITING
     foreach (flag_name[cause]) if (cause == F_CLOCK || cause == F_LINK || cause == F_ABORT) begin
       automatic frame_t texts [$];
-      end_job();
-      job++;
-      begin_job(job);
+      next_job();
       hold_items = 1;
       for (int s = 0; s < 30; s++) texts.push_back(random_text($urandom_range(30)));
       for (int f = 0; f < 3; f++) send(build(header(job, model_row + 30 * f), texts));
@@ -802,9 +851,7 @@ module tb_column_parser #(
     // ABORT BEHIND AN END
     begin
       automatic frame_t texts [$];
-      end_job();
-      job++;
-      begin_job(job);
+      next_job();
       hold_items = 1;
       texts.push_back(random_text(12));
       send(build(header(job, 0, 1), texts));
@@ -820,25 +867,14 @@ module tb_column_parser #(
     // CUT BEFORE THE JOB BEGINS
     // The next job's first frame waits while no job encodes, and the cut comes
     // before the begin. A frame queued after the cut must be dropped as late.
-    foreach (flag_name[cause]) if (cause == F_LINK || cause == F_ABORT) begin
+    foreach (flag_name[cause]) if (cause == F_CLOCK || cause == F_LINK || cause == F_ABORT) begin
       automatic frame_t texts [$];
       end_job();
       for (int s = 0; s < 6; s++) texts.push_back(random_text($urandom_range(20)));
       send(build(header(job + 1, 0), texts));
       cycles(50);
-      if (cause == F_LINK) begin
-        link_down = 1'b1;
-        cycles(20);
-        link_down = 1'b0;
-      end else begin
-        host_abort = 1'b1;
-        @(negedge clock);
-        host_abort = 1'b0;
-      end
-      descriptors.push_back(build(header(job + 1, 6), texts));
-      descriptor_bad.push_back(-1);
-      model_flags[F_LATE]++;
-      model_flags[F_DROPPED]++;
+      pulse_cut(cause);
+      send_late(build(header(job + 1, 6), texts));
       cycles(50);
       job++;
       begin_job(job);
@@ -864,6 +900,114 @@ module tb_column_parser #(
       send(build(header(job, 0, 1), texts));
     end
     check("abort and link drop before the next column opens are ignored");
+
+    // CUT BEHIND A LATE FRAME
+    // Only the check after the begin shows whether a frame of the new job was
+    // ahead of the cut, because a late frame of the old job waits at the head.
+    foreach (flag_name[cause]) if (cause == F_CLOCK || cause == F_LINK || cause == F_ABORT) begin
+      automatic frame_t texts [$];
+      end_job();
+      for (int s = 0; s < 4; s++) texts.push_back(random_text($urandom_range(20)));
+      send(build(header(job, 50), texts));
+      send(build(header(job + 1, 0), texts));
+      send(build(header(job + 1, 4), texts));
+      cycles(50);
+      pulse_cut(cause);
+      send_late(build(header(job + 1, 8, 1), texts));
+      cycles(50);
+      job++;
+      begin_job(job);
+      model_cut(cause);
+      wait_end();
+      check($sformatf("%s behind a late frame of the old job", flag_name[cause]));
+    end
+
+    begin
+      automatic frame_t texts [$];
+      end_job();
+      texts.push_back(random_text(11));
+      send(build(header(job, 60), texts));
+      cycles(50);
+      pulse_cut(F_ABORT);
+      cycles(50);
+      job++;
+      begin_job(job);
+      send(build(header(job, 0, 1), texts));
+    end
+    check("abort behind a late frame alone is ignored");
+
+    // CUT AFTER THE BEGIN
+    foreach (flag_name[cause]) if (cause == F_LINK || cause == F_ABORT) begin
+      automatic frame_t texts [$];
+      next_job();
+      cycles(20);
+      model_cut(cause);
+      pulse_cut(cause);
+      settle();
+      texts.push_back(random_text(5));
+      send_late(build(header(job, 0, 1), texts));
+      check($sformatf("%s after the begin and before the first frame gives an empty column",
+                      flag_name[cause]));
+    end
+
+    // CUT HELD IN THE JOB
+    // The clock comes back and a frame arrives before the waiting frames have
+    // gone, and a later abort does not move the cut.
+    begin
+      automatic frame_t texts [$];
+      next_job();
+      hold_items = 1;
+      for (int s = 0; s < 20; s++) texts.push_back(random_text($urandom_range(30)));
+      for (int f = 0; f < 3; f++) send(build(header(job, 20 * f), texts));
+      cycles(50);
+      model_cut(F_CLOCK);
+      pulse_cut(F_CLOCK);
+      pulse_cut(F_ABORT);
+      send_late(build(header(job, 60, 1), texts));
+      hold_items = 0;
+      wait_end();
+    end
+    check("a clock loss is held after the clock returns, and the first cut wins");
+
+    // TWO CUTS
+    begin
+      automatic frame_t texts [$];
+      end_job();
+      texts.push_back(random_text(9));
+      send(build(header(job, 70), texts));
+      cycles(30);
+      pulse_cut(F_LINK);
+      send(build(header(job + 1, 0), texts));
+      cycles(30);
+      pulse_cut(F_ABORT);
+      send_late(build(header(job + 1, 1, 1), texts));
+      cycles(30);
+      job++;
+      begin_job(job);
+      model_cut(F_ABORT);
+      wait_end();
+    end
+    check("a second cut counts when the first came before the column opened");
+
+    begin
+      automatic frame_t texts [$];
+      next_job();
+      hold_items = 1;
+      for (int s = 0; s < 10; s++) texts.push_back(random_text($urandom_range(30)));
+      for (int f = 0; f < 2; f++) send(build(header(job, 10 * f), texts));
+      cycles(50);
+      model_cut(F_ABORT);
+      pulse_cut(F_ABORT);
+      send(build(header(job + 1, 0), texts));
+      cycles(30);
+      pulse_cut(F_LINK);
+      hold_items = 0;
+      wait_end();
+      next_job();
+      model_cut(F_LINK);
+      wait_end();
+    end
+    check("a second cut belongs to the column that a frame between the two opens");
 
     // IDLE TIMER
     begin
@@ -898,9 +1042,7 @@ module tb_column_parser #(
 
     // EMPTY COLUMN
     begin
-      end_job();
-      job++;
-      begin_job(job);
+      next_job();
       clock_lost = 1'b1;
       model_cut(F_CLOCK);
       wait_end();

@@ -111,9 +111,9 @@ See Known issues.
 | Hold is known only as "no violation" | no seed printed a hold violation (runs/) | nextpnr 0.11.1 prints a hold path only when its slack is negative and puts no hold figure in its report, so no hold margin is known |
 | LUT and block RAM counts over the requirements' estimates | dictionary 8,039 LUT4 against 4,000, allocator 7,711 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc`, commit fd37101); the whole design 47,023 TRELLIS_COMB and 166 DP16KD (eighth run), under the 49,500 total | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
 | The heap mirror is not in the ordering models | the commit-pipeline model reads a walk's first entry from the heap | the mirror is private to the allocator and takes no dictionary access; the allocator bench covers it with 11 directed jobs and planted bugs |
-| RX FIFO ECC: bad word after a long string's first beat | no case | the row keeps the outcome of the bad bytes while the model gives the ECC code, because the parser has already passed the string's first beat on; a bad length field whose true length runs past the frame is malformed in the model and ECC in the RTL |
+| RX FIFO ECC: bad word after a long string's first beat | `ecc_rx_fifo_long_string` fails on the RTL | the row keeps the outcome of the bad bytes while the specification and the model give the ECC code, because the parser has already passed the string's first beat on. The parser sees at most three words ahead, and a string reaches 66. A fix needs the position of the frame's first bad word before its first string leaves the parser, for example from a check of the frame's words in the RX FIFO before its descriptor is offered, which needs new ports through `mac_port` and the top level, or a poison flag carried with the string through the dispatcher, lanes and allocator |
 | Trace records of MAC drops and ECC header drops | frame records of MAC drops carry row 0, and the model writes no event for a frame dropped on a bad header word | the MAC does not parse the header; only `trace_frame_rows` compares rows, and no case drops a frame on a bad header word with the trace armed |
-| Cut-offs around a job's begin | an RX clock lost before the job begins is not held; an abort after the begin but before the port's first frame cuts an empty column in the RTL while the model ignores it; a cut can be dropped when a late frame of the old job sits ahead in the FIFO | found by reading the parser after the cut-before-begin fix; no case exercises them |
+| A third cut-off while two are held | no case has three | the parser holds two aborts, link drops or clock losses at a time, the first and the one after it, and drops a third, as well as one that arrives in the cycle in which the first is decided. The third matters only when neither of the first two cuts the column it belongs to |
 | An access in the first cycle after a reset | register accesses after a soft reset reach the bus tens of host cycles later | the bridge and bus take that long; a frame in the first RXC cycle after an rx reset was tried once with a probe and was taken |
 | PAUSE onset under drifting clocks | 60,000-row runs cannot show it; the 1,350,000-row run sent one PAUSE at 1.32 million rows (doc/release_checks.rst) | the measured lead of 232 to 255 rows is below the 320 derived from the FIFO depths, and the difference is not traced |
 | Allocator rate cases on some seeds | `SEED=2 ONLY=rate` and `SEED=3 ONLY=rate tb/alloc/run.sh` fail the check that a lane read was held back behind an allocator write | a coverage check that the rate cases alone reach on some seeds only; the full allocator bench passes it |
