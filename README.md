@@ -115,8 +115,8 @@ See Known issues.
 | Floorplan holds only the dictionary's block RAMs | the band kept SDRAM above 100 MHz on both seeds tried (doc/floorplan.rst) | nextpnr's static placer ignores regions in its analytic phase, so logic regions only pushed cells to their edges and made transmit and receive worse; a per-bank region stalled the placer |
 | Hold is known only as "no violation" | no seed printed a hold violation (runs/) | nextpnr 0.11.1 prints a hold path only when its slack is negative and puts no hold figure in its report, so no hold margin is known |
 | LUT and block RAM counts over the requirements' estimates | dictionary 8,039 LUT4 against 4,000, allocator 7,711 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc`, commit fd37101); the whole design 47,023 TRELLIS_COMB and 166 DP16KD (eighth run), under the 49,500 total | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
-| RX FIFO ECC: bad word after a long string's first beat | no case | the row keeps the outcome of the bad bytes while the model gives the ECC code, because the parser has already passed the string's first beat on; a bad length field whose true length runs past the frame is malformed in the model and ECC in the RTL |
-| Cut-offs around a job's begin | an RX clock lost before the job begins is not held; an abort after the begin but before the port's first frame cuts an empty column in the RTL while the model ignores it; a cut can be dropped when a late frame of the old job sits ahead in the FIFO | found by reading the parser after the cut-before-begin fix; no case exercises them |
+| RX FIFO ECC: bad word after a long string's first beat | `ecc_rx_fifo_long_string` fails on the RTL | the row keeps the outcome of the bad bytes while the specification and the model give the ECC code, because the parser has already passed the string's first beat on. The parser sees at most three words ahead, and a string reaches 66. A fix needs the position of the frame's first bad word before its first string leaves the parser, for example from a check of the frame's words in the RX FIFO before its descriptor is offered, which needs new ports through `mac_port` and the top level, or a poison flag carried with the string through the dispatcher, lanes and allocator |
+| A third cut-off while two are held | no case has three | the parser holds two aborts, link drops or clock losses at a time, the first and the one after it, and drops a third, as well as one that arrives in the cycle in which the first is decided. The third matters only when neither of the first two cuts the column it belongs to |
 | An access in the first cycle after a reset | register accesses after a soft reset reach the bus tens of host cycles later | the bridge and bus take that long; a frame in the first RXC cycle after an rx reset was tried once with a probe and was taken |
 | PAUSE onset under drifting clocks | 60,000-row runs cannot show it; the 1,350,000-row run sent one PAUSE at 1.32 million rows (doc/release_checks.rst) | the first PAUSE needs a lead of 232 to 255 rows; the difference from the 320 rows once derived is traced (Specification, Flow control, PAUSE onset under a lead): the window's top trails port 1 by its frame in progress and the core's backlog, and port 0's dispatch trails the window's top |
 | Pause headroom in the worst case (design) | no run has dropped a frame with partners that honor PAUSE | the fill is seen a frame at a time, so XOFF can first be seen at 829 words, leaving 1,560 bytes for the 2,616 that can still arrive (Specification, Pause headroom). Next: an XOFF of at most 507 words or a fill that counts the frame being received, with the MAC bench and the full-length PAUSE bands moved to match |
