@@ -282,10 +282,118 @@ soft reset (Specification, Resets).
      - a job encoding on both ports
 
 After every soft reset the testbench reads JOB_STATUS as soon as SOFT_RESET reads back 0 and accepts
-either the done or the refused status. That read reaches the register bus at least some tens of host
-cycles after the sequence ends, not in its first cycle, and the first job start and the first frames
-after a reset follow later still. An access timed to the first cycle is therefore not covered by the
-suite. For an rx domain a frame whose preamble starts in the first RXC cycle after the reset ends
-was tried once with a probe of the MAC. Refuse was released 88 ns after the reset, before the
-frame's delimiter, and the frame was taken, which the Receive checks of the specification now state.
-Its outcome depends on that latency, so it is not a model-matched case.
+either the done or the refused status. That read reaches the register bus some tens of host cycles
+after the sequence ends. The first cycle after a reset is covered by the cases below instead.
+
+
+First cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each domain one case places an access on the first edge after the domain's reset net is
+released inside the design (``reset_n_rx``, ``reset_n_host``, ``reset_n_core``, ``reset_n_sdram``
+and ``reset_n_tx`` of the top level, the outputs of the reset sequencer). The testbench waits for
+that net by hierarchical reference and times the access from it, so these cases need the RTL
+hierarchy. The netlist and stub builds reject their events, and also ``phy_pulse`` and
+``phy_reset_end`` below, as unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Meaning
+   * - ``pN first_frame DOMAIN HEX``
+     - wait until the reset of DOMAIN ends (``rx`` for the port's own rx domain, or ``core``) and
+       send the frame so that its first preamble nibble is sampled on the first RXC edge after the
+       release. The model takes it as a ``frame``
+   * - ``host reset_first DOMAIN``
+     - run the soft reset of ``host``, ``core``, ``tx`` or ``sdram`` as ``reset`` does, with the
+       access of that domain timed to the release
+
+Each case checks that the access reached the design on the edge that was due, and fails when it
+came one cycle later. Every timing check was seen to fail once in a planted copy of the testbench:
+
+- the RX frame queued 8 ns after an rx release and 9 ns after a core release,
+- the FIFO's RXF# released one usb_clkout period late, for the host and for the core reset,
+- the tx and sdram resets written without waiting for their access to be there.
+
+The outcome check of the RX frames failed on a planted copy of the MAC that ignores refuse at its
+decision, where both frames of ``reset_core_first_cycle`` were committed although refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Access and the edge it is due on
+     - Outcome required and seen
+   * - ``reset_rx0_first_cycle``, ``reset_rx1_first_cycle``
+     - the port's next column frame, first nibble on the first RXC edge after the rx release
+     - taken whole when rx refuse is low from the delimiter to the MAC's decision, discarded whole
+       and uncounted otherwise. Refuse was released before the delimiter and the frame was taken
+   * - ``reset_host_first_cycle``
+     - an ID read offered in the FIFO (RXF# low) on the first usb_clkout edge after the release
+     - the bridge holds the command while the host side refuses and reads it after, and the read
+       must be answered done with the ID and no RD# strobe before refuse is released. Refuse fell
+       500 ns after the release and the first RD# 17 ns later
+   * - ``reset_core_first_cycle``
+     - a JOB_STATUS read, and a frame of the next job on each port
+     - the read is refused and retried until done, and it was refused once. Both frames met rx
+       refuse at their delimiters and were discarded whole
+   * - ``reset_tx_first_cycle``
+     - a result frame ready in a TX buffer on the first tx edge after the release
+     - sent whole once refuse is released and equal to the model's frame
+   * - ``reset_sdram_first_cycle``
+     - a DMA write offered and refused on the first core edge after the release
+     - taken once the DMA's core side stops refusing, which was 350 ns after the release, with
+       the job's counts and the next job equal to the model and no SDRAM protocol violation
+
+A register access from the FIFO reaches the design only on the first usb_clkout edge that comes at
+least a period less 4 ns (the FIFO's output delay) after the release. For the host reset, which is
+released on usb_clkout, that is the first edge. For the core reset it can be the second. In the
+same way the partner drives a symbol 2 ns ahead of RXC, so after a core reset the first RXC edge more
+than 2 ns after the release is the one due. The core and RX clocks have a fixed phase in these
+cases, and that edge was the second one after the release. The register access is aligned at the
+FIFO pins, not at the core side of the register bridge, which a host access cannot reach sooner.
+
+A frame that the testbench expects to be discarded is left out of a second model run, in the same
+way as an overflow drop (Passing a case). Its rows are then absent and the next frame sets the
+row-gap flag in the model as in the design.
+
+The tx case writes SOFT_RESET once port 0 has a result frame waiting behind the one being sent,
+because the reset waits for the frame on the wire and the next one is then due at the release. The
+sdram case writes SOFT_RESET once the encode commits rows, and both ports send frames of four rows
+so that some rows wait at the refused DMA write. Without that wait the reset came before the job's
+first commit. ``reset_sdram`` has the same timing as that first version and was not checked for it.
+
+
+PHY reset pulse
+~~~~~~~~~~~~~~~
+
+The testbench times every low pulse of phy_reset_n, from its falling edge or from the end of the
+button reset when that is later, to its rising edge, and fails any pulse shorter than the specification's
+minimum of 10.1 ms (Interface, PHY management). Most cases end before the pin rises, so they measure nothing.
+``reset_phy_pulse`` runs no job. Its ``host phy_reset_end`` waits for the end of the pulse of the
+bring-up control reset, and ``host phy_pulse`` writes PHY_CONTROL bit 0 as 1 and at once as 0, so
+that the pulse counter alone holds the pin low. Each event fails unless exactly one pulse was
+measured. ``mdio_management`` measures its two pulses in the same way. The netlist and stub builds
+leave the check out, because the stub top has no pulse counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pulse
+     - Measured
+   * - after the control reset of bring-up
+     - 10.104 ms
+   * - after PHY_CONTROL written 1 then 0
+     - 10.100 ms
+
+The bring-up pulse is timed from the end of the button reset, although the ctrl reset lasts about
+4.4 us longer while the PLLs lock, so only the PHY_CONTROL pulse times the counter to the cycle. The
+check failed on the PHY_CONTROL pulse (10.096 ms) of a planted copy of the design with a counter of
+252,400 cycles, and the bring-up pulse of that copy still passed at 10.100 ms.
+
+``reset_phy_pulse`` simulates 20.2 ms and compares only the registers with the model. Both RX
+clocks are stopped, which made it about a fifth faster than with them running. On a loaded machine
+it took 279 s against 293 s for ``mdio_management`` (21.6 ms) in the same run, and
+``mdio_management`` takes about 105 s in CI, so the new case costs about 100 s of one core. It is
+last in the CI list, so it can lengthen the top-level stage of CI by up to that time.

@@ -181,16 +181,20 @@ Case parse_case(std::istream& input) {
       port_event.ns = host_event.ns = parse_number(words[2], line, ~0ull >> 8);
 
     // PORT EVENTS
-    } else if (port_stream && (event == "frame" || event == "badfcs")) {
-      if (words.size() < 3) throw ParseError(line, "frame bytes missing");
+    } else if (port_stream && (event == "frame" || event == "badfcs" || event == "first_frame")) {
+      // A first_frame is timed by the testbench alone and is a frame here.
+      std::size_t first = event == "first_frame" ? 3 : 2;
+      if (first == 3 && words.size() > 2 && words[2] != "rx" && words[2] != "core")
+        throw ParseError(line, "first_frame takes rx or core");
+      if (words.size() < first + 1) throw ParseError(line, "frame bytes missing");
       std::string hex;
-      for (std::size_t i = 2; i < words.size(); ++i) hex += words[i];
+      for (std::size_t i = first; i < words.size(); ++i) hex += words[i];
       try {
         port_event.bytes = parse_hex(hex);
       } catch (const std::invalid_argument& problem) {
         throw ParseError(line, problem.what());
       }
-      port_event.kind = event == "frame" ? PortEvent::frame : PortEvent::badfcs;
+      port_event.kind = event == "badfcs" ? PortEvent::badfcs : PortEvent::frame;
     } else if (port_stream && event == "link_down") {
       need(2), port_event.kind = PortEvent::link_down;
     } else if (port_stream && event == "link_up") {
@@ -218,7 +222,7 @@ Case parse_case(std::istream& input) {
       need(3);
       host_event.kind = HostEvent::core_stop;
       host_event.ns = parse_number(words[2], line, ~0ull >> 8);
-    } else if (!port_stream && event == "reset") {
+    } else if (!port_stream && (event == "reset" || event == "reset_first")) {
       need(3);
       const std::string& domain = words[2];
       if (domain != "core" && domain != "sdram" && domain != "rx0" && domain != "rx1" &&
@@ -238,6 +242,8 @@ Case parse_case(std::istream& input) {
       if (words.size() != 5 && !(words.size() == 6 && words[5] == "stopped"))
         throw ParseError(line, "'" + event + "' takes PHY REGISTER VALUE and an optional 'stopped'");
       host_event.kind = HostEvent::idle;
+    } else if (!port_stream && (event == "phy_pulse" || event == "phy_reset_end")) {
+      need(2), host_event.kind = HostEvent::idle;
     } else if (!port_stream && event == "phy_reset") {
       need(3);
       host_event.kind = HostEvent::idle;

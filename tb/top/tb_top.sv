@@ -235,6 +235,9 @@ module tb_top;
       if (words[1] == "frame" || words[1] == "badfcs")
         stream_time_ns[stream] += line.len() * 4.0 + 200.0;
       if (words[1] == "trace_read") stream_time_ns[stream] += 3.5e6;   // a full buffer at three reads a word
+`ifndef TB_OPAQUE_DUT
+      if (words[1] == "phy_pulse" || words[1] == "phy_reset_end") stream_time_ns[stream] += 10.2e6;
+`endif
       if (stream == 0) port0_events.push_back($sformatf("%0d %s", line_number, line));
       else if (stream == 1) port1_events.push_back($sformatf("%0d %s", line_number, line));
       else host_events.push_back($sformatf("%0d %s", line_number, line));
@@ -360,7 +363,12 @@ module tb_top;
     string line;
     int    status;
 
+`ifdef TB_OPAQUE_DUT
     if (overflow_times[0].size() + overflow_times[1].size() == 0) return;
+`else
+    if (overflow_times[0].size() + overflow_times[1].size() + refused_frame_lines.size() == 0) return;
+    foreach (refused_frame_lines[i]) drop_line[refused_frame_lines[i]] = 1'b1;
+`endif
     for (int port = 0; port < 2; port++) begin
       int previous;
 
@@ -382,7 +390,7 @@ module tb_top;
     end
 
     if (!$value$plusargs("model=%s", model_path)) begin
-      check(1'b0, "overflow drops", "frames were dropped and no +model=PATH was given to run the model again");
+      check(1'b0, "overflow drops", "frames were dropped or refused and no +model=PATH was given to run the model again");
       return;
     end
     filtered_path = {expect_path, "_overflow.case"};
@@ -404,7 +412,7 @@ module tb_top;
 
     status = $system({"rm -rf ", expect_path, "_overflow && ", model_path, " ", filtered_path, " ",
                       expect_path, "_overflow > ", expect_path, "_overflow.log 2>&1"});
-    check(status == 0, "overflow drops", $sformatf("model run again without %0d dropped frames, exit status %0d",
+    check(status == 0, "overflow drops", $sformatf("model run again without %0d dropped or refused frames, exit status %0d",
                                                    drop_line.num(), status));
     if (status == 0) expect_path = {expect_path, "_overflow"};
   endtask
@@ -459,6 +467,11 @@ module tb_top;
         else @(negedge dut.reset_n_rx[1]);
 `else
         finish_run($sformatf("case line %0d: wait_reset needs the RTL hierarchy", line_number));
+`endif
+`ifndef TB_OPAQUE_DUT
+      end else if (kind == "first_frame") begin
+        sent_frame_lines[port].push_back(line_number);
+        send_first_frame(port, words, line_number);
 `endif
       end else if (kind == "wait_start" && words.size() == 4) begin
         int count;
@@ -523,7 +536,7 @@ module tb_top;
                                  clear ? "clear" : "still clearing", $realtime / 1us));
   endtask
 
-  task automatic run_reset(input string domain, input int line_number);
+  task automatic run_reset(input string domain, input int line_number, input bit first_cycle);
     logic [31:0] value;
     logic [7:0]  status;
     int          bit_index;
@@ -537,7 +550,9 @@ module tb_top;
     else finish_run($sformatf("case line %0d: unknown domain %s", line_number, domain));
 
     if (domain == "core") poll_completed();
+    if (first_cycle) first_cycle_access(domain, line_number, 1'b0);
     write_register(REG_SOFT_RESET, 32'(1) << bit_index, {"reset ", domain});
+    if (first_cycle) first_cycle_access(domain, line_number, 1'b1);
     do read_register(REG_SOFT_RESET, value, status);
     while ((value[bit_index] || status != STATUS_DONE) && !late());
 
@@ -595,12 +610,21 @@ module tb_top;
         starts_written++;
       end else if (kind == "core_stop") begin
         run_core_stop(number_of(words[3]));
+`ifndef TB_OPAQUE_DUT
+      end else if (kind == "reset" || kind == "reset_first") begin
+        run_reset(words[3], line_number, kind == "reset_first");
+`else
       end else if (kind == "reset") begin
-        run_reset(words[3], line_number);
+        run_reset(words[3], line_number, 1'b0);
+`endif
       end else if (kind == "inject") begin
         run_inject(words[3], words[4], words[5], line_number);
       end else if (kind == "mdio_read" || kind == "mdio_write" || kind == "phy_reset") begin
         run_management(words, line_number);
+`ifndef TB_OPAQUE_DUT
+      end else if (kind == "phy_pulse" || kind == "phy_reset_end") begin
+        run_phy_pulse(kind == "phy_pulse", line_number);
+`endif
       end else if (kind.len() > 6 && kind.substr(0, 5) == "trace_") begin
         run_trace(words, line_number);
       end else if (kind == "wait_jobs") begin
@@ -749,6 +773,374 @@ module tb_top;
     detail = $sformatf("%0d errors, %0d reads, %0d writes", phy1.errors, phy1.reads, phy1.writes);
     foreach (phy1.error_messages[i]) detail = {detail, "\n    ", phy1.error_messages[i]};
     check(phy1.errors == 0, "port 1 PHY management", detail);
+  endtask
+
+  // FIRST CYCLE AFTER A RESET
+  // Every access here is timed from the domain's reset net inside the design,
+  // and its timing check fails when the access reaches the design a cycle
+  // late. A refused frame is left out of the model run like an overflow drop.
+  localparam realtime RELEASE_LIMIT = 100us;
+  localparam realtime USB_PERIOD    = 1000.0ns / 60.0;
+
+  int      refused_frame_lines[$];
+  string   release_domain  = "";
+  bit      release_armed   = 1'b0;
+  realtime release_time;
+  int      release_edge;                          // usb_clkout edge that first saw RXF# low
+  int      release_edge_expected;
+  realtime usb_edge_time = 0.0;
+
+  always @(posedge usb_clkout) usb_edge_time = $realtime;
+  realtime read_strobe_time;
+  realtime host_refuse_end;
+
+  task automatic wait_release(input string domain);
+`ifndef TB_OPAQUE_DUT
+    case (domain)
+      "host":  begin wait (!dut.reset_n_host);   @(posedge dut.reset_n_host);   end
+      "core":  begin wait (!dut.reset_n_core);   @(posedge dut.reset_n_core);   end
+      "sdram": begin wait (!dut.reset_n_sdram);  @(posedge dut.reset_n_sdram);  end
+      "tx":    begin wait (!dut.reset_n_tx[0]);  @(posedge dut.reset_n_tx[0]);  end
+      "rx0":   begin wait (!dut.reset_n_rx[0]);  @(posedge dut.reset_n_rx[0]);  end
+      "rx1":   begin wait (!dut.reset_n_rx[1]);  @(posedge dut.reset_n_rx[1]);  end
+      default: finish_run({"no reset net for domain ", domain});
+    endcase
+`endif
+    release_time = $realtime;
+  endtask
+
+  // Each access runs in a process of its own, as the trace events do, so
+  // that Verilator does not split the streams' main block.
+  string first_cycle_domain;
+  int    first_cycle_line;
+  bit    first_cycle_after;
+  bit    first_cycle_pending = 1'b0;
+
+  task automatic first_cycle_access(input string domain, input int line_number, input bit after_write);
+    first_cycle_domain  = domain;
+    first_cycle_line    = line_number;
+    first_cycle_after   = after_write;
+    first_cycle_pending = 1'b1;
+    wait (!first_cycle_pending);
+  endtask
+
+  initial forever begin
+    wait (first_cycle_pending);
+    first_cycle_run(first_cycle_domain, first_cycle_line, first_cycle_after);
+    first_cycle_pending = 1'b0;
+  end
+
+  task automatic first_cycle_run(input string domain, input int line_number, input bit after_write);
+    string name;
+
+    name = $sformatf("case line %0d first cycle after the %s reset", line_number, domain);
+`ifdef TB_OPAQUE_DUT
+    finish_run({name, ": needs the RTL hierarchy"});
+`else
+    // A tx reset waits for the frame being sent, so it is written once port
+    // 0 holds a second complete frame behind it, which is then due at the
+    // release. An sdram reset is written once the encode commits rows,
+    // because the port's mark alone let the reset come before the first commit.
+    if (!after_write) begin
+      if (domain == "tx") wait_tx_backlog(name);
+      if (domain == "sdram") wait_commits(name);
+      return;
+    end
+    if (domain == "host" || domain == "core") first_cycle_register(domain, name);
+    else if (domain == "tx") first_cycle_tx(name);
+    else if (domain == "sdram") first_cycle_sdram(name);
+    else finish_run($sformatf("case line %0d: the rx access is a first_frame of the port stream", line_number));
+`endif
+  endtask
+
+  // The read waits in the FIFO model with RXF# held high until the reset
+  // ends. RXF# then falls 4 ns after a usb_clkout edge, so it is due on the
+  // first edge at least a period less 4 ns after the release. For the host
+  // reset that is the first edge, as the release is itself on usb_clkout.
+  task automatic first_cycle_register(input string domain, input string name);
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [7:0]  status;
+    int          refusals;
+    realtime     limit;
+
+    address        = domain == "host" ? REG_ID : REG_JOB_STATUS;
+    release_domain = domain;
+    release_edge   = 0;
+    usb.hold_receive = 1'b1;
+    release_armed  = 1'b1;
+    read_register(address, value, status);
+
+    refusals = 0;
+    limit    = $realtime + RELEASE_LIMIT;
+    while (status == STATUS_REFUSED && $realtime < limit) begin
+      refusals++;
+      read_register(address, value, status);
+    end
+    check(!release_armed && release_edge == release_edge_expected && (domain != "host" || release_edge == 1), name,
+          $sformatf("RXF# first seen low on usb_clkout edge %0d after the release, due on edge %0d", release_edge,
+                    release_edge_expected));
+    if (domain == "host") begin
+      check(status == STATUS_DONE && value == ID_VALUE && refusals == 0 && read_strobe_time >= host_refuse_end,
+            name, $sformatf("ID read %08x status 0x%02x, first RD# %0.1f ns and host refuse released %0.1f ns after the reset",
+                            value, status, (read_strobe_time - release_time) / 1ns,
+                            (host_refuse_end - release_time) / 1ns));
+    end else begin
+      check(status == STATUS_DONE && refusals > 0, name,
+            $sformatf("JOB_STATUS read refused %0d times, then status 0x%02x", refusals, status));
+    end
+  endtask
+
+`ifndef TB_OPAQUE_DUT
+  initial forever begin
+    wait (release_armed);
+    read_strobe_time = 0.0;
+    host_refuse_end  = 0.0;
+    // Edges are counted by time from the release, so a late hold release
+    // cannot restart the count.
+    wait_release(release_domain);
+    release_edge_expected = usb_edge_time + USB_PERIOD - release_time >= USB_PERIOD - 4.01ns ? 1 : 2;
+    usb.hold_receive = 1'b0;
+    for (int edge_count = 1; edge_count <= 3 && release_edge == 0; edge_count++) begin
+      @(posedge usb_clkout);
+      if (dut.host.rxf_n_delayed === 1'b0) release_edge = int'($ceil(($realtime - release_time) / USB_PERIOD - 0.001));
+    end
+    release_armed = 1'b0;
+    while (dut.side_refuse[9] && $realtime < release_time + RELEASE_LIMIT) @(posedge usb_clkout);
+    host_refuse_end = $realtime;
+    wait (!usb_rd_n || $realtime > release_time + RELEASE_LIMIT);
+    read_strobe_time = $realtime;
+  end
+
+  task automatic wait_tx_backlog(input string name);
+    realtime limit;
+
+    limit = $realtime + RELEASE_LIMIT;
+    while (!(dut.g_port[0].mac.buffers.frame_ready && dut.g_port[0].mac.transmit.state != 0 &&
+             !dut.g_port[0].mac.buffers.tx_buffer_free) && $realtime < limit)
+      @(posedge dut.clock_core);
+    check($realtime < limit, name, "port 0 held a result frame behind the one being sent");
+  endtask
+
+  task automatic wait_commits(input string name);
+    realtime limit;
+
+    limit = $realtime + 500us;
+    while (!(dut.commit_valid && dut.commit_ready) && $realtime < limit) @(posedge dut.clock_core);
+    check($realtime < limit, name, $sformatf("rows committed from %0.1f us on", $realtime / 1us));
+  endtask
+
+  // Both ports' buffers are sent on the one tx clock.
+  task automatic first_cycle_tx(input string name);
+    logic [1:0] ready;
+
+    wait_release("tx");
+    @(posedge dut.clock_tx);
+    ready = {dut.g_port[1].mac.buffers.frame_ready, dut.g_port[0].mac.buffers.frame_ready};
+    check(ready != 2'b00 && dut.side_refuse[7:6] == 2'b11, name,
+          $sformatf("result frame ready on ports %b, tx refuse %b on the first tx edge", ready, dut.side_refuse[7:6]));
+  endtask
+
+  task automatic first_cycle_sdram(input string name);
+    bit      offered;
+    bit      taken;
+    realtime limit;
+
+    wait_release("sdram");
+    @(posedge dut.clock_core);
+    offered = dut.commit_valid;
+    taken   = dut.commit_ready;
+    limit   = $realtime + RELEASE_LIMIT;
+    while (!(dut.commit_valid && dut.commit_ready) && $realtime < limit) @(posedge dut.clock_core);
+    check(offered && !taken && dut.commit_valid && dut.commit_ready && !dut.side_refuse[2], name,
+          $sformatf("DMA write offered %0d and taken %0d on the first core edge, taken %0.0f ns after the release",
+                    offered, taken, ($realtime - release_time) / 1ns));
+  endtask
+`endif
+
+  // RX FRAME IN THE FIRST RXC CYCLE
+  // The partner drives a symbol from its own clock edge 2 ns ahead of RXC, so
+  // a frame queued on the release edge has its first preamble nibble sampled
+  // on the next RXC edge. A core reset ends on the core clock, and there the
+  // first RXC edge more than 2 ns after the release is the one due. The design takes the frame when refuse is low from
+  // its delimiter to its decision and discards it whole otherwise.
+  bit      first_symbol_armed[2]  = '{1'b0, 1'b0};
+  realtime first_release[2];
+  string   first_name[2];
+  bit      outcome_watch[2]       = '{1'b0, 1'b0};
+  bit      outcome_done[2];
+  bit      outcome_started[2];
+  bit      outcome_refused[2];
+  int      outcome_tail[2];
+  int      outcome_commits[2];
+  int      outcome_drops[2];
+
+  string first_frame_words[2][$];
+  int    first_frame_line[2];
+  bit    first_frame_pending[2] = '{1'b0, 1'b0};
+
+  task automatic send_first_frame(input int port, input string words[$], input int line_number);
+    first_frame_words[port]   = words;
+    first_frame_line[port]    = line_number;
+    first_frame_pending[port] = 1'b1;
+    wait (!first_frame_pending[port]);
+  endtask
+
+  for (genvar port = 0; port < 2; port++) begin : g_first_frame_run
+    initial forever begin
+      wait (first_frame_pending[port]);
+      first_frame_run(port, first_frame_words[port], first_frame_line[port]);
+      first_frame_pending[port] = 1'b0;
+    end
+  end
+
+  task automatic first_frame_run(input int port, input string words[$], input int line_number);
+    string      name;
+    string      domain;
+    logic [7:0] bytes[$];
+    realtime    limit;
+
+    if (words.size() < 5 || !parse_hex_bytes(words, 4, bytes))
+      finish_run($sformatf("case line %0d: first_frame takes DOMAIN HEX", line_number));
+    domain = words[3];
+
+    name = $sformatf("case line %0d first RXC cycle after the %s reset", line_number, domain);
+`ifdef TB_OPAQUE_DUT
+    finish_run({name, ": needs the RTL hierarchy"});
+`endif
+    if (domain != "rx" && domain != "core")
+      finish_run($sformatf("case line %0d: first_frame takes rx or core", line_number));
+    wait_release(domain == "core" ? "core" : $sformatf("rx%0d", port));
+    check((port == 0 ? partner0.line_queue.size() : partner1.line_queue.size()) == 0, name,
+          "the line was idle at the release");
+    first_release[port]      = release_time;
+    first_name[port]         = name;
+    first_symbol_armed[port] = 1'b1;
+    outcome_done[port]       = 1'b0;
+    outcome_started[port]    = 1'b0;
+    outcome_commits[port]    = 0;
+    outcome_drops[port]      = 0;
+    outcome_watch[port]      = 1'b1;
+    if (port == 0) partner0.send_frame(bytes, 1'b0);
+    else partner1.send_frame(bytes, 1'b0);
+
+    limit = $realtime + 2us;
+    while (!outcome_done[port] && $realtime < limit) #10ns;
+    outcome_watch[port] = 1'b0;
+    if (!outcome_done[port]) begin
+      check(1'b0, name, $sformatf("no decision by the MAC, delimiter %s", outcome_started[port] ? "seen" : "never seen"));
+    end else if (!outcome_refused[port]) begin
+      check(outcome_commits[port] == 1 && outcome_drops[port] == 0, name,
+            $sformatf("refuse low from the delimiter on, %0d commits and %0d counted drops", outcome_commits[port],
+                      outcome_drops[port]));
+    end else begin
+      check(outcome_commits[port] == 0 && outcome_drops[port] == 0, name,
+            $sformatf("refused at the delimiter, %0d commits and %0d counted drops", outcome_commits[port],
+                      outcome_drops[port]));
+      refused_frame_lines.push_back(line_number);
+    end
+  endtask
+
+  for (genvar port = 0; port < 2; port++) begin : g_first_frame
+    wire       pin_rxc = port == 0 ? rgmii0_rxc : rgmii1_rxc;
+    wire       pin_ctl = port == 0 ? rgmii0_rx_ctl : rgmii1_rx_ctl;
+    wire [3:0] pin_rxd = port == 0 ? rgmii0_rxd : rgmii1_rxd;
+
+    always @(posedge pin_rxc)
+      if (first_symbol_armed[port] && $realtime - first_release[port] > 2ns) begin
+        first_symbol_armed[port] = 1'b0;
+        check(pin_ctl === 1'b1 && pin_rxd === 4'h5 && $realtime - first_release[port] > 2ns &&
+              $realtime - first_release[port] <= 10.01ns, first_name[port],
+              $sformatf("RX_CTL %b RXD %h on the RXC edge %0.2f ns after the release", pin_ctl, pin_rxd,
+                        ($realtime - first_release[port]) / 1ns));
+      end
+
+`ifndef TB_OPAQUE_DUT
+    // Refuse counts from the delimiter to the decision, two edges after RX_DV falls.
+    always @(posedge dut.g_port[port].mac.receive.clock)
+      if (outcome_watch[port] && !outcome_done[port]) begin
+        if (!outcome_started[port]) begin
+          if (dut.g_port[port].mac.receive.frame_start) begin
+            outcome_started[port] = 1'b1;
+            outcome_refused[port] = dut.g_port[port].mac.receive.refuse;
+            outcome_tail[port]    = 0;
+          end
+        end else begin
+          if (outcome_tail[port] == 0 && !dut.g_port[port].mac.receive.rx_valid) outcome_tail[port] = 1;
+          else if (outcome_tail[port] > 0) outcome_tail[port]++;
+          if (outcome_tail[port] <= 3) outcome_refused[port] |= dut.g_port[port].mac.receive.refuse;
+          outcome_commits[port] += int'(dut.g_port[port].mac.receive.frame_commit);
+          outcome_drops[port]   += int'(dut.g_port[port].mac.receive.drop_fcs) +
+                                   int'(dut.g_port[port].mac.receive.drop_length);
+          if (outcome_tail[port] == 4) outcome_done[port] = 1'b1;
+        end
+      end
+`endif
+  end
+
+  // PHY RESET PULSE
+  // Every low pulse of phy_reset_n is timed from its falling edge, or from the
+  // end of the button reset when that came later, to its rising edge. The
+  // stub top has no pulse counter, so the opaque builds leave the check out.
+  localparam realtime PHY_RESET_MINIMUM = 10.1ms;
+
+  realtime phy_low_since    = 0.0;
+  realtime button_release   = 0.0;
+  realtime phy_pulse_widths[$];
+
+  always @(posedge button_reset_n) button_release = $realtime;
+  always @(negedge phy_reset_n) phy_low_since = $realtime;
+
+`ifndef TB_OPAQUE_DUT
+  always @(posedge phy_reset_n)
+    if (button_release > 0.0) begin
+      realtime width;
+
+      width = $realtime - (phy_low_since > button_release ? phy_low_since : button_release);
+      phy_pulse_widths.push_back(width);
+      check(width >= PHY_RESET_MINIMUM, "PHY reset pulse",
+            $sformatf("phy_reset_n low for %0.6f ms, from %0.6f to %0.6f ms", width / 1ms,
+                      (phy_low_since > button_release ? phy_low_since : button_release) / 1ms, $realtime / 1ms));
+    end
+`endif
+
+  // With pulse set, PHY_CONTROL bit 0 is written as 1 and at once as 0, so
+  // the pin is held low by the pulse counter alone.
+  bit phy_event_pulse;
+  int phy_event_line;
+  bit phy_event_pending = 1'b0;
+
+  task automatic run_phy_pulse(input bit pulse, input int line_number);
+    phy_event_pulse   = pulse;
+    phy_event_line    = line_number;
+    phy_event_pending = 1'b1;
+    wait (!phy_event_pending);
+  endtask
+
+  initial forever begin
+    wait (phy_event_pending);
+    phy_pulse_run(phy_event_pulse, phy_event_line);
+    phy_event_pending = 1'b0;
+  end
+
+  task automatic phy_pulse_run(input bit pulse, input int line_number);
+    string   name;
+    int      measured;
+    realtime limit;
+
+    name     = $sformatf("case line %0d %s", line_number, pulse ? "phy_pulse" : "phy_reset_end");
+    measured = phy_pulse_widths.size();
+    if (pulse) begin
+      if (phy_reset_n !== 1'b1) finish_run({name, ": phy_reset_n is already low"});
+      write_register(REG_PHY_CONTROL, 32'h1, name);
+      write_register(REG_PHY_CONTROL, 32'h0, name);
+    end
+    limit = $realtime + 11ms;
+    while (phy_reset_n !== 1'b1 && $realtime < limit && !late()) #10us;
+    #1us;
+    check(phy_pulse_widths.size() == measured + 1, name,
+          $sformatf("%0d pulses measured, phy_reset_n %b at %0.3f ms", phy_pulse_widths.size() - measured,
+                    phy_reset_n, $realtime / 1ms));
   endtask
 
   // FAULTS APPLIED

@@ -20,6 +20,7 @@ module usb_fifo_model (
   // SETTINGS
   int stall_percent = 0;                          // random RXF# and TXE# gaps
   int seed          = 1;
+  bit hold_receive  = 1'b0;                       // RXF# stays high while set
 
   // RECORD
   int    protocol_errors = 0;
@@ -91,7 +92,7 @@ module usb_fifo_model (
     end
 
     #(OUTPUT_DELAY);
-    rxf_n     = to_device.size() == 0 || receive_stall;
+    rxf_n     = to_device.size() == 0 || receive_stall || hold_receive;
     txe_n     = transmit_stall;
     bus_value = to_device.size() > 0 ? to_device[0] : bus_value;
   end

@@ -693,26 +693,36 @@ def reset_columns(rng, pool, rows):
     return mixed_column(rng, rows, 0.3, pool, fresh), mixed_column(rng, rows, 0.3, pool, fresh)
 
 
-def case_reset_core(case, rng):
-    # Both ports send part of job 131 without its end, and the reset abandons
-    # it. The ports stay quiet from the reset to job 132, because frames that
-    # meet the reset sequence are discarded uncounted.
+def reset_core_case(case, rng, job, first_cycle):
+    # Both ports send part of the first job without its end, and the reset
+    # abandons it. The ports stay quiet from the reset to the next job, because
+    # frames that meet the reset sequence are discarded uncounted. With
+    # first_cycle, each port's first frame of the next job and a JOB_STATUS
+    # read wait for the end of the core reset instead.
     pool = []
-    case.host("job_start", 131)
+    case.host("job_start", job)
     case.host("wait", "part0")
     case.host("wait", "part1")
-    case.host("reset", "core")
-    case.host("job_start", 132)
+    case.host("reset_first" if first_cycle else "reset", "core")
+    case.host("job_start", job + 1)
     case.host("mark", "after_reset")
     case.host("wait_jobs", 1)
     left, right = reset_columns(rng, pool, 100)
-    case.column(0, 131, left, end=False)
-    case.column(1, 131, right[:60], end=False)
+    case.column(0, job, left, end=False)
+    case.column(1, job, right[:60], end=False)
     left, right = reset_columns(rng, pool, 150)
     for port, column in enumerate([left, right]):
         case.port(port, "mark", f"part{port}")
+        first_row = 0
+        if first_cycle:
+            first_column(case, port, job + 1, column[:20], "core")
+            first_row = 20
         case.port(port, "wait", "after_reset")
-        case.column(port, 132, column)
+        case.column(port, job + 1, column[first_row:], first_row=first_row)
+
+
+def case_reset_core(case, rng):
+    reset_core_case(case, rng, 131, False)
 
 
 def case_reset_sdram(case, rng):
@@ -740,21 +750,26 @@ def case_reset_sdram(case, rng):
         case.column(1, job, right)
 
 
-def reset_rx_case(case, rng, port, job):
+def reset_rx_case(case, rng, port, job, first_cycle=False):
     # The port pauses between frames for its own reset while the other port
-    # keeps sending, so no frame is cut by it.
+    # keeps sending, so no frame is cut by it. With first_cycle, the port's
+    # next frame starts on the first RXC edge after the reset ends.
     pool = []
     case.host("job_start", job)
     case.host("wait", "gap")
     case.host("reset", f"rx{port}")
-    case.host("mark", "after_reset")
+    if not first_cycle:
+        case.host("mark", "after_reset")
     case.host("job_start", job + 1)
     case.host("wait_jobs", 2)
     columns = reset_columns(rng, pool, 160)
     case.column(port, job, columns[port][:80], end=False)
     case.port(port, "mark", "gap")
-    case.port(port, "wait", "after_reset")
-    case.column(port, job, columns[port][80:], first_row=80)
+    if first_cycle:
+        first_column(case, port, job, columns[port][80:], "rx", first_row=80)
+    else:
+        case.port(port, "wait", "after_reset")
+        case.column(port, job, columns[port][80:], first_row=80)
     case.column(1 - port, job, columns[1 - port])
     columns = reset_columns(rng, pool, 120)
     for index in (0, 1):
@@ -800,27 +815,31 @@ def case_reset_rx1(case, rng):
     reset_rx_case(case, rng, 1, 153)
 
 
-def case_reset_tx(case, rng):
-    # Every row of job 161 pairs, so each join sends four result frames of
-    # about 5 us. They leave some 13 to 35 us after the last column frame is
-    # sent, and the reset is aimed at the middle of them.
+def reset_tx_case(case, rng, job, reset_event):
+    # Every row of the first job pairs, so each join sends four result frames
+    # of about 5 us. They leave some 13 to 35 us after the last column frame
+    # is sent, and the reset is aimed at the middle of them.
     shared = distinct(rng, 40)
-    case.host("job_start", 161)
+    case.host("job_start", job)
     case.host("wait", "sent0")
     case.host("wait", "sent1")
     case.host("idle", 20000)
-    case.host("reset", "tx")
-    case.host("job_start", 162)
+    case.host(reset_event, "tx")
+    case.host("job_start", job + 1)
     case.host("wait_jobs", 2)
     for port in (0, 1):
         column = shared + [rng.choice(shared) for _ in range(240)]
         rng.shuffle(column)
-        case.column(port, 161, column, per_frame=57)
+        case.column(port, job, column, per_frame=57)
         case.port(port, "mark", f"sent{port}")
     pool = list(shared)
     left, right = reset_columns(rng, pool, 150)
-    case.column(0, 162, left)
-    case.column(1, 162, right)
+    case.column(0, job + 1, left)
+    case.column(1, job + 1, right)
+
+
+def case_reset_tx(case, rng):
+    reset_tx_case(case, rng, 161, "reset")
 
 
 def case_reset_host(case, rng):
@@ -917,6 +936,72 @@ def case_core_reset_clock_still_lost(case, rng):
     left, right = reset_columns(rng, pool, 120)
     case.column(0, 183, left)
     case.column(1, 183, right)
+
+
+# FIRST CYCLE AFTER A RESET
+def first_column(case, port, job, strings, domain, first_row=0, per_frame=20):
+    """A column whose first frame starts on the first RXC edge after the reset of domain."""
+    row = first_row
+    batches = pack(strings, per_frame)
+    for index, batch in enumerate(batches):
+        frame = column_frame(job, port, row, batch, index == len(batches) - 1, case.sequence[port])
+        if index == 0:
+            case.port(port, "first_frame", domain, frame.hex())
+        else:
+            case.frame(port, frame)
+        case.sequence[port] += 1
+        row += len(batch)
+
+
+def case_reset_rx0_first_cycle(case, rng):
+    reset_rx_case(case, rng, 0, 191, first_cycle=True)
+
+
+def case_reset_rx1_first_cycle(case, rng):
+    reset_rx_case(case, rng, 1, 193, first_cycle=True)
+
+
+def case_reset_host_first_cycle(case, rng):
+    pool = []
+    case.host("job_start", 195)
+    case.host("idle", 20000)
+    case.host("reset_first", "host")
+    case.host("job_start", 196)
+    case.host("wait_jobs", 2)
+    for job in (195, 196):
+        left, right = reset_columns(rng, pool, 200)
+        case.column(0, job, left)
+        case.column(1, job, right)
+
+
+def case_reset_tx_first_cycle(case, rng):
+    # The testbench also checks that a result frame waits on the first tx edge.
+    reset_tx_case(case, rng, 197, "reset_first")
+
+
+def case_reset_sdram_first_cycle(case, rng):
+    # Both ports keep sending frames of four rows through the reset, so rows
+    # wait at the refused DMA write when the sdram reset ends.
+    pool = []
+    case.host("job_start", 241)
+    case.host("wait", "part0")
+    case.host("reset_first", "sdram")
+    case.host("mark", "after_reset")
+    case.host("job_start", 242)
+    case.host("wait_jobs", 1)
+    left, right = reset_columns(rng, pool, 400)
+    case.column(0, 241, left[:100], end=False)
+    case.port(0, "mark", "part0")
+    case.column(0, 241, left[100:], first_row=100, per_frame=4)
+    case.column(1, 241, right, per_frame=4)
+    left, right = reset_columns(rng, pool, 120)
+    for port, column in enumerate([left, right]):
+        case.port(port, "wait", "after_reset")
+        case.column(port, 242, column)
+
+
+def case_reset_core_first_cycle(case, rng):
+    reset_core_case(case, rng, 243, True)
 
 
 def fifo_words(frames):
@@ -1338,6 +1423,12 @@ SMALL = {
     "reset_host": case_reset_host,
     "core_reset_clock_lost": case_core_reset_clock_lost,
     "core_reset_clock_still_lost": case_core_reset_clock_still_lost,
+    "reset_rx0_first_cycle": case_reset_rx0_first_cycle,
+    "reset_rx1_first_cycle": case_reset_rx1_first_cycle,
+    "reset_host_first_cycle": case_reset_host_first_cycle,
+    "reset_tx_first_cycle": case_reset_tx_first_cycle,
+    "reset_sdram_first_cycle": case_reset_sdram_first_cycle,
+    "reset_core_first_cycle": case_reset_core_first_cycle,
     "ecc_rx_fifo_single": case_ecc_rx_fifo_single,
     "ecc_rx_fifo_double": case_ecc_rx_fifo_double,
     "ecc_hit_skew_level": case_ecc_hit_skew_level,
