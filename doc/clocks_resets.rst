@@ -75,8 +75,15 @@ every copy is set. The order of the sequence is unchanged:
 The copies come out of reset set, like the synchronizer, and carry the keep attribute so that
 Yosys does not merge them.
 
-The rx domains are also reset by the clock-loss watchdog. Each rx domain toggles a bit every 16
-RXC cycles, and the ctrl domain samples the toggle through a synchronizer and counts 63 ctrl cycles
+The rx and tx refuse of each MAC (sides 4 to 7) is registered once more inside ``mac_port``, for
+the same reason: in the ninth whole-design run the synchronizer outputs went from the sequencer
+(columns 87 to 111) straight into MAC logic 40 to 100 columns away, with 3.8 to 4.5 ns on one net.
+Here the acknowledge is taken from the copy. The MAC reports its copy, and for tx also that no
+frame is on the wire, as the side's idle input, so the sequencer hears the acknowledge only once
+the MAC itself refuses. The copy comes out of reset set.
+
+The rx domains are also reset by the clock-loss watchdog. Each rx domain toggles a bit every 8
+RXC cycles (a period of 16), and the ctrl domain samples the toggle through a synchronizer and counts 63 ctrl cycles
 (2.52 us) without a change as a lost clock.
 
 
