@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through it and recomputing its
 budgets. Each finding below was checked against the plan and the plan was changed. A second set of
 cases was worked through later against the plan as it then stood (rows SR-1 to SR-6), the
-ordering models added their own counterexamples (rows OM-n), and a third set was worked through
-after the timing-closure and PHY management changes (rows AR-1 to AR-5). The last column names the test or run
+ordering models added their own counterexamples (rows OM-n), a third set was worked through after
+the timing-closure and PHY management changes (rows AR-1 to AR-5), and a fourth covers the error
+paths and resets left open after that (rows ER-1 to ER-12). The last column names the test or run
 that covers the row. Cases are the files of the same name in ``tests/cases/``.
 
 .. list-table::
@@ -172,7 +173,8 @@ that covers the row. Cases are the files of the same name in ``tests/cases/``.
        previous one, which drops out of the chain.
      - serious
      - The bypass is looked up when the head read is issued, and its hit travels with the read.
-     - ``ord1_head_bypass``
+     - ``ord1_head_bypass``, whose testbench count of head writes landing while a bypassed head
+       read is in flight must be non-zero (3 in that case)
    * - OM-2
      - The allocator's own head read meets its own head write in one cycle. The bypass gives the
        right pointer, but the read data and its SECDED status are undefined.
@@ -223,6 +225,17 @@ that covers the row. Cases are the files of the same name in ``tests/cases/``.
      - An insert commit sets the bypass over the clear by a head write performed in the same
        cycle, as the allocator already does.
      - commit pipeline model, two-bucket run and planted bug 15 (no top-level case yet)
+   * - OM-8
+     - An insert ends on an uncorrectable staging word after writing its header into the heap
+       mirror, over the words of the entry 512 heap words below. The mirror's oldest word moved
+       only at an insert commit, so a walk that starts at the older entry reads the aborted header
+       and inserts its string a second time (code 129 where the walk gives 1).
+     - serious
+     - An aborted insert moves the mirror's oldest word past the whole entry it would have
+       written, and the oldest word never moves down.
+     - allocator bench job ``mirror re-check after an aborted insert``, commit-pipeline model
+       runs ``commit_pipeline_mirror`` and ``commit_pipeline_mirror_alias`` with planted bug
+       ``commit_pipeline_mirror_floor_at_bump``
    * - AR-1
      - A quarter of the strings new, each coming back on the other port 8 to 32 rows later. The
        repeat is probed before the first copy commits and is re-checked at its commit point, by
@@ -262,3 +275,96 @@ that covers the row. Cases are the files of the same name in ``tests/cases/``.
      - The interface states that this is the host's to avoid and that such frames are lost without
        a flag. No flag was added.
      - none, stated only
+   * - ER-1
+     - Port 1 loses RXC with its first frame of job 502 already in the FIFO, and the clock returns
+       before the job begins. The parser forgot the loss at the begin and took the frame sent
+       after the clock returned, 40 rows against the model's 20.
+     - serious
+     - A loss, link drop or abort after a column has opened is held to the begin and cuts the
+       column after the frames that came before it (Specification, Column end and cut-off).
+     - ``begin_clock_lost``, ``begin_clock_returned``, parser unit bench
+   * - ER-2
+     - The host aborts port 0 after job 506 begins and before its first frame. The parser cut an
+       empty column and the model ignored the abort.
+     - moderate
+     - The column is open from its job's start, so the abort cuts it with no rows. A case gives
+       the start to the model with ``wait_start`` ahead of the abort.
+     - ``begin_abort_empty``
+   * - ER-3
+     - A late frame of the old job sits in the RX FIFO ahead of a frame of the new job, and an
+       abort, link drop or clock loss follows before the begin. The parser dropped the cut at the
+       begin and the column ran on to its idle timeout.
+     - serious
+     - Only a frame with a checked header and the newer job opens a column. A cut behind other
+       frames is decided once they are checked, and a second cut waits behind the first.
+     - ``cut_behind_late_frame``, parser unit bench
+   * - ER-4
+     - An uncorrectable RX FIFO word in the second beat of a 60-byte string. The specification
+       and the model give the row the ECC code, and the parser has already passed the string's
+       first beat on, so the row keeps the outcome of the bad bytes.
+     - moderate
+     - Not fixed. The parser sees three words ahead and a string can span 66. The fix needs the
+       position of a frame's first bad word before its first string leaves the parser.
+     - ``ecc_rx_fifo_long_string``, a listed miss
+   * - ER-5
+     - An uncorrectable word holds a length field whose value runs past the frame. The model
+       called the row malformed and the parser gave the ECC code.
+     - minor
+     - A length field in a bad word gives the ECC code before the malformed check, unless fewer
+       than two bytes of the frame are left for it.
+     - ``ecc_rx_fifo_length_past_end``, parser unit bench
+   * - ER-6
+     - With the trace armed, a frame is dropped for a bad FCS, a bad length or an uncorrectable
+       RX FIFO header word. The MAC's records carried row 0 while the model wrote the header's row,
+       and the model wrote no record for the header-word drop.
+     - minor
+     - The MAC never parses the header, so its records carry row 0, and a header-word drop is a
+       header-error record with row 0, in the model and the RTL. Rows are compared in every trace
+       case.
+     - ``trace_mac_drop_rows``, ``trace_rx_fifo_header_drop``
+   * - ER-7
+     - A partner ignores PAUSE during a core-clock stop and an overflow drop takes port 0's
+       end-of-column frame. The design cuts the column at its idle timeout, but the model case had
+       no point for the cut, so no case could run it.
+     - moderate
+     - The case language has ``pN idle_timeout`` for the cut, and the testbench writes overflow
+       drops into the filtered case as ``pN overflow_drop``.
+     - ``overflow_end_of_column``
+   * - ER-8
+     - A one-bit and a two-bit fault in the trace buffer and in the allocator's heap mirror. Neither
+       memory had a fault route. In the mirror a corrected word was never counted, and an
+       uncorrectable word gave the ECC code to a re-check while the model, which has no mirror,
+       gave the hit.
+     - moderate
+     - Fault routes for both memories. A corrected mirror word is counted, and an uncorrectable
+       mirror word is read again from the heap, so the mirror never decides an outcome.
+     - ``ecc_trace_single``, ``ecc_trace_double``, ``ecc_mirror_single``, ``ecc_mirror_double``,
+       allocator bench mirror jobs
+   * - ER-9
+     - An access on the first edge after each domain's reset releases: an RX frame, a host
+       transfer, a DMA request, a result frame, core register and lane traffic. The suite's
+       accesses came tens of cycles later, and the PHY reset pulse was timed only in its unit bench.
+     - moderate
+     - The testbench times each access from the domain's reset net and checks that it is taken
+       whole or refused and retried. Every phy_reset_n pulse is timed against 10.1 ms. No access
+       was half taken.
+     - ``reset_rx0_first_cycle``, ``reset_rx1_first_cycle``, ``reset_host_first_cycle``,
+       ``reset_tx_first_cycle``, ``reset_sdram_first_cycle``, ``reset_core_first_cycle``,
+       ``reset_phy_pulse``
+   * - ER-10
+     - PAUSE_ONSET_PLACEHOLDER
+   * - ER-11
+     - The allocator bench's rate cases on seeds 2 and 3. Their check that a lane read was held
+       back behind an allocator write was not reached, so the check failed or proved nothing.
+     - minor
+     - The check runs in the two ORD-6 jobs, which reach it on every seed, and CI runs the bench on
+       seeds 1, 2 and 3.
+     - allocator bench, seeds 1 to 3
+   * - ER-12
+     - The host starts a SOFT_RESET of the host domain and stops in the middle of its next command.
+       The specification said that a half-received command is discarded, but the bridge reads a
+       command to its end, and the sequence waits for it.
+     - minor
+     - The specification now states what the bridge does. A host that stops mid-command holds the
+       sequence until it sends the rest, which is listed.
+     - ``reset_host``, ``reset_host_first_cycle``

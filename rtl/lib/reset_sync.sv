@@ -8,7 +8,13 @@ module reset_sync #(
 );
 
   (* async_reg = "true" *) logic [1:0] chain;
-  logic [COPIES-1:0]                   reset;
+
+  // The power-up value is the one the FPGA loads at configuration (the
+  // asynchronous set), so a simulation does not start out of reset before
+  // its first clock edge. A reset held from time zero has no edge to act on.
+  /* verilator lint_off PROCASSINIT */
+  logic [COPIES-1:0] reset = '1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clock or negedge async_reset_n)
     if (!async_reset_n) chain <= 2'b00;

@@ -39,10 +39,7 @@ name=$variant
 coverage_flags=()
 if [ "$coverage" = 1 ]; then
   name=$variant-coverage
-  # Verilator 5.046 splits the long main process of the coverage build
-  # across C++ functions and loses a fork's join variable, so the split is
-  # turned off for this build only.
-  coverage_flags=(--coverage-line --output-split-cfuncs 0)
+  coverage_flags=(--coverage-line)
 fi
 directory=${TB_BUILD}/$name
 
@@ -58,8 +55,11 @@ rm -rf "$directory"
 mkdir -p "$directory"
 
 # VERILATE
+# Verilator 5.046 splits the long main process of the testbench across C++
+# functions and loses a fork's join variable, so the split is turned off.
 verilator --binary --timing -j 0 \
   --top-module tb_top \
+  --output-split-cfuncs 0 \
   -Wno-fatal -Wno-TIMESCALEMOD \
   +define+FPGA_ECP5 "${defines[@]}" \
   -Irtl -Irtl/lib \
