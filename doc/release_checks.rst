@@ -155,29 +155,43 @@ been worked off:
 
 .. code-block:: text
 
-   tests/gen/make_cases.py --large drifting_clocks --rows 3000 --lead 50000 --out CASE
-   tests/gen/make_cases.py --large drifting_clocks --rows 3000 --lead 55000 --out CASE
+   tests/gen/make_cases.py --large drifting_clocks --rows 3000 --lead 41000 --out CASE
+   tests/gen/make_cases.py --large drifting_clocks --rows 3000 --lead 42000 --out CASE
 
-A hold of 50 us (a lead of 232 rows) sent no PAUSE and one of 55 us (255 rows) sent one from port 0,
-both model-matched, and 40, 45 and 70 us agree. The script requires PAUSE from port 0 when the
-rows a port times 200 ppm pass 255, forbids it below 232, and accepts either in between. The first
-PAUSE comes after 0.25 to 0.28 s, or 1.16 to 1.28 million rows a port. At 60,000 rows a port the
-gain is 12 rows, so the standard run expects none and cannot show that line-rate traffic pauses.
-Longer runs need ``FULL_ROWS`` and ``FULL_WALL`` (1,500 s by default) raised.
+Each case then runs through the model and the full-length testbench as ``run_full.sh`` runs it.
+With XOFF at 448 words, holds of 30, 35, 38, 39, 40 and 41 us sent no PAUSE, and holds of 42, 44,
+46, 48, 50, 60 and 70 us sent one from port 0, all model-matched with 29 checks each. At 4.63
+million rows a second a hold of 41 us is a lead of 190 rows and one of 42 us a lead of 194 rows.
+The script requires PAUSE from port 0 when the rows a port times 200 ppm pass 194.
 
-The 320 rows that the 128-row window and the 5 KB below XOFF seemed to give are traced in the
-Specification (Flow control, PAUSE onset under a lead). We ran both holds again with a monitor, kept
-out of the repository, that printed port 0's fill, the commit row and each port's dispatched row at
-every frame commit and at XOFF. In the 50 us run the fill never passed 507 words where it was
-sampled and no PAUSE went out. In the 55 us run XOFF came at 608.1 us, when a frame of 182 words
-took the fill from 465 to 647 words (192 rows). Port 0 had dispatched 95 rows beyond the commit
-point, not 128, while the core was still working through port 1's last frame. That puts 287 rows of
-port 0 beyond the commit point, so with the lead of 255 rows about 32 rows of port 1 were beyond it
-too: 14 of its last frame still in the core, the rest in the frame it was still receiving, which the
-store-and-forward FIFO holds back. Both runs matched the model (29 checks passed in each). The
-design is unchanged, since the onset only brings the first PAUSE earlier. The same frame-at-a-time
-fill does leave the pause headroom short in the worst case (Specification, Pause headroom).
+A slow drift pauses far earlier than the holds suggest. A drifting run of 1,050,000 rows a port at
+448 words sent its first PAUSE from port 0 between 15 and 16 ms, with 13.7 to 14.7 rows gained, and
+three more by 51 ms and none from there to 146 ms (the same case at 640 words sent none in its
+251 ms). Every millisecond from the second to the 146th committed 9.14 million strings a second or
+more, and port 1 sent no PAUSE. The run was stopped at 147 ms of simulated time, after 39
+minutes, because it could not end within its one-hour wall-clock limit. No mismatch had been printed
+by then, but no end figures and no model verdict exist for it. It was run by hand with the testbench binary of ``run_full.sh``
+(``--rows 1050000`` through the generator and the model, ``+rate_rows=2100000``).
+These PAUSE frames have not been traced. Our reading is that with the threshold at 133 rows the
+core's own backlog on port 0 plus a few rows of lead can reach XOFF, where at 190 rows it could not.
+The 60,000-row run, 15.06 ms long with 12 rows gained, sends none. The script therefore forbids PAUSE
+from port 0 only up to 12 rows gained and accepts either between 12 and 194. The standard run sits
+within about 1 ms of the first PAUSE, so a slightly slower core or another case could make it pause
+and be reported as a miss. Longer runs need ``FULL_ROWS`` and ``FULL_WALL`` (1,500 s by default)
+raised.
 
+The onset is traced in the Specification (Flow control, PAUSE onset under a lead). We traced it
+with XOFF still at 640 words, running holds of 50 and 55 us again with a monitor, kept out of the
+repository, that printed port 0's fill, the commit row and each port's dispatched row at every
+frame commit and at XOFF. In the 50 us run the fill never passed 507 words where it was sampled and
+no PAUSE went out. In the 55 us run XOFF came at 608.1 us, when a frame of 182 words took the fill
+from 465 to 647 words (192 rows). Port 0 had dispatched 95 rows beyond the commit point, not 128,
+while the core was still working through port 1's last frame. That puts 287 rows of port 0 beyond
+the commit point, so with the lead of 255 rows about 32 rows of port 1 were beyond it too: 14 of
+its last frame still in the core, the rest in the frame it was still receiving, which the
+store-and-forward FIFO holds back. Both runs matched the model (29 checks passed in each). XOFF was
+then lowered from 640 to 448 words for the pause headroom (Specification, Budgets, Pause headroom),
+which moved the onset down by about the 57 rows that the Specification derives.
 
 Results
 -------
@@ -299,13 +313,102 @@ the first frames is still being worked off, which is why some read above the lin
 ``core_stop_ignored`` the model is run again on the case without the 784 dropped frames and matches
 every row, result frame and register. Only about 325 frames arrive in the 4 ms, so at least 67 a
 port were dropped after the core clock had restarted, while the full RX FIFOs were being worked
-off. At 60,000 rows the drifting port gains 12 rows, far below the 232 it needs before its first
-PAUSE, so the run cannot show that line-rate traffic pauses. The longer runs below show it.
+off. At 60,000 rows the drifting port gains 12 rows, far below the 232 it needed at 640 words before
+its first PAUSE, so the run cannot show that line-rate traffic pauses. The longer runs below show it.
+
+Runs with XOFF at 448 words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+XOFF was lowered from 640 to 448 words after the runs above (Specification, Budgets, Pause
+headroom). All eight full-length runs were repeated on the working tree over commit 3a18af7, the
+MAC testbench, the top-level cases and lint with them. Coverage, the netlist, four-state and
+place-and-route checks were not run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Result
+   * - MAC testbench
+     - ``tb/mac/run.sh``
+     - pass, 32 of 32 at rx +100 and -100 ppm. ``pause_headroom`` peaks at 955 of 1,024 words
+   * - MAC testbench on bad inputs
+     - the same with XOFF at 640 and at 518 words
+     - fails as it must, ``pause_headroom`` drops one frame at both offsets. At 517 words it passes
+       with the fill at 1,024
+   * - Full-length runs
+     - ``FULL_JOBS=2 tb/top/run_full.sh drifting_clocks core_stop_paused core_stop_ignored``, and
+       the other five cases in two more calls
+     - pass, 8 of 8 (below)
+   * - Onset holds
+     - ``--lead`` from 30 to 70 us at 3,000 rows, each through the model and the full-length
+       testbench
+     - 13 runs, all model-matched, PAUSE from 42 us (194 rows) on and none up to 41 us (190 rows)
+   * - PAUSE band on a bad input
+     - ``FULL_ROWS=3000 tb/top/run_full.sh drifting_clocks`` in a scratch copy whose generator holds
+       port 1 for 42 us by default
+     - fails as it must, a miss with one PAUSE from port 0 where none is expected
+   * - Top-level cases
+     - ``TB_PARALLEL=3 make sim JOBS=3``
+     - 55 pass, and ``ecc_mirror_single`` and ``ecc_mirror_double`` miss as listed in
+       ``tb/top/known_misses.txt``
+   * - Lint
+     - ``make lint``
+     - 0 findings
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Simulated
+     - Our PAUSE frames
+     - Partners held (byte times)
+     - Dropped
+     - Model comparisons
+   * - ``drifting_clocks``
+     - 15.06 ms
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+     - 120,533, all matched
+   * - ``core_stop_paused``
+     - 18.89 ms
+     - 1 and 1
+     - 497,245 and 498,241
+     - 0 and 0
+     - 120,437, all matched
+   * - ``core_stop_ignored``
+     - 14.84 ms
+     - 1 and 1
+     - 0 and 0 (ignored)
+     - 392 and 392
+     - 120,280, all matched
+   * - ``back_to_back``
+     - 13.74 ms
+     - 1 and 0
+     - 387 and 0
+     - 0 and 0
+     - 121,731, all matched
+
+``line_rate``, ``both_ports_new``, ``clustered`` and ``offset_repeats`` sent no PAUSE and are left
+out of the table. Simulated times and drops are those of the fd37101 runs above, and the sustained
+rates differ by at most 0.002 million a second (``back_to_back`` 9.266 against 9.268). At 640 words
+``back_to_back`` sent no PAUSE. Its one PAUSE now comes 10 to 11 ms into the run and holds port 0's
+partner for 387 byte times (3.1 us). It has not been traced, and the rate target is still met.
+
+The drifting-clock band of the script was changed while the runs went on, and bash stopped with a
+syntax error after the verdicts of ``back_to_back`` and ``offset_repeats``, before the summary line.
+``drifting_clocks`` and ``back_to_back`` were then run again with the final script, with the same
+figures and a pass, and the band's bad input was run with it too. In ``core_stop_paused`` each port sends one XOFF early in the 4 ms stop
+at either threshold, and the partners stay held (about 3.98 ms of byte times) until the core runs
+again.
 
 Longer drifting-clock runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first measurement of the lead held port 1 back from the start of the column and gave 167 to 185
+These runs were made with XOFF at 640 words. The first measurement of the lead held port 1 back
+from the start of the column and gave 167 to 185
 rows, because the backlog of the job start adds to the lead there. The run at 1,050,000 rows was
 sized from it (210 rows gained) and sent no PAUSE, which the script of that time reported as a miss.
 Held back after the 20th frame instead, the lead needed is 232 to 255 rows, so 210 rows fall short,
@@ -353,7 +456,9 @@ gained, and the partner held for 3,086 byte times (24.7 us). Port 1 sent none, n
 and the run sustained 9.273 million strings a second. The Clock offset budget gives the faster port
 up to 200 ppm of its time in pause. Port 0 must regain the 3 KB between XON and XOFF, about 115
 rows or 0.12 s, before its next PAUSE, so 24.7 us per cycle is about 200 ppm. The run ends before a
-second PAUSE, so only one cycle was seen, and over the whole run the share is 76 ppm.
+second PAUSE, so only one cycle was seen, and over the whole run the share is 76 ppm. With XOFF at
+448 words the gap between XON and XOFF is 1.5 KB, about 57 rows or 0.06 s, so each cycle should
+hold the partner for about half as long at the same share.
 
 
 Four-state findings

@@ -483,7 +483,7 @@ The SDRAM has four regions of 8 MB. Region ``2 * (job index mod 2) + port`` hold
 Flow control
 ------------
 
-- An RX FIFO holds 1,024 words of 8 bytes. When its fill reaches 640 words (5 KB) the port's
+- An RX FIFO holds 1,024 words of 8 bytes. When its fill reaches 448 words (3.5 KB) the port's
   transmitter sends a PAUSE with quanta 0xFFFF between frames, and it sends another every 16 ms
   while the fill stays at or above 256 words. When the fill drops below 256 words (2 KB) it sends a
   PAUSE with quanta 0. The refresh keeps the partner quiet well inside the 33.5 ms of one full
@@ -495,8 +495,9 @@ Flow control
 
 The fill that XOFF and XON are tested on is the FIFO's committed pointer less its read pointer,
 so it grows by a whole frame when the frame's last word is in, and a frame still being received
-does not count. XOFF is therefore first seen with the fill anywhere from 640 words to 640 words
-plus one frame (829 words for a 1,518-byte frame).
+does not count. XOFF is therefore first seen with the fill anywhere from 448 words to 447 words
+plus one frame (637 words for a 1,518-byte frame), and the threshold is set low enough for that
+worst case (Budgets, Pause headroom).
 
 PAUSE onset under a lead
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -508,7 +509,7 @@ commit yet wait in the reorder window and in port 0's RX FIFO. At the first XOFF
 
 where
 
-- *F* is port 0's fill in rows. 640 words are 190 rows of 24-byte strings (56 rows to a frame of
+- *F* is port 0's fill in rows. 448 words are 133 rows of 24-byte strings (56 rows to a frame of
   about 1,510 bytes, 3.37 words a row), and the frame that crosses XOFF can carry the fill up to
   a frame (56 rows) further.
 - *W* is the rows of port 0 dispatched beyond the commit point. The window allows 128, and *W*
@@ -519,12 +520,15 @@ where
   receiving, which the store-and-forward FIFO holds back (0 to 56 rows), and the rows of its last
   frame that the core has not yet committed.
 
-Taking *W* = 128 and *B* = 0 gives the 320 rows of window plus fill that were first expected. The
-``--lead`` run of 55 us (Release checks, Full-length runs) sent its PAUSE with *F* = 192 rows (647
-words, the last frame adding 182) and *W* = 95, so *B* was about 32 rows for *L* = 255. Of these, 14
-rows of port 1's last frame were still in the core and the rest were in the frame it was receiving.
-The lead at which PAUSE first goes out depends on the frame phase between the ports and on the
-core's backlog, and it is lower than 320 rows by *B* and by what *W* falls short of 128.
+Taking *W* = 128 and *B* = 0 gives 261 rows of window plus fill. The terms were traced when XOFF
+was still 640 words (190 rows, so 318 rows by the same sum). The ``--lead`` run of 55 us (Release
+checks, Full-length runs) then sent its PAUSE with *F* = 192 rows (647 words, the last frame adding
+182) and *W* = 95, so *B* was about 32 rows for *L* = 255. Of these, 14 rows of port 1's last frame
+were still in the core and the rest were in the frame it was receiving. The lead at which PAUSE
+first goes out depends on the frame phase between the ports and on the core's backlog, and it is
+lower than *F* + 128 by *B* and by what *W* falls short of 128. With XOFF at 448 words the first
+PAUSE came between leads of 190 and 194 rows, against 232 to 255 rows before, which is about the
+57 rows that the lower threshold takes off *F*.
 
 
 Clocks
@@ -745,25 +749,65 @@ three segments, so two frames of 57 strings take 342 of the 512 segments of a st
 Pause headroom
 ~~~~~~~~~~~~~~
 
-After XOFF the FIFO must still take a partner frame already in flight (1,538 bytes), the partner's
-reaction time of 1,024 bit times (128 bytes), our result frame in flight ahead of the PAUSE (616
-bytes), the PAUSE frame itself (84 bytes) and 2 us of PHY and cable round trip (250 bytes). That is
-2,616 bytes against the 3,072 bytes between XOFF and full. Frames are stored in whole words, which
-wastes at most 7 bytes a frame.
+XOFF is set so that the worst case of the Flow control section still loses no frame when the core
+reads nothing. The fill stands one word below XOFF, and a 1,518-byte frame commits and takes it over.
+From that commit the partner can still send for the following line time:
 
-That sum assumes that XOFF is seen at a fill of 640 words. The fill moves a frame at a time (Flow
-control), so a 1,518-byte frame that commits at 639 words leaves XOFF seen at 829 words and only
-1,560 bytes of room for the 2,616 bytes that can still arrive. In that worst case one partner frame
-can be dropped for lack of room. No run has shown it. An XOFF of at most 507 words (1,024 less a
-frame of 190 and the 327 words of 2,616 bytes), or a fill that counts the frame being received,
-would meet the headroom. The design is not changed yet, and the README lists it as a known issue.
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Bytes of line time
+   * - pointer synchronizers, the XOFF flag and the PAUSE request in the tx domain
+     - 16
+   * - our result frame that started just ahead of the PAUSE (592 bytes, FCS, preamble and gap)
+     - 616
+   * - our PAUSE frame
+     - 84
+   * - PHY and cable round trip, 2 us (assumed)
+     - 250
+   * - partner's reaction, 1,024 bit times
+     - 128
+   * - a maximum frame that the partner starts at the end of its reaction
+     - 1,538
+   * - total
+     - 2,632
+
+Frames are stored in whole words, which wastes up to 7 bytes a frame, but every frame also spends
+24 bytes of line time on preamble, FCS and gap that are not stored. The 2,632 bytes of line time
+therefore take at most 2,632 bytes of FIFO (329 words) whatever the frame lengths. The FIFO must
+hold XOFF − 1 words, the 190 words of the crossing frame and these 329 words, so XOFF must be at
+most 1,024 − 190 − 329 + 1 = 506 words. We set 448 words (3.5 KB), which leaves a margin of 58
+words (464 bytes, 3.7 us of line time) for a longer round trip or a slower partner.
+
+The MAC testbench runs this case (``pause_headroom``). Its partner keeps the line full until 2 us
+and 1,024 bit times after our PAUSE has ended and then starts one more maximum frame. The fill
+peaks at 955 of 1,024 words with no frame dropped. The bench still passes with XOFF at 517 words
+and drops a frame at 518, 11 words above the derived limit, 9 of them because the three partner
+frames after the crossing frame leave their 24 bytes unstored. With the former XOFF of 640 words
+the same case drops a frame.
+
+The lower XOFF costs PAUSE frames. A lead now sends PAUSE about 57 rows earlier (Flow control,
+PAUSE onset under a lead), and the 192 words between XON and XOFF are half the former 384, so a
+port that drifts ahead sends PAUSE twice as often, each holding its partner for about half as long.
+The share of time in pause stays as the clock offset sets it. Under a slow drift the first PAUSE
+came much earlier than the lead alone gives. A drifting run sent it about 15 ms into the column,
+with 14 rows gained, where at 640 words it came after 1.32 million rows, and back-to-back jobs with
+no drift now send one short PAUSE (Release checks, Full-length runs). The back-to-back run still
+meets the rate, and the drifting run committed 9.14 million strings a second or more in every
+millisecond that was measured.
+
+XON stays at 256 words. Under a lead the core takes port 0's words at port 1's line rate, and 2 KB
+still covers the 950 bytes of result frame, PAUSE frame and round trip before the partner's frames
+arrive again.
 
 Clock offset
 ~~~~~~~~~~~~
 
 Commits go in row order, so when the partners are 100 ppm apart either way, the faster port gains
-up to 2 * 100 ppm * 4.63 million = 930 rows a second. After the window and the FIFO slack are used
-up, a fraction of a second into a column, the faster port pauses for up to 200 ppm of its time.
+up to 2 * 100 ppm * 4.63 million = 930 rows a second. Once the lead and the core's backlog fill
+the window and the FIFO up to XOFF, which can be within tens of milliseconds (Pause headroom), the
+faster port pauses for up to 200 ppm of its time.
 Tests with drifting clocks expect these PAUSE frames and count them.
 
 SDRAM

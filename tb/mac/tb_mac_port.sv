@@ -340,6 +340,14 @@ module tb_mac_port;
     while (sent.size() < count && $realtime < deadline) @(posedge tx_clock);
   endtask
 
+  task automatic drain_to_xon();
+    reader_run = 1;
+    wait_reader_done();
+    #(20.0e3);
+    if (!is_pause(sent[sent.size() - 1]) || pause_quanta_of(sent[sent.size() - 1]) != 0)
+      fail("no zero PAUSE after the drain");
+  endtask
+
   task automatic settle();
     repeat (20) @(posedge core_clock);
   endtask
@@ -473,7 +481,7 @@ module tb_mac_port;
 
   // Frames of 190 words: five fit in the 1,024-word FIFO behind a stalled
   // reader, the sixth and seventh find no room, an 8-word frame still fits.
-  // The fill passes XOFF at the fourth frame and our PAUSE must go out. While
+  // The fill passes XOFF at the third frame and our PAUSE must go out. While
   // stalled the PAUSE is refreshed, and after the drain a zero PAUSE follows.
   task automatic case_overflow_and_pause();
     int start_errors = errors;
@@ -588,11 +596,7 @@ module tb_mac_port;
     send_frame(make_pause(16'h0000));
     wait_sent(sent.size() + 1, 20.0e3);
     if (!is_pause(sent[sent.size() - 1]) && sent[sent.size() - 1] != result) fail("released result frame content");
-    reader_run = 1;
-    wait_reader_done();
-    #(20.0e3);
-    if (!is_pause(sent[sent.size() - 1]) || pause_quanta_of(sent[sent.size() - 1]) != 0)
-      fail("no zero PAUSE after the drain");
+    drain_to_xon();
     finish_case("hold_results_only", start_errors);
   endtask
 
@@ -819,6 +823,113 @@ module tb_mac_port;
     finish_case("core_stop_drops", start_errors);
   endtask
 
+  // PAUSE HEADROOM
+  // The reader is stalled with the fill one word below XOFF, and a 1,514-byte
+  // frame takes it over. A 592-byte result frame starts just before our
+  // PAUSE can, so the PAUSE goes out behind it. The partner honors PAUSE as
+  // late as it may: it keeps the line full until the PAUSE has ended, crossed
+  // the 2 us round trip and the 1,024 bit times of its reaction, and then
+  // sends one more 1,514-byte frame started right at that deadline. No frame
+  // may be dropped.
+  localparam realtime BYTE_TIME  = 8.0;
+  localparam realtime ROUND_TRIP = 2000.0;
+  localparam realtime REACTION   = 1024.0;
+
+  int peak_used = 0;
+
+  always @(posedge rgmii_rxc)
+    if (int'(dut.fifo.used) > peak_used) peak_used = int'(dut.fifo.used);
+
+  task automatic send_expected(input int length, input logic [15:0] job);
+    frame_t f = make_frame(length, job);
+    expected.push_back(f);
+    send_frame(f);
+  endtask
+
+  task automatic case_pause_headroom();
+    int start_errors = errors;
+    int overflow0 = count_overflow;
+    int sent0 = sent.size();
+    int fill_words = mac_pkg::XOFF_WORDS - 1;
+    int serial = 0;
+    int after_xoff = 0;
+    int pause_index = -1;
+    realtime release_time;
+    realtime deadline = 0.0;
+    realtime target;
+    realtime last_start = 0.0;
+    frame_t result = make_result(592);
+    reader_run = 0;
+
+    // fill to one word below XOFF
+    @(posedge tx_clock) #1 tx_refuse = 1'b1;
+    write_result(result);
+    while (fill_words > 0) begin
+      int words = fill_words >= 198 ? 190 : fill_words > 190 ? fill_words - 8 : fill_words;
+      send_expected(words == 190 ? mac_pkg::MAX_FRAME_BYTES : 8 * words, 16'(16'h7400 + serial++));
+      fill_words -= words;
+    end
+    settle();
+    if (pause_active) fail("pause_active high one word below XOFF");
+    peak_used = 0;
+
+    // frame over XOFF, transmitter released at its last byte
+    fork
+      send_expected(mac_pkg::MAX_FRAME_BYTES, 16'(16'h7400 + serial++));
+      begin
+        @(posedge rgmii_rx_ctl);
+        @(negedge rgmii_rx_ctl);
+        @(posedge tx_clock) #1 tx_refuse = 1'b0;
+        release_time = $realtime;
+      end
+    join
+
+    // partner keeps the line full until its deadline
+    // Before our PAUSE is seen the partner aims 200 bytes short of the
+    // deadline the result frame and PAUSE should give, so that a filler frame
+    // can land the last frame on the real deadline.
+    forever begin
+      int gap_bytes;
+      if (pause_index < 0)
+        for (int i = sent0; i < sent.size(); i++)
+          if (pause_index < 0 && is_pause(sent[i])) begin
+            pause_index = i;
+            deadline    = sent_end[i] + ROUND_TRIP + REACTION;
+          end
+      if (pause_index >= 0 && $realtime > deadline) break;
+      target    = pause_index >= 0 ? deadline : release_time + (700.0 - 200.0) * BYTE_TIME + ROUND_TRIP + REACTION;
+      gap_bytes = int'((target - $realtime) / BYTE_TIME);
+      if (gap_bytes >= mac_pkg::MIN_FRAME_BYTES + 25) begin
+        send_expected(gap_bytes - 25 > mac_pkg::MAX_FRAME_BYTES ? mac_pkg::MAX_FRAME_BYTES : gap_bytes - 25,
+                      16'(16'h7400 + serial++));
+        after_xoff++;
+      end else if (pause_index >= 0) begin
+        last_start = $realtime;
+        send_expected(mac_pkg::MAX_FRAME_BYTES, 16'(16'h7400 + serial++));
+        after_xoff++;
+      end else begin
+        idle_bytes(1);
+      end
+    end
+    settle();
+
+    if (pause_index < 0) fail("no PAUSE after the fill passed XOFF");
+    else begin
+      if (pause_index != sent0 + 1 || sent[sent0] != result)
+        fail("the result frame did not go out ahead of our PAUSE");
+      if (pause_quanta_of(sent[pause_index]) != 'hffff) fail("first PAUSE is not 0xFFFF");
+      $display("tb_mac_port: XOFF %0d words, %0d frames after XOFF, last one started %0.0f ns after the PAUSE ended, peak fill %0d of %0d words",
+               mac_pkg::XOFF_WORDS, after_xoff, last_start - sent_end[pause_index], peak_used,
+               mac_pkg::FIFO_WORDS);
+    end
+    if (count_overflow != overflow0)
+      fail($sformatf("%0d frames dropped although the partner honors PAUSE", count_overflow - overflow0));
+
+    reader_stall = 0;
+    drain_to_xon();
+    finish_case("pause_headroom", start_errors);
+  endtask
+
   task automatic case_link_status();
     int start_errors = errors;
     partner_link = 1'b0;
@@ -850,6 +961,7 @@ module tb_mac_port;
     case_tx_reset();
     case_pause_ahead_of_results();
     case_core_stop_drops();
+    case_pause_headroom();
     case_link_status();
     if (sent_bad != 0) begin
       failed++;

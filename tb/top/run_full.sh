@@ -88,9 +88,11 @@ for name in $cases; do
 
   # CASE TARGETS
   # Core-stop runs are judged on PAUSE and drops, not on rate. The drifting
-  # run gains 200 ppm of its rows on port 0. A lead of 232 rows in mid-column
-  # was seen to send no PAUSE and one of 255 rows to send one, so PAUSE from
-  # port 0 is required above 255 rows gained and forbidden below 232.
+  # run gains 200 ppm of its rows on port 0. A lead of 194 rows in mid-column
+  # was seen to send PAUSE, so PAUSE from port 0 is required above 194 rows
+  # gained. A slow drift can pause far earlier: a 1,050,000-row run sent its
+  # first PAUSE at about 14 rows gained, the 60,000-row run none at 12, so
+  # PAUSE is forbidden only up to 12 rows gained.
   expect_rate=1
   expect=""
   case $name in
@@ -104,9 +106,9 @@ for name in $cases; do
     drifting_clocks)
       [ "$drops" = 0 ] || expect="frames dropped"
       [ "$pause1" = 0 ] || expect="${expect:-PAUSE from the slower port}"
-      if awk -v rows="$rows" 'BEGIN { exit !(rows * 200e-6 > 255) }'; then
+      if awk -v rows="$rows" 'BEGIN { exit !(rows * 200e-6 > 194) }'; then
         [ "$pause0" != x ] && [ "$pause0" -gt 0 ] || expect="${expect:-PAUSE expected from port 0}"
-      elif awk -v rows="$rows" 'BEGIN { exit !(rows * 200e-6 < 232) }'; then
+      elif awk -v rows="$rows" 'BEGIN { exit !(rows * 200e-6 <= 12) }'; then
         [ "$pause0" = 0 ] || expect="${expect:-no PAUSE expected in $rows rows}"
       fi ;;
     *)

@@ -93,7 +93,12 @@ Figures below name the commit or run they come from. Commit hashes are those of 
   with no PAUSE on a quarter new, both ports new, clustered repeats, back-to-back jobs, repeats on
   the other port 8 to 32 rows apart and drifting clocks; a 4 ms core-clock stop loses no frame with
   partners that honor PAUSE and drops whole frames, model-matched, with partners that ignore it
-  (`make full-runs`, commit fd37101, doc/release_checks.rst).
+  (`make full-runs`, commit fd37101, doc/release_checks.rst). With XOFF lowered to 448 words for the
+  pause headroom, all eight runs were repeated on the working tree over commit 3a18af7 and pass
+  with the same rates to 0.002 million a second, `back_to_back` now with one short PAUSE. The MAC
+  bench's worst case, a maximum frame crossing XOFF against a partner at its latest reaction, peaks
+  at 955 of 1,024 FIFO words with no drop, where the former 640 words drop a frame (Specification,
+  Budgets, Pause headroom).
 - Line coverage of the RTL over the CI cases is 97.9% (3,037 of 3,103 lines, trace files
   included), the synthesized netlist passes the `lengths` case, and the four-state Icarus run finds
   no unknown control output after reset and fails on its planted unknown (`make coverage`,
@@ -119,8 +124,7 @@ See Known issues.
 | RX FIFO ECC: bad word after a long string's first beat | no case | the row keeps the outcome of the bad bytes while the model gives the ECC code, because the parser has already passed the string's first beat on; a bad length field whose true length runs past the frame is malformed in the model and ECC in the RTL |
 | Cut-offs around a job's begin | an RX clock lost before the job begins is not held; an abort after the begin but before the port's first frame cuts an empty column in the RTL while the model ignores it; a cut can be dropped when a late frame of the old job sits ahead in the FIFO | found by reading the parser after the cut-before-begin fix; no case exercises them |
 | An access in the first cycle after a reset | register accesses after a soft reset reach the bus tens of host cycles later | the bridge and bus take that long; a frame in the first RXC cycle after an rx reset was tried once with a probe and was taken |
-| PAUSE onset under drifting clocks | 60,000-row runs cannot show it; the 1,350,000-row run sent one PAUSE at 1.32 million rows (doc/release_checks.rst) | the first PAUSE needs a lead of 232 to 255 rows; the difference from the 320 rows once derived is traced (Specification, Flow control, PAUSE onset under a lead): the window's top trails port 1 by its frame in progress and the core's backlog, and port 0's dispatch trails the window's top |
-| Pause headroom in the worst case (design) | no run has dropped a frame with partners that honor PAUSE | the fill is seen a frame at a time, so XOFF can first be seen at 829 words, leaving 1,560 bytes for the 2,616 that can still arrive (Specification, Pause headroom). Next: an XOFF of at most 507 words or a fill that counts the frame being received, with the MAC bench and the full-length PAUSE bands moved to match |
+| PAUSE onset under drifting clocks | with XOFF at 448 words a 1,050,000-row drifting run sent its first PAUSE from port 0 at about 15 ms, 14 rows gained, while the 60,000-row run (15.06 ms, 12 rows) sends none; holds need a lead of 190 to 194 rows (doc/release_checks.rst) | the lower XOFF lets the core's own backlog on port 0 and a small lead reach XOFF, which has not been traced. The standard drifting run ends within about 1 ms of that first PAUSE, so it can turn into a reported miss. The difference between the hold band and the 261 rows of window plus fill is traced (Specification, Flow control, PAUSE onset under a lead). A fill that counts the frame being received would let XOFF return near 640 words |
 | PHY management assumptions | PHY addresses 1 and 2, a 10 ms PHY reset minimum, a 50 ppm oscillator (doc/io_timing.rst) | board straps and data sheet figures are assumed; no top-level case checks the reset pulse width |
 | Repeated code | `duplicates` lists trace checks of tb_top that repeat per record class, repeated port lists between the top level, unit benches and the lanes-plus-dictionary timing wrapper, and shared declarations between the Murphi models | left as they are |
 | Heap mirror faults | `ecc_mirror_single` and `ecc_mirror_double` fail and are listed in `tb/top/known_misses.txt` | the allocator leaves the mirror's corrected output unconnected, so a one-bit mirror fault is never counted in CORRECTED_ERRORS; a two-bit fault in the mirror alone gives the ECC code to the hit whose re-check reads it, which depends on lane timing and which the model, having no mirror, cannot give (doc/verification.rst, Fault injection) |
