@@ -352,7 +352,16 @@ that covers the row. Cases are the files of the same name in ``tests/cases/``.
        ``reset_tx_first_cycle``, ``reset_sdram_first_cycle``, ``reset_core_first_cycle``,
        ``reset_phy_pulse``
    * - ER-10
-     - PAUSE_ONSET_PLACEHOLDER
+     - Port 0's fill stands at 639 words and a 1,518-byte frame commits. The fill moves a frame at a
+       time, so XOFF was first seen at 829 words, leaving 1,560 bytes for the 2,632 that a partner
+       honoring PAUSE can still send. One frame is dropped. The same count explained why the first
+       PAUSE under a lead came at 232 to 255 rows and not the 320 derived.
+     - serious
+     - XOFF is 448 words, derived from the whole reaction with 58 words of margin, and the PAUSE
+       onset derivation counts the rows port 1 holds back. PAUSE now goes out after a lead of
+       about 194 rows, and under slow drift earlier than before.
+     - MAC unit bench ``pause_headroom`` (drops a frame at 640 and 518 words), full-length runs
+       with ``--lead``, ``drifting_clocks``, ``core_stop_paused``
    * - ER-11
      - The allocator bench's rate cases on seeds 2 and 3. Their check that a lane read was held
        back behind an allocator write was not reached, so the check failed or proved nothing.

@@ -1204,10 +1204,9 @@ def case_pause_both_ways(case, rng):
 
 def case_drifting_clocks(case, rng):
     case.comment("Port 0 runs 100 ppm fast and port 1 100 ppm slow. At line rate port 0 gains")
-    case.comment("930 rows a second, and it needs PAUSE only once it is 232 to 255 rows ahead")
-    case.comment("(measured with --lead), some 0.25 s or 1.2 million rows into a column. These")
-    case.comment("600 rows take about 130 us, so this run never reaches that point. The")
-    case.comment("full-length drifting_clocks case at 1,350,000 rows does.")
+    case.comment("930 rows a second. A lead of about 194 rows needs PAUSE (measured with --lead),")
+    case.comment("and a long drifting run sent its first PAUSE some 15 ms into a column. These")
+    case.comment("600 rows take about 130 us, so this run never reaches that point.")
     case.set("ppm0", 100)
     case.set("ppm1", -100)
     pool = []
