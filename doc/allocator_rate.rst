@@ -414,10 +414,13 @@ Heap mirror
 The mirror is a 512 x 72 block RAM (``ecc_ram``, two DP16KD) written from the write stage with
 every heap write, at the low nine bits of its address and with the same injected flip as the heap
 word. It therefore holds the heap words from ``mirror_floor`` = max(0, bump - 512) up to the bump
-pointer. ``mirror_floor`` is a register set at each insert commit. An entry whose header lies at
-or above it lies wholly in the mirror, because all its words are below the bump pointer.
+pointer. ``mirror_floor`` is a register set at each insert commit. An insert that ends on an
+uncorrectable staging word has already written some of its words, so it moves a second floor,
+``aborted_floor``, to where its whole entry would have ended less 512, and neither floor moves
+down. An entry whose header lies at or above both lies wholly in the mirror, because all its
+words are below the bump pointer and no aborted insert has written over them.
 
-A walk whose first entry is in no copy and starts at or above ``mirror_floor`` reads that entry
+A walk whose first entry is in no copy and starts at or above both floors reads that entry
 from the mirror. The header of the front head is read in every S_IDLE cycle whatever the row
 needs, which keeps the range compare off the block RAM address. The compare only sets
 ``walk_mirror`` for the next cycle.
@@ -612,7 +615,8 @@ probed, so each repeat is re-checked at its commit:
 - strings of 0 to 70 bytes repeated 8 rows later, and 100 to 400-byte strings repeated 32 rows
   later, which cross the edge of the mirror at random.
 
-The full testbench passes with 725 checks on seeds 1, 2 and 3 (``SEED=n tb/alloc/run.sh``). We
+The full testbench passed with 725 checks on seeds 1, 2 and 3 when the mirror was added (766 with
+the later mirror fault jobs) (``SEED=n tb/alloc/run.sh``). We
 planted seven bugs in copies of the RTL tree and ran the full testbench on each
 (``RTL_ROOT=<copy> SEED=1 tb/alloc/run.sh``).
 

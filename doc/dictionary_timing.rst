@@ -356,8 +356,8 @@ Not done
   was needed for the runs after it.
 - ``SEED=1 ONLY=rate tb/alloc/run.sh`` fails one check at a latency of four, and ``SEED=2`` fails
   the same check at a latency of three. The check asks for at least one lane read held back
-  behind an allocator write, and the rate cases alone do not always make one. The full allocator
-  run passes it (20 held back on seed 1).
+  behind an allocator write, and the rate cases alone do not always make one. The check now runs
+  in the two ORD-6 jobs, which reach it on every seed, and CI runs the bench on seeds 1, 2 and 3.
 - An earlier version of the commit-pipeline model, which still had a write queue, could not reach
   its write-queue cover at a read latency of four within five minutes. The current model has no
   write queue, as the allocator has none, and passes at latency four (the ordering models note).

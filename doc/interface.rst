@@ -290,7 +290,7 @@ marks model-compared values.
      - CORRECTED_ERRORS
      - RO
      - 0
-     - corrected single-bit errors in every SRAM, saturating (not MC)
+     - corrected single-bit errors in every SRAM but the trace buffer, whose own are in TRACE_ECC, saturating (not MC)
    * - 0x110, 0x114
      - ROWS_COMMITTED_0, _1
      - RO

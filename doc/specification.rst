@@ -755,7 +755,8 @@ cycles a miss needs R <= 9. A re-check that reads the heap waits for the read la
 the header and for the data words, and takes about 15 cycles, so the allocator keeps a mirror of
 the newest 512 heap words in block RAM. Every heap write also goes to the mirror, with the same
 injected fault, at the low nine bits of its address. A walk whose first entry is not in a copy and
-starts at or above the bump pointer less 512 reads that entry from the mirror. A re-check of a
+starts at or above the bump pointer less 512, and above every word of an aborted insert less 512,
+reads that entry from the mirror. A re-check of a
 24-byte string then takes 6 cycles, and the pattern costs 0.25 * 5 + 0.25 * 6 + 0.5 = 3.25 cycles a
 string, 60% of the allocator (5.45 to 5.52 cycles a miss measured). The lanes run at most the 256
 seqs of the window ahead of the commit, which holds 64 inserts and 256 heap words at a quarter new
