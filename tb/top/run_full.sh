@@ -35,7 +35,8 @@ binary=$out/obj/Vtb_full
 stamp=$( (echo "${sources[@]}"; cat "${sources[@]}" "${waivers[@]}" "$0") | sha1sum | cut -d' ' -f1)
 if [ ! -x "$binary" ] || [ "$(cat "$out/obj/stamp" 2>/dev/null)" != "$stamp" ]; then
   rm -rf "$out/obj"
-  if ! verilator --binary --timing -j "${FULL_JOBS:-0}" --top-module tb_full \
+  # No function splitting, for the fork bug noted in build.sh.
+  if ! verilator --binary --timing -j "${FULL_JOBS:-0}" --top-module tb_full --output-split-cfuncs 0 \
          -Wno-fatal -Wno-TIMESCALEMOD +define+FPGA_ECP5 -Irtl -Irtl/lib \
          -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" --Mdir "$out/obj" -o Vtb_full \
          "${waivers[@]}" "${sources[@]}" > "$out/build.log" 2>&1; then

@@ -53,7 +53,10 @@ binary=$out/top/Vtb_top
 stamp=$( (echo "${sources[@]}"; cat "${sources[@]}" "$0") | sha1sum | cut -d' ' -f1)
 if [ ! -x "$binary" ] || [ "$(cat "$out/top/stamp" 2>/dev/null)" != "$stamp" ]; then
   rm -rf "$out/top"
-  if ! verilator --binary --timing -j 0 --top-module tb_top \
+  # The fork bug noted in build.sh needs the testbench's main process kept in
+  # one function, and the netlist's evaluation needs splitting to compile in
+  # minutes, so only functions above 100,000 statements are split.
+  if ! verilator --binary --timing -j 0 --top-module tb_top --output-split-cfuncs 100000 \
          -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
          +define+FPGA_ECP5 +define+TB_OPAQUE_DUT -I"$(dirname "$cells")" \
          -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1" --Mdir "$out/top" -o Vtb_top \
