@@ -193,8 +193,37 @@ store-and-forward FIFO holds back. Both runs matched the model (29 checks passed
 then lowered from 640 to 448 words for the pause headroom (Specification, Budgets, Pause headroom),
 which moved the onset down by about the 57 rows that the Specification derives.
 
-Results
--------
+Release 1.0
+-----------
+
+``make release`` ran every check of the release on a clean clone of commit 9562af0 with an empty
+build folder, in 53 minutes on 14 cores (runs/2026-12-21-release-1.0.md). Every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Line coverage
+     - 3,101 of 3,166 RTL lines (97.9%) over 72 cases, all matching the model
+   * - Netlist smoke test
+     - ``lengths`` on the synthesized netlist, 29 of 29 checks with 79 model comparisons
+   * - Four-state run
+     - 55 of 55 signal groups known in 20,000 samples from 120 to 520 us
+   * - Full-length runs
+     - 8 of 8 match the model, 9.266 to 9.286 million strings a second on the line-rate cases.
+       ``back_to_back`` sends one PAUSE from port 0 (387 byte times), ``core_stop_paused`` one from
+       each port with no drop, and ``core_stop_ignored`` drops 392 whole frames a port
+   * - Seeds
+     - seeds 1, 2 and 3 meet every clock, seed 4 misses rgmii0_rxc at 118.43 MHz
+
+The planted inputs of the checks (the coverage list of one case, the netlist without our block RAM
+model, the four-state plant) were not run again at the release. The netlist build was changed for
+the release (functions split only above 100,000 statements).
+
+
+Results at commit fd37101
+-------------------------
 
 Every check below was run from commit fd37101, each in a clean build folder of a checkout of that
 commit, except where a row says otherwise.

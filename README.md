@@ -50,7 +50,7 @@ Targets run outside CI:
 | `make gate-sim` | the synthesized netlist with the top-level testbench on one case |
 | `make four-state` | Icarus run checking that no output is unknown after reset |
 | `make full-runs` | eight full-length Verilator runs, 60,000 rows a port, fails below nine million strings a second or on a missed PAUSE or drop target |
-| `make release` | all of the above from a clean checkout |
+| `make release` | all of the above and CI from a clean checkout with an empty build folder, in four lanes side by side on 14 cores (`scripts/release.sh`), one summary with the commit |
 
 Tools: Yosys with read_slang, nextpnr-ecp5 and ecppack (Project Trellis), Verilator 5, Icarus
 Verilog 13, g++ and cmake, Python 3, rumur. `build/` holds every generated file and can be a link
@@ -60,70 +60,68 @@ to a cache folder.
 
 Figures below name the commit or run they come from. Commit hashes are those of this repository.
 
+### Release 1.0
+
+Release 1.0 is commit 9562af0. `make release` ran on a clean clone of it with an empty HOME and
+an empty build folder and passed every check (runs/2026-12-21-release-1.0.md). The commits after
+it change only documents and run records.
+
+| Target | Figure at release 1.0 | Met |
+|---|---|---|
+| Core at 50 MHz, both ports at line rate, every clock met with hold on the committed seed and one other, all four reported | seeds 1 (committed), 2 and 3 meet every clock: core 52.05 to 57.52 MHz, transmit 159.87 to 176.06, receive 125.34 to 143.62, SDRAM 104.94 to 107.38; no hold violation. Seed 4 misses rgmii0_rxc at 118.43 MHz (runs/2026-12-21-release-1.0.md) | yes, seed 4 misses receive (Known issues) |
+| Codes, join rows and errors match the model | 72 of 73 CI cases match code for code, frame for frame and register for register; `ecc_rx_fifo_long_string` is a listed miss (Known issues) | no, one listed miss |
+| Nine million strings a second, up to a quarter new | eight 60,000-row runs match the model; 9.266 to 9.286 million strings a second on a quarter new, both ports new, clustered repeats, back-to-back jobs, repeats on the other port and drifting clocks; a 4 ms core-clock stop drops nothing with partners that honor PAUSE and 392 whole frames a port, model-matched, with partners that ignore it | yes |
+| Every crossing listed, synchronized and bounded in the routed delays | every crossing of doc/clocks_resets.rst synchronized; worst routed delay ctrl into core, 8.44 to 9.43 ns against 20 ns, on every seed | yes |
+| Line coverage of 90% and a netlist smoke test | 97.9% (3,101 of 3,166 RTL lines over 72 cases, `make coverage`); the synthesized netlist passes `lengths` with 79 model comparisons (`make gate-sim`) | yes |
+| No unknown control output after reset (Icarus) | 55 signal groups known in 20,000 samples; the planted unknown was last shown caught at commit fd37101 | yes |
+| Each unit a third over its clock out of context | 12 of 12 rows (`make ooc`): lanes 114.8, dictionary 76.2, allocator 77.5, parser 77.7, dispatcher 103.7, join 74.4, trace 156.4 and 95.4 MHz against 67 and 33.3, MAC receive 181.0 and transmit 186.9 against 167, SDRAM controller 178.8 against 133 | yes |
+| Ordering models within five minutes a run | seven runs pass, the longest 2,152,904 states in 253 s; 19 planted bugs caught (`make -C murphi mutants`, working tree over 940fd46) | yes |
+| Bitstream packs | ecppack packs seeds 1, 2 and 3 | yes |
+| LUT and block RAM estimates | 46,487 TRELLIS_COMB, 14,605 TRELLIS_FF and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | estimates, not targets |
+
 ### Met
 
-- Specification, interface, unit interfaces, design review table (rows DR, SR, OM and the AR rows
-  of the review after timing closure), clock and reset plan, pin and bank plan, floorplan and
-  interface timing budgets are written and agree with each other.
-- Both Murphi ordering models pass, seven runs within five minutes each on two threads (`make model`
-  on the working tree over commit 940fd46: 767,204 and 489,432 states for the message model,
-  2,152,904, 1,884,917, 475,519, 1,266,494 and 1,266,514 for the commit pipeline at the
-  dictionary's read latency of 4, the last two with the heap mirror read by walks), and 19
-  planted-bug copies are each caught (`make -C murphi mutants`).
-- The bit-exact model passes its ctest suite (9 tests, CI at commit 6d17457), and the generator
-  rewrites every committed case identically.
-- The LPF check passes on the committed plan and fails on 17 planted bad LPFs.
+- Specification, interface (with the outcome or free order of every request that meets another),
+  bring-up note, unit interfaces, design review table (rows DR, SR, OM, AR and ER), clock and reset
+  plan, pin and bank plan, floorplan and interface timing budgets are written and agree with the
+  committed LPF, RTL and flow.
+- The bit-exact model passes its ctest suite, and the generator rewrites every committed case
+  identically. The LPF check passes on the committed plan and fails on 17 planted bad LPFs.
 - Every unit has a self-checking bench that passes and was seen to fail on planted bugs. CI runs the
-  allocator bench on seeds 1, 2 and 3, and each passes its 766 checks with no listed miss,
-  including the aborted-insert mirror job and faults of the heap mirror alone (working tree over
-  commit 3a18af7).
-- All 53 committed top-level cases match the model code for code, frame for frame and register for
-  register, with no listed miss, and a case passes only after at least one model comparison
-  (`make sim`, commit fd37101). They include trace readout with the core clock stopped, PHY
-  management, a core reset with an RX clock still lost, ECC faults in every SECDED memory the
-  cases can reach, and a frame cut by each rx reset.
-- Every unit meets its out-of-context target a third over its clock (`make ooc`, commit fd37101: 12 of 12 rows, lanes 114.8, dictionary 76.2, allocator 76.5, parser 79.8, dispatcher 103.7, join 74.4, trace 156.4 and 95.4 MHz against 67 and 33.3, MAC receive 170.4 and transmit 193.3 against 167, SDRAM controller 178.8 against 133, doc/unit_timing.rst).
-- Place and route of the final RTL on four seeds (commit fd37101, runs/2026-12-21-eighth-four-seeds.md):
-  the core (51.8 to 58.8 MHz against 50), SDRAM, bridge and control clocks are met on every seed,
-  no seed prints a hold violation, and every crossing's routed delay is under 9.2 ns against bounds
-  of 8 to 20 ns. Seed 3 meets every clock and packs with ecppack. The committed seed 1 misses
-  transmit (Known issues). On commit cb88798, before the RX FIFO changes, seeds 2, 3 and 4 met every
-  clock and packed (runs/2026-12-20-seventh-four-seeds.md).
-- Full-length runs, 60,000 rows a port, match the model and sustain 9.27 million strings a second
-  with no PAUSE on a quarter new, both ports new, clustered repeats, back-to-back jobs, repeats on
-  the other port 8 to 32 rows apart and drifting clocks; a 4 ms core-clock stop loses no frame with
-  partners that honor PAUSE and drops whole frames, model-matched, with partners that ignore it
-  (`make full-runs`, commit fd37101, doc/release_checks.rst). With XOFF lowered to 448 words for the
-  pause headroom, all eight runs were repeated on the working tree over commit 3a18af7 and pass
-  with the same rates to 0.002 million a second, `back_to_back` now with one short PAUSE. The MAC
-  bench's worst case, a maximum frame crossing XOFF against a partner at its latest reaction, peaks
-  at 955 of 1,024 FIFO words with no drop, where the former 640 words drop a frame (Specification,
-  Budgets, Pause headroom).
-- Line coverage of the RTL over the CI cases is 97.9% (3,037 of 3,103 lines, trace files
-  included), the synthesized netlist passes the `lengths` case, and the four-state Icarus run finds
-  no unknown control output after reset and fails on its planted unknown (`make coverage`,
-  `make gate-sim`, `make four-state`, commit fd37101).
-- CI passes in about 10 minutes on this machine from a clean clone with an empty HOME (commit
-  9e87b92: units 343 s, top-level cases 174 s, synthesis and pack 406 s beside them, planted faults
-  45 s, 10 min 3 s in all; `make ci` prints each stage).
+  allocator bench on seeds 1, 2 and 3 (766 checks each), the MAC bench with the pause headroom test
+  that drops a frame at the former XOFF of 640 words, and the parser bench with the cut-off cases.
+- Every reset of one domain has a case in mid-traffic and a case with an access on the first edge
+  after the reset ends, and the PHY reset pulse is timed at the top level (10.104 and 10.100 ms
+  against 10.1 ms).
+- Every SECDED memory has a one-bit and a two-bit fault at the top level, the trace buffer and the
+  heap mirror included.
+- Hold: nextpnr checks hold after routing and prints only violations. The summary script fails on
+  any violation and was seen to fail on a planted one (`scripts/test_timing_summary.py`), and prints
+  the shortest arrival per clock from the detailed timing report (Clock and reset plan, Hold).
+- CI passes from a clean clone with an empty HOME (`make ci` in the release run, 7 of 7 stages on
+  4 cores in 1,004 s: units 614 s, top-level cases 305 s, synthesis and pack beside them, planted faults 53 s).
 
 ### Open
 
-See Known issues.
+The known issues below list every miss with its best figure and cause.
 
 ## Known issues
 
 | Issue | Best figure and source | Cause, and what comes next |
 |---|---|---|
-| Transmit clock on the committed seed, so the release bar (committed seed and one other) is not met | 120.76 MHz against 125 on seed 1 (commit fd37101, eighth run), where seed 3 meets every clock and seed 2 misses transmit by 0.02 ns and seed 4 receive 0 at 114.76 MHz; 121.52 MHz on seed 1 of the seventh run (cb88798), where seeds 2 to 4 met every clock | the tx reset synchronizer's output reaches a LUT about 90 columns away before its per-group copies (runs/2026-12-21-eighth-four-seeds.md). Three attempts so far: the transmitter's output stage (fourth run), reset copies per consumer group (sixth run), the flow-control flag and registered event counts (seventh run). Next: build the copies from the synchronizer's first flop so nothing but flops sits between the chain and the copies |
-| Out-of-context figures depend on the router and the placement | dict_memory alone 76.2 MHz with `flow/ooc.sh` (router1, commit fd37101) but 63.8 MHz with router2 in its own timing note; probe_lane 113.6 and 116.6 MHz on two runs of one netlist | each figure is one placement of one seed; the unit timing note says which command made each |
-| Floorplan holds only the dictionary's block RAMs | the band kept SDRAM above 100 MHz on both seeds tried (doc/floorplan.rst) | nextpnr's static placer ignores regions in its analytic phase, so logic regions only pushed cells to their edges and made transmit and receive worse; a per-bank region stalled the placer |
-| Hold is known only as "no violation" | no seed printed a hold violation (runs/) | nextpnr 0.11.1 prints a hold path only when its slack is negative and puts no hold figure in its report, so no hold margin is known |
-| LUT and block RAM counts over the requirements' estimates | dictionary 8,039 LUT4 against 4,000, allocator 7,711 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc`, commit fd37101); the whole design 47,023 TRELLIS_COMB and 166 DP16KD (eighth run), under the 49,500 total | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
-| RX FIFO ECC: bad word after a long string's first beat | `ecc_rx_fifo_long_string` fails on the RTL | the row keeps the outcome of the bad bytes while the specification and the model give the ECC code, because the parser has already passed the string's first beat on. The parser sees at most three words ahead, and a string reaches 66. A fix needs the position of the frame's first bad word before its first string leaves the parser, for example from a check of the frame's words in the RX FIFO before its descriptor is offered, which needs new ports through `mac_port` and the top level, or a poison flag carried with the string through the dispatcher, lanes and allocator |
+| Receive clock on seed 4 at release 1.0, and thin receive margin | rgmii0_rxc 118.43 MHz against 125 on seed 4, rgmii1_rxc 125.34 MHz on seed 2 (0.02 ns), the committed seed at 137.23 and 139.02 (runs/2026-12-21-release-1.0.md) | the RX FIFO's SECDED encoder, seven LUT levels between the staging flops and the block RAM data input. Three changes moved the receive worst path since the eighth run (frame checks registered in FLUSH, the MAC's own refuse copy, the header capture off the word packing) but not this one. Next: register the check bits between the encoder and the block RAM |
+| RX FIFO ECC: bad word after a long string's first beat | `ecc_rx_fifo_long_string` fails on the RTL and is a listed miss (release 1.0) | the row keeps the outcome of the bad bytes while the specification and the model give the ECC code, because the parser has already passed the string's first beat on. The parser sees at most three words ahead, and a string reaches 66. A fix needs the position of the frame's first bad word before its first string leaves the parser, for example from a check of the frame's words in the RX FIFO before its descriptor is offered, which needs new ports through `mac_port` and the top level, or a poison flag carried with the string through the dispatcher, lanes and allocator |
+| Hold margin | no seed prints a hold violation; the shortest arrival per clock is printed, not a slack (release 1.0) | nextpnr 0.11.1 reports no passing hold slack, no skew on the global clocks and no hold between unrelated clocks. The I/O timing budgets stand in for the pin paths and the flop's clock-to-out against its hold time for the fabric paths (Clock and reset plan, Hold) |
+| Tx reset copies stay beside the chain | the tx worst path of two seeds in the tenth run is the copy's own net, 6.27 ns from column 107 to 20, with 1.0 ns of slack (runs/2026-12-21-tenth-four-seeds.md) | the copy is one flop with a single fanout net, and the placer leaves it with the chain. A copy per MAC placed by a relative constraint would shorten it |
+| Seed 3 of the tenth run did not route | router1 had about 50,000 arcs left after 64 minutes (runs/2026-12-21-tenth-four-seeds.md) | congestion not traced; the release seeds are reported separately |
+| Out-of-context figures depend on the router and the placement | dict_memory alone 76.2 MHz with `flow/ooc.sh` (router1) but 63.8 MHz with router2 in its own timing note | each figure is one placement of one seed; the unit timing note says which command made each |
+| Floorplan holds only the dictionary's block RAMs | the band kept SDRAM above 100 MHz on every seed since the seventh run | nextpnr's static placer ignores regions in its analytic phase, so logic regions only pushed cells to their edges and made transmit and receive worse; a per-bank region stalled the placer. The receive side was brought together by registering its refuse and its frame checks instead (tenth run) |
+| LUT and block RAM counts over the requirements' estimates | dictionary 8,039 LUT4 against 4,000, allocator 7,738 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc`, release 1.0); the whole design 46,487 TRELLIS_COMB, 14,605 TRELLIS_FF and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
 | A third cut-off while two are held | no case has three | the parser holds two aborts, link drops or clock losses at a time, the first and the one after it, and drops a third, as well as one that arrives in the cycle in which the first is decided. The third matters only when neither of the first two cuts the column it belongs to |
-| An access in the first cycle after a reset | register accesses after a soft reset reach the bus tens of host cycles later | the bridge and bus take that long; a frame in the first RXC cycle after an rx reset was tried once with a probe and was taken |
-| PAUSE onset under drifting clocks | with XOFF at 448 words a 1,050,000-row drifting run sent its first PAUSE from port 0 at about 15 ms, 14 rows gained, while the 60,000-row run (15.06 ms, 12 rows) sends none; holds need a lead of 190 to 194 rows (doc/release_checks.rst) | the lower XOFF lets the core's own backlog on port 0 and a small lead reach XOFF, which has not been traced. The standard drifting run ends within about 1 ms of that first PAUSE, so it can turn into a reported miss. The difference between the hold band and the 261 rows of window plus fill is traced (Specification, Flow control, PAUSE onset under a lead). A fill that counts the frame being received would let XOFF return near 640 words |
-| PHY management assumptions | PHY addresses 1 and 2, a 10 ms PHY reset minimum, a 50 ppm oscillator (doc/io_timing.rst) | board straps and data sheet figures are assumed; no top-level case checks the reset pulse width |
-| Repeated code | `duplicates` lists trace checks of tb_top that repeat per record class, repeated port lists between the top level, unit benches and the lanes-plus-dictionary timing wrapper, and shared declarations between the Murphi models | left as they are |
+| PAUSE under slow drift | with XOFF at 448 words a 1,050,000-row drifting run sent its first PAUSE from port 0 at about 15 ms, 14 rows gained, and kept 9.14 million strings a second or more; holds need a lead of 190 to 194 rows (doc/release_checks.rst) | the lower XOFF, needed for the pause headroom, lets the core's own backlog on port 0 and a small lead reach XOFF, which has not been traced. That run was stopped at 147 ms and has no final verdict. A fill that counts the frame being received would let XOFF return near 640 words |
+| A host that stops in mid-command holds a host reset | none run | the bridge reads a command to its end, and the sequence waits for it (Specification, Resets). A stopped usb_clkout is not counted as an acknowledge, so every later sequence, the rx watchdog flushes included, queues behind it |
+| First-cycle cases, limits | the core register access is aligned at the FIFO pins; the core-reset RX frames land on the second RXC edge; only a DMA write is offered after an sdram reset (Verification, First cycle after a reset) | a host access cannot reach the core side of the register bridge sooner, the partner's data lead fixes the RXC phase, and no sdram-side request can exist in the first sdram cycle |
+| Requests that meet without a case | the interface names the case for each outcome it states; an ignored second JOB_START, clearing ERROR_FLAGS, a fault armed mid-job, an IDLE_TIMEOUT change mid-job, ABORT with no open column, a PHY reset during an MDIO frame and a join cut by an sdram reset have none | stated from the RTL, not run |
 | Heap mirror corrections in a cycle with a staging correction | no case has both | the allocator has one corrected output for the staging rings and the heap mirror, so a corrected staging word and a corrected mirror word taken in the same cycle raise CORRECTED_ERRORS by one. Counting both needs a second input on the error counter of the top level |
+| PHY management assumptions | PHY addresses 1 and 2, a 10 ms PHY reset minimum, a 50 ppm oscillator (doc/io_timing.rst) | board straps and data sheet figures are assumed |
+| Repeated code | `duplicates` lists trace and fault-injection checks of tb_top that repeat per record class and memory, repeated port lists between the top level, unit benches and the lanes-plus-dictionary timing wrapper, and shared declarations between the Murphi models | left as they are |
