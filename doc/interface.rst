@@ -219,7 +219,7 @@ marks model-compared values.
      - RW
      - 0
      - every write is a command. Bit 31 arm (1 arms and restarts the capture, 0 stops it), bits
-       29-24 record classes (bit 24 + class), bits 21-16 trigger classes (bit 16 + class), bits
+       30-24 record classes (bit 24 + class), bits 22-16 trigger classes (bit 16 + class), bits
        10-0 post-trigger record count
    * - 0x044
      - TRACE_MATCH_VALUE
@@ -271,8 +271,9 @@ marks model-compared values.
      - JOB_START
      - WO
      - 
-     - bits 15-0 job number. A second start while one is pending is ignored and sets bit 31 of
-       ERROR_FLAGS
+     - bits 15-0 job number, bit 16 collation (0 binary, 1 ASCII case-insensitive, see the
+       specification, Collation). A second start while one is pending is ignored with its
+       collation and sets bit 31 of ERROR_FLAGS
    * - 0x104
      - JOB_STATUS
      - RO
@@ -499,6 +500,16 @@ allocator commits in seq order whatever order the lanes finish in.
      - both are inserted in seq order with consecutive codes, and the later entry is linked at the
        head of the chain above the earlier one
      - ``ord1_head_bypass``, ``ord4_early_insert``, ``ord5_head_first``, ``collision_bucket``
+   * - Two spellings of one new string on the two ports of one row, under the case-insensitive
+       collation
+     - port 0's spelling commits first, is inserted with the next code and stays in the heap.
+       Port 1's row finds the entry at its commit, gets the same code and is a folded hit
+       (trace class 6). The outcome is the same when port 1's frame arrives first
+     - ``nocase_same_row`` (not yet run on the RTL)
+   * - Two spellings of one new string in nearby seqs, under the case-insensitive collation
+     - the spelling with the lower seq is inserted, and every later spelling gets its code as a
+       folded hit, whichever lane finishes first
+     - ``nocase_lanes_meet`` (not yet run on the RTL)
    * - Allocator write and lane read of one word in the same cycle
      - the write happens, the read is held back one cycle and sees the new word
      - ``ord6_hold_back``
@@ -543,9 +554,11 @@ Every writable register can be written while a job encodes or joins.
        once the frames waiting have been taken, or at the next job's start
      - none
    * - JOB_START
-     - queued, one start deep. A start written while another is pending is ignored and sets bit 31
-       of ERROR_FLAGS
-     - ``back_to_back``, ``job_numbers`` (the ignored start: none, job control unit testbench)
+     - queued, one start deep, with its collation. A start written while another is pending is
+       ignored with its collation and sets bit 31 of ERROR_FLAGS, and the pending start keeps its
+       own collation. The running job keeps the collation it started with
+     - ``back_to_back``, ``job_numbers``. The ignored start: job control unit testbench, and
+       ``nocase_back_to_back`` with the collation (not yet run on the RTL)
    * - ERROR_FLAGS
      - each bit written as 1 is cleared, and a flag raised in the same core cycle stays set
      - none, no case clears ERROR_FLAGS (job control unit testbench)
@@ -590,8 +603,8 @@ write that lands in it.
      - Outcome
      - Case
    * - JOB_START
-     - becomes the new pending start and is not ignored, because the old one leaves the queue in
-       the same cycle
+     - becomes the new pending start with its collation and is not ignored, because the old one
+       leaves the queue in the same cycle. The starting job takes the collation of its own write
      - none
    * - ERROR_FLAGS
      - a flag raised in that cycle stays set
@@ -608,9 +621,10 @@ write that lands in it.
        the restart
      - none
    * - SOFT_RESET bit 0 (core)
-     - the job is abandoned whether or not it has started, and a pending start is lost with it.
-       The host writes JOB_START again after the reset
-     - ``reset_core``
+     - the job is abandoned whether or not it has started, and a pending start is lost with it and
+       with its collation. The host writes JOB_START again after the reset, with bit 16 for the
+       collation it wants
+     - ``reset_core``, ``nocase_reset_pending`` with a start pending (not yet run on the RTL)
 
 Host accesses and soft resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -18,9 +18,11 @@ The library sits in ``model/src`` and its one header in ``model/include/tureen``
    * - Source
      - Contents
    * - ``hash.cpp``
-     - CRC-32C, the length-seeded string hash and the segment layout
+     - CRC-32C, the length-seeded string hash, the segment layout and the fold of the
+       case-insensitive collation
    * - ``dictionary.cpp``
-     - bucket table, heap, canonical walk, seal rule and the fault injector
+     - bucket table, heap, canonical walk under the job's collation, seal rule and the fault
+       injector
    * - ``case_file.cpp``
      - case file parser and a column frame builder for the unit tests
    * - ``engine.cpp``
@@ -37,7 +39,8 @@ in each port's row order, so that a staging fault lands on the right string. The
 in seq order (row 0 port 0, row 0 port 1, row 1 port 0 and so on, with a port's seqs skipped after
 its column ends). Each commit runs the canonical walk on the dictionary and, for a code, the build
 step of the other port's engine. Once both columns are committed, each engine probes with its own
-port's column and packs its pairs into result frames.
+port's column and packs its pairs into result frames. The dictionary is cleared at every job start
+with the collation of that start, and a commit that hits another spelling writes a folded-hit event.
 
 The dictionary holds the real bucket and heap words, in the bit layout of the specification, with
 an uncorrectable mark per word. Every read of the walk goes through these words, so a fault in a
@@ -62,7 +65,9 @@ runs the unit tests, every committed case through the driver, and the generator 
 generator check regenerates the committed cases and requires them to be identical apart from their
 first line and under 400 KB each, compares the generator's hash with ``tureen-model --hash``, runs a
 3,000-row large case through the model, and runs the directed cases below through the model to
-check the outcomes that the ordering models note and the specification give for them.
+check the outcomes that the ordering models note and the specification give for them. The
+collation cases are also checked against a canonical walk that the check runs itself in Python
+(Verification, Collation cases).
 
 ``run_cases.sh OUTROOT [MODEL]`` runs the driver on every ``tests/cases/*.case`` and fails when a
 case does not parse, crashes, runs past five minutes or leaves a started job unfinished.
@@ -241,6 +246,44 @@ Every case file starts with a comment line that names the command that wrote it.
    * - ``mdio_management``
      - PHY management reads and writes of both PHYs during a job, with the core clock stopped and
        across a PHY reset (hand-written, the model takes its events as no-ops)
+   * - ``nocase_last_segment``
+     - spellings that differ in the case of letters in the last segment, at 1 to 512 bytes, with a
+       folded 32-bit collision of each base and a digit in place of the last letter
+   * - ``nocase_segment_edges``
+     - spellings that swap the case of the first or last byte of one segment, and 0x40 against
+       0x60 at segment edges in two strings of one folded hash
+   * - ``nocase_long_string``
+     - 512-byte strings whose spellings differ only in the 64th segment, with a folded collision
+       there, a 505-byte string and 0x5B against 0x7B in its 64th segment
+   * - ``nocase_fold_edges``
+     - the pairs 0x40 and 0x60, 0x41 and 0x61, 0x5A and 0x7A, 0x5B and 0x7B, 0xC1 and 0xE1 at the
+       edges of two segments, the non-letter pairs also in twins of one folded hash, in a
+       nocase job and then a binary job
+   * - ``nocase_same_row``
+     - two spellings of one new string on the two ports of one row, at 3 to 512 bytes and for two
+       strings of one folded hash, each run level and with port 1 a row ahead
+   * - ``nocase_lanes_meet``
+     - sixteen new 8-byte strings in one folded bucket, each back in another spelling one to three
+       seqs later, then all of them in capitals
+   * - ``nocase_trace_folded``
+     - a stored string's own spelling beside a spelling that differs only in case, with folded hits
+       recorded and a trigger on the folded hit of row 25 of port 1
+   * - ``nocase_staging_abort``
+     - an insert that ends on an uncorrectable last staging word of port 0, then one on the first
+       staging word of port 1, each followed by another spelling that is inserted and by all three
+       spellings on both ports
+   * - ``nocase_back_to_back``
+     - jobs in binary, nocase and binary, each with an ignored start of the other collation written
+       while it waits
+   * - ``nocase_reset_pending``
+     - a core reset while a nocase job encodes and another nocase start is pending, then a binary
+       job and a nocase job
+   * - ``nocase_heap_overflow``
+     - 512-byte strings until the heap seals under nocase, then capitals of stored strings, of
+       sealed strings and new short strings
+   * - ``nocase_faults``
+     - seven jobs under nocase with a heap data word read past a case difference, a heap header
+       with 2 flips and a data word with 1, a bucket head, staging with 2 and 1 flips and map 0
 
 The ORD cases are the directed tests of the ordering models note. Each runs every row set twice,
 once with both ports level and once with port 1 a row ahead. The clustered case holds A B A B with
@@ -332,6 +375,21 @@ Dictionary and faults
 - Every committed build row with a code reads its map word. An uncorrectable word read while
   building or probing sets the map ECC flag (bit 29).
 
+Collation
+~~~~~~~~~
+
+- A job takes the collation of its own ``job_start``. ``job_start_ignored`` changes nothing, because
+  the design drops an ignored start with its collation, and the start pending at that moment
+  keeps its own.
+- A core reset clears the dictionary back to binary. The start after it brings its own bit.
+- The hash takes the folded bytes, and the walk compares each data word byte by byte under the
+  job's collation. A hit is a folded hit when any data word of the entry differs exactly from the
+  string's. The empty string is never a folded hit.
+- A ``folded`` event is filed under the job like an insert, and the events of a job come in seq
+  order. The rows of a job abandoned by a reset keep their events, as their inserts do.
+- A staging fault gives the ECC code only on a row that no spelling of the string is stored for at
+  commit.
+
 Case file syntax
 ~~~~~~~~~~~~~~~~
 
@@ -363,3 +421,62 @@ Directed cases
 - Drift alone never makes a port pause in a run that CI can afford, so ``drifting_clocks`` checks
   only that the offsets do no harm. The full-length case of the same name reaches the pause at
   2,000,000 rows a port.
+
+
+Collation tests
+---------------
+
+``test_collation`` holds the unit tests of the collation and of class 6. Each was seen to fail on
+at least one planted bug, made in a copy of ``model/`` outside the tree and built into its own
+folder. The same copies were run under the generator check, where the collation cases of the
+last column failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted bug
+     - Unit tests that fail
+     - Collation cases that fail
+   * - fold of 0x40 to 0x5B instead of 0x41 to 0x5A
+     - ``fold_table_edges``, ``hash_of_folded_bytes``
+     - ``nocase_fold_edges``, ``nocase_long_string``
+   * - 0xC0 to 0xDE folded as well
+     - ``fold_table_edges``, ``hash_of_folded_bytes``, ``folded_hit_exact_or_differing``
+     - ``nocase_fold_edges``
+   * - hash of the raw bytes under nocase
+     - all but ``collation_in_case_files``
+     - all twelve
+   * - walk compares exactly under nocase
+     - all but ``hash_of_folded_bytes`` and ``collation_in_case_files``
+     - all twelve
+   * - heap takes the folded bytes
+     - ``fold_table_edges``, ``one_code_for_two_spellings``, ``spelling_after_aborted_insert``,
+       ``folded_hit_exact_or_differing``, ``core_reset_clears_collation``
+     - seven of twelve. The other five mostly store lower-case spellings, which folding leaves
+       as they are
+   * - an insert that ends on a staging fault still publishes its entry
+     - ``spelling_after_aborted_insert``
+     - ``nocase_staging_abort``
+   * - every hit taken as a folded hit
+     - ``spelling_after_aborted_insert``, ``folded_hit_exact_or_differing``
+     - nine
+   * - no folded hit at all
+     - six, ``fold_table_edges`` and ``heap_full_under_nocase`` among them
+     - eleven
+   * - a collation kept by the next job when its start has bit 16 clear
+     - ``ignored_start_drops_collation``, ``core_reset_clears_collation``
+     - ``nocase_back_to_back``, ``nocase_reset_pending``, ``nocase_fold_edges``
+   * - ``job_start_ignored`` read as a start by the parser
+     - ``collation_in_case_files``
+     - ``nocase_back_to_back``
+   * - an ignored start run as a job
+     - ``ignored_start_drops_collation``
+     - ``nocase_back_to_back``
+   * - an unknown collation word read as binary
+     - ``collation_in_case_files``
+     - none, every case names a known collation
+
+In the untimed model an ignored start can only fail by being taken as a start or by leaving its
+collation to a later job, so ``ignored_start_drops_collation`` checks those two. Whether the
+design keeps the pending start's collation is a matter of timing for the job control unit
+testbench and ``nocase_back_to_back``.

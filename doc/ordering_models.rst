@@ -528,7 +528,40 @@ What the models leave out
   mirror runs, so a fault read from the mirror is covered only by the allocator bench.
 - An entry read is one access for lanes and for allocator heap reads. The RTL streams the data
   words one per cycle, so its walks are longer than the model's.
-- Hashing and the segment compare. Strings are identifiers with a fixed length and tag.
+- Hashing, the segment compare and the collation. Strings are identifiers with a fixed length and
+  tag.
+
+
+Collation
+---------
+
+The case-insensitive collation (Specification, Collation) leaves both models as they are. They
+treat strings as values and never look at their bytes. A string is an identifier, and two rows
+carry the same string exactly when the reference dictionary gives them one entry. A collation
+only changes which byte strings count as one value. The models would have to change only if two
+compares of the RTL could see different equalities for one pair of strings, because then a lane
+could find a hit that the allocator's re-check misses, or the reverse, and no identifier could
+stand for both. That cannot happen, for these reasons.
+
+- Every compare of a job reads the one collation that the job latched at its start: the lane's
+  chain compare, the allocator's re-check walk over heap and mirror words, and its compare against
+  the copies. A JOB_START written during the job reaches only the pending start, and an ignored
+  one changes nothing.
+- Every job clears the dictionary, so no compare meets an entry written under another collation.
+- Equality under nocase is equality of the folded bytes, so it is an equivalence relation like
+  byte equality, and each class of spellings can be one identifier of the models.
+- The hash takes the folded bytes, so strings equal under the collation always share a bucket and
+  a tag, which the models assume of one identifier. Strings 1 and 2 of the models, one bucket and
+  one tag with different bytes, stand as well for two strings that differ after folding.
+- Folding keeps the length, so entry sizes, staging reservations and the seal are those of the
+  identifier's length.
+
+Two things the collation adds are not ordering. Which spelling the heap keeps is data of the
+entry, fixed by the row whose insert commits it. In the staging run that is already the next
+insert after an aborted one. The folded hit is a function of a committed row and the entry it
+hit, raised at the commit, so it follows the commit order that the models check. Both are covered
+by the bit-exact model's unit tests and the ``nocase_*`` cases. We did not run ``make model`` again
+for this change, because neither model changed.
 
 
 Findings

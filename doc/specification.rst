@@ -198,9 +198,10 @@ The hash is CRC-32C (Castagnoli, reflected polynomial 0x82F63B78) seeded with th
 The CRC register starts at ``0xFFFFFFFF XOR length``, takes the bytes of the zero-padded segments in
 order (``8 * ceil(length / 8)`` bytes, least significant bit first within each byte), and the hash is
 the final register XOR 0xFFFFFFFF. The empty string hashes to 0. The length seed keeps strings that
-differ only in trailing zero bytes apart. Bits 12-0 of the hash select the bucket and bits 31-13 are
-the tag. Because the CRC is linear, strings of equal length with a full 32-bit collision can be
-built, and the case generator does so.
+differ only in trailing zero bytes apart. Under the case-insensitive collation the CRC takes the
+folded bytes (see Collation). Bits 12-0 of the hash select the bucket and bits 31-13 are the tag.
+Because the CRC is linear, strings of equal length with a full 32-bit collision can be built, and
+the case generator does so.
 
 Segments
 ~~~~~~~~
@@ -290,9 +291,9 @@ A new entry is linked at the head of its chain, so an entry never changes once i
 
 The outcome of every row is therefore the canonical one, defined on the chain as it stands when
 the row commits. Walk the chain from the current head. The first entry whose length, tag and
-segments equal the string gives a hit with its code. The data words of an entry are read in
-order and the compare stops at the first word that differs, so a fault after that word has no
-effect. An uncorrectable word met before that gives
+segments equal the string under the job's collation gives a hit with its code. The data words of
+an entry are read in order and the compare stops at the first word that differs, so a fault after
+that word has no effect. An uncorrectable word met before that gives
 the ECC error code. Reaching the end of the chain inserts the string, or gives the heap-full code
 when the dictionary is sealed. A walk reads the data words of an entry only when the header's
 length and tag equal the string's. The ordering models check that the lanes and the allocator reach the canonical outcome whatever
@@ -410,14 +411,98 @@ Limits
      - sealed as above
 
 
+Collation
+---------
+
+Every job compares strings under one collation, which its JOB_START write selects with bit 16
+(Interface, Registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Collation
+     - Bit 16
+     - Bytes that compare equal
+   * - binary
+     - 0
+     - identical bytes only
+   * - ASCII case-insensitive (``nocase`` in case files)
+     - 1
+     - 0x41 to 0x5A equal 0x61 to 0x7A. Every other byte, 0x80 to 0xFF included, equals only
+       itself
+
+Binary collation is the behaviour of the subsystem without this bit, so a job started with bit 16
+clear gives exactly the codes, rows, flags and counters it gave before.
+
+- The collation travels with the JOB_START write and waits with the pending start. A start that is
+  ignored because another is pending is dropped with its collation, and the pending start keeps its
+  own.
+- A core reset clears the pending start and its collation together.
+- The job latches its collation when it starts, and every compare of the job reads the latched
+  value, so a collation never changes under a running job.
+- Every job clears the dictionary, so one dictionary never holds entries of two collations.
+
+Folding
+~~~~~~~
+
+Folding sets bit 5 of every byte from 0x41 to 0x5A and leaves every other byte as it is. It never
+changes the length, so the CRC seed, the segment count and the staging reservation of a string are
+the same under both collations.
+
+Strings stay raw in the lane string buffers, the staging rings and the heap. Only the CRC input is
+folded, as the lane loads the string, so every spelling of a string has one hash, one bucket and
+one tag.
+
+Compare
+~~~~~~~
+
+Each byte compare gives two results from one XOR of the two bytes:
+
+- exact, when all eight bits match,
+- folded-equal, when the seven bits other than bit 5 match and either bit 5 matches too or the
+  byte is a letter (0x41 to 0x5A or 0x61 to 0x7A).
+
+A segment is equal when its eight bytes are, exact under binary and folded-equal under nocase.
+Every equality on string bytes follows the job's collation:
+
+- the lane's chain compare,
+- the allocator's re-check walk over heap and mirror words, which is the same-string check
+  against the entries that other lanes inserted,
+- its compare against the copies of the last two inserts.
+
+Two strings that fold to the same bytes therefore get one code. The canonical walk leaves an entry
+at its first data word that differs under the job's collation. Under nocase a word that differs
+only in the case of letters does not end the entry, so an uncorrectable word after it still gives
+the row the ECC code.
+
+Stored spelling
+~~~~~~~~~~~~~~~
+
+The heap keeps the bytes of the row whose insert commits the entry. This is the first row with the
+string in seq order, except after an insert that ended on an uncorrectable staging word. That row
+gets the ECC code and its heap words stay unpublished, and the next row with any spelling of the
+string inserts its own bytes. When the two ports carry two spellings of a new string in one row,
+port 0's spelling is inserted, because it commits first.
+
+Folded hit
+~~~~~~~~~~
+
+A row that commits as a hit on an entry whose stored bytes differ from its own is a folded hit. It
+needs the exact result of every data word of the entry, so a lane that decides a hit passes the
+exact result of its compare with it, and a hit that the allocator's own walk decides takes it from
+that walk. The allocator raises trace class 6 at the row's commit, so folded hits come in seq order
+(Trace capture note, Records). Under binary collation a hit is always exact and no row is a folded
+hit.
+
+
 Jobs and columns
 ----------------
 
-A job is started by the host with its 16-bit job number (register JOB_START). Jobs are counted
-from 0 after a core reset, and that count selects the code map of each engine and the SDRAM regions
-(job index mod 2). A start is held until the previous job has finished encoding and the selected
-maps are clear. At its start a job clears the bucket table and resets the bump pointer and code
-counter, then takes one column from each port.
+A job is started by the host with its 16-bit job number and its collation (register JOB_START). Jobs
+are counted from 0 after a core reset, and that count selects the code map of each engine and the
+SDRAM regions (job index mod 2). A start is held until the previous job has finished encoding and
+the selected maps are clear. At its start a job latches its collation, clears the bucket table and
+resets the bump pointer and code counter, then takes one column from each port.
 
 Frames and jobs
 ~~~~~~~~~~~~~~~

@@ -55,10 +55,19 @@ are zero.
    * - 5
      - error flag rise
      - 31-0 the ERROR_FLAGS bits that rose in that cycle
+   * - 6
+     - folded hit
+     - 35 port, 34-14 row, 12-0 code
 
 Code word bit 31 tells a dictionary code from an error code, and bits 12-0 then give the code or the
 error number. The result kind uses the encoding of the shared package (0 hit, 1 miss, 2 marked
 miss, 3 too long, 4 absent).
+
+A folded hit is a row that commits as a hit on an entry whose stored bytes differ from its own,
+which happens only under the case-insensitive collation (Specification, Collation). The allocator
+raises it at the row's commit, so folded hits come in seq order. Its payload is laid out as the
+row's commit record, and bit 13 is always zero because the row has a code. The 4-bit class field
+holds class 6 as it is, and as the highest class a folded hit wins every cycle it fires in.
 
 The first row of a frame record is the header's first-row field as the parser read it. A frame
 that the MAC drops (reasons 1, 2 and 7) carries row 0, because the MAC decides in the rx domain as
@@ -238,7 +247,7 @@ read 0 and ignore writes.
      - RW
      - 0
      - bit 31 arm (every write is a command, 1 arms and restarts the capture, 0 stops it), bits
-       29-24 record classes (bit 24 + class), bits 21-16 trigger classes (bit 16 + class), bits
+       30-24 record classes (bit 24 + class), bits 22-16 trigger classes (bit 16 + class), bits
        10-0 post-trigger record count
    * - 0x044
      - TRACE_MATCH_VALUE
@@ -343,6 +352,10 @@ Ports
      - 1, 32
      - core
      - ERROR_FLAGS bits that rose in this cycle
+   * - folded_valid, folded_port, folded_row, folded_code
+     - 1, 1, 21, 13
+     - core
+     - a folded hit from the allocator
    * - clock_ctrl, reset_n_ctrl
      - 1
      - ctrl
@@ -432,6 +445,14 @@ records are compared with the model's output for the same case.
    * - ``trace_frame_rows``
      - frame records with their first row compared
 
+Two more cases record class 6 and are not in the CI list, because the RTL does not yet carry the
+collation. ``nocase_trace_folded`` records folded hits alone over one job, then commits, inserts
+and folded hits around a trigger on the folded hit of row 25 on port 1, with 10 post-trigger
+records. In its rows a stored string's own spelling stands beside a spelling that differs only in
+case. ``nocase_staging_abort`` records inserts and folded hits over two jobs in which an insert
+ends on an uncorrectable staging word and another spelling is then inserted, so the folded hits
+show which spelling the heap kept.
+
 A capture covers the jobs started between its arm and its stop or read. It is a complete window
 when the host stopped it after every one of those jobs had completed. The fields compared are:
 
@@ -469,6 +490,10 @@ when the host stopped it after every one of those jobs had completed. The fields
      - the ERROR_FLAGS bits that the window's jobs set first in the model
      - no bit twice, no bit outside the model's, and in a complete window all of them
      - which rises share one record, and bits 30 and 31, which the model does not give
+   * - folded hit
+     - the model's folded hits, in seq order
+     - port, row, code
+     -
 
 Every record must be of a recorded class with its unused payload bits zero. Timestamps must rise
 strictly in buffer order, and the last one must not exceed the core cycles since the arm was

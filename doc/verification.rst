@@ -43,8 +43,16 @@ in order. Streams meet only at ``mark`` and ``wait``.
      - wait until the design has taken the case's N-th ``job_start`` (counted from 1, JOB_STATUS
        bit 17 clear after the write). The model takes that job's start at this point of the port's
        stream, so a clock stopped or a link down here cuts the column off at once with no rows
-   * - ``host job_start JOB``
-     - wait until no start is pending (JOB_STATUS bit 17 clear), then write JOB_START
+   * - ``host job_start JOB [COLLATION]``
+     - wait until no start is pending (JOB_STATUS bit 17 clear), then write JOB_START with JOB in
+       bits 15-0 and bit 16 set for COLLATION ``nocase``. COLLATION is ``binary`` (the default)
+       or ``nocase``
+   * - ``host job_start_ignored JOB [COLLATION]``
+     - write JOB_START at once, while the start before it is still pending, so that the design
+       ignores it. The testbench clears ERROR_FLAGS bit 31 first and fails the case unless
+       JOB_STATUS bit 17 reads 1 right before the write and bit 31 is set after it. The model
+       takes the event as a no-op, and the case keeps the running job's columns open until the
+       write is done
    * - ``host core_stop NS``
      - stop the core clock for NS nanoseconds, with core register reads while stopped
    * - ``host reset DOMAIN``
@@ -131,7 +139,7 @@ The host stream can also drive the trace capture through the USB bridge model.
      - write TRACE_MATCH_VALUE, TRACE_MATCH_MASK and TRACE_MATCH_HIGH, then TRACE_CONTROL with the
        arm bit, and wait until the command has landed. RECORDS and TRIGGERS are ``none`` or class
        names joined by commas (``commit``, ``result``, ``frame``, ``cutoff``, ``insert``,
-       ``error``), POST is the post-trigger count, VALUE and MASK are 36-bit hex
+       ``error``, ``folded``), POST is the post-trigger count, VALUE and MASK are 36-bit hex
    * - ``host trace_stop``
      - write TRACE_CONTROL with the arm bit clear and wait until the stop has landed
    * - ``host trace_read``
@@ -182,6 +190,9 @@ a line, filed under the index of the job whose column reading met them:
      - a dictionary insert, with the heap word address of its header
    * - ``flags JOB BITS``
      - the ERROR_FLAGS bits that the job set first, in hex
+   * - ``folded JOB PORT ROW CODE``
+     - a row that committed as a hit on an entry whose stored spelling differs from its own
+       bytes (trace class 6), in seq order
 
 Numbers are decimal unless stated.
 
@@ -209,6 +220,20 @@ the cut when it is dropped. Without it the model leaves the job out and the case
 ``overflow_drop`` is written only by the testbench. The model takes it as the frame event of
 reason 7 with row 0 and nothing else, so trace records of overflow drops are compared like those
 of the other MAC drops.
+
+
+Collation cases
+---------------
+
+The ``nocase_*`` cases drive the case-insensitive collation and trace class 6 (Specification,
+Collation). They are listed with the committed cases of the model note. The RTL does not carry the
+collation yet, so they are not in ``tb/top/ci_cases.txt``. The present testbench writes JOB_START
+bits 15-0 only and reads no ``folded`` line of ``events.txt``, so it cannot pass them as it stands.
+
+The generator check runs each of them through the model. For every job without a fault it
+compares the codes and the folded hits with a canonical walk of the generator's own, which takes
+the strings from the case file's frames and folds them in Python. The fault and staging cases are
+checked against the outcomes that the specification gives for them.
 
 
 Fault injection

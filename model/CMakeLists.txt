@@ -37,6 +37,12 @@ target_link_libraries(test_trace_events PRIVATE tureen_model)
 add_test(NAME trace_events COMMAND test_trace_events)
 set_tests_properties(trace_events PROPERTIES TIMEOUT 120)
 
+# COLLATION
+add_executable(test_collation tests/test_collation.cpp)
+target_link_libraries(test_collation PRIVATE tureen_model)
+add_test(NAME collation COMMAND test_collation)
+set_tests_properties(collation PROPERTIES TIMEOUT 120)
+
 # CASE FILES
 add_test(NAME cases COMMAND ${CMAKE_CURRENT_SOURCE_DIR}/run_cases.sh ${CMAKE_CURRENT_BINARY_DIR}/cases
   $<TARGET_FILE:tureen-model>)

@@ -61,7 +61,7 @@ unsigned mask_flips(const std::string& text, int line, unsigned width) {
 // TRACE EVENTS
 // A class list is "none" or class names joined by commas.
 void check_trace_classes(const std::string& text, int line) {
-  static const char* const NAMES[] = {"commit", "result", "frame", "cutoff", "insert", "error"};
+  static const char* const NAMES[] = {"commit", "result", "frame", "cutoff", "insert", "error", "folded"};
   if (text == "none") return;
   std::size_t start = 0;
   while (start <= text.size()) {
@@ -73,6 +73,13 @@ void check_trace_classes(const std::string& text, int line) {
     if (comma == std::string::npos) break;
     start = comma + 1;
   }
+}
+
+// JOB_START bit 16. A start without the word is binary.
+Collation parse_collation(const std::vector<std::string>& words, int line) {
+  if (words.size() == 3 || words[3] == "binary") return Collation::binary;
+  if (words[3] == "nocase") return Collation::nocase;
+  throw ParseError(line, "unknown collation '" + words[3] + "'");
 }
 
 void parse_trace_event(const std::vector<std::string>& words, int line, HostEvent& event) {
@@ -218,10 +225,12 @@ Case parse_case(std::istream& input) {
       if (port_event.starts == 0) throw ParseError(line, "wait_start counts from 1");
 
     // HOST EVENTS
-    } else if (!port_stream && event == "job_start") {
-      need(3);
-      host_event.kind = HostEvent::job_start;
+    } else if (!port_stream && (event == "job_start" || event == "job_start_ignored")) {
+      if (words.size() != 3 && words.size() != 4)
+        throw ParseError(line, "'" + event + "' takes JOB and an optional collation");
+      host_event.kind = event == "job_start" ? HostEvent::job_start : HostEvent::ignored_start;
       host_event.value = static_cast<std::uint32_t>(parse_number(words[2], line, 0xffff));
+      host_event.collation = parse_collation(words, line);
     } else if (!port_stream && event == "core_stop") {
       need(3);
       host_event.kind = HostEvent::core_stop;

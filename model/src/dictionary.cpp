@@ -64,11 +64,14 @@ HeapHeader unpack_header(std::uint64_t word) {
 Dictionary::Dictionary(Injector* injector)
     : injector_(injector), buckets_(BUCKETS), heap_(HEAP_WORDS) {}
 
-void Dictionary::clear() {
+// Every job clears the dictionary, so its entries are always of one collation.
+void Dictionary::clear(Collation collation) {
   for (Word& word : buckets_) word = Word{};
   bump_ = 0;
   codes_ = 0;
   sealed_ = false;
+  collation_ = collation;
+  folded_hit_ = false;
 }
 
 bool Dictionary::write(Memory memory, std::uint32_t address) {
@@ -76,9 +79,11 @@ bool Dictionary::write(Memory memory, std::uint32_t address) {
 }
 
 std::uint32_t Dictionary::commit(const Bytes& text, bool staging_uncorrectable) {
+  folded_hit_ = false;
   if (text.size() > MAX_STRING_BYTES) return CODE_TOO_LONG;
 
-  std::uint32_t hash = string_hash(text);
+  // Only the hash sees folded bytes. The heap keeps the spelling as staged.
+  std::uint32_t hash = string_hash(text, collation_);
   std::vector<std::uint64_t> data = segments(text);
   const Word& head = buckets_[bucket_of(hash)];
 
@@ -92,13 +97,20 @@ std::uint32_t Dictionary::commit(const Bytes& text, bool staging_uncorrectable) 
     HeapHeader header = unpack_header(header_word.data);
 
     if (header.length == text.size() && header.tag == tag_of(hash)) {
+      // One byte compare gives both results. A difference in case alone does
+      // not end the entry under nocase, so later words are still read.
       bool equal = true;
+      bool exact = true;
       for (std::size_t i = 0; i < data.size() && equal; ++i) {
         const Word& segment = heap_[pointer + 1 + i];
         if (segment.uncorrectable) return CODE_ECC;
-        equal = segment.data == data[i];
+        equal = words_equal(collation_, segment.data, data[i]);
+        exact = exact && segment.data == data[i];
       }
-      if (equal) return header.code;
+      if (equal) {
+        folded_hit_ = !exact;
+        return header.code;
+      }
     }
     pointer = header.next;
   }

@@ -63,7 +63,7 @@ class Runner {
   bool take_column(unsigned port, unsigned index, std::uint16_t job, Column& column, JobCounts& counts);
   void take_frame(unsigned port, const Bytes& bytes, std::uint32_t& expected, Column& column,
                   JobCounts& counts, std::size_t bad_byte);
-  void run_job(unsigned index, std::uint16_t number, bool abandoned);
+  void run_job(unsigned index, std::uint16_t number, Collation collation, bool abandoned);
   void merge(const JobResult& job, const JobCounts& counts);
   bool abandoned(std::size_t position, unsigned index) const;
 
@@ -379,14 +379,15 @@ bool Runner::abandoned(std::size_t position, unsigned index) const {
   return false;
 }
 
-void Runner::run_job(unsigned index, std::uint16_t number, bool abandon) {
+void Runner::run_job(unsigned index, std::uint16_t number, Collation collation, bool abandon) {
   JobResult job;
   job.index = index;
   job.number = number;
   job.map = jobs_since_reset_ % 2;
+  job.collation = collation;
   for (unsigned port = 0; port < 2; ++port) job.region[port] = 2 * job.map + port;
   ++jobs_since_reset_;
-  dictionary_.clear();
+  dictionary_.clear(collation);
 
   // COLUMNS
   Column columns[2];
@@ -437,6 +438,11 @@ void Runner::run_job(unsigned index, std::uint16_t number, bool abandon) {
                    std::to_string(bump_before));
       if (word == CODE_ECC) counts.flags |= 1u << FLAG_ECC;
       job.column[port].push_back(word);
+
+      // FOLDED HIT
+      if (dictionary_.folded_hit())
+        trace_line("folded " + std::to_string(index) + " " + std::to_string(port) + " " +
+                   std::to_string(row) + " " + std::to_string(word));
 
       // Engine 1 - port builds from this port.
       if (!is_code(word)) continue;
@@ -551,10 +557,16 @@ Output Runner::run() {
         trace_job_ = started;
         {
           std::uint32_t flags_before = output_.registers.error_flags;
-          run_job(started, static_cast<std::uint16_t>(event.value), abandoned(position, started));
+          run_job(started, static_cast<std::uint16_t>(event.value), event.collation,
+                  abandoned(position, started));
           trace_flags(flags_before);
         }
         ++started;
+        break;
+
+      // A start written while another is pending is ignored with its collation,
+      // and the pending start keeps its own.
+      case HostEvent::ignored_start:
         break;
 
       // A core reset clears every core register, the dictionary and the armed fault.

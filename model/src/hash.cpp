@@ -44,11 +44,39 @@ std::uint32_t string_hash(const Bytes& text) {
   return crc32c_update(state, padded.data(), padded.size()) ^ 0xffffffff;
 }
 
+std::uint32_t string_hash(const Bytes& text, Collation collation) {
+  return string_hash(collation == Collation::nocase ? fold(text) : text);
+}
+
 std::vector<std::uint64_t> segments(const Bytes& text) {
   std::vector<std::uint64_t> words(segment_count(text.size()), 0);
   for (std::size_t i = 0; i < text.size(); ++i)
     words[i / 8] |= static_cast<std::uint64_t>(text[i]) << (8 * (i % 8));
   return words;
+}
+
+// COLLATION
+std::uint8_t fold(std::uint8_t byte) {
+  return byte >= 0x41 && byte <= 0x5a ? static_cast<std::uint8_t>(byte | 0x20) : byte;
+}
+
+Bytes fold(const Bytes& text) {
+  Bytes folded(text.size());
+  for (std::size_t i = 0; i < text.size(); ++i) folded[i] = fold(text[i]);
+  return folded;
+}
+
+bool bytes_equal(Collation collation, std::uint8_t stored, std::uint8_t probe) {
+  if (collation == Collation::binary) return stored == probe;
+  return fold(stored) == fold(probe);
+}
+
+bool words_equal(Collation collation, std::uint64_t stored, std::uint64_t probe) {
+  for (unsigned byte = 0; byte < 8; ++byte)
+    if (!bytes_equal(collation, static_cast<std::uint8_t>(stored >> 8 * byte),
+                     static_cast<std::uint8_t>(probe >> 8 * byte)))
+      return false;
+  return true;
 }
 
 }  // namespace tureen

@@ -98,8 +98,20 @@ struct Builder {
   tureen::Case input;
   std::uint32_t next_row[2] = {0, 0};
 
-  void start(std::uint16_t job) {
-    tureen::HostEvent event{tureen::HostEvent::job_start, job, 0, {}, tureen::Memory::none, 0, 0};
+  void start(std::uint16_t job, tureen::Collation collation = tureen::Collation::binary) {
+    tureen::HostEvent event{tureen::HostEvent::job_start, job, 0, {}, tureen::Memory::none, 0, 0, collation};
+    input.host.push_back(event);
+  }
+  void ignored_start(std::uint16_t job, tureen::Collation collation) {
+    tureen::HostEvent event{tureen::HostEvent::ignored_start, job, 0, {}, tureen::Memory::none, 0, 0, collation};
+    input.host.push_back(event);
+  }
+  void reset(const std::string& domain) {
+    tureen::HostEvent event{tureen::HostEvent::reset, 0, 0, domain, tureen::Memory::none, 0, 0};
+    input.host.push_back(event);
+  }
+  void wait_jobs(std::uint32_t count) {
+    tureen::HostEvent event{tureen::HostEvent::wait_jobs, count, 0, {}, tureen::Memory::none, 0, 0};
     input.host.push_back(event);
   }
   void inject(tureen::Memory memory, std::uint32_t address, unsigned flips) {

@@ -38,13 +38,38 @@ def crc32c(data):
     return crc32c_update(0xFFFFFFFF, data) ^ 0xFFFFFFFF
 
 
-def string_hash(text):
+def string_hash(text, nocase=False):
+    if nocase:
+        text = fold(text)
     padded = bytes(text) + bytes(-len(text) % 8)
     return crc32c_update(0xFFFFFFFF ^ len(text), padded) ^ 0xFFFFFFFF
 
 
-def bucket_of(text):
-    return string_hash(text) & BUCKET_MASK
+def bucket_of(text, nocase=False):
+    return string_hash(text, nocase) & BUCKET_MASK
+
+
+# COLLATION
+# Under nocase, bytes 0x41 to 0x5A equal 0x61 to 0x7A and every other byte
+# only itself.
+def fold(text):
+    return bytes(byte | 0x20 if 0x41 <= byte <= 0x5A else byte for byte in text)
+
+
+def is_letter(byte):
+    return 0x41 <= byte <= 0x5A or 0x61 <= byte <= 0x7A
+
+
+def swap_case(text, positions):
+    result = bytearray(text)
+    for position in positions:
+        if is_letter(result[position]):
+            result[position] ^= 0x20
+    return bytes(result)
+
+
+def upper(text):
+    return swap_case(fold(text), range(len(text)))
 
 
 # GF(2) SOLVER
@@ -222,8 +247,12 @@ def clustered_column(rng, rows, pool, fresh):
     return column[:rows]
 
 
-def single_job(case, job, left, right, per_frame=20):
-    case.host("job_start", job)
+def start(case, job, collation=None):
+    case.host("job_start", job, *([collation] if collation else []))
+
+
+def single_job(case, job, left, right, per_frame=20, collation=None):
+    start(case, job, collation)
     case.host("wait_jobs", 1)
     case.column(0, job, left, per_frame)
     case.column(1, job, right, per_frame)
@@ -580,11 +609,11 @@ def ord_pair(rng, length):
     return base, collide(base, list(range(last * 8, length * 8)), rng)
 
 
-def skewed_job(case, job, count, left, right, ahead, inject=None, per_frame=20):
+def skewed_job(case, job, count, left, right, ahead, inject=None, per_frame=20, collation=None):
     """One job with both ports level, or with port 1 a row ahead of port 0."""
     if inject:
         case.host("inject", *inject)
-    case.host("job_start", job)
+    start(case, job, collation)
     case.host("mark", f"start{job}")
     case.host("wait_jobs", count)
     case.port(0, "wait", f"start{job}")
@@ -602,13 +631,13 @@ def skewed_job(case, job, count, left, right, ahead, inject=None, per_frame=20):
     case.column(0, job, left, per_frame)
 
 
-def ord_runs(case, job, runs):
+def ord_runs(case, job, runs, collation=None):
     """Every run once level and once with port 1 a row ahead."""
     count = 0
     for ahead in (False, True):
         for left, right, inject in runs:
             count += 1
-            skewed_job(case, job, count, left, right, ahead, inject)
+            skewed_job(case, job, count, left, right, ahead, inject, collation=collation)
             job += 1
 
 
@@ -1229,10 +1258,10 @@ def trace_arm(case, records, triggers="none", post=0, value=0, mask=0):
     case.host("trace_arm", records, triggers, post, trace_hex(value), trace_hex(mask))
 
 
-def trace_job(case, job, count, ports, stop=True):
+def trace_job(case, job, count, ports, stop=True, collation=None):
     """One job inside its own capture. ports[p] writes port p's events."""
     # The ports wait for the start, so that a cut-off meets an open column.
-    case.host("job_start", job)
+    start(case, job, collation)
     case.host("mark", f"armed{job}")
     case.host("wait_jobs", count)
     if stop:
@@ -1753,6 +1782,349 @@ def case_overflow_end_of_column(case, rng):
         case.column(port, 532, mixed_column(rng, 60, 0.25, pool, fresh))
 
 
+# CASE-INSENSITIVE COLLATION
+def letters(rng, length):
+    return bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz") for _ in range(length))
+
+
+def unfolded(make, attempts=200):
+    """Retry make until its string has no capital, so its hash is the folded hash."""
+    for _ in range(attempts):
+        text = make()
+        if fold(text) == text:
+            return text
+    raise ValueError("no string without capitals found")
+
+
+def nocase_in_bucket(rng, bucket, length):
+    return unfolded(lambda: steer(letters(rng, length), list(range(min(length, 4) * 8)), BUCKET_MASK,
+                                  bucket))
+
+
+def nocase_collide(rng, text, positions):
+    """A string of the same length and folded hash that folds to other bytes."""
+    return unfolded(lambda: collide(text, positions, rng))
+
+
+def nocase_twin(rng, text, position, byte, positions):
+    """text with byte at position, and bits at positions changed so that both fold to one hash."""
+    changed = bytearray(text)
+    changed[position] = byte
+    solution = steer(bytes(changed), positions, 0xFFFFFFFF, string_hash(text, True))
+    _, kernel = _basis(len(text), positions, 0xFFFFFFFF)
+
+    def attempt():
+        combination = 0
+        for vector in kernel:
+            if rng.random() < 0.5:
+                combination ^= vector
+        return _flip(solution, positions, combination)
+
+    return unfolded(attempt)
+
+
+def nocase_jobs(case, jobs, per_frame=20):
+    """Jobs one after the other, each (number, collation, left, right)."""
+    for index, (job, collation, left, right) in enumerate(jobs):
+        start(case, job, collation)
+        case.host("wait_jobs", index + 1)
+    for job, collation, left, right in jobs:
+        case.column(0, job, left, per_frame)
+        case.column(1, job, right, per_frame)
+
+
+def case_nocase_last_segment(case, rng):
+    # Spellings that differ in the case of letters in the last segment, a
+    # string with the same folded hash that differs there in other bits, and
+    # its own spellings. A digit in place of the last letter is another string.
+    pool = []
+    for length in [1, 8, 9, 15, 16, 17, 23, 24, 31, 40, 63, 64, 100, 512]:
+        base = letters(rng, length)
+        last = (length - 1) // 8 * 8
+        group = [base, swap_case(base, range(last, length))]
+        group.append(swap_case(base, [rng.randrange(last, length)]))
+        if length - last >= 5:
+            twin = nocase_collide(rng, base, list(range(last * 8, length * 8)))
+            group += [twin, swap_case(twin, [length - 1])]
+        group.append(base[:-1] + b"7")
+        pool += group
+    pool = list(dict.fromkeys(pool))
+    left = [rng.choice(pool) for _ in range(90)]
+    right = [rng.choice(pool) for _ in range(90)]
+    single_job(case, 701, left, right, per_frame=8, collation="nocase")
+
+
+def case_nocase_segment_edges(case, rng):
+    # Spellings that swap the case of the first or last byte of one segment.
+    # The first and last bytes of a segment also take 0x40 and 0x60 in two
+    # strings of one folded hash, which differ again only in a later segment.
+    pool = []
+    for length in [8, 16, 24, 40, 64]:
+        base = letters(rng, length)
+        pool.append(base)
+        for segment in range(length // 8):
+            pool += [swap_case(base, [8 * segment]), swap_case(base, [8 * segment + 7])]
+        if length >= 16:
+            fix = list(range(length * 8 - 48, length * 8))
+            for position in (0, 7, length - 16, length - 9):
+                low = base[:position] + b"@" + base[position + 1:]
+                pool += [low, nocase_twin(rng, low, position, 0x60, fix)]
+    pool = list(dict.fromkeys(pool))
+    left = [rng.choice(pool) for _ in range(100)]
+    right = [rng.choice(pool) for _ in range(100)]
+    single_job(case, 702, left, right, per_frame=10, collation="nocase")
+
+
+def case_nocase_long_string(case, rng):
+    # 512-byte strings whose spellings differ only in the 64th segment, at
+    # its first and last byte and all through it, with a folded collision in
+    # that segment. A 505-byte string has one byte in its 64th segment, too
+    # few bits for a collision.
+    pool = []
+    for length in (512, 505):
+        base = letters(rng, length)
+        group = [base]
+        if length == 512:
+            group.append(nocase_collide(rng, base, list(range(504 * 8, length * 8))))
+        for text in group:
+            pool += [text, swap_case(text, [504]), swap_case(text, [length - 1]),
+                     swap_case(text, range(504, length))]
+        pool.append(base[:504] + b"[" + base[505:])
+        pool.append(base[:504] + b"{" + base[505:])
+    pool = list(dict.fromkeys(pool))
+    left = [rng.choice(pool) for _ in range(24)]
+    right = [rng.choice(pool) for _ in range(24)]
+    single_job(case, 703, left, right, per_frame=2, collation="nocase")
+
+
+FOLD_PAIRS = [(0x40, 0x60), (0x41, 0x61), (0x5A, 0x7A), (0x5B, 0x7B), (0xC1, 0xE1)]
+
+
+def case_nocase_fold_edges(case, rng):
+    # Each pair of FOLD_PAIRS at the first and last byte of the first two
+    # segments of a 24-byte string, once on each port. A pair that is not a
+    # pair of letters comes twice more, as a twin that also differs in the
+    # third segment and has the same folded hash, so that the compare must
+    # tell the pair apart. Job 704 is nocase and job 705 binary.
+    left, right = [], []
+    fix = list(range(17 * 8, 23 * 8))
+    for low, high in FOLD_PAIRS:
+        for position in (0, 7, 8, 15):
+            base = bytearray(letters(rng, 24))
+            base[position] = low
+            first = bytes(base)
+            seconds = [first[:position] + bytes([high]) + first[position + 1:]]
+            if not is_letter(low):
+                seconds.append(nocase_twin(rng, first, position, high, fix))
+            for second in seconds:
+                left += [first, second]
+                right += [second, first]
+    nocase_jobs(case, [(704, "nocase", left, right), (705, "binary", left, right)])
+
+
+def ord_pair_nocase(rng, length):
+    """Two strings of the empty string's folded bucket and one folded hash, apart in the last segment."""
+    base = nocase_in_bucket(rng, bucket_of(b""), length)
+    last = (length - 1) // 8 * 8
+    return base, nocase_collide(rng, base, list(range(last * 8, length * 8)))
+
+
+def case_nocase_same_row(case, rng):
+    # Two spellings of one new string on the two ports of one row, so two
+    # lanes meet them in the same cycle. A and B share the empty string's
+    # folded bucket and hash and differ in their last segment.
+    runs = []
+    for length in (3, 8, 24, 512):
+        text = letters(rng, length)
+        runs.append(([text, text], [upper(text), swap_case(text, [0, length - 1])]))
+    a, b = ord_pair_nocase(rng, 24)
+    runs.append(([a, upper(b)], [upper(a), b]))
+    ord_runs(case, 710, [(left, right, None) for left, right in runs], collation="nocase")
+
+
+def case_nocase_lanes_meet(case, rng):
+    # Sixteen new 8-byte strings of the empty string's folded bucket. Port 1's
+    # new string at row 2r comes back in another spelling on port 0 at row
+    # 2r + 1, the next seq, and port 0's at row 2r on port 1 at row 2r + 1.
+    # Then all of them again in capitals.
+    family = []
+    while len(family) < 16:
+        text = nocase_in_bucket(rng, bucket_of(b""), 8)
+        if text not in family:
+            family.append(text)
+    left, right = [], []
+    for index in range(8):
+        mine, theirs = family[2 * index], family[2 * index + 1]
+        left += [mine, swap_case(theirs, [0, 7])]
+        right += [theirs, swap_case(mine, range(0, 8, 2))]
+    left += [upper(text) for text in left]
+    right += [upper(text) for text in right]
+    ord_runs(case, 720, [(left, right, None)], collation="nocase")
+
+
+def folded_rows(rng, rows, pool):
+    """A new string on port 0 and its capitals on port 1 for ten rows, then
+    rows that put a stored string's own spelling beside another spelling."""
+    left, right = [], []
+    for _ in range(10):
+        text = letters(rng, rng.randint(6, 20))
+        pool.append(text)
+        left.append(text)
+        right.append(upper(text))
+    while len(left) < rows:
+        text = rng.choice(pool)
+        other = swap_case(text, rng.sample(range(len(text)), 2))
+        pair = [text, other]
+        rng.shuffle(pair)
+        left.append(pair[0])
+        right.append(pair[1])
+    return left, right
+
+
+def case_nocase_trace_folded(case, rng):
+    # Folded hits recorded alone over job 731, then with commits and inserts
+    # around a trigger on the folded hit of row 25 port 1 in job 732.
+    pool = []
+    left, right = folded_rows(rng, 60, pool)
+    trace_arm(case, "folded")
+    trace_job(case, 731, 1, [send_column(731, left), send_column(731, right)], collation="nocase")
+
+    pool = []
+    left, right = folded_rows(rng, 60, pool)
+    if fold(right[25]) == right[25]:
+        right[25] = upper(right[25])
+    trace_arm(case, "commit,insert,folded", "folded", 10, TRACE_PORT | 25 << 14,
+              TRACE_PORT | 0x1FFFFF << 14)
+    trace_job(case, 732, 2, [send_column(732, left), send_column(732, right)], stop=False,
+              collation="nocase")
+
+
+def case_nocase_staging_abort(case, rng):
+    # Job 741: row 0 of port 0 ends its insert on an uncorrectable last
+    # staging word (ring 0 word 2), and port 1's spelling in the same row is
+    # inserted. Job 742: row 0 of port 1 aborts on its first staging word
+    # (ring 1 word 0), and port 0's spelling at row 1 is inserted. All three
+    # spellings come back on both ports, with inserts and folded hits recorded.
+    for job, memory, address, port in ((741, "staging0", 2, 0), (742, "staging1", 0, 1)):
+        text = letters(rng, 24)
+        spellings = [swap_case(text, range(0, 24, 3)), text, upper(text)]
+        filler = [letters(rng, rng.randint(4, 16)) for _ in range(8)]
+        columns = [[], []]
+        columns[port] = [spellings[0]] + filler[:4] + spellings * 2
+        if port == 0:
+            columns[1] = [spellings[1]] + filler[4:] + spellings[::-1] * 2
+        else:
+            columns[0] = [filler[4], spellings[1]] + filler[5:] + spellings[::-1] * 2
+        case.host("inject", memory, f"{address:x}", "3")
+        trace_arm(case, "insert,folded")
+        trace_job(case, job, job - 740, [send_column(job, columns[0]), send_column(job, columns[1])],
+                  collation="nocase")
+
+
+def case_nocase_back_to_back(case, rng):
+    # Job 752 (nocase) waits behind job 751 (binary) when the ignored start
+    # 753 (binary) is written, and job 754 (binary) waits behind 752 when the
+    # ignored start 755 (nocase) is written. Each job's frames follow the
+    # ignored start that must not change it.
+    start(case, 751, "binary")
+    start(case, 752, "nocase")
+    case.host("job_start_ignored", 753, "binary")
+    case.host("mark", "ignored753")
+    case.host("wait_jobs", 1)
+    start(case, 754, "binary")
+    case.host("job_start_ignored", 755, "nocase")
+    case.host("mark", "ignored755")
+    case.host("wait_jobs", 3)
+    shared = [letters(rng, rng.randint(8, 24)) for _ in range(20)]
+    for job, mark in ((751, "ignored753"), (752, "ignored755"), (754, None)):
+        columns = [[], []]
+        for _ in range(60):
+            text = rng.choice(shared)
+            columns[0].append(swap_case(text, [rng.randrange(len(text))]))
+            columns[1].append(rng.choice([text, upper(text)]))
+        for port in (0, 1):
+            if mark:
+                case.port(port, "wait", mark)
+            case.column(port, job, columns[port], per_frame=20)
+
+
+def case_nocase_reset_pending(case, rng):
+    # Job 761 (nocase) encodes part of its columns and job 762 (nocase) waits
+    # behind it when the core is reset. Job 763 is written without the bit
+    # after the reset and must compare bytes exactly, and job 764 is nocase.
+    start(case, 761, "nocase")
+    start(case, 762, "nocase")
+    case.host("wait", "part0")
+    case.host("wait", "part1")
+    case.host("reset", "core")
+    start(case, 763)
+    case.host("mark", "after_reset")
+    case.host("wait_jobs", 1)
+    start(case, 764, "nocase")
+    case.host("wait_jobs", 2)
+    shared = [letters(rng, rng.randint(6, 24)) for _ in range(30)]
+
+    def spellings(rows):
+        return [swap_case(text, [0]) if rng.random() < 0.5 else text
+                for text in (rng.choice(shared) for _ in range(rows))]
+
+    case.column(0, 761, spellings(100), end=False)
+    case.column(1, 761, spellings(60), end=False)
+    for port in (0, 1):
+        case.port(port, "mark", f"part{port}")
+        case.port(port, "wait", "after_reset")
+        case.column(port, 763, spellings(120))
+        case.column(port, 764, spellings(120))
+
+
+def case_nocase_heap_overflow(case, rng):
+    # 512-byte strings until the heap seals at 20,475 words under nocase.
+    # Then other spellings of early strings hit their codes, other spellings
+    # of strings that found the heap full get the heap-full code, and so do
+    # new short strings.
+    longs = []
+    while len(longs) < 330:
+        text = letters(rng, 512)
+        if text not in longs:
+            longs.append(text)
+    left = (longs[0::2][:160] + [upper(text) for text in longs[1:10:2]]
+            + [swap_case(longs[316], [0]), letters(rng, 5), b""])
+    right = (longs[1::2][:160] + [swap_case(text, [511]) for text in longs[0:10:2]]
+             + [upper(longs[319]), b"Short", swap_case(longs[2], range(512))])
+    single_job(case, 771, left, right, per_frame=2, collation="nocase")
+
+
+def case_nocase_faults(case, rng):
+    # SECDED faults under nocase. head is 24 bytes at heap words 0 to 3, and
+    # its spellings come back on both ports. In the first job the second data
+    # word is bad, and a spelling that differs from head only in case in the
+    # first data word still reads it.
+    job = 781
+    head = letters(rng, 24)
+    second = letters(rng, 12)
+    filler = [letters(rng, rng.randint(6, 20)) for _ in range(14)]
+    head_case = swap_case(head, [0])
+    neighbours = [nocase_in_bucket(rng, bucket_of(head, True), 12) for _ in range(2)]
+    runs = [
+        ("heap", 2, 0x3, [head] + filler[:8] + [head_case], [second] + filler[3:9] + [upper(head)]),
+        ("heap", 0, 0x5, [head] + filler[:8] + [upper(head)], [second] + filler[3:9] + [head_case]),
+        ("heap", 1, 0x1, [head] + filler[:8] + [head_case], [second, upper(head)] + filler[3:9]),
+        ("bucket", bucket_of(head, True), 0x3, [head] + filler[:8] + [neighbours[0], upper(head)],
+         [second, head_case] + filler[8:14] + [neighbours[1]]),
+        ("staging0", 2, 0x3, [head] + filler[:6] + [upper(head), head_case],
+         [head_case] + filler[:6] + [head, upper(head)]),
+        ("staging1", 0, 0x1, [head] + filler[:6] + [upper(second)], [second] + filler[:6] + [head_case]),
+        ("map0", 1, 0x6, [head, upper(second)] + filler[:6] + [second],
+         [second] + filler[:6] + [upper(second)]),
+    ]
+    for index, (memory, address, mask, left, right) in enumerate(runs):
+        case.host("inject", memory, f"{address:x}", f"{mask:x}")
+        start(case, job + index, "nocase")
+        case.host("wait_jobs", index + 1)
+        case.column(0, job + index, left)
+        case.column(1, job + index, right)
+
+
 SMALL = {
     "collision_bucket": case_collision_bucket,
     "collision_full": case_collision_full,
@@ -1824,6 +2196,18 @@ SMALL = {
     "trace_rx_fifo_header_drop": case_trace_rx_fifo_header_drop,
     "trace_mac_drop_rows": case_trace_mac_drop_rows,
     "overflow_end_of_column": case_overflow_end_of_column,
+    "nocase_last_segment": case_nocase_last_segment,
+    "nocase_segment_edges": case_nocase_segment_edges,
+    "nocase_long_string": case_nocase_long_string,
+    "nocase_fold_edges": case_nocase_fold_edges,
+    "nocase_same_row": case_nocase_same_row,
+    "nocase_lanes_meet": case_nocase_lanes_meet,
+    "nocase_trace_folded": case_nocase_trace_folded,
+    "nocase_staging_abort": case_nocase_staging_abort,
+    "nocase_back_to_back": case_nocase_back_to_back,
+    "nocase_reset_pending": case_nocase_reset_pending,
+    "nocase_heap_overflow": case_nocase_heap_overflow,
+    "nocase_faults": case_nocase_faults,
 }
 
 

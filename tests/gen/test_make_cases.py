@@ -61,7 +61,9 @@ def run_model(model, case_path, folder):
     done = subprocess.run([model, case_path, folder], capture_output=True, text=True, timeout=300)
     if done.returncode != 0:
         return None
-    return Result(folder, done.stderr)
+    result = Result(folder, done.stderr)
+    result.case_path = case_path
+    return result
 
 
 # The ordering note gives the codes of every directed test in seq order.
@@ -87,6 +89,87 @@ def frame_events(result, reasons):
         if words[0] == "frame" and int(words[3]) in reasons:
             found.append((int(words[2]), int(words[3]), int(words[4])))
     return found
+
+
+# COLLATION
+# Starts and column strings of a case, read back from its host and frame lines.
+def case_jobs(path):
+    starts = []
+    columns = {}
+    for line in open(path):
+        words = line.split()
+        if words[:2] == ["host", "job_start"]:
+            starts.append((int(words[2], 0), words[3] if len(words) > 3 else "binary"))
+        elif len(words) == 3 and words[0] in ("p0", "p1") and words[1] == "frame":
+            frame = bytes.fromhex(words[2])
+            job = int.from_bytes(frame[16:18], "big")
+            first = int.from_bytes(frame[22:26], "big")
+            rows = columns.setdefault(job, ([], []))[int(words[0][1])]
+            if first != len(rows):
+                raise ValueError(f"{path}: frame of job {job} at row {first}, expected {len(rows)}")
+            offset = 30
+            for _ in range(int.from_bytes(frame[26:28], "big")):
+                length = int.from_bytes(frame[offset:offset + 2], "big")
+                rows.append(frame[offset + 2:offset + 2 + length])
+                offset += 2 + length
+    return starts, columns
+
+
+def canonical(columns, nocase):
+    """Codes and folded hits of one job without faults, in seq order."""
+    stored = {}
+    bump = 0
+    sealed = False
+    codes = ([], [])
+    folded = []
+    for row in range(max(len(column) for column in columns)):
+        for port in (0, 1):
+            if row >= len(columns[port]):
+                continue
+            text = columns[port][row]
+            key = make_cases.fold(text) if nocase else text
+            if key in stored:
+                code, spelling = stored[key]
+                if spelling != text:
+                    folded.append((port, row, code))
+            else:
+                words = 1 + (len(text) + 7) // 8
+                sealed = sealed or bump + words > 20480 or len(stored) == 8192
+                code = HEAP_FULL
+                if not sealed:
+                    code = len(stored)
+                    stored[key] = (code, text)
+                    bump += words
+            codes[port].append(code)
+    return codes, folded
+
+
+def folded_events(result):
+    found = []
+    for line in open(os.path.join(result.folder, "events.txt")):
+        words = line.split()
+        if words[0] == "folded":
+            found.append(tuple(int(word) for word in words[1:]))
+    return found
+
+
+def follows_collation(result, path):
+    """Every completed job gives the canonical codes and folded hits."""
+    starts, columns = case_jobs(path)
+    indexes = result.jobs()
+    events = folded_events(result)
+    for index in indexes:
+        number, collation = starts[index]
+        codes, folded = canonical(columns[number], collation == "nocase")
+        if result.codes(index) != (codes[0], codes[1]):
+            return False
+        if sorted(event[1:] for event in events if event[0] == index) != sorted(folded):
+            return False
+    return len(indexes) > 0
+
+
+def nocase_case(check=lambda result: True):
+    return lambda result: follows_collation(result, result.case_path) and check(result)
 
 
 EXPECTED = {
@@ -150,6 +233,45 @@ EXPECTED = {
     "trace_rx_fifo_header_drop": lambda r: frame_events(r, {3}) == [(1, 3, 0)],
     "trace_mac_drop_rows": lambda r: (sorted(frame_events(r, {1, 2})) ==
                                       [(0, 1, 0), (0, 2, 0), (1, 1, 0), (1, 2, 0)]),
+    # Collation. Codes and folded hits of every job equal the generator's own
+    # canonical walk, which folds bytes with make_cases.fold.
+    "nocase_last_segment": nocase_case(),
+    "nocase_segment_edges": nocase_case(),
+    "nocase_long_string": nocase_case(),
+    # The two letter pairs share a code in the 16 rows of job 704 that hold
+    # them, and no pair does in job 705.
+    "nocase_fold_edges": nocase_case(lambda r: (
+        r.jobs() == [0, 1] and sum(a == b for a, b in zip(*r.codes(0))) == 16
+        and not any(a == b for a, b in zip(*r.codes(1))))),
+    "nocase_same_row": nocase_case(lambda r: (
+        len(r.jobs()) == 10 and all(r.codes(job)[0] == r.codes(job)[1] for job in r.jobs()))),
+    "nocase_lanes_meet": nocase_case(lambda r: (
+        len(r.jobs()) == 2 and r.registers["CODES_ALLOCATED"] == 16 and r.registers["ERROR_FLAGS"] == 0)),
+    "nocase_trace_folded": nocase_case(lambda r: (
+        len(r.jobs()) == 2 and any(event[:3] == (1, 1, 25) for event in folded_events(r)))),
+    "nocase_back_to_back": nocase_case(lambda r: r.jobs() == [0, 1, 2]),
+    "nocase_reset_pending": nocase_case(lambda r: (
+        r.jobs() == [2, 3] and r.registers["ROWS_COMMITTED_0"] == 240)),
+    "nocase_heap_overflow": nocase_case(lambda r: (
+        r.registers["HEAP_WORDS_USED"] == 20475 and r.registers["ERROR_FLAGS"] == 1 << 26
+        and HEAP_FULL in r.codes(0)[0][160:] and r.codes(0)[1][160] == 0)),
+    # The aborted row gets the ECC code and the other spelling owns the entry,
+    # code 0 in job 0 and code 1 in job 1, so the rows of the two other
+    # spellings are folded hits.
+    "nocase_staging_abort": lambda r: (
+        r.jobs() == [0, 1] and r.codes(0)[0][0] == ECC and r.codes(0)[1][0] == 0
+        and r.codes(1)[1][0] == ECC and r.codes(1)[0][1] == 1
+        and r.codes(0)[0][5:] == [0] * 6 and r.codes(1)[1][5:] == [1] * 6
+        and sorted(folded_events(r)) == sorted((job, port, row, job) for job in (0, 1)
+                                               for port in (0, 1) for row in (5, 7, 8, 10))
+        and r.registers["ERROR_FLAGS"] == ECC_FLAG),
+    # Job 0: the walk of a spelling that differs in case in the first data word
+    # reads the bad second data word. Job 4: the staging abort of row 0 port 0.
+    "nocase_faults": lambda r: (
+        r.jobs() == list(range(7)) and r.codes(0)[0][9] == ECC and r.codes(0)[1][7] == ECC
+        and r.codes(2)[0][9] == 0 and r.codes(2)[1][1] == 0
+        and r.codes(4)[0][0] == ECC and r.codes(4)[1][0] == 0 and r.codes(4)[0][7:] == [0, 0]
+        and r.registers["ERROR_FLAGS"] == ECC_FLAG | 1 << 29),
 }
 
 

@@ -68,6 +68,17 @@ inline std::uint32_t tag_of(std::uint32_t hash) { return hash >> 13; }
 std::uint32_t segment_count(std::size_t length);
 std::vector<std::uint64_t> segments(const Bytes& text);
 
+// COLLATION
+// Bytes 0x41 to 0x5A equal 0x61 to 0x7A under nocase, every other byte only
+// itself. Folding keeps the length, so the seed and segments are unchanged.
+enum class Collation { binary, nocase };
+
+std::uint8_t fold(std::uint8_t byte);
+Bytes fold(const Bytes& text);
+bool bytes_equal(Collation collation, std::uint8_t stored, std::uint8_t probe);
+bool words_equal(Collation collation, std::uint64_t stored, std::uint64_t probe);
+std::uint32_t string_hash(const Bytes& text, Collation collation);
+
 // FAULT INJECTION
 enum class Memory { none, bucket, heap, staging0, staging1, map0, map1, rxfifo0, rxfifo1, mirror, trace };
 
@@ -108,8 +119,10 @@ class Dictionary {
  public:
   explicit Dictionary(Injector* injector = nullptr);
 
-  void clear();
+  void clear(Collation collation = Collation::binary);
   std::uint32_t commit(const Bytes& text, bool staging_uncorrectable = false);
+
+  bool folded_hit() const { return folded_hit_; }           // last commit hit another spelling
 
   std::uint32_t codes() const { return codes_; }
   std::uint32_t bump() const { return bump_; }
@@ -127,6 +140,8 @@ class Dictionary {
   std::uint32_t bump_ = 0;
   std::uint32_t codes_ = 0;
   bool sealed_ = false;
+  Collation collation_ = Collation::binary;
+  bool folded_hit_ = false;
 };
 
 // CASE FILES
@@ -142,7 +157,7 @@ struct PortEvent {
 };
 
 struct HostEvent {
-  enum Kind { job_start, core_stop, reset, inject, wait_jobs, mark, wait, idle, trace };
+  enum Kind { job_start, core_stop, reset, inject, wait_jobs, mark, wait, idle, trace, ignored_start };
   Kind kind;
   std::uint32_t value = 0;                                // job number, job count or word address
   std::uint64_t ns = 0;
@@ -150,6 +165,7 @@ struct HostEvent {
   Memory memory = Memory::none;
   unsigned flips = 0;
   int line = 0;
+  Collation collation = Collation::binary;                // JOB_START bit 16
 };
 
 struct Case {
@@ -187,6 +203,7 @@ struct JobResult {
   unsigned index = 0;                                     // start order in the case
   std::uint16_t number = 0;
   unsigned map = 0;                                       // code map of each engine, job count mod 2
+  Collation collation = Collation::binary;
   unsigned region[2] = {0, 0};                            // SDRAM region of each column
   std::vector<std::uint32_t> column[2];
   std::vector<Bytes> frames[2];                           // result frames per engine
