@@ -75,6 +75,24 @@ Regions
      - the upper three block RAM rows, clear of the columns next to the RGMII pins (x 0) and the
        SDRAM and bridge pins (x 126), so that the four lanes and the allocator can be placed
        among the banks and row 82 stays free for the other units' block RAMs
+   * - ``rx_fifo_port0``, ``rx_fifo_port1``
+     - 4, 46 to 10, 46 and 4, 70 to 10, 70
+     - the four DP16KD of each port's RX FIFO (4 of 4 sites each)
+     - the only four-site block left of the band in the rows next to the RGMII pins (port 0 at y 35
+       to 44, port 1 at y 47 to 56), so the receive write path stays within about 25 tiles of its
+       pins
+   * - ``tx_reset_port0``, ``tx_reset_port1``, ``tx_reset_sides``
+     - 2, 28 to 34, 62; 2, 50 to 34, 84; 2, 28 to 34, 84
+     - the tx reset copy of each MAC and the copy for the tx side synchronizers
+     - each copy drives the set/reset pins of about 210 flops of its MAC, and beside the reset
+       chain (by the sequencer, x 107 to 115) that net crossed the device
+   * - ``sides_port0``, ``sides_port1``
+     - 2, 28 to 34, 62 and 2, 50 to 34, 84
+     - the rx reset chain and copies of the port, and the refuse and clear synchronizers with
+       their held flops of its rx and tx sides (sides 4 and 6, 5 and 7), named cell by cell
+     - the synchronized refuse flag feeds the MAC's receive and transmit logic in the same clock,
+       so the synchronizer belongs by the MAC. Only its input crosses the device, and that is a
+       crossing with its own bound
 
 
 How it is applied
@@ -83,7 +101,9 @@ How it is applied
 ``flow/pnr.sh`` always runs nextpnr-ecp5 with ``--pre-place flow/floorplan.py``. The script reads
 ``constraints/floorplan.txt``, where each line gives a region name, its corners, the cell types
 it takes (``all`` or a list such as ``DP16KD``) and one or more hierarchy prefixes. A ``*`` in a
-prefix matches one generate index (``g_lane[*].probe.``). The prefixes are instance paths of the
+prefix matches one generate index (``g_lane[*].probe.``). A prefix that ends in ``$`` must match the whole cell
+name. The synchronizer regions need it, because synthesis names other flops after the nets of a
+synchronizer (a flop whose clock enable is the refuse flag takes its name from it). The prefixes are instance paths of the
 RTL, which synthesis keeps in the names of flip-flops, block RAMs and most LUTs, so the regions
 carry over when the units inside change. A cell named by synthesis alone (``$abc$...``) takes the
 region of the nets around it. The parts of one carry chain or LUT RAM always go to one region,

@@ -52,7 +52,8 @@ with open(FLOORPLAN) as handle:
         kinds = FABRIC_TYPES if fields[5] == "all" else tuple(fields[5].split(","))
         if any(kind not in FABRIC_TYPES for kind in kinds):
             fail(f"{FLOORPLAN}:{number}: cell types must be 'all' or from {', '.join(FABRIC_TYPES)}")
-        patterns = [re.compile(re.escape(prefix).replace(r"\*", r"\d+")) for prefix in fields[6:]]
+        patterns = [re.compile(re.escape(prefix.rstrip("$")).replace(r"\*", r"\d+")
+                               + ("$" if prefix.endswith("$") else "")) for prefix in fields[6:]]
         regions.append({"name": fields[0], "box": (x0, y0, x1, y1), "kinds": kinds,
                         "patterns": patterns})
 if not regions:

@@ -9,13 +9,6 @@ module reset_sync #(
 
   (* async_reg = "true" *) logic [1:0] chain;
 
-  // The power-up value is the one the FPGA loads at configuration (the
-  // asynchronous set), so a simulation does not start out of reset before
-  // its first clock edge. A reset held from time zero has no edge to act on.
-  /* verilator lint_off PROCASSINIT */
-  logic [COPIES-1:0] reset = '1;
-  /* verilator lint_on PROCASSINIT */
-
   always_ff @(posedge clock or negedge async_reset_n)
     if (!async_reset_n) chain <= 2'b00;
     else                chain <= {chain[0], 1'b1};
@@ -26,14 +19,22 @@ module reset_sync #(
   // flop's set/reset input has no inverter in the Yosys mapping: an active-low
   // copy reaches its consumers through a LUT, which the placer is free to put
   // anywhere. Every consumer's !reset_n folds back onto the copy itself. The
-  // keep attribute stops Yosys from merging the copies.
+  // keep attribute stops Yosys from merging the copies. Each copy is named by
+  // its index, so the floorplan can place it.
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    // The power-up value is the one the FPGA loads at configuration (the
+    // asynchronous set), so a simulation does not start out of reset before
+    // its first clock edge. A reset held from time zero has no edge to act on.
+    /* verilator lint_off PROCASSINIT */
+    logic reset = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
     (* keep *)
     always_ff @(posedge clock or negedge async_reset_n)
-      if (!async_reset_n) reset[copy] <= 1'b1;
-      else                reset[copy] <= !chain[1];
-  end
+      if (!async_reset_n) reset <= 1'b1;
+      else                reset <= !chain[1];
 
-  assign reset_n = ~reset;
+    assign reset_n[copy] = ~reset;
+  end
 
 endmodule
