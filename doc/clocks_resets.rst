@@ -86,6 +86,23 @@ The rx domains are also reset by the clock-loss watchdog. Each rx domain toggles
 RXC cycles (a period of 16), and the ctrl domain samples the toggle through a synchronizer and counts 63 ctrl cycles
 (2.52 us) without a change as a lost clock.
 
+The host domain has a watchdog of the same form on usb_clkout, a toggle every 8 usb_clkout cycles
+and 63 ctrl cycles without a change. It counts the clock as back only after 16 changes in a row,
+about 2.1 us. From a loss until the clock is back and a host sequence has flushed, the sequencer
+sets ``host_hold``. It is one ctrl flop, so the asynchronous reset input of the host domain sees no
+glitch. While it is set:
+
+- The host domain reset is asserted. Its release after the return takes three usb_clkout edges, as
+  for every domain.
+- The bridge's own side (side 9) counts as acknowledged.
+- ``host_bridge`` holds the ctrl ends of both register handshakes in reset through one ctrl flop
+  (``ctrl_ends_reset_n``), which the flush of side 10 sets as well. The flop is released on a ctrl
+  edge, so its release is an ordinary ctrl path.
+
+The ctrl side of the register bus (side 10) is not waived. With the ctrl ends in reset its response
+is taken at once and dropped, so it comes to rest by itself. A waiver would let a core access that
+is still open answer after the flush, and that response would reach the next command.
+
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -270,6 +287,16 @@ toggle.
      - RXC activity toggle
      - sync_bit
      - reset_sequencer
+   * - host
+     - ctrl
+     - usb_clkout activity toggle
+     - sync_bit
+     - reset_sequencer
+   * - ctrl
+     - host
+     - host clock lost, for the check that RXF# has been high before the first read after a return
+     - two-flop synchronizer with power-up values, then an edge detect
+     - host_bridge
    * - ctrl
      - core
      - RX clock lost, for the cut-off of the port's column

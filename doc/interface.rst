@@ -165,6 +165,54 @@ byte other than 0x57 or 0x52 is answered with 0x3F and status 0x03 and the byte 
    * - 0x04
      - refused: the domain behind the register is in reset or flushing, nothing was done
 
+Lost host clock
+~~~~~~~~~~~~~~~
+
+The ctrl domain watches usb_clkout. A bit in the host domain toggles every 8 usb_clkout cycles and
+is synchronized into ctrl, and 63 ctrl cycles (2.52 us) without a change count as a lost host
+clock. A gap of 2.4 us or less between two usb_clkout edges is never a loss and only slows the
+bridge, so the command in flight completes normally. A gap of 2.5 us or more is always a loss, and
+the loss takes effect 2.5 to 2.8 us after the last edge. Once usb_clkout runs again, it counts as
+back when the toggle has changed 16 times with no gap of 63 ctrl cycles, which takes 121 to 128
+usb_clkout cycles (about 2.1 us).
+
+When the clock is lost:
+
+- HOST_STATUS bit 0 is set.
+- The host domain reset is asserted at once. RD#, WR# and OE# go high and usb_data is released
+  without a usb_clkout edge.
+- The bridge drops what the register handshakes hold on the ctrl side, a request not yet taken
+  and a response not yet sent.
+- The host reset sequence runs (SOFT_RESET bit 5). A host sequence that is already running and has
+  not finished its flush serves instead, and it ends although the bridge never acknowledges.
+
+The host domain stays in reset until the clock is back and a host sequence has flushed since the
+loss, which is about 2.3 us after the return when nothing else holds the sequencer. SOFT_RESET bit
+5 reads 0 by the time the bridge answers again.
+
+A command cut by the loss is lost and gets no response. Whether it was carried out depends on
+where it was cut:
+
+- A command cut while its bytes are read has done nothing.
+- A command cut after its last byte was read and before its last response byte was written may
+  have been carried out, and a read may have had its side effect (TRACE_DATA_HIGH advances
+  TRACE_READ_ADDRESS).
+
+Bytes of the command that were not read stay in the FIFO, and response bytes already written stay
+in the host's receive direction. After the clock returns, the bridge reads no byte until usb_rxf_n
+has been high on a usb_clkout edge, counting from the fourth edge after the return. Bytes left
+behind by a cut command are therefore never taken for a new command. The host recovers as follows:
+
+1. Purge both directions of the USB FIFO, no sooner than four usb_clkout cycles after the clock
+   returns, and send nothing for two usb_clkout cycles after the purge.
+2. Read HOST_STATUS, which reads 1, and write 1 to it.
+3. Resend every command that got no response. Where a write may have been done and writing it
+   twice has an effect (JOB_START, ABORT, SOFT_RESET, TRACE_CONTROL, MDIO_COMMAND), first read back
+   the register or the status that shows it.
+
+A purge made earlier, or a command sent before the purge, can leave usb_rxf_n low on every edge
+from the fourth on. The bridge then reads nothing, the host's commands time out, and a second
+purge recovers.
 
 Registers
 ---------
@@ -214,6 +262,12 @@ marks model-compared values.
      - WO
      - 
      - bit 0 cut off port 0's open column, bit 1 port 1's
+   * - 0x018
+     - HOST_STATUS
+     - RW1C
+     - 0
+     - bit 0 host clock lost, set when the watchdog counts usb_clkout as lost (Lost host clock),
+       sticky, cleared by writing 1
    * - 0x040
      - TRACE_CONTROL
      - RW
@@ -617,7 +671,9 @@ Host accesses and soft resets
 
 Every soft reset refuses its sides before the reset and releases them after the flush
 (specification, Resets). An access is never half taken: it is served, or it is refused with status
-0x04 and nothing done, and a refused access can be repeated once SOFT_RESET reads 0.
+0x04 and nothing done, and a refused access can be repeated once SOFT_RESET reads 0. The one
+exception is a command cut by a lost host clock, which gets no response (Host bridge protocol, Lost
+host clock).
 
 .. list-table::
    :header-rows: 1
@@ -648,8 +704,23 @@ Every soft reset refuses its sides before the reset and releases them after the 
        nothing done if the register bus refuses by then, so the outcome is done or refused. Bytes
        of later commands stay in the USB FIFO, because the bridge drives no RD# while it refuses,
        and are read and answered after refuse is released. The sequence waits for the last byte of
-       a command that has begun
+       a command that has begun, unless the host clock is lost
      - ``reset_host``
+   * - host, with usb_clkout stopped while a command's bytes are read, while its access runs, or
+       while its response is written
+     - the sequence ends, whether the host wrote SOFT_RESET bit 5 or the loss started it. The cut
+       command gets no response, and the outcome is as given under Lost host clock. Every later
+       reset sequence runs without waiting for the clock. After the return and the host's purge the
+       first command is answered in step and with status done, HOST_STATUS reads 1, and SOFT_RESET
+       bit 5 reads 0
+     - none (host and reset sequencer unit testbenches)
+   * - host clock lost while another domain's reset sequence runs
+     - that sequence ends first, and the host sequence follows it
+     - none (reset sequencer unit testbench)
+   * - host clock lost while the register bus waits for a core register
+     - the access completes in the core and its response is dropped, so a write is done and gets no
+       response
+     - none (host unit testbench)
 
 Trace readout and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -618,14 +618,14 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released through a two-flop
 synchronizer. The sources are PLL lock, the button, a per-domain soft reset (register SOFT_RESET)
-and, for rx0 and rx1, the clock-loss watchdog.
+and, for rx0, rx1 and host, the clock-loss watchdogs.
 
 Every bridge has a refuse flag on each side. A side that refuses accepts no transfer. A soft reset
 runs as a sequence in the ctrl domain, so that no flag changes asynchronously in a running domain:
 
 1. The refuse request goes through a synchronizer to each side of every bridge that the domain
    touches. Each side sets its flag on its own clock and acknowledges. A stopped clock (core gate
-   off, or an RX clock that the watchdog reports lost) counts as acknowledged.
+   off, or an RX clock or usb_clkout that its watchdog reports lost) counts as acknowledged.
 2. The domain's reset is asserted, held for 16 ctrl cycles and released.
 3. A flush handshake clears the crossing pointers while both sides refuse. A side whose clock is
    lost finishes the flush alone, and the far side treats that crossing as empty.
@@ -673,8 +673,28 @@ once and clears everything.
      - unaffected
      - unaffected
      - a command already begun is read to its end and answered, done or refused, and the reset
-       waits for it. A host that stops in the middle of a command holds the sequence until it
-       sends the rest
+       waits for it. A host that stops sending in the middle of a command holds the sequence until
+       it sends the rest. A command cut by a lost usb_clkout gets no response
+
+A lost usb_clkout is handled like a lost RX clock. The register handshakes need more, because
+their ctrl side can finish a handshake only with host edges. The watchdog and its figures are given
+in the interface (Host bridge protocol, Lost host clock).
+
+- The loss sets HOST_STATUS bit 0 and runs the host sequence, unless a host sequence is already
+  running and has not finished its flush. The host domain reset is asserted at the loss.
+- The bridge side counts as acknowledged at every step. The bridge drops the ctrl ends of both
+  register handshakes while the host clock is lost, so the register bus finishes any access it has
+  open, drops its response and acknowledges on its own.
+- The host domain is held in reset, and the ctrl ends stay dropped, until the clock is back and a
+  host sequence has flushed since the loss. A response of the cut command can therefore never
+  reach a later command.
+- After the return the bridge reads no byte until usb_rxf_n has been high, because the cut
+  command may have left bytes in the FIFO. The host purges the FIFO and resends.
+
+The host sequence therefore ends with usb_clkout stopped in any phase of a command, and the
+sequences queued behind it run. A host reset without a loss is unchanged. After a PLL-lock or
+button reset the host domain stays in reset until usb_clkout is first counted as running, and the
+startup flush of the other domains does not wait for it.
 
 The ctrl domain is never reset alone. It runs the reset sequencer and the register bus, so it
 cannot sequence its own reset, and SOFT_RESET has no bit for it. It is reset only together with

@@ -18,6 +18,9 @@ module host_bridge (
   // REGISTER ACCESS, CTRL DOMAIN
   input  logic        ctrl_clock,
   input  logic        ctrl_reset_n,
+  input  logic        ctrl_clear,                 // flush of the ctrl side
+  input  logic        clock_hold,                 // usb_clkout lost, or back but not yet flushed
+  input  logic        clock_lost,                 // from a loss until the hold ends
   output logic        request_valid,
   input  logic        request_ready,
   output logic        request_write,
@@ -82,9 +85,9 @@ module host_bridge (
   // active high, because Yosys merges a copy with the same function into the
   // pin flop, which then cannot be placed in the I/O cell.
   (* syn_useioff *) logic [7:0] data_in_register;
-  (* syn_useioff *) logic       rxf_n_register;
   (* syn_useioff *) logic       txe_n_register;
   /* verilator lint_off PROCASSINIT */
+  (* syn_useioff *) logic       rxf_n_register = 1'b1;
   (* syn_useioff *) logic       read_n_register = 1'b1;
   (* syn_useioff *) logic       write_n_register = 1'b1;
   (* syn_useioff *) logic       output_enable_n_register = 1'b1;
@@ -125,13 +128,30 @@ module host_bridge (
     else               data_in_register <= data_delayed;
 
   always_ff @(posedge usb_clkout or negedge host_reset_n)
-    if (!host_reset_n) begin
-      rxf_n_register <= 1'b1;
-      txe_n_register <= 1'b1;
-    end else begin
-      rxf_n_register <= rxf_n_delayed;
-      txe_n_register <= txe_n_delayed;
-    end
+    if (!host_reset_n) txe_n_register <= 1'b1;
+    else               txe_n_register <= txe_n_delayed;
+
+  // RXF# has no reset, so the stale check below sees a purge made while the
+  // host domain is still held in reset.
+  always_ff @(posedge usb_clkout) rxf_n_register <= rxf_n_delayed;
+
+  // STALE FIFO AFTER A LOST CLOCK
+  // A command cut by a lost usb_clkout can leave bytes in the FIFO. Nothing
+  // is read after the clock returns until RXF# has been seen high, so those
+  // bytes are never taken as the start of a command. These flops run on
+  // every usb_clkout edge, host reset or not, and have power-up values only.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [1:0] lost_chain = '0;
+  logic                                lost_seen  = 1'b0;
+  logic                                fifo_stale = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge usb_clkout) begin
+    lost_chain <= {lost_chain[0], clock_lost};
+    lost_seen  <= lost_chain[1];
+    if (lost_chain[1] && !lost_seen) fifo_stale <= 1'b1;
+    else if (rxf_n_register)         fifo_stale <= 1'b0;
+  end
 
   assign usb_siwu_n     = 1'b1;
   assign usb_rd_n       = read_n_register;
@@ -186,7 +206,7 @@ module host_bridge (
 
       case (state)
         IDLE:
-          if (!host_refuse && !rxf_n_register) begin
+          if (!host_refuse && !rxf_n_register && !fifo_stale) begin
             output_enable_n_register <= 1'b0;
             byte_count               <= '0;
             state                    <= OPEN;
@@ -286,6 +306,16 @@ module host_bridge (
   assign host_idle = (state == IDLE) && host_request_ready;
 
   // CROSSINGS
+  // The ctrl ends of both handshakes are held in reset during a flush and
+  // while usb_clkout is lost. A response that no host edge can take is
+  // dropped that way, and the register bus sees it as sent. The host ends are
+  // then in reset or at rest, so no word is left half delivered.
+  logic ctrl_ends_reset_n;
+
+  always_ff @(posedge ctrl_clock or negedge ctrl_reset_n)
+    if (!ctrl_reset_n) ctrl_ends_reset_n <= 1'b0;
+    else               ctrl_ends_reset_n <= !ctrl_clear && !clock_hold;
+
   // A read command leaves the data field at zero, the ctrl side ignores it.
   handshake_bridge #(.WIDTH(49)) request_bridge (
     .source_clock        (usb_clkout),
@@ -295,7 +325,7 @@ module host_bridge (
     .source_data         ({command == COMMAND_WRITE,
                            command == COMMAND_WRITE ? field_bytes : {field_bytes[15:0], 32'h0}}),
     .destination_clock   (ctrl_clock),
-    .destination_reset_n (ctrl_reset_n),
+    .destination_reset_n (ctrl_ends_reset_n),
     .destination_valid   (request_valid),
     .destination_ready   (request_ready),
     .destination_data    (ctrl_request)
@@ -307,7 +337,7 @@ module host_bridge (
 
   handshake_bridge #(.WIDTH(40)) response_bridge (
     .source_clock        (ctrl_clock),
-    .source_reset_n      (ctrl_reset_n),
+    .source_reset_n      (ctrl_ends_reset_n),
     .source_valid        (response_valid),
     .source_ready        (response_ready),
     .source_data         ({response_status, response_data}),

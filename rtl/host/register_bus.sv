@@ -27,6 +27,7 @@ module register_bus #(
   output logic [5:0]  soft_reset_start,
   input  logic [5:0]  soft_reset_busy,
   input  logic [6:0]  clock_status,
+  input  logic        host_clock_lost,            // watchdog, rises at each loss of usb_clkout
 
   // CORE SIDE
   input  logic        core_clock,
@@ -74,6 +75,8 @@ module register_bus #(
 
   state_t      state;
   logic        stop_request;
+  logic        host_lost_flag;                    // HOST_STATUS bit 0
+  logic        host_lost_last;
   logic [31:0] idle_timeout;
   logic [1:0]  abort_pending;
   logic [$clog2(SETTLE_CYCLES+1)-1:0] settle_count;
@@ -109,6 +112,7 @@ module register_bus #(
       16'h00c: local_data = {25'h0, clock_status};
       16'h010: local_data = idle_timeout;
       16'h014: local_data = '0;
+      16'h018: local_data = {31'h0, host_lost_flag};
       16'h0c0, 16'h0c4, 16'h0c8: local_data = mdio_read_data;
       default: local_status = STATUS_NO_REGISTER;
     endcase
@@ -127,8 +131,11 @@ module register_bus #(
       trace_address    <= '0;
       trace_is_write   <= 1'b0;
       trace_write_data <= '0;
+      host_lost_flag   <= 1'b0;
+      host_lost_last   <= 1'b0;
     end else begin
       soft_reset_start <= '0;
+      host_lost_last   <= host_clock_lost;
       if (timeout_ready) abort_pending <= '0;
 
       case (state)
@@ -156,6 +163,7 @@ module register_bus #(
                   16'h008: soft_reset_start <= request_data[5:0];
                   16'h010: idle_timeout     <= request_data;
                   16'h014: abort_pending    <= (timeout_ready ? 2'b00 : abort_pending) | request_data[1:0];
+                  16'h018: host_lost_flag   <= host_lost_flag && !request_data[0];
                   default: ;
                 endcase
             end
@@ -185,6 +193,9 @@ module register_bus #(
 
         default: state <= IDLE;
       endcase
+
+      // A loss in the cycle of a clearing write keeps the flag set.
+      if (host_clock_lost && !host_lost_last) host_lost_flag <= 1'b1;
     end
 
   assign response_valid = (state == RESPOND);

@@ -27,6 +27,8 @@ module clock_reset (
   input  logic [5:0]  soft_reset_start,
   output logic [5:0]  soft_reset_busy,
   output logic [6:0]  clock_status,
+  output logic        host_clock_lost,
+  output logic        host_hold,
 
   // BRIDGE SIDES
   output logic [13:0] side_refuse,
@@ -185,6 +187,8 @@ module clock_reset (
     .soft_reset_start   (soft_reset_start),
     .soft_reset_busy    (soft_reset_busy),
     .rx_clock_present   (rx_clock_present),
+    .host_clock_lost    (host_clock_lost),
+    .host_hold          (host_hold),
     .reset_n_ctrl       (reset_n_ctrl),
     .reset_n_core       (reset_n_core),
     .reset_n_sdram      (reset_n_sdram),

@@ -1,8 +1,10 @@
-// Domain resets, the soft reset sequence with its bridge refuse and flush, and RX clock watchdogs.
+// Domain resets, the soft reset sequence with its bridge refuse and flush, and clock watchdogs.
 module reset_sequencer #(
-  parameter int HOLD_CYCLES     = 16,
-  parameter int WATCHDOG_CYCLES = 63,             // ctrl cycles, 2.52 us
-  parameter int RX_TOGGLE_BITS  = 4               // rx cycles per watchdog toggle, as a power of two
+  parameter int HOLD_CYCLES         = 16,
+  parameter int WATCHDOG_CYCLES     = 63,         // ctrl cycles, 2.52 us
+  parameter int RX_TOGGLE_BITS      = 4,          // rx cycles per watchdog toggle, as a power of two
+  parameter int HOST_TOGGLE_BITS    = 4,
+  parameter int HOST_RETURN_TOGGLES = 16          // toggles before usb_clkout counts as back
 ) (
   input  logic        clock_ctrl,
   input  logic        clock_core,                 // gated
@@ -17,6 +19,8 @@ module reset_sequencer #(
   input  logic [5:0]  soft_reset_start,
   output logic [5:0]  soft_reset_busy,
   output logic [1:0]  rx_clock_present,
+  output logic        host_clock_lost,            // from a loss until the host hold ends
+  output logic        host_hold,                  // host domain held, register handshake ctrl ends dropped
 
   // DOMAIN RESETS
   output logic        reset_n_ctrl,
@@ -147,6 +151,52 @@ module reset_sequencer #(
     );
   end
 
+  // HOST CLOCK WATCHDOG
+  // The clock counts as back only after a run of toggles, because the host
+  // domain and the register handshakes restart as soon as it does.
+  /* verilator lint_off PROCASSINIT */
+  logic [HOST_TOGGLE_BITS-1:0] host_divider = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic                                     host_toggle_synced;
+  logic                                     host_toggle_seen;
+  logic [6:0]                               host_quiet_cycles;
+  logic [$clog2(HOST_RETURN_TOGGLES)-1:0]   host_toggles;
+  logic                                     host_clock_present;
+  logic                                     host_present_last;
+  logic                                     host_clock_loss;
+  logic                                     host_unflushed;   // no host flush since the last loss
+  logic                                     host_flush_due;
+
+  always_ff @(posedge clock_host) host_divider <= host_divider + 1'b1;
+
+  sync_bit host_toggle_sync (
+    .clock (clock_ctrl), .reset_n (reset_n_ctrl), .d (host_divider[HOST_TOGGLE_BITS-1]), .q (host_toggle_synced)
+  );
+
+  always_ff @(posedge clock_ctrl or negedge reset_n_ctrl)
+    if (!reset_n_ctrl) begin
+      host_toggle_seen   <= 1'b0;
+      host_quiet_cycles  <= '0;
+      host_toggles       <= '0;
+      host_clock_present <= 1'b0;
+      host_present_last  <= 1'b0;
+    end else begin
+      host_toggle_seen  <= host_toggle_synced;
+      host_present_last <= host_clock_present;
+      if (host_toggle_synced != host_toggle_seen) begin
+        host_quiet_cycles <= '0;
+        if (host_toggles == ($bits(host_toggles))'(HOST_RETURN_TOGGLES - 1)) host_clock_present <= 1'b1;
+        else                                                                host_toggles <= host_toggles + 1'b1;
+      end else if (host_quiet_cycles != 7'(WATCHDOG_CYCLES)) begin
+        host_quiet_cycles <= host_quiet_cycles + 1'b1;
+      end else begin
+        host_clock_present <= 1'b0;
+        host_toggles       <= '0;
+      end
+    end
+
+  assign host_clock_loss = host_present_last && !host_clock_present;
+
   // SEQUENCE STATE
   typedef enum logic [2:0] {
     IDLE,
@@ -174,12 +224,18 @@ module reset_sequencer #(
   logic [$clog2(HOLD_CYCLES+1)-1:0] hold_count;
   logic [DOMAINS-1:0]         next_domain;
 
-  // A stopped clock counts as an acknowledge at every step.
+  // A stopped clock counts as an acknowledge at every step. The ctrl side of
+  // the host bridge (side 10) needs no such help, because the bridge drops its
+  // handshake ends while host_hold is set and the register bus then comes to
+  // rest by itself.
   assign stopped = (core_enable ? '0 : CORE_SIDES) |
-                   {8'h00, !rx_clock_present[1], !rx_clock_present[0], 4'h0};
+                   {4'h0, host_hold, 3'h0, !rx_clock_present[1], !rx_clock_present[0], 4'h0};
+
+  // A host sequence that has not finished its flush already covers a loss.
+  assign host_flush_due = active[5] && (state == REFUSE || state == RESET || state == CLEAR);
 
   assign next_domain   = pending & -pending;
-  assign full_request  = soft_reset_start | {2'b00, clock_loss, 2'b00};
+  assign full_request  = soft_reset_start | {host_clock_loss && !host_flush_due, 1'b0, clock_loss, 2'b00};
   assign flush_request = {2'b00, clock_return, 2'b00};
 
   always_ff @(posedge clock_ctrl or negedge reset_n_ctrl)
@@ -196,8 +252,10 @@ module reset_sequencer #(
       refuse_request <= '1;
       clear_request  <= '0;
       hold_count     <= '0;
+      host_unflushed <= 1'b0;
     end else begin
       pending    <= pending | full_request | flush_request;
+      if (host_clock_loss) host_unflushed <= 1'b1;
       flush_only <= (flush_only | (flush_request & ~pending)) & ~full_request;
 
       case (state)
@@ -249,6 +307,9 @@ module reset_sequencer #(
         CLEAR: begin
           clear_request <= clear_mask;
           if (clear_request == clear_mask && &(clear_ack | stopped | ~clear_mask)) begin
+            // A loss in this cycle needs no further flush, because side 10
+            // already refuses and is idle and host_hold keeps the ends dropped.
+            if (active[5]) host_unflushed <= 1'b0;
             clear_request <= '0;
             clear_missed  <= (clear_missed | (clear_mask[5:4] & stopped[5:4])) &
                              ~(clear_mask[5:4] & ~stopped[5:4]);
@@ -269,12 +330,25 @@ module reset_sequencer #(
 
   assign soft_reset_busy = pending | active;
 
+  // HOST HOLD
+  // Registered so that the asynchronous reset input of the host domain sees
+  // one flop and no glitch.
+  always_ff @(posedge clock_ctrl or negedge reset_n_ctrl)
+    if (!reset_n_ctrl) begin
+      host_hold       <= 1'b1;
+      host_clock_lost <= 1'b0;
+    end else begin
+      host_hold <= !host_clock_present || host_unflushed;
+      if (host_clock_loss) host_clock_lost <= 1'b1;
+      else if (!host_hold) host_clock_lost <= 1'b0;
+    end
+
   // DOMAIN RESETS
   // The sdram, tx and rx resets have one copy for each consumer group and one
   // for their side synchronizers here, all released on the same edge.
   reset_sync core_reset  (.clock (clock_core),  .async_reset_n (global_reset_n && !soft_assert[0]),
                           .reset_n (reset_n_core));
-  reset_sync host_reset  (.clock (clock_host),  .async_reset_n (global_reset_n && !soft_assert[5]),
+  reset_sync host_reset  (.clock (clock_host),  .async_reset_n (global_reset_n && !soft_assert[5] && !host_hold),
                           .reset_n (reset_n_host));
 
   reset_sync #(.COPIES (2)) sdram_reset (

@@ -67,9 +67,8 @@ module tureen_top
   logic [5:0]  soft_reset_start;
   logic [5:0]  soft_reset_busy;
   logic [6:0]  clock_status;
-  // The register and host bridges are four-phase handshakes that come to rest
-  // by themselves, so their clear bits and the core side refuse of the
-  // register bridge have nothing to act on.
+  // The host reset leaves the host ends of the register handshakes at rest,
+  // so the clear of side 9 has nothing to act on.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [13:0] side_refuse;
   logic [13:0] side_clear;
@@ -86,6 +85,8 @@ module tureen_top
   logic        host_idle;
   logic        bus_host_idle;
   logic        bus_core_idle;
+  logic        host_clock_lost;
+  logic        host_hold;
 
   clock_reset clocks (
     .clk_osc            (clk_osc),
@@ -108,6 +109,8 @@ module tureen_top
     .soft_reset_start   (soft_reset_start),
     .soft_reset_busy    (soft_reset_busy),
     .clock_status       (clock_status),
+    .host_clock_lost    (host_clock_lost),
+    .host_hold          (host_hold),
     .side_refuse        (side_refuse),
     .side_clear         (side_clear),
     .side_idle          (side_idle),
@@ -155,6 +158,9 @@ module tureen_top
     .usb_siwu_n      (usb_siwu_n),
     .ctrl_clock      (clock_ctrl),
     .ctrl_reset_n    (reset_n_ctrl),
+    .ctrl_clear      (side_clear[10]),
+    .clock_hold      (host_hold),
+    .clock_lost      (host_clock_lost),
     .request_valid   (host_request_valid),
     .request_ready   (host_request_ready),
     .request_write   (host_request_write),
@@ -206,6 +212,7 @@ module tureen_top
     .soft_reset_start     (soft_reset_start),
     .soft_reset_busy      (soft_reset_busy),
     .clock_status         (clock_status),
+    .host_clock_lost      (host_clock_lost),
     .core_clock           (clock_core),
     .core_reset_n         (reset_n_core),
     .core_request_valid   (core_request_valid),

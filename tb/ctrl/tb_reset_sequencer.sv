@@ -1,4 +1,4 @@
-// Soft reset sequences, stopped clocks and the RX clock watchdogs of the reset sequencer.
+// Soft reset sequences, stopped clocks and the clock watchdogs of the reset sequencer.
 module tb_reset_sequencer;
   timeunit 1ns;
   timeprecision 1ps;
@@ -21,6 +21,7 @@ module tb_reset_sequencer;
   logic clock_host = 1'b0;
   logic [1:0] clock_rx = 2'b00;
   logic [1:0] rx_running = 2'b11;
+  logic host_running = 1'b1;
   logic core_enable = 1'b1;
   logic core_gate = 1'b1;
 
@@ -33,7 +34,7 @@ module tb_reset_sequencer;
   end
   always #5ns clock_sdram = ~clock_sdram;
   always #4ns clock_tx = ~clock_tx;
-  always #(1000.0ns / 120.0) clock_host = ~clock_host;
+  always #(1000.0ns / 120.0) if (host_running) clock_host = ~clock_host;
   always #4.0004ns if (rx_running[0]) clock_rx[0] = ~clock_rx[0];
   always #3.9996ns if (rx_running[1]) clock_rx[1] = ~clock_rx[1];
 
@@ -45,17 +46,26 @@ module tb_reset_sequencer;
   logic [5:0]  soft_reset_start = '0;
   logic [5:0]  soft_reset_busy;
   logic [1:0]  rx_clock_present;
+  logic        host_clock_lost, host_hold;
   logic        reset_n_ctrl, reset_n_core, reset_n_sdram, reset_n_host;
   logic [1:0]  reset_n_tx;
   logic [1:0]  reset_n_rx;
   logic [SIDES-1:0] side_refuse, side_clear;
-  logic [SIDES-1:0] side_idle = '1;
+  logic [SIDES-1:0] side_idle;
+  logic [SIDES-1:0] side_idle_stub = '1;
+
+  // The register bus (side 10) comes to rest a few cycles after host_hold
+  // rises, because the host bridge then drops its response handshake.
+  logic [3:0] hold_delay = '0;
+  always @(posedge clock_ctrl) hold_delay <= {hold_delay[2:0], host_hold};
+  assign side_idle = side_idle_stub | (SIDES'(hold_delay[3]) << 10);
   logic [1:0]  rx_clock_lost_core;
   logic        sdram_reset_core;
 
   reset_sequencer dut (
     .clock_ctrl, .clock_core, .clock_sdram, .clock_tx, .clock_host, .clock_rx,
     .global_reset_n, .core_enable, .soft_reset_start, .soft_reset_busy, .rx_clock_present,
+    .host_clock_lost, .host_hold,
     .reset_n_ctrl, .reset_n_core, .reset_n_sdram, .reset_n_tx, .reset_n_host, .reset_n_rx,
     .side_refuse, .side_clear, .side_idle, .rx_clock_lost_core, .sdram_reset_core
   );
@@ -86,6 +96,7 @@ module tb_reset_sequencer;
   logic [SIDES-1:0] clear_seen;
   logic [SIDES-1:0] clear_while_running;
   logic [SIDES-1:0] refused_outside;
+  logic [SIDES-1:0] refused_at_start;             // held by a lost clock before the sequence
   logic [5:0]  other_resets;
   logic [5:0]  low_at_start;                     // held by a lost clock before the sequence
   realtime     reset_fall;
@@ -121,7 +132,7 @@ module tb_reset_sequencer;
   always @(side_clear or side_refuse)
     if (watched >= 0) begin
       clear_seen      |= side_clear;
-      refused_outside |= side_refuse & ~SIDES_OF_DOMAIN[watched];
+      refused_outside |= side_refuse & ~SIDES_OF_DOMAIN[watched] & ~refused_at_start;
       // A clear must never be seen by a side that no longer refuses.
       if ((side_clear & ~side_refuse) != '0) transfers_while_clear++;
     end
@@ -133,6 +144,7 @@ module tb_reset_sequencer;
     refused_at_reset = '0;
     clear_seen       = '0;
     refused_outside  = '0;
+    refused_at_start = side_refuse;
     other_resets     = '0;
     low_at_start     = ~domain_reset_n;
     reset_fall       = -1.0;
@@ -166,6 +178,126 @@ module tb_reset_sequencer;
     watched = -1;
   endtask
 
+  // HOST CLOCK
+  int host_flushes = 0;
+  int host_resets  = 0;
+  always @(posedge side_clear[10]) host_flushes++;
+  always @(negedge reset_n_host) host_resets++;
+
+  task automatic stop_host_clock(output realtime stopped_at);
+    @(posedge clock_host);
+    host_running = 1'b0;
+    stopped_at   = $realtime;
+  endtask
+
+  task automatic wait_host_present(output realtime release_delay);
+    realtime returned;
+    host_running = 1'b1;
+    returned     = $realtime;
+    wait (reset_n_host && !host_hold);
+    release_delay = $realtime - returned;
+  endtask
+
+  task automatic host_clock_tests();
+    realtime stopped_at;
+    realtime seen_at;
+    realtime back_at;
+    realtime start;
+    int      flushes_before;
+
+    // Host reset held by a bridge in the middle of a command, then usb_clkout stops.
+    side_idle_stub[9]  = 1'b0;
+    side_idle_stub[10] = 1'b0;
+    flushes_before = host_flushes;
+    @(posedge clock_ctrl);
+    soft_reset_start <= 6'h20;
+    @(posedge clock_ctrl);
+    soft_reset_start <= '0;
+    repeat (60) @(posedge clock_ctrl);
+    check(soft_reset_busy[5] && reset_n_host, "host reset waits for a command in flight");
+    stop_host_clock(stopped_at);
+    wait (host_hold);
+    seen_at = $realtime;
+    $display("NOTE host clock loss seen after %0.2f us", (seen_at - stopped_at) / 1us);
+    check(seen_at - stopped_at >= 2.4us && seen_at - stopped_at <= 2.8us,
+          "host watchdog fires 2.4 to 2.8 us after the last edge");
+    check(host_clock_lost, "host clock lost reported");
+    #1ns;
+    check(!reset_n_host, "host domain reset asserted at the loss");
+    start = $realtime;
+    while (soft_reset_busy[5] && $realtime - start < 10us) @(posedge clock_ctrl);
+    check(!soft_reset_busy[5], "host reset ends with usb_clkout stopped and the bridge busy");
+    check(host_flushes == flushes_before + 1, "one flush of the ctrl side, no second host sequence");
+    repeat (8) @(posedge clock_ctrl);
+    check(side_refuse[10] == 1'b0 && !reset_n_host && host_hold, "ctrl side released, host domain held");
+
+    // Later sequences no longer wait behind the host.
+    run_reset(0, 14'h3fff, "core reset with usb_clkout stopped");
+    side_idle_stub[9]  = 1'b1;
+    side_idle_stub[10] = 1'b1;
+
+    wait_host_present(back_at);
+    $display("NOTE host domain released %0.2f us after usb_clkout returned", back_at / 1us);
+    check(back_at >= 2.0us && back_at <= 2.5us, "host domain released 2.0 to 2.5 us after usb_clkout returns");
+    repeat (8) @(posedge clock_ctrl);
+    check(!host_clock_lost && side_refuse == '0 && soft_reset_busy == '0, "host back after usb_clkout returns");
+
+    // A loss with no host reset running starts the sequence by itself.
+    flushes_before = host_flushes;
+    stop_host_clock(stopped_at);
+    wait (soft_reset_busy[5]);
+    check(host_hold, "loss starts the host reset sequence");
+    start = $realtime;
+    while (soft_reset_busy[5] && $realtime - start < 10us) @(posedge clock_ctrl);
+    check(!soft_reset_busy[5] && host_flushes == flushes_before + 1, "watchdog host sequence ends with one flush");
+    wait_host_present(back_at);
+    repeat (8) @(posedge clock_ctrl);
+    check(side_refuse == '0 && soft_reset_busy == '0, "host back after the second loss");
+
+    // The clock returns before the host sequence has flushed: the host
+    // domain stays in reset until the flush.
+    side_idle_stub[6] = 1'b0;
+    @(posedge clock_ctrl);
+    soft_reset_start <= 6'h10;
+    @(posedge clock_ctrl);
+    soft_reset_start <= '0;
+    repeat (10) @(posedge clock_ctrl);
+    stop_host_clock(stopped_at);
+    wait (host_hold);
+    repeat (10) @(posedge clock_ctrl);
+    host_running = 1'b1;
+    #6us;
+    check(soft_reset_busy[5] && !reset_n_host && host_hold, "host held in reset while its flush waits behind a tx reset");
+    flushes_before = host_flushes;
+    side_idle_stub[6] = 1'b1;
+    wait (reset_n_host);
+    check(host_flushes == flushes_before + 1, "host released only after its sequence has flushed");
+    repeat (8) @(posedge clock_ctrl);
+    check(side_refuse == '0 && soft_reset_busy == '0, "tx and host sequences both end");
+
+    // A short gap is not a loss.
+    host_resets = 0;
+    @(posedge clock_host);
+    host_running = 1'b0;
+    #1.5us;
+    host_running = 1'b1;
+    repeat (100) @(posedge clock_ctrl);
+    check(host_resets == 0 && !host_clock_lost && soft_reset_busy == '0, "a 1.5 us gap in usb_clkout is not a loss");
+
+    // Startup without usb_clkout: the other domains do not wait for it.
+    host_running   = 1'b0;
+    global_reset_n = 1'b0;
+    #200ns;
+    global_reset_n = 1'b1;
+    repeat (200) @(posedge clock_ctrl);
+    check(side_refuse == 14'h0200 && side_clear == '0 && soft_reset_busy == '0 && !reset_n_host,
+          "startup flush ends without usb_clkout, host held");
+    check(!host_clock_lost, "no loss reported at startup");
+    wait_host_present(back_at);
+    repeat (8) @(posedge clock_ctrl);
+    check(side_refuse == '0 && !host_clock_lost, "host starts once usb_clkout runs");
+  endtask
+
   // TESTS
   realtime lost_time;
   realtime detect_time;
@@ -190,13 +322,13 @@ module tb_reset_sequencer;
     check(tx_copies_apart == 0, "both tx port resets move together");
 
     // WAITING FOR A BUSY SIDE
-    side_idle[6] = 1'b0;
+    side_idle_stub[6] = 1'b0;
     fork
       run_reset(4, '1, "tx reset while a frame is sent");
       begin
         repeat (30) @(posedge clock_ctrl);
         check(domain_reset_n[4] && soft_reset_busy[4], "tx reset waits for the frame");
-        side_idle[6] = 1'b1;
+        side_idle_stub[6] = 1'b1;
       end
     join
 
@@ -254,6 +386,8 @@ module tb_reset_sequencer;
     rx_running[0] = 1'b1;
     repeat (100) @(posedge clock_ctrl);
     check(rx_clock_present[0] && reset_n_rx[0], "a 1 us gap is not a loss");
+
+    host_clock_tests();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

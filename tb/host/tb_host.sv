@@ -92,6 +92,7 @@ module tb_host;
   logic        core_enable;
   logic [5:0]  soft_reset_start;
   logic [5:0]  soft_reset_busy = 6'h00;
+  logic        host_clock_lost = 1'b0;
 
   logic        core_request_valid, core_request_ready, core_request_write;
   logic [15:0] core_request_address;
@@ -109,7 +110,7 @@ module tb_host;
   host_bridge dut_host (
     .usb_clkout, .host_reset_n, .host_refuse, .host_idle,
     .usb_data_in (usb_data), .usb_data_out, .usb_data_drive, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
-    .ctrl_clock (clock_ctrl), .ctrl_reset_n,
+    .ctrl_clock (clock_ctrl), .ctrl_reset_n, .ctrl_clear (1'b0), .clock_hold (1'b0), .clock_lost (1'b0),
     .request_valid (bridge_request_valid), .request_ready (request_ready && !direct_mode),
     .request_write (bridge_request_write), .request_address (bridge_request_address),
     .request_data (bridge_request_data),
@@ -130,7 +131,7 @@ module tb_host;
     .host_refuse (ctrl_host_refuse), .host_idle (ctrl_host_idle),
     .core_refuse (ctrl_core_refuse), .core_idle (ctrl_core_idle),
     .core_enable, .soft_reset_start, .soft_reset_busy,
-    .clock_status ({4'h0, core_enable, 2'b11}),
+    .clock_status ({4'h0, core_enable, 2'b11}), .host_clock_lost,
     .core_clock (clock_core), .core_reset_n,
     .core_request_valid, .core_request_ready, .core_request_write, .core_request_address,
     .core_request_data, .core_response_valid, .core_response_ready, .core_response_status,
@@ -453,8 +454,41 @@ module tb_host;
     repeat (40) @(posedge clock_ctrl);
     check(core_idle_timeout == 32'd1234, "IDLE_TIMEOUT reaches the core");
 
+    host_read(16'h01c, value, status);
+    check(status == STATUS_NO_REGISTER && value == 0, "no register at 0x01C");
+
+    // HOST_STATUS
     host_read(16'h018, value, status);
-    check(status == STATUS_NO_REGISTER && value == 0, "no register at 0x018");
+    check(status == STATUS_DONE && value == 0, "HOST_STATUS reset value");
+    host_clock_lost = 1'b1;
+    host_read(16'h018, value, status);
+    check(status == STATUS_DONE && value == 1, "HOST_STATUS set by a loss");
+    host_write(16'h018, 32'hffff_fffe, status);
+    host_read(16'h018, value, status);
+    check(status == STATUS_DONE && value == 1, "HOST_STATUS kept by writing 0 to bit 0");
+    host_write(16'h018, 32'h1, status);
+    host_read(16'h018, value, status);
+    check(status == STATUS_DONE && value == 0, "HOST_STATUS cleared by writing 1, loss still reported");
+    host_clock_lost = 1'b0;
+    repeat (2) @(posedge clock_ctrl);
+    host_clock_lost = 1'b1;
+    host_read(16'h018, value, status);
+    check(value == 1, "HOST_STATUS set again by the next loss");
+    host_clock_lost = 1'b0;
+    direct_mode = 1'b1;
+    fork
+      direct_access(1'b1, 16'h018, 32'h1);
+      begin
+        @(posedge clock_ctrl);
+        #1ns;
+        host_clock_lost = 1'b1;
+      end
+    join
+    direct_mode = 1'b0;
+    host_read(16'h018, value, status);
+    check(value == 1, "a loss in the cycle of the clearing write keeps HOST_STATUS set");
+    host_write(16'h018, 32'h1, status);
+    host_clock_lost = 1'b0;
 
     to_device.push_back(8'haa);
     take_response(2, bytes);
