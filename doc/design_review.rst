@@ -6,8 +6,9 @@ budgets. Each finding below was checked against the plan and the plan was change
 cases was worked through later against the plan as it then stood (rows SR-1 to SR-6), the
 ordering models added their own counterexamples (rows OM-n), a third set was worked through after
 the timing-closure and PHY management changes (rows AR-1 to AR-5), and a fourth covers the error
-paths and resets left open after that (rows ER-1 to ER-12). The last column names the test or run
-that covers the row. Cases are the files of the same name in ``tests/cases/``.
+paths and resets left open after that (rows ER-1 to ER-12). Rows ER-13 to ER-15 were found
+later, in the parser's held cut-offs and in the corrected-error count. The last column names the
+test or run that covers the row. Cases are the files of the same name in ``tests/cases/``.
 
 .. list-table::
    :header-rows: 1
@@ -377,3 +378,31 @@ that covers the row. Cases are the files of the same name in ``tests/cases/``.
      - The specification now states what the bridge does. A host that stops mid-command holds the
        sequence until it sends the rest, which is listed.
      - ``reset_host``, ``reset_host_first_cycle``
+   * - ER-13
+     - While no job encodes, a port stores the first frame of job *j* + 1 and is aborted, then
+       stores the first frame of job *j* + 2 and is aborted again, then stores the first frame of
+       job *j* + 3 and is aborted a third time. The parser held two cut-offs and dropped the
+       third, so the column of job *j* + 3 took the frames sent after the third abort.
+     - serious
+     - Every cut-off is held at its point in the frame stream, the first in registers and the
+       others in a queue of 128 entries, one per point. At most 129 points can be held, because
+       each point after the first has a frame of the 128-descriptor RX FIFO between it and the
+       point before (Specification, Held cut-offs). An assertion checks that the queue never
+       overflows, so nothing is flagged or modelled.
+     - parser unit bench (three and 129 cut-offs held at once), no top-level case yet
+   * - ER-14
+     - A walk re-checks an entry from the heap mirror, and the staging word and the mirror word
+       that it compares each hold a one-bit fault. Both are corrected in the same cycle and
+       CORRECTED_ERRORS rose by one.
+     - minor
+     - The staging ring and the mirror each have their own input to the count, which adds every
+       input raised in a cycle.
+     - allocator bench, mirror jobs with one-bit staging and mirror faults in one compared word
+   * - ER-15
+     - A port's column has ended and a long late frame of its job is draining when an abort and a
+       link drop arrive, and the first frame of the next job follows them. The parser decided the
+       first cut-off and took that frame in the same cycle, so the second cut-off was decided on
+       a frame that came after it and cut the next column after its first frame.
+     - serious
+     - The parser takes no frame behind a held cut-off until that cut-off is decided.
+     - parser unit bench

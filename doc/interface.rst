@@ -535,13 +535,18 @@ Every writable register can be written while a job encodes or joins.
      - none
    * - ABORT, port with an open column
      - the column is cut off after the complete frames that were in the RX FIFO when the abort
-       arrived. Two writes before the core has taken the first give one cut-off
+       arrived. Two writes before the core has taken the first give one cut-off, unless a frame
+       of a newer job arrived between them. The second then cuts off the column that this frame
+       opens, once its job starts
      - ``abort_idle``
    * - ABORT, port without an open column
-     - kept if the port's next column has opened ahead of its job (a frame of a newer job waits,
-       or after a core reset) and cuts that column once its job starts. Otherwise it is dropped
-       once the frames waiting have been taken, or at the next job's start
-     - none
+     - held behind the frames waiting, with every abort, link drop and clock loss already held
+       (specification, Held cut-offs). It cuts the column that is open at its point once that
+       column's job has started. That is the port's next column if it has opened ahead of its job
+       (a frame of a newer job waits in the parser, or after a core reset), or the column that a
+       frame ahead of the abort in the RX FIFO opens. Otherwise the abort is dropped once the
+       frames ahead of it have been checked
+     - none (parser unit testbench, three and 129 cut-offs held at once)
    * - JOB_START
      - queued, one start deep. A start written while another is pending is ignored and sets bit 31
        of ERROR_FLAGS
@@ -769,3 +774,8 @@ Other meetings
      - whichever the parser reaches first decides, the other is ignored, and the model takes the
        cut-off point as an input
      - ``abort_idle``
+   * - Host abort, link drop or clock loss in the core cycle in which the port's column would be
+       cut off by its idle timeout
+     - the new cut-off is held as usual and the column is cut one cycle later, with the flag of
+       the new cut-off and not the idle-timeout flag
+     - none

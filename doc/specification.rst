@@ -486,6 +486,35 @@ The idle timer of a port runs only while its column is open, its job has started
 runs, the port's RX FIFO is empty and none of our PAUSE is in force. It restarts after every frame
 and after every release of those conditions. It expires after IDLE_TIMEOUT core cycles (10 ms by default).
 
+Held cut-offs
+~~~~~~~~~~~~~
+
+A host abort, a link drop or a lost RX clock has a point in its port's frame stream, after the
+complete frames that had arrived in the RX FIFO before it. The parser holds the cut-off there until
+it has checked every frame ahead of it, and takes no frame behind it before then. The cut-off then
+cuts the column that is open at its point, if no earlier cut-off has cut that column. Every
+cut-off is held, however many are waiting, so a column whose first frame is ahead of a cut-off is
+cut there even when the cut-offs of earlier columns are still waiting for their jobs.
+
+Cut-offs with no frame arriving between them share a point, and only the first of them counts.
+The exception is a job start between them. If no frame ahead of the point opens the column, the
+first of them that arrived after the start cuts the column with its own flag.
+
+We size the hold from the RX FIFO:
+
+- The RX FIFO has 128 frame descriptors, and its 1,024 words hold no more than 128 frames of the
+  60-byte minimum, so at most 128 frames wait behind the parser.
+- Each held point after the first has at least one frame between it and the point before. That
+  frame is still in the RX FIFO, because the parser takes no frame behind the first point.
+- The first point may have no waiting frame ahead of it, while it waits for the frame that the
+  parser holds or for its job's start.
+
+At most 128 + 1 = 129 points are therefore held at once. The parser keeps the first in registers
+and the others in a queue of 128 entries, so no cut-off is ever dropped and there is no overflow
+to flag or model. A simulation assertion checks that the queue is never written while full. The
+bound is reached when a frame of a newer job waits in the parser for its start and 128 frames of
+later jobs fill the descriptors behind it, each followed by a cut-off.
+
 Join
 ~~~~
 

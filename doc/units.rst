@@ -117,6 +117,11 @@ per frame, then the frame's words. A word carries 8 frame bytes, byte 0 of the f
      - 1
      - out
      - core-domain copies for the idle timer
+   * - frames_waiting
+     - 8
+     - out
+     - complete frames whose descriptors have not been popped, 0 to 128. The parser places each
+       held cut-off after these frames
    * - link_up
      - 1
      - out

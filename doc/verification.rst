@@ -279,7 +279,8 @@ live until its word is written again.
   the head of that bucket, and four inserts follow, so at commit the re-check of the hit reads leb's
   header from the mirror and no copy holds it.
 
-The allocator counts a corrected mirror word with its staging corrections when a walk takes it.
+The allocator counts a corrected mirror word when a walk takes it, on an input of the count of its
+own, so a staging word corrected in the same cycle is counted as well.
 A two-bit fault in the mirror alone sends the walk back to the heap for that entry, so row 11 of
 both ports in ``ecc_mirror_double`` gets the hit that the model gives, whether or not its re-check
 reads the mirror. The allocator bench also puts faults of the mirror alone on a data word. A copy

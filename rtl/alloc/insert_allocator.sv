@@ -47,7 +47,7 @@ module insert_allocator
   output logic           [POINTER_BITS-1:0]   heap_words_used,
   output logic                                sealed,
   output logic                                uncorrectable,
-  output logic                                staging_corrected,  // staging rings and heap mirror
+  output logic           [1:0]                staging_corrected,  // staging ring 1, heap mirror 0
 
   // FAULT INJECTION
   input  logic           [PORTS-1:0]          inject_armed,       // staging ring 0 and 1
@@ -543,8 +543,9 @@ module insert_allocator
     .read_uncorrectable (mirror_bad)
   );
 
-  // A staging and a mirror correction in the same cycle count once.
-  assign staging_corrected = ring_corrected_read || mirror_corrected_read;
+  // A compare can take a corrected staging word and a corrected mirror word in
+  // the same cycle, so each has its own count input.
+  assign staging_corrected = {ring_corrected_read, mirror_corrected_read};
 
   // ---------------------------------------------------------------------------
   // COMMIT STATE

@@ -72,6 +72,8 @@ module column_parser
   localparam logic [1:0] CAUSE_LINK  = 2'd1;
   localparam logic [1:0] CAUSE_CLOCK = 2'd2;
 
+  localparam int HELD_CUTS = 128;                          // one behind each RX FIFO descriptor
+
   typedef enum logic [3:0] {
     IDLE,
     HEADER,
@@ -118,10 +120,8 @@ module column_parser
   logic [7:0]                   abort_frames;             // complete frames ahead of the abort
   logic [1:0]                   abort_cause;
   logic                         abort_armed;              // the column had opened when the cut came
-  logic                         second_pending;           // a later cut, kept until the first is decided
-  logic [7:0]                   second_frames;
-  logic [1:0]                   second_cause;
-  logic                         second_armed;
+  logic                         later_armed;              // a later cut at the same point found it open
+  logic [1:0]                   later_cause;
   logic                         next_open;                // the next column has begun in the stream
   logic                         link_down_last;
   logic                         clock_lost_last;
@@ -233,6 +233,7 @@ module column_parser
   logic        cut_due;
   logic        cut_request;
   logic        cut_now;
+  logic        cut_event;                                // an abort, link drop or clock loss
 
   assign job_difference = header_job - job_number;
   assign job_same       = (job_difference == 16'd0);
@@ -243,24 +244,31 @@ module column_parser
   // job_begin reopens it.
   assign idle_running = column_open && job_active && !end_pending && state == IDLE &&
                         !frame_valid && fifo_empty && !pause_active;
-  assign cut_due      = abort_pending && abort_armed && abort_frames == '0;
+  assign cut_due      = abort_pending && (abort_armed || later_armed) && abort_frames == '0;
   assign cut_request  = clock_lost || link_down || cut_due || (idle_running && idle_count == 32'd0);
   assign cut_now      = state == IDLE && column_open && job_active && !end_pending && cut_request &&
-                        (!frame_valid || cut_due);
+                        (!frame_valid || cut_due) && !cut_event;
 
   // HELD CUTS
   // An abort, link drop or clock loss waits behind the frames already in the
   // FIFO. It is armed if the column had opened by then. Otherwise it is decided
-  // when the frames ahead of it are checked, which can be after the begin. A
-  // second cut waits behind the first, in case the first comes to nothing or
-  // closes an earlier column.
+  // when the frames ahead of it are checked, which can be after the begin. The
+  // cut at the head is held in registers and every later one in a queue, one
+  // entry per point in the frame stream. A point is the count of frames
+  // received when the cut came, so cuts with no frame between them share one.
   logic        link_dropped;
   logic        clock_dropped;
-  logic        cut_event;
   logic [1:0]  event_cause;
   logic        ahead;                                    // a frame ahead of the cut is still unchecked
   logic        accept;
-  logic [7:0]  second_left;
+  logic        open_now;                                 // a cut arriving now finds a column open
+  logic        drain_end;
+  logic        disarm;
+  logic        discard;
+  logic        head_leaves;
+  logic [1:0]  due_cause;
+  logic [7:0]  frames_accepted;                          // mod 256
+  logic [7:0]  cut_point;
 
   assign link_dropped  = link_down && !link_down_last;
   assign clock_dropped = clock_lost && !clock_lost_last;
@@ -268,11 +276,19 @@ module column_parser
   assign event_cause   = clock_dropped ? CAUSE_CLOCK : link_dropped ? CAUSE_LINK : CAUSE_ABORT;
   assign ahead         = abort_frames != '0 || state != IDLE;
   assign accept        = frame_valid && frame_ready;
-  assign second_left   = second_frames - 8'(accept && second_frames != '0);
+  assign cut_point     = frames_accepted + frames_waiting;
+  assign due_cause     = abort_armed ? abort_cause : later_cause;
 
-  // A frame that arrived after the cut must stay in the FIFO until the cut.
-  assign frame_ready = (state == IDLE) && job_active &&
-                       !(column_open && !end_pending && abort_pending && abort_frames == '0);
+  // An end-of-column frame or a cut closes the column at every held point.
+  // A cut arriving in that cycle sees the column already closed.
+  assign drain_end   = state == DRAIN && all_loaded && taken && column_open && end_of_column;
+  assign disarm      = drain_end || cut_now;
+  assign open_now    = (column_open || next_open) && !disarm;
+  assign discard     = abort_pending && !abort_armed && !later_armed && !ahead && !cut_event;
+  assign head_leaves = abort_pending && (cut_now || discard);
+
+  // No frame behind a held cut is taken before that cut is decided.
+  assign frame_ready = (state == IDLE) && job_active && !(abort_pending && abort_frames == '0);
   assign word_ready  = !all_loaded &&
                        ((state == DRAIN) || (state != IDLE && slot_count != 3'd4));
   assign word_accept = word_valid && word_ready;
@@ -354,14 +370,6 @@ module column_parser
       strings_left   <= '0;
       column_open    <= 1'b0;
       end_pending    <= 1'b0;
-      abort_pending  <= 1'b0;
-      abort_frames   <= '0;
-      abort_cause    <= CAUSE_ABORT;
-      abort_armed    <= 1'b0;
-      second_pending <= 1'b0;
-      second_frames  <= '0;
-      second_cause   <= CAUSE_ABORT;
-      second_armed   <= 1'b0;
       idle_count     <= '0;
       offset         <= '0;
       bytes_left     <= '0;
@@ -413,31 +421,6 @@ module column_parser
         end_pending <= 1'b0;
       end
 
-      // HELD CUTS
-      if (cut_event && !abort_pending) begin
-        abort_pending <= 1'b1;
-        abort_frames  <= frames_waiting - 8'(accept);
-        abort_cause   <= event_cause;
-        abort_armed   <= column_open || next_open;
-      end else if (abort_pending && !abort_armed && !ahead) begin
-        abort_pending  <= second_pending;
-        abort_frames   <= second_left;
-        abort_cause    <= second_cause;
-        abort_armed    <= second_armed;
-        second_pending <= 1'b0;
-      end else if (abort_pending && accept && abort_frames != '0) begin
-        abort_frames <= abort_frames - 8'd1;
-      end
-
-      if (cut_event && abort_pending && !second_pending && (abort_armed || ahead) && !cut_now) begin
-        second_pending <= 1'b1;
-        second_frames  <= frames_waiting - 8'(accept);
-        second_cause   <= event_cause;
-        second_armed   <= column_open || next_open;
-      end else begin
-        second_frames  <= second_left;
-      end
-
       // IDLE TIMER
       if (!idle_running)               idle_count <= idle_timeout;
       else if (idle_count != 32'd0)    idle_count <= idle_count - 32'd1;
@@ -447,15 +430,10 @@ module column_parser
           if (cut_now) begin
             column_open    <= 1'b0;
             end_pending    <= 1'b1;
-            abort_pending  <= second_pending;
-            abort_frames   <= second_left;
-            abort_cause    <= second_cause;
-            abort_armed    <= 1'b0;
-            second_pending <= 1'b0;
             if (cut_due) begin
-              cut_clock_lost <= abort_cause == CAUSE_CLOCK;
-              cut_link_down  <= abort_cause == CAUSE_LINK;
-              cut_abort      <= abort_cause == CAUSE_ABORT;
+              cut_clock_lost <= due_cause == CAUSE_CLOCK;
+              cut_link_down  <= due_cause == CAUSE_LINK;
+              cut_abort      <= due_cause == CAUSE_ABORT;
             end else if (clock_lost) begin
               cut_clock_lost <= 1'b1;
             end else if (link_down) begin
@@ -521,7 +499,6 @@ module column_parser
             fifo_uncorrectable <= header_bad;
             state              <= DRAIN;
           end else if (job_active && !job_begin && !end_pending) begin
-            if ((job_same && column_open) || job_newer) abort_armed <= 1'b1;
             if (job_same && column_open) begin
               if (row_backwards) begin
                 drop_backwards <= 1'b1;
@@ -629,11 +606,9 @@ module column_parser
         DRAIN:
           if (all_loaded) begin
             state <= IDLE;
-            if (taken && column_open && end_of_column) begin
+            if (drain_end) begin
               column_open   <= 1'b0;
               end_pending   <= 1'b1;
-              abort_armed   <= 1'b0;
-              second_armed  <= 1'b0;
             end
           end
 
@@ -645,10 +620,134 @@ module column_parser
         column_open   <= 1'b1;
         expected_row  <= '0;
         end_pending   <= 1'b0;
-        if (column_open) begin
-          abort_pending  <= 1'b0;
-          second_pending <= 1'b0;
+      end
+    end
+
+  // CUT QUEUE
+  // Only the entry at armed_from can have been armed by a later cut at its
+  // point, because a column once open stays open until the next disarm, so
+  // every entry after it arrived with the column open.
+  logic [7:0] queue_read;                                  // pointers with a wrap bit
+  logic [7:0] queue_write;
+  logic [9:0] queue_front;                                 // {point, cause}
+  logic       queue_empty;
+  logic       queue_full;
+  logic [7:0] tail_point;
+  logic       armed_valid;                                 // entries from armed_from on are armed
+  logic [7:0] armed_from;
+  logic       armed_merged;                                // by a later cut, with merged_cause
+  logic [1:0] merged_cause;
+  logic       tail_armed;
+  logic       front_armed;
+  logic       queue_push;
+  logic       queue_merge;
+  logic       flush;
+
+  assign queue_empty = queue_read == queue_write;
+  assign queue_full  = queue_write - queue_read == 8'(HELD_CUTS);
+  assign tail_armed  = queue_empty ? abort_armed || later_armed
+                                   : armed_valid && armed_from != queue_write;
+  assign front_armed = armed_valid && armed_from == queue_read;
+
+  // A begin that reopens a column left open by an abandoned job drops every cut.
+  assign flush = job_begin && column_open;
+  assign queue_merge = cut_event && !flush && abort_pending && cut_point == tail_point;
+  assign queue_push  = cut_event && !flush && abort_pending && cut_point != tail_point;
+
+  lut_ram #(.DEPTH(HELD_CUTS), .WIDTH(10)) held_cuts (
+    .clock         (clock),
+    .write_enable  (queue_push),
+    .write_address (queue_write[6:0]),
+    .write_data    ({cut_point, event_cause}),
+    .read_address  (queue_read[6:0]),
+    .read_data     (queue_front)
+  );
+
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n) begin
+      abort_pending   <= 1'b0;
+      abort_frames    <= '0;
+      abort_cause     <= CAUSE_ABORT;
+      abort_armed     <= 1'b0;
+      later_armed     <= 1'b0;
+      later_cause     <= CAUSE_ABORT;
+      frames_accepted <= '0;
+      queue_read      <= '0;
+      queue_write     <= '0;
+      tail_point      <= '0;
+      armed_valid     <= 1'b0;
+      armed_from      <= '0;
+      armed_merged    <= 1'b0;
+      merged_cause    <= CAUSE_ABORT;
+    end else begin
+      if (accept) frames_accepted <= frames_accepted + 8'd1;
+
+      // HEAD
+      if (cut_event && !abort_pending) begin
+        abort_pending <= 1'b1;
+        abort_frames  <= frames_waiting - 8'(accept);
+        abort_cause   <= event_cause;
+        abort_armed   <= open_now;
+        later_armed   <= 1'b0;
+        tail_point    <= cut_point;
+      end else if (head_leaves && queue_empty) begin
+        abort_pending <= 1'b0;
+        abort_armed   <= 1'b0;
+        later_armed   <= 1'b0;
+      end else if (head_leaves) begin
+        abort_frames  <= queue_front[9:2] - frames_accepted - 8'(accept);
+        abort_cause   <= queue_front[1:0];
+        abort_armed   <= front_armed && !armed_merged && !disarm;
+        later_armed   <= front_armed && armed_merged && !disarm;
+        later_cause   <= merged_cause;
+        queue_read    <= queue_read + 8'd1;
+        if (front_armed) begin
+          armed_from   <= queue_read + 8'd1;
+          armed_merged <= 1'b0;
         end
+      end else begin
+        if (accept && abort_frames != '0) abort_frames <= abort_frames - 8'd1;
+        if (disarm) begin
+          abort_armed <= 1'b0;
+          later_armed <= 1'b0;
+        end
+        if (queue_merge && queue_empty && !tail_armed && open_now) begin
+          later_armed <= 1'b1;
+          later_cause <= event_cause;
+        end
+      end
+
+      // The frame being checked is ahead of the head, and it shows whether the
+      // column was open at the head's point.
+      if (state == CHECK && !header_error && job_active && !job_begin && !end_pending &&
+          ((job_same && column_open) || job_newer))
+        abort_armed <= 1'b1;
+
+      // LATER CUTS
+      if (queue_push) begin
+        queue_write <= queue_write + 8'd1;
+        tail_point  <= cut_point;
+        if (open_now && !armed_valid) begin
+          armed_valid  <= 1'b1;
+          armed_from   <= queue_write;
+          armed_merged <= 1'b0;
+        end else if (!open_now && armed_from == queue_write) begin
+          armed_valid  <= 1'b0;
+        end
+      end else if (queue_merge && !queue_empty && !tail_armed && open_now) begin
+        armed_valid  <= 1'b1;
+        armed_from   <= queue_write - 8'd1;
+        armed_merged <= 1'b1;
+        merged_cause <= event_cause;
+      end
+      if (disarm) armed_valid <= 1'b0;
+
+      if (flush) begin
+        abort_pending <= 1'b0;
+        abort_armed   <= 1'b0;
+        later_armed   <= 1'b0;
+        queue_read    <= queue_write;
+        armed_valid   <= 1'b0;
       end
     end
 
@@ -742,6 +841,13 @@ module column_parser
   // CHECKS
   // ---------------------------------------------------------------------------
 `ifndef SYNTHESIS
+  // Every queued cut has a frame between it and the one before, and no more
+  // frames than the FIFO's descriptors can wait, so the queue never overflows.
+  always @(posedge clock)
+    if (queue_push)
+      assert (!queue_full)
+        else $error("column_parser %0d: cut queue overflow, %0d frames waiting", PORT, frames_waiting);
+
   logic [15:0] descriptor_job;
 
   always @(posedge clock)

@@ -2,7 +2,7 @@
 module core_registers
   import tureen_pkg::*;
 #(
-  parameter int CORRECTED_SOURCES = 10
+  parameter int CORRECTED_SOURCES = 11
 ) (
   input  logic                         clock,
   input  logic                         reset_n,

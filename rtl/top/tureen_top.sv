@@ -567,7 +567,7 @@ module tureen_top
   logic [POINTER_BITS-1:0] heap_words_used;
   logic                   sealed;
   logic                   dictionary_uncorrectable;
-  logic                   staging_corrected;
+  logic [1:0]             staging_corrected;
 
   insert_allocator allocator (
     .clock                 (clock_core),

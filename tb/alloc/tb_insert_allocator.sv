@@ -86,7 +86,7 @@ module tb_insert_allocator;
   logic [POINTER_BITS-1:0]             heap_words_used;
   logic                                sealed;
   logic                                uncorrectable;
-  logic                                staging_corrected;
+  logic [1:0]                          staging_corrected;
 
   dispatcher dispatch (
     .clock                 (clock),
@@ -608,6 +608,9 @@ module tb_insert_allocator;
   logic [8:0] mirror_flip_index = '0;
   int         mirror_flip_reads = 0;
   int         corrected_pulses = 0;
+  int         corrected_events = 0;
+  int         corrected_together = 0;                      // cycles with a staging and a mirror correction
+  int         counted_together = 0;                        // and two counted
 
   always @(negedge clock)
     if (dut.mirror.write_enable && dut.mirror.write_address == mirror_flip_index) begin
@@ -625,8 +628,15 @@ module tb_insert_allocator;
     if (mirror_flip_live && dut.mirror.read_enable && dut.mirror.read_address == mirror_flip_index)
       mirror_flip_reads++;
 
-  always @(posedge clock)
-    if (staging_corrected) corrected_pulses++;
+  // The count must rise by every correction the allocator takes, two in one cycle included.
+  always @(posedge clock) begin
+    corrected_pulses += $countones(staging_corrected);
+    corrected_events += int'(dut.ring_corrected_read) + int'(dut.mirror_corrected_read);
+    if (dut.ring_corrected_read && dut.mirror_corrected_read) begin
+      corrected_together++;
+      if ($countones(staging_corrected) == 2) counted_together++;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // CYCLE ACCOUNTING
@@ -684,6 +694,7 @@ module tb_insert_allocator;
     int    fault_memory = MEMORY_NONE;
     int    fault_address = 0;
     int    fault_flips = 0;
+    int    mirror_flip = -1;                                // a mirror word flipped as well
     int    delay [PORTS] = '{0, 0};
     int    gap_percent = 0;
     int    ready_percent = 100;
@@ -751,12 +762,15 @@ module tb_insert_allocator;
       dict_inject_heap     = job.fault_memory == MEMORY_HEAP;
       dict_inject_armed    = job.fault_memory == MEMORY_BUCKET || job.fault_memory == MEMORY_HEAP;
       staging_inject_armed = {job.fault_memory == MEMORY_STAGING1, job.fault_memory == MEMORY_STAGING0};
-      mirror_flip_armed    = job.fault_memory == MEMORY_MIRROR;
-      mirror_flip_index    = 9'(job.fault_address);
+      mirror_flip_armed    = job.fault_memory == MEMORY_MIRROR || job.mirror_flip >= 0;
+      mirror_flip_index    = 9'(job.mirror_flip >= 0 ? job.mirror_flip : job.fault_address);
     end
-    mirror_flip_live  = 0;
-    mirror_flip_reads = 0;
-    corrected_pulses  = 0;
+    mirror_flip_live   = 0;
+    mirror_flip_reads  = 0;
+    corrected_pulses   = 0;
+    corrected_events   = 0;
+    corrected_together = 0;
+    counted_together   = 0;
     port_delay    = job.delay;
     gap_percent   = job.gap_percent;
     ready_percent = job.ready_percent;
@@ -836,6 +850,12 @@ module tb_insert_allocator;
       if (job.fault_flips == 1)
         `check(corrected_pulses > 0, ("%s: no corrected word counted", job.name))
     end
+    `check(corrected_pulses == corrected_events,
+           ("%s: %0d corrections counted, %0d taken", job.name, corrected_pulses, corrected_events))
+    if (job.mirror_flip >= 0)
+      `check(corrected_together > 0 && counted_together == corrected_together,
+             ("%s: %0d cycles with a staging and a mirror correction, %0d of them counted twice",
+              job.name, corrected_together, counted_together))
     if (job.expect_held_back)
       `check(held_back_lane_reads > held_back_before,
              ("%s: no lane read was held back behind an allocator write", job.name))
@@ -1143,6 +1163,7 @@ module tb_insert_allocator;
 
   function automatic void case_mirror();
     int x, a, b, c;
+    Job job;
 
     // One early entry re-checked 16 rows later, with a fault in its words.
     // The first row commits before the hold takes effect, so it carries no
@@ -1161,6 +1182,16 @@ module tb_insert_allocator;
     add_held("mirror re-check, bad mirror header", MEMORY_MIRROR, 4, 2);
     add_held("mirror re-check, bad mirror word 1", MEMORY_MIRROR, 6, 2);
     add_held("mirror re-check, single-bit mirror fault", MEMORY_MIRROR, 4, 1);
+
+    // The data words of x are heap words 5 to 7, and its repeat on port 1 takes staging words
+    // 48 to 50, so the re-check corrects a staging word and a mirror word in the same cycle.
+    for (int word = 0; word < 3; word++) begin
+      job = add_fault_job($sformatf("mirror re-check, one-bit staging and mirror faults in word %0d", word),
+                          MEMORY_STAGING1, 48 + word, 1);
+      job.hold_cycles = 3000;
+      job.timeout     = 2000000;
+      job.mirror_flip = 5 + word;
+    end
 
     // A mirror entry equal up to its last segment, then the older entry from the heap
     clear_rows();

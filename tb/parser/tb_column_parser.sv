@@ -518,6 +518,16 @@ module tb_column_parser #(
     model_flags[F_DROPPED]++;
   endtask
 
+  // The frame is given to the reference later, once its own job has begun.
+  task automatic send_unseen(frame_t f);
+    descriptors.push_back(f);
+    descriptor_bad.push_back(-1);
+  endtask
+
+  function automatic int cut_cause(int index);
+    return index % 3 == 0 ? F_ABORT : index % 3 == 1 ? F_LINK : F_CLOCK;
+  endfunction
+
   task automatic wait_end(int limit = 100000);
     int waited = 0;
     while (!end_valid && waited < limit) begin
@@ -1008,6 +1018,99 @@ module tb_column_parser #(
       wait_end();
     end
     check("a second cut belongs to the column that a frame between the two opens");
+
+    // THREE CUTS
+    // While no job encodes, the first frames of three later columns wait in
+    // the FIFO, each followed by a cut. Every cut belongs to the column whose
+    // frame is ahead of it, and a frame sent after the last cut is late.
+    begin
+      automatic frame_t texts [$];
+      automatic frame_t later [2];
+      end_job();
+      texts.push_back(random_text(9));
+      send(build(header(job + 1, 0), texts));
+      pulse_cut(cut_cause(0));
+      for (int k = 0; k < 2; k++) begin
+        later[k] = build(header(job + 2 + k, 0), texts);
+        send_unseen(later[k]);
+        pulse_cut(cut_cause(k + 1));
+      end
+      send_late(build(header(job + 3, 1, 1), texts));
+      cycles(30);
+      job++;
+      begin_job(job);
+      model_cut(cut_cause(0));
+      wait_end();
+      for (int k = 0; k < 2; k++) begin
+        end_job();
+        job++;
+        begin_job(job);
+        void'(model_frame(later[k], -1));
+        model_cut(cut_cause(k + 1));
+        wait_end();
+      end
+    end
+    check("three cuts held at once, each behind the first frame of its own column");
+
+    // HELD CUTS AT THE BOUND
+    // A frame of the next job waits in the parser for its begin, and 128
+    // frames of later jobs fill the FIFO's descriptors, each followed by a
+    // cut. The first cut has no frame ahead of it, so 129 cuts are held.
+    begin
+      automatic frame_t texts [$];
+      automatic frame_t later [$];
+      next_job();
+      texts.push_back(random_text(4));
+      send(build(header(job + 1, 0), texts));
+      cycles(100);
+      pulse_cut(cut_cause(0));
+      for (int k = 0; k < 128; k++) begin
+        later.push_back(build(header(job + 2 + k, 0), texts));
+        send_unseen(later[k]);
+        pulse_cut(cut_cause(k + 1));
+      end
+      cycles(30);
+      end_job();
+      job++;
+      begin_job(job);
+      model_cut(cut_cause(0));
+      wait_end();
+      foreach (later[k]) begin
+        end_job();
+        job++;
+        begin_job(job);
+        void'(model_frame(later[k], -1));
+        model_cut(cut_cause(k + 1));
+        wait_end();
+      end
+    end
+    check("129 cuts held at once, one behind every frame in the FIFO");
+
+    // CUTS BEHIND A LATE FRAME OF AN ENDED COLUMN
+    // Both cuts come while a long late frame drains, after the column has
+    // ended, and the next job's frame arrives after them. Neither may cut
+    // the column that this frame opens.
+    begin
+      automatic frame_t texts [$];
+      automatic frame_t long_texts [$];
+      next_job();
+      texts.push_back(random_text(5));
+      send(build(header(job, 0, 1), texts));
+      settle();
+      long_texts.push_back(random_text(700));
+      long_texts.push_back(random_text(700));
+      send_late(build(header(job, 1), long_texts));
+      cycles(20);
+      pulse_cut(F_ABORT);
+      pulse_cut(F_LINK);
+      send(build(header(job + 1, 0), texts));
+      cycles(400);
+      end_job();
+      job++;
+      begin_job(job);
+      send(build(header(job, 1, 1), texts));
+    end
+    check("two cuts behind a late frame of an ended column leave the next column alone");
 
     // IDLE TIMER
     begin
