@@ -82,6 +82,12 @@ Here the acknowledge is taken from the copy. The MAC reports its copy, and for t
 frame is on the wire, as the side's idle input, so the sequencer hears the acknowledge only once
 the MAC itself refuses. The copy comes out of reset set.
 
+The rx clear of each MAC (sides 4 and 5) is copied in ``mac_port`` in the same way, and the copy
+drives the write side of the RX FIFO and the drop-event counters. The sequencer registers its
+clear acknowledgement from the synchronizer output on the edge on which the copy is set, and the
+acknowledgement needs two ctrl edges to cross, so the rx pointers of the FIFO are zero before the
+sequencer acts on it. The copy comes out of reset clear.
+
 The rx domains are also reset by the clock-loss watchdog. Each rx domain toggles a bit every 8
 RXC cycles (a period of 16), and the ctrl domain samples the toggle through a synchronizer and counts 63 ctrl cycles
 (2.52 us) without a change as a lost clock.

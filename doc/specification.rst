@@ -527,6 +527,14 @@ does not count. XOFF is therefore first seen with the fill anywhere from 448 wor
 plus one frame (637 words for a 1,518-byte frame), and the threshold is set low enough for that
 worst case (Budgets, Pause headroom).
 
+The MAC packs the stored bytes into words a cycle behind the line, and the RX FIFO registers each
+codeword after its SECDED encoder, so a word is written into the block RAM on the second rx edge
+after the MAC issues it. The last word of a frame is issued two rx edges after RX_DV falls, and the
+frame commits on the fourth, the edge on which that word is written. The core therefore never
+fetches a word before it is stored, and because the write and the commit share an edge, a receive
+clock that stops can never leave a committed frame with a word missing. The pause headroom is
+counted from this commit.
+
 PAUSE onset under a lead
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

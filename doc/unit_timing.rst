@@ -225,6 +225,49 @@ path was the full flag into the LUT RAM write enable (1.56 ns logic, 3.95 ns rou
 Between runs the encoder path moved by 0.8 ns with placement alone, so the 167 MHz target for the
 receive side rests on that path.
 
+The RX FIFO now writes through the write stage of ``ecc_ram`` (parameter ``WRITE_STAGE``), which
+registers the codeword, address and enable after the encoder. The other receive paths were
+shortened with it:
+
+- the word packing in ``mac_receive`` runs a cycle behind the byte stream and takes its inputs
+  from flops, so RX_DV and the receive data reach only the pin-side logic;
+- the descriptor room flag and the word room flag are registered from the next write pointer;
+- the start of a frame reaches the write pointer from a flop (``frame_begin``), and the rx clear
+  is copied in ``mac_port``.
+
+A first version of the word room flag subtracted the read pointer from the selected next write
+pointer, and that path became the worst of the receive clock. The flag now compares the write
+pointer with two full marks registered from the read pointer, which is enough because the fill
+never exceeds 1,024 words. Runs of ``flow/ooc.sh mac_port``, all on the LPF above (the Results
+table predates them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - rgmii_rxc (MHz)
+     - tx_clock (MHz)
+     - core_clock (MHz)
+     - Worst receive path
+   * - staged word, encoder into block RAM
+     - 181.0
+     - 186.9
+     - 95.0
+     - staged word through the encoder into block RAM data, 1.65 ns logic, 3.87 ns routing
+   * - write stage, room flag from a subtract
+     - 170.5
+     - 195.8
+     - 97.0
+     - write pointer through the next-pointer select and a subtract into the room flag, 2.49 ns
+       logic, 3.37 ns routing
+   * - write stage, room flag from full marks
+     - 203.9
+     - 181.5
+     - 96.5
+     - packed word through the encoder into the codeword register, 1.29 ns logic, 3.61 ns routing
+
+The transmit and core logic did not change, so their figures moved by placement alone.
+
 
 What limits each unit
 ---------------------
@@ -243,10 +286,11 @@ What limits each unit
   (6.06 ns logic, 7.37 ns routing).
 - trace_capture: on the core clock, the record into the buffer's SECDED encode and block RAM data
   input. On the control clock, block RAM clock-to-out through the readout into ``core_stopped``.
-- mac_port: on the receive clock, the SECDED encode of the staged word into the block RAM data
-  input (1.47 ns logic, 3.71 ns routing). On the transmit clock, the next-word select into the
-  transmit buffer read (1.12 ns logic, 4.23 ns routing). On the core clock, block RAM clock-to-out
-  of the RX FIFO through the decode into the fetch buffer (5.16 ns logic, 5.25 ns routing).
+- mac_port: on the receive clock, the SECDED encode of the packed word into the codeword register
+  of the write stage (1.29 ns logic, 3.61 ns routing, in the last run of the MAC receive side). On
+  the transmit clock, the next-word select into the transmit buffer read (1.12 ns logic, 4.23 ns
+  routing). On the core clock, block RAM clock-to-out of the RX FIFO through the decode into the
+  fetch buffer (5.16 ns logic, 5.25 ns routing).
 - sdram_controller: the pending-select register into the enable of the open-row state
   (1.48 ns logic, 4.12 ns routing).
 
@@ -303,11 +347,10 @@ Not run and weaknesses
   capture and launch inside the I/O cells and the pins themselves are covered by the I/O timing
   budget, not by this table. Out of context the mapped flops are placed in the fabric, where the
   real cells sit in the I/O ring, so the paths to and from them are not those of the device.
-- The SECDED encoder into the block RAM data of the RX FIFO is the worst receive path of the MAC
-  in both runs above, and failed 167 MHz once (166.2 MHz). Registering the encoded word would add
-  a cycle of write latency to ``ecc_ram``, which every other user of the wrapper would see, so it
-  was not done here. A wrapper option that registers the codeword, set only in the RX FIFO, would
-  keep the other users as they are.
+- The SECDED encoder is still the worst receive path of the MAC, now between the packed word and
+  the codeword register of the write stage. Only the RX FIFO sets ``WRITE_STAGE``, and the other
+  users of the wrapper keep their write timing. The write stage has not been through whole-design
+  seeds, and the ``ecc_ram`` testbench runs only without it.
 - The control clock of the trace unit is constrained at 67 MHz with the core clock, which is
   stricter than its target. An LPF for the trace unit would give it 33.3 MHz.
 - The table does not check the crossings between clocks. nextpnr reports them for the trace unit

@@ -2,6 +2,7 @@
 module ecc_ram #(
   parameter  int DEPTH         = 1024,
   parameter  int DATA_BITS     = 64,
+  parameter  bit WRITE_STAGE   = 1'b0,                     // register the codeword before the write
   localparam int ADDRESS_BITS  = $clog2(DEPTH),
   localparam int CHECK_BITS    = secded_pkg::check_bits(DATA_BITS),
   localparam int WORD_BITS     = DATA_BITS + CHECK_BITS
@@ -19,8 +20,11 @@ module ecc_ram #(
   output logic                    read_uncorrectable
 );
 
-  logic [CHECK_BITS-1:0] write_check;
-  logic [WORD_BITS-1:0]  read_word;
+  logic [CHECK_BITS-1:0]   write_check;
+  logic                    memory_write;
+  logic [ADDRESS_BITS-1:0] memory_address;
+  logic [WORD_BITS-1:0]    memory_word;
+  logic [WORD_BITS-1:0]    read_word;
 
   // Callers never read the word being written, so Yosys is told not to build
   // a read-first bypass (an address compare and a data multiplexer after the
@@ -34,8 +38,22 @@ module ecc_ram #(
     .check (write_check)
   );
 
+  // With the write stage the block RAM is written one cycle after the
+  // inputs, so the caller must not publish a word before that edge.
+  if (WRITE_STAGE) begin : g_write_stage
+    always_ff @(posedge write_clock) begin
+      memory_write   <= write_enable;
+      memory_address <= write_address;
+      memory_word    <= {write_check, write_data} ^ write_flip;
+    end
+  end else begin : g_write_direct
+    assign memory_write   = write_enable;
+    assign memory_address = write_address;
+    assign memory_word    = {write_check, write_data} ^ write_flip;
+  end
+
   always_ff @(posedge write_clock)
-    if (write_enable) memory[write_address] <= {write_check, write_data} ^ write_flip;
+    if (memory_write) memory[memory_address] <= memory_word;
 
   // READ PORT
   always_ff @(posedge read_clock)
@@ -59,11 +77,11 @@ module ecc_ram #(
   logic [ADDRESS_BITS-1:0] last_read_address;
 
   always @(posedge write_clock)
-    if (write_enable) begin
+    if (memory_write) begin
       write_time         = $realtime;
-      last_write_address = write_address;
-      assert (!(read_time == write_time && last_read_address == write_address))
-        else $error("ecc_ram %m: read and write of address %0d on the same edge", write_address);
+      last_write_address = memory_address;
+      assert (!(read_time == write_time && last_read_address == memory_address))
+        else $error("ecc_ram %m: read and write of address %0d on the same edge", memory_address);
     end
 
   always @(posedge read_clock)

@@ -93,7 +93,7 @@ module mac_port
   );
 
   // RECEIVE
-  logic                         frame_start;
+  logic                         frame_begin;
   logic                         word_write;
   logic [63:0]                  word_in;
   logic                         word_room;
@@ -109,17 +109,25 @@ module mac_port
   logic [FIFO_POINTER_BITS-1:0] committed_gray;
   logic [FIFO_POINTER_BITS-1:0] read_gray;
 
-  // LOCAL REFUSE COPIES
+  // LOCAL REFUSE AND CLEAR COPIES
   // The refuse synchronizers sit with the reset sequencer, across the device
   // from the MAC, so each side registers its refuse once here before any
   // logic uses it. The acknowledge is taken from the copy, so the sequencer
-  // hears "idle" only after the MAC itself has stopped taking work.
+  // hears "idle" only after the MAC itself has stopped taking work. The rx
+  // clear is copied the same way for the FIFO's write side. Its acknowledge
+  // is registered in the sequencer on the same edge as the copy.
   logic rx_refuse_local;
+  logic rx_clear_local;
   logic tx_refuse_local;
 
   always_ff @(posedge rgmii_rxc or negedge rx_reset_n)
-    if (!rx_reset_n) rx_refuse_local <= 1'b1;
-    else             rx_refuse_local <= rx_refuse;
+    if (!rx_reset_n) begin
+      rx_refuse_local <= 1'b1;
+      rx_clear_local  <= 1'b0;
+    end else begin
+      rx_refuse_local <= rx_refuse;
+      rx_clear_local  <= rx_clear;
+    end
 
   always_ff @(posedge tx_clock or negedge tx_reset_n)
     if (!tx_reset_n) tx_refuse_local <= 1'b1;
@@ -135,7 +143,7 @@ module mac_port
     .rx_valid          (rx_valid),
     .rx_error          (rx_error),
     .rx_data           (rx_data),
-    .frame_start       (frame_start),
+    .frame_begin       (frame_begin),
     .word_write        (word_write),
     .word_data         (word_in),
     .word_room         (word_room),
@@ -152,8 +160,8 @@ module mac_port
 
   rx_frame_fifo fifo (
     .rx_clock           (rgmii_rxc),
-    .rx_clear           (rx_clear),
-    .frame_start        (frame_start),
+    .rx_clear           (rx_clear_local),
+    .frame_begin        (frame_begin),
     .word_write         (word_write),
     .word_data          (word_in),
     .word_room          (word_room),
@@ -266,7 +274,7 @@ module mac_port
   // EVENTS TO THE CORE
   event_crossing fcs_event (
     .source_clock       (rgmii_rxc),
-    .source_clear       (rx_clear),
+    .source_clear       (rx_clear_local),
     .source_event       (rx_drop_fcs),
     .destination_clock  (core_clock),
     .destination_refuse (core_refuse),
@@ -275,7 +283,7 @@ module mac_port
 
   event_crossing length_event (
     .source_clock       (rgmii_rxc),
-    .source_clear       (rx_clear),
+    .source_clear       (rx_clear_local),
     .source_event       (rx_drop_length),
     .destination_clock  (core_clock),
     .destination_refuse (core_refuse),
@@ -284,7 +292,7 @@ module mac_port
 
   event_crossing overflow_event (
     .source_clock       (rgmii_rxc),
-    .source_clear       (rx_clear),
+    .source_clear       (rx_clear_local),
     .source_event       (rx_drop_overflow),
     .destination_clock  (core_clock),
     .destination_refuse (core_refuse),

@@ -12,7 +12,7 @@ module mac_receive
   input  logic [7:0]  rx_data,
 
   // TO RX FRAME FIFO
-  output logic        frame_start,
+  output logic        frame_begin,                         // the cycle after the delimiter
   output logic        word_write,
   output logic [63:0] word_data,
   input  logic        word_room,
@@ -44,7 +44,6 @@ module mac_receive
   logic [31:0] crc;
   logic [10:0] count;                                      // bytes after SFD, saturating
   logic [3:0][7:0] delay;                                  // holds the FCS back from the FIFO
-  logic [2:0]  word_fill;
   logic        bad_symbol;
   logic        overflow;
   logic        refused;
@@ -53,11 +52,10 @@ module mac_receive
   logic [15:0] parameter_field;                            // job, or PAUSE quanta
 
   logic        between_frames;
+  logic        frame_start;
   logic        store_window;                               // count from 4 to 1517
   logic [5:0]  header_slot;                                // next stored byte is 12 + slot
   logic        stored_byte;
-  logic        word_done;
-  logic        last_word;
   logic        length_error;
   logic        fcs_error;
   logic        control_frame;
@@ -73,8 +71,6 @@ module mac_receive
   // DATA, and the window and header flags are set from the count a cycle
   // ahead to keep the compares off the byte enables.
   assign stored_byte  = state == DATA && rx_valid && store_window;
-  assign word_done    = stored_byte && word_fill == 3'd7;
-  assign last_word    = state == DATA && !rx_valid && word_fill != 3'd0;
 
   // FRAME CHECKS
   // Registered in FLUSH, where the count, CRC and header fields are already
@@ -122,21 +118,17 @@ module mac_receive
       crc          <= '1;
       count        <= '0;
       store_window <= 1'b0;
-      word_fill    <= '0;
       bad_symbol   <= 1'b0;
-      overflow     <= 1'b0;
       refused      <= 1'b0;
-      word_write   <= 1'b0;
+      frame_begin  <= 1'b0;
     end else begin
-      word_write <= 1'b0;
+      frame_begin <= frame_start;
 
       if (between_frames) begin
         crc          <= '1;
         count        <= '0;
         store_window <= 1'b0;
-        word_fill    <= '0;
         bad_symbol   <= 1'b0;
-        overflow     <= 1'b0;
         refused      <= refuse;
       end else if (state == DATA) begin
         if (refuse) refused <= 1'b1;
@@ -147,15 +139,11 @@ module mac_receive
           if (count == 11'(MAX_FRAME_BYTES + FCS_BYTES - 1)) store_window <= 1'b0;
           if (count != '1) count <= count + 1'b1;
           if (rx_error) bad_symbol <= 1'b1;
-          if (stored_byte) word_fill <= word_fill + 1'b1;
         end
-
-        if ((word_done || last_word) && !word_room) overflow <= 1'b1;
-        word_write <= (word_done || last_word) && word_room && !overflow && !refused && !refuse;
       end
     end
 
-  // BYTE DELAY, HEADER FIELDS AND WORD PACKING
+  // BYTE DELAY AND HEADER FIELDS
   always_ff @(posedge clock) begin
     if (state == DATA && rx_valid) delay <= {delay[2:0], rx_data};
 
@@ -176,14 +164,57 @@ module mac_receive
       if (header_slot[5]) parameter_field[7:0]  <= delay[3];
     end
 
-    if (stored_byte) begin
-      if (word_fill == 3'd0) word_data <= {56'd0, delay[3]};
-      else                   word_data[{word_fill, 3'b000} +: 8] <= delay[3];
-    end
-
     commit_descriptor.length <= count - 11'(FCS_BYTES);
     commit_descriptor.job    <= parameter_field;
   end
+
+  // WORD PACKING
+  // The packing is placed by the FIFO's block RAMs, away from the pins, so it
+  // runs a cycle behind the byte stream and takes every input from a flop.
+  // The last word's write and the overflow flag are still set by DECIDE.
+  logic       pack_strobe;
+  logic [7:0] pack_byte;
+  logic       pack_end;
+  logic       pack_idle;
+  logic [2:0] word_fill;
+  logic       word_done;
+  logic       last_word;
+
+  always_ff @(posedge clock)
+    pack_byte <= delay[3];
+
+  assign word_done = pack_strobe && word_fill == 3'd7;
+  assign last_word = pack_end && word_fill != 3'd0;
+
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n) begin
+      pack_strobe <= 1'b0;
+      pack_end    <= 1'b0;
+      pack_idle   <= 1'b1;
+      word_fill   <= '0;
+      overflow    <= 1'b0;
+      word_write  <= 1'b0;
+    end else begin
+      pack_strobe <= stored_byte;
+      pack_end    <= state == DATA && !rx_valid;
+      pack_idle   <= between_frames;
+
+      if (pack_idle) begin
+        word_fill <= '0;
+        overflow  <= 1'b0;
+      end else begin
+        if (pack_strobe) word_fill <= word_fill + 1'b1;
+        if ((word_done || last_word) && !word_room) overflow <= 1'b1;
+      end
+
+      word_write <= (word_done || last_word) && word_room && !overflow && !refused && !refuse;
+    end
+
+  always_ff @(posedge clock)
+    if (pack_strobe) begin
+      if (word_fill == 3'd0) word_data <= {56'd0, pack_byte};
+      else                   word_data[{word_fill, 3'b000} +: 8] <= pack_byte;
+    end
 
   // END OF FRAME
   // Length errors are reported ahead of FCS errors, and a MAC control frame

@@ -5,7 +5,7 @@ module rx_frame_fifo
   // RX SIDE
   input  logic                         rx_clock,
   input  logic                         rx_clear,
-  input  logic                         frame_start,
+  input  logic                         frame_begin,
   input  logic                         word_write,
   input  logic [63:0]                  word_data,
   output logic                         word_room,
@@ -43,20 +43,34 @@ module rx_frame_fifo
   logic [P-1:0]      write_pointer;
   logic [P-1:0]      committed;
   logic [P-1:0]      read_seen;
-  logic [P-1:0]      used;
+  logic [P-1:0]      full_mark;                           // write pointer of a full store
+  logic [P-1:0]      full_mark_less;
 
   (* async_reg = "true" *) logic [1:0][P-1:0] read_gray_chain;
 
+  // The room flag is registered, so the MAC's write decision starts from a
+  // flop. It compares the next write pointer with full marks taken from the
+  // read pointer a cycle before, so it may stay clear a cycle or two after a
+  // word frees but is never set without room. The fill never exceeds 1,024
+  // words, so equality with the mark is enough. A rewind at frame start only
+  // frees words and is left to the next cycle.
   always_ff @(posedge rx_clock)
     if (rx_clear) begin
       write_pointer   <= '0;
+      word_room       <= 1'b1;
+      full_mark       <= P'(FIFO_WORDS);
+      full_mark_less  <= P'(FIFO_WORDS - 1);
       committed       <= '0;
       committed_gray  <= '0;
       read_gray_chain <= '0;
       read_seen       <= '0;
     end else begin
-      if (frame_start && !frame_commit) write_pointer <= committed;
+      if (frame_begin && !frame_commit) write_pointer <= committed;
       else if (word_write)              write_pointer <= write_pointer + 1'b1;
+
+      word_room      <= word_write ? write_pointer != full_mark_less : write_pointer != full_mark;
+      full_mark      <= read_seen + P'(FIFO_WORDS);
+      full_mark_less <= read_seen + P'(FIFO_WORDS - 1);
 
       if (frame_commit) begin
         committed      <= write_pointer;
@@ -67,9 +81,6 @@ module rx_frame_fifo
       read_seen       <= P'(from_gray(16'(read_gray_chain[1])));
     end
 
-  assign used      = write_pointer - read_seen;
-  assign word_room = !used[P-1];
-
   // FRAME STORE
   logic [P-1:0] read_pointer;
   logic [P-1:0] read_next;
@@ -78,25 +89,15 @@ module rx_frame_fifo
   logic         fetch_uncorrectable;
   logic         fetch_corrected;
 
-  // The write is registered once more in front of the store, so that the
-  // SECDED encoder sits between flops placed next to the block RAMs. A
-  // commit comes at least two cycles after the last word of its frame, so
-  // no pointer ever covers a word that is still on its way in.
-  logic              staged_write;
-  logic [P-2:0]      staged_address;
-  logic [63:0]       staged_data;
-
-  always_ff @(posedge rx_clock) begin
-    staged_write   <= word_write;
-    staged_address <= write_pointer[P-2:0];
-    staged_data    <= word_data;
-  end
-
-  ecc_ram #(.DEPTH(FIFO_WORDS), .DATA_BITS(64)) store (
+  // The store registers the codeword after its encoder, so a word reaches
+  // the block RAM two edges after word_write is seen. The MAC commits at
+  // least one cycle after its last word_write, and the committed pointer
+  // moves on the next edge, so a commit never runs ahead of its words.
+  ecc_ram #(.DEPTH(FIFO_WORDS), .DATA_BITS(64), .WRITE_STAGE(1'b1)) store (
     .write_clock        (rx_clock),
-    .write_enable       (staged_write),
-    .write_address      (staged_address),
-    .write_data         (staged_data),
+    .write_enable       (word_write),
+    .write_address      (write_pointer[P-2:0]),
+    .write_data         (word_data),
     .write_flip         ('0),
     .read_clock         (core_clock),
     .read_enable        (fetch),
@@ -117,6 +118,7 @@ module rx_frame_fifo
   logic        descriptor_pop;
   logic [D:0]  descriptor_write;
   logic [D:0]  descriptor_write_gray;
+  logic [D:0]  descriptor_write_gray_next;
   logic [D:0]  descriptor_read;
   logic [D:0]  descriptor_read_gray;
   logic [D:0]  descriptor_write_seen;
@@ -134,20 +136,24 @@ module rx_frame_fifo
     .read_data     (descriptor)
   );
 
-  assign descriptor_room   = descriptor_write_gray != {~descriptor_read_chain[1][D -: 2],
-                                                       descriptor_read_chain[1][D-2:0]};
-  assign descriptor_accept = frame_commit && descriptor_room;
+  // The room flag is registered as in gray_fifo. It compares the next write
+  // pointer with the read pointer as seen now, so it may stay clear a cycle
+  // after a slot frees but is never set while the store is full.
+  assign descriptor_accept          = frame_commit && descriptor_room;
+  assign descriptor_write_gray_next = descriptor_accept ? (D+1)'(to_gray(16'(descriptor_write + 1'b1)))
+                                                        : descriptor_write_gray;
 
   always_ff @(posedge rx_clock)
     if (rx_clear) begin
       descriptor_write      <= '0;
       descriptor_write_gray <= '0;
+      descriptor_room       <= 1'b1;
       descriptor_read_chain <= '0;
     end else begin
-      if (descriptor_accept) begin
-        descriptor_write      <= descriptor_write + 1'b1;
-        descriptor_write_gray <= (D+1)'(to_gray(16'(descriptor_write + 1'b1)));
-      end
+      if (descriptor_accept) descriptor_write <= descriptor_write + 1'b1;
+      descriptor_write_gray <= descriptor_write_gray_next;
+      descriptor_room       <= descriptor_write_gray_next != {~descriptor_read_chain[1][D -: 2],
+                                                              descriptor_read_chain[1][D-2:0]};
       descriptor_read_chain <= {descriptor_read_chain[0], descriptor_read_gray};
     end
 
@@ -243,6 +249,46 @@ module rx_frame_fifo
 
   always_ff @(posedge core_clock)
     if (in_flight) buffer[buffer_tail] <= {fetch_corrected, fetch_uncorrectable, fetch_data};
+
+  // STORE ORDER CHECK
+  // Every word below a new committed pointer must have reached the block RAM
+  // by the edge that moved the pointer, and a fetch must find the word that
+  // was written after the word was last accepted. The times are taken from
+  // the store's own block RAM write, behind its write stage.
+`ifndef SYNTHESIS
+  realtime      accept_time [FIFO_WORDS];
+  realtime      store_time  [FIFO_WORDS];
+  logic         commit_pending;
+  logic [P-1:0] commit_from;
+  logic [P-1:0] commit_to;
+
+  initial
+    for (int word = 0; word < FIFO_WORDS; word++) begin
+      accept_time[word] = 0.0;
+      store_time[word]  = -1.0;
+    end
+
+  always @(posedge rx_clock) begin
+    if (word_write)         accept_time[write_pointer[P-2:0]] <= $realtime;
+    if (store.memory_write) store_time[store.memory_address]  <= $realtime;
+    commit_pending <= frame_commit && !rx_clear;
+    commit_from    <= committed;
+    commit_to      <= write_pointer;
+  end
+
+  always @(negedge rx_clock)
+    if (commit_pending)
+      for (logic [P-1:0] word = commit_from; word != commit_to; word++)
+        assert (store_time[word[P-2:0]] >= accept_time[word[P-2:0]])
+          else $error("rx_frame_fifo %m: word %0d committed before it reached the block RAM", word[P-2:0]);
+
+  always @(posedge core_clock)
+    if (fetch && !core_clear)
+      assert (store_time[read_pointer[P-2:0]] >= accept_time[read_pointer[P-2:0]] &&
+              store_time[read_pointer[P-2:0]] < $realtime)
+        else $error("rx_frame_fifo %m: fetch of word %0d before its write reached the block RAM",
+                    read_pointer[P-2:0]);
+`endif
 
   // FLUSH CHECK
   // The core clear must outlast the rx clear by the synchronizer delay, which

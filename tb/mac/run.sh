@@ -18,7 +18,7 @@ sources=(
 passed=0
 failed=0
 
-if ! verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+if ! verilator --binary --timing -j 0 --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     --top-module tb_mac_port -Mdir "$build" -o tb_mac_port "${sources[@]}" \
     > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
@@ -37,6 +37,12 @@ for ppm in 100 -100; do
     tail -n 5 "$log"
     failed=$((failed + 1))
     continue
+  fi
+  errors=$(grep -c '%Error' "$log")
+  if [ "$errors" -ne 0 ]; then
+    echo "rx $ppm ppm: FAIL $errors assertion errors"
+    grep '%Error' "$log" | head -n 5
+    failed=$((failed + 1))
   fi
   passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
   failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))

@@ -838,7 +838,8 @@ module tb_mac_port;
   int peak_used = 0;
 
   always @(posedge rgmii_rxc)
-    if (int'(dut.fifo.used) > peak_used) peak_used = int'(dut.fifo.used);
+    if (int'(11'(dut.fifo.write_pointer - dut.fifo.read_seen)) > peak_used)
+      peak_used = int'(11'(dut.fifo.write_pointer - dut.fifo.read_seen));
 
   task automatic send_expected(input int length, input logic [15:0] job);
     frame_t f = make_frame(length, job);

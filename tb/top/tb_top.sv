@@ -1190,7 +1190,8 @@ module tb_top;
   // RX FIFO FAULTS
   // The RX FIFO has no injection port, so the testbench flips the stored
   // codeword in the block RAM model one nanosecond after the next write of
-  // the word, well before the core can read it.
+  // the word, well before the core can read it. The write is taken from the
+  // store's own block RAM port, behind its write stage.
   bit          rx_fifo_armed[2]   = '{1'b0, 1'b0};
   int          rx_fifo_address[2] = '{0, 0};
   logic [71:0] rx_fifo_mask[2];
@@ -1210,8 +1211,8 @@ module tb_top;
 `ifndef TB_OPAQUE_DUT
   for (genvar port = 0; port < 2; port++) begin : g_rx_fifo_fault
     always @(negedge dut.g_port[port].mac.fifo.rx_clock)
-      if (rx_fifo_armed[port] && dut.g_port[port].mac.fifo.staged_write &&
-          int'(dut.g_port[port].mac.fifo.staged_address) == rx_fifo_address[port]) begin
+      if (rx_fifo_armed[port] && dut.g_port[port].mac.fifo.store.memory_write &&
+          int'(dut.g_port[port].mac.fifo.store.memory_address) == rx_fifo_address[port]) begin
         rx_fifo_armed[port] = 1'b0;
         @(posedge dut.g_port[port].mac.fifo.rx_clock);
         #1ns;
