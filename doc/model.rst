@@ -241,6 +241,11 @@ Every case file starts with a comment line that names the command that wrote it.
    * - ``mdio_management``
      - PHY management reads and writes of both PHYs during a job, with the core clock stopped and
        across a PHY reset (hand-written, the model takes its events as no-ops)
+   * - ``host_clock_lost_read``, ``host_clock_lost_request``, ``host_clock_lost_write``,
+       ``host_clock_lost_alone``
+     - usb_clkout stopped in each phase of a command, during a host reset or with none, while one
+       port's lost RX clock cuts its column, then a purge, HOST_STATUS and a second job (the model
+       takes the host clock events as no-ops)
 
 The ORD cases are the directed tests of the ordering models note. Each runs every row set twice,
 once with both ports level and once with port 1 a row ahead. The clustered case holds A B A B with

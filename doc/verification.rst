@@ -438,6 +438,151 @@ it took 279 s against 293 s for ``mdio_management`` (21.6 ms) in the same run, a
 first in the CI list, so that it runs beside the shorter cases instead of after them.
 
 
+Host clock loss
+---------------
+
+A host reset waits for a command that has begun (Specification, Resets). These cases stop
+usb_clkout in the middle of a command and check that neither the host sequence nor the sequences
+queued behind it wait for the clock, that a port's lost RX clock still cuts its column meanwhile,
+and that the host can go on once the clock is back. The host then empties the USB FIFO in both
+directions and sends again what it still needs, as after a lost USB connection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Meaning
+   * - ``host usb_stop PHASE COUNT read ADDRESS``, ``host usb_stop PHASE COUNT write ADDRESS VALUE``
+     - send one read or write command (ADDRESS and VALUE in hex) and stop usb_clkout at the point
+       that PHASE and COUNT give. The command gets no response. The stream goes on once the clock
+       has stopped, and the event fails if that point is not reached within 100 us
+   * - ``host usb_start``
+     - start usb_clkout again. The event fails unless the design asserted ``reset_n_host`` while
+       the clock was stopped, and the netlist and stub builds leave that check out
+   * - ``host usb_purge``
+     - empty the FIFO model in both directions and drop the stopped command, so that no response
+       is expected for it. RXF# rises at once, and the host sends nothing for two usb_clkout
+       cycles
+   * - ``host reset_start DOMAINS``
+     - write SOFT_RESET with the bits of ``rx0``, ``rx1``, ``tx`` and ``host``, given joined by
+       commas, and go on as soon as the write is answered
+   * - ``host reset_wait``
+     - read SOFT_RESET until bits 5 to 0 are clear, and fail after 2 ms
+   * - ``host host_status VALUE``
+     - read HOST_STATUS and check that it equals VALUE (hex)
+   * - ``host host_status_clear VALUE``
+     - write VALUE to HOST_STATUS
+
+The model takes all seven as no-ops. ``reset_start`` takes no ``core`` or ``sdram``, because the
+model must see those resets through ``host reset`` to leave the abandoned jobs out. The host must
+purge no sooner than four usb_clkout cycles after the clock returns (Interface, Lost host clock),
+so the cases wait 200 ns between ``usb_start`` and ``usb_purge``.
+
+The phases are counted at the FIFO pins, on the usb_clkout edges at which the FIFO hands a command
+byte over (RD# and RXF# low) or takes a response byte (WR# and TXE# low), and follow the host
+bridge protocol (Interface, Host bridge protocol). The clock stops low, right after the edge named
+below. After ``usb_start`` the first rising edge comes half a period later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - COUNT
+     - The clock stops
+   * - ``read``
+     - 1 to 6 for a write, 1 or 2 for a read
+     - after the edge on which the design takes the COUNT-th command byte. The rest of the command
+       stays in the FIFO, so the access cannot have been made
+   * - ``request``
+     - 0 or more
+     - COUNT edges after the edge on which the design takes the last command byte, before the
+       first response byte. The event fails if a response byte comes first. The access may or may
+       not have been made, so the cases stop only reads here
+   * - ``write``
+     - 1 for a write, 1 to 5 for a read
+     - after the edge on which the design writes the COUNT-th response byte. The access has been
+       made
+
+The FIFO model also fails every response byte that the design writes while no command of the host
+is open, which catches the rest of a cut response or a late answer to the cut command after the
+restart. A register access of another stream waits while the clock is stopped, and a case whose
+streams end with the clock stopped fails.
+
+In the three cases with a reset, the host writes SOFT_RESET with the rx domain of the port that
+keeps its clock, tx and host, and sends the cut command at once. The sequences run one at a time in
+bit order (Interface, Requests that meet), and the first two take about 1.6 us while both ports are
+quiet and no result frame is due, so the command has begun before the host sequence starts. We
+measured the stop 0.2 to 0.8 us into the first sequence and the start of the host sequence 1.0 to
+1.6 us after the stop, so the host sequence is already waiting when the watchdog sees the loss
+(Interface, Lost host clock).
+
+Each case then follows the same course:
+
+- Both columns of the first job are open when the clock stops.
+- Right after the stop one port loses RXC for 20 us, so its own loss is seen while the host
+  sequence still waits for the host clock. Its column must be cut off with the lost-clock flag
+  (model-compared), and the other port ends its own column.
+- usb_clkout stays stopped for about 130 us, until the job has sent its result frames.
+- After the restart the host purges the FIFO, waits for SOFT_RESET to read 0, reads HOST_STATUS
+  as 1, clears it, reads 0 and runs a second job, which must match the model code for code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cut command and stop
+     - RX clock lost
+   * - ``host_clock_lost_read``
+     - JOB_START of the second job, after 2 of its 7 bytes. The host sends it again after the
+       purge
+     - port 0
+   * - ``host_clock_lost_request``
+     - read of JOB_STATUS, 4 edges after its last byte
+     - port 1
+   * - ``host_clock_lost_write``
+     - read of JOB_STATUS, after 2 of its 6 response bytes
+     - port 0
+   * - ``host_clock_lost_alone``
+     - read of CLOCK_STATUS, 2 edges after its last byte. No host reset is written, so the loss
+       must start the host sequence itself
+     - port 1
+
+We ran the four cases on commit c9127a1, whose RTL has no host clock watchdog and no HOST_STATUS.
+All four fail. The columns and result frames of the first job match the model, because the parser
+takes the RX clock loss straight from its watchdog. No host reset was asserted while the clock was
+stopped, and with a reset written the host sequence waited at its refuse step until the restart.
+After the restart the bridge finished the cut command, taking bytes of the next commands or writing
+the rest of its response, and HOST_STATUS was answered out of step or with status 0x02.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First failures on commit c9127a1
+   * - ``host_clock_lost_read``
+     - no host reset in 127.8 us stopped, HOST_STATUS answered with 52020000, every later response
+       out of step, so the second job never started and the streams stopped at their deadline
+   * - ``host_clock_lost_request``
+     - no host reset in 129.6 us stopped, the cut read answered after the restart with no command
+       open, HOST_STATUS answered with 52020000, the second job never started
+   * - ``host_clock_lost_write``
+     - no host reset in 128.6 us stopped, the rest of the cut response written after the restart
+       with no command open, HOST_STATUS and its clear answered with status 0x02
+   * - ``host_clock_lost_alone``
+     - no host reset in 128.6 us stopped, the cut read answered after the restart with no command
+       open, HOST_STATUS answered with 52020000, the second job never started
+
+On that commit ``host_clock_lost_write`` ends at 0.54 ms simulated and the other three run to
+their time limit at 2.4 ms, which took 48 to 62 s of wall time on a loaded machine, three cases
+side by side.
+
+The ``usb_stop`` check failed on a copy of ``host_clock_lost_request`` that stops 40 edges after the
+last byte, when one response byte had been written. The ``reset_wait`` check failed with its limit
+planted at 1 ns on a copy that waits right after ``reset_start``, where SOFT_RESET read 00000034.
+A copy of ``host_clock_lost_alone`` without ``usb_start`` failed on the clock still stopped at the
+end of its streams.
+
+
 Cut-offs and dropped frames
 ---------------------------
 

@@ -75,6 +75,56 @@ void check_trace_classes(const std::string& text, int line) {
   }
 }
 
+// HOST CLOCK EVENTS
+// The model sees none of them. A reset started here is of a domain whose reset
+// changes no model output, because core and sdram resets abandon jobs.
+void check_reset_domains(const std::string& text, int line) {
+  std::size_t start = 0;
+  while (start <= text.size()) {
+    std::size_t comma = text.find(',', start);
+    std::string name = text.substr(start, comma == std::string::npos ? std::string::npos : comma - start);
+    if (name != "rx0" && name != "rx1" && name != "tx" && name != "host")
+      throw ParseError(line, "reset_start takes rx0, rx1, tx and host, not '" + name + "'");
+    if (comma == std::string::npos) break;
+    start = comma + 1;
+  }
+}
+
+void parse_host_clock_event(const std::vector<std::string>& words, int line) {
+  const std::string& command = words[1];
+  auto need = [&](std::size_t count) {
+    if (words.size() != count)
+      throw ParseError(line, "'" + command + "' takes " + std::to_string(count - 2) + " arguments");
+  };
+
+  if (command == "reset_start") {
+    need(3);
+    check_reset_domains(words[2], line);
+  } else if (command == "host_status" || command == "host_status_clear") {
+    need(3);
+    parse_hex_number(words[2], line, 0xffffffffull);
+  } else if (command == "usb_stop") {
+    // PHASE COUNT read ADDRESS, or PHASE COUNT write ADDRESS VALUE
+    bool writing = words.size() == 7 && words[4] == "write";
+    if (!writing && !(words.size() == 6 && words[4] == "read"))
+      throw ParseError(line, "'usb_stop' takes PHASE COUNT read ADDRESS or PHASE COUNT write ADDRESS VALUE");
+    std::uint64_t count = parse_number(words[3], line, 0xffff);
+    parse_hex_number(words[5], line, 0xffff);
+    if (writing) parse_hex_number(words[6], line, 0xffffffffull);
+    std::uint64_t command_bytes = writing ? 7 : 3;
+    std::uint64_t response_bytes = writing ? 2 : 6;
+    const std::string& phase = words[2];
+    bool inside = phase == "read"      ? count >= 1 && count < command_bytes
+                  : phase == "write"   ? count >= 1 && count < response_bytes
+                  : phase == "request";
+    if (phase != "read" && phase != "request" && phase != "write")
+      throw ParseError(line, "usb_stop phase is read, request or write, not '" + phase + "'");
+    if (!inside) throw ParseError(line, "usb_stop count " + words[3] + " is outside the " + phase + " phase");
+  } else {
+    need(2);
+  }
+}
+
 void parse_trace_event(const std::vector<std::string>& words, int line, HostEvent& event) {
   const std::string& command = words[1];
   if (command == "trace_arm") {
@@ -252,6 +302,11 @@ Case parse_case(std::istream& input) {
       need(3);
       host_event.kind = HostEvent::idle;
       host_event.ns = parse_number(words[2], line, ~0ull >> 8);
+    } else if (!port_stream && (event == "reset_start" || event == "reset_wait" || event == "usb_stop" ||
+                                event == "usb_start" || event == "usb_purge" || event == "host_status" ||
+                                event == "host_status_clear")) {
+      parse_host_clock_event(words, line);
+      host_event.kind = HostEvent::idle;
     } else if (!port_stream && event.rfind("trace_", 0) == 0) {
       parse_trace_event(words, line, host_event);
     } else if (!port_stream && event == "wait_jobs") {

@@ -183,6 +183,46 @@ int main() {
          CHECK_EQ(reset.registers.error_flags, 1u << tureen::FLAG_ROW_GAP);
        }},
 
+      {"host_clock_events",
+       [] {
+         std::string left = tureen::to_hex(tureen::build_column_frame({7, 0, 0, {text("a"), text("b")}, true, 0, {}}));
+         std::string right = tureen::to_hex(tureen::build_column_frame({7, 1, 0, {text("b")}, true, 0, {}}));
+         std::string tail = "host job_start 7\nhost wait_jobs 1\np0 frame " + left + "\np1 frame " + right + "\n";
+
+         // The model sees no host clock event.
+         tureen::Output plain = tureen::run_case(parse(tail));
+         tureen::Output cut = tureen::run_case(parse("host reset_start rx1,host\nhost usb_stop read 2 write 100 7\n"
+                                                     "host usb_start\nhost usb_purge\nhost reset_wait\n"
+                                                     "host host_status 1\nhost host_status_clear 1\n" + tail));
+         CHECK_EQ(cut.jobs.size(), 1u);
+         CHECK(cut.jobs[0].column[0] == plain.jobs[0].column[0]);
+         CHECK(cut.jobs[0].column[1] == plain.jobs[0].column[1]);
+         CHECK_EQ(format_registers(cut.registers), format_registers(plain.registers));
+
+         // Each phase takes the counts that stop inside it.
+         CHECK(!rejects("host usb_stop read 6 write 100 1\nhost usb_stop read 2 read 104\n"
+                        "host usb_stop request 0 read 104\nhost usb_stop write 5 read 104\n"
+                        "host usb_stop write 1 write 0 0x0\n"));
+         CHECK(rejects("host usb_stop read 7 write 100 1\n"));
+         CHECK(rejects("host usb_stop read 3 read 104\n"));
+         CHECK(rejects("host usb_stop read 0 read 104\n"));
+         CHECK(rejects("host usb_stop write 2 write 100 1\n"));
+         CHECK(rejects("host usb_stop write 6 read 104\n"));
+         CHECK(rejects("host usb_stop later 1 read 104\n"));
+         CHECK(rejects("host usb_stop read 1 read\n"));
+         CHECK(rejects("host usb_stop read 1 write 104\n"));
+         CHECK(rejects("host usb_stop read 1 read 10000\n"));
+
+         CHECK(!rejects("host reset_start host\nhost reset_start rx0,rx1,tx,host\n"));
+         CHECK(rejects("host reset_start core\n"));
+         CHECK(rejects("host reset_start rx0,sdram\n"));
+         CHECK(rejects("host reset_start rx0,\n"));
+         CHECK(rejects("host host_status\n"));
+         CHECK(rejects("host host_status_clear 1 2\n"));
+         CHECK(rejects("host usb_purge now\n"));
+         CHECK(rejects("p0 usb_start\n"));
+       }},
+
       {"rx_fifo_faults",
        [] {
          // Frame 0 of port 0 takes FIFO words 0 to 7. Word 4 holds bytes 32 to

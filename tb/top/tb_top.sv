@@ -10,6 +10,7 @@ module tb_top;
   localparam logic [15:0] REG_CLOCK_STATUS     = 16'h00c;
   localparam logic [15:0] REG_IDLE_TIMEOUT     = 16'h010;
   localparam logic [15:0] REG_ABORT            = 16'h014;
+  localparam logic [15:0] REG_HOST_STATUS      = 16'h018;
   localparam logic [15:0] REG_JOB_START        = 16'h100;
   localparam logic [15:0] REG_JOB_STATUS       = 16'h104;
   localparam logic [15:0] REG_ERROR_FLAGS      = 16'h108;
@@ -630,6 +631,9 @@ module tb_top;
 `endif
       end else if (kind.len() > 6 && kind.substr(0, 5) == "trace_") begin
         run_trace(words, line_number);
+      end else if (kind == "reset_start" || kind == "reset_wait" || kind == "usb_stop" || kind == "usb_start" ||
+                   kind == "usb_purge" || kind == "host_status" || kind == "host_status_clear") begin
+        run_host_clock(words, line_number);
       end else if (kind == "wait_jobs") begin
         int target;
 
@@ -698,6 +702,143 @@ module tb_top;
     write_register(REG_INJECT_MASK_1, mask[63:32], "inject");
     write_register(REG_INJECT_MASK_2, {24'h0, mask[71:64]}, "inject");
     write_register(REG_INJECT_SELECT, 32'h8000_0000 | ({17'h0, address[14:0]} << 16) | memory, "inject");
+  endtask
+
+  // HOST CLOCK EVENTS
+  // usb_stop sends one command and stops usb_clkout at a chosen point of it.
+  // That command is never answered. Once the clock is back the host empties
+  // the FIFO both ways before its next command, as after a lost connection.
+  localparam realtime RESET_LIMIT = 2ms;
+
+  int host_resets_stopped = 0;                    // host domain resets asserted with usb_clkout stopped
+  int host_resets_before  = 0;
+
+`ifndef TB_OPAQUE_DUT
+  always @(negedge dut.reset_n_host) if (usb.clock_stopped) host_resets_stopped++;
+`endif
+
+  function automatic bit reset_bits(input string text, output logic [31:0] bits);
+    string name;
+
+    bits = '0;
+    name = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i < text.len() && text[i] != ",") begin
+        name = {name, text[i]};
+        continue;
+      end
+      case (name)
+        "rx0":   bits[2] = 1'b1;
+        "rx1":   bits[3] = 1'b1;
+        "tx":    bits[4] = 1'b1;
+        "host":  bits[5] = 1'b1;
+        default: return 1'b0;
+      endcase
+      name = "";
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic run_host_clock(input string words[$], input int line_number);
+    string       name;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [7:0]  status;
+    realtime     limit;
+
+    name = $sformatf("case line %0d %s", line_number, words[2]);
+    case (words[2])
+      "reset_start": begin
+        if (words.size() != 4 || !reset_bits(words[3], value))
+          finish_run($sformatf("case line %0d: reset_start takes rx0, rx1, tx or host, joined by commas", line_number));
+        write_register(REG_SOFT_RESET, value, name);
+      end
+
+      "reset_wait": begin
+        limit = $realtime + RESET_LIMIT;
+        do read_register(REG_SOFT_RESET, value, status);
+        while ((status != STATUS_DONE || value[5:0] != 6'h0) && $realtime < limit && !late());
+        check(status == STATUS_DONE && value[5:0] == 6'h0, name,
+              $sformatf("SOFT_RESET %08x status 0x%02x at %0.1f us", value, status, $realtime / 1us));
+      end
+
+      "usb_stop":
+        run_usb_stop(words, line_number, name);
+
+      "usb_start": begin
+        if (!usb.clock_stopped) begin
+          check(1'b0, name, "usb_clkout was not stopped");
+        end else begin
+`ifndef TB_OPAQUE_DUT
+          check(host_resets_stopped > host_resets_before, name,
+                $sformatf("host domain reset asserted %0d times while usb_clkout was stopped for %0.1f us",
+                          host_resets_stopped - host_resets_before, ($realtime - usb.stop_time) / 1us));
+`endif
+          usb.restart_clock();
+        end
+      end
+
+      // The host sends nothing for two cycles after a purge.
+      "usb_purge": begin
+        usb.purge();
+        if (!usb.clock_stopped) repeat (2) @(posedge usb_clkout);
+      end
+
+      "host_status": begin
+        if (words.size() != 4 || $sscanf(words[3], "%h", expected) != 1)
+          finish_run($sformatf("case line %0d: host_status takes a hex value", line_number));
+        read_register(REG_HOST_STATUS, value, status);
+        check(status == STATUS_DONE && value == expected, name,
+              $sformatf("HOST_STATUS %08x status 0x%02x, expected %08x", value, status, expected));
+      end
+
+      default: begin
+        if (words.size() != 4 || $sscanf(words[3], "%h", value) != 1)
+          finish_run($sformatf("case line %0d: host_status_clear takes a hex value", line_number));
+        write_register(REG_HOST_STATUS, value, name);
+      end
+    endcase
+  endtask
+
+  task automatic run_usb_stop(input string words[$], input int line_number, input string name);
+    int          phase;
+    int          count;
+    int          response_length;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [7:0]  bytes[$];
+    bit          writing;
+    bit          stopped;
+
+    writing = words.size() == 8 && words[5] == "write";
+    if (!(writing || words.size() == 7 && words[5] == "read") || $sscanf(words[4], "%d", count) != 1 ||
+        $sscanf(words[6], "%h", address) != 1 || (writing && $sscanf(words[7], "%h", data) != 1))
+      finish_run($sformatf("case line %0d: usb_stop takes PHASE COUNT read ADDRESS or PHASE COUNT write ADDRESS VALUE",
+                           line_number));
+
+    bytes.push_back(writing ? 8'h57 : 8'h52);
+    bytes.push_back(address[15:8]);
+    bytes.push_back(address[7:0]);
+    if (writing) for (int i = 3; i >= 0; i--) bytes.push_back(data[8 * i +: 8]);
+    response_length = writing ? 2 : 6;
+    case (words[3])
+      "read":    phase = usb.CUT_READ;
+      "request": phase = usb.CUT_REQUEST;
+      "write":   phase = usb.CUT_WRITE;
+      default:   finish_run($sformatf("case line %0d: usb_stop phase is read, request or write", line_number));
+    endcase
+    if (phase == usb.CUT_READ && (count < 1 || count >= bytes.size()) ||
+        phase == usb.CUT_REQUEST && count < 0 ||
+        phase == usb.CUT_WRITE && (count < 1 || count >= response_length))
+      finish_run($sformatf("case line %0d: usb_stop count %0d is outside the %s phase", line_number, count, words[3]));
+
+    host_resets_before = host_resets_stopped;
+    usb.cut_command(bytes, phase, count, stopped);
+    check(stopped && !usb.cut_late, name,
+          !stopped ? string'("the command never reached that point within 100 us")
+                   : $sformatf("usb_clkout stopped at %0.3f us after %0d command bytes and %0d response bytes%s",
+                               usb.stop_time / 1us, usb.cut_taken, usb.cut_written,
+                               usb.cut_late ? string'(", the response began before the request point") : string'("")));
   endtask
 
   // PHY MANAGEMENT EVENTS
@@ -2604,6 +2745,12 @@ module tb_top;
       report_state();
     end else begin
       note($sformatf("streams ended at %0.1f us", $realtime / 1us));
+    end
+
+    // The checks below need the bridge.
+    if (usb.clock_stopped) begin
+      check(1'b0, "usb_clkout", "still stopped at the end of the streams");
+      usb.restart_clock();
     end
 
     model_without_drops();

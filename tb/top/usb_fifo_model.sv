@@ -16,6 +16,7 @@ module usb_fifo_model (
   localparam realtime OUTPUT_DELAY = 4ns;         // CLKOUT to RXF#, TXE# and data
   localparam realtime INPUT_DELAY  = 1ns;
   localparam realtime RESPONSE_TIMEOUT = 500us;
+  localparam realtime CUT_TIMEOUT      = 100us;
 
   // SETTINGS
   int stall_percent = 0;                          // random RXF# and TXE# gaps
@@ -34,6 +35,12 @@ module usb_fifo_model (
   endfunction
 
   // CLOCK
+  // A stopped clock stays low. After a restart the first rising edge comes
+  // half a period later, so no pulse is shorter than half a period.
+  bit      clock_stopped = 1'b0;
+  realtime clock_origin  = 0.0;
+  realtime stop_time     = 0.0;
+
   initial begin
     longint edge_index;
 
@@ -41,7 +48,13 @@ module usb_fifo_model (
     edge_index = 0;
     forever begin
       edge_index++;
-      #(edge_index * PERIOD / 2.0 - $realtime);
+      #(clock_origin + edge_index * PERIOD / 2.0 - $realtime);
+      if (clock_stopped && !clkout) begin
+        wait (!clock_stopped);
+        clock_origin = $realtime;
+        edge_index   = 1;
+        #(PERIOD / 2.0);
+      end
       clkout = ~clkout;
     end
   end
@@ -63,6 +76,17 @@ module usb_fifo_model (
   logic [7:0] bus_value = 8'h00;
   bit         receive_stall  = 1'b0;
   bit         transmit_stall = 1'b0;
+  bit         busy           = 1'b0;              // one command at a time, every stream shares the bridge
+
+  // CUT COMMAND STATE
+  bit cut_armed   = 1'b0;
+  bit cut_late    = 1'b0;                         // a response byte came before the request point
+  int cut_phase;
+  int cut_count;
+  int cut_length;
+  int cut_taken;
+  int cut_written;
+  int cut_edges;
 
   assign data = !oe_n_d ? bus_value : 8'bz;
 
@@ -82,8 +106,12 @@ module usb_fifo_model (
       if (oe_n_d) protocol_error("RD# without OE#");
       void'(to_device.pop_front());
     end
-    if (write_taken) to_host.push_back(data_d);
+    if (write_taken) begin
+      if (!busy) protocol_error($sformatf("response byte 0x%02x written with no command open", data_d));
+      to_host.push_back(data_d);
+    end
     if (siwu_n !== 1'b1) protocol_error("SIWU# not held high");
+    if (cut_armed) cut_edge(read_taken, write_taken);
 
     if (stall_percent > 0) begin
       receive_stall  = ($urandom(seed) % 100) < stall_percent;
@@ -98,11 +126,11 @@ module usb_fifo_model (
   end
 
   // REGISTER PROTOCOL
-  // One command at a time: every stream of the testbench shares the bridge.
-  bit busy = 1'b0;
-
   task automatic acquire();
-    while (busy) @(posedge clkout);
+    while (busy || clock_stopped) begin
+      if (clock_stopped) wait (!clock_stopped);
+      else @(posedge clkout);
+    end
     busy = 1'b1;
   endtask
 
@@ -179,4 +207,65 @@ module usb_fifo_model (
     end
     busy = 1'b0;
   endtask
+
+  // CUT COMMANDS
+  // The clock stops right after the edge that reaches the chosen point of the
+  // command, counted at the pins. The host takes no response to it.
+  localparam int CUT_READ    = 0;                 // COUNT command bytes taken
+  localparam int CUT_REQUEST = 1;                 // COUNT edges after the last command byte
+  localparam int CUT_WRITE   = 2;                 // COUNT response bytes written
+
+  function automatic void cut_edge(input bit read_taken, input bit write_taken);
+    bit reached;
+
+    cut_taken   += int'(read_taken);
+    cut_written += int'(write_taken);
+    cut_edges    = read_taken ? 0 : cut_edges + 1;
+    case (cut_phase)
+      CUT_READ:    reached = cut_taken == cut_count;
+      CUT_REQUEST: reached = cut_taken == cut_length && cut_edges == cut_count || cut_written > 0;
+      default:     reached = cut_written == cut_count;
+    endcase
+    if (!reached) return;
+    cut_late      = cut_phase == CUT_REQUEST && cut_written > 0;
+    cut_armed     = 1'b0;
+    clock_stopped = 1'b1;
+    stop_time     = $realtime;
+  endfunction
+
+  task automatic cut_command(input logic [7:0] bytes[$], input int phase, input int count,
+                             output bit stopped);
+    realtime deadline;
+
+    acquire();
+    commands++;
+    cut_phase   = phase;
+    cut_count   = count;
+    cut_length  = bytes.size();
+    cut_taken   = 0;
+    cut_written = 0;
+    cut_edges   = 0;
+    cut_late    = 1'b0;
+    cut_armed   = 1'b1;
+    foreach (bytes[i]) to_device.push_back(bytes[i]);
+
+    // Polled by time, because no edge follows the stop.
+    deadline = $realtime + CUT_TIMEOUT;
+    while (cut_armed && $realtime < deadline) #(PERIOD);
+    stopped   = !cut_armed;
+    cut_armed = 1'b0;
+    busy      = 1'b0;
+  endtask
+
+  function automatic void restart_clock();
+    clock_stopped = 1'b0;
+  endfunction
+
+  // Both directions are emptied, and RXF# rises at once because nothing is left to read.
+  function automatic void purge();
+    to_device.delete();
+    to_host.delete();
+    rxf_n     = 1'b1;
+    cut_armed = 1'b0;
+  endfunction
 endmodule

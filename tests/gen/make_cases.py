@@ -1753,6 +1753,82 @@ def case_overflow_end_of_column(case, rng):
         case.column(port, 532, mixed_column(rng, 60, 0.25, pool, fresh))
 
 
+# HOST CLOCK LOSS
+def host_clock_case(case, rng, job, port, phase, count, command, reset=True):
+    # usb_clkout stops in the middle of a command while both columns of the
+    # first job are open. With reset, SOFT_RESET asks for resets of the other
+    # port's rx domain, tx and host together. The first two sequences run
+    # ahead of the host sequence for about 1.6 us while both ports are quiet
+    # and no result frame is due, so the command begins before the host
+    # sequence meets the stopped clock. Without reset, the clock loss must
+    # start the host sequence. The port loses RXC right after the stop, so its
+    # loss is seen while the host sequence still waits for the host clock, and
+    # its column must still be cut. The other port ends its own column while
+    # the host is gone. Once the clock is back the host purges the FIFO, finds
+    # the loss in HOST_STATUS, clears it and runs the next job.
+    pool = []
+    other = 1 - port
+    case.set("idle_timeout", 10000)
+    case.host("job_start", job)
+    case.host("wait", "part0")
+    case.host("wait", "part1")
+    if reset:
+        case.host("reset_start", f"rx{other},tx,host")
+    case.host("usb_stop", phase, count, *command)
+    case.host("mark", "host_lost")
+    case.host("wait", "rx_back")
+    case.host("wait", f"sent{other}")
+    case.host("idle", 100000)
+    case.host("usb_start")
+    case.host("idle", 200)
+    case.host("usb_purge")
+    case.host("reset_wait")
+    case.host("host_status", 1)
+    case.host("host_status_clear", 1)
+    case.host("host_status", 0)
+    case.host("wait_jobs", 1)
+    case.host("job_start", job + 1)
+    case.host("mark", "next")
+    case.host("wait_jobs", 2)
+
+    columns = reset_columns(rng, pool, 60)
+    case.column(port, job, columns[port][:20], end=False)
+    case.port(port, "mark", f"part{port}")
+    case.port(port, "wait", "host_lost")
+    case.port(port, "clock_stop")
+    case.port(port, "idle", 20000)
+    case.port(port, "clock_start")
+    case.port(port, "mark", "rx_back")
+    case.column(other, job, columns[other][:20], end=False)
+    case.port(other, "mark", f"part{other}")
+    case.port(other, "wait", "rx_back")
+    case.column(other, job, columns[other][20:], first_row=20)
+    case.port(other, "mark", f"sent{other}")
+
+    columns = reset_columns(rng, pool, 120)
+    for index in (0, 1):
+        case.port(index, "wait", "next")
+        case.column(index, job + 1, columns[index])
+
+
+def case_host_clock_lost_read(case, rng):
+    # The cut command is the next job's start after 2 of its 7 bytes, which
+    # the host sends again after the purge.
+    host_clock_case(case, rng, 601, 0, "read", 2, ("write", "100", f"{602:08x}"))
+
+
+def case_host_clock_lost_request(case, rng):
+    host_clock_case(case, rng, 603, 1, "request", 4, ("read", "104"))
+
+
+def case_host_clock_lost_write(case, rng):
+    host_clock_case(case, rng, 605, 0, "write", 2, ("read", "104"))
+
+
+def case_host_clock_lost_alone(case, rng):
+    host_clock_case(case, rng, 607, 1, "request", 2, ("read", "00c"), reset=False)
+
+
 SMALL = {
     "collision_bucket": case_collision_bucket,
     "collision_full": case_collision_full,
@@ -1824,6 +1900,10 @@ SMALL = {
     "trace_rx_fifo_header_drop": case_trace_rx_fifo_header_drop,
     "trace_mac_drop_rows": case_trace_mac_drop_rows,
     "overflow_end_of_column": case_overflow_end_of_column,
+    "host_clock_lost_read": case_host_clock_lost_read,
+    "host_clock_lost_request": case_host_clock_lost_request,
+    "host_clock_lost_write": case_host_clock_lost_write,
+    "host_clock_lost_alone": case_host_clock_lost_alone,
 }
 
 

@@ -150,6 +150,15 @@ EXPECTED = {
     "trace_rx_fifo_header_drop": lambda r: frame_events(r, {3}) == [(1, 3, 0)],
     "trace_mac_drop_rows": lambda r: (sorted(frame_events(r, {1, 2})) ==
                                       [(0, 1, 0), (0, 2, 0), (1, 1, 0), (1, 2, 0)]),
+    # The lost RX clock cuts its port at 20 rows while the host clock is gone.
+    "host_clock_lost_read": lambda r: (lengths(r, 0) == [20, 60] and lengths(r, 1) == [120, 120]
+                                       and r.registers["ERROR_FLAGS"] == 1 << 18),
+    "host_clock_lost_request": lambda r: (lengths(r, 0) == [60, 20] and lengths(r, 1) == [120, 120]
+                                          and r.registers["ERROR_FLAGS"] == 1 << 19),
+    "host_clock_lost_write": lambda r: (lengths(r, 0) == [20, 60] and lengths(r, 1) == [120, 120]
+                                        and r.registers["ERROR_FLAGS"] == 1 << 18),
+    "host_clock_lost_alone": lambda r: (lengths(r, 0) == [60, 20] and lengths(r, 1) == [120, 120]
+                                        and r.registers["ERROR_FLAGS"] == 1 << 19),
 }
 
 
