@@ -272,6 +272,15 @@ EXPECTED = {
         and r.codes(2)[0][9] == 0 and r.codes(2)[1][1] == 0
         and r.codes(4)[0][0] == ECC and r.codes(4)[1][0] == 0 and r.codes(4)[0][7:] == [0, 0]
         and r.registers["ERROR_FLAGS"] == ECC_FLAG | 1 << 29),
+    # The lost RX clock cuts its port at 20 rows while the host clock is gone.
+    "host_clock_lost_read": lambda r: (lengths(r, 0) == [20, 60] and lengths(r, 1) == [120, 120]
+                                       and r.registers["ERROR_FLAGS"] == 1 << 18),
+    "host_clock_lost_request": lambda r: (lengths(r, 0) == [60, 20] and lengths(r, 1) == [120, 120]
+                                          and r.registers["ERROR_FLAGS"] == 1 << 19),
+    "host_clock_lost_write": lambda r: (lengths(r, 0) == [20, 60] and lengths(r, 1) == [120, 120]
+                                        and r.registers["ERROR_FLAGS"] == 1 << 18),
+    "host_clock_lost_alone": lambda r: (lengths(r, 0) == [60, 20] and lengths(r, 1) == [120, 120]
+                                        and r.registers["ERROR_FLAGS"] == 1 << 19),
 }
 
 
