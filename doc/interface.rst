@@ -532,7 +532,7 @@ Every writable register can be written while a job encodes or joins.
    * - IDLE_TIMEOUT
      - a running idle count keeps its value, and the new timeout is loaded at the next restart of
        that port's timer
-     - none
+     - ``idle_timeout_mid_job``
    * - ABORT, port with an open column
      - the column is cut off after the complete frames that were in the RX FIFO when the abort
        arrived. Two writes before the core has taken the first give one cut-off
@@ -541,22 +541,24 @@ Every writable register can be written while a job encodes or joins.
      - kept if the port's next column has opened ahead of its job (a frame of a newer job waits,
        or after a core reset) and cuts that column once its job starts. Otherwise it is dropped
        once the frames waiting have been taken, or at the next job's start
-     - none
+     - ``abort_no_column`` (column ended, no job, after a core reset), ``cut_before_begin`` (a
+       frame of a newer job waits)
    * - JOB_START
      - queued, one start deep. A start written while another is pending is ignored and sets bit 31
        of ERROR_FLAGS
-     - ``back_to_back``, ``job_numbers`` (the ignored start: none, job control unit testbench)
+     - ``back_to_back``, ``job_numbers``, ``ignored_start`` (the ignored start)
    * - ERROR_FLAGS
      - each bit written as 1 is cleared, and a flag raised in the same core cycle stays set
-     - none, no case clears ERROR_FLAGS (job control unit testbench)
+     - ``clear_flags_mid_job`` (a flag raised in the cycle of the write: job control unit
+       testbench)
    * - INJECT_SELECT
      - replaces an armed fault that has not been applied yet. The new fault applies to the next
        write of its word after the write has reached the core, in whichever job makes it
-     - none, every case arms its fault before the job starts
+     - ``inject_mid_job``
    * - INJECT_MASK_0 to _2
      - the mask is read when the fault is applied, so a mask written while a fault is armed
        changes that fault
-     - none
+     - ``inject_mid_job``
    * - TRACE_CONTROL
      - a command, taken by the core about one round trip of the settings crossing later. The
        core acts on the last command written, and a command written while another is pending may
@@ -703,15 +705,18 @@ PHY management
      - none (MDIO unit testbench)
    * - PHY_CONTROL bit 0 set while a frame runs
      - phy_reset_n goes low one ctrl cycle after the write and the frame runs to its end. A PHY
-       taken into reset ignores the rest of the frame, and a read then returns 0xFFFF with
-       MDIO_STATUS bit 2 set
-     - none
+       taken into reset lets go of MDIO and ignores the rest of the frame, and the master takes
+       every later bit from the pull-up. A read whose second TA bit is taken after the pin falls
+       therefore returns 0xFFFF with MDIO_STATUS bit 2 set. When the pin falls later in a read,
+       the data bits taken before it are the PHY's and the rest read 1, with bit 2 clear
+     - ``phy_reset_mid_frame`` (in the preamble), ``phy_reset_mid_read_data`` (after six data
+       bits)
    * - PHY_CONTROL bit 0 cleared less than 10.1 ms after it was set
      - phy_reset_n stays low until the 252,501st ctrl edge after the edge that lowered it
      - none (MDIO unit testbench)
    * - MDIO_COMMAND written while phy_reset_n is low
      - the frame runs, and a read returns 0xFFFF with bit 2 set
-     - none
+     - ``phy_reset_mid_frame``
    * - PHY_CONTROL bit 0 set while a job runs
      - nothing else in the design sees the PHY reset, so the ports carry on. Result frames sent
        while phy_reset_n is low are lost with no flag and no count. The PHY reset drops both links,
@@ -745,12 +750,12 @@ DMA and the SDRAM reset
    * - A join's column read during an sdram reset
      - the join is aborted, a read request still in the crossing is dropped by the flush, and no
        result frame of that job is sent after the reset
-     - none (job control unit testbench)
+     - ``sdram_reset_join`` (fails on PAIRS, a known issue), job control unit testbench
    * - A DMA request in the first cycle after the sdram reset ends
      - held until refuse is released. The controller then runs its 200 us power-up sequence
        before the first SDRAM command, and requests wait in their queues, so commits stop while a
        write queue is full
-     - none
+     - ``reset_sdram_first_cycle``
 
 Other meetings
 ~~~~~~~~~~~~~~
@@ -769,3 +774,10 @@ Other meetings
      - whichever the parser reaches first decides, the other is ignored, and the model takes the
        cut-off point as an input
      - ``abort_idle``
+   * - Three or more aborts, link drops or clock losses of one port waiting behind frames in its
+       RX FIFO
+     - each is decided in the order it arrived, once the frames ahead of it have been checked. One
+       that arrived after the column had opened cuts it, and the first such one counts, so a cut
+       behind two that come to nothing still cuts its column (specification, Column end and
+       cut-off)
+     - ``three_cuts_held`` (a known issue, the RTL holds two)

@@ -241,6 +241,13 @@ Every case file starts with a comment line that names the command that wrote it.
    * - ``mdio_management``
      - PHY management reads and writes of both PHYs during a job, with the core clock stopped and
        across a PHY reset (hand-written, the model takes its events as no-ops)
+   * - ``ignored_start``, ``clear_flags_mid_job``, ``inject_mid_job``, ``idle_timeout_mid_job``,
+       ``abort_no_column``, ``sdram_reset_join``, ``three_cuts_held``
+     - register writes, aborts, resets and cut-offs that meet a running job, as the verification
+       note lists them (Requests that meet)
+   * - ``phy_reset_mid_frame``, ``phy_reset_mid_read_data``
+     - PHY_CONTROL set during a read, in the preamble and in the data bits, and reads while
+       phy_reset_n is low, with no job
 
 The ORD cases are the directed tests of the ordering models note. Each runs every row set twice,
 once with both ports level and once with port 1 a row ahead. The clustered case holds A B A B with
@@ -304,7 +311,9 @@ Columns and jobs
 - After an sdram reset the abandoned job still encodes to the end of its columns, because frames in
   flight and the registers are unaffected. Its frames, rows, flags and dictionary counts stay in the
   registers, but it has no join and adds no pairs. A case lets the encode reach its column ends only
-  after the reset, so that the reset never meets a join.
+  after the reset, so that the reset never meets a join, unless it uses ``reset_join``. That event
+  meets the join once the encode has ended, and the model then gives the join's whole result frames
+  as a bound on what the design sent (Verification, Requests that meet).
 - A job whose column is still open at the end of its stream never completes. It and every later
   job are left out.
 

@@ -79,7 +79,8 @@ corrected-error count is above zero, which shows that the flip was made and read
 
 The testbench waits after every reset until JOB_STATUS bit 20 reads 0 before the host stream goes
 on. A core reset abandons every job that has started and not completed, and the model leaves those
-jobs out of its output. Faults are armed before the job that writes the word starts.
+jobs out of its output. Faults are armed before the job that writes the word starts, apart from
+``inject_now`` below.
 
 
 PHY management events
@@ -146,6 +147,130 @@ describes (Verification). A case that arms the trace must read it, and every rea
 at least one record.
 
 
+Requests that meet
+------------------
+
+These events drive the meetings of the interface (Requests that meet) that need a request in the
+middle of a job, a reset or a management frame. Each checks its own outcome at once, and the rest
+is compared with the model as usual.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Meaning
+   * - ``host job_start_ignored JOB``
+     - write JOB_START while a start is pending. JOB_STATUS bit 17 must read 1 before and after
+       the write, and ERROR_FLAGS bit 31 must go from 0 to 1. The model ignores the event
+   * - ``pN clear_flags MASK``
+     - after every earlier frame of the port has been received, wait until every bit of MASK (hex)
+       reads 1 in ERROR_FLAGS, write MASK to ERROR_FLAGS, and check that those bits read 0 and no
+       other bit fell
+   * - ``pN set_timeout CYCLES``
+     - write IDLE_TIMEOUT at this point of the port's stream and read it back
+   * - ``pN core_reset``
+     - wait until the host's next core reset has ended
+   * - ``host inject_now MEMORY ADDRESS MASK``
+     - arm a fault of INJECT_SELECT (``bucket`` to ``map1``) at once, also while a job runs, and
+       whether or not the fault armed before has been applied
+   * - ``host inject_mask MASK``
+     - write INJECT_MASK_0 to _2 while the fault of the last ``inject_now`` may still be armed
+   * - ``host reset_join FRAMES``
+     - once port 0 has received FRAMES result frames since the event began, run the sdram reset as
+       ``reset`` does. JOB_STATUS must show a join when SOFT_RESET is written, and ERROR_FLAGS bit
+       31 must read 1 after the reset
+   * - ``host mdio_read_reset PHY REGISTER VALUE CYCLE``
+     - start a read of a register that holds VALUE (hex), write PHY_CONTROL bit 0 as 1 once MDC has
+       risen CYCLE times in the frame, and leave it set. phy_reset_n must be low when the write is
+       answered, MDC must rise 65 times in the frame, and MDIO_STATUS must hold the bits that the
+       PHY drove before the pin fell and ones after them
+
+The model takes these events as follows.
+
+- ``job_start_ignored`` and ``mdio_read_reset`` change nothing.
+- ``clear_flags`` clears the bits at its place in the port's stream. The model reads one port's
+  stream at a time, so a case clears only flags that no other stream raises meanwhile.
+- ``set_timeout`` is loaded into each port's timer at that port's next stored frame or next column.
+  A case keeps the other port's gaps below half of both timeouts, because the model cannot place
+  the write in that port's stream.
+- ``core_reset`` ends the column of the abandoned job, and the port's next column is open from
+  there, as the design opens it at the reset. An abort after it and before the next job's start
+  cuts that column with no rows.
+- ``inject_now`` and ``inject_mask`` between a job's start and a ``wait_jobs`` that covers it arm
+  the fault from that job's start, the last one winning. The case therefore holds back every write
+  of the word until the event. Elsewhere they act as ``inject`` does, at the next start.
+- ``reset_join`` is an sdram reset that meets the join of the last job started. The model writes
+  that job's whole result frames as ``job<index>_cut<engine>.hex`` instead of its column and result
+  files, and adds none of its pairs to PAIRS_0 and PAIRS_1.
+
+For a cut join the testbench takes, on each port and in job order, the longest first part of those
+frames that it received. None of them may start on the wire after the reset sequence has ended,
+and their pairs are added to the model's PAIRS_0 and PAIRS_1 before the registers are compared.
+
+In ``mdio_read_reset`` a bit of the read is the PHY's when its MDC rise comes at most one ctrl
+cycle after phy_reset_n falls, because the master takes each bit from MDIO one ctrl cycle before
+the rise and the PHY model lets go of MDIO when its reset falls. The second TA bit sets bit 2 in
+the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it drives
+     - Outcome on the RTL of commit c9127a1
+   * - ``ignored_start``
+     - job 602 pending behind job 601, whose port 0 holds back its last frame, when a start of job
+       699 is written
+     - passes. The start is ignored, bit 31 rises and jobs 601 and 602 match the model
+   * - ``clear_flags_mid_job``
+     - port 0's bad-FCS flag cleared and raised again by a second bad frame, port 1's row-gap flag
+       cleared for good
+     - passes
+   * - ``inject_mid_job``
+     - a two-bit fault on A's header armed after row 40 of job 621, replaced by a one-bit fault on
+       B's header and made two bits by INJECT_MASK, before either word is written
+     - passes. B's four repeats get the ECC code and A's keep their code
+   * - ``idle_timeout_mid_job``
+     - IDLE_TIMEOUT cut from 12,500 to 2,000 cycles 10 us into a 90 us gap of port 0, then a gap
+       of 120 us
+     - passes. The first gap is timed with the old value and the second cuts the column
+   * - ``abort_no_column``
+     - port 0 aborted after its column has ended while port 1 keeps job 641 open, then with no job,
+       then after a core reset and before job 644 starts
+     - passes. The first two aborts are dropped, and the third cuts job 644's column with no rows
+   * - ``phy_reset_mid_frame``
+     - a read written while bring-up holds phy_reset_n low, PHY_CONTROL set after the eighth MDC
+       rise of a read, and a read during that pulse
+     - passes. All three reads return 0xFFFF with bit 2 set
+   * - ``phy_reset_mid_read_data``
+     - PHY_CONTROL set after the 54th MDC rise of a read of port 0's PHY (0x7201)
+     - passes with 0x73FF and bit 2 clear, six data bits from the PHY
+   * - ``sdram_reset_join``
+     - an sdram reset once port 0 has received two of the four result frames of job 651, then two
+       jobs, the second on job 651's maps
+     - fails. Each engine sent three frames, all before the reset ended, and jobs 652 and 653
+       match, but PAIRS_0 reads 0x18D against 0x147 and PAIRS_1 0x16C against 0x131, because the
+       engines count the pairs of the frame that the reset discards
+   * - ``three_cuts_held``
+     - with no job encoding, a late frame of job 661 in port 0's RX FIFO, then an abort, a link
+       drop, job 662's first frame and a lost RXC, before job 662 starts
+     - fails. Port 0's column of job 662 has 40 rows against 20 and no lost-clock flag, because
+       the parser drops the third held cut
+
+The two PHY reset cases wait for the 10.1 ms pulse of bring-up and took 80 to 105 s each, so they
+are not in the CI list. The other seven take 4 to 9 s.
+
+Every check of these events was seen to fail once. Copies of the cases failed on the event's own
+check or on the model comparison with the ignored start written when no start was pending, a clear
+of a flag that was never raised, the last fault armed on a heap word that was already written, a
+``reset_join`` waiting for nine frames of a four-frame join, port 0's ``core_reset`` replaced by a
+plain wait, and a wrong register value in the data-phase read. A planted copy of the testbench
+failed each remaining check: the IDLE_TIMEOUT and INJECT_SELECT read-backs compared against other
+values, 0 written in place of the mask to clear, bit 31 expected clear after ``reset_join``, frames
+taken as late when they started up to 30 us before the reset ended, 64 MDC rises expected, and
+phy_reset_n expected high when the PHY_CONTROL write is answered.
+
+
 Model output
 ------------
 
@@ -160,6 +285,9 @@ Model output
      - one 8-digit hex code word a line, row 0 first
    * - ``job<index>_result<engine>.hex``
      - one result frame a line, hex bytes without FCS
+   * - ``job<index>_cut<engine>.hex``
+     - for a job whose join an sdram reset cuts (``reset_join``), every result frame that the join
+       would have sent, in place of the other three files
    * - ``registers.txt``
      - ``NAME VALUE`` for every model-compared register at the end of the case
 
@@ -306,6 +434,9 @@ soft reset (Specification, Resets).
    * - sdram
      - ``reset_sdram``
      - port 0 holds back the end of its column until the reset is over, so it meets the encode
+   * - sdram
+     - ``sdram_reset_join``
+     - the reset comes once port 0 has received two result frames, so it meets both joins
    * - rx0, rx1
      - ``reset_rx0``, ``reset_rx1``
      - the reset port waits between frames, the other port keeps sending

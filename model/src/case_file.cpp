@@ -1,5 +1,6 @@
 #include "tureen/model.hpp"
 
+#include <algorithm>
 #include <fstream>
 #include <sstream>
 
@@ -211,6 +212,17 @@ Case parse_case(std::istream& input) {
       need(2), port_event.kind = PortEvent::abort;
     } else if (port_stream && event == "wait_reset") {
       need(2), port_event.kind = PortEvent::wait_reset;
+    } else if (port_stream && event == "clear_flags") {
+      need(3);
+      port_event.kind = PortEvent::clear_flags;
+      port_event.value = static_cast<std::uint32_t>(parse_hex_number(words[2], line, 0xffffffffull));
+    } else if (port_stream && event == "set_timeout") {
+      need(3);
+      port_event.kind = PortEvent::set_timeout;
+      port_event.value = static_cast<std::uint32_t>(parse_number(words[2], line, 0xffffffffull));
+      if (port_event.value == 0) throw ParseError(line, "set_timeout must be above zero");
+    } else if (port_stream && event == "core_reset") {
+      need(2), port_event.kind = PortEvent::core_reset;
     } else if (port_stream && event == "wait_start") {
       need(3);
       port_event.kind = PortEvent::wait_start;
@@ -234,14 +246,47 @@ Case parse_case(std::istream& input) {
         throw ParseError(line, "unknown reset domain '" + domain + "'");
       host_event.kind = HostEvent::reset;
       host_event.name = domain;
-    } else if (!port_stream && event == "inject") {
+    } else if (!port_stream && (event == "inject" || event == "inject_now")) {
       need(5);
       std::optional<Memory> memory = memory_from_name(words[2]);
       if (!memory) throw ParseError(line, "unknown memory '" + words[2] + "'");
-      host_event.kind = HostEvent::inject;
+      bool register_fault = *memory == Memory::bucket || *memory == Memory::heap ||
+                            *memory == Memory::staging0 || *memory == Memory::staging1 ||
+                            *memory == Memory::map0 || *memory == Memory::map1;
+      if (event == "inject_now" && !register_fault)
+        throw ParseError(line, "inject_now takes a memory of INJECT_SELECT");
+      host_event.kind = event == "inject" ? HostEvent::inject : HostEvent::inject_now;
       host_event.memory = *memory;
       host_event.value = static_cast<std::uint32_t>(parse_hex_number(words[3], line, 0x7fff));
       host_event.flips = mask_flips(words[4], line, codeword_bits(*memory));
+
+    // The new mask is counted over the codeword of the fault it changes.
+    } else if (!port_stream && event == "inject_mask") {
+      need(3);
+      auto fault = std::find_if(result.host.rbegin(), result.host.rend(), [](const HostEvent& earlier) {
+        return earlier.kind == HostEvent::inject_now;
+      });
+      if (fault == result.host.rend()) throw ParseError(line, "inject_mask follows no inject_now");
+      host_event.kind = HostEvent::inject_mask;
+      host_event.memory = fault->memory;
+      host_event.flips = mask_flips(words[2], line, codeword_bits(fault->memory));
+    } else if (!port_stream && event == "job_start_ignored") {
+      need(3);
+      parse_number(words[2], line, 0xffff);
+      host_event.kind = HostEvent::idle;
+    } else if (!port_stream && event == "reset_join") {
+      need(3);
+      host_event.kind = HostEvent::reset_join;
+      host_event.name = "sdram";
+      host_event.value = static_cast<std::uint32_t>(parse_number(words[2], line, 0xffff));
+      if (host_event.value == 0) throw ParseError(line, "reset_join counts frames from 1");
+    } else if (!port_stream && event == "mdio_read_reset") {
+      need(6);
+      parse_number(words[2], line, 31);
+      parse_number(words[3], line, 31);
+      parse_hex_number(words[4], line, 0xffff);
+      parse_number(words[5], line, 64);
+      host_event.kind = HostEvent::idle;
     } else if (!port_stream && (event == "mdio_read" || event == "mdio_write")) {
       if (words.size() != 5 && !(words.size() == 6 && words[5] == "stopped"))
         throw ParseError(line, "'" + event + "' takes PHY REGISTER VALUE and an optional 'stopped'");

@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <cstdio>
+#include <set>
 
 namespace tureen {
 
@@ -52,9 +53,14 @@ void put32(Bytes& bytes, std::uint32_t value) {
   put16(bytes, value & 0xffff);
 }
 
+// An sdram reset abandons a job while it encodes or while it joins.
+enum class Abandon { none, encode, join };
+
 class Runner {
  public:
-  explicit Runner(const Case& input) : input_(input), dictionary_(&injector_) {}
+  explicit Runner(const Case& input) : input_(input), dictionary_(&injector_) {
+    timeout_cycles_[0] = timeout_cycles_[1] = input.idle_timeout;
+  }
   Output run();
 
  private:
@@ -63,9 +69,10 @@ class Runner {
   bool take_column(unsigned port, unsigned index, std::uint16_t job, Column& column, JobCounts& counts);
   void take_frame(unsigned port, const Bytes& bytes, std::uint32_t& expected, Column& column,
                   JobCounts& counts, std::size_t bad_byte);
-  void run_job(unsigned index, std::uint16_t number, bool abandoned);
+  void run_job(unsigned index, std::uint16_t number, Abandon abandon);
   void merge(const JobResult& job, const JobCounts& counts);
-  bool abandoned(std::size_t position, unsigned index) const;
+  Abandon abandoned(std::size_t position, unsigned index) const;
+  void load_timeout(unsigned port);
 
   // TRACE EVENTS
   void trace_frame(unsigned port, unsigned reason, std::uint32_t row);
@@ -85,6 +92,11 @@ class Runner {
   bool clock_lost_[2] = {false, false};
   bool link_down_[2] = {false, false};
   bool refused_[2] = {false, false};                      // next frame starts inside an rx reset
+
+  // IDLE_TIMEOUT written in mid-stream, loaded by each port's timer at its next restart.
+  std::uint64_t timeout_cycles_[2];
+  std::uint64_t timeout_written_ = 0;
+  bool timeout_waiting_[2] = {false, false};
 
   // RX FIFO faults are armed apart from INJECT_SELECT, one per port.
   struct FifoFault {
@@ -247,7 +259,7 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
   std::size_t& cursor = cursor_[port];
   std::uint32_t expected = 0;
   std::uint64_t idle_ns = 0;
-  std::uint64_t timeout_ns = input_.idle_timeout * CORE_CYCLE_NS;
+  load_timeout(port);
 
   // The cut-off flags come in the order of the trace causes 1 to 5.
   auto cut = [&](Flag flag) {
@@ -273,6 +285,7 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
       case PortEvent::badfcs: {
         if (!mac_stores(event, port)) break;
         idle_ns = 0;
+        load_timeout(port);
         std::size_t bad_byte = fifo_store(port, cursor);
 
         // The parser reads the whole header before it looks at the job. An
@@ -311,7 +324,7 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
       case PortEvent::idle:
         if (column.closed || !started) break;
         idle_ns += event.ns;
-        if (idle_ns > timeout_ns) cut(FLAG_IDLE);
+        if (idle_ns > timeout_cycles_[port] * CORE_CYCLE_NS) cut(FLAG_IDLE);
         break;
 
       case PortEvent::idle_timeout:
@@ -360,6 +373,25 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
         if (!column.closed) cut(FLAG_ABORT);
         break;
 
+      // A clear meets only the flags raised before it in this walk, so a
+      // case clears flags that no other stream raises meanwhile.
+      case PortEvent::clear_flags:
+        counts.flags &= ~event.value;
+        output_.registers.error_flags &= ~event.value;
+        break;
+
+      case PortEvent::set_timeout:
+        timeout_written_ = event.value;
+        timeout_waiting_[0] = timeout_waiting_[1] = true;
+        break;
+
+      // The column of an abandoned job ends here, and the next job's column
+      // is open from this point, as the design opens it at a core reset.
+      case PortEvent::core_reset:
+        column.closed = true;
+        ++cursor;
+        return true;
+
       default:
         break;
     }
@@ -367,19 +399,26 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
   return column.closed;
 }
 
-// JOBS
-// A job is abandoned when a core or sdram reset follows its start before a
-// wait_jobs that covers it.
-bool Runner::abandoned(std::size_t position, unsigned index) const {
-  for (std::size_t i = position + 1; i < input_.host.size(); ++i) {
-    const HostEvent& event = input_.host[i];
-    if (event.kind == HostEvent::wait_jobs && event.value > index) return false;
-    if (event.kind == HostEvent::reset && (event.name == "core" || event.name == "sdram")) return true;
-  }
-  return false;
+void Runner::load_timeout(unsigned port) {
+  if (!timeout_waiting_[port]) return;
+  timeout_cycles_[port] = timeout_written_;
+  timeout_waiting_[port] = false;
 }
 
-void Runner::run_job(unsigned index, std::uint16_t number, bool abandon) {
+// JOBS
+// A job is abandoned when a core or sdram reset follows its start before a
+// wait_jobs that covers it. A reset_join meets the job's join.
+Abandon Runner::abandoned(std::size_t position, unsigned index) const {
+  for (std::size_t i = position + 1; i < input_.host.size(); ++i) {
+    const HostEvent& event = input_.host[i];
+    if (event.kind == HostEvent::wait_jobs && event.value > index) return Abandon::none;
+    if (event.kind == HostEvent::reset && (event.name == "core" || event.name == "sdram")) return Abandon::encode;
+    if (event.kind == HostEvent::reset_join) return Abandon::join;
+  }
+  return Abandon::none;
+}
+
+void Runner::run_job(unsigned index, std::uint16_t number, Abandon abandon) {
   JobResult job;
   job.index = index;
   job.number = number;
@@ -455,12 +494,13 @@ void Runner::run_job(unsigned index, std::uint16_t number, bool abandon) {
   // An sdram reset lets the encode run to the end of its columns and keeps
   // its counts, and only the join is dropped. After a core reset the counts
   // are cleared anyway.
-  if (abandon) {
+  if (abandon == Abandon::encode) {
     merge(job, counts);
     output_.notes.push_back("job " + std::to_string(index) + " (number " + std::to_string(number) +
                             ") is abandoned by a reset");
     return;
   }
+  JobCounts encode_counts = counts;
 
   // JOIN
   for (unsigned engine = 0; engine < 2; ++engine) {
@@ -503,6 +543,19 @@ void Runner::run_job(unsigned index, std::uint16_t number, bool abandon) {
     } while (sent < pairs.size());
   }
 
+  // A join cut by an sdram reset sends only a first part of its frames, which
+  // the testbench takes from the wire, so the job adds no pairs and no flag
+  // of its probe.
+  if (abandon == Abandon::join) {
+    job.cut = true;
+    job.pairs[0] = job.pairs[1] = 0;
+    merge(job, encode_counts);
+    output_.notes.push_back("job " + std::to_string(index) + " (number " + std::to_string(number) +
+                            ") has its join cut by an sdram reset");
+    output_.jobs.push_back(std::move(job));
+    return;
+  }
+
   merge(job, counts);
   output_.jobs.push_back(std::move(job));
 }
@@ -524,6 +577,7 @@ Output Runner::run() {
   unsigned started = 0;
   bool fault_pending = false;
   HostEvent fault;
+  std::set<std::size_t> taken_at_start;                  // inject_now and inject_mask events met in mid-job
 
   for (std::size_t position = 0; position < input_.host.size(); ++position) {
     const HostEvent& event = input_.host[position];
@@ -539,12 +593,40 @@ Output Runner::run() {
         fault_pending = true;
         break;
 
+      case HostEvent::inject_now:
+        if (taken_at_start.count(position)) break;
+        fault = event;
+        fault_pending = true;
+        break;
+
+      case HostEvent::inject_mask:
+        if (taken_at_start.count(position) || !fault_pending) break;
+        fault.flips = event.flips;
+        break;
+
       case HostEvent::job_start:
         if (stalled_) {
           output_.notes.push_back("job " + std::to_string(started) + " (number " +
                                   std::to_string(event.value) + ") never starts");
           ++started;
           break;
+        }
+        // A fault armed while this job runs is armed from its start, which
+        // holds while the case keeps its word unwritten until the arm.
+        for (std::size_t i = position + 1; i < input_.host.size(); ++i) {
+          const HostEvent& later = input_.host[i];
+          if (later.kind == HostEvent::job_start || later.kind == HostEvent::reset ||
+              later.kind == HostEvent::reset_join ||
+              (later.kind == HostEvent::wait_jobs && later.value > started))
+            break;
+          if (later.kind == HostEvent::inject_now) {
+            fault = later;
+            fault_pending = true;
+            taken_at_start.insert(i);
+          } else if (later.kind == HostEvent::inject_mask && fault_pending) {
+            fault.flips = later.flips;
+            taken_at_start.insert(i);
+          }
         }
         if (fault_pending) injector_.arm(fault.memory, fault.value, fault.flips);
         fault_pending = false;
@@ -579,6 +661,7 @@ Output Runner::run() {
     for (std::size_t i = cursor_[port]; i < input_.port[port].size(); ++i) {
       const PortEvent& event = input_.port[port][i];
       if (event.kind == PortEvent::wait_reset) refused_[port] = true;
+      if (event.kind == PortEvent::clear_flags) output_.registers.error_flags &= ~event.value;
       if (event.kind == PortEvent::overflow_drop) trace_frame(port, 7, 0);
       if ((event.kind == PortEvent::frame || event.kind == PortEvent::badfcs) && mac_stores(event, port))
         fifo_store(port, i);

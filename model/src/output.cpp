@@ -46,6 +46,17 @@ void write_output(const Output& output, const std::string& directory) {
 
   for (const JobResult& job : output.jobs) {
     std::string prefix = "job" + std::to_string(job.index);
+
+    // A cut join gives the frames that the design may have sent before the reset.
+    if (job.cut) {
+      for (unsigned engine = 0; engine < 2; ++engine) {
+        std::string frames;
+        for (const Bytes& frame : job.frames[engine]) frames += to_hex(frame) + '\n';
+        write_file(root / (prefix + "_cut" + std::to_string(engine) + ".hex"), frames);
+      }
+      continue;
+    }
+
     for (unsigned port = 0; port < 2; ++port) {
       std::string text;
       text.reserve(9 * job.column[port].size());

@@ -228,5 +228,90 @@ int main() {
                   (1u << tureen::FLAG_ECC) | (1u << tureen::FLAG_HEADER) | (1u << tureen::FLAG_ROW_GAP));
          CHECK_EQ(header.registers.frames_dropped[0], 1u);
        }},
+
+      {"requests_in_mid_job",
+       [] {
+         auto frame = [](unsigned job, unsigned port, unsigned row, std::initializer_list<const char*> strings,
+                         bool end) {
+           std::vector<Bytes> items;
+           for (const char* item : strings) items.push_back(text(item));
+           return tureen::to_hex(tureen::build_column_frame({static_cast<std::uint16_t>(job), port, row, items, end,
+                                                             0, {}}));
+         };
+         std::string right = "p1 frame " + frame(7, 1, 0, {"a"}, true) + "\n";
+         std::string host = "host job_start 7\nhost wait_jobs 1\n";
+
+         // A cleared bad-FCS flag stays clear, and one raised after the clear is kept.
+         std::string bad = "p0 badfcs " + frame(7, 0, 0, {"a"}, false) + "\n";
+         std::string rest = "p0 frame " + frame(7, 0, 0, {"a"}, false) + "\n";
+         std::string end = "p0 frame " + frame(7, 0, 1, {"b"}, true) + "\n";
+         tureen::Output cleared = tureen::run_case(parse(host + bad + rest + "p0 clear_flags 1\n" + end + right));
+         CHECK_EQ(cleared.registers.error_flags, 0u);
+         CHECK_EQ(cleared.registers.frames_dropped[0], 1u);
+         tureen::Output raised = tureen::run_case(parse(host + rest + "p0 clear_flags 0x1\n" + bad + end + right));
+         CHECK_EQ(raised.registers.error_flags, 1u);
+
+         // A timeout written in a gap is loaded at the port's next stored frame.
+         std::string timed = "set idle_timeout 1000\n" + host + "p0 frame " + frame(7, 0, 0, {"a"}, false) +
+                             "\np0 idle 15000\np0 set_timeout 250\np0 idle 4000\np0 frame " +
+                             frame(7, 0, 1, {"b"}, false) + "\np0 idle 6000\np0 frame " + frame(7, 0, 2, {"c"}, true) +
+                             "\n" + right;
+         tureen::Output timeout = tureen::run_case(parse(timed));
+         CHECK_EQ(timeout.jobs[0].column[0].size(), 2u);
+         CHECK_EQ(timeout.registers.error_flags, (1u << tureen::FLAG_IDLE) | (1u << tureen::FLAG_LATE));
+
+         // After a core reset the next column is open, so an abort before its
+         // start cuts it with no rows.
+         std::string reset = "host job_start 7\nhost reset core\nhost job_start 8\nhost wait_jobs 1\np0 frame " +
+                             frame(7, 0, 0, {"a"}, false) + "\np0 core_reset\np0 abort\np0 frame " +
+                             frame(8, 0, 0, {"b"}, true) + "\np1 frame " + frame(7, 1, 0, {"a"}, false) +
+                             "\np1 core_reset\np1 frame " + frame(8, 1, 0, {"b"}, true) + "\n";
+         tureen::Output opened = tureen::run_case(parse(reset));
+         CHECK_EQ(opened.jobs.size(), 1u);
+         CHECK_EQ(opened.jobs[0].index, 1u);
+         CHECK_EQ(opened.jobs[0].column[0].size(), 0u);
+         CHECK_EQ(opened.registers.error_flags, (1u << tureen::FLAG_ABORT) | (1u << tureen::FLAG_LATE));
+
+         // A fault armed in mid-job is taken from the job's start, the last
+         // one wins, and a later mask changes it.
+         std::string repeats = "p0 frame " + frame(7, 0, 0, {"a", "b", "a", "b"}, true) + "\np1 frame " +
+                               frame(7, 1, 0, {"b", "a", "b", "a"}, true) + "\n";
+         tureen::Output replaced = tureen::run_case(
+             parse("host job_start 7\nhost inject_now heap 0 3\nhost inject_now heap 2 1\nhost inject_mask 3\n"
+                   "host wait_jobs 1\n" + repeats));
+         CHECK_EQ(replaced.jobs[0].column[0][0], 0u);
+         CHECK_EQ(replaced.jobs[0].column[0][2], 0u);
+         CHECK_EQ(replaced.jobs[0].column[0][1], tureen::CODE_ECC);
+         CHECK_EQ(replaced.registers.error_flags, 1u << tureen::FLAG_ECC);
+
+         // After the job's wait_jobs it waits for the next start, as inject does.
+         tureen::Output later = tureen::run_case(
+             parse("host job_start 7\nhost wait_jobs 1\nhost inject_now heap 0 3\n" + repeats));
+         CHECK_EQ(later.registers.error_flags, 0u);
+         CHECK(rejects("host inject_mask 3\n"));
+         CHECK(rejects("host inject_now rxfifo0 0 3\n"));
+         CHECK(rejects("p0 set_timeout 0\n"));
+         CHECK(rejects("host reset_join 0\n"));
+         CHECK(rejects("host mdio_read_reset 1 3 7201 65\n"));
+         CHECK(!rejects("host job_start_ignored 9\nhost mdio_read_reset 1 3 7201 8\np1 clear_flags 200\n"));
+         CHECK(rejects("host mdio_read_reset 1 3 none 8\n"));
+       }},
+
+      {"join_cut_by_sdram_reset",
+       [] {
+         fs::path work = scratch("cut");
+         Bytes left = tureen::build_column_frame({5, 0, 0, {text("a"), text("b")}, true, 0, {}});
+         Bytes right = tureen::build_column_frame({5, 1, 0, {text("b")}, true, 0, {}});
+         std::ofstream(work / "cut.case") << "host job_start 5\nhost reset_join 1\n"
+                                          << "p0 frame " << tureen::to_hex(left) << "\n"
+                                          << "p1 frame " << tureen::to_hex(right) << "\n";
+         CHECK_EQ(run((work / "cut.case").string() + " " + (work / "out").string(), work / "log"), 0);
+         CHECK(fs::exists(work / "out" / "job0_cut0.hex"));
+         CHECK(!fs::exists(work / "out" / "job0_column0.hex"));
+         CHECK_EQ(slurp(work / "out" / "job0_cut1.hex").size(), 121u);
+         std::string registers = slurp(work / "out" / "registers.txt");
+         CHECK(registers.find("ROWS_COMMITTED_0 00000002\n") != std::string::npos);
+         CHECK(registers.find("PAIRS_1 00000000\n") != std::string::npos);
+       }},
   });
 }

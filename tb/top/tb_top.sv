@@ -235,6 +235,7 @@ module tb_top;
       if (words[1] == "frame" || words[1] == "badfcs")
         stream_time_ns[stream] += line.len() * 4.0 + 200.0;
       if (words[1] == "trace_read") stream_time_ns[stream] += 3.5e6;   // a full buffer at three reads a word
+      stream_time_ns[stream] += meet_stream_ns(words);
 `ifndef TB_OPAQUE_DUT
       if (words[1] == "phy_pulse" || words[1] == "phy_reset_end") stream_time_ns[stream] += 10.2e6;
 `endif
@@ -481,6 +482,8 @@ module tb_top;
 
         void'($sscanf(words[3], "%d", count));
         wait_job_taken(count);
+      end else if (meet_port_event(kind)) begin
+        meet_run(port, words, line_number);
       end else begin
         finish_run($sformatf("case line %0d: unknown event %s", line_number, kind));
       end
@@ -571,6 +574,7 @@ module tb_top;
       hardware_job_count = 0;
       completed_raw      = 8'h00;
       wait_maps_clear({"reset ", domain});
+      core_resets_done++;
     end
   endtask
 
@@ -645,6 +649,8 @@ module tb_top;
         marks[words[3]] = 1'b1;
       end else if (kind == "wait") begin
         wait_mark(words[3]);
+      end else if (meet_host_event(kind)) begin
+        meet_run(2, words, line_number);
       end else begin
         finish_run($sformatf("case line %0d: unknown event %s", line_number, kind));
       end
@@ -1324,6 +1330,382 @@ module tb_top;
           $sformatf("CORRECTED_ERRORS from %0d to %0d over the one-bit fault", flip_corrected_before, value));
   endtask
 
+  // ===========================================================================
+  // REQUESTS THAT MEET
+  // ===========================================================================
+  // Events that meet a running job, a reset or a management frame. Each runs
+  // in a process of its own per stream, as the trace events do.
+  localparam realtime MEET_LIMIT = 2ms;
+  localparam realtime CTRL_PERIOD = 40ns;
+
+  function automatic bit meet_port_event(input string kind);
+    return kind == "clear_flags" || kind == "set_timeout" || kind == "core_reset";
+  endfunction
+
+  function automatic bit meet_host_event(input string kind);
+    return kind == "job_start_ignored" || kind == "inject_now" || kind == "inject_mask" ||
+           kind == "reset_join" || kind == "mdio_read_reset";
+  endfunction
+
+  // Stream time of the events that wait for the design, for the time limit.
+  function automatic real meet_stream_ns(input string words[$]);
+    if (words.size() < 2) return 0.0;
+    if (words[1] == "reset_join") return 500.0e3;
+    if (words[1] == "mdio_read_reset") return 100.0e3;
+    return 0.0;
+  endfunction
+
+  // Hex words may carry a 0x prefix, which %h would read as an unknown digit.
+  function automatic bit meet_hex(input string text, output logic [31:0] value);
+    string digits;
+
+    value  = '0;
+    digits = text;
+    if (digits.len() > 2 && digits[0] == "0" && (digits[1] == "x" || digits[1] == "X"))
+      digits = digits.substr(2, digits.len() - 1);
+    if (digits.len() == 0 || digits.len() > 8 || $sscanf(digits, "%h", value) != 1) return 1'b0;
+    return !$isunknown(value);
+  endfunction
+
+  string meet_words[3][$];
+  int    meet_line[3];
+  bit    meet_pending[3] = '{1'b0, 1'b0, 1'b0};
+
+  task automatic meet_run(input int stream, input string words[$], input int line_number);
+    meet_words[stream]   = words;
+    meet_line[stream]    = line_number;
+    meet_pending[stream] = 1'b1;
+    wait (!meet_pending[stream]);
+  endtask
+
+  for (genvar stream = 0; stream < 3; stream++) begin : g_meet
+    initial forever begin
+      wait (meet_pending[stream]);
+      meet_dispatch(stream, meet_words[stream], meet_line[stream]);
+      meet_pending[stream] = 1'b0;
+    end
+  end
+
+  task automatic meet_dispatch(input int stream, input string words[$], input int line_number);
+    string name;
+
+    name = $sformatf("case line %0d %s", line_number, words[2]);
+    case (words[2])
+      "clear_flags":       meet_clear_flags(words, name);
+      "set_timeout":       meet_set_timeout(words, name);
+      "core_reset":        meet_core_reset(stream);
+      "job_start_ignored": meet_ignored_start(words, name);
+      "inject_now":        meet_inject(words, name);
+      "inject_mask":       meet_inject_mask(words, name);
+      "reset_join":        meet_reset_join(words, line_number, name);
+      "mdio_read_reset":   meet_mdio_read_reset(words, name);
+      default:             finish_run($sformatf("case line %0d: unknown event %s", line_number, words[2]));
+    endcase
+  endtask
+
+  // ERROR_FLAGS CLEARED BY A PORT
+  // Every bit of the mask must be raised before the write and clear after it,
+  // and no other bit may fall.
+  task automatic meet_clear_flags(input string words[$], input string name);
+    logic [31:0] mask;
+    logic [31:0] flags_before;
+    logic [31:0] after;
+    logic [7:0]  status;
+    realtime     limit;
+
+    if (words.size() != 4 || !meet_hex(words[3], mask)) finish_run({name, " takes MASK"});
+
+    // The parser raises a flag only when it reaches the frame.
+    #2us;
+    limit = $realtime + 200us;
+    do read_register(REG_ERROR_FLAGS, flags_before, status);
+    while ((status != STATUS_DONE || (flags_before & mask) != mask) && $realtime < limit && !late());
+    check(status == STATUS_DONE && (flags_before & mask) == mask, name,
+          $sformatf("ERROR_FLAGS %08x before the clear, %08x to clear", flags_before, mask));
+
+    write_register(REG_ERROR_FLAGS, mask, name);
+    read_register(REG_ERROR_FLAGS, after, status);
+    check(status == STATUS_DONE && (after & mask) == 0 && (after & flags_before & ~mask) == (flags_before & ~mask), name,
+          $sformatf("ERROR_FLAGS %08x after writing %08x over %08x", after, mask, flags_before));
+  endtask
+
+  task automatic meet_set_timeout(input string words[$], input string name);
+    logic [31:0] value;
+    logic [7:0]  status;
+    real         cycles;
+
+    cycles = words.size() == 4 ? number_of(words[3]) : -1.0;
+    if (cycles < 1.0) finish_run({name, " takes CYCLES"});
+    write_register(REG_IDLE_TIMEOUT, 32'(longint'(cycles)), name);
+    read_register(REG_IDLE_TIMEOUT, value, status);
+    check(status == STATUS_DONE && value == 32'(longint'(cycles)), name,
+          $sformatf("IDLE_TIMEOUT reads %0d status 0x%02x", value, status));
+  endtask
+
+  // A port waits here for the host's next core reset to end.
+  int core_resets_done    = 0;
+  int core_resets_seen[2] = '{0, 0};
+
+  task automatic meet_core_reset(input int port);
+    core_resets_seen[port]++;
+    while (core_resets_done < core_resets_seen[port] && !late()) #1us;
+  endtask
+
+  // JOB_START WHILE ONE IS PENDING
+  task automatic meet_ignored_start(input string words[$], input string name);
+    logic [31:0] status_before;
+    logic [31:0] flags_before;
+    logic [31:0] status_after;
+    logic [31:0] flags_after;
+    logic [7:0]  status;
+    real         job;
+
+    job = words.size() == 4 ? number_of(words[3]) : -1.0;
+    if (job < 0.0) finish_run({name, " takes JOB"});
+    read_register(REG_JOB_STATUS, status_before, status);
+    read_register(REG_ERROR_FLAGS, flags_before, status);
+    write_register(REG_JOB_START, 32'(longint'(job)) & 32'hffff, name);
+    read_register(REG_ERROR_FLAGS, flags_after, status);
+    read_register(REG_JOB_STATUS, status_after, status);
+    check(status_before[17] && status_after[17] && !flags_before[31] && flags_after[31], name,
+          $sformatf("JOB_STATUS %08x then %08x, ERROR_FLAGS %08x then %08x", status_before, status_after,
+                    flags_before, flags_after));
+  endtask
+
+  // FAULTS ARMED IN MID-JOB
+  // Unlike inject, these do not require the fault armed before to have been
+  // applied, because replacing it is the point.
+  task automatic meet_inject(input string words[$], input string name);
+    int          memory;
+    logic [31:0] address;
+    logic [31:0] select;
+    logic [31:0] value;
+    logic [71:0] mask;
+    logic [7:0]  status;
+    string       names[6] = '{"bucket", "heap", "staging0", "staging1", "map0", "map1"};
+
+    memory = 0;
+    if (words.size() == 6) foreach (names[i]) if (words[3] == names[i]) memory = i + 1;
+    if (memory == 0 || !meet_hex(words[4], address) || !meet_mask(words[5], mask))
+      finish_run({name, " takes a memory of INJECT_SELECT, ADDRESS and MASK"});
+
+    meet_mask_written(mask, name);
+    select = 32'h8000_0000 | ({17'h0, address[14:0]} << 16) | 32'(memory);
+    write_register(REG_INJECT_SELECT, select, name);
+    register_fault_armed = 1'b1;
+    read_register(REG_INJECT_SELECT, value, status);
+    check(status == STATUS_DONE && (value == select || value == (select & 32'h7fff_ffff)), name,
+          $sformatf("INJECT_SELECT reads %08x, written %08x", value, select));
+  endtask
+
+  task automatic meet_inject_mask(input string words[$], input string name);
+    logic [71:0] mask;
+
+    if (words.size() != 4 || !meet_mask(words[3], mask)) finish_run({name, " takes MASK"});
+    if (!register_fault_armed) finish_run({name, " follows no armed fault"});
+    meet_mask_written(mask, name);
+  endtask
+
+  function automatic bit meet_mask(input string text, output logic [71:0] mask);
+    mask = '0;
+    if (text.len() == 0 || text.len() > 18) return 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      logic [31:0] nibble;
+
+      if (!meet_hex(text.substr(i, i), nibble)) return 1'b0;
+      mask = {mask[67:0], nibble[3:0]};
+    end
+    return 1'b1;
+  endfunction
+
+  // A one-bit mask must raise CORRECTED_ERRORS once the fault is applied, and
+  // a one-bit fault that is replaced before it is applied owes nothing.
+  task automatic meet_mask_written(input logic [71:0] mask, input string name);
+    logic [31:0] value;
+    logic [7:0]  status;
+
+    if (register_fault_armed) begin
+      read_register(REG_INJECT_SELECT, value, status);
+      note($sformatf("%s: the fault armed before %s", name, value[31] ? "is changed" : "was applied"));
+      if (value[31] && register_fault_single) register_single_faults--;
+    end
+    register_fault_single = $countones(mask) == 1;
+    if (register_fault_single) begin
+      register_single_faults++;
+      read_register(16'h10c, corrected_before, status);
+    end
+    write_register(REG_INJECT_MASK_0, mask[31:0], name);
+    write_register(REG_INJECT_MASK_1, mask[63:32], name);
+    write_register(REG_INJECT_MASK_2, {24'h0, mask[71:64]}, name);
+  endtask
+
+  // SDRAM RESET DURING A JOIN
+  // The reset is written once port 0 has received FRAMES result frames since
+  // the event began, and must find a join running. The frames of the cut join
+  // are checked against the model's whole join as described in the
+  // verification note.
+  realtime cut_reset_end[int];                     // end of the reset, per case job index
+  string   cut_frames[2][$];
+  int      cut_frame_job[2][$];
+  int      cut_jobs[$];
+  bit      cut_seen[2][int];
+  int      cut_pairs[2] = '{0, 0};
+
+  task automatic meet_reset_join(input string words[$], input int line_number, input string name);
+    int          frames;
+    int          first;
+    logic [31:0] value;
+    logic [7:0]  status;
+    realtime     limit;
+
+    frames = words.size() == 4 ? int'(number_of(words[3])) : 0;
+    if (frames < 1) finish_run({name, " takes FRAMES"});
+    first = partner0.result_frames.size();
+    limit = $realtime + MEET_LIMIT;
+    while (partner0.result_frames.size() < first + frames && $realtime < limit && !late()) #100ns;
+    read_register(REG_JOB_STATUS, value, status);
+    check(partner0.result_frames.size() >= first + frames && status == STATUS_DONE && value[19:18] != 2'b00, name,
+          $sformatf("%0d result frames on port 0, JOB_STATUS %08x when the reset is written",
+                    partner0.result_frames.size() - first, value));
+    run_reset("sdram", line_number, 1'b0);
+    cut_reset_end[job_hardware_index.size() - 1] = $realtime;
+    read_register(REG_ERROR_FLAGS, value, status);
+    check(status == STATUS_DONE && value[31], name, $sformatf("ERROR_FLAGS %08x after the reset", value));
+  endtask
+
+  task automatic meet_load_cut_joins();
+    string lines[$];
+
+    for (int job = 0; job < 256; job++) begin
+      bit found;
+
+      found = 1'b0;
+      for (int engine = 0; engine < 2; engine++)
+        if (read_lines($sformatf("%s/job%0d_cut%0d.hex", expect_path, job, engine), lines)) begin
+          found = 1'b1;
+          foreach (lines[i]) begin
+            cut_frames[engine].push_back(lines[i]);
+            cut_frame_job[engine].push_back(job);
+          end
+        end
+      if (found) cut_jobs.push_back(job);
+    end
+  endtask
+
+  // Frames of a cut join must be a first part of the model's frames, and none
+  // may start after the reset has ended. Returns the next captured frame.
+  function automatic int meet_cut_frames(input int engine, input int below, input int next);
+    foreach (cut_jobs[i]) begin
+      int      job;
+      string   expected[$];
+      int      sent;
+      int      late_frames;
+      realtime ended;
+
+      job = cut_jobs[i];
+      if (job >= below || cut_seen[engine].exists(job)) continue;
+      cut_seen[engine][job] = 1'b1;
+      foreach (cut_frames[engine][k]) if (cut_frame_job[engine][k] == job) expected.push_back(cut_frames[engine][k]);
+      ended = cut_reset_end.exists(job) ? cut_reset_end[job] : 0.0;
+      sent        = 0;
+      late_frames = 0;
+      forever begin
+        string   captured;
+        realtime start;
+        int      pairs;
+
+        if (sent >= expected.size()) break;
+        if (engine == 0 && next + sent < partner0.result_frames.size()) begin
+          captured = partner0.result_frames[next + sent];
+          start    = partner0.result_times[next + sent];
+        end else if (engine == 1 && next + sent < partner1.result_frames.size()) begin
+          captured = partner1.result_frames[next + sent];
+          start    = partner1.result_times[next + sent];
+        end else begin
+          break;
+        end
+        if (!frame_matches(captured, expected[sent])) break;
+        start -= (captured.len() / 2 + 12) * 8ns;
+        if (start > ended) late_frames++;
+        void'($sscanf(captured.substr(44, 47), "%h", pairs));
+        cut_pairs[engine] += pairs;
+        sent++;
+      end
+      model_compared += sent;
+      check(cut_reset_end.exists(job) && late_frames == 0, $sformatf("job %0d cut join of engine %0d", job, engine),
+            $sformatf("%0d of %0d result frames sent, %0d of them started after the sdram reset ended", sent,
+                      expected.size(), late_frames));
+      next += sent;
+    end
+    return next;
+  endfunction
+
+  // PAIRS counts the pairs of the frames that a cut join sent.
+  function automatic logic [31:0] meet_pairs(input string register);
+    if (register == "PAIRS_0") return 32'(cut_pairs[0]);
+    if (register == "PAIRS_1") return 32'(cut_pairs[1]);
+    return 32'h0;
+  endfunction
+
+  // PHY RESET DURING A READ
+  // PHY_CONTROL is set once MDC has risen CYCLE times in the frame, and left
+  // set. The PHY lets go of MDIO when the pin falls, and the master takes
+  // each bit from MDIO one ctrl cycle before MDC rises, so a bit is the
+  // PHY's when its rise comes at most one ctrl cycle after the fall. The
+  // frame must still run its 65 MDC cycles.
+  realtime meet_mdc_rises[$];
+  bit      meet_mdc_record = 1'b0;
+
+  always @(posedge phy_mdc) if (meet_mdc_record) meet_mdc_rises.push_back($realtime);
+
+  task automatic meet_mdio_read_reset(input string words[$], input string name);
+    int          phy;
+    int          register;
+    logic [31:0] contents;
+    int          cycle;
+    logic [31:0] value;
+    logic [7:0]  status;
+    realtime     limit;
+    realtime     fall;
+    logic [15:0] expected;
+    bit          answered;
+    int          driven;
+
+    if (words.size() != 7 || $sscanf(words[3], "%d", phy) != 1 || $sscanf(words[4], "%d", register) != 1 ||
+        !meet_hex(words[5], contents) || $sscanf(words[6], "%d", cycle) != 1 || cycle < 0 || cycle > 64)
+      finish_run({name, " takes PHY REGISTER VALUE CYCLE"});
+    if (phy_reset_n !== 1'b1) finish_run({name, ": phy_reset_n is already low"});
+
+    meet_mdc_rises.delete();
+    meet_mdc_record = 1'b1;
+    write_register(REG_MDIO_COMMAND, {5'h0, 1'b1, 5'(phy), 5'(register), 16'h0}, name);
+    limit = $realtime + MDIO_LIMIT;
+    while (meet_mdc_rises.size() < cycle && $realtime < limit) #10ns;
+    write_register(REG_PHY_CONTROL, 32'h1, name);
+    check(phy_reset_n === 1'b0, name, $sformatf("phy_reset_n %b when the PHY_CONTROL write is answered", phy_reset_n));
+    fall = phy_low_since;
+    do read_register(REG_MDIO_STATUS, value, status);
+    while ((status != STATUS_DONE || value[0]) && $realtime < limit);
+    meet_mdc_record = 1'b0;
+
+    answered = meet_mdc_rises.size() >= 48 && meet_mdc_rises[47] <= fall + CTRL_PERIOD + 0.5ns;
+    expected = 16'hffff;
+    driven   = 0;
+    for (int bit_index = 0; bit_index < 16; bit_index++)
+      if (answered && meet_mdc_rises.size() > 48 + bit_index &&
+          meet_mdc_rises[48 + bit_index] <= fall + CTRL_PERIOD + 0.5ns) begin
+        expected[15 - bit_index] = contents[15 - bit_index];
+        driven++;
+      end
+    check(meet_mdc_rises.size() == 65, name,
+          $sformatf("MDC rose %0d times in the frame, PHY reset after rise %0d", meet_mdc_rises.size(), cycle));
+    check(status == STATUS_DONE && value[2:0] == {!answered, 2'b00} && value[31:16] == expected, name,
+          $sformatf("MDIO_STATUS %08x, expected data %04x and %s (%0d data bits from the PHY)", value, expected,
+                    answered ? "an answer" : "no answer", driven));
+  endtask
+  // END OF REQUESTS THAT MEET
+  // ===========================================================================
+
   // EXPECTED FILES
   function automatic bit read_lines(input string path, output string lines[$]);
     int    file;
@@ -1400,6 +1782,7 @@ module tb_top;
             expected_frame_job[engine].push_back(job);
           end
     end
+    meet_load_cut_joins();
   endtask
 
   // COLUMN CHECK
@@ -1484,6 +1867,7 @@ module tb_top;
       string detail;
 
       job = completed_jobs[i];
+      next = meet_cut_frames(engine, job, next);
       expected_count = 0;
       matching = 0;
       detail = "";
@@ -1505,6 +1889,7 @@ module tb_top;
       check(matching == expected_count, $sformatf("job %0d result frames of engine %0d", job, engine),
             $sformatf("%0d of %0d match%s", matching, expected_count, detail));
     end
+    next = meet_cut_frames(engine, 256, next);
 
     begin
       int captured_total;
@@ -1564,6 +1949,7 @@ module tb_top;
         continue;
       end
       mask = address == 'h108 ? MODEL_FLAG_MASK : 32'hffff_ffff;
+      expected += meet_pairs(words[0]);
       read_register(16'(address), value, status);
       compared++;
       model_compared++;
@@ -2377,7 +2763,7 @@ module tb_top;
 
     // error flag rises
     // Bits 30 and 31 are not model-compared and are left out. Every other bit
-    // rises once, because no case clears ERROR_FLAGS.
+    // rises once, because no case that arms the trace clears ERROR_FLAGS.
     if (readout.record_classes[TRACE_ERROR]) begin
       logic [31:0] expected_bits;
       logic [31:0] union_bits;

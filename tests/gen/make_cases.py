@@ -1753,6 +1753,272 @@ def case_overflow_end_of_column(case, rng):
         case.column(port, 532, mixed_column(rng, 60, 0.25, pool, fresh))
 
 
+# REQUESTS THAT MEET
+def case_ignored_start(case, rng):
+    # Port 0 holds back the end of job 601, so job 602 stays pending while
+    # the host writes a third start. That start is ignored, and jobs 601 and
+    # 602 run as if it had never been written.
+    pool = []
+    case.host("job_start", 601)
+    case.host("job_start", 602)
+    case.host("job_start_ignored", 699)
+    case.host("mark", "ignored")
+    case.host("wait_jobs", 2)
+    left, right = reset_columns(rng, pool, 40)
+    case.column(0, 601, left[:20], end=False)
+    case.port(0, "wait", "ignored")
+    case.column(0, 601, left[20:], first_row=20)
+    case.column(1, 601, right)
+    left, right = reset_columns(rng, pool, 40)
+    case.port(1, "wait", "ignored")
+    case.column(0, 602, left)
+    case.column(1, 602, right)
+
+
+def case_clear_flags_mid_job(case, rng):
+    # Port 0's bad-FCS flag is cleared and raised again by a second bad copy
+    # of a frame. Port 1's row-gap flag is cleared and stays clear.
+    pool = []
+    case.host("job_start", 611)
+    case.host("wait_jobs", 1)
+    left, right = reset_columns(rng, pool, 60)
+    for index, batch in enumerate(pack(left, 10)):
+        frame = column_frame(611, 0, 10 * index, batch, index == 5, index)
+        if index in (1, 3):
+            case.frame(0, frame, bad_fcs=True)
+        case.frame(0, frame)
+        if index == 1:
+            case.port(0, "clear_flags", "1")
+    case.frame(1, column_frame(611, 1, 0, right[:10]))
+    for index, first in enumerate(range(15, 60, 10)):
+        case.frame(1, column_frame(611, 1, first, right[first:first + 10], first == 55, index + 1))
+        if index == 1:
+            case.port(1, "clear_flags", "200")
+
+
+def case_inject_mid_job(case, rng):
+    # The ports hold rows 40 on until the host has armed a two-bit fault on
+    # A's header, replaced it by a one-bit fault on B's header and made that
+    # one two bits through INJECT_MASK. A is new at row 60 of port 0 and B at
+    # row 64 of port 1, and both repeat later on both ports, so only the
+    # repeats of B get the ECC code.
+    pool = []
+    left, right = reset_columns(rng, pool, 80)
+    a, b = distinct(rng, 2, 12, 20, avoid=left + right)
+    left[60] = a
+    right[64] = b
+    for row in (66, 74):
+        left[row] = a
+    right[70] = a
+    for row in (68, 76):
+        left[row] = b
+    for row in (72, 78):
+        right[row] = b
+    address_a = heap_address(left, right, 0, 60)
+    address_b = heap_address(left, right, 1, 64)
+    case.comment(f"A's header is heap word {address_a} and B's is heap word {address_b}.")
+    case.host("job_start", 621)
+    case.host("wait", "held0")
+    case.host("wait", "held1")
+    case.host("idle", 20000)
+    case.host("inject_now", "heap", f"{address_a:x}", "3")
+    case.host("inject_now", "heap", f"{address_b:x}", "1")
+    case.host("inject_mask", "3")
+    case.host("mark", "armed")
+    case.host("wait_jobs", 1)
+    case.host("job_start", 622)
+    case.host("wait_jobs", 2)
+    for port, column in enumerate([left, right]):
+        case.column(port, 621, column[:40], end=False)
+        case.port(port, "mark", f"held{port}")
+        case.port(port, "wait", "armed")
+        case.column(port, 621, column[40:], first_row=40)
+    left, right = reset_columns(rng, pool, 40)
+    case.column(0, 622, left)
+    case.column(1, 622, right)
+
+
+def case_idle_timeout_mid_job(case, rng):
+    # The timeout of 250 us is cut to 40 us during a 90 us gap of port 0,
+    # which the running count lets pass. The next gap, 120 us after a frame,
+    # is timed with the new value and cuts the column, so the last frame is
+    # late. Port 1 keeps its gaps at 8 us meanwhile. Both ports wait 40 us
+    # after the start, because frames wait while the job clears its buckets.
+    pool = []
+    case.set("idle_timeout", 12500)
+    case.host("job_start", 631)
+    case.host("wait_jobs", 1)
+    case.host("job_start", 632)
+    case.host("wait_jobs", 2)
+    left, right = reset_columns(rng, pool, 40)
+    for port in (0, 1):
+        case.port(port, "wait_start", 1)
+        case.port(port, "idle", 40000)
+    case.column(0, 631, left[:20], per_frame=10, end=False)
+    case.port(0, "idle", 10000)
+    case.port(0, "set_timeout", 2000)
+    case.port(0, "idle", 80000)
+    case.frame(0, column_frame(631, 0, 20, left[20:30]))
+    case.port(0, "idle", 120000)
+    case.frame(0, column_frame(631, 0, 30, left[30:], end=True))
+    case.port(0, "mark", "late0")
+    right = mixed_column(rng, 120, 0.3, pool, lambda: word(rng))
+    for index, batch in enumerate(pack(right[:116], 4)):
+        case.frame(1, column_frame(631, 1, 4 * index, batch))
+        case.port(1, "idle", 8000)
+    case.port(1, "wait", "late0")
+    case.frame(1, column_frame(631, 1, 116, right[116:], end=True))
+    left, right = reset_columns(rng, pool, 40)
+    case.column(0, 632, left)
+    case.column(1, 632, right)
+
+
+def case_abort_no_column(case, rng):
+    # Port 0 is aborted after its column of job 641 has ended while port 1
+    # keeps the job open, and again with no job at all, and both aborts are
+    # dropped. After a core reset abandons job 643, an abort before job 644
+    # starts is kept, because the reset opens the next column, and it cuts
+    # that column with no rows. Port 0's frames of job 644 are then late.
+    pool = []
+    case.host("job_start", 641)
+    case.host("wait", "aborted641")
+    case.host("wait_jobs", 1)
+    case.host("mark", "done641")
+    case.host("wait", "aborted_idle")
+    case.host("job_start", 642)
+    case.host("wait_jobs", 2)
+    case.host("mark", "done642")
+    case.host("job_start", 643)
+    case.host("wait", "part0")
+    case.host("wait", "part1")
+    case.host("reset", "core")
+    case.host("wait", "aborted_reset")
+    case.host("job_start", 644)
+    case.host("mark", "started644")
+    case.host("wait_jobs", 3)
+
+    # Port 0 waits out the bucket clear at the start, so that its column has
+    # ended in the parser when the first abort comes.
+    left, right = reset_columns(rng, pool, 40)
+    case.port(0, "wait_start", 1)
+    case.port(0, "idle", 40000)
+    case.column(0, 641, left)
+    case.port(0, "idle", 10000)
+    case.port(0, "abort")
+    case.port(0, "mark", "aborted641")
+    case.column(1, 641, right[:20], end=False)
+    case.port(1, "wait", "aborted641")
+    case.column(1, 641, right[20:], first_row=20)
+    case.port(0, "wait", "done641")
+    case.port(0, "abort")
+    case.port(0, "mark", "aborted_idle")
+
+    for job in (642, 643):
+        left, right = reset_columns(rng, pool, 40)
+        for port, column in enumerate([left, right]):
+            if job == 643:
+                case.port(port, "wait", "done642")
+                case.column(port, job, column[:20], end=False)
+                case.port(port, "mark", f"part{port}")
+                case.port(port, "core_reset")
+            else:
+                case.column(port, job, column)
+    case.port(0, "abort")
+    case.port(0, "mark", "aborted_reset")
+    left, right = reset_columns(rng, pool, 40)
+    case.port(0, "wait_start", 4)
+    case.column(0, 644, left)
+    case.port(0, "mark", "sent644")
+    case.port(1, "wait", "started644")
+    case.column(1, 644, right[:20], end=False)
+    case.port(1, "wait", "sent644")
+    case.column(1, 644, right[20:], first_row=20)
+
+
+def case_phy_reset_mid_frame(case, rng):
+    case.comment("PHY resets that meet management frames, with no job and both RX clocks stopped")
+    case.comment("A read written while bring-up holds phy_reset_n low, then PHY_CONTROL set in")
+    case.comment("the preamble of a read, then a read written while that pulse holds the pin")
+    case.port(0, "clock_stop")
+    case.port(1, "clock_stop")
+    case.host("mdio_read", 2, 1, "none")
+    case.host("phy_reset_end")
+    case.host("mdio_read", 2, 1, "7949")
+    case.host("mdio_read_reset", 2, 3, "7202", 8)
+    case.host("mdio_read", 1, 2, "none")
+
+
+def case_phy_reset_mid_read_data(case, rng):
+    case.comment("PHY_CONTROL set while port 0's PHY drives the data of a read, with no job")
+    case.port(0, "clock_stop")
+    case.port(1, "clock_stop")
+    case.host("phy_reset_end")
+    case.host("mdio_read_reset", 1, 3, "7201", 54)
+    case.host("mdio_read", 1, 3, "none")
+
+
+def case_sdram_reset_join(case, rng):
+    # Every row of job 651 pairs, so each engine sends four result frames.
+    # The sdram reset comes once port 0 has received two of them and cuts
+    # both joins. Job 653 then encodes into the maps that job 651 left.
+    shared = distinct(rng, 40)
+    case.host("job_start", 651)
+    case.host("reset_join", 2)
+    case.host("mark", "after_reset")
+    case.host("job_start", 652)
+    case.host("wait_jobs", 1)
+    case.host("job_start", 653)
+    case.host("wait_jobs", 2)
+    for port in (0, 1):
+        column = shared + [rng.choice(shared) for _ in range(240)]
+        rng.shuffle(column)
+        case.column(port, 651, column, per_frame=57)
+        case.port(port, "wait", "after_reset")
+    pool = list(shared)
+    for job in (652, 653):
+        left, right = reset_columns(rng, pool, 100)
+        case.column(0, job, left)
+        case.column(1, job, right)
+
+
+def case_three_cuts_held(case, rng):
+    # With no job encoding, port 0's RX FIFO holds a late frame of job 661
+    # when the host aborts the port and its link drops, then job 662's first
+    # frame and a lost RXC. The first two cuts arrive behind the late frame
+    # only, which opens no column, so they come to nothing. The lost clock
+    # arrives behind job 662's first frame and cuts that column after it.
+    pool = []
+    case.host("job_start", 661)
+    case.host("wait_jobs", 1)
+    case.host("mark", "done661")
+    case.host("wait", "held")
+    case.host("job_start", 662)
+    case.host("wait_jobs", 2)
+    columns = reset_columns(rng, pool, 40)
+    late = reset_columns(rng, pool, 5)
+    cut = reset_columns(rng, pool, 40)
+    case.column(0, 661, columns[0])
+    case.port(0, "wait", "done661")
+    case.frame(0, column_frame(661, 0, 40, late[0]))
+    case.port(0, "abort")
+    case.port(0, "link_down")
+    case.port(0, "idle", 10000)
+    case.port(0, "link_up")
+    case.frame(0, column_frame(662, 0, 0, cut[0][:20]))
+    case.port(0, "clock_stop")
+    case.port(0, "idle", 10000)
+    case.port(0, "clock_start")
+    case.port(0, "mark", "held")
+    case.port(0, "wait_start", 2)
+    case.frame(0, column_frame(662, 0, 20, cut[0][20:], end=True))
+    case.port(0, "mark", "sent662")
+    case.column(1, 661, columns[1])
+    case.port(1, "wait_start", 2)
+    case.column(1, 662, cut[1][:20], end=False)
+    case.port(1, "wait", "sent662")
+    case.column(1, 662, cut[1][20:], first_row=20)
+
+
 SMALL = {
     "collision_bucket": case_collision_bucket,
     "collision_full": case_collision_full,
@@ -1824,6 +2090,15 @@ SMALL = {
     "trace_rx_fifo_header_drop": case_trace_rx_fifo_header_drop,
     "trace_mac_drop_rows": case_trace_mac_drop_rows,
     "overflow_end_of_column": case_overflow_end_of_column,
+    "ignored_start": case_ignored_start,
+    "clear_flags_mid_job": case_clear_flags_mid_job,
+    "inject_mid_job": case_inject_mid_job,
+    "idle_timeout_mid_job": case_idle_timeout_mid_job,
+    "abort_no_column": case_abort_no_column,
+    "phy_reset_mid_frame": case_phy_reset_mid_frame,
+    "phy_reset_mid_read_data": case_phy_reset_mid_read_data,
+    "sdram_reset_join": case_sdram_reset_join,
+    "three_cuts_held": case_three_cuts_held,
 }
 
 

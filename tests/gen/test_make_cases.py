@@ -150,6 +150,28 @@ EXPECTED = {
     "trace_rx_fifo_header_drop": lambda r: frame_events(r, {3}) == [(1, 3, 0)],
     "trace_mac_drop_rows": lambda r: (sorted(frame_events(r, {1, 2})) ==
                                       [(0, 1, 0), (0, 2, 0), (1, 1, 0), (1, 2, 0)]),
+    # Requests that meet a job: an ignored start adds no job, a cleared flag
+    # stays clear unless raised again, a fault armed in mid-job lands on B's
+    # repeats only, a timeout written in a gap cuts at the next gap (idle 22,
+    # late 14), aborts with no open column are dropped until a core reset opens
+    # one, a cut join leaves only its frames, and the third held cut counts.
+    "ignored_start": lambda r: r.jobs() == [0, 1] and r.registers["ERROR_FLAGS"] == 0,
+    "clear_flags_mid_job": lambda r: (lengths(r, 0) == [60, 60] and r.registers["ERROR_FLAGS"] == 1
+                                      and r.registers["FRAMES_DROPPED_0"] == 2),
+    "inject_mid_job": lambda r: (all(code == ECC for code in [r.codes(0)[0][68], r.codes(0)[0][76],
+                                                              r.codes(0)[1][72], r.codes(0)[1][78]])
+                                 and r.codes(0)[0][60] == r.codes(0)[0][66] == r.codes(0)[1][70] < 8192
+                                 and r.codes(0)[1][64] < 8192 and r.registers["ERROR_FLAGS"] == ECC_FLAG),
+    "idle_timeout_mid_job": lambda r: (lengths(r, 0) == [30, 120] and r.registers["ERROR_FLAGS"] == 0x00404000
+                                       and r.registers["FRAMES_DROPPED_0"] == 1),
+    "abort_no_column": lambda r: (r.jobs() == [0, 1, 3] and lengths(r, 0) == [40, 40] and lengths(r, 1) == [40, 40]
+                                  and lengths(r, 3) == [0, 40] and r.registers["ERROR_FLAGS"] == 0x01004000
+                                  and r.registers["FRAMES_DROPPED_0"] == 2),
+    "sdram_reset_join": lambda r: (r.jobs() == [1, 2] and r.registers["ROWS_COMMITTED_0"] == 480
+                                   and all(len(open(os.path.join(r.folder, f"job0_cut{engine}.hex")).readlines()) == 4
+                                           for engine in (0, 1))),
+    "three_cuts_held": lambda r: (lengths(r, 1) == [20, 40] and r.registers["ERROR_FLAGS"] == 0x00044000
+                                  and r.registers["FRAMES_DROPPED_0"] == 2),
 }
 
 

@@ -132,17 +132,20 @@ class Dictionary {
 // CASE FILES
 struct PortEvent {
   enum Kind { frame, badfcs, idle, idle_timeout, overflow_drop, link_down, link_up, clock_stop,
-              clock_start, abort, mark, wait, wait_start, wait_reset };
+              clock_start, abort, mark, wait, wait_start, wait_reset, clear_flags, set_timeout,
+              core_reset };
   Kind kind;
   Bytes bytes;
   std::uint64_t ns = 0;
   std::string name;
   int line = 0;
   std::uint32_t starts = 0;                               // wait_start, counted from 1 in the case
+  std::uint32_t value = 0;                                // flag mask or idle timeout in core cycles
 };
 
 struct HostEvent {
-  enum Kind { job_start, core_stop, reset, inject, wait_jobs, mark, wait, idle, trace };
+  enum Kind { job_start, core_stop, reset, inject, wait_jobs, mark, wait, idle, trace, inject_now,
+              inject_mask, reset_join };
   Kind kind;
   std::uint32_t value = 0;                                // job number, job count or word address
   std::uint64_t ns = 0;
@@ -191,6 +194,7 @@ struct JobResult {
   std::vector<std::uint32_t> column[2];
   std::vector<Bytes> frames[2];                           // result frames per engine
   std::uint32_t pairs[2] = {0, 0};
+  bool cut = false;                                       // join cut by an sdram reset, frames a bound only
 };
 
 struct Registers {

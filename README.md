@@ -117,11 +117,11 @@ The known issues below list every miss with its best figure and cause.
 | Out-of-context figures depend on the router and the placement | dict_memory alone 76.2 MHz with `flow/ooc.sh` (router1) but 63.8 MHz with router2 in its own timing note | each figure is one placement of one seed; the unit timing note says which command made each |
 | Floorplan holds only the dictionary's block RAMs | the band kept SDRAM above 100 MHz on every seed since the seventh run | nextpnr's static placer ignores regions in its analytic phase, so logic regions only pushed cells to their edges and made transmit and receive worse; a per-bank region stalled the placer. The receive side was brought together by registering its refuse and its frame checks instead (tenth run) |
 | LUT and block RAM counts over the requirements' estimates | dictionary 8,039 LUT4 against 4,000, allocator 7,738 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc`, release 1.0); the whole design 46,487 TRELLIS_COMB, 14,605 TRELLIS_FF and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
-| A third cut-off while two are held | no case has three | the parser holds two aborts, link drops or clock losses at a time, the first and the one after it, and drops a third, as well as one that arrives in the cycle in which the first is decided. The third matters only when neither of the first two cuts the column it belongs to |
+| A third cut-off while two are held | `three_cuts_held` fails on the RTL and is a listed miss: port 0's column of job 662 has 40 rows against 20 and no lost-clock flag (ERROR_FLAGS 00004000 against 00044000) | the parser holds two aborts, link drops or clock losses at a time, the first and the one after it, and drops a third, as well as one that arrives in the cycle in which the first is decided. The third matters only when neither of the first two cuts the column it belongs to, as in the case, where an abort and a link drop wait behind a late frame and the lost clock behind job 662's first frame |
 | PAUSE under slow drift | with XOFF at 448 words a 1,050,000-row drifting run sent its first PAUSE from port 0 at about 15 ms, 14 rows gained, and kept 9.14 million strings a second or more; holds need a lead of 190 to 194 rows (doc/release_checks.rst) | the lower XOFF, needed for the pause headroom, lets the core's own backlog on port 0 and a small lead reach XOFF, which has not been traced. That run was stopped at 147 ms and has no final verdict. A fill that counts the frame being received would let XOFF return near 640 words |
 | A host that stops in mid-command holds a host reset | none run | the bridge reads a command to its end, and the sequence waits for it (Specification, Resets). A stopped usb_clkout is not counted as an acknowledge, so every later sequence, the rx watchdog flushes included, queues behind it |
 | First-cycle cases, limits | the core register access is aligned at the FIFO pins; the core-reset RX frames land on the second RXC edge; only a DMA write is offered after an sdram reset (Verification, First cycle after a reset) | a host access cannot reach the core side of the register bridge sooner, the partner's data lead fixes the RXC phase, and no sdram-side request can exist in the first sdram cycle |
-| Requests that meet without a case | the interface names the case for each outcome it states; an ignored second JOB_START, clearing ERROR_FLAGS, a fault armed mid-job, an IDLE_TIMEOUT change mid-job, ABORT with no open column, a PHY reset during an MDIO frame and a join cut by an sdram reset have none | stated from the RTL, not run |
+| PAIRS after a join cut by an sdram reset | `sdram_reset_join` fails on the RTL and is a listed miss: each engine sent three of four frames, all before the reset ended, but PAIRS_0 reads 0x18D against 0x147 and PAIRS_1 0x16C against 0x131 | the join engine counts a pair when it writes it into the frame it is assembling, and the reset discards that frame (70 and 59 pairs here). Counting the frame's pairs when it is committed to the TX buffer would give the pairs sent, as the interface states |
 | Heap mirror corrections in a cycle with a staging correction | no case has both | the allocator has one corrected output for the staging rings and the heap mirror, so a corrected staging word and a corrected mirror word taken in the same cycle raise CORRECTED_ERRORS by one. Counting both needs a second input on the error counter of the top level |
 | PHY management assumptions | PHY addresses 1 and 2, a 10 ms PHY reset minimum, a 50 ppm oscillator (doc/io_timing.rst) | board straps and data sheet figures are assumed |
 | Repeated code | `duplicates` lists trace and fault-injection checks of tb_top that repeat per record class and memory, repeated port lists between the top level, unit benches and the lanes-plus-dictionary timing wrapper, and shared declarations between the Murphi models | left as they are |
