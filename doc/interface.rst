@@ -597,7 +597,7 @@ Every writable register can be written while a job encodes or joins.
    * - IDLE_TIMEOUT
      - a running idle count keeps its value, and the new timeout is loaded at the next restart of
        that port's timer
-     - none
+     - ``idle_timeout_mid_job``
    * - ABORT, port with an open column
      - the column is cut off after the complete frames that were in the RX FIFO when the abort
        arrived. Two writes before the core has taken the first give one cut-off, unless a frame
@@ -611,24 +611,27 @@ Every writable register can be written while a job encodes or joins.
        (a frame of a newer job waits in the parser, or after a core reset), or the column that a
        frame ahead of the abort in the RX FIFO opens. Otherwise the abort is dropped once the
        frames ahead of it have been checked
-     - none (parser unit testbench, three and 129 cut-offs held at once)
+     - ``abort_no_column`` (column ended, no job, after a core reset), ``cut_before_begin`` (a
+       frame of a newer job waits), ``three_cuts_held``, and the parser unit testbench (three and
+       129 cut-offs held at once)
    * - JOB_START
      - queued, one start deep, with its collation. A start written while another is pending is
        ignored with its collation and sets bit 31 of ERROR_FLAGS, and the pending start keeps its
        own collation. The running job keeps the collation it started with
-     - ``back_to_back``, ``job_numbers``. The ignored start: job control unit testbench, and
+     - ``back_to_back``, ``job_numbers``, ``ignored_start`` (the ignored start), and
        ``nocase_back_to_back`` with the collation (not yet run on the RTL)
    * - ERROR_FLAGS
      - each bit written as 1 is cleared, and a flag raised in the same core cycle stays set
-     - none, no case clears ERROR_FLAGS (job control unit testbench)
+     - ``clear_flags_mid_job`` (a flag raised in the cycle of the write: job control unit
+       testbench)
    * - INJECT_SELECT
      - replaces an armed fault that has not been applied yet. The new fault applies to the next
        write of its word after the write has reached the core, in whichever job makes it
-     - none, every case arms its fault before the job starts
+     - ``inject_mid_job``
    * - INJECT_MASK_0 to _2
      - the mask is read when the fault is applied, so a mask written while a fault is armed
        changes that fault
-     - none
+     - ``inject_mid_job``
    * - TRACE_CONTROL
      - a command, taken by the core about one round trip of the settings crossing later. The
        core acts on the last command written, and a command written while another is pending may
@@ -793,15 +796,18 @@ PHY management
      - none (MDIO unit testbench)
    * - PHY_CONTROL bit 0 set while a frame runs
      - phy_reset_n goes low one ctrl cycle after the write and the frame runs to its end. A PHY
-       taken into reset ignores the rest of the frame, and a read then returns 0xFFFF with
-       MDIO_STATUS bit 2 set
-     - none
+       taken into reset lets go of MDIO and ignores the rest of the frame, and the master takes
+       every later bit from the pull-up. A read whose second TA bit is taken after the pin falls
+       therefore returns 0xFFFF with MDIO_STATUS bit 2 set. When the pin falls later in a read,
+       the data bits taken before it are the PHY's and the rest read 1, with bit 2 clear
+     - ``phy_reset_mid_frame`` (in the preamble), ``phy_reset_mid_read_data`` (after six data
+       bits)
    * - PHY_CONTROL bit 0 cleared less than 10.1 ms after it was set
      - phy_reset_n stays low until the 252,501st ctrl edge after the edge that lowered it
      - none (MDIO unit testbench)
    * - MDIO_COMMAND written while phy_reset_n is low
      - the frame runs, and a read returns 0xFFFF with bit 2 set
-     - none
+     - ``phy_reset_mid_frame``
    * - PHY_CONTROL bit 0 set while a job runs
      - nothing else in the design sees the PHY reset, so the ports carry on. Result frames sent
        while phy_reset_n is low are lost with no flag and no count. The PHY reset drops both links,
@@ -835,12 +841,12 @@ DMA and the SDRAM reset
    * - A join's column read during an sdram reset
      - the join is aborted, a read request still in the crossing is dropped by the flush, and no
        result frame of that job is sent after the reset
-     - none (job control unit testbench)
+     - ``sdram_reset_join`` (fails on PAIRS, a known issue), job control unit testbench
    * - A DMA request in the first cycle after the sdram reset ends
      - held until refuse is released. The controller then runs its 200 us power-up sequence
        before the first SDRAM command, and requests wait in their queues, so commits stop while a
        write queue is full
-     - none
+     - ``reset_sdram_first_cycle``
 
 Other meetings
 ~~~~~~~~~~~~~~
@@ -864,3 +870,10 @@ Other meetings
      - the new cut-off is held as usual and the column is cut one cycle later, with the flag of
        the new cut-off and not the idle-timeout flag
      - none
+   * - Three or more aborts, link drops or clock losses of one port waiting behind frames in its
+       RX FIFO
+     - each is decided in the order it arrived, once the frames ahead of it have been checked. One
+       that arrived after the column had opened cuts it, and the first such one counts, so a cut
+       behind two that come to nothing still cuts its column (specification, Column end and
+       cut-off)
+     - ``three_cuts_held``
