@@ -303,9 +303,13 @@ that covers the row. Cases are the files of the same name in ``tests/cases/``.
        and the model give the row the ECC code, and the parser has already passed the string's
        first beat on, so the row keeps the outcome of the bad bytes.
      - moderate
-     - Not fixed. The parser sees three words ahead and a string can span 66. The fix needs the
-       position of a frame's first bad word before its first string leaves the parser.
-     - ``ecc_rx_fifo_long_string``, a listed miss
+     - The parser sees three words ahead and a string can span 66, so the string is carried on
+       poisoned. Its last beat is marked, the lane reports the ECC kind, and the allocator commits
+       the ECC code, inserts nothing and gives back the string's staging segments, which the model
+       counts in the ring. A check of the frame's words before its descriptor was not taken,
+       because it reads every word twice and needs new ports through ``mac_port``.
+     - ``ecc_rx_fifo_long_string``, ``ecc_rx_fifo_string_end``, parser, dispatcher, lane and
+       allocator unit benches
    * - ER-5
      - An uncorrectable word holds a length field whose value runs past the frame. The model
        called the row malformed and the parser gave the ECC code.

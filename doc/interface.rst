@@ -385,8 +385,8 @@ except bits 30 and 31.
    * - 26
      - dictionary sealed (heap full)
    * - 27
-     - uncorrectable word in the dictionary, a staging ring or an RX FIFO (an RX FIFO word is used
-       as it stands)
+     - uncorrectable word in the dictionary, a staging ring or an RX FIFO, as the specification
+       states under Uncorrectable words
    * - 28
      - too-long string
    * - 29

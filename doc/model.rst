@@ -32,7 +32,7 @@ The library sits in ``model/src`` and its one header in ``model/include/tureen``
 
 A case runs job by job in host start order. For each job we first take both columns from the port
 streams, each port from where its previous job stopped reading. A column collects one row per row
-number, either a string, a too-long row or an absent row. The staging ring writes are then replayed
+number, either a string, a too-long row, an absent row or an RX FIFO ECC row. The staging ring writes are then replayed
 in each port's row order, so that a staging fault lands on the right string. The rows then commit
 in seq order (row 0 port 0, row 0 port 1, row 1 port 0 and so on, with a port's seqs skipped after
 its column ends). Each commit runs the canonical walk on the dictionary and, for a code, the build
@@ -324,7 +324,10 @@ Dictionary and faults
   a code. The bucket clear at a job start and the map clear after a join never take the fault. A
   fault whose word is not written stays armed into later jobs.
 - Each staging ring is filled from address 0 at every job start. A string takes its segments at
-  consecutive addresses modulo 512 in row order. Empty, too-long and absent rows take none. A
+  consecutive addresses modulo 512 in row order. Empty, too-long and absent rows take none. An RX
+  FIFO ECC row takes its string's segments when the bad word lies three or more words past the word
+  that holds the first byte of its length field, because the parser has then sent the string on
+  (Specification, Uncorrectable words). Any other RX FIFO ECC row takes none. A
   staging fault gives the ECC code only on a row whose string is absent at commit and the
   dictionary not sealed. Elsewhere it has no effect in the model, and cases do not inject there.
 - The ECC flag (bit 27) is set exactly when a row gets the ECC code. A lane read of an uncorrectable

@@ -265,7 +265,7 @@ SECDED
 Every SRAM word carries an extended Hamming code (6 check bits for 21 data bits, 7 for 29, 8 for
 64). The code itself is given in the SECDED note. A corrected single-bit error is counted. Its
 count depends on how many walks passed the word, so it is not compared with the model. An
-uncorrectable word is handled as stated under Errors.
+uncorrectable word is handled as stated under Uncorrectable words.
 
 
 Dictionary ordering
@@ -368,7 +368,7 @@ Uncorrectable words
   staging faults only there.
 - Code map word read while building: the word is left as it is. Read while probing: the probe row
   gives no pair. Either sets the map ECC flag.
-- RX FIFO word: the bad word is never used as data. A word holding any of the 30 header bytes
+- RX FIFO word: no outcome depends on the bad word's bytes. A word holding any of the 30 header bytes
   drops the frame as a header error. A later word gives the ECC code to the first row whose length
   or bytes it holds, and the rest of the frame's rows are absent, as after a malformed frame's
   last whole string. Either sets the ECC flag. A length field read from a bad word is never
@@ -378,6 +378,16 @@ Uncorrectable words
   gives the ECC code. The frame checks come first, so a bad word in a frame dropped for its job or
   its rows, or in the padding after the last string, is never read and sets nothing. The parser meets the word in frame order, so the outcome does not depend on
   timing.
+
+  The parser sends a string's first segment once it has checked the three words from the one that
+  holds the first byte of the length field. A bad word at least three words past that one is read
+  after the first segment has gone, so the whole string is loaded into a lane and written to its
+  staging ring, and its last segment is marked poisoned. The lane reports the ECC kind whatever its
+  walk found, and the allocator commits the ECC code, inserts nothing and gives the string's
+  segments back. A later row of the same string therefore finds the dictionary as if the poisoned
+  row had been absent. Because the poisoned string took its segments, the model counts them when it
+  places the port's later strings in the staging ring. A string rejected at its first segment, or a
+  too-long string, takes none.
 
 Every other uncorrectable word sets the ECC flag.
 

@@ -58,7 +58,8 @@ are zero.
 
 Code word bit 31 tells a dictionary code from an error code, and bits 12-0 then give the code or the
 error number. The result kind uses the encoding of the shared package (0 hit, 1 miss, 2 marked
-miss, 3 too long, 4 absent).
+miss, 3 too long, 4 absent, 5 ECC from an RX FIFO word). Kind 5 comes from the dispatcher for a
+string rejected at its first segment and from a lane for a poisoned string.
 
 The first row of a frame record is the header's first-row field as the parser read it. A frame
 that the MAC drops (reasons 1, 2 and 7) carries row 0, because the MAC decides in the rx domain as
@@ -449,9 +450,10 @@ when the host stopped it after every one of those jobs had completed. The fields
    * - result
      - the window's seqs, each once
      - seq, and the kind: 3 for too long, 4 for absent, 1 for heap full and for the row that
-       inserts a code, 0 or 1 for a repeat
-     - the lane, which the arbitration picks, and whether a repeat hits, which depends on whether
-       its insert was published before the probe
+       inserts a code, 0 or 1 for a repeat, 0, 1, 2 or 5 for an ECC row
+     - the lane, which the arbitration picks, whether a repeat hits, which depends on whether
+       its insert was published before the probe, and for an ECC row which memory decided it,
+       because the model's events do not say
    * - frame
      - the model's frame events, per port, in order within the MAC's drops (reasons 1, 2 and 7)
        and within the parser's decisions

@@ -144,7 +144,7 @@ by ``max(1, ceil(length / 8))`` beats, the empty string taking one beat with zer
      - beat handshake
    * - item_kind
      - 2
-     - 0 string, 1 too long, 2 absent (the last two have one beat and no data)
+     - 0 string, 1 too long, 2 absent, 3 ECC (the last three have one beat and no data)
    * - item_row
      - 21
      - row number
@@ -157,6 +157,9 @@ by ``max(1, ceil(length / 8))`` beats, the empty string taking one beat with zer
    * - item_first, item_last
      - 1
      - first and last beat of the item
+   * - item_poisoned
+     - 1
+     - with the last beat of a string, an uncorrectable RX FIFO word was met after its first beat
    * - end_valid
      - 1
      - one-cycle pulse, the column has ended or been cut off
@@ -166,14 +169,18 @@ by ``max(1, ceil(length / 8))`` beats, the empty string taking one beat with zer
 
 The parser raises end_valid only after its last item has been accepted.
 
+An uncorrectable RX FIFO word that the first beat of a string can see gives an ECC item. A bad word
+further into the string is read after the first beat has been accepted, so the string's beats all go
+out and its last beat is poisoned. Either way the frame's later rows are absent items.
+
 
 Dispatcher to lanes and allocator
 ---------------------------------
 
 The dispatcher takes items in seq order between the ports (the lower next seq first), and only when
 ``seq < commit_seq + 256``. A string item needs a free lane and room in its port's staging ring. Its
-beats go to the lane and to the ring in the same cycles. Too-long and absent items skip the lanes and
-go straight to the allocator as results.
+beats go to the lane and to the ring in the same cycles. Too-long, absent and ECC items skip the
+lanes and go straight to the allocator as results, always with length 0.
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +194,9 @@ go straight to the allocator as results.
    * - load_info
      - string_info_t
      - seq, length, staging address, valid on every beat
-   * - load_data, load_first, load_last
-     - 64, 1, 1
-     - segment beats, shared by all lanes
+   * - load_data, load_first, load_last, load_poisoned
+     - 64, 1, 1, 1
+     - segment beats, shared by all lanes. load_poisoned counts only with load_last
    * - staging_write_enable[port], staging_write_address, staging_write_data
      - 2, 9, 64
      - segment into a staging ring (not for the empty string)
@@ -198,7 +205,7 @@ go straight to the allocator as results.
      - free segments in each ring, from the allocator
    * - direct_valid, direct_ready, direct_result
      - lane_result_t
-     - too-long and absent rows
+     - too-long, absent and ECC rows
    * - port_end_valid[port], port_end_rows[port]
      - 1, 22 each
      - column end, passed on after every item of that port
@@ -213,6 +220,10 @@ Lanes and dictionary memory
 Lane results use ``lane_result_t``. A lane reports its start head with every hit and miss. The
 dictionary memory has five read ports (lanes 0-3, allocator 4) and one write port that belongs to
 the allocator.
+
+A poisoned string is walked like any other, and its result has the ECC kind whatever the walk
+found. Its length and staging address are kept, so the allocator commits the ECC code, inserts
+nothing and gives the string's segments back to the staging ring.
 
 .. list-table::
    :header-rows: 1

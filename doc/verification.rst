@@ -479,6 +479,15 @@ specification (Jobs and columns, Uncorrectable words) and of the trace capture n
      - a two-bit RX FIFO fault 120 bytes into a 200-byte string (port 0) and in the middle of a
        600-byte string (port 1)
      - the string's row gets the ECC code, the rest of its frame is absent and the ECC flag is set
+   * - ``ecc_rx_fifo_string_end``
+     - 512-byte strings that span 66 RX FIFO words, with a two-bit fault in the 66th word of a new
+       string that the next frame repeats (port 0) and in the 64th word of a string inserted one
+       frame earlier (port 1). A staging fault falls on the new string after both copies of the
+       first. Commits and results are traced
+     - both poisoned rows get the ECC code and insert nothing, so the repeat on port 0 inserts the
+       string and the repeat on port 1 gets the earlier code. The staging fault gives the ECC code
+       to the new string only if the poisoned copy kept its 64 ring segments. The poisoned rows'
+       result records have kind 5
    * - ``ecc_rx_fifo_length_past_end``
      - a two-bit RX FIFO fault on the word that starts with the length field of a frame's last
        string, whose length runs past the frame (port 0), and on a last word that holds only one
@@ -534,3 +543,23 @@ passes. On commit 3a18af7, which holds the trace changes, the three trace cases 
        unmatched)
    * - ``overflow_end_of_column``
      - the model stops at ``p0 idle_timeout``, an unknown event
+
+Both RX FIFO string cases fail on commit c9127a1, before the poison mark. In
+``ecc_rx_fifo_long_string`` row 12 of port 0 has code 9 against the ECC code. In
+``ecc_rx_fifo_string_end``, run against the model with the ring rule, row 1 of port 0 has code 2
+against the ECC code, CODES_ALLOCATED reads 8 against 7 and HEAP_WORDS_USED 205 against 140. With
+the result kind check of the testbench as it stood, which allowed only 0, 1 and 2 for an ECC row,
+the poisoned rows' kind 5 records fail the trace comparison even on the fixed RTL. The model
+without the ring rule puts the staging fault on the repeat of the port 1 string, a hit on which it
+has no effect, and expects CODES_ALLOCATED 8 and HEAP_WORDS_USED 144.
+
+The unit benches check the mark at each step. The parser bench expects a poisoned last beat for
+every string whose bad word lies three or more words past its length field, with 512-byte strings
+bad in their 3rd, 4th, 64th and 66th word and 100 random frames of 15- to 300-byte strings. The
+dispatcher bench drives noise on the mark of every beat but the last and checks that the lane gets
+the last one. The lane bench probes strings that would hit, miss and meet a bad heap word with the
+mark set and expects the ECC kind. The allocator bench commits poisoned strings of 24, 40, 512 and
+9 bytes that would hit or insert, with their repeats and a staging fault behind them, and checks
+the codes, the counters and that both rings are empty after the job. Each check fails in a copy
+with its step undone: the parser and dispatcher with the mark held at 0, the lane with the walk's
+kind passed on, and the allocator with the staging release limited to lane kinds as before.

@@ -218,10 +218,17 @@ void Runner::take_frame(unsigned port, const Bytes& bytes, std::uint32_t& expect
     }
 
     // An uncorrectable RX FIFO word gives its first string the ECC code and
-    // ends the frame there.
+    // ends the frame there. The parser sees the three words from the length
+    // field on before a string leaves. A bad word further on is met after
+    // that, so the string has gone on whole and holds its staging segments.
     if (length_bad || offset + 2 + length > bad_byte) {
       counts.flags |= 1u << FLAG_ECC;
-      column.rows.push_back(Row{RowKind::fifo_ecc, {}});
+      Row row{RowKind::fifo_ecc, {}};
+      if (length <= MAX_STRING_BYTES && bad_byte >= 8 * (offset / 8 + 3)) {
+        auto start = bytes.begin() + static_cast<std::ptrdiff_t>(offset + 2);
+        row.text = Bytes(start, start + static_cast<std::ptrdiff_t>(length));
+      }
+      column.rows.push_back(row);
       column.rows.resize(column.rows.size() + (count - k - 1), Row{RowKind::absent, {}});
       break;
     }
@@ -412,7 +419,7 @@ void Runner::run_job(unsigned index, std::uint16_t number, bool abandon) {
     std::uint32_t pointer = 0;
     for (const Row& row : columns[port].rows) {
       bool bad = false;
-      if (row.kind == RowKind::string)
+      if (row.kind == RowKind::string || row.kind == RowKind::fifo_ecc)
         for (std::uint32_t i = 0; i < segment_count(row.text.size()); ++i)
           bad |= injector_.write(memory, pointer++ % STAGING_SEGMENTS);
       staging_bad[port].push_back(bad);

@@ -228,5 +228,44 @@ int main() {
                   (1u << tureen::FLAG_ECC) | (1u << tureen::FLAG_HEADER) | (1u << tureen::FLAG_ROW_GAP));
          CHECK_EQ(header.registers.frames_dropped[0], 1u);
        }},
+
+      {"rx_fifo_fault_after_first_beat",
+       [] {
+         // The 64-byte string's length field is in word 3, so word 8 is past
+         // the three words that its first beat sees. The row gets the ECC code
+         // and inserts nothing, and the string repeated in the next frame is
+         // inserted. The poisoned string keeps staging segments 0 to 7, so a
+         // fault on segment 9 lands on the repeat.
+         Bytes poisoned(64, 0x61);
+         std::vector<Bytes> first_strings = {poisoned, text("tail")};
+         std::vector<Bytes> second_strings = {poisoned, text("n1")};
+         std::string first = tureen::to_hex(tureen::build_column_frame({7, 0, 0, first_strings, false, 0, {}}));
+         std::string second = tureen::to_hex(tureen::build_column_frame({7, 0, 2, second_strings, true, 1, {}}));
+         std::string right = tureen::to_hex(tureen::build_column_frame({7, 1, 0, {text("b")}, true, 0, {}}));
+         std::string tail = "host job_start 7\nhost wait_jobs 1\np0 frame " + first + "\np0 frame " + second +
+                            "\np1 frame " + right + "\n";
+
+         tureen::Output clean = tureen::run_case(parse("host inject rxfifo0 8 3\n" + tail));
+         const std::vector<std::uint32_t>& column = clean.jobs[0].column[0];
+         CHECK_EQ(column.size(), 4u);
+         CHECK_EQ(column[0], tureen::CODE_ECC);
+         CHECK_EQ(column[1], tureen::CODE_ABSENT);
+         CHECK_EQ(column[2], 1u);
+         CHECK_EQ(column[3], 2u);
+         CHECK_EQ(clean.registers.codes_allocated, 3u);
+         CHECK_EQ(clean.registers.error_flags, 1u << tureen::FLAG_ECC);
+
+         tureen::Output staged = tureen::run_case(parse("host inject rxfifo0 8 3\nhost inject staging0 9 3\n" + tail));
+         CHECK_EQ(staged.jobs[0].column[0][2], tureen::CODE_ECC);
+         CHECK_EQ(staged.jobs[0].column[0][3], 1u);
+         CHECK_EQ(staged.registers.codes_allocated, 2u);
+
+         // Word 5 is still inside the first beat's words, so the string is never staged and
+         // the fault on segment 9 falls on no string.
+         tureen::Output early = tureen::run_case(parse("host inject rxfifo0 5 3\nhost inject staging0 9 3\n" + tail));
+         CHECK_EQ(early.jobs[0].column[0][0], tureen::CODE_ECC);
+         CHECK_EQ(early.jobs[0].column[0][2], 1u);
+         CHECK_EQ(early.registers.codes_allocated, 3u);
+       }},
   });
 }

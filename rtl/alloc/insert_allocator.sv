@@ -1033,10 +1033,11 @@ module insert_allocator
                              : mirror_prefetch ? MIRROR_BITS'(0) : MIRROR_BITS'(issue_count));
     end
 
-  // Segments given back by the row being committed
+  // Segments given back by the row being committed. A direct result has
+  // length 0, and an ECC result from a lane gives back its staged string.
   count_t release_count;
 
-  assign release_count = !has_head(front.kind) ? '0 : state == S_IDLE ? front_segments : current_segments;
+  assign release_count = state == S_IDLE ? front_segments : current_segments;
 
   logic copy_drop;
 
@@ -1490,6 +1491,8 @@ module insert_allocator
         $error("insert_allocator: result for seq %0d outside the window", intake_result.seq);
       if (intake && window_valid[intake_result.seq[WINDOW_BITS-1:0]])
         $error("insert_allocator: second result for window entry of seq %0d", intake_result.seq);
+      if (direct_valid && direct_ready && direct_result.length != '0)
+        $error("insert_allocator: direct result for seq %0d has a length", direct_result.seq);
     end
 `endif
 

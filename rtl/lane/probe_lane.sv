@@ -11,6 +11,7 @@ module probe_lane
   input  logic [63:0]    load_data,
   input  logic           load_first,
   input  logic           load_last,
+  input  logic           load_poisoned,
 
   output logic           request_valid,
   input  logic           request_ready,
@@ -104,6 +105,7 @@ module probe_lane
   string_info_t slot_info [2];
   segment_t     slot_start [2];
   logic [31:0]  slot_hash [2];
+  logic [1:0]   slot_poisoned;                          // a bad RX FIFO word after the first beat
   logic [1:0]   slot_busy;
   logic [1:0]   slot_hashed;
   logic         load_slot;
@@ -152,8 +154,10 @@ module probe_lane
     end
 
   always_ff @(posedge clock)
-    if (load_fire && load_last)
-      slot_hash[load_slot] <= load_info.length == 0 ? 32'h0 : ~crc_next;
+    if (load_fire && load_last) begin
+      slot_hash[load_slot]     <= load_info.length == 0 ? 32'h0 : ~crc_next;
+      slot_poisoned[load_slot] <= load_poisoned;
+    end
 
   // SEGMENT BUFFER
   segment_t    buffer_read_segment;
@@ -491,6 +495,8 @@ module probe_lane
     if (prefetch_response) head_read[arriving.slot] <= bucket.head;
 
   // RESULT
+  // A poisoned string still walks, and its outcome is replaced by the ECC
+  // kind, so the allocator neither inserts it nor takes its hit.
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
       result_valid <= 1'b0;
@@ -501,6 +507,7 @@ module probe_lane
         result_valid           <= 1'b1;
         result.seq             <= walk_info.seq;
         result.kind            <= finish_kind;
+        if (slot_poisoned[walk_slot]) result.kind <= RESULT_ECC;
         result.code            <= finish_kind != RESULT_HIT ? '0
                                   : compare_valid ? entry_code : header.code;
         result.head_valid      <= bucket_event ? event_valid : head_valid;

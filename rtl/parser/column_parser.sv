@@ -38,6 +38,7 @@ module column_parser
   output logic [63:0]                  item_data,
   output logic                         item_first,
   output logic                         item_last,
+  output logic                         item_poisoned,      // with the last beat of a string
   output logic                         end_valid,
   output logic [ROW_BITS:0]            end_rows,
   output logic                         column_open,
@@ -90,6 +91,7 @@ module column_parser
     logic [63:0]            data;
     logic                   first;
     logic                   last;
+    logic                   poisoned;
   } beat_t;
 
   state_t state;
@@ -198,7 +200,8 @@ module column_parser
 
   // UNCORRECTABLE WORDS
   // A first beat sees every window word that holds the length field or the
-  // string. A bad word further on is only met by a later beat.
+  // string. A bad word further on is only met by a later beat, after the
+  // first has gone, so the last beat carries it as poison to the commit.
   logic        length_bad;
   logic        string_bad;
   logic        first_bad;
@@ -316,6 +319,7 @@ module column_parser
             push_beat.data   = segment & byte_mask;
             push_beat.first  = 1'b0;
             push_beat.last   = (string_left <= 10'd8);
+            push_beat.poisoned = poisoned || beat_bad;
             drop_words       = resume[4:3];
           end else if (first_bad) begin
             push             = 1'b1;
@@ -737,6 +741,7 @@ module column_parser
   assign item_data   = head_beat.data;
   assign item_first  = head_beat.first;
   assign item_last   = head_beat.last;
+  assign item_poisoned = head_beat.poisoned;
 
   // ---------------------------------------------------------------------------
   // CHECKS

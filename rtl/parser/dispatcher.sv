@@ -15,6 +15,7 @@ module dispatcher
   input  logic [PORTS-1:0][63:0]            item_data,
   input  logic [PORTS-1:0]                  item_first,
   input  logic [PORTS-1:0]                  item_last,
+  input  logic [PORTS-1:0]                  item_poisoned,
   input  logic [PORTS-1:0]                  end_valid,
   input  logic [PORTS-1:0][ROW_BITS:0]      end_rows,
 
@@ -25,6 +26,7 @@ module dispatcher
   output logic [63:0]                       load_data,
   output logic                              load_first,
   output logic                              load_last,
+  output logic                              load_poisoned,
 
   // STAGING RINGS
   output logic [PORTS-1:0]                  staging_write_enable,
@@ -165,6 +167,7 @@ module dispatcher
       load_data    <= '0;
       load_first   <= 1'b0;
       load_last    <= 1'b0;
+      load_poisoned <= 1'b0;
       last_lane    <= LANE_BITS'(LANES - 1);
       direct_valid <= 1'b0;
       direct_port  <= 1'b0;
@@ -183,6 +186,7 @@ module dispatcher
         load_data    <= item_data[take_port];
         load_first   <= !busy;
         load_last    <= item_last[take_port];
+        load_poisoned <= item_poisoned[take_port];
         load_staged  <= (item_length[take_port] != '0);
         load_address <= write_pointer[take_port];
         busy         <= !item_last[take_port];

@@ -292,6 +292,7 @@ module tureen_top
   logic [1:0][63:0]             item_data;
   logic [1:0]                   item_first;
   logic [1:0]                   item_last;
+  logic [1:0]                   item_poisoned;
   logic [1:0]                   end_valid;
   logic [1:0][ROW_BITS:0]       end_rows;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -410,6 +411,7 @@ module tureen_top
       .item_data          (item_data[port]),
       .item_first         (item_first[port]),
       .item_last          (item_last[port]),
+      .item_poisoned      (item_poisoned[port]),
       .end_valid          (end_valid[port]),
       .end_rows           (end_rows[port]),
       .column_open        (column_open[port]),
@@ -439,6 +441,7 @@ module tureen_top
   logic [63:0]                      load_data;
   logic                             load_first;
   logic                             load_last;
+  logic                             load_poisoned;
   logic [PORTS-1:0]                 staging_write_enable;
   logic [STAGING_BITS-1:0]          staging_write_address;
   logic [63:0]                      staging_write_data;
@@ -462,6 +465,7 @@ module tureen_top
     .item_data             (item_data),
     .item_first            (item_first),
     .item_last             (item_last),
+    .item_poisoned         (item_poisoned),
     .end_valid             (end_valid),
     .end_rows              (end_rows),
     .load_valid            (load_valid),
@@ -470,6 +474,7 @@ module tureen_top
     .load_data             (load_data),
     .load_first            (load_first),
     .load_last             (load_last),
+    .load_poisoned         (load_poisoned),
     .staging_write_enable  (staging_write_enable),
     .staging_write_address (staging_write_address),
     .staging_write_data    (staging_write_data),
@@ -502,6 +507,7 @@ module tureen_top
       .load_data      (load_data),
       .load_first     (load_first),
       .load_last      (load_last),
+      .load_poisoned  (load_poisoned),
       .request_valid  (request_valid[lane]),
       .request_ready  (request_ready[lane]),
       .request        (request[lane]),

@@ -6,6 +6,7 @@ module tb_insert_allocator;
 
   localparam int ROW_ABSENT   = -1;
   localparam int ROW_TOO_LONG = -2;
+  localparam int ROW_POISONED = -(1 << 24);                 // minus the string index: a bad RX FIFO word past its first beat
 
   localparam int MEMORY_NONE     = 0;
   localparam int MEMORY_BUCKET   = 1;
@@ -33,6 +34,7 @@ module tb_insert_allocator;
   logic [PORTS-1:0][63:0]              item_data = '0;
   logic [PORTS-1:0]                    item_first = '0;
   logic [PORTS-1:0]                    item_last = '0;
+  logic [PORTS-1:0]                    item_poisoned = '0;
   logic [PORTS-1:0]                    end_valid = '0;
   logic [PORTS-1:0][ROW_BITS:0]        end_rows = '0;
 
@@ -42,6 +44,7 @@ module tb_insert_allocator;
   logic [63:0]                         load_data;
   logic                                load_first;
   logic                                load_last;
+  logic                                load_poisoned;
   logic [PORTS-1:0]                    staging_write_enable;
   logic [STAGING_BITS-1:0]             staging_write_address;
   logic [63:0]                         staging_write_data;
@@ -100,6 +103,7 @@ module tb_insert_allocator;
     .item_data             (item_data),
     .item_first            (item_first),
     .item_last             (item_last),
+    .item_poisoned         (item_poisoned),
     .end_valid             (end_valid),
     .end_rows              (end_rows),
     .load_valid            (load_valid),
@@ -108,6 +112,7 @@ module tb_insert_allocator;
     .load_data             (load_data),
     .load_first            (load_first),
     .load_last             (load_last),
+    .load_poisoned         (load_poisoned),
     .staging_write_enable  (staging_write_enable),
     .staging_write_address (staging_write_address),
     .staging_write_data    (staging_write_data),
@@ -130,6 +135,7 @@ module tb_insert_allocator;
       .load_data      (load_data),
       .load_first     (load_first),
       .load_last      (load_last),
+      .load_poisoned  (load_poisoned),
       .request_valid  (request_valid[lane]),
       .request_ready  (request_ready[lane]),
       .request        (request[lane]),
@@ -340,7 +346,20 @@ module tb_insert_allocator;
   // STRING TABLE AND ROWS
   // ---------------------------------------------------------------------------
   bytes_t strings [$];
-  int     rows [PORTS][$];                                  // string index, ROW_ABSENT or ROW_TOO_LONG
+  int     rows [PORTS][$];                                  // string index, ROW_ABSENT, ROW_TOO_LONG or poisoned
+
+  function automatic int poisoned(int index);
+    return ROW_POISONED - index;
+  endfunction
+
+  function automatic bit is_poisoned(int row);
+    return row <= ROW_POISONED;
+  endfunction
+
+  // String of a row, or -1
+  function automatic int string_of(int row);
+    return row >= 0 ? row : is_poisoned(row) ? ROW_POISONED - row : -1;
+  endfunction
 
   function automatic int add_string(bytes_t text);
     strings.push_back(text);
@@ -448,8 +467,9 @@ module tb_insert_allocator;
   int          expected_ecc_rows;
   int          expected_seals;
 
-  // Staging positions follow each port's segments in row order, so the row
-  // whose segment first lands on the armed word takes the staging fault.
+  // Staging positions follow each port's segments in row order, poisoned
+  // strings included, so the row whose segment first lands on the armed word
+  // takes the staging fault.
   function automatic void compute_expected();
     int staging_bad_row [PORTS];
     int last_rows;
@@ -460,8 +480,8 @@ module tb_insert_allocator;
       expected[p].delete();
       if (fault_memory == MEMORY_STAGING0 + p && fault_uncorrectable)
         for (int r = 0; r < rows[p].size() && staging_bad_row[p] < 0; r++)
-          if (rows[p][r] >= 0)
-            for (int s = 0; s < segments_of(strings[rows[p][r]].size()); s++) begin
+          if (string_of(rows[p][r]) >= 0)
+            for (int s = 0; s < segments_of(strings[string_of(rows[p][r])].size()); s++) begin
               if (position % STAGING_SEGMENTS == fault_address && staging_bad_row[p] < 0)
                 staging_bad_row[p] = r;
               position++;
@@ -478,6 +498,7 @@ module tb_insert_allocator;
           logic [31:0] code;
           if (rows[p][r] == ROW_ABSENT) code = CODE_ABSENT;
           else if (rows[p][r] == ROW_TOO_LONG) code = CODE_TOO_LONG;
+          else if (is_poisoned(rows[p][r])) code = CODE_ECC;
           else code = reference_commit(strings[rows[p][r]], staging_bad_row[p] == r);
           expected[p].push_back(code);
           if (code == CODE_ECC) expected_ecc_rows++;
@@ -492,15 +513,16 @@ module tb_insert_allocator;
   int  port_delay [PORTS] = '{0, 0};                        // cycles before a port starts
 
   task automatic send_beat(int p, logic [1:0] kind, int row, int length, logic [63:0] data,
-                           bit first, bit last);
+                           bit first, bit last, bit poison);
     @(negedge clock);
-    item_valid[p]  = 1'b1;
-    item_kind[p]   = kind;
-    item_row[p]    = ROW_BITS'(row);
-    item_length[p] = LENGTH_BITS'(length);
-    item_data[p]   = data;
-    item_first[p]  = first;
-    item_last[p]   = last;
+    item_valid[p]    = 1'b1;
+    item_kind[p]     = kind;
+    item_row[p]      = ROW_BITS'(row);
+    item_length[p]   = LENGTH_BITS'(length);
+    item_data[p]     = data;
+    item_first[p]    = first;
+    item_last[p]     = last;
+    item_poisoned[p] = last ? poison : 1'($urandom);
     #1;
     while (!item_ready[p]) begin
       @(negedge clock);
@@ -523,10 +545,11 @@ module tb_insert_allocator;
       while ($urandom_range(99) < gap_percent) @(posedge clock);
       kind  = rows[p][r] == ROW_ABSENT ? 2'd2 : rows[p][r] == ROW_TOO_LONG ? 2'd1 : 2'd0;
       text.delete();
-      if (rows[p][r] >= 0) text = strings[rows[p][r]];
+      if (string_of(rows[p][r]) >= 0) text = strings[string_of(rows[p][r])];
       beats = segments_of(text.size()) > 1 ? segments_of(text.size()) : 1;
       for (int s = 0; s < beats; s++)
-        send_beat(p, kind, r, text.size(), segment(text, s), s == 0, s == beats - 1);
+        send_beat(p, kind, r, text.size(), segment(text, s), s == 0, s == beats - 1,
+                  is_poisoned(rows[p][r]));
     end
     @(negedge clock);
     end_valid[p] = 1'b1;
@@ -1013,6 +1036,30 @@ module tb_insert_allocator;
     add_skewed_fault("staging fault, same string", MEMORY_STAGING0, 2, 2);
   endfunction
 
+  // A poisoned row commits with the ECC code, whether its string would hit
+  // or insert, gives its staged segments back and inserts nothing, so a later
+  // row of the same string inserts it. The staging fault lands on the row
+  // after two poisoned strings of 24 and 512 bytes on port 0.
+  function automatic void case_poisoned();
+    int a, b, c, d, e;
+    clear_rows();
+    a = new_string(24);
+    b = new_string(40);
+    c = new_string(24);
+    d = new_string(512);
+    e = new_string(9);
+    add_row(a, b);
+    add_row(poisoned(a), poisoned(c));
+    add_row(poisoned(c), a);
+    add_row(c, poisoned(b));
+    add_row(poisoned(d), c);
+    add_row(new_string(20), poisoned(d));
+    add_row(d, poisoned(e));
+    add_row(e, d);
+    add_skewed("poisoned strings");
+    add_skewed_fault("poisoned strings, staging fault after them", MEMORY_STAGING0, 3 + 3 + 3 + 3 + 64 + 1, 2);
+  endfunction
+
   function automatic void case_ends();
     clear_rows();
     for (int r = 0; r < 30; r++) rows[0].push_back(new_string(10));
@@ -1294,7 +1341,10 @@ module tb_insert_allocator;
       case_ord4_ord5();
       case_ord6();
     end
-    if (only == "" || only == "faults") case_faults();
+    if (only == "" || only == "faults") begin
+      case_faults();
+      case_poisoned();
+    end
     if (only == "" || only == "ends") case_ends();
     if (only == "" || only == "random") case_random(12);
     if (only == "" || only == "seal") begin

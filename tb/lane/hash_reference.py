@@ -132,6 +132,18 @@ def main():
         lines += [f"I {kept_id} -1 0", f"B {lane_hash(strings[kept_id]) & 0x1FFF} {bits}",
                   f"P {kept_id}"]
 
+    # POISONED STRINGS
+    # A string that met a bad RX FIFO word after its first beat reports the ECC
+    # kind whatever its walk gives, a hit, a miss or a marked miss, and the
+    # next string in that slot is clean again.
+    for length in (24, 512):
+        kept_id = add(random_string(length))
+        lines += [f"I {kept_id} -1 0", f"Q {kept_id}", f"P {kept_id}"]
+    missing = add(random_string(100))
+    lines += [f"Q {missing}", f"P {missing}"]
+    kept_id = add(random_string(24))
+    lines += [f"I {kept_id} 1 2", f"Q {kept_id}", f"P {kept_id}"]
+
     # RANDOM STRINGS
     stored = []
     for _ in range(1500):
@@ -160,6 +172,7 @@ def main():
     #                                  entry of the string with its tag XORed with tag_flip
     #   B bucket bits                  fault of 1 or 2 bits on the bucket head write
     #   P id                           probe in the directed phase
+    #   Q id                           probe in the directed phase, poisoned
     #   R id                           probe in the rate phase
     with open(sys.argv[1], "w") as plan:
         for index, string in enumerate(strings):

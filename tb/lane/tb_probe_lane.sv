@@ -16,6 +16,7 @@ module tb_probe_lane;
   logic [63:0]                     load_data = '0;
   logic                            load_first = 1'b0;
   logic                            load_last = 1'b0;
+  logic                            load_poisoned = 1'b0;
   logic           [REQUESTERS-1:0] request_valid;
   logic           [REQUESTERS-1:0] request_ready;
   dict_request_t  [REQUESTERS-1:0] request;
@@ -52,6 +53,7 @@ module tb_probe_lane;
       .load_data      (load_data),
       .load_first     (load_first),
       .load_last      (load_last),
+      .load_poisoned  (load_poisoned),
       .request_valid  (request_valid[lane]),
       .request_ready  (request_ready[lane]),
       .request        (request[lane]),
@@ -74,6 +76,8 @@ module tb_probe_lane;
   logic [31:0] string_hash [MAX_STRINGS];
   logic [63:0] string_segment [MAX_STRINGS][MAX_SEGMENTS];
   int          directed [$];
+  bit          directed_poisoned [$];
+  int          poisoned_probes = 0;
   int          rate [$];
 
   // DICTIONARY MODEL
@@ -216,6 +220,7 @@ module tb_probe_lane;
 
   // RESULT CHECK
   int          seq_string [int];
+  bit          seq_poisoned [int];
   int          results_seen = 0;
   int          hashes_checked = 0;
   int          kind_count [8];
@@ -231,6 +236,7 @@ module tb_probe_lane;
         end else begin
           id       = seq_string[int'(result[lane].seq)];
           expected = walk(id);
+          if (seq_poisoned[int'(result[lane].seq)]) expected.kind = RESULT_ECC;
           seq_string.delete(int'(result[lane].seq));
           `check(result[lane].hash == string_hash[id],
                  ("lane %0d string %0d hash %h, reference %h", lane, id, result[lane].hash,
@@ -262,12 +268,13 @@ module tb_probe_lane;
   int next_seq = 0;
   int last_lane = LANES - 1;
 
-  task automatic dispatch(int id, int lanes);
+  task automatic dispatch(int id, int lanes, bit poisoned = 0);
     int lane;
     int beats;
 
     beats = string_length[id] == 0 ? 1 : segments_of(string_length[id]);
-    seq_string[next_seq] = id;
+    seq_string[next_seq]   = id;
+    seq_poisoned[next_seq] = poisoned;
 
     for (int beat = 0; beat < beats; beat++) begin
       @(negedge clock);
@@ -278,6 +285,7 @@ module tb_probe_lane;
       load_data                 = string_length[id] == 0 ? '0 : string_segment[id][beat];
       load_first                = beat == 0;
       load_last                 = beat == beats - 1;
+      load_poisoned             = beat == beats - 1 ? poisoned : 1'($urandom);
       #1;
       if (beat == 0) begin
         lane = -1;
@@ -387,9 +395,11 @@ module tb_probe_lane;
           count = $fscanf(file, "%d %d", bucket, fault_bits);
           bucket_fault[bucket] = fault_bits;
         end
-        "P": begin
+        "P", "Q": begin
           count = $fscanf(file, "%d", id);
           directed.push_back(id);
+          directed_poisoned.push_back(kind == "Q");
+          if (kind == "Q") poisoned_probes++;
         end
         "R": begin
           count = $fscanf(file, "%d", id);
@@ -413,7 +423,7 @@ module tb_probe_lane;
              next_code, bump);
 
     // DIRECTED PROBES, ONE LANE, RESULT STALLS
-    foreach (directed[i]) dispatch(directed[i], 1);
+    foreach (directed[i]) dispatch(directed[i], 1, directed_poisoned[i]);
     end_dispatch();
     wait_results(directed.size(), 5000);
 
@@ -428,8 +438,9 @@ module tb_probe_lane;
     rate_cycles = cycle - rate_start;
     other_traffic = 1'b0;
 
-    $display("results: %0d hits, %0d misses, %0d marked, %0d hashes checked against the reference",
-             kind_count[RESULT_HIT], kind_count[RESULT_MISS], kind_count[RESULT_MARKED], hashes_checked);
+    $display("results: %0d hits, %0d misses, %0d marked, %0d poisoned, %0d hashes checked against the reference",
+             kind_count[RESULT_HIT], kind_count[RESULT_MISS], kind_count[RESULT_MARKED],
+             kind_count[RESULT_ECC], hashes_checked);
     $display("rate: %0d strings in %0d cycles on %0d lanes, %0.1f cycles per string per lane (lanes %0d %0d %0d %0d), %0d allocator reads",
              rate.size(), rate_cycles, LANES, real'(rate_cycles) * LANES / rate.size(),
              lane_results[0], lane_results[1], lane_results[2], lane_results[3], other_reads);
@@ -437,6 +448,8 @@ module tb_probe_lane;
            ("lanes need %0.1f cycles per string, the budget is 21.6", real'(rate_cycles) * LANES / rate.size()))
     `check(kind_count[RESULT_MARKED] >= 3 && kind_count[RESULT_HIT] > 100 && kind_count[RESULT_MISS] > 50,
            ("outcome mix too thin"))
+    `check(kind_count[RESULT_ECC] == poisoned_probes && poisoned_probes >= 4,
+           ("%0d poisoned results, %0d poisoned probes", kind_count[RESULT_ECC], poisoned_probes))
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);

@@ -15,6 +15,7 @@ module tb_column_parser #(
     int          row;
     int          count;                                    // absent rows in a run, rows at an end
     frame_t      text;
+    bit          poisoned;                                 // a string with a bad word past its first beat
   } expect_t;
 
   // ---------------------------------------------------------------------------
@@ -48,6 +49,7 @@ module tb_column_parser #(
   logic [63:0] item_data;
   logic        item_first;
   logic        item_last;
+  logic        item_poisoned;
   logic        end_valid;
   logic [21:0] end_rows;
   logic        column_open;
@@ -64,7 +66,7 @@ module tb_column_parser #(
     .fifo_empty, .frames_waiting, .pause_active,
     .job_begin, .job_active, .job_number, .host_abort, .clock_lost, .link_down, .idle_timeout,
     .item_valid, .item_ready, .item_kind, .item_row, .item_length, .item_data, .item_first,
-    .item_last, .end_valid, .end_rows, .column_open,
+    .item_last, .item_poisoned, .end_valid, .end_rows, .column_open,
     .drop_header(flag[0]), .drop_backwards(flag[1]), .drop_row_limit(flag[2]),
     .drop_late(flag[3]), .row_gap(flag[4]), .malformed(flag[5]), .too_long(flag[6]),
     .cut_superseded(flag[7]), .cut_clock_lost(flag[8]), .cut_link_down(flag[9]),
@@ -163,6 +165,7 @@ module tb_column_parser #(
   int      model_flags [14];
   int      seen_flags [14];
   int      coverage [int];                                 // length * 8 + alignment of strings seen
+  int      poisoned_strings;
 
   function automatic void push_absent(int row, int count);
     expect_t e;
@@ -249,6 +252,15 @@ module tb_column_parser #(
       if (bad >= 0 && position + 2 + length > 8 * bad) begin
         model_ecc++;
         e.kind = ECC_ITEM;
+        // The first beat sees the three words from the length field on. A bad
+        // word further on is met once the string has started, so the string
+        // goes out whole and its last beat is poisoned.
+        if (length <= MAX_STRING_BYTES && bad >= position / 8 + 3) begin
+          e.kind     = 0;
+          e.poisoned = 1;
+          for (int i = 0; i < length; i++) e.text.push_back(f[position + 2 + i]);
+          poisoned_strings++;
+        end
         expected.push_back(e);
         push_absent(model_row + 1, count - k - 1);
         model_row += count - k;
@@ -414,6 +426,8 @@ module tb_column_parser #(
           fail($sformatf("beat %0d: got kind %0d row %0d length %0d first %0b last %0b data %h, expected kind %0d row %0d length %0d data %h",
                          beat, item_kind, item_row, item_length, item_first, item_last, item_data,
                          e.kind, e.row, length, data));
+        if (beat == last_beat && item_poisoned != e.poisoned)
+          fail($sformatf("row %0d: last beat poisoned %0b, expected %0b", e.row, item_poisoned, e.poisoned));
         if (beat == last_beat) begin
           beat = 0;
           if (e.kind == 2 && e.count > 1) begin
@@ -671,6 +685,37 @@ module tb_column_parser #(
       send(build(header(job, model_row), texts), 80);      // length of the last string
     end
     check("an uncorrectable word inside a skipped string");
+
+    // A string of 512 bytes whose length field starts at byte 7 of a word
+    // spans 66 words. A bad 3rd word is met by the first beat. Bad words at
+    // its 4th, 64th and 66th word, where the last holds one byte of the
+    // string and the next length field, are met after the first beat.
+    begin
+      automatic int offsets [4] = '{2, 3, 63, 65};
+      foreach (offsets[i]) begin
+        automatic frame_t texts [$];
+        texts.push_back(random_text(7));
+        texts.push_back(random_text(512));
+        texts.push_back(random_text(9));
+        send(build(header(job, model_row), texts), 4 + offsets[i]);
+      end
+    end
+    begin
+      automatic int row = model_row;
+      repeat (100) begin
+        automatic frame_t texts [$];
+        automatic frame_t f;
+        automatic int     strings = $urandom_range(1, 4);
+        for (int s = 0; s < strings; s++) texts.push_back(random_text($urandom_range(15, 300)));
+        f = build(header(job, row), texts);
+        send(f, $urandom_range(4, (f.size() + 7) / 8 - 1));
+        row += texts.size();
+      end
+    end
+    $display("strings poisoned after their first beat: %0d", poisoned_strings);
+    if (poisoned_strings < 50)
+      fail($sformatf("only %0d strings met a bad word after their first beat", poisoned_strings));
+    check("an uncorrectable word after a long string's first beat poisons its last beat");
 
     begin
       automatic frame_t  texts [$];

@@ -5,10 +5,11 @@ module tb_dispatcher;
   typedef logic [63:0] segment_t [$];
 
   typedef struct {
-    int       kind;                                        // 0 string, 1 too long, 2 absent
+    int       kind;                                        // 0 string, 1 too long, 2 absent, 3 ECC
     int       row;
     int       length;
     segment_t data;
+    bit       poisoned;
   } item_t;
 
   // ---------------------------------------------------------------------------
@@ -25,6 +26,7 @@ module tb_dispatcher;
   logic [PORTS-1:0][63:0]            item_data = '0;
   logic [PORTS-1:0]                  item_first = '0;
   logic [PORTS-1:0]                  item_last = '0;
+  logic [PORTS-1:0]                  item_poisoned = '0;
   logic [PORTS-1:0]                  end_valid = '0;
   logic [PORTS-1:0][ROW_BITS:0]      end_rows = '0;
   logic [LANES-1:0]                  load_valid;
@@ -33,6 +35,7 @@ module tb_dispatcher;
   logic [63:0]                       load_data;
   logic                              load_first;
   logic                              load_last;
+  logic                              load_poisoned;
   logic [PORTS-1:0]                  staging_write_enable;
   logic [STAGING_BITS-1:0]           staging_write_address;
   logic [63:0]                       staging_write_data;
@@ -66,11 +69,12 @@ module tb_dispatcher;
     return (item.kind == 0 && item.length > 8) ? (item.length + 7) / 8 : 1;
   endfunction
 
-  function automatic item_t make_item(int kind, int row, int length);
+  function automatic item_t make_item(int kind, int row, int length, bit poisoned);
     item_t item;
-    item.kind   = kind;
-    item.row    = row;
-    item.length = (kind == 0) ? length : 0;
+    item.kind     = kind;
+    item.row      = row;
+    item.length   = (kind == 0) ? length : 0;
+    item.poisoned = poisoned;
     for (int b = 0; b < beats_of(item); b++) begin
       logic [63:0] word;
       word = {$urandom, $urandom};
@@ -81,9 +85,9 @@ module tb_dispatcher;
     return item;
   endfunction
 
-  function automatic void add(int port, int kind, int length);
+  function automatic void add(int port, int kind, int length, bit poisoned = 0);
     item_t item;
-    item = make_item(kind, source_rows[port], length);
+    item = make_item(kind, source_rows[port], length, poisoned);
     queue[port].push_back(item);
     expected[2 * source_rows[port] + port] = item;
     source_rows[port]++;
@@ -92,9 +96,10 @@ module tb_dispatcher;
   function automatic void add_random(int port, int rows, int long_percent = 5);
     repeat (rows) begin
       int pick = $urandom_range(99);
-      if (pick < 5)      add(port, 1, 0);
+      if (pick < 2)      add(port, 3, 0);
+      else if (pick < 5) add(port, 1, 0);
       else if (pick < 12) add(port, 2, 0);
-      else if (pick < 12 + long_percent) add(port, 0, $urandom_range(100, 512));
+      else if (pick < 12 + long_percent) add(port, 0, $urandom_range(100, 512), $urandom_range(3) == 0);
       else               add(port, 0, $urandom_range(0, 40));
     end
   endfunction
@@ -118,6 +123,9 @@ module tb_dispatcher;
         item_data[p]   <= queue[p][0].data[source_beat[p]];
         item_first[p]  <= (source_beat[p] == 0);
         item_last[p]   <= (source_beat[p] == beats_of(queue[p][0]) - 1);
+        // Poison counts only with the last beat, so earlier beats carry noise.
+        item_poisoned[p] <= (source_beat[p] == beats_of(queue[p][0]) - 1) ? queue[p][0].poisoned
+                                                                          : 1'($urandom);
       end
       end_valid[p] <= 1'b0;
       if (source_end[p] && queue[p].size() == 0 && !item_valid[p]) begin
@@ -156,6 +164,7 @@ module tb_dispatcher;
   int  lane_latency_max = 40;
   int  lane_stall_percent = 5;
   int  finished [$];                                       // seqs whose lane result is out
+  int  poisoned_loads;
   bit  done [int];
   int  starts;
 
@@ -181,6 +190,10 @@ module tb_dispatcher;
                        load_data, item.data[lane_beat[k]]));
       if (load_last != (lane_beat[k] == beats_of(item) - 1))
         fail($sformatf("lane %0d seq %0d beat %0d: load_last %0b", k, seq, lane_beat[k], load_last));
+      if (load_last && load_poisoned != item.poisoned)
+        fail($sformatf("lane %0d seq %0d: load_poisoned %0b, expected %0b", k, seq, load_poisoned,
+                       item.poisoned));
+      if (load_last && item.poisoned) poisoned_loads++;
       if (lane_beat[k] == 0) starts++;
       lane_seq[k] = seq;
       lane_beat[k]++;
@@ -242,9 +255,12 @@ module tb_dispatcher;
         fail($sformatf("direct result for seq %0d, which was never sent or came twice", seq));
       end else begin
         if (expected[seq].kind == 0 ||
-            direct_result.kind != (expected[seq].kind == 1 ? RESULT_TOO_LONG : RESULT_ABSENT))
+            direct_result.kind != (expected[seq].kind == 1 ? RESULT_TOO_LONG
+                                 : expected[seq].kind == 3 ? RESULT_ECC : RESULT_ABSENT))
           fail($sformatf("seq %0d: direct kind %0d, item kind %0d", seq, direct_result.kind,
                          expected[seq].kind));
+        if (direct_result.length != '0)
+          fail($sformatf("seq %0d: direct result with length %0d", seq, direct_result.length));
         expected.delete(seq);
         finished.push_back(seq);
         delivered++;
@@ -463,6 +479,10 @@ module tb_dispatcher;
     add_random(0, 3000, 10);
     add_random(1, 3000, 10);
     finish_job("long random run with the ring wrapping");
+    if (poisoned_loads < 100) begin
+      failed++;
+      $display("FAIL only %0d poisoned strings reached a lane", poisoned_loads);
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -2199,7 +2199,8 @@ module tb_top;
     // results
     // One result per seq. The lane is not compared, because arbitration picks
     // it, and a repeat may hit or miss depending on whether the insert of its
-    // string was published first. The row that inserts a code must miss. A
+    // string was published first. The row that inserts a code must miss. An
+    // ECC row may come from the dictionary or the RX FIFO, kind 5 included. A
     // window of several jobs holds each seq once per job.
     if (readout.record_classes[TRACE_RESULT]) begin
       bit [7:0] allowed[int];
@@ -2221,7 +2222,7 @@ module tb_top;
         if (word == 32'h8000_0002) kinds = 8'b0000_1000;
         else if (word == 32'h8000_0004) kinds = 8'b0001_0000;
         else if (word == 32'h8000_0001) kinds = 8'b0000_0010;
-        else if (word[31]) kinds = 8'b0000_0111;
+        else if (word[31]) kinds = 8'b0010_0111;
         else if (!code_seen.exists(int'(word))) kinds = 8'b0000_0010;
         else kinds = 8'b0000_0011;
         if (!word[31]) code_seen[int'(word)] = 1'b1;

@@ -1633,6 +1633,47 @@ def case_ecc_rx_fifo_long_string(case, rng):
     case.column(1, 515, columns[1], per_frame=10)
 
 
+def case_ecc_rx_fifo_string_end(case, rng):
+    # 512-byte strings whose length fields start at byte 7 of a word span 66
+    # RX FIFO words. On port 0 the new string S0 has its 66th word bad, which
+    # holds its last byte and the next length field, and S0 comes again in the
+    # next frame, where it is inserted. On port 1 S1 is inserted in frame 0 and
+    # has its 64th word bad in frame 1, where it would hit. A staging fault
+    # falls on the new string after both copies of S0 in ring 0. Commits and
+    # results are traced.
+    short = distinct(rng, 8, 7, 7)
+    s0, s1 = distinct(rng, 2, 512, 512)
+    fresh = word(rng, 20, 20)
+    strings = [
+        [[short[0], s0, short[1], short[2]], [s0, fresh, s1, short[3]]],
+        [[s1, short[4]], [short[5], s1, short[6]], [s0, short[7]]],
+    ]
+    frames = []
+    for port in (0, 1):
+        row = 0
+        frames.append([])
+        for index, batch in enumerate(strings[port]):
+            frames[port].append(column_frame(517, port, row, batch, index == len(strings[port]) - 1, index))
+            row += len(batch)
+
+    for port, index, string_word in ((0, 0, 65), (1, 1, 63)):
+        field = string_offsets(strings[port][index])[1]
+        address = fifo_words(frames[port][:index]) + field // 8 + string_word
+        case.comment(f"Frame {index} on port {port}: the 512-byte string's length field is byte {field}, "
+                     f"and its word {string_word + 1} is RX FIFO word {address}.")
+        case.host("inject", f"rxfifo{port}", f"{address:x}", "300")
+    segment = 1 + 64 + 64 + 1
+    case.comment(f"Ring 0 holds one segment and both copies of S0 ahead of segment {segment}.")
+    case.host("inject", "staging0", f"{segment:x}", "300")
+    trace_arm(case, "commit,result")
+
+    def send_frames(case, port):
+        for frame in frames[port]:
+            case.frame(port, frame)
+
+    trace_job(case, 517, 1, [send_frames, send_frames])
+
+
 def case_ecc_rx_fifo_length_past_end(case, rng):
     # Row 19 on port 0 is the last string of its frame and its length field
     # reads 496 with at most 30 bytes left. The field starts an RX FIFO word,
@@ -1820,6 +1861,7 @@ SMALL = {
     "begin_abort_empty": case_begin_abort_empty,
     "cut_behind_late_frame": case_cut_behind_late_frame,
     "ecc_rx_fifo_long_string": case_ecc_rx_fifo_long_string,
+    "ecc_rx_fifo_string_end": case_ecc_rx_fifo_string_end,
     "ecc_rx_fifo_length_past_end": case_ecc_rx_fifo_length_past_end,
     "trace_rx_fifo_header_drop": case_trace_rx_fifo_header_drop,
     "trace_mac_drop_rows": case_trace_mac_drop_rows,

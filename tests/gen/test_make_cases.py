@@ -143,6 +143,13 @@ EXPECTED = {
     "ecc_rx_fifo_long_string": lambda r: (r.codes(0)[0][12:20] == [ECC] + [ABSENT] * 7
                                           and r.codes(0)[1][5:10] == [ECC] + [ABSENT] * 4
                                           and r.registers["ERROR_FLAGS"] == ECC_FLAG),
+    # A 512-byte string poisoned past its first beat inserts nothing, and its
+    # repeat in the next frame is inserted. The staging fault takes that new
+    # string only when the poisoned copy holds its ring segments.
+    "ecc_rx_fifo_string_end": lambda r: (r.codes(0)[0] == [0, ECC, ABSENT, ABSENT, 4, ECC, 1, 6]
+                                         and r.codes(0)[1] == [1, 2, 3, ECC, ABSENT, 4, 5]
+                                         and r.registers["CODES_ALLOCATED"] == 7
+                                         and r.registers["ERROR_FLAGS"] == ECC_FLAG),
     "ecc_rx_fifo_length_past_end": lambda r: (r.codes(0)[0][19] == ECC and lengths(r, 0) == [30, 31]
                                               and r.codes(0)[1][30] == ABSENT
                                               and r.registers["ERROR_FLAGS"] == ECC_FLAG | 1 << 13),

@@ -110,7 +110,7 @@ The known issues below list every miss with its best figure and cause.
 | Issue | Best figure and source | Cause, and what comes next |
 |---|---|---|
 | Receive clock on seed 4 at release 1.0, and thin receive margin | rgmii0_rxc 118.43 MHz against 125 on seed 4, rgmii1_rxc 125.34 MHz on seed 2 (0.02 ns), the committed seed at 137.23 and 139.02 (runs/2026-12-21-release-1.0.md) | the RX FIFO's SECDED encoder, seven LUT levels between the staging flops and the block RAM data input. Three changes moved the receive worst path since the eighth run (frame checks registered in FLUSH, the MAC's own refuse copy, the header capture off the word packing) but not this one. A fourth, a register after the encoder, took seed 4 to 143.68 MHz in a later release run, but seed 3 then missed at 119.30 MHz on RX_DV reaching the FIFO-side word packing 74 columns away, and mac_port alone missed its 167 MHz target by 0.07 ns, so it is not in release 1.0 (runs/2026-12-21-rx-fifo-write-stage.md). The RX FIFO's block RAMs sit 40 to 75 columns from the pins. Next: a block RAM band for each RX FIFO near its MAC, with both FIFO write paths registered |
-| RX FIFO ECC: bad word after a long string's first beat | `ecc_rx_fifo_long_string` fails on the RTL and is a listed miss (release 1.0) | the row keeps the outcome of the bad bytes while the specification and the model give the ECC code, because the parser has already passed the string's first beat on. The parser sees at most three words ahead, and a string reaches 66. A fix needs the position of the frame's first bad word before its first string leaves the parser, for example from a check of the frame's words in the RX FIFO before its descriptor is offered, which needs new ports through `mac_port` and the top level, or a poison flag carried with the string through the dispatcher, lanes and allocator |
+| RX FIFO ECC: bad word after a long string's first beat | fixed after release 1.0: `ecc_rx_fifo_long_string` and the new `ecc_rx_fifo_string_end` (bad 64th and 66th word of 512-byte strings) pass and are off the listed misses | the parser sees at most three words ahead and a string reaches 66, so a bad word found later poisons the string's last beat. The lane reports the ECC kind, the allocator commits the ECC code, inserts nothing and gives back the staging segments, and the model counts those segments in the ring (Specification, Uncorrectable words) |
 | Hold margin | no seed prints a hold violation; the shortest arrival per clock is printed, not a slack (release 1.0) | nextpnr 0.11.1 reports no passing hold slack, no skew on the global clocks and no hold between unrelated clocks. The I/O timing budgets stand in for the pin paths and the flop's clock-to-out against its hold time for the fabric paths (Clock and reset plan, Hold) |
 | Tx reset copies stay beside the chain | the tx worst path of two seeds in the tenth run is the copy's own net, 6.27 ns from column 107 to 20, with 1.0 ns of slack (runs/2026-12-21-tenth-four-seeds.md) | the copy is one flop with a single fanout net, and the placer leaves it with the chain. A copy per MAC placed by a relative constraint would shorten it |
 | Seed 3 of the tenth run did not route | router1 had about 50,000 arcs left after 64 minutes (runs/2026-12-21-tenth-four-seeds.md) | congestion not traced; the release seeds are reported separately |
