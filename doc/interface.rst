@@ -505,11 +505,11 @@ allocator commits in seq order whatever order the lanes finish in.
      - port 0's spelling commits first, is inserted with the next code and stays in the heap.
        Port 1's row finds the entry at its commit, gets the same code and is a folded hit
        (trace class 6). The outcome is the same when port 1's frame arrives first
-     - ``nocase_same_row`` (not yet run on the RTL)
+     - ``nocase_same_row`` (fails on the RTL, whose compares are still binary)
    * - Two spellings of one new string in nearby seqs, under the case-insensitive collation
      - the spelling with the lower seq is inserted, and every later spelling gets its code as a
        folded hit, whichever lane finishes first
-     - ``nocase_lanes_meet`` (not yet run on the RTL)
+     - ``nocase_lanes_meet`` (fails on the RTL, whose compares are still binary)
    * - Allocator write and lane read of one word in the same cycle
      - the write happens, the read is held back one cycle and sees the new word
      - ``ord6_hold_back``
@@ -557,11 +557,12 @@ Every writable register can be written while a job encodes or joins.
      - queued, one start deep, with its collation. A start written while another is pending is
        ignored with its collation and sets bit 31 of ERROR_FLAGS, and the pending start keeps its
        own collation. The running job keeps the collation it started with
-     - ``back_to_back``, ``job_numbers``. The ignored start: job control unit testbench, and
-       ``nocase_back_to_back`` with the collation (not yet run on the RTL)
+     - ``back_to_back``, ``job_numbers``. The ignored start: job control unit testbench with both
+       collations, and ``nocase_back_to_back``, whose ignored starts pass and whose nocase job fails
+       on its codes while the compares are binary
    * - ERROR_FLAGS
      - each bit written as 1 is cleared, and a flag raised in the same core cycle stays set
-     - none, no case clears ERROR_FLAGS (job control unit testbench)
+     - none in the CI list. ``job_start_ignored`` clears bit 31 alone (job control unit testbench)
    * - INJECT_SELECT
      - replaces an armed fault that has not been applied yet. The new fault applies to the next
        write of its word after the write has reached the core, in whichever job makes it
@@ -605,7 +606,7 @@ write that lands in it.
    * - JOB_START
      - becomes the new pending start with its collation and is not ignored, because the old one
        leaves the queue in the same cycle. The starting job takes the collation of its own write
-     - none
+     - none, job control unit testbench
    * - ERROR_FLAGS
      - a flag raised in that cycle stays set
      - none
@@ -624,7 +625,8 @@ write that lands in it.
      - the job is abandoned whether or not it has started, and a pending start is lost with it and
        with its collation. The host writes JOB_START again after the reset, with bit 16 for the
        collation it wants
-     - ``reset_core``, ``nocase_reset_pending`` with a start pending (not yet run on the RTL)
+     - ``reset_core``, and ``nocase_reset_pending`` with a start pending, which fails on the codes
+       of its last job while the compares are binary
 
 Host accesses and soft resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

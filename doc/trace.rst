@@ -409,7 +409,16 @@ pre- and post-trigger records on a 36-bit match, a match that must not trigger, 
 lost-record count and saturation, readout with the core clock stopped, reads while capturing, buffer
 ECC flags with injected single and double errors, a core reset alone in mid capture with a refused
 arm, a ctrl reset alone in mid capture with either command bit in the core, and merged commands.
+A trigger on the folded hit of one port and row fires in a cycle in which every class fires, so
+its record must be class 6, and the random traffic of the other cases carries folded hits as well.
 Every reset case makes a register access in the first cycle after the reset ends. The buffer wrapper's read-during-write assertion is active throughout.
+
+The reference model of the testbench keeps its own count of seven classes. Built on the unit as
+it was before class 6, with six classes and the fields at bits 29-24 and 21-16, the testbench
+fails 9 of its 14 cases, among them register access, the random capture, the lost count and the
+folded trigger. Two planted copies of the unit fail as well. With the trigger field taken from
+bits 21-16, register access and the folded trigger fail, and with the code of the folded payload
+moved up by one bit, seven cases fail.
 
 Top-level cases
 ~~~~~~~~~~~~~~~
@@ -445,8 +454,8 @@ records are compared with the model's output for the same case.
    * - ``trace_frame_rows``
      - frame records with their first row compared
 
-Two more cases record class 6 and are not in the CI list, because the RTL does not yet carry the
-collation. ``nocase_trace_folded`` records folded hits alone over one job, then commits, inserts
+Two more cases record class 6 and are not in the CI list, because the lanes and the allocator do
+not yet compare under the collation and class 6 is tied low in ``tureen_top``. ``nocase_trace_folded`` records folded hits alone over one job, then commits, inserts
 and folded hits around a trigger on the folded hit of row 25 on port 1, with 10 post-trigger
 records. In its rows a stored string's own spelling stands beside a spelling that differs only in
 case. ``nocase_staging_abort`` records inserts and folded hits over two jobs in which an insert

@@ -266,6 +266,56 @@ each unit and are not compared, because the whole design is counted in TRELLIS_C
 packing.
 
 
+Growth for the collation
+------------------------
+
+The case-insensitive collation and trace class 6 must each grow the units they touch by under a
+tenth. We ran ``flow/ooc.sh trace_capture`` at 67 MHz on commit bb1bcee, without class 6, and on
+the working tree with it, one placement each on a loaded machine. The first run gave exactly the
+trace rows of the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Figure
+     - Without class 6
+     - With class 6
+     - Growth
+   * - trace_capture
+     - LUT4
+     - 955
+     - 1,049
+     - 9.8%
+   * - trace_capture
+     - FF
+     - 983
+     - 1,061
+     - 7.9%
+   * - trace_capture
+     - DP16KD
+     - 8
+     - 8
+     - 0
+   * - trace_capture
+     - Fmax clock_core (MHz)
+     - 156.4
+     - 140.6
+     -
+   * - trace_capture
+     - Fmax clock_ctrl (MHz)
+     - 95.4
+     - 89.2
+     -
+
+Class 6 adds a seventh event register, its payload match and a wider record select. The LUT4
+count grows by just under the tenth. The worst core path is still the record into the buffer's
+SECDED encode and block RAM data input. It now passes seven LUT levels instead of six, with 1.26 ns
+of logic and 6.02 ns of routing against 1.08 and 5.31 ns before. The worst control path still
+starts at the block RAM output. Both clocks keep their targets. The lanes and the allocator have
+no rows yet, because their compares do not take the collation.
+
+
 Checks of the table
 -------------------
 

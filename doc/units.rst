@@ -271,6 +271,36 @@ Allocator outputs
      - flag pulses
 
 
+Job control
+-----------
+
+``core_registers`` passes every JOB_START write to ``job_control``, which holds one pending start.
+The collation (Specification, Collation) travels with the pending start and is latched with the job
+number when the job begins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - start_valid, start_job, start_collation
+     - 1, 16, 1
+     - in, a JOB_START write with bits 15-0 and bit 16 (1 for ASCII case-insensitive)
+   * - start_ignored
+     - 1
+     - out, pulse for a start written while another is pending. The write is dropped with its
+       collation
+   * - job_begin, job_number, job_collation
+     - 1, 16, 1
+     - out, the job that begins. job_collation changes only with job_begin and is cleared by a core
+       reset, so it holds from the job's begin until after its encode has ended
+
+``job_collation`` reaches ``tureen_top`` and goes no further yet, so the compares of the lanes and
+the allocator are binary whatever the job's collation. The folded-hit inputs of the trace unit
+(Trace capture note, Ports) are tied low in ``tureen_top``, because no unit raises folded hits yet.
+
+
 Join engines and SDRAM
 ----------------------
 

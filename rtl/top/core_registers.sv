@@ -21,6 +21,7 @@ module core_registers
   // JOB CONTROL
   output logic                         start_valid,
   output logic [15:0]                  start_job,
+  output logic                         start_collation,
   input  logic                         start_ignored,
   input  logic                         job_abandoned,
   input  logic [31:0]                  job_status,
@@ -134,9 +135,13 @@ module core_registers
       response_data   <= '0;
       start_valid     <= 1'b0;
       start_job       <= '0;
+      start_collation <= 1'b0;
     end else begin
       start_valid <= write && request_address == 16'h100;
-      if (write && request_address == 16'h100) start_job <= request_data[15:0];
+      if (write && request_address == 16'h100) begin
+        start_job       <= request_data[15:0];
+        start_collation <= request_data[16];
+      end
       if (access) begin
         response_valid  <= 1'b1;
         response_status <= known ? STATUS_DONE : STATUS_NO_REGISTER;

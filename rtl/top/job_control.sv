@@ -10,6 +10,7 @@ module job_control
   // REGISTERS
   input  logic                         start_valid,
   input  logic [15:0]                  start_job,
+  input  logic                         start_collation,  // 1 ASCII case-insensitive
   output logic                         start_ignored,
   output logic                         job_abandoned,
   output logic [31:0]                  job_status,
@@ -18,6 +19,7 @@ module job_control
   output logic                         job_begin,
   output logic                         job_active,
   output logic [15:0]                  job_number,
+  output logic                         job_collation,    // latched at job_begin
   output logic                         job_parity,       // map and SDRAM regions of the encoding job
   input  logic [PORTS-1:0]             end_valid,
   input  logic [PORTS-1:0][ROW_BITS:0] end_rows,
@@ -38,6 +40,7 @@ module job_control
 
   logic                         start_pending;
   logic [15:0]                  pending_job;
+  logic                         pending_collation;
   logic                         started_parity;          // parity of the next job to start
   logic [PORTS-1:0]             column_ended;
   logic [PORTS-1:0][ROW_BITS:0] column_rows;
@@ -62,13 +65,15 @@ module job_control
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
-      start_pending  <= 1'b0;
-      pending_job    <= '0;
-      start_ignored  <= 1'b0;
-      job_begin      <= 1'b0;
-      job_number     <= '0;
-      job_parity     <= 1'b0;
-      started_parity <= 1'b0;
+      start_pending     <= 1'b0;
+      pending_job       <= '0;
+      pending_collation <= 1'b0;
+      start_ignored     <= 1'b0;
+      job_begin         <= 1'b0;
+      job_number        <= '0;
+      job_collation     <= 1'b0;
+      job_parity        <= 1'b0;
+      started_parity    <= 1'b0;
     end else begin
       start_ignored <= start_valid && start_pending && !can_start;
       job_begin     <= can_start;
@@ -76,12 +81,14 @@ module job_control
       if (can_start) begin
         start_pending  <= 1'b0;
         job_number     <= pending_job;
+        job_collation  <= pending_collation;
         job_parity     <= started_parity;
         started_parity <= !started_parity;
       end
       if (start_valid && (!start_pending || can_start)) begin
-        start_pending <= 1'b1;
-        pending_job   <= start_job;
+        start_pending     <= 1'b1;
+        pending_job       <= start_job;
+        pending_collation <= start_collation;
       end
     end
 

@@ -317,6 +317,11 @@ module tureen_top
   logic                         job_begin;
   logic [15:0]                  job_number;
   logic                         job_parity;
+  // The collation latched at job_begin is for the compares of the lanes and
+  // the allocator, which do not take it yet, so it has no load here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                         job_collation;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [1:0] rgmii_rxc;
   logic [1:0] rgmii_rx_ctl;
@@ -718,35 +723,38 @@ module tureen_top
   // JOB CONTROL
   logic        start_valid;
   logic [15:0] start_job;
+  logic        start_collation;
   logic        start_ignored;
   logic        job_abandoned;
   logic [31:0] job_status;
 
   job_control jobs (
-    .clock          (clock_core),
-    .reset_n        (reset_n_core),
-    .start_valid    (start_valid),
-    .start_job      (start_job),
-    .start_ignored  (start_ignored),
-    .job_abandoned  (job_abandoned),
-    .job_status     (job_status),
-    .job_begin      (job_begin),
-    .job_active     (job_active),
-    .job_number     (job_number),
-    .job_parity     (job_parity),
-    .end_valid      (end_valid),
-    .end_rows       (end_rows),
-    .job_encoded    (job_encoded),
-    .dma_write_idle (dma_write_idle),
-    .sdram_reset    (sdram_reset_core),
-    .join_start     (join_start),
-    .join_job       (join_job),
-    .join_map       (join_map),
-    .join_rows      (join_rows),
-    .join_abort     (join_abort),
-    .join_busy      (join_busy),
-    .join_done      (join_done),
-    .map_clear_busy (map_clear_busy)
+    .clock           (clock_core),
+    .reset_n         (reset_n_core),
+    .start_valid     (start_valid),
+    .start_job       (start_job),
+    .start_collation (start_collation),
+    .start_ignored   (start_ignored),
+    .job_abandoned   (job_abandoned),
+    .job_status      (job_status),
+    .job_begin       (job_begin),
+    .job_active      (job_active),
+    .job_number      (job_number),
+    .job_collation   (job_collation),
+    .job_parity      (job_parity),
+    .end_valid       (end_valid),
+    .end_rows        (end_rows),
+    .job_encoded     (job_encoded),
+    .dma_write_idle  (dma_write_idle),
+    .sdram_reset     (sdram_reset_core),
+    .join_start      (join_start),
+    .join_job        (join_job),
+    .join_map        (join_map),
+    .join_rows       (join_rows),
+    .join_abort      (join_abort),
+    .join_busy       (join_busy),
+    .join_done       (join_done),
+    .map_clear_busy  (map_clear_busy)
   );
 
   // CORE REGISTERS
@@ -764,6 +772,7 @@ module tureen_top
     .response_data            (core_response_data),
     .start_valid              (start_valid),
     .start_job                (start_job),
+    .start_collation          (start_collation),
     .start_ignored            (start_ignored),
     .job_abandoned            (job_abandoned),
     .job_status               (job_status),
@@ -947,6 +956,7 @@ module tureen_top
     else                  error_copy <= error_copy | error_sources;
 
   // TRACE CAPTURE
+  // Class 6 stays tied off until the allocator raises folded hits.
   trace_capture trace (
     .clock_core          (clock_core),
     .reset_n_core        (reset_n_core),
@@ -971,6 +981,10 @@ module tureen_top
     .insert_address      (write_data[POINTER_BITS-1:0]),
     .error_valid         (error_rise != '0),
     .error_rise          (error_rise),
+    .folded_valid        (1'b0),
+    .folded_port         (1'b0),
+    .folded_row          ('0),
+    .folded_code         ('0),
     .clock_ctrl          (clock_ctrl),
     .reset_n_ctrl        (reset_n_ctrl),
     .ctrl_refuse         (side_refuse[11]),

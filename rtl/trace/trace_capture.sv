@@ -28,6 +28,10 @@ module trace_capture
   input  logic [POINTER_BITS-1:0] insert_address,
   input  logic                    error_valid,
   input  logic [31:0]             error_rise,           // flags that rose this cycle
+  input  logic                    folded_valid,
+  input  logic                    folded_port,
+  input  logic [ROW_BITS-1:0]     folded_row,
+  input  logic [CODE_BITS-1:0]    folded_code,
 
   // CTRL DOMAIN
   input  logic                    clock_ctrl,
@@ -53,7 +57,8 @@ module trace_capture
 
   assign unused_code_bits = ^commit.code_word[30:13];
 
-  assign source_valid = {error_valid, insert_valid, cutoff_valid, frame_valid, result_valid, commit_valid};
+  assign source_valid = {folded_valid, error_valid, insert_valid, cutoff_valid, frame_valid, result_valid,
+                         commit_valid};
 
   assign source_payload[CLASS_COMMIT] = {commit.port, commit.row, commit.code_word[31], commit.code_word[12:0]};
   assign source_payload[CLASS_RESULT] = {9'b0, result_lane, result_kind, result_seq};
@@ -61,6 +66,7 @@ module trace_capture
   assign source_payload[CLASS_CUTOFF] = {cutoff_port, cutoff_cause, 10'b0, cutoff_rows};
   assign source_payload[CLASS_INSERT] = {8'b0, insert_code, insert_address};
   assign source_payload[CLASS_ERROR]  = {4'b0, error_rise};
+  assign source_payload[CLASS_FOLDED] = {folded_port, folded_row, 1'b0, folded_code};
 
   // Every event is registered where it is formed and reaches the recorder a
   // cycle later. Without it, logic shared between the trace and the allocator

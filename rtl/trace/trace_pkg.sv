@@ -2,7 +2,7 @@
 package trace_pkg;
 
   // SIZES
-  localparam int CLASSES        = 6;
+  localparam int CLASSES        = 7;
   localparam int CLASS_BITS     = 4;
   localparam int PAYLOAD_BITS   = 36;
   localparam int TIME_BITS      = 24;
@@ -18,6 +18,7 @@ package trace_pkg;
   localparam int CLASS_CUTOFF   = 3;
   localparam int CLASS_INSERT   = 4;
   localparam int CLASS_ERROR    = 5;
+  localparam int CLASS_FOLDED   = 6;
 
   // REGISTER OFFSETS WITHIN THE BLOCK
   localparam logic [7:0] OFFSET_CONTROL      = 8'h00;

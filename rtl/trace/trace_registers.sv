@@ -79,8 +79,8 @@ module trace_registers
   always_comb begin
     local_data = '0;
     case (register_address)
-      OFFSET_CONTROL:      local_data = {settings.arm, 1'b0, settings.record_classes,
-                                         2'b00, settings.trigger_classes,
+      OFFSET_CONTROL:      local_data = {settings.arm, settings.record_classes,
+                                         1'b0, settings.trigger_classes,
                                          5'b0, settings.post_records};
       OFFSET_MATCH_VALUE:  local_data = settings.match_value[31:0];
       OFFSET_MATCH_MASK:   local_data = settings.match_mask[31:0];
@@ -135,8 +135,8 @@ module trace_registers
         case (register_address)
           OFFSET_CONTROL: begin
             settings.arm             <= register_write_data[31];
-            settings.record_classes  <= register_write_data[29:24];
-            settings.trigger_classes <= register_write_data[21:16];
+            settings.record_classes  <= register_write_data[30:24];
+            settings.trigger_classes <= register_write_data[22:16];
             settings.post_records    <= register_write_data[10:0];
           end
           OFFSET_MATCH_VALUE:  settings.match_value[31:0]  <= register_write_data;

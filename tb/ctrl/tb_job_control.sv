@@ -20,8 +20,9 @@ module tb_job_control;
 
   logic        start_valid, start_ignored, job_abandoned;
   logic [15:0] start_job;
+  logic        start_collation;
   logic [31:0] job_status;
-  logic        job_begin, job_active, job_parity;
+  logic        job_begin, job_active, job_parity, job_collation;
   logic [15:0] job_number;
   logic [1:0]  end_valid = '0;
   logic [1:0][ROW_BITS:0] end_rows = '0;
@@ -50,8 +51,9 @@ module tb_job_control;
   initial for (int i = 0; i < 19; i++) events[i] = 2'b00;
 
   job_control control (
-    .clock, .reset_n, .start_valid, .start_job, .start_ignored, .job_abandoned, .job_status,
-    .job_begin, .job_active, .job_number, .job_parity, .end_valid, .end_rows, .job_encoded,
+    .clock, .reset_n, .start_valid, .start_job, .start_collation, .start_ignored, .job_abandoned,
+    .job_status, .job_begin, .job_active, .job_number, .job_collation, .job_parity, .end_valid,
+    .end_rows, .job_encoded,
     .dma_write_idle, .sdram_reset, .join_start, .join_job, .join_map, .join_rows, .join_abort,
     .join_busy, .join_done, .map_clear_busy
   );
@@ -59,7 +61,7 @@ module tb_job_control;
   core_registers registers (
     .clock, .reset_n, .request_valid, .request_ready, .request_write, .request_address,
     .request_data, .response_valid, .response_ready (1'b1), .response_status, .response_data,
-    .start_valid, .start_job, .start_ignored, .job_abandoned, .job_status,
+    .start_valid, .start_job, .start_collation, .start_ignored, .job_abandoned, .job_status,
     .drop_fcs (events[0]), .drop_length (events[1]), .drop_overflow (events[2]),
     .pause_sent (events[3]), .drop_header (events[4]), .drop_backwards (events[5]),
     .row_gap (events[6]), .drop_row_limit (events[7]), .malformed (events[8]),
@@ -129,6 +131,22 @@ module tb_job_control;
     end
     empty_start_seen <= join_start == 2'b11 && join_rows == '0;
   end
+
+  // COLLATION WATCH
+  // The collation may change only with a job's begin or a core reset, and the
+  // same-cycle test must really put a start on the cycle the pending one leaves.
+  logic last_collation = 1'b0;
+  int   collation_changes = 0;
+  int   starts_on_leave = 0;
+
+  always @(posedge clock or negedge reset_n)
+    if (!reset_n) begin
+      last_collation <= 1'b0;
+    end else begin
+      if (job_collation != last_collation && !job_begin) collation_changes++;
+      last_collation <= job_collation;
+      if (start_valid && control.can_start) starts_on_leave++;
+    end
 
   // TALLY
   int passed = 0;
@@ -365,6 +383,79 @@ module tb_job_control;
 
     access(1'b0, 16'h150, 0);
     check(status == 8'h02 && value == 0, "no register at 0x150");
+
+    // COLLATION
+    // Bit 16 of JOB_START waits with the pending start and is latched at the
+    // job's begin. An ignored start drops its bit, a core reset clears both.
+    repeat (60) @(posedge clock);
+    reset_n = 1'b0;
+    repeat (2) @(posedge clock);
+    reset_n = 1'b1;
+    repeat (2) @(posedge clock);
+    check(!job_collation && !job_active && !job_status[17], "binary and no start after a core reset");
+
+    access(1'b1, 16'h100, 32'h0001_0014);
+    repeat (2) @(posedge clock);
+    check(job_active && job_number == 20 && job_collation, "job 20 begins case-insensitive");
+    access(1'b1, 16'h100, 32'h0000_0015);
+    access(1'b1, 16'h108, 32'h8000_0000);
+    access(1'b1, 16'h100, 32'h0001_0016);
+    access(1'b0, 16'h108, 0);
+    check(value[31] && job_status[17] && job_number == 20 && job_collation,
+          "nocase start ignored behind a binary one, job 20 keeps its collation");
+    end_job(2, 2);
+    wait (begins == 7);
+    repeat (2) @(posedge clock);
+    check(job_number == 21 && !job_collation, "job 21 begins binary, the ignored nocase bit dropped");
+
+    access(1'b1, 16'h100, 32'h0001_0017);
+    access(1'b1, 16'h108, 32'h8000_0000);
+    access(1'b1, 16'h100, 32'h0000_0018);
+    access(1'b0, 16'h108, 0);
+    check(value[31] && job_status[17] && !job_collation, "binary start ignored behind a nocase one");
+    end_job(1, 1);
+    wait (begins == 8);
+    repeat (2) @(posedge clock);
+    check(job_number == 23 && job_collation, "job 23 begins case-insensitive, the ignored binary bit dropped");
+    repeat (60) @(posedge clock);
+
+    access(1'b1, 16'h100, 32'h0001_0018);
+    check(job_status[17], "nocase job 24 pending behind job 23");
+    reset_n = 1'b0;
+    repeat (2) @(posedge clock);
+    reset_n = 1'b1;
+    repeat (2) @(posedge clock);
+    check(!job_collation && !job_status[17] && begins == 8, "core reset drops the pending nocase start");
+    access(1'b1, 16'h100, 32'h0000_0019);
+    repeat (2) @(posedge clock);
+    check(begins == 9 && job_number == 25 && !job_collation, "job 25 after the reset begins binary");
+
+    // A start written in the cycle in which the pending one begins is queued.
+    // Map 1 is held busy here and let go on the edge that takes the write.
+    end_job(1, 1);
+    repeat (60) @(posedge clock);
+    map_clear_busy[0][1] = 1'b1;
+    access(1'b1, 16'h100, 32'h0001_001a);
+    repeat (4) @(posedge clock);
+    check(job_status[17] && begins == 9, "nocase job 26 held by a busy map");
+    access(1'b1, 16'h108, 32'h8000_0000);
+    starts_on_leave = 0;
+    fork
+      access(1'b1, 16'h100, 32'h0000_001b);
+      begin
+        @(posedge clock iff (request_valid && request_write && request_address == 16'h100));
+        map_clear_busy[0][1] <= 1'b0;
+      end
+    join
+    repeat (2) @(posedge clock);
+    access(1'b0, 16'h108, 0);
+    check(starts_on_leave == 1 && !value[31] && job_status[17] && job_number == 26 && job_collation,
+          "start on the leaving cycle queued, job 26 begins with its own nocase bit");
+    end_job(1, 1);
+    wait (begins == 11);
+    repeat (2) @(posedge clock);
+    check(job_number == 27 && !job_collation, "job 27 begins with its own binary bit");
+    check(collation_changes == 0, "collation changes only at a job's begin or a core reset");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -158,6 +158,7 @@ module tb_host;
     .cutoff_valid (1'b0), .cutoff_port (1'b0), .cutoff_cause (3'd0), .cutoff_rows ('0),
     .insert_valid (1'b0), .insert_code ('0), .insert_address ('0),
     .error_valid, .error_rise,
+    .folded_valid (1'b0), .folded_port (1'b0), .folded_row ('0), .folded_code ('0),
     .clock_ctrl (clock_ctrl), .reset_n_ctrl (ctrl_reset_n),
     .ctrl_refuse (trace_ctrl_refuse), .ctrl_clear (1'b0), .core_stopped (!core_enable),
     .register_address (trace_address), .register_write (trace_write),

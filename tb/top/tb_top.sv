@@ -585,6 +585,74 @@ module tb_top;
     end
   endtask
 
+  // JOB START WORD
+  // Bits 15-0 carry the job number and bit 16 the collation, 1 for nocase.
+  task automatic start_word(input string words[$], input int line_number, output logic [31:0] word);
+    int job;
+
+    if (words.size() < 4 || words.size() > 5 || $sscanf(words[3], "%d", job) != 1)
+      finish_run($sformatf("case line %0d: %s takes JOB [binary|nocase]", line_number, words[2]));
+    word = 32'(job) & 32'hffff;
+    if (words.size() == 5) begin
+      if (words[4] == "nocase") word[16] = 1'b1;
+      else if (words[4] != "binary")
+        finish_run($sformatf("case line %0d: unknown collation %s", line_number, words[4]));
+    end
+  endtask
+
+  // IGNORED JOB START
+  // Written at once while another start is pending, so the design drops it
+  // with its collation. ERROR_FLAGS bit 31 is cleared first, so that the
+  // write must set it again, and the model takes the event as a no-op.
+  task automatic run_start_ignored(input string words[$], input int line_number);
+    string       name;
+    logic [31:0] start;
+    logic [31:0] value;
+    logic [7:0]  status;
+
+    name = $sformatf("case line %0d job_start_ignored", line_number);
+    start_word(words, line_number, start);
+    write_register(REG_ERROR_FLAGS, 32'h8000_0000, name);
+    read_register(REG_JOB_STATUS, value, status);
+    check(status == STATUS_DONE && value[17], name,
+          $sformatf("JOB_STATUS %08x status 0x%02x before the write, a pending start expected", value, status));
+    write_register(REG_JOB_START, start, name);
+    read_register(REG_ERROR_FLAGS, value, status);
+    check(status == STATUS_DONE && value[31], name,
+          $sformatf("ERROR_FLAGS %08x status 0x%02x after the write, bit 31 expected", value, status));
+  endtask
+
+  // COLLATION AT EACH JOB BEGIN
+  // Starts begin in the order written, each with its own bit 16, and a core
+  // reset drops the start that waits. The stub top and the netlist have no
+  // job_collation to probe.
+  bit collation_expected[$];
+  int collation_begins = 0;
+  int collation_wrong  = 0;
+
+`ifndef TB_OPAQUE_DUT
+  always @(negedge dut.reset_n_core) collation_expected.delete();
+
+  always @(posedge dut.clock_core)
+    if (dut.job_begin) begin
+      collation_begins++;
+      if (collation_expected.size() == 0 || dut.job_collation !== collation_expected[0]) begin
+        if (collation_wrong == 0)
+          note($sformatf("job %0d began with collation %b, expected %s", dut.job_number, dut.job_collation,
+                         collation_expected.size() == 0 ? "no start" : $sformatf("%b", collation_expected[0])));
+        collation_wrong++;
+      end
+      if (collation_expected.size() > 0) void'(collation_expected.pop_front());
+    end
+`endif
+
+  task automatic check_collations();
+    if (collation_begins == 0) return;
+    check(collation_wrong == 0, "job collations",
+          $sformatf("%0d jobs began, %0d with a collation other than their start's", collation_begins,
+                    collation_wrong));
+  endtask
+
   task automatic run_host();
     string words[$];
     string kind;
@@ -597,20 +665,23 @@ module tb_top;
       void'($sscanf(words[0], "%d", line_number));
       kind = words[2];
       if (kind == "job_start") begin
-        int job;
+        logic [31:0] start;
 
         // The design ignores a start written while another is pending, and
         // the model takes every start, so the host first waits for the
         // pending start to begin. The start time is taken before the command
         // goes out, because the design may begin writing before the response
         // comes back.
-        void'($sscanf(words[3], "%d", job));
+        start_word(words, line_number, start);
         wait_start_taken();
         job_hardware_index.push_back(hardware_job_count);
         job_start_time.push_back($realtime);
         hardware_job_count++;
-        write_register(REG_JOB_START, 32'(job) & 32'hffff, "job start");
+        collation_expected.push_back(start[16]);
+        write_register(REG_JOB_START, start, "job start");
         starts_written++;
+      end else if (kind == "job_start_ignored") begin
+        run_start_ignored(words, line_number);
       end else if (kind == "core_stop") begin
         run_core_stop(number_of(words[3]));
 `ifndef TB_OPAQUE_DUT
@@ -1657,17 +1728,19 @@ module tb_top;
   localparam int TRACE_CUTOFF     = 3;
   localparam int TRACE_INSERT     = 4;
   localparam int TRACE_ERROR      = 5;
+  localparam int TRACE_FOLDED     = 6;
   localparam realtime TRACE_POLL_LIMIT = 500us;
 
   // Payload bits that must be zero in each class.
-  localparam logic [35:0] TRACE_ZERO_BITS[6] = '{36'h0, 36'hff800_0000, 36'h07fe0_0000,
-                                                 36'h0ffc0_0000, 36'hff000_0000, 36'hf0000_0000};
+  localparam logic [35:0] TRACE_ZERO_BITS[7] = '{36'h0, 36'hff800_0000, 36'h07fe0_0000,
+                                                 36'h0ffc0_0000, 36'hff000_0000, 36'hf0000_0000,
+                                                 36'h00000_2000};
 
   class trace_readout;
     int          line_number;
     int          arm_index;
-    logic [5:0]  record_classes;
-    logic [5:0]  trigger_classes;
+    logic [6:0]  record_classes;
+    logic [6:0]  trigger_classes;
     int          post;
     logic [35:0] match_value;
     logic [35:0] match_mask;
@@ -1685,8 +1758,8 @@ module tb_top;
   bit           trace_frame_rows = 1'b1;
   bit           trace_armed_once = 1'b0;
   int           trace_arms       = 0;
-  logic [5:0]   trace_records_setting;
-  logic [5:0]   trace_triggers_setting;
+  logic [6:0]   trace_records_setting;
+  logic [6:0]   trace_triggers_setting;
   int           trace_post_setting;
   logic [35:0]  trace_value_setting;
   logic [35:0]  trace_mask_setting;
@@ -1701,8 +1774,8 @@ module tb_top;
     trace_frame_rows = compare;
   endfunction
 
-  function automatic bit trace_class_mask(input string text, output logic [5:0] mask);
-    string names[6] = '{"commit", "result", "frame", "cutoff", "insert", "error"};
+  function automatic bit trace_class_mask(input string text, output logic [6:0] mask);
+    string names[7] = '{"commit", "result", "frame", "cutoff", "insert", "error", "folded"};
     string name;
 
     mask = '0;
@@ -1794,8 +1867,8 @@ module tb_top;
   task automatic run_trace_arm(input string records_text, input string triggers_text,
                                input string post_text, input string value_text,
                                input string mask_text, input int line_number);
-    logic [5:0]  records;
-    logic [5:0]  triggers;
+    logic [6:0]  records;
+    logic [6:0]  triggers;
     int          post;
     logic [35:0] value;
     logic [35:0] mask;
@@ -1817,7 +1890,7 @@ module tb_top;
     write_register(REG_TRACE_MATCH_HIGH, {12'h0, mask[35:32], 12'h0, value[35:32]}, "trace arm");
     // A stop goes just ahead of the arm, so the arm is written while the stop
     // is usually still pending and the two commands merge.
-    control  = {1'b1, 1'b0, records, 2'b00, triggers, 5'b0, 11'(post)};
+    control  = {1'b1, records, 1'b0, triggers, 5'b0, 11'(post)};
     arm_time = $realtime;
     write_register(REG_TRACE_CONTROL, control & 32'h7fff_ffff, "trace arm");
     write_register(REG_TRACE_CONTROL, control, "trace arm");
@@ -1860,7 +1933,7 @@ module tb_top;
     poll_completed();
     trace_stop_job = job_hardware_index.size();
     trace_complete = jobs_completed >= longint'(trace_stop_job);
-    write_register(REG_TRACE_CONTROL, {2'b00, trace_records_setting, 2'b00, trace_triggers_setting,
+    write_register(REG_TRACE_CONTROL, {1'b0, trace_records_setting, 1'b0, trace_triggers_setting,
                                        5'b0, 11'(trace_post_setting)}, "trace stop");
     trace_wait_landed("trace stop", status_word);
     check(!status_word[0], "trace stop", $sformatf("TRACE_STATUS %08x once the stop has landed, disarmed expected",
@@ -1966,7 +2039,7 @@ module tb_top;
   endtask
 
   // EXPECTED EVENTS
-  // events.txt gives frames, cut-offs, inserts and flag rises filed by job.
+  // events.txt gives frames, cut-offs, inserts, flag rises and folded hits filed by job.
   // Commits and results come from the job's code columns.
   string trace_event_kind[$];
   int    trace_event_job[$];
@@ -1999,7 +2072,7 @@ module tb_top;
       c = 0;
       if (words[0] == "flags" && words.size() == 3)
         good = $sscanf(words[1], "%d", job) == 1 && $sscanf(words[2], "%h", a) == 1;
-      else if (words[0] == "frame" && words.size() == 5 || words[0] == "cutoff" && words.size() == 5)
+      else if ((words[0] == "frame" || words[0] == "cutoff" || words[0] == "folded") && words.size() == 5)
         good = $sscanf({words[1], " ", words[2], " ", words[3], " ", words[4]}, "%d %d %d %d", job, a, b, c) == 4;
       else if (words[0] == "insert" && words.size() == 4)
         good = $sscanf({words[1], " ", words[2], " ", words[3]}, "%d %d %d", job, a, b) == 3;
@@ -2121,7 +2194,7 @@ module tb_top;
     complete  = readout.complete && !triggered && !armed;
     trigger_mode = triggered;
     highest   = -1;
-    for (int c = 0; c < 6; c++) if (readout.record_classes[c]) highest = c;
+    for (int c = 0; c < 7; c++) if (readout.record_classes[c]) highest = c;
     compared   = 0;
     gaps_total = 0;
     expected_total = 0;
@@ -2156,8 +2229,8 @@ module tb_top;
         class_number = int'(records[i][39:36]);
         classes.push_back(class_number);
         payloads.push_back(records[i][35:0]);
-        if (class_number > 5 || !readout.record_classes[class_number % 6] ||
-            (records[i][35:0] & TRACE_ZERO_BITS[class_number % 6]) != '0) begin
+        if (class_number > 6 || !readout.record_classes[class_number % 7] ||
+            (records[i][35:0] & TRACE_ZERO_BITS[class_number % 7]) != '0) begin
           bad_format++;
           if (detail_index < 0) detail_index = i;
         end
@@ -2372,6 +2445,32 @@ module tb_top;
             (!complete || highest != TRACE_INSERT || next == expected.size()),
             {name, " inserts"},
             $sformatf("%0d records against %0d model inserts (code, header address), %0d unmatched, %0d skipped%s",
+                      found.size(), expected.size(), unmatched, gaps, detail));
+    end
+
+    // folded hits in seq order
+    if (readout.record_classes[TRACE_FOLDED]) begin
+      logic [35:0] expected[$];
+      logic [35:0] found[$];
+      int          unmatched;
+      int          gaps;
+      int          first;
+      int          next;
+      string       detail;
+
+      foreach (trace_event_kind[e])
+        if (trace_event_kind[e] == "folded" && trace_event_job[e] >= readout.first_job &&
+            trace_event_job[e] < readout.last_job)
+          expected.push_back({1'(trace_event_a[e]), 21'(trace_event_b[e]), 1'b0, 13'(trace_event_c[e])});
+      foreach (records[i]) if (classes[i] == TRACE_FOLDED) found.push_back(payloads[i]);
+      trace_embed(expected, found, '1, wrapped, unmatched, gaps, first, next, detail);
+      compared += found.size();
+      gaps_total += gaps;
+      expected_total += expected.size();
+      check(unmatched == 0 && (highest != TRACE_FOLDED || gaps == 0) &&
+            (!complete || highest != TRACE_FOLDED || next == expected.size()),
+            {name, " folded hits"},
+            $sformatf("%0d records against %0d model folded hits (port, row, code), %0d unmatched, %0d skipped%s",
                       found.size(), expected.size(), unmatched, gaps, detail));
     end
 
@@ -2627,6 +2726,7 @@ module tb_top;
     check_board();
     check_management();
     check_ordering_covers();
+    check_collations();
     finish_run("");
   end
 endmodule

@@ -57,6 +57,10 @@ module tb_trace_capture;
   logic [POINTER_BITS-1:0] insert_address = '0;
   logic                    error_valid  = 1'b0;
   logic [31:0]             error_rise   = '0;
+  logic                    folded_valid = 1'b0;
+  logic                    folded_port  = 1'b0;
+  logic [ROW_BITS-1:0]     folded_row   = '0;
+  logic [CODE_BITS-1:0]    folded_code  = '0;
 
   logic [7:0]              register_address    = '0;
   logic                    register_write      = 1'b0;
@@ -166,9 +170,9 @@ module tb_trace_capture;
     check(0, "command still pending after 50 status reads");
   endtask
 
-  function automatic logic [31:0] control_word(bit arm, logic [5:0] record_classes,
-                                               logic [5:0] trigger_classes, int post);
-    return {arm, 1'b0, record_classes, 2'b00, trigger_classes, 5'b0, 11'(post)};
+  function automatic logic [31:0] control_word(bit arm, logic [6:0] record_classes,
+                                               logic [6:0] trigger_classes, int post);
+    return {arm, record_classes, 1'b0, trigger_classes, 5'b0, 11'(post)};
   endfunction
 
   task automatic set_match(logic [35:0] value, logic [35:0] mask);
@@ -179,12 +183,15 @@ module tb_trace_capture;
 
   // REFERENCE MODEL
   // The model follows the capture rules as written in the trace note, event
-  // cycle by event cycle, from the first core edge after the arm is seen.
+  // cycle by event cycle, from the first core edge after the arm is seen. It
+  // keeps its own class count, so a unit built with fewer classes fails here.
+  localparam int MODEL_CLASSES = 7;
+
   typedef enum { MODEL_IDLE, MODEL_ARMED, MODEL_POST, MODEL_STOPPED } model_state_t;
 
   model_state_t         model_state = MODEL_IDLE;
-  logic [5:0]           model_record_classes;
-  logic [5:0]           model_trigger_classes;
+  logic [6:0]           model_record_classes;
+  logic [6:0]           model_trigger_classes;
   logic [35:0]          model_match_value;
   logic [35:0]          model_match_mask;
   int                   model_post;
@@ -200,7 +207,7 @@ module tb_trace_capture;
   longint               core_cycle = 0;
   int                   records_after_trigger;
 
-  task automatic model_arm(logic [5:0] record_classes, logic [5:0] trigger_classes, int post,
+  task automatic model_arm(logic [6:0] record_classes, logic [6:0] trigger_classes, int post,
                            logic [35:0] match_value, logic [35:0] match_mask);
     model_state           = MODEL_ARMED;
     model_record_classes  = record_classes;
@@ -224,25 +231,26 @@ module tb_trace_capture;
       2: return {frame_port, frame_reason, 10'b0, frame_row};
       3: return {cutoff_port, cutoff_cause, 10'b0, cutoff_rows};
       4: return {8'b0, insert_code, insert_address};
-      default: return {4'b0, error_rise};
+      5: return {4'b0, error_rise};
+      default: return {folded_port, folded_row, 1'b0, folded_code};
     endcase
   endfunction
 
   always @(posedge clock_core) begin
-    logic [5:0] valid;
-    logic [5:0] selected;
+    logic [6:0] valid;
+    logic [6:0] selected;
     bit         hit;
     int         chosen;
     int         count;
 
     core_cycle++;
-    valid = {error_valid, insert_valid, cutoff_valid, frame_valid, result_valid, commit_valid};
+    valid = {folded_valid, error_valid, insert_valid, cutoff_valid, frame_valid, result_valid, commit_valid};
     if (model_state == MODEL_ARMED || model_state == MODEL_POST) begin
       selected = valid & model_record_classes;
       hit      = 0;
       chosen   = -1;
       count    = 0;
-      for (int c = 0; c < CLASSES; c++) begin
+      for (int c = 0; c < MODEL_CLASSES; c++) begin
         if (valid[c] && model_trigger_classes[c] &&
             ((expected_payload(c) ^ model_match_value) & model_match_mask) == '0) hit = 1;
         if (selected[c]) begin
@@ -283,7 +291,7 @@ module tb_trace_capture;
   // EVENT DRIVERS
   // Events change 1 ns after a core edge and are sampled on the next one.
   task automatic clear_events();
-    {commit_valid, result_valid, frame_valid, cutoff_valid, insert_valid, error_valid} = '0;
+    {commit_valid, result_valid, frame_valid, cutoff_valid, insert_valid, error_valid, folded_valid} = '0;
   endtask
 
   task automatic randomize_payloads();
@@ -302,10 +310,14 @@ module tb_trace_capture;
     insert_code      = CODE_BITS'($urandom);
     insert_address   = POINTER_BITS'($urandom);
     error_rise       = 32'(1) << $urandom_range(31);
+    folded_port      = 1'($urandom);
+    // Random folded hits stay above row 63, which the folded trigger test keeps for itself.
+    folded_row       = ROW_BITS'($urandom_range(ROW_NONE - 1, 64));
+    folded_code      = CODE_BITS'($urandom);
   endtask
 
   // drive_random CYCLES PERCENT: each class fires with that chance each cycle.
-  task automatic drive_random(int cycles, int percent, logic [5:0] allowed = 6'h3f);
+  task automatic drive_random(int cycles, int percent, logic [6:0] allowed = 7'h7f);
     for (int n = 0; n < cycles; n++) begin
       @(posedge clock_core);
       #1;
@@ -316,6 +328,7 @@ module tb_trace_capture;
       cutoff_valid = allowed[3] && $urandom_range(99) < percent;
       insert_valid = allowed[4] && $urandom_range(99) < percent;
       error_valid  = allowed[5] && $urandom_range(99) < percent;
+      folded_valid = allowed[6] && $urandom_range(99) < percent;
     end
     @(posedge clock_core);
     #1;
@@ -327,7 +340,7 @@ module tb_trace_capture;
   endtask
 
   // ARM AND READ BACK
-  task automatic arm(logic [5:0] record_classes, logic [5:0] trigger_classes, int post,
+  task automatic arm(logic [6:0] record_classes, logic [6:0] trigger_classes, int post,
                      logic [35:0] match_value = '0, logic [35:0] match_mask = '0);
     status_view_t view;
     set_match(match_value, match_mask);
@@ -426,7 +439,7 @@ module tb_trace_capture;
 
   // TESTS
   task automatic test_capture();
-    arm(6'h3f, 6'h00, 0);
+    arm(7'h7f, 7'h00, 0);
     drive_random(400, 30);
     core_cycles(4);
     disarm();
@@ -441,8 +454,8 @@ module tb_trace_capture;
   task automatic test_trigger();
     logic [35:0] value = {1'b1, 3'd4, 32'b0};
     logic [35:0] mask  = {4'hf, 32'b0};
-    arm(6'b010111, 6'b001000, 40, value, mask);
-    drive_random(300, 25, 6'b110111);
+    arm(7'b1010111, 7'b0001000, 40, value, mask);
+    drive_random(300, 25, 7'b1110111);
     @(posedge clock_core);
     #1;
     randomize_payloads();
@@ -452,7 +465,7 @@ module tb_trace_capture;
     @(posedge clock_core);
     #1;
     clear_events();
-    drive_random(300, 25, 6'b110111);
+    drive_random(300, 25, 7'b1110111);
     core_cycles(4);
     check(model_triggered && model_done, "model did not trigger and stop");
     check(records_after_trigger == 40, $sformatf("%0d records after the trigger", records_after_trigger));
@@ -467,7 +480,7 @@ module tb_trace_capture;
     logic [35:0] mask  = {4'b0, 32'h0000_0080};
     status_view_t view;
     // Error rises that never carry bit 7 must not trigger.
-    arm(6'h3f, 6'b100000, 0, value, mask);
+    arm(7'h7f, 7'b0100000, 0, value, mask);
     for (int n = 0; n < 200; n++) begin
       @(posedge clock_core);
       #1;
@@ -486,10 +499,44 @@ module tb_trace_capture;
     finish_test("trigger match and mask");
   endtask
 
+  // Folded hits of port 1 row 25 trigger, with every other class firing in
+  // the trigger cycle so that class 6 must win it.
+  task automatic test_trigger_folded();
+    logic [35:0] value = {1'b1, 21'd25, 14'b0};
+    logic [35:0] mask  = {1'b1, 21'h1f_ffff, 14'b0};
+    logic [63:0] word;
+    int          trigger_address;
+
+    arm(7'b1010001, 7'b1000000, 12, value, mask);
+    drive_random(200, 30);
+    @(posedge clock_core);
+    #1;
+    randomize_payloads();
+    {commit_valid, result_valid, frame_valid, cutoff_valid, insert_valid, error_valid, folded_valid} = '1;
+    folded_port = 1'b1;
+    folded_row  = 21'd25;
+    folded_code = 13'd4242;
+    trigger_address = model_pointer;
+    @(posedge clock_core);
+    #1;
+    clear_events();
+    drive_random(200, 30);
+    core_cycles(4);
+    check(model_triggered && model_done, "model did not trigger and stop on the folded hit");
+    check(records_after_trigger == 12, $sformatf("%0d records after the trigger", records_after_trigger));
+    compare_status("folded trigger");
+    compare_buffer("folded trigger");
+    read_word(trigger_address, word);
+    check(word[39:0] == {4'd6, 1'b1, 21'd25, 1'b0, 13'd4242},
+          $sformatf("trigger cycle record %010h, expected the folded hit", word[39:0]));
+    disarm();
+    finish_test("trigger on a folded hit");
+  endtask
+
   task automatic test_wrap();
     logic [35:0] value = {4'b0, 32'h0000_0080};
     logic [35:0] mask  = {4'b0, 32'h0000_0080};
-    arm(6'b000001, 6'b100000, 100, value, mask);
+    arm(7'b0000001, 7'b0100000, 100, value, mask);
     for (int n = 0; n < 3000; n++) begin
       @(posedge clock_core);
       #1;
@@ -514,13 +561,13 @@ module tb_trace_capture;
     status_view_t view;
     logic [31:0]  lost;
 
-    // Every class at once: the error record is kept and five are lost.
-    arm(6'h3f, 6'h00, 0);
+    // Every class at once: the folded-hit record is kept and six are lost.
+    arm(7'h7f, 7'h00, 0);
     for (int n = 0; n < 50; n++) begin
       @(posedge clock_core);
       #1;
       randomize_payloads();
-      {commit_valid, result_valid, frame_valid, cutoff_valid, insert_valid, error_valid} = '1;
+      {commit_valid, result_valid, frame_valid, cutoff_valid, insert_valid, error_valid, folded_valid} = '1;
     end
     drive_random(200, 50);
     core_cycles(4);
@@ -528,13 +575,13 @@ module tb_trace_capture;
     compare_status("lost");
     compare_buffer("lost");
     read_word(0, word);
-    check(word[39:36] == 4'd5, $sformatf("class %0d won a full cycle, expected 5", word[39:36]));
+    check(word[39:36] == 4'd6, $sformatf("class %0d won a full cycle, expected 6", word[39:36]));
 
     // The count saturates.
-    arm(6'h3f, 6'h00, 0);
+    arm(7'h7f, 7'h00, 0);
     @(posedge clock_core);
     #1;
-    {commit_valid, result_valid, frame_valid, cutoff_valid, insert_valid, error_valid} = '1;
+    {commit_valid, result_valid, frame_valid, cutoff_valid, insert_valid, error_valid, folded_valid} = '1;
     core_cycles(13200);
     #1;
     clear_events();
@@ -551,7 +598,7 @@ module tb_trace_capture;
     status_view_t view;
     int           edges;
 
-    arm(6'h3f, 6'h00, 0);
+    arm(7'h7f, 7'h00, 0);
     drive_random(150, 30);
     core_cycles(4);
 
@@ -586,7 +633,7 @@ module tb_trace_capture;
     logic [31:0]  ecc;
     bit           stop_traffic = 0;
 
-    arm(6'h3f, 6'h00, 0);
+    arm(7'h7f, 7'h00, 0);
     fork
       begin
         while (!stop_traffic) drive_random(1, 60);
@@ -620,7 +667,7 @@ module tb_trace_capture;
     logic [31:0] ecc;
     logic [71:0] stored;
 
-    arm(6'h3f, 6'h00, 0);
+    arm(7'h7f, 7'h00, 0);
     drive_random(40, 50);
     core_cycles(4);
     disarm();
@@ -649,7 +696,7 @@ module tb_trace_capture;
     logic [39:0]  kept;
 
     // A core reset in mid capture stops it and the arm is not replayed.
-    arm(6'h3f, 6'h00, 0);
+    arm(7'h7f, 7'h00, 0);
     drive_random(100, 40);
     core_cycles(4);
     kept = model_word[10];
@@ -669,7 +716,7 @@ module tb_trace_capture;
     // in the refused window must not be captured.
     @(posedge clock_core);
     core_refuse <= 1'b1;
-    bus_write(OFFSET_CONTROL, control_word(1, 6'h3f, '0, 0));
+    bus_write(OFFSET_CONTROL, control_word(1, 7'h7f, '0, 0));
     repeat (30) @(posedge clock_ctrl);
     drive_random(50, 40);
     read_status(view);
@@ -680,7 +727,7 @@ module tb_trace_capture;
     check(view.armed, "command lost after the refuse was released");
     @(posedge clock_core);
     #1;
-    model_arm(6'h3f, '0, 0, '0, '0);
+    model_arm(7'h7f, '0, 0, '0, '0);
     drive_random(50, 40);
     core_cycles(4);
     disarm();
@@ -690,14 +737,14 @@ module tb_trace_capture;
     // An arm written while the core is held in reset is dropped.
     @(posedge clock_ctrl);
     reset_n_core = 1'b0;
-    bus_write(OFFSET_CONTROL, control_word(1, 6'h3f, '0, 0));
+    bus_write(OFFSET_CONTROL, control_word(1, 7'h7f, '0, 0));
     repeat (10) @(posedge clock_ctrl);
     reset_n_core = 1'b1;
     wait_settled(view);
     check(!view.armed, "arm written during a core reset was replayed");
 
     // The first access after the reset works.
-    arm(6'h3f, 6'h00, 0);
+    arm(7'h7f, 7'h00, 0);
     drive_random(50, 40);
     core_cycles(4);
     disarm();
@@ -714,8 +761,8 @@ module tb_trace_capture;
     // A ctrl reset in mid capture stops it, whichever command bit the core
     // holds. A second arm flips the bit when this round needs the other one.
     for (int round = 0; round < 2; round++) begin
-      arm(6'h3f, 6'h00, 0);
-      if (dut.recorder.command_seen != 1'(round)) arm(6'h3f, 6'h00, 0);
+      arm(7'h7f, 7'h00, 0);
+      if (dut.recorder.command_seen != 1'(round)) arm(7'h7f, 7'h00, 0);
       check(dut.recorder.command_seen == 1'(round), "core command bit not set up for this round");
       drive_random(80, 40);
       core_cycles(4);
@@ -742,24 +789,24 @@ module tb_trace_capture;
   task automatic test_merged_commands();
     status_view_t view;
     // Two commands inside one round trip: the last one wins.
-    bus_write(OFFSET_CONTROL, control_word(1, 6'h3f, '0, 0));
-    bus_write(OFFSET_CONTROL, control_word(0, 6'h3f, '0, 0));
+    bus_write(OFFSET_CONTROL, control_word(1, 7'h7f, '0, 0));
+    bus_write(OFFSET_CONTROL, control_word(0, 7'h7f, '0, 0));
     wait_settled(view);
     repeat (20) @(posedge clock_ctrl);
     read_status(view);
     check(!view.armed && !view.pending, "stop written after arm did not win");
-    bus_write(OFFSET_CONTROL, control_word(0, 6'h3f, '0, 0));
-    bus_write(OFFSET_CONTROL, control_word(1, 6'h3f, '0, 0));
+    bus_write(OFFSET_CONTROL, control_word(0, 7'h7f, '0, 0));
+    bus_write(OFFSET_CONTROL, control_word(1, 7'h7f, '0, 0));
     wait_settled(view);
     check(view.armed, "arm written after stop did not win");
     disarm();
 
     // The core has taken the arm but its status is held back by refuse, so
     // the stop is written while the arm is still pending on the ctrl side.
-    bus_write(OFFSET_CONTROL, control_word(1, 6'h3f, '0, 0));
+    bus_write(OFFSET_CONTROL, control_word(1, 7'h7f, '0, 0));
     @(posedge dut.recorder.running);
     core_refuse <= 1'b1;
-    bus_write(OFFSET_CONTROL, control_word(0, 6'h3f, '0, 0));
+    bus_write(OFFSET_CONTROL, control_word(0, 7'h7f, '0, 0));
     read_status(view);
     check(view.pending, "stop not written while the arm was pending");
     @(posedge clock_core);
@@ -771,9 +818,9 @@ module tb_trace_capture;
 
   task automatic test_registers();
     logic [31:0] word;
-    bus_write(OFFSET_CONTROL, 32'h3f3f_07ff);
+    bus_write(OFFSET_CONTROL, 32'h7fff_ffff);
     bus_read(OFFSET_CONTROL, word);
-    check(word == 32'h3f3f_07ff, $sformatf("TRACE_CONTROL reads %08h", word));
+    check(word == 32'h7f7f_07ff, $sformatf("TRACE_CONTROL reads %08h", word));
     bus_write(OFFSET_MATCH_VALUE, 32'hdead_beef);
     bus_read(OFFSET_MATCH_VALUE, word);
     check(word == 32'hdead_beef, "TRACE_MATCH_VALUE readback");
@@ -812,6 +859,7 @@ module tb_trace_capture;
     test_capture();
     test_trigger();
     test_trigger_match_miss();
+    test_trigger_folded();
     test_wrap();
     test_lost();
     test_core_stopped();
