@@ -5,8 +5,8 @@ JOBS    ?= $(shell nproc)
 RTL     := $(shell flow/rtl_files.sh)
 STAGE   := flow/stage.py
 
-.PHONY: ci lint model-test unit-tests sim synth pack pnr seeds ooc model mutants \
-        coverage gate-sim four-state full-runs release clean
+.PHONY: ci lint model-test unit-tests sim synth pack pnr seeds ooc model model-bugs mutants \
+        coverage gate-sim four-state full-runs long-cases release clean
 
 ci:
 	scripts/ci.sh
@@ -69,11 +69,17 @@ ooc:
 model:
 	$(MAKE) -C murphi
 
+model-bugs:
+	$(MAKE) -C murphi mutants
+
 mutants: synth
 	TUREEN_NETLIST=$(abspath $(BUILD)/synth/tureen_top.json) scripts/mutants.py --table tests/mutants.tsv
 
 coverage: $(BUILD)/model/tureen-model
 	tb/top/coverage.sh tb/top/ci_cases.txt
+
+long-cases: $(BUILD)/model/tureen-model
+	tb/top/run_all.sh tb/top/release_cases.txt
 
 gate-sim: synth $(BUILD)/model/tureen-model
 	tb/top/run_gate.sh $(BUILD)/synth

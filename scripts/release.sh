@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 make=${MAKE:-make}
 out=build/release
-all_checks="ci model seeds ooc coverage gate-sim four-state full-runs"
+all_checks="ci model model-bugs seeds ooc coverage gate-sim four-state full-runs long-cases"
 checks=${RELEASE_CHECKS:-$all_checks}
 wall=${RELEASE_WALL:-14400}
 commit=$(git rev-parse --short=12 HEAD 2>/dev/null || echo unknown)
@@ -45,7 +45,7 @@ mkdir -p "$out"
 lane_synth="0-3"     # synthesis, then the four seeds
 lane_model="4-7"     # model build, full-length runs, coverage
 lane_units="8-11"    # out of context, then CI
-lane_small="12-13"   # Murphi models, four-state, gate-level
+lane_small="12-13"   # Murphi models and planted bugs, four-state, gate-level, long cases
 
 selected() {
     case " $checks " in *" $1 "*) return 0 ;; *) return 1 ;; esac
@@ -56,7 +56,7 @@ needs_synth() {
 }
 
 needs_model() {
-    selected ci || selected coverage || selected full-runs || selected gate-sim
+    selected ci || selected coverage || selected full-runs || selected gate-sim || selected long-cases
 }
 
 # finish NAME "STATUS SECONDS" : the status file appears whole, because other lanes poll for it
@@ -90,6 +90,14 @@ skip() {
     touch "$out/$1.skipped"
     finish "$1" "1 0"
 }
+
+# TOOLS
+# rumur comes from Debian's packages, as the CI tools do in .ci/run.
+if { selected model || selected model-bugs; } && ! command -v rumur >/dev/null; then
+    apt-get install -y -qq rumur >/dev/null 2>&1 ||
+        { apt-get update -qq && apt-get install -y -qq rumur >/dev/null; } ||
+        { echo "release: rumur is missing and could not be installed"; exit 1; }
+fi
 
 # LANES
 (
@@ -126,12 +134,20 @@ skip() {
 
 (
     if selected model; then run model "$lane_small" "$make" model MODEL_THREADS=2; fi
+    if selected model-bugs; then run model-bugs "$lane_small" "$make" model-bugs MODEL_THREADS=2; fi
     if selected four-state; then run four-state "$lane_small" "$make" four-state; fi
     if selected gate-sim; then
         if after synth && after model-build; then
             run gate-sim "$lane_small" "$make" gate-sim JOBS=2
         else
             skip gate-sim "synthesis or the model build failed"
+        fi
+    fi
+    if selected long-cases; then
+        if after model-build; then
+            run long-cases "$lane_small" env TB_PARALLEL=2 "$make" long-cases
+        else
+            skip long-cases "the model did not build, see $out/model-build.log"
         fi
     fi
 ) &

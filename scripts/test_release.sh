@@ -61,7 +61,7 @@ commit=$(git rev-parse --short=12 HEAD)
 settings=()
 start=$SECONDS
 expect "every check passes" 0 "^ci +pass .*ci: 7 passed" "^seeds +pass .*seed 1 pass" \
-    "^coverage +pass .*97.9%" "release of commit $commit .*8 passed, 0 failed"
+    "^coverage +pass .*97.9%" "release of commit $commit .*10 passed, 0 failed"
 elapsed=$((SECONDS - start))
 
 # The longest lane runs three stubs of two seconds, so side by side takes about 6 s, and
@@ -81,11 +81,11 @@ if [ $lanes_ok = 1 ]; then echo "ok   each check pinned to its lane"; else
     echo "BAD  lane cores: $(cat build/release/*.log | grep cores)"; failures=$((failures + 1)); fi
 
 settings=(STUB_FAIL=gate-sim)
-expect "one check fails" 1 "^gate-sim +FAIL" "^ci +pass" "7 passed, 1 failed"
+expect "one check fails" 1 "^gate-sim +FAIL" "^ci +pass" "9 passed, 1 failed"
 
 settings=(STUB_FAIL=synth)
 expect "synthesis fails, so its checks cannot run" 1 "^seeds +FAIL .*synthesis failed" \
-    "^ci +FAIL" "^gate-sim +FAIL" "^model +pass" "5 passed, 3 failed"
+    "^ci +FAIL" "^gate-sim +FAIL" "^model +pass" "7 passed, 3 failed"
 
 settings=(STUB_SEEDS="FAIL PASS PASS PASS")
 expect "committed seed misses" 1 "^seeds +FAIL .*seed 1 FAIL, seed 2 pass"
