@@ -6,7 +6,7 @@ budgets. Each finding below was checked against the plan and the plan was change
 cases was worked through later against the plan as it then stood (rows SR-1 to SR-6), the
 ordering models added their own counterexamples (rows OM-n), a third set was worked through after
 the timing-closure and PHY management changes (rows AR-1 to AR-5), and a fourth covers the error
-paths and resets left open after that (rows ER-1 to ER-12). Rows ER-13 to ER-15 were found
+paths and resets left open after that (rows ER-1 to ER-12). Rows ER-13 to ER-18 were found
 later, in the parser's held cut-offs and in the corrected-error count. The last column names the
 test or run that covers the row. Cases are the files of the same name in ``tests/cases/``.
 
@@ -406,3 +406,27 @@ test or run that covers the row. Cases are the files of the same name in ``tests
      - serious
      - The parser takes no frame behind a held cut-off until that cut-off is decided.
      - parser unit bench
+   * - ER-16
+     - A job builds its code map while the previous job joins from the other map. A build read
+       and a probe read each take a word with a one-bit fault in the same cycle, and
+       CORRECTED_ERRORS rose by one.
+     - minor
+     - Each join engine gives the count one input for its build pipeline and one for its probe
+       pipeline.
+     - join engine bench, probe rows and build repeats over one-bit faults in both maps
+   * - ER-17
+     - An RX FIFO word with a one-bit fault waits at the head of the FIFO's output buffer while
+       the parser stalls, or stays in the buffer slot at the head after the column has been read.
+       CORRECTED_ERRORS rose in every cycle the word sat there, by 10,292 in
+       ``ecc_rx_fifo_single_tail``.
+     - moderate
+     - The RX FIFO counts a corrected word once, in the cycle after the parser takes it.
+     - ``ecc_rx_fifo_single_tail``, MAC unit bench ``corrected_word``
+   * - ER-18
+     - A repeat of the entry just inserted is re-checked against the allocator's copy of it, and
+       the copied header or data word holds a one-bit fault made in the heap. The copy corrected
+       the word and CORRECTED_ERRORS did not rise, although the heap was never read.
+     - minor
+     - A corrected copy header and a corrected copy word each have an input to the count, taken
+       when the walk reads them, as for the heap mirror.
+     - allocator bench, ORD-2 (A, A) with one-bit header and data faults

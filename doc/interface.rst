@@ -345,7 +345,7 @@ marks model-compared values.
      - CORRECTED_ERRORS
      - RO
      - 0
-     - corrected single-bit errors in every SRAM but the trace buffer, whose own are in TRACE_ECC, saturating (not MC)
+     - corrected single-bit errors, one per read of a corrected word from every SRAM but the trace buffer (whose own are in TRACE_ECC) and from the allocator's copies of its last two inserts, saturating (not MC)
    * - 0x110, 0x114
      - ROWS_COMMITTED_0, _1
      - RO

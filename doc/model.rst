@@ -231,6 +231,9 @@ Every case file starts with a comment line that names the command that wrote it.
      - one-bit faults in the code maps and both staging rings, each corrected and counted
    * - ``ecc_rx_fifo_single``, ``ecc_rx_fifo_double``
      - a one-bit and a two-bit flip of an RX FIFO word, made by the testbench
+   * - ``ecc_rx_fifo_single_tail``
+     - a one-bit flip of the second-to-last word of port 0's last frame, which stays in the RX
+       FIFO's output buffer after the column has been read
    * - ``ecc_mirror_single``, ``ecc_mirror_double``
      - a one-bit and a two-bit flip of the mirror word of an entry header that a hit's re-check
        reads, made by the testbench, with the ``ecc_hit_skew_lag`` strings and "leb" at row 8

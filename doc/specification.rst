@@ -264,9 +264,18 @@ SECDED
 ~~~~~~
 
 Every SRAM word carries an extended Hamming code (6 check bits for 21 data bits, 7 for 29, 8 for
-64). The code itself is given in the SECDED note. A corrected single-bit error is counted. Its
-count depends on how many walks passed the word, so it is not compared with the model. An
-uncorrectable word is handled as stated under Errors.
+64). The code itself is given in the SECDED note. A corrected single-bit error is counted in
+CORRECTED_ERRORS once for every read that takes the word, which covers these reads:
+
+- a lane or allocator read of the bucket table or the heap
+- a walk's read of the heap mirror or of a copy of the last two inserts
+- the allocator's read of a staging word
+- a build or probe read of a code map
+- the parser taking an RX FIFO word
+
+Reads from different memories in the same cycle are counted separately. The count depends on how
+many walks passed the word, so it is not compared with the model. An uncorrectable word is handled
+as stated under Errors.
 
 
 Dictionary ordering
@@ -301,7 +310,8 @@ the timing.
 
 The allocator keeps copies of the two entries it inserted last, so a re-check against either reads
 no heap, which covers repeats such as A B A B. The copies hold the words as written, with any
-injected fault, and are read through the same SECDED decode as the heap.
+injected fault, and are read through the same SECDED decode as the heap. A word corrected in a
+copy is counted when the walk reads it, because that walk never reads the heap word.
 
 The allocator also keeps a mirror of the newest 512 heap words. Every heap write goes into it at the
 word's low nine address bits, with the same injected fault, and the first entry of a walk is read

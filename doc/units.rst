@@ -326,8 +326,9 @@ length.
      - engine state. A join starts only when the engine is idle and its map is not clearing, and a
        job starts only when both engines' maps for it are clear
    * - pair_sent, map_corrected, map_uncorrectable
-     - 1
-     - counter and flag pulses
+     - 1, 2, 1
+     - counter and flag pulses. map_corrected has bit 1 for the probe pipeline and bit 0 for the
+       build pipeline, which can both take a corrected word in one cycle
 
 The engine never stalls the commit stream. A 70-pair frame is held until the next pair arrives or
 the stream ends, so that the last flag is set on the right frame.

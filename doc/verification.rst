@@ -82,8 +82,8 @@ The RX FIFOs have no injection port, so for ``rxfifo0`` and ``rxfifo1`` the test
 stored codeword in the block RAM 1 ns after the next write of that word, and the registers are not
 touched. Such a fault is armed at once rather than at the next job start. ADDRESS is the FIFO word
 (0 to 1,023), counted from 0 after bring-up and after every core reset. Every stored frame takes
-whole 8-byte words without its FCS. After a one-bit RX FIFO fault the testbench also checks that the
-corrected-error count is above zero, which shows that the flip was made and read.
+whole 8-byte words without its FCS. After a one-bit RX FIFO fault the testbench also checks the
+corrected-error count, as listed under Fault injection.
 
 The testbench waits after every reset until JOB_STATUS bit 20 reads 0 before the host stream goes
 on. A core reset abandons every job that has started and not completed, and the model leaves those
@@ -244,6 +244,20 @@ top-level cases reach. A register fault must have been applied by the time the n
 the case ends (INJECT_SELECT bit 31 clear), and a one-bit fault must raise CORRECTED_ERRORS between
 its arming and that check, so a fault that never reaches its word, or is never read, fails the case.
 
+CORRECTED_ERRORS is checked exactly where the stimulus fixes it:
+
+- A case without a one-bit fault in a counted memory must end with CORRECTED_ERRORS at 0. The
+  trace buffer is not counted, so ``ecc_trace_single`` is checked this way.
+- Every RX FIFO word is fetched once and taken by the parser. When one-bit RX FIFO flips are the
+  only one-bit faults of a case and no core reset flushes the FIFO, CORRECTED_ERRORS must equal
+  the number of fetches of a word that still holds its flip (``ecc_rx_fifo_single`` and
+  ``ecc_rx_fifo_single_tail``, one each).
+
+Every other case is only checked for a rise, because its count is not fixed by the stimulus. A
+dictionary word is counted once for every lane or walk that reads it, a map word for every build
+read that is not skipped behind the same code and every probe row, a mirror word for every walk
+that starts at it, and which of these happen depends on timing.
+
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +285,7 @@ its arming and that check, so a fault that never reaches its word, or is never r
      - ``faults``, ``faults_skew``
    * - RX FIFOs
      - testbench flip
-     - ``ecc_rx_fifo_single``
+     - ``ecc_rx_fifo_single``, ``ecc_rx_fifo_single_tail``
      - ``ecc_rx_fifo_double``
    * - heap mirror
      - testbench flip, and INJECT_SELECT 2 with the heap word
@@ -305,7 +319,8 @@ live until its word is written again.
   header from the mirror and no copy holds it.
 
 The allocator counts a corrected mirror word when a walk takes it, on an input of the count of its
-own, so a staging word corrected in the same cycle is counted as well.
+own, so a staging word corrected in the same cycle is counted as well. Corrected copy headers and
+copy words have inputs of their own in the same way.
 A two-bit fault in the mirror alone sends the walk back to the heap for that entry, so row 11 of
 both ports in ``ecc_mirror_double`` gets the hit that the model gives, whether or not its re-check
 reads the mirror. The allocator bench also puts faults of the mirror alone on a data word. A copy

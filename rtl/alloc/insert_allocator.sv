@@ -47,7 +47,7 @@ module insert_allocator
   output logic           [POINTER_BITS-1:0]   heap_words_used,
   output logic                                sealed,
   output logic                                uncorrectable,
-  output logic           [1:0]                staging_corrected,  // staging ring 1, heap mirror 0
+  output logic           [3:0]                staging_corrected,  // copy header, copy word, ring, mirror
 
   // FAULT INJECTION
   input  logic           [PORTS-1:0]          inject_armed,       // staging ring 0 and 1
@@ -452,15 +452,16 @@ module insert_allocator
   logic [COPIES-1:0][POINTER_BITS-1:0] copy_slot;
   logic [COPIES-1:0][63:0] copy_header_word;                // flops, not LUT RAM, for the header check
   logic [COPIES-1:0]       copy_header_fault;
+  logic [COPIES-1:0]       copy_header_fixed;               // header decode corrected a bit
   logic [COPY_BITS-1:0]    copy_fill;                       // entry the next insert writes
   logic [COPY_BITS-1:0]    copy_read_entry;
   logic [SEGMENT_BITS-1:0] copy_read_index;
   logic [HEAP_WORD-1:0]    copy_read_word;
   logic [63:0]             copy_header_data;
   logic                    copy_header_bad;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic                    copy_header_corrected;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic                    copy_header_corrected_read;      // a corrected copy header was checked
+  logic                    copy_corrected_read;             // a corrected copy word was taken
 
   logic                    write_copy;
   logic [COPY_BITS-1:0]    write_entry;
@@ -503,6 +504,7 @@ module insert_allocator
     if (write_valid && write_copy && write_kind == WRITE_HEADER) begin
       copy_header_word[write_entry]  <= copy_header_data;
       copy_header_fault[write_entry] <= copy_header_bad;
+      copy_header_fixed[write_entry] <= copy_header_corrected;
     end
 
   // A copy read starts with word 0 one cycle after the commit at the
@@ -543,9 +545,11 @@ module insert_allocator
     .read_uncorrectable (mirror_bad)
   );
 
-  // A compare can take a corrected staging word and a corrected mirror word in
-  // the same cycle, so each has its own count input.
-  assign staging_corrected = {ring_corrected_read, mirror_corrected_read};
+  // A compare can take a corrected staging word together with a corrected
+  // mirror or copy word, and a copy header check can meet a copy word read
+  // ahead, so each source has its own count input.
+  assign staging_corrected = {copy_header_corrected_read, copy_corrected_read, ring_corrected_read,
+                              mirror_corrected_read};
 
   // ---------------------------------------------------------------------------
   // COMMIT STATE
@@ -631,9 +635,7 @@ module insert_allocator
   logic                    header_match;
   logic [63:0]             candidate_decoded;
   logic                    candidate_decoded_bad;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic                    candidate_decoded_corrected;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic                    compare_bad;
   logic                    compare_equal;
   logic                    header_from_copy;
@@ -1112,6 +1114,8 @@ module insert_allocator
       mirror_header_ready <= 1'b0;
       mirror_header_word  <= '0;
       mirror_corrected_read <= 1'b0;
+      copy_corrected_read <= 1'b0;
+      copy_header_corrected_read <= 1'b0;
       candidate_mirror <= 1'b0;
       mirror_floor     <= '0;
       aborted_floor    <= '0;
@@ -1285,6 +1289,10 @@ module insert_allocator
       mirror_corrected_read <= mirror_corrected
                                && (state == S_HEADER && walk_mirror && !mirror_header_ready
                                    || candidate_valid && candidate_mirror);
+      copy_corrected_read   <= candidate_decoded_corrected && candidate_valid && candidate_copy
+                               && !candidate_mirror;
+      copy_header_corrected_read <= state == S_HEADER && header_from_copy
+                                    && copy_header_fixed[header_copy_entry];
 
       if (state == S_HEADER && header_available && !header_bad) begin
         entry_next      <= header.next;

@@ -42,7 +42,7 @@ module join_engine
 
   // EVENTS
   output logic                pair_sent,
-  output logic                map_corrected,
+  output logic [1:0]          map_corrected,          // probe 1, build 0
   output logic                map_uncorrectable,
 
   // FAULT INJECTION
@@ -306,13 +306,14 @@ module join_engine
                           && !clear_active[build_c_map];
 
   // EVENTS
+  // A build and a probe read the two maps in the same cycle while one job
+  // builds and the previous job joins, so each has its own corrected bit.
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
-      map_corrected     <= 1'b0;
+      map_corrected     <= '0;
       map_uncorrectable <= 1'b0;
     end else begin
-      map_corrected     <= (build_c_valid && build_c_corrected)
-                           || (probe_3_valid && probe_3_corrected);
+      map_corrected     <= {probe_3_valid && probe_3_corrected, build_c_valid && build_c_corrected};
       map_uncorrectable <= (build_c_valid && build_c_uncorrectable)
                            || (probe_3_valid && probe_3_uncorrectable);
     end

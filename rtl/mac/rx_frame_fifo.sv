@@ -206,7 +206,6 @@ module rx_frame_fifo
   assign word_pop           = word_valid && word_ready;
   assign word_out           = buffer[buffer_head][63:0];
   assign word_uncorrectable = buffer[buffer_head][64];
-  assign word_corrected     = buffer[buffer_head][65];
   assign fetch              = words_left != '0 && !core_refuse &&
                               2'(buffer_count + 2'(in_flight) - 2'(word_pop)) < 2'd2;
   assign fifo_empty         = descriptor_empty && frame_idle;
@@ -249,6 +248,12 @@ module rx_frame_fifo
 
   always_ff @(posedge core_clock)
     if (in_flight) buffer[buffer_tail] <= {fetch_corrected, fetch_uncorrectable, fetch_data};
+
+  // A corrected word is counted once, in the cycle after it is taken. The
+  // head keeps its flag while the reader stalls and after the buffer empties.
+  always_ff @(posedge core_clock or negedge core_reset_n)
+    if (!core_reset_n) word_corrected <= 1'b0;
+    else               word_corrected <= word_pop && buffer[buffer_head][65];
 
   // STORE ORDER CHECK
   // Every word below a new committed pointer must have reached the block RAM

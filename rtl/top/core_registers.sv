@@ -2,7 +2,7 @@
 module core_registers
   import tureen_pkg::*;
 #(
-  parameter int CORRECTED_SOURCES = 11
+  parameter int CORRECTED_SOURCES = 15
 ) (
   input  logic                         clock,
   input  logic                         reset_n,

@@ -574,7 +574,7 @@ module tureen_top
   logic [POINTER_BITS-1:0] heap_words_used;
   logic                   sealed;
   logic                   dictionary_uncorrectable;
-  logic [1:0]             staging_corrected;
+  logic [3:0]             staging_corrected;
 
   insert_allocator allocator (
     .clock                 (clock_core),
@@ -680,7 +680,7 @@ module tureen_top
   logic [1:0]             join_done;
   logic [1:0][1:0]        map_clear_busy;
   logic [1:0]             pair_sent;
-  logic [1:0]             map_corrected;
+  logic [1:0][1:0]        map_corrected;
   logic [1:0]             map_uncorrectable;
 
   for (genvar engine = 0; engine < 2; engine++) begin : g_engine

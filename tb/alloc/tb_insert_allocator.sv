@@ -86,7 +86,7 @@ module tb_insert_allocator;
   logic [POINTER_BITS-1:0]             heap_words_used;
   logic                                sealed;
   logic                                uncorrectable;
-  logic [1:0]                          staging_corrected;
+  logic [3:0]                          staging_corrected;
 
   dispatcher dispatch (
     .clock                 (clock),
@@ -611,6 +611,8 @@ module tb_insert_allocator;
   int         corrected_events = 0;
   int         corrected_together = 0;                      // cycles with a staging and a mirror correction
   int         counted_together = 0;                        // and two counted
+  int         dictionary_corrected = 0;
+  int         copy_reads = 0;                              // data words taken from a copy
 
   always @(negedge clock)
     if (dut.mirror.write_enable && dut.mirror.write_address == mirror_flip_index) begin
@@ -631,7 +633,10 @@ module tb_insert_allocator;
   // The count must rise by every correction the allocator takes, two in one cycle included.
   always @(posedge clock) begin
     corrected_pulses += $countones(staging_corrected);
-    corrected_events += int'(dut.ring_corrected_read) + int'(dut.mirror_corrected_read);
+    corrected_events += int'(dut.ring_corrected_read) + int'(dut.mirror_corrected_read)
+                        + int'(dut.copy_corrected_read) + int'(dut.copy_header_corrected_read);
+    dictionary_corrected += $countones(corrected_event);
+    if (dut.candidate_valid && dut.candidate_copy && !dut.candidate_mirror) copy_reads++;
     if (dut.ring_corrected_read && dut.mirror_corrected_read) begin
       corrected_together++;
       if ($countones(staging_corrected) == 2) counted_together++;
@@ -704,6 +709,7 @@ module tb_insert_allocator;
     real   hit_limit = 0.0;
     int    timeout = 400000;
     int    expect_codes = -1;
+    int    expect_corrected = -1;                           // corrections counted by every source
     bit    expect_held_back = 0;                            // a lane read must meet an allocator write
     string known_miss = "";                                 // reason the job is expected to fail
   endclass
@@ -771,6 +777,8 @@ module tb_insert_allocator;
     corrected_events   = 0;
     corrected_together = 0;
     counted_together   = 0;
+    dictionary_corrected = 0;
+    copy_reads         = 0;
     port_delay    = job.delay;
     gap_percent   = job.gap_percent;
     ready_percent = job.ready_percent;
@@ -852,6 +860,11 @@ module tb_insert_allocator;
     end
     `check(corrected_pulses == corrected_events,
            ("%s: %0d corrections counted, %0d taken", job.name, corrected_pulses, corrected_events))
+    if (job.expect_corrected >= 0)
+      `check(copy_reads > 0 && corrected_pulses + dictionary_corrected == job.expect_corrected,
+             ("%s: %0d corrections counted, %0d by the allocator, %0d expected, %0d copy words read",
+              job.name, corrected_pulses + dictionary_corrected, corrected_pulses, job.expect_corrected,
+              copy_reads))
     if (job.mirror_flip >= 0)
       `check(corrected_together > 0 && counted_together == corrected_together,
              ("%s: %0d cycles with a staging and a mirror correction, %0d of them counted twice",
@@ -958,6 +971,16 @@ module tb_insert_allocator;
     add_row(pair_a, pair_a);
     add_skewed_fault("ORD-2 (A, A) header fault", MEMORY_HEAP, 0, 2);
     add_skewed_fault("ORD-2 (A, A) data fault", MEMORY_HEAP, 1, 2);
+
+    // Port 1 re-checks A against the copy of the entry that port 0 has just
+    // inserted, and no lane reads A from the heap, so the one-bit fault is
+    // read once, from the copy.
+    add_skewed_fault("ORD-2 (A, A) single-bit header fault", MEMORY_HEAP, 0, 1);
+    jobs[$].expect_corrected = 1;
+    jobs[$ - 1].expect_corrected = 1;
+    add_skewed_fault("ORD-2 (A, A) single-bit fault in word 1", MEMORY_HEAP, 2, 1);
+    jobs[$].expect_corrected = 1;
+    jobs[$ - 1].expect_corrected = 1;
     clear_rows();
     add_row(pair_a, pair_b);
     add_skewed_fault("ORD-2 (A, B) header fault", MEMORY_HEAP, 0, 2);

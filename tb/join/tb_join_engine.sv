@@ -49,7 +49,7 @@ module tb_join_engine;
   logic              tx_commit;
   logic [9:0]        tx_commit_length;
   logic              pair_sent;
-  logic              map_corrected;
+  logic [1:0]        map_corrected;
   logic              map_uncorrectable;
   logic              inject_armed = 1'b0;
   logic [12:0]       inject_address = '0;
@@ -79,10 +79,17 @@ module tb_join_engine;
   always @(posedge clock) begin
     if (pair_sent) pairs_counted++;
     if (map_uncorrectable) uncorrectable_count++;
-    if (map_corrected) corrected_count++;
+    corrected_count += $countones(map_corrected);
     if (join_done) done_count++;
     if (inject_applied) inject_armed <= 1'b0;
   end
+
+  // CORRECTIONS IN ONE CYCLE
+  int corrected_together = 0;
+
+  always @(posedge clock)
+    if (dut.build_c_valid && dut.build_c_corrected && dut.probe_3_valid && dut.probe_3_corrected)
+      corrected_together++;
 
   // RANDOM STALLS
   int stall_percent = 30;
@@ -522,6 +529,50 @@ module tb_join_engine;
       run_join("single fault", job, map, probe, 0);
       check(corrected_count == 2, $sformatf("%0d corrected pulses", corrected_count));
       forget(map);
+      job++;
+
+      // The next job builds over a one-bit fault in its map while this job's
+      // probe rows read a one-bit fault in the other map, so corrections of
+      // both pipelines meet in one cycle. Every repeat of the build code is
+      // three rows after the last, out of reach of the build shadow.
+      map = job % 2;
+      inject_address = 13'd900;
+      inject_mask    = 27'h000_0010;
+      inject_armed   = 1'b1;
+      build(map, '{item(1'(BUILD_PORT), 0, 900), item(1'(BUILD_PORT), 1, 901)}, 1'b0);
+      check(!inject_armed, "probe map fault applied");
+      probe.delete();
+      for (int row = 0; row < 3000; row++) probe.push_back(900);
+      words.delete();
+      for (int row = 0; row < 600; row++) words.push_back(row % 3 == 0 ? 1200 : 1300 + row);
+      column_build(items, words);
+      stall_percent      = 0;
+      corrected_count    = 0;
+      corrected_together = 0;
+      inject_address = 13'd1200;
+      inject_mask    = 27'h000_0100;
+      inject_armed   = 1'b1;
+      wait_clear(1 - map);
+      fork
+        run_join("probe and build faults", job, map, probe, 0);
+        begin
+          repeat (200) @(posedge clock);
+          build(1 - map, items, 1'b0);
+        end
+      join
+      stall_percent = 30;
+      $display("probe and build faults: %0d corrected pulses, %0d cycles with both", corrected_count,
+               corrected_together);
+      check(!inject_armed, "build map fault applied");
+      check(corrected_together > 0, "no cycle with a build and a probe correction");
+      check(corrected_count == 3000 + 199,
+            $sformatf("%0d corrected pulses over 3,000 probe reads and 199 build reads of one-bit faults, %0d cycles with both",
+                      corrected_count, corrected_together));
+      forget(map);
+      job++;
+      probe = '{1200, 1201, 1300};
+      run_join("after probe and build faults", job, 1 - map, probe, 0);
+      forget(1 - map);
       job++;
     end
 

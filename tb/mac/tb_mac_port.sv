@@ -211,7 +211,7 @@ module tb_mac_port;
           fail($sformatf("frame %0d byte %0d is %h, expected %h", frames_read - 1, position,
                          word_data[8*b +: 8], current[position]));
       end
-      if (word_uncorrectable || word_corrected) fail("ECC error reported by the RX FIFO");
+      if (word_uncorrectable) fail("uncorrectable word reported by the RX FIFO");
       words_left--;
       word_index++;
     end
@@ -225,8 +225,11 @@ module tb_mac_port;
   int count_length = 0;
   int count_overflow = 0;
   int count_pause_sent = 0;
+  int count_corrected = 0;
+  int faults_corrected = 0;                                // one-bit faults made in the store
 
   always @(posedge core_clock) begin
+    if (word_corrected) count_corrected++;
     if (drop_fcs)      count_fcs++;
     if (drop_length)   count_length++;
     if (drop_overflow) count_overflow++;
@@ -931,6 +934,47 @@ module tb_mac_port;
     finish_case("pause_headroom", start_errors);
   endtask
 
+  // STORE FAULTS
+  // The store has no injection port, so the testbench flips the codeword in
+  // the block RAM model 1 ns after the next write of the armed word.
+  bit          flip_armed   = 1'b0;
+  int          flip_address = 0;
+  logic [71:0] flip_mask    = '0;
+
+  always @(negedge rgmii_rxc)
+    if (flip_armed && dut.fifo.store.memory_write && int'(dut.fifo.store.memory_address) == flip_address) begin
+      flip_armed = 1'b0;
+      @(posedge rgmii_rxc);
+      #1;
+      dut.fifo.store.memory[flip_address] ^= flip_mask;
+      faults_corrected++;
+    end
+
+  // One bit of the second-to-last word of a frame is flipped and the reader
+  // stalls often. The word waits at the head while the reader stalls, and it
+  // is still in the buffer slot at the head once the frame has been read, but
+  // it must be counted once.
+  task automatic case_corrected_word();
+    int     start_errors = errors;
+    int     corrected0 = count_corrected;
+    frame_t f = make_frame(200, 16'h7e00);
+    reader_run   = 1;
+    reader_stall = 70;
+    settle();
+    flip_address = (int'(dut.fifo.committed) + 200 / 8 - 2) % mac_pkg::FIFO_WORDS;
+    flip_mask    = 72'h1 << 37;
+    flip_armed   = 1'b1;
+    expected.push_back(f);
+    send_frame(f);
+    wait_reader_done();
+    repeat (200) @(posedge core_clock);
+    if (flip_armed) fail($sformatf("store word %0d never written", flip_address));
+    if (count_corrected - corrected0 != 1)
+      fail($sformatf("%0d corrected words counted for one one-bit fault", count_corrected - corrected0));
+    reader_stall = 0;
+    finish_case("corrected_word", start_errors);
+  endtask
+
   task automatic case_link_status();
     int start_errors = errors;
     partner_link = 1'b0;
@@ -964,6 +1008,12 @@ module tb_mac_port;
     case_core_stop_drops();
     case_pause_headroom();
     case_link_status();
+    case_corrected_word();
+    if (count_corrected != faults_corrected) begin
+      failed++;
+      $display("FAIL %0d corrected words counted over the run, %0d one-bit faults made", count_corrected,
+               faults_corrected);
+    end
     if (sent_bad != 0) begin
       failed++;
       $display("FAIL transmit framing (%0d bad frames)", sent_bad);

@@ -566,6 +566,7 @@ module tb_top;
 
     if (domain == "core" || domain == "sdram") last_reset_time = $realtime;
     if (domain == "core") begin
+      core_reset_seen        = 1'b1;
       register_fault_armed   = 1'b0;
       register_single_faults = 0;
       hardware_job_count = 0;
@@ -676,6 +677,10 @@ module tb_top;
 
       void'($sscanf(mask_text.substr(i, i), "%h", nibble));
       mask = {mask[67:0], nibble[3:0]};
+    end
+    if ($countones(mask) == 1 && memory != 11) begin
+      one_bit_faults++;
+      if (memory == 8 || memory == 9) one_bit_rx_fifo_faults++;
     end
     if (memory >= 10) begin
       arm_flip_fault(memory - 10, address, mask);
@@ -1197,6 +1202,8 @@ module tb_top;
   logic [71:0] rx_fifo_mask[2];
   int          rx_fifo_applied    = 0;
   bit          rx_fifo_single     = 1'b0;        // a one-bit flip, which must be corrected
+  bit          rx_fifo_live[2]    = '{1'b0, 1'b0};  // a one-bit flip still in its word
+  int          rx_fifo_live_reads = 0;           // fetches of a word holding a one-bit flip
 
   task automatic arm_rx_fifo_fault(input int port, input logic [31:0] address, input logic [71:0] mask);
 `ifdef TB_OPAQUE_DUT
@@ -1217,8 +1224,19 @@ module tb_top;
         @(posedge dut.g_port[port].mac.fifo.rx_clock);
         #1ns;
         dut.g_port[port].mac.fifo.store.memory[rx_fifo_address[port]] ^= rx_fifo_mask[port];
+        rx_fifo_live[port] = $countones(rx_fifo_mask[port]) == 1;
         rx_fifo_applied++;
       end
+
+    always @(negedge dut.g_port[port].mac.fifo.rx_clock)
+      if (rx_fifo_live[port] && dut.g_port[port].mac.fifo.store.memory_write &&
+          int'(dut.g_port[port].mac.fifo.store.memory_address) == rx_fifo_address[port])
+        rx_fifo_live[port] = 1'b0;
+
+    always @(negedge dut.g_port[port].mac.fifo.core_clock)
+      if (rx_fifo_live[port] && dut.g_port[port].mac.fifo.fetch &&
+          int'(dut.g_port[port].mac.fifo.read_pointer[9:0]) == rx_fifo_address[port])
+        rx_fifo_live_reads++;
   end
 `endif
 
@@ -1233,6 +1251,32 @@ module tb_top;
     read_register(16'h10c, value, status);
     check(status == STATUS_DONE && value != 0, "rx fifo fault",
           $sformatf("CORRECTED_ERRORS %0d after the fault", value));
+  endtask
+
+  // EXACT CORRECTED COUNT
+  // Without a one-bit fault in a memory that CORRECTED_ERRORS counts, the
+  // count must stay 0. Every fetch of an RX FIFO word is taken by the parser,
+  // so when one-bit RX FIFO flips are the only one-bit faults and no core
+  // reset flushes the FIFO, the count must equal the fetches of flipped words.
+  // The count of every other memory depends on how many walks or map reads
+  // pass the word, so it is only checked to rise.
+  int one_bit_faults         = 0;
+  int one_bit_rx_fifo_faults = 0;
+  bit core_reset_seen        = 1'b0;
+
+  task automatic check_corrected_exact();
+    logic [31:0] value;
+    logic [7:0]  status;
+
+    if (one_bit_faults != 0 && (one_bit_faults != one_bit_rx_fifo_faults || core_reset_seen)) return;
+    read_register(16'h10c, value, status);
+    if (one_bit_faults == 0)
+      check(status == STATUS_DONE && value == 0, "corrected count",
+            $sformatf("CORRECTED_ERRORS %0d without a one-bit fault", value));
+    else
+      check(status == STATUS_DONE && rx_fifo_live_reads > 0 && value == 32'(rx_fifo_live_reads), "rx fifo fault",
+            $sformatf("CORRECTED_ERRORS %0d after %0d reads of a word with a one-bit flip", value,
+                      rx_fifo_live_reads));
   endtask
 
   // HEAP MIRROR AND TRACE BUFFER FAULTS
@@ -2625,6 +2669,7 @@ module tb_top;
     check_flip_faults();
     check_fault_applied();
     check_single_faults();
+    check_corrected_exact();
     check_board();
     check_management();
     check_ordering_covers();

@@ -1055,7 +1055,8 @@ def fifo_words(frames):
 
 def rx_fifo_case(case, rng, port, mask, frame_index, byte):
     # The fault goes into the word holding the given byte of the port's
-    # frame, counted from FIFO word 0 after bring-up.
+    # frame, counted from FIFO word 0 after bring-up. A negative frame counts
+    # from the last frame and a negative byte from the end of its last word.
     pool = []
     fresh = lambda: word(rng, 10, 30)
     columns = [mixed_column(rng, 60, 0.4, pool, fresh) for _ in (0, 1)]
@@ -1065,6 +1066,9 @@ def rx_fifo_case(case, rng, port, mask, frame_index, byte):
     for index, batch in enumerate(batches):
         frames.append(column_frame(230, port, row, batch, index == len(batches) - 1, index))
         row += len(batch)
+    frame_index %= len(frames)
+    if byte < 0:
+        byte += fifo_words(frames[frame_index:frame_index + 1]) * 8
     address = fifo_words(frames[:frame_index]) + byte // 8
     case.comment(f"Word {byte // 8} of frame {frame_index} on port {port} is RX FIFO word {address}.")
     case.host("inject", f"rxfifo{port}", f"{address:x}", f"{mask:x}")
@@ -1076,6 +1080,12 @@ def rx_fifo_case(case, rng, port, mask, frame_index, byte):
 
 def case_ecc_rx_fifo_single(case, rng):
     rx_fifo_case(case, rng, 0, 0x10, 2, 70)
+
+
+def case_ecc_rx_fifo_single_tail(case, rng):
+    # The second-to-last word of port 0's last frame is the one left at the
+    # head of the RX FIFO's output buffer once the column has been read.
+    rx_fifo_case(case, rng, 0, 0x10, -1, -16)
 
 
 def case_ecc_rx_fifo_double(case, rng):
@@ -2172,6 +2182,7 @@ SMALL = {
     "reset_sdram_first_cycle": case_reset_sdram_first_cycle,
     "reset_core_first_cycle": case_reset_core_first_cycle,
     "ecc_rx_fifo_single": case_ecc_rx_fifo_single,
+    "ecc_rx_fifo_single_tail": case_ecc_rx_fifo_single_tail,
     "ecc_rx_fifo_double": case_ecc_rx_fifo_double,
     "ecc_hit_skew_level": case_ecc_hit_skew_level,
     "ecc_hit_skew_lag": case_ecc_hit_skew_lag,
