@@ -6,7 +6,7 @@ RTL     := $(shell flow/rtl_files.sh)
 STAGE   := flow/stage.py
 
 .PHONY: ci lint model-test unit-tests sim synth pack pnr seeds ooc model mutants \
-        coverage gate-sim four-state full-runs release clean
+        coverage gate-sim four-state full-runs drift-run release clean
 
 ci:
 	scripts/ci.sh
@@ -83,6 +83,10 @@ four-state:
 
 full-runs: $(BUILD)/model/tureen-model
 	tb/top/run_full.sh
+
+# About 90 minutes of wall time on one core.
+drift-run: $(BUILD)/model/tureen-model
+	FULL_BUILD=$(BUILD)/drift FULL_ROWS=1050000 FULL_WALL=$${FULL_WALL:-7200} tb/top/run_full.sh drifting_clocks
 
 # Every release check side by side on 14 cores, from a clean checkout.
 release:

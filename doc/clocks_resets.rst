@@ -187,8 +187,9 @@ toggle.
      - rx_frame_fifo
    * - rx0, rx1 and core
      - tx
-     - RX FIFO fill for XOFF and XON, from the committed pointer (rx) and the read pointer (core)
-     - Gray-coded pointers, two-flop synchronizers
+     - RX FIFO fill for XOFF and XON, from the write pointer (rx) and the read pointer (core)
+     - Gray-coded pointers, two-flop synchronizers. The write pointer is taken only when two
+       samples agree, because it steps back over a dropped frame by many words at once
      - mac_flow_control
    * - rx0, rx1
      - tx

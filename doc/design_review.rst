@@ -6,7 +6,7 @@ budgets. Each finding below was checked against the plan and the plan was change
 cases was worked through later against the plan as it then stood (rows SR-1 to SR-6), the
 ordering models added their own counterexamples (rows OM-n), a third set was worked through after
 the timing-closure and PHY management changes (rows AR-1 to AR-5), and a fourth covers the error
-paths and resets left open after that (rows ER-1 to ER-12). The last column names the test or run
+paths and resets left open after that (rows ER-1 to ER-13). The last column names the test or run
 that covers the row. Cases are the files of the same name in ``tests/cases/``.
 
 .. list-table::
@@ -377,3 +377,18 @@ that covers the row. Cases are the files of the same name in ``tests/cases/``.
      - The specification now states what the bridge does. A host that stops mid-command holds the
        sequence until it sends the rest, which is listed.
      - ``reset_host``, ``reset_host_first_cycle``
+   * - ER-13
+     - The 1,050,000-row drifting run sends its first PAUSE from port 0 at 15.76 ms, when the clock
+       offsets had given it 14.5 rows of lead. The lead was 185 rows, the rest of it because port
+       0's strings were shorter than port 1's, and in that frame the core fell to about 7.4 million
+       rows a second, so port 0's backlog grew by 90 rows. The fill counted committed frames only,
+       which had held XOFF at 448 words, a frame below the headroom limit.
+     - minor
+     - The fill counts the frame being received (write pointer less read pointer), so XOFF is seen
+       at the crossing word and returns to 640 words with 55 words of headroom. The onset under a
+       held lead rose from about 200 to about 250 rows. The run now sends one PAUSE instead of
+       four, and its first is unchanged, because the backlog carried the fill past both
+       thresholds. The drifting check judges PAUSE by the case's own lead, string lengths
+       included, and no longer by the clock offsets alone.
+     - MAC unit bench ``pause_headroom`` (drops a frame at 702 words and fails on the committed
+       pointer's fill), ``make drift-run``, full-length runs ``drifting_clocks`` with ``--lead``

@@ -94,8 +94,8 @@ and is never committed.
      - distinct 3-byte strings, so the 8,193rd string seals the dictionary on codes (needs at least
        4,097 rows)
    * - ``drifting_clocks``
-     - ``line_rate`` with port 0 at +100 ppm and port 1 at -100 ppm. Port 0 first sent PAUSE after
-       about 1.32 million rows in the longest run (the release checks note)
+     - ``line_rate`` with port 0 at +100 ppm and port 1 at -100 ppm. Whether a port pauses depends
+       on the lead that the string lengths add to the clocks' (Release checks, Full-length runs)
    * - ``core_stop_paused``, ``core_stop_ignored``
      - ``line_rate`` with a core-clock stop of several milliseconds in mid-job, with partners that
        honor PAUSE and with partners that ignore it
@@ -361,5 +361,6 @@ Directed cases
 - A PAUSE frame from a partner is an ordinary ``frame`` event with EtherType 0x8808. The model drops
   it uncounted.
 - Drift alone never makes a port pause in a run that CI can afford, so ``drifting_clocks`` checks
-  only that the offsets do no harm. The full-length case of the same name reaches the pause at
-  2,000,000 rows a port.
+  only that the offsets do no harm. The clocks alone build the lead for a pause only after about
+  1.3 million rows a port, and the 1,050,000-row drifting run pauses once, from the lead that the
+  string lengths give (Release checks, Drifting run).

@@ -1,10 +1,11 @@
 tureen-proto release checks
 ===========================
 
-Four checks run outside CI at a release, each as a make target that calls one script. Every
-script prints ``N passed, M failed`` as its last line and exits non-zero on a failure, on a missed
-target, and when it cannot run (a missing tool, model or input, a crash or a time-out). Each run is
-held under 25 minutes of wall time.
+Four checks run outside CI at a release, each as a make target that calls one script, and a fifth,
+the long drifting run, runs outside the release. Every script prints ``N passed, M failed`` as its
+last line and exits non-zero on a failure, on a missed target, and when it cannot run (a missing
+tool, model or input, a crash or a time-out). Each run of the release is held under 25 minutes of
+wall time, and the drifting run under two hours.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +29,10 @@ held under 25 minutes of wall time.
      - ``tb/top/run_full.sh [CASE...]``
      - every large case matches the model and meets its own target below, nine million strings a
        second across both ports for the line-rate cases
+   * - ``make drift-run``
+     - ``tb/top/run_full.sh drifting_clocks`` with ``FULL_ROWS=1050000``
+     - the drifting case of 1,050,000 rows a port matches the model and meets the targets of
+       ``drifting_clocks`` below
 
 The scripts take their build folders from ``TB_BUILD``, ``GATE_BUILD``, ``ICARUS_BUILD`` and
 ``FULL_BUILD`` and the model from ``MODEL``, with the same defaults under ``build/`` as the CI
@@ -147,51 +152,114 @@ are not judged on rate, since the stop takes about a third of the column's line 
 the model is run again without them (Verification, Passing a case), so every remaining row, result
 frame and register is still compared, and a frame that was cut or damaged would show as a mismatch.
 
-``drifting_clocks`` must drop no frame and the slower port must send no PAUSE. Port 0 gains 200 ppm
-of the rows sent (Specification, Budgets, Clock offset), 926 rows a second at line rate, and sends
-PAUSE once its lead has filled the reorder window and its RX FIFO up to XOFF. We measured that lead
-with ``--lead``, which holds port 1 back after its 20th frame, once the backlog of the job start has
-been worked off:
+``drifting_clocks`` must drop no frame. A port pauses once its lead in rows has filled the reorder
+window and its RX FIFO up to XOFF (Specification, Flow control, PAUSE onset under a lead). The lead
+comes from the clock offsets, which give port 0 926 rows a second at line rate, and from the string
+lengths of the two columns. ``tb/top/release/case_lead.py`` takes every frame of the case at line
+rate with its port's clock offset and prints the largest lead of each port. The script requires
+PAUSE from a port whose largest lead passes 361 rows, above which XOFF cannot be missed, and
+forbids it below 150 rows. Between the two it accepts either, because the onset there depends on
+the core's backlog, and PAUSE has been seen at a lead of 185 rows. The 60,000-row case has a
+largest lead of 34 rows on port 0 and 39 on port 1.
+
+We measured the onset under a steady lead with ``--lead``, which holds port 1 back after its 20th
+frame, once the backlog of the job start has been worked off:
 
 .. code-block:: text
 
-   tests/gen/make_cases.py --large drifting_clocks --rows 3000 --lead 41000 --out CASE
-   tests/gen/make_cases.py --large drifting_clocks --rows 3000 --lead 42000 --out CASE
+   tests/gen/make_cases.py --large drifting_clocks --rows 3000 --lead 52000 --out CASE
+   tests/gen/make_cases.py --large drifting_clocks --rows 3000 --lead 54000 --out CASE
 
-Each case then runs through the model and the full-length testbench as ``run_full.sh`` runs it.
-With XOFF at 448 words, holds of 30, 35, 38, 39, 40 and 41 us sent no PAUSE, and holds of 42, 44,
-46, 48, 50, 60 and 70 us sent one from port 0, all model-matched with 29 checks each. At 4.63
-million rows a second a hold of 41 us is a lead of 190 rows and one of 42 us a lead of 194 rows.
-The script requires PAUSE from port 0 when the rows a port times 200 ppm pass 194.
+Each case then runs through the model and the full-length testbench, and every run matched the
+model with 29 checks. The largest lead is that of ``case_lead.py``, the hold itself and the string
+lengths of the first 3,000 rows.
 
-A slow drift pauses far earlier than the holds suggest. A drifting run of 1,050,000 rows a port at
-448 words sent its first PAUSE from port 0 between 15 and 16 ms, with 13.7 to 14.7 rows gained, and
-three more by 51 ms and none from there to 146 ms (the same case at 640 words sent none in its
-251 ms). Every millisecond from the second to the 146th committed 9.14 million strings a second or
-more, and port 1 sent no PAUSE. The run was stopped at 147 ms of simulated time, after 39
-minutes, because it could not end within its one-hour wall-clock limit. No mismatch had been printed
-by then, but no end figures and no model verdict exist for it. It was run by hand with the testbench binary of ``run_full.sh``
-(``--rows 1050000`` through the generator and the model, ``+rate_rows=2100000``).
-These PAUSE frames have not been traced. Our reading is that with the threshold at 133 rows the
-core's own backlog on port 0 plus a few rows of lead can reach XOFF, where at 190 rows it could not.
-The 60,000-row run, 15.06 ms long with 12 rows gained, sends none. The script therefore forbids PAUSE
-from port 0 only up to 12 rows gained and accepts either between 12 and 194. The standard run sits
-within about 1 ms of the first PAUSE, so a slightly slower core or another case could make it pause
-and be reported as a miss. Longer runs need ``FULL_ROWS`` and ``FULL_WALL`` (1,500 s by default)
-raised.
+.. list-table::
+   :header-rows: 1
 
-The onset is traced in the Specification (Flow control, PAUSE onset under a lead). We traced it
-with XOFF still at 640 words, running holds of 50 and 55 us again with a monitor, kept out of the
-repository, that printed port 0's fill, the commit row and each port's dispatched row at every
-frame commit and at XOFF. In the 50 us run the fill never passed 507 words where it was sampled and
-no PAUSE went out. In the 55 us run XOFF came at 608.1 us, when a frame of 182 words took the fill
-from 465 to 647 words (192 rows). Port 0 had dispatched 95 rows beyond the commit point, not 128,
-while the core was still working through port 1's last frame. That puts 287 rows of port 0 beyond
-the commit point, so with the lead of 255 rows about 32 rows of port 1 were beyond it too: 14 of
-its last frame still in the core, the rest in the frame it was still receiving, which the
-store-and-forward FIFO holds back. Both runs matched the model (29 checks passed in each). XOFF was
-then lowered from 640 to 448 words for the pause headroom (Specification, Budgets, Pause headroom),
-which moved the onset down by about the 57 rows that the Specification derives.
+   * - Holds
+     - Largest lead
+     - XOFF 448 words, committed pointer
+     - XOFF 640 words, write pointer
+   * - 30, 35, 38, 39, 40 and 41 us
+     - 145 to 196 rows
+     - no PAUSE
+     - not run
+   * - 42, 44, 46, 48 and 50 us
+     - 201 to 237 rows
+     - one PAUSE from port 0 each
+     - no PAUSE at 44, 48 and 50 us
+   * - 52 us
+     - 246 rows
+     - not run
+     - no PAUSE
+   * - 54, 56, 58, 60, 62, 65, 70 and 80 us
+     - 255 to 376 rows
+     - one PAUSE from port 0 at 60 and 70 us
+     - one PAUSE from port 0 each
+
+``tb/top/release/tb_full.sv`` prints a FLOW line at every XOFF and XON of either port, with the fill
+and the rows that each port has received whole, dispatched and committed, and at the end the number
+of XOFFs and the time of the first. The terms of the Specification's onset table come from these
+lines and from a monitor, kept out of the repository, that added the rows of the frame still being
+received. The 55 us hold at 640 words with the committed pointer was traced earlier with a similar
+monitor.
+
+Drifting run
+------------
+
+``make drift-run`` runs ``drifting_clocks`` with 1,050,000 rows a port through ``run_full.sh``, in
+its own build folder (``build/drift``), and judges it like the 60,000-row case. Its largest lead is
+244 rows on port 0, at 50.5 ms, and 20 rows on port 1, so PAUSE from port 0 is allowed and not
+required, and port 1 must send none. The target takes about 90 minutes of wall time on one core,
+more than a release lane has, and ``scripts/release.sh`` does not run it.
+
+The run before the change, with XOFF at 448 words and the fill from the committed pointer, was made
+by hand on the same case with a full-length testbench that had a trace monitor added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - XOFF and fill
+     - Simulated
+     - Simulation wall time
+     - First PAUSE
+     - Our PAUSE frames
+     - Partner held
+     - Dropped
+     - Sustained
+     - Model comparisons
+   * - 448 words, committed pointer
+     - 251.64 ms
+     - 4,802 s
+     - 15.76 ms
+     - 4 and 0
+     - 2,686 byte times
+     - 0 and 0
+     - 9.275 million/s
+     - 2,101,258, all matched
+   * - 640 words, write pointer
+     - 251.32 ms
+     - 4,944 s
+     - 15.76 ms
+     - 1 and 0
+     - 1,867 byte times
+     - 0 and 0
+     - 9.275 million/s
+     - 2,101,258, all matched
+
+Both runs send their first PAUSE from port 0 at 15.76 ms, within 5 us of each other, when the
+case's lead is about 185 rows and the core's backlog on port 0 grows by about 90 rows in one frame
+(Specification, Flow control, PAUSE onset under a lead). At 448 words port 0 paused again at 18.87,
+46.91 and 50.02 ms, where the lead stood at 210 to 229 rows, and at 640 words it did not. Every
+millisecond from the second to the 226th committed 9.14 to 9.38 million strings a second at 448
+words and 9.17 to 9.38 million at 640 words, port 1 sent no PAUSE, and no frame was dropped.
+
+The clock offsets give port 0 only 210 rows over the whole run, and the string lengths take the
+lead from 244 rows at 50.5 ms back to about 3 rows at the end, so the run never reaches the steady
+state in which the clocks alone make port 0 pause. The clocks give the 255 rows of the held-lead
+onset after about 1.3 million rows a port, and the 361 rows past which PAUSE is certain after about
+1.8 million, some two and a half hours of wall time, if the strings add nothing.
 
 Release 1.0
 -----------
@@ -489,6 +557,127 @@ second PAUSE, so only one cycle was seen, and over the whole run the share is 76
 448 words the gap between XON and XOFF is 1.5 KB, about 57 rows or 0.06 s, so each cycle should
 hold the partner for about half as long at the same share.
 
+
+Runs with the write pointer's fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill that XOFF and XON are tested on was then taken from the write pointer, and XOFF was raised
+to 640 words (Specification, Budgets, Pause headroom). The checks below ran on the working tree over
+commit c9127a1, on at most three cores. Coverage, the netlist, four-state and place-and-route checks
+were not run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Result
+   * - MAC testbench
+     - ``tb/mac/run.sh``
+     - pass, 32 of 32 at rx +100 and -100 ppm. ``pause_headroom`` peaks at 963 of 1,024 words
+   * - MAC testbench on bad inputs
+     - the same with XOFF at 702 words, and with the committed pointer's fill at 640 words
+     - fails as it must. At 702 words ``pause_headroom`` drops one frame at both offsets (at 701 it
+       passes with the fill at 1,024). With the committed pointer our PAUSE starts 3.7 us after the
+       result frame
+   * - Full-length runs
+     - ``FULL_JOBS=1 tb/top/run_full.sh CASE``, two cases side by side
+     - pass, 8 of 8 (below)
+   * - Drifting run
+     - ``make drift-run``
+     - pass, 1,050,000 rows a port model-matched, one PAUSE from port 0 at 15.76 ms, no drop,
+       9.275 million strings a second, 4,944 s of simulation (Drifting run)
+   * - Onset holds
+     - ``--lead`` from 44 to 80 us at 3,000 rows, each through the model and the full-length
+       testbench
+     - 12 runs, all model-matched, PAUSE from a largest lead of 255 rows (54 us) on and none up to
+       246 rows (52 us)
+   * - Drifting targets on bad inputs
+     - ``FULL_ROWS=3000 tb/top/run_full.sh drifting_clocks`` in scratch copies with XOFF at 200 and
+       XON at 100 words, with the required lead lowered to 0 rows, and with ``case_lead.py`` stopping
+       with an error
+     - fails as it must: a miss with PAUSE from port 0 at a lead of only 6 rows, a miss with no
+       PAUSE from port 0 at a lead of 6 rows, and a failure because the lead could not be computed
+   * - Top-level cases
+     - ``TB_PARALLEL=1 tb/top/run_all.sh tb/top/ci_cases.txt``
+     - 72 pass, and ``ecc_rx_fifo_long_string`` misses as listed in ``tb/top/known_misses.txt``
+   * - Lint
+     - ``make lint``
+     - 0 findings
+   * - Synthesis
+     - ``make synth``
+     - pass, 32,516 LUT4, 14,784 TRELLIS_FF and 166 DP16KD, against 32,203, 14,742 and 166 for
+       commit c9127a1 synthesized the same way
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Simulated
+     - Sustained
+     - Our PAUSE frames
+     - Partners held (byte times)
+     - Dropped
+     - Model comparisons
+   * - ``line_rate``
+     - 15.06 ms
+     - 9.274 million/s
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+     - 120,540, all matched
+   * - ``both_ports_new``
+     - 15.87 ms
+     - 9.274 million/s
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+     - 121,006, all matched
+   * - ``clustered``
+     - 15.03 ms
+     - 9.275 million/s
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+     - 120,524, all matched
+   * - ``back_to_back``
+     - 13.74 ms
+     - 9.268 million/s
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+     - 121,731, all matched
+   * - ``offset_repeats``
+     - 15.28 ms
+     - 9.267 million/s
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+     - 120,547, all matched
+   * - ``drifting_clocks``
+     - 15.06 ms
+     - 9.286 million/s
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+     - 120,533, all matched
+   * - ``core_stop_paused``
+     - 18.89 ms
+     - 6.700 million/s, not judged
+     - 1 and 1
+     - 497,245 and 498,241
+     - 0 and 0
+     - 120,437, all matched
+   * - ``core_stop_ignored``
+     - 14.84 ms
+     - 9.280 million/s, not judged
+     - 1 and 1
+     - 0 and 0 (ignored)
+     - 392 and 392
+     - 120,280, all matched
+
+``back_to_back`` no longer sends the short PAUSE that it sent at 448 words. The two core-stop runs
+give the same figures as before, with one XOFF a port at about 4.5 ms, early in the stop.
 
 Four-state findings
 ~~~~~~~~~~~~~~~~~~~

@@ -511,7 +511,7 @@ The SDRAM has four regions of 8 MB. Region ``2 * (job index mod 2) + port`` hold
 Flow control
 ------------
 
-- An RX FIFO holds 1,024 words of 8 bytes. When its fill reaches 448 words (3.5 KB) the port's
+- An RX FIFO holds 1,024 words of 8 bytes. When its fill reaches 640 words (5 KB) the port's
   transmitter sends a PAUSE with quanta 0xFFFF between frames, and it sends another every 16 ms
   while the fill stays at or above 256 words. When the fill drops below 256 words (2 KB) it sends a
   PAUSE with quanta 0. The refresh keeps the partner quiet well inside the 33.5 ms of one full
@@ -521,43 +521,92 @@ Flow control
 - The transmitter starts a result frame only when the whole frame is in its buffer, so a core
   clock stop or a slow engine never underruns a frame. Each port has two result frame buffers.
 
-The fill that XOFF and XON are tested on is the FIFO's committed pointer less its read pointer,
-so it grows by a whole frame when the frame's last word is in, and a frame still being received
-does not count. XOFF is therefore first seen with the fill anywhere from 448 words to 447 words
-plus one frame (637 words for a 1,518-byte frame), and the threshold is set low enough for that
-worst case (Budgets, Pause headroom).
+The fill that XOFF and XON are tested on is the FIFO's write pointer less its read pointer. It
+counts the words of the frame being received as they are written, so XOFF is seen at the word that
+takes the fill to 640, wherever that word falls in its frame (Budgets, Pause headroom). The words of
+a dropped frame count until the next frame starts and the write pointer steps back over them.
 
 PAUSE onset under a lead
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-When port 0 runs ahead of port 1 by a lead of *L* rows, the rows of port 0 that the core cannot
-commit yet wait in the reorder window and in port 0's RX FIFO. At the first XOFF
+Rows commit in row order. When port 0 has sent *L* rows more than port 1, the rows of port 0 that
+the core cannot commit yet wait in the reorder window and in port 0's RX FIFO. At the first XOFF
 
     *L* = *F* + *W* − *B*
 
 where
 
-- *F* is port 0's fill in rows. 448 words are 133 rows of 24-byte strings (56 rows to a frame of
-  about 1,510 bytes, 3.37 words a row), and the frame that crosses XOFF can carry the fill up to
-  a frame (56 rows) further.
-- *W* is the rows of port 0 dispatched beyond the commit point. The window allows 128, and *W*
-  is that high just before a frame of port 1 comes in, but while the core works through that frame
-  the commit point moves ahead of port 0's dispatch (93 to 105 rows half a frame later in the run
-  below).
-- *B* is the rows that port 1 has received beyond the commit point: the frame it is still
-  receiving, which the store-and-forward FIFO holds back (0 to 56 rows), and the rows of its last
-  frame that the core has not yet committed.
+- *F* is the rows of port 0 received and not yet dispatched, nearly all of them in its RX FIFO.
+  640 words are 190 rows of 24-byte strings (3.37 words a row), the frame being received included.
+- *W* is the rows of port 0 dispatched beyond the commit point. The window allows 128.
+- *B* is the rows of port 1 received beyond the commit point. These are the rows of its whole
+  frames that the core has not committed yet and the part of the frame it is still receiving,
+  which the store-and-forward FIFO holds back.
 
-Taking *W* = 128 and *B* = 0 gives 261 rows of window plus fill. The terms were traced when XOFF
-was still 640 words (190 rows, so 318 rows by the same sum). The ``--lead`` run of 55 us (Release
-checks, Full-length runs) then sent its PAUSE with *F* = 192 rows (647 words, the last frame adding
-182) and *W* = 95, so *B* was about 32 rows for *L* = 255. Of these, 14 rows of port 1's last frame
-were still in the core and the rest were in the frame it was receiving. The lead at which PAUSE
-first goes out depends on the frame phase between the ports and on the core's backlog, and it is
-lower than *F* + 128 by *B* and by what *W* falls short of 128. With XOFF at 448 words the first
-PAUSE came between leads of 190 and 194 rows, against 232 to 255 rows before, which is about the
-57 rows that the lower threshold takes off *F*.
+With *W* = 128 and *B* = 0 a lead of 318 rows reaches XOFF, and with strings of 20 bytes, 233 to
+the 640 words, no lead above 361 rows can miss it. Below that the onset depends on the core's
+backlog. The dispatcher takes the lower row first, so while port 1's rows keep the lanes busy,
+port 0's rows stay in its FIFO and *W* stays short of 128, and the rows of port 1 that the core has
+not reached add to *B*. Both move by tens of rows within a frame.
 
+The lead has two sources. The clock offsets give the faster port up to 930 rows a second (Budgets,
+Clock offset). The string lengths of the two columns give the rest, because a port with shorter
+strings sends more rows in the same line time. In the full-length drifting case port 0 was 185 rows
+ahead at its first XOFF after 15.8 ms, and the clocks had given it only 14.5 of them.
+``tb/top/release/case_lead.py`` computes the lead that a case gives at line rate.
+
+Traced onsets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - XOFF and fill
+     - Run
+     - First XOFF
+     - Fill
+     - *F*
+     - *W*
+     - *B*
+     - *L*
+   * - 640 words, committed pointer
+     - ``--lead`` 55 us
+     - 608.1 us
+     - 647 words
+     - 192
+     - 95
+     - 32
+     - 255
+   * - 448 words, committed pointer
+     - drifting, 1,050,000 rows a port
+     - 15,756.7 us
+     - 582 words
+     - 179
+     - 107
+     - 102
+     - 185
+   * - 640 words, write pointer
+     - drifting, 1,050,000 rows a port
+     - 15,761.3 us
+     - 640 words
+     - 196
+     - 51
+     - 63
+     - 185
+   * - 640 words, write pointer
+     - ``--lead`` 54 us
+     - 484.9 us
+     - 640 words
+     - 195
+     - 92
+     - 41
+     - 247
+
+The drifting run sends its first PAUSE within 5 us with either fill. Over the 60 us before it the
+core dispatched about 7.4 million rows a second while port 0's shorter strings raised the lead from
+177 to 185 rows, so port 0's backlog grew by about 90 rows in one frame. With ``--lead`` holds
+(Release checks, Full-length runs) and the write pointer's fill, PAUSE first went out in the hold
+whose largest lead was 255 rows and not in the one at 246, against 201 and 196 with the committed
+pointer at 448 words.
 
 Clocks
 ------
@@ -779,15 +828,16 @@ Pause headroom
 ~~~~~~~~~~~~~~
 
 XOFF is set so that the worst case of the Flow control section still loses no frame when the core
-reads nothing. The fill stands one word below XOFF, and a 1,518-byte frame commits and takes it over.
-From that commit the partner can still send for the following line time:
+reads nothing. The fill stands one word below XOFF, and the next word written takes it over. From
+that word the partner can still send for the following line time:
 
 .. list-table::
    :header-rows: 1
 
    * - Term
      - Bytes of line time
-   * - pointer synchronizers, the XOFF flag and the PAUSE request in the tx domain
+   * - write pointer register, synchronizers, sample agreement, the XOFF flag and the PAUSE
+       request in the tx domain
      - 16
    * - our result frame that started just ahead of the PAUSE (592 bytes, FCS, preamble and gap)
      - 616
@@ -803,28 +853,29 @@ From that commit the partner can still send for the following line time:
      - 2,632
 
 Frames are stored in whole words, which wastes up to 7 bytes a frame, but every frame also spends
-24 bytes of line time on preamble, FCS and gap that are not stored. The 2,632 bytes of line time
-therefore take at most 2,632 bytes of FIFO (329 words) whatever the frame lengths. The FIFO must
-hold XOFF − 1 words, the 190 words of the crossing frame and these 329 words, so XOFF must be at
-most 1,024 − 190 − 329 + 1 = 506 words. We set 448 words (3.5 KB), which leaves a margin of 58
-words (464 bytes, 3.7 us of line time) for a longer round trip or a slower partner.
+24 bytes of line time on preamble, FCS and gap that are not stored. The frame that crosses XOFF
+still has its FCS and gap to come. The 2,632 bytes of line time therefore store at most 329 words,
+whatever the frame lengths and wherever the crossing word falls. The FIFO must hold XOFF words and
+these 329, so XOFF must be at most 1,024 − 329 = 695 words. We set 640 words (5 KB), which leaves
+a margin of 55 words (440 bytes, 3.5 us of line time) for a longer round trip or a slower partner.
 
-The MAC testbench runs this case (``pause_headroom``). Its partner keeps the line full until 2 us
-and 1,024 bit times after our PAUSE has ended and then starts one more maximum frame. The fill
-peaks at 955 of 1,024 words with no frame dropped. The bench still passes with XOFF at 517 words
-and drops a frame at 518, 11 words above the derived limit, 9 of them because the three partner
-frames after the crossing frame leave their 24 bytes unstored. With the former XOFF of 640 words
-the same case drops a frame.
+The MAC testbench runs this case (``pause_headroom``). The frame that crosses XOFF is 1,070 bytes
+long and crosses it with its first word, so that it ends just before the partner's deadline and the
+last maximum frame follows it with no frame between. The partner keeps the line full until 2 us
+and 1,024 bit times after our PAUSE has ended and starts that last frame 4 bytes before then. The
+fill peaks at 963 of 1,024 words with no frame dropped. The bench still passes with XOFF at 701
+words and drops a frame at 702, 7 words above the derived limit, because the run stores 323 of the
+329 words. The crossing frame leaves its FCS and gap unstored, the last frame its preamble, FCS and
+gap, and the XOFF path takes less than its 16 bytes. The bench also requires our PAUSE to follow the
+result frame at the minimum gap. With a fill taken from the committed pointer it came 3.7 us later,
+and the test fails.
 
-The lower XOFF costs PAUSE frames. A lead now sends PAUSE about 57 rows earlier (Flow control,
-PAUSE onset under a lead), and the 192 words between XON and XOFF are half the former 384, so a
-port that drifts ahead sends PAUSE twice as often, each holding its partner for about half as long.
-The share of time in pause stays as the clock offset sets it. Under a slow drift the first PAUSE
-came much earlier than the lead alone gives. A drifting run sent it about 15 ms into the column,
-with 14 rows gained, where at 640 words it came after 1.32 million rows, and back-to-back jobs with
-no drift now send one short PAUSE (Release checks, Full-length runs). The back-to-back run still
-meets the rate, and the drifting run committed 9.14 million strings a second or more in every
-millisecond that was measured.
+Raising XOFF from 448 to 640 words moved the onset under a held lead up by about 55 rows (Flow
+control, PAUSE onset under a lead), and the 384 words between XON and XOFF again take about 114
+rows of lead to cross. The 1,050,000-row drifting run sends one PAUSE at 640 words against four at
+448, and the first comes within 5 us with either, because the core's backlog carried the fill past
+both thresholds (Release checks, Drifting run). Back-to-back jobs no longer send the short PAUSE
+that they sent at 448 words.
 
 XON stays at 256 words. Under a lead the core takes port 0's words at port 1's line rate, and 2 KB
 still covers the 950 bytes of result frame, PAUSE frame and round trip before the partner's frames
@@ -834,10 +885,13 @@ Clock offset
 ~~~~~~~~~~~~
 
 Commits go in row order, so when the partners are 100 ppm apart either way, the faster port gains
-up to 2 * 100 ppm * 4.63 million = 930 rows a second. Once the lead and the core's backlog fill
-the window and the FIFO up to XOFF, which can be within tens of milliseconds (Pause headroom), the
-faster port pauses for up to 200 ppm of its time.
-Tests with drifting clocks expect these PAUSE frames and count them.
+up to 2 * 100 ppm * 4.63 million = 930 rows a second. The clocks alone take about a quarter of a
+second to build the lead of Flow control, PAUSE onset under a lead, and the string lengths of the
+two columns move the lead by tens to hundreds of rows before then. Once the lead and the core's
+backlog fill the window and the FIFO up to XOFF, the faster port pauses for up to 200 ppm of its
+time. A column whose strings are shorter on average keeps gaining in the same way, and its port
+pauses for the difference, so both ports then commit at the row rate of the port with the longer
+strings. Tests with drifting clocks expect these PAUSE frames and count them.
 
 SDRAM
 ~~~~~

@@ -8,7 +8,7 @@ module mac_flow_control
   input  logic                         reset_n,
 
   // RX FIFO POINTERS
-  input  logic [FIFO_POINTER_BITS-1:0] committed_gray,
+  input  logic [FIFO_POINTER_BITS-1:0] write_gray,
   input  logic [FIFO_POINTER_BITS-1:0] read_gray,
 
   // OUR PAUSE
@@ -27,38 +27,46 @@ module mac_flow_control
   localparam int P = FIFO_POINTER_BITS;
 
   // FILL
-  (* async_reg = "true" *) logic [1:0][P-1:0] committed_chain;
+  (* async_reg = "true" *) logic [1:0][P-1:0] write_chain;
   (* async_reg = "true" *) logic [1:0][P-1:0] read_chain;
-  logic [P-1:0] committed_seen;
+  logic [P-1:0] write_last;
+  logic [P-1:0] write_seen;
   logic [P-1:0] read_seen;
   logic [P-1:0] difference;
   logic [P-1:0] fill;
   logic         above_xoff;
   logic         below_xon;
 
+  // The fill counts the frame being received, so XOFF is seen at the word
+  // that reaches it. After a dropped frame the write pointer steps back by
+  // many words at once, which flips several Gray bits together, so a sample
+  // is taken only when it agrees with the one before.
+  //
   // The two pointers arrive through separate synchronizers, so for a cycle
-  // or two the read pointer can appear ahead of the committed one. Such a
+  // or two the read pointer can appear ahead of the write one. Such a
   // negative difference is taken as an empty FIFO.
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
-      committed_chain <= '0;
-      read_chain      <= '0;
-      committed_seen  <= '0;
-      read_seen       <= '0;
-      fill            <= '0;
-      above_xoff      <= 1'b0;
-      below_xon       <= 1'b1;
+      write_chain <= '0;
+      read_chain  <= '0;
+      write_last  <= '0;
+      write_seen  <= '0;
+      read_seen   <= '0;
+      fill        <= '0;
+      above_xoff  <= 1'b0;
+      below_xon   <= 1'b1;
     end else begin
-      committed_chain <= {committed_chain[0], committed_gray};
-      read_chain      <= {read_chain[0], read_gray};
-      committed_seen  <= P'(from_gray(16'(committed_chain[1])));
-      read_seen       <= P'(from_gray(16'(read_chain[1])));
-      fill            <= difference > P'(FIFO_WORDS) ? '0 : difference;
-      above_xoff      <= fill >= P'(XOFF_WORDS);
-      below_xon       <= fill < P'(XON_WORDS);
+      write_chain <= {write_chain[0], write_gray};
+      read_chain  <= {read_chain[0], read_gray};
+      write_last  <= write_chain[1];
+      if (write_chain[1] == write_last) write_seen <= P'(from_gray(16'(write_last)));
+      read_seen   <= P'(from_gray(16'(read_chain[1])));
+      fill        <= difference > P'(FIFO_WORDS) ? '0 : difference;
+      above_xoff  <= fill >= P'(XOFF_WORDS);
+      below_xon   <= fill < P'(XON_WORDS);
     end
 
-  assign difference = committed_seen - read_seen;
+  assign difference = write_seen - read_seen;
 
   // OUR PAUSE
   localparam int TIMER_BITS = $clog2(REFRESH_CYCLES + 1);

@@ -12,7 +12,7 @@ package mac_pkg;
   localparam int FIFO_WORDS        = 1024;
   localparam int FIFO_POINTER_BITS = 11;                   // word pointer with wrap bit
   localparam int DESCRIPTOR_BITS   = 7;                    // 128 frames of at least 8 words
-  localparam int XOFF_WORDS        = 448;
+  localparam int XOFF_WORDS        = 640;
   localparam int XON_WORDS         = 256;
 
   // RESULT BUFFERS

@@ -106,7 +106,7 @@ module mac_port
   logic                         rx_drop_fcs;
   logic                         rx_drop_length;
   logic                         rx_drop_overflow;
-  logic [FIFO_POINTER_BITS-1:0] committed_gray;
+  logic [FIFO_POINTER_BITS-1:0] write_gray;
   logic [FIFO_POINTER_BITS-1:0] read_gray;
 
   // LOCAL REFUSE COPIES
@@ -160,7 +160,7 @@ module mac_port
     .frame_commit       (frame_commit),
     .commit_descriptor  (commit_descriptor),
     .descriptor_room    (descriptor_room),
-    .committed_gray     (committed_gray),
+    .write_gray         (write_gray),
     .core_clock         (core_clock),
     .core_reset_n       (core_reset_n),
     .core_refuse        (core_refuse),
@@ -206,7 +206,7 @@ module mac_port
   mac_flow_control #(.REFRESH_CYCLES(PAUSE_REFRESH_CYCLES)) flow (
     .clock           (tx_clock),
     .reset_n         (tx_reset_n),
-    .committed_gray  (committed_gray),
+    .write_gray      (write_gray),
     .read_gray       (read_gray),
     .request         (pause_request),
     .request_quanta  (pause_quanta),

@@ -12,7 +12,7 @@ module rx_frame_fifo
   input  logic                         frame_commit,
   input  descriptor_t                  commit_descriptor,
   output logic                         descriptor_room,
-  output logic [FIFO_POINTER_BITS-1:0] committed_gray,
+  output logic [FIFO_POINTER_BITS-1:0] write_gray,
 
   // CORE SIDE
   input  logic                         core_clock,
@@ -42,6 +42,7 @@ module rx_frame_fifo
   // RX SIDE POINTERS
   logic [P-1:0]      write_pointer;
   logic [P-1:0]      committed;
+  logic [P-1:0]      committed_gray;
   logic [P-1:0]      read_seen;
   logic [P-1:0]      used;
 
@@ -69,6 +70,10 @@ module rx_frame_fifo
 
   assign used      = write_pointer - read_seen;
   assign word_room = !used[P-1];
+
+  always_ff @(posedge rx_clock)
+    if (rx_clear) write_gray <= '0;
+    else          write_gray <= P'(to_gray(16'(write_pointer)));
 
   // FRAME STORE
   logic [P-1:0] read_pointer;

@@ -481,7 +481,7 @@ module tb_mac_port;
 
   // Frames of 190 words: five fit in the 1,024-word FIFO behind a stalled
   // reader, the sixth and seventh find no room, an 8-word frame still fits.
-  // The fill passes XOFF at the third frame and our PAUSE must go out. While
+  // The fill passes XOFF in the fourth frame and our PAUSE must go out. While
   // stalled the PAUSE is refreshed, and after the drain a zero PAUSE follows.
   task automatic case_overflow_and_pause();
     int start_errors = errors;
@@ -824,16 +824,19 @@ module tb_mac_port;
   endtask
 
   // PAUSE HEADROOM
-  // The reader is stalled with the fill one word below XOFF, and a 1,514-byte
-  // frame takes it over. A 592-byte result frame starts just before our
-  // PAUSE can, so the PAUSE goes out behind it. The partner honors PAUSE as
-  // late as it may: it keeps the line full until the PAUSE has ended, crossed
-  // the 2 us round trip and the 1,024 bit times of its reaction, and then
-  // sends one more 1,514-byte frame started right at that deadline. No frame
-  // may be dropped.
+  // The reader is stalled with the fill one word below XOFF, and the first
+  // word of the next frame takes it over. A 592-byte result frame starts at
+  // that word, just before our PAUSE can, so the PAUSE goes out behind it.
+  // The partner honors PAUSE as late as it may: it keeps the line full until
+  // the PAUSE has ended, crossed the 2 us round trip and the 1,024 bit times
+  // of its reaction, and then sends one more 1,514-byte frame started at that
+  // deadline. The frame that crosses XOFF is sized to end just before the
+  // deadline, so that no frame lies between it and the last one and the line
+  // time stores as many words as it can. No frame may be dropped.
   localparam realtime BYTE_TIME  = 8.0;
   localparam realtime ROUND_TRIP = 2000.0;
   localparam realtime REACTION   = 1024.0;
+  localparam int      CROSSING_BYTES = 1070;
 
   int peak_used = 0;
 
@@ -856,7 +859,6 @@ module tb_mac_port;
     int pause_index = -1;
     realtime release_time;
     realtime deadline = 0.0;
-    realtime target;
     realtime last_start = 0.0;
     frame_t result = make_result(592);
     reader_run = 0;
@@ -873,21 +875,17 @@ module tb_mac_port;
     if (pause_active) fail("pause_active high one word below XOFF");
     peak_used = 0;
 
-    // frame over XOFF, transmitter released at its last byte
+    // frame over XOFF, transmitter released at the word that crosses
     fork
-      send_expected(mac_pkg::MAX_FRAME_BYTES, 16'(16'h7400 + serial++));
+      send_expected(CROSSING_BYTES, 16'(16'h7400 + serial++));
       begin
-        @(posedge rgmii_rx_ctl);
-        @(negedge rgmii_rx_ctl);
+        @(posedge rgmii_rxc iff int'(dut.fifo.used) >= mac_pkg::XOFF_WORDS);
         @(posedge tx_clock) #1 tx_refuse = 1'b0;
         release_time = $realtime;
       end
     join
 
     // partner keeps the line full until its deadline
-    // Before our PAUSE is seen the partner aims 200 bytes short of the
-    // deadline the result frame and PAUSE should give, so that a filler frame
-    // can land the last frame on the real deadline.
     forever begin
       int gap_bytes;
       if (pause_index < 0)
@@ -897,9 +895,9 @@ module tb_mac_port;
             deadline    = sent_end[i] + ROUND_TRIP + REACTION;
           end
       if (pause_index >= 0 && $realtime > deadline) break;
-      target    = pause_index >= 0 ? deadline : release_time + (700.0 - 200.0) * BYTE_TIME + ROUND_TRIP + REACTION;
-      gap_bytes = int'((target - $realtime) / BYTE_TIME);
-      if (gap_bytes >= mac_pkg::MIN_FRAME_BYTES + 25) begin
+      if (pause_index < 0 && $realtime > release_time + 20.0e3) break;
+      gap_bytes = int'((deadline - $realtime) / BYTE_TIME);
+      if (pause_index >= 0 && gap_bytes >= mac_pkg::MIN_FRAME_BYTES + 25) begin
         send_expected(gap_bytes - 25 > mac_pkg::MAX_FRAME_BYTES ? mac_pkg::MAX_FRAME_BYTES : gap_bytes - 25,
                       16'(16'h7400 + serial++));
         after_xoff++;
@@ -918,9 +916,13 @@ module tb_mac_port;
       if (pause_index != sent0 + 1 || sent[sent0] != result)
         fail("the result frame did not go out ahead of our PAUSE");
       if (pause_quanta_of(sent[pause_index]) != 'hffff) fail("first PAUSE is not 0xFFFF");
-      $display("tb_mac_port: XOFF %0d words, %0d frames after XOFF, last one started %0.0f ns after the PAUSE ended, peak fill %0d of %0d words",
-               mac_pkg::XOFF_WORDS, after_xoff, last_start - sent_end[pause_index], peak_used,
-               mac_pkg::FIFO_WORDS);
+      if (sent_start[pause_index] - sent_end[sent0] > 16 * BYTE_TIME)
+        fail($sformatf("our PAUSE started %0.0f ns after the result frame, XOFF was seen late",
+                       sent_start[pause_index] - sent_end[sent0]));
+      if (last_start == 0.0) fail("no frame started at the deadline");
+      $display("tb_mac_port: XOFF %0d words, PAUSE %0.0f ns after the result frame, %0d frames after XOFF, last one started %0.0f ns after the PAUSE ended, peak fill %0d of %0d words",
+               mac_pkg::XOFF_WORDS, sent_start[pause_index] - sent_end[sent0], after_xoff,
+               last_start - sent_end[pause_index], peak_used, mac_pkg::FIFO_WORDS);
     end
     if (count_overflow != overflow0)
       fail($sformatf("%0d frames dropped although the partner honors PAUSE", count_overflow - overflow0));

@@ -9,6 +9,10 @@ rows=${FULL_ROWS:-60000}
 target=${FULL_TARGET:-9.0}
 cases=${*:-line_rate both_ports_new clustered back_to_back drifting_clocks core_stop_paused core_stop_ignored offset_repeats}
 
+# Lead in rows above which the drifting run must pause, and below which it must not
+LEAD_SURE=361
+LEAD_NEVER=150
+
 fail() {
   echo "FAIL $1"
   echo "0 passed, 1 failed"
@@ -88,14 +92,16 @@ for name in $cases; do
   drops=$(grep -c "^NOTE port [01] dropped [1-9][0-9]* whole frames" "$run/sim.log" 2>/dev/null)
 
   # CASE TARGETS
-  # Core-stop runs are judged on PAUSE and drops, not on rate. The drifting
-  # run gains 200 ppm of its rows on port 0. A lead of 194 rows in mid-column
-  # was seen to send PAUSE, so PAUSE from port 0 is required above 194 rows
-  # gained. A slow drift can pause far earlier: a 1,050,000-row run sent its
-  # first PAUSE at about 14 rows gained, the 60,000-row run none at 12, so
-  # PAUSE is forbidden only up to 12 rows gained.
+  # Core-stop runs are judged on PAUSE and drops, not on rate. In the drifting
+  # run a port pauses once its lead in rows has filled the reorder window and
+  # its RX FIFO up to XOFF. The lead comes from the clock offsets and from the
+  # string lengths of the two columns, and case_lead.py gives its largest
+  # value. Above 361 rows (128 in the window, 233 rows of 20-byte strings in
+  # 640 words) XOFF cannot be missed. When the core fell behind, PAUSE came
+  # at a lead of 185 rows, so it is forbidden only below 150.
   expect_rate=1
   expect=""
+  notes=""
   case $name in
     core_stop_paused)
       expect_rate=0
@@ -106,11 +112,23 @@ for name in $cases; do
       [ "$drops" -gt 0 ] || expect="no frame dropped although the partners ignore PAUSE" ;;
     drifting_clocks)
       [ "$drops" = 0 ] || expect="frames dropped"
-      [ "$pause1" = 0 ] || expect="${expect:-PAUSE from the slower port}"
-      if awk -v rows="$rows" 'BEGIN { exit !(rows * 200e-6 > 194) }'; then
-        [ "$pause0" != x ] && [ "$pause0" -gt 0 ] || expect="${expect:-PAUSE expected from port 0}"
-      elif awk -v rows="$rows" 'BEGIN { exit !(rows * 200e-6 <= 12) }'; then
-        [ "$pause0" = 0 ] || expect="${expect:-no PAUSE expected in $rows rows}"
+      lead=($(tb/top/release/case_lead.py "$run/$name.case" 2>/dev/null |
+              sed -n 's/^lead of port [01]: at most \([0-9]*\) rows.*/\1/p'))
+      pause=("$pause0" "$pause1")
+      if [ ${#lead[@]} -ne 2 ]; then
+        reason=${reason:-"the lead of the case could not be computed"}
+        status=1
+      else
+        for port in 0 1; do
+          if [ "${lead[$port]}" -gt $LEAD_SURE ]; then
+            [ "${pause[$port]}" != x ] && [ "${pause[$port]}" -gt 0 ] ||
+              expect="${expect:-no PAUSE from port $port at a lead of ${lead[$port]} rows}"
+          elif [ "${lead[$port]}" -lt $LEAD_NEVER ]; then
+            [ "${pause[$port]}" = 0 ] ||
+              expect="${expect:-PAUSE from port $port at a lead of only ${lead[$port]} rows}"
+          fi
+        done
+        notes="largest lead ${lead[0]} rows on port 0 and ${lead[1]} on port 1"
       fi ;;
     *)
       [ "$drops" = 0 ] || expect="frames dropped" ;;
@@ -147,7 +165,9 @@ for name in $cases; do
   printf "%s %s: %s rows a port, %s us simulated in %s s, sustained %s, before the heap seal %s million a second, %s\n" \
     $verdict "$name" "$rows" "${simulated:-?}" "$(cat "$run/seconds" 2>/dev/null || echo ?)" \
     "${sustained:-?}" "${room:-n/a}" "$reason"
-  grep -E "^RATE our PAUSE|^NOTE port [01] dropped|^FAIL" "$run/sim.log" 2>/dev/null | head -6 | cut -c1-160 | sed 's/^/    /'
+  grep -E "^RATE our PAUSE|^FLOW port [01] XOFF [0-9]+ times|^NOTE port [01] dropped|^FAIL" "$run/sim.log" 2>/dev/null |
+    head -8 | cut -c1-160 | sed 's/^/    /'
+  [ -z "$notes" ] || echo "    $notes"
 done
 
 echo "$passed passed, $failed failed"

@@ -1203,10 +1203,10 @@ def case_pause_both_ways(case, rng):
 
 
 def case_drifting_clocks(case, rng):
-    case.comment("Port 0 runs 100 ppm fast and port 1 100 ppm slow. At line rate port 0 gains")
-    case.comment("930 rows a second. A lead of about 194 rows needs PAUSE (measured with --lead),")
-    case.comment("and a long drifting run sent its first PAUSE some 15 ms into a column. These")
-    case.comment("600 rows take about 130 us, so this run never reaches that point.")
+    case.comment("Port 0 runs 100 ppm fast and port 1 100 ppm slow, so at line rate port 0 gains")
+    case.comment("930 rows a second. A port pauses once its lead, from the clocks and from the")
+    case.comment("string lengths of the two columns, passes about 250 rows. These 600 rows take")
+    case.comment("about 130 us and never get there.")
     case.set("ppm0", 100)
     case.set("ppm1", -100)
     pool = []
@@ -1873,7 +1873,7 @@ def large_code_space(case, rng, rows):
 
 
 def large_drifting_clocks(case, rng, rows):
-    # Port 0 needs PAUSE after about 1.2 million rows, see the small case.
+    # The clocks alone give port 0 the lead for a PAUSE after about 1.3 million rows.
     case.set("ppm0", 100)
     case.set("ppm1", -100)
     large_line_rate(case, rng, rows)

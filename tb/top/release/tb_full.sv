@@ -78,6 +78,63 @@ module tb_full;
     seal_rows = rows_now();
   end
 
+  // FLOW EVENTS
+  // Every XOFF and XON of our flow control is printed with the rows that each
+  // port has received whole, dispatched and committed. The rows of a frame are
+  // read from its column header as the MAC writes the header words.
+  longint received_rows[2]   = '{0, 0};
+  longint dispatched_rows[2] = '{0, 0};
+  int      xoff_count[2]     = '{0, 0};
+  realtime first_xoff[2]     = '{0.0, 0.0};
+
+  function automatic void print_flow(int port, bit paused);
+    string event_name = "XON";
+    if (paused) event_name = "XOFF";
+    $display("FLOW port %0d %s at %0.1f us: fill %0d words, rows received %0d and %0d, dispatched %0d and %0d, committed %0d and %0d",
+             port, event_name, $realtime / 1us,
+             port == 0 ? bench.dut.g_port[0].mac.flow.fill : bench.dut.g_port[1].mac.flow.fill,
+             received_rows[0], received_rows[1], dispatched_rows[0], dispatched_rows[1],
+             bench.dut.registers.rows_committed[0], bench.dut.registers.rows_committed[1]);
+  endfunction
+
+  for (genvar port = 0; port < 2; port++) begin : g_flow
+    int          word_index = 0;
+    logic [31:0] first_row  = '0;
+    logic [15:0] row_count  = '0;
+
+    always @(posedge bench.dut.g_port[port].mac.rgmii_rxc) begin
+      if (bench.dut.g_port[port].mac.receive.frame_start) word_index = 0;
+      if (bench.dut.g_port[port].mac.receive.word_write) begin
+        if (word_index == 2)
+          first_row[31:16] = {bench.dut.g_port[port].mac.receive.word_data[55:48],
+                              bench.dut.g_port[port].mac.receive.word_data[63:56]};
+        if (word_index == 3) begin
+          first_row[15:0] = {bench.dut.g_port[port].mac.receive.word_data[7:0],
+                             bench.dut.g_port[port].mac.receive.word_data[15:8]};
+          row_count       = {bench.dut.g_port[port].mac.receive.word_data[23:16],
+                             bench.dut.g_port[port].mac.receive.word_data[31:24]};
+        end
+        word_index++;
+      end
+      if (bench.dut.g_port[port].mac.receive.frame_commit &&
+          longint'(first_row) + longint'(row_count) > received_rows[port])
+        received_rows[port] = longint'(first_row) + longint'(row_count);
+    end
+
+    always @(posedge bench.dut.clock_core)
+      if (bench.dut.item_valid[port] && bench.dut.item_ready[port] &&
+          longint'(bench.dut.item_row[port]) >= dispatched_rows[port])
+        dispatched_rows[port] = longint'(bench.dut.item_row[port]) + 1;
+
+    always @(posedge bench.dut.g_port[port].mac.flow.paused) begin
+      if (xoff_count[port] == 0) first_xoff[port] = $realtime;
+      xoff_count[port]++;
+      print_flow(port, 1'b1);
+    end
+
+    always @(negedge bench.dut.g_port[port].mac.flow.paused) print_flow(port, 1'b0);
+  end
+
   // SUMMARY
   final begin
     if (window_end_time > window_start_time)
@@ -99,5 +156,10 @@ module tb_full;
     $display("RATE our PAUSE frames %0d and %0d, partners held %0d and %0d byte times",
              bench.partner0.pause_nonzero, bench.partner1.pause_nonzero,
              bench.partner0.pause_held_cycles, bench.partner1.pause_held_cycles);
+    for (int port = 0; port < 2; port++)
+      if (xoff_count[port] > 0)
+        $display("FLOW port %0d XOFF %0d times, first at %0.1f us", port, xoff_count[port], first_xoff[port] / 1us);
+      else
+        $display("FLOW port %0d XOFF 0 times", port);
   end
 endmodule

@@ -50,7 +50,8 @@ Targets run outside CI:
 | `make gate-sim` | the synthesized netlist with the top-level testbench on one case |
 | `make four-state` | Icarus run checking that no output is unknown after reset |
 | `make full-runs` | eight full-length Verilator runs, 60,000 rows a port, fails below nine million strings a second or on a missed PAUSE or drop target |
-| `make release` | all of the above and CI from a clean checkout with an empty build folder, in four lanes side by side on 14 cores (`scripts/release.sh`), one summary with the commit |
+| `make drift-run` | the drifting-clock case at 1,050,000 rows a port, about 90 minutes on one core, judged like `drifting_clocks` of the full-length runs |
+| `make release` | all of the above except `make drift-run`, and CI, from a clean checkout with an empty build folder, in four lanes side by side on 14 cores (`scripts/release.sh`), one summary with the commit |
 
 Tools: Yosys with read_slang, nextpnr-ecp5 and ecppack (Project Trellis), Verilator 5, Icarus
 Verilog 13, g++ and cmake, Python 3, rumur. `build/` holds every generated file and can be a link
@@ -89,7 +90,8 @@ it change only documents and run records.
   identically. The LPF check passes on the committed plan and fails on 17 planted bad LPFs.
 - Every unit has a self-checking bench that passes and was seen to fail on planted bugs. CI runs the
   allocator bench on seeds 1, 2 and 3 (766 checks each), the MAC bench with the pause headroom test
-  that drops a frame at the former XOFF of 640 words, and the parser bench with the cut-off cases.
+  (a frame is dropped with XOFF at 702 words, and the test fails on a fill taken from the committed
+  pointer), and the parser bench with the cut-off cases.
 - Every reset of one domain has a case in mid-traffic and a case with an access on the first edge
   after the reset ends, and the PHY reset pulse is timed at the top level (10.104 and 10.100 ms
   against 10.1 ms).
@@ -118,7 +120,7 @@ The known issues below list every miss with its best figure and cause.
 | Floorplan holds only the dictionary's block RAMs | the band kept SDRAM above 100 MHz on every seed since the seventh run | nextpnr's static placer ignores regions in its analytic phase, so logic regions only pushed cells to their edges and made transmit and receive worse; a per-bank region stalled the placer. The receive side was brought together by registering its refuse and its frame checks instead (tenth run) |
 | LUT and block RAM counts over the requirements' estimates | dictionary 8,039 LUT4 against 4,000, allocator 7,738 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc`, release 1.0); the whole design 46,487 TRELLIS_COMB, 14,605 TRELLIS_FF and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
 | A third cut-off while two are held | no case has three | the parser holds two aborts, link drops or clock losses at a time, the first and the one after it, and drops a third, as well as one that arrives in the cycle in which the first is decided. The third matters only when neither of the first two cuts the column it belongs to |
-| PAUSE under slow drift | with XOFF at 448 words a 1,050,000-row drifting run sent its first PAUSE from port 0 at about 15 ms, 14 rows gained, and kept 9.14 million strings a second or more; holds need a lead of 190 to 194 rows (doc/release_checks.rst) | the lower XOFF, needed for the pause headroom, lets the core's own backlog on port 0 and a small lead reach XOFF, which has not been traced. That run was stopped at 147 ms and has no final verdict. A fill that counts the frame being received would let XOFF return near 640 words |
+| Drifting clocks in steady state | `make drift-run` passes: 1,050,000 rows a port model-matched, one PAUSE from port 0 at 15.76 ms, no drop, 9.275 million strings a second (doc/release_checks.rst, Drifting run) | that PAUSE comes from a lead of 185 rows, nearly all of it from the string lengths of the two columns, while the core fell behind for one frame. The clock offsets give only 210 rows over the run, so the steady state in which they alone make port 0 pause, from about 1.3 million rows a port, has not been run (some two and a half hours for 1.8 million rows) |
 | A host that stops in mid-command holds a host reset | none run | the bridge reads a command to its end, and the sequence waits for it (Specification, Resets). A stopped usb_clkout is not counted as an acknowledge, so every later sequence, the rx watchdog flushes included, queues behind it |
 | First-cycle cases, limits | the core register access is aligned at the FIFO pins; the core-reset RX frames land on the second RXC edge; only a DMA write is offered after an sdram reset (Verification, First cycle after a reset) | a host access cannot reach the core side of the register bridge sooner, the partner's data lead fixes the RXC phase, and no sdram-side request can exist in the first sdram cycle |
 | Requests that meet without a case | the interface names the case for each outcome it states; an ignored second JOB_START, clearing ERROR_FLAGS, a fault armed mid-job, an IDLE_TIMEOUT change mid-job, ABORT with no open column, a PHY reset during an MDIO frame and a join cut by an sdram reset have none | stated from the RTL, not run |
