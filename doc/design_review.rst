@@ -6,9 +6,9 @@ budgets. Each finding below was checked against the plan and the plan was change
 cases was worked through later against the plan as it then stood (rows SR-1 to SR-6), the
 ordering models added their own counterexamples (rows OM-n), a third set was worked through after
 the timing-closure and PHY management changes (rows AR-1 to AR-5), and a fourth covers the error
-paths and resets left open after that (rows ER-1 to ER-12). Rows ER-13 to ER-15 were found
-later, in the parser's held cut-offs and in the corrected-error count. The last column names the
-test or run that covers the row. Cases are the files of the same name in ``tests/cases/``.
+paths and resets left open after that (rows ER-1 to ER-12). Rows ER-13 to ER-16 were found
+later, in the parser's held cut-offs, the corrected-error count and the pair count. The last column
+names the test or run that covers the row. Cases are the files of the same name in ``tests/cases/``.
 
 .. list-table::
    :header-rows: 1
@@ -410,3 +410,15 @@ test or run that covers the row. Cases are the files of the same name in ``tests
      - serious
      - The parser takes no frame behind a held cut-off until that cut-off is decided.
      - parser unit bench
+   * - ER-16
+     - An sdram reset aborts both joins of a job once each engine has committed three of its four
+       result frames and while it assembles the last. The engine counted a pair when it wrote it
+       into the frame, so PAIRS kept the pairs of the frame that the abort discards. PAIRS_0 read
+       0x18A against 0x147 and PAIRS_1 0x160 against 0x131.
+     - moderate
+     - The engine counts a frame's pairs in the cycle in which it commits the frame to the
+       transmit buffer, which sends every complete frame whatever reset follows. A commit in the
+       cycle of the abort is counted. join_done comes a cycle after the last commit, so PAIRS is
+       final when JOB_STATUS counts the job complete.
+     - ``sdram_reset_join``, join engine unit bench (abort in mid-frame and on a commit, count at
+       join_done), job control unit bench

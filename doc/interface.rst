@@ -365,7 +365,8 @@ marks model-compared values.
      - PAIRS_0, _1
      - RO
      - 0
-     - pairs sent per engine, all jobs (MC)
+     - pairs sent per engine, all jobs (MC). A result frame's pairs are counted in the cycle in
+       which the frame is complete in its transmit buffer
    * - 0x128, 0x12C
      - FRAMES_TAKEN_0, _1
      - RO
@@ -840,8 +841,10 @@ DMA and the SDRAM reset
      - ``reset_sdram``
    * - A join's column read during an sdram reset
      - the join is aborted, a read request still in the crossing is dropped by the flush, and no
-       result frame of that job is sent after the reset
-     - ``sdram_reset_join`` (fails on PAIRS, a known issue), job control unit testbench
+       result frame of that job is sent after the reset. Frames already complete in the transmit
+       buffer are sent and counted in PAIRS. The frame being assembled is discarded, and its pairs
+       are not counted
+     - ``sdram_reset_join``, job control and join engine unit testbenches
    * - A DMA request in the first cycle after the sdram reset ends
      - held until refuse is released. The controller then runs its 200 us power-up sequence
        before the first SDRAM command, and requests wait in their queues, so commits stop while a

@@ -269,6 +269,57 @@ table predates them):
 The transmit and core logic did not change, so their figures moved by placement alone.
 
 
+Join engine
+~~~~~~~~~~~
+
+The join engine counts a frame's pairs when it commits the frame, which adds a seven-bit AND on
+``tx_commit`` and takes nothing from the critical path. Its worst path is still a code map's block
+RAM through the SECDED decode into ``build_c_empty`` (5.88 ns logic, 7.05 ns routing).
+
+The RTL just before that change, which already had the write stage in ``ecc_ram``, gave no
+figure. nextpnr's static placer held the block RAM overlap at 25.0% for about 21,000 iterations
+on seed 1 and at 37.5% for 6,500 on seed 2, and both runs were stopped, after 25 and 7 minutes.
+The placer leaves its analytic phase only when that overlap falls below 15%, so such a run never
+ends. Seed 2 is the same nextpnr command with ``--seed 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Seed
+     - Fmax (MHz)
+     - LUT4
+     - FF
+     - DP16KD
+   * - pairs counted as written
+     - 1
+     - none, placer stopped at 25.0% block RAM overlap
+     - 862
+     - 351
+     - 24
+   * - pairs counted as written
+     - 2
+     - none, placer stopped at 37.5% block RAM overlap
+     - 862
+     - 351
+     - 24
+   * - pairs counted on commit
+     - 1
+     - 77.3
+     - 868
+     - 351
+     - 24
+   * - pairs counted on commit
+     - 2
+     - 77.6
+     - 868
+     - 351
+     - 24
+
+``flow/ooc.sh`` and ``make ooc`` have no time limit, so a netlist that stalls the placer holds the
+whole target.
+
+
 What limits each unit
 ---------------------
 

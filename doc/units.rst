@@ -336,12 +336,20 @@ length.
      - 1, 1, 2
      - engine state. A join starts only when the engine is idle and its map is not clearing, and a
        job starts only when both engines' maps for it are clear
-   * - pair_sent, map_corrected, map_uncorrectable
+   * - pairs_sent
+     - 7
+     - pairs of the frame committed in this cycle, otherwise 0
+   * - map_corrected, map_uncorrectable
      - 1
      - counter and flag pulses
 
 The engine never stalls the commit stream. A 70-pair frame is held until the next pair arrives or
 the stream ends, so that the last flag is set on the right frame.
+
+The pairs of a frame are counted on its commit. A join_abort discards the frame being assembled
+and none of its pairs reach PAIRS. A commit in the cycle of the abort is taken by the buffer and
+counted. join_done follows the last commit by one cycle, so PAIRS is final when the job counts as
+complete.
 
 The SDRAM controller maps a 24-bit word address *A* onto the part as column ``A[8:0]``, bank
 ``A[10:9]`` and row ``A[23:11]``. Region *k* starts at word ``k * 2^21``.

@@ -268,6 +268,10 @@ the same way.
 The two PHY reset cases wait for the 10.1 ms pulse of bring-up and took 80 to 105 s each, so they
 are not in the CI list. The other seven take 4 to 9 s.
 
+``sdram_reset_join`` passes since the join engine counts a frame's pairs when it commits the frame
+(Design review, ER-16). On the RTL of commit 42df9cc, the last before that change, it still failed
+with PAIRS_0 at 0x18A and PAIRS_1 at 0x160, the 67 and 47 pairs of the two discarded frames.
+
 Every check of these events was seen to fail once. Copies of the cases failed on the event's own
 check or on the model comparison with the ignored start written when no start was pending, a clear
 of a flag that was never raised, the last fault armed on a heap word that was already written, a

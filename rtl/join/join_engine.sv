@@ -41,7 +41,7 @@ module join_engine
   output logic [9:0]          tx_commit_length,
 
   // EVENTS
-  output logic                pair_sent,
+  output logic [6:0]          pairs_sent,             // pairs of the frame committed this cycle
   output logic                map_corrected,
   output logic                map_uncorrectable,
 
@@ -412,7 +412,6 @@ module join_engine
 
   assign pair_pop       = frame_state == FRAME_PAIRS && tx_buffer_free && pair_count != '0
                           && frame_pairs != 7'(PAIRS_PER_FRAME);
-  assign pair_sent      = pair_pop;
   assign last_committed = tx_commit && frame_last;
 
   assign flags_byte  = {7'd0, frame_last};
@@ -442,6 +441,12 @@ module join_engine
 
   assign tx_commit        = frame_state == FRAME_COMMIT && tx_buffer_free;
   assign tx_commit_length = 10'(RESULT_HEADER_WORDS * 8) + {frame_pairs, 3'b000};
+
+  // PAIR COUNT
+  // Pairs are counted when their frame is committed, so a frame that an
+  // abort cuts while it is assembled adds none. A commit in the cycle of an
+  // abort still counts, because the buffer takes it.
+  assign pairs_sent = tx_commit ? frame_pairs : '0;
 
   // CHECKS
 `ifndef SYNTHESIS

@@ -50,7 +50,7 @@ module core_registers
   input  logic                         sealed,
   input  logic                         dictionary_uncorrectable,
   input  logic [1:0]                   map_uncorrectable,
-  input  logic [1:0]                   pair_sent,
+  input  logic [1:0][6:0]              pairs_sent,
   input  logic [CORRECTED_SOURCES-1:0] corrected,
   input  logic [CODE_BITS:0]           codes_allocated,
   input  logic [POINTER_BITS-1:0]      heap_words_used,
@@ -177,7 +177,7 @@ module core_registers
       corrected_errors <= corrected_sum[32] ? '1 : corrected_sum[31:0];
       for (int port = 0; port < PORTS; port++) begin
         rows_committed[port] <= rows_committed[port] + 32'(row_committed[port]);
-        pairs[port]          <= pairs[port] + 32'(pair_sent[port]);
+        pairs[port]          <= pairs[port] + 32'(pairs_sent[port]);
         frames_taken[port]   <= frames_taken[port] + 32'(frame_taken[port]);
         frames_dropped[port] <= frames_dropped[port] + 32'(drop_fcs[port]) +
                                 32'(drop_length[port]) + 32'(frame_dropped[port]);

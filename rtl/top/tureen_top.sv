@@ -685,7 +685,7 @@ module tureen_top
   logic [1:0]             join_busy;
   logic [1:0]             join_done;
   logic [1:0][1:0]        map_clear_busy;
-  logic [1:0]             pair_sent;
+  logic [1:0][6:0]        pairs_sent;
   logic [1:0]             map_corrected;
   logic [1:0]             map_uncorrectable;
 
@@ -718,7 +718,7 @@ module tureen_top
       .tx_write_data        (tx_write_data[engine]),
       .tx_commit            (tx_commit[engine]),
       .tx_commit_length     (tx_commit_length[engine]),
-      .pair_sent            (pair_sent[engine]),
+      .pairs_sent           (pairs_sent[engine]),
       .map_corrected        (map_corrected[engine]),
       .map_uncorrectable    (map_uncorrectable[engine]),
       .inject_armed         (map_inject_armed[engine]),
@@ -803,7 +803,7 @@ module tureen_top
     .sealed                   (sealed),
     .dictionary_uncorrectable (dictionary_uncorrectable || |fifo_uncorrectable),
     .map_uncorrectable        (map_uncorrectable),
-    .pair_sent                (pair_sent),
+    .pairs_sent               (pairs_sent),
     .corrected                ({staging_corrected, map_corrected, word_corrected, dictionary_corrected}),
     .codes_allocated          (codes_allocated),
     .heap_words_used          (heap_words_used),

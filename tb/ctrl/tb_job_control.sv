@@ -39,7 +39,8 @@ module tb_job_control;
 
   logic [1:0]  events [19];
   logic        sealed = 0, dictionary_uncorrectable = 0;
-  logic [1:0]  map_uncorrectable = 0, pair_sent = 0;
+  logic [1:0]  map_uncorrectable = 0;
+  logic [1:0][6:0] pairs_sent = '0;
   logic [10:0] corrected = '0;
   logic        error_any;
   logic        dict_inject_armed, dict_inject_heap, inject_applied = 1'b0;
@@ -67,7 +68,7 @@ module tb_job_control;
     .cut_link_down (events[12]), .cut_idle (events[13]), .cut_abort (events[14]),
     .too_long (events[15]), .frame_taken (events[16]), .frame_dropped (events[17]),
     .row_committed (events[18]),
-    .sealed, .dictionary_uncorrectable, .map_uncorrectable, .pair_sent, .corrected,
+    .sealed, .dictionary_uncorrectable, .map_uncorrectable, .pairs_sent, .corrected,
     .codes_allocated (14'd77), .heap_words_used (15'd300), .error_any,
     .dict_inject_armed, .dict_inject_heap, .staging_inject_armed, .map_inject_armed,
     .inject_address, .inject_mask, .inject_applied
@@ -316,21 +317,23 @@ module tb_job_control;
     events[1]  <= 2'b10;
     events[17] <= 2'b10;
     events[18] <= 2'b11;
-    pair_sent  <= 2'b01;
+    pairs_sent <= {7'd3, 7'd70};
     corrected  <= 11'h7ff;
     @(posedge clock);
     events[0]  <= 2'b00;
     events[1]  <= 2'b00;
     events[17] <= 2'b00;
     events[18] <= 2'b00;
-    pair_sent  <= 2'b00;
+    pairs_sent <= '0;
     corrected  <= '0;
     access(1'b0, 16'h134, 0);
     check(value == 4, "three drops in one cycle counted after an earlier one");
     access(1'b0, 16'h110, 0);
     check(value == 1, "rows committed port 0");
     access(1'b0, 16'h120, 0);
-    check(value == 1, "pairs engine 0");
+    check(value == 70, "pairs engine 0");
+    access(1'b0, 16'h124, 0);
+    check(value == 3, "pairs engine 1");
     access(1'b0, 16'h10c, 0);
     check(value == 11, "corrected errors from every source");
     access(1'b0, 16'h118, 0);

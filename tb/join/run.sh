@@ -22,7 +22,10 @@ passed=0
 failed=0
 for engine in 0 1; do
   directory=$build/engine$engine
+  # Verilator 5.046 loses a fork's join variable when it splits the main
+  # process across C++ functions, so the split is turned off.
   if ! verilator --binary --timing -j 0 --assert -Wno-fatal -Wno-lint -Wno-style \
+      --output-split-cfuncs 0 \
       -GENGINE=$engine --top-module tb_join_engine -Mdir "$directory" -o tb_join_engine \
       "${sources[@]}" > "$build/build$engine.log" 2>&1; then
     tail -n 20 "$build/build$engine.log"

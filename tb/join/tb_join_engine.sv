@@ -48,7 +48,7 @@ module tb_join_engine;
   logic [63:0]       tx_write_data;
   logic              tx_commit;
   logic [9:0]        tx_commit_length;
-  logic              pair_sent;
+  logic [6:0]        pairs_sent;
   logic              map_corrected;
   logic              map_uncorrectable;
   logic              inject_armed = 1'b0;
@@ -72,15 +72,19 @@ module tb_join_engine;
 
   // EVENT COUNTERS
   int pairs_counted = 0;
+  int pairs_at_done = 0;
   int uncorrectable_count = 0;
   int corrected_count = 0;
   int done_count = 0;
 
   always @(posedge clock) begin
-    if (pair_sent) pairs_counted++;
+    pairs_counted += int'(pairs_sent);
     if (map_uncorrectable) uncorrectable_count++;
     if (map_corrected) corrected_count++;
-    if (join_done) done_count++;
+    if (join_done) begin
+      done_count++;
+      pairs_at_done = pairs_counted;
+    end
     if (inject_applied) inject_armed <= 1'b0;
   end
 
@@ -135,6 +139,8 @@ module tb_join_engine;
   int          drain_delay_max = 40;
   bytes_t      received[$];
   bit          tx_refuse = 1'b0;
+  int          pairs_committed = 0;
+  int          pairs_assembled = 0;              // pair words taken since the last commit
 
   assign tx_buffer_free = tx_written - tx_sent != 2 && !tx_refuse;
 
@@ -143,10 +149,15 @@ module tb_join_engine;
       for (int w = 0; w < 128; w++) tx_memory[b][w] = 64'h5a5a_5a5a_5a5a_5a5a;
 
   always @(posedge clock) begin
-    if (tx_write_enable && tx_buffer_free) tx_memory[tx_written % 2][tx_write_address] <= tx_write_data;
+    if (tx_write_enable && tx_buffer_free) begin
+      tx_memory[tx_written % 2][tx_write_address] <= tx_write_data;
+      if (tx_write_address >= 7'(RESULT_HEADER_WORDS)) pairs_assembled++;
+    end
     if (tx_commit && tx_buffer_free) begin
       tx_length[tx_written % 2] <= int'(tx_commit_length);
       tx_written <= tx_written + 1;
+      pairs_committed += (int'(tx_commit_length) - 8 * RESULT_HEADER_WORDS) / 8;
+      pairs_assembled = 0;
     end
     if (tx_written != tx_sent) begin
       if (drain_wait > 0) drain_wait <= drain_wait - 1;
@@ -323,11 +334,86 @@ module tb_join_engine;
       end
     end
     check(pairs_counted - pairs_before == pairs.size(),
-          $sformatf("%s: %0d pair pulses, %0d expected", name, pairs_counted - pairs_before, pairs.size()));
+          $sformatf("%s: %0d pairs counted, %0d expected", name, pairs_counted - pairs_before, pairs.size()));
+    check(pairs_at_done - pairs_before == pairs.size(),
+          $sformatf("%s: %0d pairs counted by join_done, %0d expected", name, pairs_at_done - pairs_before,
+                    pairs.size()));
     check(uncorrectable_count - uncorrectable_before == expect_uncorrectable,
           $sformatf("%s: %0d map ECC pulses, %0d expected", name,
                     uncorrectable_count - uncorrectable_before, expect_uncorrectable));
     $display("%s: %0d probe rows, %0d pairs, %0d frames", name, probe.size(), pairs.size(), frames.size());
+  endtask
+
+  // ABORT RUN
+  // Every probe row matches, so every frame before the abort holds 70 pairs.
+  // The abort lands once a frame has been committed and the next one holds
+  // 20 pairs, or in the commit cycle of the third frame.
+  task automatic abort_join(input string name, input int job, input int map, input bit on_commit);
+    commit_item_t items[$];
+    int unsigned  words[$];
+    int unsigned  probe[$];
+    int           frames_before;
+    int           pairs_before;
+    int           committed_before;
+    int           cut_pairs;
+    int           frames;
+    int           cycles;
+    bit           trigger;
+
+    for (int row = 0; row < 200; row++) words.push_back(row);
+    column_build(items, words);
+    build(map, items, 1'b0);
+    for (int row = 0; row < 2000; row++) probe.push_back(row % 200);
+    probe_column = probe;
+    wait_clear(map);
+    frames_before    = tx_written;
+    pairs_before     = pairs_counted;
+    committed_before = pairs_committed;
+
+    @(posedge clock);
+    join_start <= 1'b1;
+    join_job   <= 16'(job);
+    join_map   <= map[0];
+    join_rows  <= (ROW_BITS + 1)'(probe.size());
+    @(posedge clock);
+    join_start <= 1'b0;
+
+    // The abort is driven from the falling edge, so it is sampled on the
+    // same rising edge as the commit or pair that the trigger sees.
+    cycles = 0;
+    do begin
+      @(negedge clock);
+      cycles++;
+      if (on_commit) trigger = tx_written - frames_before == 2 && tx_commit && tx_buffer_free;
+      else           trigger = tx_written - frames_before >= 1 && pairs_assembled >= 20;
+    end while (!trigger && cycles < 100000);
+    check(trigger, $sformatf("%s: abort point reached", name));
+    join_abort <= 1'b1;
+    flush      <= 1'b1;
+    @(negedge clock);
+    join_abort <= 1'b0;
+    flush      <= 1'b0;
+    cut_pairs  = pairs_assembled;
+    repeat (2) @(posedge clock);
+
+    frames = tx_written - frames_before;
+    check(!join_busy && map_clear_busy[map], $sformatf("%s: abort ends the join and clears its map", name));
+    check(pairs_counted - pairs_before == pairs_committed - committed_before,
+          $sformatf("%s: %0d pairs counted, %0d in the %0d frames committed", name,
+                    pairs_counted - pairs_before, pairs_committed - committed_before, frames));
+    if (on_commit)
+      check(frames == 3 && pairs_committed - committed_before == 3 * PAIRS_PER_FRAME,
+            $sformatf("%s: %0d frames committed, the third in the abort cycle", name, frames));
+    else
+      check(cut_pairs >= 20 && pairs_committed - committed_before == frames * PAIRS_PER_FRAME,
+            $sformatf("%s: %0d frames committed and %0d pairs cut", name, frames, cut_pairs));
+    $display("%s: %0d frames committed, %0d pairs counted, %0d pairs cut", name, frames,
+             pairs_counted - pairs_before, on_commit ? 0 : cut_pairs);
+
+    wait_clear(map);
+    forget(map);
+    while (tx_written != tx_sent) @(posedge clock);
+    repeat (5) @(posedge clock);
   endtask
 
   task automatic forget(input int map);
@@ -571,42 +657,17 @@ module tb_join_engine;
       job++;
     end
 
-    // Abort mid-join, then a clean join on the same map
+    // Abort in mid-frame and in the cycle of a commit, then a clean join on the same map
     begin
       int map;
-      int frames_before;
       map = job % 2;
-      words.delete();
-      for (int row = 0; row < 200; row++) words.push_back(row);
-      column_build(items, words);
-      build(map, items, 1'b0);
-      probe.delete();
-      for (int row = 0; row < 2000; row++) probe.push_back(row % 200);
-      probe_column = probe;
-      wait_clear(map);
-      @(posedge clock);
-      join_start <= 1'b1;
-      join_job   <= 16'(job);
-      join_map   <= map[0];
-      join_rows  <= (ROW_BITS + 1)'(probe.size());
-      @(posedge clock);
-      join_start <= 1'b0;
-      repeat (500) @(posedge clock);
-      join_abort <= 1'b1;
-      flush      <= 1'b1;
-      @(posedge clock);
-      join_abort <= 1'b0;
-      flush      <= 1'b0;
-      @(posedge clock);
-      check(!join_busy && map_clear_busy[map], "abort ends the join and clears its map");
-      frames_before = received.size();
-      wait_clear(map);
-      forget(map);
+      abort_join("abort in mid-frame", job, map, 1'b0);
+      job++;
+      abort_join("abort on a commit", job, 1 - map, 1'b1);
+      job++;
       build(map, '{item(1'(BUILD_PORT), 0, 5)}, 1'b0);
       probe = '{5, 6};
-      while (tx_written != tx_sent) @(posedge clock);
-      repeat (5) @(posedge clock);
-      run_join("after abort", job + 1, map, probe, 0);
+      run_join("after abort", job, map, probe, 0);
       forget(map);
     end
 

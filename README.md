@@ -121,7 +121,7 @@ The known issues below list every miss with its best figure and cause.
 | PAUSE under slow drift | with XOFF at 448 words a 1,050,000-row drifting run sent its first PAUSE from port 0 at about 15 ms, 14 rows gained, and kept 9.14 million strings a second or more; holds need a lead of 190 to 194 rows (doc/release_checks.rst) | the lower XOFF, needed for the pause headroom, lets the core's own backlog on port 0 and a small lead reach XOFF, which has not been traced. That run was stopped at 147 ms and has no final verdict. A fill that counts the frame being received would let XOFF return near 640 words |
 | A host that stops in mid-command holds a host reset | none run | the bridge reads a command to its end, and the sequence waits for it (Specification, Resets). A stopped usb_clkout is not counted as an acknowledge, so every later sequence, the rx watchdog flushes included, queues behind it |
 | First-cycle cases, limits | the core register access is aligned at the FIFO pins; the core-reset RX frames land on the second RXC edge; only a DMA write is offered after an sdram reset (Verification, First cycle after a reset) | a host access cannot reach the core side of the register bridge sooner, the partner's data lead fixes the RXC phase, and no sdram-side request can exist in the first sdram cycle |
-| PAIRS after a join cut by an sdram reset | `sdram_reset_join` fails on the RTL and is a listed miss: each engine sent three of four frames, all before the reset ended, but PAIRS_0 reads 0x18D against 0x147 and PAIRS_1 0x16C against 0x131 | the join engine counts a pair when it writes it into the frame it is assembling, and the reset discards that frame (70 and 59 pairs here). Counting the frame's pairs when it is committed to the TX buffer would give the pairs sent, as the interface states |
+| PAIRS after a join cut by an sdram reset | fixed after release 1.0: `sdram_reset_join` passes and is off the listed misses | the join engine counted a pair when it wrote it into the frame it was assembling, and the reset discards that frame. It now counts a frame's pairs when it commits the frame to the transmit buffer, the pairs sent as the interface states (Design review, ER-16) |
 | Heap mirror corrections in a cycle with a staging correction | no case has both | the allocator has one corrected output for the staging rings and the heap mirror, so a corrected staging word and a corrected mirror word taken in the same cycle raise CORRECTED_ERRORS by one. Counting both needs a second input on the error counter of the top level |
 | PHY management assumptions | PHY addresses 1 and 2, a 10 ms PHY reset minimum, a 50 ppm oscillator (doc/io_timing.rst) | board straps and data sheet figures are assumed |
 | Repeated code | `duplicates` lists trace and fault-injection checks of tb_top that repeat per record class and memory, repeated port lists between the top level, unit benches and the lanes-plus-dictionary timing wrapper, and shared declarations between the Murphi models | left as they are |
