@@ -8,8 +8,10 @@ ordering models added their own counterexamples (rows OM-n), a third set was wor
 the timing-closure and PHY management changes (rows AR-1 to AR-5), and a fourth covers the error
 paths and resets left open after that (rows ER-1 to ER-12). Rows ER-13 to ER-20 were found
 later, in the parser's held cut-offs, the corrected-error count, the flow control fill and the pair
-count. The last column names the test or run that covers the row. Cases are the files of the same
-name in ``tests/cases/``.
+count, and row ER-21 covers the interface outcomes that had no case. The collation change and the
+receive and host clock fixes that came with it were reviewed the same way against the plan and the
+design as built (rows CR-1 to CR-5). The last column names the test or run that covers the row.
+Cases are the files of the same name in ``tests/cases/``.
 
 .. list-table::
    :header-rows: 1
@@ -462,3 +464,69 @@ name in ``tests/cases/``.
        final when JOB_STATUS counts the job complete.
      - ``sdram_reset_join``, join engine unit bench (abort in mid-frame and on a commit, count at
        join_done), job control unit bench
+   * - ER-21
+     - The interface stated outcomes for seven requests that meet a running job, and no case ran
+       them: an ignored second JOB_START, ERROR_FLAGS cleared in mid-job, a fault armed in mid-job,
+       IDLE_TIMEOUT changed in mid-job, ABORT with no open column, a PHY reset during an MDIO frame
+       and a join cut by an sdram reset.
+     - moderate
+     - A case for each. Two disagreements came out. PAIRS counted the pairs of a frame that the
+       reset discards, and the RTL was changed (ER-20). A PHY reset after the second TA bit of a
+       read gives the bits read so far, which the interface now states.
+     - ``ignored_start``, ``clear_flags_mid_job``, ``inject_mid_job``, ``idle_timeout_mid_job``,
+       ``abort_no_column``, ``sdram_reset_join``, and ``phy_reset_mid_frame`` and
+       ``phy_reset_mid_read_data`` (release checks, too long for CI)
+   * - CR-1
+     - During a host reset the host polls SOFT_RESET and usb_clkout stops while the bridge waits
+       for the poll's response. The ctrl side of the register bridge waits for a response
+       handshake that only a host edge can finish, so the sequence hangs even with the bridge side
+       counted as stopped. A command cut in its read phase (JOB_START after 2 of 7 bytes) leaves
+       five bytes that are later answered as five bad commands, and every response after them is
+       out of step.
+     - serious
+     - A ctrl-domain watchdog sees usb_clkout stop (63 quiet ctrl cycles). The loss runs the host
+       sequence unless one is already flushing, holds the host domain in reset until the clock is
+       back and a flush has passed, counts the bridge side as acknowledged and drops the ctrl ends
+       of both register handshakes. After a loss the bridge reads nothing until RXF# has been high,
+       so the cut command's bytes are never taken. HOST_STATUS bit 0 records the loss. The
+       interface states that a cut command is lost and the host purges its FIFO and resends.
+     - ``host_clock_lost_read``, ``host_clock_lost_request``, ``host_clock_lost_write``,
+       ``host_clock_lost_alone``, reset sequencer and host clock loss unit testbenches
+   * - CR-2
+     - The dispatcher writes one load word into the lane buffer and the staging ring. Folding
+       there stores "apple" for "Apple" and loses the folded-hit records. Folding in the lane makes
+       a later "Apple" differ from the stored "Apple" and writes a folded-hit record that the
+       model does not.
+     - serious
+     - Strings stay raw in the lane buffers, the staging rings and the heap. Only the CRC input is
+       folded, and each compare forms the exact and the folded result from one byte compare
+       (Specification, Collation).
+     - model unit tests (``test_collation``); the ``nocase_*`` cases, which run on the model and
+       are not yet in the CI list
+   * - CR-3
+     - Job 4 encodes, a case-insensitive JOB_START 5 waits, then the host writes binary collation
+       and an ignored JOB_START 6. A collation written apart from the start lands in job 5 or not
+       depending on when job 4's last row commits.
+     - serious
+     - The collation is bit 16 of the JOB_START write and waits with the pending start. An ignored
+       start drops its collation, and a core reset clears both.
+     - job control unit testbench (collation section), ``nocase_back_to_back`` and
+       ``nocase_reset_pending`` (their ignored starts and binary jobs pass on the RTL)
+   * - CR-4
+     - Registering the RX FIFO encoder output alone left mac_port at 165.15 MHz out of context
+       against 167, on the descriptor room compare into the descriptor write enable.
+     - serious
+     - The descriptor room flag is registered from the next write pointer, the word room flag
+       from two registered full marks, and the word packing takes only flopped inputs. The RX FIFO
+       block RAMs of each port sit in a band beside its pins, and the rx and tx side
+       synchronizers and reset copies sit by the MACs (Floorplan, Regions).
+     - ``make ooc`` (mac_port receive 203.92 MHz against 167), the eleventh run
+       (runs/2026-12-21-eleventh-four-seeds.md) and the release seeds
+   * - CR-5
+     - Seq 14 "Apple" ends its insert on an uncorrectable staging word and publishes nothing, then
+       seq 15 "APPLE" inserts. A rule naming the first row with the string would make the model
+       misplace the folded-hit records.
+     - moderate
+     - The heap keeps the spelling of the row whose insert commits the entry.
+     - model unit test ``spelling_after_aborted_insert``, ``nocase_staging_abort`` (model only so
+       far)

@@ -1,8 +1,9 @@
 tureen-proto release checks
 ===========================
 
-Four checks run outside CI at a release, each as a make target that calls one script, and a fifth,
-the long drifting run, runs outside the release. Every script prints ``N passed, M failed`` as its
+Six checks run outside CI at a release, each as a make target, and a seventh, the long drifting
+run, runs outside the release because it takes about 80 minutes on one core, longer than the
+release's other lanes. Every script prints ``N passed, M failed`` as its
 last line and exits non-zero on a failure, on a missed target, and when it cannot run (a missing
 tool, model or input, a crash or a time-out). Each run of the release is held under 25 minutes of
 wall time, and the drifting run under two hours.
@@ -29,6 +30,14 @@ wall time, and the drifting run under two hours.
      - ``tb/top/run_full.sh [CASE...]``
      - every large case matches the model and meets its own target below, nine million strings a
        second across both ports for the line-rate cases
+   * - ``make long-cases``
+     - ``tb/top/run_all.sh tb/top/release_cases.txt``
+     - every top-level case too long for CI matches the model: the two PHY reset cases, which wait
+       out the 10 ms PHY reset pulse (about 100 s each)
+   * - ``make model-bugs``
+     - ``make -C murphi mutants``
+     - each of the 19 bugs planted in the Murphi models is caught, with a counterexample, within
+       five minutes
    * - ``make drift-run``
      - ``tb/top/run_full.sh drifting_clocks`` with ``FULL_ROWS=1050000``
      - the drifting case of 1,050,000 rows a port matches the model and meets the targets of
