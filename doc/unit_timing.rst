@@ -297,6 +297,92 @@ What limits each unit
 The allocator and the join engine have the least margin, 6% and 11%. Both are routing-bound.
 
 
+Collation in the lanes and the allocator
+----------------------------------------
+
+The lane folds the bytes into its CRC and both units compare under the job's collation. No
+register stage was added, because one more stage in front of the allocator's compare would make a
+re-check against a copy take 6 cycles instead of 5, above the 5.39 cycles a string that the full
+rate leaves (Allocator rate note, Repeats on the other port). Each compare still takes the
+registered response or compare word and the registered buffer or staging word, and forms the
+exact and the collated result from one XOR. The lane also keeps an exact bit per entry and passes it with a hit. The allocator carries that
+bit through its reorder window, keeps its own per entry and raises the folded-hit output.
+
+We ran ``flow/ooc.sh`` at 67 MHz for the three units on commit 42df9cc, before the change, and on
+the working tree over it with the change. Each figure is one placement on a loaded machine. The
+dispatcher RTL did not change and the new ``exact`` field of its direct results is constant, so
+its figures moved by placement alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Figure
+     - 42df9cc
+     - With the collation
+     - Growth
+   * - probe_lane
+     - LUT4
+     - 1,205
+     - 1,301
+     - 8.0%
+   * - probe_lane
+     - FF
+     - 467
+     - 470
+     - 0.6%
+   * - probe_lane
+     - Fmax (MHz)
+     - 115.9
+     - 113.0
+     -
+   * - insert_allocator
+     - LUT4
+     - 7,749
+     - 7,846
+     - 1.3%
+   * - insert_allocator
+     - FF
+     - 2,275
+     - 2,287
+     - 0.5%
+   * - insert_allocator
+     - Fmax (MHz)
+     - 77.0
+     - 76.1
+     -
+   * - dispatcher
+     - LUT4
+     - 258
+     - 258
+     - 0
+   * - dispatcher
+     - FF
+     - 281
+     - 281
+     - 0
+   * - dispatcher
+     - Fmax (MHz)
+     - 101.4
+     - 104.3
+     -
+
+Every unit grows by under a tenth and keeps its target. The lane adds only the fold in front of
+the CRC trees, the letter mask and a second reduction in the compare, and three flops. In neither
+unit does the worst path pass through the new logic:
+
+- probe_lane, before: the walk slot through the slot information in LUT RAM and a segment count
+  carry chain into the request register (2.53 ns logic, 6.10 ns routing). After: the segment
+  count through the room compare (a carry chain), ``load_ready`` and ``load_fire`` into the load
+  bookkeeping (2.90 ns logic, 5.95 ns routing).
+- insert_allocator, both runs: ``current_bucket`` through the fault match and SECDED decode of the
+  inserted bucket word into the head patch of the waiting slots (2.73 and 2.91 ns logic, 10.26 and
+  10.22 ns routing).
+
+The DP16KD counts did not change (0, 6 and 0). Each unit was placed once on each tree. The whole
+design was not placed and routed with the change.
+
+
 Out of context against the whole design
 ---------------------------------------
 

@@ -257,6 +257,26 @@ nothing and gives the string's segments back to the staging ring.
      - 
      - fault injection from the registers, applied to the next write of the word
 
+Every lane and the allocator take the job's collation from ``job_collation``. A lane folds only
+the bytes that go into its CRC, so the string buffer keeps the string as it arrived. Each data word
+compare gives the exact result and the result under the job's collation from one XOR. The walk
+follows the second, and a hit carries the first with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - collation
+     - 1
+     - in, 1 for the case-insensitive collation. It changes only at job_begin, so it holds for
+       every string of the job
+   * - result.exact
+     - 1
+     - read with a hit only, every data word of the entry equals the string byte for byte. A hit
+       on the empty string is exact
+
 
 Allocator outputs
 -----------------
@@ -285,6 +305,18 @@ Allocator outputs
    * - sealed, uncorrectable
      - 1
      - flag pulses
+   * - collation
+     - 1
+     - in, as for the lanes. The allocator's re-check walk over copies, mirror and heap compares
+       under it
+   * - folded_valid, folded_port, folded_row, folded_code
+     - 1, 1, 21, 13
+     - out, pulse on the commit handshake of a folded hit (trace class 6), with the port, row and
+       code of that commit
+
+A hit that the allocator commits at once takes ``exact`` from the lane result. A hit that its own
+walk decides takes it from that walk, and a lane hit whose newer entries were walked keeps the
+lane's.
 
 
 Join engines and SDRAM

@@ -364,6 +364,107 @@ the strings from the case file's frames and folds them in Python. The fault and 
 checked against the outcomes that the specification gives for them.
 
 
+Collation in the lane and allocator benches
+-------------------------------------------
+
+The lane bench runs its plan as two jobs, the second under nocase with a dictionary of its own.
+Its reference walk compares under the job's collation and gives the exact bit of every hit, and
+``hash_reference.py`` folds the bytes of the nocase job before the CRC. The nocase job has:
+
+- a string of all 256 byte values, so every byte goes through the fold of the hash,
+- entries that differ from the probe only in bit 5 of a byte that is not a letter (0x40 and 0x60,
+  0x5B and 0x7B, 0xC1 and 0xE1, 0x00 and 0x20, 0x3F and 0x1F, each way round, in the first and in
+  the last word), which must miss,
+- an entry of all 52 letters in the other case, and probes that differ from their entry in the
+  case of the first, a middle or the last word, for lengths 1 to 512, which must be folded hits,
+- a newer entry equal to the probe in the folded words 0 and 1 but not in word 2, ahead of the
+  probe's own spelling, which must be an exact hit,
+- a bad word behind a case difference, which must give a marked miss,
+- 1,600 probes at the rate of the binary job, three quarters of them stored strings in random case.
+
+The binary job gains an entry with the probe's header and the other case, which must miss, also
+with a bad word behind the difference.
+
+The allocator bench has a ``collation`` group (``ONLY=collation``). Its reference lists the folded
+hits in commit order, and the bench checks every ``folded_valid`` pulse against that list and
+against the commit taken in the same cycle. The jobs are:
+
+- two spellings of a new string of 0 to 512 bytes in one row, then swapped in later rows, under
+  both collations, and once with commit_ready high in a fifth of the cycles,
+- a case difference in the first word, the second word, the last byte, or both ends,
+- pairs of 64-byte strings that differ only in bit 5 of some bytes and have one hash under both
+  collations. The bytes are chosen from a dependency among the hash changes of single bit-5 flips,
+  so every pair reaches the data compare. Pairs of 0x40 and 0x60, 0x5B and 0x7B, 0xC1 and 0xE1
+  must stay two strings, pairs of 0x41 and 0x61 and of 0x5A and 0x7A must be one under nocase,
+- an insert that ends on a staging fault, followed by another spelling on the other port or on the
+  same port,
+- a lane hit whose bucket gets a newer entry from the other port of its row,
+- re-checks from the mirror, from the heap behind a bad mirror header and past the mirror's oldest
+  word, with commits held,
+- six random mixes of spellings, with heap and bucket faults, and a rate job under nocase with the
+  limits of the binary ones.
+
+The bench also counts which step decided each folded hit, and fails unless the lane result at the
+commit point, a lane result after a walk of newer entries, walks that end on a copy, on the mirror
+and on the heap, and a commit delayed by a busy output have each raised one.
+
+``tb/lane/run.sh`` passes with 51,834 checks (1,151 folded hits), and ``tb/alloc/run.sh`` with 1,355
+checks on each of seeds 1, 2 and 3. The nocase rate job takes 1.00 cycles a hit and 5.09 a miss,
+as the binary quarter-new job does. The binary cycle counts did not change. On seed 1 the ``ord``
+and ``rate`` groups print the same job lines on 42df9cc and with the collation, and the lane bench
+of 42df9cc run on the new RTL prints its rate line unchanged (2,400 strings in 9,221 cycles).
+
+Every check was seen to fail in a copy of ``rtl/`` with one change. The new benches do not build
+on the RTL without the collation (no ``collation`` port).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Bench
+     - What failed
+   * - letter test of ``case_bits`` takes 0x5B and 0x7B, or 0x40 and 0x60, or 0xC1 and 0xE1 as
+       letters
+     - lane
+     - 14 checks each: the hash of the 256-byte string and the two probes of that pair
+   * - lane compare exact under both collations
+     - lane
+     - 2,302 checks
+   * - lane compare folded under binary too
+     - lane
+     - the binary entry in the other case hits, and its bad word is read
+   * - lane CRC not folded
+     - lane
+     - 5,460 checks
+   * - lane exact bit taken from the last word only, or not cleared at a new entry
+     - lane
+     - 610 and 743 checks
+   * - allocator compare exact under both collations
+     - allocator
+     - codes of the first nocase job, then a newer entry equal to a hit (assertion)
+   * - allocator compare folded under binary too
+     - allocator
+     - ``binary, bit-5 pairs of one hash``
+   * - allocator compare takes every byte as a letter
+     - allocator
+     - ``nocase, bit-5 pairs of one hash``
+   * - exact bit of the walk from the last word only, or not cleared at a new entry
+     - allocator
+     - 9 and 16 checks, first in ``nocase, one word in the other case``
+   * - lane's exact bit dropped at the commit point, in the reorder window or after a walk
+     - allocator
+     - 16, 19 and 4 checks, the last in the three ``nocase, lane hit behind a newer entry`` jobs
+   * - folded hit dropped when its commit waits a cycle
+     - allocator
+     - ``nocase, two spellings in one row, commits stalled``
+   * - ``folded_valid`` not qualified by commit_ready
+     - allocator
+     - 8 checks, pulses off their commit
+   * - staging segments of an aborted insert not given back
+     - allocator
+     - ``nocase, aborted insert``, same port and other port, folded hits and codes
+
+
 Fault injection
 ---------------
 

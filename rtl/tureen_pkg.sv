@@ -79,6 +79,7 @@ package tureen_pkg;
     logic [SEQ_BITS-1:0]     seq;
     result_kind_t            kind;
     logic [CODE_BITS-1:0]    code;                          // hits only
+    logic                    exact;                         // hits only, no byte differs in case
     logic                    head_valid;                    // head the lane started from
     logic [POINTER_BITS-1:0] head;
     logic [31:0]             hash;
@@ -97,6 +98,18 @@ package tureen_pkg;
     logic                    corrected;
     logic                    uncorrectable;
   } dict_response_t;
+
+  // COLLATION
+  // Bit 5 of every byte that is a letter, 0x41 to 0x5A or 0x61 to 0x7A. Bit 5
+  // itself is not looked at, so both spellings of a letter give the same mask.
+  function automatic logic [63:0] case_bits(logic [63:0] word);
+    logic [63:0] bits;
+    bits = '0;
+    for (int b = 0; b < 8; b++)
+      bits[8 * b + 5] = word[8 * b + 6 +: 2] == 2'b01 && word[8 * b +: 5] != 5'd0
+                        && word[8 * b +: 5] <= 5'd26;
+    return bits;
+  endfunction
 
   // COMMIT STREAM
   typedef struct packed {

@@ -4,6 +4,7 @@ module lanes_dict
 (
   input  logic                           clock,
   input  logic                           reset_n,
+  input  logic                           collation,
 
   input  logic           [LANES-1:0]     load_valid,
   output logic           [LANES-1:0]     load_ready,
@@ -47,6 +48,7 @@ module lanes_dict
     probe_lane probe (
       .clock          (clock),
       .reset_n        (reset_n),
+      .collation      (collation),
       .load_valid     (load_valid[lane]),
       .load_ready     (load_ready[lane]),
       .load_info      (load_info[lane]),

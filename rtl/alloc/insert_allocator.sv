@@ -5,6 +5,7 @@ module insert_allocator
   input  logic                                clock,
   input  logic                                reset_n,
   input  logic                                job_begin,
+  input  logic                                collation,          // 1 case-insensitive, held for the job
 
   // RESULTS
   input  logic           [LANES-1:0]          result_valid,
@@ -42,6 +43,10 @@ module insert_allocator
   input  logic                                commit_ready,
   output commit_t                             commit,
   output logic           [SEQ_BITS-1:0]       commit_seq,
+  output logic                                folded_valid,       // with the commit of a folded hit
+  output logic                                folded_port,
+  output logic           [ROW_BITS-1:0]       folded_row,
+  output logic           [CODE_BITS-1:0]      folded_code,
   output logic                                job_encoded,
   output logic           [CODE_BITS:0]        codes_allocated,
   output logic           [POINTER_BITS-1:0]   heap_words_used,
@@ -80,6 +85,7 @@ module insert_allocator
   typedef struct packed {
     result_kind_t            kind;
     logic [CODE_BITS-1:0]    code;
+    logic                    exact;
     logic                    head_valid;
     logic [POINTER_BITS-1:0] head;
     logic [31:0]             hash;
@@ -167,8 +173,9 @@ module insert_allocator
   logic [WINDOW_SEQS-1:0]  window_valid;
   logic                    fetch_take;
 
-  assign intake_entry = {intake_result.kind, intake_result.code, intake_result.head_valid,
-                         intake_result.head, intake_result.hash, intake_result.length};
+  assign intake_entry = {intake_result.kind, intake_result.code, intake_result.exact,
+                         intake_result.head_valid, intake_result.head, intake_result.hash,
+                         intake_result.length};
 
   lut_ram #(.DEPTH(WINDOW_SEQS), .WIDTH($bits(window_entry_t))) window (
     .clock         (clock),
@@ -561,6 +568,7 @@ module insert_allocator
   // Row being committed
   result_kind_t            current_kind;
   logic [CODE_BITS-1:0]    current_code;
+  logic                    current_exact;
   logic [12:0]             current_bucket;
   logic [TAG_BITS-1:0]     current_tag;
   logic [LENGTH_BITS-1:0]  current_length;
@@ -597,10 +605,13 @@ module insert_allocator
   logic [63:0]             compare_data;
   logic                    compare_fault;
   logic                    compare_mirror_bad;              // read the entry again from the heap
+  logic                    walk_exact;                      // no case difference in the entry so far
 
   // Outcome waiting for the commit output
   logic [31:0]             done_code;
   logic                    done_insert;
+  logic                    done_folded;
+  logic                    commit_folded;
 
   // ---------------------------------------------------------------------------
   // FRONT SLOT
@@ -636,6 +647,9 @@ module insert_allocator
   /* verilator lint_on UNUSEDSIGNAL */
   logic                    compare_bad;
   logic                    compare_equal;
+  logic                    compare_exact;
+  logic [63:0]             difference;
+  logic [63:0]             case_mask;
   logic                    header_from_copy;
   logic [COPY_BITS-1:0]    header_copy_entry;
   logic [COPIES-1:0]       walk_copy_hit;                   // copies at walk_pointer, set with it
@@ -698,8 +712,13 @@ module insert_allocator
     .uncorrectable (candidate_decoded_bad)
   );
 
+  // Heap, mirror and copy words all meet the staged segment here, so this one
+  // compare follows the job's collation for every re-check.
+  assign difference    = compare_data ^ staging_word;
+  assign case_mask     = collation ? case_bits(compare_data) : '0;
   assign compare_bad   = compare_fault || staging_bad;
-  assign compare_equal = compare_data == staging_word;
+  assign compare_equal = (difference & ~case_mask) == '0;
+  assign compare_exact = difference == '0;
 
   // ---------------------------------------------------------------------------
   // INSERTED BUCKET WORD
@@ -746,6 +765,7 @@ module insert_allocator
   // ---------------------------------------------------------------------------
   logic                    emit;
   logic [31:0]             emit_code;
+  logic                    emit_folded;
   logic                    start_entry;                     // load the front into the row registers
   logic                    skip_pop;
   logic                    seal_now;
@@ -769,6 +789,7 @@ module insert_allocator
   logic                    finish;
   logic [31:0]             finish_code;                     // ECC unless set
   logic                    finish_insert;
+  logic                    finish_folded;
   logic                    finish_late;                     // committed from S_DONE in the next cycle
 
   assign bump_after = (POINTER_BITS+1)'(bump) + (POINTER_BITS+1)'(current_segments) + 1'b1;
@@ -798,9 +819,11 @@ module insert_allocator
     finish            = 1'b0;
     finish_code       = CODE_ECC;
     finish_insert     = 1'b0;
+    finish_folded     = 1'b0;
     finish_late       = 1'b0;
     emit              = 1'b0;
     emit_code         = '0;
+    emit_folded       = 1'b0;
     start_entry       = 1'b0;
     skip_pop          = 1'b0;
     seal_now          = 1'b0;
@@ -839,8 +862,9 @@ module insert_allocator
               emit_code = CODE_ECC;
             end else if (slot_at_stop[slot_front]) begin
               if (front.kind == RESULT_HIT) begin
-                emit      = output_free;
-                emit_code = 32'(front.code);
+                emit        = output_free;
+                emit_code   = 32'(front.code);
+                emit_folded = !front.exact;
               end else if (front_fits && front_segments != '0) begin
                 start_entry  = 1'b1;
                 insert_start = 1'b1;
@@ -916,18 +940,20 @@ module insert_allocator
               state_next        = S_HEADER;
             end
           end else if (compare_last) begin
-            leave_walk   = 1'b1;
-            staging_read = 1'b0;
-            finish       = 1'b1;
-            finish_code  = 32'(entry_code);
+            leave_walk    = 1'b1;
+            staging_read  = 1'b0;
+            finish        = 1'b1;
+            finish_code   = 32'(entry_code);
+            finish_folded = !(walk_exact && compare_exact);
           end
         end
       end
 
       S_END:
         if (current_kind == RESULT_HIT) begin
-          finish      = 1'b1;
-          finish_code = 32'(current_code);
+          finish        = 1'b1;
+          finish_code   = 32'(current_code);
+          finish_folded = !current_exact;
         end else if (!fits) begin
           seal_now    = 1'b1;
           finish      = 1'b1;
@@ -982,6 +1008,7 @@ module insert_allocator
         if (output_free) begin
           emit          = 1'b1;
           emit_code     = done_code;
+          emit_folded   = done_folded;
           insert_commit = done_insert;
           state_next    = S_IDLE;
         end
@@ -995,6 +1022,7 @@ module insert_allocator
       if (output_free) begin
         emit          = 1'b1;
         emit_code     = finish_insert ? 32'(code_count) : finish_code;
+        emit_folded   = finish_folded;
         insert_commit = finish_insert;
         state_next    = S_IDLE;
       end else state_next = S_DONE;
@@ -1134,6 +1162,7 @@ module insert_allocator
       end
       current_kind     <= RESULT_HIT;
       current_code     <= '0;
+      current_exact    <= 1'b1;
       current_bucket   <= '0;
       current_tag      <= '0;
       current_length   <= '0;
@@ -1160,12 +1189,15 @@ module insert_allocator
       compare_data     <= '0;
       compare_fault    <= 1'b0;
       compare_mirror_bad <= 1'b0;
+      walk_exact       <= 1'b1;
       staging_pending  <= 1'b0;
       pending_port     <= 1'b0;
       done_code        <= '0;
       done_insert      <= 1'b0;
+      done_folded      <= 1'b0;
       commit_valid     <= 1'b0;
       commit           <= '0;
+      commit_folded    <= 1'b0;
       job_encoded      <= 1'b0;
       sealed           <= 1'b0;
       uncorrectable    <= 1'b0;
@@ -1253,6 +1285,7 @@ module insert_allocator
       if (start_entry) begin
         current_kind     <= front.kind;
         current_code     <= front.code;
+        current_exact    <= front.exact;
         current_bucket   <= front.hash[12:0];
         current_tag      <= front.hash[31:13];
         current_length   <= front.length;
@@ -1331,9 +1364,14 @@ module insert_allocator
       if (leave_walk || state_next != state && (state == S_DATA || state == S_HEADER))
         generation <= generation + 1'b1;
 
+      // Exact result of the entry being compared
+      if (state != S_DATA) walk_exact <= 1'b1;
+      else if (compare_valid) walk_exact <= walk_exact && compare_exact;
+
       if (finish || finish_late) begin
         done_code   <= finish_insert ? 32'(code_count) : finish_code;
         done_insert <= finish_insert;
+        done_folded <= finish_folded;
       end
 
       // The oldest copy is dropped when an insert starts to overwrite it.
@@ -1391,6 +1429,7 @@ module insert_allocator
         commit.port      <= commit_seq[0];
         commit.row       <= commit_seq[SEQ_BITS-1:1];
         commit.code_word <= emit_code;
+        commit_folded    <= emit_folded;
         uncorrectable    <= emit_code == CODE_ECC;
       end
 
@@ -1446,6 +1485,14 @@ module insert_allocator
 
   assign codes_allocated = code_count;
   assign heap_words_used = bump;
+
+  // FOLDED HITS
+  // Raised on the commit handshake, so the event and the commit record of a
+  // row are taken in the same cycle.
+  assign folded_valid = commit_valid && commit_ready && commit_folded;
+  assign folded_port  = commit.port;
+  assign folded_row   = commit.row;
+  assign folded_code  = commit.code_word[CODE_BITS-1:0];
 
   // ---------------------------------------------------------------------------
   // CHECKS

@@ -4,6 +4,7 @@ module probe_lane
 (
   input  logic           clock,
   input  logic           reset_n,
+  input  logic           collation,                     // 1 case-insensitive, held for the job
 
   input  logic           load_valid,
   output logic           load_ready,
@@ -125,14 +126,18 @@ module probe_lane
   segment_count_t segments_freed;
   logic [31:0]    crc_state;
   logic [31:0]    crc_next;
+  logic [63:0]    crc_data;
   logic           load_fire;
 
   assign load_ready = loading || (!slot_busy[load_slot]
                                   && segment_count_t'(MAX_SEGMENTS) - segments_used
                                      >= segments_of(load_info.length));
   assign load_fire  = load_valid && load_ready;
+
+  // Only the hash sees the folded bytes, the buffer keeps the string as sent.
+  assign crc_data   = collation ? load_data | case_bits(load_data) : load_data;
   assign crc_next   = crc_step(load_first ? 32'hffff_ffff ^ 32'(load_info.length) : crc_state,
-                               load_data);
+                               crc_data);
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
@@ -180,6 +185,7 @@ module probe_lane
   logic [POINTER_BITS-1:0] entry_pointer;
   logic [POINTER_BITS-1:0] entry_next;
   logic [CODE_BITS-1:0]    entry_code;
+  logic                    entry_exact;                 // no case difference in its words so far
 
   string_info_t            walk_info;
   logic [31:0]             walk_hash;
@@ -208,10 +214,14 @@ module probe_lane
 
   // DATA COMPARE
   // The buffer word is fetched a cycle ahead from the tag one stage back, so
-  // the compare starts from two registers.
+  // the compare starts from two registers. One XOR gives the exact result and
+  // the one of the job's collation.
   logic [63:0] buffer_word;
+  logic [63:0] difference;
+  logic [63:0] case_mask;
   logic        compare_valid;
   logic        compare_equal;
+  logic        compare_exact;
   logic        compare_uncorrectable;
   logic        compare_last;
   logic        squash;
@@ -220,15 +230,20 @@ module probe_lane
 
   always_ff @(posedge clock) buffer_word <= buffer_read_data;
 
+  assign difference = response.data ^ buffer_word;
+  assign case_mask  = collation ? case_bits(buffer_word) : '0;
+
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
       compare_valid         <= 1'b0;
       compare_equal         <= 1'b0;
+      compare_exact         <= 1'b0;
       compare_uncorrectable <= 1'b0;
       compare_last          <= 1'b0;
     end else begin
       compare_valid         <= response_current && arriving.kind == READ_DATA && !squash;
-      compare_equal         <= response.data == buffer_word;
+      compare_equal         <= (difference & ~case_mask) == '0;
+      compare_exact         <= difference == '0;
       compare_uncorrectable <= response.uncorrectable;
       compare_last          <= arriving.last;
     end
@@ -434,6 +449,7 @@ module probe_lane
       entry_pointer <= '0;
       entry_next    <= '0;
       entry_code    <= '0;
+      entry_exact   <= 1'b1;
     end else begin
       replay <= start && head_known[walk_slot];
       if (start) active <= 1'b1;
@@ -451,6 +467,9 @@ module probe_lane
         entry_next <= header.next;
         entry_code <= header.code;
       end
+
+      if (issue_data) entry_exact <= 1'b1;
+      else if (compare_valid) entry_exact <= entry_exact && compare_exact;
     end
 
   // SLOT BOOKKEEPING
@@ -510,6 +529,8 @@ module probe_lane
         if (slot_poisoned[walk_slot]) result.kind <= RESULT_ECC;
         result.code            <= finish_kind != RESULT_HIT ? '0
                                   : compare_valid ? entry_code : header.code;
+        result.exact           <= finish_kind == RESULT_HIT
+                                  && (!compare_valid || (entry_exact && compare_exact));
         result.head_valid      <= bucket_event ? event_valid : head_valid;
         result.head            <= bucket_event ? event_head : head;
         result.hash            <= walk_hash;

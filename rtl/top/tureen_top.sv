@@ -325,6 +325,11 @@ module tureen_top
   logic                         job_begin;
   logic [15:0]                  job_number;
   logic                         job_parity;
+  // Job control latches the collation from JOB_START bit 16 and will drive
+  // this. Until then every job compares under binary collation.
+  logic                         job_collation;
+
+  assign job_collation = 1'b0;
 
   logic [1:0] rgmii_rxc;
   logic [1:0] rgmii_rx_ctl;
@@ -508,6 +513,7 @@ module tureen_top
     probe_lane probe (
       .clock          (clock_core),
       .reset_n        (reset_n_core),
+      .collation      (job_collation),
       .load_valid     (load_valid[lane]),
       .load_ready     (load_ready[lane]),
       .load_info      (load_info),
@@ -581,11 +587,19 @@ module tureen_top
   logic                   sealed;
   logic                   dictionary_uncorrectable;
   logic [1:0]             staging_corrected;
+  // Folded hits are for trace class 6, which the trace unit does not take yet.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                   folded_valid;
+  logic                   folded_port;
+  logic [ROW_BITS-1:0]    folded_row;
+  logic [CODE_BITS-1:0]   folded_code;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   insert_allocator allocator (
     .clock                 (clock_core),
     .reset_n               (reset_n_core),
     .job_begin             (job_begin),
+    .collation             (job_collation),
     .result_valid          (result_valid),
     .result_ready          (result_ready),
     .result                (result),
@@ -613,6 +627,10 @@ module tureen_top
     .commit_ready          (commit_ready),
     .commit                (commit),
     .commit_seq            (commit_seq),
+    .folded_valid          (folded_valid),
+    .folded_port           (folded_port),
+    .folded_row            (folded_row),
+    .folded_code           (folded_code),
     .job_encoded           (job_encoded),
     .codes_allocated       (codes_allocated),
     .heap_words_used       (heap_words_used),

@@ -29,7 +29,7 @@ fi
 
 timeout 1200 "$build/tb_insert_allocator" +verilator+seed+$seed ${only:++only=$only} > "$build/sim.log" 2>&1
 status=$?
-grep -E "FAIL|Error|error|rate:|held back|heap mirror|KNOWN MISS|listed misses|rows " "$build/sim.log" | head -120
+grep -E "FAIL|Error|error|rate:|held back|heap mirror|KNOWN MISS|listed misses|folded hits decided|rows " "$build/sim.log" | head -160
 last=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$build/sim.log" | tail -1)
 errors=$(grep -c -E "%Error|\\\$error|^\[[0-9]+\] %Error" "$build/sim.log")
 if [ $status -ne 0 ] || [ -z "$last" ]; then

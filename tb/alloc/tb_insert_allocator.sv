@@ -26,6 +26,7 @@ module tb_insert_allocator;
   // DESIGN
   // ---------------------------------------------------------------------------
   logic                                job_begin = 1'b0;
+  logic                                collation = 1'b0;
   logic [PORTS-1:0]                    item_valid = '0;
   logic [PORTS-1:0]                    item_ready;
   logic [PORTS-1:0][1:0]               item_kind = '0;
@@ -84,6 +85,10 @@ module tb_insert_allocator;
   logic                                commit_valid;
   logic                                commit_ready = 1'b1;
   commit_t                             commit;
+  logic                                folded_valid;
+  logic                                folded_port;
+  logic [ROW_BITS-1:0]                 folded_row;
+  logic [CODE_BITS-1:0]                folded_code;
   logic                                job_encoded;
   logic [CODE_BITS:0]                  codes_allocated;
   logic [POINTER_BITS-1:0]             heap_words_used;
@@ -129,6 +134,7 @@ module tb_insert_allocator;
     probe_lane probe (
       .clock          (clock),
       .reset_n        (reset_n),
+      .collation      (collation),
       .load_valid     (load_valid[lane]),
       .load_ready     (load_ready[lane]),
       .load_info      (load_info),
@@ -174,6 +180,7 @@ module tb_insert_allocator;
     .clock                 (clock),
     .reset_n               (reset_n),
     .job_begin             (job_begin),
+    .collation             (collation),
     .result_valid          (result_valid),
     .result_ready          (result_ready),
     .result                (result),
@@ -201,6 +208,10 @@ module tb_insert_allocator;
     .commit_ready          (commit_ready),
     .commit                (commit),
     .commit_seq            (commit_seq),
+    .folded_valid          (folded_valid),
+    .folded_port           (folded_port),
+    .folded_row            (folded_row),
+    .folded_code           (folded_code),
     .job_encoded           (job_encoded),
     .codes_allocated       (codes_allocated),
     .heap_words_used       (heap_words_used),
@@ -273,6 +284,108 @@ module tb_insert_allocator;
     bytes_t text;
     for (int i = 0; i < length; i++) text.push_back(8'($urandom));
     return text;
+  endfunction
+
+  // COLLATION
+  function automatic bit is_letter(byte unsigned value);
+    return value >= 8'h41 && value <= 8'h5a || value >= 8'h61 && value <= 8'h7a;
+  endfunction
+
+  function automatic bytes_t folded(bytes_t text);
+    /* verilator no_inline_task */
+    bytes_t result;
+    result = text;
+    foreach (result[i]) if (result[i] >= 8'h41 && result[i] <= 8'h5a) result[i] = result[i] | 8'h20;
+    return result;
+  endfunction
+
+  // The case of every letter from first to last swapped, last -1 for the end
+  function automatic bytes_t case_swapped(bytes_t text, int first = 0, int last = -1);
+    /* verilator no_inline_task */
+    bytes_t result;
+    result = text;
+    foreach (result[i])
+      if (i >= first && (last < 0 || i <= last) && is_letter(result[i])) result[i] = result[i] ^ 8'h20;
+    return result;
+  endfunction
+
+  function automatic bytes_t random_letters(int length);
+    /* verilator no_inline_task */
+    bytes_t text;
+    for (int i = 0; i < length; i++)
+      text.push_back(8'($urandom_range(1) ? $urandom_range(8'h41, 8'h5a) : $urandom_range(8'h61, 8'h7a)));
+    return text;
+  endfunction
+
+  // Hash of a string under the collation, the folded bytes for nocase
+  function automatic logic [31:0] collated_hash(bytes_t text, bit nocase);
+    return string_hash(nocase ? folded(text) : text);
+  endfunction
+
+  // Positions of a string of the given length whose bit-5 flips together
+  // leave the hash unchanged, from a dependency among the 32-bit hash
+  // changes of single flips. Every flip set with the same length has the
+  // same effect on the hash, whatever the other bytes.
+  function automatic logic [63:0] bit5_dependency(int length);
+    /* verilator no_inline_task */
+    logic [31:0] basis [32];
+    logic [63:0] combination [32];
+    logic [31:0] base;
+    logic [31:0] vector;
+    logic [63:0] mix;
+    bytes_t      zero;
+    bytes_t      flipped;
+    for (int b = 0; b < 32; b++) begin
+      basis[b]       = '0;
+      combination[b] = '0;
+    end
+    zero = {};
+    for (int i = 0; i < length; i++) zero.push_back(8'h00);
+    base = string_hash(zero);
+    for (int i = 0; i < length && i < 64; i++) begin
+      flipped    = zero;
+      flipped[i] = 8'h20;
+      vector     = string_hash(flipped) ^ base;
+      mix        = 64'h1 << i;
+      for (int b = 31; b >= 0; b--)
+        if (vector[b] && basis[b] != '0) begin
+          vector ^= basis[b];
+          mix    ^= combination[b];
+        end
+      if (vector == '0) return mix;
+      for (int b = 31; b >= 0; b--)
+        if (vector[b]) begin
+          basis[b]       = vector;
+          combination[b] = mix;
+          break;
+        end
+    end
+    return '0;
+  endfunction
+
+  // Two strings of 64 bytes that differ in bit 5 of the bytes at the positions
+  // of a dependency and nowhere else, so that they have one hash. Each differing
+  // byte is low in one string and high in the other, alternating.
+  bytes_t pair_low;
+  bytes_t pair_high;
+
+  function automatic void bit5_pair(byte unsigned low, byte unsigned high);
+    logic [63:0] positions;
+    bit          side;
+    positions = bit5_dependency(64);
+    if (positions == '0 || (low ^ high) != 8'h20) $fatal(1, "no bit-5 pair for %02x and %02x", low, high);
+    pair_low  = random_letters(64);
+    pair_high = pair_low;
+    side      = 0;
+    for (int i = 0; i < 64; i++)
+      if (positions[i]) begin
+        pair_low[i]  = side ? high : low;
+        pair_high[i] = side ? low : high;
+        side         = !side;
+      end
+    if (string_hash(folded(pair_low)) != string_hash(folded(pair_high))
+        || string_hash(pair_low) != string_hash(pair_high))
+      $fatal(1, "bit-5 pair for %02x and %02x does not share a hash", low, high);
   endfunction
 
   // Flipping bit j of a string's last segment changes its hash by crc_serial(0, bit j),
@@ -390,6 +503,8 @@ module tb_insert_allocator;
   int          reference_bump;
   int          reference_codes;
   bit          reference_sealed;
+  bit          reference_nocase;
+  bit          reference_folded;                            // the last commit was a folded hit
   int          fault_memory;
   int          fault_address;
   bit          fault_uncorrectable;
@@ -410,15 +525,29 @@ module tb_insert_allocator;
     reference_sealed = 0;
   endfunction
 
+  function automatic bit words_equal(logic [63:0] stored, logic [63:0] probe);
+    for (int b = 0; b < 8; b++) begin
+      byte unsigned left;
+      byte unsigned right;
+      left  = stored[8*b +: 8];
+      right = probe[8*b +: 8];
+      if (reference_nocase && left >= 8'h41 && left <= 8'h5a) left = left | 8'h20;
+      if (reference_nocase && right >= 8'h41 && right <= 8'h5a) right = right | 8'h20;
+      if (left != right) return 0;
+    end
+    return 1;
+  endfunction
+
   function automatic logic [31:0] reference_commit(bytes_t text, bit staging_bad);
     logic [31:0] hash;
     int          bucket;
     int          pointer;
     int          count;
     heap_header_t header;
-    hash   = string_hash(text);
+    hash   = collated_hash(text, reference_nocase);
     bucket = int'(hash & 32'h1fff);
     count  = segments_of(text.size());
+    reference_folded = 0;
 
     // CANONICAL WALK
     if (reference_bucket_bad[bucket]) return CODE_ECC;
@@ -428,12 +557,18 @@ module tb_insert_allocator;
       if (reference_heap_bad[pointer]) return CODE_ECC;
       header = heap_header_t'(reference_heap[pointer]);
       if (int'(header.length) == text.size() && header.tag == hash[31:13]) begin
+        bit exact;
         equal = 1;
+        exact = 1;
         for (int i = 0; i < count && equal; i++) begin
           if (reference_heap_bad[pointer + 1 + i]) return CODE_ECC;
-          equal = reference_heap[pointer + 1 + i] == segment(text, i);
+          equal = words_equal(reference_heap[pointer + 1 + i], segment(text, i));
+          exact = exact && reference_heap[pointer + 1 + i] == segment(text, i);
         end
-        if (equal) return 32'(header.code);
+        if (equal) begin
+          reference_folded = !exact;
+          return 32'(header.code);
+        end
       end
       pointer = int'(header.next);
     end
@@ -466,6 +601,7 @@ module tb_insert_allocator;
   logic [31:0] expected [PORTS][$];
   int          expected_ecc_rows;
   int          expected_seals;
+  int          expected_folded [$];                          // seqs of folded hits in commit order
 
   // Staging positions follow each port's segments in row order, poisoned
   // strings included, so the row whose segment first lands on the armed word
@@ -491,6 +627,7 @@ module tb_insert_allocator;
 
     reference_clear();
     expected_ecc_rows = 0;
+    expected_folded.delete();
     last_rows = rows[0].size() > rows[1].size() ? rows[0].size() : rows[1].size();
     for (int r = 0; r < last_rows; r++)
       for (int p = 0; p < PORTS; p++)
@@ -499,7 +636,10 @@ module tb_insert_allocator;
           if (rows[p][r] == ROW_ABSENT) code = CODE_ABSENT;
           else if (rows[p][r] == ROW_TOO_LONG) code = CODE_TOO_LONG;
           else if (is_poisoned(rows[p][r])) code = CODE_ECC;
-          else code = reference_commit(strings[rows[p][r]], staging_bad_row[p] == r);
+          else begin
+            code = reference_commit(strings[rows[p][r]], staging_bad_row[p] == r);
+            if (reference_folded) expected_folded.push_back(2 * r + p);
+          end
           expected[p].push_back(code);
           if (code == CODE_ECC) expected_ecc_rows++;
         end
@@ -616,6 +756,52 @@ module tb_insert_allocator;
           held_back_lane_reads++;
     end
 
+  // FOLDED HITS
+  // Each must come with the commit handshake of its own row, in the order of
+  // the reference. The step that decided it is counted, to show that every
+  // path of the allocator raised one.
+  int folded_seen;
+  int folded_errors;
+  int folded_from_lane = 0;                                 // lane hit at the commit point
+  int folded_from_end = 0;                                  // lane hit after a walk of newer entries
+  int folded_from_copy = 0;                                 // walk decided on a copy
+  int folded_from_mirror = 0;
+  int folded_from_heap = 0;
+  int folded_from_done = 0;                                 // committed a cycle after its decision
+
+  always @(posedge clock)
+    if (reset_n) begin
+      if (folded_valid) begin
+        int seq;
+        seq = 2 * int'(folded_row) + int'(folded_port);
+        if (!(commit_valid && commit_ready) || folded_port != commit.port || folded_row != commit.row
+            || folded_code != commit.code_word[CODE_BITS-1:0] || commit.code_word[31]) begin
+          folded_errors++;
+          if (folded_errors < 10)
+            $display("FAIL cycle %0d: folded hit port %0d row %0d code %0d off its commit (%0d %0d %0d %08x)",
+                     cycle, folded_port, folded_row, folded_code, commit_valid && commit_ready,
+                     commit.port, commit.row, commit.code_word);
+        end else if (folded_seen >= expected_folded.size() || expected_folded[folded_seen] != seq) begin
+          folded_errors++;
+          if (folded_errors < 10)
+            $display("FAIL cycle %0d: folded hit of seq %0d, expected %s", cycle, seq,
+                     folded_seen < expected_folded.size() ? $sformatf("seq %0d", expected_folded[folded_seen])
+                                                          : "none");
+        end
+        folded_seen++;
+      end
+
+      // S_IDLE 0, S_DATA 2, S_END 3, S_DONE 5
+      if (dut.emit && dut.emit_folded && dut.state == 3'd0) folded_from_lane++;
+      if (dut.emit && dut.emit_folded && dut.state == 3'd5) folded_from_done++;
+      if (dut.finish && dut.finish_folded && dut.state == 3'd3) folded_from_end++;
+      if (dut.finish && dut.finish_folded && dut.state == 3'd2) begin
+        if (dut.walk_mirror) folded_from_mirror++;
+        else if (dut.data_from_copy) folded_from_copy++;
+        else folded_from_heap++;
+      end
+    end
+
   // Walks whose first entry is read from the heap mirror
   int mirror_walks = 0;
 
@@ -728,6 +914,8 @@ module tb_insert_allocator;
     int    timeout = 400000;
     int    expect_codes = -1;
     bit    expect_held_back = 0;                            // a lane read must meet an allocator write
+    bit    nocase = 0;                                      // case-insensitive collation
+    int    expect_folded = -1;                              // folded hits the reference must give
     string known_miss = "";                                 // reason the job is expected to fail
   endclass
 
@@ -797,6 +985,10 @@ module tb_insert_allocator;
     port_delay    = job.delay;
     gap_percent   = job.gap_percent;
     ready_percent = job.ready_percent;
+    collation        = job.nocase;
+    reference_nocase = job.nocase;
+    folded_seen      = 0;
+    folded_errors    = 0;
     compute_expected();
     committed         = '{0, 0};
     expected_seq      = next_seq(-1);
@@ -879,6 +1071,13 @@ module tb_insert_allocator;
       `check(corrected_together > 0 && counted_together == corrected_together,
              ("%s: %0d cycles with a staging and a mirror correction, %0d of them counted twice",
               job.name, corrected_together, counted_together))
+    `check(folded_errors == 0 && folded_seen == expected_folded.size(),
+           ("%s: %0d folded hits, %0d expected, %0d wrong", job.name, folded_seen,
+            expected_folded.size(), folded_errors))
+    if (job.expect_folded >= 0)
+      `check(expected_folded.size() == job.expect_folded,
+             ("%s: reference gives %0d folded hits, the case is built for %0d", job.name,
+              expected_folded.size(), job.expect_folded))
     if (job.expect_held_back)
       `check(held_back_lane_reads > held_back_before,
              ("%s: no lane read was held back behind an allocator write", job.name))
@@ -900,9 +1099,9 @@ module tb_insert_allocator;
              ("%s: %s cycles per hit over %0d hits, limit %0.2f", job.name,
               ratio(cycles_hit, count_hit), count_hit, job.hit_limit))
     if (job.hold_cycles == 0)
-      $display("%-40s rows %4d + %4d, codes %4d, heap words %5d, ECC rows %0d, %0d cycles", job.name,
-               rows[0].size(), rows[1].size(), codes_allocated, heap_words_used, expected_ecc_rows,
-               cycle - first_row_cycle);
+      $display("%-40s rows %4d + %4d, codes %4d, heap words %5d, ECC rows %0d, folded hits %0d, %0d cycles",
+               job.name, rows[0].size(), rows[1].size(), codes_allocated, heap_words_used,
+               expected_ecc_rows, expected_folded.size(), cycle - first_row_cycle);
 
     // LISTED MISS
     if (job.known_miss != "") begin
@@ -1289,6 +1488,199 @@ module tb_insert_allocator;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // COLLATION
+  // ---------------------------------------------------------------------------
+  function automatic bytes_t random_case(bytes_t text);
+    /* verilator no_inline_task */
+    bytes_t result;
+    result = text;
+    foreach (result[i]) if (is_letter(result[i]) && $urandom_range(1)) result[i] = result[i] ^ 8'h20;
+    return result;
+  endfunction
+
+  function automatic int new_letters(int length);
+    return add_string(random_letters(length));
+  endfunction
+
+  // A new 8-byte string without letters in the bucket that text has under nocase
+  function automatic bytes_t bucket_mate(bytes_t text);
+    /* verilator no_inline_task */
+    bytes_t mate;
+    int     bucket;
+    bucket = int'(collated_hash(text, 1) & 32'h1fff);
+    for (int attempt = 0; attempt < 1000000; attempt++) begin
+      mate = {};
+      for (int i = 0; i < 8; i++) mate.push_back(8'($urandom_range(8'h80, 8'hff)));
+      if (int'(string_hash(mate) & 32'h1fff) == bucket) return mate;
+    end
+    $fatal(1, "no string found for bucket %0d", bucket);
+    return {};
+  endfunction
+
+  function automatic void set_nocase(int jobs_back, int folded_hits);
+    for (int i = 0; i < jobs_back; i++) begin
+      jobs[jobs.size() - 1 - i].nocase        = 1;
+      jobs[jobs.size() - 1 - i].expect_folded = folded_hits;
+    end
+  endfunction
+
+  function automatic void case_collation();
+    int lengths [8] = '{0, 1, 7, 8, 9, 24, 40, 512};
+    int positions [4][2] = '{'{0, 0}, '{8, 15}, '{23, 23}, '{0, 23}};
+    byte unsigned edges [5][2] = '{'{8'h40, 8'h60}, '{8'h5b, 8'h7b}, '{8'hc1, 8'he1},
+                                   '{8'h41, 8'h61}, '{8'h5a, 8'h7a}};
+    int spelling [8][2];
+    int a, b, x, y;
+    Job job;
+
+    // Two spellings of a new string in one row, and swapped in later rows.
+    // Port 0's spelling is inserted and every other spelling is a folded hit.
+    clear_rows();
+    foreach (lengths[i]) begin
+      spelling[i][0] = new_letters(lengths[i]);
+      spelling[i][1] = add_string(case_swapped(strings[spelling[i][0]]));
+      add_row(spelling[i][0], spelling[i][1]);
+    end
+    for (int r = 0; r < 12; r++) add_row(new_string(12), new_string(12));
+    foreach (lengths[i]) add_row(spelling[i][1], spelling[i][0]);
+    add_skewed("nocase, two spellings in one row");
+    set_nocase(2, 14);
+    void'(add_job("nocase, two spellings in one row, commits stalled"));
+    set_nocase(1, 14);
+    jobs[$].ready_percent = 20;
+    void'(add_job("binary, two spellings in one row"));
+    jobs[$].expect_folded = 0;
+
+    // A case difference in the first word, in the second, in the last byte and in both ends.
+    // The row of the same spelling is an exact hit decided by the walk.
+    clear_rows();
+    foreach (positions[i]) begin
+      spelling[i][0] = new_letters(24);
+      spelling[i][1] = add_string(case_swapped(strings[spelling[i][0]], positions[i][0], positions[i][1]));
+      add_row(spelling[i][0], spelling[i][1]);
+      add_row(spelling[i][0], spelling[i][0]);
+    end
+    for (int r = 0; r < 12; r++) add_row(new_string(12), new_string(12));
+    foreach (positions[i]) add_row(spelling[i][1], spelling[i][0]);
+    add_skewed("nocase, one word in the other case");
+    set_nocase(2, 8);
+
+    // Bit-5 pairs of one hash. Under nocase the pairs of 0x40 and 0x60, 0x5B and
+    // 0x7B, 0xC1 and 0xE1 are two strings each and the letter pairs are one.
+    // Under binary every pair is two strings.
+    clear_rows();
+    foreach (edges[i]) begin
+      bit5_pair(edges[i][0], edges[i][1]);
+      spelling[i][0] = add_string(pair_low);
+      spelling[i][1] = add_string(pair_high);
+      add_row(spelling[i][0], spelling[i][1]);
+    end
+    for (int r = 0; r < 12; r++) add_row(new_string(12), new_string(12));
+    foreach (edges[i]) add_row(spelling[i][1], spelling[i][0]);
+    add_skewed("nocase, bit-5 pairs of one hash");
+    set_nocase(2, 4);
+    void'(add_job("binary, bit-5 pairs of one hash"));
+    jobs[$].expect_folded = 0;
+
+    // An insert that ends on a staging fault keeps nothing, and the next
+    // spelling inserts its own bytes, on the other port and on the same port.
+    clear_rows();
+    a = new_letters(24);
+    b = add_string(case_swapped(strings[a]));
+    add_row(a, b);
+    add_row(a, b);
+    add_row(b, a);
+    for (int r = 0; r < 6; r++) add_row(new_string(9), new_string(9));
+    add_row(a, b);
+    add_skewed_fault("nocase, aborted insert, other port", MEMORY_STAGING0, 0, 2);
+    set_nocase(2, 3);
+    add_skewed_fault("binary, aborted insert, other port", MEMORY_STAGING0, 0, 2);
+    clear_rows();
+    a = new_letters(24);
+    b = add_string(case_swapped(strings[a]));
+    add_row(a, new_string(9));
+    add_row(b, new_string(9));
+    add_row(a, a);
+    add_row(b, b);
+    add_skewed_fault("nocase, aborted insert, same port", MEMORY_STAGING0, 0, 2);
+    set_nocase(2, 2);
+
+    // A lane hit whose bucket gets a newer entry on the other port of the row
+    // before it commits. The allocator walks the newer entry and keeps the
+    // lane's exact bit.
+    clear_rows();
+    x = new_letters(24);
+    y = add_string(case_swapped(strings[x]));
+    add_row(x, new_string(9));
+    for (int r = 0; r < 8; r++) add_row(new_string(9), new_string(9));
+    for (int k = 0; k < 6; k++) begin
+      add_row(add_string(bucket_mate(strings[x])), k % 2 ? x : y);
+      for (int r = 0; r < 3; r++) add_row(new_string(9), new_string(9));
+    end
+    add_skewed("nocase, lane hit behind a newer entry");
+    set_nocase(2, 3);
+    void'(add_job("nocase, lane hit behind a newer entry, commits stalled"));
+    set_nocase(1, 3);
+    jobs[$].ready_percent = 20;
+
+    // Re-checks from the mirror and from the heap, with commits held
+    clear_rows();
+    add_row(new_string(24), ROW_ABSENT);
+    x = new_letters(24);
+    y = add_string(case_swapped(strings[x], 9, 9));
+    add_row(x, new_string(24));
+    for (int r = 1; r < 16; r++) add_row(new_string(24), new_string(24));
+    add_row(new_string(24), y);
+    for (int r = 0; r < 4; r++) add_row(y, x);
+    add_held("nocase, mirror re-check");
+    set_nocase(1, 5);
+    add_held("nocase, mirror re-check, bad mirror header", MEMORY_MIRROR, 4, 2);
+    set_nocase(1, 5);
+    for (int distance = 29; distance <= 30; distance++) begin
+      clear_rows();
+      add_row(new_string(64), ROW_ABSENT);
+      x = new_letters(64);
+      y = add_string(case_swapped(strings[x], 60, 63));
+      add_row(x, new_string(64));
+      add_row(new_string(64), ROW_ABSENT);
+      for (int r = 3; r < distance; r++) add_row(new_string(64), new_string(64));
+      add_row(ROW_ABSENT, y);
+      add_held($sformatf("nocase, mirror edge, %0d inserts later", 2 * distance - 3));
+      set_nocase(1, 1);
+    end
+
+    // Random mixes of spellings, with heap and bucket faults
+    for (int round = 0; round < 6; round++) begin
+      int pool [$];
+      clear_rows();
+      for (int i = 0; i < 16; i++) pool.push_back(new_letters($urandom_range(0, 40)));
+      for (int r = 0; r < 60 + $urandom_range(60); r++) begin
+        int pick [2];
+        for (int p = 0; p < 2; p++) begin
+          pick[p] = pool[$urandom_range(pool.size() - 1)];
+          if ($urandom_range(1)) pick[p] = add_string(random_case(strings[pick[p]]));
+        end
+        add_row(pick[0], pick[1]);
+      end
+      job = add_job($sformatf("nocase, random spellings %0d", round), $urandom_range(0, 60));
+      job.nocase        = 1;
+      job.delay[1]      = $urandom_range(0, 60);
+      job.gap_percent   = $urandom_range(0, 30);
+      job.ready_percent = 50 + $urandom_range(50);
+      if (round % 3 == 1) begin
+        job.fault_memory  = MEMORY_HEAP;
+        job.fault_address = $urandom_range(0, 60);
+        job.fault_flips   = 2;
+      end
+      if (round % 3 == 2) begin
+        job.fault_memory  = MEMORY_BUCKET;
+        job.fault_address = int'(collated_hash(strings[pool[0]], 1) & 32'h1fff);
+        job.fault_flips   = 2;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // RATE
   // ---------------------------------------------------------------------------
   // Commits are held until the window has filled, then the backlog drains and
@@ -1347,6 +1739,20 @@ module tb_insert_allocator;
     for (int r = 0; r < 8; r++) add_row(pool[2 * r], pool[2 * r + 1]);
     for (int r = 0; r < 300; r++) add_row(pool[$urandom_range(15)], pool[$urandom_range(15)]);
     add_rate("hits only after 16 inserts", 8, 4000, 0.0, 1.1);
+
+    // Quarter new under nocase, port 1 in the other case, repeats in random case
+    clear_rows();
+    pool.delete();
+    for (int i = 0; i < 96; i++) pool.push_back(new_letters(24));
+    for (int r = 0; r < 48; r++) add_row(pool[2 * r], pool[2 * r + 1]);
+    for (int r = 0; r < 400; r++)
+      if ($urandom_range(3) == 0) begin
+        fresh = new_letters(24);
+        add_row(fresh, add_string(case_swapped(strings[fresh])));
+      end else add_row(add_string(random_case(strings[pool[$urandom_range(95)]])),
+                       add_string(random_case(strings[pool[$urandom_range(95)]])));
+    add_rate("nocase, quarter new, 24 bytes", 48, 4000, 7.0, 1.1);
+    jobs[$].nocase = 1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1383,6 +1789,7 @@ module tb_insert_allocator;
       case_seal_codes();
     end
     if (only == "" || only == "mirror") case_mirror();
+    if (only == "" || only == "collation") case_collation();
     if (only == "" || only == "rate") case_rates();
 
     foreach (jobs[i]) run_job(jobs[i]);
@@ -1391,6 +1798,12 @@ module tb_insert_allocator;
     if (only == "" || only == "mirror" || only == "rate")
       `check(mirror_walks > 0, ("no walk started from the heap mirror"))
     $display("walks started from the heap mirror: %0d", mirror_walks);
+    $display("folded hits decided by the lane at the commit point %0d, after a walk %0d, on a copy %0d, on the mirror %0d, on the heap %0d, committed a cycle later %0d",
+             folded_from_lane, folded_from_end, folded_from_copy, folded_from_mirror, folded_from_heap,
+             folded_from_done);
+    if (only == "" || only == "collation")
+      `check(folded_from_lane > 0 && folded_from_end > 0 && folded_from_copy > 0 && folded_from_mirror > 0
+             && folded_from_heap > 0 && folded_from_done > 0, ("a step of the allocator raised no folded hit"))
     $display("listed misses: %0d failed checks", known_misses);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

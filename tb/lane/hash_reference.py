@@ -13,9 +13,28 @@ def crc32c(data, crc):
     return crc
 
 
-def lane_hash(string):
+def fold(string):
+    return bytes(byte | 0x20 if 0x41 <= byte <= 0x5A else byte for byte in string)
+
+
+def lane_hash(string, nocase=False):
+    if nocase:
+        string = fold(string)
     padded = string + bytes(-len(string) % 8)
     return crc32c(padded, 0xFFFFFFFF ^ len(string)) ^ 0xFFFFFFFF
+
+
+def is_letter(byte):
+    return 0x41 <= byte <= 0x5A or 0x61 <= byte <= 0x7A
+
+
+def flip_case(string, positions=None):
+    """The string with the case of its letters swapped, at every position or the given ones."""
+    changed = bytearray(string)
+    for index in range(len(changed)) if positions is None else positions:
+        if is_letter(changed[index]):
+            changed[index] ^= 0x20
+    return bytes(changed)
 
 
 def segments(string):
@@ -63,6 +82,8 @@ def main():
         sys.exit("CRC-32C check vector failed")
     if lane_hash(b"") != 0:
         sys.exit("empty string must hash to 0")
+    if fold(bytes(range(256))) != bytes(range(0x41)) + bytes(range(0x61, 0x7B)) + bytes(range(0x5B, 256)):
+        sys.exit("fold table check failed")
 
     rng = random.Random(int(sys.argv[2]) if len(sys.argv) > 2 else 1)
     strings = []
@@ -162,8 +183,112 @@ def main():
         else:
             lines.append(f"R {rng.choice(stored)}")
 
+    # CASE UNDER BINARY COLLATION
+    # An entry with the probe's header and its data in the other case must
+    # miss, and a bad word behind the case difference is never read.
+    def letters(length):
+        return bytes(rng.choice(b"ABCDEFGHIJKLMNOPQRSTUVWXYZabcdefghijklmnopqrstuvwxyz") for _ in range(length))
+
+    kept = letters(24)
+    kept_id = add(kept)
+    lines += [f"D {kept_id} {add(flip_case(kept))} -1 0", f"P {kept_id}"]
+    kept = letters(24)
+    kept_id = add(kept)
+    lines += [f"D {kept_id} {add(flip_case(kept, [0]))} 2 2", f"P {kept_id}"]
+    kept = letters(24)
+    kept_id = add(kept)
+    lines += [f"I {kept_id} -1 0", f"P {kept_id}", f"P {add(flip_case(kept))}"]
+    every_byte = bytes(range(256))
+    lines += [f"I {add(every_byte)} -1 0", f"P {len(strings) - 1}"]
+
+    # CASE-INSENSITIVE JOB
+    # The lanes are cleared and probe a second dictionary under the nocase
+    # collation, hashed from the folded bytes.
+    lines.append("C 1")
+
+    # every byte value through the fold of the hash, in both cases
+    every_id = add(every_byte)
+    lines += [f"I {every_id} -1 0", f"P {every_id}", f"P {add(flip_case(every_byte))}",
+              f"P {add(bytes(reversed(every_byte)))}"]
+
+    # fold edges: 0x40 and 0x60, 0x5B and 0x7B, 0xC1 and 0xE1 differ in bit 5
+    # only and stay distinct, in the first and in the last word
+    for low, high in ((0x40, 0x60), (0x5B, 0x7B), (0xC1, 0xE1), (0x60, 0x40), (0x7B, 0x5B),
+                      (0xE1, 0xC1), (0x00, 0x20), (0x3F, 0x1F)):
+        for position in (3, 21):
+            kept = bytearray(letters(24))
+            kept[position] = low
+            changed = bytearray(kept)
+            changed[position] = high
+            kept_id = add(bytes(kept))
+            lines += [f"D {kept_id} {add(bytes(changed))} -1 0", f"P {kept_id}"]
+
+    # letter edges 0x41, 0x5A, 0x61 and 0x7A and every other letter against its other case
+    alphabet = bytes(range(0x41, 0x5B)) + bytes(range(0x61, 0x7B))
+    kept_id = add(alphabet)
+    lines += [f"D {kept_id} {add(flip_case(alphabet))} -1 0", f"P {kept_id}"]
+    kept_id = add(alphabet[::-1])
+    lines += [f"I {kept_id} -1 0", f"P {add(flip_case(alphabet[::-1]))}", f"P {kept_id}"]
+
+    # one case difference in the first, a middle or the last word, or none
+    for positions in ([0], [12], [23], [0, 23], []):
+        kept = letters(24)
+        kept_id = add(kept)
+        lines += [f"I {kept_id} -1 0", f"P {add(flip_case(kept, positions))}"]
+    for length in (1, 8, 9, 512):
+        kept = letters(length)
+        kept_id = add(kept)
+        lines += [f"I {kept_id} -1 0", f"P {add(flip_case(kept, [length - 1]))}", f"P {kept_id}"]
+    empty_id = add(b"")
+    lines += [f"I {empty_id} -1 0", f"P {empty_id}"]
+
+    # a newer entry equal in case-folded words 0 and 1 but not in word 2, then the
+    # exact spelling: the hit is exact
+    kept = letters(24)
+    changed = bytearray(flip_case(kept, [0, 8]))
+    changed[17] ^= 0x01
+    kept_id = add(kept)
+    lines += [f"I {kept_id} -1 0", f"D {kept_id} {add(bytes(changed))} -1 0", f"P {kept_id}"]
+    # the same with the spellings swapped: the hit is folded
+    kept = letters(24)
+    changed = bytearray(kept)
+    changed[17] ^= 0x01
+    kept_id = add(kept)
+    lines += [f"D {kept_id} {add(flip_case(kept))} -1 0", f"D {kept_id} {add(bytes(changed))} -1 0",
+              f"P {kept_id}"]
+
+    # a case difference does not end the entry, so a bad word after it is read
+    kept = letters(24)
+    kept_id = add(kept)
+    lines += [f"D {kept_id} {add(flip_case(kept, [0]))} 2 2", f"P {kept_id}"]
+    kept = letters(24)
+    kept_id = add(kept)
+    lines += [f"D {kept_id} {add(flip_case(kept, [0]))} 3 1", f"P {kept_id}"]
+
+    # a poisoned probe that would be a folded hit
+    kept = letters(40)
+    kept_id = add(kept)
+    lines += [f"I {kept_id} -1 0", f"Q {add(flip_case(kept))}"]
+
+    # rate phase: stored strings probed in random case, a quarter new
+    stored = []
+    for _ in range(600):
+        kept_id = add(letters(rng.randrange(16, 33)))
+        stored.append(kept_id)
+        lines.append(f"I {kept_id} -1 0")
+    for _ in range(1600):
+        if rng.randrange(4) == 0:
+            lines.append(f"R {add(letters(rng.randrange(16, 33)))}")
+        else:
+            kept = strings[rng.choice(stored)]
+            case = [index for index in range(len(kept)) if rng.randrange(8) == 0]
+            lines.append(f"R {add(flip_case(kept, case))}")
+
     # Plan lines, read by tb_probe_lane.sv:
-    #   S id length hash segments...   a string, its lane hash and its zero-padded segments
+    #   S id length hash folded_hash segments...
+    #                                  a string, its lane hash under binary and nocase collation
+    #                                  and its zero-padded segments
+    #   C collation                    the lines below belong to a new job, 1 nocase
     #   I id fault_word fault_bits     insert the string with the next code (fault_word -1 none,
     #                                  0 header, k data word k)
     #   D header_id data_id fault_word fault_bits
@@ -177,7 +302,8 @@ def main():
     with open(sys.argv[1], "w") as plan:
         for index, string in enumerate(strings):
             words = " ".join(f"{word:016x}" for word in segments(string))
-            plan.write(f"S {index} {len(string)} {lane_hash(string):08x} {words}\n")
+            plan.write(f"S {index} {len(string)} {lane_hash(string):08x} "
+                       f"{lane_hash(string, True):08x} {words}\n")
         for line in lines:
             plan.write(line + "\n")
 

@@ -2,10 +2,12 @@
 module tb_probe_lane;
   import tureen_pkg::*;
 
-  localparam int MAX_STRINGS = 4096;
+  localparam int MAX_STRINGS = 8192;
+  localparam int JOBS        = 2;
 
   logic clock = 1'b0;
   logic reset_n = 1'b0;
+  logic collation = 1'b0;
 
   always #5 clock = !clock;
 
@@ -47,6 +49,7 @@ module tb_probe_lane;
     probe_lane lane_unit (
       .clock          (clock),
       .reset_n        (reset_n),
+      .collation      (collation),
       .load_valid     (load_valid[lane]),
       .load_ready     (load_ready[lane]),
       .load_info      (load_info),
@@ -71,14 +74,28 @@ module tb_probe_lane;
   dict_memory memory (.*);
 
   // PLAN
+  // Each job has its own collation and dictionary. Its build lines run
+  // first, then its directed probes, then its rate phase.
+  typedef struct {
+    byte kind;
+    int  first;
+    int  second;
+    int  third;
+    int  fourth;
+  } command_t;
+
   int          string_count = 0;
   int          string_length [MAX_STRINGS];
   logic [31:0] string_hash [MAX_STRINGS];
+  logic [31:0] string_hash_folded [MAX_STRINGS];
   logic [63:0] string_segment [MAX_STRINGS][MAX_SEGMENTS];
-  int          directed [$];
-  bit          directed_poisoned [$];
+  int          job_count = 1;
+  bit          job_collation [JOBS];
+  command_t    builds [JOBS][$];
+  int          directed [JOBS][$];
+  bit          directed_poisoned [JOBS][$];
   int          poisoned_probes = 0;
-  int          rate [$];
+  int          rate [JOBS][$];
 
   // DICTIONARY MODEL
   logic [63:0]             heap_model [HEAP_WORDS];
@@ -106,6 +123,23 @@ module tb_probe_lane;
 
   function automatic int segments_of(int length);
     return (length + 7) / 8;
+  endfunction
+
+  function automatic logic [31:0] hash_of(int id);
+    return collation ? string_hash_folded[id] : string_hash[id];
+  endfunction
+
+  // Two words equal under the job's collation, byte by byte
+  function automatic bit words_equal(logic [63:0] stored, logic [63:0] probe);
+    for (int b = 0; b < 8; b++) begin
+      logic [7:0] left, right;
+      left  = stored[8*b +: 8];
+      right = probe[8*b +: 8];
+      if (collation && left >= 8'h41 && left <= 8'h5a) left = left | 8'h20;
+      if (collation && right >= 8'h41 && right <= 8'h5a) right = right | 8'h20;
+      if (left != right) return 0;
+    end
+    return 1;
   endfunction
 
   // MEMORY WRITES
@@ -141,11 +175,11 @@ module tb_probe_lane;
     int           length;
 
     length        = string_length[header_id];
-    bucket        = string_hash[header_id][12:0];
+    bucket        = hash_of(header_id)[12:0];
     header        = '0;
     header.length = LENGTH_BITS'(length);
     header.code   = CODE_BITS'(next_code);
-    header.tag    = string_hash[header_id][31:13] ^ tag_flip;
+    header.tag    = hash_of(header_id)[31:13] ^ tag_flip;
     header.next   = bucket_valid[bucket] ? bucket_head[bucket] : POINTER_BITS'(POINTER_NULL);
 
     heap_model[bump] = header;
@@ -168,6 +202,7 @@ module tb_probe_lane;
   typedef struct {
     result_kind_t            kind;
     logic [CODE_BITS-1:0]    code;
+    bit                      exact;
     bit                      head_known;
     logic                    head_valid;
     logic [POINTER_BITS-1:0] head;
@@ -179,10 +214,12 @@ module tb_probe_lane;
     logic [POINTER_BITS-1:0] pointer;
     heap_header_t            header;
     bit                      equal;
+    bit                      exact;
 
-    bucket             = string_hash[id][12:0];
+    bucket             = hash_of(id)[12:0];
     outcome.kind       = RESULT_MISS;
     outcome.code       = '0;
+    outcome.exact      = 0;
     outcome.head_known = !bucket_bad[bucket];
     outcome.head_valid = bucket_valid[bucket];
     outcome.head       = bucket_valid[bucket] ? bucket_head[bucket] : '0;
@@ -198,18 +235,21 @@ module tb_probe_lane;
         return outcome;
       end
       header = heap_model[pointer];
-      if (int'(header.length) == string_length[id] && header.tag == string_hash[id][31:13]) begin
+      if (int'(header.length) == string_length[id] && header.tag == hash_of(id)[31:13]) begin
         equal = 1'b1;
+        exact = 1'b1;
         for (int j = 1; j <= segments_of(string_length[id]) && equal; j++) begin
           if (heap_bad[int'(pointer) + j]) begin
             outcome.kind = RESULT_MARKED;
             return outcome;
           end
-          equal = heap_model[int'(pointer) + j] == string_segment[id][j-1];
+          equal = words_equal(heap_model[int'(pointer) + j], string_segment[id][j-1]);
+          exact = exact && heap_model[int'(pointer) + j] == string_segment[id][j-1];
         end
         if (equal) begin
-          outcome.kind = RESULT_HIT;
-          outcome.code = header.code;
+          outcome.kind  = RESULT_HIT;
+          outcome.code  = header.code;
+          outcome.exact = exact;
           return outcome;
         end
       end
@@ -225,6 +265,7 @@ module tb_probe_lane;
   int          hashes_checked = 0;
   int          kind_count [8];
   int          lane_results [LANES];
+  int          folded_hits = 0;
 
   always @(posedge clock)
     for (int lane = 0; lane < LANES; lane++)
@@ -238,16 +279,21 @@ module tb_probe_lane;
           expected = walk(id);
           if (seq_poisoned[int'(result[lane].seq)]) expected.kind = RESULT_ECC;
           seq_string.delete(int'(result[lane].seq));
-          `check(result[lane].hash == string_hash[id],
+          `check(result[lane].hash == hash_of(id),
                  ("lane %0d string %0d hash %h, reference %h", lane, id, result[lane].hash,
-                  string_hash[id]))
+                  hash_of(id)))
           `check(result[lane].kind == expected.kind,
                  ("lane %0d string %0d (length %0d) kind %0d, expected %0d", lane, id,
                   string_length[id], result[lane].kind, expected.kind))
-          if (expected.kind == RESULT_HIT)
+          if (expected.kind == RESULT_HIT) begin
             `check(result[lane].code == expected.code,
                    ("lane %0d string %0d code %0d, expected %0d", lane, id, result[lane].code,
                     expected.code))
+            `check(result[lane].exact == expected.exact,
+                   ("lane %0d string %0d exact %b, expected %b", lane, id, result[lane].exact,
+                    expected.exact))
+            if (!expected.exact) folded_hits++;
+          end
           if (expected.head_known)
             `check(result[lane].head_valid == expected.head_valid
                    && (!expected.head_valid || result[lane].head == expected.head),
@@ -322,7 +368,7 @@ module tb_probe_lane;
   // STIMULUS
   int     file;
   string  kind;
-  int     id, other, fault_word, fault_bits, tag_flip, bucket, count, length;
+  int     id, count, length;
   longint rate_start, rate_cycles;
   bit     ready_random = 1'b1;
   bit     other_traffic = 1'b0;
@@ -344,112 +390,148 @@ module tb_probe_lane;
 
   initial begin
     string plan_name;
+    int    job;
+    int    results_before;
 
     if (!$value$plusargs("plan=%s", plan_name)) $fatal(1, "no +plan= given");
     file = $fopen(plan_name, "r");
     if (file == 0) $fatal(1, "cannot open %s", plan_name);
 
-    for (int i = 0; i < HEAP_WORDS; i++) begin
-      heap_model[i] = '0;
-      heap_bad[i]   = 1'b0;
-    end
-    for (int i = 0; i < BUCKETS; i++) begin
-      bucket_valid[i]   = 1'b0;
-      bucket_head[i]    = '0;
-      bucket_bad[i]     = 1'b0;
-      bucket_touched[i] = 1'b0;
-      bucket_fault[i]   = 0;
-    end
-
-    repeat (3) @(negedge clock);
-    reset_n = 1'b1;
-    @(negedge clock);
-    clear_start = 1'b1;
-    @(negedge clock);
-    clear_start = 1'b0;
-    while (clear_busy) @(negedge clock);
-
-    // BUILD THE DICTIONARY
+    // READ THE PLAN
+    job = 0;
+    job_collation[0] = 1'b0;
     while ($fscanf(file, "%s", kind) == 1) begin
+      command_t command;
+      command = '{kind: kind.getc(0), first: 0, second: 0, third: 0, fourth: 0};
       case (kind)
         "S": begin
-          count = $fscanf(file, "%d %d %h", id, length, string_hash[string_count]);
+          count = $fscanf(file, "%d %d %h %h", id, length, string_hash[string_count],
+                          string_hash_folded[string_count]);
           string_length[string_count] = length;
           for (int j = 0; j < segments_of(length); j++)
             count = $fscanf(file, "%h", string_segment[string_count][j]);
           string_count++;
         end
+        "C": begin
+          count = $fscanf(file, "%d", id);
+          job++;
+          if (job >= JOBS) $fatal(1, "more than %0d jobs in the plan", JOBS);
+          job_collation[job] = id != 0;
+          job_count = job + 1;
+        end
         "I": begin
-          count = $fscanf(file, "%d %d %d", id, fault_word, fault_bits);
-          insert_entry(id, id, '0, fault_word, fault_bits);
+          count = $fscanf(file, "%d %d %d", command.first, command.third, command.fourth);
+          command.second = command.first;
+          builds[job].push_back(command);
         end
-        "D": begin
-          count = $fscanf(file, "%d %d %d %d", id, other, fault_word, fault_bits);
-          insert_entry(id, other, '0, fault_word, fault_bits);
-        end
-        "T": begin
-          count = $fscanf(file, "%d %d %d %d", id, tag_flip, fault_word, fault_bits);
-          insert_entry(id, id, 19'(tag_flip), fault_word, fault_bits);
+        "D", "T": begin
+          count = $fscanf(file, "%d %d %d %d", command.first, command.second, command.third,
+                          command.fourth);
+          builds[job].push_back(command);
         end
         "B": begin
-          count = $fscanf(file, "%d %d", bucket, fault_bits);
-          bucket_fault[bucket] = fault_bits;
+          count = $fscanf(file, "%d %d", command.first, command.second);
+          builds[job].push_back(command);
         end
         "P", "Q": begin
           count = $fscanf(file, "%d", id);
-          directed.push_back(id);
-          directed_poisoned.push_back(kind == "Q");
+          directed[job].push_back(id);
+          directed_poisoned[job].push_back(kind == "Q");
           if (kind == "Q") poisoned_probes++;
         end
         "R": begin
           count = $fscanf(file, "%d", id);
-          rate.push_back(id);
+          rate[job].push_back(id);
         end
         default: $fatal(1, "bad plan line %s", kind);
       endcase
     end
     $fclose(file);
 
-    for (int b = 0; b < BUCKETS; b++)
-      if (bucket_touched[b]) begin
-        bucket_word_t word;
-        word       = '0;
-        word.valid = 1'b1;
-        word.head  = bucket_head[b];
-        bucket_bad[b] = bucket_fault[b] >= 2;
-        write_word(1'b0, b, 64'(word), bucket_fault[b]);
+    repeat (3) @(negedge clock);
+    reset_n = 1'b1;
+
+    for (job = 0; job < job_count; job++) begin
+      // CLEAR THE DICTIONARY
+      collation = job_collation[job];
+      for (int i = 0; i < HEAP_WORDS; i++) begin
+        heap_model[i] = '0;
+        heap_bad[i]   = 1'b0;
       end
-    $display("dictionary: %0d strings in the plan, %0d entries, %0d heap words", string_count,
-             next_code, bump);
+      for (int i = 0; i < BUCKETS; i++) begin
+        bucket_valid[i]   = 1'b0;
+        bucket_head[i]    = '0;
+        bucket_bad[i]     = 1'b0;
+        bucket_touched[i] = 1'b0;
+        bucket_fault[i]   = 0;
+      end
+      bump      = 0;
+      next_code = 0;
+      @(negedge clock);
+      clear_start = 1'b1;
+      @(negedge clock);
+      clear_start = 1'b0;
+      while (clear_busy) @(negedge clock);
 
-    // DIRECTED PROBES, ONE LANE, RESULT STALLS
-    foreach (directed[i]) dispatch(directed[i], 1, directed_poisoned[i]);
-    end_dispatch();
-    wait_results(directed.size(), 5000);
+      // BUILD THE DICTIONARY
+      foreach (builds[job][i]) begin
+        command_t command;
+        command = builds[job][i];
+        case (command.kind)
+          "I", "D": insert_entry(command.first, command.second, '0, command.third, command.fourth);
+          "T": insert_entry(command.first, command.first, 19'(command.second), command.third,
+                            command.fourth);
+          "B": bucket_fault[command.first] = command.second;
+          default: $fatal(1, "bad build line");
+        endcase
+      end
 
-    // RATE, FOUR LANES
-    ready_random  = 1'b0;
-    other_traffic = 1'b1;
-    for (int lane = 0; lane < LANES; lane++) lane_results[lane] = 0;
-    rate_start = cycle;
-    foreach (rate[i]) dispatch(rate[i], LANES);
-    end_dispatch();
-    wait_results(directed.size() + rate.size(), 5000);
-    rate_cycles = cycle - rate_start;
-    other_traffic = 1'b0;
+      for (int b = 0; b < BUCKETS; b++)
+        if (bucket_touched[b]) begin
+          bucket_word_t word;
+          word       = '0;
+          word.valid = 1'b1;
+          word.head  = bucket_head[b];
+          bucket_bad[b] = bucket_fault[b] >= 2;
+          write_word(1'b0, b, 64'(word), bucket_fault[b]);
+        end
+      $display("dictionary: job %0d (%s), %0d strings in the plan, %0d entries, %0d heap words", job,
+               collation ? "nocase" : "binary", string_count, next_code, bump);
 
-    $display("results: %0d hits, %0d misses, %0d marked, %0d poisoned, %0d hashes checked against the reference",
-             kind_count[RESULT_HIT], kind_count[RESULT_MISS], kind_count[RESULT_MARKED],
+      // DIRECTED PROBES, ONE LANE, RESULT STALLS
+      ready_random   = 1'b1;
+      results_before = results_seen;
+      foreach (directed[job][i]) dispatch(directed[job][i], 1, directed_poisoned[job][i]);
+      end_dispatch();
+      wait_results(results_before + directed[job].size(), 5000);
+
+      // RATE, FOUR LANES
+      ready_random  = 1'b0;
+      other_traffic = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) lane_results[lane] = 0;
+      rate_start = cycle;
+      foreach (rate[job][i]) dispatch(rate[job][i], LANES);
+      end_dispatch();
+      wait_results(results_before + directed[job].size() + rate[job].size(), 5000);
+      rate_cycles = cycle - rate_start;
+      other_traffic = 1'b0;
+
+      $display("rate: job %0d, %0d strings in %0d cycles on %0d lanes, %0.1f cycles per string per lane (lanes %0d %0d %0d %0d), %0d allocator reads",
+               job, rate[job].size(), rate_cycles, LANES, real'(rate_cycles) * LANES / rate[job].size(),
+               lane_results[0], lane_results[1], lane_results[2], lane_results[3], other_reads);
+      `check(real'(rate_cycles) * LANES / rate[job].size() <= 21.6,
+             ("lanes need %0.1f cycles per string, the budget is 21.6", real'(rate_cycles) * LANES / rate[job].size()))
+    end
+
+    $display("results: %0d hits (%0d folded), %0d misses, %0d marked, %0d poisoned, %0d hashes checked against the reference",
+             kind_count[RESULT_HIT], folded_hits, kind_count[RESULT_MISS], kind_count[RESULT_MARKED],
              kind_count[RESULT_ECC], hashes_checked);
-    $display("rate: %0d strings in %0d cycles on %0d lanes, %0.1f cycles per string per lane (lanes %0d %0d %0d %0d), %0d allocator reads",
-             rate.size(), rate_cycles, LANES, real'(rate_cycles) * LANES / rate.size(),
-             lane_results[0], lane_results[1], lane_results[2], lane_results[3], other_reads);
-    `check(real'(rate_cycles) * LANES / rate.size() <= 21.6,
-           ("lanes need %0.1f cycles per string, the budget is 21.6", real'(rate_cycles) * LANES / rate.size()))
     `check(kind_count[RESULT_MARKED] >= 3 && kind_count[RESULT_HIT] > 100 && kind_count[RESULT_MISS] > 50,
            ("outcome mix too thin"))
     `check(kind_count[RESULT_ECC] == poisoned_probes && poisoned_probes >= 4,
            ("%0d poisoned results, %0d poisoned probes", kind_count[RESULT_ECC], poisoned_probes))
+    `check(job_count == 2 && job_collation[1] && folded_hits > 100,
+           ("%0d folded hits, the plan needs a nocase job with more than 100", folded_hits))
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);
