@@ -325,11 +325,7 @@ module tureen_top
   logic                         job_begin;
   logic [15:0]                  job_number;
   logic                         job_parity;
-  // The collation latched at job_begin is for the compares of the lanes and
-  // the allocator, which do not take it yet, so it has no load here.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic                         job_collation;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [1:0] rgmii_rxc;
   logic [1:0] rgmii_rx_ctl;
@@ -513,6 +509,7 @@ module tureen_top
     probe_lane probe (
       .clock          (clock_core),
       .reset_n        (reset_n_core),
+      .collation      (job_collation),
       .load_valid     (load_valid[lane]),
       .load_ready     (load_ready[lane]),
       .load_info      (load_info),
@@ -586,11 +583,16 @@ module tureen_top
   logic                   sealed;
   logic                   dictionary_uncorrectable;
   logic [3:0]             staging_corrected;
+  logic                   folded_valid;
+  logic                   folded_port;
+  logic [ROW_BITS-1:0]    folded_row;
+  logic [CODE_BITS-1:0]   folded_code;
 
   insert_allocator allocator (
     .clock                 (clock_core),
     .reset_n               (reset_n_core),
     .job_begin             (job_begin),
+    .collation             (job_collation),
     .result_valid          (result_valid),
     .result_ready          (result_ready),
     .result                (result),
@@ -618,6 +620,10 @@ module tureen_top
     .commit_ready          (commit_ready),
     .commit                (commit),
     .commit_seq            (commit_seq),
+    .folded_valid          (folded_valid),
+    .folded_port           (folded_port),
+    .folded_row            (folded_row),
+    .folded_code           (folded_code),
     .job_encoded           (job_encoded),
     .codes_allocated       (codes_allocated),
     .heap_words_used       (heap_words_used),
@@ -969,7 +975,6 @@ module tureen_top
     else                  error_copy <= error_copy | error_sources;
 
   // TRACE CAPTURE
-  // Class 6 stays tied off until the allocator raises folded hits.
   trace_capture trace (
     .clock_core          (clock_core),
     .reset_n_core        (reset_n_core),
@@ -994,10 +999,10 @@ module tureen_top
     .insert_address      (write_data[POINTER_BITS-1:0]),
     .error_valid         (error_rise != '0),
     .error_rise          (error_rise),
-    .folded_valid        (1'b0),
-    .folded_port         (1'b0),
-    .folded_row          ('0),
-    .folded_code         ('0),
+    .folded_valid        (folded_valid),
+    .folded_port         (folded_port),
+    .folded_row          (folded_row),
+    .folded_code         (folded_code),
     .clock_ctrl          (clock_ctrl),
     .reset_n_ctrl        (reset_n_ctrl),
     .ctrl_refuse         (side_refuse[11]),
