@@ -501,8 +501,8 @@ Cases are the files of the same name in ``tests/cases/``.
      - Strings stay raw in the lane buffers, the staging rings and the heap. Only the CRC input is
        folded, and each compare forms the exact and the folded result from one byte compare
        (Specification, Collation).
-     - model unit tests (``test_collation``); the ``nocase_*`` cases, which run on the model and
-       are not yet in the CI list
+     - model unit tests (``test_collation``), the twelve ``nocase_*`` cases, lane and allocator
+       unit testbenches
    * - CR-3
      - Job 4 encodes, a case-insensitive JOB_START 5 waits, then the host writes binary collation
        and an ignored JOB_START 6. A collation written apart from the start lands in job 5 or not
@@ -510,8 +510,8 @@ Cases are the files of the same name in ``tests/cases/``.
      - serious
      - The collation is bit 16 of the JOB_START write and waits with the pending start. An ignored
        start drops its collation, and a core reset clears both.
-     - job control unit testbench (collation section), ``nocase_back_to_back`` and
-       ``nocase_reset_pending`` (their ignored starts and binary jobs pass on the RTL)
+     - job control unit testbench (collation section), ``nocase_back_to_back``,
+       ``nocase_reset_pending``
    * - CR-4
      - Registering the RX FIFO encoder output alone left mac_port at 165.15 MHz out of context
        against 167, on the descriptor room compare into the descriptor write enable.
@@ -528,5 +528,5 @@ Cases are the files of the same name in ``tests/cases/``.
        misplace the folded-hit records.
      - moderate
      - The heap keeps the spelling of the row whose insert commits the entry.
-     - model unit test ``spelling_after_aborted_insert``, ``nocase_staging_abort`` (model only so
-       far)
+     - model unit test ``spelling_after_aborted_insert``, ``nocase_staging_abort``, allocator unit
+       testbench (staging segments of an aborted insert)

@@ -620,9 +620,7 @@ Every writable register can be written while a job encodes or joins.
        ignored with its collation and sets bit 31 of ERROR_FLAGS, and the pending start keeps its
        own collation. The running job keeps the collation it started with
      - ``back_to_back``, ``job_numbers``, ``ignored_start`` (the ignored start). With the
-       collation: job control unit testbench with both collations, and ``nocase_back_to_back``
-       (outside CI, whose ignored starts pass and whose nocase job fails on its codes while the
-       compares are binary)
+       collation: ``nocase_back_to_back`` and the job control unit testbench
    * - ERROR_FLAGS
      - each bit written as 1 is cleared, and a flag raised in the same core cycle stays set
      - ``clear_flags_mid_job`` (a flag raised in the cycle of the write: job control unit
@@ -689,8 +687,7 @@ write that lands in it.
      - the job is abandoned whether or not it has started, and a pending start is lost with it and
        with its collation. The host writes JOB_START again after the reset, with bit 16 for the
        collation it wants
-     - ``reset_core``, and ``nocase_reset_pending`` with a start pending, which fails on the codes
-       of its last job while the compares are binary
+     - ``reset_core``, and ``nocase_reset_pending`` with a start pending
 
 Host accesses and soft resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

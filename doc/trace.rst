@@ -455,8 +455,7 @@ records are compared with the model's output for the same case.
    * - ``trace_frame_rows``
      - frame records with their first row compared
 
-Two more cases record class 6 and are not in the CI list, because the lanes and the allocator do
-not yet compare under the collation and class 6 is tied low in ``tureen_top``. ``nocase_trace_folded`` records folded hits alone over one job, then commits, inserts
+Two more cases record class 6. ``nocase_trace_folded`` records folded hits alone over one job, then commits, inserts
 and folded hits around a trigger on the folded hit of row 25 on port 1, with 10 post-trigger
 records. In its rows a stored string's own spelling stands beside a spelling that differs only in
 case. ``nocase_staging_abort`` records inserts and folded hits over two jobs in which an insert

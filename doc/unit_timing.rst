@@ -493,8 +493,8 @@ Class 6 adds a seventh event register, its payload match and a wider record sele
 count grows by just under the tenth. The worst core path is still the record into the buffer's
 SECDED encode and block RAM data input. It now passes seven LUT levels instead of six, with 1.26 ns
 of logic and 6.02 ns of routing against 1.08 and 5.31 ns before. The worst control path still
-starts at the block RAM output. Both clocks keep their targets. The lanes and the allocator have
-no rows yet, because their compares do not take the collation.
+starts at the block RAM output. Both clocks keep their targets. The lanes' and the allocator's
+growth is in the table above.
 
 
 Checks of the table

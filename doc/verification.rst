@@ -358,62 +358,16 @@ Collation cases
 ---------------
 
 The ``nocase_*`` cases drive the case-insensitive collation and trace class 6 (Specification,
-Collation). They are listed with the committed cases of the model note. The testbench writes
-JOB_START bit 16, runs the checks of ``job_start_ignored`` and compares ``folded`` events with the
-class 6 records. The job control latches each job's collation, but the lanes and the allocator do
-not compare under it yet and nothing drives trace class 6, so every nocase job commits the binary
-outcome. The cases are therefore not in ``tb/top/ci_cases.txt``.
+Collation). They are listed with the committed cases of the model note and are in
+``tb/top/ci_cases.txt``. The testbench writes JOB_START bit 16, runs the checks of
+``job_start_ignored`` and compares ``folded`` events with the class 6 records.
 
-We ran all twelve (``TB_PARALLEL=3 tb/top/run_all.sh`` on a list of them). Every one fails, first on
-the codes of a nocase job. The binary jobs among them match the model, and both ignored starts
-of ``nocase_back_to_back`` pass their checks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Passing
-     - First mismatch
-   * - ``nocase_back_to_back``
-     - jobs 0 and 2 (binary), both ignored starts
-     - job 1 row 1 of port 0 has code 2 against 1
-   * - ``nocase_reset_pending``
-     - job 2 (binary, after the core reset)
-     - job 3 row 7 of port 0 has code 13 against 0
-   * - ``nocase_fold_edges``
-     - job 1 (binary)
-     - job 0 row 17 of port 0 has code 13 against 12
-   * - ``nocase_same_row``
-     - port 0 of eight of the ten jobs
-     - job 0 row 0 of port 1 has code 1 against 0
-   * - ``nocase_lanes_meet``
-     - none
-     - job 0 row 1 of port 0 has code 2 against 1
-   * - ``nocase_last_segment``
-     - none
-     - job 0 row 7 of port 0 has code 12 against 11, and the case ends at its time limit waiting
-       for a result frame that the binary join does not send
-   * - ``nocase_segment_edges``
-     - none
-     - job 0 row 3 of port 0 has code 6 against 1
-   * - ``nocase_long_string``
-     - none
-     - job 0 row 2 of port 0 has code 2 against 1
-   * - ``nocase_heap_overflow``
-     - rows 0 to 159
-     - row 160 of port 0 gets the heap-full code against code 1
-   * - ``nocase_staging_abort``
-     - the staging faults are applied
-     - job 0 row 5 of port 0 has code 9 against 0, and no folded-hit record against 8
-   * - ``nocase_faults``
-     - every fault is applied
-     - job 0 row 9 of port 0 has code 12 against the ECC code, because the binary walk leaves the
-       entry at the case difference ahead of the bad word. A one-bit heap fault is never read, so
-       CORRECTED_ERRORS stays 0 over it
-   * - ``nocase_trace_folded``
-     - none
-     - job 0 row 1 of port 0 has code 2 against 1, and the capture of folded hits alone reads no
-       record
+Before the lanes and the allocator compared under the collation, all twelve failed, each first on
+the codes of a nocase job (for example ``nocase_back_to_back`` job 1 row 1 of port 0, code 2
+against 1, and ``nocase_faults`` job 0 row 9, code 12 against the ECC code, because the binary walk
+left the entry at the case difference ahead of the bad word). The binary jobs among them matched
+the model and both ignored starts of ``nocase_back_to_back`` passed. With the compares and class 6
+in place (commit be351cb), all twelve match the model, folded-hit records included.
 
 With the RTL hierarchy the testbench also checks, at every job begin, that ``job_collation`` of the
 top level is bit 16 of that job's own start. Starts begin in the order written, and a core reset
@@ -430,8 +384,8 @@ outside the tree:
   and bit 31 checks fail, and the write starts a job that the model does not have,
 - ``back_to_back`` with the collation ``nocsae``: the testbench stops on that case line, as the model
   does,
-- the RTL as it stands, with trace class 6 tied low: ``nocase_staging_abort`` reads no folded-hit
-  record against the model's 8 in each of its two captures.
+- the RTL with trace class 6 tied low: ``nocase_staging_abort`` reads no folded-hit record
+  against the model's 8 in each of its two captures.
 
 The generator check runs each of them through the model. For every job without a fault it
 compares the codes and the folded hits with a canonical walk of the generator's own, which takes
