@@ -44,6 +44,8 @@ pack: synth
 	scripts/check_lpf.py constraints/tureen.lpf
 	flow/pnr.sh $(BUILD)/synth/tureen_top.json $(BUILD)/pack 0 pack
 
+PNR_LIMIT ?= 6000
+export PNR_LIMIT
 pnr: synth
 	$(STAGE) --stamp $(BUILD)/pnr/seed$(SEED)/stamp \
 	    --inputs $(BUILD)/synth/tureen_top.json constraints/tureen.lpf constraints/floorplan.txt \
@@ -59,13 +61,12 @@ seeds: synth
 OOC_UNITS ?= probe_lane dict_memory insert_allocator column_parser dispatcher join_engine \
              trace_capture mac_port sdram_controller
 OOC_JOBS  ?= 3
-# A unit whose placement does not converge (nextpnr's static placer can hold a block RAM overlap
-# for good) is stopped and has no report, so the table fails on it.
 OOC_LIMIT ?= 2400
+export OOC_LIMIT
 ooc:
 	mkdir -p $(BUILD)/ooc
 	printf '%s\n' $(OOC_UNITS) | TMPDIR=/tmp xargs -P $(OOC_JOBS) -I UNIT sh -c \
-	    'timeout $(OOC_LIMIT) flow/ooc.sh UNIT $(BUILD)/ooc/UNIT 67 > $(BUILD)/ooc/UNIT.out 2>&1 || echo "ooc: UNIT stopped with exit $$?"'
+	    'flow/ooc.sh UNIT $(BUILD)/ooc/UNIT 67 > $(BUILD)/ooc/UNIT.out 2>&1 || echo "ooc: UNIT stopped with exit $$?"'
 	scripts/ooc_table.py $(BUILD)/ooc $(OOC_UNITS)
 
 # CHECKS OUTSIDE CI

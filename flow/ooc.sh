@@ -48,6 +48,8 @@ tee -o $out/utilization.txt stat;
 "
 
 # PLACE AND ROUTE
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/$top.json" \
+# The static placer can hold a block RAM overlap for good on some netlists, so the run is
+# stopped after OOC_LIMIT seconds and leaves no report, which fails its row of the table.
+timeout "${OOC_LIMIT:-2400}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/$top.json" \
     --out-of-context $clocks --placer static \
     --report "$out/report.json" --log "$out/pnr.log"

@@ -20,8 +20,10 @@ fi
 # nextpnr writes the report and the routed netlist before it stops on a missed clock, so
 # the summary still judges this seed. Old results are removed first to avoid reading them.
 rm -f "$out/report.json" "$out/routed.json" "$out/tureen.config" "$out/tureen.bit"
+# Router1 can spend hours on a few congested arcs, so the run is stopped after PNR_LIMIT seconds
+# and leaves no report, which fails the seed in the summary.
 TUREEN_FLOORPLAN_REPORT=$out/floorplan.txt \
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" \
+timeout "${PNR_LIMIT:-6000}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" \
     --lpf constraints/tureen.lpf --pre-place flow/floorplan.py \
     --placer static --seed "$seed" --threads 1 \
     --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
