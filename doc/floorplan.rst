@@ -3,10 +3,12 @@ tureen-proto floorplan
 
 The floorplan places the 96 block RAMs of the dictionary memory in the upper three block RAM rows
 of the LFE5U-85F (y 22, 46 and 70), between x 13 and x 111, away from the PHY pins on the left and
-the SDRAM and bridge pins on the right. Every other cell is placed by nextpnr without a region. We
-also tried regions for the logic of the MACs, the SDRAM subsystem, the host bridge, the lanes and
-the allocator, and dropped them because they lowered the SDRAM clock at placement on both seeds
-we ran, by more than the placer moves it on its own (Results).
+the SDRAM and bridge pins on the right. Each port's four RX FIFO block RAMs sit in the block left
+of that band in the row beside its pins, and the MACs' reset copies and side synchronizers, a few
+flops each, sit by their MACs. Every other cell is placed by nextpnr without a region. We also
+tried regions for the logic of the MACs, the SDRAM subsystem, the host bridge, the lanes and the
+allocator, and dropped them because they lowered the SDRAM clock at placement on both seeds we ran,
+by more than the placer moves it on its own (Results).
 
 
 Device and pins
@@ -328,6 +330,29 @@ alone.
 The committed band has since been routed on four seeds in each of the seventh and eighth
 whole-design runs (``runs/``). In the eighth, on the final RTL, the core clock reached 51.8 to
 58.8 MHz and the SDRAM clock 108.5 to 120.8 MHz on every seed.
+
+
+RX FIFO band and MAC-side regions
+---------------------------------
+
+Release 1.0 met the receive clocks on three seeds of four, with the worst receive paths running from
+the pin side to the RX FIFO's block RAMs 40 to 75 columns away. The eleventh run
+(runs/2026-12-21-eleventh-four-seeds.md) added the regions in three steps, each routed with
+``flow/pnr.sh``:
+
+- the RX FIFO block RAMs beside their pins and the tx reset copies by their MACs, with the release
+  1.0 MAC: every clock met on seeds 3 and 4, receive 133.7 to 155.2 MHz, and the receive worst
+  paths became the local encoder and the side 4 and 5 refuse synchronizers, which still sat by the
+  sequencer;
+- the synchronizer regions as well: seeds 1 and 2 at 154.2 to 173.9 MHz;
+- the registered receive write path in the MAC as well: seeds 1 to 3 at 173.4 to 197.4 MHz receive
+  and 171.2 to 182.7 MHz transmit. Seed 4 did not finish routing with router1, and router2 on the
+  same placement put the congestion at the dictionary block RAM at x 64 of row 22, beside the die's
+  centre columns.
+
+The core clock stayed between 55.5 and 63.8 MHz and the SDRAM clock between 104.2 and 116.5 MHz
+over these runs, inside the spread of the earlier runs. Unlike the logic regions tried before,
+these regions hold only block RAMs and single flops whose loads sit around them.
 
 
 What is not checked
