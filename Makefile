@@ -67,6 +67,7 @@ ooc:
 	mkdir -p $(BUILD)/ooc
 	printf '%s\n' $(OOC_UNITS) | TMPDIR=/tmp xargs -P $(OOC_JOBS) -I UNIT sh -c \
 	    'flow/ooc.sh UNIT $(BUILD)/ooc/UNIT 67 > $(BUILD)/ooc/UNIT.out 2>&1 || echo "ooc: UNIT stopped with exit $$?"'
+	cat $(BUILD)/ooc/*.out | grep -h "heap placer" || true
 	scripts/ooc_table.py $(BUILD)/ooc $(OOC_UNITS)
 
 # CHECKS OUTSIDE CI

@@ -316,8 +316,14 @@ ends. Seed 2 is the same nextpnr command with ``--seed 2``.
      - 351
      - 24
 
-``flow/ooc.sh`` and ``make ooc`` have no time limit, so a netlist that stalls the placer holds the
-whole target.
+The join engine of the release-check commit 88a3c40, with both the pair count on commit and the
+two-bit corrected output, stalled the static placer again on seed 1 at 25.0% block RAM overlap
+until ``make ooc`` stopped it after 2,400 s, and its row failed. The same netlist placed with
+``--seed 2`` (72.6 MHz), ``--seed 3`` (75.7 MHz) and the heap placer (71.1 MHz). ``flow/ooc.sh``
+therefore stops a static run after ``OOC_STATIC_LIMIT`` seconds (1,200, above the 827 s the
+dictionary memory took on a loaded machine) and places the unit again with the heap placer, and
+``make ooc`` prints which units were placed that way. A heap run past ``OOC_LIMIT`` (2,400 s)
+leaves no report and fails its row.
 
 
 What limits each unit

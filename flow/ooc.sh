@@ -48,8 +48,20 @@ tee -o $out/utilization.txt stat;
 "
 
 # PLACE AND ROUTE
-# The static placer can hold a block RAM overlap for good on some netlists, so the run is
-# stopped after OOC_LIMIT seconds and leaves no report, which fails its row of the table.
-timeout "${OOC_LIMIT:-2400}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/$top.json" \
+# The static placer leaves its analytic phase only when the block RAM overlap falls below 15%, and
+# on some netlists it holds above that for good (join_engine at 25%). A static run still going
+# after OOC_STATIC_LIMIT seconds is stopped and the unit is placed again with the heap placer, and
+# the output says so. A heap run past OOC_LIMIT leaves no report, which fails its row of the table.
+status=0
+timeout "${OOC_STATIC_LIMIT:-1200}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/$top.json" \
     --out-of-context $clocks --placer static \
-    --report "$out/report.json" --log "$out/pnr.log"
+    --report "$out/report.json" --log "$out/pnr.log" || status=$?
+if [ "$status" -eq 124 ]; then
+    echo "ooc.sh: $top placed with the heap placer, the static placer did not converge in ${OOC_STATIC_LIMIT:-1200} s"
+    mv "$out/pnr.log" "$out/pnr_static.log"
+    status=0
+    timeout "${OOC_LIMIT:-2400}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/$top.json" \
+        --out-of-context $clocks --placer heap \
+        --report "$out/report.json" --log "$out/pnr.log" || status=$?
+fi
+exit "$status"
