@@ -83,8 +83,9 @@ mutants: synth
 coverage: $(BUILD)/model/tureen-model
 	tb/top/coverage.sh tb/top/ci_cases.txt
 
+# Its own testbench folder, because the release builds it beside CI's.
 long-cases: $(BUILD)/model/tureen-model
-	tb/top/run_all.sh tb/top/release_cases.txt
+	TB_BUILD=$${TB_BUILD:-$(BUILD)/long} tb/top/run_all.sh tb/top/release_cases.txt
 
 gate-sim: synth $(BUILD)/model/tureen-model
 	tb/top/run_gate.sh $(BUILD)/synth

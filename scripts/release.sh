@@ -145,7 +145,7 @@ fi
     fi
     if selected long-cases; then
         if after model-build; then
-            run long-cases "$lane_small" env TB_PARALLEL=2 "$make" long-cases
+            run long-cases "$lane_small" env TB_PARALLEL=2 TB_BUILD=build/long "$make" long-cases
         else
             skip long-cases "the model did not build, see $out/model-build.log"
         fi
