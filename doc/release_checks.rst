@@ -270,6 +270,44 @@ state in which the clocks alone make port 0 pause. The clocks give the 255 rows 
 onset after about 1.3 million rows a port, and the 361 rows past which PAUSE is certain after about
 1.8 million, some two and a half hours of wall time, if the strings add nothing.
 
+Checks of commit 88a3c40
+------------------------
+
+``make release`` ran on a clean clone of commit 88a3c40 with an empty build folder
+(runs/2026-12-21-checks-88a3c40.md). Eight of its ten checks passed, and the two that failed, on
+the flow, were run again from clean clones of the commits that fixed them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Line coverage
+     - 3,275 of 3,346 RTL lines (97.9%) over 98 cases, all matching the model
+   * - Netlist smoke test
+     - ``lengths`` on the synthesized netlist, with 79 model comparisons
+   * - Four-state run
+     - 55 of 55 signal groups known
+   * - Full-length runs
+     - 8 of 8 match the model, 9.267 to 9.286 million strings a second on the line-rate cases.
+       ``core_stop_paused`` sends one PAUSE from each port with no drop, ``core_stop_ignored``
+       drops 392 whole frames a port, and no other run sends PAUSE
+   * - Murphi models and planted bugs
+     - seven runs pass, the longest 2,152,904 states in 225 s, and all 19 planted bugs are caught
+   * - Seeds
+     - all four meet every clock, receive 187.41 to 202.88 MHz, transmit 160.64 to 190.08 MHz
+   * - Out of context
+     - 12 of 12 on a clean clone of 7116c21, the join engine placed with the heap placer after
+       the static placer stalled (71.1 MHz). In the release run the join engine's row failed on
+       that stall and the eleven others passed
+   * - Long cases
+     - both PHY reset cases match the model on 369402f (58 s each). In the release run they failed to
+       build, because their testbench folder was CI's
+
+``make drift-run`` ran on commit e36aaea, before the collation compares, and passed (Drifting run
+above). The planted inputs of the checks were not run again.
+
+
 Release 1.0
 -----------
 

@@ -182,6 +182,78 @@ LPFs in ``constraints/ooc``. ``tx90_clock`` of the MAC drives only the ``ODDRX1F
 the transmit clock. Its flops have constant inputs and are removed, so the clock has no register
 path inside the unit and no row. Its timing is in the I/O timing budget.
 
+``make ooc`` on a clean clone of commit 7116c21, whose RTL is that of the release-check commit
+88a3c40 (runs/2026-12-21-checks-88a3c40.md), also printed ``ooc: 12 passed, 0 failed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Fmax (MHz)
+     - LUT4
+     - FF
+     - DP16KD
+   * - probe_lane
+     - clock
+     - 113.0
+     - 1,301
+     - 470
+     - 0
+   * - dict_memory
+     - clock
+     - 72.6
+     - 8,124
+     - 2,717
+     - 96
+   * - insert_allocator
+     - clock
+     - 76.1
+     - 7,832
+     - 2,291
+     - 6
+   * - column_parser
+     - clock
+     - 78.9
+     - 1,425
+     - 562
+     - 0
+   * - dispatcher
+     - clock
+     - 104.3
+     - 258
+     - 281
+     - 0
+   * - join_engine
+     - clock
+     - 71.1 (heap placer)
+     - 883
+     - 352
+     - 24
+   * - trace_capture
+     - clock_core, clock_ctrl
+     - 157.1, 95.9
+     - 1,043
+     - 1,061
+     - 8
+   * - mac_port
+     - rgmii_rxc, tx_clock, core_clock
+     - 185.6, 194.2, 97.7
+     - 2,192
+     - 1,325
+     - 4
+   * - sdram_controller
+     - clock
+     - 178.8
+     - 493
+     - 511
+     - 0
+
+The join engine stalled the static placer (Join engine below) and was placed with the heap placer.
+The dictionary memory moved from 76.2 to 72.6 MHz with its RTL unchanged (the ``ecc_ram`` write
+stage it does not use, and a new field of the lane result type), so by placement alone. The parser
+grew from 1,313 to 1,425 LUT4 with its cut-off queue and the poison flag. Every row keeps its third.
+
 Since the first table of this note (commit 5a64ba5) the allocator gained its heap mirror (76.4
 MHz then, 76.5 now, 6 block RAMs), the parser its uncorrectable-word handling (81.9 to 79.8 MHz),
 and the dictionary its registered request stage (80.3 to 76.2 MHz). The receive side of the MAC

@@ -44,28 +44,58 @@ Targets run outside CI:
 | Target | What it does |
 |---|---|
 | `make model` | both Murphi models (rumur), seven runs of at most five minutes each |
+| `make model-bugs` | the 19 bugs planted in the Murphi models, each of which must be caught |
 | `make pnr SEED=n`, `make seeds` | place and route of the whole design with the floorplan, one seed or four side by side, and a summary of Fmax, setup and hold per clock, crossings and utilization |
-| `make ooc` | every unit alone out of context a third over its clock, one table |
+| `make ooc` | every unit alone out of context a third over its clock, one table (a unit on which the static placer stalls is placed with the heap placer, and the output says so) |
 | `make coverage` | line coverage of the RTL over the CI cases, fails below 90% |
 | `make gate-sim` | the synthesized netlist with the top-level testbench on one case |
 | `make four-state` | Icarus run checking that no output is unknown after reset |
 | `make full-runs` | eight full-length Verilator runs, 60,000 rows a port, fails below nine million strings a second or on a missed PAUSE or drop target |
+| `make long-cases` | the top-level cases too long for CI (`tb/top/release_cases.txt`: the two PHY reset cases, about 100 s each) |
 | `make drift-run` | the drifting-clock case at 1,050,000 rows a port, about 90 minutes on one core, judged like `drifting_clocks` of the full-length runs |
-| `make release` | all of the above except `make drift-run`, and CI, from a clean checkout with an empty build folder, in four lanes side by side on 14 cores (`scripts/release.sh`), one summary with the commit |
+| `make release` | all of the above except `make drift-run`, and CI, from a clean checkout with an empty build folder, in four lanes side by side on 14 cores (`scripts/release.sh`, which installs rumur if it is missing), one summary with the commit |
 
 Tools: Yosys with read_slang, nextpnr-ecp5 and ecppack (Project Trellis), Verilator 5, Icarus
 Verilog 13, g++ and cmake, Python 3, rumur. `build/` holds every generated file and can be a link
-to a cache folder.
+to a cache folder. Place and route stops nextpnr after `PNR_LIMIT` seconds (6,000) and out of
+context after `OOC_LIMIT` (2,400), and a stopped run fails its seed or row.
 
 ## Status
 
 Figures below name the commit or run they come from. Commit hashes are those of this repository.
 
+### Checks of commit 88a3c40
+
+Commit 88a3c40 holds the receive changes (RX FIFO block RAMs by their pins, a registered receive
+write path), the host clock watchdog, the parser's cut-off queue, the poison flag for RX FIFO words
+past a string's first beat, the corrected-error and PAIRS fixes, the write-pointer XOFF fill and
+the case-insensitive collation with trace class 6. `make release` ran on a clean clone of it with an
+empty HOME and an empty build folder (runs/2026-12-21-checks-88a3c40.md). Eight of its ten checks
+passed. Two failed on the flow, not on the design: the join engine's out-of-context placement
+stalled nextpnr's static placer, and the long cases built their testbench in CI's folder at the
+same time as CI. Both are fixed in flow-only commits, whose checks were run again from clean clones:
+`make ooc` on 7116c21 and `make long-cases` on 369402f. The RTL, LPF and floorplan of those
+commits are those of 88a3c40. This is not a named release; release 1.1 is to carry the collation's
+closure record as well.
+
+| Target | Figure | Met |
+|---|---|---|
+| Core at 50 MHz, both ports at line rate, every clock met with hold on the committed seed and one other, all four reported | all four seeds meet every clock: core 56.73 to 58.02 MHz, transmit 160.64 to 190.08, receive 187.41 to 202.88 (rgmii0) and 192.75 to 200.36 (rgmii1), SDRAM 110.17 to 124.77; worst setup slack on receive 2.66 ns, transmit 1.78 ns, core 2.37 ns; no hold violation; every seed packs | yes |
+| Codes, join rows and errors match the model | all 98 CI cases match code for code, frame for frame and register for register, and no case is a listed miss (`make ci` in the release run) | yes |
+| Nine million strings a second, up to a quarter new | eight 60,000-row runs match the model at 9.267 to 9.286 million strings a second; a 4 ms core-clock stop drops nothing with partners that honor PAUSE and 392 whole frames a port, model-matched, with partners that ignore it. The 1,050,000-row drifting run (`make drift-run` on commit e36aaea, whose RTL is that of 88a3c40 without the collation compares of the lanes and the allocator) matches the model in 2,101,258 comparisons at 9.275 million a second with one PAUSE and no drop | yes |
+| Every crossing listed, synchronized and bounded in the routed delays | worst usb_clkout into ctrl, 8.13 to 9.01 ns against 16.67 ns, and ctrl into core, 7.52 to 8.43 ns against 20 ns, on every seed | yes |
+| Line coverage of 90% and a netlist smoke test | 97.9% (3,275 of 3,346 RTL lines over 98 cases); the synthesized netlist passes `lengths` with 79 model comparisons | yes |
+| No unknown control output after reset (Icarus) | 55 signal groups known | yes |
+| Each unit a third over its clock out of context | 12 of 12 rows (`make ooc` on a clean clone of 7116c21, whose RTL is that of 88a3c40): lanes 113.0, dictionary 72.6, allocator 76.1, parser 78.9, dispatcher 104.3, join 71.1 (heap placer, the static placer stalled), trace 157.1 and 95.9 MHz against 67 and 33.3, MAC receive 185.6 and transmit 194.2 against 167, SDRAM controller 178.8 against 133. The release run's own `make ooc` failed on the join engine's stall | yes |
+| Ordering models within five minutes a run | seven runs pass, the longest 2,152,904 states in 225 s; 19 planted bugs caught (`make model-bugs`, in the release run) | yes |
+| Cases too long for CI | `make long-cases` on 369402f: `phy_reset_mid_frame` and `phy_reset_mid_read_data` match the model, 58 s each (the release run's own attempt failed on a shared build folder, runs/2026-12-21-checks-88a3c40.md) | yes |
+| Bitstream packs | ecppack packs all four seeds | yes |
+| LUT and block RAM estimates | 47,869 TRELLIS_COMB, 14,895 TRELLIS_FF, 1,678 TRELLIS_RAMW and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | estimates, not targets |
+
 ### Release 1.0
 
 Release 1.0 is commit 9562af0. `make release` ran on a clean clone of it with an empty HOME and
-an empty build folder and passed every check (runs/2026-12-21-release-1.0.md). The commits after
-it change only documents and run records.
+an empty build folder and passed every check (runs/2026-12-21-release-1.0.md).
 
 | Target | Figure at release 1.0 | Met |
 |---|---|---|
@@ -83,47 +113,54 @@ it change only documents and run records.
 ### Met
 
 - Specification, interface (with the outcome or free order of every request that meets another),
-  bring-up note, unit interfaces, design review table (rows DR, SR, OM, AR and ER), clock and reset
-  plan, pin and bank plan, floorplan and interface timing budgets are written and agree with the
-  committed LPF, RTL and flow.
+  bring-up note, unit interfaces, design review table (rows DR, SR, OM, AR, ER and CR), clock and
+  reset plan, pin and bank plan, floorplan and interface timing budgets are written and agree with
+  the committed LPF, RTL and flow.
 - The bit-exact model passes its ctest suite, and the generator rewrites every committed case
   identically. The LPF check passes on the committed plan and fails on 17 planted bad LPFs.
 - Every unit has a self-checking bench that passes and was seen to fail on planted bugs. CI runs the
-  allocator bench on seeds 1, 2 and 3 (766 checks each), the MAC bench with the pause headroom test
-  (a frame is dropped with XOFF at 702 words, and the test fails on a fill taken from the committed
-  pointer), and the parser bench with the cut-off cases.
+  allocator bench on seeds 1, 2 and 3, the MAC bench with the pause headroom test (a frame is
+  dropped with XOFF at 702 words, and the test fails on a fill taken from the committed pointer),
+  and the parser bench with the cut-off cases, three and 129 held at once among them.
 - Every reset of one domain has a case in mid-traffic and a case with an access on the first edge
   after the reset ends, and the PHY reset pulse is timed at the top level (10.104 and 10.100 ms
-  against 10.1 ms).
+  against 10.1 ms). A lost usb_clkout in the request, write and read phase of a command during a
+  host reset, and with no reset running, ends the host sequence, and an RX clock loss behind it is
+  still cut off and flagged (`host_clock_lost_*`).
 - Every SECDED memory has a one-bit and a two-bit fault at the top level, the trace buffer and the
-  heap mirror included.
+  heap mirror included, and a bad RX FIFO word anywhere in a string gives the row the ECC code
+  (`ecc_rx_fifo_long_string`, `ecc_rx_fifo_string_end`). CORRECTED_ERRORS is checked exactly where
+  the count is deterministic.
+- The interface outcomes that had no case have one (Design review, ER-21), and `tb/top/known_misses.txt`
+  lists no case.
+- Case-insensitive collation and trace class 6 are specified, modelled and built, and the twelve
+  `nocase_*` cases match the model at the top level in CI. The lane grows by 8.0% and the allocator
+  by 1.3% in LUT4 out of context, the trace unit by 9.8% (doc/unit_timing.rst).
 - Hold: nextpnr checks hold after routing and prints only violations. The summary script fails on
   any violation and was seen to fail on a planted one (`scripts/test_timing_summary.py`), and prints
   the shortest arrival per clock from the detailed timing report (Clock and reset plan, Hold).
-- CI passes from a clean clone with an empty HOME (`make ci` in the release run, 7 of 7 stages on
-  4 cores in 1,004 s: units 614 s, top-level cases 305 s, synthesis and pack beside them, planted faults 53 s).
+- CI_FIGURE
 
 ### Open
 
-The known issues below list every miss with its best figure and cause.
+The known issues below list every miss with its best figure and cause. The collation still needs
+its release record: a case-insensitive full-length run, the closure record on unchanged pins and a
+named release 1.1.
 
 ## Known issues
 
 | Issue | Best figure and source | Cause, and what comes next |
 |---|---|---|
-| Receive clock on seed 4 at release 1.0, and thin receive margin | rgmii0_rxc 118.43 MHz against 125 on seed 4, rgmii1_rxc 125.34 MHz on seed 2 (0.02 ns), the committed seed at 137.23 and 139.02 (runs/2026-12-21-release-1.0.md) | the RX FIFO's SECDED encoder, seven LUT levels between the staging flops and the block RAM data input. Three changes moved the receive worst path since the eighth run (frame checks registered in FLUSH, the MAC's own refuse copy, the header capture off the word packing) but not this one. A fourth, a register after the encoder, took seed 4 to 143.68 MHz in a later release run, but seed 3 then missed at 119.30 MHz on RX_DV reaching the FIFO-side word packing 74 columns away, and mac_port alone missed its 167 MHz target by 0.07 ns, so it is not in release 1.0 (runs/2026-12-21-rx-fifo-write-stage.md). The RX FIFO's block RAMs sit 40 to 75 columns from the pins. Next: a block RAM band for each RX FIFO near its MAC, with both FIFO write paths registered |
-| RX FIFO ECC: bad word after a long string's first beat | fixed after release 1.0: `ecc_rx_fifo_long_string` and the new `ecc_rx_fifo_string_end` (bad 64th and 66th word of 512-byte strings) pass and are off the listed misses | the parser sees at most three words ahead and a string reaches 66, so a bad word found later poisons the string's last beat. The lane reports the ECC kind, the allocator commits the ECC code, inserts nothing and gives back the staging segments, and the model counts those segments in the ring (Specification, Uncorrectable words) |
-| Hold margin | no seed prints a hold violation; the shortest arrival per clock is printed, not a slack (release 1.0) | nextpnr 0.11.1 reports no passing hold slack, no skew on the global clocks and no hold between unrelated clocks. The I/O timing budgets stand in for the pin paths and the flop's clock-to-out against its hold time for the fabric paths (Clock and reset plan, Hold) |
-| Tx reset copies stay beside the chain | the tx worst path of two seeds in the tenth run is the copy's own net, 6.27 ns from column 107 to 20, with 1.0 ns of slack (runs/2026-12-21-tenth-four-seeds.md) | the copy is one flop with a single fanout net, and the placer leaves it with the chain. A copy per MAC placed by a relative constraint would shorten it |
-| Seed 3 of the tenth run did not route | router1 had about 50,000 arcs left after 64 minutes (runs/2026-12-21-tenth-four-seeds.md) | congestion not traced; the release seeds are reported separately |
-| Out-of-context figures depend on the router and the placement | dict_memory alone 76.2 MHz with `flow/ooc.sh` (router1) but 63.8 MHz with router2 in its own timing note | each figure is one placement of one seed; the unit timing note says which command made each |
-| Floorplan holds only the dictionary's block RAMs | the band kept SDRAM above 100 MHz on every seed since the seventh run | nextpnr's static placer ignores regions in its analytic phase, so logic regions only pushed cells to their edges and made transmit and receive worse; a per-bank region stalled the placer. The receive side was brought together by registering its refuse and its frame checks instead (tenth run) |
-| LUT and block RAM counts over the requirements' estimates | dictionary 8,039 LUT4 against 4,000, allocator 7,738 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc`, release 1.0); the whole design 46,487 TRELLIS_COMB, 14,605 TRELLIS_FF and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
-| A third cut-off while two are held | `three_cuts_held` fails on the RTL and is a listed miss: port 0's column of job 662 has 40 rows against 20 and no lost-clock flag (ERROR_FLAGS 00004000 against 00044000) | the parser holds two aborts, link drops or clock losses at a time, the first and the one after it, and drops a third, as well as one that arrives in the cycle in which the first is decided. The third matters only when neither of the first two cuts the column it belongs to, as in the case, where an abort and a link drop wait behind a late frame and the lost clock behind job 662's first frame |
-| Drifting clocks in steady state | `make drift-run` passes: 1,050,000 rows a port model-matched, one PAUSE from port 0 at 15.76 ms, no drop, 9.275 million strings a second (doc/release_checks.rst, Drifting run) | that PAUSE comes from a lead of 185 rows, nearly all of it from the string lengths of the two columns, while the core fell behind for one frame. The clock offsets give only 210 rows over the run, so the steady state in which they alone make port 0 pause, from about 1.3 million rows a port, has not been run (some two and a half hours for 1.8 million rows) |
-| A host that stops in mid-command holds a host reset | none run | the bridge reads a command to its end, and the sequence waits for it (Specification, Resets). A stopped usb_clkout is not counted as an acknowledge, so every later sequence, the rx watchdog flushes included, queues behind it |
+| Collation not yet in a release | every nocase case matches the model in CI, and the seeds of 88a3c40 hold the collation | the full-length runs have no case-insensitive run yet, and no record compares the LPF pin lines before and after; release 1.1 is to carry both |
+| Hold margin | no seed prints a hold violation; the shortest arrival per clock is printed, not a slack (checks of 88a3c40) | nextpnr 0.11.1 reports no passing hold slack, no skew on the global clocks and no hold between unrelated clocks. The I/O timing budgets stand in for the pin paths and the flop's clock-to-out against its hold time for the fabric paths (Clock and reset plan, Hold) |
+| Router1 can stall on one seed | seed 4 of the eleventh run had 49,261 arcs left after 5,855 s of routing (runs/2026-12-21-eleventh-four-seeds.md); all four seeds of 88a3c40 routed | router2 on the same placement routed in about 20 minutes and put the congestion at the dictionary block RAM at x 64 of row 22, beside the die's centre columns, with core at 48.33 MHz. `PNR_LIMIT` now stops such a seed and fails it |
+| Out-of-context figures depend on the placer and the placement | the join engine stalled the static placer on seed 1 in the checks of 88a3c40 and placed at 71.1 to 75.7 MHz with seeds 2 and 3 and the heap placer; dict_memory alone 76.2 MHz with router1 but 63.8 MHz with router2 in its own timing note | each figure is one placement of one seed; `flow/ooc.sh` falls back to the heap placer when the static placer stalls and says so |
+| LUT and block RAM counts over the requirements' estimates | dictionary 8,124 LUT4 against 4,000, allocator 7,832 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc` of 88a3c40); the whole design 47,869 TRELLIS_COMB, 14,895 TRELLIS_FF and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
+| Drifting clocks in steady state | `make drift-run` passes on e36aaea: 1,050,000 rows a port model-matched, one PAUSE from port 0 at 15.76 ms, no drop, 9.275 million strings a second (doc/release_checks.rst, Drifting run) | that PAUSE comes from a lead of 185 rows, nearly all of it from the string lengths of the two columns, while the core fell behind for one frame. The clock offsets give only 210 rows over the run, so the steady state in which they alone make port 0 pause, from about 1.3 million rows a port, has not been run (some two and a half hours for 1.8 million rows) |
+| A host that stops sending in mid-command | none run | with usb_clkout running, a command whose last bytes never come holds the host sequence, and every later sequence queues behind it (Specification, Resets). Only a lost clock is caught by the watchdog |
+| Host recovery after a lost clock | the cases purge 200 ns after the clock returns | the host must purge at least four usb_clkout cycles after the return and then wait two cycles before it resends, or the bridge reads nothing until a second purge (Interface, Lost host clock). The stale-byte gate acts only after a watchdog loss, not after a button or PLL reset. A write cut after its last byte may have been done with no response, so the host reads back before it resends |
 | First-cycle cases, limits | the core register access is aligned at the FIFO pins; the core-reset RX frames land on the second RXC edge; only a DMA write is offered after an sdram reset (Verification, First cycle after a reset) | a host access cannot reach the core side of the register bridge sooner, the partner's data lead fixes the RXC phase, and no sdram-side request can exist in the first sdram cycle |
-| PAIRS after a join cut by an sdram reset | fixed after release 1.0: `sdram_reset_join` passes and is off the listed misses | the join engine counted a pair when it wrote it into the frame it was assembling, and the reset discards that frame. It now counts a frame's pairs when it commits the frame to the transmit buffer, the pairs sent as the interface states (Design review, ER-20) |
-| Heap mirror corrections in a cycle with a staging correction | no case has both | the allocator has one corrected output for the staging rings and the heap mirror, so a corrected staging word and a corrected mirror word taken in the same cycle raise CORRECTED_ERRORS by one. Counting both needs a second input on the error counter of the top level |
+| Corrected-error counts not checked everywhere | exact counts in 68 cases with no counted one-bit fault and in the RX FIFO single-bit cases; a rise elsewhere | the other counts depend on how many walks read a word. A one-bit fault in a bucket head that the allocator takes from its own write bypass is not counted on that read, and the join's same-cycle build and probe corrections are checked in the unit bench only |
+| A poisoned string is still walked | none run | a string with a bad RX FIFO word past its first beat still walks its chain, which spends dictionary reads and can raise CORRECTED_ERRORS, and the trace check takes any of result kinds 0, 1, 2 and 5 for an ECC row |
 | PHY management assumptions | PHY addresses 1 and 2, a 10 ms PHY reset minimum, a 50 ppm oscillator (doc/io_timing.rst) | board straps and data sheet figures are assumed |
-| Repeated code | `duplicates` lists trace and fault-injection checks of tb_top that repeat per record class and memory, repeated port lists between the top level, unit benches and the lanes-plus-dictionary timing wrapper, and shared declarations between the Murphi models | left as they are |
+| Repeated code | `duplicates` lists trace and fault-injection checks of tb_top that repeat per record class and memory (the mid-job fault events repeat `inject`), the host clock-loss bench's bridge driver beside tb_host's, repeated port lists between the top level, unit benches and the lanes-plus-dictionary timing wrapper, and shared declarations between the Murphi models | left as they are |
