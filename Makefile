@@ -40,8 +40,10 @@ synth:
 	$(STAGE) --stamp $(BUILD)/synth/stamp --inputs $(RTL) flow/synth.sh \
 	    --outputs $(BUILD)/synth/tureen_top.json -- flow/synth.sh tureen_top $(BUILD)/synth
 
+PINS := constraints/pins_release_1.0.txt
 pack: synth
 	scripts/check_lpf.py constraints/tureen.lpf
+	scripts/check_pins.py constraints/tureen.lpf $(PINS)
 	flow/pnr.sh $(BUILD)/synth/tureen_top.json $(BUILD)/pack 0 pack
 
 PNR_LIMIT ?= 6000
@@ -55,6 +57,7 @@ pnr: synth
 
 # A seed that misses a clock makes its own pnr fail, but keeps its report for the summary.
 seeds: synth
+	scripts/check_pins.py constraints/tureen.lpf $(PINS)
 	for s in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$s > $(BUILD)/pnr_seed$$s.out 2>&1 & done; wait
 	scripts/timing_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 

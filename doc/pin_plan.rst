@@ -248,6 +248,19 @@ same with a 3.3 V pin in bank 7                  error, ``incompatible IO voltag
 
 The whole test takes about 20 s and prints ``N passed, M failed`` as its last line.
 
+Pins kept across releases
+-------------------------
+
+Release 1.0 fixed the pins. A later change is closed again on the same pins, so
+``scripts/check_pins.py`` compares the LOCATE COMP and IOBUF PORT lines of the LPF, each taken whole
+with its blanks made single, with ``constraints/pins_release_1.0.txt``. That file holds the 210 pin and
+I/O lines of the LPF at release 1.0, written by the same script with ``--write`` from that commit's
+LPF; its header names the commit and the script. A moved ball, a changed I/O type, drive, slew or
+pull, and a port added or removed each fail the check with the lines that differ. FREQUENCY lines
+are timing constraints and are not compared. ``make pack`` (in CI) and ``make seeds`` run it first,
+and ``tests/test_check_lpf.sh`` checks that it passes on the committed LPF, fails on a moved RXC
+ball and on a changed I/O type, and fails as unable to run when the reference is missing.
+
 The checker does not judge position inside a DQS group, board routing, signal integrity or the I/O
 timing of the interfaces. The RGMII and SDRAM timing budgets are kept with the interface
 description, and what they assume about the board is marked there.

@@ -85,6 +85,28 @@ checker "$work/absent.lpf" > "$work/no_lpf.log" 2>&1
 [ $? -eq 2 ] && grep -q "cannot run" "$work/no_lpf.log"
 result "missing LPF fails" $? "$work/no_lpf.log"
 
+# PINS AGAINST RELEASE 1.0
+pins() {
+    timeout 60 python3 scripts/check_pins.py "$@"
+}
+reference=constraints/pins_release_1.0.txt
+pins "$lpf" "$reference" > "$work/pins.log" 2>&1
+result "pins unchanged from release 1.0" $? "$work/pins.log"
+
+sed 's/^LOCATE COMP "rgmii0_rxc" *SITE "[A-Z0-9]*";/LOCATE COMP "rgmii0_rxc" SITE "A2";/' "$lpf" > "$work/pins_moved.lpf"
+pins "$work/pins_moved.lpf" "$reference" > "$work/pins_moved.log" 2>&1
+[ $? -eq 1 ] && grep -q 'only in the reference: LOCATE COMP "rgmii0_rxc"' "$work/pins_moved.log"
+result "moved ball rejected" $? "$work/pins_moved.log"
+
+sed '0,/IO_TYPE=LVCMOS25/s//IO_TYPE=LVCMOS33/' "$lpf" > "$work/pins_iotype.lpf"
+pins "$work/pins_iotype.lpf" "$reference" > "$work/pins_iotype.log" 2>&1
+[ $? -eq 1 ] && grep -q "1 reference lines changed" "$work/pins_iotype.log"
+result "changed I/O type rejected" $? "$work/pins_iotype.log"
+
+pins "$lpf" "$work/absent.txt" > "$work/pins_absent.log" 2>&1
+[ $? -eq 2 ] && grep -q "cannot run" "$work/pins_absent.log"
+result "missing pin reference fails" $? "$work/pins_absent.log"
+
 # PORTS FROM A VERILOG TOP
 checker "$lpf" --verilog "$work/stub.v" > "$work/verilog.log" 2>&1
 result "ports read from the stub top pass" $? "$work/verilog.log"

@@ -7,7 +7,7 @@ out=${FULL_BUILD:-build/full}
 model=${MODEL:-build/model/tureen-model}
 rows=${FULL_ROWS:-60000}
 target=${FULL_TARGET:-9.0}
-cases=${*:-line_rate both_ports_new clustered back_to_back drifting_clocks core_stop_paused core_stop_ignored offset_repeats}
+cases=${*:-line_rate both_ports_new clustered back_to_back drifting_clocks core_stop_paused core_stop_ignored offset_repeats nocase_mixed}
 
 # Lead in rows above which the drifting run must pause, and below which it must not
 LEAD_SURE=361

@@ -2746,6 +2746,26 @@ def large_offset_repeats(case, rng, rows):
     case.column(1, 200, columns[1], per_frame=57)
 
 
+def large_nocase_mixed(case, rng, rows):
+    # A case-insensitive job. A quarter of the rows bring a new string, and
+    # every other row repeats one from either port in a spelling of its own,
+    # each letter's case drawn afresh, so most hits are folded hits and one
+    # string meets many spellings on both ports.
+    pool = []
+    respell = lambda text: bytes(byte ^ 0x20 if is_letter(byte) and rng.random() < 0.5 else byte
+                                 for byte in text)
+    for port in (0, 1):
+        column = []
+        for _ in range(rows):
+            if not pool or rng.random() < 0.25:
+                text = word(rng, 20, 28)
+                pool.append(text)
+                column.append(text)
+            else:
+                column.append(respell(rng.choice(pool)))
+        case.column(port, 200, column, per_frame=57)
+
+
 LARGE = {
     "line_rate": large_line_rate,
     "back_to_back": large_back_to_back,
@@ -2756,7 +2776,11 @@ LARGE = {
     "offset_repeats": large_offset_repeats,
     "core_stop_paused": large_core_stop_paused,
     "core_stop_ignored": large_core_stop_ignored,
+    "nocase_mixed": large_nocase_mixed,
 }
+
+# Large cases whose job compares under case-insensitive collation.
+LARGE_NOCASE = ("nocase_mixed",)
 
 
 def case_seed(seed, name):
@@ -2788,7 +2812,7 @@ def main():
             command += f" --lead {options.lead}"
         case = CaseFile(command)
         if options.large not in ("back_to_back", "core_stop_paused", "core_stop_ignored"):
-            case.host("job_start", 200)
+            start(case, 200, "nocase" if options.large in LARGE_NOCASE else None)
             case.host("wait_jobs", 1)
         LARGE[options.large](case, random.Random(case_seed(options.seed, options.large)), options.rows)
 

@@ -378,6 +378,35 @@ def main():
         rows = sum(1 for _ in open(os.path.join(work, "large", "job0_column0.hex"))) if done.returncode == 0 else 0
         check(done.returncode == 0 and rows == 3000 and "note" not in done.stderr, "large case runs")
 
+        # A case-insensitive large case: one code for every spelling of a string, and
+        # distinct codes for strings that differ once folded.
+        nocase = os.path.join(work, "nocase.case")
+        subprocess.run([sys.executable, os.path.join(HERE, "make_cases.py"), "--large", "nocase_mixed",
+                        "--rows", "3000", "--out", nocase], check=True, timeout=600)
+        done = subprocess.run([model, nocase, os.path.join(work, "nocase")], capture_output=True,
+                              text=True, timeout=600)
+        columns = []
+
+        class Columns(make_cases.CaseFile):
+            def column(self, port, job, strings, **options):
+                columns.append(strings)
+
+        make_cases.large_nocase_mixed(Columns(""), random.Random(make_cases.case_seed(1, "nocase_mixed")), 3000)
+        codes = {}
+        try:
+            for port in (0, 1):
+                with open(os.path.join(work, "nocase", f"job0_column{port}.hex")) as file:
+                    for text, code in zip(columns[port], file.read().split(), strict=True):
+                        codes.setdefault(make_cases.fold(text), set()).add(code)
+            good = done.returncode == 0 and all(len(found) == 1 for found in codes.values())
+            good = good and len({min(found) for found in codes.values()}) == len(codes)
+        except (OSError, ValueError):
+            good = False
+        spellings = len(set(columns[0] + columns[1])) if len(columns) == 2 else 0
+        starts = [line for line in open(nocase) if line.startswith("host job_start")]
+        check(good and starts == ["host job_start 200 nocase\n"] and spellings > 1.5 * len(codes),
+              "nocase large case: one code a folded string")
+
     print(f"{len(failures)} failed")
     return 1 if failures else 0
 
