@@ -502,7 +502,7 @@ Cases are the files of the same name in ``tests/cases/``.
        folded, and each compare forms the exact and the folded result from one byte compare
        (Specification, Collation).
      - model unit tests (``test_collation``), the twelve ``nocase_*`` cases, lane and allocator
-       unit testbenches
+       unit testbenches, full-length run ``nocase_mixed`` in release 1.1
    * - CR-3
      - Job 4 encodes, a case-insensitive JOB_START 5 waits, then the host writes binary collation
        and an ignored JOB_START 6. A collation written apart from the start lands in job 5 or not
@@ -521,7 +521,8 @@ Cases are the files of the same name in ``tests/cases/``.
        block RAMs of each port sit in a band beside its pins, and the rx and tx side
        synchronizers and reset copies sit by the MACs (Floorplan, Regions).
      - ``make ooc`` (mac_port receive 203.92 MHz against 167), the eleventh run
-       (runs/2026-12-21-eleventh-four-seeds.md) and the release seeds
+       (runs/2026-12-21-eleventh-four-seeds.md) and the four seeds of release 1.1, receive 187.41
+       to 202.88 MHz (runs/2026-12-21-release-1.1.md)
    * - CR-5
      - Seq 14 "Apple" ends its insert on an uncorrectable staging word and publishes nothing, then
        seq 15 "APPLE" inserts. A rule naming the first row with the string would make the model

@@ -109,6 +109,9 @@ and is never committed.
    * - ``back_to_back``
      - jobs started back to back at line rate, every probe row matching, so each join runs while the
        next job encodes
+   * - ``nocase_mixed``
+     - a case-insensitive job, a quarter new, every repeat in a spelling of its own on either port,
+       each letter's case drawn afresh. Only this case starts its job with ``nocase``
 
 The generator builds hash collisions from the linearity of the CRC. For a fixed length the hash is
 an affine function of the string bits, so we reduce the hash columns of chosen bit positions over

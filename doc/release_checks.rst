@@ -3,7 +3,8 @@ tureen-proto release checks
 
 Six checks run outside CI at a release, each as a make target, and a seventh, the long drifting
 run, runs outside the release because it takes about 80 minutes on one core, longer than the
-release's other lanes. Every script prints ``N passed, M failed`` as its
+release's other lanes. ``make release`` runs these, CI, the Murphi models, the four seeds and the
+out-of-context table (README, Building and testing). Every script prints ``N passed, M failed`` as its
 last line and exits non-zero on a failure, on a missed target, and when it cannot run (a missing
 tool, model or input, a crash or a time-out). Each run of the release is held under 25 minutes of
 wall time, and the drifting run under two hours.
@@ -138,6 +139,14 @@ the model and then through the top-level testbench with both partners at line ra
        stops the core clock for 4 ms, and both partners honor PAUSE
    * - ``core_stop_ignored``
      - the same with both partners ignoring PAUSE
+   * - ``offset_repeats``
+     - half of the rows bring a new string on one port, which the other port repeats 8, 16 or 32
+       rows later; the other rows repeat a string seen at least 64 new strings earlier
+   * - ``nocase_mixed``
+     - a case-insensitive job (Specification, Collation). A quarter of the rows bring a new
+       20 to 28-byte string, and every other row repeats one from either port in a spelling of
+       its own, each letter's case drawn afresh, so most hits are folded hits. The other cases
+       are binary
 
 60,000 rows is 1,050 full frames a port and 13 ms of line time. The backlog that builds in the RX
 FIFOs and the commit window while the first job starts is a few hundred rows, under 1% of the
@@ -269,6 +278,45 @@ lead from 244 rows at 50.5 ms back to about 3 rows at the end, so the run never 
 state in which the clocks alone make port 0 pause. The clocks give the 255 rows of the held-lead
 onset after about 1.3 million rows a port, and the 361 rows past which PAUSE is certain after about
 1.8 million, some two and a half hours of wall time, if the strings add nothing.
+
+Release 1.1
+-----------
+
+``make release`` ran every check on a clean clone of commit 7660874 with an empty HOME and an
+empty build folder, in 53 minutes on 14 cores (runs/2026-12-21-release-1.1.md). All ten checks
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - CI
+     - 7 of 7 stages, 98 top-level cases matching the model
+   * - Line coverage
+     - 3,275 of 3,346 RTL lines (97.9%) over 98 cases, all matching the model
+   * - Netlist smoke test
+     - ``lengths`` on the synthesized netlist, 30 checks with 79 model comparisons
+   * - Four-state run
+     - 55 of 55 signal groups known
+   * - Full-length runs
+     - 9 of 9 match the model, 9.267 to 9.286 million strings a second on the line-rate cases,
+       ``nocase_mixed`` (case-insensitive) 9.274. ``core_stop_paused`` sends one PAUSE from each port
+       with no drop, ``core_stop_ignored`` drops 392 whole frames a port, and no other run sends
+       PAUSE
+   * - Murphi models and planted bugs
+     - seven runs pass, the longest 2,152,904 states in 221 s, and all 19 planted bugs are caught
+   * - Seeds
+     - all four meet every clock on the pins of release 1.0: core 56.73 to 58.02 MHz, receive
+       187.41 to 202.88 MHz, transmit 160.64 to 190.08 MHz, SDRAM 110.17 to 124.77 MHz
+   * - Out of context
+     - 12 of 12, the join engine placed with the heap placer after the static placer stalled
+       (71.1 MHz)
+   * - Long cases
+     - both PHY reset cases match the model (98 and 101 s)
+
+The planted inputs of the checks were not run again.
+
 
 Checks of commit 88a3c40
 ------------------------

@@ -182,77 +182,140 @@ LPFs in ``constraints/ooc``. ``tx90_clock`` of the MAC drives only the ``ODDRX1F
 the transmit clock. Its flops have constant inputs and are removed, so the clock has no register
 path inside the unit and no row. Its timing is in the I/O timing budget.
 
-``make ooc`` on a clean clone of commit 7116c21, whose RTL is that of the release-check commit
-88a3c40 (runs/2026-12-21-checks-88a3c40.md), also printed ``ooc: 12 passed, 0 failed``:
+Release 1.0 and release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ooc`` ran on a clean clone of release 1.0 (commit 9562af0), three units at a time at the
+lowest priority beside the release 1.1 run, and inside the release 1.1 run on commit 7660874
+(runs/2026-12-21-release-1.1.md). Both printed ``ooc: 12 passed, 0 failed``. The release 1.1 rows
+are those of ``make ooc`` on a clean clone of 7116c21, whose RTL is the same, figure for figure.
+Growth is that of the Yosys LUT4 count and of the flip-flops in the nextpnr report.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Clock
-     - Fmax (MHz)
-     - LUT4
-     - FF
-     - DP16KD
+     - Fmax 1.0 (MHz)
+     - Fmax 1.1 (MHz)
+     - LUT4 1.0
+     - LUT4 1.1
+     - LUT4 growth
+     - FF 1.0
+     - FF 1.1
+     - FF growth
    * - probe_lane
      - clock
+     - 114.8
      - 113.0
+     - 1,201
      - 1,301
+     - +8.3%
+     - 464
      - 470
-     - 0
+     - +1.3%
    * - dict_memory
      - clock
+     - 76.2
      - 72.6
+     - 8,039
      - 8,124
+     - +1.1%
      - 2,717
-     - 96
+     - 2,717
+     - 0
    * - insert_allocator
      - clock
+     - 77.5
      - 76.1
+     - 7,738
      - 7,832
+     - +1.2%
+     - 2,275
      - 2,291
-     - 6
+     - +0.7%
    * - column_parser
      - clock
+     - 77.7
      - 78.9
+     - 1,313
      - 1,425
+     - +8.5%
+     - 525
      - 562
-     - 0
+     - +7.0%
    * - dispatcher
      - clock
+     - 103.7
      - 104.3
+     - 257
      - 258
+     - +0.4%
+     - 280
      - 281
-     - 0
+     - +0.4%
    * - join_engine
      - clock
+     - 74.4
      - 71.1 (heap placer)
+     - 865
      - 883
+     - +2.1%
+     - 351
      - 352
-     - 24
+     - +0.3%
    * - trace_capture
      - clock_core, clock_ctrl
+     - 167.1, 95.9
      - 157.1, 95.9
+     - 955
      - 1,043
+     - +9.2%
+     - 983
      - 1,061
-     - 8
+     - +7.9%
    * - mac_port
      - rgmii_rxc, tx_clock, core_clock
+     - 181.0, 186.9, 95.0
      - 185.6, 194.2, 97.7
+     - 2,148
      - 2,192
+     - +2.0%
+     - 1,259
      - 1,325
-     - 4
+     - +5.2%
    * - sdram_controller
      - clock
      - 178.8
+     - 178.8
      - 493
+     - 493
+     - 0
+     - 511
      - 511
      - 0
 
-The join engine stalled the static placer (Join engine below) and was placed with the heap placer.
-The dictionary memory moved from 76.2 to 72.6 MHz with its RTL unchanged (the ``ecc_ram`` write
-stage it does not use, and a new field of the lane result type), so by placement alone. The parser
-grew from 1,313 to 1,425 LUT4 with its cut-off queue and the poison flag. Every row keeps its third.
+Every row keeps its third. The DP16KD counts did not change (0, 96, 6, 0, 0, 24, 8, 4 and 0). The
+growth is that of everything between the two releases, not of the collation alone:
+
+- probe_lane, +8.3%: the collation (the fold in front of the CRC trees and the folded compare).
+  Measured alone it added 8.0% (Collation in the lanes and the allocator, below).
+- insert_allocator, +1.2%: the collation in the walk, the copies, the mirror and the same-string
+  check, the folded-hit output, and the corrected-error count of two inputs.
+- trace_capture, +9.2%: trace class 6, its event register, payload match and wider record
+  select (Growth for the collation, below).
+- column_parser, +8.5% LUT4 and +7.0% FF: the cut-off queue and the poison flag, not the
+  collation.
+- mac_port, +2.0% LUT4 and +5.2% FF: the registered receive write path and the room flags, not
+  the collation.
+- join_engine, +2.1%: the pairs counted at frame commit and the two-bit corrected output.
+- dict_memory, +1.1% LUT4 with its RTL unchanged but for a new field of the lane result type.
+
+The dictionary memory moved from 76.2 to 72.6 MHz by placement, with the same logic. The join
+engine stalled the static placer (Join engine below) in the release 1.1 run and was placed with
+the heap placer. Release 1.0's status table gave the trace unit 156.4 and 95.4 MHz, the figures
+of the Results table above, where the run of 9562af0 here gives 167.1 and 95.9 MHz; every other
+row of that status table is repeated here figure for figure.
 
 Since the first table of this note (commit 5a64ba5) the allocator gained its heap mirror (76.4
 MHz then, 76.5 now, 6 block RAMs), the parser its uncorrectable-word handling (81.9 to 79.8 MHz),

@@ -50,7 +50,7 @@ Targets run outside CI:
 | `make coverage` | line coverage of the RTL over the CI cases, fails below 90% |
 | `make gate-sim` | the synthesized netlist with the top-level testbench on one case |
 | `make four-state` | Icarus run checking that no output is unknown after reset |
-| `make full-runs` | eight full-length Verilator runs, 60,000 rows a port, fails below nine million strings a second or on a missed PAUSE or drop target |
+| `make full-runs` | nine full-length Verilator runs, one of them case-insensitive, 60,000 rows a port, fails below nine million strings a second or on a missed PAUSE or drop target |
 | `make long-cases` | the top-level cases too long for CI (`tb/top/release_cases.txt`: the two PHY reset cases, about 100 s each) |
 | `make drift-run` | the drifting-clock case at 1,050,000 rows a port, about 90 minutes on one core, judged like `drifting_clocks` of the full-length runs |
 | `make release` | all of the above except `make drift-run`, and CI, from a clean checkout with an empty build folder, in four lanes side by side on 14 cores (`scripts/release.sh`, which installs rumur if it is missing), one summary with the commit |
@@ -64,33 +64,34 @@ context after `OOC_LIMIT` (2,400), and a stopped run fails its seed or row.
 
 Figures below name the commit or run they come from. Commit hashes are those of this repository.
 
-### Checks of commit 88a3c40
+### Release 1.1
 
-Commit 88a3c40 holds the receive changes (RX FIFO block RAMs by their pins, a registered receive
-write path), the host clock watchdog, the parser's cut-off queue, the poison flag for RX FIFO words
-past a string's first beat, the corrected-error and PAIRS fixes, the write-pointer XOFF fill and
-the case-insensitive collation with trace class 6. `make release` ran on a clean clone of it with an
-empty HOME and an empty build folder (runs/2026-12-21-checks-88a3c40.md). Eight of its ten checks
-passed. Two failed on the flow, not on the design: the join engine's out-of-context placement
-stalled nextpnr's static placer, and the long cases built their testbench in CI's folder at the
-same time as CI. Both are fixed in flow-only commits, whose checks were run again from clean clones:
-`make ooc` on 7116c21 and `make long-cases` on 369402f. The RTL, LPF and floorplan of those
-commits are those of 88a3c40. This is not a named release; release 1.1 is to carry the collation's
-closure record as well.
+Release 1.1 is commit 7660874. It adds the case-insensitive collation and trace class 6 to release
+1.0, with the receive changes (RX FIFO block RAMs by their pins, a registered receive write path),
+the host clock watchdog, the parser's cut-off queue, the poison flag for RX FIFO words past a
+string's first beat, the corrected-error and PAIRS fixes and the write-pointer XOFF fill. `make
+release` ran on a clean clone of it with an empty HOME and an empty build folder, every check in
+one run, and passed all ten (runs/2026-12-21-release-1.1.md). The LPF's pin and I/O lines are those
+of release 1.0, checked line by line by `scripts/check_pins.py` in that run.
 
-| Target | Figure | Met |
+| Target | Figure at release 1.1 | Met |
 |---|---|---|
-| Core at 50 MHz, both ports at line rate, every clock met with hold on the committed seed and one other, all four reported | all four seeds meet every clock: core 56.73 to 58.02 MHz, transmit 160.64 to 190.08, receive 187.41 to 202.88 (rgmii0) and 192.75 to 200.36 (rgmii1), SDRAM 110.17 to 124.77; worst setup slack on receive 2.66 ns, transmit 1.78 ns, core 2.37 ns; no hold violation; every seed packs | yes |
-| Codes, join rows and errors match the model | all 98 CI cases match code for code, frame for frame and register for register, and no case is a listed miss (`make ci` in the release run) | yes |
-| Nine million strings a second, up to a quarter new | eight 60,000-row runs match the model at 9.267 to 9.286 million strings a second; a 4 ms core-clock stop drops nothing with partners that honor PAUSE and 392 whole frames a port, model-matched, with partners that ignore it. The 1,050,000-row drifting run (`make drift-run` on commit e36aaea, whose RTL is that of 88a3c40 without the collation compares of the lanes and the allocator) matches the model in 2,101,258 comparisons at 9.275 million a second with one PAUSE and no drop | yes |
+| Core at 50 MHz, both ports at line rate, every clock met with hold on the committed seed and one other, all four reported | all four seeds meet every clock on the pins of release 1.0: core 56.73 to 58.02 MHz, transmit 160.64 to 190.08, receive 187.41 to 202.88 (rgmii0) and 192.75 to 200.36 (rgmii1), SDRAM 110.17 to 124.77; worst setup slack on receive 2.66 ns, transmit 1.78 ns, core 2.37 ns, SDRAM 0.92 ns; no hold violation; every seed packs | yes |
+| Codes, join rows and errors match the model | all 98 CI cases match code for code, frame for frame and register for register, the twelve `nocase_*` cases among them, and no case is a listed miss (`make ci` in the release run) | yes |
+| Nine million strings a second, up to a quarter new | nine 60,000-row runs match the model at 9.267 to 9.286 million strings a second, the case-insensitive `nocase_mixed` at 9.274 with a quarter new and spellings mixed across ports; a 4 ms core-clock stop drops nothing with partners that honor PAUSE and 392 whole frames a port, model-matched, with partners that ignore it. The 1,050,000-row drifting run (`make drift-run` on commit e36aaea, whose RTL is that of release 1.1 without the collation compares of the lanes and the allocator) matches the model in 2,101,258 comparisons at 9.275 million a second with one PAUSE and no drop | yes |
 | Every crossing listed, synchronized and bounded in the routed delays | worst usb_clkout into ctrl, 8.13 to 9.01 ns against 16.67 ns, and ctrl into core, 7.52 to 8.43 ns against 20 ns, on every seed | yes |
 | Line coverage of 90% and a netlist smoke test | 97.9% (3,275 of 3,346 RTL lines over 98 cases); the synthesized netlist passes `lengths` with 79 model comparisons | yes |
 | No unknown control output after reset (Icarus) | 55 signal groups known | yes |
-| Each unit a third over its clock out of context | 12 of 12 rows (`make ooc` on a clean clone of 7116c21, whose RTL is that of 88a3c40): lanes 113.0, dictionary 72.6, allocator 76.1, parser 78.9, dispatcher 104.3, join 71.1 (heap placer, the static placer stalled), trace 157.1 and 95.9 MHz against 67 and 33.3, MAC receive 185.6 and transmit 194.2 against 167, SDRAM controller 178.8 against 133. The release run's own `make ooc` failed on the join engine's stall | yes |
-| Ordering models within five minutes a run | seven runs pass, the longest 2,152,904 states in 225 s; 19 planted bugs caught (`make model-bugs`, in the release run) | yes |
-| Cases too long for CI | `make long-cases` on 369402f: `phy_reset_mid_frame` and `phy_reset_mid_read_data` match the model, 58 s each (the release run's own attempt failed on a shared build folder, runs/2026-12-21-checks-88a3c40.md) | yes |
+| Each unit a third over its clock out of context | 12 of 12 rows (`make ooc`): lanes 113.0, dictionary 72.6, allocator 76.1, parser 78.9, dispatcher 104.3, join 71.1 (heap placer, the static placer stalled), trace 157.1 and 95.9 MHz against 67 and 33.3, MAC receive 185.6 and transmit 194.2 against 167, SDRAM controller 178.8 against 133. LUT4 growth since release 1.0: lanes 8.3%, allocator 1.2%, trace 9.2%, parser 8.5% (cut-off queue), every other unit 2.1% or less (Unit timing, Release 1.0 and release 1.1) | yes |
+| Ordering models within five minutes a run | seven runs pass, the longest 2,152,904 states in 221 s; 19 planted bugs caught (`make model-bugs`) | yes |
+| Cases too long for CI | `make long-cases`: `phy_reset_mid_frame` and `phy_reset_mid_read_data` match the model, 98 and 101 s | yes |
 | Bitstream packs | ecppack packs all four seeds | yes |
 | LUT and block RAM estimates | 47,869 TRELLIS_COMB, 14,895 TRELLIS_FF, 1,678 TRELLIS_RAMW and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | estimates, not targets |
+
+The seeds and the placement are those of the checks of commit 88a3c40 to the last digit, since the
+RTL, LPF and floorplan did not change (runs/2026-12-21-checks-88a3c40.md). That run failed two
+checks on the flow, a static-placer stall out of context and a shared build folder, and both are
+fixed in release 1.1.
 
 ### Release 1.0
 
@@ -105,7 +106,7 @@ an empty build folder and passed every check (runs/2026-12-21-release-1.0.md).
 | Every crossing listed, synchronized and bounded in the routed delays | every crossing of doc/clocks_resets.rst synchronized; worst routed delay ctrl into core, 8.44 to 9.43 ns against 20 ns, on every seed | yes |
 | Line coverage of 90% and a netlist smoke test | 97.9% (3,101 of 3,166 RTL lines over 72 cases, `make coverage`); the synthesized netlist passes `lengths` with 79 model comparisons (`make gate-sim`) | yes |
 | No unknown control output after reset (Icarus) | 55 signal groups known in 20,000 samples; the planted unknown was last shown caught at commit fd37101 | yes |
-| Each unit a third over its clock out of context | 12 of 12 rows (`make ooc`): lanes 114.8, dictionary 76.2, allocator 77.5, parser 77.7, dispatcher 103.7, join 74.4, trace 156.4 and 95.4 MHz against 67 and 33.3, MAC receive 181.0 and transmit 186.9 against 167, SDRAM controller 178.8 against 133 | yes |
+| Each unit a third over its clock out of context | 12 of 12 rows (`make ooc`): lanes 114.8, dictionary 76.2, allocator 77.5, parser 77.7, dispatcher 103.7, join 74.4, trace 156.4 and 95.4 MHz (167.1 and 95.9 in a run of 9562af0 on a clean clone, all other rows equal; Unit timing) against 67 and 33.3, MAC receive 181.0 and transmit 186.9 against 167, SDRAM controller 178.8 against 133 | yes |
 | Ordering models within five minutes a run | seven runs pass, the longest 2,152,904 states in 253 s; 19 planted bugs caught (`make -C murphi mutants`, working tree over 940fd46) | yes |
 | Bitstream packs | ecppack packs seeds 1, 2 and 3 | yes |
 | LUT and block RAM estimates | 46,487 TRELLIS_COMB, 14,605 TRELLIS_FF and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | estimates, not targets |
@@ -133,29 +134,34 @@ an empty build folder and passed every check (runs/2026-12-21-release-1.0.md).
   the count is deterministic.
 - The interface outcomes that had no case have one (Design review, ER-21), and `tb/top/known_misses.txt`
   lists no case.
-- Case-insensitive collation and trace class 6 are specified, modelled and built, and the twelve
-  `nocase_*` cases match the model at the top level in CI. The lane grows by 8.0% and the allocator
-  by 1.3% in LUT4 out of context, the trace unit by 9.8% (doc/unit_timing.rst).
+- Case-insensitive collation and trace class 6 are specified, modelled and built. The twelve
+  `nocase_*` cases match the model at the top level in CI, and the full-length run `nocase_mixed`
+  matches it at 9.274 million strings a second (release 1.1). Out of context, release 1.0 against
+  release 1.1, the lanes grow by 8.3% in LUT4, the allocator by 1.2% and the trace unit by 9.2%,
+  and each keeps its third (Unit timing, Release 1.0 and release 1.1).
+- The image is closed again on the pins of release 1.0: `scripts/check_pins.py` compares the LPF's
+  LOCATE and IOBUF lines with those of release 1.0 in `make pack` and `make seeds`, and was seen to
+  fail on a moved ball and a changed I/O type (Pin and bank plan, Pins kept across releases).
 - Hold: nextpnr checks hold after routing and prints only violations. The summary script fails on
   any violation and was seen to fail on a planted one (`scripts/test_timing_summary.py`), and prints
   the shortest arrival per clock from the detailed timing report (Clock and reset plan, Hold).
-- CI_FIGURE
+- CI passes from a clean clone with an empty HOME: `.ci/run` on 7660874 in 921 s on 15 cores (7 of
+  7 stages: units 496 s, top-level cases 327 s, synthesis and pack 454 s beside them, planted
+  faults 48 s), and `make ci` in the release 1.1 run in 1,258 s on 4 cores.
 
 ### Open
 
-The known issues below list every miss with its best figure and cause. The collation still needs
-its release record: a case-insensitive full-length run, the closure record on unchanged pins and a
-named release 1.1.
+Every target in the table of release 1.1 is met. The known issues below list every weakness
+with its best figure and cause.
 
 ## Known issues
 
 | Issue | Best figure and source | Cause, and what comes next |
 |---|---|---|
-| Collation not yet in a release | every nocase case matches the model in CI, and the seeds of 88a3c40 hold the collation | the full-length runs have no case-insensitive run yet, and no record compares the LPF pin lines before and after; release 1.1 is to carry both |
-| Hold margin | no seed prints a hold violation; the shortest arrival per clock is printed, not a slack (checks of 88a3c40) | nextpnr 0.11.1 reports no passing hold slack, no skew on the global clocks and no hold between unrelated clocks. The I/O timing budgets stand in for the pin paths and the flop's clock-to-out against its hold time for the fabric paths (Clock and reset plan, Hold) |
+| Hold margin | no seed prints a hold violation; the shortest arrival per clock is printed, not a slack (release 1.1) | nextpnr 0.11.1 reports no passing hold slack, no skew on the global clocks and no hold between unrelated clocks. The I/O timing budgets stand in for the pin paths and the flop's clock-to-out against its hold time for the fabric paths (Clock and reset plan, Hold) |
 | Router1 can stall on one seed | seed 4 of the eleventh run had 49,261 arcs left after 5,855 s of routing (runs/2026-12-21-eleventh-four-seeds.md); all four seeds of 88a3c40 routed | router2 on the same placement routed in about 20 minutes and put the congestion at the dictionary block RAM at x 64 of row 22, beside the die's centre columns, with core at 48.33 MHz. `PNR_LIMIT` now stops such a seed and fails it |
-| Out-of-context figures depend on the placer and the placement | the join engine stalled the static placer on seed 1 in the checks of 88a3c40 and placed at 71.1 to 75.7 MHz with seeds 2 and 3 and the heap placer; dict_memory alone 76.2 MHz with router1 but 63.8 MHz with router2 in its own timing note | each figure is one placement of one seed; `flow/ooc.sh` falls back to the heap placer when the static placer stalls and says so |
-| LUT and block RAM counts over the requirements' estimates | dictionary 8,124 LUT4 against 4,000, allocator 7,832 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc` of 88a3c40); the whole design 47,869 TRELLIS_COMB, 14,895 TRELLIS_FF and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
+| Out-of-context figures depend on the placer and the placement | the join engine stalled the static placer on seed 1 in the checks of 88a3c40 and in release 1.1, and placed at 71.1 to 75.7 MHz with seeds 2 and 3 and the heap placer; dict_memory alone 76.2 MHz with router1 but 63.8 MHz with router2 in its own timing note | each figure is one placement of one seed; `flow/ooc.sh` falls back to the heap placer when the static placer stalls and says so |
+| LUT and block RAM counts over the requirements' estimates | dictionary 8,124 LUT4 against 4,000, allocator 7,832 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc` of release 1.1); the whole design 47,869 TRELLIS_COMB, 14,895 TRELLIS_FF and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
 | Drifting clocks in steady state | `make drift-run` passes on e36aaea: 1,050,000 rows a port model-matched, one PAUSE from port 0 at 15.76 ms, no drop, 9.275 million strings a second (doc/release_checks.rst, Drifting run) | that PAUSE comes from a lead of 185 rows, nearly all of it from the string lengths of the two columns, while the core fell behind for one frame. The clock offsets give only 210 rows over the run, so the steady state in which they alone make port 0 pause, from about 1.3 million rows a port, has not been run (some two and a half hours for 1.8 million rows) |
 | A host that stops sending in mid-command | none run | with usb_clkout running, a command whose last bytes never come holds the host sequence, and every later sequence queues behind it (Specification, Resets). Only a lost clock is caught by the watchdog |
 | Host recovery after a lost clock | the cases purge 200 ns after the clock returns | the host must purge at least four usb_clkout cycles after the return and then wait two cycles before it resends, or the bridge reads nothing until a second purge (Interface, Lost host clock). The stale-byte gate acts only after a watchdog loss, not after a button or PLL reset. A write cut after its last byte may have been done with no response, so the host reads back before it resends |
