@@ -99,9 +99,11 @@ four-state:
 full-runs: $(BUILD)/model/tureen-model
 	tb/top/run_full.sh
 
-# About 90 minutes of wall time on one core.
+# About 90 minutes of wall time on one core; DRIFT_ROWS=1800000 with FULL_WALL=14000 reaches
+# the steady state in some two and a quarter hours.
+DRIFT_ROWS ?= 1050000
 drift-run: $(BUILD)/model/tureen-model
-	FULL_BUILD=$(BUILD)/drift FULL_ROWS=1050000 FULL_WALL=$${FULL_WALL:-7200} tb/top/run_full.sh drifting_clocks
+	FULL_BUILD=$(BUILD)/drift FULL_ROWS=$(DRIFT_ROWS) FULL_WALL=$${FULL_WALL:-7200} tb/top/run_full.sh drifting_clocks
 
 # Every release check side by side on 14 cores, from a clean checkout.
 release:

@@ -451,7 +451,9 @@ Cases are the files of the same name in ``tests/cases/``.
        thresholds. The drifting check judges PAUSE by the case's own lead, string lengths
        included, and no longer by the clock offsets alone.
      - MAC unit bench ``pause_headroom`` (drops a frame at 702 words and fails on the committed
-       pointer's fill), ``make drift-run``, full-length runs ``drifting_clocks`` with ``--lead``
+       pointer's fill), ``make drift-run``, full-length runs ``drifting_clocks`` with ``--lead``,
+       and the steady-state drifting run of 1,800,000 rows a port (six PAUSE frames from port 0,
+       none from port 1, no drop; Release checks, Drifting run, Steady state)
    * - ER-20
      - An sdram reset aborts both joins of a job once each engine has committed three of its four
        result frames and while it assembles the last. The engine counted a pair when it wrote it

@@ -279,6 +279,45 @@ state in which the clocks alone make port 0 pause. The clocks give the 255 rows 
 onset after about 1.3 million rows a port, and the 361 rows past which PAUSE is certain after about
 1.8 million, some two and a half hours of wall time, if the strings add nothing.
 
+Steady state
+~~~~~~~~~~~~
+
+``make drift-run DRIFT_ROWS=1800000 FULL_WALL=14000`` runs the same case with 1,800,000 rows a
+port. We ran it as ``tb/top/run_full.sh drifting_clocks`` with ``FULL_ROWS=1800000``, the command
+that the target runs, in its own build folder and on one core, from the files of release 1.1
+(the working tree just before commit 7660874, with the same RTL, testbenches, generator and
+model). Its largest lead is 521 rows on port 0, at 387.8 ms, and 7 rows on port 1, so PAUSE from
+port 0 is required and from port 1 forbidden.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows a port
+     - Simulated
+     - Simulation wall time
+     - XOFF from port 0
+     - Our PAUSE frames
+     - Partner held
+     - Dropped
+     - Sustained
+     - Model comparisons
+   * - 1,800,000
+     - 430.33 ms
+     - 8,107 s
+     - at 34.45, 84.29, 134.13, 286.77, 352.17 and 386.44 ms
+     - 6 and 0
+     - 10,524 byte times
+     - 0 and 0
+     - 9.273 million/s
+     - 3,601,464, all matched
+
+It passed: ``PASS drifting_clocks: 1800000 rows a port, 430329.8 us simulated in 8107 s, sustained
+9.273``. Port 0 reached XOFF six times, each time at 640 words with 160 to 200 rows more received
+than port 1, and each PAUSE was answered by XON within 25 us. Every millisecond from the second
+to the 388th committed 9.14 to 9.37 million strings a second, port 1 sent no PAUSE, and no frame
+was dropped. The last rows committed at about 389 ms, and the joins and result frames took the run
+to 430 ms.
+
 Release 1.1
 -----------
 

@@ -52,7 +52,7 @@ Targets run outside CI:
 | `make four-state` | Icarus run checking that no output is unknown after reset |
 | `make full-runs` | nine full-length Verilator runs, one of them case-insensitive, 60,000 rows a port, fails below nine million strings a second or on a missed PAUSE or drop target |
 | `make long-cases` | the top-level cases too long for CI (`tb/top/release_cases.txt`: the two PHY reset cases, about 100 s each) |
-| `make drift-run` | the drifting-clock case at 1,050,000 rows a port, about 90 minutes on one core, judged like `drifting_clocks` of the full-length runs |
+| `make drift-run` | the drifting-clock case at 1,050,000 rows a port, about 90 minutes on one core, judged like `drifting_clocks` of the full-length runs; `DRIFT_ROWS=1800000 FULL_WALL=14000` runs the steady state in about 2 h 15 min |
 | `make release` | all of the above except `make drift-run`, and CI, from a clean checkout with an empty build folder, in four lanes side by side on 14 cores (`scripts/release.sh`, which installs rumur if it is missing), one summary with the commit |
 
 Tools: Yosys with read_slang, nextpnr-ecp5 and ecppack (Project Trellis), Verilator 5, Icarus
@@ -78,7 +78,7 @@ of release 1.0, checked line by line by `scripts/check_pins.py` in that run.
 |---|---|---|
 | Core at 50 MHz, both ports at line rate, every clock met with hold on the committed seed and one other, all four reported | all four seeds meet every clock on the pins of release 1.0: core 56.73 to 58.02 MHz, transmit 160.64 to 190.08, receive 187.41 to 202.88 (rgmii0) and 192.75 to 200.36 (rgmii1), SDRAM 110.17 to 124.77; worst setup slack on receive 2.66 ns, transmit 1.78 ns, core 2.37 ns, SDRAM 0.92 ns; no hold violation; every seed packs | yes |
 | Codes, join rows and errors match the model | all 98 CI cases match code for code, frame for frame and register for register, the twelve `nocase_*` cases among them, and no case is a listed miss (`make ci` in the release run) | yes |
-| Nine million strings a second, up to a quarter new | nine 60,000-row runs match the model at 9.267 to 9.286 million strings a second, the case-insensitive `nocase_mixed` at 9.274 with a quarter new and spellings mixed across ports; a 4 ms core-clock stop drops nothing with partners that honor PAUSE and 392 whole frames a port, model-matched, with partners that ignore it. The 1,050,000-row drifting run (`make drift-run` on commit e36aaea, whose RTL is that of release 1.1 without the collation compares of the lanes and the allocator) matches the model in 2,101,258 comparisons at 9.275 million a second with one PAUSE and no drop | yes |
+| Nine million strings a second, up to a quarter new | nine 60,000-row runs match the model at 9.267 to 9.286 million strings a second, the case-insensitive `nocase_mixed` at 9.274 with a quarter new and spellings mixed across ports; a 4 ms core-clock stop drops nothing with partners that honor PAUSE and 392 whole frames a port, model-matched, with partners that ignore it. The drifting run in its steady state, 1,800,000 rows a port on the files of release 1.1, matches the model in 3,601,464 comparisons at 9.273 million a second; port 0, whose lead reaches 521 rows, sends PAUSE six times, port 1 none, and no frame is dropped (Release checks, Drifting run, Steady state) | yes |
 | Every crossing listed, synchronized and bounded in the routed delays | worst usb_clkout into ctrl, 8.13 to 9.01 ns against 16.67 ns, and ctrl into core, 7.52 to 8.43 ns against 20 ns, on every seed | yes |
 | Line coverage of 90% and a netlist smoke test | 97.9% (3,275 of 3,346 RTL lines over 98 cases); the synthesized netlist passes `lengths` with 79 model comparisons | yes |
 | No unknown control output after reset (Icarus) | 55 signal groups known | yes |
@@ -162,7 +162,6 @@ with its best figure and cause.
 | Router1 can stall on one seed | seed 4 of the eleventh run had 49,261 arcs left after 5,855 s of routing (runs/2026-12-21-eleventh-four-seeds.md); all four seeds of 88a3c40 routed | router2 on the same placement routed in about 20 minutes and put the congestion at the dictionary block RAM at x 64 of row 22, beside the die's centre columns, with core at 48.33 MHz. `PNR_LIMIT` now stops such a seed and fails it |
 | Out-of-context figures depend on the placer and the placement | the join engine stalled the static placer on seed 1 in the checks of 88a3c40 and in release 1.1, and placed at 71.1 to 75.7 MHz with seeds 2 and 3 and the heap placer; dict_memory alone 76.2 MHz with router1 but 63.8 MHz with router2 in its own timing note | each figure is one placement of one seed; `flow/ooc.sh` falls back to the heap placer when the static placer stalls and says so |
 | LUT and block RAM counts over the requirements' estimates | dictionary 8,124 LUT4 against 4,000, allocator 7,832 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc` of release 1.1); the whole design 47,869 TRELLIS_COMB, 14,895 TRELLIS_FF and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
-| Drifting clocks in steady state | `make drift-run` passes on e36aaea: 1,050,000 rows a port model-matched, one PAUSE from port 0 at 15.76 ms, no drop, 9.275 million strings a second (doc/release_checks.rst, Drifting run) | that PAUSE comes from a lead of 185 rows, nearly all of it from the string lengths of the two columns, while the core fell behind for one frame. The clock offsets give only 210 rows over the run, so the steady state in which they alone make port 0 pause, from about 1.3 million rows a port, has not been run (some two and a half hours for 1.8 million rows) |
 | A host that stops sending in mid-command | none run | with usb_clkout running, a command whose last bytes never come holds the host sequence, and every later sequence queues behind it (Specification, Resets). Only a lost clock is caught by the watchdog |
 | Host recovery after a lost clock | the cases purge 200 ns after the clock returns | the host must purge at least four usb_clkout cycles after the return and then wait two cycles before it resends, or the bridge reads nothing until a second purge (Interface, Lost host clock). The stale-byte gate acts only after a watchdog loss, not after a button or PLL reset. A write cut after its last byte may have been done with no response, so the host reads back before it resends |
 | First-cycle cases, limits | the core register access is aligned at the FIFO pins; the core-reset RX frames land on the second RXC edge; only a DMA write is offered after an sdram reset (Verification, First cycle after a reset) | a host access cannot reach the core side of the register bridge sooner, the partner's data lead fixes the RXC phase, and no sdram-side request can exist in the first sdram cycle |

@@ -124,8 +124,29 @@ of its own on either port. The other eight are binary.
 
 - The planted inputs of the release checks (coverage list, netlist without the block RAM model,
   four-state plant) were not run again.
-- The drifting run of 1,050,000 rows was not repeated on this commit; its last run was on e36aaea,
-  before the collation compares (Release checks, Drifting run).
+- The drifting run of 1,050,000 rows (`make drift-run`) was not repeated on this commit; its last
+  run was on e36aaea, before the collation compares. The steady-state run below replaces it.
+
+## Drifting run in its steady state
+
+Outside the release, on one core beside it, from the working tree just before commit 7660874 with
+the same RTL, testbenches, generator and model: `tb/top/run_full.sh drifting_clocks` with
+`FULL_ROWS=1800000` and `FULL_WALL=14000` (what `make drift-run DRIFT_ROWS=1800000
+FULL_WALL=14000` now runs).
+
+```
+PASS drifting_clocks: 1800000 rows a port, 430329.8 us simulated in 8107 s, sustained 9.273, before the heap seal 9.249 million a second, model matched
+    RATE our PAUSE frames 6 and 0, partners held 10524 and 0 byte times
+    FLOW port 0 XOFF 6 times, first at 34445.0 us
+    FLOW port 1 XOFF 0 times
+    largest lead 521 rows on port 0 and 7 on port 1
+1 passed, 0 failed
+```
+
+3,601,464 model comparisons, all matched; no frame dropped. Port 0's lead passes the 361 rows past
+which PAUSE is required, and it paused at 34.45, 84.29, 134.13, 286.77, 352.17 and 386.44 ms, each
+time at 640 words with 160 to 200 rows more received than port 1, and XON followed within 25 us.
+This is the steady state that the 1,050,000-row runs never reached (Release checks, Drifting run).
 
 ## Placement (seed 1)
 
