@@ -72,7 +72,9 @@ the host clock watchdog, the parser's cut-off queue, the poison flag for RX FIFO
 string's first beat, the corrected-error and PAIRS fixes and the write-pointer XOFF fill. `make
 release` ran on a clean clone of it with an empty HOME and an empty build folder, every check in
 one run, and passed all ten (runs/2026-12-21-release-1.1.md). The LPF's pin and I/O lines are those
-of release 1.0, checked line by line by `scripts/check_pins.py` in that run.
+of release 1.0, checked line by line by `scripts/check_pins.py` in that run. The commits after
+7660874 change only this README, the documents, the run records and the row count of
+`make drift-run`, which the release does not run.
 
 | Target | Figure at release 1.1 | Met |
 |---|---|---|
