@@ -137,8 +137,8 @@ classes are in the trace capture note (Records).
 
 1. Write TRACE_MATCH_VALUE, TRACE_MATCH_MASK and TRACE_MATCH_HIGH (0x044 to 0x04C) if a trigger
    needs a match.
-2. Write TRACE_CONTROL (0x040) with bit 31 set, the record classes in bits 29-24, the trigger
-   classes in bits 21-16 and the post-trigger count in bits 10-0. Read TRACE_STATUS (0x050) until
+2. Write TRACE_CONTROL (0x040) with bit 31 set, the record classes in bits 30-24, the trigger
+   classes in bits 22-16 and the post-trigger count in bits 10-0. Read TRACE_STATUS (0x050) until
    bit 4 (command pending) is clear and bit 0 (armed) is set.
 3. Run the job.
 4. Stop the core clock with CONTROL (0x004) bit 0 set and read CLOCK_STATUS until bit 2 is clear,

@@ -47,6 +47,11 @@ The core gate register samples the enable on the falling edge of core_free and d
 clock enable, so the enable only changes while core_free is low and the gated clock has no runt
 pulse. The gate closes only after the register bus has no open core handshake.
 
+The enable is ``core_gate_open``, the OR of two ctrl flops: ``core_enable`` from the register bus
+(the host's stop handshake) and ``sequence_gate`` from the reset sequencer, which is set while a
+sequence that clears a core side runs. ``clock_reset`` exports it for CLOCK_STATUS bit 2, the core
+LED and the trace block's stop input, so all of them follow the gate itself.
+
 
 Resets
 ------
@@ -55,7 +60,10 @@ Every domain has its own reset, asserted asynchronously and released by a ``rese
 that domain's clock (a two-flop chain and its copy flops). The reset sequencer in the ctrl domain
 orders each soft reset: refuse requests out through synchronizers, acknowledgements back, the
 reset held for 16 ctrl cycles, the flush through the ``<side>_clear`` inputs, and then refuse
-released. A side whose clock is stopped or lost counts as acknowledged. PLL lock and the button reset every domain at once.
+released. A side whose clock is lost counts as acknowledged. The core sides (0 to 3, 12 and 13)
+count as acknowledged only while the gate is closed, which a sequence that clears one of them
+never allows, so such a sequence waits for their real acknowledgements and ends only once they
+have seen refuse fall. PLL lock and the button reset every domain at once.
 
 The refuse synchronizer of the sdram side (side 8) is registered once more in each consumer group,
 in ``dma_write`` and in each ``dma_read``, before it reaches the controller's clients. Without these
@@ -80,7 +88,9 @@ the same reason: in the ninth whole-design run the synchronizer outputs went fro
 (columns 87 to 111) straight into MAC logic 40 to 100 columns away, with 3.8 to 4.5 ns on one net.
 Here the acknowledge is taken from the copy. The MAC reports its copy, and for tx also that no
 frame is on the wire, as the side's idle input, so the sequencer hears the acknowledge only once
-the MAC itself refuses. The copy comes out of reset set.
+the MAC itself refuses. The copy comes out of reset set. The transmitter is released one tx cycle
+after the copy, through a second flop, so that the flow control, which decides from the first
+copy, has a PAUSE request up before the transmitter may start a waiting result frame.
 
 The rx clear of each MAC (sides 4 and 5) is copied in ``mac_port`` in the same way, and the copy
 drives the write side of the RX FIFO and the drop-event counters. The sequencer registers its
@@ -137,6 +147,10 @@ ordinary flop-to-flop path. The copies carry the keep attribute so that Yosys do
    * - tx
      - local
      - the refuse and clear synchronizers of sides 6 and 7
+   * - tx
+     - ``reset_n_tx_flow[0]``, ``reset_n_tx_flow[1]``
+     - our own PAUSE state and the fill in the flow control of MAC 0 and of MAC 1, from PLL lock
+       and the button only, so a tx soft reset leaves them
    * - rx0, rx1
      - ``reset_n_rx[port]``
      - the receive side of that port's MAC
@@ -165,9 +179,36 @@ The copy's edge does not change the sequence:
 - refuse is released only after the flush, as before.
 
 The reset sequencer testbench checks the 16-cycle hold, the refuse before each reset and the
-flush of every running side for all six domains, and that both tx copies move together. The
+flush of every running side for all six domains, that both tx copies move together and that no
+tx reset reaches the flow-control copies. With the core clock stopped it checks that a core reset,
+an sdram reset and the flush after a returning RX clock open the gate, take every core clear on a
+core edge and close the gate again, and that a tx reset leaves the gate closed. The
 top-level cases ``reset_tx``, ``reset_rx0``, ``reset_rx1``, ``reset_sdram``, ``reset_core``,
 ``reset_host`` and ``core_reset_clock_lost`` pass with the copies in place.
+
+
+Restart hold
+~~~~~~~~~~~~
+
+After a core clock stop the core is held until it has seen the writes of the stop (specification,
+Held cut-offs). ``cut_events`` sets the ctrl flop ``stop_hold`` from the inverted gate enable, and a
+``reset_sync`` on the core clock gives ``core_restart_n``. While it is low the parsers take no frame
+and no cut-off event, their idle counts reload, and job control starts no job. The hold never
+changes near a core edge:
+
+- The enable leaves the register bus on a ctrl edge, which is also a core edge. The gate register
+  takes it on the next falling edge of core_free, so the first core edge suppressed is 20 ns after
+  the change. ``stop_hold`` is set on the next ctrl edge, 40 ns after the change, so the hold is
+  asserted only while the clock is stopped. Its set reaches the copy flop at least 20 ns before the
+  next core edge, which comes that soon only when the gate opens again on the same ctrl edge.
+- When the enable returns on a ctrl edge, the first core edge follows 20 ns later. ``stop_hold``
+  clears on the next ctrl edge, 40 ns after the change, and the synchronizer releases the hold on
+  the third core edge after that, 100 ns after the change. The core has then had four edges, and
+  the two-flop pointer synchronizers of the event FIFOs and of the RX FIFO descriptors have caught
+  up with every write of the stop.
+
+The cut-off event testbench checks at every stop that the hold falls at least one core period
+after the last core edge and rises at least two core edges after the restart.
 
 
 Crossings
@@ -222,7 +263,7 @@ toggle.
    * - rx0, rx1
      - core
      - FCS, length and overflow drop events
-     - Gray-coded event counts
+     - 32-bit Gray-coded event counts, two-flop synchronizers, replayed one per core cycle
      - event_crossing
    * - rx0, rx1
      - core
@@ -271,9 +312,29 @@ toggle.
      - register_bus
    * - ctrl
      - core
-     - IDLE_TIMEOUT and ABORT
+     - IDLE_TIMEOUT
      - handshake_bridge
      - register_bus
+   * - rx0, rx1
+     - ctrl
+     - RX FIFO descriptor write pointer, the point of a cut-off event
+     - Gray-coded pointer, two-flop synchronizer
+     - cut_events
+   * - rx0, rx1
+     - ctrl
+     - in-band link status, for the link-drop event
+     - sync_bit
+     - cut_events
+   * - ctrl
+     - core
+     - cut-off events with their points (abort, link drop, RX clock loss)
+     - gray_fifo, 256 entries per port
+     - cut_events
+   * - ctrl
+     - core
+     - restart hold after a core clock stop
+     - asserted asynchronously while the core clock is stopped, released through reset_sync
+     - cut_events
    * - ctrl
      - core
      - trace settings and status
@@ -306,7 +367,7 @@ toggle.
      - host_bridge
    * - ctrl
      - core
-     - RX clock lost, for the cut-off of the port's column
+     - RX clock lost, for the cut-off of a column whose port has lost its clock when its job starts
      - sync_bit
      - reset_sequencer
    * - ctrl
@@ -316,8 +377,8 @@ toggle.
      - reset_sequencer
    * - ctrl
      - core_free, falling edge
-     - core clock enable, bounded at half the core period (10 ns) because the falling edge
-       follows the ctrl edge by that much
+     - core clock enable (``core_enable`` or ``sequence_gate``), bounded at half the core period
+       (10 ns) because the falling edge follows the ctrl edge by that much
      - one flop on the falling edge into the DCCA enable
      - core_clock_gate
    * - core, PLLs

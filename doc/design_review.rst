@@ -10,7 +10,9 @@ paths and resets left open after that (rows ER-1 to ER-12). Rows ER-13 to ER-20 
 later, in the parser's held cut-offs, the corrected-error count, the flow control fill and the pair
 count, and row ER-21 covers the interface outcomes that had no case. The collation change and the
 receive and host clock fixes that came with it were reviewed the same way against the plan and the
-design as built (rows CR-1 to CR-5). The last column names the test or run that covers the row.
+design as built (rows CR-1 to CR-5). The top level was then driven at its ports with register
+writes, PHY behaviour and resets that the interface allows, and its findings are rows PR-1 to
+PR-11. The last column names the test or run that covers the row.
 Cases are the files of the same name in ``tests/cases/``.
 
 .. list-table::
@@ -151,7 +153,8 @@ Cases are the files of the same name in ``tests/cases/``.
      - serious
      - The reset sequence sends the refuse request through a synchronizer to each side, which sets
        its own flag on its own clock and acknowledges, and only then asserts the domain reset. A
-       stopped clock counts as acknowledged.
+       stopped clock counts as acknowledged, except that a sequence which clears a core side runs
+       the core clock for itself (row PR-1).
      - ``reset_core``, ``reset_sdram``, ``reset_rx0``, ``reset_rx1``, ``reset_tx``, ``reset_host``,
        reset sequencer unit bench
    * - SR-5
@@ -533,3 +536,84 @@ Cases are the files of the same name in ``tests/cases/``.
      - The heap keeps the spelling of the row whose insert commits the entry.
      - model unit test ``spelling_after_aborted_insert``, ``nocase_staging_abort``, allocator unit
        testbench (staging segments of an aborted insert)
+   * - PR-1
+     - A job of 20 rows a port, the core clock stopped, a core reset, the clock restarted and a
+       second job. The core sides of the RX FIFOs took no clear while the gate was off and read
+       words that were never written. An sdram reset and the flush after a returning RX clock skip
+       their core clears the same way.
+     - serious
+     - A sequence that clears a core side opens the core gate for its whole length and waits for
+       the real acknowledges. CLOCK_STATUS bit 2 follows the gate.
+     - ``core_reset_while_stopped``, ``sdram_reset_while_stopped``, reset sequencer unit testbench
+   * - PR-2
+     - Both ports past XOFF during a core stop, the clock restarted and a tx reset 30 us later. The
+       reset cleared our pause state, no PAUSE 0 followed, and the idle timer cut a column whose
+       partner was still paused.
+     - serious
+     - Our PAUSE state is reset only by PLL lock and the button, so a tx reset keeps it.
+     - ``tx_reset_while_paused``, mac_port unit testbench (``tx_reset_keeps_pause``,
+       ``pending_pause_over_tx_reset``)
+   * - PR-3
+     - An abort, a 10 us link drop or a 5 us RX clock stop inside a core clock stop, with 20 rows
+       before it and 5 after. The drops left no edge on the stopped core clock and the abort took
+       its point after the restart, so the column took all 25 rows.
+     - serious
+     - The events are taken on the ctrl clock with the RX FIFO's descriptor pointer as their
+       point and wait in a queue for the parser, which takes them ahead of frames after a restart
+       hold.
+     - ``stop_abort``, ``stop_link_down``, ``stop_clock_lost``, cut-off events and parser unit
+       testbenches
+   * - PR-4
+     - A button press during which both PHYs stop RXC, then link down and up, then the first job.
+       The column of the first job was open from the reset, so the clock loss or link drop of the
+       press cut it with no rows. A 30 us drop before the first start after power-on did the same.
+     - serious
+     - The first column after a reset opens at its job's start or its first frame, as every later
+       column does (specification, Column end and cut-off, model and RTL).
+     - ``first_job_drops``, ``first_job_button``, ``abort_no_column``, model unit tests
+       ``first_column_opens_at_frame_or_start`` and ``first_column_cut_kept_until_start``
+   * - PR-5
+     - Power-up with random flop states. Flow control read the RX FIFO's read pointer before the
+       startup flush had set it, and some ports sent a PAUSE 0 with no XOFF before it.
+     - moderate
+     - Flow control takes no decision while the tx side refuses, which lasts until the flush has
+       released it.
+     - ``power_up_pause`` with random power-up states, mac_port unit testbench, ``make four-state``
+   * - PR-6
+     - A frame with a bad FCS, or a runt, on port 1 during a tx reset. The drop crossings took the
+       result buffers' refuse with the RX FIFO's and lost the drop.
+     - moderate
+     - The drop crossings take the RX FIFO side's refuse alone.
+     - ``tx_reset_mac_drops``, mac_port unit testbench (``tx_reset_drops``)
+   * - PR-7
+     - 256 frames with a bad FCS during one core clock stop. The 8-bit counts wrapped and no drop
+       was counted or flagged.
+     - moderate
+     - The event crossings carry 32-bit counts, as wide as the registers they feed.
+     - ``core_stop_mac_drops``, event crossing unit testbench
+   * - PR-8
+     - IDLE_TIMEOUT of 80 us, 20 rows, a 200 us core stop 56 us into the gap. The idle count
+       resumed after the restart and cut the column 24 us later.
+     - minor
+     - The idle count reloads through the restart hold.
+     - ``idle_across_stop``, parser unit testbench
+   * - PR-9
+     - A 1 us button press with an SDRAM row open. The controller waited 200 us before its
+       PRECHARGE, past tRAS max, with no refresh.
+     - moderate
+     - After a reset that follows a completed initialization the controller precharges within
+       ten cycles and refreshes without the power-up wait.
+     - ``sdram_button_open_row``, ``sdram_reset_join``, SDRAM unit testbench
+   * - PR-10
+     - Both RX clocks stopped through the power-on reset. The RX FIFO flush check fired on
+       pointers that the rx side had never cleared.
+     - minor
+     - The check applies only where the rx side took its clear.
+     - ``first_job_button`` with random power-up states, mac_port unit testbench
+   * - PR-11
+     - Any seed. The core gate's enable net ends on the DCCA's CE, which nextpnr does not time, so
+       its routed delay was not known against the low phase of core_free.
+     - moderate
+     - The enable flop is placed beside its DCCA, and the timing summary reads the net's routed
+       delay on every seed and fails it above the bound (clock and reset plan).
+     - ``make seeds``, ``scripts/test_timing_summary.py``

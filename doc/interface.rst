@@ -172,9 +172,10 @@ The ctrl domain watches usb_clkout. A bit in the host domain toggles every 8 usb
 is synchronized into ctrl, and 63 ctrl cycles (2.52 us) without a change count as a lost host
 clock. A gap of 2.4 us or less between two usb_clkout edges is never a loss and only slows the
 bridge, so the command in flight completes normally. A gap of 2.5 us or more is always a loss, and
-the loss takes effect 2.5 to 2.8 us after the last edge. Once usb_clkout runs again, it counts as
-back when the toggle has changed 16 times with no gap of 63 ctrl cycles, which takes 121 to 128
-usb_clkout cycles (about 2.1 us).
+the loss takes effect 2.5 to 2.8 us after the last edge. When the gap was only just long enough,
+the loss can take effect up to 0.24 us (15 usb_clkout cycles) after the clock has returned. Once
+usb_clkout runs again, it counts as back when the toggle has changed 16 times with no gap of 63
+ctrl cycles, which takes 121 to 128 usb_clkout cycles (about 2.1 us).
 
 When the clock is lost:
 
@@ -194,25 +195,28 @@ A command cut by the loss is lost and gets no response. Whether it was carried o
 where it was cut:
 
 - A command cut while its bytes are read has done nothing.
-- A command cut after its last byte was read and before its last response byte was written may
-  have been carried out, and a read may have had its side effect (TRACE_DATA_HIGH advances
-  TRACE_READ_ADDRESS).
+- A command cut after its last byte was read and before its last response byte was written has
+  been carried out, as its response would have shown, when usb_clkout rose at least twice more
+  after the edge that read that byte and before it stopped. With fewer edges it has done nothing,
+  unless the clock returns before the loss takes effect, and then either can happen. A read that
+  was carried out has had its side effect (TRACE_DATA_HIGH advances TRACE_READ_ADDRESS).
 
 Bytes of the command that were not read stay in the FIFO, and response bytes already written stay
 in the host's receive direction. After the clock returns, the bridge reads no byte until usb_rxf_n
-has been high on a usb_clkout edge, counting from the fourth edge after the return. Bytes left
-behind by a cut command are therefore never taken for a new command. The host recovers as follows:
+has been high on a usb_clkout edge, counting from the fourth edge after the return, or after the
+loss when the loss takes effect later. Bytes left behind by a cut command are therefore never taken
+for a new command. The host recovers as follows:
 
-1. Purge both directions of the USB FIFO, no sooner than four usb_clkout cycles after the clock
-   returns, and send nothing for two usb_clkout cycles after the purge.
+1. Purge both directions of the USB FIFO, no sooner than 0.4 us (24 usb_clkout cycles) after the
+   clock returns, and send nothing for two usb_clkout cycles after the purge.
 2. Read HOST_STATUS, which reads 1, and write 1 to it.
 3. Resend every command that got no response. Where a write may have been done and writing it
    twice has an effect (JOB_START, ABORT, SOFT_RESET, TRACE_CONTROL, MDIO_COMMAND), first read back
    the register or the status that shows it.
 
 A purge made earlier, or a command sent before the purge, can leave usb_rxf_n low on every edge
-from the fourth on. The bridge then reads nothing, the host's commands time out, and a second
-purge recovers.
+that counts. The bridge then reads nothing, the host's commands time out, and a second purge
+recovers.
 
 Registers
 ---------
@@ -250,24 +254,26 @@ marks model-compared values.
      - CLOCK_STATUS
      - RO
      - 
-     - bit 0 PLL A locked, 1 PLL B locked, 2 core clock running, 3 rx0 clock present, 4 rx1 clock
-       present, 5 port 0 link up, 6 port 1 link up
+     - bit 0 PLL A locked, 1 PLL B locked, 2 core clock running (the core gate is open, which
+       includes a reset sequence that runs the core clock during a stop), 3 rx0 clock present, 4
+       rx1 clock present, 5 port 0 link up, 6 port 1 link up
    * - 0x010
      - IDLE_TIMEOUT
      - RW
      - 500,000
-     - idle timeout in core cycles
+     - bits 31-0 idle timeout in core cycles
    * - 0x014
      - ABORT
      - WO
      - 
-     - bit 0 cut off port 0's open column, bit 1 port 1's
+     - bit 0 cut off port 0's open column, bit 1 port 1's. Answered done at once, also while the
+       core clock is stopped
    * - 0x018
      - HOST_STATUS
      - RW1C
      - 0
      - bit 0 host clock lost, set when the watchdog counts usb_clkout as lost (Lost host clock),
-       sticky, cleared by writing 1
+       sticky, cleared by writing 1. A clock that has not run since the reset is not a loss
    * - 0x040
      - TRACE_CONTROL
      - RW
@@ -394,6 +400,8 @@ marks model-compared values.
      - 0
      - 72-bit XOR mask applied to the stored codeword (bits 31-0, 63-32, 71-64)
 
+A read of a write-only register (ABORT, JOB_START) returns 0 with status done.
+
 Like the other ctrl registers, the trace block at 0x040 to 0x07F answers with status done even
 while the core clock is stopped or the core is in reset. Addresses in the block that are not listed
 read 0 and ignore writes. The record layout, the event classes and the capture and read rules are given in the trace
@@ -403,6 +411,11 @@ An armed fault is applied to the next write of that word, with the mask held at 
 map fault goes into the map that the next write of that code belongs to, which is the map of the
 encoding job when the job has not written the code yet, and otherwise that of a later job. Rows
 committed, codes, heap words, pairs and frames are compared after every case.
+
+Drop and PAUSE events of the ports are counted on their own clocks in 32 bits and replayed in
+the core domain, one per core cycle, so events that arrive while the core clock is stopped are
+all counted after the restart, and their flags are set. The counters and the replay wrap modulo
+2^32, so a flag is missed only if exactly a multiple of 2^32 events of one kind arrive in one stop.
 
 ERROR_FLAGS bits, per port where two bits are given (port 0 first). Every flag is model-compared
 except bits 30 and 31.
@@ -600,19 +613,20 @@ Every writable register can be written while a job encodes or joins.
        that port's timer
      - ``idle_timeout_mid_job``
    * - ABORT, port with an open column
-     - the column is cut off after the complete frames that were in the RX FIFO when the abort
-       arrived. Two writes before the core has taken the first give one cut-off, unless a frame
-       of a newer job arrived between them. The second then cuts off the column that this frame
-       opens, once its job starts
+     - the column is cut off after the complete frames that were in the RX FIFO when the write
+       was taken, also while the core clock is stopped. Two writes with no frame arriving between
+       them give one cut-off. When a frame of a newer job arrives between them, the second cuts
+       off the column that this frame opens, once its job starts
      - ``abort_idle``
    * - ABORT, port without an open column
      - held behind the frames waiting, with every abort, link drop and clock loss already held
        (specification, Held cut-offs). It cuts the column that is open at its point once that
        column's job has started. That is the port's next column if it has opened ahead of its job
-       (a frame of a newer job waits in the parser, or after a core reset), or the column that a
+       (a frame of a newer job waits in the parser), or the column that a
        frame ahead of the abort in the RX FIFO opens. Otherwise the abort is dropped once the
        frames ahead of it have been checked
-     - ``abort_no_column`` (column ended, no job, after a core reset), ``cut_before_begin`` (a
+     - ``abort_no_column`` (column ended, no job, after a core reset, each dropped),
+       ``cut_before_begin`` (a
        frame of a newer job waits), ``three_cuts_held``, and the parser unit testbench (three and
        129 cut-offs held at once)
    * - JOB_START
@@ -708,13 +722,20 @@ host clock).
      - registers below 0x100 answer with status done throughout, the trace and MDIO registers
        included. A core register access already open when the sequence starts completes first,
        because the sequence waits for it. Later core register accesses get status 0x04 and read 0
-       until refuse is released, and 0x01 instead if the core clock is stopped. After the release
+       until refuse is released, and 0x01 instead while CONTROL bit 0 is set. After the release
        every core register reads its reset value, and JOB_STATUS bit 20 reads 1 while the maps
        clear
      - ``reset_core``, ``core_reset_clock_lost`` (first access after the reset: done or refused)
    * - sdram
      - every register answers with status done. ERROR_FLAGS bit 31 is set if a job was abandoned
      - ``reset_sdram``
+   * - core or sdram, with the core clock stopped (CONTROL bit 0 set)
+     - the sequence runs the core clock from its start and stops it again at its end, so
+       CLOCK_STATUS bit 2 reads 1 until the SOFT_RESET bit reads 0. Core register accesses answer
+       0x01 throughout, and a trace read meanwhile follows the rules for a running core clock
+       (Trace readout and capture). The flush after a returning RX clock runs the core clock in
+       the same way
+     - none (reset sequencer unit testbench)
    * - rx0, rx1
      - every register answers with status done
      - ``reset_rx0``, ``reset_rx1``
@@ -733,9 +754,9 @@ host clock).
        while its response is written
      - the sequence ends, whether the host wrote SOFT_RESET bit 5 or the loss started it. The cut
        command gets no response, and the outcome is as given under Lost host clock. Every later
-       reset sequence runs without waiting for the clock. After the return and the host's purge the
-       first command is answered in step and with status done, HOST_STATUS reads 1, and SOFT_RESET
-       bit 5 reads 0
+       reset sequence runs without waiting for the clock. After the return and a purge 0.4 us or
+       more after it, the first command is answered in step and with status done, HOST_STATUS reads
+       1, and SOFT_RESET bit 5 reads 0
      - none (host and reset sequencer unit testbenches)
    * - host clock lost while another domain's reset sequence runs
      - that sequence ends first, and the host sequence follows it
@@ -846,9 +867,9 @@ DMA and the SDRAM reset
        are not counted
      - ``sdram_reset_join``, job control and join engine unit testbenches
    * - A DMA request in the first cycle after the sdram reset ends
-     - held until refuse is released. The controller then runs its 200 us power-up sequence
-       before the first SDRAM command, and requests wait in their queues, so commits stop while a
-       write queue is full
+     - held until refuse is released. The controller closes every row with PALL and runs two REF
+       and MRS without the 200 us power-up wait, and is ready within about 0.4 us of the reset
+       release. Requests wait in their queues until then
      - ``reset_sdram_first_cycle``
 
 Other meetings
@@ -868,6 +889,16 @@ Other meetings
      - whichever the parser reaches first decides, the other is ignored, and the model takes the
        cut-off point as an input
      - ``abort_idle``
+   * - Host abort, link drop or clock loss while the core clock is stopped
+     - the cut-off keeps its point in the frame stream, and frames that arrive later in the stop
+       are behind it. After the restart the events of the stop are taken before any frame and
+       before any job start. Several of one port at one point count once, the first of them
+       (specification, Held cut-offs)
+     - the cut-off event and parser unit testbenches
+   * - Core clock stop while a port's idle timer runs
+     - the timer restarts after the stop, so the idle cut-off comes no sooner than IDLE_TIMEOUT
+       core cycles after the core clock runs again
+     - the parser unit testbench
    * - Host abort, link drop or clock loss in the core cycle in which the port's column would be
        cut off by its idle timeout
      - the new cut-off is held as usual and the column is cut one cycle later, with the flag of

@@ -143,7 +143,7 @@ Every case file starts with a comment line that names the command that wrote it.
      - four jobs with 150 against 40 rows, 30 against 120, an empty left column and two empty
        columns
    * - ``empty_by_cut_off``
-     - a right column cut off by link-down before its first frame
+     - a right column cut off by link-down after its start and before its first frame
    * - ``row_gaps``
      - a row gap, a backwards frame, a header error, a bad FCS, a runt, a malformed frame and a late
        frame
@@ -333,10 +333,10 @@ Frames
 Columns and jobs
 ~~~~~~~~~~~~~~~~
 
-- A port's first column is open from the start of its stream. After a column has ended or been cut
-  off, the port stays between columns until its first frame of a newer job, or the port's
-  ``wait_start`` of the next job, which opens the next job's column. Cut-off events and idles
-  between columns are ignored. Without ``wait_start`` the model cannot place the job's start among
+- A port is between columns at the start of its stream, after a ``core_reset`` and once a column
+  has ended or been cut off. Its first good frame of the next job or a later one, or its
+  ``wait_start`` of the next job, opens the next job's column. Cut-off events and idles between
+  columns are ignored. Without ``wait_start`` the model cannot place the job's start among
   the port's events and takes every event between columns as coming before it, so a case that cuts
   a column after its start and before its first frame puts ``wait_start`` ahead of the event.
   Frames of the same or an older job between columns are dropped with the late flag.
@@ -395,7 +395,8 @@ Dictionary and faults
   dictionary not sealed. Elsewhere it has no effect in the model, and cases do not inject there.
 - The ECC flag (bit 27) is set exactly when a row gets the ECC code. A lane read of an uncorrectable
   word on a row that ends as a hit must not set it.
-- Every committed build row with a code reads its map word. An uncorrectable word read while
+- Every committed build row with a code reads its map word, and the read serves only the map ECC
+  flag, because the model does not count corrected reads. An uncorrectable word read while
   building or probing sets the map ECC flag (bit 29).
 
 Collation
@@ -436,9 +437,8 @@ Directed cases
   ``host reset`` event. The case does not write it.
 - The case language has no separate core stop and start, so ``core_reset_clock_lost`` resets the
   core right after the stop ends. Port 0's clock is still lost then. The next job starts only after
-  the clock is back, which is the variant the model can express. A job started with the clock still
-  lost would have port 0 cut off at once, and the model cannot take a cut-off before a column's
-  first frame that comes from a clock lost in an earlier column.
+  the clock is back and runs whole. ``core_reset_clock_still_lost`` starts it with the clock still
+  lost, and port 0's ``wait_start`` cuts its column off at once.
 - A PAUSE frame from a partner is an ordinary ``frame`` event with EtherType 0x8808. The model drops
   it uncounted.
 - Drift alone never makes a port pause in a run that CI can afford, so ``drifting_clocks`` checks

@@ -135,13 +135,31 @@ The figures are those of a common -7 speed grade SDR SDRAM. Each is rounded up t
 After a READ the data pins are left alone for four cycles before a WRITE drives them, so the read
 word is off the bus first.
 
-Initialisation waits 200 us after reset (parameter ``INIT_CYCLES``, 20,000 cycles) with the
-command pins inhibited, then issues PALL, two REF and MRS with 0x020 (CL2, sequential, BL1). Only
-the unit testbench shortens the wait, to 2,000 cycles.
+Initialisation after power-up waits 200 us (parameter ``INIT_CYCLES``, 20,000 cycles) with the
+command pins inhibited, then issues PALL, two REF and MRS with 0x020 (CL2, sequential, BL1). The
+four-state testbench shortens the wait to 50 cycles. The unit testbench keeps the full wait.
 
 A refresh falls due every 780 cycles (7.80 us), so the 8,192 rows are refreshed in 63.9 ms. A due
-refresh waits for the current batch, closes every open row with PALL and issues REF. A batch lasts
-well under 100 cycles, so no row stays open near the 100 us tRAS limit.
+refresh waits for the current batch, closes every open row with PALL and issues REF.
+
+Every later reset (button, PLL lock or an sdram soft reset) can catch the SDRAM with rows open and
+a command just issued. The controller keeps a flag without reset, set when the first
+initialisation completes. With the flag set it waits only 10 cycles after the reset is released,
+which covers tRFC, tRAS and tWR of a command cut by the reset, and then runs the same PALL, two REF
+and MRS. Rows are closed about 140 ns after the release and the controller is ready about 320 ns
+after it. CKE is low while the controller is in reset, so the part sits in power-down with its
+rows as they were.
+
+A row is therefore never open for long:
+
+- A batch lasts well under 100 cycles, and a refresh closes every row within 7.8 us plus one batch.
+- A reset closes every row within about 140 ns of its release. A soft reset holds the domain in
+  reset for 16 ctrl cycles (640 ns).
+- A button held for longer than about 100 us keeps a row open past the tRAS limit, and no REF is
+  issued while it is held. The controller is in reset, so this cannot be avoided.
+- A PLL B lock loss resets the controller and can stop the SDRAM clock itself. A row then stays
+  open, and refresh stops, until the clock is back and the reset ends, so the SDRAM contents may
+  be lost.
 
 
 Clock and I/O timing
@@ -244,8 +262,8 @@ Every bridge side has a refuse and a clear input.
        their reservations, and a request waiting in the handshake is taken and dropped
 
 A read that the controller has already issued returns within seven cycles, so it lands before the
-refuse phase of the reset sequence ends. An sdram reset restarts initialisation, including the
-200 us wait.
+refuse phase of the reset sequence ends. An sdram reset restarts initialisation without the 200 us
+wait, as described under Timing of the part.
 
 
 Results
@@ -257,7 +275,10 @@ Results
    * - Run
      - Result
    * - ``tb/sdram/run.sh``
-     - 16 passed, 0 failed, no protocol or timing violation in the model
+     - 27 passed, 0 failed, no protocol or timing violation in the model, including tRAS max
+       (100 us) and a REF at least every 9 us after initialisation
+   * - Soft reset with rows open, button reset right after an ACT
+     - PALL 137 ns and ready 318 ns after the release in both
    * - Bandwidth, 100 us window
      - reads 277.8 MB/s on two channels while writes run at 40.0 MB/s with no write stall
    * - Refresh

@@ -149,14 +149,15 @@ no pairs still sends one frame.
 Receive checks
 ~~~~~~~~~~~~~~
 
-The MAC checks a frame's length first (64 to 1,518 bytes with FCS) and its FCS second, so a runt
-with a bad FCS counts as a length error. RX_ER inside a frame counts as a bad FCS. A frame that
-arrives while the rx side refuses transfers is discarded and not counted. Refusal is sampled from
-the start-of-frame delimiter to the end of the frame, so a frame whose preamble starts while the rx
-side refuses is still taken when refuse is released before its delimiter. A frame already on the
-line when the rx domain leaves reset is ignored whole, because the MAC first waits for the line to
-go idle. Only a good MAC control frame is consumed, and only opcode 0x0001 acts on the
-transmitter.
+The MAC starts a frame at its SFD (0xD5) after any number of 0x55 bytes, none included, and ignores
+a frame whose preamble holds any other byte. It checks a frame's length first (64 to 1,518 bytes
+with FCS) and its FCS second, so a runt with a bad FCS counts as a length error. RX_ER inside a
+frame counts as a bad FCS. A frame that arrives while the rx side refuses transfers is discarded and
+not counted. Refusal is sampled from the start-of-frame delimiter to the end of the frame, so a
+frame whose preamble starts while the rx side refuses is still taken when refuse is released before
+its delimiter. A frame already on the line when the rx domain leaves reset is ignored whole, because
+the MAC first waits for the line to go idle. Only a good MAC control frame is consumed, and only
+opcode 0x0001 acts on the transmitter.
 
 MAC control frames
 ~~~~~~~~~~~~~~~~~~
@@ -270,7 +271,9 @@ CORRECTED_ERRORS once for every read that takes the word, which covers these rea
 - a lane or allocator read of the bucket table or the heap
 - a walk's read of the heap mirror or of a copy of the last two inserts
 - the allocator's read of a staging word
-- a build or probe read of a code map
+- a build or probe read of a code map, which a build row skips when the build row committed in
+  the cycle before it has the same code and map, or the one committed two cycles before has them
+  and read the word
 - the parser taking an RX FIFO word
 
 Reads from different memories in the same cycle are counted separately. The count depends on how
@@ -570,17 +573,18 @@ A column opens at the first of these events:
 
 - its port's first frame of its job, which must have a good header and a job newer than the
   previous column's,
-- its job's start,
-- a core reset, for the first job after the reset.
+- its job's start.
 
-A column can therefore open before its job starts, because the start can be held for the maps. A
-host abort, a link drop or a lost RX clock that arrives after the column has opened is kept, even
-when the link or the clock is back before the job starts. It cuts the column once the job has
+A column can therefore open before its job starts, because the start can be held for the maps. The
+first column after a PLL-lock, button or core reset has no previous column and opens in the same
+way. A host abort, a link drop or a lost RX clock that arrives after the column has opened is kept,
+even when the link or the clock is back before the job starts. It cuts the column once the job has
 started, after the frames that arrived before it. A column whose port has lost its RX clock, or
 whose link is down, when its job starts is cut off as soon as the frames already waiting have been
 taken, so a column that has not opened by then has no rows. Apart from that, a cut-off that arrives
-before the column opens has no effect on it. When several arrive after it has opened, the first
-one counts.
+before the column opens has no effect on it, so a PHY coming out of reset, or a link or clock drop
+that is over before the first job has a frame or starts, does not cut that job. When several
+cut-offs arrive after the column has opened, the first one counts.
 
 A late frame of the old job or a frame with a header error does not open a column, and while no job
 encodes it waits in the RX FIFO ahead of any frames behind it. A cut-off that arrives behind such a
@@ -605,6 +609,31 @@ Cut-offs with no frame arriving between them share a point, and only the first o
 The exception is a job start between them. If no frame ahead of the point opens the column, the
 first of them that arrived after the start cuts the column with its own flag.
 
+The point is fixed on the ctrl clock, which keeps running while the core clock is stopped:
+
+- The ctrl domain sees an abort at the ABORT write, a link drop at the falling edge of the port's
+  in-band link status, and a lost RX clock when the watchdog reports it (CLOCK_STATUS bits 3 and 4
+  fall).
+- Each event is stamped with the RX FIFO's descriptor write pointer as the ctrl domain sees it. The
+  link status can fall a few RX cycles before the commit of the frame ahead of it reaches that
+  pointer, so its edge is taken two ctrl cycles after its synchronizer shows it.
+- Events of one port in the same ctrl cycle share a point, and one entry carries the first cause
+  in the order clock loss, link drop, abort.
+- The stamped events reach the core through a FIFO per port. The parser takes one a core cycle,
+  and counts the frames ahead of it as the point less the RX FIFO's descriptor read pointer. A
+  difference larger than the frames waiting means that the parser has already passed the point,
+  because it took a frame that arrived just after the event while the event was crossing or
+  because a flush emptied the RX FIFO. The cut-off is then held where the parser stands.
+
+The parser takes no frame while its event FIFO holds an event, so events go ahead of the frames
+that arrived after them. While the core clock is stopped the ports keep receiving and the events
+wait in the FIFO with their points. No job can start during a stop, so an event whose point equals
+that of the last event written in the same stop is not written, because it would count once
+anyway. After the restart the core is held until it sees the writes of the stop (Clocks), and no
+job starts while either port's event FIFO holds an event, so the events of a stop are taken before
+the first frame and before the first job start after it. An event that arrives while a core reset
+refuses the FIFO's ctrl side is dropped, because the reset abandons the column.
+
 We size the hold from the RX FIFO:
 
 - The RX FIFO has 128 frame descriptors, and its 1,024 words hold no more than 128 frames of the
@@ -619,6 +648,20 @@ and the others in a queue of 128 entries, so no cut-off is ever dropped and ther
 to flag or model. A simulation assertion checks that the queue is never written while full. The
 bound is reached when a frame of a newer job waits in the parser for its start and 128 frames of
 later jobs fill the descriptors behind it, each followed by a cut-off.
+
+The event FIFO of each port has 256 entries, sized as follows:
+
+- With the core clock running, the ctrl side writes at most one event a ctrl cycle (two core
+  cycles) and the parser takes one every core cycle, so only events still in the FIFO's pointer
+  synchronizer wait. At most two of them, written on the last two ctrl edges before the gate
+  closes, are left when the clock stops.
+- During a stop the parser takes no frame, so the descriptor write pointer moves at most 128
+  frames past the read pointer and the events of the stop have at most 129 points. Points only
+  move forward, so the merge writes at most one entry per point.
+- After the restart at most two more events are written before the hold ends.
+
+At most 2 + 129 + 2 = 133 entries therefore wait at once. A simulation assertion checks that the
+FIFO is never written while full.
 
 Join
 ~~~~
@@ -646,12 +689,21 @@ Flow control
 ------------
 
 - An RX FIFO holds 1,024 words of 8 bytes. When its fill reaches 640 words (5 KB) the port's
-  transmitter sends a PAUSE with quanta 0xFFFF between frames, and it sends another every 16 ms
-  while the fill stays at or above 256 words. When the fill drops below 256 words (2 KB) it sends a
-  PAUSE with quanta 0. The refresh keeps the partner quiet well inside the 33.5 ms of one full
-  quanta.
+  transmitter sends a PAUSE with quanta 0xFFFF between frames, and while the fill stays at or above
+  256 words it sends another between frames 16 ms after the start of the previous one. When the fill
+  then drops below 256 words (2 KB) after an XOFF, it sends a PAUSE with quanta 0. The refresh keeps
+  the partner quiet well inside the 33.5 ms of one full quanta.
 - A received PAUSE holds result frames only, from the end of the frame being sent. Our own PAUSE
   frames always go out between frames, ahead of any result frame.
+- Flow control takes no decision (XOFF, XON or refresh) while the port's tx side refuses. The tx
+  side refuses from every reset that touches it until its flush has released it, and the FIFO's
+  read pointer gets its first value from the startup flush, so no PAUSE is ever decided on a fill
+  taken before it. A decision held this way is taken in the first cycle after the release.
+- Our own PAUSE state (XOFF in force, a request not yet sent, the refresh timer) is kept through a
+  tx reset and cleared only by a PLL-lock or button reset, so an XOFF sent before a tx reset is
+  still followed by its XON. A tx reset waits for the end of the frame being sent, and a PAUSE
+  request pending then is sent after the reset. A PAUSE received from the partner is forgotten at
+  a tx reset, as a MAC Control sublayer starts with no pause in force (IEEE 802.3, Annex 31B).
 - The transmitter starts a result frame only when the whole frame is in its buffer, so a core
   clock stop or a slow engine never underruns a frame. Each port has two result frame buffers.
 
@@ -800,6 +852,22 @@ RTL keeps its own clock. While the gate is off, the control side answers every c
 at once with the core-stopped status and sends no request to the core. The gate closes only after
 any open register handshake has completed.
 
+A reset sequence that clears a core side (a core or sdram reset, and the flush after a returning
+RX clock) opens the gate for itself, from the refuse step until the sequence ends, because the
+core-side clears act on the gated clock. The whole core runs meanwhile. CONTROL bit 0 is not
+changed, so core-register accesses are still answered with the core-stopped status, and the gate
+closes again at the end of the sequence if the bit is still set. CLOCK_STATUS bit 2 and the trace
+block follow the gate itself, so they see the core clock running for the length of such a
+sequence.
+
+After a stop the core is held for a few of its cycles (the restart hold). A ctrl flop follows the
+gate enable a ctrl cycle late and reaches the core through a reset synchronizer, so the hold is
+asserted only while the core clock is stopped and is released on the third core edge after the
+flop clears, at least two core edges after the restart. While it is held, the parsers take no
+frame and no cut-off event, their idle counts reload, and no job starts. By its release the core's
+pointer synchronizers have caught up with the writes of the stop. The timing is given in the clock
+and reset plan (Resets, Restart hold).
+
 Every crossing is a register-to-register hop into a two-flop synchronizer, a Gray-coded FIFO pointer
 or a handshake. There is no multicycle or false path.
 
@@ -815,12 +883,15 @@ Every bridge has a refuse flag on each side. A side that refuses accepts no tran
 runs as a sequence in the ctrl domain, so that no flag changes asynchronously in a running domain:
 
 1. The refuse request goes through a synchronizer to each side of every bridge that the domain
-   touches. Each side sets its flag on its own clock and acknowledges. A stopped clock (core gate
-   off, or an RX clock or usb_clkout that its watchdog reports lost) counts as acknowledged.
+   touches. Each side sets its flag on its own clock and acknowledges. An RX clock or usb_clkout
+   that its watchdog reports lost counts as acknowledged at every step. A stopped core clock
+   counts as acknowledged only in a sequence that clears no core side (rx, tx and host), because
+   every other sequence runs the core clock itself (Clocks).
 2. The domain's reset is asserted, held for 16 ctrl cycles and released.
 3. A flush handshake clears the crossing pointers while both sides refuse. A side whose clock is
    lost finishes the flush alone, and the far side treats that crossing as empty.
-4. Refuse is released after both sides have acknowledged the flush.
+4. Refuse is released after both sides have acknowledged the flush. The sequence ends once every
+   core side with a running clock has seen the release.
 
 The RX frame FIFO and the result frame buffers are the exceptions. An rx reset refuses only its own
 rx side and clears no pointer. It discards only the frame being written and keeps the
@@ -858,7 +929,9 @@ once and clears everything.
      - unaffected
    * - tx
      - unaffected
-     - the reset waits for the end of the frame being sent, complete result frames are kept
+     - the reset waits for the end of the frame being sent, complete result frames are kept. A PAUSE
+       received from the partner is forgotten, as a reset MAC Control leaves no pause in force
+       (IEEE 802.3 Annex 31B), so result frames can leave within the partner's quanta
      - unaffected
    * - host
      - unaffected
@@ -1069,6 +1142,13 @@ The requirements estimate 49,500 LUTs and 140 block RAMs. The second code map pe
 keeps both ports at line rate from job to job, which is the external figure, so we keep it and
 carry 164 block RAMs of 208. The design uses no multipliers, ten global clocks of 16 and 105 of 259
 pins.
+
+The two maps keep line rate only for jobs that are long enough. Job *n + 2* starts only once the
+maps of job *n* are clear, 8,192 core cycles (164 us) after job *n*'s join ends, and that join runs
+while job *n + 1* encodes and takes at most a third of job *n*'s encode time. Jobs of equal length
+therefore keep line rate when each encodes for at least 1.5 x 164 = 246 us, which is 20 full frames
+or 1,140 rows a port of 24-byte strings. Shorter jobs hold the start of the job after next, and the
+ports send PAUSE once the wait fills an RX FIFO to XOFF.
 
 .. list-table::
    :header-rows: 1

@@ -64,6 +64,13 @@ error number. The result kind uses the encoding of the shared package (0 hit, 1 
 miss, 3 too long, 4 absent, 5 ECC from an RX FIFO word). Kind 5 comes from the dispatcher for a
 string rejected at its first segment and from a lane for a poisoned string.
 
+An insert fires with the bucket head write that publishes the entry, two core cycles after the
+allocator decides the row. The row's commit fires when the write DMA channel takes it, one cycle
+after the decision at the earliest. The insert therefore fires in the cycle after its row's commit
+when the channel takes the row at once, and in the same cycle or ahead of the commit when the
+channel holds the row. No other commit fires between the two, because later rows wait behind a
+held one. In a cycle with both an insert and a commit the insert record wins (Capture).
+
 A folded hit is a row that commits as a hit on an entry whose stored bytes differ from its own,
 which happens only under the case-insensitive collation (Specification, Collation). The allocator
 raises it at the row's commit, so folded hits come in seq order. Its payload is laid out as the

@@ -26,7 +26,7 @@ Hierarchy
      - rtl/top
      - all
      - 1
-   * - clock_reset, job_control, core_registers
+   * - clock_reset, job_control, core_registers, cut_events
      - rtl/top
      - ctrl, core
      - 1
@@ -120,8 +120,15 @@ per frame, then the frame's words. A word carries 8 frame bytes, byte 0 of the f
    * - frames_waiting
      - 8
      - out
-     - complete frames whose descriptors have not been popped, 0 to 128. The parser places each
-       held cut-off after these frames
+     - complete frames whose descriptors have not been popped, 0 to 128
+   * - descriptor_read
+     - 8
+     - out
+     - descriptors popped, mod 256. A cut-off's frames ahead are its point less this count
+   * - descriptor_write_gray, rx_link_up
+     - 8, 1
+     - out
+     - rx-domain descriptor write pointer and in-band link status, for cut_events
    * - link_up
      - 1
      - out
@@ -173,6 +180,34 @@ by ``max(1, ceil(length / 8))`` beats, the empty string taking one beat with zer
      - number of rows in the column (0 to 2,097,151)
 
 The parser raises end_valid only after its last item has been accepted.
+
+
+Cut-off events to the parser
+----------------------------
+
+cut_events takes each port's aborts, link drops and RX clock losses on the ctrl clock and hands
+them to that port's parser through a Gray-pointer FIFO of 256 entries (specification, Held
+cut-offs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - event_valid, event_ready
+     - 1
+     - event handshake, one event a cycle
+   * - event_point
+     - 8
+     - the RX FIFO's descriptor write pointer when the event came
+   * - event_cause
+     - 2
+     - 0 abort, 1 link down, 2 RX clock lost
+   * - core_restart_n
+     - 1
+     - low while the core clock is stopped and for at least two core cycles after its restart.
+       The parsers take no frame or event and job_control starts no job while it is low
 
 An uncorrectable RX FIFO word that the first beat of a string can see gives an ECC item. A bad word
 further into the string is read after the first beat has been accepted, so the string's beats all go

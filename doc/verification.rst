@@ -75,8 +75,10 @@ stream does not give, such as after a dropped end-of-column frame. The design's 
 while the column is open, the core clock runs, the RX FIFO is empty and none of our PAUSE is in
 force, so no frame of that port, not even one of a newer job, may follow before the job completes.
 
-Without ``wait_start`` the model assumes that a port's clock and link are back before the next job
-starts, and a ``clock_stop`` or ``link_down`` between two columns affects neither.
+Without ``wait_start`` the model takes every event before a column's first frame as coming before
+its job's start. A ``clock_stop``, ``link_down``, ``abort`` or ``idle`` there affects no column, the
+first one of the stream and the first after a ``core_reset`` included, so the case must have the
+clock and link back before the job starts.
 
 The RX FIFOs have no injection port, so for ``rxfifo0`` and ``rxfifo1`` the testbench flips the
 stored codeword in the block RAM 1 ns after the next write of that word, and the registers are not
@@ -201,9 +203,8 @@ The model takes these events as follows.
 - ``set_timeout`` is loaded into each port's timer at that port's next stored frame or next column.
   A case keeps the other port's gaps below half of both timeouts, because the model cannot place
   the write in that port's stream.
-- ``core_reset`` ends the column of the abandoned job, and the port's next column is open from
-  there, as the design opens it at the reset. An abort after it and before the next job's start
-  cuts that column with no rows.
+- ``core_reset`` ends the column of the abandoned job, and the port is between columns from there,
+  as at the start of its stream.
 - ``inject_now`` and ``inject_mask`` between a job's start and a ``wait_jobs`` that covers it arm
   the fault from that job's start, the last one winning. The case therefore holds back every write
   of the word until the event. Elsewhere they act as ``inject`` does, at the next start.
@@ -245,7 +246,10 @@ the same way.
    * - ``abort_no_column``
      - port 0 aborted after its column has ended while port 1 keeps job 641 open, then with no job,
        then after a core reset and before job 644 starts
-     - passes. The first two aborts are dropped, and the third cuts job 644's column with no rows
+     - passes. The first two aborts are dropped, and the third cuts job 644's column with no
+       rows, because that RTL opened the first column after a core reset at the reset. Under the
+       present rule (specification, Column end and cut-off) all three are dropped and job 644
+       keeps its 40 rows
    * - ``phy_reset_mid_frame``
      - a read written while bring-up holds phy_reset_n low, PHY_CONTROL set after the eighth MDC
        rise of a read, and a read during that pulse
@@ -777,8 +781,8 @@ directions and sends again what it still needs, as after a lost USB connection.
 
 The model takes all seven as no-ops. ``reset_start`` takes no ``core`` or ``sdram``, because the
 model must see those resets through ``host reset`` to leave the abandoned jobs out. The host must
-purge no sooner than four usb_clkout cycles after the clock returns (Interface, Lost host clock),
-so the cases wait 200 ns between ``usb_start`` and ``usb_purge``.
+purge no sooner than 0.4 us after the clock returns (Interface, Lost host clock), so the cases
+wait 500 ns between ``usb_start`` and ``usb_purge``.
 
 The phases are counted at the FIFO pins, on the usb_clkout edges at which the FIFO hands a command
 byte over (RD# and RXF# low) or takes a response byte (WR# and TXE# low), and follow the host
@@ -1010,3 +1014,260 @@ mark set and expects the ECC kind. The allocator bench commits poisoned strings 
 the codes, the counters and that both rings are empty after the job. Each check fails in a copy
 with its step undone: the parser and dispatcher with the mark held at 0, the lane with the walk's
 kind passed on, and the allocator with the staging release limited to lane kinds as before.
+
+
+Core clock stops, resets and PAUSE state
+----------------------------------------
+
+These events split a core clock stop into its request and its release, so that a soft reset, a
+register access or a burst of frames can be placed inside the stop, and check the PAUSE state that
+each link partner has been left in. The model takes ``reset_halted`` as ``reset`` of the same
+domain and every other event as a no-op.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Meaning
+   * - ``host core_halt``
+     - write CONTROL = 1 and read CLOCK_STATUS until bit 2 is 0, failing after 100 us
+   * - ``host core_resume``
+     - write CONTROL = 0 and read CLOCK_STATUS until bit 2 is 1, failing after 100 us. After a
+       ``reset_halted core`` it then waits for JOB_STATUS bit 20 to clear, as ``reset`` does
+   * - ``host reset_halted DOMAIN``
+     - with the core clock stopped by ``core_halt``, write SOFT_RESET for ``core`` or ``sdram`` and
+       read it until the bit is 0, failing after 2 ms. A JOB_STATUS read must then be answered
+       with status 0x01 and 0
+   * - ``host write ADDRESS VALUE``
+     - write VALUE to the register at ADDRESS (both hex), which must be answered done
+   * - ``host read ADDRESS VALUE [MASK]``
+     - read the register at ADDRESS, which must be answered done with VALUE in the bits of MASK
+       (hex, default all ones)
+   * - ``host pause_held PORT NS``, ``host pause_released PORT NS``
+     - wait until the partner of PORT is held by our PAUSE, or released, and fail after NS
+       nanoseconds
+   * - ``set end_paused0 1``, ``set end_paused1 1``
+     - the partner may still be held by our PAUSE at the end of the case
+
+A partner counts as held from our PAUSE with nonzero quanta until our next PAUSE with quanta 0,
+whether or not it obeys and whether or not the quanta have run out. At the end of every case each
+partner must have been released, and every PAUSE with quanta 0 that it received must have followed
+a nonzero one. Both are checked as ``port N PAUSE release`` and ``port N PAUSE 0 after XOFF``. A
+port legitimately ends held when frames that wait for a job that never starts keep its fill at
+256 words or more, and only such a case sets ``end_paused``. No case of the CI list sets it.
+
+``TB_PLUSARGS`` passes run-time options to the simulation, for example a random power-up state:
+
+.. code-block:: sh
+
+   TB_PLUSARGS="+verilator+rand+reset+2 +verilator+seed+5 +verilator+error+limit+100000" \
+     TB_BUILD=build/tb tb/top/run_case.sh power_up_pause
+
+The error limit keeps the simulation going past the RTL assertions, several of which fire on
+power-up values, so that the testbench reaches its own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it drives
+     - Expected outcome
+   * - ``core_reset_while_stopped``
+     - job 901 of 20 rows a port, then a core reset with the core clock stopped and both RX clocks
+       running, then job 902 of 20 rows a port
+     - both RX FIFOs are empty after the reset, and job 902 takes its 40 rows
+   * - ``sdram_reset_while_stopped``
+     - as ``reset_sdram``, with the sdram reset written while the core clock is stopped in the
+       encode of job 911
+     - the codes of all three jobs, and results for jobs 912 and 913, as the model gives
+   * - ``tx_reset_while_paused``
+     - four jobs. In each, both ports send 450 rows into a core stop until both partners are held,
+       and a tx reset follows 3, 10, 20 or 30 us after the release
+     - every partner released within 500 us of the reset, and no column cut by the 500 us idle
+       timeout
+   * - ``tx_reset_mac_drops``
+     - a 64-byte frame with a bad FCS, and in a second tx reset a 44-byte runt, on port 1, each
+       sent from the host's mark right before its SOFT_RESET write
+     - both counted in FRAMES_DROPPED_1, and ERROR_FLAGS bits 1 and 3 set
+   * - ``core_stop_mac_drops``
+     - 256 and then 331 frames of 64 bytes with a bad FCS on port 0, each burst inside a core stop
+     - FRAMES_DROPPED_0 reads 256 with ERROR_FLAGS bit 0 set after the first stop, and 587 at the
+       end
+   * - ``power_up_pause``
+     - a job of 20 rows a port, run with random power-up states
+     - no PAUSE with quanta 0 before a nonzero one, on every power-up state
+
+We ran the cases on the RTL of commit 5abe9c2 (``TB_PARALLEL=3``). Four fail and
+``sdram_reset_while_stopped`` passes. ``power_up_pause`` passes with the default power-up state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First failures on commit 5abe9c2
+   * - ``core_reset_while_stopped``
+     - at 391.0 us, when job 902's frames arrive, "fetch of word 42 before its write reached the
+       block RAM" in port 1's RX FIFO, which stops the simulation
+   * - ``tx_reset_while_paused``
+     - in the fourth job, neither partner released 500 us after the reset. The partners then hold
+       their frames and the run ends at its time limit of 3.78 ms
+   * - ``tx_reset_mac_drops``
+     - FRAMES_DROPPED_1 reads 0 against 2 and ERROR_FLAGS 0 against 0000000a
+   * - ``core_stop_mac_drops``
+     - FRAMES_DROPPED_0 reads 0 after the first stop and 0x4B against 0x24B at the end, and
+       ERROR_FLAGS bit 0 is clear after the first stop
+   * - ``power_up_pause``
+     - with random power-up seeds 1 to 9, seeds 1, 2, 5, 6, 8 and 9 send a PAUSE with quanta 0 and
+       no XOFF before it at 6.6 us, on port 0, port 1 or both
+
+The random power-up runs fail in other checks as well. Eight of the nine seeds have a transmit
+framing error at 5.4 us (a one-byte frame, or TX_ER inside a frame). Seeds 1, 6 and 7 fail ``job
+collations`` on a job begin that the core reports from its power-up state, which the testbench
+takes as a begin. All nine print RTL assertion errors, 10 to 3,391 of them.
+
+In the first three jobs of ``tx_reset_while_paused`` the reset came while the fill was still at
+640 words or more, and the port sent a fresh XOFF after it, which the old RTL releases. The end of
+case PAUSE check was seen to fail on a copy of a case in which port 0 ignores PAUSE and its frames
+wait for a job that never starts (``port 0 PAUSE release``, partner still held by quanta 0xffff),
+and the same copy passes with ``set end_paused0 1``. The CI cases whose partners take PAUSE
+(``core_stop``, ``core_stop_ignored``, ``drifting_clocks``, ``idle_under_pause``,
+``pause_both_ways`` and ``trace_line_rate_stop``) pass both checks on commit 5abe9c2, and so
+do the other 92 cases of the CI list.
+
+
+Button resets and cut-offs in a core stop
+-----------------------------------------
+
+These cases place a cut-off inside a core clock stop, run the first job after power-on and after a
+button reset, keep a port idle across a stop, and press the button while an SDRAM row is open.
+Their outcomes are those of the specification (Column end and cut-off, Held cut-offs, Resets) and
+of the SDRAM note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Meaning
+   * - ``host button_reset NS [open_row]``
+     - hold button_reset_n low for NS nanoseconds with both PLLs locked, then wait until the
+       bridge answers an ID read and write IDLE_TIMEOUT with the case's value again. With
+       ``open_row`` the press waits until the SDRAM model has a row open, and fails after 200 us
+   * - ``host register_write NAME VALUE``
+     - write VALUE (hex) to register NAME, which must be answered done
+   * - ``host register_check NAME VALUE [MASK]``
+     - read NAME and fail unless it equals VALUE in the bits of MASK (hex, all ones by default)
+   * - ``host register_wait NAME VALUE MASK US``
+     - read NAME every microsecond until it equals VALUE in the bits of MASK, and fail after US
+       microseconds
+
+NAME is ID, CONTROL, SOFT_RESET, CLOCK_STATUS, IDLE_TIMEOUT, ABORT, HOST_STATUS, JOB_STATUS,
+ERROR_FLAGS, CORRECTED_ERRORS or one of the counters that the model compares. The model takes
+``button_reset`` as a core reset, which abandons the jobs in progress and clears every core
+register, and the three register events as no-ops. A case therefore never writes through them a
+register that the model must see, such as IDLE_TIMEOUT, ABORT or JOB_START. A core clock stop is
+written as CONTROL = 1 and a wait for CLOCK_STATUS bit 2 to read 0, and the restart in the same
+way, so that marks can place port events inside the stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it drives
+     - Expected outcome
+   * - ``stop_abort``
+     - port 0's column of job 901 is complete when the core clock stops. In the stop port 1 sends
+       20 rows, is aborted and sends its last 5 rows with the end-of-column flag
+     - port 1's column is cut at 20 rows with the abort flag, and its last frame is late
+   * - ``stop_link_down``
+     - the same on port 0 of job 902, with the link down for 10 us in place of the abort
+     - port 0's column is cut at 20 rows with the link-down flag, and its last frame is late
+   * - ``stop_clock_lost``
+     - the same on port 1 of job 903, with RXC stopped for 5 us
+     - port 1's column is cut at 20 rows with the lost-clock flag, and its last frame is late
+   * - ``first_job_drops``
+     - after bring-up port 0 drops its link and port 1 stops RXC for 30 us, both over before the
+       first JOB_START (job 1), then 40 rows a port
+     - both columns take their 40 rows, and ERROR_FLAGS reads 0
+   * - ``first_job_button``
+     - a 12 us button press, in which port 0 stops RXC after 7 us and port 1 after 11 us. Both
+       restart it 20 us after the release with the in-band status showing link down, and show
+       link up 10 us later. The host reads CLOCK_STATUS until 0x7F and runs the same job
+     - as ``first_job_drops``
+   * - ``idle_across_stop``
+     - IDLE_TIMEOUT at 4,000 cycles (80 us). Port 0 goes quiet after 20 rows of job 904, the core
+       clock stops 56 us later for 200 us, and the port sends the rest 40 us after the restart
+     - no idle cut (ERROR_FLAGS bits 22 and 23 clear), and all 40 rows are committed
+   * - ``sdram_button_open_row``
+     - a 1 us button press once an SDRAM row is open for the code words of job 905, which the
+       reset abandons, then job 906
+     - no row open longer than tRAS, refreshes within the limits below, and job 906 equal to the
+       model
+
+In the three stop cases the model places the cut at its position in the port's stream. The port
+waits for a mark that the host sets once CLOCK_STATUS bit 2 reads 0, and the host restarts the
+clock only after the port's mark behind its last frame, so the stop spans the cut.
+
+The first job's column opens at the job's start, so a loss or drop that is over before the first
+start must not cut it. Both first-job cases read ROWS_COMMITTED_0, ROWS_COMMITTED_1 and ERROR_FLAGS
+(bits 29 to 0) with ``register_check`` against these fixed values, as well as against the model.
+
+In ``idle_across_stop`` the port waits on a mark that the host sets after CLOCK_STATUS shows the
+clock running again, so the model sees only the 40 us gap. A timer that restarts with the clock
+cannot expire, because 40 us is half the timeout.
+
+The SDRAM model fails a row that stays open longer than the 100 us tRAS limit, and a gap between
+two REF commands longer than 9 us, which is the 780-cycle refresh interval of the SDRAM note and
+one batch. A longer gap is accepted only across a reset, when the initialisation that follows the
+reset loads the mode register before the next ACT. No gap may exceed 70.3 us, because a part
+allows at most eight refreshes to be postponed (nine intervals of 7.8125 us). The power-up checks
+apply to the first initialisation only, so a later one may issue PALL at once.
+
+We ran the seven cases on commit 5abe9c2, whose RTL has none of these outcomes. All seven fail as
+below and are listed in ``tb/top/known_misses.txt``. Each simulates 0.40 to 0.68 ms in 3 to 7 s,
+so they are in the CI list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First failures on commit 5abe9c2
+   * - ``stop_abort``
+     - port 1's column has 25 rows against 20, ERROR_FLAGS reads 00000000 against 02008000
+   * - ``stop_link_down``
+     - port 0's column has 25 rows against 20, ERROR_FLAGS reads 00000000 against 00104000
+   * - ``stop_clock_lost``
+     - port 1's column has 25 rows against 20, ERROR_FLAGS reads 00000000 against 00088000
+   * - ``first_job_drops``
+     - ROWS_COMMITTED_0 and _1 read 0 against 0x28, ERROR_FLAGS reads 00180000 against 0
+   * - ``first_job_button``
+     - ROWS_COMMITTED_0 and _1 read 0 against 0x28, ERROR_FLAGS reads 000c0000 against 0
+   * - ``idle_across_stop``
+     - ERROR_FLAGS reads 00404000, port 0's column is cut at 20 rows by the idle timeout and its
+       last frame is late
+   * - ``sdram_button_open_row``
+     - no REF for more than 70.3 us from 275.8 us, and bank 0 open for more than 100 us
+
+The refresh checks also fail ``sdram_reset_join`` on that commit (no REF for more than 70.3 us
+from 314.9 us), because an sdram reset after the first initialisation waits 200 us before the
+refreshes resume. ``reset_sdram`` and ``reset_sdram_first_cycle`` pass, because their reset comes
+before the first initialisation has ended. The other cases of the CI list pass with the new
+checks.
+
+Every new check was seen to fail. The register checks failed in the first-job cases above. A case
+that waits 20 us for CLOCK_STATUS bit 0 to read 0 failed on ``register_wait``, a write of
+ERROR_FLAGS in a core clock stop failed on its status 0x01, and an ``open_row`` press before any
+job found no open row. A planted copy of the testbench that expects another ID after the press
+failed on it, and one with a 7 us refresh gap failed on the gaps of 7.82 to 7.90 us, at the next
+ACT in ``idle_across_stop`` and at the end of ``stop_abort``.
+
+``run_case.sh`` passes the words of ``TB_PLUSARGS`` to the simulation. We ran ``first_job_button``
+with ``+verilator+rand+reset+2 +verilator+seed+N`` for N from 1 to 12, and
+``+verilator+error+limit+1000000`` so that a run goes on past its assertions. Every run ends on the
+register failures of the table. The rx_frame_fifo flush check fired in all twelve runs, on one or
+both ports, each time at the first core edges of bring-up (5.38 to 5.42 us) and never at the button
+reset. It compares the pointers when ``core_clear_last`` falls, and that flop has no reset, so a
+power-up value of 1 fires it on the first edge. The same edges fired assertions in the join
+engines, lanes, dispatcher, allocator and dictionary memory. In eight runs the RX FIFO commit check
+fired 63 to 3,377 times at the first rx edges (2 or 10 ns), in ten a transmit port sent a fragment of
+one or two bytes or TX_ER at about 5.39 us, and in four a job began at the first core edge with no
+start written.

@@ -216,7 +216,8 @@ Case parse_case(std::istream& input) {
         if (value == 0) throw ParseError(line, "idle_timeout must be above zero");
         result.idle_timeout = value;
       } else if (event != "ppm0" && event != "ppm1" && event != "pause_ignore0" &&
-                 event != "pause_ignore1" && event != "seed") {
+                 event != "pause_ignore1" && event != "seed" && event != "end_paused0" &&
+                 event != "end_paused1") {
         throw ParseError(line, "unknown setting '" + event + "'");
       }
       continue;
@@ -357,8 +358,31 @@ Case parse_case(std::istream& input) {
                                 event == "host_status_clear")) {
       parse_host_clock_event(words, line);
       host_event.kind = HostEvent::idle;
+    // A reset with the core clock stopped is a reset here, and the gate, register
+    // and PAUSE checks are the testbench's alone.
+    } else if (!port_stream && event == "reset_halted") {
+      need(3);
+      if (words[2] != "core" && words[2] != "sdram")
+        throw ParseError(line, "reset_halted takes core or sdram, not '" + words[2] + "'");
+      host_event.kind = HostEvent::reset;
+      host_event.name = words[2];
+    } else if (!port_stream && (event == "core_halt" || event == "core_resume" || event == "write" ||
+                                event == "read" || event == "pause_held" || event == "pause_released")) {
+      host_event.kind = HostEvent::idle;
     } else if (!port_stream && event.rfind("trace_", 0) == 0) {
       parse_trace_event(words, line, host_event);
+    } else if (!port_stream && event == "button_reset") {
+      // The button resets every domain, which the model takes as a core reset.
+      if (words.size() != 3 && !(words.size() == 4 && words[3] == "open_row"))
+        throw ParseError(line, "'button_reset' takes NS and an optional open_row");
+      parse_number(words[2], line, ~0ull >> 8);
+      host_event.kind = HostEvent::reset;
+      host_event.name = "core";
+    } else if (!port_stream && (event == "register_write" || event == "register_check" ||
+                                event == "register_wait")) {
+      if (words.size() < 4 || words.size() > 6)
+        throw ParseError(line, "'" + event + "' takes NAME, hex values and a limit");
+      host_event.kind = HostEvent::idle;
     } else if (!port_stream && event == "wait_jobs") {
       need(3);
       host_event.kind = HostEvent::wait_jobs;

@@ -92,6 +92,7 @@ class Runner {
   bool clock_lost_[2] = {false, false};
   bool link_down_[2] = {false, false};
   bool refused_[2] = {false, false};                      // next frame starts inside an rx reset
+  bool first_column_[2] = {true, true};                   // no column since the last core reset
 
   // IDLE_TIMEOUT written in mid-stream, loaded by each port's timer at its next restart.
   std::uint64_t timeout_cycles_[2];
@@ -276,14 +277,16 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
   };
 
   // When the port's stream names this job's start, the idle timer runs only
-  // from there. The column is open from the first event of the walk, so a
-  // lost clock or link before the start still cuts it.
+  // from there. A later walk begins where its column opened. The first walk
+  // after a reset waits between columns for a frame of its job or its start.
   bool started = true;
   for (std::size_t i = cursor; i < events.size(); ++i)
     if (events[i].kind == PortEvent::wait_start && events[i].starts >= index + 1) {
       started = events[i].starts != index + 1;
       break;
     }
+  bool open = !first_column_[port];
+  first_column_[port] = false;
 
   for (; cursor < events.size(); ++cursor) {
     const PortEvent& event = events[cursor];
@@ -324,18 +327,19 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
           trace_frame(port, 6, first_row_field(bytes));
           break;
         }
+        open = true;
         take_frame(port, event.bytes, expected, column, counts, bad_byte);
         break;
       }
 
       case PortEvent::idle:
-        if (column.closed || !started) break;
+        if (!open || column.closed || !started) break;
         idle_ns += event.ns;
         if (idle_ns > timeout_cycles_[port] * CORE_CYCLE_NS) cut(FLAG_IDLE);
         break;
 
       case PortEvent::idle_timeout:
-        if (!column.closed && started) cut(FLAG_IDLE);
+        if (open && !column.closed && started) cut(FLAG_IDLE);
         break;
 
       // The testbench writes this in place of a frame that found no room.
@@ -346,7 +350,7 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
 
       case PortEvent::link_down:
         link_down_[port] = true;
-        if (!column.closed) cut(FLAG_LINK_DOWN);
+        if (open && !column.closed) cut(FLAG_LINK_DOWN);
         break;
 
       case PortEvent::link_up:
@@ -355,7 +359,7 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
 
       case PortEvent::clock_stop:
         clock_lost_[port] = true;
-        if (!column.closed) cut(FLAG_CLOCK_LOST);
+        if (open && !column.closed) cut(FLAG_CLOCK_LOST);
         break;
 
       case PortEvent::clock_start:
@@ -372,12 +376,13 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
         if (event.starts > index + 1) return column.closed;
         if (event.starts < index + 1 || column.closed) break;
         started = true;
+        open = true;
         if (clock_lost_[port]) cut(FLAG_CLOCK_LOST);
         else if (link_down_[port]) cut(FLAG_LINK_DOWN);
         break;
 
       case PortEvent::abort:
-        if (!column.closed) cut(FLAG_ABORT);
+        if (open && !column.closed) cut(FLAG_ABORT);
         break;
 
       // A clear meets only the flags raised before it in this walk, so a
@@ -393,9 +398,10 @@ bool Runner::take_column(unsigned port, unsigned index, std::uint16_t job, Colum
         break;
 
       // The column of an abandoned job ends here, and the next job's column
-      // is open from this point, as the design opens it at a core reset.
+      // opens as the first one after power-up does.
       case PortEvent::core_reset:
         column.closed = true;
+        first_column_[port] = true;
         ++cursor;
         return true;
 

@@ -125,6 +125,11 @@ struct Builder {
   void event(unsigned port, tureen::PortEvent::Kind kind, std::uint64_t ns = 0) {
     input.port[port].push_back(tureen::PortEvent{kind, {}, ns, {}, 0});
   }
+  void wait_start(unsigned port, std::uint32_t starts) {
+    tureen::PortEvent event{tureen::PortEvent::wait_start, {}, 0, {}, 0};
+    event.starts = starts;
+    input.port[port].push_back(event);
+  }
   // Frame at the port's next row unless a first row is given.
   void frame(unsigned port, std::uint16_t job, const std::vector<Bytes>& strings, bool end = false,
              long first = -1) {

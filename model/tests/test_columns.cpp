@@ -25,6 +25,41 @@ tureen::Output cut_by(PortEvent::Kind kind, std::uint64_t ns = 0) {
   return builder.run();
 }
 
+// Port 0 meets the event ahead of its first frame of job 4, which carries a
+// and b. With at_start the port's wait_start comes first. With after_reset
+// job 3 is abandoned by a core reset while both columns are open.
+tureen::Output before_first_frame(PortEvent::Kind kind, bool at_start, bool after_reset) {
+  Builder builder;
+  std::uint32_t starts = 1;
+  if (after_reset) {
+    builder.start(3);
+    builder.reset("core");
+    for (unsigned port = 0; port < 2; ++port) {
+      builder.frame(port, 3, words({"x"}));
+      builder.event(port, PortEvent::core_reset);
+    }
+    builder.new_job();
+    starts = 2;
+  }
+  builder.start(4);
+  if (at_start) builder.wait_start(0, starts);
+  builder.event(0, kind, kind == PortEvent::idle ? 20000000 : 0);
+  if (kind == PortEvent::link_down) builder.event(0, PortEvent::link_up);
+  if (kind == PortEvent::clock_stop) builder.event(0, PortEvent::clock_start);
+  builder.frame(0, 4, words({"a", "b"}), true);
+  builder.column(1, 4, words({"a", "b", "c"}));
+  return builder.run();
+}
+
+tureen::Flag flag_of(PortEvent::Kind kind) {
+  switch (kind) {
+    case PortEvent::link_down: return tureen::FLAG_LINK_DOWN;
+    case PortEvent::clock_stop: return tureen::FLAG_CLOCK_LOST;
+    case PortEvent::abort: return tureen::FLAG_ABORT;
+    default: return tureen::FLAG_IDLE;
+  }
+}
+
 }  // namespace
 
 int main() {
@@ -230,6 +265,7 @@ int main() {
        [] {
          Builder builder;
          builder.start(1);
+         builder.wait_start(1, 1);
          builder.event(1, PortEvent::link_down);
          builder.event(1, PortEvent::link_up);
          builder.column(0, 1, words({"a", "b"}));
@@ -238,6 +274,68 @@ int main() {
          CHECK(flag(output, tureen::FLAG_LINK_DOWN + 1));
          CHECK_EQ(output.jobs[0].pairs[0], 0u);
          CHECK_EQ(output.jobs[0].frames[0].size(), 1u);
+       }},
+
+      {"first_column_opens_at_frame_or_start",
+       [] {
+         for (bool after_reset : {false, true})
+           for (PortEvent::Kind kind : {PortEvent::link_down, PortEvent::clock_stop, PortEvent::abort,
+                                        PortEvent::idle}) {
+             unsigned flag = flag_of(kind);
+             std::size_t job = after_reset ? 1 : 0;
+
+             // Between columns the event has no effect.
+             tureen::Output whole = before_first_frame(kind, false, after_reset);
+             CHECK_EQ(whole.jobs.size(), 1u);
+             if (whole.jobs.size() != 1) continue;
+             CHECK_EQ(whole.jobs[0].index, job);
+             CHECK_EQ(whole.jobs[0].column[0].size(), 2u);
+             CHECK_EQ(whole.registers.error_flags, 0u);
+             CHECK_EQ(whole.registers.frames_taken[0], 1u);
+
+             // After the start it cuts the column with no rows.
+             tureen::Output cut = before_first_frame(kind, true, after_reset);
+             CHECK_EQ(cut.jobs.size(), 1u);
+             if (cut.jobs.size() != 1) continue;
+             CHECK_EQ(cut.jobs[0].column[0].size(), 0u);
+             CHECK_EQ(cut.registers.error_flags, 1u << flag | 1u << tureen::FLAG_LATE);
+             CHECK_EQ(cut.registers.frames_dropped[0], 1u);
+           }
+       }},
+
+      {"first_column_cut_kept_until_start",
+       [] {
+         // The first frame opens the column, so a drop that is over before
+         // the start still cuts it there.
+         for (PortEvent::Kind kind : {PortEvent::link_down, PortEvent::clock_stop}) {
+           Builder builder;
+           builder.start(1);
+           builder.frame(0, 1, words({"a"}));
+           builder.event(0, kind);
+           builder.event(0, kind == PortEvent::link_down ? PortEvent::link_up : PortEvent::clock_start);
+           builder.wait_start(0, 1);
+           builder.frame(0, 1, words({"b"}), true);
+           builder.column(1, 1, words({"a"}));
+           tureen::Output output = builder.run();
+           CHECK_EQ(output.jobs[0].column[0].size(), 1u);
+           CHECK(flag(output, flag_of(kind)));
+           CHECK(flag(output, tureen::FLAG_LATE));
+         }
+
+         // A frame of an older job and a header error open nothing.
+         Builder builder;
+         builder.start(5);
+         builder.frame(0, 4, words({"old"}));
+         Bytes bad = tureen::build_column_frame({5, 0, 0, words({"a"}), false, 0, {}});
+         bad[19] = 0x01;
+         builder.raw(0, bad);
+         builder.event(0, PortEvent::abort);
+         builder.frame(0, 5, words({"a"}), true, 0);
+         builder.column(1, 5, words({"a"}));
+         tureen::Output output = builder.run();
+         CHECK_EQ(output.jobs[0].column[0].size(), 1u);
+         CHECK(!flag(output, tureen::FLAG_ABORT));
+         CHECK(flag(output, tureen::FLAG_HEADER));
        }},
 
       {"unequal_and_empty_columns",

@@ -142,12 +142,12 @@ int main() {
          CHECK_EQ(lost.registers.error_flags, (1u << tureen::FLAG_CLOCK_LOST) | (1u << tureen::FLAG_LATE));
          CHECK_EQ(lost.registers.frames_dropped[0], 1u);
 
-         // Clock back before the start: the first column opened at reset, so
-         // the loss is kept and cuts it.
+         // Clock lost and back before the start and the first frame: the
+         // column had not opened, so it is whole.
          tureen::Output kept = tureen::run_case(parse(host + "p0 clock_stop\np0 clock_start\np0 wait_start 1\np0 frame " +
                                                       left + "\np1 frame " + right + "\n"));
-         CHECK_EQ(kept.jobs[0].column[0].size(), 0u);
-         CHECK_EQ(kept.registers.error_flags, (1u << tureen::FLAG_CLOCK_LOST) | (1u << tureen::FLAG_LATE));
+         CHECK_EQ(kept.jobs[0].column[0].size(), 2u);
+         CHECK_EQ(kept.registers.error_flags, 0u);
 
          // Clock lost and back between columns: the next column is whole.
          std::string next_left = tureen::to_hex(tureen::build_column_frame({8, 0, 0, {text("c")}, true, 0, {}}));
@@ -300,15 +300,21 @@ int main() {
          CHECK_EQ(timeout.jobs[0].column[0].size(), 2u);
          CHECK_EQ(timeout.registers.error_flags, (1u << tureen::FLAG_IDLE) | (1u << tureen::FLAG_LATE));
 
-         // After a core reset the next column is open, so an abort before its
-         // start cuts it with no rows.
-         std::string reset = "host job_start 7\nhost reset core\nhost job_start 8\nhost wait_jobs 1\np0 frame " +
-                             frame(7, 0, 0, {"a"}, false) + "\np0 core_reset\np0 abort\np0 frame " +
-                             frame(8, 0, 0, {"b"}, true) + "\np1 frame " + frame(7, 1, 0, {"a"}, false) +
-                             "\np1 core_reset\np1 frame " + frame(8, 1, 0, {"b"}, true) + "\n";
-         tureen::Output opened = tureen::run_case(parse(reset));
+         // After a core reset an abort before the next start finds no column,
+         // and one after the start cuts it with no rows.
+         auto after_reset = [&](const std::string& abort) {
+           return "host job_start 7\nhost reset core\nhost job_start 8\nhost wait_jobs 1\np0 frame " +
+                  frame(7, 0, 0, {"a"}, false) + "\np0 core_reset\n" + abort + "p0 frame " +
+                  frame(8, 0, 0, {"b"}, true) + "\np1 frame " + frame(7, 1, 0, {"a"}, false) +
+                  "\np1 core_reset\np1 frame " + frame(8, 1, 0, {"b"}, true) + "\n";
+         };
+         tureen::Output closed = tureen::run_case(parse(after_reset("p0 abort\n")));
+         CHECK_EQ(closed.jobs.size(), 1u);
+         CHECK_EQ(closed.jobs[0].index, 1u);
+         CHECK_EQ(closed.jobs[0].column[0].size(), 1u);
+         CHECK_EQ(closed.registers.error_flags, 0u);
+         tureen::Output opened = tureen::run_case(parse(after_reset("p0 wait_start 2\np0 abort\n")));
          CHECK_EQ(opened.jobs.size(), 1u);
-         CHECK_EQ(opened.jobs[0].index, 1u);
          CHECK_EQ(opened.jobs[0].column[0].size(), 0u);
          CHECK_EQ(opened.registers.error_flags, (1u << tureen::FLAG_ABORT) | (1u << tureen::FLAG_LATE));
 

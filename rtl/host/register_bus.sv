@@ -29,6 +29,9 @@ module register_bus #(
   input  logic [6:0]  clock_status,
   input  logic        host_clock_lost,            // watchdog, rises at each loss of usb_clkout
 
+  // HOST ABORT
+  output logic [1:0]  abort_write,                // ABORT bits, one cycle at the write
+
   // CORE SIDE
   input  logic        core_clock,
   input  logic        core_reset_n,
@@ -42,7 +45,6 @@ module register_bus #(
   input  logic [7:0]  core_response_status,
   input  logic [31:0] core_response_data,
   output logic [31:0] core_idle_timeout,
-  output logic [1:0]  core_abort,
 
   // TRACE BLOCK
   output logic [7:0]  trace_address,
@@ -78,14 +80,12 @@ module register_bus #(
   logic        host_lost_flag;                    // HOST_STATUS bit 0
   logic        host_lost_last;
   logic [31:0] idle_timeout;
-  logic [1:0]  abort_pending;
   logic [$clog2(SETTLE_CYCLES+1)-1:0] settle_count;
 
   logic        send_valid;
   logic        send_ready;
   logic        return_valid;
   logic [39:0] return_word;
-  logic        timeout_ready;
 
   logic        core_access;
   logic        trace_access;
@@ -126,7 +126,7 @@ module register_bus #(
       response_data    <= '0;
       stop_request     <= 1'b0;
       idle_timeout     <= IDLE_TIMEOUT_DEFAULT;
-      abort_pending    <= '0;
+      abort_write      <= '0;
       soft_reset_start <= '0;
       trace_address    <= '0;
       trace_is_write   <= 1'b0;
@@ -136,7 +136,7 @@ module register_bus #(
     end else begin
       soft_reset_start <= '0;
       host_lost_last   <= host_clock_lost;
-      if (timeout_ready) abort_pending <= '0;
+      abort_write      <= '0;
 
       case (state)
         IDLE:
@@ -162,7 +162,7 @@ module register_bus #(
                   16'h004: stop_request     <= request_data[0];
                   16'h008: soft_reset_start <= request_data[5:0];
                   16'h010: idle_timeout     <= request_data;
-                  16'h014: abort_pending    <= (timeout_ready ? 2'b00 : abort_pending) | request_data[1:0];
+                  16'h014: abort_write      <= request_data[1:0];
                   16'h018: host_lost_flag   <= host_lost_flag && !request_data[0];
                   default: ;
                 endcase
@@ -252,18 +252,20 @@ module register_bus #(
     .destination_data    (return_word)
   );
 
-  // IDLE TIMEOUT AND ABORT TO THE CORE
+  // IDLE TIMEOUT TO THE CORE
   // The word is sent again as soon as each handshake ends, so the core copy
   // follows every write and comes back by itself after a core reset.
   logic        timeout_arrived;
-  logic [33:0] timeout_word;
+  logic [31:0] timeout_word;
 
-  handshake_bridge #(.WIDTH(34)) timeout_bridge (
+  handshake_bridge #(.WIDTH(32)) timeout_bridge (
     .source_clock        (clock),
     .source_reset_n      (reset_n),
     .source_valid        (1'b1),
-    .source_ready        (timeout_ready),
-    .source_data         ({abort_pending, idle_timeout}),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .source_ready        (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .source_data         (idle_timeout),
     .destination_clock   (core_clock),
     .destination_reset_n (core_reset_n),
     .destination_valid   (timeout_arrived),
@@ -272,12 +274,7 @@ module register_bus #(
   );
 
   always_ff @(posedge core_clock or negedge core_reset_n)
-    if (!core_reset_n) begin
-      core_idle_timeout <= IDLE_TIMEOUT_DEFAULT;
-      core_abort        <= '0;
-    end else begin
-      core_abort <= timeout_arrived ? timeout_word[33:32] : 2'b00;
-      if (timeout_arrived) core_idle_timeout <= timeout_word[31:0];
-    end
+    if (!core_reset_n)        core_idle_timeout <= IDLE_TIMEOUT_DEFAULT;
+    else if (timeout_arrived) core_idle_timeout <= timeout_word;
 
 endmodule

@@ -1,7 +1,5 @@
 // Event count carried across clock domains in Gray code, replayed as one pulse per event.
-module event_crossing
-  import mac_pkg::*;
-(
+module event_crossing (
   input  logic source_clock,
   input  logic source_clear,
   input  logic source_event,
@@ -12,48 +10,61 @@ module event_crossing
 
   // A toggle synchronizer loses events that come while the core clock is
   // stopped, and drop counts are compared with the model, so the events are
-  // counted instead. Up to 255 events can wait for the destination clock.
+  // counted instead. The count is as wide as the 32-bit counters it feeds,
+  // so a stop of any length replays every event, and a count that wraps
+  // within one stop is lost only at an exact multiple of 2^32 events.
+  localparam int W = 32;
 
   // SOURCE
-  logic       event_held;
-  logic [7:0] count;
-  logic [7:0] count_next;
-  logic [7:0] count_gray;
+  logic         event_held;
+  logic [W-1:0] count;
+  logic [W-1:0] count_gray;
 
   // The event is registered where it fires and counted a cycle later, so the
-  // counter can sit apart from the logic that raises the event.
+  // counter can sit apart from the logic that raises the event. The Gray copy
+  // is taken from the count register a cycle after that, so the carry chain
+  // and the Gray encoding are in separate cycles.
   always_ff @(posedge source_clock)
     if (source_clear) event_held <= 1'b0;
     else              event_held <= source_event;
-
-  // The increment is sized before the Gray conversion. Inside the 16-bit
-  // cast the wrap would carry out of the count and keep the old Gray value.
-  assign count_next = count + 1'b1;
 
   always_ff @(posedge source_clock)
     if (source_clear) begin
       count      <= '0;
       count_gray <= '0;
-    end else if (event_held) begin
-      count      <= count_next;
-      count_gray <= 8'(to_gray(16'(count_next)));
+    end else begin
+      if (event_held) count <= count + 1'b1;
+      count_gray <= count ^ (count >> 1);
     end
 
   // DESTINATION
   // While refusing, the destination follows the source count without
-  // pulsing, so a one-sided reset or clear never replays old events.
-  (* async_reg = "true" *) logic [1:0][7:0] gray_chain;
-  logic [7:0] arrived;
-  logic [7:0] replayed;
+  // pulsing, so a one-sided reset or clear never replays old events. The
+  // pulse comes from a registered compare of the next replayed and arrived
+  // counts, which keeps the wide compare off the path into the counters.
+  (* async_reg = "true" *) logic [1:0][W-1:0] gray_chain;
+  logic [W-1:0] arrived;
+  logic [W-1:0] arrived_next;
+  logic [W-1:0] replayed;
+  logic [W-1:0] replayed_next;
+  logic         behind;
+
+  always_comb begin
+    arrived_next = gray_chain[1];
+    for (int shift = 1; shift < W; shift = shift * 2) arrived_next = arrived_next ^ (arrived_next >> shift);
+
+    if (destination_refuse) replayed_next = arrived;
+    else if (behind)        replayed_next = replayed + 1'b1;
+    else                    replayed_next = replayed;
+  end
 
   always_ff @(posedge destination_clock) begin
     gray_chain <= {gray_chain[0], count_gray};
-    arrived    <= 8'(from_gray(16'(gray_chain[1])));
-
-    if (destination_refuse)       replayed <= arrived;
-    else if (replayed != arrived) replayed <= replayed + 1'b1;
+    arrived    <= arrived_next;
+    replayed   <= replayed_next;
+    behind     <= replayed_next != arrived_next;
   end
 
-  assign destination_pulse = replayed != arrived && !destination_refuse;
+  assign destination_pulse = behind && !destination_refuse;
 
 endmodule

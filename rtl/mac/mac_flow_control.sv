@@ -5,7 +5,9 @@ module mac_flow_control
   parameter int REFRESH_CYCLES = 2_000_000                 // 16 ms of the 125 MHz tx clock
 ) (
   input  logic                         clock,
-  input  logic                         reset_n,
+  input  logic                         reset_n,                  // tx domain
+  input  logic                         flow_reset_n,             // PLL lock and button only
+  input  logic                         refuse,                   // tx side refuse copy
 
   // RX FIFO POINTERS
   input  logic [FIFO_POINTER_BITS-1:0] write_gray,
@@ -45,8 +47,12 @@ module mac_flow_control
   // The two pointers arrive through separate synchronizers, so for a cycle
   // or two the read pointer can appear ahead of the write one. Such a
   // negative difference is taken as an empty FIFO.
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
+  //
+  // The fill runs on through a tx reset, so it is valid when refuse is
+  // released. The read pointer has no reset and takes its first value from
+  // the startup flush, so the fill is unknown until then.
+  always_ff @(posedge clock or negedge flow_reset_n)
+    if (!flow_reset_n) begin
       write_chain <= '0;
       read_chain  <= '0;
       write_last  <= '0;
@@ -88,8 +94,12 @@ module mac_flow_control
   // The restart after a PAUSE is taken is registered, which keeps the
   // transmitter's start decision off the 22-bit timer. The refresh comes a
   // cycle later, out of 16 ms, and is held off in the cycle of the restart.
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
+  //
+  // This state is kept through a tx soft reset, so an XOFF already sent is
+  // still followed by its XON. No decision is taken while the tx side
+  // refuses, which covers every reset up to the release after its flush.
+  always_ff @(posedge clock or negedge flow_reset_n)
+    if (!flow_reset_n) begin
       paused          <= 1'b0;
       request         <= 1'b0;
       request_quanta  <= '0;
@@ -99,17 +109,19 @@ module mac_flow_control
     end else begin
       if (request_taken) request <= 1'b0;
 
-      if (!paused && above_xoff) begin
-        paused         <= 1'b1;
-        request        <= 1'b1;
-        request_quanta <= 16'hffff;
-      end else if (paused && below_xon) begin
-        paused         <= 1'b0;
-        request        <= 1'b1;
-        request_quanta <= 16'h0000;
-      end else if (paused && timer_at_end && !request && !refresh_restart) begin
-        request        <= 1'b1;
-        request_quanta <= 16'hffff;
+      if (!refuse) begin
+        if (!paused && above_xoff) begin
+          paused         <= 1'b1;
+          request        <= 1'b1;
+          request_quanta <= 16'hffff;
+        end else if (paused && below_xon) begin
+          paused         <= 1'b0;
+          request        <= 1'b1;
+          request_quanta <= 16'h0000;
+        end else if (paused && timer_at_end && !request && !refresh_restart) begin
+          request        <= 1'b1;
+          request_quanta <= 16'hffff;
+        end
       end
 
       refresh_restart <= request_taken && request_quanta != '0;
@@ -122,7 +134,8 @@ module mac_flow_control
   // One quantum is 512 bit times, 64 cycles of the byte-wide tx clock. The
   // count starts at the end of the frame being sent when the PAUSE arrived.
   // hold is a flop kept equal to a nonzero count, so the transmitter's start
-  // decision does not wait on a 22-bit compare.
+  // decision does not wait on a 22-bit compare. A tx reset ends the hold, as
+  // a MAC Control sublayer starts with no pause in force.
   logic [21:0] hold_count;
   logic        hold_waiting;
 

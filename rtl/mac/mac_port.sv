@@ -22,6 +22,7 @@ module mac_port
   input  logic        tx_clock,
   input  logic        tx90_clock,
   input  logic        tx_reset_n,
+  input  logic        tx_flow_reset_n,                     // our PAUSE state, kept through a tx reset
   input  logic        tx_refuse,
   input  logic        tx_clear,
   output logic        tx_sending,
@@ -31,8 +32,9 @@ module mac_port
   // CORE DOMAIN CONTROL
   input  logic        core_clock,
   input  logic        core_reset_n,
-  input  logic        core_refuse,
+  input  logic        core_refuse,                         // RX FIFO side
   input  logic        core_clear,
+  input  logic        core_buffer_refuse,                  // result buffer side
   input  logic        core_buffer_clear,
 
   // FRAMES TO THE PARSER
@@ -49,8 +51,11 @@ module mac_port
   // STATUS AND EVENTS
   output logic        fifo_empty,
   output logic [7:0]  frames_waiting,
+  output logic [7:0]  descriptor_read,                     // descriptors taken, mod 256
   output logic        pause_active,
   output logic        link_up,
+  output logic        rx_link_up,                          // rx domain
+  output logic [7:0]  descriptor_write_gray,               // rx domain
   output logic        drop_fcs,
   output logic        drop_length,
   output logic        drop_overflow,
@@ -69,7 +74,6 @@ module mac_port
   logic       rx_valid;
   logic       rx_error;
   logic [7:0] rx_data;
-  logic       rx_link_up;
   logic       tx_valid;
   logic       tx_error;
   logic [7:0] tx_data;
@@ -119,6 +123,7 @@ module mac_port
   logic rx_refuse_local;
   logic rx_clear_local;
   logic tx_refuse_local;
+  logic tx_refuse_late;                                    // the transmitter's release
 
   always_ff @(posedge rgmii_rxc or negedge rx_reset_n)
     if (!rx_reset_n) begin
@@ -129,9 +134,17 @@ module mac_port
       rx_clear_local  <= rx_clear;
     end
 
+  // The transmitter is released a cycle after the flow control, so that a
+  // PAUSE decided in the first cycle after the release still goes out ahead
+  // of a waiting result frame.
   always_ff @(posedge tx_clock or negedge tx_reset_n)
-    if (!tx_reset_n) tx_refuse_local <= 1'b1;
-    else             tx_refuse_local <= tx_refuse;
+    if (!tx_reset_n) begin
+      tx_refuse_local <= 1'b1;
+      tx_refuse_late  <= 1'b1;
+    end else begin
+      tx_refuse_local <= tx_refuse;
+      tx_refuse_late  <= tx_refuse_local;
+    end
 
   assign rx_refusing = rx_refuse_local;
   assign tx_refusing = tx_refuse_local;
@@ -169,6 +182,7 @@ module mac_port
     .commit_descriptor  (commit_descriptor),
     .descriptor_room    (descriptor_room),
     .write_gray         (write_gray),
+    .descriptor_write_gray (descriptor_write_gray),
     .core_clock         (core_clock),
     .core_reset_n       (core_reset_n),
     .core_refuse        (core_refuse),
@@ -184,7 +198,8 @@ module mac_port
     .word_corrected     (word_corrected),
     .fifo_empty         (fifo_empty),
     .read_gray          (read_gray),
-    .frames_waiting     (frames_waiting)
+    .frames_waiting     (frames_waiting),
+    .descriptor_read    (descriptor_read)
   );
 
   // PARTNER PAUSE TO TX
@@ -214,6 +229,8 @@ module mac_port
   mac_flow_control #(.REFRESH_CYCLES(PAUSE_REFRESH_CYCLES)) flow (
     .clock           (tx_clock),
     .reset_n         (tx_reset_n),
+    .flow_reset_n    (tx_flow_reset_n),
+    .refuse          (tx_refuse_local),
     .write_gray      (write_gray),
     .read_gray       (read_gray),
     .request         (pause_request),
@@ -235,7 +252,7 @@ module mac_port
 
   tx_frame_buffer buffers (
     .core_clock       (core_clock),
-    .core_refuse      (core_refuse),
+    .core_refuse      (core_buffer_refuse),
     .core_clear       (core_buffer_clear),
     .tx_buffer_free   (tx_buffer_free),
     .tx_write_enable  (tx_write_enable),
@@ -255,7 +272,7 @@ module mac_port
   mac_transmit #(.PORT(PORT)) transmit (
     .clock         (tx_clock),
     .reset_n       (tx_reset_n),
-    .refuse        (tx_refuse_local),
+    .refuse        (tx_refuse_local || tx_refuse_late),
     .pause_request (pause_request),
     .pause_quanta  (pause_quanta),
     .pause_taken   (pause_taken),
@@ -305,7 +322,7 @@ module mac_port
     .source_clear       (tx_clear),
     .source_event       (pause_taken && pause_quanta != '0),
     .destination_clock  (core_clock),
-    .destination_refuse (core_refuse),
+    .destination_refuse (core_buffer_refuse),
     .destination_pulse  (pause_sent)
   );
 

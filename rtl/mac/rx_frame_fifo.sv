@@ -13,6 +13,7 @@ module rx_frame_fifo
   input  descriptor_t                  commit_descriptor,
   output logic                         descriptor_room,
   output logic [FIFO_POINTER_BITS-1:0] write_gray,
+  output logic [DESCRIPTOR_BITS:0]     descriptor_write_gray,
 
   // CORE SIDE
   input  logic                         core_clock,
@@ -30,7 +31,8 @@ module rx_frame_fifo
   output logic                         word_corrected,
   output logic                         fifo_empty,
   output logic [FIFO_POINTER_BITS-1:0] read_gray,
-  output logic [DESCRIPTOR_BITS:0]     frames_waiting
+  output logic [DESCRIPTOR_BITS:0]     frames_waiting,
+  output logic [DESCRIPTOR_BITS:0]     descriptor_read
 );
 
   localparam int P = FIFO_POINTER_BITS;
@@ -122,9 +124,7 @@ module rx_frame_fifo
   logic        descriptor_empty;
   logic        descriptor_pop;
   logic [D:0]  descriptor_write;
-  logic [D:0]  descriptor_write_gray;
   logic [D:0]  descriptor_write_gray_next;
-  logic [D:0]  descriptor_read;
   logic [D:0]  descriptor_read_gray;
   logic [D:0]  descriptor_write_seen;
   logic        descriptor_accept;
@@ -303,12 +303,20 @@ module rx_frame_fifo
   // FLUSH CHECK
   // The core clear must outlast the rx clear by the synchronizer delay, which
   // the reset sequence gives through its clear acknowledge. Check that both
-  // read pointers met the write side when the clear ended.
+  // read pointers met the write side when the clear ended. The check is made
+  // only if the rx side took its clear during the core clear, because an rx
+  // side whose clock stayed stopped since power-up holds unrelated pointers.
 `ifndef SYNTHESIS
   logic core_clear_last;
+  int   rx_clear_cycles;                        // rx edges with the clear high
+  int   rx_clear_cycles_at_start;
+
+  always @(posedge rx_clock)
+    if (rx_clear) rx_clear_cycles <= rx_clear_cycles + 1;
 
   always @(posedge core_clock) begin
-    if (core_clear_last && !core_clear)
+    if (core_clear && !core_clear_last) rx_clear_cycles_at_start <= rx_clear_cycles;
+    if (core_clear_last && !core_clear && rx_clear_cycles != rx_clear_cycles_at_start)
       assert (read_pointer == committed && descriptor_read == descriptor_write)
         else $error("rx_frame_fifo %m: core clear ended at read %0d and descriptor %0d, write side at %0d and %0d",
                     read_pointer, descriptor_read, committed, descriptor_write);

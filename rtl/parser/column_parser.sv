@@ -18,13 +18,20 @@ module column_parser
   input  logic                         word_uncorrectable,
   input  logic                         fifo_empty,
   input  logic [7:0]                   frames_waiting,
+  input  logic [7:0]                   descriptor_read,    // descriptors taken, mod 256
   input  logic                         pause_active,
+
+  // CUT-OFF EVENTS
+  input  logic                         event_valid,
+  output logic                         event_ready,
+  input  logic [7:0]                   event_point,        // descriptor write pointer at the event
+  input  logic [1:0]                   event_cause,
+  input  logic                         core_restart_n,
 
   // JOB CONTROL
   input  logic                         job_begin,
   input  logic                         job_active,
   input  logic [15:0]                  job_number,
-  input  logic                         host_abort,
   input  logic                         clock_lost,
   input  logic                         link_down,
   input  logic [31:0]                  idle_timeout,
@@ -125,9 +132,6 @@ module column_parser
   logic                         later_armed;              // a later cut at the same point found it open
   logic [1:0]                   later_cause;
   logic                         next_open;                // the next column has begun in the stream
-  logic                         link_down_last;
-  logic                         clock_lost_last;
-  logic [1:0]                   settle_count;
   logic [31:0]                  idle_count;
 
   // WORD BUFFER
@@ -246,22 +250,19 @@ module column_parser
   // A column left open by an abandoned job is neither timed nor cut, and the next
   // job_begin reopens it.
   assign idle_running = column_open && job_active && !end_pending && state == IDLE &&
-                        !frame_valid && fifo_empty && !pause_active;
+                        !frame_valid && fifo_empty && !pause_active && core_restart_n;
   assign cut_due      = abort_pending && (abort_armed || later_armed) && abort_frames == '0;
   assign cut_request  = clock_lost || link_down || cut_due || (idle_running && idle_count == 32'd0);
   assign cut_now      = state == IDLE && column_open && job_active && !end_pending && cut_request &&
-                        (!frame_valid || cut_due) && !cut_event;
+                        (!frame_valid || cut_due) && !cut_event && core_restart_n;
 
   // HELD CUTS
   // An abort, link drop or clock loss waits behind the frames already in the
   // FIFO. It is armed if the column had opened by then. Otherwise it is decided
   // when the frames ahead of it are checked, which can be after the begin. The
   // cut at the head is held in registers and every later one in a queue, one
-  // entry per point in the frame stream. A point is the count of frames
-  // received when the cut came, so cuts with no frame between them share one.
-  logic        link_dropped;
-  logic        clock_dropped;
-  logic [1:0]  event_cause;
+  // entry per point in the frame stream. A point is the RX FIFO's descriptor
+  // write pointer when the cut came, so cuts with no frame between them share one.
   logic        ahead;                                    // a frame ahead of the cut is still unchecked
   logic        accept;
   logic        open_now;                                 // a cut arriving now finds a column open
@@ -270,16 +271,22 @@ module column_parser
   logic        discard;
   logic        head_leaves;
   logic [1:0]  due_cause;
-  logic [7:0]  frames_accepted;                          // mod 256
+  logic [7:0]  event_ahead;
+  logic        event_waits;                              // its point is still in the FIFO
+  logic [7:0]  event_frames;
   logic [7:0]  cut_point;
 
-  assign link_dropped  = link_down && !link_down_last;
-  assign clock_dropped = clock_lost && !clock_lost_last;
-  assign cut_event     = host_abort || link_dropped || clock_dropped;
-  assign event_cause   = clock_dropped ? CAUSE_CLOCK : link_dropped ? CAUSE_LINK : CAUSE_ABORT;
+  // An event whose point the parser has already passed, because a frame came
+  // in while the event crossed or a flush emptied the FIFO, cuts where the
+  // parser stands.
+  assign event_ready   = core_restart_n;
+  assign cut_event     = event_valid && event_ready;
+  assign event_ahead   = event_point - descriptor_read;
+  assign event_waits   = event_ahead <= frames_waiting;
+  assign event_frames  = event_waits ? event_ahead : 8'd0;
+  assign cut_point     = event_waits ? event_point : descriptor_read;
   assign ahead         = abort_frames != '0 || state != IDLE;
   assign accept        = frame_valid && frame_ready;
-  assign cut_point     = frames_accepted + frames_waiting;
   assign due_cause     = abort_armed ? abort_cause : later_cause;
 
   // An end-of-column frame or a cut closes the column at every held point.
@@ -290,8 +297,10 @@ module column_parser
   assign discard     = abort_pending && !abort_armed && !later_armed && !ahead && !cut_event;
   assign head_leaves = abort_pending && (cut_now || discard);
 
-  // No frame behind a held cut is taken before that cut is decided.
-  assign frame_ready = (state == IDLE) && job_active && !(abort_pending && abort_frames == '0);
+  // No frame behind a held cut is taken before that cut is decided, and
+  // events go ahead of frames.
+  assign frame_ready = (state == IDLE) && job_active && !(abort_pending && abort_frames == '0) &&
+                       !event_valid && core_restart_n;
   assign word_ready  = !all_loaded &&
                        ((state == DRAIN) || (state != IDLE && slot_count != 3'd4));
   assign word_accept = word_valid && word_ready;
@@ -675,7 +684,6 @@ module column_parser
       abort_armed     <= 1'b0;
       later_armed     <= 1'b0;
       later_cause     <= CAUSE_ABORT;
-      frames_accepted <= '0;
       queue_read      <= '0;
       queue_write     <= '0;
       tail_point      <= '0;
@@ -684,12 +692,10 @@ module column_parser
       armed_merged    <= 1'b0;
       merged_cause    <= CAUSE_ABORT;
     end else begin
-      if (accept) frames_accepted <= frames_accepted + 8'd1;
-
       // HEAD
       if (cut_event && !abort_pending) begin
         abort_pending <= 1'b1;
-        abort_frames  <= frames_waiting - 8'(accept);
+        abort_frames  <= event_frames;
         abort_cause   <= event_cause;
         abort_armed   <= open_now;
         later_armed   <= 1'b0;
@@ -699,7 +705,7 @@ module column_parser
         abort_armed   <= 1'b0;
         later_armed   <= 1'b0;
       end else if (head_leaves) begin
-        abort_frames  <= queue_front[9:2] - frames_accepted - 8'(accept);
+        abort_frames  <= queue_front[9:2] - descriptor_read;
         abort_cause   <= queue_front[1:0];
         abort_armed   <= front_armed && !armed_merged && !disarm;
         later_armed   <= front_armed && armed_merged && !disarm;
@@ -757,21 +763,12 @@ module column_parser
 
   // NEXT COLUMN AND FIRST ROW
   // Only a checked header opens the next column, because the job field of a
-  // frame with a header error means nothing. The edges start high so that a
-  // link or clock still coming up after reset is not taken as a drop. The
-  // clock-loss synchronizer resets to 0 and reads a lost clock two cycles
-  // later, so its edge is masked until it has settled.
+  // frame with a header error means nothing.
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
-      next_open       <= 1'b1;
-      link_down_last  <= 1'b1;
-      clock_lost_last <= 1'b1;
-      settle_count    <= '0;
+      next_open       <= 1'b0;
       frame_row       <= '0;
     end else begin
-      link_down_last  <= link_down;
-      clock_lost_last <= clock_lost || settle_count != 2'd3;
-      if (settle_count != 2'd3) settle_count <= settle_count + 2'd1;
       if (job_begin) next_open <= 1'b0;
       else if (state == CHECK && !header_error && job_active && job_newer) next_open <= 1'b1;
       if (state == CHECK) frame_row <= first_row[ROW_BITS-1:0];
@@ -852,6 +849,12 @@ module column_parser
     if (queue_push)
       assert (!queue_full)
         else $error("column_parser %0d: cut queue overflow, %0d frames waiting", PORT, frames_waiting);
+
+  // A frame is never taken in the cycle in which the head moves on, so the
+  // next head's count needs no correction for it.
+  always @(posedge clock)
+    assert (!(head_leaves && accept))
+      else $error("column_parser %0d: frame taken as the held cut moved on", PORT);
 
   logic [15:0] descriptor_job;
 

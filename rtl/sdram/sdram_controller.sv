@@ -44,6 +44,7 @@ module sdram_controller #(
   localparam int T_WR          = 2;                   // 14 ns
   localparam int T_RFC         = 7;                   // 66 ns
   localparam int T_MRD         = 2;
+  localparam int WARM_CYCLES   = 10;                  // after a later reset, over tRFC and tRAS
   localparam int READ_TO_WRITE = 4;                   // read data off the bus before we drive it
   localparam int READ_LATENCY  = 3;                   // command pin register to DQ input register
   localparam logic [12:0] MODE = 13'h020;             // CL2, sequential, BL1
@@ -157,13 +158,26 @@ module sdram_controller #(
   logic [READ_LATENCY+1:0][CLIENT_BITS-1:0]  tag_client;
 
   // INITIALISATION SEQUENCE
+  // A reset can cut the SDRAM in any state, with a row open and a command
+  // just issued, and the 200 us wait would keep that row open past tRAS max
+  // with no refresh. The flag below has no reset, so every reset after the
+  // first initialisation waits only WARM_CYCLES, long enough for the cut
+  // command's tRFC, tRAS, tWR and tRP, and then runs PALL, two REF and MRS.
+  /* verilator lint_off PROCASSINIT */
+  logic initialized = 1'b0;                           // first initialisation done
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock)
+    if (ready) initialized <= 1'b1;
+
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
       init_state <= INIT_WAIT;
-      init_count <= 16'(INIT_CYCLES);
+      init_count <= '0;
     end else if (init_state == INIT_WAIT) begin
-      init_count <= init_count - 1'b1;
-      if (init_count == '0) init_state <= INIT_PRECHARGE;
+      init_count <= init_count + 1'b1;
+      if (init_count == 16'(INIT_CYCLES) || initialized && init_count == 16'(WARM_CYCLES))
+        init_state <= INIT_PRECHARGE;
     end else if (init_state != INIT_DONE && issue) begin
       init_state <= init_state_t'(init_state + 1'b1);
     end

@@ -19,11 +19,13 @@ module clock_reset (
   output logic        reset_n_core,
   output logic        reset_n_sdram,
   output logic [1:0]  reset_n_tx,                 // per port
+  output logic [1:0]  reset_n_tx_flow,            // per port, kept through a tx soft reset
   output logic        reset_n_host,
   output logic [1:0]  reset_n_rx,
 
   // REGISTER BUS
   input  logic        core_enable,
+  output logic        core_gate_open,             // ctrl, the core clock runs
   input  logic [5:0]  soft_reset_start,
   output logic [5:0]  soft_reset_busy,
   output logic [6:0]  clock_status,
@@ -161,7 +163,7 @@ module clock_reset (
   // CORE AND CONTROL CLOCKS
   core_clock_gate core_gate (
     .clock_free  (clock_core_free),
-    .enable      (core_enable),
+    .enable      (core_gate_open),
     .clock_gated (clock_core)
   );
 
@@ -184,6 +186,7 @@ module clock_reset (
     .clock_rx           (clock_rx),
     .global_reset_n     (button_reset_n && lock_a && lock_b),
     .core_enable        (core_enable),
+    .core_gate_open     (core_gate_open),
     .soft_reset_start   (soft_reset_start),
     .soft_reset_busy    (soft_reset_busy),
     .rx_clock_present   (rx_clock_present),
@@ -193,6 +196,7 @@ module clock_reset (
     .reset_n_core       (reset_n_core),
     .reset_n_sdram      (reset_n_sdram),
     .reset_n_tx         (reset_n_tx),
+    .reset_n_tx_flow    (reset_n_tx_flow),
     .reset_n_host       (reset_n_host),
     .reset_n_rx         (reset_n_rx),
     .side_refuse        (side_refuse),
@@ -219,11 +223,11 @@ module clock_reset (
   sync_bit error_sync  (.clock (clock_ctrl), .reset_n (reset_n_ctrl), .d (error_any_core),
                         .q (error_any_synced));
 
-  assign clock_status = {link_up_synced, rx_clock_present, core_enable, locks_synced};
+  assign clock_status = {link_up_synced, rx_clock_present, core_gate_open, locks_synced};
 
   // BOARD PINS
   always_ff @(posedge clock_ctrl or negedge reset_n_ctrl)
     if (!reset_n_ctrl) led <= '0;
-    else               led <= {error_any_synced, core_enable, job_encoding_synced, &locks_synced};
+    else               led <= {error_any_synced, core_gate_open, job_encoding_synced, &locks_synced};
 
 endmodule

@@ -11,6 +11,8 @@ module job_control
   input  logic                         start_valid,
   input  logic [15:0]                  start_job,
   input  logic                         start_collation,  // 1 ASCII case-insensitive
+  input  logic                         core_restart_n,   // low through a clock stop and its restart
+  input  logic [PORTS-1:0]             event_valid,      // cut-off events still to be taken
   output logic                         start_ignored,
   output logic                         job_abandoned,
   output logic [31:0]                  job_status,
@@ -59,9 +61,10 @@ module job_control
   logic                         drop_started;
 
   // START QUEUE
+  // The cut-off events of a clock stop are taken before the first start after it.
   assign maps_free = !map_clear_busy[0][started_parity] && !map_clear_busy[1][started_parity];
   assign can_start = start_pending && !job_active && !job_begin && join_pending == 2'b00 &&
-                     !drop_pending && maps_free;
+                     !drop_pending && maps_free && core_restart_n && event_valid == '0;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin

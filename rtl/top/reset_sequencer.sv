@@ -13,7 +13,8 @@ module reset_sequencer #(
   input  logic        clock_host,
   input  logic [1:0]  clock_rx,
   input  logic        global_reset_n,             // button and PLL locks, asynchronous
-  input  logic        core_enable,                // ctrl, the core gate is open
+  input  logic        core_enable,                // ctrl, the host's stop handshake
+  output logic        core_gate_open,             // ctrl, the core gate enable
 
   // REGISTERS
   input  logic [5:0]  soft_reset_start,
@@ -27,6 +28,7 @@ module reset_sequencer #(
   output logic        reset_n_core,
   output logic        reset_n_sdram,
   output logic [1:0]  reset_n_tx,                 // per port
+  output logic [1:0]  reset_n_tx_flow,            // per port, PLL lock and button only
   output logic        reset_n_host,
   output logic [1:0]  reset_n_rx,
 
@@ -203,7 +205,8 @@ module reset_sequencer #(
     REFUSE,
     RESET,
     CLEAR,
-    UNCLEAR
+    UNCLEAR,
+    RELEASE
   } state_t;
 
   state_t                     state;
@@ -223,12 +226,18 @@ module reset_sequencer #(
   logic [SIDES-1:0]           stopped;
   logic [$clog2(HOLD_CYCLES+1)-1:0] hold_count;
   logic [DOMAINS-1:0]         next_domain;
+  logic                       sequence_gate;              // the sequence runs the core clock
+
+  // The core clears act on the gated clock, so a sequence that clears a core
+  // side opens the gate for its whole length and waits for the real
+  // acknowledges. The register bus keeps answering core accesses as stopped.
+  assign core_gate_open = core_enable || sequence_gate;
 
   // A stopped clock counts as an acknowledge at every step. The ctrl side of
   // the host bridge (side 10) needs no such help, because the bridge drops its
   // handshake ends while host_hold is set and the register bus then comes to
   // rest by itself.
-  assign stopped = (core_enable ? '0 : CORE_SIDES) |
+  assign stopped = (core_gate_open ? '0 : CORE_SIDES) |
                    {4'h0, host_hold, 3'h0, !rx_clock_present[1], !rx_clock_present[0], 4'h0};
 
   // A host sequence that has not finished its flush already covers a loss.
@@ -248,6 +257,7 @@ module reset_sequencer #(
       soft_assert    <= '0;
       mask           <= '1;
       clear_mask     <= '1;
+      sequence_gate  <= 1'b1;
       clear_missed   <= '0;
       refuse_request <= '1;
       clear_request  <= '0;
@@ -271,10 +281,12 @@ module reset_sequencer #(
                 if (flush_only[domain]) begin
                   mask           <= flush_sides(domain);
                   clear_mask     <= flush_sides(domain);
+                  sequence_gate  <= (flush_sides(domain) & CORE_SIDES) != '0;
                   refuse_request <= refuse_request | flush_sides(domain);
                 end else begin
                   mask           <= sides_of_domain(domain);
                   clear_mask     <= clears_of_domain(domain);
+                  sequence_gate  <= (clears_of_domain(domain) & CORE_SIDES) != '0;
                   refuse_request <= refuse_request | sides_of_domain(domain);
                 end
               end
@@ -320,8 +332,16 @@ module reset_sequencer #(
         UNCLEAR:
           if (&(~clear_ack | stopped | ~clear_mask)) begin
             refuse_request <= refuse_request & ~mask;
-            active         <= '0;
-            state          <= IDLE;
+            state          <= RELEASE;
+          end
+
+        // The sequence ends only once the running core sides have seen refuse
+        // fall, so that the gate never closes on a core side still refusing.
+        RELEASE:
+          if (&(~refuse_ack | stopped | ~(mask & CORE_SIDES))) begin
+            active        <= '0;
+            sequence_gate <= 1'b0;
+            state         <= IDLE;
           end
 
         default: state <= IDLE;
@@ -361,6 +381,14 @@ module reset_sequencer #(
     .clock         (clock_tx),
     .async_reset_n (global_reset_n && !soft_assert[4]),
     .reset_n       ({sides_reset_n_tx, reset_n_tx})
+  );
+
+  // Our own PAUSE state outlives a tx soft reset, because the partner still
+  // holds to the last PAUSE that we sent.
+  reset_sync #(.COPIES (2)) tx_flow_reset (
+    .clock         (clock_tx),
+    .async_reset_n (global_reset_n),
+    .reset_n       (reset_n_tx_flow)
   );
 
   for (genvar port = 0; port < 2; port++) begin : g_rx_reset

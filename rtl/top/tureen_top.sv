@@ -61,9 +61,11 @@ module tureen_top
   logic        reset_n_core;
   logic        reset_n_sdram;
   logic [1:0]  reset_n_tx;
+  logic [1:0]  reset_n_tx_flow;
   logic        reset_n_host;
   logic [1:0]  reset_n_rx;
   logic        core_enable;
+  logic        core_gate_open;
   logic [5:0]  soft_reset_start;
   logic [5:0]  soft_reset_busy;
   logic [6:0]  clock_status;
@@ -103,9 +105,11 @@ module tureen_top
     .reset_n_core       (reset_n_core),
     .reset_n_sdram      (reset_n_sdram),
     .reset_n_tx         (reset_n_tx),
+    .reset_n_tx_flow    (reset_n_tx_flow),
     .reset_n_host       (reset_n_host),
     .reset_n_rx         (reset_n_rx),
     .core_enable        (core_enable),
+    .core_gate_open     (core_gate_open),
     .soft_reset_start   (soft_reset_start),
     .soft_reset_busy    (soft_reset_busy),
     .clock_status       (clock_status),
@@ -182,7 +186,7 @@ module tureen_top
   logic [7:0]  core_response_status;
   logic [31:0] core_response_data;
   logic [31:0] idle_timeout;
-  logic [1:0]  host_abort;
+  logic [1:0]  abort_write;
   logic [7:0]  trace_address;
   logic        trace_write;
   logic [31:0] trace_write_data;
@@ -213,6 +217,7 @@ module tureen_top
     .soft_reset_busy      (soft_reset_busy),
     .clock_status         (clock_status),
     .host_clock_lost      (host_clock_lost),
+    .abort_write          (abort_write),
     .core_clock           (clock_core),
     .core_reset_n         (reset_n_core),
     .core_request_valid   (core_request_valid),
@@ -225,7 +230,6 @@ module tureen_top
     .core_response_status (core_response_status),
     .core_response_data   (core_response_data),
     .core_idle_timeout    (idle_timeout),
-    .core_abort           (host_abort),
     .trace_address        (trace_address),
     .trace_write          (trace_write),
     .trace_write_data     (trace_write_data),
@@ -279,6 +283,9 @@ module tureen_top
   logic [1:0]                   word_corrected;
   logic [1:0]                   fifo_empty;
   logic [1:0][7:0]              frames_waiting;
+  logic [1:0][7:0]              descriptor_read;
+  logic [1:0]                   rx_link_up;
+  logic [1:0][7:0]              descriptor_write_gray;
   logic [1:0]                   pause_active;
   logic [1:0]                   drop_fcs;
   logic [1:0]                   drop_length;
@@ -327,6 +334,34 @@ module tureen_top
   logic                         job_parity;
   logic                         job_collation;
 
+  // CUT-OFF EVENTS
+  logic [1:0]      event_valid;
+  logic [1:0]      event_ready;
+  logic [1:0][7:0] event_point;
+  logic [1:0][1:0] event_cause;
+  logic            core_restart_n;
+
+  cut_events cuts (
+    .ctrl_clock            (clock_ctrl),
+    .ctrl_reset_n          (reset_n_ctrl),
+    .ctrl_refuse           (side_refuse[11]),
+    .ctrl_clear            (side_clear[11]),
+    .core_gate_open        (core_gate_open),
+    .abort_write           (abort_write),
+    .rx_clock_present      (clock_status[4:3]),
+    .rx_link_up            (rx_link_up),
+    .descriptor_write_gray (descriptor_write_gray),
+    .core_clock            (clock_core),
+    .core_reset_n          (reset_n_core),
+    .core_refuse           (side_refuse[3]),
+    .core_clear            (side_clear[3]),
+    .event_valid           (event_valid),
+    .event_ready           (event_ready),
+    .event_point           (event_point),
+    .event_cause           (event_cause),
+    .core_restart_n        (core_restart_n)
+  );
+
   logic [1:0] rgmii_rxc;
   logic [1:0] rgmii_rx_ctl;
   logic [1:0][3:0] rgmii_rxd;
@@ -355,6 +390,7 @@ module tureen_top
       .tx_clock           (clock_tx),
       .tx90_clock         (clock_tx90),
       .tx_reset_n         (reset_n_tx[port]),
+      .tx_flow_reset_n    (reset_n_tx_flow[port]),
       .tx_refuse          (side_refuse[6 + port]),
       .tx_clear           (side_clear[6 + port]),
       .tx_sending         (tx_sending[port]),
@@ -362,8 +398,9 @@ module tureen_top
       .rx_refusing        (rx_refusing[port]),
       .core_clock         (clock_core),
       .core_reset_n       (reset_n_core),
-      .core_refuse        (side_refuse[port] || side_refuse[12 + port]),
+      .core_refuse        (side_refuse[port]),
       .core_clear         (side_clear[port]),
+      .core_buffer_refuse (side_refuse[12 + port]),
       .core_buffer_clear  (side_clear[12 + port]),
       .frame_valid        (frame_valid[port]),
       .frame_ready        (frame_ready[port]),
@@ -376,8 +413,11 @@ module tureen_top
       .word_corrected     (word_corrected[port]),
       .fifo_empty         (fifo_empty[port]),
       .frames_waiting     (frames_waiting[port]),
+      .descriptor_read    (descriptor_read[port]),
       .pause_active       (pause_active[port]),
       .link_up            (link_up[port]),
+      .rx_link_up         (rx_link_up[port]),
+      .descriptor_write_gray (descriptor_write_gray[port]),
       .drop_fcs           (drop_fcs[port]),
       .drop_length        (drop_length[port]),
       .drop_overflow      (drop_overflow[port]),
@@ -403,11 +443,16 @@ module tureen_top
       .word_uncorrectable (word_uncorrectable[port]),
       .fifo_empty         (fifo_empty[port]),
       .frames_waiting     (frames_waiting[port]),
+      .descriptor_read    (descriptor_read[port]),
       .pause_active       (pause_active[port]),
+      .event_valid        (event_valid[port]),
+      .event_ready        (event_ready[port]),
+      .event_point        (event_point[port]),
+      .event_cause        (event_cause[port]),
+      .core_restart_n     (core_restart_n),
       .job_begin          (job_begin),
       .job_active         (job_active),
       .job_number         (job_number),
-      .host_abort         (host_abort[port]),
       .clock_lost         (rx_clock_lost_core[port]),
       .link_down          (!link_up[port]),
       .idle_timeout       (idle_timeout),
@@ -753,6 +798,8 @@ module tureen_top
     .start_valid     (start_valid),
     .start_job       (start_job),
     .start_collation (start_collation),
+    .core_restart_n  (core_restart_n),
+    .event_valid     (event_valid),
     .start_ignored   (start_ignored),
     .job_abandoned   (job_abandoned),
     .job_status      (job_status),
@@ -1007,7 +1054,7 @@ module tureen_top
     .reset_n_ctrl        (reset_n_ctrl),
     .ctrl_refuse         (side_refuse[11]),
     .ctrl_clear          (side_clear[11]),
-    .core_stopped        (!core_enable),
+    .core_stopped        (!core_gate_open),
     .register_address    (trace_address),
     .register_write      (trace_write),
     .register_write_data (trace_write_data),

@@ -37,6 +37,8 @@ module tb_job_control;
   logic [1:0]  join_busy = '0;
   logic [1:0]  join_done = '0;
   logic [1:0][1:0] map_clear_busy = '0;
+  logic        core_restart_n = 1'b1;
+  logic [1:0]  event_valid = '0;
 
   logic [1:0]  events [19];
   logic        sealed = 0, dictionary_uncorrectable = 0;
@@ -52,7 +54,8 @@ module tb_job_control;
   initial for (int i = 0; i < 19; i++) events[i] = 2'b00;
 
   job_control control (
-    .clock, .reset_n, .start_valid, .start_job, .start_collation, .start_ignored, .job_abandoned,
+    .clock, .reset_n, .start_valid, .start_job, .start_collation, .core_restart_n, .event_valid,
+    .start_ignored, .job_abandoned,
     .job_status, .job_begin, .job_active, .job_number, .job_collation, .job_parity, .end_valid,
     .end_rows, .job_encoded,
     .dma_write_idle, .sdram_reset, .join_start, .join_job, .join_map, .join_rows, .join_abort,
@@ -459,6 +462,25 @@ module tb_job_control;
     repeat (2) @(posedge clock);
     check(job_number == 27 && !job_collation, "job 27 begins with its own binary bit");
     check(collation_changes == 0, "collation changes only at a job's begin or a core reset");
+
+    // A start waits for the restart hold to end and then for the cut-off
+    // events of both ports to be taken.
+    end_job(1, 1);
+    repeat (60) @(posedge clock);
+    core_restart_n <= 1'b0;
+    event_valid    <= 2'b10;
+    access(1'b1, 16'h100, 32'h0000_001c);
+    repeat (20) @(posedge clock);
+    check(begins == 11 && job_status[17], "job 28 held through the restart hold");
+    core_restart_n <= 1'b1;
+    repeat (20) @(posedge clock);
+    check(begins == 11 && job_status[17], "job 28 held while port 1 has a cut-off event waiting");
+    event_valid <= 2'b01;
+    repeat (20) @(posedge clock);
+    check(begins == 11 && job_status[17], "job 28 held while port 0 has a cut-off event waiting");
+    event_valid <= 2'b00;
+    repeat (3) @(posedge clock);
+    check(begins == 12 && job_number == 28, "job 28 begins once both event FIFOs are empty");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

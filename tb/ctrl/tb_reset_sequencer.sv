@@ -11,6 +11,7 @@ module tb_reset_sequencer;
     14'h093f, 14'h0104, 14'h0000, 14'h0000, 14'h0000, 14'h0600
   };
   localparam string DOMAIN_NAME [6] = '{"core", "sdram", "rx0", "rx1", "tx", "host"};
+  localparam logic [SIDES-1:0] CORE_SIDES = 14'h300f;
 
   // CLOCKS
   logic clock_ctrl = 1'b0;
@@ -23,6 +24,7 @@ module tb_reset_sequencer;
   logic [1:0] rx_running = 2'b11;
   logic host_running = 1'b1;
   logic core_enable = 1'b1;
+  logic core_gate_open;
   logic core_gate = 1'b1;
 
   initial forever begin
@@ -38,7 +40,7 @@ module tb_reset_sequencer;
   always #4.0004ns if (rx_running[0]) clock_rx[0] = ~clock_rx[0];
   always #3.9996ns if (rx_running[1]) clock_rx[1] = ~clock_rx[1];
 
-  always @(negedge clock_core_free) core_gate <= core_enable;
+  always @(negedge clock_core_free) core_gate <= core_gate_open;
   assign clock_core = clock_core_free & core_gate;
 
   // DESIGN
@@ -49,6 +51,7 @@ module tb_reset_sequencer;
   logic        host_clock_lost, host_hold;
   logic        reset_n_ctrl, reset_n_core, reset_n_sdram, reset_n_host;
   logic [1:0]  reset_n_tx;
+  logic [1:0]  reset_n_tx_flow;
   logic [1:0]  reset_n_rx;
   logic [SIDES-1:0] side_refuse, side_clear;
   logic [SIDES-1:0] side_idle;
@@ -64,9 +67,10 @@ module tb_reset_sequencer;
 
   reset_sequencer dut (
     .clock_ctrl, .clock_core, .clock_sdram, .clock_tx, .clock_host, .clock_rx,
-    .global_reset_n, .core_enable, .soft_reset_start, .soft_reset_busy, .rx_clock_present,
-    .host_clock_lost, .host_hold,
-    .reset_n_ctrl, .reset_n_core, .reset_n_sdram, .reset_n_tx, .reset_n_host, .reset_n_rx,
+    .global_reset_n, .core_enable, .core_gate_open, .soft_reset_start, .soft_reset_busy,
+    .rx_clock_present, .host_clock_lost, .host_hold,
+    .reset_n_ctrl, .reset_n_core, .reset_n_sdram, .reset_n_tx, .reset_n_tx_flow, .reset_n_host,
+    .reset_n_rx,
     .side_refuse, .side_clear, .side_idle, .rx_clock_lost_core, .sdram_reset_core
   );
 
@@ -79,6 +83,11 @@ module tb_reset_sequencer;
 
   always @(posedge clock_tx) if (reset_n_tx[0] != reset_n_tx[1]) tx_copies_apart++;
 
+  // The flow control copies follow only the global reset.
+  int tx_flow_resets = 0;
+
+  always @(negedge reset_n_tx_flow[0] or negedge reset_n_tx_flow[1]) tx_flow_resets++;
+
   // TALLY
   int passed = 0;
   int failed = 0;
@@ -88,6 +97,40 @@ module tb_reset_sequencer;
     else    failed++;
     $display("%s %s", ok ? "PASS" : "FAIL", name);
   endfunction
+
+  // CORE GATE MONITOR
+  // Counts the core edges that see each core side's clear, and whether the
+  // gate opened, for sequences run with the core clock stopped.
+  int core_edges = 0;
+  int core_clear_edges [SIDES];
+  bit gate_opened = 1'b0;
+
+  always @(posedge clock_core) begin
+    core_edges++;
+    for (int side = 0; side < SIDES; side++)
+      if (CORE_SIDES[side] && side_clear[side]) core_clear_edges[side]++;
+  end
+
+  always @(posedge core_gate_open) gate_opened = 1'b1;
+
+  task automatic watch_core_gate();
+    foreach (core_clear_edges[side]) core_clear_edges[side] = 0;
+    gate_opened = 1'b0;
+  endtask
+
+  // The gate opened for the sequence, every core side in core_clears took its
+  // clear on a core edge, and the gate is closed again.
+  task automatic check_core_gate(input logic [SIDES-1:0] core_clears, input string name);
+    int  edges;
+    bit  taken = 1'b1;
+    for (int side = 0; side < SIDES; side++)
+      if (core_clears[side] && core_clear_edges[side] == 0) taken = 1'b0;
+    check(gate_opened, {name, ": core gate opened for the sequence"});
+    check(taken, {name, ": core clears taken on the running core clock"});
+    edges = core_edges;
+    repeat (8) @(posedge clock_ctrl);
+    check(!core_gate_open && core_edges == edges, {name, ": core gate closed again after the sequence"});
+  endtask
 
   // SEQUENCE MONITOR
   // Records, for the domain under test, what every side saw and when.
@@ -103,6 +146,7 @@ module tb_reset_sequencer;
   realtime     reset_rise;
   int          transfers_while_clear;
   int          sdram_events = 0;
+  int          sdram_events_before;
 
   always @(posedge sdram_reset_core) sdram_events++;
 
@@ -333,13 +377,27 @@ module tb_reset_sequencer;
     join
 
     // STOPPED CORE CLOCK
+    // A sequence that clears a core side runs the core clock for itself. A tx
+    // reset clears none and counts the stopped core as acknowledged.
     core_enable = 1'b0;
     repeat (4) @(posedge clock_ctrl);
-    run_reset(0, 14'h3fff & ~14'h300f, "core reset with the core clock stopped");
-    check(!reset_n_core, "core held in reset while its clock is stopped");
+    check(!core_gate_open, "core gate closed by the stop");
+    watch_core_gate();
+    run_reset(0, '1, "core reset with the core clock stopped");
+    check_core_gate(14'h000f, "core reset with the core clock stopped");
+    check(reset_n_core, "core out of reset although the host stop holds");
+    watch_core_gate();
+    sdram_events_before = sdram_events;
+    run_reset(1, '1, "sdram reset with the core clock stopped");
+    check_core_gate(14'h0004, "sdram reset with the core clock stopped");
+    check(sdram_events == sdram_events_before + 1, "sdram reset reaches the core while its clock is stopped");
+    watch_core_gate();
+    run_reset(4, 14'h3fff & ~CORE_SIDES, "tx reset with the core clock stopped");
+    check(!gate_opened, "tx reset leaves the core gate closed");
     core_enable = 1'b1;
     repeat (6) @(posedge clock_ctrl);
-    check(reset_n_core && side_refuse == '0, "core leaves reset when its clock returns");
+    check(reset_n_core && side_refuse == '0 && core_gate_open, "core clock back after the stop");
+    check(tx_flow_resets == 0 && reset_n_tx_flow == 2'b11, "tx resets leave the flow control copies alone");
 
     // WATCHDOG
     rx_running[1] = 1'b0;
@@ -379,6 +437,28 @@ module tb_reset_sequencer;
     repeat (60) @(posedge clock_ctrl);
     check(rx_clears[1] == 1 && rx_resets[1] == 0, "returning clock flushes the rx1 side that missed the core clear");
     check(side_refuse == '0 && soft_reset_busy == '0, "rx1 flush ends");
+
+    // RETURNING RX CLOCK WITH THE CORE CLOCK STOPPED
+    rx_running[1] = 1'b0;
+    wait (!rx_clock_present[1]);
+    repeat (30) @(posedge clock_ctrl);
+    core_enable = 1'b0;
+    repeat (4) @(posedge clock_ctrl);
+    watch_core_gate();
+    run_reset(0, 14'h3fff & ~14'h0020, "core reset with the core and rx1 clocks stopped");
+    check_core_gate(14'h000f, "core reset with the core and rx1 clocks stopped");
+    watch_core_gate();
+    rx_clears[1]  = 0;
+    rx_running[1] = 1'b1;
+    wait (rx_clock_present[1]);
+    wait (soft_reset_busy[3]);
+    detect_time = $realtime;
+    while (soft_reset_busy[3] && $realtime - detect_time < 20us) @(posedge clock_ctrl);
+    check(!soft_reset_busy[3] && rx_clears[1] == 1, "returning clock flushes rx1 with the core clock stopped");
+    check_core_gate(14'h0002, "rx1 flush with the core clock stopped");
+    check(side_refuse == '0, "rx1 flush releases both sides with the core clock stopped");
+    core_enable = 1'b1;
+    repeat (6) @(posedge clock_ctrl);
 
     // SHORT GLITCH IN THE CLOCK
     rx_running[0] = 1'b0;

@@ -102,7 +102,7 @@ module tb_host;
   logic [7:0]  core_response_status = '0;
   logic [31:0] core_response_data = '0;
   logic [31:0] core_idle_timeout;
-  logic [1:0]  core_abort;
+  logic [1:0]  abort_write;
   logic [7:0]  trace_address;
   logic        trace_write, trace_read, trace_ready;
   logic [31:0] trace_write_data, trace_read_data;
@@ -131,11 +131,11 @@ module tb_host;
     .host_refuse (ctrl_host_refuse), .host_idle (ctrl_host_idle),
     .core_refuse (ctrl_core_refuse), .core_idle (ctrl_core_idle),
     .core_enable, .soft_reset_start, .soft_reset_busy,
-    .clock_status ({4'h0, core_enable, 2'b11}), .host_clock_lost,
+    .clock_status ({4'h0, core_enable, 2'b11}), .host_clock_lost, .abort_write,
     .core_clock (clock_core), .core_reset_n,
     .core_request_valid, .core_request_ready, .core_request_write, .core_request_address,
     .core_request_data, .core_response_valid, .core_response_ready, .core_response_status,
-    .core_response_data, .core_idle_timeout, .core_abort,
+    .core_response_data, .core_idle_timeout,
     .trace_address, .trace_write, .trace_write_data, .trace_read, .trace_read_data, .trace_ready
   );
 
@@ -178,9 +178,12 @@ module tb_host;
 
   assign core_request_ready = !stub_busy && !core_response_valid;
 
+  always @(posedge clock_ctrl) begin
+    if (abort_write[0]) abort_pulses[0]++;
+    if (abort_write[1]) abort_pulses[1]++;
+  end
+
   always @(posedge clock_core) begin
-    if (core_abort[0]) abort_pulses[0]++;
-    if (core_abort[1]) abort_pulses[1]++;
     if (core_response_valid && core_response_ready) core_response_valid <= 1'b0;
     if (core_request_valid && core_request_ready) begin
       core_requests++;
@@ -543,6 +546,10 @@ module tb_host;
     check(core_requests == requests_before, "no request sent while stopped");
     host_read(16'h000, value, status);
     check(status == STATUS_DONE && value == 32'h5455_5245, "ctrl read while stopped");
+    host_write(16'h014, 32'h1, status);
+    repeat (10) @(posedge clock_ctrl);
+    check(status == STATUS_DONE && !core_enable && abort_pulses[0] == 1 && abort_pulses[1] == 1,
+          "ABORT while stopped is done and pulses on ctrl");
     host_write(16'h004, 32'h0, status);
     host_read(16'h104, value, status);
     check(status == STATUS_DONE && value == 32'hcafe_0104, "core read after restart");

@@ -125,7 +125,7 @@ module tb_host_clock_loss;
   logic [7:0]  core_response_status = '0;
   logic [31:0] core_response_data = '0;
   logic [31:0] core_idle_timeout;
-  logic [1:0]  core_abort;
+  logic [1:0]  abort_write;
   logic [7:0]  trace_address;
   logic        trace_write, trace_read, mdio_write;
   logic [31:0] trace_write_data;
@@ -141,7 +141,7 @@ module tb_host_clock_loss;
     .core_clock (clock_core), .core_reset_n (reset_n_core),
     .core_request_valid, .core_request_ready, .core_request_write, .core_request_address,
     .core_request_data, .core_response_valid, .core_response_ready, .core_response_status,
-    .core_response_data, .core_idle_timeout, .core_abort,
+    .core_response_data, .core_idle_timeout, .abort_write,
     .trace_address, .trace_write, .trace_write_data, .trace_read, .trace_read_data ('0),
     .trace_ready (1'b1), .mdio_write, .mdio_read_data ('0)
   );

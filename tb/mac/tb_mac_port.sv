@@ -45,6 +45,7 @@ module tb_mac_port;
   logic        rx_refuse  = 1'b1;
   logic        rx_clear   = 1'b0;
   logic        tx_reset_n = 1'b0;
+  logic        tx_flow_reset_n = 1'b0;
   logic        tx_refuse  = 1'b1;
   logic        tx_clear   = 1'b0;
   logic        tx_sending;
@@ -53,6 +54,7 @@ module tb_mac_port;
   logic        core_reset_n = 1'b0;
   logic        core_refuse  = 1'b1;
   logic        core_clear   = 1'b0;
+  logic        core_buffer_refuse = 1'b1;
   logic        core_buffer_clear = 1'b0;
   logic        frame_valid;
   logic        frame_ready = 1'b0;
@@ -65,6 +67,9 @@ module tb_mac_port;
   logic        word_corrected;
   logic        fifo_empty;
   logic [7:0]  frames_waiting;
+  logic [7:0]  descriptor_read;
+  logic [7:0]  descriptor_write_gray;
+  logic        rx_link_up;
   logic        pause_active;
   logic        link_up;
   logic        drop_fcs;
@@ -370,13 +375,15 @@ module tb_mac_port;
   endtask
 
   task automatic power_on();
-    rx_reset_n   = 1'b0;
-    tx_reset_n   = 1'b0;
-    core_reset_n = 1'b0;
+    rx_reset_n      = 1'b0;
+    tx_reset_n      = 1'b0;
+    tx_flow_reset_n = 1'b0;
+    core_reset_n    = 1'b0;
     repeat (4) @(posedge core_clock);
-    rx_reset_n   = 1'b1;
-    tx_reset_n   = 1'b1;
-    core_reset_n = 1'b1;
+    rx_reset_n      = 1'b1;
+    tx_reset_n      = 1'b1;
+    tx_flow_reset_n = 1'b1;
+    core_reset_n    = 1'b1;
     fork
       rx_fifo_flush();
       begin @(posedge tx_clock) #1 tx_clear = 1'b1; @(posedge tx_clock) #1 tx_clear = 1'b0; end
@@ -388,7 +395,7 @@ module tb_mac_port;
     repeat (4) @(posedge core_clock);
     @(posedge rgmii_rxc) #1 rx_refuse = 1'b0;
     @(posedge tx_clock) #1 tx_refuse = 1'b0;
-    @(posedge core_clock) #1 core_refuse = 1'b0;
+    @(posedge core_clock) #1 {core_refuse, core_buffer_refuse} = 2'b00;
   endtask
 
   // An rx reset alone: both sides of the RX FIFO refuse, the rx domain is
@@ -410,7 +417,7 @@ module tb_mac_port;
   // the rx side keeps its refuse until its clock returns.
   task automatic core_reset_sequence(input bit rx_lost = 0);
     if (!rx_lost) begin @(posedge rgmii_rxc) #1 rx_refuse = 1'b1; end
-    @(posedge core_clock) #1 core_refuse = 1'b1;
+    @(posedge core_clock) #1 {core_refuse, core_buffer_refuse} = 2'b11;
     @(posedge tx_clock) #1 tx_refuse = 1'b1;
     repeat (3) @(posedge core_clock);
     core_reset_n = 1'b0;
@@ -420,21 +427,23 @@ module tb_mac_port;
     repeat (4) @(posedge core_clock);
     if (!rx_lost) begin @(posedge rgmii_rxc) #1 rx_refuse = 1'b0; end
     @(posedge tx_clock) #1 tx_refuse = 1'b0;
-    @(posedge core_clock) #1 core_refuse = 1'b0;
+    @(posedge core_clock) #1 {core_refuse, core_buffer_refuse} = 2'b00;
   endtask
 
-  // A tx reset waits for the frame being sent to end.
-  task automatic tx_reset_sequence();
+  // A tx reset waits for the frame being sent to end. It refuses the result
+  // buffers on both sides and leaves the RX FIFO alone. The hold is a
+  // parameter so that frames can arrive during the reset.
+  task automatic tx_reset_sequence(input int hold_cycles = 16);
     @(posedge tx_clock) #1 tx_refuse = 1'b1;
-    @(posedge core_clock) #1 core_refuse = 1'b1;
+    @(posedge core_clock) #1 core_buffer_refuse = 1'b1;
     @(posedge tx_clock);
     while (tx_sending) @(posedge tx_clock);
     tx_reset_n = 1'b0;
-    repeat (16) @(posedge core_clock);
+    repeat (hold_cycles) @(posedge core_clock);
     tx_reset_n = 1'b1;
     repeat (4) @(posedge core_clock);
     @(posedge tx_clock) #1 tx_refuse = 1'b0;
-    @(posedge core_clock) #1 core_refuse = 1'b0;
+    @(posedge core_clock) #1 core_buffer_refuse = 1'b0;
   endtask
 
   // CASES
@@ -773,6 +782,118 @@ module tb_mac_port;
     finish_case("tx_reset", start_errors);
   endtask
 
+  // FCS and length drops during a tx reset are counted, because a tx reset
+  // refuses only the result buffer side of the core.
+  task automatic case_tx_reset_drops();
+    int start_errors = errors;
+    int fcs0 = count_fcs;
+    int length0 = count_length;
+    reader_run   = 1;
+    reader_stall = 0;
+    fork
+      tx_reset_sequence(200);
+      begin
+        @(negedge tx_reset_n);
+        send_frame(make_frame(60, 16'h7a00), 1);
+        send_frame(make_frame(40, 16'h7a01));
+      end
+    join
+    settle();
+    if (count_fcs - fcs0 != 1) fail($sformatf("%0d FCS drops over a tx reset, expected 1", count_fcs - fcs0));
+    if (count_length - length0 != 1)
+      fail($sformatf("%0d length drops over a tx reset, expected 1", count_length - length0));
+    finish_case("tx_reset_drops", start_errors);
+  endtask
+
+  // Fills the RX FIFO past XOFF with the reader stopped and checks that our
+  // PAUSE of 0xFFFF went out.
+  task automatic fill_past_xoff(input logic [15:0] job);
+    int sent0 = sent.size();
+    int pauses = 0;
+    reader_run = 0;
+    for (int i = 0; i < 4; i++) begin
+      frame_t f = make_frame(1514, 16'(job + i));
+      expected.push_back(f);
+      send_frame(f);
+    end
+    settle();
+    for (int i = sent0; i < sent.size(); i++)
+      if (is_pause(sent[i]) && pause_quanta_of(sent[i]) == 'hffff) pauses++;
+    if (pauses != 1 || !pause_active) fail("no PAUSE 0xFFFF with the fill past XOFF");
+  endtask
+
+  // Our PAUSE state outlives a tx reset and the partner's does not. The fill
+  // is between XON and XOFF at the reset, so only the kept state gives the
+  // zero PAUSE after the drain. A result frame held by the partner's PAUSE
+  // goes out after the reset.
+  int pause_low_count = 0;
+  bit pause_watch     = 0;
+
+  always @(posedge core_clock) if (pause_watch && !pause_active) pause_low_count++;
+
+  task automatic case_tx_reset_keeps_pause();
+    int start_errors = errors;
+    int sent0;
+    frame_t result = make_result(200);
+    fill_past_xoff(16'h7b00);
+    reader_stall = 0;
+    reader_run   = 1;
+    @(posedge tx_clock iff int'(dut.flow.fill) < 450);
+    reader_run = 0;
+    settle();
+
+    send_frame(make_pause(16'hffff));
+    sent0 = sent.size();
+    write_result(result);
+    #(5.0e3);
+    if (sent.size() != sent0) fail("result frame sent during the partner's PAUSE");
+
+    pause_low_count = 0;
+    pause_watch     = 1;
+    tx_reset_sequence();
+    settle();
+    pause_watch = 0;
+    if (pause_low_count != 0) fail($sformatf("pause_active low for %0d core cycles over a tx reset", pause_low_count));
+    wait_sent(sent0 + 1, 20.0e3);
+    if (sent.size() < sent0 + 1 || sent[sent0] != result) fail("partner's PAUSE still holds after a tx reset");
+
+    drain_to_xon();
+    if (pause_active) fail("pause_active still high after the drain");
+    finish_case("tx_reset_keeps_pause", start_errors);
+  endtask
+
+  // A zero PAUSE decided while a result frame is on the wire waits for its
+  // end, and a tx reset taken at that end must not lose it. Result frames
+  // keep the transmitter busy through the drain.
+  task automatic case_pending_pause_over_tx_reset();
+    int  start_errors = errors;
+    int  sent0;
+    int  first_after = -1;
+    bit  during_frame;
+    fill_past_xoff(16'h7c00);
+    sent0 = sent.size();
+    fork
+      for (int i = 0; i < 4; i++) write_result(make_result(592));
+      begin
+        reader_stall = 0;
+        reader_run   = 1;
+        @(posedge tx_clock iff dut.pause_request && dut.pause_quanta == '0);
+        during_frame = tx_sending;
+        if (!during_frame) fail("zero PAUSE decided between frames, the case needs it during one");
+        tx_reset_sequence();
+        first_after = sent.size();
+      end
+    join
+    wait_reader_done();
+    wait_sent(sent0 + 5, 50.0e3);
+    if (sent.size() != sent0 + 5)
+      fail($sformatf("%0d frames after the drain, expected 4 results and a zero PAUSE", sent.size() - sent0));
+    else if (first_after >= 0 && (!is_pause(sent[first_after]) || pause_quanta_of(sent[first_after]) != 0))
+      fail("first frame after the tx reset is not the zero PAUSE");
+    if (pause_active) fail("pause_active still high after the drain");
+    finish_case("pending_pause_over_tx_reset", start_errors);
+  endtask
+
   // With a result frame waiting and the fill past XOFF at the same time, our
   // PAUSE goes first. The transmitter is held off with tx_refuse meanwhile.
   task automatic case_pause_ahead_of_results();
@@ -789,6 +910,7 @@ module tb_mac_port;
     end
     settle();
     if (sent.size() != sent0) fail("frame sent while tx refuses");
+    if (pause_active || dut.pause_request) fail("flow control decided while tx refuses");
     @(posedge tx_clock) #1 tx_refuse = 1'b0;
     wait_sent(sent0 + 2, 20.0e3);
     if (sent.size() < sent0 + 2) fail("frames missing after tx refuse ends");
@@ -1006,6 +1128,9 @@ module tb_mac_port;
     case_core_reset();
     case_core_reset_clock_lost();
     case_tx_reset();
+    case_tx_reset_drops();
+    case_tx_reset_keeps_pause();
+    case_pending_pause_over_tx_reset();
     case_pause_ahead_of_results();
     case_core_stop_drops();
     case_pause_headroom();

@@ -33,11 +33,16 @@ module tb_column_parser #(
   logic        word_uncorrectable = 1'b0;
   logic        fifo_empty;
   logic [7:0]  frames_waiting;
+  logic [7:0]  descriptor_read;
+  logic        event_valid = 1'b0;
+  logic        event_ready;
+  logic [7:0]  event_point = '0;
+  logic [1:0]  event_cause = '0;
+  logic        core_restart_n = 1'b1;
   logic        pause_active = 1'b0;
   logic        job_begin = 1'b0;
   logic        job_active = 1'b0;
   logic [15:0] job_number = '0;
-  logic        host_abort = 1'b0;
   logic        clock_lost = 1'b0;
   logic        link_down = 1'b0;
   logic [31:0] idle_timeout = 32'd100000;
@@ -63,8 +68,9 @@ module tb_column_parser #(
     .clock, .reset_n,
     .frame_valid, .frame_ready, .frame_length, .frame_job,
     .word_valid, .word_ready, .word_data, .word_uncorrectable,
-    .fifo_empty, .frames_waiting, .pause_active,
-    .job_begin, .job_active, .job_number, .host_abort, .clock_lost, .link_down, .idle_timeout,
+    .fifo_empty, .frames_waiting, .descriptor_read, .pause_active,
+    .event_valid, .event_ready, .event_point, .event_cause, .core_restart_n,
+    .job_begin, .job_active, .job_number, .clock_lost, .link_down, .idle_timeout,
     .item_valid, .item_ready, .item_kind, .item_row, .item_length, .item_data, .item_first,
     .item_last, .item_poisoned, .end_valid, .end_rows, .column_open,
     .drop_header(flag[0]), .drop_backwards(flag[1]), .drop_row_limit(flag[2]),
@@ -380,6 +386,37 @@ module tb_column_parser #(
 
   assign fifo_empty = descriptors.size() == 0 && words.size() == 0 && !force_busy;
   assign frames_waiting = 8'(descriptors.size());
+  assign descriptor_read = 8'(popped_frames);
+
+  // ---------------------------------------------------------------------------
+  // EVENT FIFO MODEL
+  // ---------------------------------------------------------------------------
+  // An event is stamped with the count of descriptors written when it is
+  // raised and reaches the parser a cycle later.
+  int events [$];                                          // point * 4 + cause
+  int events_taken = 0;
+
+  function automatic int cause_code(int cause);
+    return cause == F_CLOCK ? 2 : cause == F_LINK ? 1 : 0;
+  endfunction
+
+  function automatic void raise_event(int cause);
+    events.push_back(((popped_frames + descriptors.size()) % 256) * 4 + cause_code(cause));
+  endfunction
+
+  always @(posedge clock)
+    if (event_valid && event_ready) begin
+      void'(events.pop_front());
+      events_taken++;
+    end
+
+  always @(negedge clock) begin
+    event_valid <= events.size() != 0;
+    if (events.size() != 0) begin
+      event_point <= 8'(events[0] / 4);
+      event_cause <= 2'(events[0] % 4);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // MONITOR
@@ -517,9 +554,8 @@ module tb_column_parser #(
   task automatic pulse_cut(int cause);
     if (cause == F_CLOCK) clock_lost = 1'b1;
     if (cause == F_LINK)  link_down  = 1'b1;
-    if (cause == F_ABORT) host_abort = 1'b1;
+    raise_event(cause);
     @(negedge clock);
-    host_abort = 1'b0;
     cycles(20);
     clock_lost = 1'b0;
     link_down  = 1'b0;
@@ -889,11 +925,8 @@ module tb_column_parser #(
       cycles(50);
       if (cause == F_CLOCK) clock_lost = 1'b1;
       if (cause == F_LINK)  link_down  = 1'b1;
-      if (cause == F_ABORT) begin
-        host_abort = 1'b1;
-        @(negedge clock);
-        host_abort = 1'b0;
-      end
+      raise_event(cause);
+      @(negedge clock);
       model_cut(cause);
       cycles(20);
       hold_items = 0;
@@ -911,9 +944,8 @@ module tb_column_parser #(
       texts.push_back(random_text(12));
       send(build(header(job, 0, 1), texts));
       cycles(50);
-      host_abort = 1'b1;
+      raise_event(F_ABORT);
       @(negedge clock);
-      host_abort = 1'b0;
       model_cut(F_ABORT);
       hold_items = 0;
     end
@@ -942,10 +974,10 @@ module tb_column_parser #(
     begin
       automatic frame_t texts [$];
       end_job();
-      host_abort = 1'b1;
+      raise_event(F_ABORT);
       @(negedge clock);
-      host_abort = 1'b0;
       link_down = 1'b1;
+      raise_event(F_LINK);
       cycles(20);
       link_down = 1'b0;
       cycles(20);
@@ -1197,6 +1229,77 @@ module tb_column_parser #(
       clock_lost = 1'b0;
     end
     check("cut before any frame gives an empty column");
+
+    // STAMPED POINT
+    // Frames keep arriving while a restart hold keeps the event in its FIFO.
+    // The event cuts at the point it was stamped with, so the frames sent
+    // after it are late, and a second event at the same point counts once.
+    begin
+      automatic frame_t texts [$];
+      automatic int     popped;
+      automatic int     taken;
+      next_job();
+      for (int s = 0; s < 8; s++) texts.push_back(random_text($urandom_range(20)));
+      settle();
+      core_restart_n = 1'b0;
+      popped = popped_frames;
+      taken  = events_taken;
+      for (int f = 0; f < 3; f++) send(build(header(job, 8 * f), texts));
+      raise_event(F_ABORT);
+      raise_event(F_LINK);
+      model_cut(F_ABORT);
+      for (int f = 3; f < 5; f++) send_late(build(header(job, 8 * f), texts));
+      cycles(100);
+      if (popped_frames != popped || events_taken != taken)
+        fail("a frame or an event was taken during the restart hold");
+      core_restart_n = 1'b1;
+      wait_end();
+    end
+    check("an event cuts at its stamped point, ahead of frames that arrived after it");
+
+    // EVENTS AHEAD OF FRAMES
+    // The event has no frame ahead of it and the frames behind it are offered
+    // in the same cycle, so the frames are late.
+    begin
+      automatic frame_t texts [$];
+      next_job();
+      texts.push_back(random_text(6));
+      send(build(header(job, 0), texts));
+      settle();
+      frame_gap_percent = 0;
+      core_restart_n = 1'b0;
+      raise_event(F_CLOCK);
+      model_cut(F_CLOCK);
+      send_late(build(header(job, 1), texts));
+      send_late(build(header(job, 2, 1), texts));
+      cycles(20);
+      core_restart_n = 1'b1;
+      wait_end();
+      frame_gap_percent = 20;
+    end
+    check("an event is taken before the frames offered with it");
+
+    // IDLE TIMER THROUGH A HOLD
+    begin
+      automatic frame_t texts [$];
+      automatic int     start;
+      next_job();
+      idle_timeout = 32'd300;
+      texts.push_back(random_text(7));
+      send(build(header(job, 0), texts));
+      settle();
+      cycles(200 - 40);
+      core_restart_n = 1'b0;
+      cycles(50);
+      core_restart_n = 1'b1;
+      start = $time;
+      model_cut(F_IDLE);
+      wait_end();
+      if (($time - start) / 20 < 290 || ($time - start) / 20 > 310)
+        fail($sformatf("idle cut %0d cycles after the hold, expected 290 to 310", ($time - start) / 20));
+      idle_timeout = 32'd100000;
+    end
+    check("the idle count reloads through a restart hold");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

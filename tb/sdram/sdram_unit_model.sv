@@ -1,6 +1,7 @@
 // 32-bit SDR SDRAM model for the controller unit test, with timing and protocol checks.
 module sdram_unit_model #(
-  parameter realtime T_INIT = 100us
+  parameter realtime T_INIT        = 100us,
+  parameter realtime REFRESH_LIMIT = 9us              // longest REF to REF gap the controller allows
 ) (
   input  wire        clk,
   input  wire        cke,
@@ -20,6 +21,7 @@ module sdram_unit_model #(
   localparam realtime T_RCD  = 15ns;
   localparam realtime T_RP   = 15ns;
   localparam realtime T_RAS  = 42ns;
+  localparam realtime T_RAS_MAX = 100us;
   localparam realtime T_RC   = 60ns;
   localparam realtime T_RRD  = 14ns;
   localparam realtime T_WR   = 14ns;
@@ -56,6 +58,7 @@ module sdram_unit_model #(
   int      reads = 0;
   int      writes = 0;
   int      refreshes = 0;
+  int      mode_loads = 0;
   realtime refresh_time[$];
   bit      init_done = 1'b0;
   realtime init_done_time = 0.0;
@@ -79,6 +82,9 @@ module sdram_unit_model #(
   realtime first_edge        = -1.0;
   bit      precharged        = 1'b0;
   int      init_refreshes    = 0;
+  bit      row_too_long[4];
+  bit      refresh_late      = 1'b0;
+  logic    cke_last          = 1'b0;
 
   function automatic bit too_soon(realtime since, realtime minimum);
     return $realtime - since < minimum - 0.01ns;
@@ -119,7 +125,23 @@ module sdram_unit_model #(
     drive_next_data = read_queued_data;
     read_queued     = 1'b0;
 
-    if (cke !== 1'b1 && init_done) violation("CKE low after initialisation");
+    // A controller reset drops CKE, which puts the part in power-down with its
+    // banks as they are, so the open-row and refresh limits are checked on
+    // every edge, CKE or not.
+    if (cke !== 1'b1 && init_done && cs_n !== 1'b1) violation("command with CKE low after initialisation");
+    if (cke === 1'b1 && cke_last !== 1'b1 && init_done && cs_n === 1'b0 && {ras_n, cas_n, we_n} != 3'b111)
+      violation("command on the power-down exit edge");
+    cke_last = cke;
+    for (int bank = 0; bank < 4; bank++)
+      if (bank_open[bank] && !row_too_long[bank] && $realtime - last_activate[bank] > T_RAS_MAX) begin
+        violation($sformatf("tRAS max bank %0d, row open since %0.1f ns", bank, last_activate[bank]));
+        row_too_long[bank] = 1'b1;
+      end
+    if (init_done && !refresh_late && $realtime - last_refresh > REFRESH_LIMIT) begin
+      violation($sformatf("no REF since %0.1f ns", last_refresh));
+      refresh_late = 1'b1;
+    end
+
     if (cke === 1'b1 && cs_n === 1'b0) begin
       if ($realtime - last_input_change < T_IS) violation("command setup time");
       command = {ras_n, cas_n, we_n};
@@ -135,6 +157,7 @@ module sdram_unit_model #(
           if (too_soon(last_precharge[ba], T_RP)) violation($sformatf("tRP bank %0d", ba));
           if (too_soon(any_activate, T_RRD)) violation("tRRD");
           bank_open[ba]     = 1'b1;
+          row_too_long[ba]  = 1'b0;
           bank_row[ba]      = a;
           last_activate[ba] = $realtime;
           any_activate      = $realtime;
@@ -185,6 +208,7 @@ module sdram_unit_model #(
             refresh_time.push_back($realtime);
           end
           last_refresh = $realtime;
+          refresh_late = 1'b0;
         end
         3'b000: begin
           for (int bank = 0; bank < 4; bank++)
@@ -192,6 +216,7 @@ module sdram_unit_model #(
           if (init_refreshes < 2) violation("MRS before two refreshes");
           if (a != 13'h020) violation($sformatf("mode register 0x%03x, CL2 BL1 expects 0x020", a));
           mode_register  = a;
+          mode_loads++;
           mode_edge      = edge_count;
           init_done      = 1'b1;
           init_done_time = $realtime;

@@ -3,9 +3,10 @@ module tb_sdram;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // The power-up wait is shortened from 200 us to 20 us in this test only.
-  localparam int      INIT_CYCLES = 2000;
-  localparam realtime MODEL_INIT  = 19us;
+  // The power-up wait is the full 200 us, so that a reset that repeats it
+  // shows as a row open past tRAS max in the model.
+  localparam int      INIT_CYCLES = 20000;
+  localparam realtime MODEL_INIT  = 199us;
   localparam realtime T_REFI      = 7.8125us;
 
   // CLOCKS AND RESETS
@@ -144,6 +145,31 @@ module tb_sdram;
     start = $realtime;
     while ((read_left[0] > 0 || read_left[1] > 0) && $realtime - start < limit_us * 1us)
       @(posedge core_clock);
+  endtask
+
+  function automatic bit any_bank_open();
+    return memory.bank_open[0] || memory.bank_open[1] || memory.bank_open[2] || memory.bank_open[3];
+  endfunction
+
+  // Checks the restart after an SDRAM reset released at `release_time`
+  task automatic check_restart(realtime release_time, int precharges_before, int refreshes_before,
+                               int loads_before, string label);
+    realtime start;
+    real     pall_delay;
+    start = $realtime;
+    while (memory.precharges == precharges_before && $realtime - start < 2us) @(posedge sdram_clock);
+    pall_delay = (memory.last_precharge[0] - release_time) / 1ns;
+    check(memory.precharges > precharges_before && !any_bank_open() && pall_delay < 200.0,
+          $sformatf("%s: %0d PRE, the last %0.0f ns after the release", label,
+                    memory.precharges - precharges_before, pall_delay));
+    while (!sdram_ready && $realtime - start < 2us) @(posedge sdram_clock);
+    repeat (3) @(posedge sdram_clock);
+    $display("restart after the %s: PALL %0.0f ns and ready %0.0f ns after the release", label,
+             pall_delay, ($realtime - release_time) / 1ns);
+    check(sdram_ready && memory.mode_loads == loads_before + 1 && memory.refreshes >= refreshes_before + 2,
+          $sformatf("%s: ready %0.0f ns after the release, %0d REF and %0d MRS", label,
+                    ($realtime - release_time) / 1ns, memory.refreshes - refreshes_before,
+                    memory.mode_loads - loads_before));
   endtask
 
   task automatic wait_writes(int limit_us);
@@ -292,6 +318,97 @@ module tb_sdram;
     wait_reads(50);
     check(read_errors[1] == 0 && read_left[1] == 0, "transfers resume after the flush");
 
+    // An sdram soft reset with rows open. The sequence refuses both sides,
+    // resets the sdram domain and clears the crossings. The reset pins change
+    // 2 ns after a clock edge, clear of the model's setup and hold windows.
+    begin
+      int      writes_before;
+      int      precharges_before;
+      int      refreshes_before;
+      int      loads_before;
+      realtime release_time;
+
+      for (int i = 0; i < 400; i++) queue_write(region(2) + 200000 + (i % 4) * 512 + i, 32'ha000_0000 + i);
+      writes_before = memory.writes;
+      while (memory.writes < writes_before + 50) @(posedge sdram_clock);
+      sdram_refuse <= 1'b1;
+      core_refuse  <= 1'b1;
+      repeat (10) @(posedge sdram_clock);
+      check(any_bank_open(), "a row is open when the soft reset asserts");
+      precharges_before = memory.precharges;
+      refreshes_before  = memory.refreshes;
+      loads_before      = memory.mode_loads;
+      #2;
+      sdram_reset_n = 1'b0;
+      #300;
+      @(posedge sdram_clock);
+      #2;
+      sdram_reset_n = 1'b1;
+      release_time  = $realtime;
+      check_restart(release_time, precharges_before, refreshes_before, loads_before, "soft reset");
+      sdram_clear <= 1'b1;
+      core_clear  <= 1'b1;
+      repeat (4) @(posedge core_clock);
+      sdram_clear <= 1'b0;
+      core_clear  <= 1'b0;
+      repeat (4) @(posedge core_clock);
+      sdram_refuse <= 1'b0;
+      core_refuse  <= 1'b0;
+      wait_writes(100);
+      for (int i = 0; i < 10; i++) queue_write(region(3) + 300000 + i, 32'hb000_0000 + i);
+      wait_writes(50);
+      start_read(0, region(3) + 300000, 10);
+      wait_reads(50);
+      check(read_errors[0] == 0 && read_left[0] == 0, "transfers resume after the soft reset");
+    end
+
+    // A button reset of both domains right after an ACT, with every write
+    // changing rows, so a row has just opened and tRAS runs. The words in
+    // flight are lost, as in the design, and only later words are read back.
+    begin
+      int      activates_before;
+      int      precharges_before;
+      int      refreshes_before;
+      int      loads_before;
+      realtime release_time;
+
+      for (int i = 0; i < 400; i++) queue_write(region(0) + 400000 + i * 2048, 32'hc000_0000 + i);
+      activates_before = memory.activates;
+      while (memory.activates < activates_before + 20) @(posedge sdram_clock);
+      @(memory.activates);
+      precharges_before = memory.precharges;
+      refreshes_before  = memory.refreshes;
+      loads_before      = memory.mode_loads;
+      #2;
+      core_reset_n  = 1'b0;
+      sdram_reset_n = 1'b0;
+      write_queue_address.delete();
+      write_queue_data.delete();
+      dma_write_valid = 1'b0;
+      #20;
+      @(posedge sdram_clock);
+      #2;
+      core_reset_n  = 1'b1;
+      sdram_reset_n = 1'b1;
+      release_time  = $realtime;
+      check_restart(release_time, precharges_before, refreshes_before, loads_before, "button reset");
+      sdram_refuse <= 1'b1;
+      core_refuse  <= 1'b1;
+      sdram_clear  <= 1'b1;
+      core_clear   <= 1'b1;
+      repeat (4) @(posedge core_clock);
+      sdram_clear  <= 1'b0;
+      core_clear   <= 1'b0;
+      repeat (4) @(posedge core_clock);
+      sdram_refuse <= 1'b0;
+      core_refuse  <= 1'b0;
+      for (int i = 0; i < 10; i++) queue_write(region(3) + 310000 + i, 32'hd000_0000 + i);
+      wait_writes(50);
+      start_read(1, region(3) + 310000, 10);
+      wait_reads(50);
+      check(read_errors[1] == 0 && read_left[1] == 0, "transfers resume after the button reset");
+    end
+
     // Refresh rate since the mode register load
     begin
       realtime since;
@@ -306,8 +423,8 @@ module tb_sdram;
 
     check(memory.violations == 0, $sformatf("%0d SDRAM protocol or timing violations", memory.violations));
     foreach (memory.messages[i]) $display("  %s", memory.messages[i]);
-    $display("model: %0d ACT, %0d PRE, %0d READ, %0d WRITE, %0d REF", memory.activates, memory.precharges,
-             memory.reads, memory.writes, memory.refreshes);
+    $display("model: %0d ACT, %0d PRE, %0d READ, %0d WRITE, %0d REF, %0d MRS", memory.activates,
+             memory.precharges, memory.reads, memory.writes, memory.refreshes, memory.mode_loads);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -254,11 +254,36 @@ module rgmii_partner #(
       pause_frames++;
       if (quanta != 0) pause_nonzero++;
       pause_quanta.push_back(quanta);
+      pause_state(quanta);
       if (!pause_ignore) pause_timer = longint'(quanta) * 64;
       return;
     end
 
     result_frames.push_back(to_hex(frame));
     result_times.push_back($realtime);
+  endfunction
+
+  // PAUSE STATE
+  // A nonzero PAUSE from the design holds the partner until a PAUSE with
+  // quanta 0 releases it, whether or not the partner obeys. A release that no
+  // hold came before is recorded as a fault of the design.
+  bit      held_by_pause   = 1'b0;
+  int      hold_quanta     = 0;
+  realtime hold_start      = 0.0;
+  int      unheld_releases = 0;
+  realtime unheld_release_times[$];
+
+  function automatic void pause_state(input int quanta);
+    if (quanta != 0) begin
+      held_by_pause = 1'b1;
+      hold_quanta   = quanta;
+      hold_start    = $realtime;
+    end else begin
+      if (!held_by_pause) begin
+        unheld_releases++;
+        if (unheld_release_times.size() < 8) unheld_release_times.push_back($realtime);
+      end
+      held_by_pause = 1'b0;
+    end
   endfunction
 endmodule

@@ -58,6 +58,11 @@ fi
 # SIMULATION
 plusargs=(+case="$case_file" +expect="$run/expect" +model="$model")
 [ ${#coverage[@]} -gt 0 ] && plusargs+=(+verilator+coverage+file+"$run/coverage.dat")
+# Extra run-time options, for example a random power-up state:
+# TB_PLUSARGS="+verilator+rand+reset+2 +verilator+seed+5"
+read -r -a extra <<< "${TB_PLUSARGS:-}"
+plusargs+=("${extra[@]}")
+[ ${#extra[@]} -gt 0 ] && echo "run-time options ${extra[*]}"
 start=$(date +%s.%N)
 timeout 1500 "$binary" "${plusargs[@]}" > "$run/sim.log" 2>&1
 status=$?

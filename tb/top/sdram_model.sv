@@ -30,6 +30,8 @@ module sdram_model (
   localparam int      INIT_REFRESHES = 2;
   localparam realtime T_REFI     = 7.8125us;      // 64 ms over 8,192 rows
   localparam realtime T_REF      = 64ms;
+  localparam realtime T_REFRESH_GAP   = 9us;       // 780-cycle interval and one batch
+  localparam realtime T_REFRESH_LIMIT = 9 * T_REFI;  // at most eight refreshes postponed
   localparam int      ROWS       = 8192;
   localparam int      CAS_LATENCY = 2;
 
@@ -134,6 +136,13 @@ module sdram_model (
   longint  refreshes_since_init = 0;
   logic [12:0] mode_register;
 
+  // REFRESH GAPS
+  // A gap above T_REFRESH_GAP is allowed only across a reset, so it waits for
+  // the mode register load of the initialisation that follows the reset.
+  bit      refresh_overdue     = 1'b0;
+  bit      refresh_gap_pending = 1'b0;
+  string   refresh_gap_detail  = "";
+
   function automatic bit too_soon(input realtime since, input realtime minimum);
     return ($realtime - since) < minimum - 0.01ns;
   endfunction
@@ -199,6 +208,12 @@ module sdram_model (
         last_activate[open_bank] = $realtime;
       end
 
+    // refresh limit
+    if (init_done && !refresh_overdue && ($realtime - last_refresh) > T_REFRESH_LIMIT) begin
+      violation($sformatf("no REF for more than %0.1f us", T_REFRESH_LIMIT / 1us));
+      refresh_overdue = 1'b1;
+    end
+
     if (cke_d === 1'b1 && cs_n_d === 1'b0) begin
       command = {ras_n_d, cas_n_d, we_n_d};
       bank    = int'(ba_d);
@@ -214,6 +229,10 @@ module sdram_model (
         // ACTIVE
         3'b011: begin
           if (!init_done) violation("ACT before initialisation ended");
+          if (refresh_gap_pending) begin
+            violation(refresh_gap_detail);
+            refresh_gap_pending = 1'b0;
+          end
           if (bank_open[bank]) violation($sformatf("ACT to open bank %0d", bank));
           if (too_soon(last_activate[bank], T_RC)) violation($sformatf("tRC: bank %0d", bank));
           if (too_soon(last_precharge[bank], T_RP)) violation($sformatf("tRP: ACT bank %0d", bank));
@@ -277,6 +296,12 @@ module sdram_model (
           for (int target = 0; target < 4; target++)
             if (too_soon(last_precharge[target], T_RP)) violation("tRP: REF");
           check_refresh_recovery("REF");
+          if (init_done && !refresh_overdue && ($realtime - last_refresh) > T_REFRESH_GAP && !refresh_gap_pending) begin
+            refresh_gap_pending = 1'b1;
+            refresh_gap_detail  = $sformatf("REF %0.2f us after the one before, with no initialisation after it",
+                                            ($realtime - last_refresh) / 1us);
+          end
+          refresh_overdue = 1'b0;
           last_refresh = $realtime;
           if (!init_done) begin
             if (!init_precharged) violation("REF before the first PALL");
@@ -308,6 +333,7 @@ module sdram_model (
           end
           init_done_time       = $realtime;
           refreshes_since_init = 0;
+          refresh_gap_pending  = 1'b0;
           mode_register        = a_d;
           last_mode_edge       = edge_count;
         end
@@ -330,6 +356,7 @@ module sdram_model (
     needed  = longint'(elapsed / T_REFI) - 1;
     detail  = $sformatf("%0d refreshes in %0.1f us since the mode register load, %0d needed",
                         refreshes_since_init, elapsed / 1us, needed < 0 ? 0 : needed);
-    return init_done && refreshes_since_init >= needed;
+    if (refresh_gap_pending) detail = {detail, ", ", refresh_gap_detail};
+    return init_done && refreshes_since_init >= needed && !refresh_gap_pending;
   endfunction
 endmodule

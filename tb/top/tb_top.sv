@@ -221,6 +221,7 @@ module tb_top;
           "pause_ignore1": partner1.pause_ignore = number_of(words[2]) != 0.0;
           "seed":          seed = int'(number_of(words[2]));
           "trace_frame_rows": trace_set_frame_rows(number_of(words[2]) != 0.0);
+          "end_paused0", "end_paused1": stop_setting(words[1], words[2]);
           default: finish_run($sformatf("case line %0d: unknown setting %s", line_number, words[1]));
         endcase
         continue;
@@ -237,6 +238,7 @@ module tb_top;
         stream_time_ns[stream] += line.len() * 4.0 + 200.0;
       if (words[1] == "trace_read") stream_time_ns[stream] += 3.5e6;   // a full buffer at three reads a word
       stream_time_ns[stream] += meet_stream_ns(words);
+      stream_time_ns[stream] += board_stream_ns(words);
 `ifndef TB_OPAQUE_DUT
       if (words[1] == "phy_pulse" || words[1] == "phy_reset_end") stream_time_ns[stream] += 10.2e6;
 `endif
@@ -725,8 +727,12 @@ module tb_top;
         marks[words[3]] = 1'b1;
       end else if (kind == "wait") begin
         wait_mark(words[3]);
+      end else if (board_host_event(kind)) begin
+        run_board(words, line_number);
       end else if (meet_host_event(kind)) begin
         meet_run(2, words, line_number);
+      end else if (stop_host_event(kind)) begin
+        stop_host_run(words, line_number);
       end else begin
         finish_run($sformatf("case line %0d: unknown event %s", line_number, kind));
       end
@@ -1939,6 +1945,316 @@ module tb_top;
                     answered ? "an answer" : "no answer", driven));
   endtask
   // END OF REQUESTS THAT MEET
+  // ===========================================================================
+
+  // STOPS, RESETS AND PAUSE STATE
+  // ===========================================================================
+  // Host events that split a core clock stop into its request and its release,
+  // run a soft reset while the core clock is stopped, access any register, and
+  // check the PAUSE state that each partner has been left in.
+  localparam realtime GATE_LIMIT = 100us;
+
+  bit core_halted       = 1'b0;
+  bit halted_core_reset = 1'b0;                  // maps still to wait for at the release
+  bit end_paused[2]     = '{1'b0, 1'b0};         // case may end with the partner held
+
+  function automatic bit stop_host_event(input string kind);
+    return kind == "core_halt" || kind == "core_resume" || kind == "reset_halted" ||
+           kind == "write" || kind == "read" || kind == "pause_held" || kind == "pause_released";
+  endfunction
+
+  function automatic void stop_setting(input string name, input string value);
+    end_paused[name == "end_paused1"] = number_of(value) != 0.0;
+  endfunction
+
+  task automatic stop_host_run(input string words[$], input int line_number);
+    string       name;
+    logic [31:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+
+    name = $sformatf("case line %0d %s", line_number, words[2]);
+    case (words[2])
+      "core_halt":      halt_core(name);
+      "core_resume":    resume_core(name);
+      "reset_halted":   reset_halted(words, line_number, name);
+      "write", "read": begin
+        mask = 32'hffff_ffff;
+        if (words.size() < 5 || words.size() > 6 || (words[2] == "write" && words.size() != 5) ||
+            !meet_hex(words[3], address) || !meet_hex(words[4], value) ||
+            (words.size() == 6 && !meet_hex(words[5], mask)))
+          finish_run($sformatf("case line %0d: %s takes ADDRESS VALUE%s in hex", line_number, words[2],
+                               words[2] == "read" ? " [MASK]" : ""));
+        if (words[2] == "write") write_register(address[15:0], value, name);
+        else read_compare(address[15:0], value, mask, name);
+      end
+      "pause_held", "pause_released": begin
+        int port;
+
+        if (words.size() != 5 || $sscanf(words[3], "%d", port) != 1 || port < 0 || port > 1)
+          finish_run($sformatf("case line %0d: %s takes PORT NS", line_number, words[2]));
+        wait_pause_state(port, words[2] == "pause_held", number_of(words[4]) * 1ns, name);
+      end
+      default:          finish_run($sformatf("case line %0d: unknown event %s", line_number, words[2]));
+    endcase
+  endtask
+
+  // CORE CLOCK REQUEST AND RELEASE
+  task automatic halt_core(input string name);
+    logic [31:0] value;
+    logic [7:0]  status;
+    realtime     limit;
+
+    poll_completed();
+    write_register(REG_CONTROL, 32'h1, name);
+    limit = $realtime + GATE_LIMIT;
+    do read_register(REG_CLOCK_STATUS, value, status);
+    while (value[2] && $realtime < limit && !late());
+    check(status == STATUS_DONE && !value[2], name,
+          $sformatf("CLOCK_STATUS %08x status 0x%02x after the stop request", value, status));
+    core_halted = 1'b1;
+  endtask
+
+  task automatic resume_core(input string name);
+    logic [31:0] value;
+    logic [7:0]  status;
+    realtime     limit;
+
+    write_register(REG_CONTROL, 32'h0, name);
+    limit = $realtime + GATE_LIMIT;
+    do read_register(REG_CLOCK_STATUS, value, status);
+    while (!value[2] && $realtime < limit && !late());
+    check(status == STATUS_DONE && value[2], name,
+          $sformatf("CLOCK_STATUS %08x status 0x%02x after the release", value, status));
+    core_halted = 1'b0;
+    if (halted_core_reset) begin
+      halted_core_reset = 1'b0;
+      wait_maps_clear(name);
+      core_resets_done++;
+    end
+  endtask
+
+  // SOFT RESET WITH THE CORE CLOCK STOPPED
+  // The sequence counts the stopped core sides as acknowledged, and every core
+  // register must then answer with the core-stopped status. The bookkeeping of
+  // a core reset is that of run_reset, and the maps are waited for at the
+  // release.
+  task automatic reset_halted(input string words[$], input int line_number, input string name);
+    logic [31:0] value;
+    logic [7:0]  status;
+    int          bit_index;
+    realtime     limit;
+
+    if (words.size() != 4 || (words[3] != "core" && words[3] != "sdram"))
+      finish_run($sformatf("case line %0d: reset_halted takes core or sdram", line_number));
+    if (!core_halted) finish_run($sformatf("case line %0d: reset_halted needs a core_halt before it", line_number));
+    bit_index = words[3] == "core" ? 0 : 1;
+
+    write_register(REG_SOFT_RESET, 32'(1) << bit_index, name);
+    limit = $realtime + RESET_LIMIT;
+    do read_register(REG_SOFT_RESET, value, status);
+    while ((value[bit_index] || status != STATUS_DONE) && $realtime < limit && !late());
+    check(status == STATUS_DONE && !value[bit_index], name,
+          $sformatf("SOFT_RESET %08x status 0x%02x at %0.1f us", value, status, $realtime / 1us));
+
+    read_register(REG_JOB_STATUS, value, status);
+    check(status == STATUS_CORE_STOPPED && value == 0, name,
+          $sformatf("core access after the reset answered with status 0x%02x and %08x", status, value));
+
+    last_reset_time = $realtime;
+    if (bit_index == 0) begin
+      core_reset_seen        = 1'b1;
+      register_fault_armed   = 1'b0;
+      register_single_faults = 0;
+      hardware_job_count     = 0;
+      completed_raw          = 8'h00;
+      halted_core_reset      = 1'b1;
+    end
+  endtask
+
+  // REGISTER READ AND COMPARE
+  task automatic read_compare(input logic [15:0] address, input logic [31:0] expected,
+                              input logic [31:0] mask, input string name);
+    logic [31:0] value;
+    logic [7:0]  status;
+
+    read_register(address, value, status);
+    check(status == STATUS_DONE && (value & mask) == (expected & mask), name,
+          $sformatf("0x%03x read %08x status 0x%02x, expected %08x under mask %08x", address, value, status,
+                    expected, mask));
+  endtask
+
+  // PAUSE STATE OF A PARTNER
+  function automatic bit partner_held(input int port);
+    return port == 0 ? partner0.held_by_pause : partner1.held_by_pause;
+  endfunction
+
+  task automatic wait_pause_state(input int port, input bit held, input realtime limit, input string name);
+    realtime deadline;
+
+    deadline = $realtime + limit;
+    while (partner_held(port) != held && $realtime < deadline && !late()) #100ns;
+    if (partner_held(port)) check(held, name, $sformatf("port %0d partner held by our PAUSE at %0.1f us", port, $realtime / 1us));
+    else check(!held, name, $sformatf("port %0d partner not held by our PAUSE at %0.1f us", port, $realtime / 1us));
+  endtask
+
+  // Every partner must be released by a PAUSE with quanta 0 before the case
+  // ends, unless the case sets end_paused for it, and must never get a PAUSE
+  // with quanta 0 that no nonzero PAUSE came before.
+  task automatic check_pause_state();
+    string detail;
+
+    for (int port = 0; port < 2; port++) begin
+      bit      held;
+      int      quanta;
+      realtime received;
+      int      releases;
+      realtime times[$];
+
+      held     = port == 0 ? partner0.held_by_pause : partner1.held_by_pause;
+      quanta   = port == 0 ? partner0.hold_quanta : partner1.hold_quanta;
+      received = port == 0 ? partner0.hold_start : partner1.hold_start;
+      releases = port == 0 ? partner0.unheld_releases : partner1.unheld_releases;
+      times    = port == 0 ? partner0.unheld_release_times : partner1.unheld_release_times;
+
+      if (end_paused[port])
+        note($sformatf("port %0d may end held by our PAUSE, held %0d", port, held));
+      else
+        check(!held, $sformatf("port %0d PAUSE release", port),
+              held ? $sformatf("partner still held by our PAUSE of quanta 0x%04x received at %0.1f us", quanta,
+                               received / 1us)
+                   : "every PAUSE from us released");
+      detail = $sformatf("%0d PAUSE frames with quanta 0 and no nonzero PAUSE before them", releases);
+      foreach (times[i]) detail = {detail, $sformatf("\n    at %0.1f us", times[i] / 1us)};
+      check(releases == 0, $sformatf("port %0d PAUSE 0 after XOFF", port), detail);
+    end
+  endtask
+  // END OF STOPS, RESETS AND PAUSE STATE
+  // ===========================================================================
+
+  // BUTTON RESET AND REGISTER EVENTS
+  // ===========================================================================
+  function automatic bit board_host_event(input string kind);
+    return kind == "button_reset" || kind == "register_write" || kind == "register_check" ||
+           kind == "register_wait";
+  endfunction
+
+  // Stream time for the time limit, from words without the line number.
+  function automatic real board_stream_ns(input string words[$]);
+    if (words.size() < 3) return 0.0;
+    if (words[1] == "button_reset") return number_of(words[2]) + 300.0e3;
+    if (words[1] == "register_wait" && words.size() == 6) return number_of(words[5]) * 1.0e3;
+    return 0.0;
+  endfunction
+
+  function automatic int board_register(input string name);
+    case (name)
+      "SOFT_RESET":       return 'h008;
+      "CLOCK_STATUS":     return 'h00c;
+      "ABORT":            return 'h014;
+      "HOST_STATUS":      return 'h018;
+      "CORRECTED_ERRORS": return 'h10c;
+      default:            return register_address(name);
+    endcase
+  endfunction
+
+  task automatic run_board(input string words[$], input int line_number);
+    string       name;
+    int          address;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [31:0] value;
+    logic [7:0]  status;
+    real         limit_us;
+    realtime     limit;
+    bit          ok;
+
+    name = $sformatf("case line %0d %s", line_number, words[2]);
+    if (words[2] == "button_reset") begin
+      if (!(words.size() == 4 || words.size() == 5 && words[4] == "open_row") || number_of(words[3]) <= 0.0)
+        finish_run({name, " takes NS and an optional open_row"});
+      press_button(number_of(words[3]), words.size() == 5, name);
+      return;
+    end
+
+    address = words.size() > 4 ? board_register(words[3]) : -1;
+    mask    = 32'hffff_ffff;
+    if (address < 0 || !meet_hex(words[4], expected) || (words.size() > 5 && !meet_hex(words[5], mask)))
+      finish_run({name, " takes a register name and hex values"});
+
+    case (words[2])
+      "register_write": begin
+        if (words.size() != 5) finish_run({name, " takes NAME VALUE"});
+        write_register(16'(address), expected, name);
+      end
+
+      "register_check": begin
+        if (words.size() > 6) finish_run({name, " takes NAME VALUE and an optional MASK"});
+        read_register(16'(address), value, status);
+        check(status == STATUS_DONE && (value & mask) == (expected & mask), name,
+              $sformatf("%s reads %08x status 0x%02x, %08x expected under mask %08x", words[3], value,
+                        status, expected, mask));
+      end
+
+      "register_wait": begin
+        limit_us = words.size() == 7 ? number_of(words[6]) : -1.0;
+        if (limit_us <= 0.0) finish_run({name, " takes NAME VALUE MASK US"});
+        limit = $realtime + limit_us * 1us;
+        forever begin
+          read_register(16'(address), value, status);
+          ok = status == STATUS_DONE && (value & mask) == (expected & mask);
+          if (ok || $realtime >= limit || late()) break;
+          #1us;
+        end
+        check(ok, name, $sformatf("%s reads %08x status 0x%02x at %0.1f us, %08x expected under mask %08x",
+                                  words[3], value, status, $realtime / 1us, expected, mask));
+      end
+    endcase
+  endtask
+
+  // The button resets every domain with the PLLs locked. The design then
+  // counts jobs from 0 and returns IDLE_TIMEOUT to its reset value, so the
+  // event waits for the bridge to answer and writes the case's timeout again.
+  task automatic press_button(input real duration_ns, input bit open_row, input string name);
+    logic [31:0] value;
+    logic [7:0]  status;
+    realtime     limit;
+    bit          found;
+
+    if (open_row) begin
+      limit = $realtime + 200us;
+      do begin
+        #10ns;
+        found = 1'b0;
+        for (int bank = 0; bank < 4; bank++) found |= sdram.bank_open[bank];
+      end while (!found && $realtime < limit && !late());
+      check(found, name, $sformatf("SDRAM row %s at %0.3f us", found ? "open" : "never open", $realtime / 1us));
+    end
+
+    poll_completed();
+    button_reset_n = 1'b0;
+    #(duration_ns * 1ns);
+    button_reset_n = 1'b1;
+
+    limit = $realtime + 100us;
+    do begin
+      #2us;
+      read_register(REG_ID, value, status);
+    end while ((status != STATUS_DONE || value != ID_VALUE) && $realtime < limit && !late());
+    check(status == STATUS_DONE && value == ID_VALUE, name,
+          $sformatf("ID %08x status 0x%02x %0.1f us after the release", value, status,
+                    ($realtime - button_release) / 1us));
+    write_register(REG_IDLE_TIMEOUT, 32'(idle_timeout), name);
+
+    last_reset_time        = $realtime;
+    core_reset_seen        = 1'b1;
+    register_fault_armed   = 1'b0;
+    register_single_faults = 0;
+    hardware_job_count     = 0;
+    completed_raw          = 8'h00;
+    core_resets_done++;
+  endtask
+  // END OF BUTTON RESET AND REGISTER EVENTS
   // ===========================================================================
 
   // EXPECTED FILES
@@ -3282,6 +3598,7 @@ module tb_top;
     check_single_faults();
     check_corrected_exact();
     check_board();
+    check_pause_state();
     check_management();
     check_ordering_covers();
     check_collations();

@@ -337,12 +337,14 @@ def case_unequal_columns(case, rng):
 
 
 def case_empty_by_cut_off(case, rng):
-    # The right column is cut off before its first frame, so it has no rows.
+    # The right column is cut off after its start and before its first frame,
+    # so it has no rows.
     left = distinct(rng, 30)
     case.host("job_start", 25)
     case.host("mark", "started")
     case.host("wait_jobs", 1)
     case.port(1, "wait", "started")
+    case.port(1, "wait_start", 1)
     case.port(1, "link_down")
     case.port(1, "idle", 20000)
     case.port(1, "link_up")
@@ -2203,7 +2205,7 @@ def host_clock_case(case, rng, job, port, phase, count, command, reset=True):
     case.host("wait", f"sent{other}")
     case.host("idle", 100000)
     case.host("usb_start")
-    case.host("idle", 200)
+    case.host("idle", 500)
     case.host("usb_purge")
     case.host("reset_wait")
     case.host("host_status", 1)
@@ -2374,10 +2376,9 @@ def case_idle_timeout_mid_job(case, rng):
 
 def case_abort_no_column(case, rng):
     # Port 0 is aborted after its column of job 641 has ended while port 1
-    # keeps the job open, and again with no job at all, and both aborts are
-    # dropped. After a core reset abandons job 643, an abort before job 644
-    # starts is kept, because the reset opens the next column, and it cuts
-    # that column with no rows. Port 0's frames of job 644 are then late.
+    # keeps the job open, again with no job at all, and after a core reset
+    # has abandoned job 643 and before job 644 starts. No column is open at
+    # any of the three, so all are dropped and job 644 keeps every row.
     pool = []
     case.host("job_start", 641)
     case.host("wait", "aborted641")
@@ -2518,6 +2519,295 @@ def case_three_cuts_held(case, rng):
     case.column(1, 662, cut[1][20:], first_row=20)
 
 
+# STOPS, RESETS AND PAUSE CASES
+def case_core_reset_while_stopped(case, rng):
+    # A core reset with the core clock stopped and both RX clocks running. The
+    # core sides of the RX FIFOs must still land on the rx side's pointers, so
+    # the next job takes its 40 rows.
+    pool = []
+    case.host("job_start", 901)
+    case.host("wait_jobs", 1)
+    case.host("core_halt")
+    case.host("reset_halted", "core")
+    case.host("core_resume")
+    case.host("mark", "after_reset")
+    case.host("job_start", 902)
+    case.host("wait_jobs", 2)
+    for job in (901, 902):
+        left, right = reset_columns(rng, pool, 20)
+        for port, column in enumerate([left, right]):
+            if job == 902:
+                case.port(port, "wait", "after_reset")
+            case.column(port, job, column)
+
+
+def case_sdram_reset_while_stopped(case, rng):
+    # As reset_sdram, with the core clock stopped over the reset. Port 0 holds
+    # back the end of job 911, so the reset meets its encode.
+    pool = []
+    case.host("job_start", 911)
+    case.host("wait", "part0")
+    case.host("core_halt")
+    case.host("reset_halted", "sdram")
+    case.host("core_resume")
+    case.host("mark", "after_reset")
+    case.host("job_start", 912)
+    case.host("wait_jobs", 1)
+    case.host("job_start", 913)
+    case.host("wait_jobs", 2)
+    left, right = reset_columns(rng, pool, 160)
+    case.column(0, 911, left[:100], end=False)
+    case.port(0, "mark", "part0")
+    case.port(0, "wait", "after_reset")
+    case.column(0, 911, left[100:], first_row=100)
+    case.column(1, 911, right)
+    for job in (912, 913):
+        left, right = reset_columns(rng, pool, 120)
+        case.column(0, job, left)
+        case.column(1, job, right)
+
+
+def case_tx_reset_while_paused(case, rng):
+    # Both ports fill their RX FIFOs past XOFF behind a core stop, and a tx
+    # reset follows the release. Each port must still send PAUSE 0 once its
+    # fill is below 256 words. A reset while the fill is still at 640 words or
+    # more is followed by a fresh XOFF, so the four jobs place it 3 to 30 us
+    # after the release to meet a fill between the two. The idle timeout is
+    # 500 us, so a port that forgets its PAUSE cuts the column while its
+    # partner holds frames.
+    pool = []
+    fresh = lambda: word(rng, 20, 28)
+    case.set("idle_timeout", 25000)
+    for index, delay in enumerate((3000, 10000, 20000, 30000)):
+        job = 921 + index
+        case.host("job_start", job)
+        case.host("core_halt")
+        case.host("mark", f"halted{job}")
+        case.host("pause_held", 0, 200000)
+        case.host("pause_held", 1, 200000)
+        case.host("core_resume")
+        case.host("idle", delay)
+        case.host("reset", "tx")
+        case.host("pause_released", 0, 500000)
+        case.host("pause_released", 1, 500000)
+        case.host("wait_jobs", index + 1)
+        for port in (0, 1):
+            case.port(port, "wait", f"halted{job}")
+            case.column(port, job, mixed_column(rng, 450, 0.25, pool, fresh), per_frame=57)
+
+
+def empty_frame(job, port, first_row, sequence):
+    return column_frame(job, port, first_row, [], sequence=sequence)
+
+
+def case_tx_reset_mac_drops(case, rng):
+    # A 64-byte frame with a bad FCS, then a 44-byte runt, reach port 1's MAC
+    # while a tx reset runs. Both must be counted in FRAMES_DROPPED_1 and
+    # flagged, because a tx reset leaves rx alone. Each port waits for the
+    # host's mark, so its frame ends some 0.3 us after the write lands.
+    pool = []
+    left, right = reset_columns(rng, pool, 120)
+    case.host("job_start", 931)
+    for step in (1, 2):
+        case.host("wait", f"gap{step}")
+        case.host("mark", f"go{step}")
+        case.host("reset_start", "tx")
+        case.host("reset_wait")
+        case.host("mark", f"done{step}")
+    case.host("wait_jobs", 1)
+    case.column(0, 931, left)
+    case.column(1, 931, right[:40], end=False)
+    case.port(1, "mark", "gap1")
+    case.port(1, "wait", "go1")
+    case.frame(1, empty_frame(931, 1, 40, case.sequence[1]), bad_fcs=True)
+    case.port(1, "wait", "done1")
+    case.column(1, 931, right[40:80], end=False, first_row=40)
+    case.port(1, "mark", "gap2")
+    case.port(1, "wait", "go2")
+    case.frame(1, empty_frame(931, 1, 80, case.sequence[1])[:40])
+    case.port(1, "wait", "done2")
+    case.column(1, 931, right[80:], first_row=80)
+
+
+def case_core_stop_mac_drops(case, rng):
+    # 256 and then 331 frames with a bad FCS reach port 0 in two core stops.
+    # FRAMES_DROPPED_0 must count every one, so it reads 256 after the first
+    # stop and 587 at the end, and the bad-FCS flag is set after the first.
+    pool = []
+    left, right = reset_columns(rng, pool, 40)
+    case.host("job_start", 941)
+    case.host("wait", "part0")
+    for step, count in ((1, 256), (2, 331)):
+        case.host("core_halt")
+        case.host("mark", f"halted{step}")
+        case.host("wait", f"burst{step}")
+        case.host("core_resume")
+        case.host("idle", 20000)
+        if step == 1:
+            case.host("read", "130", "00000100")
+            case.host("read", "108", "00000001", "00000001")
+    case.host("mark", "resumed")
+    case.host("wait_jobs", 1)
+    case.column(1, 941, right)
+    case.column(0, 941, left[:20], end=False)
+    case.port(0, "mark", "part0")
+    for step, count in ((1, 256), (2, 331)):
+        case.port(0, "wait", f"halted{step}")
+        for _ in range(count):
+            case.frame(0, empty_frame(941, 0, 20, case.sequence[0]), bad_fcs=True)
+        case.port(0, "mark", f"burst{step}")
+    case.port(0, "wait", "resumed")
+    case.column(0, 941, left[20:], first_row=20)
+
+
+def case_power_up_pause(case, rng):
+    # A short job, run with random power-up states (TB_PLUSARGS). No port may
+    # send a PAUSE with quanta 0 before it has sent a nonzero one.
+    pool = []
+    left, right = reset_columns(rng, pool, 20)
+    single_job(case, 951, left, right)
+
+# CUT-OFFS IN A CORE STOP, FIRST JOBS AND BUTTON RESETS
+def stop_cut_case(case, rng, job, port, cut):
+    # The other port's column is complete before the core clock stops. The
+    # port sends 20 rows in the stop, then the cut and 5 rows with the end of
+    # column, so the column ends at row 20 and the last frame is late.
+    pool = []
+    fresh = lambda: word(rng)
+    case.host("job_start", job)
+    case.host("wait", "other_done")
+    case.host("idle", 5000)
+    case.host("register_write", "CONTROL", 1)
+    case.host("register_wait", "CLOCK_STATUS", 0, 4, 100)
+    case.host("mark", "stopped")
+    case.host("wait", "sent")
+    case.host("idle", 5000)
+    case.host("register_write", "CONTROL", 0)
+    case.host("register_wait", "CLOCK_STATUS", 4, 4, 100)
+    case.host("wait_jobs", 1)
+    case.column(1 - port, job, mixed_column(rng, 40, 0.3, pool, fresh))
+    case.port(1 - port, "mark", "other_done")
+    column = mixed_column(rng, 25, 0.3, pool, fresh)
+    case.port(port, "wait", "stopped")
+    end = case.column(port, job, column[:20], per_frame=10, end=False)
+    for event in cut:
+        case.port(port, *event)
+    case.column(port, job, column[20:], first_row=end)
+    case.port(port, "mark", "sent")
+
+
+def case_stop_abort(case, rng):
+    stop_cut_case(case, rng, 901, 1, [("abort",)])
+
+
+def case_stop_link_down(case, rng):
+    stop_cut_case(case, rng, 902, 0, [("link_down",), ("idle", 10000), ("link_up",)])
+
+
+def case_stop_clock_lost(case, rng):
+    stop_cut_case(case, rng, 903, 1, [("clock_stop",), ("idle", 5000), ("clock_start",)])
+
+
+# The model may keep a cut that the first job must not take, so the rows
+# and flags of that job are also checked against fixed values.
+def first_job(case, rng, rows=40):
+    pool = []
+    fresh = lambda: word(rng)
+    case.host("job_start", 1)
+    case.host("wait_jobs", 1)
+    case.host("register_check", "ROWS_COMMITTED_0", f"{rows:x}")
+    case.host("register_check", "ROWS_COMMITTED_1", f"{rows:x}")
+    case.host("register_check", "ERROR_FLAGS", 0, "3fffffff")
+    for port in (0, 1):
+        case.port(port, "wait_start", 1)
+        case.column(port, 1, mixed_column(rng, rows, 0.3, pool, fresh))
+
+
+def case_first_job_drops(case, rng):
+    # Port 0 loses its link and port 1 its RX clock for 30 us after power-on,
+    # both back before the first start.
+    case.host("wait", "back0")
+    case.host("wait", "back1")
+    case.host("register_wait", "CLOCK_STATUS", "7f", "7f", 100)
+    for port, (down, up) in enumerate([("link_down", "link_up"), ("clock_stop", "clock_start")]):
+        case.port(port, down)
+        case.port(port, "idle", 30000)
+        case.port(port, up)
+        case.port(port, "mark", f"back{port}")
+    first_job(case, rng)
+
+
+def case_first_job_button(case, rng):
+    # A 12 us press. Both PHYs stop RXC inside it, port 0 after 7 us and port
+    # 1 after 11 us, and restart it 20 us after the release showing link down,
+    # then link up 10 us after the restart.
+    case.host("mark", "press")
+    case.host("button_reset", 12000)
+    case.host("register_wait", "CLOCK_STATUS", "7f", "7f", 1000)
+    for port, delay in ((0, 7000), (1, 11000)):
+        case.port(port, "wait", "press")
+        case.port(port, "idle", delay)
+        case.port(port, "clock_stop")
+        case.port(port, "link_down")
+        case.port(port, "idle", 12000 - delay + 20000)
+        case.port(port, "clock_start")
+        case.port(port, "idle", 8000)
+        case.port(port, "link_up")
+    first_job(case, rng)
+
+
+def case_idle_across_stop(case, rng):
+    # IDLE_TIMEOUT is 4,000 cycles (80 us). Port 0 goes quiet after 20 rows,
+    # the core clock stops 56 us later for 200 us, and the port sends the rest
+    # 40 us after the restart, which is the only idle time the model sees.
+    pool = []
+    fresh = lambda: word(rng)
+    job = 904
+    case.set("idle_timeout", 4000)
+    case.host("job_start", job)
+    case.host("wait", "quiet")
+    case.host("idle", 56000)
+    case.host("register_write", "CONTROL", 1)
+    case.host("register_wait", "CLOCK_STATUS", 0, 4, 100)
+    case.host("idle", 200000)
+    case.host("register_write", "CONTROL", 0)
+    case.host("register_wait", "CLOCK_STATUS", 4, 4, 100)
+    case.host("mark", "restarted")
+    case.host("wait_jobs", 1)
+    case.host("register_check", "ERROR_FLAGS", 0, "c00000")
+    case.column(1, job, mixed_column(rng, 40, 0.3, pool, fresh))
+    column = mixed_column(rng, 40, 0.3, pool, fresh)
+    end = case.column(0, job, column[:20], end=False)
+    case.port(0, "mark", "quiet")
+    case.port(0, "wait", "restarted")
+    case.port(0, "idle", 40000)
+    case.column(0, job, column[20:], first_row=end)
+
+
+def case_sdram_button_open_row(case, rng):
+    # Both ports send part of job 905 and the button is pressed for 1 us once
+    # an SDRAM row is open for its code words. Job 906 follows the reset.
+    pool = []
+    job = 905
+    case.host("job_start", job)
+    case.host("wait", "part0")
+    case.host("wait", "part1")
+    case.host("button_reset", 1000, "open_row")
+    case.host("register_wait", "CLOCK_STATUS", "7f", "7f", 1000)
+    case.host("mark", "after_reset")
+    case.host("job_start", job + 1)
+    case.host("wait_jobs", 1)
+    left, right = reset_columns(rng, pool, 100)
+    case.column(0, job, left, end=False)
+    case.column(1, job, right[:60], end=False)
+    left, right = reset_columns(rng, pool, 120)
+    for port, column in enumerate([left, right]):
+        case.port(port, "mark", f"part{port}")
+        case.port(port, "core_reset")
+        case.port(port, "wait", "after_reset")
+        case.column(port, job + 1, column)
+
+
 SMALL = {
     "collision_bucket": case_collision_bucket,
     "collision_full": case_collision_full,
@@ -2616,6 +2906,20 @@ SMALL = {
     "phy_reset_mid_read_data": case_phy_reset_mid_read_data,
     "sdram_reset_join": case_sdram_reset_join,
     "three_cuts_held": case_three_cuts_held,
+    "core_reset_while_stopped": case_core_reset_while_stopped,
+    "sdram_reset_while_stopped": case_sdram_reset_while_stopped,
+    "tx_reset_while_paused": case_tx_reset_while_paused,
+    "tx_reset_mac_drops": case_tx_reset_mac_drops,
+    "core_stop_mac_drops": case_core_stop_mac_drops,
+    "power_up_pause": case_power_up_pause,
+
+    "stop_abort": case_stop_abort,
+    "stop_link_down": case_stop_link_down,
+    "stop_clock_lost": case_stop_clock_lost,
+    "first_job_drops": case_first_job_drops,
+    "first_job_button": case_first_job_button,
+    "idle_across_stop": case_idle_across_stop,
+    "sdram_button_open_row": case_sdram_button_open_row,
 }
 
 

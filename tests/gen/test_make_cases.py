@@ -291,8 +291,8 @@ EXPECTED = {
     # Requests that meet a job: an ignored start adds no job, a cleared flag
     # stays clear unless raised again, a fault armed in mid-job lands on B's
     # repeats only, a timeout written in a gap cuts at the next gap (idle 22,
-    # late 14), aborts with no open column are dropped until a core reset opens
-    # one, a cut join leaves only its frames, and the third held cut counts.
+    # late 14), aborts with no open column are dropped, after a core reset too,
+    # a cut join leaves only its frames, and the third held cut counts.
     "ignored_start": lambda r: r.jobs() == [0, 1] and r.registers["ERROR_FLAGS"] == 0,
     "clear_flags_mid_job": lambda r: (lengths(r, 0) == [60, 60] and r.registers["ERROR_FLAGS"] == 1
                                       and r.registers["FRAMES_DROPPED_0"] == 2),
@@ -303,8 +303,8 @@ EXPECTED = {
     "idle_timeout_mid_job": lambda r: (lengths(r, 0) == [30, 120] and r.registers["ERROR_FLAGS"] == 0x00404000
                                        and r.registers["FRAMES_DROPPED_0"] == 1),
     "abort_no_column": lambda r: (r.jobs() == [0, 1, 3] and lengths(r, 0) == [40, 40] and lengths(r, 1) == [40, 40]
-                                  and lengths(r, 3) == [0, 40] and r.registers["ERROR_FLAGS"] == 0x01004000
-                                  and r.registers["FRAMES_DROPPED_0"] == 2),
+                                  and lengths(r, 3) == [40, 40] and r.registers["ERROR_FLAGS"] == 0
+                                  and r.registers["FRAMES_DROPPED_0"] == 0),
     "sdram_reset_join": lambda r: (r.jobs() == [1, 2] and r.registers["ROWS_COMMITTED_0"] == 480
                                    and all(len(open(os.path.join(r.folder, f"job0_cut{engine}.hex")).readlines()) == 4
                                            for engine in (0, 1))),

@@ -136,7 +136,8 @@ module tb_four_state;
       released_or_known(24, "phy_mdio", {31'h0, phy_mdio}, 1);
 
       // clocks, resets and enables
-      known(25, "core_enable", dut.core_enable);
+      known(25, "core_enable, core_gate_open, core_restart_n", {dut.core_enable, dut.core_gate_open,
+                                                                 dut.core_restart_n});
       known(26, "soft_reset_busy", dut.soft_reset_busy);
       known(27, "reset_n of every domain", {dut.reset_n_ctrl, dut.reset_n_core, dut.reset_n_sdram,
                                              dut.reset_n_tx, dut.reset_n_host, dut.reset_n_rx});
@@ -179,6 +180,7 @@ module tb_four_state;
       known(53, "trace_ready", dut.trace_ready);
       known(54, "inject applied", {dut.dict_inject_applied, dut.staging_inject_applied,
                                    dut.map_inject_applied});
+      known(55, "cut-off event valid, ready", {dut.event_valid, dut.event_ready});
     end
 
   // MAIN
