@@ -51,7 +51,7 @@ export PNR_LIMIT
 pnr: synth
 	$(STAGE) --stamp $(BUILD)/pnr/seed$(SEED)/stamp \
 	    --inputs $(BUILD)/synth/tureen_top.json constraints/tureen.lpf constraints/floorplan.txt \
-	    flow/floorplan.py flow/pnr.sh \
+	    flow/floorplan.py flow/gate_route.py flow/pnr.sh \
 	    --outputs $(BUILD)/pnr/seed$(SEED)/report.json \
 	    -- flow/pnr.sh $(BUILD)/synth/tureen_top.json $(BUILD)/pnr/seed$(SEED) $(SEED)
 

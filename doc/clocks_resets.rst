@@ -53,6 +53,91 @@ sequence that clears a core side runs. ``clock_reset`` exports it for CLOCK_STAT
 LED and the trace block's stop input, so all of them follow the gate itself.
 
 
+Core gate
+~~~~~~~~~
+
+The DCCA passes CLKI while CE is high. A change of CE must reach the DCCA while CLKI, as the DCCA
+sees it, is low, or the gated clock gets a runt pulse. The enable flop switches on the falling edge
+of core_free at its own clock pin. With t_flop and t_gate the routed delays of core_free to the
+flop's clock pin and to the DCCA's CLKI, t_en the routed delay from the flop's Q to CE and t_co the
+flop's clock-to-output, the enable route is bounded by::
+
+   t_en,max < t_low - t_co,max - (t_flop,max - t_gate,min)
+
+and CE must not move before the falling edge has reached the DCCA::
+
+   t_flop,min + t_co,min + t_en,min > t_gate,max
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - t_low, low phase of core_free
+     - 10 ns
+     - half the 20 ns period that nextpnr derives for clock_core_free. PLL A divides its VCO by
+       10, an even divide, and the duty-cycle error of the output is assumed to be zero
+   * - t_co
+     - 0.328 to 0.395 ns
+     - flip-flop CLK to Q, Trellis timing database, speed grade 8
+   * - t_flop, t_gate, t_en
+     - per seed
+     - the routed design, read after routing
+   * - CE setup and hold at the DCCA
+     - assumed 0
+     - neither nextpnr nor the Trellis database has a figure for them
+
+nextpnr gives every DCCA port except CLKI and CLKO no timing class, so the enable net is no
+timing endpoint and appears in no report. core_free drives only the DCCA and this flop, and
+nextpnr does not promote it to a global net. It reaches CLKI over a short dedicated route and the
+flop's clock pin over fabric routing, so the insertion difference is a few nanoseconds and is known
+only after routing. nextpnr places the DCCA on X123/Y46/RDCC0, at the right edge, while packing,
+and the floorplan fixes the flop on X123/Y47/SLICEA.FF0, in the tile below (floorplan note, How it
+is applied), so that t_en stays short.
+
+``flow/pnr.sh`` runs ``flow/gate_route.py`` after routing. For each of the three connections the
+script walks the routed pips back from the sink to the driver, sums their shortest and longest
+delays, and writes the sums and the sites of the flop and the DCCA to ``gate_route.json`` in the
+seed's folder. nextpnr returns an estimate for a connection whose route is missing, so its own
+routed delay serves only as a cross-check, and the script records an error where the walk does not
+reach the driver or its longest sum differs from nextpnr's figure. ``scripts/timing_summary.py``
+prints the enable route in its crossing table with the bound computed from the seed's own figures.
+It fails the seed when the route is at or above the bound, when CE can move before the edge reaches
+the DCCA, and when the file is missing or does not parse, a figure or the period of core_free is
+missing, or the file holds an error. ``scripts/test_timing_summary.py`` checks a passing route
+and each of these failures on synthetic runs.
+
+Seeds 1 and 2 were routed with ``make pnr`` on the netlist of ``make synth``, and both passed the
+summary with every clock met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - t_flop, ns
+     - t_gate, ns
+     - t_en, ns
+     - Bound, ns
+     - Earliest CE change after the edge at the DCCA, ns
+   * - 1
+     - 2.43 to 2.75
+     - 0.15
+     - 0.61 to 0.80
+     - 7.00
+     - 3.22
+   * - 2
+     - 2.19 to 2.48
+     - 0.15
+     - 0.56 to 0.71
+     - 7.27
+     - 2.93
+
+The duty cycle of core_free, the DCCA's CE setup and hold, and any skew inside the DCCA between
+CLKI and the gating point must be checked against the data sheet before release. Seeds 3 and 4
+were not routed with the check in place.
+
+
 Resets
 ------
 
@@ -381,6 +466,12 @@ toggle.
        (10 ns) because the falling edge follows the ctrl edge by that much
      - one flop on the falling edge into the DCCA enable
      - core_clock_gate
+   * - core_free, falling edge
+     - DCCA clock enable, in the low phase of core_free
+     - core clock enable, from the flop to CE, bounded at the low phase less the flop's
+       clock-to-output and the insertion difference (Core gate)
+     - one flop beside the DCCA, its route read from the routed design
+     - core_clock_gate
    * - core, PLLs
      - ctrl
      - PLL lock, link, job and error status for CLOCK_STATUS and the LEDs
@@ -393,8 +484,9 @@ toggle.
      - reset_sequencer
 
 nextpnr reports the routed delay of the worst path of each clock pair in the cross-domain sections
-of the place-and-route log and in ``report.json``. The run records under ``runs/`` keep the worst
-figures of every seed.
+of the place-and-route log and in ``report.json``. The gate enable route is not among them, because
+it ends on the DCCA's clock enable, and the summary judges it from ``gate_route.json`` (Core gate).
+The run records under ``runs/`` keep the worst figures of every seed.
 
 
 Hold

@@ -4,11 +4,12 @@ tureen-proto floorplan
 The floorplan places the 96 block RAMs of the dictionary memory in the upper three block RAM rows
 of the LFE5U-85F (y 22, 46 and 70), between x 13 and x 111, away from the PHY pins on the left and
 the SDRAM and bridge pins on the right. Each port's four RX FIFO block RAMs sit in the block left
-of that band in the row beside its pins, and the MACs' reset copies and side synchronizers, a few
-flops each, sit by their MACs. Every other cell is placed by nextpnr without a region. We also
-tried regions for the logic of the MACs, the SDRAM subsystem, the host bridge, the lanes and the
-allocator, and dropped them because they lowered the SDRAM clock at placement on both seeds we ran,
-by more than the placer moves it on its own (Results).
+of that band in the row beside its pins, the MACs' reset copies and side synchronizers, a few
+flops each, sit by their MACs, and the core gate's enable flop sits beside its DCCA. Every other
+cell is placed by nextpnr without a region. We also tried regions for the logic of the MACs, the
+SDRAM subsystem, the host bridge, the lanes and the allocator, and dropped them because they
+lowered the SDRAM clock at placement on both seeds we ran, by more than the placer moves it on its
+own (Results).
 
 
 Device and pins
@@ -110,6 +111,20 @@ RTL, which synthesis keeps in the names of flip-flops, block RAMs and most LUTs,
 carry over when the units inside change. A cell named by synthesis alone (``$abc$...``) takes the
 region of the nets around it. The parts of one carry chain or LUT RAM always go to one region,
 because nextpnr places them as one cluster.
+
+A line ``bel CELL SITE`` fixes one cell to one site before placement. The core gate's enable flop
+is fixed this way on X123/Y47/SLICEA.FF0, the tile below the DCCA. nextpnr places the DCCA on
+X123/Y46/RDCC0 while packing, before the script runs, and CE is reached from row 46, which has no
+slices. The flop is the only one on core_free, and every flop of a tile must share one clock, so
+it can only go to a tile that no other flop uses. A region is not enough for it, because the static
+placer's legaliser searches for a valid site without limit. With a three-tile region beside the
+DCCA, seeds 1 and 2 had not left legalisation after 20 minutes. The fixed site is bound before the
+placer runs, so the placer fills the tile around it. The flop's route into CE has to fit in the
+low phase of core_free and is checked on every seed (clock and reset plan, Core gate).
+
+The script stops nextpnr when a ``bel`` line lacks a field, when the cell or the site does not
+exist, when their types differ, when the site is taken, and when the cell is not valid there. Each
+of these but the taken site was seen on a small test design.
 
 The script writes its table to ``floorplan.txt`` in the run folder (cells and sites per region)
 and stops nextpnr with an error when the region file is missing or does not parse, when a region

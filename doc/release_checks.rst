@@ -848,6 +848,11 @@ with 1 when a report or log is missing or does not parse, when routing did not c
 hold violation cannot be parsed, or when any clock, hold check or crossing fails. The release
 needs every clock met, hold included, on seed 1 and on at least one of seeds 2 to 4.
 
+nextpnr does not time the core gate's enable into the DCCA, so ``flow/gate_route.py`` runs after
+routing and writes the routed delays of that net and of core_free to the flop and to the DCCA
+into ``gate_route.json``. The summary checks them against the bound of the clock and reset plan
+(Core gate) on every seed and fails the seed when the file or a figure is missing.
+
 nextpnr 0.11.1 checks hold (min delay) on every clock after routing, but it prints only the
 violations (``N Hold/min time violations`` and one path each, the last segment giving the slack),
 stops with an error as it does for setup, and puts no hold figure in the JSON report. The summary

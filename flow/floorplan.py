@@ -34,12 +34,18 @@ def bels_in(x0, y0, x1, y1):
 
 # REGION FILE
 regions = []
+fixed = []
 if not os.path.isfile(FLOORPLAN):
     fail(f"{FLOORPLAN} is missing")
 with open(FLOORPLAN) as handle:
     for number, line in enumerate(handle, 1):
         fields = line.split("#")[0].split()
         if not fields:
+            continue
+        if fields[0] == "bel":
+            if len(fields) != 3:
+                fail(f"{FLOORPLAN}:{number}: expected 'bel', a cell name and a site")
+            fixed.append((number, fields[1], fields[2]))
             continue
         if len(fields) < 7:
             fail(f"{FLOORPLAN}:{number}: expected a name, x0 y0 x1 y1, cell types and a prefix")
@@ -78,6 +84,26 @@ cells = {}
 for name, cell in ctx.cells:
     if cell.type in FABRIC_TYPES:
         cells[name] = cell
+
+# FIXED CELLS
+# A fixed cell is bound before placement, so that the placer fills its tile around it. A region
+# is not enough for a flop whose clock no neighbour shares, because every flop of a tile must
+# share one clock and the legaliser can find its region full and search it forever.
+for number, name, site in fixed:
+    if name not in cells:
+        fail(f"{FLOORPLAN}:{number}: no fabric cell named {name}")
+    try:
+        kind = ctx.getBelType(site)
+    except Exception:
+        fail(f"{FLOORPLAN}:{number}: no site named {site}")
+    if kind != cells[name].type:
+        fail(f"{FLOORPLAN}:{number}: site {site} is a {kind}, the cell a {cells[name].type}")
+    if not ctx.checkBelAvail(site):
+        fail(f"{FLOORPLAN}:{number}: site {site} is taken")
+    ctx.bindBel(site, cells[name], STRENGTH_LOCKED)
+    if not ctx.isBelLocationValid(site, False):
+        fail(f"{FLOORPLAN}:{number}: {name} is not valid on {site}")
+fixed_names = {name for _, name, _ in fixed}
 
 parent = {name: name for name in cells}
 
@@ -141,7 +167,7 @@ for region in regions:
 placed = defaultdict(Counter)
 for name, cell in cells.items():
     group = find(name)
-    if group not in group_unit:
+    if group not in group_unit or name in fixed_names:
         continue
     region = group_unit[group]
     ctx.constrainCellToRegion(name, region)
@@ -162,7 +188,9 @@ for name, (x0, y0, x1, y1) in boxes:
     for kind in FABRIC_TYPES:
         if used[kind] > sites[kind]:
             problems.append(f"region {name} holds {used[kind]} {kind} cells for {sites[kind]} sites")
-free_cells = sum(1 for name in cells if find(name) not in group_unit)
+for _, name, site in fixed:
+    lines.append(f"fixed: {name} on {site}")
+free_cells = sum(1 for name in cells if find(name) not in group_unit and name not in fixed_names)
 lines.append(f"unconstrained fabric cells: {free_cells} of {len(cells)}")
 for line in lines:
     print("floorplan: " + line)

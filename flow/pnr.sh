@@ -19,12 +19,14 @@ fi
 # figure nextpnr writes, because its log shows a hold path only when the slack is negative.
 # nextpnr writes the report and the routed netlist before it stops on a missed clock, so
 # the summary still judges this seed. Old results are removed first to avoid reading them.
-rm -f "$out/report.json" "$out/routed.json" "$out/tureen.config" "$out/tureen.bit"
+# nextpnr gives the DCCA clock enable no timing, so flow/gate_route.py reads the routed delays
+# of the core gate after routing, for the summary to judge.
+rm -f "$out/report.json" "$out/routed.json" "$out/gate_route.json" "$out/tureen.config" "$out/tureen.bit"
 # Router1 can spend hours on a few congested arcs, so the run is stopped after PNR_LIMIT seconds
 # and leaves no report, which fails the seed in the summary.
-TUREEN_FLOORPLAN_REPORT=$out/floorplan.txt \
+TUREEN_FLOORPLAN_REPORT=$out/floorplan.txt TUREEN_GATE_REPORT=$out/gate_route.json \
 timeout "${PNR_LIMIT:-6000}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" \
-    --lpf constraints/tureen.lpf --pre-place flow/floorplan.py \
+    --lpf constraints/tureen.lpf --pre-place flow/floorplan.py --post-route flow/gate_route.py \
     --placer static --seed "$seed" --threads 1 \
     --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
     --textcfg "$out/tureen.config" --log "$out/pnr.log"

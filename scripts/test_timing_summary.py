@@ -10,12 +10,14 @@ SCRIPT = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else pathlib.Path(__file_
 
 CORE = "$glbnet$clock_core"
 SDRAM = "$glbnet$clock_sdram"
+GATE_CLOCK = "clocks.clock_core_free"
 
 # LOG PIECES
 # The lines follow the format of nextpnr-ecp5 0.11.1 (timing_log.cc).
 CONSTRAINTS = [
     "Info: Derived frequency constraint of 50.00 MHz for net clock_core",
     "Info: Derived frequency constraint of 100.00 MHz for net clock_sdram",
+    f"Info:     Derived frequency constraint of 50.0 MHz for net {GATE_CLOCK}",
 ]
 ROUTED = ["Info: Routing complete."]
 HOLD_BLOCK = [
@@ -55,8 +57,24 @@ def report(core_mhz=58.0, crossing_ns=4.0, detailed=True):
     return data
 
 
-def run(folder, report_data, log_lines, extra=()):
+def gate_route(enable_ns=0.45, to_flop_ns=2.9, errors=()):
+    """gate_route.json as flow/gate_route.py writes it. With a 10 ns low phase and 0.15 ns to the
+    DCCA, the enable bound is 10 - 0.395 - (to_flop_ns - 0.15) ns."""
+    return {"errors": list(errors),
+            "gate": {"cell": "clocks.core_gate.gate", "bel": "X123/Y46/RDCC0"},
+            "flop": {"cell": "clocks.core_gate.enable_falling_TRELLIS_FF_Q", "bel": "X123/Y47/SLICEA.FF0"},
+            "enable_route": [round(enable_ns * 0.85, 3), enable_ns],
+            "clock_net": GATE_CLOCK,
+            "clock_to_flop": [round(to_flop_ns * 0.9, 3), to_flop_ns],
+            "clock_to_gate": [0.15, 0.15]}
+
+
+def run(folder, report_data, log_lines, gate=None, extra=()):
     folder.mkdir(parents=True, exist_ok=True)
+    if isinstance(gate, str):
+        (folder / "gate_route.json").write_text(gate)
+    elif gate is not None:
+        (folder / "gate_route.json").write_text(json.dumps(gate))
     if report_data is not None:
         (folder / "report.json").write_text(json.dumps(report_data))
     if log_lines is not None:
@@ -72,9 +90,25 @@ def main():
         return 1
 
     # CASES
-    # Each case names its inputs and whether the summary must pass it.
+    # Each case names its inputs and whether the summary must pass it. Every case but the gate's own
+    # has the clean gate_route.json.
+    clean_gate = gate_route()
     cases = [
         ("clean run", report(), CONSTRAINTS + ROUTED, True, "0.64 ns at stage.M"),
+        ("gate enable route inside its bound", report(), CONSTRAINTS + ROUTED, True, "0.45      6.86  pass"),
+        ("gate enable route over its bound", report(), CONSTRAINTS + ROUTED, False, "7.00      6.86  FAIL",
+         gate_route(enable_ns=7.0)),
+        ("gate clock insertion over the low phase", report(), CONSTRAINTS + ROUTED, False, "FAIL",
+         gate_route(to_flop_ns=9.5)),
+        ("gate enable changing before the edge reaches the DCCA", report(), CONSTRAINTS + ROUTED, False,
+         ", FAIL", dict(gate_route(to_flop_ns=0.0), clock_to_gate=[1.0, 1.0])),
+        ("no gate_route.json", report(), CONSTRAINTS + ROUTED, False, "no gate_route.json", None),
+        ("gate_route.json does not parse", report(), CONSTRAINTS + ROUTED, False, "does not parse", "{"),
+        ("gate route not traced", report(), CONSTRAINTS + ROUTED, False, "does not reach the driver",
+         gate_route(errors=["enable to gate.CE: the route does not reach the driver"])),
+        ("gate enable figure missing", report(), CONSTRAINTS + ROUTED, False, "for enable_route",
+         dict(gate_route(), enable_route=None)),
+        ("gate clock period missing", report(), CONSTRAINTS[:2] + ROUTED, False, "no period for the gate clock"),
         ("no detailed net timings", report(detailed=False), CONSTRAINTS + ROUTED, False, None),
         ("hold violation on the core clock", report(), CONSTRAINTS + ROUTED + HOLD_BLOCK, False, "-0.07"),
         ("hold count with no path", report(), CONSTRAINTS + ROUTED + HOLD_BLOCK[:3], False, None),
@@ -88,8 +122,9 @@ def main():
 
     failures = 0
     with tempfile.TemporaryDirectory() as scratch:
-        for index, (name, report_data, log_lines, should_pass, figure) in enumerate(cases):
-            status, output = run(pathlib.Path(scratch) / f"case{index}", report_data, log_lines)
+        for index, (name, report_data, log_lines, should_pass, figure, *gate) in enumerate(cases):
+            gate = gate[0] if gate else clean_gate
+            status, output = run(pathlib.Path(scratch) / f"case{index}", report_data, log_lines, gate)
             ok = (status == 0) == should_pass
             if figure is not None and figure not in output:
                 ok = False

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Judge nextpnr-ecp5 runs from their report.json and pnr.log: setup, hold, crossings, utilization."""
+"""Judge nextpnr-ecp5 runs from their report.json, pnr.log and gate_route.json: setup, hold, crossings,
+the core gate enable route and utilization."""
 import argparse
 import json
 import pathlib
@@ -15,6 +16,9 @@ HOLD_SEGMENT = re.compile(r"^Info:\s+hold\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s")
 PATH_END = re.compile(r"^Info: -?\d+\.\d+ ns logic, -?\d+\.\d+ ns routing")
 CONSTRAINT_LINE = re.compile(r"^Info:\s+(?:constraining clock net '([^']+)' to (\d+\.\d+) MHz|"
                              r"Derived frequency constraint of (\d+\.\d+) MHz for net (\S+))")
+# Flip-flop CLK to Q, shortest and longest, Trellis timing database, speed grade 8.
+CLOCK_TO_OUT = (0.328, 0.395)
+GATE_ROUTES = ("enable_route", "clock_to_flop", "clock_to_gate")
 FMAX_LINE = re.compile(r"^(?:Info|ERROR|Warning): Max frequency for clock\s+'([^']+)': (\d+\.\d+) MHz "
                        r"\((?:PASS|FAIL) at (\d+\.\d+) MHz\)")
 
@@ -97,6 +101,55 @@ def shortest_arrivals(report):
             if clock not in shortest or arrival < shortest[clock][0]:
                 shortest[clock] = (arrival, f"{endpoint['cell']}.{endpoint['port']}")
     return shortest
+
+
+def read_gate(path):
+    """Routed figures of the core gate from gate_route.json, or a list of problems."""
+    if not path.is_file():
+        return None, [f"no {path.name}"]
+    try:
+        gate = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        return None, [f"{path.name} does not parse ({error})"]
+    if not isinstance(gate, dict):
+        return None, [f"{path.name} holds no object"]
+    errors = gate.get("errors")
+    problems = [str(error) for error in errors] if isinstance(errors, list) else [f"{path.name} has no error list"]
+    for route in GATE_ROUTES:
+        figures = gate.get(route)
+        if not (isinstance(figures, list) and len(figures) == 2
+                and all(isinstance(value, (int, float)) and not isinstance(value, bool) for value in figures)
+                and 0 <= figures[0] <= figures[1]):
+            problems.append(f"{path.name} has no shortest and longest delay for {route}")
+    for cell in ("gate", "flop"):
+        if not isinstance(gate.get(cell), dict) or not gate[cell].get("bel"):
+            problems.append(f"{path.name} has no placement for the {cell}")
+    return gate, problems
+
+
+def judge_gate(gate, periods):
+    """Print the gate enable route against its bound and return True when it passes."""
+    clock = short(str(gate.get("clock_net", "")))
+    if clock not in periods:
+        print(f"  core gate: FAIL, no period for the gate clock '{clock}'")
+        return False
+    low = periods[clock] / 2
+    enable, to_flop, to_gate = (gate[route] for route in GATE_ROUTES)
+
+    # The enable must settle at CE within the low phase seen at the DCCA input, after the falling
+    # edge has reached the flop and the flop has switched, and must not move before that edge
+    # has reached the DCCA.
+    insertion = to_flop[1] - to_gate[0]
+    bound = low - CLOCK_TO_OUT[1] - insertion
+    early = to_flop[0] + CLOCK_TO_OUT[0] + enable[0] - to_gate[1]
+    ok = enable[1] < bound and early > 0
+    name = f"{clock} fall -> DCCA CE (core gate enable)"
+    print(f"  {name:52s} {enable[1]:9.2f} {bound:9.2f}  {'pass' if ok else 'FAIL'}")
+    print(f"    flop {gate['flop']['bel']}, DCCA {gate['gate']['bel']}, {clock} routed "
+          f"{to_flop[1]:.2f} ns to the flop and {to_gate[0]:.2f} ns to the DCCA, bound {low:.2f} - "
+          f"{CLOCK_TO_OUT[1]:.2f} - {insertion:.2f} ns, earliest CE change {early:.2f} ns after the edge "
+          f"at the DCCA{'' if early > 0 else ', FAIL'}")
+    return ok
 
 
 def judge(folder, placed_only):
@@ -182,7 +235,11 @@ def judge(folder, placed_only):
         delay = sum(float(step["delay"]) for step in path["path"] if step["type"] not in CLOCK_SEGMENTS)
         half = source.split(" ")[0] != target.split(" ")[0]
         crossings.append((clock_name(source), clock_name(target), delay, half))
-    if crossings:
+    gate, gate_problems = (None, []) if placed_only else read_gate(folder / "gate_route.json")
+    for problem in gate_problems:
+        print(f"  FAIL: core gate: {problem}")
+        passed = False
+    if crossings or gate is not None:
         print(f"  {'crossing':52s} {'routed ns':>9s} {'bound ns':>9s}  result")
     for source, target, delay, half in sorted(crossings, key=lambda item: -item[2]):
         if short(source) not in periods or short(target) not in periods:
@@ -195,6 +252,10 @@ def judge(folder, placed_only):
         passed &= ok
         name = f"{short(source)} -> {short(target)}" + (" (opposite edges)" if half else "")
         print(f"  {name:52s} {delay:9.2f} {bound:9.2f}  {'pass' if ok else 'FAIL'}")
+    if placed_only:
+        print("  core gate: not checked, the design is not routed")
+    elif gate is not None and not gate_problems:
+        passed &= judge_gate(gate, periods)
 
     # UTILIZATION
     for cell in CELLS:
