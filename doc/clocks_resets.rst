@@ -248,6 +248,10 @@ ordinary flop-to-flop path. The copies carry the keep attribute so that Yosys do
    * - sdram
      - local
      - the synchronizers of side 8
+   * - sdram
+     - ``reset_n_sdram_power``
+     - the controller's first-initialisation flag, from PLL lock only, so neither the button nor a
+       soft reset repeats the 200 us power-up wait
    * - core, ctrl, host
      - one copy
      - the whole domain

@@ -142,9 +142,12 @@ four-state testbench shortens the wait to 50 cycles. The unit testbench keeps th
 A refresh falls due every 780 cycles (7.80 us), so the 8,192 rows are refreshed in 63.9 ms. A due
 refresh waits for the current batch, closes every open row with PALL and issues REF.
 
-Every later reset (button, PLL lock or an sdram soft reset) can catch the SDRAM with rows open and
-a command just issued. The controller keeps a flag without reset, set when the first
-initialisation completes. With the flag set it waits only 10 cycles after the reset is released,
+Every later reset (button or an sdram soft reset) can catch the SDRAM with rows open and a command
+just issued. The controller keeps a flag that is set when the first initialisation completes. Its
+reset (``reset_n_sdram_power``) comes from PLL lock alone, through a ``reset_sync`` on the sdram
+clock in ``clock_reset``, because a flop without reset can power up set and skip the 200 us wait.
+A loss of lock clears the flag, so the initialisation after it waits the full 200 us. With the
+flag set it waits only 10 cycles after the reset is released,
 which covers tRFC, tRAS and tWR of a command cut by the reset, and then runs the same PALL, two REF
 and MRS. Rows are closed about 140 ns after the release and the controller is ready about 320 ns
 after it. CKE is low while the controller is in reset, so the part sits in power-down with its

@@ -8,6 +8,7 @@ module sdram_controller #(
 ) (
   input  logic                          clock,
   input  logic                          reset_n,
+  input  logic                          power_reset_n,          // PLL lock only, not the button or a soft reset
   output logic                          ready,
 
   // CLIENTS
@@ -160,15 +161,15 @@ module sdram_controller #(
   // INITIALISATION SEQUENCE
   // A reset can cut the SDRAM in any state, with a row open and a command
   // just issued, and the 200 us wait would keep that row open past tRAS max
-  // with no refresh. The flag below has no reset, so every reset after the
-  // first initialisation waits only WARM_CYCLES, long enough for the cut
-  // command's tRFC, tRAS, tWR and tRP, and then runs PALL, two REF and MRS.
-  /* verilator lint_off PROCASSINIT */
-  logic initialized = 1'b0;                           // first initialisation done
-  /* verilator lint_on PROCASSINIT */
+  // with no refresh. The flag below is cleared only by the power-up reset, so
+  // every button or soft reset after the first initialisation waits only
+  // WARM_CYCLES, long enough for the cut command's tRFC, tRAS, tWR and tRP,
+  // and then runs PALL, two REF and MRS.
+  logic initialized;                                  // first initialisation done
 
-  always_ff @(posedge clock)
-    if (ready) initialized <= 1'b1;
+  always_ff @(posedge clock or negedge power_reset_n)
+    if (!power_reset_n) initialized <= 1'b0;
+    else if (ready)     initialized <= 1'b1;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin

@@ -23,6 +23,7 @@ module sdram_subsystem #(
   // SDRAM SIDE
   input  logic                 sdram_clock,
   input  logic                 sdram_reset_n,
+  input  logic                 sdram_power_reset_n,   // PLL lock only
   input  logic                 sdram_refuse,
   input  logic                 sdram_clear,
   output logic                 sdram_ready,
@@ -108,6 +109,7 @@ module sdram_subsystem #(
   sdram_controller #(.INIT_CYCLES(INIT_CYCLES), .CLIENTS(4)) controller (
     .clock           (sdram_clock),
     .reset_n         (sdram_reset_n),
+    .power_reset_n   (sdram_power_reset_n),
     .ready           (sdram_ready),
     .client_valid    (client_valid),
     .client_urgent   (client_urgent),

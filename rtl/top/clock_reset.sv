@@ -18,6 +18,7 @@ module clock_reset (
   output logic        reset_n_ctrl,
   output logic        reset_n_core,
   output logic        reset_n_sdram,
+  output logic        reset_n_sdram_power,        // PLL lock only
   output logic [1:0]  reset_n_tx,                 // per port
   output logic [1:0]  reset_n_tx_flow,            // per port, kept through a tx soft reset
   output logic        reset_n_host,
@@ -204,6 +205,15 @@ module clock_reset (
     .side_idle          (side_idle),
     .rx_clock_lost_core (rx_clock_lost_core),
     .sdram_reset_core   (sdram_reset_core)
+  );
+
+  // SDRAM POWER-UP RESET
+  // Only PLL lock clears the controller's first-initialisation flag, so a
+  // button press keeps the short restart that an SDRAM with a row open needs.
+  reset_sync sdram_power_reset (
+    .clock         (clock_sdram),
+    .async_reset_n (lock_a && lock_b),
+    .reset_n       (reset_n_sdram_power)
   );
 
   // STATUS INTO CTRL

@@ -60,6 +60,7 @@ module tureen_top
   logic        reset_n_ctrl;
   logic        reset_n_core;
   logic        reset_n_sdram;
+  logic        reset_n_sdram_power;
   logic [1:0]  reset_n_tx;
   logic [1:0]  reset_n_tx_flow;
   logic        reset_n_host;
@@ -104,6 +105,7 @@ module tureen_top
     .reset_n_ctrl       (reset_n_ctrl),
     .reset_n_core       (reset_n_core),
     .reset_n_sdram      (reset_n_sdram),
+    .reset_n_sdram_power (reset_n_sdram_power),
     .reset_n_tx         (reset_n_tx),
     .reset_n_tx_flow    (reset_n_tx_flow),
     .reset_n_host       (reset_n_host),
@@ -715,6 +717,7 @@ module tureen_top
     .read_data            (read_data),
     .sdram_clock          (clock_sdram),
     .sdram_reset_n        (reset_n_sdram),
+    .sdram_power_reset_n  (reset_n_sdram_power),
     .sdram_refuse         (side_refuse[8]),
     .sdram_clear          (side_clear[8]),
     /* verilator lint_off PINCONNECTEMPTY */

@@ -14,6 +14,7 @@ module tb_sdram;
   logic sdram_clock = 1'b0;
   logic core_reset_n = 1'b0;
   logic sdram_reset_n = 1'b0;
+  logic sdram_power_reset_n = 1'b0;
 
   always #10 core_clock = !core_clock;
   initial begin
@@ -198,6 +199,7 @@ module tb_sdram;
     repeat (4) @(posedge core_clock);
     core_reset_n  <= 1'b1;
     sdram_reset_n <= 1'b1;
+    sdram_power_reset_n <= 1'b1;
 
     // Initialisation
     wait (sdram_ready);

@@ -42,6 +42,7 @@ module tb_sdram_four_state;
     .read_request_ready (read_request_ready), .read_request_address (48'd0),
     .read_request_count (44'd0), .read_data_valid (read_data_valid), .read_data_ready (2'b00),
     .read_data (read_data), .sdram_clock (sdram_clock), .sdram_reset_n (sdram_reset_n),
+    .sdram_power_reset_n (sdram_reset_n),
     .sdram_refuse (1'b0), .sdram_clear (1'b0), .sdram_ready (sdram_ready),
     .sdram_clk (sdram_clk), .sdram_cke (sdram_cke), .sdram_cs_n (sdram_cs_n),
     .sdram_ras_n (sdram_ras_n), .sdram_cas_n (sdram_cas_n), .sdram_we_n (sdram_we_n),
