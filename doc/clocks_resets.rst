@@ -47,10 +47,13 @@ The core gate register samples the enable on the falling edge of core_free and d
 clock enable, so the enable only changes while core_free is low and the gated clock has no runt
 pulse. The gate closes only after the register bus has no open core handshake.
 
-The enable is ``core_gate_open``, the OR of two ctrl flops: ``core_enable`` from the register bus
-(the host's stop handshake) and ``sequence_gate`` from the reset sequencer, which is set while a
-sequence that clears a core side runs. ``clock_reset`` exports it for CLOCK_STATUS bit 2, the core
-LED and the trace block's stop input, so all of them follow the gate itself.
+The enable is ``core_gate_open``, a ctrl flop in the reset sequencer that takes the OR of
+``core_enable`` from the register bus (the host's stop handshake) and ``sequence_gate``, which is
+set while a sequence that clears a core side runs. It is a flop so that the gate register takes it
+from a flop and has no LUT to share a slice with, which lets the floorplan fix the register beside
+its DCCA. The sequence counts core sides as stopped from the OR itself, a cycle ahead of the gate.
+``clock_reset`` exports the enable for CLOCK_STATUS bit 2, the core LED and the trace block's stop
+input, so all of them follow the gate itself.
 
 
 Core gate
@@ -466,7 +469,7 @@ toggle.
      - reset_sequencer
    * - ctrl
      - core_free, falling edge
-     - core clock enable (``core_enable`` or ``sequence_gate``), bounded at half the core period
+     - core clock enable (``core_gate_open``), bounded at half the core period
        (10 ns) because the falling edge follows the ctrl edge by that much
      - one flop on the falling edge into the DCCA enable
      - core_clock_gate

@@ -731,11 +731,12 @@ host clock).
      - ``reset_sdram``
    * - core or sdram, with the core clock stopped (CONTROL bit 0 set)
      - the sequence runs the core clock from its start and stops it again at its end, so
-       CLOCK_STATUS bit 2 reads 1 until the SOFT_RESET bit reads 0. Core register accesses answer
-       0x01 throughout, and a trace read meanwhile follows the rules for a running core clock
-       (Trace readout and capture). The flush after a returning RX clock runs the core clock in
-       the same way
-     - none (reset sequencer unit testbench)
+       CLOCK_STATUS bit 2 reads 1 while the sequence runs and 0 again from one ctrl cycle after
+       the SOFT_RESET bit reads 0. Core register accesses answer 0x01 throughout, and a trace
+       read meanwhile follows the rules for a running core clock (Trace readout and capture). The
+       flush after a returning RX clock runs the core clock in the same way
+     - ``core_reset_while_stopped``, ``sdram_reset_while_stopped``, reset sequencer unit
+       testbench
    * - rx0, rx1
      - every register answers with status done
      - ``reset_rx0``, ``reset_rx1``

@@ -1099,6 +1099,8 @@ power-up values, so that the testbench reaches its own checks.
 
 We ran the cases on the RTL of commit 5abe9c2 (``TB_PARALLEL=3``). Four fail and
 ``sdram_reset_while_stopped`` passes. ``power_up_pause`` passes with the default power-up state.
+On commit 91587cd all six pass, and ``power_up_pause`` sends no PAUSE 0 before an XOFF on any of
+the random power-up seeds 1 to 9.
 
 .. list-table::
    :header-rows: 1
@@ -1222,9 +1224,9 @@ reset loads the mode register before the next ACT. No gap may exceed 70.3 us, be
 allows at most eight refreshes to be postponed (nine intervals of 7.8125 us). The power-up checks
 apply to the first initialisation only, so a later one may issue PALL at once.
 
-We ran the seven cases on commit 5abe9c2, whose RTL has none of these outcomes. All seven fail as
-below and are listed in ``tb/top/known_misses.txt``. Each simulates 0.40 to 0.68 ms in 3 to 7 s,
-so they are in the CI list.
+We ran the seven cases on commit 5abe9c2, whose RTL has none of these outcomes, and all seven fail
+as below. Each simulates 0.40 to 0.68 ms in 3 to 7 s, so they are in the CI list, and on commit
+91587cd all seven pass.
 
 .. list-table::
    :header-rows: 1
@@ -1271,3 +1273,13 @@ engines, lanes, dispatcher, allocator and dictionary memory. In eight runs the R
 fired 63 to 3,377 times at the first rx edges (2 or 10 ns), in ten a transmit port sent a fragment of
 one or two bytes or TX_ER at about 5.39 us, and in four a job began at the first core edge with no
 start written.
+
+Verilator applies an asynchronous reset only at a clock edge, so with random power-up states every
+flop keeps its random value until its domain's first edge, although its reset is asserted from
+time 0. The PLLs lock at 5.38 us and every PLL clock starts then. The transmit fragments, the job
+begin and the assertions above all come on those first edges, while the domain is still held in
+reset (tx is released at 5.39 to 5.40 us and core at 5.40 us), so they are not faults after
+reset. The ODDR cells of the RGMII outputs have no reset, and their random state and a random
+``tx_valid`` make the fragment. The one fault after reset was in the SDRAM controller, whose
+first-initialization flag could power up set and skip the 200 us wait (seed 8, four commands
+inside the wait). That flag is cleared by a PLL-lock reset of its own from commit 91587cd.

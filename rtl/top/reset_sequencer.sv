@@ -227,17 +227,26 @@ module reset_sequencer #(
   logic [$clog2(HOLD_CYCLES+1)-1:0] hold_count;
   logic [DOMAINS-1:0]         next_domain;
   logic                       sequence_gate;              // the sequence runs the core clock
+  logic                       gate_request;
 
   // The core clears act on the gated clock, so a sequence that clears a core
   // side opens the gate for its whole length and waits for the real
   // acknowledges. The register bus keeps answering core accesses as stopped.
-  assign core_gate_open = core_enable || sequence_gate;
+  // The gate enable is a flop, so the gate's falling-edge register takes it
+  // straight from a flop and can sit beside its DCCA on its own.
+  assign gate_request = core_enable || sequence_gate;
 
-  // A stopped clock counts as an acknowledge at every step. The ctrl side of
+  always_ff @(posedge clock_ctrl or negedge reset_n_ctrl)
+    if (!reset_n_ctrl) core_gate_open <= 1'b1;
+    else               core_gate_open <= gate_request;
+
+  // A stopped clock counts as an acknowledge at every step. The request is
+  // used rather than the gate, which follows it a cycle later, so that a
+  // sequence never takes a clock it is opening as stopped. The ctrl side of
   // the host bridge (side 10) needs no such help, because the bridge drops its
   // handshake ends while host_hold is set and the register bus then comes to
   // rest by itself.
-  assign stopped = (core_gate_open ? '0 : CORE_SIDES) |
+  assign stopped = (gate_request ? '0 : CORE_SIDES) |
                    {4'h0, host_hold, 3'h0, !rx_clock_present[1], !rx_clock_present[0], 4'h0};
 
   // A host sequence that has not finished its flush already covers a loss.

@@ -127,6 +127,9 @@ module tb_reset_sequencer;
       if (core_clears[side] && core_clear_edges[side] == 0) taken = 1'b0;
     check(gate_opened, {name, ": core gate opened for the sequence"});
     check(taken, {name, ": core clears taken on the running core clock"});
+    // The gate enable is a flop behind the request, so it closes a ctrl cycle
+    // after the sequence ends.
+    repeat (2) @(posedge clock_ctrl);
     edges = core_edges;
     repeat (8) @(posedge clock_ctrl);
     check(!core_gate_open && core_edges == edges, {name, ": core gate closed again after the sequence"});

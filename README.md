@@ -165,9 +165,18 @@ with its best figure and cause.
 | Out-of-context figures depend on the placer and the placement | the join engine stalled the static placer on seed 1 in the checks of 88a3c40 and in release 1.1, and placed at 71.1 to 75.7 MHz with seeds 2 and 3 and the heap placer; dict_memory alone 76.2 MHz with router1 but 63.8 MHz with router2 in its own timing note | each figure is one placement of one seed; `flow/ooc.sh` falls back to the heap placer when the static placer stalls and says so |
 | LUT and block RAM counts over the requirements' estimates | dictionary 8,124 LUT4 against 4,000, allocator 7,832 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc` of release 1.1); the whole design 47,869 TRELLIS_COMB, 14,895 TRELLIS_FF and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
 | A host that stops sending in mid-command | none run | with usb_clkout running, a command whose last bytes never come holds the host sequence, and every later sequence queues behind it (Specification, Resets). Only a lost clock is caught by the watchdog |
-| Host recovery after a lost clock | the cases purge 200 ns after the clock returns | the host must purge at least four usb_clkout cycles after the return and then wait two cycles before it resends, or the bridge reads nothing until a second purge (Interface, Lost host clock). The stale-byte gate acts only after a watchdog loss, not after a button or PLL reset. A write cut after its last byte may have been done with no response, so the host reads back before it resends |
+| Host recovery after a lost clock | the cases purge 500 ns after the clock returns | the host must purge at least 0.4 us (24 usb_clkout cycles) after the return, because the loss can take effect up to about 0.24 us after it, and then wait two cycles before it resends, or the bridge reads nothing until a second purge (Interface, Lost host clock). The stale-byte gate acts only after a watchdog loss, not after a button or PLL reset. A write cut after its last byte is done once usb_clkout has risen twice more after that byte, which the host cannot see, so it reads back before it resends |
 | First-cycle cases, limits | the core register access is aligned at the FIFO pins; the core-reset RX frames land on the second RXC edge; only a DMA write is offered after an sdram reset (Verification, First cycle after a reset) | a host access cannot reach the core side of the register bridge sooner, the partner's data lead fixes the RXC phase, and no sdram-side request can exist in the first sdram cycle |
 | Corrected-error counts not checked everywhere | exact counts in 68 cases with no counted one-bit fault and in the RX FIFO single-bit cases; a rise elsewhere | the other counts depend on how many walks read a word. A one-bit fault in a bucket head that the allocator takes from its own write bypass is not counted on that read, and the join's same-cycle build and probe corrections are checked in the unit bench only |
 | A poisoned string is still walked | none run | a string with a bad RX FIFO word past its first beat still walks its chain, which spends dictionary reads and can raise CORRECTED_ERRORS, and the trace check takes any of result kinds 0, 1, 2 and 5 for an ECC row |
+| A reset sequence runs the core clock during a host stop | specified (Interface, Host accesses and soft resets) | a core or sdram reset, or the flush after a returning RX clock, written or arriving while the host has the core clock stopped opens the gate for its sequence, about 1.5 us. Meanwhile the parsers can take frames and an armed trace capture can record, so a trace readout that meets such a sequence is refused and must be read again |
+| Cut-off events next to a frame | order free within about one ctrl cycle (Specification, Held cut-offs) | an event is stamped with the descriptor pointer as ctrl sees it, so a frame committed within about 40 ns of the event can fall on either side of it, and a frame that the parser takes while the event crosses puts the cut after that frame. A stamp taken in the cycle of an rx clear can read a torn Gray value; the parser then takes the event where it stands |
+| Event counts across a stop | exact up to 2^32 - 1 events of one kind in one stop | the counts are as wide as the 32-bit registers, so a flag is missed only at an exact multiple of 2^32 drops in one stop. The wider counts cost about 1,300 LUT4 over both MACs |
+| Core gate bound assumptions | enable route 0.56 to 0.80 ns against 7.0 ns in the trial of seeds 1 and 2 (Clock and reset plan, Core gate) | the bound assumes a 50% duty cycle of core_free and no CE setup or hold at the DCCA, for which neither nextpnr nor the Trellis database has figures. The flop is fixed by site, so a netlist change that moves the DCCA needs a new site; the seed check fails the seed if that happens |
+| Random power-up states | `power_up_pause` with `TB_PLUSARGS` random states, seeds 1 to 9, run by hand | Verilator applies asynchronous resets only at clock edges, so with random states the first edge of each domain shows fragments on RGMII TX (the ODDR cells have no reset), a job begin and assertion messages while the domains are still in reset. CI runs the case in the default state only; the PAUSE and SDRAM faults after reset were shown by hand (Verification, Core clock stops, resets and PAUSE state) |
+| Acceptance cases that do not fail on the old RTL | `sdram_reset_while_stopped` passed on 5abe9c2 | the skipped DMA core clear after an sdram reset with the clock stopped did not disturb that case's codes. The reset sequencer bench shows the skipped clear, and the case stays as a regression |
+| Cases tied to timing | `tx_reset_while_paused`, `idle_across_stop` | the first finds the fault only in the job whose reset lands between 256 and 640 words of fill, and the second does not catch a design that cuts between 40 and 80 us after the restart |
+| Map ECC flag with skipped reads | none run | a build row whose code is in the build stages of one of the two commits before it skips its map read (Specification, SECDED). A two-bit fault on a code's first build write followed by such a row could set ERROR_FLAGS bit 29 in the model and not in the RTL if no later row reads that word; found by reading the code |
+| No PLL lock loss case | none run | a PLL lock loss resets every domain and runs the SDRAM's full power-up wait, and a button held past about 100 us still leaves a row open past tRAS (SDRAM note); no case drops a lock |
 | PHY management assumptions | PHY addresses 1 and 2, a 10 ms PHY reset minimum, a 50 ppm oscillator (doc/io_timing.rst) | board straps and data sheet figures are assumed |
-| Repeated code | `duplicates` lists trace and fault-injection checks of tb_top that repeat per record class and memory (the mid-job fault events repeat `inject`), the host clock-loss bench's bridge driver beside tb_host's, repeated port lists between the top level, unit benches and the lanes-plus-dictionary timing wrapper, and shared declarations between the Murphi models | left as they are |
+| Repeated code | `duplicates` lists trace and fault-injection checks of tb_top that repeat per record class and memory (the mid-job fault events repeat `inject`), the host clock-loss bench's bridge driver beside tb_host's, repeated port lists between the top level, unit benches and the lanes-plus-dictionary timing wrapper, and shared declarations between the Murphi models. The top-level testbench has two generic register events of each kind, `host write` and `host read` by address and `register_write` and `register_check` by name, and the new SDRAM and event-crossing unit benches repeat the drivers of other benches | left as they are |
