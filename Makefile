@@ -62,7 +62,7 @@ seeds: synth
 	scripts/timing_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s))
 
 OOC_UNITS ?= probe_lane dict_memory insert_allocator column_parser dispatcher join_engine \
-             trace_capture mac_port sdram_controller
+             trace_capture mac_port sdram_controller cut_events
 OOC_JOBS  ?= 3
 OOC_LIMIT ?= 2400
 export OOC_LIMIT

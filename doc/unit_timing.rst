@@ -324,6 +324,67 @@ came down from 192.9 to 170.4 MHz with the new RX FIFO flush, still above its ta
 is one placement, and the same netlist has moved by up to 3 MHz between runs.
 
 
+Release 1.2
+~~~~~~~~~~~
+
+``make ooc`` inside the release 1.2 run on commit 57d7d79 (runs/2026-12-22-release-1.2.md) printed
+``ooc: 12 passed, 0 failed``. Three units changed since release 1.1, and one is new. The other rows
+are those of release 1.1 figure for figure, the join engine again placed with the heap placer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Fmax 1.1 (MHz)
+     - Fmax 1.2 (MHz)
+     - LUT4 1.1
+     - LUT4 1.2
+     - FF 1.1
+     - FF 1.2
+   * - column_parser
+     - clock
+     - 78.9
+     - 79.9
+     - 1,425
+     - 1,423
+     - 562
+     - 550
+   * - mac_port
+     - rgmii_rxc, tx_clock, core_clock
+     - 185.6, 194.2, 97.7
+     - 173.7, 198.9, 81.6
+     - 2,192
+     - 2,833
+     - 1,325
+     - 1,910
+   * - sdram_controller
+     - clock
+     - 178.8
+     - 173.0
+     - 493
+     - 507
+     - 511
+     - 512
+   * - cut_events
+     - ctrl_clock, core_clock
+     - new
+     - 142.4, 216.0
+     - new
+     - 577
+     - new
+     - 210
+
+- mac_port, +29% LUT4 and +44% FF: the 32-bit drop and PAUSE counts of its four event crossings,
+  the flow-control reset copy and the late transmit refuse.
+- column_parser: the edge detects and the frame count went, the event intake and its point
+  arithmetic came.
+- sdram_controller: the warm restart and its first-initialization flag.
+- cut_events targets 33.3 MHz on ctrl and 67 MHz on core. It is not in the release run's table
+  and was placed alone with ``make ooc OOC_UNITS=cut_events`` on the working tree of 57d7d79 with
+  the unit added to the table, which the next release runs with the others. Besides its 577 LUT4
+  it holds the two 256-entry event FIFOs in 96 LUT RAM cells.
+
 MAC receive side
 ~~~~~~~~~~~~~~~~
 

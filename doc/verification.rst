@@ -1099,8 +1099,9 @@ power-up values, so that the testbench reaches its own checks.
 
 We ran the cases on the RTL of commit 5abe9c2 (``TB_PARALLEL=3``). Four fail and
 ``sdram_reset_while_stopped`` passes. ``power_up_pause`` passes with the default power-up state.
-On commit 91587cd all six pass, and ``power_up_pause`` sends no PAUSE 0 before an XOFF on any of
-the random power-up seeds 1 to 9.
+On commit 57d7d79 (release 1.2) all six pass, and ``power_up_pause`` sent no PAUSE 0 before an
+XOFF on any of the random power-up seeds 1 to 9 on the RTL of ab688e7, whose flow control is the
+same.
 
 .. list-table::
    :header-rows: 1
@@ -1226,7 +1227,7 @@ apply to the first initialisation only, so a later one may issue PALL at once.
 
 We ran the seven cases on commit 5abe9c2, whose RTL has none of these outcomes, and all seven fail
 as below. Each simulates 0.40 to 0.68 ms in 3 to 7 s, so they are in the CI list, and on commit
-91587cd all seven pass.
+57d7d79 (release 1.2) all seven pass.
 
 .. list-table::
    :header-rows: 1
@@ -1282,4 +1283,4 @@ reset (tx is released at 5.39 to 5.40 us and core at 5.40 us), so they are not f
 reset. The ODDR cells of the RGMII outputs have no reset, and their random state and a random
 ``tx_valid`` make the fragment. The one fault after reset was in the SDRAM controller, whose
 first-initialization flag could power up set and skip the 200 us wait (seed 8, four commands
-inside the wait). That flag is cleared by a PLL-lock reset of its own from commit 91587cd.
+inside the wait). That flag is cleared by a PLL-lock reset of its own from commit 91587cd on.

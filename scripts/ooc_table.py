@@ -19,10 +19,11 @@ UNITS = {
     "trace_capture": [("clock_core", CORE), ("clock_ctrl", 33.3)],
     "mac_port": [("rgmii_rxc", 167.0), ("tx_clock", 167.0), ("core_clock", CORE)],
     "sdram_controller": [("clock", 133.0)],
+    "cut_events": [("ctrl_clock", 33.3), ("core_clock", CORE)],
 }
 
 # Units whose clocks differ, so --freq cannot constrain them.
-NEEDS_LPF = {"mac_port", "sdram_controller"}
+NEEDS_LPF = {"mac_port", "sdram_controller", "cut_events"}
 
 # nextpnr stores a constraint as a period in picoseconds, so 67 MHz comes back as 67.0017.
 TOLERANCE = 0.01

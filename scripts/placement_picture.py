@@ -48,6 +48,9 @@ def read_floorplan(path):
             fields = line.split("#")[0].split()
             if not fields:
                 continue
+            # A fixed cell is no region.
+            if fields[0] == "bel" and len(fields) == 3:
+                continue
             try:
                 boxes.append(tuple(int(value) for value in fields[1:5]))
             except ValueError:

@@ -64,6 +64,35 @@ context after `OOC_LIMIT` (2,400), and a stopped run fails its seed or row.
 
 Figures below name the commit or run they come from. Commit hashes are those of this repository.
 
+### Release 1.2
+
+Release 1.2 is commit 57d7d79. It repairs the faults found by driving the top level at its ports
+with legal register writes, PHY behaviour and resets (Design review, PR-1 to PR-11): a reset
+sequence that clears a core side runs the core clock for itself, our PAUSE state outlives a tx
+reset and flow control waits for the startup flush, aborts, link drops and RX clock losses are
+taken on the ctrl clock with their point in the frame stream (new unit `cut_events`) and a restart
+hold follows every core clock stop, the first column after a reset opens at its job's start, the
+drop counts are 32 bits wide, the SDRAM controller restarts without the power-up wait after a
+completed initialization, and the core gate flop is fixed beside its DCCA with its routed delay
+judged on every seed. `make release` ran on a clean clone of it with an empty HOME and an empty
+build folder and passed all ten checks in 45 minutes (runs/2026-12-22-release-1.2.md). The commits
+after 57d7d79 change only this README, the documents, the run records, the placement picture
+script and the out-of-context table, which gained `cut_events`.
+
+| Target | Figure at release 1.2 | Met |
+|---|---|---|
+| Core at 50 MHz, both ports at line rate, every clock met with hold on the committed seed and one other, all four reported | all four seeds meet every clock on the pins of release 1.0: core 58.59 to 62.32 MHz, transmit 128.45 to 174.73, receive 151.22 to 173.46 (rgmii0) and 166.72 to 199.60 (rgmii1), SDRAM 109.41 to 112.42; worst setup slack transmit 0.21 ns (seed 1), receive 1.39 ns, core 2.93 ns, SDRAM 0.86 ns; no hold violation; every seed packs | yes |
+| Codes, join rows and errors match the model | all 111 CI cases match code for code, frame for frame and register for register, the thirteen acceptance cases of the repairs among them, and no case is a listed miss (`make ci` in the release run) | yes |
+| Nine million strings a second, up to a quarter new | nine 60,000-row runs match the model at 9.267 to 9.286 million strings a second, `nocase_mixed` at 9.274; the core-stop runs drop nothing with partners that honor PAUSE and match the model with partners that ignore it | yes |
+| Every crossing listed, synchronized and bounded in the routed delays | worst ctrl into core 8.50 to 9.14 ns against 20 ns and usb_clkout into ctrl 7.20 to 8.68 ns against 16.67 ns; the core gate enable into the DCCA 0.71 to 0.89 ns against 6.70 to 6.96 ns, read from the routed design on every seed | yes |
+| Line coverage of 90% and a netlist smoke test | 97.9% (3,324 of 3,394 RTL lines over 111 cases); the synthesized netlist passes `lengths` with 79 model comparisons | yes |
+| No unknown control output after reset (Icarus) | 56 signal groups known | yes |
+| Each unit a third over its clock out of context | 12 of 12 rows (`make ooc`): lanes 113.0, dictionary 72.6, allocator 76.1, parser 79.9, dispatcher 104.3, join 71.1 (heap placer), trace 157.1 and 95.9, MAC receive 173.7, transmit 198.9 and core 81.6, SDRAM controller 173.0 MHz; `cut_events` 142.4 on ctrl against 33.3 and 216.0 on core, run on its own (Unit timing, Release 1.2) | yes |
+| Ordering models within five minutes a run | seven runs pass, the longest 2,152,904 states in 173 s; 19 planted bugs caught | yes |
+| Cases too long for CI | `phy_reset_mid_frame` and `phy_reset_mid_read_data` match the model, 92 and 95 s | yes |
+| Bitstream packs | ecppack packs all four seeds | yes |
+| LUT and block RAM estimates | 50,532 TRELLIS_COMB, 16,255 TRELLIS_FF, 1,774 TRELLIS_RAMW and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | estimates, not targets |
+
 ### Release 1.1
 
 Release 1.1 is commit 7660874. It adds the case-insensitive collation and trace class 6 to release
@@ -116,7 +145,7 @@ an empty build folder and passed every check (runs/2026-12-21-release-1.0.md).
 ### Met
 
 - Specification, interface (with the outcome or free order of every request that meets another),
-  bring-up note, unit interfaces, design review table (rows DR, SR, OM, AR, ER and CR), clock and
+  bring-up note, unit interfaces, design review table (rows DR, SR, OM, AR, ER, CR and PR), clock and
   reset plan, pin and bank plan, floorplan and interface timing budgets are written and agree with
   the committed LPF, RTL and flow.
 - The bit-exact model passes its ctest suite, and the generator rewrites every committed case
@@ -136,6 +165,12 @@ an empty build folder and passed every check (runs/2026-12-21-release-1.0.md).
   the count is deterministic.
 - The interface outcomes that had no case have one (Design review, ER-21), and `tb/top/known_misses.txt`
   lists no case.
+- Resets, stops and cut-offs at the ports (Design review, PR-1 to PR-11): each repair has a case or
+  unit bench that fails on 5abe9c2 and passes on release 1.2, apart from `sdram_reset_while_stopped`,
+  which passed on 5abe9c2 too, and `power_up_pause`, which fails there only with random power-up
+  states (Known issues). A core or sdram reset with the core clock stopped, events inside a stop,
+  drops over before the first job, a tx reset with our XOFF in force, 256 and 331 drops in one stop,
+  an idle gap across a stop and a button press with an SDRAM row open each have their case.
 - Case-insensitive collation and trace class 6 are specified, modelled and built. The twelve
   `nocase_*` cases match the model at the top level in CI, and the full-length run `nocase_mixed`
   matches it at 9.274 million strings a second (release 1.1). Out of context, release 1.0 against
@@ -144,6 +179,9 @@ an empty build folder and passed every check (runs/2026-12-21-release-1.0.md).
 - The image is closed again on the pins of release 1.0: `scripts/check_pins.py` compares the LPF's
   LOCATE and IOBUF lines with those of release 1.0 in `make pack` and `make seeds`, and was seen to
   fail on a moved ball and a changed I/O type (Pin and bank plan, Pins kept across releases).
+- The core gate enable is read from the routed design on every seed and judged against its bound,
+  and the summary was seen to fail on a figure over the bound and on a missing file
+  (`scripts/test_timing_summary.py`, 19 cases).
 - Hold: nextpnr checks hold after routing and prints only violations. The summary script fails on
   any violation and was seen to fail on a planted one (`scripts/test_timing_summary.py`), and prints
   the shortest arrival per clock from the detailed timing report (Clock and reset plan, Hold).
@@ -153,17 +191,18 @@ an empty build folder and passed every check (runs/2026-12-21-release-1.0.md).
 
 ### Open
 
-Every target in the table of release 1.1 is met. The known issues below list every weakness
+Every target in the table of release 1.2 is met. The known issues below list every weakness
 with its best figure and cause.
 
 ## Known issues
 
 | Issue | Best figure and source | Cause, and what comes next |
 |---|---|---|
-| Hold margin | no seed prints a hold violation; the shortest arrival per clock is printed, not a slack (release 1.1) | nextpnr 0.11.1 reports no passing hold slack, no skew on the global clocks and no hold between unrelated clocks. The I/O timing budgets stand in for the pin paths and the flop's clock-to-out against its hold time for the fabric paths (Clock and reset plan, Hold) |
-| Router1 can stall on one seed | seed 4 of the eleventh run had 49,261 arcs left after 5,855 s of routing (runs/2026-12-21-eleventh-four-seeds.md); all four seeds of 88a3c40 and of release 1.1 routed | router2 on the same placement routed in about 20 minutes and put the congestion at the dictionary block RAM at x 64 of row 22, beside the die's centre columns, with core at 48.33 MHz. `PNR_LIMIT` now stops such a seed and fails it |
-| Out-of-context figures depend on the placer and the placement | the join engine stalled the static placer on seed 1 in the checks of 88a3c40 and in release 1.1, and placed at 71.1 to 75.7 MHz with seeds 2 and 3 and the heap placer; dict_memory alone 76.2 MHz with router1 but 63.8 MHz with router2 in its own timing note | each figure is one placement of one seed; `flow/ooc.sh` falls back to the heap placer when the static placer stalls and says so |
-| LUT and block RAM counts over the requirements' estimates | dictionary 8,124 LUT4 against 4,000, allocator 7,832 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc` of release 1.1); the whole design 47,869 TRELLIS_COMB, 14,895 TRELLIS_FF and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
+| Transmit margin on the committed seed | seed 1 of release 1.2 closes the transmit clock at 128.45 MHz, 0.21 ns of slack; seeds 2 to 4 at 155.96 to 174.73 | the flow control's Gray-to-binary conversion of the RX FIFO write pointer runs through six LUTs spread over two columns on that seed. It is the same path as at release 1.1 (160.64 to 190.08 MHz), and out of context mac_port closes transmit at 198.9 MHz. A further register stage in that conversion would add a tx cycle to the XOFF decision, which the pause headroom budget would have to take |
+| Hold margin | no seed prints a hold violation; the shortest arrival per clock is printed, not a slack (release 1.2) | nextpnr 0.11.1 reports no passing hold slack, no skew on the global clocks and no hold between unrelated clocks. The I/O timing budgets stand in for the pin paths and the flop's clock-to-out against its hold time for the fabric paths (Clock and reset plan, Hold) |
+| Router1 can stall on one seed | seed 4 of the eleventh run had 49,261 arcs left after 5,855 s of routing (runs/2026-12-21-eleventh-four-seeds.md); all four seeds of 88a3c40, of release 1.1 and of release 1.2 routed | router2 on the same placement routed in about 20 minutes and put the congestion at the dictionary block RAM at x 64 of row 22, beside the die's centre columns, with core at 48.33 MHz. `PNR_LIMIT` now stops such a seed and fails it |
+| Out-of-context figures depend on the placer and the placement | the join engine stalled the static placer on seed 1 in the checks of 88a3c40 and in releases 1.1 and 1.2, and placed at 71.1 to 75.7 MHz with seeds 2 and 3 and the heap placer; dict_memory alone 76.2 MHz with router1 but 63.8 MHz with router2 in its own timing note | each figure is one placement of one seed; `flow/ooc.sh` falls back to the heap placer when the static placer stalls and says so |
+| LUT and block RAM counts over the requirements' estimates | dictionary 8,124 LUT4 against 4,000, allocator 7,832 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc` of release 1.2); the whole design 50,532 TRELLIS_COMB, 16,255 TRELLIS_FF and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
 | A host that stops sending in mid-command | none run | with usb_clkout running, a command whose last bytes never come holds the host sequence, and every later sequence queues behind it (Specification, Resets). Only a lost clock is caught by the watchdog |
 | Host recovery after a lost clock | the cases purge 500 ns after the clock returns | the host must purge at least 0.4 us (24 usb_clkout cycles) after the return, because the loss can take effect up to about 0.24 us after it, and then wait two cycles before it resends, or the bridge reads nothing until a second purge (Interface, Lost host clock). The stale-byte gate acts only after a watchdog loss, not after a button or PLL reset. A write cut after its last byte is done once usb_clkout has risen twice more after that byte, which the host cannot see, so it reads back before it resends |
 | First-cycle cases, limits | the core register access is aligned at the FIFO pins; the core-reset RX frames land on the second RXC edge; only a DMA write is offered after an sdram reset (Verification, First cycle after a reset) | a host access cannot reach the core side of the register bridge sooner, the partner's data lead fixes the RXC phase, and no sdram-side request can exist in the first sdram cycle |
