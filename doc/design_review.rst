@@ -578,7 +578,8 @@ Cases are the files of the same name in ``tests/cases/``.
      - moderate
      - Flow control takes no decision while the tx side refuses, which lasts until the flush has
        released it.
-     - ``power_up_pause`` with random power-up states, mac_port unit testbench, ``make four-state``
+     - mac_port unit testbench (no decision while the tx side refuses), ``power_up_pause`` with
+       random power-up states run by hand, ``make four-state``
    * - PR-6
      - A frame with a bad FCS, or a runt, on port 1 during a tx reset. The drop crossings took the
        result buffers' refuse with the RX FIFO's and lost the drop.
@@ -609,7 +610,7 @@ Cases are the files of the same name in ``tests/cases/``.
        pointers that the rx side had never cleared.
      - minor
      - The check applies only where the rx side took its clear.
-     - ``first_job_button`` with random power-up states, mac_port unit testbench
+     - RX frame FIFO unit testbench (``tb/rx_fifo``), which fails on the old check
    * - PR-11
      - Any seed. The core gate's enable net ends on the DCCA's CE, which nextpnr does not time, so
        its routed delay was not known against the low phase of core_free.

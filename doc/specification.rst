@@ -702,8 +702,8 @@ Flow control
 - Our own PAUSE state (XOFF in force, a request not yet sent, the refresh timer) is kept through a
   tx reset and cleared only by a PLL-lock or button reset, so an XOFF sent before a tx reset is
   still followed by its XON. A tx reset waits for the end of the frame being sent, and a PAUSE
-  request pending then is sent after the reset. A PAUSE received from the partner is forgotten at
-  a tx reset, as a MAC Control sublayer starts with no pause in force (IEEE 802.3, Annex 31B).
+  request pending then is sent after the reset. A PAUSE received from the partner is forgotten
+  (Resets).
 - The transmitter starts a result frame only when the whole frame is in its buffer, so a core
   clock stop or a slow engine never underruns a frame. Each port has two result frame buffers.
 

@@ -185,9 +185,9 @@ an empty build folder and passed every check (runs/2026-12-21-release-1.0.md).
 - Hold: nextpnr checks hold after routing and prints only violations. The summary script fails on
   any violation and was seen to fail on a planted one (`scripts/test_timing_summary.py`), and prints
   the shortest arrival per clock from the detailed timing report (Clock and reset plan, Hold).
-- CI passes from a clean clone with an empty HOME: `.ci/run` on 7660874 in 921 s on 15 cores (7 of
-  7 stages: units 496 s, top-level cases 327 s, synthesis and pack 454 s beside them, planted
-  faults 48 s), and `make ci` in the release 1.1 run in 1,258 s on 4 cores.
+- CI passes from a clean clone with an empty HOME: `.ci/run` on 036f720 in 924 s on 15 cores (7 of
+  7 stages: units 485 s, top-level cases 344 s, synthesis and pack 451 s beside them, planted
+  faults 53 s), and `make ci` in the release 1.2 run in 1,156 s on 4 cores.
 
 ### Open
 
