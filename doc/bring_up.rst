@@ -24,7 +24,10 @@ through these steps with no host action:
 5. The core clears both code maps of each engine in 8,192 core cycles, while JOB_STATUS bit 20
    reads 1.
 
-A PLL losing lock, or the button, repeats the whole sequence, PHY reset included.
+A PLL losing lock repeats the whole sequence, PHY reset included. The button repeats it too, except
+at step 4 once the SDRAM has been initialized since PLL lock. The SDRAM controller then closes the
+open rows and goes on refreshing while the button is held, and after the release it initializes
+the SDRAM again without the 200 us wait.
 
 
 PLL lock and the first access

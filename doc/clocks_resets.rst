@@ -183,8 +183,8 @@ copy, has a PAUSE request up before the transmitter may start a waiting result f
 The rx clear of each MAC (sides 4 and 5) is copied in ``mac_port`` in the same way, and the copy
 drives the write side of the RX FIFO and the drop-event counters. The sequencer registers its
 clear acknowledgement from the synchronizer output on the edge on which the copy is set, and the
-acknowledgement needs two ctrl edges to cross, so the rx pointers of the FIFO are zero before the
-sequencer acts on it. The copy comes out of reset clear.
+acknowledgement needs two ctrl edges to cross, so the FIFO's write pointer is back on its
+committed pointer before the sequencer acts on it. The copy comes out of reset clear.
 
 The rx domains are also reset by the clock-loss watchdog. Each rx domain toggles a bit every 8
 RXC cycles (a period of 16), and the ctrl domain samples the toggle through a synchronizer and counts 63 ctrl cycles
@@ -243,18 +243,23 @@ ordinary flop-to-flop path. The copies carry the keep attribute so that Yosys do
      - ``reset_n_rx[port]``
      - the receive side of that port's MAC
    * - rx0, rx1
+     - ``reset_n_rx_power[port]``
+     - the rx side pointers of that port's RX FIFO, from PLL lock and the button only, so neither a
+       soft reset nor a watchdog reset moves them, and they are zero from the reset on even with
+       RXC stopped
+   * - rx0, rx1
      - local
      - the synchronizers of side 4 or 5
    * - sdram
      - ``reset_n_sdram``
-     - the SDRAM subsystem
+     - the SDRAM subsystem. The controller takes it through a two-flop synchronizer and keeps
+       running, so it can close its rows and refresh while the reset is held
    * - sdram
      - local
      - the synchronizers of side 8
    * - sdram
      - ``reset_n_sdram_power``
-     - the controller's first-initialisation flag, from PLL lock only, so neither the button nor a
-       soft reset repeats the 200 us power-up wait
+     - the SDRAM controller, from PLL lock only
    * - core, ctrl, host
      - one copy
      - the whole domain

@@ -12,7 +12,7 @@ count, and row ER-21 covers the interface outcomes that had no case. The collati
 receive and host clock fixes that came with it were reviewed the same way against the plan and the
 design as built (rows CR-1 to CR-5). The top level was then driven at its ports with register
 writes, PHY behaviour and resets that the interface allows, and its findings are rows PR-1 to
-PR-11. The last column names the test or run that covers the row.
+PR-13. The last column names the test or run that covers the row.
 Cases are the files of the same name in ``tests/cases/``.
 
 .. list-table::
@@ -618,3 +618,28 @@ Cases are the files of the same name in ``tests/cases/``.
      - The enable flop is placed beside its DCCA, and the timing summary reads the net's routed
        delay on every seed and fails it above the bound (clock and reset plan).
      - ``make seeds``, ``scripts/test_timing_summary.py``
+   * - PR-12
+     - Six or seven frames of 189 words on one port, the FIFO drained, RXC stopped, a core reset
+       and RXC back 0 to 10 us later. The flush cleared the rx write pointer to zero a few cycles
+       before the core read pointer followed, flow control took 2,048 less the old pointer as a
+       fill of 640 to 1,024 words, and the port sent PAUSE 0xFFFF and PAUSE 0 with no frame
+       received. A button press with RXC stopped left the rx pointers at their power-up values
+       in the same way.
+     - minor
+     - No clear sets an RX FIFO pointer to zero. The rx clear moves the write pointer back onto
+       the committed one and the core clear moves the read side onto that, so the pointers only
+       move forward. A reset from PLL lock and the button alone (``reset_n_rx_power``) zeroes the
+       rx side with no rx edge.
+     - ``return_flush_fill0``, ``return_flush_fill1``, ``button_clock_stopped``, mac_port unit
+       testbench (``return_flush_fill``)
+   * - PR-13
+     - A job in mid-traffic with an SDRAM row open and the button held for 150 us to 1 ms. The
+       controller sat in reset with CKE low, so the row stayed open past tRAS max and no REF was
+       issued. After a PLL lock loss a row open at the loss stayed open through the 200 us wait.
+     - minor
+     - Only PLL lock resets the controller. The sdram domain reset reaches it through a
+       synchronizer, and while it is held the controller closes its rows once their timing allows
+       and issues every REF that falls due. After a lock loss, once a full power-up wait has ended
+       since configuration, PALL goes out before the wait. A lock loss itself still leaves a row
+       open for as long as it lasts (SDRAM controller and DMA channels, Timing of the part).
+     - ``sdram_button_held``, SDRAM unit testbench (long button press, PLL lock loss)

@@ -29,7 +29,8 @@ Ports
      - LVCMOS33
      - 0 or 1
      - async
-     - resets every domain while low
+     - resets every domain while low. The SDRAM controller closes its rows and goes on refreshing
+       (SDRAM controller and DMA channels, Timing of the part)
    * - led[3:0]
      - out
      - LVCMOS33
@@ -194,7 +195,8 @@ loss, which is about 2.3 us after the return when nothing else holds the sequenc
 A command cut by the loss is lost and gets no response. Whether it was carried out depends on
 where it was cut:
 
-- A command cut while its bytes are read has done nothing.
+- A command cut while its bytes are read has done nothing, unless the clock returns before the loss
+  takes effect, and then it may have been carried out.
 - A command cut after its last byte was read and before its last response byte was written has
   been carried out, as its response would have shown, when usb_clkout rose at least twice more
   after the edge that read that byte and before it stopped. With fewer edges it has done nothing,

@@ -142,27 +142,38 @@ four-state testbench shortens the wait to 50 cycles. The unit testbench keeps th
 A refresh falls due every 780 cycles (7.80 us), so the 8,192 rows are refreshed in 63.9 ms. A due
 refresh waits for the current batch, closes every open row with PALL and issues REF.
 
-Every later reset (button or an sdram soft reset) can catch the SDRAM with rows open and a command
-just issued. The controller keeps a flag that is set when the first initialisation completes. Its
-reset (``reset_n_sdram_power``) comes from PLL lock alone, through a ``reset_sync`` on the sdram
-clock in ``clock_reset``, because a flop without reset can power up set and skip the 200 us wait.
-A loss of lock clears the flag, so the initialisation after it waits the full 200 us. With the
-flag set it waits only 10 cycles after the reset is released,
-which covers tRFC, tRAS and tWR of a command cut by the reset, and then runs the same PALL, two REF
-and MRS. Rows are closed about 140 ns after the release and the controller is ready about 320 ns
-after it. CKE is low while the controller is in reset, so the part sits in power-down with its
-rows as they were.
+Only PLL lock resets the controller (``reset_n_sdram_power``, a ``reset_sync`` on the sdram clock
+in ``clock_reset``). The sdram domain reset of the button and of an sdram soft reset reaches it
+through a two-flop synchronizer, and the sdram clock runs throughout. While that reset is asserted
+the controller:
+
+- takes no client request and drops the requests it holds;
+- lets the command already issued run out its tRAS, tWR and tRP, so no command is cut;
+- closes every open row with PALL, within about 100 ns of the reset's assertion;
+- issues REF whenever one falls due, for as long as the reset is held, with CKE high.
+
+After the release it waits 10 cycles and runs PALL, two REF and MRS without the 200 us wait. It is
+ready about 340 ns after the release. This needs the first initialisation since PLL lock to have
+completed, which a flag on ``reset_n_sdram_power`` records. A reset before that point restarts the
+full 200 us wait, with no row open.
+
+A PLL lock loss resets the controller at once, with CKE low and the command pins inhibited,
+because its clock can no longer be trusted. PLL B can stop the SDRAM clock itself. A second flag
+records that a full 200 us wait has ended since configuration, which sets it to 0 and no reset
+clears. When lock returns with that flag set, the controller issues PALL once CKE has been high for
+two cycles, and then runs the full 200 us initialisation. The first initialisation after
+configuration issues no command inside its wait. The flag is set at the end of the wait and not
+from ``ready``, because a flop state that no reset has reached yet must not set it.
 
 A row is therefore never open for long:
 
 - A batch lasts well under 100 cycles, and a refresh closes every row within 7.8 us plus one batch.
-- A reset closes every row within about 140 ns of its release. A soft reset holds the domain in
-  reset for 16 ctrl cycles (640 ns).
-- A button held for longer than about 100 us keeps a row open past the tRAS limit, and no REF is
-  issued while it is held. The controller is in reset, so this cannot be avoided.
-- A PLL B lock loss resets the controller and can stop the SDRAM clock itself. A row then stays
-  open, and refresh stops, until the clock is back and the reset ends, so the SDRAM contents may
-  be lost.
+- A button press or soft reset closes every row within about 100 ns, whatever its length, and the
+  refresh keeps its interval through it.
+- A PLL lock loss leaves a row open, with no refresh, until lock returns and PALL goes out within
+  about 100 ns. A loss longer than about 100 us therefore exceeds tRAS, and one longer than the
+  refresh limit may lose the SDRAM contents. The contents are not needed after such a loss,
+  because it resets every domain.
 
 
 Clock and I/O timing
@@ -265,8 +276,8 @@ Every bridge side has a refuse and a clear input.
        their reservations, and a request waiting in the handshake is taken and dropped
 
 A read that the controller has already issued returns within seven cycles, so it lands before the
-refuse phase of the reset sequence ends. An sdram reset restarts initialisation without the 200 us
-wait, as described under Timing of the part.
+refuse phase of the reset sequence ends. An sdram reset closes the rows, refreshes while it is held
+and initialises again without the 200 us wait, as described under Timing of the part.
 
 
 Results
@@ -278,10 +289,15 @@ Results
    * - Run
      - Result
    * - ``tb/sdram/run.sh``
-     - 27 passed, 0 failed, no protocol or timing violation in the model, including tRAS max
+     - 38 passed, 0 failed, no protocol or timing violation in the model, including tRAS max
        (100 us) and a REF at least every 9 us after initialisation
    * - Soft reset with rows open, button reset right after an ACT
-     - PALL 137 ns and ready 318 ns after the release in both
+     - rows closed inside the reset, ready 338 ns after the release in both
+   * - Button held 400 us with rows open
+     - rows closed 58 ns after the reset is asserted, a REF every 7.8 us through the press, ready
+       338 ns after the release
+   * - PLL lock lost for 12 us with a row open
+     - PALL 47 ns after the reset is released, then the full initialisation
    * - Bandwidth, 100 us window
      - reads 277.8 MB/s on two channels while writes run at 40.0 MB/s with no write stall
    * - Refresh

@@ -699,6 +699,11 @@ Flow control
   side refuses from every reset that touches it until its flush has released it, and the FIFO's
   read pointer gets its first value from the startup flush, so no PAUSE is ever decided on a fill
   taken before it. A decision held this way is taken in the first cycle after the release.
+- The FIFO's pointers move only forward, except that the write pointer steps back over a frame
+  that is dropped. A PLL-lock or button reset sets the rx side's pointers to zero without an rx
+  clock edge, and every clear moves a pointer onto the committed pointer of the rx side. A fill is
+  therefore never taken from one side that a clear has reached and one that it has not yet
+  reached, and a port whose partner sends no frame never sends a PAUSE.
 - Our own PAUSE state (XOFF in force, a request not yet sent, the refresh timer) is kept through a
   tx reset and cleared only by a PLL-lock or button reset, so an XOFF sent before a tx reset is
   still followed by its XON. A tx reset waits for the end of the frame being sent, and a PAUSE
@@ -897,9 +902,12 @@ The RX frame FIFO and the result frame buffers are the exceptions. An rx reset r
 rx side and clears no pointer. It discards only the frame being written and keeps the
 committed-frame pointer, so the core drains every complete frame. The flush of a core reset moves
 the core side's data and descriptor pointers onto the rx side's committed pointers as the core
-sees them. With the rx clock running the rx side has cleared them to zero by then. With the rx
-clock lost they are frozen, so every frame committed before the loss is discarded and none is
-read twice. The flush that follows the clock's return clears both sides.
+sees them, and the rx side's clear moves its write pointer back onto its committed pointer, which
+drops the frame being written. With the rx clock lost the rx side's pointers are frozen, so every
+frame committed before the loss is discarded and none is read twice. The flush that follows the
+clock's return clears both sides in the same way. No clear sets an RX FIFO pointer to zero. Only a
+PLL-lock or button reset does, asynchronously, so the rx side starts at zero even when its clock
+is stopped.
 
 A tx or core reset refuses both sides of the result frame buffers but never clears their pointers,
 so every complete result frame is still sent. A PLL-lock or button reset resets every domain at

@@ -1046,6 +1046,9 @@ domain and every other event as a no-op.
    * - ``host pause_held PORT NS``, ``host pause_released PORT NS``
      - wait until the partner of PORT is held by our PAUSE, or released, and fail after NS
        nanoseconds
+   * - ``host pause_count PORT N``
+     - fail unless the partner of PORT has received exactly N PAUSE frames from us, of any
+       quanta, since the case began
    * - ``set end_paused0 1``, ``set end_paused1 1``
      - the partner may still be held by our PAUSE at the end of the case
 
@@ -1055,6 +1058,10 @@ partner must have been released, and every PAUSE with quanta 0 that it received 
 a nonzero one. Both are checked as ``port N PAUSE release`` and ``port N PAUSE 0 after XOFF``. A
 port legitimately ends held when frames that wait for a job that never starts keep its fill at
 256 words or more, and only such a case sets ``end_paused``. No case of the CI list sets it.
+
+Both end-of-case checks pass on a port that sends a needless XOFF followed by its XON. A case in
+which no fill may reach XOFF therefore counts the PAUSE frames with ``pause_count``, which lists
+the quanta and arrival time of the first eight when it fails.
 
 ``TB_PLUSARGS`` passes run-time options to the simulation, for example a random power-up state:
 
@@ -1142,7 +1149,8 @@ Button resets and cut-offs in a core stop
 -----------------------------------------
 
 These cases place a cut-off inside a core clock stop, run the first job after power-on and after a
-button reset, keep a port idle across a stop, and press the button while an SDRAM row is open.
+button reset, keep a port idle across a stop, and press the button while an SDRAM row is open, for
+1 us and for 150 us.
 Their outcomes are those of the specification (Column end and cut-off, Held cut-offs, Resets) and
 of the SDRAM note.
 
@@ -1154,7 +1162,9 @@ of the SDRAM note.
    * - ``host button_reset NS [open_row]``
      - hold button_reset_n low for NS nanoseconds with both PLLs locked, then wait until the
        bridge answers an ID read and write IDLE_TIMEOUT with the case's value again. With
-       ``open_row`` the press waits until the SDRAM model has a row open, and fails after 200 us
+       ``open_row`` the press waits until the SDRAM model has a row open, and fails after 200 us.
+       The event fails unless sdram_clk and rgmii0_txc ran through the whole press, which shows
+       that both PLLs stayed locked
    * - ``host register_write NAME VALUE``
      - write VALUE (hex) to register NAME, which must be answered done
    * - ``host register_check NAME VALUE [MASK]``
@@ -1205,6 +1215,10 @@ way, so that marks can place port events inside the stop.
        reset abandons, then job 906
      - no row open longer than tRAS, refreshes within the limits below, and job 906 equal to the
        model
+   * - ``sdram_button_held``
+     - the same with a 150 us press in job 907, then job 908
+     - as ``sdram_button_open_row``. The press outlasts both the tRAS limit and the 70.3 us refresh
+       limit, so the controller must close the row and refresh while the button is held
 
 In the three stop cases the model places the cut at its position in the port's stream. The port
 waits for a mark that the host sets once CLOCK_STATUS bit 2 reads 0, and the host restarts the
@@ -1256,6 +1270,21 @@ refreshes resume. ``reset_sdram`` and ``reset_sdram_first_cycle`` pass, because 
 before the first initialisation has ended. The other cases of the CI list pass with the new
 checks.
 
+``sdram_button_held`` was added later and fails on commit d234667, whose controller stays in
+reset for the whole press with CKE low, no PALL and no REF. It simulates 0.76 ms in about 8 s.
+From release 1.3 on the controller closes its rows and refreshes through the press, and the case
+passes.
+
+.. code-block:: text
+
+   FAIL sdram protocol: 2 violations, 240 reads, 240 writes
+       275849.0 ns: no REF for more than 70.3 us
+       305649.0 ns: tRAS max: bank 0 open for more than 100 us
+
+The clock check of the press passes in every button case (15,000 sdram_clk and 18,750 rgmii0_txc
+edges in 150 us) and was seen to fail on a copy of the testbench that stops the oscillator for the
+press (13 and 15 edges in the 12 us press of ``first_job_button``).
+
 Every new check was seen to fail. The register checks failed in the first-job cases above. A case
 that waits 20 us for CLOCK_STATUS bit 0 to read 0 failed on ``register_wait``, a write of
 ERROR_FLAGS in a core clock stop failed on its status 0x01, and an ``open_row`` press before any
@@ -1284,3 +1313,84 @@ reset. The ODDR cells of the RGMII outputs have no reset, and their random state
 ``tx_valid`` make the fragment. The one fault after reset was in the SDRAM controller, whose
 first-initialization flag could power up set and skip the 200 us wait (seed 8, four commands
 inside the wait). That flag is cleared by a PLL-lock reset of its own from commit 91587cd on.
+
+
+RX FIFO pointers across a returning RX clock
+--------------------------------------------
+
+A core reset with an RX clock lost moves the core side of that port's RX FIFO onto the committed
+pointers that the core last saw, and the flush after the clock's return clears both sides
+(Specification, Resets). That flush refuses no tx side, so flow control goes on deciding through
+it, and no fill taken between the two clears may send a PAUSE (Specification, Flow control). A
+button press with an RX clock stopped leaves the same flush to the clock's return. The cases below
+leave the committed pointer at 1,134 or 1,323 words. A fill taken from a write pointer already
+cleared to zero and a read pointer still on the old value is then 914 or 725 words, above XOFF and
+within the FIFO, where 378 words would give 1,670 words, which the flow control takes as empty.
+Frames of 57 strings of 24 bytes store 1,512 bytes, 189 words, so six or seven of them since
+bring-up set these pointers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it drives
+     - Expected outcome
+   * - ``return_flush_fill0``
+     - job 961 in six such frames on port 0 and a column of as many rows on port 1. Once the job
+       has completed, port 0 stops RXC, the host checks 4 us later that CLOCK_STATUS bit 3 reads 0
+       and writes a core reset, and RXC returns 3 us after the reset. Job 962 of 20 rows a port
+       follows
+     - no PAUSE from either port (``pause_count`` after the return and at the end), and both jobs
+       equal to the model
+   * - ``return_flush_fill1``
+     - the same on port 1 with seven frames (job 963), with RXC back 9 us after the reset
+     - as ``return_flush_fill0``
+   * - ``button_clock_stopped``
+     - job 965 in six such frames on port 0 and 20 rows on port 1, then a 12 us button press in
+       which port 0 stops RXC after 7 us and port 1 after 11 us. Both restart it 20 us after the
+       release, and job 966 of 40 rows a port follows
+     - as ``return_flush_fill0``. The button sets the RX FIFO pointers to zero, so nothing is left
+       for the flush after the return to move
+
+The MAC bench drives the same course on one port in ``return_flush_fill``. It reads every frame
+as it arrives until the committed pointer lies between 1,100 and 1,350 words (six frames of 189
+words on top of the 25 words of the case before), stops the rx clock, runs a core reset with the
+rx side left out, restarts the clock and flushes as the reset sequencer does. The rx side takes its
+clear two core cycles before the core side, and no tx side is refused. The case fails if the flow
+control raises its PAUSE request in any tx cycle or a PAUSE frame leaves within 5 us of the flush.
+
+On commit d234667 the three cases and the bench case fail, as the table shows. Every other check of
+the three cases passes, the other port's ``pause_count`` included, and so do the other 20 cases of
+the MAC bench. A copy of the bench that stops at a committed pointer of 403 words passes
+``return_flush_fill``, so the bench case fails on the pointer's place and not on its own drive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First failures on commit d234667
+   * - ``return_flush_fill0``
+     - port 0 sent PAUSE 0xFFFF at 453.8 us and PAUSE 0 at 454.4 us, with no frame between the
+       stop and job 962
+   * - ``return_flush_fill1``
+     - port 1 sent PAUSE 0xFFFF at 477.1 us and PAUSE 0 at 477.8 us
+   * - ``button_clock_stopped``
+     - port 0 sent PAUSE 0xFFFF at 293.0 us and PAUSE 0 at 293.7 us. Port 1, at 63 words, sent
+       none
+   * - MAC bench ``return_flush_fill``
+     - at +100 and -100 ppm, the committed pointer at 1,159 words, a PAUSE requested in 83 tx
+       cycles and two PAUSE frames sent
+
+CI runs ``button_clock_stopped`` in the default power-up state. We also ran it with
+``+verilator+rand+reset+2 +verilator+seed+N`` for N from 1 to 16 on the same commit. Port 0 sent
+its XOFF and XON on all sixteen seeds and port 1 on none. The same sixteen seeds of
+``first_job_button``, which sends no frame before its press, sent no PAUSE on either port, and
+neither did copies of it with ``pause_count`` after the return, the restart 0.5, 1, 2, 3 or 5 us
+after the release, or presses of 1, 2 and 40 us. The random runs fail the transmit framing, job
+collation and SDRAM protocol checks on power-up values as described above. The long-case list
+has no way to run a case on random seeds, so these runs are made by hand.
+
+From release 1.3 on, the button sets the rx pointers to zero with no rx edge and no clear moves
+them back, and the three cases and the bench case pass. With the same sixteen random seeds
+``button_clock_stopped`` sent no PAUSE on either port and gave no SDRAM protocol violation. Its
+remaining failures are the transmit framing and job collation checks on power-up values.

@@ -367,7 +367,8 @@ Case parse_case(std::istream& input) {
       host_event.kind = HostEvent::reset;
       host_event.name = words[2];
     } else if (!port_stream && (event == "core_halt" || event == "core_resume" || event == "write" ||
-                                event == "read" || event == "pause_held" || event == "pause_released")) {
+                                event == "read" || event == "pause_held" || event == "pause_released" ||
+                                event == "pause_count")) {
       host_event.kind = HostEvent::idle;
     } else if (!port_stream && event.rfind("trace_", 0) == 0) {
       parse_trace_event(words, line, host_event);

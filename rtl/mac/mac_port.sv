@@ -15,6 +15,7 @@ module mac_port
 
   // RX DOMAIN CONTROL
   input  logic        rx_reset_n,
+  input  logic        rx_power_reset_n,                    // RX FIFO pointers, PLL lock and button only
   input  logic        rx_refuse,
   input  logic        rx_clear,
 
@@ -173,6 +174,7 @@ module mac_port
 
   rx_frame_fifo fifo (
     .rx_clock           (rgmii_rxc),
+    .rx_power_reset_n   (rx_power_reset_n),
     .rx_clear           (rx_clear_local),
     .frame_begin        (frame_begin),
     .word_write         (word_write),

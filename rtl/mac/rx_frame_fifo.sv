@@ -4,6 +4,7 @@ module rx_frame_fifo
 (
   // RX SIDE
   input  logic                         rx_clock,
+  input  logic                         rx_power_reset_n,          // PLL lock and button only
   input  logic                         rx_clear,
   input  logic                         frame_begin,
   input  logic                         word_write,
@@ -37,9 +38,12 @@ module rx_frame_fifo
 
   localparam int P = FIFO_POINTER_BITS;
 
-  // The crossing pointers have no reset. A domain reset leaves them alone so
-  // that complete frames survive an rx reset. The rx clear zeroes the write
-  // side, and the core clear moves the read side onto what it sees of it.
+  // The rx side's pointers are reset only by PLL lock and the button, which
+  // needs no rx edge, so a domain reset leaves complete frames in place. A
+  // clear never zeroes a pointer. The rx clear moves the write pointer back
+  // onto the committed one and the core clear moves the read side onto what
+  // it sees of that, so flow control never takes a fill from one side that a
+  // clear has reached and one that it has not.
 
   // RX SIDE POINTERS
   logic [P-1:0]      write_pointer;
@@ -57,36 +61,33 @@ module rx_frame_fifo
   // word frees but is never set without room. The fill never exceeds 1,024
   // words, so equality with the mark is enough. A rewind at frame start only
   // frees words and is left to the next cycle.
-  always_ff @(posedge rx_clock)
-    if (rx_clear) begin
+  always_ff @(posedge rx_clock or negedge rx_power_reset_n)
+    if (!rx_power_reset_n) begin
       write_pointer   <= '0;
-      word_room       <= 1'b1;
-      full_mark       <= P'(FIFO_WORDS);
-      full_mark_less  <= P'(FIFO_WORDS - 1);
       committed       <= '0;
       committed_gray  <= '0;
+      write_gray      <= '0;
       read_gray_chain <= '0;
       read_seen       <= '0;
     end else begin
-      if (frame_begin && !frame_commit) write_pointer <= committed;
-      else if (word_write)              write_pointer <= write_pointer + 1'b1;
+      if (rx_clear || frame_begin && !frame_commit) write_pointer <= committed;
+      else if (word_write)                          write_pointer <= write_pointer + 1'b1;
 
-      word_room      <= word_write ? write_pointer != full_mark_less : write_pointer != full_mark;
-      full_mark      <= read_seen + P'(FIFO_WORDS);
-      full_mark_less <= read_seen + P'(FIFO_WORDS - 1);
-
-      if (frame_commit) begin
+      if (frame_commit && !rx_clear) begin
         committed      <= write_pointer;
         committed_gray <= P'(to_gray(16'(write_pointer)));
       end
 
+      write_gray      <= rx_clear ? committed_gray : P'(to_gray(16'(write_pointer)));
       read_gray_chain <= {read_gray_chain[0], read_gray};
       read_seen       <= P'(from_gray(16'(read_gray_chain[1])));
     end
 
-  always_ff @(posedge rx_clock)
-    if (rx_clear) write_gray <= '0;
-    else          write_gray <= P'(to_gray(16'(write_pointer)));
+  always_ff @(posedge rx_clock) begin
+    word_room      <= word_write ? write_pointer != full_mark_less : write_pointer != full_mark;
+    full_mark      <= read_seen + P'(FIFO_WORDS);
+    full_mark_less <= read_seen + P'(FIFO_WORDS - 1);
+  end
 
   // FRAME STORE
   logic [P-1:0] read_pointer;
@@ -144,29 +145,29 @@ module rx_frame_fifo
   // The room flag is registered as in gray_fifo. It compares the next write
   // pointer with the read pointer as seen now, so it may stay clear a cycle
   // after a slot frees but is never set while the store is full.
-  assign descriptor_accept          = frame_commit && descriptor_room;
+  assign descriptor_accept          = frame_commit && descriptor_room && !rx_clear;
   assign descriptor_write_gray_next = descriptor_accept ? (D+1)'(to_gray(16'(descriptor_write + 1'b1)))
                                                         : descriptor_write_gray;
 
-  always_ff @(posedge rx_clock)
-    if (rx_clear) begin
+  always_ff @(posedge rx_clock or negedge rx_power_reset_n)
+    if (!rx_power_reset_n) begin
       descriptor_write      <= '0;
       descriptor_write_gray <= '0;
-      descriptor_room       <= 1'b1;
       descriptor_read_chain <= '0;
     end else begin
       if (descriptor_accept) descriptor_write <= descriptor_write + 1'b1;
       descriptor_write_gray <= descriptor_write_gray_next;
-      descriptor_room       <= descriptor_write_gray_next != {~descriptor_read_chain[1][D -: 2],
-                                                              descriptor_read_chain[1][D-2:0]};
       descriptor_read_chain <= {descriptor_read_chain[0], descriptor_read_gray};
     end
 
+  always_ff @(posedge rx_clock)
+    descriptor_room <= descriptor_write_gray_next != {~descriptor_read_chain[1][D -: 2],
+                                                      descriptor_read_chain[1][D-2:0]};
+
   // CORE SIDE POINTER SYNCHRONIZERS
   // These keep sampling through a core clear, so the clear can take the write
-  // side's last committed pointers. With the rx clock running, its own clear
-  // zeroes them first. With the rx clock lost they stay frozen, and taking them
-  // empties the crossing without replaying a stale frame.
+  // side's last committed pointers. With the rx clock lost they stay frozen,
+  // and taking them empties the crossing without replaying a stale frame.
   (* async_reg = "true" *) logic [1:0][P-1:0] committed_chain;
   logic [P-1:0] committed_seen;
 

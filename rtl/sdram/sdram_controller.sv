@@ -7,7 +7,7 @@ module sdram_controller #(
   localparam int CLIENT_BITS    = $clog2(CLIENTS)
 ) (
   input  logic                          clock,
-  input  logic                          reset_n,
+  input  logic                          reset_n,                // sdram domain, taken through a synchronizer
   input  logic                          power_reset_n,          // PLL lock only, not the button or a soft reset
   output logic                          ready,
 
@@ -45,7 +45,7 @@ module sdram_controller #(
   localparam int T_WR          = 2;                   // 14 ns
   localparam int T_RFC         = 7;                   // 66 ns
   localparam int T_MRD         = 2;
-  localparam int WARM_CYCLES   = 10;                  // after a later reset, over tRFC and tRAS
+  localparam int WARM_CYCLES   = 10;                  // after a later reset
   localparam int READ_TO_WRITE = 4;                   // read data off the bus before we drive it
   localparam int READ_LATENCY  = 3;                   // command pin register to DQ input register
   localparam logic [12:0] MODE = 13'h020;             // CL2, sequential, BL1
@@ -102,6 +102,7 @@ module sdram_controller #(
   logic        go_precharge_all;
   logic        go_refresh;
   logic        go_mode;
+  logic        holding;                               // sdram domain reset, synchronized
 
   // BANK STATE
   logic [3:0]       bank_open;
@@ -158,39 +159,72 @@ module sdram_controller #(
   logic [READ_LATENCY+1:0]                   tag_valid;      // from the command stage
   logic [READ_LATENCY+1:0][CLIENT_BITS-1:0]  tag_client;
 
+  // DOMAIN RESET
+  // Only PLL lock resets the controller. The button and an sdram soft reset
+  // reach it through a synchronizer, so no command is cut and the rows are
+  // closed and refreshed however long the reset is held.
+  sync_bit #(.RESET_VALUE (1'b1)) hold_sync (
+    .clock (clock), .reset_n (power_reset_n), .d (!reset_n), .q (holding)
+  );
+
   // INITIALISATION SEQUENCE
-  // A reset can cut the SDRAM in any state, with a row open and a command
-  // just issued, and the 200 us wait would keep that row open past tRAS max
-  // with no refresh. The flag below is cleared only by the power-up reset, so
-  // every button or soft reset after the first initialisation waits only
-  // WARM_CYCLES, long enough for the cut command's tRFC, tRAS, tWR and tRP,
-  // and then runs PALL, two REF and MRS.
-  logic initialized;                                  // first initialisation done
+  // The first flag is cleared only by PLL lock, so the initialisation after
+  // a button or soft reset waits only WARM_CYCLES before PALL, two REF and
+  // MRS. The second is set when a full 200 us wait ends and has no reset, so
+  // it outlives a lock loss, after which the rows that were open are unknown.
+  // PALL then goes out as soon as CKE has been high for two cycles, ahead of
+  // the 200 us wait. It is not set from ready, which a random power-up state
+  // can hold before any reset has reached the controller.
+  logic       initialized;                            // first initialisation since PLL lock
+  /* verilator lint_off PROCASSINIT */
+  logic       initialized_once = 1'b0;                // a full wait since configuration
+  /* verilator lint_on PROCASSINIT */
+  logic [1:0] wake;                                   // cycles since the lock, up to two
+  logic       close_due;
 
   always_ff @(posedge clock or negedge power_reset_n)
     if (!power_reset_n) initialized <= 1'b0;
     else if (ready)     initialized <= 1'b1;
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge clock)
+    if (init_state == INIT_WAIT && init_count == 16'(INIT_CYCLES)) initialized_once <= 1'b1;
+
+  always_ff @(posedge clock or negedge power_reset_n)
+    if (!power_reset_n) begin
+      wake      <= '0;
+      close_due <= 1'b0;
+    end else begin
+      if (wake != 2'd2) wake <= wake + 1'b1;
+      close_due <= wake == 2'd1 && initialized_once || close_due && !go_precharge_all;
+    end
+
+  // ready is a flop of its own, because it heads the command choice.
+  always_ff @(posedge clock or negedge power_reset_n)
+    if (!power_reset_n) begin
       init_state <= INIT_WAIT;
       init_count <= '0;
+      ready      <= 1'b0;
+    end else if (holding) begin
+      init_state <= INIT_WAIT;
+      init_count <= '0;
+      ready      <= 1'b0;
     end else if (init_state == INIT_WAIT) begin
       init_count <= init_count + 1'b1;
       if (init_count == 16'(INIT_CYCLES) || initialized && init_count == 16'(WARM_CYCLES))
         init_state <= INIT_PRECHARGE;
     end else if (init_state != INIT_DONE && issue) begin
       init_state <= init_state_t'(init_state + 1'b1);
+      ready      <= init_state == INIT_MODE;
     end
 
-  assign ready = init_state == INIT_DONE;
-
   // REFRESH TIMER
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
+  // The timer runs from the first initialisation on, through a held reset
+  // and the initialisation after it.
+  always_ff @(posedge clock or negedge power_reset_n)
+    if (!power_reset_n) begin
       refresh_count   <= 10'(REFRESH_CYCLES - 1);
       refresh_pending <= 1'b0;
-    end else if (ready) begin
+    end else if (initialized) begin
       refresh_count <= refresh_count == '0 ? 10'(REFRESH_CYCLES - 1) : refresh_count - 1'b1;
       if (refresh_count == '0) refresh_pending <= 1'b1;
       else if (go_refresh) refresh_pending <= 1'b0;
@@ -228,7 +262,7 @@ module sdram_controller #(
   // through the encoded command and its bank compare put ten LUT levels in
   // front of the timer enables.
   assign normal       = ready && busy_ok && pending_valid;
-  assign refresh_slot = ready && busy_ok && !pending_valid && !batch_active && refresh_pending;
+  assign refresh_slot = busy_ok && refresh_pending && (ready && !pending_valid && !batch_active || holding);
 
   assign go_access    = normal && pending_hit && (access_ok & pending_select) != '0
                         && (!pending.write || read_to_write_ok);
@@ -236,8 +270,8 @@ module sdram_controller #(
   assign go_row_open  = normal && !pending_hit && !pending_open && (activate_ok & pending_select) != '0
                         && row_to_row_ok;
 
-  assign go_precharge_all = busy_ok && init_state == INIT_PRECHARGE
-                            || refresh_slot && any_open && all_precharge_ok;
+  assign go_precharge_all = busy_ok && (init_state == INIT_PRECHARGE || close_due)
+                            || (refresh_slot || busy_ok && holding) && any_open && all_precharge_ok;
   assign go_refresh       = busy_ok && (init_state == INIT_REFRESH_1 || init_state == INIT_REFRESH_2)
                             && all_activate_ok
                             || refresh_slot && !any_open && all_activate_ok;
@@ -302,12 +336,16 @@ module sdram_controller #(
     client_pop[batch_client] = ahead_pop;
   end
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge power_reset_n)
+    if (!power_reset_n) begin
       batch_active  <= 1'b0;
       batch_client  <= '0;
       batch_count   <= '0;
       last_client   <= '0;
+      ahead_count   <= '0;
+      pending_valid <= 1'b0;
+    end else if (holding) begin
+      batch_active  <= 1'b0;
       ahead_count   <= '0;
       pending_valid <= 1'b0;
     end else begin
@@ -369,8 +407,8 @@ module sdram_controller #(
   assign load_read      = go_access && !pending.write;
   assign load_busy      = go_refresh || go_mode;
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge power_reset_n)
+    if (!power_reset_n) begin
       bank_open          <= '0;
       bank_row           <= '0;
       activate_wait      <= '0;
@@ -419,8 +457,8 @@ module sdram_controller #(
   logic        staged_write;
   logic [31:0] staged_data;
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge power_reset_n)
+    if (!power_reset_n) begin
       staged_select  <= 1'b0;
       staged_command <= COMMAND_NOP;
       staged_bank    <= '0;
@@ -439,13 +477,13 @@ module sdram_controller #(
   // The pending request has no reset, so the address, bank and data lines
   // hold their last command's value rather than follow it while no command
   // is issued. That keeps them at a known value from reset on.
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n)              staged_data <= '0;
+  always_ff @(posedge clock or negedge power_reset_n)
+    if (!power_reset_n)              staged_data <= '0;
     else if (load_write != '0) staged_data <= pending.data;
 
   // PIN REGISTERS
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge power_reset_n)
+    if (!power_reset_n) begin
       cke_register       <= 1'b0;
       select_n_register  <= 1'b1;
       command_register   <= COMMAND_NOP;
@@ -464,15 +502,15 @@ module sdram_controller #(
   // between them and the pad.
   for (genvar i = 0; i < 32; i++) begin : g_dq_release
     (* keep *)
-    always_ff @(posedge clock or negedge reset_n)
-      if (!reset_n) dq_release_register[i] <= 1'b1;
+    always_ff @(posedge clock or negedge power_reset_n)
+      if (!power_reset_n) dq_release_register[i] <= 1'b1;
       else          dq_release_register[i] <= !staged_write;
   end
 
   // The data flops share the reset of the release flops, because the flops
   // of one I/O cell share their clock and reset.
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge power_reset_n)
+    if (!power_reset_n) begin
       dq_out_register <= '0;
       dq_in_register  <= '0;
     end else begin
@@ -493,8 +531,8 @@ module sdram_controller #(
   assign sdram_dq_release = dq_release_register;
 
   // READ RETURN
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge power_reset_n)
+    if (!power_reset_n) begin
       tag_valid <= '0;
     end else begin
       tag_valid <= {tag_valid[READ_LATENCY:0], load_read};
@@ -510,7 +548,7 @@ module sdram_controller #(
   // CHECKS
 `ifndef SYNTHESIS
   always @(posedge clock)
-    if (ready && refresh_pending && refresh_count == '0)
+    if (initialized && refresh_pending && refresh_count == '0)
       $error("sdram_controller %m: a refresh was skipped");
 `endif
 

@@ -23,6 +23,7 @@ module clock_reset (
   output logic [1:0]  reset_n_tx_flow,            // per port, kept through a tx soft reset
   output logic        reset_n_host,
   output logic [1:0]  reset_n_rx,
+  output logic [1:0]  reset_n_rx_power,           // per port, PLL lock and button only
 
   // REGISTER BUS
   input  logic        core_enable,
@@ -200,6 +201,7 @@ module clock_reset (
     .reset_n_tx_flow    (reset_n_tx_flow),
     .reset_n_host       (reset_n_host),
     .reset_n_rx         (reset_n_rx),
+    .reset_n_rx_power   (reset_n_rx_power),
     .side_refuse        (side_refuse),
     .side_clear         (side_clear),
     .side_idle          (side_idle),

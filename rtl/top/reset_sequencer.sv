@@ -31,6 +31,7 @@ module reset_sequencer #(
   output logic [1:0]  reset_n_tx_flow,            // per port, PLL lock and button only
   output logic        reset_n_host,
   output logic [1:0]  reset_n_rx,
+  output logic [1:0]  reset_n_rx_power,           // per port, PLL lock and button only
 
   // BRIDGE SIDES, EACH ON ITS OWN CLOCK
   output logic [13:0] side_refuse,
@@ -400,11 +401,19 @@ module reset_sequencer #(
     .reset_n       (reset_n_tx_flow)
   );
 
+  // The RX FIFO's rx pointers take only PLL lock and the button, which
+  // reach them with no rx edge, so they start at zero with RXC stopped.
   for (genvar port = 0; port < 2; port++) begin : g_rx_reset
     reset_sync #(.COPIES (2)) rx_reset (
       .clock         (clock_rx[port]),
       .async_reset_n (global_reset_n && !soft_assert[2 + port] && !rx_lost[port]),
       .reset_n       ({sides_reset_n_rx[port], reset_n_rx[port]})
+    );
+
+    reset_sync rx_power_reset (
+      .clock         (clock_rx[port]),
+      .async_reset_n (global_reset_n),
+      .reset_n       (reset_n_rx_power[port])
     );
   end
 

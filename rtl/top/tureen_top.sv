@@ -65,6 +65,7 @@ module tureen_top
   logic [1:0]  reset_n_tx_flow;
   logic        reset_n_host;
   logic [1:0]  reset_n_rx;
+  logic [1:0]  reset_n_rx_power;
   logic        core_enable;
   logic        core_gate_open;
   logic [5:0]  soft_reset_start;
@@ -110,6 +111,7 @@ module tureen_top
     .reset_n_tx_flow    (reset_n_tx_flow),
     .reset_n_host       (reset_n_host),
     .reset_n_rx         (reset_n_rx),
+    .reset_n_rx_power   (reset_n_rx_power),
     .core_enable        (core_enable),
     .core_gate_open     (core_gate_open),
     .soft_reset_start   (soft_reset_start),
@@ -387,6 +389,7 @@ module tureen_top
       .rgmii_tx_ctl       (rgmii_tx_ctl[port]),
       .rgmii_txd          (rgmii_txd[port]),
       .rx_reset_n         (reset_n_rx[port]),
+      .rx_power_reset_n   (reset_n_rx_power[port]),
       .rx_refuse          (side_refuse[4 + port]),
       .rx_clear           (side_clear[4 + port]),
       .tx_clock           (clock_tx),

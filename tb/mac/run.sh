@@ -18,7 +18,10 @@ sources=(
 passed=0
 failed=0
 
+# The main process is long enough for Verilator 5.046 to split it across C++
+# functions and lose a fork's join variable, so the split is turned off.
 if ! verilator --binary --timing -j 0 --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    --output-split-cfuncs 0 \
     --top-module tb_mac_port -Mdir "$build" -o tb_mac_port "${sources[@]}" \
     > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"

@@ -42,6 +42,7 @@ module tb_mac_port;
   logic        rgmii_tx_ctl;
   logic [3:0]  rgmii_txd;
   logic        rx_reset_n = 1'b0;
+  logic        rx_power_reset_n = 1'b0;
   logic        rx_refuse  = 1'b1;
   logic        rx_clear   = 1'b0;
   logic        tx_reset_n = 1'b0;
@@ -375,13 +376,15 @@ module tb_mac_port;
   endtask
 
   task automatic power_on();
-    rx_reset_n      = 1'b0;
-    tx_reset_n      = 1'b0;
-    tx_flow_reset_n = 1'b0;
-    core_reset_n    = 1'b0;
+    rx_reset_n       = 1'b0;
+    rx_power_reset_n = 1'b0;
+    tx_reset_n       = 1'b0;
+    tx_flow_reset_n  = 1'b0;
+    core_reset_n     = 1'b0;
     repeat (4) @(posedge core_clock);
-    rx_reset_n      = 1'b1;
-    tx_reset_n      = 1'b1;
+    rx_reset_n       = 1'b1;
+    rx_power_reset_n = 1'b1;
+    tx_reset_n       = 1'b1;
     tx_flow_reset_n = 1'b1;
     core_reset_n    = 1'b1;
     fork
@@ -764,6 +767,84 @@ module tb_mac_port;
     finish_case("core_reset_clock_lost", start_errors);
   endtask
 
+  // The flush after a returning rx clock, as the reset sequencer runs it. It
+  // refuses neither tx side, and its clear reaches the rx side through two rx
+  // flops and the MAC's copy but the core side through two core flops, so the
+  // rx side clears about two core cycles first.
+  task automatic return_flush();
+    @(posedge core_clock) #1 core_refuse = 1'b1;
+    repeat (3) @(posedge core_clock);
+    @(posedge rgmii_rxc) #1 rx_clear = 1'b1;
+    repeat (2) @(posedge core_clock);
+    #1 core_clear = 1'b1;
+    repeat (6) @(posedge core_clock);
+    @(posedge rgmii_rxc) #1 rx_clear = 1'b0;
+    repeat (2) @(posedge core_clock);
+    #1 core_clear = 1'b0;
+    repeat (4) @(posedge core_clock);
+    @(posedge rgmii_rxc) #1 rx_refuse = 1'b0;
+    @(posedge core_clock) #1 core_refuse = 1'b0;
+  endtask
+
+  int pause_request_cycles = 0;
+  bit request_watch        = 0;
+
+  always @(posedge tx_clock) if (request_watch && dut.pause_request) pause_request_cycles++;
+
+  // Every word written has been read when the rx clock stops, and a core
+  // reset then moves the read pointer onto the frozen committed pointer. The
+  // frames leave that pointer between 1,024 and 1,408 words, where a fill
+  // taken from one side that the return flush has cleared and one that it has
+  // not yet cleared lies between XOFF and the FIFO size. No frame arrives, so
+  // no PAUSE may be requested.
+  task automatic case_return_flush_fill();
+    int     start_errors = errors;
+    int     serial = 0;
+    int     sent0;
+    int     pauses = 0;
+    frame_t after = make_frame(300, 16'h5300);
+    reader_run   = 1;
+    reader_stall = 0;
+    do begin
+      frame_t f = make_frame(1512, 16'(16'h5200 + serial++));
+      expected.push_back(f);
+      send_frame(f);
+    end while (!(int'(dut.fifo.committed) inside {[1100:1350]}));
+    wait_reader_done();
+    settle();
+    $display("tb_mac_port: %0d frames of 189 words, committed pointer at %0d before the stop", serial,
+             dut.fifo.committed);
+
+    sent0                = sent.size();
+    pause_request_cycles = 0;
+    request_watch        = 1;
+    @(posedge rgmii_rxc) #1 rx_refuse = 1'b1;
+    rx_reset_n = 1'b0;
+    @(negedge rgmii_rxc) rx_stopped = 1;
+    core_reset_sequence(1);
+    repeat (100) @(posedge core_clock);
+
+    rx_stopped = 0;
+    repeat (8) @(posedge rgmii_rxc);
+    rx_reset_n = 1'b1;
+    return_flush();
+    #(5.0e3);
+    request_watch = 0;
+
+    for (int i = sent0; i < sent.size(); i++)
+      if (is_pause(sent[i])) pauses++;
+    if (pause_request_cycles != 0 || pauses != 0)
+      fail($sformatf("PAUSE requested in %0d tx cycles and %0d PAUSE frames sent with no frame received",
+                     pause_request_cycles, pauses));
+    if (pause_active) fail("pause_active high after the return flush");
+
+    idle_bytes(20);
+    expected.push_back(after);
+    send_frame(after);
+    wait_reader_done();
+    finish_case("return_flush_fill", start_errors);
+  endtask
+
   // A tx reset requested mid-frame waits for the frame's end, and the
   // second committed frame is sent after the reset.
   task automatic case_tx_reset();
@@ -1127,6 +1208,7 @@ module tb_mac_port;
     case_rx_reset();
     case_core_reset();
     case_core_reset_clock_lost();
+    case_return_flush_fill();
     case_tx_reset();
     case_tx_reset_drops();
     case_tx_reset_keeps_pause();

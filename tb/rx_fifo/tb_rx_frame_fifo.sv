@@ -21,6 +21,7 @@ module tb_rx_frame_fifo;
   end
 
   // DUT
+  logic              rx_power_reset_n = 1'b1;
   logic              rx_clear = 1'b0;
   logic              frame_begin = 1'b0;
   logic              word_write = 1'b0;
@@ -48,7 +49,7 @@ module tb_rx_frame_fifo;
 
   // The descriptor pointer outputs are left open.
   rx_frame_fifo dut (
-    .rx_clock, .rx_clear, .frame_begin, .word_write, .word_data, .word_room,
+    .rx_clock, .rx_power_reset_n, .rx_clear, .frame_begin, .word_write, .word_data, .word_room,
     .frame_commit, .commit_descriptor, .descriptor_room, .write_gray,
     .core_clock, .core_reset_n, .core_refuse, .core_clear, .frame_valid, .frame_ready,
     .frame_length, .frame_job, .word_valid, .word_ready, .word_out,
@@ -85,9 +86,10 @@ module tb_rx_frame_fifo;
   end
 
   // POWER-UP POINTERS
-  // The crossing pointers have no reset, so they are deposited with values
-  // drawn from the seed. Each Gray copy is drawn apart from its binary
-  // pointer, as a side whose clock never ran can hold any pair.
+  // The crossing pointers are deposited with values drawn from the seed. Each
+  // Gray copy is drawn apart from its binary pointer, as a side whose clock
+  // never ran can hold any pair. The PLL-lock reset then clears the rx side
+  // with its clock stopped, and the core side waits for its clear.
   function automatic logic [15:0] draw_unlike(logic [15:0] binary, int bits);
     logic [15:0] gray;
     do gray = 16'($urandom) & 16'((1 << bits) - 1);
@@ -122,6 +124,9 @@ module tb_rx_frame_fifo;
 
     $display("power-up: committed %0d (Gray %0h), descriptor write %0d (Gray %0h)",
              dut.committed, dut.committed_gray, descriptor_write, dut.descriptor_write_gray);
+
+    #1 rx_power_reset_n = 1'b0;
+    #1 rx_power_reset_n = 1'b1;
   endtask
 
   // FRAME WRITER
@@ -202,7 +207,7 @@ module tb_rx_frame_fifo;
 
   // TESTS
   // The case comes from +case. In case early the last core clear ends before
-  // the zeroed rx pointers have crossed, and the flush check must report it.
+  // a commit just ahead of it has crossed, and the flush check must report it.
   initial begin
     string name;
     int    seed;
@@ -258,11 +263,10 @@ module tb_rx_frame_fifo;
         expect_empty("flush of two stored frames");
         expect_frame(4, 16'h0b03);
 
-        // Flush too short for the synchronizers, after two stored frames
+        // Flush too short for the synchronizers, right after a commit
         core_refuse <= 1'b1;
         write_frame(5, 16'h0c01);
         write_frame(9, 16'h0c02);
-        repeat (10) @(posedge core_clock);
         $display("short flush starts");
         flush(4, 2);
         core_refuse <= 1'b1;

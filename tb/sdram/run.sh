@@ -31,7 +31,7 @@ fi
 log=$build/sim.log
 timeout 1200 "$build/tb_sdram" > "$log" 2>&1
 status=$?
-grep -E "FAIL|Error|error|bandwidth over|^restart after|^model:|^  [0-9]" "$log" | head -n 40
+grep -E "FAIL|Error|error|bandwidth over|^restart after|^long button press|^lock loss|^model:|^  [0-9]" "$log" | head -n 40
 summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1)
 if [ $status -ne 0 ] || [ -z "$summary" ] || grep -q "%Error" "$log"; then
   echo "simulation exit status $status"

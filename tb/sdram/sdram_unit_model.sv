@@ -59,7 +59,7 @@ module sdram_unit_model #(
   int      writes = 0;
   int      refreshes = 0;
   int      mode_loads = 0;
-  realtime refresh_time[$];
+  realtime longest_gap = 0.0;
   bit      init_done = 1'b0;
   realtime init_done_time = 0.0;
   logic [12:0] mode_register = '0;
@@ -77,6 +77,8 @@ module sdram_unit_model #(
   realtime last_write[4]     = '{-1.0e9, -1.0e9, -1.0e9, -1.0e9};
   realtime any_activate      = -1.0e9;
   realtime last_refresh      = -1.0e9;
+  realtime last_precharge_all = -1.0e9;
+  realtime first_command     = -1.0;
   longint  edge_count        = 0;
   longint  mode_edge         = -100;
   realtime first_edge        = -1.0;
@@ -84,6 +86,7 @@ module sdram_unit_model #(
   int      init_refreshes    = 0;
   bit      row_too_long[4];
   bit      refresh_late      = 1'b0;
+  bit      refresh_excused   = 1'b0;
   logic    cke_last          = 1'b0;
 
   function automatic bit too_soon(realtime since, realtime minimum);
@@ -137,7 +140,7 @@ module sdram_unit_model #(
         violation($sformatf("tRAS max bank %0d, row open since %0.1f ns", bank, last_activate[bank]));
         row_too_long[bank] = 1'b1;
       end
-    if (init_done && !refresh_late && $realtime - last_refresh > REFRESH_LIMIT) begin
+    if (init_done && !refresh_late && !refresh_excused && $realtime - last_refresh > REFRESH_LIMIT) begin
       violation($sformatf("no REF since %0.1f ns", last_refresh));
       refresh_late = 1'b1;
     end
@@ -145,6 +148,7 @@ module sdram_unit_model #(
     if (cke === 1'b1 && cs_n === 1'b0) begin
       if ($realtime - last_input_change < T_IS) violation("command setup time");
       command = {ras_n, cas_n, we_n};
+      if (command != 3'b111 && first_command < 0.0) first_command = $realtime;
       if (command != 3'b111 && $realtime - first_edge < T_INIT) violation("command during the power-up wait");
       if (command != 3'b111 && command != 3'b000 && edge_count - mode_edge < T_MRD) violation("tMRD");
       if (command != 3'b111 && too_soon(last_refresh, T_RFC)) violation("tRFC");
@@ -193,6 +197,7 @@ module sdram_unit_model #(
               last_precharge[bank] = $realtime;
             end
           if (a[10] && !init_done) precharged = 1'b1;
+          if (a[10]) last_precharge_all = $realtime;
           precharges++;
         end
         3'b001: begin
@@ -205,7 +210,7 @@ module sdram_unit_model #(
             init_refreshes++;
           end else begin
             refreshes++;
-            refresh_time.push_back($realtime);
+            if (!refresh_excused && $realtime - last_refresh > longest_gap) longest_gap = $realtime - last_refresh;
           end
           last_refresh = $realtime;
           refresh_late = 1'b0;
@@ -220,6 +225,7 @@ module sdram_unit_model #(
           mode_edge      = edge_count;
           init_done      = 1'b1;
           init_done_time = $realtime;
+          refresh_excused = 1'b0;
         end
         3'b110: violation("BURST TERMINATE");
         default: ;
@@ -229,14 +235,15 @@ module sdram_unit_model #(
 
   // REFRESH SUMMARY
   function automatic realtime longest_refresh_gap();
-    realtime gap = 0.0;
-    realtime previous = init_done_time;
-    foreach (refresh_time[i]) begin
-      if (refresh_time[i] - previous > gap) gap = refresh_time[i] - previous;
-      previous = refresh_time[i];
-    end
-    if ($realtime - previous > gap) gap = $realtime - previous;
-    return gap;
+    if (!refresh_excused && $realtime - last_refresh > longest_gap) return $realtime - last_refresh;
+    return longest_gap;
+  endfunction
+
+  // A PLL lock loss stops the clock and takes the controller through a full
+  // initialisation, so the SDRAM contents are given up. Refresh is not owed
+  // again until the mode register load that ends that initialisation.
+  function automatic void lock_lost();
+    refresh_excused = 1'b1;
   endfunction
 
 endmodule

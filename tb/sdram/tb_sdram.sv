@@ -8,6 +8,8 @@ module tb_sdram;
   localparam int      INIT_CYCLES = 20000;
   localparam realtime MODEL_INIT  = 199us;
   localparam realtime T_REFI      = 7.8125us;
+  localparam realtime BUTTON_HOLD = 400us;
+  localparam realtime LOCK_LOSS   = 12us;
 
   // CLOCKS AND RESETS
   logic core_clock = 1'b0;
@@ -15,11 +17,15 @@ module tb_sdram;
   logic core_reset_n = 1'b0;
   logic sdram_reset_n = 1'b0;
   logic sdram_power_reset_n = 1'b0;
+  logic sdram_clock_run = 1'b1;                       // low stops the clock low, as a lost PLL lock
 
   always #10 core_clock = !core_clock;
   initial begin
     #3.3;
-    forever #5 sdram_clock = !sdram_clock;
+    forever begin
+      #5;
+      if (sdram_clock_run || sdram_clock) sdram_clock = !sdram_clock;
+    end
   end
 
   // DUT
@@ -152,6 +158,15 @@ module tb_sdram;
     return memory.bank_open[0] || memory.bank_open[1] || memory.bank_open[2] || memory.bank_open[3];
   endfunction
 
+  // The open bank whose row has been open longest, or -1
+  function automatic int oldest_open_bank();
+    int found = -1;
+    for (int bank = 0; bank < 4; bank++)
+      if (memory.bank_open[bank] && (found < 0 || memory.last_activate[bank] < memory.last_activate[found]))
+        found = bank;
+    return found;
+  endfunction
+
   // Checks the restart after an SDRAM reset released at `release_time`
   task automatic check_restart(realtime release_time, int precharges_before, int refreshes_before,
                                int loads_before, string label);
@@ -165,8 +180,8 @@ module tb_sdram;
                     memory.precharges - precharges_before, pall_delay));
     while (!sdram_ready && $realtime - start < 2us) @(posedge sdram_clock);
     repeat (3) @(posedge sdram_clock);
-    $display("restart after the %s: PALL %0.0f ns and ready %0.0f ns after the release", label,
-             pall_delay, ($realtime - release_time) / 1ns);
+    $display("restart after the %s: last PRE of bank 0 %0.0f ns from the release (negative inside the reset), ready %0.0f ns after it",
+             label, pall_delay, ($realtime - release_time) / 1ns);
     check(sdram_ready && memory.mode_loads == loads_before + 1 && memory.refreshes >= refreshes_before + 2,
           $sformatf("%s: ready %0.0f ns after the release, %0d REF and %0d MRS", label,
                     ($realtime - release_time) / 1ns, memory.refreshes - refreshes_before,
@@ -184,6 +199,43 @@ module tb_sdram;
   function automatic int region(int k);
     return k << 21;
   endfunction
+
+  // Refuses and clears both sides after a reset, as the reset sequence does
+  task automatic flush_bridges();
+    sdram_refuse <= 1'b1;
+    core_refuse  <= 1'b1;
+    sdram_clear  <= 1'b1;
+    core_clear   <= 1'b1;
+    repeat (4) @(posedge core_clock);
+    sdram_clear  <= 1'b0;
+    core_clear   <= 1'b0;
+    repeat (4) @(posedge core_clock);
+    sdram_refuse <= 1'b0;
+    core_refuse  <= 1'b0;
+  endtask
+
+  // Writes 16 words in each bank, one row apiece, and reads them back on both channels
+  task automatic check_traffic(int unsigned base, logic [31:0] tag, string label);
+    int unsigned block[4];
+    int          errors;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      block[bank] = base + bank * (2048 + 512);
+      for (int i = 0; i < 16; i++) queue_write(block[bank] + i, tag + bank * 16 + i);
+    end
+    wait_writes(50);
+    errors = read_errors[0] + read_errors[1];
+    for (int pair = 0; pair < 2; pair++) begin
+      fork
+        start_read(0, block[2 * pair], 16);
+        start_read(1, block[2 * pair + 1], 16);
+      join
+      wait_reads(50);
+    end
+    check(read_errors[0] + read_errors[1] == errors && read_left[0] == 0 && read_left[1] == 0,
+          $sformatf("transfers resume after the %s, %0d errors and %0d words left",
+                    label, read_errors[0] + read_errors[1] - errors, read_left[0] + read_left[1]));
+  endtask
 
   // TESTS
   initial begin
@@ -207,6 +259,8 @@ module tb_sdram;
     check(memory.init_done && memory.mode_register == 13'h020,
           $sformatf("initialisation done, mode register 0x%03x", memory.mode_register));
     check($realtime >= INIT_CYCLES * 10ns, $sformatf("power-up wait of %0.1f us", $realtime / 1us));
+    check(memory.first_command >= INIT_CYCLES * 10ns,
+          $sformatf("first initialisation: first command at %0.3f us", memory.first_command / 1us));
 
     // Write two interleaved columns, then read each back on its own channel
     write_gap = 0;
@@ -409,6 +463,124 @@ module tb_sdram;
       start_read(1, region(3) + 310000, 10);
       wait_reads(50);
       check(read_errors[1] == 0 && read_left[1] == 0, "transfers resume after the button reset");
+    end
+
+    // A long button press with rows open from traffic and both PLLs locked.
+    // The controller must close the rows and go on refreshing for the whole
+    // press, since the part stays powered.
+    begin
+      int      writes_before;
+      int      precharges_before;
+      int      refreshes_before;
+      int      loads_before;
+      int      bank;
+      realtime opened;
+      realtime press_time;
+      realtime release_time;
+      int      needed;
+
+      for (int i = 0; i < 400; i++) queue_write(region(1) + 600000 + (i % 4) * 512 + i, 32'he000_0000 + i);
+      writes_before = memory.writes;
+      while (memory.writes < writes_before + 50) @(posedge sdram_clock);
+      bank   = oldest_open_bank();
+      opened = bank < 0 ? $realtime : memory.last_activate[bank];
+      check(bank >= 0, "a row is open when the button is pressed");
+      refreshes_before = memory.refreshes;
+      #2;
+      core_reset_n  = 1'b0;
+      sdram_reset_n = 1'b0;
+      press_time    = $realtime;
+      write_queue_address.delete();
+      write_queue_data.delete();
+      dma_write_valid = 1'b0;
+      while (any_bank_open() && $realtime - press_time < 1us) @(posedge sdram_clock);
+      $display("long button press: rows closed %0.0f ns after the press", ($realtime - press_time) / 1ns);
+      #(BUTTON_HOLD - ($realtime - press_time));
+
+      needed = int'(BUTTON_HOLD / T_REFI) - 1;
+      check(!any_bank_open() && memory.last_precharge_all > press_time
+            && memory.last_precharge_all - opened < 100us,
+            $sformatf("button held %0.0f us: row of bank %0d opened %0.0f ns before the press, %s", BUTTON_HOLD / 1us,
+                      bank, (press_time - opened) / 1ns,
+                      memory.last_precharge_all > press_time
+                        ? $sformatf("PALL %0.0f ns after the press", (memory.last_precharge_all - press_time) / 1ns)
+                        : "no PALL in the press"));
+      check(memory.refreshes - refreshes_before >= needed && $realtime - memory.last_refresh < 9us,
+            $sformatf("button held %0.0f us: %0d REF in the press, %0d needed, the last %0.1f us ago",
+                      BUTTON_HOLD / 1us, memory.refreshes - refreshes_before, needed,
+                      ($realtime - memory.last_refresh) / 1us));
+
+      precharges_before = memory.precharges;
+      refreshes_before  = memory.refreshes;
+      loads_before      = memory.mode_loads;
+      @(posedge sdram_clock);
+      #2;
+      core_reset_n  = 1'b1;
+      sdram_reset_n = 1'b1;
+      release_time  = $realtime;
+      check_restart(release_time, precharges_before, refreshes_before, loads_before, "long button press");
+      flush_bridges();
+      check_traffic(region(2) + 800000, 32'he100_0000, "long button press");
+    end
+
+    // A PLL B lock loss with a row open. Both resets assert together, the
+    // sdram clock stops for LOCK_LOSS and restarts, and the resets are
+    // released as usual. The row open at the loss must be closed by PALL
+    // before 100 us have passed since its ACT, so ahead of the 200 us wait
+    // that the initialisation after a lock loss runs again.
+    begin
+      int      writes_before;
+      int      loads_before;
+      int      bank;
+      realtime opened;
+      realtime loss_time;
+      realtime release_time;
+      realtime ready_time;
+      realtime closed;
+
+      for (int i = 0; i < 400; i++) queue_write(region(3) + 900000 + (i % 4) * 512 + i, 32'hf000_0000 + i);
+      writes_before = memory.writes;
+      while (memory.writes < writes_before + 50) @(posedge sdram_clock);
+      bank   = oldest_open_bank();
+      opened = bank < 0 ? $realtime : memory.last_activate[bank];
+      check(bank >= 0, "a row is open when PLL lock is lost");
+      loads_before = memory.mode_loads;
+      #2;
+      core_reset_n        = 1'b0;
+      sdram_reset_n       = 1'b0;
+      sdram_power_reset_n = 1'b0;
+      loss_time           = $realtime;
+      memory.lock_lost();
+      write_queue_address.delete();
+      write_queue_data.delete();
+      dma_write_valid = 1'b0;
+      sdram_clock_run = 1'b0;
+      #(LOCK_LOSS);
+      sdram_clock_run = 1'b1;
+      repeat (4) @(posedge sdram_clock);
+      #2;
+      core_reset_n        = 1'b1;
+      sdram_reset_n       = 1'b1;
+      sdram_power_reset_n = 1'b1;
+      release_time        = $realtime;
+
+      while (bank >= 0 && memory.bank_open[bank] && $realtime - opened < 110us) @(posedge sdram_clock);
+      closed = memory.last_precharge_all;
+      $display("lock loss: PALL %0.0f ns after the release", (closed - release_time) / 1ns);
+      check(bank >= 0 && !memory.bank_open[bank] && closed > loss_time && closed - opened < 100us,
+            $sformatf("lock lost for %0.0f us: row of bank %0d opened %0.0f ns before the loss, %s", LOCK_LOSS / 1us,
+                      bank, (loss_time - opened) / 1ns,
+                      closed > loss_time ? $sformatf("PALL %0.3f us after its ACT", (closed - opened) / 1us)
+                                         : $sformatf("still open %0.1f us after its ACT", ($realtime - opened) / 1us)));
+
+      while (!sdram_ready && $realtime - release_time < 300us) @(posedge sdram_clock);
+      ready_time = $realtime;
+      repeat (3) @(posedge sdram_clock);
+      check(sdram_ready && ready_time - release_time >= MODEL_INIT && memory.mode_loads == loads_before + 1,
+            $sformatf("lock lost: full initialisation, ready %0.1f us after the release with %0d MRS",
+                      (ready_time - release_time) / 1us, memory.mode_loads - loads_before));
+      flush_bridges();
+      check_traffic(region(0) + 1600000, 32'hf100_0000, "PLL lock loss");
     end
 
     // Refresh rate since the mode register load

@@ -27,6 +27,7 @@ module rgmii_partner #(
   int      pause_frames      = 0;
   int      pause_nonzero     = 0;
   int      pause_quanta[$];
+  realtime pause_times[$];                        // end of each PAUSE frame
   int      framing_errors    = 0;
   string   framing_messages[$];
   longint  pause_held_cycles = 0;
@@ -254,6 +255,7 @@ module rgmii_partner #(
       pause_frames++;
       if (quanta != 0) pause_nonzero++;
       pause_quanta.push_back(quanta);
+      pause_times.push_back($realtime);
       pause_state(quanta);
       if (!pause_ignore) pause_timer = longint'(quanta) * 64;
       return;

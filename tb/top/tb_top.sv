@@ -1960,7 +1960,8 @@ module tb_top;
 
   function automatic bit stop_host_event(input string kind);
     return kind == "core_halt" || kind == "core_resume" || kind == "reset_halted" ||
-           kind == "write" || kind == "read" || kind == "pause_held" || kind == "pause_released";
+           kind == "write" || kind == "read" || kind == "pause_held" || kind == "pause_released" ||
+           kind == "pause_count";
   endfunction
 
   function automatic void stop_setting(input string name, input string value);
@@ -1994,6 +1995,15 @@ module tb_top;
         if (words.size() != 5 || $sscanf(words[3], "%d", port) != 1 || port < 0 || port > 1)
           finish_run($sformatf("case line %0d: %s takes PORT NS", line_number, words[2]));
         wait_pause_state(port, words[2] == "pause_held", number_of(words[4]) * 1ns, name);
+      end
+      "pause_count": begin
+        int port;
+        int count;
+
+        if (words.size() != 5 || $sscanf(words[3], "%d", port) != 1 || port < 0 || port > 1 ||
+            $sscanf(words[4], "%d", count) != 1 || count < 0)
+          finish_run($sformatf("case line %0d: pause_count takes PORT N", line_number));
+        check_pause_count(port, count, name);
       end
       default:          finish_run($sformatf("case line %0d: unknown event %s", line_number, words[2]));
     endcase
@@ -2096,6 +2106,22 @@ module tb_top;
     while (partner_held(port) != held && $realtime < deadline && !late()) #100ns;
     if (partner_held(port)) check(held, name, $sformatf("port %0d partner held by our PAUSE at %0.1f us", port, $realtime / 1us));
     else check(!held, name, $sformatf("port %0d partner not held by our PAUSE at %0.1f us", port, $realtime / 1us));
+  endtask
+
+  // The count takes every PAUSE frame that the partner received, whatever its
+  // quanta, and lists the first ones.
+  task automatic check_pause_count(input int port, input int expected, input string name);
+    int      quanta[$];
+    realtime times[$];
+    string   detail;
+
+    quanta = port == 0 ? partner0.pause_quanta : partner1.pause_quanta;
+    times  = port == 0 ? partner0.pause_times : partner1.pause_times;
+    detail = $sformatf("port %0d sent %0d PAUSE frames by %0.1f us, %0d expected", port, quanta.size(),
+                       $realtime / 1us, expected);
+    foreach (quanta[i])
+      if (i < 8) detail = {detail, $sformatf("\n    quanta 0x%04x at %0.1f us", quanta[i], times[i] / 1us)};
+    check(quanta.size() == expected, name, detail);
   endtask
 
   // Every partner must be released by a PAUSE with quanta 0 before the case
@@ -2212,6 +2238,11 @@ module tb_top;
     endcase
   endtask
 
+  // Transmit clock edges, counted to show that PLL A stays locked in a press
+  longint tx_clock_edges = 0;
+
+  always @(posedge rgmii0_txc) tx_clock_edges++;
+
   // The button resets every domain with the PLLs locked. The design then
   // counts jobs from 0 and returns IDLE_TIMEOUT to its reset value, so the
   // event waits for the bridge to answer and writes the case's timeout again.
@@ -2220,7 +2251,11 @@ module tb_top;
     logic [7:0]  status;
     realtime     limit;
     bit          found;
+    longint      sdram_edges;
+    longint      tx_edges;
 
+    // The job count is read first, so that the press follows the open row within 10 ns.
+    poll_completed();
     if (open_row) begin
       limit = $realtime + 200us;
       do begin
@@ -2231,10 +2266,18 @@ module tb_top;
       check(found, name, $sformatf("SDRAM row %s at %0.3f us", found ? "open" : "never open", $realtime / 1us));
     end
 
-    poll_completed();
+    sdram_edges    = sdram.edge_count;
+    tx_edges       = tx_clock_edges;
     button_reset_n = 1'b0;
     #(duration_ns * 1ns);
     button_reset_n = 1'b1;
+
+    // A PLL that loses lock stops its outputs, so both clocks must run through the press.
+    sdram_edges = sdram.edge_count - sdram_edges;
+    tx_edges    = tx_clock_edges - tx_edges;
+    check(sdram_edges >= longint'(duration_ns / 10.0) - 1 && tx_edges >= longint'(duration_ns / 8.0) - 1,
+          {name, " clocks"}, $sformatf("%0d sdram_clk and %0d rgmii0_txc edges in the %0.1f us press",
+                                       sdram_edges, tx_edges, duration_ns / 1000.0));
 
     limit = $realtime + 100us;
     do begin

@@ -2784,15 +2784,14 @@ def case_idle_across_stop(case, rng):
     case.column(0, job, column[20:], first_row=end)
 
 
-def case_sdram_button_open_row(case, rng):
-    # Both ports send part of job 905 and the button is pressed for 1 us once
-    # an SDRAM row is open for its code words. Job 906 follows the reset.
+def button_open_row_case(case, rng, job, press_ns):
+    # Both ports send part of the job and the button is pressed once an SDRAM
+    # row is open for its code words. The next job follows the reset.
     pool = []
-    job = 905
     case.host("job_start", job)
     case.host("wait", "part0")
     case.host("wait", "part1")
-    case.host("button_reset", 1000, "open_row")
+    case.host("button_reset", press_ns, "open_row")
     case.host("register_wait", "CLOCK_STATUS", "7f", "7f", 1000)
     case.host("mark", "after_reset")
     case.host("job_start", job + 1)
@@ -2806,6 +2805,114 @@ def case_sdram_button_open_row(case, rng):
         case.port(port, "core_reset")
         case.port(port, "wait", "after_reset")
         case.column(port, job + 1, column)
+
+
+def case_sdram_button_open_row(case, rng):
+    # A 1 us press in job 905, then job 906.
+    button_open_row_case(case, rng, 905, 1000)
+
+
+def case_sdram_button_held(case, rng):
+    # A 150 us press in job 907, then job 908. The press outlasts the 100 us
+    # tRAS limit and the 70.3 us refresh limit with both PLLs locked.
+    button_open_row_case(case, rng, 907, 150000)
+
+
+# RX FIFO POINTERS ACROSS A RETURNING RX CLOCK
+# Frames of 57 strings of 24 bytes store 1,512 bytes, 189 RX FIFO words. Six
+# or seven of them leave the pointers at 1,134 or 1,323 words, where a fill
+# taken from a write pointer at zero and a read pointer still on the old value
+# lies between XOFF and the FIFO size.
+FLUSH_FRAME_ROWS = 57
+
+
+def flush_column(rng, frames, pool):
+    fresh = lambda: word(rng, 24, 24)
+    return mixed_column(rng, frames * FLUSH_FRAME_ROWS, 0.25, pool, fresh)
+
+
+def return_flush_case(case, rng, job, port, frames, delay):
+    # Port's column of job has been committed and read when its RXC stops. A
+    # core reset runs with the clock lost, the clock returns delay ns after the
+    # reset, and the flush that follows must not send a PAUSE. Job + 1 checks
+    # that both ports still take frames.
+    pool = []
+    other = 1 - port
+    case.host("job_start", job)
+    case.host("wait_jobs", 1)
+    case.host("mark", "done")
+    case.host("wait", "stopped")
+    case.host("idle", 4000)
+    case.host("register_check", "CLOCK_STATUS", 0, f"{8 << port:x}")
+    case.host("reset", "core")
+    case.host("wait", "back")
+    for checked in (0, 1):
+        case.host("pause_count", checked, 0)
+    case.host("job_start", job + 1)
+    case.host("wait_jobs", 2)
+    for checked in (0, 1):
+        case.host("pause_count", checked, 0)
+
+    columns = [flush_column(rng, frames, pool) for _ in (0, 1)]
+    case.column(port, job, columns[port], per_frame=FLUSH_FRAME_ROWS)
+    case.port(port, "wait", "done")
+    case.port(port, "clock_stop")
+    case.port(port, "mark", "stopped")
+    case.port(port, "core_reset")
+    case.port(port, "idle", delay)
+    case.port(port, "clock_start")
+    case.port(port, "idle", 20000)
+    case.port(port, "mark", "back")
+    case.column(other, job, columns[other], per_frame=FLUSH_FRAME_ROWS)
+    case.port(other, "core_reset")
+
+    left, right = reset_columns(rng, pool, 20)
+    case.column(0, job + 1, left)
+    case.column(1, job + 1, right)
+
+
+def case_return_flush_fill0(case, rng):
+    return_flush_case(case, rng, 961, 0, 6, 3000)
+
+
+def case_return_flush_fill1(case, rng):
+    return_flush_case(case, rng, 963, 1, 7, 9000)
+
+
+def case_button_clock_stopped(case, rng):
+    # Port 0 has stored 1,134 words and port 1 a 20-row column when a 12 us
+    # press starts. Both PHYs stop RXC in the press, port 0 after 7 us and
+    # port 1 after 11 us, and restart it 20 us after the release. No port may
+    # send a PAUSE, because no frame arrives after the press until job 966.
+    pool = []
+    job = 965
+    case.host("job_start", job)
+    case.host("wait_jobs", 1)
+    case.host("mark", "press")
+    case.host("button_reset", 12000)
+    case.host("wait", "back0")
+    case.host("wait", "back1")
+    case.host("register_wait", "CLOCK_STATUS", "7f", "7f", 100)
+    for port in (0, 1):
+        case.host("pause_count", port, 0)
+    case.host("job_start", job + 1)
+    case.host("wait_jobs", 2)
+    for port in (0, 1):
+        case.host("pause_count", port, 0)
+
+    columns = [flush_column(rng, 6, pool), mixed_column(rng, 20, 0.3, pool, lambda: word(rng))]
+    left, right = reset_columns(rng, pool, 40)
+    for port, delay in ((0, 7000), (1, 11000)):
+        case.column(port, job, columns[port], per_frame=FLUSH_FRAME_ROWS)
+        case.port(port, "wait", "press")
+        case.port(port, "idle", delay)
+        case.port(port, "clock_stop")
+        case.port(port, "idle", 12000 - delay + 20000)
+        case.port(port, "clock_start")
+        case.port(port, "core_reset")
+        case.port(port, "idle", 20000)
+        case.port(port, "mark", f"back{port}")
+        case.column(port, job + 1, [left, right][port])
 
 
 SMALL = {
@@ -2920,6 +3027,10 @@ SMALL = {
     "first_job_button": case_first_job_button,
     "idle_across_stop": case_idle_across_stop,
     "sdram_button_open_row": case_sdram_button_open_row,
+    "sdram_button_held": case_sdram_button_held,
+    "return_flush_fill0": case_return_flush_fill0,
+    "return_flush_fill1": case_return_flush_fill1,
+    "button_clock_stopped": case_button_clock_stopped,
 }
 
 

@@ -216,6 +216,6 @@ with its best figure and cause.
 | Acceptance cases that do not fail on the old RTL | `sdram_reset_while_stopped` passed on 5abe9c2 | the skipped DMA core clear after an sdram reset with the clock stopped did not disturb that case's codes. The reset sequencer bench shows the skipped clear, and the case stays as a regression |
 | Cases tied to timing | `tx_reset_while_paused`, `idle_across_stop` | the first finds the fault only in the job whose reset lands between 256 and 640 words of fill, and the second does not catch a design that cuts between 40 and 80 us after the restart |
 | Map ECC flag with skipped reads | none run | a build row whose code is in the build stages of one of the two commits before it skips its map read (Specification, SECDED). A two-bit fault on a code's first build write followed by such a row could set ERROR_FLAGS bit 29 in the model and not in the RTL if no later row reads that word; found by reading the code |
-| No PLL lock loss case | none run | a PLL lock loss resets every domain and runs the SDRAM's full power-up wait, and a button held past about 100 us still leaves a row open past tRAS (SDRAM note); no case drops a lock |
+| No top-level PLL lock loss case | the SDRAM unit bench drops lock for 12 us with a row open (PALL 47 ns after the release) | the top-level testbench's PLL models never lose lock, so no case drops one. A lock loss resets every domain, and a row open at the loss stays open, with no refresh, for as long as the loss lasts (SDRAM note). The flag that sends PALL ahead of the wait after a loss takes its 0 from the FPGA configuration; an ASIC must clear it from its power-on reset |
 | PHY management assumptions | PHY addresses 1 and 2, a 10 ms PHY reset minimum, a 50 ppm oscillator (doc/io_timing.rst) | board straps and data sheet figures are assumed |
-| Repeated code | `duplicates` lists trace and fault-injection checks of tb_top that repeat per record class and memory (the mid-job fault events repeat `inject`), the host clock-loss bench's bridge driver beside tb_host's, repeated port lists between the top level, unit benches and the lanes-plus-dictionary timing wrapper, and shared declarations between the Murphi models. The top-level testbench has two generic register events of each kind, `host write` and `host read` by address and `register_write` and `register_check` by name, and the new SDRAM and event-crossing unit benches repeat the drivers of other benches | left as they are |
+| Repeated code | `duplicates` lists trace and fault-injection checks of tb_top that repeat per record class and memory (the mid-job fault events repeat `inject`), the host clock-loss bench's bridge driver beside tb_host's, repeated port lists between the top level, unit benches and the lanes-plus-dictionary timing wrapper, and shared declarations between the Murphi models. The top-level testbench has two generic register events of each kind, `host write` and `host read` by address and `register_write` and `register_check` by name, and the new SDRAM and event-crossing unit benches repeat the drivers of other benches, and the long-press and lock-loss tests of the SDRAM bench share their traffic set-up | left as they are |
