@@ -47,7 +47,8 @@ pack: synth
 	flow/pnr.sh $(BUILD)/synth/tureen_top.json $(BUILD)/pack 0 pack
 
 PNR_LIMIT ?= 6000
-export PNR_LIMIT
+ROUTER1_LIMIT ?= 2700
+export PNR_LIMIT ROUTER1_LIMIT
 pnr: synth
 	$(STAGE) --stamp $(BUILD)/pnr/seed$(SEED)/stamp \
 	    --inputs $(BUILD)/synth/tureen_top.json constraints/tureen.lpf constraints/floorplan.txt \

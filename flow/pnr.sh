@@ -21,15 +21,30 @@ fi
 # the summary still judges this seed. Old results are removed first to avoid reading them.
 # nextpnr gives the DCCA clock enable no timing, so flow/gate_route.py reads the routed delays
 # of the core gate after routing, for the summary to judge.
-rm -f "$out/report.json" "$out/routed.json" "$out/gate_route.json" "$out/tureen.config" "$out/tureen.bit"
-# Router1 can spend hours on a few congested arcs, so the run is stopped after PNR_LIMIT seconds
-# and leaves no report, which fails the seed in the summary.
-TUREEN_FLOORPLAN_REPORT=$out/floorplan.txt TUREEN_GATE_REPORT=$out/gate_route.json \
-timeout "${PNR_LIMIT:-6000}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" \
-    --lpf constraints/tureen.lpf --pre-place flow/floorplan.py --post-route flow/gate_route.py \
-    --placer static --seed "$seed" --threads 1 \
-    --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
-    --textcfg "$out/tureen.config" --log "$out/pnr.log"
+rm -f "$out/report.json" "$out/routed.json" "$out/gate_route.json" "$out/tureen.config" "$out/tureen.bit" \
+    "$out/pnr_router1.log"
+run_nextpnr() {
+    TUREEN_FLOORPLAN_REPORT=$out/floorplan.txt TUREEN_GATE_REPORT=$out/gate_route.json \
+    timeout "$1" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" \
+        --lpf constraints/tureen.lpf --pre-place flow/floorplan.py --post-route flow/gate_route.py \
+        --placer static --router "$2" --seed "$seed" --threads 1 \
+        --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
+        --textcfg "$out/tureen.config" --log "$out/pnr.log"
+}
+
+# Router1 gives the better timing but can spend hours on a few congested arcs. A seed that it
+# has not finished after ROUTER1_LIMIT seconds is run again with router2. The placer is
+# deterministic, so router2 gets the same placement. A run still going after PNR_LIMIT seconds
+# is stopped and leaves no report, which fails the seed in the summary.
+status=0
+run_nextpnr "${ROUTER1_LIMIT:-2700}" router1 || status=$?
+if [ "$status" -eq 124 ]; then
+    mv "$out/pnr.log" "$out/pnr_router1.log"
+    echo "pnr.sh: router1 did not finish seed $seed in ${ROUTER1_LIMIT:-2700} s, routing it with router2"
+    run_nextpnr "${PNR_LIMIT:-6000}" router2
+elif [ "$status" -ne 0 ]; then
+    exit "$status"
+fi
 
 # BITSTREAM
 ecppack --compress "$out/tureen.config" "$out/tureen.bit"

@@ -171,6 +171,11 @@ def judge(folder, placed_only):
         return False
     log_lines = log_path.read_text(errors="replace").splitlines()
     passed = True
+    if not placed_only:
+        routers = [name for name in ("Router1", "Router2") if any(line.startswith(f"Info: {name} time") for line in log_lines)]
+        if (folder / "pnr_router1.log").is_file():
+            print("  router1 stopped at its limit (pnr_router1.log), routed with router2")
+        print(f"  router: {', '.join(routers) if routers else 'none found'}")
 
     for section in ("fmax", "utilization", "critical_paths"):
         if section not in report:

@@ -57,7 +57,8 @@ Targets run outside CI:
 
 Tools: Yosys with read_slang, nextpnr-ecp5 and ecppack (Project Trellis), Verilator 5, Icarus
 Verilog 13, g++ and cmake, Python 3, rumur. `build/` holds every generated file and can be a link
-to a cache folder. Place and route stops nextpnr after `PNR_LIMIT` seconds (6,000) and out of
+to a cache folder. Place and route runs router1 and, when it has not finished after `ROUTER1_LIMIT`
+seconds (2,700), places the seed again and routes it with router2; it stops nextpnr after `PNR_LIMIT` seconds (6,000) and out of
 context after `OOC_LIMIT` (2,400), and a stopped run fails its seed or row.
 
 ## Status
