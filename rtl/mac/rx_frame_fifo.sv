@@ -73,7 +73,7 @@ module rx_frame_fifo
       if (rx_clear || frame_begin && !frame_commit) write_pointer <= committed;
       else if (word_write)                          write_pointer <= write_pointer + 1'b1;
 
-      if (frame_commit && !rx_clear) begin
+      if (frame_commit) begin
         committed      <= write_pointer;
         committed_gray <= P'(to_gray(16'(write_pointer)));
       end
@@ -145,7 +145,7 @@ module rx_frame_fifo
   // The room flag is registered as in gray_fifo. It compares the next write
   // pointer with the read pointer as seen now, so it may stay clear a cycle
   // after a slot frees but is never set while the store is full.
-  assign descriptor_accept          = frame_commit && descriptor_room && !rx_clear;
+  assign descriptor_accept          = frame_commit && descriptor_room;
   assign descriptor_write_gray_next = descriptor_accept ? (D+1)'(to_gray(16'(descriptor_write + 1'b1)))
                                                         : descriptor_write_gray;
 
@@ -299,6 +299,17 @@ module rx_frame_fifo
               store_time[read_pointer[P-2:0]] < $realtime)
         else $error("rx_frame_fifo %m: fetch of word %0d before its write reached the block RAM",
                     read_pointer[P-2:0]);
+`endif
+
+  // CLEAR AND COMMIT
+  // The sequencer clears the rx side only after the MAC refuses, and a
+  // refusing MAC commits no frame, so the commit paths do not look at the
+  // clear. This keeps the clear off the descriptor room path.
+`ifndef SYNTHESIS
+  always @(posedge rx_clock)
+    if (rx_power_reset_n)
+      assert (!(rx_clear && frame_commit))
+        else $error("rx_frame_fifo %m: frame committed during an rx clear");
 `endif
 
   // FLUSH CHECK
