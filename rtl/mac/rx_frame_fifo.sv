@@ -307,9 +307,8 @@ module rx_frame_fifo
   // clear. This keeps the clear off the descriptor room path.
 `ifndef SYNTHESIS
   always @(posedge rx_clock)
-    if (rx_power_reset_n)
-      assert (!(rx_clear && frame_commit))
-        else $error("rx_frame_fifo %m: frame committed during an rx clear");
+    assert (!(rx_clear && frame_commit))
+      else $error("rx_frame_fifo %m: frame committed during an rx clear");
 `endif
 
   // FLUSH CHECK
