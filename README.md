@@ -65,6 +65,32 @@ context after `OOC_LIMIT` (2,400), and a stopped run fails its seed or row.
 
 Figures below name the commit or run they come from. Commit hashes are those of this repository.
 
+### Release 1.3
+
+Release 1.3 is commit e72e8a0. It repairs two faults found at the ports (Design review, PR-12 and
+PR-13): the RX FIFO clears move pointers only forward and a PLL-lock and button reset zeroes the
+rx side with no rx edge, so no PAUSE is sent while no frame arrives; and the SDRAM controller is
+reset by PLL lock alone, closing its rows and refreshing through a held button or sdram reset, with
+PALL ahead of the wait after a lock loss. Place and route falls back to router2 on a seed that
+router1 has not finished in 2,700 s (not needed in this run). `make release` ran on a clean clone of
+it with an empty HOME and an empty build folder and passed all ten checks in 73 minutes
+(runs/2026-12-22-release-1.3.md); the two runs before it are recorded there. The commits after
+e72e8a0 change only this README and the run records.
+
+| Target | Figure at release 1.3 | Met |
+|---|---|---|
+| Core at 50 MHz, both ports at line rate, every clock met with hold on the committed seed and one other, all four reported | all four seeds meet every clock with router1: core 51.93 to 61.80 MHz, transmit 145.58 to 171.82, receive 166.28 to 183.79 (rgmii0) and 172.83 to 180.96 (rgmii1), SDRAM 106.16 to 114.80; worst setup slack core 0.74 ns (seed 1), SDRAM 0.58 ns (seed 4); no hold violation; every seed packs | yes |
+| Codes, join rows and errors match the model | all 115 CI cases match, the four new acceptance cases among them | yes |
+| Nine million strings a second, up to a quarter new | nine 60,000-row runs at 9.267 to 9.286 million strings a second, `nocase_mixed` at 9.274 | yes |
+| Every crossing listed, synchronized and bounded in the routed delays | ctrl into core 8.65 to 8.99 ns against 20 ns, usb_clkout into ctrl 7.53 to 8.53 ns against 16.67 ns, core gate enable 0.71 to 0.88 ns against 6.73 to 6.97 ns | yes |
+| Line coverage of 90% and a netlist smoke test | 97.9% (3,341 of 3,411 lines over 115 cases); the netlist passes `lengths` with 79 model comparisons | yes |
+| No unknown control output after reset (Icarus) | 56 signal groups known | yes |
+| Each unit a third over its clock out of context | 14 of 14 rows; MAC receive 185.8, transmit 194.1, core 87.1, SDRAM controller 173.1 MHz, the other rows as at release 1.2 | yes |
+| Ordering models within five minutes a run | seven runs pass, the longest 2,152,904 states in 258 s; 19 planted bugs caught | yes |
+| Cases too long for CI | both PHY reset cases match the model, 82 and 79 s | yes |
+| Bitstream packs | ecppack packs all four seeds | yes |
+| LUT and block RAM estimates | 50,554 TRELLIS_COMB, 16,268 TRELLIS_FF, 1,774 TRELLIS_RAMW and 166 DP16KD on every seed | estimates, not targets |
+
 ### Release 1.2
 
 Release 1.2 is commit 57d7d79. It repairs the faults found by driving the top level at its ports
@@ -192,16 +218,16 @@ an empty build folder and passed every check (runs/2026-12-21-release-1.0.md).
 
 ### Open
 
-Every target in the table of release 1.2 is met. The known issues below list every weakness
+Every target in the table of release 1.3 is met. The known issues below list every weakness
 with its best figure and cause.
 
 ## Known issues
 
 | Issue | Best figure and source | Cause, and what comes next |
 |---|---|---|
-| Transmit margin on the committed seed | seed 1 of release 1.2 closes the transmit clock at 128.45 MHz, 0.21 ns of slack; seeds 2 to 4 at 155.96 to 174.73 | the flow control's Gray-to-binary conversion of the RX FIFO write pointer runs through six LUTs spread over two columns on that seed. It is the same path as at release 1.1 (160.64 to 190.08 MHz), and out of context mac_port closes transmit at 198.9 MHz. A further register stage in that conversion would add a tx cycle to the XOFF decision, which the pause headroom budget would have to take |
+| Core margin on the committed seed | seed 1 of release 1.3 closes the core clock at 51.93 MHz, 0.74 ns of slack; seeds 2 to 4 at 55.58 to 61.80 | the path runs from the restart hold synchronizer through the job-start decision and the port 0 event logic and crosses the die three times (runs/2026-12-22-release-1.3.md). The transmit path of release 1.2 (0.21 ns on seed 1) closes at 170.79 MHz here |
 | Hold margin | no seed prints a hold violation; the shortest arrival per clock is printed, not a slack (release 1.2) | nextpnr 0.11.1 reports no passing hold slack, no skew on the global clocks and no hold between unrelated clocks. The I/O timing budgets stand in for the pin paths and the flop's clock-to-out against its hold time for the fabric paths (Clock and reset plan, Hold) |
-| Router1 can stall on one seed | seed 4 of the eleventh run had 49,261 arcs left after 5,855 s of routing (runs/2026-12-21-eleventh-four-seeds.md); all four seeds of 88a3c40, of release 1.1 and of release 1.2 routed | router2 on the same placement routed in about 20 minutes and put the congestion at the dictionary block RAM at x 64 of row 22, beside the die's centre columns, with core at 48.33 MHz. `PNR_LIMIT` now stops such a seed and fails it |
+| Router1 can stall | seeds 1 and 4 of the run of a0c4deb stalled with about 10,500 and 150,000 arcs left after more than 4,000 s (runs/2026-12-22-release-1.3-router1-stall.md); all four seeds of release 1.3 routed with router1 | `flow/pnr.sh` now reruns a seed with router2 after `ROUTER1_LIMIT` (2,700 s). Router2 routed those placements in 438 and 579 s, but its seed 4 missed transmit (119.88 MHz, result buffer read) and receive, so a fallback seed can still fail |
 | Out-of-context figures depend on the placer and the placement | the join engine stalled the static placer on seed 1 in the checks of 88a3c40 and in releases 1.1 and 1.2, and placed at 71.1 to 75.7 MHz with seeds 2 and 3 and the heap placer; dict_memory alone 76.2 MHz with router1 but 63.8 MHz with router2 in its own timing note | each figure is one placement of one seed; `flow/ooc.sh` falls back to the heap placer when the static placer stalls and says so |
 | LUT and block RAM counts over the requirements' estimates | dictionary 8,124 LUT4 against 4,000, allocator 7,832 LUT4 and 6 block RAMs against 4,000 and 4 (`make ooc` of release 1.2); the whole design 50,532 TRELLIS_COMB, 16,255 TRELLIS_FF and 166 DP16KD on every seed, against about 49,500 LUTs and 140 block RAMs estimated | 28 SECDED decoders and the request registers of the dictionary, the allocator's copies, slots and heap mirror; counts are estimates and are neither padded nor cut |
 | A host that stops sending in mid-command | none run | with usb_clkout running, a command whose last bytes never come holds the host sequence, and every later sequence queues behind it (Specification, Resets). Only a lost clock is caught by the watchdog |
